@@ -1,29 +1,27 @@
 #!/usr/bin/env bash
 # Full-size place and route on one seed: flow/pnr.sh SEED OUTDIR [NETLIST]
-# PNR_REGIONS=flow/preplace_regions.py adds placement regions before placement (off by default).
+# The bridge's pin side is always kept next to its bank (flow/preplace_regions.py); PNR_REGIONS=1
+# adds the optional regions of that table.
 set -euo pipefail
 
 seed=$1
 out=$2
 netlist=${3:-build/synth/lawu_cdr_top.json}
 mkdir -p "$out"
-rm -f "$out/report.json" "$out/hold_capture.json" "$out/regions.txt"
+rm -f "$out/report.json" "$out/hold_capture.json" "$out/crossing_capture.json" "$out/regions.txt"
 
-region_options=()
-if [ -n "${PNR_REGIONS:-}" ]; then
-  region_options=(--pre-place "$PNR_REGIONS")
-  export PNR_REGION_RECORD="$out/regions.txt"
-fi
+export PNR_REGION_RECORD="$out/regions.txt"
 
 # nextpnr stops with an error when a clock misses; its report is still written, so the
-# summary runs either way and the script then fails. The post-route script writes the
-# capture side of the hold check, which nextpnr itself prints only for violations.
+# summary runs either way and the script then fails. The post-route scripts write the
+# capture side of the hold check, which nextpnr itself prints only for violations, and the
+# routed netlist that tools/crossings.py reads.
 status=0
-HOLD_CAPTURE="$out/hold_capture.json" \
+HOLD_CAPTURE="$out/hold_capture.json" CROSSING_CAPTURE="$out/crossing_capture.json" \
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$netlist" \
   --lpf constraints/adc.lpf --lpf constraints/board.lpf \
-  --placer static --seed "$seed" "${region_options[@]}" \
-  --post-route flow/hold_capture.py \
+  --placer static --seed "$seed" --pre-place flow/preplace_regions.py \
+  --post-route flow/post_route.py \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/lawu_cdr_top.config" \
   --log "$out/pnr.log" > /dev/null 2>&1 || status=1
@@ -31,6 +29,12 @@ grep -E "^ERROR" "$out/pnr.log" | head -n 5 || true
 
 ${PYTHON:-python3} tools/timing_summary.py "$out/report.json" --markdown "$out/summary.md" \
   --hold-capture "$out/hold_capture.json" --log "$out/pnr.log" || status=1
+
+# Where the region cells landed; the bridge budget itself is judged by make io-check
+optional=()
+[ -n "${PNR_REGIONS:-}" ] && optional=(--optional)
+${PYTHON:-python3} flow/preplace_check.py "$out/routed.json" "${optional[@]}" > "$out/regions_check.md" || true
+cat "$out/regions_check.md"
 
 if [ -f "$out/lawu_cdr_top.config" ]; then
   ecppack --compress "$out/lawu_cdr_top.config" "$out/lawu_cdr_top.bit" || status=1

@@ -18,23 +18,38 @@ def main():
     parser.add_argument("placed_json", type=pathlib.Path)
     parser.add_argument("--regions", type=pathlib.Path, default=HERE / "preplace_regions.py")
     parser.add_argument("--top", default="lawu_cdr_top")
+    parser.add_argument("--optional", action="store_true",
+                        help="check the optional regions too (a run with PNR_REGIONS set)")
     args = parser.parse_args()
 
     if not args.placed_json.exists():
         print(f"FAIL: missing {args.placed_json}")
         return 1
-    regions = runpy.run_path(str(args.regions))["REGIONS"]
+    regions = runpy.run_path(str(args.regions))["active_regions"](args.optional)
     modules = json.loads(args.placed_json.read_text())["modules"]
     module = modules.get(args.top) or next(iter(modules.values()))
+    drivers = {}
+    for cell_name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = cell_name
 
     failures = []
     print("| Region | Rectangle | Cells | Outside | Landed in |")
     print("|---|---|---|---|---|")
-    for name, x0, y0, x1, y1, prefixes in regions:
+    for name, x0, y0, x1, y1, prefixes, pads in regions:
         inside = outside = 0
         xs, ys = [], []
+        pad_cells = set()
         for cell_name, cell in module["cells"].items():
-            if not cell_name.startswith(prefixes):
+            if cell["type"] == "TRELLIS_IO" and pads and cell_name.startswith(pads):
+                for port in ("I", "T"):
+                    for bit in cell["connections"].get(port, []):
+                        if bit in drivers:
+                            pad_cells.add(drivers[bit])
+        for cell_name, cell in module["cells"].items():
+            if not cell_name.startswith(prefixes) and cell_name not in pad_cells:
                 continue
             bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
             match = BEL.match(bel or "")

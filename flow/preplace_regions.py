@@ -1,33 +1,64 @@
-# Placement regions, run by nextpnr-ecp5 --pre-place (flow/pnr.sh with PNR_REGIONS set)
+# Placement regions, run by nextpnr-ecp5 --pre-place from flow/pnr.sh
 #
 # Each region is a rectangle of tiles (x and y inclusive, row 0 at the top of the device),
-# and every placed cell whose name starts with one of its prefixes is kept inside it. A cell
-# that matches several regions is kept in the first.
-# flow/preplace_check.py reads the routed design back against the same table.
+# and every placed cell whose name starts with one of its prefixes is kept inside it, as is
+# every cell driving a pad whose name starts with one of its pad prefixes. A cell that
+# matches several regions is kept in the first. Regions marked optional apply only when
+# PNR_REGIONS is set. flow/preplace_check.py reads the routed design back against the table.
 import os
 
+# The bridge's pins leave through a multiplexer on the registered usb_txe_n, so the pin
+# side must sit next to bank 3 (x 126, y 50 to 92) for the bridge timing budget. The placer
+# sees no I/O timing and put it 40 tiles away near the rest of the host path.
+#
 # The conditioning output, the level comparators of the lanes and the gather of the
-# look-ahead symbols form one cycle, so they share a box at the left edge of the lanes. The
-# box spans the multiplier rows 34 and 58 and the block RAM rows 46 and 70.
+# look-ahead symbols form one cycle, so they can share a box at the left edge of the lanes.
+# The box spans the multiplier rows 34 and 58 and the block RAM rows 46 and 70.
 REGIONS = [
+    ("bridge", 110, 46, 125, 95, ("u_host.u_usb_bridge.",),
+     ("usb_data[", "usb_wr_n", "usb_rd_n", "usb_oe_n"), False),
     ("front", 10, 30, 56, 80, ("u_conditioning.", "u_lanes.g_lane[", "u_lanes.later_",
-                               "u_lanes.decision", "u_lanes.decided")),
+                               "u_lanes.decision", "u_lanes.decided"), (), True),
 ]
+
+
+def active_regions(optional=None):
+    if optional is None:
+        optional = bool(os.environ.get("PNR_REGIONS"))
+    return [region[:7] for region in REGIONS if optional or not region[7]]
+
+
+def pad_drivers(context, pad_prefixes):
+    drivers = set()
+    for cell_name, cell in context.cells:
+        if cell.type != "TRELLIS_IO" or not cell_name.startswith(pad_prefixes):
+            continue
+        for port_name in ("I", "T"):
+            try:
+                net = cell.ports[port_name].net
+            except (KeyError, IndexError):
+                continue
+            if net is not None and net.driver.cell is not None:
+                drivers.add(net.driver.cell.name)
+    return drivers
 
 
 SCARCE = ("MULT18X18D", "DP16KD")
 
 
 def apply(context):
+    regions = active_regions()
     counts = {}
     types = {}
-    for name, x0, y0, x1, y1, prefixes in REGIONS:
+    drivers = {}
+    for name, x0, y0, x1, y1, prefixes, pads in regions:
         context.createRectangularRegion(name, x0, y0, x1, y1)
         counts[name] = 0
         types[name] = {kind: 0 for kind in SCARCE}
+        drivers[name] = pad_drivers(context, pads) if pads else set()
     for cell_name, cell in context.cells:
-        for name, x0, y0, x1, y1, prefixes in REGIONS:
-            if cell_name.startswith(prefixes):
+        for name, x0, y0, x1, y1, prefixes, pads in regions:
+            if cell_name.startswith(prefixes) or cell_name in drivers[name]:
                 context.constrainCellToRegion(cell_name, name)
                 counts[name] += 1
                 if cell.type in types[name]:
@@ -39,12 +70,12 @@ def apply(context):
         kind = context.getBelType(bel)
         if kind in sites:
             location = context.getBelLocation(bel)
-            for name, x0, y0, x1, y1, prefixes in REGIONS:
+            for name, x0, y0, x1, y1, prefixes, pads in regions:
                 if x0 <= location.x <= x1 and y0 <= location.y <= y1:
                     sites[kind][name] += 1
     lines = [f"{name}: {counts[name]} cells in x {x0}..{x1}, y {y0}..{y1}, "
              + ", ".join(f"{types[name][kind]} {kind} on {sites[kind][name]} sites" for kind in SCARCE)
-             for name, x0, y0, x1, y1, prefixes in REGIONS]
+             for name, x0, y0, x1, y1, prefixes, pads in regions]
     print("\n".join(lines))
     record = os.environ.get("PNR_REGION_RECORD")
     if record:
@@ -59,8 +90,8 @@ def apply(context):
     # RAMs than it has sites, so stop here instead. Cells of a region lying inside another
     # count against the outer one as well.
     short = []
-    for name, x0, y0, x1, y1, prefixes in REGIONS:
-        inner = [entry[0] for entry in REGIONS
+    for name, x0, y0, x1, y1, prefixes, pads in regions:
+        inner = [entry[0] for entry in regions
                  if x0 <= entry[1] and entry[3] <= x1 and y0 <= entry[2] and entry[4] <= y1]
         for kind in SCARCE:
             need = sum(types[other][kind] for other in inner)

@@ -59,8 +59,8 @@ module usb_bridge
 
   localparam int DEPTH = 1 << FIFO_ADDR_BITS;
 
-  logic        rxf_q, txe_q;
-  logic [15:0] data_q;
+  (* syn_useioff = 1 *) logic        rxf_q, txe_q;
+  (* syn_useioff = 1 *) logic [15:0] data_q;
   logic        read_edge_q;
   logic        word_valid;
   logic [1:0]  read_index;
@@ -179,6 +179,10 @@ module usb_bridge
     end
   end
 
+  // Every word is 16 bits wide. A register written only in its reset branch would become
+  // an undefined constant in synthesis and leave the pins undriven.
+  assign be_out = 2'b11;
+
   // Bus direction
   // A readout runs to its end across a link reset, because its own path is reset apart
   // from the link and would otherwise leave its words in the readout FIFO.
@@ -188,7 +192,6 @@ module usb_bridge
       rd_n   <= 1'b1;
       oe_n   <= 1'b1;
       drive  <= 1'b0;
-      be_out <= 2'b11;
     end else begin
       case (state)
         IDLE: begin

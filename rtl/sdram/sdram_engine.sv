@@ -339,7 +339,7 @@ module sdram_engine
 
         R_FINISH: begin
           if (!desc_final && desc_pending == '0)
-            record_state <= (own_end && halt_after) ? R_HALT : R_IDLE;
+            record_state <= record_state_t'((own_end && halt_after) ? R_HALT : R_IDLE);
         end
 
         // Entries up to the end of the record's trailer are dropped. A FIFO reset also
@@ -518,6 +518,7 @@ module sdram_engine
       dqm            <= '1;
       dq_oe          <= 1'b0;
     end else begin
+      cke        <= 1'b1;
       {cs_n, ras_n, cas_n, we_n} <= 4'b0111;  // NOP
       dqm        <= '0;
       dq_oe      <= 1'b0;
@@ -554,7 +555,7 @@ module sdram_engine
           endcase
           init_step <= init_step + 3'd1;
           state     <= S_WAIT;
-          wait_next <= init_step == 3'd3 ? S_IDLE : S_INIT;
+          wait_next <= command_state_t'(init_step == 3'd3 ? S_IDLE : S_INIT);
           if (init_step == 3'd3) initialized <= 1'b1;
         end
 
@@ -589,9 +590,9 @@ module sdram_engine
         end
 
         S_ISSUE: begin
-          if (job_refresh)  state <= open_valid ? S_PRECHARGE : S_REFRESH;
+          if (job_refresh)  state <= command_state_t'(open_valid ? S_PRECHARGE : S_REFRESH);
           else if (job_hit) state <= S_COLUMN;
-          else              state <= open_valid ? S_PRECHARGE : S_ACTIVATE;
+          else              state <= command_state_t'(open_valid ? S_PRECHARGE : S_ACTIVATE);
         end
 
         // Every precharge comes at least three cycles after the last write beat, which
@@ -602,7 +603,7 @@ module sdram_engine
           open_valid <= 1'b0;
           wait_count <= 4'(T_RP - 1);
           state      <= S_WAIT;
-          wait_next  <= job_refresh ? S_REFRESH : S_ACTIVATE;
+          wait_next  <= command_state_t'(job_refresh ? S_REFRESH : S_ACTIVATE);
         end
 
         S_REFRESH: begin

@@ -32,7 +32,8 @@ module sdram_io (
 );
 
   // Output and input registers
-  (* syn_useioff = 1 *) logic        cke_q, cs_n_q, ras_n_q, cas_n_q, we_n_q;
+  (* syn_useioff = 1 *) logic        cs_n_q, ras_n_q, cas_n_q, we_n_q;
+  logic        cke_q;
   (* syn_useioff = 1 *) logic [1:0]  ba_q;
   (* syn_useioff = 1 *) logic [12:0] addr_q;
   logic [3:0]  dqm_q;
@@ -42,7 +43,6 @@ module sdram_io (
   logic [31:0] dq_pad;
 
   always_ff @(posedge clk) begin
-    cke_q    <= cke;
     cs_n_q   <= cs_n;
     ras_n_q  <= ras_n;
     cas_n_q  <= cas_n;
@@ -72,6 +72,11 @@ module sdram_io (
   for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_dqm
     OFS1P3DX u_dqm (.D(dqm[byte_index]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(dqm_q[byte_index]));
   end
+
+  // Clock enable
+  // The controller holds CKE high, so an inferred register would become a constant in the
+  // fabric. The instance keeps it in the I/O cell, low from configuration to the first edge.
+  OFS1P3DX u_cke (.D(cke), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(cke_q));
 
   // Output enables
   // Synthesis would merge 32 inferred enable registers with the same input into one, which
