@@ -107,12 +107,14 @@ module flash_model #(
         ignore = 1'b1;
       end else if (command == READ_STATUS) begin
         start_output(status());
-      end else if (!(command inside {WRITE_ENABLE, WRITE_DISABLE, READ, PAGE_PROGRAM,
-                                     SECTOR_ERASE, BLOCK_ERASE})) begin
+      end else if (!(command == WRITE_ENABLE || command == WRITE_DISABLE || command == READ
+                     || command == PAGE_PROGRAM || command == SECTOR_ERASE
+                     || command == BLOCK_ERASE)) begin
         fail($sformatf("unknown command 0x%02x", command));
         ignore = 1'b1;
       end
-    end else if (index <= 3 && command inside {READ, PAGE_PROGRAM, SECTOR_ERASE, BLOCK_ERASE})
+    end else if (index <= 3 && (command == READ || command == PAGE_PROGRAM
+                                || command == SECTOR_ERASE || command == BLOCK_ERASE))
     begin
       address = {address[15:0], value};
       if (index == 3 && command == READ) begin
@@ -174,7 +176,7 @@ module flash_model #(
         busy_until = $time + PAGE_PROGRAM_TIME;
         programs++;
       end
-    end else if (command inside {SECTOR_ERASE, BLOCK_ERASE} && bit_count == 32) begin
+    end else if ((command == SECTOR_ERASE || command == BLOCK_ERASE) && bit_count == 32) begin
       if (!write_enable_latch) begin
         fail($sformatf("erase at 0x%06x without write enable", address));
       end else begin

@@ -58,19 +58,23 @@ module host_model #(
 
   // Outputs change OUTPUT_DELAY_PS after their cause. Each change is a process of its own
   // because an intra-assignment delay in Verilator can swallow a change that follows closely.
-  always @(usb_oe_n) begin
-    automatic logic drive = !usb_oe_n;
+  always @(usb_oe_n) drive_later(!usb_oe_n);
+
+  task automatic drive_later(input logic drive);
     fork
       begin
         #(OUTPUT_DELAY_PS);
         drive_data = drive;
       end
     join_none
-  end
+  endtask
 
   always @(posedge usb_clk) begin
-    logic read_word;
-    logic write_word;
+    logic        read_word;
+    logic        write_word;
+    logic        rxf_next;
+    logic        txe_next;
+    logic [15:0] data_next;
     read_word  = !usb_rxf_n && !usb_rd_n && !usb_oe_n;
     write_word = !usb_txe_n && !usb_wr_n;
 
@@ -80,20 +84,22 @@ module host_model #(
     // FPGA to bridge
     if (write_word) take_word(usb_data);
 
-    begin
-      automatic logic        rxf_next  = (to_fpga.size() == 0) || (random_permille() < rx_stall);
-      automatic logic        txe_next  = (random_permille() < tx_stall) || !usb_reset_n;
-      automatic logic [15:0] data_next = (to_fpga.size() > 0) ? to_fpga[0] : 16'h0000;
-      fork
-        begin
-          #(OUTPUT_DELAY_PS);
-          usb_rxf_n = rxf_next;
-          usb_txe_n = txe_next;
-          data_out  = data_next;
-        end
-      join_none
-    end
+    rxf_next  = (to_fpga.size() == 0) || (random_permille() < rx_stall);
+    txe_next  = (random_permille() < tx_stall) || !usb_reset_n;
+    data_next = (to_fpga.size() > 0) ? to_fpga[0] : 16'h0000;
+    outputs_later(rxf_next, txe_next, data_next);
   end
+
+  task automatic outputs_later(input logic rxf_next, input logic txe_next, input logic [15:0] data_next);
+    fork
+      begin
+        #(OUTPUT_DELAY_PS);
+        usb_rxf_n = rxf_next;
+        usb_txe_n = txe_next;
+        data_out  = data_next;
+      end
+    join_none
+  endtask
 
   // A readout response with status OK is a header, 512 words per page and a trailer.
   task automatic take_word(input logic [15:0] word);

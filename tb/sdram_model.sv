@@ -520,7 +520,8 @@ module sdram_model #(
   /* verilator lint_on ZERODLY */
 
   always @(posedge sdram_clk) begin
-    automatic longint now = longint'($time);
+    longint now;
+    now = longint'($time);
     if (last_edge_at >= 0) period_ps = now - last_edge_at;
     last_edge_at = now;
     dqm_seen[int'(edges % 16)] = sdram_dqm;

@@ -8,8 +8,7 @@
 // first. A readout is handed to the pin side as its response, and the next command waits
 // until the pin side has begun it.
 module bus_master
-  import lawu_pkg::*;
-  import host_pkg::*;
+  import lawu_pkg::*, host_pkg::*;
 (
   input  logic                      clk,
   input  logic                      rst_n,

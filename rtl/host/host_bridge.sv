@@ -1,8 +1,7 @@
 // Host path: bridge pins, the two command FIFOs, bus master, clk_reg registers, the
 // handshakes to clk_sample and clk_sdram and the SDRAM readout
 module host_bridge
-  import lawu_pkg::*;
-  import host_pkg::*;
+  import lawu_pkg::*, host_pkg::*;
 (
   input  logic                      clk_usb,
   input  logic                      clk_reg,

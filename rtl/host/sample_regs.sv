@@ -7,8 +7,7 @@
 // beside the output registers, which is refilled with the reset values after every reset.
 // Requests in the unit range go out on the unit port and are answered when a unit is ready.
 module sample_regs
-  import lawu_pkg::*;
-  import host_pkg::*;
+  import lawu_pkg::*, host_pkg::*;
 #(
   parameter int TABLE_READ_CYCLES = 4,
   parameter int UNIT_TIMEOUT_CYCLES = 64

@@ -453,12 +453,22 @@ module lane_array
   for (genvar l = 0; l < 16; l++) begin : g_gather
     localparam int OTHER = l >= 7 ? l - 7 : l + 25;
 
-    always_ff @(posedge clk)
-      for (int k = 0; k < 4; k++) begin
-        fraction_6[k][l] <= ({14{chosen[k][l + 9]}} & fraction_5[l + 9])
-                          | ({14{chosen[k][OTHER]}} & fraction_5[OTHER])
-                          | (l == 8 ? {14{chosen[k][32]}} & fraction_5[32] : 14'd0);
-      end
+    // Unrolled by hand, because Icarus takes no loop variable in front of a constant index
+    // of a packed array. The unrolled form elaborates exactly as the loop did.
+    always_ff @(posedge clk) begin
+      fraction_6[0][l] <= ({14{chosen[0][l + 9]}} & fraction_5[l + 9])
+                          | ({14{chosen[0][OTHER]}} & fraction_5[OTHER])
+                          | (l == 8 ? {14{chosen[0][32]}} & fraction_5[32] : 14'd0);
+      fraction_6[1][l] <= ({14{chosen[1][l + 9]}} & fraction_5[l + 9])
+                          | ({14{chosen[1][OTHER]}} & fraction_5[OTHER])
+                          | (l == 8 ? {14{chosen[1][32]}} & fraction_5[32] : 14'd0);
+      fraction_6[2][l] <= ({14{chosen[2][l + 9]}} & fraction_5[l + 9])
+                          | ({14{chosen[2][OTHER]}} & fraction_5[OTHER])
+                          | (l == 8 ? {14{chosen[2][32]}} & fraction_5[32] : 14'd0);
+      fraction_6[3][l] <= ({14{chosen[3][l + 9]}} & fraction_5[l + 9])
+                          | ({14{chosen[3][OTHER]}} & fraction_5[OTHER])
+                          | (l == 8 ? {14{chosen[3][32]}} & fraction_5[32] : 14'd0);
+    end
   end
 
   // Slots

@@ -127,7 +127,7 @@ module record_packer
     else        tag_filled <= {tag_filled[SLOT_LATENCY-2:0], 1'b1};
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     tag_line <= {tag_line[SLOT_LATENCY-2:0], bnd_tag};
     if (tag_filled[SLOT_LATENCY-1] && set_strobe && tag_line[SLOT_LATENCY-1] != set_tag)
       $error("record_packer: loop state of set %0d arrives with set %0d",

@@ -1,7 +1,6 @@
 // PAM4 acquisition and CDR emulation module, top level
 module lawu_cdr_top
-  import lawu_pkg::*;
-  import host_pkg::*;
+  import lawu_pkg::*, host_pkg::*;
 (
   // ADC
   input  logic        adc_dco,

@@ -1,0 +1,164 @@
+# Four-state run in Icarus
+
+The whole top is compiled by Icarus 13 (`iverilog -g2012`) together with the ECP5 primitive
+models in `sim/ecp5` and the board models of the top-level testbench, and run from power-up to a
+running loop. `tb/fourstate/fourstate_tb.sv` holds the board. It uses the pair skews, the
+stimulus and the loop registers of the `power_up_train` case, the same clock drifts and host
+stalls as the top-level cases, and this sequence:
+
+1. The reset pin is held low for 1 us, the PLL models lock and every domain reset is released.
+2. The capture unit trains the 33 pairs on its own, and the testbench polls STATUS until
+   `capture_valid` is set.
+3. The 55 loop registers are written over the bridge, then LOOP_CONTROL.run. The ADC stream
+   starts when `run` rises.
+4. The run ends 300 sets after the loop start.
+
+Every listed signal is checked for X and Z at every rising edge of its domain's clock, from the
+first edge after that domain's reset is released, until the end of the run. The first unknown
+bit stops the run with the signal, its value, the time and the cycle count since the release.
+
+## Running
+
+```
+make fourstate                                  # the run, then the planted register
+python3 tb/fourstate/run.py --build build/fourstate [--plant] [--sets 300] [--offset 0]
+```
+
+`run.py` writes everything into `build/fourstate/run/` (or `plant/`): the generated checker
+`fourstate_check.sv`, the settings files, `compile.log`, `sim.log` and `result.json`. It exits
+non-zero when Icarus is missing, the compile fails, the run hits its wall-time limit (1,200 s),
+a signal shows X or Z, training or the loop start is not reached, fewer than 300 sets follow the
+start, a domain is never released and checked, or the SDRAM or flash model counts an error after
+the SDRAM reset has been released. With `--plant` it exits non-zero unless an X is reported.
+
+## Signals
+
+`tb/fourstate/signals.txt` lists 151 signals by their path below the testbench, each with its
+domain. `run.py` refuses a list that leaves out an output or inout pin of `lawu_cdr_top`, or a
+net of the top whose name is `run` or ends in `_valid`, `_strobe`, `_en`, `_enable`, `_req` or
+`_request`, so the list follows the top when nets are added. The data buses are checked only
+while they are driven: `usb_data` and `usb_be` while `usb_drive` is set, `sdram_dq` while the
+output-enable registers of `sdram_io` are low, and `sample_request` while
+`sample_request_valid` is set.
+
+| Domain (reset) | Count | Signals |
+|---|---|---|
+| clk_reg (`rst_reg_n`) | 59 | pins `adc_spi_*`, `flash_cs_n`, `flash_mosi`, `led`, `flag_clock_loss`, `flag_over_rate`, `usb_reset_n`, `usb_wakeup_n`; the six reset requests and `abort_request`; `pll_locked`, `usb_pll_locked` and the four `*_in_reset`; capture control `train_start`, `auto_retrain`, `spi_host_start`, `spi_busy`, `capture_valid`, `clock_present`, `training_busy` and the three events; inside the capture unit `ddr_reset`, `eclk_stop`, the three side and merge toggles, `spi_train_start`, `spi_train_done`, `clock_return`, `drift_sync`; `ext_strobe`, `ext_write`, the snapshot and flash `wait` and `hit`; inside the bridge `command_pop`, `command_empty`, `response_push`, `response_ready`, `reg_strobe`, `reg_write` and the start, ready and done of both handshakes |
+| clk_usb (`rst_usb_n`) | 15 | pins `usb_rd_n`, `usb_wr_n`, `usb_oe_n`, `usb_data`, `usb_be`; `usb_drive`; inside the bridge `command_push`, `command_ready`, `response_pop`, `response_ready_usb`, `response_empty`, `stream_begin`, `stream_valid`, `readout_start`, `entry_valid` |
+| clk_sdram (`rst_sdram_n`) | 24 | pins `sdram_clk`, `sdram_cke`, `sdram_cs_n`, `sdram_ras_n`, `sdram_cas_n`, `sdram_we_n`, `sdram_ba`, `sdram_addr`, `sdram_dqm`, `sdram_dq`; the `dq_off_q` enables; `sdram_strobe`, `sdram_write`, `sdram_wait`, `sdram_hit`, `sdram_fifo_read`, `sdram_fifo_ready`, `writer_halt`, `readout_active`, `read_request`, `read_grant`, `read_valid`, and the bridge's `sdram_request_valid` and `sdram_answer` |
+| clk_sample (`rst_sample_n`) | 51 | capture left side and merge (`left_done`, `left_phase_ok`, `valid_enable`, the five FIFO controls, `merge_done`, `merge_ok`), `sample_valid`; `table_enable`, `table_write`, `sum_start`, `sum_done`, `cond_valid`, `source_valid`; `run`, `bnd_run`, `bnd_keep`, `set_strobe`, `set_ok`, `slot_valid`, `det_strobe`, `det_ok`, `pd_strobe`, `pd_hold`, `over_rate`, `holding`; `bsn_enabled`, the four block-start and sync flags; `unit_strobe`, `unit_write` and the `hit` and `ready` of the four units; `record_fifo_write`, `record_fifo_ready`, `record_fifo_full`, `readout_clear`; `sample_request_valid`, `sample_request`, `sample_answer` |
+| clk_capture_right (`rst_capture_right_n`) | 2 | `right_done`, `right_phase_ok` of the right capture side |
+
+## Cycle offset
+
+The offset is zero, so a domain's signals are checked from the first rising edge at which its
+reset is seen high. Every listed signal comes from a register with a reset or from logic behind
+such registers, so none needs a pipeline to flush. The crossing resets (bridge links,
+handshakes, record FIFO, capture sides) are released up to three cycles after their domain's
+reset, and their registers hold reset values until then. The run passes at zero, so no margin
+was added.
+
+A release only counts after the reset has been seen low. Before the first reset the inputs of
+the reset synchronizers are X in Icarus, and `if (!arst_n)` with an X input takes the release
+branch, so `rst_usb_n` went high at 45 ns before any reset had been applied. The device starts
+every register at its initial value from configuration, which Icarus does not model.
+
+## Results
+
+A working tree based on 5b13ce9 that holds the edits below, `make fourstate` under
+`/usr/bin/python3` on a shared machine (load about 20).
+
+| Item | Figure |
+|---|---|
+| Compile (`iverilog`) | 1 s |
+| Run (`vvp`) | 323 s wall for 223.8 us of simulated time |
+| Planted run | 8 s |
+| Reset pin released | 1.000 us |
+| Domain resets released | sdram 1.107 us, sample 1.127 us, capture_right 1.128 us, usb 1.155 us, reg 1.160 us |
+| Training done (STATUS.capture_valid read) | 208.06 us, PAIR_LOCK 0xFFFFFFFF |
+| Loop start (`run` rises) | 219.88 us |
+| Sets after the start | 301 |
+| Host commands | 146 issued, 146 answered |
+| Rising edges checked | reg 11,131, usb 22,261, sdram 29,689, sample 17,768, capture_right 17,768 |
+| X or Z found | none |
+| SDRAM and flash model errors after the reset | none (the SDRAM model's 3 come before it) |
+
+```
+fourstate: trained at 208060000 ps
+fourstate: PAIR_LOCK ffffffff status 0
+fourstate: loop start at 219884681 ps
+fourstate: end done at 223770000 ps, trained 1, loop start 219884681 ps, sets 301, host 146/146
+fourstate: sdram errors 3 before the reset 3, flash errors 0
+four-state run: 151 signals, offset 0 cycles, compile 1 s, run 323 s
+PASS
+```
+
+## Planted register
+
+`--plant` compiles a copy of `rtl/host/sample_regs.sv` in the build folder in place of the
+original. The copy lacks the line `run <= RST_LOOP_CONTROL[LOOP_CONTROL_RUN_LSB];` of the reset
+branch, so `run` has no reset. The check stops at the first sample-domain edge:
+
+```
+fourstate: X on dut.run = x at 1126692 ps, sample cycle 1 after its reset
+planted register: 151 signals, offset 0 cycles, compile 1 s, run 8 s
+PASS: the planted register was caught
+```
+
+The checks around the run failed on the way as well. The first run stopped on
+`X on dut.usb_rd_n at 45002 ps, usb cycle 1 after its reset`, before any reset had been applied
+(the cause is in the offset section above), and a later one ended with
+`testbench ended with bad_registers; the loop did not start` when the register file was read
+past its end. The list check reports `run` and `usb_data` when their lines are removed, a
+misspelt domain stops it with the line number, and the model check reports a log with two more
+SDRAM errors or one flash error.
+
+## Icarus changes
+
+Icarus 13 accepts the generated package as it is, because `tools/gen_formats.py` already writes
+the multi-register reset values as flat vectors. The generator is unchanged. These edits were
+needed, none of them in behaviour:
+
+| File | Change | Icarus message |
+|---|---|---|
+| `rtl/top/lawu_cdr_top.sv`, `rtl/host/host_bridge.sv`, `rtl/host/bus_master.sv`, `rtl/host/sample_regs.sv` | both package imports in one `import` | syntax error at the second `import` in a module header |
+| `rtl/lanes/lane_array.sv` | the four slots of the fraction gather unrolled inside the same `always_ff` | loop variable not allowed in a constant expression (`fraction_6[k][l]`, `chosen[k][l + 9]`) |
+| `rtl/sdram/sdram_engine.sv` | enum casts on five conditional state assignments | assignment requires an explicit cast |
+| `rtl/record/record_packer.sv` | the simulation-only tag check in `always` instead of `always_ff` | `$error` cannot be synthesized in an `always_ff` process |
+| `tb/host_model.sv` | the delayed output updates moved into two automatic tasks | overriding the default variable lifetime not supported |
+| `tb/sdram_model.sv` | `now` declared static in its `always` block | the same |
+| `tb/flash_model.sv` | `inside` written as equality tests | `inside` not supported |
+
+Icarus still prints 209 warnings that a constant select in an `always_*` process makes it
+sensitive to the whole vector (14 files, mostly the lanes). That costs run time, not results.
+The top-level testbench `tb/tb_top.sv` compiles with these edits but does not run in Icarus,
+because its script interpreter's string handling stops `vvp` at time 0
+(`%cmp/u operand width mismatch`), so the four-state run has its own sequence.
+
+The edits leave the synthesized design unchanged. The RTLIL of the whole top straight after
+`read_slang` is identical to that of 5b13ce9 apart from source locations, and the whole `stat`
+output of `flow/synth.sh` is the same, wire counts included. The first form of the lane fix, a generate loop over the slots, gave the
+same logic in a different order, and `abc9` came out 14 LUTs smaller.
+
+| Cell | 5b13ce9 | With the edits | First lane fix |
+|---|---|---|---|
+| LUT4 | 41,446 | 41,446 | 41,432 |
+| CCU2C | 7,214 | 7,214 | 7,206 |
+| TRELLIS_FF | 34,808 | 34,808 | 34,808 |
+| DP16KD | 99 | 99 | 99 |
+| MULT18X18D | 79 | 79 | 79 |
+| TRELLIS_DPR16X4 | 119 | 119 | 119 |
+
+The Verilator testbench passes `power_up_train` and `p4_ssc` with the edits, the lane unit
+tests pass (19 of 19), and `flow/lint.sh` and `tools/gen_formats.py --check` pass.
+
+## Not covered
+
+Only the power-up release of each domain is checked. A reset of one domain alone in mid-traffic
+runs only in the Verilator cases. Signals are sampled at rising edges, so the DDR and
+negative-edge paths inside the capture sides and the SDRAM clock output are seen only there.
+Data that travels without a reset (samples, phases, register read data) may be X and is not
+checked, and the bit-exact comparison with the model is left to the Verilator testbench. Before
+the first reset the SDRAM pins are X, and the SDRAM model counts three errors at 143.7 ns for
+them (power-up wait, initialization order, burst terminate), which the run leaves out. Levels
+during a reset are not checked either.
