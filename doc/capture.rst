@@ -315,6 +315,116 @@ previous one, inside the cycle and from sample 15 to sample 0 of the next cycle,
 alignment to 16 checked as well, and it took the merge engine from 354 to 196 LUT4 with
 the carries counted as two.
 
+Input timing budget
+-------------------
+
+Each data pair is sampled by its own IDDRX2F on both edges of its side's edge clock, after a
+DELAYF that training sets. The forwarded clock has its edges in the middle of the bits, but
+we do not rely on that. Training measures every pair's eye in taps and puts the sampling
+point in its middle, so a static offset between a pair and its edge clock costs nothing as
+long as the delay line can reach it. Only what moves or blurs the edges closes the eye.
+
+The edge clocks take these routes in the routed design (``make io-check`` lists every pin's
+cell and clocks). nextpnr times neither route, so their insertion delays are not known, but
+they are static and training takes them out.
+
+=====  ====================================================  ============  =====================
+Side   Route of ``adc_dco``                                  Pairs         SCLK
+=====  ====================================================  ============  =====================
+left   G3 (PCLKT7_1), ECLKSYNCB of bank 7, edge clock of     16 and frame  left CLKDIVF,
+       banks 7 and 6                                                       ``clk_sample``
+right  G3, ECLKBRIDGECS, the bridge's ECLKSYNCB, edge        16            right CLKDIVF,
+       clock of bank 2                                                     ``clk_capture_right``
+=====  ====================================================  ============  =====================
+
+The figures are below. Database figures are the speed-8 entries of the Trellis timing
+database. The pin window is the data sheet's figure for a centered GDDRX2 receiver at 400
+MHz, as the ECP5 and ECP5-5G High-Speed I/O Interface technical note quotes it (Receive
+Centered Interface). We take it to contain the IDDRX2F setup and hold and the edge clock
+tree of the left side's route. The Trellis database has no DELAYF entry and we found no
+document that gives the step, so the 25 ps of the simulation model is assumed.
+
+=====================================================  ======================  ==========================================
+Item                                                   Value                   Source
+=====================================================  ======================  ==========================================
+bit time at 320 Mb/s                                   3,125 ps
+IDDRX2F setup, hold (DI to ECLK)                       284, 98 ps              database, ``IOLOGIC:MODE=IDDRX2F``
+ECLK pulse width, minimum                              1,250 ps                database, same entry
+LVDS input buffer                                      437 ps                  database, ``PIO:IOTYPE=LVDS``
+sampling window at the pins, setup and hold            320, 320 ps             data sheet, through the technical note
+DELAYF step and range                                  25 ps, 128 taps         assumed
+ADC data to DCO skew, static                           plus or minus 200 ps    assumed
+ADC skew drift after training                          plus or minus 50 ps     assumed
+ADC data jitter against DCO, peak to peak              100 ps                  assumed
+DCO duty cycle                                         48 to 52%               assumed
+board skew, pair to pair and pair to clock             plus or minus 100 ps    assumed
+ISI and crosstalk on the board, peak to peak           50 ps                   assumed
+extra jitter of the bridge route, right side           30 ps                   assumed
+drift of the bridge route against the data, right      50 ps                   assumed
+=====================================================  ======================  ==========================================
+
+The static terms need only range. The ADC and board skews, the buffer and the two clock
+routes add a fixed offset to each pair, and 128 taps of 25 ps (3,200 ps) span more than one
+bit, so every offset can be reached modulo a bit, and the word alignment takes care of whole
+bits. This holds for any step of at least 3,125 / 128 = 24.4 ps. With a smaller step some
+pairs would see only part of their eye.
+
+The eye that training sees is the bit less everything that moves an edge from one word to
+the next. On the left that is 100 ps of ADC jitter, 125 ps from the duty cycle (a 52% high
+time moves the bits sampled on falling edges by 0.02 x 6,250 ps against the others, and one
+tap serves both), 50 ps of ISI and the 640 ps window, 915 ps in all. The right side adds the
+bridge's 30 ps.
+
+=======================================  ===============  ===============
+Step                                     Left             Right
+=======================================  ===============  ===============
+eye seen by training                     2,210 ps (88)    2,180 ps (87)
+less the 8 taps that training needs      2,010 ps (80)    1,980 ps (79)
+half the eye after centering             1,105 ps         1,090 ps
+less half a tap                          1,092 ps         1,077 ps
+less drift after training                1,042 ps         977 ps
+=======================================  ===============  ===============
+
+Tap counts are in parentheses. The last row is the operating margin on each side of the
+sampling point. The second row is how much more the unknown terms could close the eye
+before a pair fails training, about two thirds of a bit. The ECLK half period of
+3,125 ps is well above the 1,250 ps minimum.
+
+The eye straddling the end of the tap range is the worst case (Eye search). The pair then
+keeps the longer visible part, at least half the eye, and its margin to the nearer edge is
+half of that part. On the left that is 2,210 / 4 = 552 ps, or 490 ps after the half tap and
+the drift, and on the right 545 ps and 432 ps. The unit testbench drives skews spread over
+900 ps with 80 ps of peak-to-peak jitter, well inside these figures.
+
+ADC control SPI
+~~~~~~~~~~~~~~~
+
+The SPI runs at clk_reg / 8, so SCLK has a period of 160 ns. ``adc_spi_mosi`` changes with
+the falling SCLK edge and the ADC takes it on the rising edge 80 ns later, which leaves
+about 80 ns of setup and of hold at the ADC, because the three outputs come from fabric
+flip-flops of one clock with routed clock-to-pin times of 4.02 to 4.12 ns.
+``adc_spi_cs_n`` falls 80 ns before the first rising edge.
+
+The read side is the tight one. The ADC drives ``adc_spi_miso`` after the falling SCLK edge,
+and the first synchronizer flip-flop samples it two clk_reg cycles (40 ns) after the edge
+that lowered SCLK. The ADC's output delay is assumed at 20 ns.
+
+=================================================  ========  ==========================
+Item                                               ns        Source
+=================================================  ========  ==========================
+clk_reg edge to the ``adc_spi_sclk`` buffer         4.02      routed, committed seed
+LVCMOS25 output buffer                             1.77      database
+slow slew rate, extra                              2.0       assumed
+board, both ways                                   1.0       assumed
+ADC output delay after SCLK falls                  20.0      assumed
+LVCMOS25 input buffer                              0.88      database
+``adc_spi_miso`` buffer to the first flip-flop      3.28      routed, committed seed
+total against 40 ns                                32.95
+=================================================  ========  ==========================
+
+That leaves 7.05 ns. A bit later than 40 ns would be taken one SPI bit late, so an ADC with an
+output delay above 27 ns needs the sampling moved one clk_reg cycle later.
+
 Timing budget of a retrain
 --------------------------
 
