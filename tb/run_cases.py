@@ -24,11 +24,15 @@ from lawu import hist, profile  # noqa: E402
 # LAWU_TB_BUILD moves the build and case folders, so that two runs can share a tree
 BUILD = pathlib.Path(os.environ.get("LAWU_TB_BUILD", ROOT / "build" / "tb")).resolve()
 BINARY = BUILD / "obj" / "tb_top"
+COVERAGE = False
 CASES = ROOT / "tests" / "cases"
 
-CASE_NAMES = ["power_up_train", "right_phase_sweep", "p4_ssc", "tx_fast_100ppm", "baud80_ssc",
-              "lane_offsets", "clock_stop", "reset_each_domain", "reset_phase_sweep", "table_toggle",
-              "acquire_offset", "pair_skew_wrap", "record_readout", "profile_ssc", "reset_record_readout"]
+# Longest first, so that the last cases to start are short ones
+CASE_NAMES = ["reset_phase_sweep_0", "reset_phase_sweep_1", "reset_phase_sweep_2", "reset_phase_sweep_3",
+              "right_phase_sweep", "reset_each_domain", "clock_stop", "record_readout", "reset_record_readout",
+              "profile_ssc", "power_up_train", "p4_ssc", "tx_fast_100ppm", "baud80_ssc", "lane_offsets",
+              "levels_b3p4", "levels_bm0p6", "levels_p16", "register_sweep", "p_clamp", "train_fail",
+              "record_clock_loss", "record_slips", "table_toggle", "acquire_offset", "pair_skew_wrap"]
 QUICK = ["power_up_train"]
 
 REG = {name: entry["addr"] for name, entry in formats.REGISTERS.items()}
@@ -39,6 +43,11 @@ OK, RESET, CLOCK_ABSENT, NO_UNIT, BAD_OPCODE = range(5)
 LOOP_REGISTERS = ["P_INIT", "B_INIT", "PHASE_GAIN", "FREQ_GAIN", "RAMP_GAIN", "LEVEL_SHIFT",
                   "LEVEL_INIT", "CLASS_WEIGHT", "LANE_OFFSET", "LANE_GAIN", "SUM_INTERVAL"]
 BRIDGE_DELAY_PS = 900
+LEVEL_CASES = ("lane_offsets", "levels_b3p4", "levels_bm0p6", "levels_p16")
+RESET_CASES = ("reset_each_domain", "reset_phase_sweep_0", "reset_phase_sweep_1", "reset_phase_sweep_2",
+               "reset_phase_sweep_3")
+# B stands at or above 16 in one set of every few hundred at 80 MBd, so the reads are many.
+NCO_B_READS = 512
 TRAIN_TIMEOUT_US = 1500
 RETRAIN_LIMIT_US = 1000
 
@@ -56,6 +65,14 @@ def rtl_sources():
     return packages + others + models + bench
 
 
+def use_coverage():
+    """Move the build and case folders to build/tb/coverage for the line-coverage binary."""
+    global BUILD, BINARY, COVERAGE
+    BUILD = BUILD / "coverage"
+    BINARY = BUILD / "obj" / "tb_top"
+    COVERAGE = True
+
+
 def build(jobs):
     """Verilate the testbench into build/tb/obj; returns an error text or None."""
     if shutil.which("verilator") is None:
@@ -65,6 +82,8 @@ def build(jobs):
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "-Wno-MULTIDRIVEN",
                "--top-module", "tb_top", "-I" + str(ROOT / "tb"), "-Mdir", str(BUILD / "obj"),
                "-o", "tb_top", "--build-jobs", str(jobs)] + [str(p) for p in rtl_sources()]
+    if COVERAGE:
+        command.insert(2, "--coverage-line")
     with open(BUILD / "build.log", "w") as log:
         done = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=BUILD)
     if done.returncode != 0 or not BINARY.exists():
@@ -186,9 +205,78 @@ def unit_step(script, event):
         script.read("RECORD_STATUS", mask=0x3, values=[1, 2])
     elif action == "record_stop":
         script.write("RECORD_CONTROL", 2)
+    elif action == "lane_sums":
+        done = 1 << formats.REGISTERS["SUM_CONTROL"]["fields"]["done"][0]
+        script.write("SUM_INTERVAL", event["interval"])
+        script.write("SUM_CONTROL", 1)
+        script.add(f"poll {REG['SUM_CONTROL']:04x} {done:x} {done:x} 100")
+        for lane in range(16):
+            script.read(REG["MEAN_SUM"] + lane, record=f"mean_sum:{lane}")
+            script.read(REG["POWER_SUM_LOW"] + lane, record=f"power_low:{lane}")
+            script.read(REG["POWER_SUM_HIGH"] + lane, record=f"power_high:{lane}")
+        script.write("SUM_INTERVAL", 0)
+        script.write("SUM_CONTROL", 1)
+        script.add(f"poll {REG['SUM_CONTROL']:04x} {done:x} {done:x} 20")
+        script.read("MEAN_SUM", value=0)
+        script.read(REG["POWER_SUM_HIGH"] + 15, value=0)
+        script.read("SUM_INTERVAL", value=0)
+    elif action == "adc_spi":
+        # The second frame waits in the bus master until the first has left.
+        busy = 1 << formats.REGISTERS["ADC_SPI"]["fields"]["busy"][0]
+        script.write("ADC_SPI", 0x2000 | event["value"])
+        script.write("ADC_SPI", 0xA000)
+        script.read("ADC_SPI", mask=busy, value=busy)
+        script.add(f"poll {REG['ADC_SPI']:04x} {busy:x} 0 20")
+        script.read("ADC_SPI", mask=0xFF, value=event["value"])
+    elif action == "record_cancel":
+        script.write("RECORD_CONTROL", 1)
+        script.read("RECORD_STATUS", mask=0x3, value=1)
+        script.write("RECORD_CONTROL", 2)
+        script.read("RECORD_STATUS", mask=0x3, value=0)
+        script.read("NCO_P", model="nco_p")
+        script.read("NCO_R", model="nco_r")
+        script.read("CROSS_COUNT", model="cross_count")
+        script.read("MISS_COUNT", model="miss_count")
+    elif action == "record_ended":
+        script.add(f"poll {REG['RECORD_STATUS']:04x} 3 3 200")
+        script.read("RECORD_STATUS", mask=0xF03, value=(event["reason"] << 8) | 3)
+        script.read(REG["RECORD_DESCRIPTOR"] + 2, value=event["reason"])
+        script.read(REG["RECORD_DESCRIPTOR"], value=RECORD_MAGIC)
     else:
         raise ValueError(f"unknown action {action}")
     script.add("sync 100")
+
+
+UNMAPPED = (0x000B, 0x0FFF, 0x1007, 0x12FF, 0x1300, 0x1FFF, 0x2002, 0x2FFE, 0x3000, 0xFFFF)
+# The table is left to table_toggle, which writes and reads it
+SWEEP_SKIP = ("TABLE",)
+
+
+def register_sweep(script):
+    """Every register read once, read-only registers written, unmapped addresses and opcodes."""
+    for name, entry in formats.REGISTERS.items():
+        if name in SWEEP_SKIP:
+            continue
+        for index in sorted({0, entry.get("count", 1) - 1}):
+            if entry["access"] == "wo":
+                script.read(entry["addr"] + index, value=0)
+            elif name in ("ID", "VERSION"):
+                script.read(entry["addr"], value=entry["reset"][0])
+            else:
+                script.read(entry["addr"] + index)
+    for name, entry in formats.REGISTERS.items():
+        if entry["access"] == "ro":
+            script.write(entry["addr"] + entry.get("count", 1) - 1, 0xFFFFFFFF)
+    for name in ("ID", "VERSION", "NCO_STATUS", "SDRAM_STATUS"):
+        script.read(name, **({"value": formats.REGISTERS[name]["reset"][0]} if name in ("ID", "VERSION") else {}))
+    for address in UNMAPPED:
+        script.read(address, status=[NO_UNIT], value=0)
+        script.write(address, 0x5A5A5A5A, status=[NO_UNIT])
+    for opcode in (0, 5, 15):
+        script.add(f"op {opcode:x} {REG['ID']:04x} 00000000", status=[BAD_OPCODE], value=0)
+    for name in ("HIST_ADDR", "SNAPSHOT_ADDR", "PROFILE_ADDR"):
+        script.write(name, 0x155)
+        script.read(name, value=0x155)
 
 
 def closing_unit_reads(script, events):
@@ -311,6 +399,19 @@ def after_step(script, step):
         script.read("RECORD_STATUS", mask=0xF03, value=(RECORD_STOP << 8) | 3)
         read_record_registers(script, "idle")
         script.read("SDRAM_STATUS", mask=0xF, value=0x1)
+    elif action == "register_sweep":
+        register_sweep(script)
+    elif action == "record_sample_reset":
+        # The writer must end the record itself when clk_sample is reset under it
+        script.write("RECORD_CONTROL", 1)
+        script.add(f"delay {int(step['blocks'] * formats.CYCLES_PER_BLOCK * 12.5)}")
+        script.add("mark reset_sample")
+        script.write("RESET_CONTROL", 1 << formats.REGISTERS["RESET_CONTROL"]["fields"]["sample"][0])
+        script.add("sync 200")
+        script.add("delay 2000")
+        script.read(REG["RECORD_DESCRIPTOR"] + 2, value=RECORD_RESET)
+        script.read("SDRAM_STATUS", mask=0x1, value=1)
+        script.add("mark reset_sample_done")
     elif action == "flash":
         address, count, other = step["address"], step["bytes"], step["other"]
         sector = address & ~0xFFF
@@ -356,7 +457,8 @@ def make_script(name, case):
     script.add("drift ref 2000 1500 250")
     script.add("drift usb -3000 1000 170")
     script.add("drift adc 1500 2000 310")
-    script.add("jitter 10")
+    train_fail = case.get("train_fail")
+    script.add(f"jitter {train_fail['jitter_ps'] if train_fail else 10}")
     script.add(f"clock_delay {max(0, -min(skews))}")
     for pair, skew in enumerate(skews):
         script.add(f"skew {pair} {skew}")
@@ -369,7 +471,18 @@ def make_script(name, case):
     script.add("adc_start 0")
     script.add("reset_pin 1000")
 
-    # Power-up training
+    # Power-up training, after a failed one when the case asks for it
+    if train_fail:
+        failed = status_mask("training_failed")
+        script.add(f"poll {REG['STATUS']:04x} {failed:x} {failed:x} {TRAIN_TIMEOUT_US}")
+        script.add("mark training_failed")
+        script.read("STATUS", mask=status_mask("capture_valid", "training_busy"), value=0)
+        script.read("FLAGS", mask=0x4, value=0x4)
+        script.read("PAIR_LOCK", record="failed_pair_lock")
+        script.add("jitter 10")
+        script.write("FLAGS", 0x4)
+        script.write("CONTROL", 0x3)
+        script.read("CONTROL", value=0x2)
     wait_trained(script)
     script.read("ID", value=formats.REGISTERS["ID"]["reset"][0])
     script.read("PAIR_LOCK", value=0xFFFFFFFF)
@@ -487,11 +600,18 @@ def make_script(name, case):
             unit_step(script, event)
 
     # End of the stream and the closing reads
-    if name == "lane_offsets":
+    if name in LEVEL_CASES:
         script.add(f"wait_stream {n_cycles - 600} 4000")
         for lane in range(16):
             for symbol in range(4):
-                script.read(REG["LEVEL"] + 4 * lane + symbol, model=f"level:{lane}:{symbol}")
+                script.read(REG["LEVEL"] + 4 * lane + symbol, model=f"level:{lane}:{symbol}",
+                            record=f"level:{lane}:{symbol}")
+    if name == "baud80_ssc":
+        script.add("wait_stream 600 4000")
+        for index in range(NCO_B_READS):
+            script.read("NCO_B", model="nco_b", record=f"nco_b:{index}")
+            if index % 16 == 15:
+                script.add("sync 100")
     script.add(f"wait_stream {n_cycles} 4000")
     script.add("mark stream_end")
     script.read("SLIP_COUNT", model="slip_count")
@@ -622,6 +742,16 @@ def model_value(report, trace, name, start_ps, stop_ps):
                 values.add(int(result.defer_count[n]))
             elif name == "over_rate_bit":
                 values.add(4 if result.over_rate[n] else 0)
+            elif name == "nco_b":
+                values.add((int(result.B[n]) >> 2) & 0xFFFFFFFF)
+            elif name == "nco_p":
+                values.add(int(result.P[n]) & 0xFFFFFFFF)
+            elif name == "nco_r":
+                values.add(int(result.R[n]) & 0xFFFFFFFF)
+            elif name == "cross_count":
+                values.add(int(result.cross_count[n]) & 0xFFFFFFFF)
+            elif name == "miss_count":
+                values.add(int(result.miss_count[n]) & 0xFFFFFFFF)
             elif name.startswith("level:"):
                 _, lane, symbol = name.split(":")
                 snapshot = result.level_snapshots[n] if len(result.level_snapshots) > n else result.levels
@@ -662,7 +792,7 @@ def case_problems(name, case, report, recorded, events, responses):
     for time_ps, fields in events:
         if fields[0] == "pin":
             pins[fields[1]] = fields[2]
-    if name not in ("reset_each_domain", "reset_phase_sweep"):
+    if name not in RESET_CASES:
         problems += lock_problems(report, name)
     if name == "tx_fast_100ppm":
         if report.figures.get("slips", 0) == 0:
@@ -672,7 +802,7 @@ def case_problems(name, case, report, recorded, events, responses):
         if pins.get("flag_over_rate") != "1":
             problems.append("tx_fast_100ppm: flag_over_rate pin not set")
     else:
-        if name not in ("baud80_ssc",) and recorded.get("flags", 0) & 0x2:
+        if name not in ("baud80_ssc", "record_slips") and recorded.get("flags", 0) & 0x2:
             problems.append(f"{name}: FLAGS.over_rate set")
     if name == "clock_stop":
         if not recorded.get("flags", 0) & 0x1:
@@ -690,7 +820,7 @@ def case_problems(name, case, report, recorded, events, responses):
                 report.figures["retrain_us"] = round((later[0] - back) / 1e6, 1)
                 if later[0] - back > RETRAIN_LIMIT_US * 1_000_000:
                     problems.append(f"clock_stop: retrain took {(later[0] - back) / 1e6:.1f} us")
-    if name in ("reset_each_domain", "reset_phase_sweep", "reset_record_readout"):
+    if name in RESET_CASES + ("reset_record_readout",):
         # How soon after each reset ends the next command was answered
         gaps = []
         for index, (time_ps, fields) in enumerate(events):
@@ -706,15 +836,29 @@ def case_problems(name, case, report, recorded, events, responses):
             if answered:
                 gaps.append(round((answered[0] - release) / 1000.0))
         report.figures["first_answer_after_release_ns"] = gaps
-    if name == "lane_offsets":
+    if name in LEVEL_CASES:
         init = formats.REGISTERS["LEVEL_INIT"]["reset"]
         if report.results:
             levels = report.results[-1][1].levels
             stuck = [f"lane {lane} symbol {symbol}" for lane in range(16) for symbol in range(4)
                      if levels[lane][symbol] == init[symbol]]
             if stuck:
-                problems.append(f"lane_offsets: levels never updated in the model run: {', '.join(stuck[:6])}"
+                problems.append(f"{name}: levels never updated in the model run: {', '.join(stuck[:6])}"
                                 + (f" and {len(stuck) - 6} more" if len(stuck) > 6 else ""))
+        read = {key: value for key, value in recorded.items() if key.startswith("level:")}
+        stuck = [key for key, value in read.items()
+                 if value == init[int(key.split(":")[2])] & 0xFFFFFFFF]
+        if len(read) != 64:
+            problems.append(f"{name}: {len(read)} of the 64 LEVEL reads answered")
+        elif stuck:
+            problems.append(f"{name}: LEVEL read at LEVEL_INIT for {', '.join(stuck[:6])}")
+    if name == "baud80_ssc":
+        # a read at or above 16.0 in Q.25 is the one that a 32-bit Q.27 register would wrap
+        high = [value for key, value in recorded.items() if key.startswith("nco_b:")
+                and value < 0x80000000 and value >= 16 << 25]
+        report.figures["nco_b_reads_at_16"] = len(high)
+        if not high:
+            problems.append("baud80_ssc: no NCO_B read caught B at or above 16")
     return problems
 
 
@@ -1033,6 +1177,13 @@ def record_problems(trace, report, recorded, words, label, stopped):
             end_bsn_low=end_bsn, end_bsn_high=end_bsn >> 32)
         if not slips:
             problems += descriptor_problems(words, label, slip_bsn_low=-1, slip_bsn_high=-1)
+        else:
+            first_slip = n + int(np.flatnonzero(np.diff(result.slip_count[n - 1:end]) > 0)[0]) if n else \
+                int(np.flatnonzero(np.diff(result.slip_count[:end], prepend=0) > 0)[0])
+            slip_bsn = start_bsn + (first_slip - n) // formats.CYCLES_PER_BLOCK
+            problems += descriptor_problems(words, label, slip_bsn_low=slip_bsn & 0xFFFFFFFF,
+                                            slip_bsn_high=slip_bsn >> 32)
+        recorded[f"{label}_slips"] = slips
         end_register = recorded.get(f"{prefix}_end_bsn_low", 0) | recorded.get(f"{prefix}_end_bsn_high", 0) << 32
         if end_register != end_bsn:
             problems.append(f"{label}: RECORD_END_BSN {end_register:#x}, expected {end_bsn:#x}")
@@ -1062,11 +1213,39 @@ def record_problems(trace, report, recorded, words, label, stopped):
     return problems
 
 
+def sums_problems(case, trace, recorded, events, figures):
+    """MEAN_SUM and POWER_SUM of every lane equal datapath.sums over an interval that starts
+    within 400 cycles of the SUM_CONTROL write."""
+    interval = next(event["interval"] for event in case["events"] if event["action"] == "lane_sums")
+    marks = [t for t, f in events if f[:2] == ["mark", "lane_sums"]]
+    if not marks:
+        return ["sums: the lane_sums step never ran"]
+    try:
+        mean = [recorded[f"mean_sum:{lane}"] for lane in range(16)]
+        power = [recorded[f"power_low:{lane}"] | (recorded[f"power_high:{lane}"] & 0xFFFF) << 32
+                 for lane in range(16)]
+    except KeyError as missing:
+        return [f"sums: no answer to the read of {missing}"]
+    mean = [value - (1 << 32) if value >> 31 else value for value in mean]
+    cond = trace["cond_sample"]
+    valid = trace["cond_valid"] == 1
+    first = trace_row(trace, marks[0])
+    length = interval * formats.CYCLES_PER_BLOCK
+    for start in range(first, min(first + 400, len(cond) - length)):
+        if datapath.sums(cond, valid, start, interval) == (mean, power):
+            figures["sums_start_after_mark"] = start - first
+            return []
+    return [f"sums: no interval of {interval} blocks within 400 cycles of the start gives the "
+            f"MEAN_SUM and POWER_SUM read (lane 0 read {mean[0]}, {power[0]})"]
+
+
 def unit_problems(name, case, report, trace, recorded, events, commands, responses, readouts, expect,
                   figures):
     """Checks of the new units for the cases that reach them."""
     problems = bsn_problems(case, trace, figures)
     actions = {event["action"] for event in case["events"]}
+    if "lane_sums" in actions:
+        problems += sums_problems(case, trace, recorded, events, figures)
     if any(event["action"] == "profile_enable" and "periods" in event for event in case["events"]):
         problems += profile_problems(case, trace, report, recorded, figures)
     if not case.get("after_stream"):
@@ -1077,7 +1256,7 @@ def unit_problems(name, case, report, trace, recorded, events, commands, respons
         problems += snapshot_problems(case, trace, recorded, commands, responses, figures)
     if "hist_gate" in actions:
         problems += hist_problems(case, trace, report, recorded, commands, responses, figures)
-    if name == "record_readout":
+    if name in ("record_readout", "record_slips"):
         rule, first = by_label.get("record", (None, None))
         if first is None:
             return problems + ["record: no readout from word 0"]
@@ -1097,7 +1276,10 @@ def unit_problems(name, case, report, trace, recorded, events, commands, respons
             problems.append(f"record: RECORD_WORDS {recorded.get('record_words')} for "
                             f"{recorded.get('record_record_blocks')} blocks")
         figures["record_blocks"] = recorded.get("record_record_blocks")
+        figures["record_slips"] = recorded.get("record_slips")
         figures["sdram_status"] = sdram_status
+        if name == "record_slips" and not recorded.get("record_slips"):
+            problems.append("record_slips: the model makes no slip during the record")
     if name == "reset_record_readout":
         problems += reset_readout_problems(trace, report, recorded, events, by_label, figures)
     return problems
@@ -1210,6 +1392,8 @@ def run_case(name, timeout_s, folder=None):
         command = [str(BINARY), f"+script={folder / 'script.txt'}", f"+trace={folder / 'trace.txt'}",
                    f"+log={folder / 'events.log'}", f"+stimulus={case_dir / 'stimulus.hex'}",
                    f"+length={len(stimulus)}", "+timeout_us=6000"]
+        if COVERAGE:
+            command.append(f"+verilator+coverage+file+{folder / 'coverage.dat'}")
         try:
             with open(folder / "sim.log", "w") as log:
                 done = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=folder,
@@ -1304,10 +1488,17 @@ def main():
     parser.add_argument("-j", "--jobs", type=int, default=4, help="cases run at once, at most 8")
     parser.add_argument("--quick", action="store_true", help=f"run only {', '.join(QUICK)}")
     parser.add_argument("--no-build", action="store_true", help="use the binary already built")
-    parser.add_argument("--timeout", type=int, default=900, help="wall-clock limit per case in seconds")
+    parser.add_argument("--timeout", type=int, help="wall-clock limit per case in seconds (900, or 2400 "
+                        "with --coverage)")
+    parser.add_argument("--coverage", action="store_true",
+                        help="build with line coverage into build/tb/coverage and write coverage.dat per case")
     parser.add_argument("--judge", type=pathlib.Path, metavar="FOLDER",
                         help="judge the outputs of one case in FOLDER again without simulating")
     args = parser.parse_args()
+    if args.coverage:
+        use_coverage()
+    if args.timeout is None:
+        args.timeout = 2400 if args.coverage else 900
     if args.judge:
         if len(args.cases) != 1:
             print("--judge takes exactly one case name")

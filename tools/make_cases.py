@@ -41,6 +41,7 @@ def restarts_loop(event):
 class Part:
     signal: SignalConfig
     phase_error_ui: float = 0.0
+    registers: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -53,6 +54,7 @@ class Case:
     table: SignalConfig | None = None
     notes: list = field(default_factory=list)
     after: list = field(default_factory=list)
+    train_fail: dict | None = None
 
 
 # Signals
@@ -64,12 +66,34 @@ def pam4(**settings):
     return SignalConfig(**base)
 
 
-def phase_sweep(first, spacing, steps=8):
+def phase_sweep(first, spacing, steps=8, phases=None):
+    phases = range(steps) if phases is None else phases
     return [
-        {"cycle": first + spacing * k, "action": "right_phase", "phase_fraction": k / steps,
+        {"cycle": first + spacing * index, "action": "right_phase", "phase_fraction": k / steps,
          "phase_ps": CYCLE_PS * k / steps}
-        for k in range(steps)
+        for index, k in enumerate(phases)
     ]
+
+
+def reset_sweep_part(number, phases):
+    """Part of the reset sweep: at each of its right-clock phases, a clk_sample and a
+    clk_capture_right reset."""
+    count = len(phases)
+    return Case(
+        f"reset_phase_sweep_{number}",
+        f"clk_sample and clk_capture_right reset alone at right-clock phases "
+        f"{', '.join(f'{k}/8' for k in phases)} of a cycle.",
+        [Part(pam4(seed=109 + 100 * number, n_cycles=400 * count, start_phase_ui=0.45))],
+        events=sorted(
+            phase_sweep(0, 400, phases=phases)
+            + [{"cycle": 400 * k + 150, "action": "reset", "domain": "sample"} for k in range(count)]
+            + [{"cycle": 400 * k + 275, "action": "reset", "domain": "capture_right"}
+               for k in range(count)],
+            key=lambda event: event["cycle"]),
+        notes=["Each reset restarts the far-side FIFO. The samples must stay bit-exact after "
+               "it, so a one-cycle slip of the right half is a failure. The four parts of the "
+               "sweep together cover the eight phases."],
+    )
 
 
 def table_symbols(seed):
@@ -130,6 +154,33 @@ CASES = [
                "offset, which is two conditioned LSB per code at unity gain."],
     ),
     Case(
+        "levels_b3p4",
+        "Level claims at P = 4.000 with B_INIT = 3.4 and an offset of several codes per ADC lane.",
+        [Part(pam4(seed=118, n_cycles=1800, start_phase_ui=0.85, lane_offset=LANE_OFFSETS),
+              phase_error_ui=-1.0)],
+        notes=["The boundaries lie at 3.4, 7.4, 11.4 and 15.4, so every set keeps four and lane 0 "
+               "holds only the second sample of slot 3's crossings. phase_error_ui = -1 moves "
+               "B_INIT a whole UI later without a phase error. All 64 LEVEL registers must equal "
+               "the model and none may be left at LEVEL_INIT."],
+    ),
+    Case(
+        "levels_bm0p6",
+        "Level claims at P = 4.000 with B_INIT = -0.6 on the same grid as levels_b3p4.",
+        [Part(pam4(seed=119, n_cycles=1800, start_phase_ui=0.85, lane_offset=LANE_OFFSETS))],
+        notes=["The first boundary lies at -0.6, so every set keeps the boundaries at -0.6 to "
+               "11.4 and leaves 15.4 to the next. All 64 LEVEL registers must equal the model and "
+               "none may be left at LEVEL_INIT."],
+    ),
+    Case(
+        "levels_p16",
+        "Level claims at P = 16.000 and B_INIT = 0, one UI per cycle.",
+        [Part(pam4(seed=120, baud=80e6, n_cycles=1800, lane_offset=LANE_OFFSETS))],
+        notes=["One boundary per set at sample 0, so each UI spans the whole cycle. With level "
+               "claims clipped to the set's own cycle, lanes 9 to 15 would stay at LEVEL_INIT "
+               "here. All 64 LEVEL registers must equal the model and none may be left at "
+               "LEVEL_INIT."],
+    ),
+    Case(
         "clock_stop",
         "ADC clock stopped for 20 us in mid-stream and restarted, with 0.5% spread at 33 kHz.",
         [Part(pam4(seed=107, n_cycles=5000, ssc_depth=0.005, ssc_freq=33e3))],
@@ -148,19 +199,10 @@ CASES = [
         notes=["Domain reg is reset by host opcode 3, the others through RESET_CONTROL. An "
                "access to the reset domain follows in the first cycle after its reset ends."],
     ),
-    Case(
-        "reset_phase_sweep",
-        "clk_sample and clk_capture_right reset alone at each step of the right-clock phase sweep.",
-        [Part(pam4(seed=109, n_cycles=3200, start_phase_ui=0.45))],
-        events=sorted(
-            phase_sweep(0, 400)
-            + [{"cycle": 400 * k + 150, "action": "reset", "domain": "sample"} for k in range(8)]
-            + [{"cycle": 400 * k + 275, "action": "reset", "domain": "capture_right"}
-               for k in range(8)],
-            key=lambda event: event["cycle"]),
-        notes=["Each reset restarts the far-side FIFO. The samples must stay bit-exact after "
-               "it, so a one-cycle slip of the right half is a failure."],
-    ),
+    reset_sweep_part(0, (0, 1)),
+    reset_sweep_part(1, (2, 3)),
+    reset_sweep_part(2, (4, 5)),
+    reset_sweep_part(3, (6, 7)),
     Case(
         "table_toggle",
         "Table generator switched on and off mid-stream over a plain 320 MBd signal.",
@@ -233,6 +275,78 @@ CASES = [
                "after two folded periods, about 10,500 lines into the stream."],
     ),
     Case(
+        "register_sweep",
+        "The lane sums, an ADC SPI write and read-back and a record armed and cancelled while "
+        "the loop runs, then every register read and the read-only ones written, unmapped "
+        "addresses and opcodes.",
+        [Part(pam4(seed=121, n_cycles=2400, start_phase_ui=0.3, lane_offset=LANE_OFFSETS),
+              registers={"LANE_GAIN": [3 * 16384 if lane == 3 else 16384 for lane in range(16)]})],
+        events=[{"cycle": 150, "action": "bsn_enable", "bsn_init": 0x40, "sync_period": 64},
+                {"cycle": 300, "action": "lane_sums", "interval": 4},
+                {"cycle": 1400, "action": "adc_spi", "value": 0x5A},
+                {"cycle": 2000, "action": "record_cancel"}],
+        after=[{"action": "register_sweep"}],
+        notes=["LANE_GAIN of lane 3 is three times unity, so that lane's outer levels saturate in "
+               "the conditioning. The lane sums must equal the model's sums over an interval of 4 "
+               "blocks that starts shortly after the SUM_CONTROL write. A second start with "
+               "SUM_INTERVAL 0 sets done at once with zero sums. The ADC SPI frames write "
+               "register 0x20 of the ADC and read it back.",
+               "The record is started and stopped again before the next sync, so it must go back "
+               "from armed to idle without writing anything. NCO_P, NCO_R, CROSS_COUNT and "
+               "MISS_COUNT are read then and must equal the model.",
+               "After the stream, a write to a read-only register is answered OK and changes "
+               "nothing, a read of a write-only register returns zero, and an address that names "
+               "no register is answered NO_UNIT in every region."],
+    ),
+    Case(
+        "p_clamp",
+        "P_INIT below P_MIN at 320 MBd, then above P_MAX at 79.3 MBd after a loop restart.",
+        [Part(pam4(seed=122, n_cycles=1400, start_phase_ui=0.3),
+              registers={"P_INIT": round(3.95 * 2**27)}),
+         Part(pam4(seed=123, baud=1.28e9 / 16.15, n_cycles=2000, start_phase_ui=0.4),
+              registers={"P_INIT": round(16.25 * 2**27)})],
+        events=[{"cycle": 1400, "action": "loop_restart", "part": 1}],
+        notes=["The first update clamps P to P_MIN (3.98) and to P_MAX (16.2), and the loop then "
+               "pulls it to the signal's 4.000 and 16.15. Both runs must lock."],
+    ),
+    Case(
+        "train_fail",
+        "Power-up training with 1.5 ns of data jitter fails, then a host-started training passes.",
+        [Part(pam4(seed=124, n_cycles=1400, start_phase_ui=0.2))],
+        train_fail={"jitter_ps": 1500},
+        notes=["With the data edges spread over half a bit no pair finds an eye, so the sequencer "
+               "ends in FAIL and sets FLAGS.training_failed. The jitter then returns to 10 ps, the "
+               "host clears the flag and sets CONTROL.train_start, and the training must pass."],
+    ),
+    Case(
+        "record_clock_loss",
+        "A record cut by a 5 us ADC clock stop, which must end it with CLOCK_LOSS.",
+        [Part(pam4(seed=125, n_cycles=2300, start_phase_ui=0.5))],
+        events=[{"cycle": 150, "action": "bsn_enable", "bsn_init": 0x800, "sync_period": 1},
+                {"cycle": 300, "action": "record_start"},
+                {"cycle": 900, "action": "clock_stop", "length_us": 5.0,
+                 "resume_cycle": 900 + round(5.0 / CYCLE_US)},
+                {"cycle": 1500, "action": "record_ended", "reason": 8}],
+        notes=["The SDRAM writer sees the loss and ends the record on its own, so RECORD_STATUS "
+               "and descriptor word 2 must say CLOCK_LOSS (8) once the clock is back."],
+    ),
+    Case(
+        "record_slips",
+        "A record across over-rate slips of a transmitter 100 ppm fast, read out after the stream, "
+        "then a record on the idle input cut by a clk_sample reset.",
+        [Part(pam4(seed=126, n_cycles=4600, ppm=100.0, start_phase_ui=0.05))],
+        events=[{"cycle": 150, "action": "bsn_enable", "bsn_init": 0x1000, "sync_period": 1},
+                {"cycle": 300, "action": "record_start"},
+                {"cycle": 4000, "action": "record_stop"}],
+        after=[{"action": "readout", "pages": 14, "start": 0, "label": "record"},
+               {"action": "readout", "pages": 1, "start": 0x104, "label": "offset"},
+               {"action": "record_sample_reset", "blocks": 4}],
+        notes=["The descriptor's slip and deferral counts and the block of the first slip must "
+               "equal the model's over the recorded sets.",
+               "The SDRAM writer must end the second record with RESET when clk_sample is reset "
+               "under it, which descriptor word 2 shows."],
+    ),
+    Case(
         "reset_record_readout",
         "clk_sdram reset during a record and around readouts, clk_usb reset behind a readout.",
         [Part(pam4(seed=116, n_cycles=2400, start_phase_ui=0.55))],
@@ -291,6 +405,7 @@ def registers_for(part, generated):
 
     # the host scales the loop gains with the baud rate
     values.update(loop_design.register_values(config.baud, config.sample_rate))
+    values.update(part.registers)
     return values
 
 
@@ -376,6 +491,8 @@ def write_case(case, folder):
     }
     if case.after:
         description["after_stream"] = case.after
+    if case.train_fail:
+        description["train_fail"] = case.train_fail
     (folder / "case.json").write_text(json_text(description) + "\n")
     return len(codes) // formats.SAMPLES_PER_CYCLE
 
@@ -415,8 +532,9 @@ line whenever it is back in normal mode.
 | `events` | scenario steps in line order (below) |
 | `table` | for `table_toggle`, the file with the 1,024 table codes and the signal they hold |
 | `notes` | what the case expects beyond the bit-exact comparison |
+| `train_fail` | when present, the data jitter in ps under which the power-up training must fail |
 
-`P_INIT` is round(sample_rate / baud x 2^27) for the nominal baud rate. `B_INIT` is the
+`P_INIT` is round(sample_rate / baud x 2^27) for the nominal baud rate unless a part sets it. `B_INIT` is the
 true position of the first boundary at or after sample -1 of line `first_cycle`, moved
 `phase_error_ui` earlier. Register values are signed where the register holds a signed
 field, and the low 32 bits are written.
@@ -433,11 +551,17 @@ field, and the low 32 bits are written.
 | `snapshot_arm` | none | the snapshot is armed and fills from the next sync |
 | `hist_gate` | `blocks` | the histograms are cleared and armed for a gate of `blocks` blocks |
 | `record_start`, `record_stop` | none | RECORD_CONTROL.start or stop is written |
+| `register_sweep` | none | every register is read, the read-only ones written, and unmapped addresses and unknown opcodes sent |
+| `lane_sums` | `interval` | SUM_INTERVAL is written and SUM_CONTROL.start set, then the 48 sum registers are read |
+| `adc_spi` | `value` | an SPI frame writes `value` to ADC register 0x20, a second one reads it back |
+| `record_cancel` | none | RECORD_CONTROL.start and then stop are written before the next sync, and the record must return to idle, then NCO_P, NCO_R, CROSS_COUNT and MISS_COUNT are read |
+| `record_ended` | `reason` | RECORD_STATUS must show the record ended with `reason`, and descriptor word 2 as well |
 
 `after_stream` lists host steps that follow the end of the stream, once the trace has
 stopped: reads of snapshot words and histogram bins, readouts of SDRAM pages, readouts that
 meet a reset of clk_sdram or clk_usb in either order, a record of a few blocks on the idle
-input, and a flash erase, program and read-back.
+input, a flash erase, program and read-back, and a sweep over every register, unmapped
+addresses and unknown opcodes.
 
 Events after which the loop starts again (a clock stop, a right-phase restart and a reset of
 clk_sample, which also returns the sample-domain registers to their reset values) give

@@ -288,9 +288,11 @@ def test_case_check_catches_an_edit(tmp_path):
 
 
 CASE_NAMES = ["power_up_train", "right_phase_sweep", "p4_ssc", "tx_fast_100ppm", "baud80_ssc",
-              "lane_offsets", "clock_stop", "reset_each_domain", "reset_phase_sweep",
+              "lane_offsets", "clock_stop", "reset_each_domain", "reset_phase_sweep_0",
+              "reset_phase_sweep_1", "reset_phase_sweep_2", "reset_phase_sweep_3",
               "table_toggle", "acquire_offset", "pair_skew_wrap", "record_readout", "profile_ssc",
-              "reset_record_readout"]
+              "reset_record_readout", "levels_b3p4", "levels_bm0p6", "levels_p16",
+              "register_sweep", "p_clamp", "train_fail", "record_clock_loss", "record_slips"]
 
 
 def test_case_files():

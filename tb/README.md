@@ -14,6 +14,7 @@ its own script.
 python3 tb/run_cases.py              # build, then every case, four at a time
 python3 tb/run_cases.py -j 2 clock_stop p4_ssc
 python3 tb/run_cases.py --quick      # power_up_train only
+python3 tb/run_cases.py --coverage   # line coverage build, then tb/coverage/report.py
 python3 -m pytest tb/test_checker.py tb/test_adc_model.py
 ```
 
@@ -21,8 +22,9 @@ The runner prints one line per case and closes with `N passed, N failed`. It exi
 when any case fails. A case that cannot run (build error, missing file, missing DUT signal,
 crash, time-out) counts as failed. Each case leaves its script, event log, trace and
 `report.json` with every problem found in `build/tb/cases/<case>/`, and `build/tb/results.json`
-holds the summary. A case takes between 30 s and 11 min on one core. The runner refuses a
-binary that is older than any source or than the generated model formats.
+holds the summary. A case takes between 40 s and 6 min on one core, and the cases are started
+longest first. The runner refuses a binary that is older than any source or than the
+generated model formats.
 
 ## Models
 
@@ -47,9 +49,10 @@ the same amount. In normal mode the model sends the next stimulus line each cycl
 code 0x80 before the stream starts and whenever the stream is paused, and test patterns
 don't consume stimulus lines. The stream starts in the cycle in which the loop's `run` input
 rises, so that set 0 sees the phase that the case's `B_INIT` describes. The pin mapping and the
-patterns are checked against `lawu.adc` by `test_adc_model.py` in Verilator. The models also
-compile and run under Icarus (`iverilog -g2012`), but the full testbench does not yet, because
-Icarus 13 rejects the unpacked array parameters of the generated `lawu_pkg`.
+patterns are checked against `lawu.adc` by `test_adc_model.py` in Verilator. The models and the
+whole top compile under Icarus (`iverilog -g2012`). `tb_top.sv` does not run there, because
+its script interpreter's string handling stops `vvp` at time 0, so the four-state run in
+`tb/fourstate` has its own power-up sequence.
 
 The host model takes a word from the FPGA at every rising `usb_clk` edge with `usb_wr_n` and
 `usb_txe_n` low, and gives one at every edge with `usb_oe_n`, `usb_rd_n` and `usb_rxf_n` low.
@@ -93,8 +96,9 @@ Every case is judged on the following, in this order.
 | Readout | header words 2 and 3 zero, 512 data words per page, trailer with the command's tag and page count and the count of SDRAM words, and a readout from an unaligned address equal to the same words of a readout from 0 |
 
 Register reads that the model can predict (SLIP_COUNT, DEFER_COUNT, NCO_STATUS.over_rate,
-LEVEL) must equal the model's value at some set broadcast while the command was in flight.
-They are only judged when the loop matched the model.
+LEVEL, NCO_P, NCO_B, NCO_R, CROSS_COUNT, MISS_COUNT) must equal the model's value at some set
+broadcast while the command was in flight. They are only judged when the loop matched the
+model. NCO_B is compared as `B >>> 2`.
 
 ## Cases
 
@@ -104,11 +108,19 @@ They are only judged when the loop matched the model.
 | `right_phase_sweep` | eight ADC clock restarts with the right edge clock delayed 0 to 10.9 ns (the bridge delay in the ECLKBRIDGECS model), retraining and a loop restart each time | eight loop runs, PAIR_LOCK after each, lock after each restart |
 | `p4_ssc` | 320 MBd with 0.5% down-spread at 33 kHz | no slip, no over-rate |
 | `tx_fast_100ppm` | transmitter 100 ppm fast | slips in the model run, FLAGS.over_rate and the `flag_over_rate` pin set, counters equal to the model |
-| `baud80_ssc` | 80 MBd with 0.5% down-spread | none |
+| `baud80_ssc` | 80 MBd with 0.5% down-spread, 512 reads of NCO_B in groups of 16 | every NCO_B read equals the model, and at least one caught `B` at or above 16 |
 | `lane_offsets` | P = 4.000, B = 0.4, ADC lane offsets of up to 5 codes | the 64 LEVEL registers read over the bridge equal the model, and no lane is left at LEVEL_INIT |
+| `levels_b3p4` | as `lane_offsets` with B_INIT = 3.4 | as `lane_offsets`, and no LEVEL read returns LEVEL_INIT |
+| `levels_bm0p6` | as `lane_offsets` with B_INIT = -0.6 on the same grid | as `levels_b3p4` |
+| `levels_p16` | P = 16.000 and B = 0 with the same lane offsets | as `levels_b3p4` |
+| `register_sweep` | lane sums over 4 blocks with lane 3 saturating, an ADC SPI write and read-back, a record armed and cancelled, then every register read, the read-only ones written, ten unmapped addresses and three unknown opcodes | sums equal the model over an interval starting within 400 cycles of the start, zero sums for SUM_INTERVAL 0, the SPI byte read back, the record back to idle, write-only registers read zero, ID and VERSION unchanged, NO_UNIT and BAD_OPCODE answers |
+| `p_clamp` | P_INIT 3.95 at 320 MBd, then 16.25 at 79.3 MBd after a loop restart | both runs lock after the clamp to P_MIN and P_MAX |
+| `train_fail` | power-up training under 1.5 ns of data jitter, then a training started by CONTROL.train_start with 10 ps | STATUS.training_failed and FLAGS.training_failed set after the first run, the flag cleared by the host, the second run trains |
+| `record_clock_loss` | a record cut by a 5 us ADC clock stop | RECORD_STATUS and descriptor word 2 say CLOCK_LOSS after the clock returns |
+| `record_slips` | a record of 58 blocks across the over-rate slips of a transmitter 100 ppm fast, read out after the stream, then a record on the idle input cut by a clk_sample reset | the record checks of `record_readout`, with the descriptor's slip and deferral counts and the block of its first slip equal to the model, at least one slip in the record, and descriptor word 2 RESET after the clk_sample reset |
 | `clock_stop` | ADC clock stopped for 20 us at line 2000 | during the stop a sample-domain read and write get CLOCK_ABSENT and a clk_reg read gets OK; retrain within 1 ms of the clock's return (also TRAIN_CYCLES); LOSS_COUNT 1, FLAGS.clock_loss and its pin set; the refused write left PHASE_GAIN unchanged |
 | `reset_each_domain` | clk_sample, clk_capture_right, clk_sdram, clk_usb and clk_reg reset alone in turn, with accesses queued right behind each reset | each access answered RESET or OK with the old or reset value, none dropped, the loop restarted after the clk_sample reset |
-| `reset_phase_sweep` | at each of eight right-clock phases, a clk_sample reset and a clk_capture_right reset | samples bit-exact after every reset (a one-cycle cross-side slip fails), answers as above |
+| `reset_phase_sweep_0` to `_3` | a clk_sample reset and a clk_capture_right reset at each of two right-clock phases, phases 0 and 1 in part 0 up to 6 and 7 in part 3 | samples bit-exact after every reset (a one-cycle cross-side slip fails), answers as above |
 | `table_toggle` | the 1,024 table codes written over the bridge, the generator switched on and off four times | table read-back, conditioning bit-exact through every switch |
 | `acquire_offset` | start-up phase error of 0.375 UI at P = 4, then 0.125 UI at 80 MBd after a loop restart | two loop runs, lock in both |
 | `pair_skew_wrap` | pairs whose eye centers lie at both ends of the delay range | PAIR_LOCK all ones, samples bit-exact |
@@ -124,28 +136,50 @@ folder without simulating, with `python3 tb/run_cases.py --judge FOLDER CASE`, a
 
 ## Results
 
-Last full run: the CI dry run of commit 4c4027e in a fresh clone with an empty HOME
-(`.ci/run`, `python3 tb/run_cases.py -j 6` inside it) on a machine shared with four
-place-and-route runs, wall time 990 s for the cases. Every case passed, every SDRAM and flash
-model reported no error, and the crossing-to-NCO latency was 14 to 16 cycles.
+Last full run: `python3 tb/run_cases.py -j 6` on commit 5b13ce9 with the RTL of the working
+tree, side by side with the coverage run of the same cases on a machine shared with other
+work, wall time 609 s including the build. Every case passed, every SDRAM and flash model
+reported no error, and the crossing-to-NCO latency was 14 to 16 cycles. Each part of the reset
+sweep trains from power-up again, so the four parts take more core time than the single case
+did, but they run side by side. Line coverage of the top-level testbench (Testbench time)
+compares the old and the new case sets under the same load.
 
 | Case | Result | Time | Latency (cycles) |
 |---|---|---|---|
-| `power_up_train` | PASS | 41 s | 15 |
-| `right_phase_sweep` | PASS | 261 s | 15 |
-| `p4_ssc` | PASS | 44 s | 14 to 15 |
-| `tx_fast_100ppm` | PASS | 44 s | 14 to 16 |
-| `baud80_ssc` | PASS | 41 s | 14 to 15 |
-| `lane_offsets` | PASS | 42 s | 15 |
-| `clock_stop` | PASS | 75 s | 14 to 15 |
-| `reset_each_domain` | PASS | 151 s | 14 to 15 |
-| `reset_phase_sweep` | PASS | 829 s | 15 to 16 |
-| `table_toggle` | PASS | 49 s | 15 |
-| `acquire_offset` | PASS | 42 s | 14 to 15 |
-| `pair_skew_wrap` | PASS | 41 s | 15 |
-| `record_readout` | PASS | 63 s | 15 |
-| `profile_ssc` | PASS | 60 s | 14 to 15 |
-| `reset_record_readout` | PASS | 63 s | 14 to 15 |
+| `reset_phase_sweep_0` | PASS | 334 s | 15 |
+| `reset_phase_sweep_1` | PASS | 340 s | 14 to 15 |
+| `reset_phase_sweep_2` | PASS | 340 s | 14 to 15 |
+| `reset_phase_sweep_3` | PASS | 323 s | 14 to 15 |
+| `right_phase_sweep` | PASS | 362 s | 15 |
+| `reset_each_domain` | PASS | 210 s | 14 to 15 |
+| `clock_stop` | PASS | 125 s | 14 to 15 |
+| `record_readout` | PASS | 74 s | 15 |
+| `reset_record_readout` | PASS | 78 s | 14 to 15 |
+| `profile_ssc` | PASS | 80 s | 14 to 15 |
+| `power_up_train` | PASS | 49 s | 15 |
+| `p4_ssc` | PASS | 70 s | 14 to 15 |
+| `tx_fast_100ppm` | PASS | 54 s | 14 to 16 |
+| `baud80_ssc` | PASS | 48 s | 14 to 15 |
+| `lane_offsets` | PASS | 50 s | 15 |
+| `levels_b3p4` | PASS | 48 s | 14 to 16 |
+| `levels_bm0p6` | PASS | 52 s | 14 to 16 |
+| `levels_p16` | PASS | 55 s | 14 to 16 |
+| `register_sweep` | PASS | 54 s | 15 |
+| `p_clamp` | PASS | 46 s | 14 to 15 |
+| `train_fail` | PASS | 87 s | 15 |
+| `record_clock_loss` | PASS | 90 s | 14 to 15 |
+| `record_slips` | PASS | 58 s | 14 to 16 |
+| `table_toggle` | PASS | 60 s | 15 |
+| `acquire_offset` | PASS | 46 s | 14 to 15 |
+| `pair_skew_wrap` | PASS | 43 s | 15 |
+
+In `baud80_ssc` 4 of the 512 NCO_B reads caught `B` at or above 16 (up to 16.057), and every
+read equalled the model's `B >>> 2`. In `register_sweep` the lane sums matched the model over
+the interval that starts 41 cycles after the step began, and lane 3 saturated. In `train_fail`
+PAIR_LOCK read 0 after the failed run. In `record_clock_loss` the retraining after the stop
+took 11,015 clk_reg cycles. In `levels_bm0p6` the loop deferred the boundary at 15.4 in 1,839
+sets, as the grid requires, and in `levels_b3p4` in only 4. In `record_slips` the record held
+58 blocks with 2 slips, and its descriptor's slip count and first-slip block matched the model.
 
 `reset_phase_sweep` ended with FLAGS.over_rate set until the over-rate grace was added: after
 the first clk_capture_right reset the loop held for 221 us with `P` at 3.9997 samples, so it
@@ -183,10 +217,8 @@ Two checks are weaker than they look. The NCO status offset is found by search, 
 `nco_p` stays constant several offsets fit and the check says little. The loop part of the
 latency figure rests on the bit-exact match, because the trace cannot show by itself which
 set first carries an error. The lock rule is not applied in the reset cases, where most sets
-see no data. In `record_readout` the loop makes no slip and no deferral during the record, so
-the descriptor's slip and deferral counts are only seen at zero, and the record made after
-the stream in `reset_record_readout` runs on the idle input without a trace, so only its
-descriptor is judged.
+see no data. The records made after the stream in `reset_record_readout` and `record_slips` run on the
+idle input without a trace, so only their descriptors are judged.
 
 ## Resets of each domain and where they are tested
 
@@ -196,8 +228,8 @@ directly.
 
 | Domain | Top level (mid-traffic) | First cycle after the reset, unit testbench |
 |---|---|---|
-| clk_sample | `reset_each_domain`, `reset_phase_sweep` | record (a start written in the first cycle), histograms (a read), profile (a status read), BSN source (a read), snapshot (an arm during the reset, a read after) |
-| clk_capture_right | `reset_each_domain`, `reset_phase_sweep` | capture unit testbench |
+| clk_sample | `reset_each_domain`, `reset_phase_sweep_0` to `_3` | record (a start written in the first cycle), histograms (a read), profile (a status read), BSN source (a read), snapshot (an arm during the reset, a read after) |
+| clk_capture_right | `reset_each_domain`, `reset_phase_sweep_0` to `_3` | capture unit testbench |
 | clk_reg | `reset_each_domain` | snapshot (a read in the first clk_reg cycle), flash port (a read after a reset in mid-transfer), host testbench |
 | clk_sdram | `reset_record_readout` (during a record and around readouts) | record (an SDRAM_STATUS read in the first cycle), readout (a reset in the data) |
 | clk_usb | `reset_each_domain`, `reset_record_readout` (right behind a readout) | readout (a reset during the readout, driven into the reset controller) |

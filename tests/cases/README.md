@@ -14,14 +14,25 @@ committed file differs from what the script writes now.
 | `tx_fast_100ppm` | 6,000 | none | 320 MBd with the transmitter 100 ppm fast, so boundaries are deferred and slipped. |
 | `baud80_ssc` | 6,000 | none | 80 MBd with 0.5% down-spread at 33 kHz, P from 16.00 to 16.08. |
 | `lane_offsets` | 4,000 | none | Shared reference at P = 4.000 with B = 0.4 and an offset of several codes per ADC lane. |
+| `levels_b3p4` | 1,800 | none | Level claims at P = 4.000 with B_INIT = 3.4 and an offset of several codes per ADC lane. |
+| `levels_bm0p6` | 1,800 | none | Level claims at P = 4.000 with B_INIT = -0.6 on the same grid as levels_b3p4. |
+| `levels_p16` | 1,800 | none | Level claims at P = 16.000 and B_INIT = 0, one UI per cycle. |
 | `clock_stop` | 5,000 | clock_stop | ADC clock stopped for 20 us in mid-stream and restarted, with 0.5% spread at 33 kHz. |
 | `reset_each_domain` | 5,000 | reset | Each clock domain reset alone in mid-traffic, one after the other. |
-| `reset_phase_sweep` | 3,200 | reset, right_phase | clk_sample and clk_capture_right reset alone at each step of the right-clock phase sweep. |
+| `reset_phase_sweep_0` | 800 | reset, right_phase | clk_sample and clk_capture_right reset alone at right-clock phases 0/8, 1/8 of a cycle. |
+| `reset_phase_sweep_1` | 800 | reset, right_phase | clk_sample and clk_capture_right reset alone at right-clock phases 2/8, 3/8 of a cycle. |
+| `reset_phase_sweep_2` | 800 | reset, right_phase | clk_sample and clk_capture_right reset alone at right-clock phases 4/8, 5/8 of a cycle. |
+| `reset_phase_sweep_3` | 800 | reset, right_phase | clk_sample and clk_capture_right reset alone at right-clock phases 6/8, 7/8 of a cycle. |
 | `table_toggle` | 3,000 | table | Table generator switched on and off mid-stream over a plain 320 MBd signal. |
 | `acquire_offset` | 4,000 | loop_restart | Start-up phase error of 0.375 UI at P = 4, then of 0.125 UI at 80 MBd. |
 | `pair_skew_wrap` | 2,000 | none | Pairs whose eye centers lie at either end of the delay range, 0.1 ns apart. |
 | `record_readout` | 3,000 | bsn_enable, hist_gate, profile_enable, record_start, record_stop, snapshot_arm | Block numbers, a snapshot, a histogram gate and a record read out over the bridge, then a flash erase, program and read-back. |
 | `profile_ssc` | 12,000 | profile_enable | SSC profile estimator on 0.5% down-spread at 40 kHz, enabled half way up the first ramp. |
+| `register_sweep` | 2,400 | adc_spi, bsn_enable, lane_sums, record_cancel | The lane sums, an ADC SPI write and read-back and a record armed and cancelled while the loop runs, then every register read and the read-only ones written, unmapped addresses and opcodes. |
+| `p_clamp` | 3,400 | loop_restart | P_INIT below P_MIN at 320 MBd, then above P_MAX at 79.3 MBd after a loop restart. |
+| `train_fail` | 1,400 | none | Power-up training with 1.5 ns of data jitter fails, then a host-started training passes. |
+| `record_clock_loss` | 2,300 | bsn_enable, clock_stop, record_ended, record_start | A record cut by a 5 us ADC clock stop, which must end it with CLOCK_LOSS. |
+| `record_slips` | 4,600 | bsn_enable, record_start, record_stop | A record across over-rate slips of a transmitter 100 ppm fast, read out after the stream, then a record on the idle input cut by a clk_sample reset. |
 | `reset_record_readout` | 2,400 | bsn_enable, record_start, reset | clk_sdram reset during a record and around readouts, clk_usb reset behind a readout. |
 
 ## stimulus.hex
@@ -43,8 +54,9 @@ line whenever it is back in normal mode.
 | `events` | scenario steps in line order (below) |
 | `table` | for `table_toggle`, the file with the 1,024 table codes and the signal they hold |
 | `notes` | what the case expects beyond the bit-exact comparison |
+| `train_fail` | when present, the data jitter in ps under which the power-up training must fail |
 
-`P_INIT` is round(sample_rate / baud x 2^27) for the nominal baud rate. `B_INIT` is the
+`P_INIT` is round(sample_rate / baud x 2^27) for the nominal baud rate unless a part sets it. `B_INIT` is the
 true position of the first boundary at or after sample -1 of line `first_cycle`, moved
 `phase_error_ui` earlier. Register values are signed where the register holds a signed
 field, and the low 32 bits are written.
@@ -61,11 +73,17 @@ field, and the low 32 bits are written.
 | `snapshot_arm` | none | the snapshot is armed and fills from the next sync |
 | `hist_gate` | `blocks` | the histograms are cleared and armed for a gate of `blocks` blocks |
 | `record_start`, `record_stop` | none | RECORD_CONTROL.start or stop is written |
+| `register_sweep` | none | every register is read, the read-only ones written, and unmapped addresses and unknown opcodes sent |
+| `lane_sums` | `interval` | SUM_INTERVAL is written and SUM_CONTROL.start set, then the 48 sum registers are read |
+| `adc_spi` | `value` | an SPI frame writes `value` to ADC register 0x20, a second one reads it back |
+| `record_cancel` | none | RECORD_CONTROL.start and then stop are written before the next sync, and the record must return to idle, then NCO_P, NCO_R, CROSS_COUNT and MISS_COUNT are read |
+| `record_ended` | `reason` | RECORD_STATUS must show the record ended with `reason`, and descriptor word 2 as well |
 
 `after_stream` lists host steps that follow the end of the stream, once the trace has
 stopped: reads of snapshot words and histogram bins, readouts of SDRAM pages, readouts that
 meet a reset of clk_sdram or clk_usb in either order, a record of a few blocks on the idle
-input, and a flash erase, program and read-back.
+input, a flash erase, program and read-back, and a sweep over every register, unmapped
+addresses and unknown opcodes.
 
 Events after which the loop starts again (a clock stop, a right-phase restart and a reset of
 clk_sample, which also returns the sample-domain registers to their reset values) give

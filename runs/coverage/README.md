@@ -1,0 +1,142 @@
+# Line coverage of the top-level testbench
+
+We build the top-level testbench a second time with Verilator's `--coverage-line` into
+`build/tb/coverage/`, run every case from that binary, merge the cases' `coverage.dat` with
+`verilator_coverage` and count the lines under `rtl/` per unit folder. A line counts the way
+Verilator instruments it: the statements of `always` blocks and each of their branches.
+Continuous assignments, declarations and instantiations carry no point, so the files made
+only of those (`lawu_pkg`, `host_pkg`, `host_bridge`, `readout`, `sdram_controller`,
+`ecp5_blackbox`) are not in the table. The release asks for 90% of these lines over every
+case, merged. Nothing is excluded. The lines that no stimulus at the pins can reach are
+listed below with their reason and counted as missed.
+
+## Running
+
+```
+make coverage JOBS=6                                      # build, every case, then the report
+python3 tb/run_cases.py --coverage -j 6                   # the same in two steps
+python3 tb/coverage/report.py
+tb/coverage/unit.sh                                       # the unit testbenches, separately
+```
+
+`report.py` writes `coverage.md` (the table below), `missed.txt` (missed lines per file),
+`coverage.json`, `merged.dat` and `merged.info` next to the case folders. It exits with 1 when
+the total is below 90%, when a case left no `coverage.dat`, when `verilator_coverage` is
+missing or fails, or when a line of its LCOV output is not understood. The coverage build
+and all 26 cases took 656 s of wall time at `-j 6`, side by side with the normal run of the
+same cases (609 s), so `make coverage` stays outside `make test`.
+
+## Results
+
+Run on commit 5b13ce9 with the RTL of the working tree, in which nine files of `rtl/host`,
+`rtl/lanes`, `rtl/record`, `rtl/sdram` and `rtl/top` held edits not yet committed. Before is
+the 15 cases of that commit, after is the 26 cases of this change. Every case passed in the
+coverage build. The before run was built from the working tree about an hour earlier, when
+`host` had 613 lines and `lanes` 258, 3,740 in all.
+
+| Unit | Lines | Before | After | Missed after |
+|---|---|---|---|---|
+| bsn | 87 | 93.1% | 98.9% | 1 |
+| capture | 638 | 93.6% | 95.9% | 26 |
+| common | 59 | 100.0% | 100.0% | 0 |
+| cond | 102 | 80.4% | 100.0% | 0 |
+| flash | 45 | 93.3% | 100.0% | 0 |
+| hist | 192 | 98.4% | 99.0% | 2 |
+| host | 612 | 91.2% | 96.7% | 20 |
+| lanes | 263 | 100.0% | 100.0% | 0 |
+| loop | 297 | 95.6% | 99.3% | 2 |
+| profile | 547 | 98.5% | 99.8% | 1 |
+| readout | 70 | 100.0% | 100.0% | 0 |
+| record | 281 | 96.4% | 98.2% | 5 |
+| sdram | 412 | 89.8% | 95.1% | 20 |
+| snapshot | 104 | 97.1% | 98.1% | 2 |
+| top | 35 | 100.0% | 100.0% | 0 |
+| total | 3,744 | 94.6% | 97.9% | 79 |
+
+The 15 cases already met the figure. The largest groups they missed were the lane sums
+(`cond`, 20 lines), the register read and write paths of `sample_regs`, `reg_file` and the
+units, the ADC SPI frames, the loop's clamps to P_MIN and P_MAX, a training that fails, a
+record that ends by clock loss or is cancelled before its first sync, and the SDRAM writer's
+own ends. The new cases `register_sweep`, `p_clamp`, `train_fail`, `record_clock_loss` and
+`record_slips` (Top-level testbench, Cases) reach them. The report's closing lines:
+
+```
+| total | 3744 | 3665 | 79 | 97.9% |
+PASS: line coverage 97.9% from 26 runs
+```
+
+## Lines that no stimulus at the pins can reach
+
+| Lines | Reason |
+|---|---|
+| `default` arms of state machines whose states are all decoded: capture_merge 156, capture_sequencer 337, capture_side 119, residual_hist 271, bus_master 264, response_stream 206, sample_regs 336, usb_bridge 229, sdram_engine 171 and 673 | no state register can hold another value |
+| bsn_source 172 | `default` of the BSN source's read decode, which only sees addresses the source has already claimed |
+| snapshot 186, 187 | a parity error needs a flipped bit in the snapshot RAM |
+| capture_fifo 90 | the far-side FIFO drifts only if the two capture clocks run at different rates, but both come from the one forwarded ADC clock |
+| sample_regs 302, 303 | the unit time-out needs a clk_sample unit that claims an address and never answers, and every unit answers within 15 cycles |
+| sdram_engine 316 to 325 | SPACING needs block starts that are not 48 words apart, which the packer never sends, and FULL needs 349,525 blocks (0.28 s of record), which only the full-length run reaches |
+| capture_sequencer 247, 248, 298, 299, 323, 324 | the time-outs of the SPI, side and merge steps need an engine that never finishes, and each finishes in a bounded number of cycles |
+| capture_sequencer 291 to 293, 313, 314, capture_merge 178, 179 | an alignment or ramp failure after the eye search passed needs an ADC that sends wrong test patterns, which the ADC model does not do |
+| record_packer 350 to 355 | the BSN monitor's missing and repeated counts need a BSN source that skips or repeats a number |
+
+## Lines reported missed although the cases run them
+
+Verilator gives no hits to the case items inside functions, so these count as missed even
+though the testbench runs them: `window` in capture_pair 86 to 89 and capture_side 435 to 438
+(every captured word passes through it) and `descriptor_word` in sdram_engine 388 to 395 (the
+descriptors of every record readout are checked word by word). The unit testbenches show the
+same for `descriptor_word`.
+
+## Lines that can be reached but are not yet
+
+| Lines | What it takes |
+|---|---|
+| bus_master 213 to 221, 237, 238, 244, 245, response_stream 168, 169 | a clk_sample, clk_sdram or clk_usb reset, or a clock loss, inside the 0.1 to 0.4 us that a request or response is in flight; the reset cases queue their accesses behind the reset instead |
+| capture_clock_monitor 73 | the ADC clock stopping again before a return has been declared |
+| residual_hist 207 | a HIST_COUNT_LOW read while a gate runs |
+| loop_nco 253, phase_detector 204, ssc_profile 171 | saturation of the ramp integrator, the detector error and the profile deviation, with gains far from those of the loop design |
+
+## Unit testbenches
+
+`tb/coverage/unit.sh` runs `make unit-host unit-record unit-readout unit-py` with a
+Verilator wrapper first on the path, which adds `--coverage-line` to every `--binary` build
+and gives each run of a binary its own coverage file. The capture testbench builds into a
+fixed folder and the four-state run uses Icarus, so both are left out. Over 88 runs the unit
+testbenches cover 3,072 of the 3,101 lines they instantiate (99.1%). The record testbench
+(`tb_record`) fails in its coverage build only. Each of its register reads there returns the
+word of the neighbouring register (RECORD_START_BSN_HIGH returns the start BSN's low word),
+while the same registers read correctly in the top-level coverage build and in the normal
+unit build. This points to a race in how the testbench takes the read data, and it is not
+yet resolved. Its runs are still counted in the figure.
+
+## Checks seen to fail
+
+| Input | Result |
+|---|---|
+| report on two cases only | `FAIL: line coverage 78.6% is below 90%`, exit 1 |
+| report with a case that left no file | `FAIL: no coverage from .../no_such_case/coverage.dat`, exit 1 |
+| report on a file that holds no coverage | `FAIL: the merged coverage holds no line of rtl/`, exit 1 |
+| `baud80_ssc` judged with the four reads at or above 16.0 lowered to 15.99 | `no NCO_B read caught B at or above 16`, and those reads differ from the model |
+| `baud80_ssc` judged with NCO_B read as the low 32 bits of `nco_b` | every read differs from the model |
+| `levels_p16` judged with one LEVEL read set to LEVEL_INIT | not the model's value, and `LEVEL read at LEVEL_INIT` |
+| `register_sweep` judged with one MEAN_SUM off by one | `sums: no interval of 4 blocks ... gives the MEAN_SUM and POWER_SUM read` |
+| `record_slips` judged with the first-slip BSN off by one | `descriptor slip_bsn_low is 0x100a, expected 0x1009` |
+
+## Testbench time
+
+The old and new case sets ran side by side on the same machine, each with
+`python3 tb/run_cases.py -j 6` and its own build, the old one from an export of commit
+5b13ce9. The split parts of the reset sweep train from power-up again, so together they take
+more time than the single case but run in parallel.
+
+| | Cases | Wall time | Longest case |
+|---|---|---|---|
+| before (commit 5b13ce9) | 15 | 1,074 s | `reset_phase_sweep`, 953 s |
+| after | 25 | 626 s | `right_phase_sweep`, 404 s |
+
+In the after run `levels_b3p4` failed, because it then had 1,600 stimulus lines and lane 4
+still read LEVEL_INIT for symbol 3 when the LEVEL registers were read. The case went back to
+1,800 lines. `record_slips` came later. The final run of all 26 cases, side by side with the coverage run,
+took 609 s with `right_phase_sweep` the longest at 362 s (Top-level testbench, Results). That
+case took 261 s in the quieter CI dry run of commit 4c4027e, so at the CI's load the longest
+case should stay near 4 minutes. CI itself (`.ci/run`) was not run.
