@@ -100,7 +100,7 @@ at 40 kHz.
 Results
 -------
 
-The figures come from two runs. ``python3 -m lawu.loop_design``, run in ``model/``,
+The figures come from the runs named here. ``python3 -m lawu.loop_design``, run in ``model/``,
 evaluates the linear model at the rounded register values. ``python3 model/tie_run.py
 --transfer --out runs/tie/results.json`` runs the bit-exact data path on generated PAM4
 (ISI, noise, random jitter and lane offsets) and measures the TIE and the jitter transfer.
@@ -160,12 +160,36 @@ Frequency   Nominal gain        20% low
 3 MHz       -11.5 dB            -13.5 dB
 ==========  ==================  ==================
 
+The register values keep the per-set gains of the design at every baud rate, so the transfer
+should not depend on the rate. ``python3 model/transfer_run.py`` measures it in the same way
+on the bit-exact loop at 320, 160 and 80 MBd with each rate's own register values, averaging
+four seeds of 40,000 sets per point. The linear model peaks at 3.95 dB (805 kHz) and 4.63 dB
+(263 kHz) at all three rates. The table gives the highest measured point, so with the gain
+20% low it lands on 300 kHz, where the model gives 4.51 dB.
+
+========  ==================  ==================
+Baud      Nominal gain        20% low
+========  ==================  ==================
+320 MBd   3.98 dB at 800 kHz  4.48 dB at 300 kHz
+160 MBd   3.95 dB at 800 kHz  4.48 dB at 300 kHz
+80 MBd    3.89 dB at 700 kHz  4.50 dB at 300 kHz
+========  ==================  ==================
+
+Every point below 2 MHz is within 0.13 dB of the model. At 80 MBd the 3 MHz points lie up
+to 0.44 dB high, because 0.05 UI at 3 MHz needs a 2.9% swing of the transmitter's frequency
+there and the loop is no longer small-signal. With 0.02 UI they agree within 0.12 dB. A
+bit-exact peak more than 0.3 dB from the model at 160 or 80 MBd fails the model tests.
+
 Level tracker and class weights
 -------------------------------
 
 LEVEL_SHIFT stays at 6, a step of 1/64 per claimed sample. A lane sees a flat run in about
 a quarter of the sets at 320 MBd, so a lane offset settles in a few thousand cycles and the
-noise on a level is about a tenth of the sample noise.
+noise on a level is about a tenth of the sample noise. An update reaches the decisions and
+crossing levels LEVEL_LAG (6) sets later. That is small against the 440 to 990 sets that a
+level takes to make 63% of a step, and after a step of every lane offset by up to 10 codes,
+lags of 4 and 6 decide the same symbols and move no class mean residual by more than
+0.0001 UI (runs/level_lag).
 
 CLASS_WEIGHT keeps its reset values, 8 for the transitions between 0 and 3 and between 1
 and 2, and 4 for the rest. Because the detector divides by the weight present, the weights

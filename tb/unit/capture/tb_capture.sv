@@ -377,6 +377,22 @@ module tb_capture;
     if (pair_tap[3][6:0] > 7'd60 || pair_tap[4][6:0] < 7'd68) fail("pair_skew_wrap: pairs 3 and 4 did not train at opposite ends");
     if ($test$plusargs("corrupt_pair")) corrupt = 1'b1;
     check_data(2000, "power_up");
+
+    // TRAIN_CYCLES stops at its end. A run takes far fewer than 2^32 cycles, so the
+    // testbench moves the sequencer's count near its end once the start has cleared it.
+    @(negedge clk_reg);
+    train_start = 1'b1;
+    @(negedge clk_reg);
+    train_start = 1'b0;
+    @(negedge clk_reg);
+    dut.sequencer.elapsed = 32'hFFFF_FF00;
+    wait_trained(2 * RETRAIN_LIMIT_PS, "train_cycles_end");
+    if (train_cycles != 32'hFFFF_FFFF)
+      fail($sformatf("train_cycles_end: TRAIN_CYCLES reads %h, not its end", train_cycles));
+    else
+      $display("train_cycles_end: TRAIN_CYCLES stops at %h", train_cycles);
+    check_data(1000, "train_cycles_end");
+
     if ($test$plusargs("short")) begin
       $display("%0d trainings, %0d valid cycles checked, %0d data errors", trainings, valid_cycles, data_errors);
       if (failures == 0) $display("PASS tb_capture");

@@ -1,0 +1,137 @@
+// Histogram bins at the end of their 36 bits, and the 38-bit sum that HIST_COUNT reads
+module tb_hist_counters;
+  import lawu_pkg::*;
+
+  localparam logic [35:0] FULL = '1;
+  localparam int CLASS = 3;
+  localparam int BIN = 259;
+  localparam logic [15:0] RESIDUAL = 16'd100;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #5 clk = ~clk;
+
+  logic        reg_strobe = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [15:0] reg_address = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_hit, reg_ready;
+  logic [31:0] reg_rdata;
+  logic        set_strobe = 1'b0;
+  logic        set_ok = 1'b0;
+  logic [SLOTS-1:0] slot_cross = '0;
+  logic [SLOTS-1:0][3:0] slot_class = '0;
+  logic [SLOTS-1:0][RESID_UI_W-1:0] slot_resid_ui = '0;
+  logic        set_block_start = 1'b0;
+  logic        set_sync = 1'b0;
+  logic [63:0] set_bsn = '0;
+
+  residual_hist dut (.*);
+
+  int errors = 0;
+
+  task automatic access(input logic write, input logic [15:0] address,
+                        input logic [31:0] data, output logic [31:0] read_data);
+    reg_address = address;
+    reg_write = write;
+    reg_wdata = data;
+    reg_strobe = 1'b1;
+    @(negedge clk);
+    reg_strobe = 1'b0;
+    for (int wait_cycles = 0; !reg_ready; wait_cycles++) begin
+      if (wait_cycles > 10) $fatal(1, "residual_hist did not answer %h", address);
+      @(negedge clk);
+    end
+    read_data = reg_rdata;
+    @(negedge clk);
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    for (int polls = 0; polls < 2000; polls++) begin
+      access(1'b0, REG_HIST_STATUS, '0, status);
+      if (!status[HIST_STATUS_BUSY_LSB]) return;
+    end
+    $fatal(1, "histogram stays busy");
+  endtask
+
+  // Every bank of the class at the bin, read from the memories after the gate
+  function automatic logic [35:0] bank_word(int slot);
+    case (slot)
+      0: return dut.g_slot[0].u_slot.g_bank[CLASS].u_bank.memory[BIN];
+      1: return dut.g_slot[1].u_slot.g_bank[CLASS].u_bank.memory[BIN];
+      2: return dut.g_slot[2].u_slot.g_bank[CLASS].u_bank.memory[BIN];
+      default: return dut.g_slot[3].u_slot.g_bank[CLASS].u_bank.memory[BIN];
+    endcase
+  endfunction
+
+  logic [31:0] ignored, low, high;
+  logic [35:0] start_value [SLOTS];
+  logic [35:0] wanted [SLOTS];
+  logic [37:0] wanted_sum;
+
+  initial begin
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    wait_idle();
+
+    // Start the four banks near their end: two reach it during the gate, one is already
+    // there, and one stays below. The banks have no preset port, so the testbench writes
+    // the memories directly.
+    start_value[0] = FULL - 36'd3;
+    start_value[1] = FULL;
+    start_value[2] = FULL - 36'd100;
+    start_value[3] = FULL - 36'd64;
+    dut.g_slot[0].u_slot.g_bank[CLASS].u_bank.memory[BIN] = start_value[0];
+    dut.g_slot[1].u_slot.g_bank[CLASS].u_bank.memory[BIN] = start_value[1];
+    dut.g_slot[2].u_slot.g_bank[CLASS].u_bank.memory[BIN] = start_value[2];
+    dut.g_slot[3].u_slot.g_bank[CLASS].u_bank.memory[BIN] = start_value[3];
+
+    // One-block gate with every slot in the bin in every set
+    access(1'b1, REG_HIST_BLOCKS, 32'd1, ignored);
+    access(1'b1, REG_HIST_CONTROL, 32'(1 << HIST_CONTROL_ARM_LSB), ignored);
+    slot_cross = '1;
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_class[k] = 4'(CLASS);
+      slot_resid_ui[k] = RESIDUAL;
+    end
+    set_ok = 1'b1;
+    for (int set = 0; set < 3 * CYCLES_PER_BLOCK; set++) begin
+      set_strobe = 1'b1;
+      set_block_start = set % CYCLES_PER_BLOCK == 0;
+      set_sync = set % CYCLES_PER_BLOCK == 0;
+      set_bsn = 64'(set / CYCLES_PER_BLOCK);
+      @(negedge clk);
+    end
+    {set_strobe, set_block_start, set_sync, slot_cross} = '0;
+    wait_idle();
+
+    wanted_sum = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      wanted[k] = FULL - start_value[k] < 36'(CYCLES_PER_BLOCK) ? FULL
+                                                                 : start_value[k] + 36'(CYCLES_PER_BLOCK);
+      wanted_sum += 38'(wanted[k]);
+      if (bank_word(k) !== wanted[k]) begin
+        $display("FAIL bank of slot %0d holds %h, expected %h", k, bank_word(k), wanted[k]);
+        errors++;
+      end
+    end
+    if (errors == 0)
+      $display("PASS bins stop at %h (slots 0 and 1), slots 2 and 3 end at %h and %h", FULL,
+               wanted[2], wanted[3]);
+
+    access(1'b1, REG_HIST_ADDR, 32'(CLASS << HIST_ADDR_CLASS_LSB | BIN), ignored);
+    access(1'b0, REG_HIST_COUNT_LOW, '0, low);
+    access(1'b0, REG_HIST_COUNT_HIGH, '0, high);
+    if ({high[5:0], low} !== wanted_sum || high[31:6] != '0) begin
+      $display("FAIL HIST_COUNT read %h %h, expected %h", high, low, wanted_sum);
+      errors++;
+    end else begin
+      $display("PASS HIST_COUNT read %h", {high[5:0], low});
+    end
+
+    $display("DONE %0d errors", errors);
+    $finish;
+  end
+endmodule
