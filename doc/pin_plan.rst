@@ -30,11 +30,11 @@ Bank  Side    VCCIO  Contents                                      Pins used  Pi
 
 An LVDS input uses both pins of its pair, although only the P side is a port, so the ADC
 counts two pins per pair. On the left, bank 7 holds the forwarded clock, the frame and
-sub-bus 0 (10 pairs) and the ADC control SPI (4 pins), and bank 6 holds sub-bus 1
-(8 pairs). The spare pins are B6 in bank 0 (the complement of the reference
-clock's PLL input, left free beside the single-ended clock), M19 in bank 3, two pins of
-bank 2 and the unused pins of banks 6 and 7. In all, 166 of the 205 user pins are used:
-94 board pins and 72 ADC pins.
+sub-bus 0 (10 pairs) and the ADC control SPI (4 pins), and bank 6 holds sub-bus 1 (8 pairs).
+The spare pins are B6 in bank 0 (the complement of the reference clock's PLL input, left
+free beside the single-ended clock), M19 in bank 3, two pins of bank 2 (the upper-right PLL
+input pair C18 and D17), ten pins of bank 8 and the unused pins of banks 6 and 7. In all,
+166 of the 205 user pins are used: 94 board pins and 72 ADC pins.
 
 Why the bridge is on the right
 ------------------------------
@@ -74,8 +74,9 @@ I/O settings
 All 3.3 V pins are LVCMOS33. SDRAM and bridge outputs use 8 mA with fast slew for their
 100 to 133 MHz edges, and the LEDs, flags, ``usb_reset_n``, ``usb_wakeup_n`` and the flash
 outputs use 4 mA with slow slew. The board reset input has a pull-up. Inputs have no
-pull. The ADC pairs are LVDS inputs and the ADC control SPI is LVCMOS25, both set in
-``constraints/adc.lpf``.
+pull. The ADC pairs are LVDS inputs with the internal 100 ohm termination
+(``DIFFRESISTOR=100``), and the ADC control SPI is LVCMOS25 with 8 mA and slow slew on its
+outputs, both set in ``constraints/adc.lpf``.
 
 Board pins
 ----------
@@ -231,6 +232,11 @@ Port              Pin  Complement  Bank  I/O type  Pin function
 Idle levels
 -----------
 
-The SDRAM pins carry idle levels until the controller is built: clock low, ``sdram_cke``
-low, ``sdram_cs_n`` and the command strobes high, masks high, address zero and the data
-pins released. The flash port holds ``flash_cs_n`` high.
+While clk_sdram is in reset the SDRAM pins carry the levels of the SDRAM's power-up wait.
+The clock keeps running, ``sdram_cs_n`` and the command strobes are high (command inhibit),
+the masks are high, the address is zero and the data pins are released. The pin registers
+have no reset of their own and take these levels at the first clk_sdram edge of the reset,
+so they also hold from the first edge after power-up. ``sdram_cke`` is meant to stay high,
+but synthesis turns its register, which is set only in the reset branch, into a constant of
+no defined value, so its level is an open fault of the current netlist. While clk_reg is in
+reset the flash port holds ``flash_cs_n`` high and its clock and ``flash_mosi`` low.

@@ -17,6 +17,10 @@ PALETTE = [
     (145, 30, 180), (70, 240, 240), (240, 50, 230), (210, 245, 60), (250, 190, 212),
     (0, 128, 128), (220, 190, 255), (170, 110, 40), (128, 0, 0), (128, 128, 0),
 ]
+NAMES = [
+    "red", "green", "yellow", "blue", "orange", "purple", "cyan", "magenta", "lime", "pink",
+    "teal", "lavender", "brown", "maroon", "olive",
+]
 OTHER = (160, 160, 160)
 BACKGROUND = (24, 24, 24)
 
@@ -24,6 +28,16 @@ BACKGROUND = (24, 24, 24)
 def unit_of(name, depth):
     parts = [part for part in re.split(r"[.]", name) if part]
     return ".".join(parts[:depth]) if len(parts) > depth else "(top)"
+
+
+def colours_by_size(counts):
+    """Colour of every unit, the largest first, and grey once the palette runs out."""
+    return {unit: PALETTE[index] if index < len(PALETTE) else OTHER
+            for index, (unit, _) in enumerate(counts.most_common())}
+
+
+def colour_name(colour):
+    return NAMES[PALETTE.index(colour)] if colour in PALETTE else "grey"
 
 
 def write_png(path, width, height, pixels):
@@ -64,7 +78,7 @@ def main():
         return 1
 
     counts = collections.Counter(unit for _, _, unit in placed)
-    colours = {unit: PALETTE[index] if index < len(PALETTE) else OTHER for index, (unit, _) in enumerate(counts.most_common())}
+    colours = colours_by_size(counts)
     width = (max(x for x, _, _ in placed) + 1) * args.scale
     height = (max(y for _, y, _ in placed) + 1) * args.scale
     pixels = [[BACKGROUND] * width for _ in range(height)]
@@ -74,7 +88,7 @@ def main():
                 pixels[y * args.scale + dy][x * args.scale + dx] = colours[unit]
     write_png(args.png, width, height, pixels)
     for unit, count in counts.most_common():
-        print(f"{unit:40s} {count:7d} cells  rgb{colours[unit]}")
+        print(f"{unit:40s} {count:7d} cells  {colour_name(colours[unit]):8s} rgb{colours[unit]}")
     return 0
 
 
