@@ -15,8 +15,8 @@ The readout data take a path of their own from the SDRAM controller to the pins,
 response stream in command order.
 
 Every command gets exactly one response, responses come back in command order, and no
-command is dropped or answered twice, also across a reset of clk_reg or clk_usb (see
-Resets).
+command is dropped or answered twice, also across opcode 3 and RESET_CONTROL.usb. Only a
+board reset or a loss of either PLL drops commands and responses in flight (see Resets).
 
 Bus pins
 --------
@@ -34,7 +34,8 @@ Pin                  Direction  Function
 ``usb_rd_n``         out        low to take words from the bridge
 ``usb_oe_n``         out        low to let the bridge drive the bus
 ``usb_wr_n``         out        low to give a word to the bridge
-``usb_reset_n``      out        low only while the board reset is applied
+``usb_reset_n``      out        low only while the board reset is applied or the system
+                                PLL is unlocked
 ``usb_wakeup_n``     out        held high
 ===================  =========  ===========================================================
 
@@ -62,7 +63,20 @@ after rising edges.
   carries a word while the FPGA has one.
 * A waiting response is sent before more command words are read, and the words of one
   response, a readout's included, are sent without reading in between. The FPGA stops
-  reading when its command FIFO has fewer than two free entries.
+  reading when its command FIFO has fewer than two free entries. An entry holds a whole
+  command of four words, and the FIFO has eight.
+* ``usb_be`` is not looked at on reads, so every word taken is a whole command word.
+* Nothing holds ``usb_data`` while neither side drives it, and no pull is fitted. The FPGA
+  looks at the bus only at the edges at which it takes a word, so a floating or unknown
+  bus is legal at every other time.
+* The FPGA learns in the cycle after the last word of a response that it was taken,
+  releases the bus in the cycle after that and lowers ``usb_oe_n`` in the next one, so with
+  ``usb_rxf_n`` low the first word of the next command is taken at the fourth rising edge
+  after the one that took the response's last word. It reads later while another response waits, while its command FIFO has fewer
+  than two free entries and while a reset command has fenced the reads.
+* While clk_usb is in reset (board reset, either PLL unlocked, RESET_CONTROL.usb)
+  ``usb_rd_n``, ``usb_oe_n`` and ``usb_wr_n`` are high and ``usb_data`` and ``usb_be`` are
+  released, from the moment the reset is asserted.
 
 A read of ``ID`` with tag 1 looks like this at the pins, one row per ``usb_clk`` cycle and
 each word being taken at the rising edge that ends its row:
@@ -120,8 +134,7 @@ Opcode  Command
 1       read
 2       write
 3       reset the ``clk_reg`` domain, answered before the reset takes effect
-4       readout of the SDRAM, with the command and response words of the record format
-        document (Readout)
+4       readout of the SDRAM (Readout below)
 others  answered BAD_OPCODE, nothing is done
 ======  =================================================================================
 
@@ -132,9 +145,32 @@ Status  Name          Meaning
 1       RESET         the logic behind the address is in reset, nothing was done
 2       CLOCK_ABSENT  sample-domain address while the ADC clock is absent, nothing was
                       done
-3       NO_UNIT       address not mapped, or its unit is not built, nothing was done
+3       NO_UNIT       address not mapped, nothing was done
 4       BAD_OPCODE    unknown opcode, nothing was done
 ======  ============  ===================================================================
+
+The FPGA has no time-out and no sync word. A command of which fewer than four words have
+arrived waits for the rest as long as it takes, and the next words that the host sends
+complete it and are executed with it. A host that has sent ``k`` words of a broken command
+therefore sends ``4 - k`` more and discards that response. Only a board reset or a loss of
+either PLL drops a partial command.
+
+A read or a write is checked in this order. An address in 0x1000 to 0x1FFF gets CLOCK_ABSENT
+while the ADC clock is absent, then RESET while clk_sample or its handshake is in reset, and
+only then NO_UNIT when it is not mapped. An address in 0x2000 to 0x2FFF gets RESET while
+clk_sdram or its handshake is in reset, before NO_UNIT. An address in 0x0000 to 0x0FFF never
+gets RESET or CLOCK_ABSENT, because it is served in clk_reg without a handshake, the
+snapshot and the flash port included, and a clk_reg reset fences the commands behind it. So
+a write to a read-only sample register while the ADC clock is absent is answered
+CLOCK_ABSENT. Opcode 3 is always answered OK and ignores its address and data words, opcode
+4 is answered OK or RESET (Readout), and an opcode other than 1 to 4 gets BAD_OPCODE. Every
+response repeats the opcode and tag of its command in w0 and the command's whole 16-bit
+address in w1, so BAD_OPCODE for opcode 0 carries opcode 0, and NO_UNIT for 0xF000 carries
+0xF000. The reserved bits 11:8 of a command are ignored, the command executes as if they
+were zero, and its response carries the status there. A status appears only in w0 of a
+response, and for a readout in w0 of its header and its trailer. Every unit is built, so
+NO_UNIT comes only from the unmapped addresses below, and no register lists the units.
+VERSION tells the images apart.
 
 Addresses
 ---------
@@ -152,20 +188,53 @@ Range             Domain          Access path
 
 The registers themselves are listed in the register map. A few rules hold for all of them.
 A write to a read-only register is answered OK and changes nothing. A read of a write-only
-register returns zero. An address inside a region that names no register is answered
-NO_UNIT. Fields shorter than 32 bits read back zero-extended, except those whose register
-description says sign-extended. A write to ``ADC_SPI`` while a transfer is in progress
-waits until the transfer has finished and then starts the new one, so its response can take
-up to one SPI frame (about 3 us at ``clk_reg``/8).
+register returns zero with OK, and a write of zero to one (RESET_CONTROL, SNAPSHOT_CONTROL,
+RECORD_CONTROL, HIST_CONTROL) does nothing. Every address inside a region that the register
+map does not name is answered NO_UNIT, for reads and writes alike: 0x000B, 0x000D to 0x000F,
+0x0032 to 0x003F, 0x0047 to 0x004F and 0x0052 to 0x0FFF, then 0x1007, 0x100C to 0x100F,
+0x101C to 0x101F, 0x1028 to 0x103F, 0x1063 to 0x107F, 0x1090 to 0x109F, 0x10C0 to 0x10FF,
+0x1140 to 0x11FF, 0x1208 to 0x120F, 0x1218 to 0x121F, 0x122A to 0x122F, 0x123D to 0x13FF and
+0x1800 to 0x1FFF, and 0x2002 to 0x200F and 0x2020 to 0x2FFF. Fields shorter than 32 bits
+read back zero-extended, except those whose register description says sign-extended, and
+the bits that each writable register keeps are listed in the interface (Registers). A write
+to ``ADC_SPI`` while a transfer is in progress waits until the transfer has finished and
+then starts the new one, so its response can take up to one SPI frame (131 ``clk_reg``
+cycles, 2.62 us). A host frame written during a training run waits for the end of the run, so
+a second ``ADC_SPI`` write then holds the register bus, and every command behind it, for the
+rest of the run (Interface, ADC inputs).
 
 A ``clk_reg`` read takes about 0.4 us from its first command word to its last response word
-in the unit testbench, and a sample-domain read about 0.1 us more. A ``TABLE`` read
-holds the table address steady for seven ``clk_sample`` cycles before it takes the data,
-so conditioning must return table data within six cycles of a steady address (it takes
-two).
+in the unit testbench, and a sample-domain or ``clk_sdram`` read about 0.1 us more. A sample
+unit answers within 5 ``clk_sample`` cycles. A ``TABLE`` read takes four ``clk_sample``
+cycles (50 ns) longer than another sample read, because it holds the table address steady
+for seven cycles before it takes the data, so conditioning must return table data within
+six cycles of a steady address (it takes two). With ``usb_rxf_n`` and ``usb_txe_n`` low and
+no command ahead of it, every read or write is answered within 1 us of its first command
+word, except for the waits below.
+
+===============================================  ==========================================
+Wait                                             Longest extra time
+===============================================  ==========================================
+``ADC_SPI`` write while a frame runs             one frame, 131 ``clk_reg`` cycles (2.62 us)
+``ADC_SPI`` write while an earlier host frame    the rest of the training run and one frame,
+waits for a training run                         up to 434 us
+``FLASH_CONTROL`` write, ``FLASH_DATA`` write    the rest of the transfer, at most 64
+or read while a transfer runs                    ``clk_reg`` cycles (1.28 us)
+sample-domain command at the start of a          the pause of ``clk_sample``, about 0.5 us
+training run
+sample-domain command meeting an ADC clock       answered CLOCK_ABSENT at most about 1.05 us
+stop                                             after the last ``adc_dco`` edge
+command behind a readout                         until the readout's trailer has left
+command behind opcode 3 or                       the reset and the read fence, about 1 us
+``RESET_CONTROL.usb``
+===============================================  ==========================================
 
 Register bus
 ------------
+
+The ports of this section and of Readout lie inside the module and serve its unit
+testbenches. A test at the pins sees them only through the answers to commands,
+SDRAM_STATUS.reading (which follows ``readout_active``) and the READ bursts on the SDRAM pins.
 
 The bus master drives one register bus in ``clk_reg``. The register file sits on it inside
 the bridge, and the other ``clk_reg`` units (the snapshot and the flash port) connect
@@ -204,9 +273,14 @@ with the hit and the read data. A ``clk_sdram`` read therefore takes two or thre
 Readout
 -------
 
-The readout command streams SDRAM words to the host at up to 200 MB/s. Its command and
-response words and its statuses are given in the record format document (Readout), and
-this section describes how the bridge carries it.
+The readout command streams SDRAM words to the host at up to 200 MB/s. Its w1 holds the
+number of pages minus one, a page being 256 SDRAM words (1 to 65,536 pages), and w2 and
+bits 7:0 of w3 hold the 24-bit start word address, bits 15:8 of w3 being ignored. The
+response is a header that repeats w0 with the status and w1 with w2 and w3 zero, then
+``512 (w1 + 1)`` data words, and a trailer that repeats the header's w0 and w1 and carries
+in w2 and w3 bits 8:0 the number of SDRAM words delivered intact. The status is OK or RESET,
+never another, and appears in the header and the trailer only. Record format (Readout) gives
+the cases and an example, and this section describes how the bridge carries the readout.
 
 The bus master answers a readout command at once with a response of opcode 4 and status OK,
 which holds the start address in place of the read data, and then takes no further command
@@ -232,11 +306,17 @@ when the last word is in the FIFO.
 The pin side sends every FIFO word as bits 15:0 and then bits 31:16, one 16-bit word per
 ``usb_clk`` cycle while ``usb_txe_n`` is low and the FIFO holds data, and then the trailer.
 The first data word follows the last header word by about 15 cycles while the first burst
-is read, or later when a record has to end first. After that the reads deliver about
+is read. When a record is running it must end first, at the first set of the next block,
+and its trailer and descriptor must reach the SDRAM, which adds at most about 150
+``usb_clk`` cycles (the readout unit testbench measured 187 cycles from the command against
+49 with no record). An armed record returns to idle at once, whatever BSN_SYNC_PERIOD is,
+and adds nothing. After that the reads deliver about
 66 million SDRAM words per second against the 50 million that the pins take, so the FIFO
 stays ahead of the pins and a readout of ``n`` pages, ``512 n + 8`` words, takes about
-``512 n + 25`` cycles from its first header word without stalls. A whole 64 MiB takes
-0.34 s.
+``512 n + 25`` cycles from its first header word without stalls. A test allows ``512 n +
+60`` cycles from the first header word to the last trailer word while ``usb_txe_n`` stays
+low, no record has to end and the SDRAM is initialized, which leaves room for a refresh and
+a row change before the FIFO has filled. A whole 64 MiB takes 0.34 s.
 
 ==================  =====  =====  ===========================================================
 Port                Dir    Width  Function
@@ -267,6 +347,26 @@ ended, which it does at the latest at the first set of the next block or when th
 or the loop stops. Only a reset from outside the command stream (the board reset or a loss
 of the bridge clock) can cut a readout that never gets its data.
 
+No readout command is refused. The 24-bit start address covers the whole SDRAM, a start that
+is not a multiple of 8 is rounded down, and w1 = 0 asks for one page, so a readout never has
+a length of zero. A readout returns whatever the SDRAM holds, with status OK, whether or not
+a record was written there. Words beyond RECORD_WORDS hold older data, and after power-up
+the SDRAM contents are undefined. A readout that begins while the SDRAM initializes
+(SDRAM_STATUS.initialized clear, up to 100.2 us after power-up or a clk_sdram reset) sends
+its header and waits for the initialization before its first data word.
+
+The FPGA has no time-out on ``usb_txe_n``. While the host holds it high the words wait, the
+reads stop once the FIFO is full, every later command waits in the bridge chip, and no status
+ever reports it. The readout goes on where it stopped when ``usb_txe_n`` falls.
+
+A board reset or a loss of the bridge PLL in mid-readout ends the response without a
+trailer, and no word marks the cut. The FPGA then holds no partial command or response, so
+the host recognizes the cut by the missing words. Within a readout no gap longer than about
+100 us arises while ``usb_txe_n`` is low, the longest being the SDRAM initialization, so
+the host takes a readout that has delivered nothing for 1 ms as cut, discards what it has,
+and sends its next command, which is answered normally. After a board reset the bridge chip
+is reset as well by ``usb_reset_n``.
+
 Clock absence
 -------------
 
@@ -283,7 +383,16 @@ but not yet answered is dropped unapplied when the handshake reset reaches it.
 This relies on the capture lowering ``clock_present`` only after the ADC clock has really
 stopped. If ``clock_present`` falls while ``clk_sample`` still runs, a write can be applied
 in the window between the handshake reset request and its arrival, and be reported as
-CLOCK_ABSENT.
+CLOCK_ABSENT. At the pins this needs an ``adc_dco`` whose beat edges come more than 760 ns
+apart while it still runs, that is below about 10 MHz, or one whose edges resume 0.7 to
+1.1 us after they stopped, while the master is giving up. A testbench keeps out of it by
+running ``adc_dco`` at its specified 160 MHz and stopping it for 2 us or more.
+
+A command that meets a stop is therefore answered CLOCK_ABSENT at most about 1.05 us after
+the last ``adc_dco`` edge (0.88 us for ``clock_present`` to fall and 8 ``clk_reg`` cycles),
+unless its unit answered first. After the clock returns, sample-domain commands are answered
+OK as soon as ``clock_present`` is high again, about 0.25 us later, also while the retrain
+runs (Interface, ADC clock stop).
 
 Resets
 ------
@@ -305,7 +414,15 @@ opcode 3                    answered OK, then every ``clk_reg`` register (the ca
                             cycles starting at the write
 board ``reset_n``           everything is reset, no command survives
 bridge PLL loses lock       ``clk_usb``, both host FIFOs and the readout path stay in reset
-                            until it locks
+                            until it locks. The commands in the command FIFO and a partial
+                            command are dropped without being executed, the command being
+                            executed completes but its response is dropped, and so are the
+                            responses not yet sent and the rest of a readout.
+                            ``usb_reset_n`` stays high, and the host sees the loss only as
+                            missing responses.
+system PLL loses lock       as the board reset: every domain is reset and ``usb_reset_n``
+                            is low until the PLL has locked again, so the bridge chip is
+                            reset as well and no command in flight is answered
 ==========================  ==============================================================
 
 The resets that would cut off their own response (opcode 3 and ``RESET_CONTROL.usb``) wait
@@ -325,6 +442,31 @@ return the reset values. ``clk_sdram`` commands follow the same rule with the ``
 handshake, and a readout whose path is in reset when the pin side begins it gets a RESET
 header alone (Readout). The ``STATUS`` bits ``*_in_reset`` show each domain's reset as seen
 in ``clk_reg``, two or three ``clk_reg`` cycles late.
+
+A ``RESET_CONTROL`` reset starts at the write's strobe and lasts 16 ``clk_reg`` cycles (320
+ns), and both ends of its crossing are out of reset about 0.1 us after that, so a domain is
+back about 0.45 us after the strobe. The write's response leaves the pins after the strobe,
+so a command whose first word the host sends 0.5 us or more after the last word of that
+response is answered OK. A command to that domain that is already in the command FIFO when
+the write executes, that is one sent right behind the write without waiting for its
+response, is answered RESET, and a STATUS read sent that way shows the domain's
+``*_in_reset`` bit set. A command sent in between gets either, the order is free. So RESET
+and a set ``*_in_reset`` bit are seen only with commands sent back to back. In the top-level
+testbench the first response after the release of a ``clk_sample``, ``clk_capture_right`` or
+``clk_sdram`` reset left the pins 10 to 76 ns after it. A ``clk_sample`` reset written while
+the ADC clock is stopped lasts until the clock returns, and its commands get CLOCK_ABSENT
+meanwhile.
+
+A write with several bits set resets the named domains from the strobe, and ``clk_usb``
+after the response. The commands fenced behind it are read only after the ``clk_usb`` reset,
+by which time the others have ended, so they are answered OK.
+
+Commands fenced behind opcode 3 are read about 0.3 us after the reset ends. The clock-loss
+monitor restarts with ``clk_reg`` and reports the ADC clock present again only after about
+0.25 us of beat edges, so a sample-domain command sent right behind opcode 3 is answered
+OK or CLOCK_ABSENT, the order is free. One sent 1 us or more after the response is answered
+OK. The restart counts no loss. The ``clk_reg`` addresses answer OK as soon as the fence
+lets their command in.
 
 The ``clk_sdram`` handshake and the readout path each have a reset pair that the bridge
 forms from the domain resets ``rst_reg_n``, ``rst_sdram_n`` and ``rst_usb_n``, which it
@@ -346,13 +488,17 @@ Where requests meet
      - Outcome
    * - Host write of ``LOOP_CONTROL.run`` in the cycle in which the loop's status changes
        (hold, slip, over-rate)
-     - The write takes effect in the cycle of its answer. The status change belongs to
-       loop_nco and is neither lost nor delayed. ``over_rate`` clears when run goes to 0, by
-       loop_nco's rule.
+     - The write takes effect in the cycle of its answer, and the status change is neither
+       lost nor delayed. NCO_STATUS.over_rate clears when run goes to 0 (Interface, Loop and
+       NCO).
    * - Write of one to a ``FLAGS`` bit in the cycle in which the flag is set again
      - The flag stays set.
-   * - ``FLAGS.over_rate`` cleared while loop_nco still holds its over-rate flag
+   * - ``FLAGS.over_rate`` cleared while NCO_STATUS.over_rate is set
      - Set again in the next cycle, so it can only be cleared after run has gone to 0.
+   * - ``FLAGS.clock_loss`` cleared while the ADC clock is still absent
+     - It stays clear. The flag is set once per loss, by the loss itself, so it sets again
+       only at the next loss after the clock has returned, and LOSS_COUNT counts each loss
+       once. Bits 31:3 of a FLAGS write are ignored.
    * - Read of a counter or status in the cycle of an event
      - Order free. The read returns the value of that cycle, before or after the event.
    * - Read of ``POWER_SUM_LOW`` and ``POWER_SUM_HIGH``
@@ -361,8 +507,32 @@ Where requests meet
    * - Two ``ADC_SPI`` writes back to back
      - The second waits for the first transfer to end.
    * - ``CONTROL.train_start`` while training runs
-     - Passed to the capture as a pulse, and the capture decides (ADC capture, Requests that
-       meet).
+     - The run goes on to its end, passed or failed, and the start is held until then. A new
+       run follows in the next clk_reg cycle, so after a pass capture_valid is high for that
+       one cycle only, and TRAIN_CYCLES of both runs counts from the start command.
+   * - ``CONTROL.train_start`` while the ADC clock is absent or a capture domain is in
+       reset
+     - Held, and the run starts as soon as the clock is present and both domains are out of
+       reset.
+   * - ``CONTROL.train_start`` in the cycle in which a clock return starts an automatic
+       retrain
+     - One run serves both when the start arrives no later than the run's first cycle, and
+       a second run follows the first when it arrives later. The order is free.
+   * - ``CONTROL.auto_retrain`` cleared while an automatic run is in progress
+     - The run goes on to its end, passed or failed. Later clock returns and resets start no
+       run until the host writes train_start or sets auto_retrain again.
+   * - ``FLAGS.training_failed`` cleared while a run that will fail is in progress
+     - The flag is set again when that run fails. Every failed run sets it, whether the host
+       or a clock return or reset started it.
+   * - Readout command while an ``ADC_SPI`` frame or a flash transfer started by an earlier
+       command runs
+     - No interaction. The frame or transfer runs on in ``clk_reg`` and ends normally during
+       the readout, and an ``ADC_SPI`` or ``FLASH_*`` command sent after the readout waits in
+       the bridge chip until the readout's trailer has left.
+   * - ``ADC_SPI`` write during a training run
+     - Answered OK at once, and the frame waits until the run has ended, with busy set, so
+       that the host can't change the ADC pattern under the training. A second write waits
+       on the register bus until that frame has ended.
    * - ``TABLE`` write while the table generator reads the same entry
      - The write wins. The capture cycle at the conditioning input in the cycle after the
        write is the first to read the new value.
@@ -375,7 +545,8 @@ Where requests meet
    * - Sample-domain command meeting an ADC clock stop
      - OK if answered before ``clock_present`` fell, otherwise CLOCK_ABSENT and nothing done.
    * - Command queued behind opcode 3 or ``RESET_CONTROL.usb``
-     - Waits in the bridge chip behind the read fence and is answered after the reset.
+     - Waits in the bridge chip behind the read fence and is answered after the reset. A
+       sample-domain command right behind opcode 3 may be answered CLOCK_ABSENT (Resets).
    * - Command read behind a readout command
      - Executed once the readout has begun, with ``readout_active`` already high. A read of
        SDRAM_STATUS then shows reading set unless the engine has already read every word.
@@ -394,8 +565,10 @@ Where requests meet
    * - Opcode 3 or ``RESET_CONTROL.usb`` behind a readout
      - Waits until the readout's trailer has left the pins, then resets.
    * - ``RECORD_CONTROL.start`` behind a readout command
-     - Reaches the packer after ``readout_active`` does, so it is ignored (record format,
-       Readout).
+     - Reaches the packer after ``readout_active`` does, so it is ignored (Record format,
+       Readout). A start sent after the readout's trailer has been taken is accepted,
+       because ``readout_active`` falls before the trailer leaves and reaches the packer
+       within three ``clk_sample`` cycles.
    * - Two readout commands back to back
      - The second begins after the first one's trailer. Its engine start waits until the
        first one's engine is idle, which it is by then because all its words have been
@@ -403,6 +576,9 @@ Where requests meet
 
 Model check
 -----------
+
+This section records how the request protocol was checked. It adds no outcome at the pins
+beyond those of Clock absence and Resets.
 
 The sample-domain request protocol is model-checked with Rumur. The model is
 ``tb/unit/host/req_ack.m``, and ``make model`` runs it outside CI, together with two copies
@@ -447,27 +623,51 @@ Timing budget
 -------------
 
 The bridge figures below are assumed, marked (a), and must be confirmed against the FT600
-data sheet's 245-mode timing table. The FPGA figures come from the routed design and have
-not been taken yet, because nextpnr does not pack the bridge registers into the I/O cells
-by itself. Note that ``usb_wr_n`` and ``usb_data`` leave through one LUT, the multiplexer
-that the registered ``usb_txe_n`` drives between the last and the next word, so their
-clock-to-pin figure includes that LUT and its routing. ``usb_rd_n``, ``usb_oe_n`` and the
-output enables come straight from registers. By the out-of-context figures (0.4 ns clock to
-output, 0.35 ns per LUT, about 0.8 ns per routed hop) and the output buffer figure of the
-SDRAM interface budget, the multiplexed path should take about 6 ns of its 8.5 ns, which
-is an estimate until the routed design gives the figure.
+data sheet's 245-mode timing table. The FPGA figures are the routed ones of the committed
+seed (``make io-check``) and the speed-8 figures of the Trellis timing database for the pad
+buffers. ``clk_usb`` comes from the bridge PLL with its feedback taken from the distributed
+clock, so we take its edges at the registers to sit on those of ``usb_clk`` at the pin.
 
-=============================================  =========  ================================
-Item                                           Budget     Source
-=============================================  =========  ================================
-``usb_clk`` period                             10.0 ns    bridge
-Bridge clock to output, data and flags         7.0 ns     (a)
-Board trace, each way                          0.5 ns     (a)
-FPGA pin to register, including setup          2.5 ns     left for the routed design
-Bridge setup before ``usb_clk``                1.0 ns     (a)
-FPGA clock to pin                              8.5 ns     left for the routed design
-=============================================  =========  ================================
+No bridge register is in an I/O cell. ``usb_rxf_n``, ``usb_txe_n`` and ``usb_data`` go to
+fabric flip-flops, ``usb_rd_n`` and ``usb_oe_n`` come from fabric flip-flops, and
+``usb_wr_n`` and ``usb_data`` leave through the multiplexer LUT that the registered
+``usb_txe_n`` drives, so their clock-to-pin figure includes that LUT and its routing.
 
-Input path: 7.0 + 0.5 + 2.5 = 10.0 ns. Output path: 8.5 + 0.5 + 1.0 = 10.0 ns. The input
-side is the tight one. If the routed input delay exceeds 2.5 ns, ``clk_usb`` can be moved
-later with the PLL phase, which the output side has room for.
+============================================================  =====  ========
+Item                                                          ns     Source
+============================================================  =====  ========
+``usb_clk`` period                                            10.0   bridge
+bridge clock to output, data and flags                        7.0    (a)
+board trace, each way                                         0.5    (a)
+bridge setup before ``usb_clk``                               1.0    (a)
+LVCMOS33 input buffer                                         0.97   database
+buffer to register, worst bit (``usb_data[3]``)               5.11   routed
+clock to buffer through the LUT, worst bit (``usb_data[8]``)  6.62   routed
+LVCMOS33 output buffer                                        2.19   database
+============================================================  =====  ========
+
+The other pins are shorter: ``usb_rxf_n`` 3.08 ns and ``usb_txe_n`` 3.13 ns to their
+registers, ``usb_wr_n`` 4.71 ns, ``usb_rd_n`` 3.20 ns and ``usb_oe_n`` 3.33 ns to their
+buffers.
+
+Input path: 7.0 + 0.5 + 0.97 + 5.11 = 13.58 ns against 10 ns. Output path: 6.62 + 2.19 + 0.5 +
+1.0 = 10.31 ns. The budget is therefore not met on the committed seed, by 3.58 ns on the
+input side and 0.31 ns on the output side. A PLL phase shift cannot mend it, because the two
+paths together need 23.89 ns of two 10 ns cycles.
+
+The fix we propose has two parts. The input registers (``rxf_q``, ``txe_q`` and ``data_q``
+of the pin side) are placed in the I/O cells with ``syn_useioff``, as the SDRAM pins are,
+which gives 0.97 + 0.32 ns (input register setup, database) and an input path of 8.79 ns. A
+small probe design routed on the bank 3 pins showed that nextpnr packs all 18 of them, with
+their asynchronous resets, into the I/O cells. The multiplexer LUTs of ``usb_data`` and
+``usb_wr_n`` are placed next to their pins with a placement region. Their last route now
+takes 4.61 ns, and at about 1 ns the clock-to-pin figure falls to about 5.2 ns with the
+buffer, for an output path of about 6.7 ns. The placement table then asks for I/O cell
+registers on the bridge inputs, and ``make io-check`` confirms both parts on the next routed
+result.
+
+``usb_be`` has no driver in the routed design, because its register is written only in the
+reset branch and synthesis turns such a register into an undefined constant, as with
+``sdram_cke``. The byte enables are therefore undefined whenever the FPGA drives the bus,
+and the check fails on them until they are driven by a constant or a register that is
+written in every cycle.

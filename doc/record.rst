@@ -176,9 +176,11 @@ Readout
 -------
 
 The host reads the SDRAM with the readout command (opcode 4) of the host protocol, after the
-record has ended. A readout command that arrives while a record is armed or running first
-ends it with STOP, at the first set of the next block, and the data follow once the
-descriptor is complete. A RECORD_CONTROL.start that arrives while a readout runs is ignored.
+record has ended. A readout command that arrives while a record runs first ends it with
+STOP, at the first set of the next block, and the data follow once the descriptor is
+complete. A record that is armed but not yet started returns to idle at once without a
+record, and RECORD_STATUS keeps the last record's reason. A RECORD_CONTROL.start that
+arrives while a readout runs is ignored.
 
 ====  =================================================================================
 Word  Readout command

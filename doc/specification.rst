@@ -873,7 +873,8 @@ packer takes through a synchronizer and uses as its own end reason. The reason i
 ``writer_halt`` is high, so it is read only after the halt has crossed. The writer writes
 the complete bursts still staged, completes the descriptor with 0xFFFFFFFF in the trailer
 words, and drops FIFO entries until the ninth trailer entry of the record has passed. It
-then lowers ``writer_halt``, and the packer arms only while it is low.
+then lowers ``writer_halt``. The packer can be armed while the halt is high, but a record
+starts only at a sync after the halt has fallen.
 
 =======================================================  ============  =====================
 Condition                                                End reason    Afterwards
@@ -1015,6 +1016,21 @@ SDRAM edge, and it is taken on the next clk_sdram edge at 7.5 ns. The setup marg
 setup margin of the read is the smallest of the interface, and it depends mostly on tAC and
 the board, so it must be checked again with the fitted part and the board delays.
 
+The budget holds only while each of these registers sits in its I/O cell. ``make io-check``
+checks that on a routed result against ``constraints/io_registers.toml``, which names the
+pins that each interface budget covers. On the committed seed every data, mask, address,
+bank and command pin has its register in the I/O cell on ``clk_sdram``, each data pin with
+its input, output and enable registers, and ``sdram_clk`` leaves through its ODDRX1F.
+nextpnr reports no path from an I/O cell to its pin, so the clock-to-pin figures above stay
+those of the database and the skew between I/O cells stays assumed.
+
+``sdram_cke`` is the exception, and it is an open fault. The controller sets its CKE
+register only in the reset branch, and synthesis turns a register that is written only
+there into an undefined constant. The pin therefore has no driver in the routed design and
+its level after configuration is not defined, although every simulation of the RTL sees it
+high. The check fails on it until CKE comes from a register that the I/O cell can hold, for
+example an instantiated OFS1P3DX as for the masks.
+
 Host bridge, register bus and readout
 =====================================
 
@@ -1097,11 +1113,33 @@ Counting clk_reg edges from the edge that takes the strobe as edge 0:
 The clock idles low. We take flash_miso a whole SPI period after the falling edge at which
 the flash launched the bit, and not at the next rising edge, because the launch goes
 through USRMCLK, the flash's output delay and the input pad, which could leave too little
-of the 20 ns half period. The assumed budget is 10 ns for USRMCLK and the clock pad, 8 ns for
-the flash's output delay and 3 ns for the input path, 21 ns against the 40 ns period. These
-figures are assumed and must be checked against the fitted flash and the device's timing
-of USRMCLK. The hold side is safe because the flash cannot change its output before it
-has seen the next falling edge through the same path.
+of the 20 ns half period. All three pins and the clock use fabric flip-flops in clk_reg, and
+the routed figures below come from the committed seed (``make io-check``). The database has
+no entry for USRMCLK, so its delay to the clock pin is assumed.
+
+=====================================================  ======  ==========================
+Item                                                   ns      Source
+=====================================================  ======  ==========================
+clk_reg edge to the USRMCLK input                      7.77    routed
+USRMCLK to the flash clock pin                         3.0     assumed
+board, each way                                        0.5     assumed
+flash output delay after its clock falls               8.0     assumed
+LVCMOS33 input buffer                                  0.97    database
+``flash_miso`` buffer to the first flip-flop, one LUT   7.61    routed
+clk_reg edge to the ``flash_mosi`` buffer               8.15    routed
+LVCMOS33 output buffer                                 2.19    database
+=====================================================  ======  ==========================
+
+A read bit arrives 7.77 + 3.0 + 0.5 + 8.0 + 0.5 + 0.97 + 7.61 = 28.35 ns after the falling
+edge that launched it and is taken 40 ns after that edge, which leaves 11.65 ns. The input
+path alone is 8.58 ns, because the first LUT behind ``flash_miso`` was placed far from the
+pin. It would shrink to about 1.3 ns with the sampling register in the I/O cell,
+which the budget does not need. ``flash_mosi`` reaches its pin 10.34 ns after a falling
+edge, while the next rising edge reaches the flash 20 + 7.77 + 3.0 + 0.5 = 31.27 ns after
+it, which leaves about 20 ns of setup. The hold side is safe because the flash cannot
+change its output before it has seen the next falling edge through the same path, and
+``flash_mosi`` changes only 20 ns after the rising edge. The assumed figures must be checked
+against the fitted flash.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -1561,3 +1599,9 @@ Changes from the plan
 .. include:: loop_design.rst
 
 .. include:: clock_reset.rst
+
+.. include:: test_plan.rst
+
+.. include:: floorplan.rst
+
+.. include:: operation.rst

@@ -1,0 +1,213 @@
+# Answers to the open questions of the interface
+
+IF = Interface of lawu-cdr (doc/interface.rst), HP = Host protocol (doc/host_protocol.rst),
+RM = Register map (descriptions in spec/lawu.toml, generated into doc/registers.rst). "Not
+covered" means that no committed test checks the outcome as written. Some of those outcomes
+were seen once in scratch runs of the top-level testbench that are not kept.
+
+| Q | Answered in | Test that covers the outcome |
+|---|---|---|
+| 1 | IF Ports, paragraph after the port table; IF intro (included documents belong to the interface) | not covered (termination and pulls read from the constraints and the packed config of the full-size run: PULLMODE NONE on 100 inputs, UP on reset_n) |
+| 2 | IF Registers, Writable registers (bits kept, legal values, outcome outside) | masking: tb_host case_write_readback and case_sample_registers; consequences of illegal values: not covered |
+| 3 | HP Where requests meet (three train_start rows, ADC_SPI write during training) | not covered (tb_capture ties spi_host_start low and never starts during a run) |
+| 4 | HP Readout, first paragraph; HP Commands and responses (opcode 4) | tb_readout (header and trailer words), record_readout and reset_record_readout (Readout check) |
+| 5 | HP Readout, paragraph on the first data word | tb_readout scenario "readout during a record" checks the data; the 187-cycle figure was measured in a copy of it with one extra print (not kept), the committed test does not check the latency |
+| 6 | HP Where requests meet, RECORD_CONTROL.start behind a readout | ignored start: tb_record "readout stop"; start accepted after the trailer: not covered |
+| 7 | RM RECORD_STATUS.reason | tb_record scenarios full, stop, run cleared, invalid, missing/repeated BSN, short block, spacing, readout stop, clock loss, clk_sdram reset; STOP also in record_readout; RESET in reset_record_readout; OVERFLOW not covered |
+| 8 | IF intro, second paragraph | top-level checks (record, histograms, profile, snapshot, model register reads) in every case |
+| 9 | IF Loop and NCO, Deferral, slip and over-rate; HP Where requests meet (run row) | tx_fast_100ppm, tb_loop_nco test_grace_case_reaches_the_flag |
+| 10 | IF Registers, Formats | definitions; the model and package are generated from the same table (gen_formats.py --check) |
+| 11 | HP Register bus, first paragraph | statement, no test needed |
+| 12 | IF intro (Record format included, layout summary) | record_readout, reset_record_readout (descriptor and data words against the model) |
+| 13 | HP Model check, first paragraph | statement |
+| 14 | IF Ports, ADC inputs | tb/test_adc_model.py and the capture check of every case |
+| 15 | IF Ports, ADC inputs | frame 1100 driven in every case; a wrong or absent frame failing the run: not covered |
+| 16 | IF Ports, ADC inputs; IF Registers, Formats (adc_code) | capture check and snapshot check of every case |
+| 17 | IF Ports, ADC inputs (pattern table, run time) | tb_capture (205.9 to 213.5 us), clock_stop |
+| 18 | IF Ports, ADC inputs (skew envelope) | tb_capture (900 ps, wrap pair), pair_skew_wrap, right_phase_sweep; the failing envelope (two words, no eye) not covered |
+| 19 | IF Ports, ADC inputs (monitor paragraph) | tb_capture (loss seen 817 to 821 ns), clock_stop (FLAGS and pin set); the 0.75 to 0.88 us window and the one-cycle pin lag are not asserted |
+| 20 | IF Ports, ADC inputs | not covered |
+| 21 | RM PAIR_LOCK | all ones: power_up_train; cleared at run start and no frame bit: not covered |
+| 22 | RM PAIR_TAP (0x0031 reads zero) | status OK in the register sweep of every case; the zero value is not checked |
+| 23 | RM PAIR_TAP and PAIR_LOCK | not covered |
+| 24 | RM FIFO_OFFSET; IF Ports, ADC inputs | tb_capture (offsets 5 to 7, offset step on every restart) |
+| 25 | RM STATUS.training_failed | not covered |
+| 26 | RM CONTROL.auto_retrain; IF Ports, ADC inputs (235 us after reset_n) | start by itself: power_up_train; the 235 us bound: not asserted |
+| 27 | RM TRAIN_COUNT | passes counted: power_up_train, clock_stop; failed runs not counted: not covered |
+| 28 | RM TRAIN_CYCLES | saturation: tb_capture train_cycles_end (in the working tree, not yet committed); start event: clock_stop; kept after a failure: not covered |
+| 29 | IF Ports, ADC inputs (1 ms rule) | clock_stop (retrain within 1 ms and TRAIN_CYCLES) |
+| 30 | IF Ports, ADC inputs | not covered |
+| 31 | IF Ports, ADC control SPI | frames exercised by every training run through the ADC model; the 80 ns, 20 ns and 40 ns figures not asserted |
+| 32 | IF Ports, ADC control SPI | tb_host case_spi (busy and the previous frame during a transfer) |
+| 33 | IF Ports, SDRAM pins | SDRAM model command checks in every case; tb_readout power-up (104.2 us) |
+| 34 | IF Ports, SDRAM pins | tb_readout and the record check compare the SDRAM model's word array |
+| 35 | IF Ports, SDRAM pins | SDRAM model timing checks in every case; board delays not modelled |
+| 36 | IF Ports, SDRAM pins (levels in reset, undefined before the PLL, NOP with masks low) | not covered |
+| 37 | IF Ports, Bridge, flash and indicator pins | not covered |
+| 38 | HP Word transfers | not covered |
+| 39 | HP Commands and responses, paragraph after the status table | not covered |
+| 40 | HP Word transfers | back pressure exercised by the host model's stalls in every case; the entry count is not asserted |
+| 41 | HP Word transfers | not covered (reset_each_domain checks answers, not pins) |
+| 42 | IF Ports, Bridge, flash and indicator pins | tb_flash_port edge checks (clock from u_usrmclk.mclk) |
+| 43 | IF Ports, Bridge, flash and indicator pins | tb_flash_port requests_during_transfer |
+| 44 | IF Ports, Bridge, flash and indicator pins | tb_flash_port requests_during_transfer |
+| 45 | IF Ports, Bridge, flash and indicator pins | tb_flash_port (FLASH_DATA read held, bytes below 4) |
+| 46 | IF Ports, Bridge, flash and indicator pins | statement (no protection in the module) |
+| 47 | IF Ports, LED table | not covered |
+| 48 | IF Ports, LED table and the paragraph below it | flags set: clock_stop, tx_fast_100ppm; levels during resets: not covered |
+| 49 | IF Ports, Bridge, flash and indicator pins | not covered |
+| 50 | HP Resets table (system PLL row) | not covered |
+| 51 | HP Addresses | tb_host case_address_sweep; UNMAPPED list of the register sweep in every case |
+| 52 | IF Registers, Writable registers; HP Addresses | tb_host case_write_readback (LEVEL_SHIFT 0x1F, gains, CLASS_WEIGHT) |
+| 53 | IF Registers, Writable registers | tb_host (LEVEL_INIT 0x8001, LANE_OFFSET 0xF0); the 0x00008000 example not covered |
+| 54 | HP Addresses | reads of write-only registers in the register sweep; a write of zero not covered |
+| 55 | RM PROFILE_STATUS.ready | release in tb_ssc_profile; a write of 0 not covered |
+| 56 | HP Where requests meet (FLAGS.clock_loss row) | over-rate re-set: tb_host case_flags; clock_loss cleared while absent: not covered |
+| 57 | RM RESET_CONTROL | not covered |
+| 58 | RM STATUS.pll_locked, usb_pll_locked | tb_host case_registers (STATUS 0x0303) |
+| 59 | IF Loop and NCO, second paragraph; RM NCO_P, NCO_B, NCO_R, LEVEL | run start from P_INIT and B_INIT: broadcast check of every case; reads while run is clear: not covered |
+| 60 | IF Loop and NCO, first paragraph; IF Formats; RM NCO_B | NCO_B bits 33:2 in tb_host case_sample_registers (stand-in value); not read against the model at the top |
+| 61 | IF Loop and NCO; RM P_INIT | every case sets P_INIT for its baud rate |
+| 62 | IF Loop and NCO, hold paragraph; RM NCO_STATUS.hold | clock_stop (model match through the hold), tb_loop_nco test_hold_keeps_p_outside_clamp |
+| 63 | IF Loop and NCO, Lock, tracking and latency | Lock check of the top-level testbench (internal signals, not pins) |
+| 64 | IF Loop and NCO, Lock, tracking and latency | bit-exact checks of every case; the TIE itself is a model run |
+| 65 | IF Loop and NCO, Deferral, slip and over-rate (constant-table example) | example figures from the model only (datapath.run, run for this answer); no RTL test of it; slips in tx_fast_100ppm |
+| 66 | IF Loop and NCO, class paragraph | Lanes check of every case |
+| 67 | IF Loop and NCO | lane_offsets (LEVEL against the model); LEVEL while run is clear not covered |
+| 68 | IF Where requests meet (any sample register) | not covered (order free) |
+| 69 | IF Where requests meet (LOOP_CONTROL.run row) | record: tb_record "run cleared"; gate and profile: not covered |
+| 70 | IF Loop and NCO, Deferral, slip and over-rate; RM OVER_RATE_BSN | tb_bsn_source test_over_rate_bsn |
+| 71 | IF Loop and NCO, Lock, tracking and latency | Latency check of every case (internal); the record method not covered |
+| 72 | IF Block numbers | tb_bsn_source test_numbering_sync_and_latch, Block numbers check of every case |
+| 73 | IF Block numbers (table) | disable and restart: tb_bsn_source; record ending with BSN_ERROR on disable: not covered |
+| 74 | IF Block numbers (table) | BSN_INIT at the next enable: tb_bsn_source; BSN_SYNC_PERIOD while enabled: not covered |
+| 75 | IF Block numbers; IF Writable registers; RM BSN_SYNC_PERIOD | not covered |
+| 76 | IF Block numbers; RM BSN_LOW | test_bsn_counters (wrap, new file not yet committed), tb_bsn_source (latch); sync across the wrap not covered |
+| 77 | IF Block numbers (ADC clock stop row) | clock_stop (Block numbers check across the stop) |
+| 78 | IF Block numbers, last paragraph | tb_record "missing BSN", "repeated BSN", "short block"; the 1-in-64 pin-level case not covered |
+| 79 | IF Snapshot | tb_snapshot, record_readout (Snapshot check) |
+| 80 | IF Snapshot | tb_snapshot; table during a fill not covered at the top |
+| 81 | IF Snapshot table; IF Where requests meet | tb_snapshot (second arm while filling) |
+| 82 | IF Snapshot table | not covered |
+| 83 | IF Snapshot | tb_snapshot (invalid cycle inside the fill) |
+| 84 | IF Snapshot table; RM SNAPSHOT_ADDR, SNAPSHOT_DATA | tb_snapshot (step while done is clear, wrap, bits 12:0) |
+| 85 | IF Snapshot; RM SNAPSHOT_PARITY_ADDR | tb_snapshot (corrupted words, first error kept, cleared by arm) |
+| 86 | IF Snapshot table | tb_snapshot (clk_sample reset in mid-fill, clk_reg reset) |
+| 87 | IF Snapshot table | not covered |
+| 88 | IF Snapshot, last paragraph | tb_snapshot (register port in service during the clk_sample reset); CLOCK_ABSENT not covered |
+| 89 | IF Histograms | tb_residual_hist (model counts), record_readout (Histograms check) |
+| 90 | IF Histograms | tb_residual_hist test_random_gates_accumulate, test_requests_in_the_sync_cycle |
+| 91 | IF Histograms and its table | tb_residual_hist test_requests_against_state |
+| 92 | IF Histograms table; IF Where requests meet | tb_residual_hist (reads while busy) |
+| 93 | IF Histograms; RM HIST_COUNT_HIGH | tb_residual_hist readout; classes 12 to 15 not covered |
+| 94 | IF Histograms; RM HIST_COUNT_LOW | test_hist_counters test_bins_stop_at_full_count (new file not yet committed) |
+| 95 | IF Histograms table; IF Writable registers | tb_residual_hist test_requests_in_the_sync_cycle; a write of 0 not covered |
+| 96 | IF Histograms table | reset in mid-gate: tb_residual_hist; loop stopped, clock stop, BSN disabled: not covered |
+| 97 | IF Histograms; RM HIST_FIRST_BSN, HIST_LAST_BSN | tb_residual_hist gate BSN checks after the gate; reads during a gate not covered |
+| 98 | IF Histograms, last paragraph | not covered |
+| 99 | IF Histograms table; IF Where requests meet | not covered (order free) |
+| 100 | IF, SSC profile (set, d, e, units); RM PROFILE_PERIOD | tb/unit/profile test_profile_freezes (results against the model), case profile_ssc |
+| 101 | IF, SSC profile (lock at third crossing, 1,024 to 65,535 sets, 1/16 window) | test_accept_window_and_limits, test_unlock_on_bad_period |
+| 102 | IF, SSC profile table (other buffer not free) | test_double_buffering (second buffer takes more periods) |
+| 103 | IF, SSC profile table (release in the completing cycle) | test_buffer_free_after_release, test_release_after_scan (neighbouring cycles) |
+| 104 | IF, SSC profile (zero while not ready, 0x3FF to 0x400, 0x7FF to 0) | test_register_port, test_profile_freezes |
+| 105 | IF, SSC profile (results change only as ready rises, kept after release) | test_profile_freezes (early read), test_double_buffering (results held) |
+| 106 | IF, SSC profile table (enable or run cleared); RM PROFILE_STATUS.locked | test_enable_write_timing (results kept); locked kept while inactive: not covered |
+| 107 | IF, SSC profile table (PROFILE_PERIODS, PROFILE_HYST while running) | masks in test_register_port; writes while running: not covered |
+| 108 | IF, SSC profile table (run cleared, clock stop or retrain) | not covered |
+| 109 | IF, SSC profile (depth, rate and shape rules, rho table) | runs/profile (24 model cases), case profile_ssc |
+| 110 | IF, SSC profile (bin stops at 255, sums cannot overflow) | test_count_saturation |
+| 111 | IF, Where requests meet (record packer, both bits act as a stop) | not covered; seen once in the scratch run exp2, not a committed test |
+| 112 | IF, Record and readout (start taken in states 0 and 3); RM RECORD_STATUS.state | tb/unit/record scenarios arm again from state 3 |
+| 113 | IF, Record and readout (armed until a valid sync set, never refused) | not covered; seen once in the scratch run exp2, not a committed test |
+| 114 | IF, Record and readout (FULL after 349,525 blocks, no wrap) | tb_record +full and runs/full_length (outside CI) |
+| 115 | IF, Record and readout (END_BSN, RECORD_WORDS against RECORD_BLOCKS); RM RECORD_END_BSN | tb_record check_record (STOP: blocks equal, whole bursts) |
+| 116 | IF, Record and readout (overflow only before SDRAM init) | tb_record "record during SDRAM init" |
+| 117 | IF, Record and readout (event table) | tb_record clock loss, run cleared, clk_sample reset, clk_sdram reset; case reset_record_readout |
+| 118 | IF, Record and readout (register table); RM RECORD_DESCRIPTOR | tb_record (zero after clk_sdram reset, equal to SDRAM at the end); live reads during a record: not covered |
+| 119 | IF, Where requests meet (SDRAM row) | running record: tb_record "readout stop"; armed record: not covered; seen once in the scratch run exp2, not a committed test |
+| 120 | HP, Readout (SDRAM contents as they stand, OK) | not covered; seen once in the scratch run exp2, not a committed test |
+| 121 | HP, Readout (header sent, waits for initialization) | case reset_record_readout (readout right behind a clk_sdram reset, either outcome) |
+| 122 | HP, Readout (page of 256 words, 8 header and trailer words, 512 n + 60 bound) | readout unit testbench (8,192 words in 8,192 cycles); the bound itself: not covered; seen once in the scratch run exp2 (one page, 538 cycles header to trailer), not a committed test |
+| 123 | HP, Readout (cut readout, 1 ms rule) | not covered (the testbench cannot stop the bridge clock in a readout) |
+| 124 | HP, Readout (no time-out on usb_txe_n) | readout unit testbench stalls (30%); a long hold: not covered |
+| 125 | IF, Where requests meet (same sync, arm while BSN disabled) | not covered |
+| 126 | IF, Conditioning and sums (rule, 0x4000 unity, rounding, saturation) | tb/unit/cond test_capture_path, test_sums; case lane_offsets |
+| 127 | IF, Conditioning and sums (entry 16 j + i, 64-cycle repeat) | test_table_path, case table_toggle |
+| 128 | IF, Conditioning and sums (tied to the rise of enable only) | case table_toggle |
+| 129 | IF, Conditioning and sums (no valid flag, valid while enabled) | test_table_path |
+| 130 | IF, Conditioning and sums; RM TABLE | bits 31:8: tb_host TABLE[5]; kept through reset: not covered; seen once in the scratch run exp2, not a committed test |
+| 131 | IF, Conditioning and sums (one cycle) | case table_toggle |
+| 132 | IF, Conditioning and sums (needs the ADC clock) | case clock_stop (CLOCK_ABSENT during a stop) |
+| 133 | IF, Writable registers (15:0 kept, 0 empty interval) | test_sums (interval 0) |
+| 134 | IF, Conditioning and sums (second cycle after the answer, done + 3) | test_sums (done row) |
+| 135 | IF, Conditioning and sums (formats, one sample per cycle, no overflow) | test_sums; overflow by arithmetic only |
+| 136 | IF, Conditioning and sums table | not covered |
+| 137 | IF, Conditioning and sums (invalid cycles add zero; clock stop row) | test_sums (20% invalid cycles); clock stop: not covered |
+| 138 | IF, Conditioning and sums table (order free) | test_restart_clears_done (restart after done); the race: not covered |
+| 139 | IF, Resets (board reset table) | case power_up_train for the release; levels during reset: not covered (the four-state run checks from the release on) |
+| 140 | IF, Resets (opcode 3 row); IF, Resets (sclk divider) | not covered |
+| 141 | IF, Resets (opcode 3 row) | case reset_each_domain (flash read after a reset in mid-transfer) |
+| 142 | IF, Resets (opcode 3 row) | case reset_each_domain (clk_reg reset); effect on a record: not covered |
+| 143 | IF, Resets (opcode 3 row) | tb_host case_reg_reset (FLAGS cleared); over_rate set again: not covered |
+| 144 | IF, Snapshot (existing rows); IF, Resets (opcode 3 row) | snapshot unit testbench |
+| 145 | IF, Resets (RESET_CONTROL.sample row); IF, Record and readout | case reset_each_domain, tb_record, hist and profile unit testbenches |
+| 146 | IF, Resets (sample row: lasts until the clock returns) | not covered; seen once in the scratch run exp1, not a committed test |
+| 147 | IF, Resets (capture_right row) | capture unit testbench, case reset_phase_sweep |
+| 148 | IF, Resets (sdram row); IF, Record and readout | tb_record "clk_sdram reset", case reset_record_readout |
+| 149 | IF, Resets (usb row); HP, Where requests meet | tb_host case_usb_reset, case reset_each_domain |
+| 150 | HP, Resets (bridge PLL row); HP introduction | tb_host case_usb_clock_loss (executing command done, response dropped); dropped queued commands: not covered |
+| 151 | HP, Resets (0.5 us rule) | case reset_each_domain reports the first answer; the bound: not covered; seen once in the scratch run exp1 (CLOCK_ABSENT right behind opcode 3), not a committed test |
+| 152 | HP, Commands and responses (status order) | not covered |
+| 153 | HP, Resets (several bits) | tb_host case_usb_reset (two bits); with the usb bit: not covered |
+| 154 | IF, Resets (sclk divider restarts per frame) | not covered |
+| 155 | IF, ADC clock stop (loop row) | case clock_stop (model match after the return); hold clear time: not covered |
+| 156 | IF, ADC clock stop table | tb_record clock loss, snapshot and hist unit testbenches; profile and sums: not covered |
+| 157 | HP, Clock absence (1.05 us) | tb_host case_clock_stop; the bound: not covered |
+| 158 | HP, Clock absence (slow or resuming dco) | host Rumur model; at the pins: not covered |
+| 159 | IF, Register ports of the units | test_sample_unit_port (unit timeout); no built unit near it: by reading the RTL |
+| 160 | IF, ADC inputs (existing text) | capture unit testbench, case clock_stop |
+| 161 | HP, Commands and responses (status order) | not covered; seen once in the scratch run exp2, not a committed test |
+| 162 | HP, Commands and responses | tb_host case_registers (opcodes 0 and 9) |
+| 163 | HP, Commands and responses | not covered |
+| 164 | HP, Commands and responses | tb_host case_reg_reset (address 0 only); seen once in the scratch run exp2, not a committed test |
+| 165 | HP, Readout (no command refused) | not covered; seen once in the scratch run exp2, not a committed test |
+| 166 | HP, Addresses (1 us and the wait table) | tb_host prints latencies; the bounds: not covered |
+| 167 | HP, Addresses | not covered; seen once in the scratch run exp2, not a committed test |
+| 168 | IF, Where requests meet (NCO row) | not covered (follows from one command at a time) |
+| 169 | IF, Where requests meet (record packer) | not covered |
+| 170 | IF, Where requests meet (record packer) | not covered |
+| 171 | IF, Where requests meet; IF, SSC profile | not covered |
+| 172 | IF, Resets (sdram row) | tb_record and case reset_record_readout (SDRAM model timing checks) |
+| 173 | IF, Where requests meet (train_start or clock return) | not covered |
+| 174 | HP, Where requests meet | not covered |
+| 175 | HP, Where requests meet | not covered |
+| 176 | HP, Where requests meet | not covered |
+| 177 | IF, Where requests meet (OVER_RATE_BSN) | not covered |
+| 178 | IF, Where requests meet (SNAPSHOT_DATA) | not covered |
+| 179 | HP, Commands and responses | tb_host, every case's closing BAD_OPCODE and NO_UNIT reads |
+| 180 | HP, Commands and responses | not covered; seen once in the scratch run exp2, not a committed test |
+| 181 | HP, Commands and responses | tb_host case_registers (0xF000) |
+| 182 | HP, Addresses (5 cycles, 1 us) | test_sample_unit_port |
+| 183 | HP, Resets (back to back only) | tb_host case_sample_reset (RESET behind the write), case_usb_reset (STATUS 0x363); seen once in the scratch run exp1, not a committed test |
+| 184 | IF, Record and readout; RM SDRAM_STATUS | tb_record check_record after the spacing scenario |
+| 185 | IF, Record and readout; RM SDRAM_STATUS.writing | tb_record (writing 0 after the writer is idle) |
+| 186 | IF, Record and readout (register table); RM record registers | not covered during a record |
+| 187 | IF, Histograms (existing); RM HIST_STATUS.done | hist unit testbench |
+| 188 | IF, Snapshot (existing) | snapshot unit testbench |
+| 189 | HP, Word transfers | not covered |
+| 190 | IF, Resets (every output defined) | runs/fourstate (no X or Z on any output pin or listed control signal from the first edge after each reset ends, power-up only) |
+| 191 | IF, ADC clock stop; HP, Clock absence | case clock_stop (accesses after the return) |
+| 192 | IF, ADC clock stop (last paragraph) | case clock_stop (FLAGS, LOSS_COUNT, pin) |
+| 193 | HP, Resets (several bits) | not covered; seen once in the scratch run exp1, not a committed test |
+| 194 | IF, Record and readout (FIFO reset with either domain) | tb_record "clk_sample reset" |
+| 195 | IF, Resets (board reset table) | not covered |
+| 196 | RM FLAGS.training_failed; HP, Where requests meet | not covered for automatic runs |
+| 197 | IF, ADC inputs (existing text) | capture unit testbench |
+| 198 | HP, Readout (armed record, any BSN_SYNC_PERIOD) | readout unit testbench (187 cycles with a record) |
+| 199 | IF, ADC clock stop; RM FLAGS.clock_loss | not covered; seen once in the scratch run exp1, not a committed test |
+| 200 | HP, Commands and responses (every unit built) | not covered |
+| 201 | RM STATUS; IF, Resets (0x00000330 with the clock absent) | tb_host (0x00000303); 0x00000330: not covered; seen once in the scratch run exp1 (0x00000330), not a committed test |
+| 202 | HP, Readout (existing); test plan rec.2 | case record_readout |
+| 203 | HP, Word transfers | not covered |
+| 204 | HP, Addresses (four cycles longer) | tb_host TABLE reads; the bound: not covered |
