@@ -111,7 +111,8 @@ module capture_merge
 
   typedef enum logic [2:0] {IDLE, START_WAIT, MEASURE, ADJUST, ADJUST_WAIT, VERIFY_SETTLE, VERIFY, DONE} state_t;
 
-  state_t     state;
+  // Kept as written, so that the crossing check can name the registers that take a command
+  (* fsm_encoding = "none" *) state_t state;
   logic [6:0] count;
   logic [7:0] first_difference;
   logic       consistent;

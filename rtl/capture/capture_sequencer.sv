@@ -34,8 +34,9 @@ module capture_sequencer
   output logic             left_toggle,
   output logic             right_toggle,
   output logic             merge_toggle,
-  output logic [1:0]       side_code,
-  output logic [1:0]       merge_code,
+  // Kept as written, so that the held command words keep their names in the netlist
+  (* fsm_encoding = "none" *) output logic [1:0] side_code,
+  (* fsm_encoding = "none" *) output logic [1:0] merge_code,
   input  logic             left_done,
   input  logic             right_done,
   input  logic             merge_done,

@@ -69,7 +69,8 @@ module capture_side
     CHECK_SETTLE, CHECK, DONE
   } state_t;
 
-  state_t             state;
+  // Kept as written, so that the crossing check can name the registers that take a command
+  (* fsm_encoding = "none" *) state_t state;
   logic [9:0]         count;
   logic [6:0]         tap_index;
   logic [INDEX_W-1:0] probe_index;
@@ -356,11 +357,13 @@ module capture_side
   logic [14:0] best_memory [TOTAL];
   logic [6:0]  align_memory [TOTAL];
   logic [14:0] best_entry;
-  logic [6:0]  align_entry;
+  logic [5:0]  align_entry;
 
-  assign memory_index = state == IDLE ? result_index[ADDRESS_W-1:0] : probe_index[ADDRESS_W-1:0];
+  // The engine reads through its own probe index only, so that the sequencer's clk_reg
+  // address reaches nothing but the result port.
+  assign memory_index = probe_index[ADDRESS_W-1:0];
   assign best_entry   = best_memory[memory_index];
-  assign align_entry  = align_memory[memory_index];
+  assign align_entry  = align_memory[memory_index][5:0];
   assign center_value = best_entry[6:0] + best_entry[14:8];
 
   // Eye tracker. After every tap it updates the longest run of passing taps
@@ -558,6 +561,12 @@ module capture_side
   end
 
   // PAIR_TAP entry: word delay, slip, eye width and tap
-  assign result = {13'd0, align_entry[6:4], best_entry[14:7], 1'b0, center_value};
+  logic [14:0] result_best;
+  logic [2:0]  result_align;
+
+  assign result_best  = best_memory[result_index[ADDRESS_W-1:0]];
+  assign result_align = align_memory[result_index[ADDRESS_W-1:0]][6:4];
+  assign result = {13'd0, result_align, result_best[14:7], 1'b0,
+                   7'(result_best[6:0] + result_best[14:8])};
 
 endmodule
