@@ -91,9 +91,13 @@ Reset                       Clock                  Asserted by
 ``rst_handshake_sample_n``  ``clk_sample``         everything that resets ``clk_reg`` or
                                                    ``clk_sample``, and the bus master giving up a
                                                    request
+``rst_record_sample_n``     ``clk_sample``         everything that resets ``clk_sdram`` or
+                                                   ``clk_sample``
+``rst_record_sdram_n``      ``clk_sdram``          everything that resets ``clk_sdram`` or
+                                                   ``clk_sample``
 ==========================  =====================  ==================================================
 
-The last four rows are the reset pairs of the host crossings. Both ends of a FIFO or
+The last six rows are the reset pairs of the host crossings and of the record FIFO. Both ends of a FIFO or
 handshake share one enable flop, so a reset of either domain resets both ends at once, and
 each end also passes the other end's reset through a two-flop synchronizer and refuses
 transfers until it has seen the other end released. The system PLL is in every row because
@@ -111,66 +115,300 @@ description explains.
 Crossings
 ---------
 
-The bound of a crossing is the largest routed delay from the launching flop in one domain to
-the first flop in the other. The architecture asks for every one to stay below the smaller of
-the two clock periods, checked in the nextpnr report because nextpnr ignores false paths.
+Data crosses between clocks only through the five structures above, and the first flop
+that samples a crossing in the other domain must belong to one of them:
 
-==========================  =====================  ==============  ==================================  ============
-Crossing                    From                   To              Structure                           Bound
-==========================  =====================  ==============  ==================================  ============
-Host commands               ``clk_usb``            ``clk_reg``     gray FIFO of 8 x 64 bits, pointers  10 ns
-                                                                   through sync2
-Host responses              ``clk_reg``            ``clk_usb``     gray FIFO of 8 x 64 bits, pointers  10 ns
-                                                                   through sync2
-FIFO peer resets            either end             the other end   sync2                               10 ns
-Sample register requests    ``clk_reg``            ``clk_sample``  handshake, ``req_seq`` through      12.5 ns
-                                                                   sync2, request word held
-Sample register answers     ``clk_sample``         ``clk_reg``     handshake, ``ack_seq`` through      12.5 ns
-                                                                   sync2, response word held
-Handshake peer resets       either end             the other end   sync2                               12.5 ns
-Loop running and over-rate  ``clk_sample``         ``clk_reg``     sync2                               12.5 ns
-Domain reset state          ``clk_usb``,           ``clk_reg``     sync2                               10, 7.5,
-                            ``clk_sdram``,                                                             12.5 and
-                            ``clk_sample``,                                                            12.5 ns
-                            ``clk_capture_right``
-Bridge PLL lock             asynchronous           ``clk_reg``     sync2                               none
-Reset enables               ``clk_reg``            each domain     reset synchronizer                  release only
-Capture control and status  ``clk_reg``            ``clk_sample``  see the capture unit description    12.5 ns
-Far-side samples            ``clk_capture_right``  ``clk_sample``  see the capture unit description    12.5 ns
-Record words                ``clk_sample``         ``clk_sdram``   gray FIFO                           7.5 ns
-Writer halt and reason      ``clk_sdram``          ``clk_sample``  sync2, reason held while halted     7.5 ns
-Readout active, clear,      ``clk_sdram``,         the other end   sync2                               7.5 ns
-clock lost                  ``clk_sample``,
-                            ``clk_reg``
-Readout words               ``clk_sdram``          ``clk_usb``     gray FIFO                           7.5 ns
-Readout start               ``clk_usb``            ``clk_sdram``   handshake                           7.5 ns
-SDRAM register requests     ``clk_reg``            ``clk_sdram``   handshake, as the sample one        7.5 ns
-Snapshot arm and done       ``clk_reg``,           the other end   sync2                               12.5 ns
-                            ``clk_sample``
-Snapshot RAM                ``clk_sample``         ``clk_reg``     dual-clock RAM read after done      12.5 ns
-==========================  =====================  ==============  ==================================  ============
+================================  ==============================================================
+Capture                           What the capturing flop is
+================================  ==============================================================
+two-flop synchronizer             the first stage (``meta``) of a ``sync2``, fed by one register
+                                  with nothing but buffers or inverters between
+reset synchronizer                the asynchronous reset of any stage of a ``reset_sync``
+gray pointer                      the first stage of the ``sync2`` of a gray-coded FIFO pointer,
+                                  fed straight from the pointer register
+held word                         any flop that takes a word the protocol holds still from
+                                  before its synchronized flag leaves until it has been read
+RAM after its flag                a read of memory contents that a synchronized pointer or done
+                                  flag has shown to be written
+================================  ==============================================================
 
-The request word of the handshake changes in the same ``clk_reg`` edge as ``req_seq`` and
-then stays put until the answer has been taken, and the response word likewise changes with
-``ack_seq``. The sequence bit needs two flops to cross, so the words have settled when the
-other side reads them provided their routed delay is within the bound. A gray FIFO's memory
-is written in the same edge as the pointer that exposes it, and that pointer needs two
-read-clock flops to arrive, so only the pointers cross.
+The bound of a crossing is the smaller of its two clock periods, and the routed delay from
+the launching flop to the capturing one must stay below it. For a synchronizer this keeps
+most of a cycle for the first stage to settle. For a held word it means that the word has
+arrived before the flag, which needs two flops to cross, announces it. nextpnr times these
+paths like any other but ignores false paths, so the bound is checked on its routed delays.
+A row's worst path is the one with the least margin to its bound.
 
-The host crossings have been measured with the host path placed and routed out of context
-(all three clocks at 150 MHz). The worst routed paths were:
+.. list-table::
+   :header-rows: 1
+   :widths: 24 17 17 30 6 6
 
-================================  ===========  =======
-Crossing                          Worst path   Bound
-================================  ===========  =======
-``clk_usb`` to ``clk_reg``        1.12 ns      10 ns
-``clk_reg`` to ``clk_usb``        0.99 ns      10 ns
-``clk_reg`` to ``clk_sample``     0.97 ns      12.5 ns
-``clk_sample`` to ``clk_reg``     2.77 ns      12.5 ns
-================================  ===========  =======
+   * - Crossing
+     - From
+     - To
+     - Structure
+     - Worst (ns)
+     - Bound (ns)
+   * - Host commands
+     - ``clk_usb``
+     - ``clk_reg``
+     - gray FIFO of 8 x 64 bits
+     - 0.94
+     - 10
+   * - Host responses
+     - ``clk_reg``
+     - ``clk_usb``
+     - gray FIFO of 8 x 64 bits
+     - 4.75
+     - 10
+   * - Host FIFO read pointers
+     - either end
+     - the other end
+     - gray pointers through sync2
+     - 0.97
+     - 10
+   * - FIFO peer resets
+     - either end
+     - the other end
+     - sync2
+     - 1.57
+     - 7.5
+   * - Sample register requests
+     - ``clk_reg``
+     - ``clk_sample``
+     - handshake, ``req_seq`` through sync2, request word held
+     - 1.99
+     - 12.5
+   * - Sample register answers
+     - ``clk_sample``
+     - ``clk_reg``
+     - handshake, ``ack_seq`` through sync2, response word held
+     - 3.34
+     - 12.5
+   * - SDRAM register requests
+     - ``clk_reg``
+     - ``clk_sdram``
+     - handshake, as the sample one
+     - 5.20
+     - 7.5
+   * - Readout start
+     - ``clk_usb``
+     - ``clk_sdram``
+     - handshake
+     - 2.90
+     - 7.5
+   * - Handshake peer resets
+     - either end
+     - the other end
+     - sync2
+     - 1.40
+     - 7.5
+   * - Loop running and over-rate
+     - ``clk_sample``
+     - ``clk_reg``
+     - sync2
+     - 3.34
+     - 12.5
+   * - Domain reset state
+     - ``clk_usb``, ``clk_sdram``, ``clk_sample``, ``clk_capture_right``
+     - ``clk_reg``
+     - sync2
+     - 1.46
+     - 7.5
+   * - Bridge PLL lock
+     - asynchronous
+     - ``clk_reg``
+     - sync2
+     - none
+     - none
+   * - Reset enables
+     - ``clk_reg``
+     - each domain
+     - reset synchronizer
+     - 2.40
+     - 7.5
+   * - Pair and unit resets
+     - any domain
+     - the other ends
+     - reset synchronizer
+     - 3.48
+     - 7.5
+   * - Capture commands
+     - ``clk_reg``
+     - ``clk_sample``, ``clk_capture_right``
+     - toggle through sync2, command code and result index held
+     - 8.88
+     - 12.5
+   * - Capture results
+     - ``clk_sample``, ``clk_capture_right``
+     - ``clk_reg``
+     - done toggle through sync2, results held, pair memories read after it
+     - 6.69
+     - 12.5
+   * - Capture clock beats and drift
+     - ``clk_sample``, ``clk_capture_right``
+     - ``clk_reg``
+     - sync2
+     - 1.11
+     - 12.5
+   * - Capture valid release
+     - ``clk_reg``
+     - ``clk_sample``
+     - reset synchronizer
+     - 2.18
+     - 12.5
+   * - Gearbox reset
+     - ``clk_reg``
+     - ``clk_sample``, ``clk_capture_right``
+     - held by the restart order
+     - 5.96
+     - 12.5
+   * - Far-side samples
+     - ``clk_capture_right``
+     - ``clk_sample``
+     - gray FIFO of 16 x 64 bits
+     - 1.39
+     - 12.5
+   * - Record words
+     - ``clk_sample``
+     - ``clk_sdram``
+     - gray FIFO in a DP16KD
+     - 1.11
+     - 7.5
+   * - Writer halt and reason
+     - ``clk_sdram``
+     - ``clk_sample``
+     - sync2, reason held while halted
+     - 2.76
+     - 7.5
+   * - Readout active, clear and clock lost
+     - ``clk_sdram``, ``clk_sample``, ``clk_reg``
+     - the other end
+     - sync2
+     - 3.16
+     - 7.5
+   * - Readout words
+     - ``clk_sdram``
+     - ``clk_usb``
+     - gray FIFO in a DP16KD
+     - 1.40
+     - 7.5
+   * - Snapshot arm and done
+     - ``clk_reg``, ``clk_sample``
+     - the other end
+     - sync2
+     - 1.32
+     - 12.5
+   * - Snapshot BSN and invalid flag
+     - ``clk_sample``
+     - ``clk_reg``
+     - held from the end of the fill to the next arm
+     - 2.09
+     - 12.5
+   * - Snapshot RAM
+     - ``clk_sample``
+     - ``clk_reg``
+     - dual-clock RAM read after done
+     - 0.00
+     - 12.5
 
-The same check on the whole design with its final pins has not been made yet, and no script
-yet takes every row of the crossing table from the nextpnr report.
+The worst routed delays are those of the committed seed (commit fcb3e33, seed 3). A gray
+FIFO's memory is written in the same edge as the pointer that exposes it, and that pointer
+needs two read-clock flops to arrive, so its read is a RAM after its flag. The request word
+of a handshake changes in the same ``clk_reg`` edge as ``req_seq`` and then stays put until
+the answer has been taken, and the response word likewise changes with ``ack_seq``. The
+record and readout FIFOs and the snapshot keep their memories in DP16KD blocks written on one
+port and read on the other, so their contents cross inside the block with no routed delay.
+Bridge PLL lock comes from the PLL, which nextpnr does not time, so it has no routed path.
+
+The capture unit talks to its engines through toggles and holds its command code and result
+index while an engine runs, as the capture unit description explains. Its gearbox reset
+(``ddr_reset`` into every IDDRX2F) counts as a held word, because the restart order releases
+it only while the edge clocks are stopped. An abort (clock loss or a capture-domain reset) can
+drop it while the clocks run, but the next run restarts the clocks in order before any sample
+is used. The stop and divider resets themselves end on
+ECLKSYNCB and CLKDIVF, which nextpnr treats as asynchronous ends.
+
+How the check works
+~~~~~~~~~~~~~~~~~~~
+
+``make crossings`` runs ``tools/crossings.py`` on a routed result (``build/full/seed3`` unless
+``CROSSINGS_RUN`` names another). ``flow/pnr.sh`` runs two scripts in nextpnr after routing
+(``flow/post_route.py``), and ``flow/crossing_capture.py`` among them writes every net with
+its driver, its users and their routed delays, and every cell with its type, placement,
+clock nets and source line. The tool walks from every register through the logic to every
+register of another clock, adding clock-to-out, routing, LUT and setup delays from the speed
+grade file as nextpnr does. It reports every launching and capturing pair, maps it to a row of
+the table above through ``flow/crossings.toml``, checks that the capture is of the kind its
+row allows, and compares each row's worst path with its bound.
+
+A flop is named by the net on its output, which carries the RTL register name and its
+aliases. Yosys builds cell names from neighbouring nets, so a cell name can point at the wrong
+register, and the map never matches one. Where Yosys dropped a register name (registers it
+merges), the map names the always block by its source line instead, for example
+``src:rtl/common/req_ack.sv:52`` for the request side of a handshake, and an I/O cell goes by
+its pin. These lines must follow the RTL, and a moved line shows up as a path with no row.
+
+The tool fails on a path that maps to no row or to rows of different kinds, on a capture
+that is not of its row's kind, on a delay above its bound, on a table row with no entry in the
+map or the reverse, on a row with no path, on a clock net that is not one of the five clocks
+above, and on an asynchronous end that is neither a pin nor a clock control listed in the
+map. It also rebuilds nextpnr's worst path for every pair of clocks and fails unless it agrees
+with the critical path of nextpnr's report within 0.01 ns. Contents of distributed RAM that
+cross on their way to a read (the gray FIFOs and the capture engines' pair memories) are timed
+from the write clock with the RAM's clock-to-output delay, which nextpnr does not do, so they
+stay out of that comparison.
+
+Two groups of paths have no row, and the check fails on them. Both lie in the capture unit.
+
+Each capture engine loads its eye-tracker stage registers (``stage_run`` and ``stage_best`` in
+``capture_side``) in every cycle from its pair memories, and while the engine is idle the
+memory address is the sequencer's ``result_index`` in ``clk_reg``. When the sequencer steps
+``result_index`` to read the results, these registers sample a value that changes in another
+clock, with no synchronizer (306 paths, worst 5.30 ns, from
+``src:rtl/capture/capture_sequencer.sv:123`` to ``src:rtl/capture/capture_side.sv:373``). The
+registers are reloaded before they are used in the next sweep, so a metastable value does no
+harm, but the capture is of none of the five kinds. Loading them only while the engine is not
+idle (an enable of ``state != IDLE``) makes ``result_index`` a held word for them. The map
+then needs ``capture_side.sv:373`` among the captures of the Capture commands row.
+
+Yosys's FSM pass re-encodes the sequencer's command codes (``side_code``, ``merge_code``) and
+each side engine's ``state`` one-hot, and the new flops carry neither a register name nor a
+source line (145 paths from 8 flops, worst 5.43 ns). They are held words by the protocol, and
+the map has rules for them by name, but nothing reliable names them in the routed design.
+Marking these registers ``(* fsm_encoding = "none" *)`` stops the re-encoding (seen on the
+capture unit synthesized alone). Whether their names then survive synthesis has not been
+checked yet.
+
+Hold
+~~~~
+
+Every register input keeps a hold margin of at least 0.408 ns against its own clock on the
+committed seed, and each run's summary lists the worst per clock (``summary.md`` beside the
+routed result). nextpnr checks hold only between registers of one clock or of related
+clocks, and no two clocks here are related, so the crossings get no hold check. They need
+none. A synchronizer or reset synchronizer resolves whatever it samples, early or late, and a
+held word, a gray FIFO's memory word and a snapshot entry do not change while they can be
+sampled. Inputs from pins and outputs to pins are covered by the interface timing budgets of
+the specification (section Interface timing), checked on the routed pin cells by
+``make io-check``, not by nextpnr. nextpnr also assumes that the global clock networks have
+no skew, and no figure for that skew was found, so the hold margins within a clock stand
+without it.
+
+An earlier full-size run showed the reset of the ``clk_sdram`` reset synchronizer 2.5 ns late
+on its own clock (-1.27 and -2.54 ns from ``clk_reg`` to ``clk_sdram`` in the hold summary,
+read as if the two clocks had aligned edges). At that time ``clk_sdram`` drove only the three
+flops of that synchronizer and the PLL feedback, because the SDRAM controller was not yet in
+the design. nextpnr-ecp5 puts a clock on a global network only when it drives at least five
+clock pins, so these three were clocked through general routing. The figure itself was
+harmless. A reset synchronizer resolves its release whatever the skew, so a late clock moves
+the release by one cycle at most, and the three flops shared the same late clock. The skew
+would have cost setup margin only once the synchronizer released flops on the global network,
+2.5 ns of the 7.5 ns period on the release path. Since the SDRAM controller landed, the global
+``$glbnet$clk_sdram`` has 1,670 loads, and the three flops of the synchronizer hang on it with
+no clock routing delay, like every other flop of their domain, so no fix is needed. The
+crossing check fails if any clocked cell hangs on a clock net other than the five global ones,
+so a clock left off the global network cannot pass unseen.
 
 Resets of one domain
 --------------------

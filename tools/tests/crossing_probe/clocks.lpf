@@ -1,0 +1,3 @@
+# Probe clocks
+FREQUENCY PORT "clk_a" 100 MHZ;
+FREQUENCY PORT "clk_b" 80 MHZ;
