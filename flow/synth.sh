@@ -12,6 +12,7 @@ files=$(flow/rtl_files.sh | tr '\n' ' ')
 yosys -l "$out/synth.log" -p "
   read_slang $files --top lawu_cdr_top
   synth_ecp5 -nowidelut -top lawu_cdr_top -json $out/lawu_cdr_top.json
+  write_verilog -noattr $out/lawu_cdr_top.v
   tee -o $out/stat.txt stat
   check -assert
 " > /dev/null || { echo "synthesis failed, see $out/synth.log"; tail -n 20 "$out/synth.log"; exit 1; }

@@ -882,6 +882,11 @@ def model_problems(events, figures):
         if int(fields[2]) != 0 or any(counts):
             broken = [f"{check} {count}" for check, count in zip(SDRAM_CHECKS, counts) if count]
             problems.append(f"sdram model: {fields[2]} timing errors ({', '.join(broken)})")
+        # A part that never saw its power-up sequence or a refresh checked nothing
+        seen = figures["sdram"]
+        if seen.get("initializations", 0) < 1 or seen.get("refreshes", 0) < 1:
+            problems.append(f"sdram model: {seen.get('initializations', 0)} initializations and "
+                            f"{seen.get('refreshes', 0)} refreshes, the controller never reached the part")
     if not flash:
         problems.append("flash model: no closing line in the event log")
     else:

@@ -1,0 +1,111 @@
+# Smoke case on the synthesized netlist
+
+The netlist of commit 5b13ce9 fails the smoke case. Synthesis left the SDRAM clock enable pin
+as an undefined constant (`assign sdram_cke = 1'hx;`), so in simulation CKE stayed low and
+the SDRAM model never saw the controller. The netlist of the working tree that followed,
+which registers CKE in an I/O cell of its own, passes. Every other figure that the host can
+read (NCO_P, NCO_R, CROSS_COUNT, MISS_COUNT, FIFO_OFFSET, the training and stream times) is
+the same in both netlists and in the RTL. The smoke test does not fit CI, because building the
+netlist in Verilator alone takes 14 to 22 minutes, so it stays a make target
+(`make netlist-smoke`, 23 minutes in all with synthesis).
+
+## How it was run
+
+The 5b13ce9 netlist came from a clean export of the commit (`git archive 5b13ce9`),
+synthesized with `flow/synth.sh` and its new `write_verilog` line. It is byte for byte the
+netlist that the working tree had given shortly before. The second netlist came from a copy of
+the working tree's `rtl/`, which held uncommitted changes in 9 RTL files against 5b13ce9 (the
+CKE register in `sdram_io.sv` among them). The SHA-256 of the sorted `sha256sum` list of its
+RTL files begins e2d4c889.
+
+```
+flow/synth.sh $PWD/build/net/synth_5b13ce9 $PWD/build/net/src_5b13ce9
+tb/netlist/cell_check.sh build/net/cell_check
+tb/netlist/cell_check.sh build/net/cell_check_writemode writemode
+tb/netlist/cell_check.sh build/net/cell_check_signed signed
+python3 tb/netlist/run_netlist.py --rtl --build build/net/rtl --optimize=-O2 --jobs 6
+python3 tb/netlist/run_netlist.py --netlist build/net/synth/lawu_cdr_top.v --build build/net/netlist --jobs 8
+python3 tb/netlist/run_netlist.py --netlist build/net/synth/lawu_cdr_top.v --build build/net/netlist --judge
+python3 tb/netlist/run_netlist.py --netlist build/net/synth_tree/lawu_cdr_top.v --build build/net/netlist_tree --jobs 7
+python3 tb/netlist/run_netlist.py --netlist build/net/synth_tree/lawu_cdr_top.v --build build/net/netlist_tree --no-build --wrong-expect
+python3 tb/netlist/run_netlist.py --netlist build/net/synth_tree/lawu_cdr_top.v --build build/net/netlist_planted --plant-reset u_sample_regs.run --jobs 6
+make netlist-smoke BUILD=build/net/mk JOBS=8 PYTHON=/usr/bin/python3
+```
+
+The last command repeated the whole flow with the runner in its final form. Its synthesis gave
+the same netlist as the working tree copy, byte for byte.
+
+Synthesis took 7 to 10 minutes for each netlist (83,892 cells at 5b13ce9: 41,446 LUT4,
+7,214 CCU2C, 34,808 TRELLIS_FF, 119 TRELLIS_DPR16X4, 99 DP16KD, 79 MULT18X18D, 32 TRELLIS_IO,
+18 `$_TBUF_` and the I/O and clock primitives). The machine was shared with other builds, at a
+load of 14 to 16 whenever it was looked at.
+
+## Results
+
+| Run | Build | Run | Result | First problem |
+|---|---|---|---|---|
+| RTL, same script and judgement | 112 s | 42 s | PASS | |
+| Netlist of 5b13ce9 | 1,332 s | 133 s | FAIL | SDRAM model saw 0 initializations and 0 refreshes, `sdram_cke` driven by 1'hx |
+| Netlist of the working tree | 1,034 s | 133 s | PASS | |
+| Same, TABLE[0x3FF] expected wrong (`--wrong-expect`) | reused | 118 s | FAIL | `data expected 0x3c got 0xc3` at step 127 |
+| Same, LOOP_CONTROL.run flop set at reset (`--plant-reset u_sample_regs.run`) | 1,106 s | 512 s | FAIL | testbench ended with timeout at 3,000 us, the stream never started |
+| `make netlist-smoke` on the working tree | 832 s | 83 s | PASS | |
+
+With the run flip-flop set from reset, the loop's run input never rises after the host
+writes LOOP_CONTROL, so the stream never starts. All 156 commands were answered, and the
+runner also reported that NCO_P, CROSS_COUNT and MISS_COUNT were never read.
+
+| Figure | RTL | Netlist 5b13ce9 | Netlist working tree (both runs) |
+|---|---|---|---|
+| STATUS.capture_valid seen (us) | 222.2 | 222.2 | 222.2 |
+| Stream start at the loop's run (us) | 234.2 | 234.2 | 234.2 |
+| NCO_P after 3,000 sets | 0x2001AA30 (4.000813 samples per UI) | same | same |
+| NCO_R | 1,349,513 | same | same |
+| CROSS_COUNT, MISS_COUNT | 9,079, 0 | same | same |
+| FIFO_OFFSET | 5 | 5 | 5 |
+| SDRAM model initializations, refreshes | 1, 25 | 0, 0 | 1, 25 |
+| Commands answered | 178 of 178 | 178 of 178 | 178 of 178 |
+
+Verilator turns the 589 MB of sources (224 modules) into 232 MB of C++ in 202 files. The
+front end took 371 s (elaboration 26 s, conversion 345 s) and the C++ compile 623 s on seven
+jobs. In the first build all the large evaluation files were concatenated into one, which
+compiled for about 16 minutes alone, so the runner now turns output groups off for the
+netlist. The make run's build took 830 s (conversion 311 s, C++ 468 s on eight
+jobs) with no warning left after the waivers. A run simulates 277 us at 2.1 to 3.4 us per
+second, against 6.6 us per second for the RTL.
+
+## Cause and fix of the CKE failure
+
+At 5b13ce9 `sdram_io.sv` registers CKE in a fabric flip-flop (`cke_q <= cke`) without a reset
+or initial value, and `sdram_engine.sv` sets `cke` high in reset and never changes it. Synthesis
+removed both registers and drove the pin with an undefined constant. The RTL testbench cannot see this,
+because there the register is high from the first clock edge. In the netlist simulation the
+constant runs as 0 (Verilator is two-state), so CKE never rose, while SDRAM_STATUS still read
+ready. Which level the placed design would give the pin was not checked. The working tree
+replaces the register with an OFS1P3DX, which is low from configuration to the first edge,
+and with it the pin is driven by a flip-flop and the SDRAM model sees the full power-up
+sequence.
+
+The first judgement of the 5b13ce9 run passed, because the SDRAM and flash check of the RTL
+testbench only counts errors, and a model that saw no command reports none. The runner now
+also requires the SDRAM model to have seen its initialization and a refresh, and it reads the
+netlist for output ports driven by undefined constants. Judged again with both rules, the same
+run fails on each of them.
+
+## Cell model check
+
+`cell_check.sh` compared `cell_check_dut.sv` with its own netlist (7 DP16KD in widths 9, 18
+and 36, byte enables, new-data and old-data ports, a table with initial contents, a
+synchronous read reset, and 5 MULT18X18D, signed, unsigned, mixed and one wider than a block)
+for 50,000 cycles with no mismatch, in about 40 s. With the first WRITETHROUGH port planted as
+NORMAL it reported 24,878 mismatching cycles, and with one SIGNEDA planted as unsigned 24,159.
+
+## Not checked
+
+The trace checks (capture, conditioning, broadcast, lanes, phase detector, NCO status,
+latency, lock, block numbers) and the register reads judged against the model do not run on
+the netlist, and every report lists them. The smoke case does not exercise the snapshot,
+histograms, record, readout, flash or SDRAM data, nor any domain reset on its own. The run is
+zero-delay and two-state, so it says nothing of timing, and undefined constants inside the
+netlist (1,358 of them in the 5b13ce9 netlist) are not checked. The DP16KD and MULT18X18D
+models are checked against the RTL that Yosys mapped, not against the device.
