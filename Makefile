@@ -4,17 +4,17 @@ BUILD ?= build
 JOBS ?= 8
 SEEDS ?= 1 2 3 4
 
-.PHONY: test checks generated docs lint model-test unit unit-host unit-capture unit-record unit-readout unit-py tb tb-quick synth pack faults full model clean
+.PHONY: test checks generated docs lint model-test unit unit-host unit-capture unit-record unit-readout unit-py unit-py-host unit-py-record tb tb-quick synth pack faults faults-rtl faults-lpf pack-faults full model clean
 
-# The quick checks run first; the unit testbenches, the top-level testbench and the
-# synthesis chain then run side by side (make -j).
+# The quick checks run first; the unit testbenches, the top-level testbench, the planted
+# RTL faults and the synthesis chain then run side by side (make -j).
 test: checks
-	$(MAKE) unit tb pack-faults
+	$(MAKE) unit tb faults-rtl pack-faults
 
 checks: generated docs lint model-test
 
 pack-faults: pack
-	$(MAKE) faults
+	$(MAKE) faults-lpf
 
 generated:
 	$(PYTHON) tools/gen_formats.py --check
@@ -29,7 +29,13 @@ lint:
 model-test:
 	$(PYTHON) -m pytest -q model/tests tools/tests
 
-unit: unit-host unit-capture unit-py unit-record unit-readout
+unit: unit-host unit-capture unit-py unit-record unit-readout fourstate
+
+# Power-up to loop start in Icarus with no X on a control signal, then the planted register
+.PHONY: fourstate
+fourstate:
+	$(PYTHON) tb/fourstate/run.py --build $(BUILD)/fourstate
+	$(PYTHON) tb/fourstate/run.py --build $(BUILD)/fourstate --plant
 
 unit-host:
 	tb/unit/host/run.sh $(BUILD)/unit/host
@@ -43,10 +49,20 @@ unit-readout:
 unit-capture:
 	tb/unit/capture/run.sh +short
 
-unit-py:
-	UNIT_BUILD_DIR=$(BUILD)/unit $(PYTHON) -m pytest -q tb/unit/cond tb/unit/loop tb/unit/lanes \
-	  tb/unit/bsn tb/unit/hist tb/unit/snapshot tb/unit/flash tb/unit/profile \
-	  tb/unit/host/test_sample_unit_port.py
+# One pytest run per unit folder, so that make -j runs them side by side
+UNIT_PY = cond loop lanes bsn hist snapshot flash profile
+unit-py: $(addprefix unit-py-,$(UNIT_PY)) unit-py-host unit-py-record
+
+unit-py-%:
+	UNIT_BUILD_DIR=$(BUILD)/unit $(PYTHON) -m pytest -q -p no:cacheprovider tb/unit/$*
+
+unit-py-host:
+	UNIT_BUILD_DIR=$(BUILD)/unit $(PYTHON) -m pytest -q -p no:cacheprovider \
+	  tb/unit/host/test_sample_unit_port.py tb/unit/host/test_host_counters.py
+
+unit-py-record:
+	UNIT_BUILD_DIR=$(BUILD)/unit $(PYTHON) -m pytest -q -p no:cacheprovider \
+	  tb/unit/record/test_record_counters.py
 
 tb:
 	$(PYTHON) tb/run_cases.py -j $(JOBS)
@@ -60,8 +76,13 @@ synth:
 pack: synth
 	PYTHON=$(PYTHON) flow/pack.sh $(BUILD)/synth
 
-faults:
-	$(PYTHON) tools/plant_faults.py --build $(BUILD)/faults --jobs $(JOBS) --netlist $(BUILD)/synth/lawu_cdr_top.json
+faults: faults-rtl faults-lpf
+
+faults-rtl:
+	$(PYTHON) tools/plant_faults.py --kind rtl --build $(BUILD)/faults --jobs $(JOBS)
+
+faults-lpf:
+	$(PYTHON) tools/plant_faults.py --kind lpf --build $(BUILD)/faults --jobs $(JOBS) --netlist $(BUILD)/synth/lawu_cdr_top.json
 
 full: synth
 	mkdir -p $(BUILD)/full
@@ -75,8 +96,42 @@ full-length:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tb/full_length/test_check_record.py
 	$(PYTHON) tb/full_length/run.py --build $(BUILD)/full_length
 
+# Placement per unit of a routed result, written into doc/floorplan.rst with its picture
+ROUTED ?= $(BUILD)/full/seed3
+FLOORPLAN_RUN ?= commit $(shell git rev-parse --short HEAD), seed $(patsubst seed%,%,$(notdir $(ROUTED)))
+FLOORPLAN_PICTURE ?= runs/full/placement_$(shell git rev-parse --short HEAD)_$(notdir $(ROUTED)).png
+.PHONY: floorplan
+floorplan:
+	$(PYTHON) tools/placement_png.py $(ROUTED)/routed.json $(FLOORPLAN_PICTURE)
+	$(PYTHON) tools/floorplan.py $(ROUTED) --run "$(FLOORPLAN_RUN)" --picture ../$(FLOORPLAN_PICTURE) \
+	  --update doc/floorplan.rst
+
+# Pin cells of a routed full-size run against the interface budgets
+.PHONY: io-check
+IO_RUN ?= $(BUILD)/full/seed3
+io-check:
+	$(PYTHON) tools/io_registers.py $(IO_RUN) --markdown $(BUILD)/io/io_registers.md
+
+# Clock crossings of a routed full-size result against the crossing table
+.PHONY: crossings
+CROSSINGS_RUN ?= $(BUILD)/full/seed3
+crossings:
+	$(PYTHON) tools/crossings.py $(CROSSINGS_RUN) --markdown $(CROSSINGS_RUN)/crossings.md \
+	  --json $(CROSSINGS_RUN)/crossings.json
+
 model:
 	tb/unit/host/run_model.sh
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Line coverage of the top-level testbench over every case, outside CI (about 11 minutes at -j 6)
+.PHONY: coverage
+coverage:
+	$(PYTHON) tb/run_cases.py --coverage -j $(JOBS); status=$$?; $(PYTHON) tb/coverage/report.py && exit $$status
+
+# The smoke case on the synthesized netlist, outside CI (runs/netlist/README.md)
+.PHONY: netlist-smoke
+netlist-smoke: synth
+	tb/netlist/cell_check.sh $(BUILD)/netlist/cell_check
+	$(PYTHON) tb/netlist/run_netlist.py --netlist $(BUILD)/synth/lawu_cdr_top.v --build $(BUILD)/netlist --jobs $(JOBS)

@@ -280,8 +280,8 @@ claims, the latency definition), and it was reviewed again in the same way. The 
 worked through and found sound the window of samples -9 to 24, every format's range, the
 interpolation error (at most 18.8 LSB), the rank rule, the lag of ``1 / P`` (2e-4 UI), the
 loop at LOOP_DELAY 11, the hold, the gain with few crossings, and that a miss needs a level
-change of about sigma / 64. It took LEVEL_LAG as 4. The built lanes need 6, and that value has not been
-reviewed.
+change of about sigma / 64. It took LEVEL_LAG as 4. The built lanes need 6, which row 44
+reviews.
 
 .. list-table::
    :header-rows: 1
@@ -299,8 +299,9 @@ reviewed.
        about -15.9.
      - minor
      - NCO_B reads ``nco_b >>> 2`` (Q.25), which holds 16.2 without wrapping.
-     - a readback of NCO_B in testbench case ``baud80_ssc``, to be added
-     - fixed, check open
+     - testbench case ``baud80_ssc``: 512 NCO_B reads equal to the model's ``B >>> 2``, four
+       of them at ``B`` of 16 or more (up to 16.057)
+     - fixed
    * - 25
      - The plan counts the latency from cycle ``n + 1`` and gets 13 cycles. A crossing in
        window samples -9 to -1 (``B`` in [-1, 0), or large ``P``) has both samples in cycle
@@ -320,10 +321,11 @@ reviewed.
      - breaks a requirement
      - Claims use half-open spans [``p_k``, ``q_k``) over the whole window, and a lane takes
        only its first claim in a set, so consecutive sets tile the sample stream.
-     - test_level_claims in test_datapath.py, testbench case ``lane_offsets`` (``P = 4.000``,
-       ``B = 0.4``). Cases at ``B`` = 3.4 and -0.6 and at ``P = 16``, with all 64 LEVEL
-       values within 1 LSB of the model, are still to be added.
-     - fixed, cover partly open
+     - test_level_claims in test_datapath.py, testbench cases ``lane_offsets`` (``P = 4.000``,
+       ``B = 0.4``), ``levels_b3p4``, ``levels_bm0p6`` (``P = 4.000``, ``B`` = 3.4 and -0.6)
+       and ``levels_p16`` (``P = 16``), each with all 64 LEVEL values equal to the model and
+       none at LEVEL_INIT
+     - fixed
    * - 27
      - The level step floors, so the levels settle half an LSB low, and rising and falling
        transitions between the same levels split by about 0.006 UI.
@@ -341,9 +343,11 @@ reviewed.
        ``P / 16``, all three gains are divided by the chance ``c = 1 - 4^-m`` that a set holds
        a transition, and the values for 320, 160 and 80 MBd are tabulated.
      - test_register_values_fit_every_baud in test_loop.py, the TIE runs at 320 and 80 MBd in
-       runs/tie, testbench case ``baud80_ssc``. Jitter transfer at 160 and 80 MBd is not
-       measured yet.
-     - fixed, jitter transfer open
+       runs/tie, testbench case ``baud80_ssc``, test_jitter_transfer.py (the linear peak at
+       320, 160 and 80 MBd within 0.05 dB and 3% of 3.95 dB at 805 kHz and 4.63 dB at
+       263 kHz, the bit-exact peak at 160 and 80 MBd within 0.3 dB), and the jitter transfer
+       run in runs/tie
+     - fixed
    * - 29
      - No register range was stated. A P_INIT outside P_MIN to P_MAX is not clamped during
        the holds at the start of a run, P_INIT = 1.0 overflows ``inv_p``, B_INIT = -2 at
@@ -362,9 +366,16 @@ reviewed.
      - Stated as the RTL behaves, in Host protocol (Where requests meet) for TABLE and in
        Interface (Where requests meet) for the sums and counters.
      - unit tests test_table_path, test_table_write_meets_read, test_sums and
-       test_restart_clears_done of the conditioning, testbench case ``table_toggle``. Counter
-       wrap is not tested.
-     - fixed, counter wrap open
+       test_restart_clears_done of the conditioning, testbench case ``table_toggle``. Every
+       counter the host reads is driven to its end in a unit test: test_loop_counters
+       (SLIP_COUNT, DEFER_COUNT), test_host_counters (CROSS_COUNT, MISS_COUNT, LOSS_COUNT,
+       TRAIN_COUNT), test_bsn_counters (the BSN across 2^64), test_record_counters
+       (BSN_MONITOR stopping at 65,535, RECORD_BLOCKS, a record across the BSN wrap),
+       test_hist_counters (bins at 2^36 - 1, the 38-bit HIST_COUNT), the capture unit
+       testbench (TRAIN_CYCLES at 2^32 - 1), and the histogram, profile and snapshot unit
+       tests for their address wraps and saturating counts. MEAN_SUM and POWER_SUM cannot
+       overflow at the longest interval.
+     - fixed
    * - 31
      - Three sentences of the main-path rules contradicted the update rule. They said that
        ``m = 0`` happens only above ``P = 16``, that ``B'`` is negative on a deferral, and that
@@ -518,3 +529,84 @@ interfaces while the remaining units were built. Each is fixed and covered as gi
      - The mask registers are instantiated per pin, as the output enables already were.
      - the full-size runs of runs/full
      - fixed
+
+Faults found in the release checks
+==================================
+
+The release checks (the I/O placement check, the crossing check, the interface read by an
+engineer who had not written it, and a review of LEVEL_LAG by working cases through the model)
+found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 28 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - 44
+     - LEVEL_LAG is 6 where the review of the changed data path took 4. A LANE_OFFSET write
+       applies at once and no ADC drift rate is specified, so the fastest level change is a
+       step. Every lane's offset steps from minus to plus the ``lane_offsets`` values (up to
+       10 codes) at set 8,000, at 320 and 80 MBd with 0.5% down-spread, ISI, noise and random
+       jitter.
+     - none
+     - No change. A level takes a median of 440 to 990 sets to make 63% of a step, so two
+       more sets of lag add under 0.5%. Lags 4 and 6 decide the same symbols (3 wrong of
+       11,970 at 320 MBd at every lag from 2 to 8, caused by the step itself, none at 80 MBd)
+       and differ by at most 0.0001 UI in a class mean and 0.0004 UI in the smoothed TIE.
+     - test_level_lag.py, runs/level_lag
+     - no fault
+   * - 45
+     - ``sdram_cke`` and ``usb_be`` had no driver in the routed design. Their registers were
+       written only in the reset branch, which synthesis turns into an undefined constant, so
+       the pins would float on a board. Every RTL simulation saw the reset value.
+     - breaks a requirement
+     - CKE is written in every cycle and leaves through an instantiated OFS1P3DX in its I/O
+       cell. The byte enables are the constant 11.
+     - ``make io-check`` on every routed result, which fails on an undriven or unconnected
+       output, and ``make netlist-smoke``, which failed on the netlist of 5b13ce9 (the SDRAM
+       model saw no initialization) and fails on any output driven by an undefined constant
+     - fixed
+   * - 46
+     - The bridge timing budget failed on the committed seed of fcb3e33: the pin registers
+       sat in the fabric 40 rows from bank 3, for an input path of 13.58 ns and an output
+       path of 10.31 ns against the 10 ns cycle.
+     - breaks a requirement
+     - The bridge's input registers are placed in their I/O cells, and a placement region
+       keeps the bridge's pin side next to bank 3 (Host protocol, Timing budget).
+     - ``make io-check`` on the release run, with the routed figures
+     - fixed, release run to confirm
+   * - 47
+     - The test plan written from the interface, the register map and the host protocol
+       alone left 204 questions open, and ten of the answers showed the documents
+       disagreeing with the RTL (for example a readout said to end an armed record with STOP,
+       which the packer returns to idle, and NCO_P said to read 0 while run is clear).
+     - minor
+     - Every question is answered in those documents as the RTL behaves, and the ten
+       statements are corrected (runs/interface).
+     - the test plan; 56 of the answered outcomes have no test yet and 49 are partly covered
+     - fixed, tests partly open
+   * - 48
+     - The capture side engines loaded their stage registers in every cycle from the pair
+       memories, whose read address was the sequencer's clk_reg result index while the engine
+       was idle. That made 306 unsynchronized clk_reg paths into clk_sample and
+       clk_capture_right registers (worst 5.30 ns on fcb3e33). The values were reloaded before
+       use, so nothing went wrong, but nothing bounded it either.
+     - minor
+     - The engine reads through its own probe index only, and the result port has a read of
+       its own on the clk_reg index.
+     - ``make crossings`` on the release run, the capture unit testbench and every case
+     - fixed, release run to confirm
+   * - 49
+     - Yosys's FSM pass re-encoded the capture sequencer's command codes and the engines'
+       state registers, so 145 crossing paths came from or went to flops with no name and no
+       source line, which the crossing check cannot map to a row.
+     - minor
+     - The five registers are kept as written (``fsm_encoding`` none), so they keep their
+       names.
+     - ``make crossings`` on the release run
+     - fixed, release run to confirm

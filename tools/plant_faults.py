@@ -20,9 +20,35 @@ TABLE = ROOT / "faults" / "table.toml"
 # LPF does not change what synthesis makes.
 RTL_CHECKS = [
     ("lint", ["make", "lint"]),
-    ("unit", ["make", "unit"]),
+    ("own unit", None),
+    ("unit", ["make", "-j4", "unit"]),
     ("tb-quick", ["make", "tb-quick"]),
 ]
+# The unit testbenches of each RTL folder, tried before all of them
+OWN_UNIT = {
+    "rtl/cond/": ["unit-py-cond"],
+    "rtl/loop/": ["unit-py-loop"],
+    "rtl/lanes/": ["unit-py-lanes"],
+    "rtl/bsn/": ["unit-py-bsn"],
+    "rtl/hist/": ["unit-py-hist"],
+    "rtl/snapshot/": ["unit-py-snapshot"],
+    "rtl/flash/": ["unit-py-flash"],
+    "rtl/profile/": ["unit-py-profile"],
+    "rtl/host/": ["unit-host", "unit-py-host"],
+    "rtl/capture/": ["unit-capture"],
+    "rtl/record/": ["unit-record", "unit-py-record"],
+    "rtl/sdram/": ["unit-record", "unit-py-record"],
+    "rtl/readout/": ["unit-readout"],
+}
+
+
+# The baseline skips this step, because every one of these targets is a prerequisite of
+# make unit, which the baseline runs in full.
+def own_unit_targets(path):
+    for folder, targets in OWN_UNIT.items():
+        if path.startswith(folder):
+            return targets
+    return []
 LPF_CHECKS = [
     ("ports", ["{python}", "tools/check_ports.py", "--netlist", "{netlist}",
                "constraints/adc.lpf", "constraints/board.lpf"]),
@@ -67,6 +93,11 @@ def run_fault(fault, build, python, netlist):
     log_path = build / f"fault{fault['id']}" / "checks.log"
     with open(log_path, "w") as log:
         for name, command in checks:
+            if command is None:
+                targets = own_unit_targets(fault["file"])
+                if not targets:
+                    continue
+                command = ["make", "-j4"] + targets
             if command[0] == "make":
                 command = command + [f"PYTHON={python}", "JOBS=2"]
             command = [part.format(python=python, netlist=netlist)
@@ -88,6 +119,7 @@ def main():
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "faults")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", type=int, nargs="*", help="fault ids to run")
+    parser.add_argument("--kind", choices=("rtl", "lpf"), help="plant only the RTL or only the constraint faults")
     parser.add_argument("--netlist", type=pathlib.Path, default=ROOT / "build" / "synth" / "lawu_cdr_top.json",
                         help="synthesized netlist of the unmodified design")
     args = parser.parse_args()
@@ -106,11 +138,15 @@ def main():
     if len(active) < 3 or "lpf" not in kinds:
         print(f"FAIL: {len(active)} active faults; at least three with one in the constraints are needed")
         return 1
+    if args.kind:
+        active = [fault for fault in active
+                  if ("lpf" if fault["file"].endswith(".lpf") else "rtl") == args.kind]
+        kinds = {args.kind}
     args.build = args.build.resolve()
     args.build.mkdir(parents=True, exist_ok=True)
     python = os.environ.get("PYTHON", sys.executable)
     netlist = args.netlist.resolve()
-    if not netlist.exists():
+    if "lpf" in kinds and not netlist.exists():
         print(f"FAIL: missing netlist {netlist}; run make synth first")
         return 1
 
@@ -138,6 +174,8 @@ def main():
                 missed += 1
                 print(f"MISSED: {label}: {problem}")
     for fault in faults:
+        if args.kind and ("lpf" if fault["file"].endswith(".lpf") else "rtl") != args.kind:
+            continue
         if fault.get("retired"):
             print(f"retired: fault {fault['id']}: {fault['retired']}")
         elif fault.get("equivalent"):
