@@ -19,32 +19,40 @@ make test
 
 `.ci/run` installs the Debian packages the tests use (make, python3-numpy, python3-pytest,
 python3-docutils), checks that Yosys with `read_slang`, Verilator, nextpnr-ecp5, ecppack and
-Icarus are on the path, and runs `make -j3 test PYTHON=/usr/bin/python3 JOBS=6`. That target checks
-the generated files, lints the whole top and each unit with Verilator, runs the model's and
-the flow tools' unit tests and the unit testbenches, runs the top-level testbench on every
-case, synthesizes the whole design with `synth_ecp5`, packs it for LFE5U-85F CABGA381 with
-the LPF (failing on any unconstrained or unplaced port), and plants the faults of
-`faults/table.toml`, each of which some check must catch.
+Icarus are on the path, and runs `make -j6 test PYTHON=/usr/bin/python3 JOBS=6`. That target
+checks the generated files, lints the whole top and each unit with Verilator, runs the model's
+and the flow tools' unit tests, the unit testbenches and the four-state run of the whole top in
+Icarus, runs the top-level testbench on every case, synthesizes the whole design with
+`synth_ecp5`, packs it for LFE5U-85F CABGA381 with the LPF (failing on any unconstrained or
+unplaced port), and plants the faults of `faults/table.toml`, each of which some check must
+catch.
 
-Full-size runs are outside CI: `make full` places and routes the synthesized top on seeds 1
-to 4 side by side (`flow/pnr.sh`, `--placer static`), packs the bitstreams and compares every
-clock with its target, hold included. `make model` runs the Rumur models of the register
-handshake and of the bridge's write path. `make full-length` runs a whole record at full
-rate and its readout in Verilator (hours, outside CI).
+Outside CI:
+
+| Command | What it does |
+|---|---|
+| `make full` | places and routes the synthesized top on seeds 1 to 4 side by side (`flow/pnr.sh`, `--placer static`), packs the bitstreams and compares every clock with its target, hold included |
+| `make crossings` | maps every routed path between two clocks of `build/full/seed3` to a row of the crossing table and checks its capture and bound |
+| `make io-check` | lists the cell at every pin of `build/full/seed3` and checks the registers that the interface budgets assume in I/O cells |
+| `make floorplan` | writes the floorplan figures and picture of `build/full/seed3` |
+| `make full-length` | a whole record at full rate and its readout in Verilator (about two hours) |
+| `make coverage` | line coverage of the top-level testbench over every case (about 11 minutes at `-j 6`) |
+| `make netlist-smoke` | the smoke case on the synthesized netlist (about 25 minutes) |
+| `make model` | the Rumur models of the register handshake and of the bridge's write path |
 
 ## Layout
 
 | Folder | Contents |
 |---|---|
 | `spec/` | `lawu.toml`, the one table of fixed-point formats, constants, clocks and registers |
-| `doc/` | specification, main-path rules, interface, pin plan, clocks and resets, host protocol, record format, loop design, capture, design review |
+| `doc/` | specification, main-path rules, interface, pin plan, clocks and resets, host protocol, record format, loop design, capture, floorplan, operation, test plan, design review |
 | `rtl/` | the design, by unit (`capture`, `cond`, `lanes`, `loop`, `bsn`, `hist`, `profile`, `snapshot`, `record`, `sdram`, `readout`, `flash`, `host`, `top`, `common`, `pkg`) |
 | `sim/ecp5/` | behavioural models of the ECP5 primitives, for simulation only |
-| `constraints/` | `adc.lpf` and `board.lpf` |
+| `constraints/` | `adc.lpf`, `board.lpf` and the pin cells that the interface budgets assume (`io_registers.toml`) |
 | `model/` | the signal generator, the bit-exact data path, the loop design and the TIE run |
-| `tb/` | the top-level testbench, its checker and runner; `tb/unit/` holds the unit testbenches |
+| `tb/` | the top-level testbench, its checker and runner; `tb/unit/` holds the unit testbenches, `tb/fourstate/` the Icarus run, `tb/netlist/` the netlist smoke test, `tb/coverage/` the coverage report, `tb/full_length/` the full-length run |
 | `tests/cases/` | short test cases written by `tools/make_cases.py` from fixed seeds |
-| `flow/` | synthesis, packing, place-and-route and out-of-context scripts |
+| `flow/` | synthesis, packing, place-and-route, placement regions, post-route dumps, the crossing map and out-of-context scripts |
 | `tools/` | generators and checkers |
 | `faults/` | the planted-fault table |
 | `runs/` | records of the runs that decided something |
@@ -77,8 +85,10 @@ weaknesses in the design review (`doc/design_review.rst`), and the testbench res
 | CI time | within the 180-minute limit, above the 20-minute aim | 23 min 36 s for `.ci/run` in a fresh clone with an empty HOME on a machine shared with place-and-route runs (commit 64dc951; 25 min 36 s for 4c4027e) | |
 | Field upgrade within a tenth | reading settled, not built | 192 bins and 4 EBR against a tenth of 6.5 EBR | `doc/specification.rst` (Field upgrade) |
 
-Not run yet: the release items (line coverage, the smoke test on the synthesized netlist, the
-four-state Icarus run).
+The release checks now exist (line coverage, the smoke test on the synthesized netlist, the
+four-state run in Icarus, the crossing and pin-cell checks on the routed design). The table
+above still gives the figures of commit fcb3e33 until the release runs of this tree are
+recorded.
 
 Other known weaknesses:
 
