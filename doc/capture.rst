@@ -324,8 +324,9 @@ we do not rely on that. Training measures every pair's eye in taps and puts the 
 point in its middle, so a static offset between a pair and its edge clock costs nothing as
 long as the delay line can reach it. Only what moves or blurs the edges closes the eye.
 
-The edge clocks take these routes in the routed design (``make io-check`` lists every pin's
-cell and clocks). nextpnr times neither route, so their insertion delays are not known, but
+The edge clocks take these routes in the routed design of release 1.0 (commit 77ccd5a, seed
+3), where ``make io-check`` finds all 33 data and frame pairs in IDDRX2 I/O cells on the
+edge clocks below. nextpnr times neither route, so their insertion delays are not known, but
 they are static and training takes them out.
 
 =====  ====================================================  ============  =====================
@@ -402,7 +403,8 @@ ADC control SPI
 The SPI runs at clk_reg / 8, so SCLK has a period of 160 ns. ``adc_spi_mosi`` changes with
 the falling SCLK edge and the ADC takes it on the rising edge 80 ns later, which leaves
 about 80 ns of setup and of hold at the ADC, because the three outputs come from fabric
-flip-flops of one clock with routed clock-to-pin times of 4.02 to 4.12 ns.
+flip-flops of one clock with routed clock-to-pin times of 4.93 to 5.57 ns (release 1.0,
+commit 77ccd5a, seed 3).
 ``adc_spi_cs_n`` falls 80 ns before the first rising edge.
 
 The read side is the tight one. The ADC drives ``adc_spi_miso`` after the falling SCLK edge,
@@ -412,18 +414,18 @@ that lowered SCLK. The ADC's output delay is assumed at 20 ns.
 =================================================  ========  ==========================
 Item                                               ns        Source
 =================================================  ========  ==========================
-clk_reg edge to the ``adc_spi_sclk`` buffer         4.02      routed, committed seed
+clk_reg edge to the ``adc_spi_sclk`` buffer         4.93      routed
 LVCMOS25 output buffer                             1.77      database
 slow slew rate, extra                              2.0       assumed
 board, both ways                                   1.0       assumed
 ADC output delay after SCLK falls                  20.0      assumed
 LVCMOS25 input buffer                              0.88      database
-``adc_spi_miso`` buffer to the first flip-flop      3.28      routed, committed seed
-total against 40 ns                                32.95
+``adc_spi_miso`` buffer to the first flip-flop      4.37      routed
+total against 40 ns                                34.95
 =================================================  ========  ==========================
 
-That leaves 7.05 ns. A bit later than 40 ns would be taken one SPI bit late, so an ADC with an
-output delay above 27 ns needs the sampling moved one clk_reg cycle later.
+That leaves 5.05 ns. A bit later than 40 ns would be taken one SPI bit late, so an ADC with an
+output delay above 25 ns needs the sampling moved one clk_reg cycle later.
 
 Timing budget of a retrain
 --------------------------

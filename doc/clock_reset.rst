@@ -159,61 +159,61 @@ A row's worst path is the one with the least margin to its bound.
      - ``clk_reg``
      - ``clk_usb``
      - gray FIFO of 8 x 64 bits
-     - 4.75
+     - 5.33
      - 10
    * - Host FIFO read pointers
      - either end
      - the other end
      - gray pointers through sync2
-     - 0.97
+     - 1.20
      - 10
    * - FIFO peer resets
      - either end
      - the other end
      - sync2
-     - 1.57
+     - 1.46
      - 7.5
    * - Sample register requests
      - ``clk_reg``
      - ``clk_sample``
      - handshake, ``req_seq`` through sync2, request word held
-     - 1.99
+     - 2.08
      - 12.5
    * - Sample register answers
      - ``clk_sample``
      - ``clk_reg``
      - handshake, ``ack_seq`` through sync2, response word held
-     - 3.34
+     - 3.16
      - 12.5
    * - SDRAM register requests
      - ``clk_reg``
      - ``clk_sdram``
      - handshake, as the sample one
-     - 5.20
+     - 6.55
      - 7.5
    * - Readout start
      - ``clk_usb``
      - ``clk_sdram``
      - handshake
-     - 2.90
+     - 3.00
      - 7.5
    * - Handshake peer resets
      - either end
      - the other end
      - sync2
-     - 1.40
+     - 0.97
      - 7.5
    * - Loop running and over-rate
      - ``clk_sample``
      - ``clk_reg``
      - sync2
-     - 3.34
+     - 2.67
      - 12.5
    * - Domain reset state
      - ``clk_usb``, ``clk_sdram``, ``clk_sample``, ``clk_capture_right``
      - ``clk_reg``
      - sync2
-     - 1.46
+     - 1.33
      - 7.5
    * - Bridge PLL lock
      - asynchronous
@@ -225,85 +225,85 @@ A row's worst path is the one with the least margin to its bound.
      - ``clk_reg``
      - each domain
      - reset synchronizer
-     - 2.40
+     - 2.87
      - 7.5
    * - Pair and unit resets
      - any domain
      - the other ends
      - reset synchronizer
-     - 3.48
+     - 2.87
      - 7.5
    * - Capture commands
      - ``clk_reg``
      - ``clk_sample``, ``clk_capture_right``
      - toggle through sync2, command code and result index held
-     - 8.88
+     - 5.79
      - 12.5
    * - Capture results
      - ``clk_sample``, ``clk_capture_right``
      - ``clk_reg``
      - done toggle through sync2, results held, pair memories read after it
-     - 6.69
+     - 9.22
      - 12.5
    * - Capture clock beats and drift
      - ``clk_sample``, ``clk_capture_right``
      - ``clk_reg``
      - sync2
-     - 1.11
+     - 1.58
      - 12.5
    * - Capture valid release
      - ``clk_reg``
      - ``clk_sample``
      - reset synchronizer
-     - 2.18
+     - 2.68
      - 12.5
    * - Gearbox reset
      - ``clk_reg``
      - ``clk_sample``, ``clk_capture_right``
      - held by the restart order
-     - 5.96
+     - 6.60
      - 12.5
    * - Far-side samples
      - ``clk_capture_right``
      - ``clk_sample``
      - gray FIFO of 16 x 64 bits
-     - 1.39
+     - 1.12
      - 12.5
    * - Record words
      - ``clk_sample``
      - ``clk_sdram``
      - gray FIFO in a DP16KD
-     - 1.11
+     - 1.20
      - 7.5
    * - Writer halt and reason
      - ``clk_sdram``
      - ``clk_sample``
      - sync2, reason held while halted
-     - 2.76
+     - 2.66
      - 7.5
    * - Readout active, clear and clock lost
      - ``clk_sdram``, ``clk_sample``, ``clk_reg``
      - the other end
      - sync2
-     - 3.16
+     - 2.12
      - 7.5
    * - Readout words
      - ``clk_sdram``
      - ``clk_usb``
      - gray FIFO in a DP16KD
-     - 1.40
+     - 1.37
      - 7.5
    * - Snapshot arm and done
      - ``clk_reg``, ``clk_sample``
      - the other end
      - sync2
-     - 1.32
+     - 1.41
      - 12.5
    * - Snapshot BSN and invalid flag
      - ``clk_sample``
      - ``clk_reg``
      - held from the end of the fill to the next arm
-     - 2.09
+     - 2.19
      - 12.5
    * - Snapshot RAM
      - ``clk_sample``
@@ -312,7 +312,8 @@ A row's worst path is the one with the least margin to its bound.
      - 0.00
      - 12.5
 
-The worst routed delays are those of the committed seed (commit fcb3e33, seed 3). A gray
+The worst routed delays are those of the committed seed of release 1.0 (commit 77ccd5a,
+seed 3), on which all 2,515 paths between two clocks map to a row. A gray
 FIFO's memory is written in the same edge as the pointer that exposes it, and that pointer
 needs two read-clock flops to arrive, so its read is a RAM after its flag. The request word
 of a handshake changes in the same ``clk_reg`` edge as ``req_seq`` and then stays put until
@@ -359,32 +360,24 @@ cross on their way to a read (the gray FIFOs and the capture engines' pair memor
 from the write clock with the RAM's clock-to-output delay, which nextpnr does not do, so they
 stay out of that comparison.
 
-Two groups of paths have no row, and the check fails on them. Both lie in the capture unit.
-
-Each capture engine loads its eye-tracker stage registers (``stage_run`` and ``stage_best`` in
-``capture_side``) in every cycle from its pair memories, and while the engine is idle the
-memory address is the sequencer's ``result_index`` in ``clk_reg``. When the sequencer steps
-``result_index`` to read the results, these registers sample a value that changes in another
-clock, with no synchronizer (306 paths, worst 5.30 ns, from
-``src:rtl/capture/capture_sequencer.sv:123`` to ``src:rtl/capture/capture_side.sv:373``). The
-registers are reloaded before they are used in the next sweep, so a metastable value does no
-harm, but the capture is of none of the five kinds. Loading them only while the engine is not
-idle (an enable of ``state != IDLE``) makes ``result_index`` a held word for them. The map
-then needs ``capture_side.sv:373`` among the captures of the Capture commands row.
-
-Yosys's FSM pass re-encodes the sequencer's command codes (``side_code``, ``merge_code``) and
-each side engine's ``state`` one-hot, and the new flops carry neither a register name nor a
-source line (145 paths from 8 flops, worst 5.43 ns). They are held words by the protocol, and
-the map has rules for them by name, but nothing reliable names them in the routed design.
-Marking these registers ``(* fsm_encoding = "none" *)`` stops the re-encoding (seen on the
-capture unit synthesized alone). Whether their names then survive synthesis has not been
-checked yet.
+On commit fcb3e33 the check failed on two groups of paths in the capture unit, and both were
+fixed before the release. Each capture engine loaded its eye-tracker stage registers in every
+cycle from its pair memories, whose read address was the sequencer's ``result_index`` in
+``clk_reg`` while the engine was idle, so the registers sampled a value that changed in
+another clock (306 paths, worst 5.30 ns). The values were reloaded before use, so nothing
+went wrong, but the capture was of none of the five kinds. The engine now reads through its
+own probe index only, and the result port has a read of its own on the ``clk_reg`` index.
+Yosys's FSM pass had also re-encoded the sequencer's command codes and the engines' state
+registers, and the new flops carried neither a register name nor a source line (145 paths).
+These registers are now kept as written (``fsm_encoding`` none). The two ``merge_code`` flops
+still lose their name to a downstream LUT, so the map takes them by their source line.
 
 Hold
 ~~~~
 
-Every register input keeps a hold margin of at least 0.408 ns against its own clock on the
-committed seed, and each run's summary lists the worst per clock (``summary.md`` beside the
+Every register input keeps a hold margin of at least 0.327 ns against its own clock on the
+committed seed (0.408 ns on every clock but clk_sample, whose tightest input is a block RAM
+address), and each run's summary lists the worst per clock (``summary.md`` beside the
 routed result). nextpnr checks hold only between registers of one clock or of related
 clocks, and no two clocks here are related, so the crossings get no hold check. They need
 none. A synchronizer or reset synchronizer resolves whatever it samples, early or late, and a

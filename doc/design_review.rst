@@ -578,8 +578,9 @@ found the following.
      - breaks a requirement
      - The bridge's input registers are placed in their I/O cells, and a placement region
        keeps the bridge's pin side next to bank 3 (Host protocol, Timing budget).
-     - ``make io-check`` on the release run, with the routed figures
-     - fixed, release run to confirm
+     - ``make io-check`` on the release run (77ccd5a, seed 3): every bridge input in its I/O
+       cell, output path 9.69 of 10 ns on assumed bridge figures
+     - fixed, little margin
    * - 47
      - The test plan written from the interface, the register map and the host protocol
        alone left 204 questions open, and ten of the answers showed the documents
@@ -599,14 +600,16 @@ found the following.
      - minor
      - The engine reads through its own probe index only, and the result port has a read of
        its own on the clk_reg index.
-     - ``make crossings`` on the release run, the capture unit testbench and every case
-     - fixed, release run to confirm
+     - ``make crossings`` on the release run (77ccd5a, seed 3: 2,515 paths, none without a
+       row), the capture unit testbench and every case
+     - fixed
    * - 49
      - Yosys's FSM pass re-encoded the capture sequencer's command codes and the engines'
        state registers, so 145 crossing paths came from or went to flops with no name and no
        source line, which the crossing check cannot map to a row.
      - minor
-     - The five registers are kept as written (``fsm_encoding`` none), so they keep their
-       names.
+     - The five registers are kept as written (``fsm_encoding`` none). The two
+       ``merge_code`` flops still take a LUT's name, so the map names them by their source
+       line.
      - ``make crossings`` on the release run
-     - fixed, release run to confirm
+     - fixed

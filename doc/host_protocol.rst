@@ -622,52 +622,53 @@ ahead of it, and it resets the SDRAM controller's registers too, which are all r
 Timing budget
 -------------
 
-The bridge figures below are assumed, marked (a), and must be confirmed against the FT600
-data sheet's 245-mode timing table. The FPGA figures are the routed ones of the committed
-seed (``make io-check``) and the speed-8 figures of the Trellis timing database for the pad
-buffers. ``clk_usb`` comes from the bridge PLL with its feedback taken from the distributed
-clock, so we take its edges at the registers to sit on those of ``usb_clk`` at the pin.
+The input registers of the pin side (``rxf_q``, ``txe_q`` and ``data_q``) carry
+``syn_useioff`` and sit in the I/O cells of bank 3 (IREG), so an input pin sees only its pad
+buffer and the register setup inside the FPGA. ``usb_rd_n`` and ``usb_oe_n`` come from
+fabric flip-flops. ``usb_data`` and ``usb_wr_n`` leave through the multiplexer LUTs that
+pick the offered or the next word, and the choice comes from one LUT that forms
+``offered && txe_q`` from the registered ``usb_txe_n``. Their clock-to-pin figure therefore
+includes two LUTs and three routes. ``usb_be`` is the constant 11, and only its enable is
+switched. A placement region (``bridge``, x 110 to 125, y 46 to 95) keeps the bridge's pin
+side next to bank 3.
 
-No bridge register is in an I/O cell. ``usb_rxf_n``, ``usb_txe_n`` and ``usb_data`` go to
-fabric flip-flops, ``usb_rd_n`` and ``usb_oe_n`` come from fabric flip-flops, and
-``usb_wr_n`` and ``usb_data`` leave through the multiplexer LUT that the registered
-``usb_txe_n`` drives, so their clock-to-pin figure includes that LUT and its routing.
+``clk_usb`` comes from the bridge PLL with its feedback taken from the distributed clock, so
+we take its edges at the registers to sit on those of ``usb_clk`` at the pin. The bridge
+figures below are assumed, marked (a), and must be confirmed against the FT600 data sheet's
+245-mode timing table. The FPGA figures are the routed ones of release 1.0 (commit 77ccd5a,
+seed 3, ``make io-check``) and the speed-8 figures of the Trellis timing database.
 
-============================================================  =====  ========
-Item                                                          ns     Source
-============================================================  =====  ========
-``usb_clk`` period                                            10.0   bridge
-bridge clock to output, data and flags                        7.0    (a)
-board trace, each way                                         0.5    (a)
-bridge setup before ``usb_clk``                               1.0    (a)
-LVCMOS33 input buffer                                         0.97   database
-buffer to register, worst bit (``usb_data[3]``)               5.11   routed
-clock to buffer through the LUT, worst bit (``usb_data[8]``)  6.62   routed
-LVCMOS33 output buffer                                        2.19   database
-============================================================  =====  ========
+==================================================================  =====  ========
+Item                                                                ns     Source
+==================================================================  =====  ========
+``usb_clk`` period                                                  10.0   bridge
+bridge clock to output, data and flags                              7.0    (a)
+board trace, each way                                               0.5    (a)
+bridge setup before ``usb_clk``                                     1.0    (a)
+LVCMOS33 input buffer                                               0.97   database
+input register setup (IREG)                                         0.32   database
+clock to buffer through both LUTs, worst bit (``usb_data[10]``)     6.00   routed
+LVCMOS33 output buffer                                              2.19   database
+==================================================================  =====  ========
 
-The other pins are shorter: ``usb_rxf_n`` 3.08 ns and ``usb_txe_n`` 3.13 ns to their
-registers, ``usb_wr_n`` 4.71 ns, ``usb_rd_n`` 3.20 ns and ``usb_oe_n`` 3.33 ns to their
-buffers.
+Input path: 7.0 + 0.5 + 0.97 + 0.32 = 8.79 ns against 10 ns, which leaves 1.21 ns. The
+input buffer alone (at least 0.92 ns) covers the register's hold time of 0.26 ns, so a
+bridge output hold of zero is enough.
 
-Input path: 7.0 + 0.5 + 0.97 + 5.11 = 13.58 ns against 10 ns. Output path: 6.62 + 2.19 + 0.5 +
-1.0 = 10.31 ns. The budget is therefore not met on the committed seed, by 3.58 ns on the
-input side and 0.31 ns on the output side. A PLL phase shift cannot mend it, because the two
-paths together need 23.89 ns of two 10 ns cycles.
+Output path: 6.00 + 2.19 + 0.5 + 1.0 = 9.69 ns against 10 ns. The output side is met by
+0.31 ns, and only on the assumed bridge figures. For example, a bridge setup of 1.4 ns or a
+trace of 0.9 ns would already fail it.
 
-The fix we propose has two parts. The input registers (``rxf_q``, ``txe_q`` and ``data_q``
-of the pin side) are placed in the I/O cells with ``syn_useioff``, as the SDRAM pins are,
-which gives 0.97 + 0.32 ns (input register setup, database) and an input path of 8.79 ns. A
-small probe design routed on the bank 3 pins showed that nextpnr packs all 18 of them, with
-their asynchronous resets, into the I/O cells. The multiplexer LUTs of ``usb_data`` and
-``usb_wr_n`` are placed next to their pins with a placement region. Their last route now
-takes 4.61 ns, and at about 1 ns the clock-to-pin figure falls to about 5.2 ns with the
-buffer, for an output path of about 6.7 ns. The placement table then asks for I/O cell
-registers on the bridge inputs, and ``make io-check`` confirms both parts on the next routed
-result.
+The worst bit's 6.00 ns are made up of 0.50 ns clock to output of ``txe_q`` in its I/O cell,
+1.33 ns of route to the ``offered && txe_q`` LUT, 0.18 ns through it, 2.59 ns of route to the
+data LUT of ``usb_data[10]``, 0.18 ns through that and 1.23 ns to the pad. The first LUT was
+placed at x 124, y 42, outside the region. It is one of the 5 of the region's 295 cells that
+the static placer put outside on this seed, and the long route back into the region comes
+from it. The figure holds for this seed only, and ``make io-check`` must be run again on
+every routed result that is released.
 
-``usb_be`` has no driver in the routed design, because its register is written only in the
-reset branch and synthesis turns such a register into an undefined constant, as with
-``sdram_cke``. The byte enables are therefore undefined whenever the FPGA drives the bus,
-and the check fails on them until they are driven by a constant or a register that is
-written in every cycle.
+The other outputs are shorter: ``usb_wr_n`` 4.61 ns, ``usb_rd_n`` 1.61 ns and ``usb_oe_n``
+1.77 ns to their buffers, which gives an output path of 8.30 ns for ``usb_wr_n``. The
+enables of ``usb_data`` and ``usb_be`` reach their buffers 4.44 and 2.87 ns after the edge,
+so the bus is driven or released at most 6.98 ns after it with the 2.54 ns tristate buffer
+(database), well inside the idle cycle between the two directions.

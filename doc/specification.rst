@@ -977,14 +977,17 @@ record FIFO peer resets          either end       the other end    sync2
 Interface timing
 ----------------
 
-Every SDRAM output, the data output enables and the data inputs pass one register in the
-I/O cell (``syn_useioff``, and OFS1P3DX for the 32 enables, which synthesis would otherwise
-merge into one register). The clock leaves through an ODDRX1F with D0 low and D1 high, that
-is inverted, so the SDRAM's rising edge falls in the middle of each command and data word.
-Without the inversion the SDRAM edge would arrive with the next command, and the hold time
-would fail by more than a nanosecond. Read data are taken in the input register on the
-clk_sdram edge one cycle after the one that precedes the SDRAM edge at which they are valid,
-four cycles after the READ left its pin register.
+Every SDRAM output, the data output enables and the data inputs pass one register in the I/O
+cell. Most of them are inferred with ``syn_useioff``. The 32 enables and the four masks are
+instantiated OFS1P3DX, because synthesis would otherwise merge each group into one register,
+and so is CKE. The controller holds CKE high, so an inferred CKE register would become a
+constant in the fabric, while the OFS1P3DX keeps it in the I/O cell and low from
+configuration to the first edge. The clock leaves through an ODDRX1F with D0 low and D1
+high, that is inverted, so the SDRAM's rising edge falls in the middle of each command and
+data word. Without the inversion the SDRAM edge would arrive with the next command, and the
+hold time would fail by more than a nanosecond. Read data are taken in the input register on
+the clk_sdram edge one cycle after the one that precedes the SDRAM edge at which they are
+valid, four cycles after the READ left its pin register.
 
 The budget below uses the speed-8 figures of the Trellis timing database for the I/O cells
 and assumed figures for the SDRAM and the board. Delays are given from the clk_sdram edge at
@@ -1018,18 +1021,12 @@ the board, so it must be checked again with the fitted part and the board delays
 
 The budget holds only while each of these registers sits in its I/O cell. ``make io-check``
 checks that on a routed result against ``constraints/io_registers.toml``, which names the
-pins that each interface budget covers. On the committed seed every data, mask, address,
-bank and command pin has its register in the I/O cell on ``clk_sdram``, each data pin with
-its input, output and enable registers, and ``sdram_clk`` leaves through its ODDRX1F.
-nextpnr reports no path from an I/O cell to its pin, so the clock-to-pin figures above stay
-those of the database and the skew between I/O cells stays assumed.
-
-``sdram_cke`` is the exception, and it is an open fault. The controller sets its CKE
-register only in the reset branch, and synthesis turns a register that is written only
-there into an undefined constant. The pin therefore has no driver in the routed design and
-its level after configuration is not defined, although every simulation of the RTL sees it
-high. The check fails on it until CKE comes from a register that the I/O cell can hold, for
-example an instantiated OFS1P3DX as for the masks.
+pins that each interface budget covers. On release 1.0 (commit 77ccd5a, seed 3) all 57 SDRAM
+pins pass. The 32 data pins have their input, output and enable registers in the I/O cell,
+the 24 address, bank, mask, command and CKE pins their output register (OREG), and
+``sdram_clk`` leaves through its ODDRX1F, all on ``clk_sdram``. nextpnr reports no path from
+an I/O cell to its pin, so the clock-to-pin figures above stay those of the database and the
+skew between I/O cells stays assumed.
 
 Host bridge, register bus and readout
 =====================================
@@ -1114,32 +1111,35 @@ The clock idles low. We take flash_miso a whole SPI period after the falling edg
 the flash launched the bit, and not at the next rising edge, because the launch goes
 through USRMCLK, the flash's output delay and the input pad, which could leave too little
 of the 20 ns half period. All three pins and the clock use fabric flip-flops in clk_reg, and
-the routed figures below come from the committed seed (``make io-check``). The database has
-no entry for USRMCLK, so its delay to the clock pin is assumed.
+the routed figures below come from release 1.0 (commit 77ccd5a, seed 3, ``make io-check``).
+The database has no entry for USRMCLK, so its delay to the clock pin is assumed.
 
 =====================================================  ======  ==========================
 Item                                                   ns      Source
 =====================================================  ======  ==========================
-clk_reg edge to the USRMCLK input                      7.77    routed
+clk_reg edge to the USRMCLK input                      7.85    routed
 USRMCLK to the flash clock pin                         3.0     assumed
 board, each way                                        0.5     assumed
 flash output delay after its clock falls               8.0     assumed
 LVCMOS33 input buffer                                  0.97    database
-``flash_miso`` buffer to the first flip-flop, one LUT   7.61    routed
-clk_reg edge to the ``flash_mosi`` buffer               8.15    routed
+``flash_miso`` buffer to the first flip-flop, one LUT   7.72    routed
+clk_reg edge to the ``flash_mosi`` buffer               8.27    routed
+clk_reg edge to the ``flash_cs_n`` buffer               7.23    routed
 LVCMOS33 output buffer                                 2.19    database
 =====================================================  ======  ==========================
 
-A read bit arrives 7.77 + 3.0 + 0.5 + 8.0 + 0.5 + 0.97 + 7.61 = 28.35 ns after the falling
-edge that launched it and is taken 40 ns after that edge, which leaves 11.65 ns. The input
-path alone is 8.58 ns, because the first LUT behind ``flash_miso`` was placed far from the
-pin. It would shrink to about 1.3 ns with the sampling register in the I/O cell,
-which the budget does not need. ``flash_mosi`` reaches its pin 10.34 ns after a falling
-edge, while the next rising edge reaches the flash 20 + 7.77 + 3.0 + 0.5 = 31.27 ns after
-it, which leaves about 20 ns of setup. The hold side is safe because the flash cannot
-change its output before it has seen the next falling edge through the same path, and
-``flash_mosi`` changes only 20 ns after the rising edge. The assumed figures must be checked
-against the fitted flash.
+A read bit arrives 7.85 + 3.0 + 0.5 + 8.0 + 0.5 + 0.97 + 7.72 = 28.54 ns after the falling
+edge that launched it and is taken 40 ns after that edge, which leaves 11.46 ns. The input
+path alone is 8.69 ns, because the first LUT behind ``flash_miso`` was placed far from the
+pin. It would shrink to about 1.3 ns with the sampling register in the I/O cell, which the
+budget does not need. ``flash_mosi`` reaches its pin 8.27 + 2.19 = 10.46 ns after a falling
+edge, while the next rising edge reaches the flash 20 + 7.85 + 3.0 + 0.5 = 31.35 ns after
+it, which leaves about 20 ns of setup. ``flash_cs_n`` reaches its pin 7.23 + 2.19 = 9.42 ns
+after its edge. It changes only with a FLASH_CONTROL write, a command of its own ahead of
+the FLASH_DATA writes, so its setup and hold at the flash span many clk_reg cycles. The hold
+side is safe because the flash cannot change its output before it has seen the next falling
+edge through the same path, and ``flash_mosi`` changes only 20 ns after the rising edge. The
+assumed figures must be checked against the fitted flash.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -1391,7 +1391,7 @@ Resources
 ---------
 
 The table compares each unit with the customer's estimate. The synthesis column comes from
-the whole-design synthesis (``flow/synth.sh``) of commit fcb3e33, counted per unit by ``tools/unit_resources.py``. Synthesis flattens the design and
+the whole-design synthesis (``flow/synth.sh``) of commit 77ccd5a (release 1.0), counted per unit by ``tools/unit_resources.py``. Synthesis flattens the design and
 leaves source attributes on flip-flops, multipliers and carry cells only, so every other
 cell is given the unit of the cells it feeds or, failing that, of the cells that feed it.
 Checked against instance names, 90 to 97% of the LUT4 agree, so the LUT4 figures are good to
@@ -1408,7 +1408,7 @@ carry cell as two LUT4, as nextpnr does before packing.
      - Note
    * - adc_capture
      - 2,600, 0, 0
-     - 2,536, 0, 0
+     - 2,588, 0, 0
      - pairs visited one at a time where possible, 65 distributed RAM blocks
    * - conditioning
      - 3,000, 8, 16
@@ -1416,46 +1416,46 @@ carry cell as two LUT4, as nextpnr does before packing.
      - one multiplier per lane for the power sums
    * - lane_array
      - 21,600, 16, 48
-     - 31,511, 17, 37
-     - interval units 13,207, levels and decisions 9,083, deltas and centre 7,245, slots
-       1,976
+     - 31,516, 17, 37
+     - interval units 13,204, levels and decisions 9,091, deltas and centre 7,238, slots
+       1,983
    * - phase_detector
      - 2,400, 0, 4
-     - 1,326, 0, 2
+     - 1,313, 0, 2
      - weight products in LUTs
    * - loop_nco
      - 3,800, 2, 16
-     - 3,105, 0, 3
+     - 3,103, 0, 3
      - no loop trace
    * - ssc_profile
      - 3,000, 8, 6
-     - 2,452, 8, 5
+     - 2,440, 8, 5
      -
    * - residual_hist
      - 5,000, 48, 0
-     - 2,453, 48, 0
+     - 2,457, 48, 0
      -
    * - bsn_source, snapshot, record packer and FIFO, SDRAM controller
      - 4,400, 32, 0
-     - 3,874, 17, 0
+     - 3,886, 17, 0
      - snapshot 16 EBR, record FIFO 1
    * - host_bridge, sample registers, readout, flash port
      - 2,800, 8, 0
-     - 4,397, 1, 0
-     - sample registers 2,621 of it
+     - 4,387, 1, 0
+     - sample registers 2,609 of it
    * - clock_reset, common cells and top level
      -
-     - 371, 0, 0
+     - 373, 0, 0
      -
    * - total
      - 48,600, 122, 90
-     - 55,874, 99, 79
+     - 55,912, 99, 79
      -
 
-The whole design of commit fcb3e33 synthesises to 41,446 LUT4, 7,214 CCU2C, 34,808
-flip-flops, 99 DP16KD, 79 MULT18X18D and 119 distributed RAM blocks, 55,874 LUT4 with the
+The whole design of commit 77ccd5a synthesises to 41,472 LUT4, 7,220 CCU2C, 34,774
+flip-flops, 99 DP16KD, 79 MULT18X18D and 134 distributed RAM blocks, 55,912 LUT4 with the
 carry cells counted twice, 66.8% of the 83,640 LUT4 of the device. After packing it takes
-59,848 TRELLIS_COMB cells (runs/full). That is 15% over the customer's 48,600, so the part holds the design with room for the upgrade, but
+59,980 TRELLIS_COMB cells on the committed seed (runs/full). That is 15% over the customer's 48,600, so the part holds the design with room for the upgrade, but
 the customer's total is not met.
 
 The design exceeds an estimate in these places:

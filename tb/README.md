@@ -136,42 +136,42 @@ folder without simulating, with `python3 tb/run_cases.py --judge FOLDER CASE`, a
 
 ## Results
 
-Last full run: `python3 tb/run_cases.py -j 6` on commit 5b13ce9 with the RTL of the working
-tree, side by side with the coverage run of the same cases on a machine shared with other
-work, wall time 609 s including the build. Every case passed, every SDRAM and flash model
-reported no error, and the crossing-to-NCO latency was 14 to 16 cycles. Each part of the reset
-sweep trains from power-up again, so the four parts take more core time than the single case
-did, but they run side by side. Line coverage of the top-level testbench (Testbench time)
-compares the old and the new case sets under the same load.
+Last full run: the release run of commit 77ccd5a, `.ci/run` in a fresh clone with an empty
+HOME (`python3 tb/run_cases.py -j 6` inside it), beside four full-size place-and-route runs
+and two full-length runs on the same machine, wall time 671 s for the cases. Every case
+passed, every SDRAM model saw its initialization and refreshes with no error, the flash
+model reported no error, and the crossing-to-NCO latency was 14 to 16 cycles. Each part of
+the reset sweep trains from power-up again, so the four parts take more core time than the
+single case did, but they run side by side.
 
 | Case | Result | Time | Latency (cycles) |
 |---|---|---|---|
-| `reset_phase_sweep_0` | PASS | 334 s | 15 |
-| `reset_phase_sweep_1` | PASS | 340 s | 14 to 15 |
-| `reset_phase_sweep_2` | PASS | 340 s | 14 to 15 |
-| `reset_phase_sweep_3` | PASS | 323 s | 14 to 15 |
-| `right_phase_sweep` | PASS | 362 s | 15 |
-| `reset_each_domain` | PASS | 210 s | 14 to 15 |
-| `clock_stop` | PASS | 125 s | 14 to 15 |
-| `record_readout` | PASS | 74 s | 15 |
-| `reset_record_readout` | PASS | 78 s | 14 to 15 |
-| `profile_ssc` | PASS | 80 s | 14 to 15 |
-| `power_up_train` | PASS | 49 s | 15 |
-| `p4_ssc` | PASS | 70 s | 14 to 15 |
-| `tx_fast_100ppm` | PASS | 54 s | 14 to 16 |
-| `baud80_ssc` | PASS | 48 s | 14 to 15 |
-| `lane_offsets` | PASS | 50 s | 15 |
-| `levels_b3p4` | PASS | 48 s | 14 to 16 |
-| `levels_bm0p6` | PASS | 52 s | 14 to 16 |
-| `levels_p16` | PASS | 55 s | 14 to 16 |
-| `register_sweep` | PASS | 54 s | 15 |
-| `p_clamp` | PASS | 46 s | 14 to 15 |
-| `train_fail` | PASS | 87 s | 15 |
-| `record_clock_loss` | PASS | 90 s | 14 to 15 |
+| `reset_phase_sweep_0` | PASS | 312 s | 15 |
+| `reset_phase_sweep_1` | PASS | 313 s | 14 to 15 |
+| `reset_phase_sweep_2` | PASS | 301 s | 14 to 15 |
+| `reset_phase_sweep_3` | PASS | 274 s | 14 to 15 |
+| `right_phase_sweep` | PASS | 332 s | 15 |
+| `reset_each_domain` | PASS | 165 s | 14 to 15 |
+| `clock_stop` | PASS | 119 s | 14 to 15 |
+| `record_readout` | PASS | 72 s | 15 |
+| `reset_record_readout` | PASS | 66 s | 14 to 15 |
+| `profile_ssc` | PASS | 78 s | 14 to 15 |
+| `power_up_train` | PASS | 50 s | 15 |
+| `p4_ssc` | PASS | 63 s | 14 to 15 |
+| `tx_fast_100ppm` | PASS | 59 s | 14 to 16 |
+| `baud80_ssc` | PASS | 59 s | 14 to 15 |
+| `lane_offsets` | PASS | 54 s | 15 |
+| `levels_b3p4` | PASS | 47 s | 14 to 16 |
+| `levels_bm0p6` | PASS | 46 s | 14 to 16 |
+| `levels_p16` | PASS | 45 s | 14 to 16 |
+| `register_sweep` | PASS | 49 s | 15 |
+| `p_clamp` | PASS | 50 s | 14 to 15 |
+| `train_fail` | PASS | 97 s | 15 |
+| `record_clock_loss` | PASS | 93 s | 14 to 15 |
 | `record_slips` | PASS | 58 s | 14 to 16 |
 | `table_toggle` | PASS | 60 s | 15 |
-| `acquire_offset` | PASS | 46 s | 14 to 15 |
-| `pair_skew_wrap` | PASS | 43 s | 15 |
+| `acquire_offset` | PASS | 50 s | 14 to 15 |
+| `pair_skew_wrap` | PASS | 48 s | 15 |
 
 In `baud80_ssc` 4 of the 512 NCO_B reads caught `B` at or above 16 (up to 16.057), and every
 read equalled the model's `B >>> 2`. In `register_sweep` the lane sums matched the model over

@@ -26,6 +26,14 @@ missing or fails, or when a line of its LCOV output is not understood. The cover
 and all 26 cases took 656 s of wall time at `-j 6`, side by side with the normal run of the
 same cases (609 s), so `make coverage` stays outside `make test`.
 
+## Release run
+
+`make coverage PYTHON=python3 JOBS=6` on a clean checkout of commit 77ccd5a (release 1.0),
+with `build/` empty, took 540 s beside four full-size place-and-route runs and passed:
+3,664 of 3,743 lines, 97.9%. The per-unit figures are those of the table below, except that
+`capture` now has 637 lines (the side engine's result port has its own read) and misses the
+same 26.
+
 ## Results
 
 Run on commit 5b13ce9 with the RTL of the working tree, in which nine files of `rtl/host`,

@@ -63,6 +63,13 @@ the reset synchronizers are X in Icarus, and `if (!arst_n)` with an X input take
 branch, so `rst_usb_n` went high at 45 ns before any reset had been applied. The device starts
 every register at its initial value from configuration, which Icarus does not model.
 
+## Release 1.0, commit 77ccd5a
+
+The release's CI run (`.ci/run` on a clean checkout) ran `make fourstate` inside `make unit`
+and passed with the same figures as below: trained at 208.06 us, the loop started at
+219.88 us, 301 sets, 146 of 146 host commands, every domain released once and no X or Z on any
+of the 151 signals, in 411 s of `vvp`. The planted register was caught.
+
 ## Results
 
 A working tree based on 5b13ce9 that holds the edits below, `make fourstate` under

@@ -8,6 +8,56 @@ routed result: every cell with its type, placement, clock nets and source line, 
 with its driver, its users, their routed delays and the net's other names. `make crossings`
 then runs `tools/crossings.py` with the row map `flow/crossings.toml`.
 
+## Release 1.0, commit 77ccd5a, seed 3
+
+On the committed seed of the release every one of the 2,515 paths between two clocks maps to
+a row of the right kind and stays below its bound, and the rebuilt worst path of every pair of
+clocks equals nextpnr's within 0.01 ns. The capture fix removed the 306 stage-register paths
+and, with the engines' states kept as written, most of the unnamed flops. The two
+`merge_code` flops still take the name of a downstream LUT, so the map takes them by their
+source line (the always block of the sequencer), and their captures in the merge engine are
+held-word captures.
+
+```
+make crossings      # in the release checkout, CROSSINGS_RUN=build/full/seed3
+2515 paths between two clocks, 0 without a row, 110 to or from pins and clock controls, tolerance 0.01 ns.
+crossings: pass (0 failures)
+```
+
+| Crossing | Paths | Worst routed ns | Bound ns | Worst path |
+|---|---|---|---|---|
+| Host commands | 64 | 0.94 | 10 | u_host.u_command_fifo.wr_gray[0] to u_host.u_command_fifo.u_wr_to_rd.meta[0].M |
+| Host responses | 289 | 5.33 | 10 | u_host.u_response_fifo.memory to src:rtl/host/usb_bridge.sv:160.DI |
+| Host FIFO read pointers | 8 | 1.20 | 10 | u_host.u_command_fifo.rd_bin[3] to u_host.u_command_fifo.u_rd_to_wr.meta[3].M |
+| FIFO peer resets | 6 | 1.46 | 7.5 | rst_record_sdram_n to u_record_fifo.u_wr_peer.meta.M |
+| Sample register requests | 50 | 2.08 | 12.5 | sample_request[34] to table_addr[2].M |
+| Sample register answers | 67 | 3.16 | 12.5 | src:rtl/common/req_ack.sv:72 to u_host.response_word_reg[47].DI |
+| SDRAM register requests | 659 | 6.55 | 7.5 | src:rtl/common/req_ack.sv:52 to src:rtl/sdram/sdram_engine.sv:759.DI |
+| Readout start | 175 | 3.00 | 7.5 | src:rtl/common/req_ack.sv:52 to src:rtl/readout/readout_engine.sv:60.DI |
+| Handshake peer resets | 4 | 0.97 | 7.5 | u_host.rst_sdram_handshake_reg_n to u_host.u_sdram_handshake.u_dst_peer.meta.M |
+| Loop running and over-rate | 2 | 2.67 | 12.5 | bnd_run to u_host.u_reg_file.u_loop_sync.meta[1].M |
+| Domain reset state | 4 | 1.33 | 7.5 | rst_sdram_n to u_clock_reset.u_released.meta[2].M |
+| Bridge PLL lock | 0 | | | |
+| Reset enables | 24 | 2.87 | 7.5 | src:rtl/top/clock_reset.sv:196 to u_clock_reset.u_record_sdram.chain[0].LSR |
+| Pair and unit resets | 42 | 2.87 | 7.5 | rst_sdram_n to u_host.rst_readout_usb_n.LSR |
+| Capture commands | 96 | 5.79 | 12.5 | src:rtl/capture/capture_sequencer.sv:124 to src:rtl/capture/capture_side.sv:87.DI |
+| Capture results | 782 | 9.22 | 12.5 | src:rtl/capture/capture_side.sv:553 to src:rtl/capture/capture_sequencer.sv:124.DI |
+| Capture clock beats and drift | 3 | 1.58 | 12.5 | u_capture.fifo_drift to u_capture.drift_synchronizer.meta.M |
+| Capture valid release | 3 | 2.68 | 12.5 | capture_valid to src:rtl/common/reset_sync.sv:12.LSR |
+| Gearbox reset | 33 | 6.60 | 12.5 | u_capture.ddr_reset to pin:adc_data[15].LSR |
+| Far-side samples | 68 | 1.12 | 12.5 | u_capture.far_fifo.write_gray[3] to u_capture.far_fifo.pointer_synchronizer.meta[3].M |
+| Record words | 21 | 1.20 | 7.5 | u_record_fifo.wr_bin[9] to u_record_fifo.u_wr_to_rd.meta[9].M |
+| Writer halt and reason | 8 | 2.66 | 7.5 | src:rtl/sdram/sdram_engine.sv:221 to src:rtl/record/record_packer.sv:336.DI |
+| Readout active, clear and clock lost | 3 | 2.12 | 7.5 | src:rtl/capture/capture_clock_monitor.sv:36 to u_sdram.u_engine.u_sync.meta[0].DI |
+| Readout words | 21 | 1.37 | 7.5 | u_host.u_readout.u_fifo.rd_gray[5] to u_host.u_readout.u_fifo.u_rd_to_wr.meta[5].M |
+| Snapshot arm and done | 2 | 1.41 | 12.5 | u_snapshot.arm_seq to u_snapshot.u_arm_sync.meta.M |
+| Snapshot BSN and invalid flag | 65 | 2.19 | 12.5 | src:rtl/snapshot/snapshot.sv:75 to src:rtl/snapshot/snapshot.sv:192.DI |
+| Snapshot RAM | 16 | 0.00 | 12.5 | u_snapshot.lane_memory[5].memory to u_snapshot.lane_memory[5].memory.CLKB |
+
+The tightest rows are the SDRAM register requests (6.55 of 7.5 ns, the held request word of
+the handshake into the SDRAM engine) and the capture results (9.22 of 12.5 ns). The sections
+below are the record of the first run, on commit fcb3e33, which found the capture faults.
+
 ## What was run
 
 The netlist of commit fcb3e33 was placed and routed again on seed 3 with the new hook:

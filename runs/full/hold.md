@@ -22,6 +22,23 @@ trace back through combinational cells to a single common net. In lawu_cdr_top e
 starts at a PLL output or a CLKDIVF, where the tracing stops, so no two clocks are related and
 no crossing gets a hold check. The crossings rely on their synchronizers and FIFOs instead.
 
+## Release 1.0, commit 77ccd5a
+
+No seed of the release reported a hold violation, and no same-clock hold slack is below
+0.327 ns. The committed seed's per-clock figures:
+
+| Clock | Register inputs | Worst hold slack ns | Endpoint | Result |
+|---|---|---|---|---|
+| posedge $glbnet$clk_capture_right | 1918 | 0.408 | u_capture.right_reset.chain_TRELLIS_FF_DI.M | met |
+| posedge $glbnet$clk_reg | 4875 | 0.408 | led_TRELLIS_FF_Q_2.M | met |
+| posedge $glbnet$clk_sample | 55730 | 0.327 | u_hist.g_slot[0].u_slot.g_bank[4].u_bank.memory.0.0.ADB11 | met |
+| posedge $glbnet$clk_sdram | 3843 | 0.408 | u_host.rst_readout_sdram_n_TRELLIS_FF_Q.M | met |
+| posedge $glbnet$clk_usb | 1259 | 0.409 | u_clock_reset.u_usb.chain_TRELLIS_FF_Q.M | met |
+
+The tightest input is an address pin (ADB11) of a histogram block RAM. Crossings get no hold check, because nextpnr relates no two of these clocks, and need
+none (Clocks and resets, Hold). The pins are covered by the interface budgets. The skew of
+the global clock networks is not modelled, and no figure for it was found.
+
 ## A planted violation
 
 The design below gives one register a clock delayed through eight LUTs and crosses data both

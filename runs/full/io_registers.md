@@ -8,6 +8,106 @@ or nothing), and compares that with `constraints/io_registers.toml`, which names
 and the placement each port relies on. For fabric pins it takes the routed arrival at the
 pad or at the first register from the detailed net report. The check ended with 4 failures.
 
+## Release 1.0, commit 77ccd5a, seed 3
+
+The release run (`flow/pnr.sh 3` from a clean checkout of 77ccd5a) passed `make io-check`
+with the table as committed. The bridge inputs were still marked `fabric` there, although
+they already sat in their I/O cells. We then marked `usb_rxf_n` and `usb_txe_n` as `io` and
+`usb_data` as `io` on its input side only (`sides = ["input"]`), because its output and
+enable still leave through fabric LUTs. With that table the check passes on the release run:
+
+```
+$ python3 tools/io_registers.py <release run folder>
+132 pins, 92 with every side in an I/O cell
+  ...
+  usb_data         clock to enable    4.44 ns
+  usb_data         clock to pin       6.00 ns
+  ...
+  async <async> -> posedge $glbnet$clk_reg: 7.71 ns (flash_miso$tr_io -> flash_miso_LUT4_C_Z_LUT4_Z_14_C_TRELLIS_FF_Q)
+  async posedge $glbnet$clk_reg -> <async>: 8.27 ns (flash_mosi_TRELLIS_FF_Q -> flash_mosi$tr_io)
+  async posedge $glbnet$clk_usb -> <async>: 6.00 ns (usb_txe_n$tr_io$IOL -> usb_data[10]$tr_io)
+io check: pass
+```
+
+On the routed result of fcb3e33, seed 3, the same table adds 18 failures to the four below,
+one for every bridge input that sits in a fabric flip-flop (`FAIL usb_rxf_n: bridge timing
+budget assumes a register in the I/O cell, found input fabric flop`). A copy of the table that
+also claims the output side of `usb_data` fails on the release run with 16 failures, one per
+bit (`found output fabric logic`).
+
+### What sits at the pins
+
+| Pins | Count | Cell at the pin | Clocks | Routed ns |
+|---|---|---|---|---|
+| `adc_data[7:0]`, `adc_fco` | 9 | IOLOGIC, IDDRX2 | left ECLK of bank 7, `clk_sample` | |
+| `adc_data[15:8]` | 8 | IOLOGIC, IDDRX2 | left ECLK of bank 6, `clk_sample` | |
+| `adc_data[31:16]` | 16 | IOLOGIC, IDDRX2 | right ECLK of bank 2, `clk_capture_right` | |
+| `adc_dco` | 1 | left ECLKSYNCB and ECLKBRIDGECS | | |
+| `sdram_dq` | 32 | SIOLOGIC, input, output and enable registers | `clk_sdram` | |
+| `sdram_addr`, `sdram_ba`, `sdram_dqm`, commands, `sdram_cke` | 24 | SIOLOGIC, output register | `clk_sdram` | |
+| `sdram_clk` | 1 | SIOLOGIC, ODDRX1 | `clk_sdram` | |
+| `usb_data` | 16 | input register in the I/O cell, multiplexer LUT out, LUT enable | `clk_usb` for the input | 4.90 to 6.00 out, 3.15 to 4.44 enable |
+| `usb_rxf_n`, `usb_txe_n` | 2 | input register in the I/O cell | `clk_usb` | |
+| `usb_rd_n`, `usb_oe_n`, `usb_wr_n` | 3 | fabric flip-flops, LUT for `usb_wr_n` | | 1.61, 1.77, 4.61 |
+| `usb_be` | 2 | constant 1 on the data input, LUT enable | | 2.65, 2.87 enable |
+| `flash_cs_n`, `flash_mosi` | 2 | fabric flip-flops | | 7.23, 8.27 |
+| `flash_miso` | 1 | a LUT, then the shift register | | 7.72 |
+| `adc_spi_sclk`, `adc_spi_cs_n`, `adc_spi_mosi` | 3 | fabric flip-flops | | 4.93, 5.57, 5.02 |
+| `adc_spi_miso` | 1 | synchronizer flip-flop | | 4.37 |
+| `usb_clk`, `ref_clk` | 2 | PLL inputs | | |
+| LEDs, flags, `reset_n`, `usb_reset_n`, `usb_wakeup_n` | 9 | fabric or constant, no budget | | |
+
+The 92 pins with every side in an I/O cell are the 33 ADC pairs, the 57 SDRAM pins and the
+two bridge flags. `sdram_cke` now leaves through its OFS1P3DX (OREG), and `usb_be` drives a
+constant 1 on each pin, so no pin is undriven.
+
+### The bridge output path
+
+The output side of the bridge budget is met by 0.31 ns, and only on the assumed FT600 and
+board figures. Its worst bit goes through the LUT that forms `offered && txe_q`, which the
+static placer put outside the bridge region:
+
+```
+clk-to-q  0.50  0.50 Source usb_txe_n$tr_io$IOL.INFF
+ routing  1.33  1.83 Net usb_rd_n_LUT4_B_Z_..._TRELLIS_FF_DI_1_Q[1] (126,56) -> (124,42)
+   logic  0.18  2.01 Source u_host.u_usb_bridge.refused_LUT4_Z.F
+ routing  2.59  4.59 Net usb_wr_n_LUT4_Z_D_LUT4_Z_B[3] (124,42) -> (124,81)
+   logic  0.18  4.77 Source u_host.u_usb_bridge.data_out_LUT4_Z_2.F
+ routing  1.23  6.00 Net usb_data_out[10] (124,81) -> (126,86)
+```
+
+The region is x 110 to 125, y 46 to 95, and 5 of its 295 cells landed outside it on this
+seed (within x 110 to 124, y 40 to 92), so the run's region check (`regions_check.md`)
+reports `FAIL: region bridge: 5 cells outside x 110..125, y 46..95`. The LUT at y 42 is one
+of them, and the 2.59 ns route back to the data LUT at y 81 is the largest part of the path.
+
+### Budgets before and after
+
+| Budget | Figure | fcb3e33, seed 3 | 77ccd5a, seed 3 | Result on 77ccd5a |
+|---|---|---|---|---|
+| SDRAM | registers in I/O cells | 56 of 57, `sdram_cke` undriven | 57 of 57, CKE in OREG | met on database and assumed figures |
+| bridge | input path | 7.0 + 0.5 + 0.97 + 5.11 = 13.58 ns | 7.0 + 0.5 + 0.97 + 0.32 = 8.79 ns | met by 1.21 ns |
+| bridge | output path | 6.62 + 2.19 + 0.5 + 1.0 = 10.31 ns | 6.00 + 2.19 + 0.5 + 1.0 = 9.69 ns | met by 0.31 ns, bridge figures assumed |
+| bridge | `usb_be` | unconnected | constant 11, enable 2.87 ns | defined |
+| flash | read bit against 40 ns | 28.35 ns (USRMCLK 7.77, `flash_miso` 7.61) | 28.54 ns (USRMCLK 7.85, `flash_miso` 7.72) | met by 11.46 ns |
+| flash | `flash_mosi`, `flash_cs_n` clock to pin | 8.15, 7.47 ns | 8.27, 7.23 ns | met, about 20 ns of setup |
+| ADC control | read bit against 40 ns | 32.95 ns (SCLK 4.02, MISO 3.28) | 34.95 ns (SCLK 4.93, MISO 4.37) | met by 5.05 ns |
+| ADC control | clock to pin | 4.02 to 4.12 ns | 4.93 to 5.57 ns | met |
+| ADC input | IDDRX2 on every pair, edge clocks | 33, left and right ECLK as planned | the same | eye 2,210 ps left, 2,180 ps right, unchanged |
+
+Host protocol (Timing budget), the specification (Interface timing, Flash port) and ADC
+capture (Input timing budget, ADC control SPI) carry these figures.
+
+### Not checked
+
+The bridge, flash, USRMCLK and ADC figures are still assumed, and the clock-to-pin figures of
+the I/O cell registers are those of the Trellis database, as before. The table now holds only
+the input side of `usb_data` to its I/O cell. The check still prints the output figure but no
+longer fails when it is missing, so the 9.69 ns must be read from the report. The figures are
+of seed 3 only, and we did not run the check on seeds 1, 2 and 4.
+
+## Commit fcb3e33, seed 3
+
 ```
 132 pins, 89 with every side in an I/O cell
   flash_miso       pin to register    7.61 ns

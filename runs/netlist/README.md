@@ -9,6 +9,16 @@ the same in both netlists and in the RTL. The smoke test does not fit CI, becaus
 netlist in Verilator alone takes 14 to 22 minutes, so it stays a make target
 (`make netlist-smoke`, 23 minutes in all with synthesis).
 
+## Release 1.0, commit 77ccd5a
+
+`make netlist-smoke PYTHON=python3 JOBS=4` on a clean checkout of the release commit passed in
+1,687 s (synthesis, the cell model check, a Verilator build of 1,096 s and a run of 100 s),
+beside the release's full-size runs. Every figure matched the RTL run of the same script:
+training seen at 222.2 us, the stream at 234.2 us, NCO_P 0x2001AA30 (4.000813 samples per UI),
+NCO_R 1,349,513, CROSS_COUNT 9,079 with no miss, FIFO_OFFSET 5, the SDRAM model initialized
+once with 25 refreshes, and 178 of 178 commands answered. No output port of the netlist is
+driven by an undefined constant.
+
 ## How it was run
 
 The 5b13ce9 netlist came from a clean export of the commit (`git archive 5b13ce9`),
