@@ -1533,28 +1533,320 @@ bank plan gives the pin of each port.
 Field upgrade
 =============
 
-The pattern-dependent jitter upgrade averages the residuals per class and per preceding
-three symbols. Its bins are banked four ways like the histograms, slot ``k`` updating bank
-``k``, and each bin of a bank is one 36-bit word with a 24-bit residual sum and a 12-bit
-count that stops the bin at saturation.
+The pattern-dependent jitter upgrade averages the residuals of the timed crossings per class
+and per preceding three symbols. It is a second set of four banks inside residual_hist. Each
+bank holds, for every class and every pair of earlier symbols, a residual sum and a count,
+and a short symbol history ahead of the banks gives each crossing its bin. The upgrade reads
+the slot outputs that the histograms already take, shares their gate, clear and busy flag,
+and feeds nothing back to the loop. It is specified here and not yet built, and the shipping
+image answers its register addresses with NO_UNIT.
 
-The three symbols before a transition's new symbol are its from-level (``a_k`` in Main path)
-and the two symbols before that. The class already fixes ``a_k``, so only the two earlier
-symbols add information, and a bank has 12 x 4^2 = 192 bins. A bank of 192 words fits one
-512 x 36 memory, so the upgrade takes 4 EBR. This is the reading the design follows.
+The three symbols before a transition's new symbol ``s_k`` are its from-level (``a_k`` in
+Main path) and the two symbols before that. The class already fixes ``a_k``, so only the two
+earlier symbols add information, and a bank has 12 x 4^2 = 192 bins. A bank of 192 words
+fits one 512 x 36 memory, so the upgrade takes 4 EBR. This is the reading the design
+follows. The other reading, the three symbols before ``a_k``, would give 12 x 64 = 768 bins
+per bank. Since each bank needs its own read and write port in every cycle, two banks can't
+share a memory, and that upgrade would take 8 EBR, 1.5 more than a tenth of the 65 EBR of
+the shipping lanes and histograms.
 
-The other reading, the three symbols before ``a_k``, would give 12 x 64 = 768 real bins. A
-bank of 768 words needs two memories, and because each bank needs its own read and write
-port in every cycle two banks can't share one, so that upgrade would take 8 EBR.
+Bins
+----
 
-The shipping lanes and histograms use 17 + 48 = 65 EBR, so a tenth is 6.5. The 192-bin
-upgrade fits with 4 EBR. The 768-bin one would miss the tenth by 1.5 EBR, although the device
-would still hold it.
+We number the kept boundaries of a run in UI order, so boundary ``j`` has the slot symbol
+``s_j`` after it. For the transition at boundary ``j`` the from-level is the symbol of UI
+``j - 1``, and the two earlier symbols are the slot symbols ``third = s_{j-3}`` and
+``second = s_{j-2}``. Its bin is
 
-On the LUT side the lanes and histograms take about 34,000 LUT4 in the whole-design synthesis
-(Resources), so a tenth is about 3,400 LUT4. The upgrade adds a symbol history per slot, the
-bin address and four read-modify-write pipelines, and its growth can only be judged once it is
-built. It adds no pins or clocks, and is built after the shipping image closes.
+  bin = 16 class + 4 third + second
+
+which runs from 0 to 191. For example, a transition from 0 to 1 (class 0) after the symbols
+1 and 3 goes to bin 7.
+
+The class takes its from-level from ``a_j``, decided at ``p_j``, while ``s_{j-1}`` is decided
+at ``q_{j-1}``. The two samples are the same or one apart (Lanes and slots), so the two
+decisions differ only on a decision error, and the bin then follows ``a_j``.
+
+Symbol history
+--------------
+
+A transition's earlier symbols can lie in earlier sets. At 320 MBd most sets keep four
+boundaries, so slots 0 and 1 take both symbols from the previous set, slot 2 one from each,
+and slot 3 both from its own set. At 80 MBd most sets keep one boundary, so slot 0 finds its
+symbols two and three sets back, and further back across a set that keeps none (``B >= 16``,
+about one set in 400 at 80 MBd with 0.5% down-spread).
+
+The unit therefore keeps the last three slot symbols ``c3, c2, c1`` (``c1`` the newest) and a
+count ``known`` (0 to 3) of how many of them follow each other without a break. With ``m``
+the number of valid slots of a set, the set's symbols extend the list
+``c3, c2, c1, s_0, ..., s_{m-1}``. Slot ``k`` takes ``third`` and ``second`` from places ``k``
+and ``k + 1`` of this list (counting from 0), and its history is complete when ``known + k >= 3``. After the
+set the history holds the last three entries of the list and ``known`` becomes
+``min(known + m, 3)``.
+
+==  ===================  ===================
+m   History after        Slots whose history
+    the set              is in the set
+==  ===================  ===================
+0   c3, c2, c1           none
+1   c2, c1, s_0          none
+2   c1, s_0, s_1         none
+3   s_0, s_1, s_2        slot 2 (second)
+4   s_1, s_2, s_3        slot 2 (second), slot 3 (both)
+==  ===================  ===================
+
+The history is a 6-bit register and a 2-bit count with a five-way multiplexer, one set per
+cycle. It lies behind the slot outputs, so the loop never waits for it. The events below
+decide whether the sequence of symbols goes on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - History
+   * - deferral (a fifth boundary opens the next set)
+     - kept, no UI is lost
+   * - set that keeps no boundary
+     - kept
+   * - invalid set (loop hold, retrain, returning ADC clock)
+     - cleared, ``known`` = 0
+   * - no set (LOOP_CONTROL.run clear, so every restart)
+     - cleared
+   * - over-rate slip after the set
+     - used by the set's own slots, then cleared, because one UI is missing
+   * - clk_sample reset
+     - cleared with every register
+
+The slip is taken from bit 0 of SLIP_COUNT, delayed by SLOT_LATENCY cycles as in the record
+packer, so that it stands beside the set after whose slot 3 the UI was dropped. After a
+clear the next three kept boundaries have no complete history. At 320 MBd that costs slots
+0 to 2 of the first set, and at 80 MBd the first three sets with a boundary.
+
+Update rule
+-----------
+
+Slot ``k`` of a set adds to its bin in bank ``k`` when the set is inside a histogram gate,
+set_strobe and set_ok are high, ``slot_cross[k]`` is high (a timed crossing, so a class below
+12), the history is complete and the window is open (below). A transition without a crossing
+(a miss), a slot without a transition and a crossing with an incomplete history add nothing.
+Every valid slot still puts its symbol into the history, a miss included. The histograms
+count every crossing as before, whatever its history.
+
+Each slot has a read-modify-write pipeline like the histogram's. Stage A reads the bin, the
+memory output is registered in stage B, stage C adds the residual and one to the count, and
+stage D writes the word one cycle later. The word read for an update misses the writes of
+the three updates of the same slot before it, so stage C takes the newest of those with the
+same bin (D, then E, then F). A bin hit by one slot in consecutive sets therefore adds every
+crossing. The clock-like pattern (0 and 3 alternating at 320 MBd) hits bin 35 (class 2,
+third 0, second 3) in two banks and bin 156 (class 9, third 3, second 0) in the other two in
+every set.
+
+Word format and limits
+----------------------
+
+=====  ==========================================================================
+Bits   Content
+=====  ==========================================================================
+23:0   signed sum of ``r' = min((r + 8) >>> 4, 2047)``, in 2^-10 UI (PDJ_SUM_W)
+35:24  count of crossings (PDJ_COUNT_W), at most PDJ_COUNT_MAX (4,095)
+=====  ==========================================================================
+
+Here ``r`` is the crossing's ``resid_ui`` (2^-14 UI), and PDJ_RESID_SHIFT (4) brings it to
+2^-10 UI with rounding half up. Any 16-bit ``r`` gives ``-2048 <= r' <= 2047``, so a bin's
+sum lies within 4,095 x 2,048 = 8,386,560 of zero, below the 2^23 = 8,388,608 of a 24-bit
+sum. The sum can't saturate before the count, and the word has no sum saturation. The
+residuals that occur are far smaller. A crossing lies between the two symbol centres, so
+``|r_s|`` is at most ``P / 2 + 0.5`` samples, 0.626 UI at P_MIN (``r'`` up to 641). The
+model runs below reach 0.12 UI at 320 MBd and 0.10 UI at 80 MBd.
+
+The shift costs little. The rounding adds 0.0003 UI RMS per crossing, against 0.01 UI of
+random jitter in the test signals, and its mean error is 1/32 of an LSB. Keeping the full
+``resid_ui`` would need 26 bits of sum against 10 of count, which stops the bins four times
+earlier.
+
+A count can reach its limit, because a gate can last 2^32 - 1 blocks while a bin of random
+PAM4 gets about one crossing in 256 sets per bank (3/4 transitions per slot spread over 192
+bins). When any bank count reaches 4,095, the window closes for all four banks. The set
+whose update reached 4,095 is the last one added, in all four banks, and the updates of
+every later set are dropped, also those already in the pipeline. Stage C flags the count
+and a register holds the closed window, which stops stage C of the next set in the cycle
+after. PDJ_STATUS.full is set, and PDJ_SETS keeps the number of gate sets, valid or not, up
+to and including that set. The histograms go on counting to the end of the gate.
+
+Windows under down-spread
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With one window for all bins, every bin of a gate averages over exactly the same sets. A
+stop per bin would not. Under 0.5% down-spread at 33 kHz (2,424 sets per period) the loop's
+residual follows the profile with an RMS of 0.006 to 0.015 UI at 320 MBd (SSC profile,
+Figures and tolerances), the same size as the pattern-dependent jitter of the test signal
+below. A common bin that stopped early would hold another part of that profile than a rare
+bin, and the difference would show up as jitter of the pattern. In one window the tracking
+error adds the same offset to every bin, and it drops out when bins are compared.
+
+=====================================  ============  =================  ================
+Traffic                                Bank count    Window closes at   SSC periods at
+                                       per set                          33 kHz
+=====================================  ============  =================  ================
+random PAM4, 320 or 80 MBd             1/256         about 1.0 M sets   about 410
+                                                     (12.5 ms)
+random PAM4, gate of 1,250 blocks      1/256         never (about 310
+                                                     counts per bin)
+clock-like, 320 MBd                    1             4,095 sets         1.7
+=====================================  ============  =================  ================
+
+For random data a bank count reaches 4,095 on average after 4,095 x 256 = 1,048,320 sets,
+and the first of the 768 bank bins gets there about three standard deviations (3 x 64
+counts) earlier. The host should take the means only when PDJ_SETS covers many modulation
+periods, at least 100 (242,400 sets) at 33 kHz.
+
+Gate, clear and readout
+-----------------------
+
+The upgrade uses the histogram gate (Residual histograms, Gates). HIST_CONTROL.arm,
+HIST_BLOCKS, HIST_FIRST_BSN and HIST_LAST_BSN apply to both, and HIST_STATUS.busy covers
+both pipelines, because they drain in the same six cycles. Sharing the gate keeps the
+histograms and the bins on the same sets until the window closes, needs no second state
+machine, and frees the bins for readout exactly when the histogram banks are free. Gates
+without a clear accumulate, as the histograms do, and a closed window stays closed until
+the next clear.
+
+HIST_CONTROL.clear zeroes all 512 words of the four banks in the same 512 cycles as the
+histogram banks, clears PDJ_STATUS.full and PDJ_SETS, and so does the clear after a reset of
+clk_sample. A gate lost to that reset takes its bins and its window with it.
+
+Between gates the banks are frozen. PDJ_ADDR holds a bin. A read of PDJ_SUM returns the sum
+of the four banks' sums at that bin (26 bits, sign-extended to 32) and latches the sum of
+their counts (at most 4 x 4,095 = 16,380, 14 bits), which the next read of PDJ_COUNT
+returns. That read also steps PDJ_ADDR by one, wrapping from 0xFF to 0, so after writing
+PDJ_ADDR = 0, 192 pairs of reads give bins 0 to 191 in order. Bins 192 to 255 read zero. A
+read of PDJ_SUM is answered five cycles after its strobe, like HIST_COUNT_LOW, and every
+other request one cycle after it.
+
+While the unit is busy, a read of PDJ_SUM returns zero and latches zero, and a read of
+PDJ_COUNT returns zero and still steps PDJ_ADDR. The banks have no free read cycle in a gate,
+because under the clock-like pattern they do a read-modify-write in every cycle.
+
+PDJ_ADDR is write-only and reads as zero. The committed test cases write every read-write
+clk_sample register at their start, and the shipping image would answer such a write with
+NO_UNIT. The host knows the address from its own writes and reads.
+
+================  ============================================  =====================================
+Request           State                                         Outcome
+================  ============================================  =====================================
+PDJ_SUM read      idle                                          sums of bin PDJ_ADDR, count latched
+PDJ_SUM read      busy                                          zero, zero latched
+PDJ_COUNT read    any                                           latched count (zero while busy),
+                                                                PDJ_ADDR steps
+PDJ_ADDR write    any                                           takes effect in the answer's edge
+update            window closed                                 dropped, the histograms still count
+================  ============================================  =====================================
+
+Mean
+----
+
+The host forms the mean of a bin as ``PDJ_SUM / (1024 PDJ_COUNT)`` UI. A divider in the fabric
+would serve only 192 reads per gate, and the profile estimator forms its means on chip only
+because it scans them for its own results. For example PDJ_SUM = 45,466 with PDJ_COUNT =
+1,200 gives 37.9 LSB, a mean of +0.037 UI.
+
+The pattern-dependent jitter of a class is the spread of its bin means. In a model run at
+320 MBd with a post-cursor of 0.1 and 0.5% down-spread at 33 kHz (40,000 sets), class 0
+(0 to 1) gives +0.037, +0.018, -0.007 and -0.040 UI for ``second`` = 0 to 3, and ``third``
+moves a mean by at most 0.002 UI, as a channel with one post-cursor should. The same channel
+at 80 MBd gives +0.027 to -0.038 UI.
+
+Registers
+---------
+
+======  ==========  ======  =============================================================
+Addr    Register    Access  Content
+======  ==========  ======  =============================================================
+0x122A  PDJ_STATUS  ro      bit 0 full, the window closed
+0x122B  PDJ_SETS    ro      gate sets inside the window since the last clear, stopping at
+                            2^32 - 1
+0x122C  PDJ_ADDR    wo      bin: class in bits 7:4, third in bits 3:2, second in bits 1:0
+0x122D  PDJ_SUM     ro      sum of the four banks' sums at PDJ_ADDR, 2^-10 UI
+0x122E  PDJ_COUNT   ro      sum of the four banks' counts latched by the PDJ_SUM read
+======  ==========  ======  =============================================================
+
+residual_hist claims 0x1220 to 0x122E and takes three more inputs, all for the same set as
+its slot inputs.
+
+==============  =====  ======  ==========================================================
+Port            Dir    Width   Function
+==============  =====  ======  ==========================================================
+slot_valid      in     4       slot ``k`` is kept in a valid set
+slot_symbol     in     4 x 2   ``s_k`` of slot ``k``
+slip_lsb        in     1       bit 0 of SLIP_COUNT, straight from loop_nco
+==============  =====  ======  ==========================================================
+
+Resources and timing
+--------------------
+
+A tenth of the shipping lanes and histograms is 3,397 LUT4, 6.5 EBR and 3.7 MULT18X18D
+(31,516 + 2,457 LUT4, 17 + 48 EBR and 37 multipliers in Resources). A tenth of the
+customer's estimates for the same units is 2,660 LUT, 6.4 RAM and 4.8 multipliers. The
+lanes do not change, so the whole growth falls in residual_hist.
+
+===========================================  =====  ==========
+Item                                         LUT4   Flip-flops
+===========================================  =====  ==========
+forwarding multiplexer, 36 bits              72     110
+sum (24 bits) and count (12 bits) adders     36     36
+rounding and clamp of ``r'``                 24     12
+bin keys, compare, valid, limit flag         20     40
+clear and readout address multiplexers       52     24
+four slots                                   816    888
+four-bank read sums (26 and 14 bits)         114    40
+history, slip delay                          20     17
+window, PDJ_SETS counter                     46     34
+register decode and read multiplexer         100    60
+total                                        1,096  1,039
+===========================================  =====  ==========
+
+The first five rows are per slot. The estimate is 1,096 LUT4, 4 EBR and no multiplier, about a third of the tenth in LUT4 and
+within it even at twice the estimate. For scale, residual_hist synthesized alone
+(synth_ecp5 -nowidelut) takes 2,204 LUT4, 152 CCU2C, 1,483 flip-flops and 48 DP16KD, and
+its four slot pipelines are of the same kind. The design grows to about 57,000 of the 83,640
+LUT4 and 103 of the 208 block RAMs, and the upgrade adds no pins and no clocks.
+
+The bins sit behind the slot outputs, so LOOP_DELAY and the crossing-to-NCO latency (16
+cycles, exactly the limit) are untouched. The widest step is stage C, a four-way selection
+of 36 bits ahead of a 24-bit carry chain, which is shorter than the 36-bit count of the
+histograms. Out of context the lane array and residual_hist are timed against 8.3 ns and
+must reach at least 106.7 MHz, and the whole top is closed again on seeds 1 to 4, with seed
+3 committed.
+
+Checks
+------
+
+The model gets the bins as a function of a datapath run (the slot symbols, classes,
+crossings, residuals, ``m``, set validity and the slip count) and the gate, with the history
+and window rules above. The histogram unit testbench compares every bin of the four banks
+after each case below, and the top-level testbench compares the bins of a 320 MBd and an
+80 MBd case with a post-cursor and 0.5% down-spread. Every other case stays bit-exact. The
+resources are counted per unit from the whole-design synthesis by
+``tools/unit_resources.py``.
+
+These cases must be worked through the design before its RTL is written.
+
+* 320 MBd, a set after one with symbols 2, 1, 3, 0, keeping 1, 3, 0, 2 (four transitions).
+  Slots 0 to 3 go to bins 7, 92, 145 and 23. Slots 0 and 1 take both earlier symbols from
+  the previous set and slot 2 one of them, and the history becomes 3, 0, 2.
+* 80 MBd, one boundary per set with symbols 2, 0, 3, 1, and the same with a set that keeps
+  none between the last two. The transition from 3 to 1 goes to bin 168 in both.
+* A bank count at 4,094 hit in set ``n`` by slot 0, with slots 1 to 3 of set ``n`` and a hit of
+  the same bin in set ``n + 1`` already in the pipeline. Set ``n`` is added in all banks, set
+  ``n + 1`` in none, and PDJ_SETS ends at set ``n``.
+* A gate of 8 blocks across a hold of 100 invalid sets and a slip. The invalid sets count
+  in PDJ_SETS and add nothing, and the three boundaries after each of them have no history.
+* A clk_sample reset in the fourth block of a gate. The bins, PDJ_SETS, full and the history
+  are gone, PDJ_SUM reads zero for 518 cycles, and the next gate starts afresh.
+* One bin updated by the same slot in consecutive cycles, then in cycles two and three
+  apart, with and without a window closing on it.
+* A read of PDJ_SUM and PDJ_COUNT during a gate, and one in the cycle in which busy falls.
 
 Changes from the plan
 =====================

@@ -248,8 +248,10 @@ def unit_step(script, event):
 
 
 UNMAPPED = (0x000B, 0x0FFF, 0x1007, 0x12FF, 0x1300, 0x1FFF, 0x2002, 0x2FFE, 0x3000, 0xFFFF)
-# The table is left to table_toggle, which writes and reads it
-SWEEP_SKIP = ("TABLE",)
+# The table is left to table_toggle, which writes and reads it. The registers of the
+# pattern-dependent jitter upgrade are planned but not built, so the shipping image answers
+# NO_UNIT there; they join the sweep with their RTL.
+SWEEP_SKIP = ("TABLE", "PDJ_STATUS", "PDJ_SETS", "PDJ_ADDR", "PDJ_SUM", "PDJ_COUNT")
 
 
 def register_sweep(script):
@@ -265,7 +267,7 @@ def register_sweep(script):
             else:
                 script.read(entry["addr"] + index)
     for name, entry in formats.REGISTERS.items():
-        if entry["access"] == "ro":
+        if entry["access"] == "ro" and name not in SWEEP_SKIP:
             script.write(entry["addr"] + entry.get("count", 1) - 1, 0xFFFFFFFF)
     for name in ("ID", "VERSION", "NCO_STATUS", "SDRAM_STATUS"):
         script.read(name, **({"value": formats.REGISTERS[name]["reset"][0]} if name in ("ID", "VERSION") else {}))

@@ -63,6 +63,11 @@ PROFILE_PERIOD_MAX = 65535
 PROFILE_ACCEPT_SHIFT = 4
 PROFILE_CENTER_SHIFT = 16
 PROFILE_FILTER_SHIFT = 8
+PDJ_BINS = 192
+PDJ_COUNT_MAX = 4095
+PDJ_SUM_W = 24
+PDJ_COUNT_W = 12
+PDJ_RESID_SHIFT = 4
 
 REGISTERS = {
     'ID': {'addr': 0x0000, 'count': 1, 'domain': 'reg', 'access': 'ro', 'reset': [1279480369], 'fields': {}},
@@ -140,6 +145,11 @@ REGISTERS = {
     'HIST_ADDR': {'addr': 0x1227, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [0], 'fields': {'bin': (0, 9), 'class': (9, 4)}},
     'HIST_COUNT_LOW': {'addr': 0x1228, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
     'HIST_COUNT_HIGH': {'addr': 0x1229, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
+    'PDJ_STATUS': {'addr': 0x122a, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {'full': (0, 1)}},
+    'PDJ_SETS': {'addr': 0x122b, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
+    'PDJ_ADDR': {'addr': 0x122c, 'count': 1, 'domain': 'sample', 'access': 'wo', 'reset': [0], 'fields': {'second': (0, 2), 'third': (2, 2), 'class': (4, 4)}},
+    'PDJ_SUM': {'addr': 0x122d, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
+    'PDJ_COUNT': {'addr': 0x122e, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
     'PROFILE_CONTROL': {'addr': 0x1230, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [0], 'fields': {'enable': (0, 1)}},
     'PROFILE_PERIODS': {'addr': 0x1231, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [16], 'fields': {}},
     'PROFILE_HYST': {'addr': 0x1232, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [1024], 'fields': {}},
