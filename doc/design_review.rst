@@ -613,3 +613,73 @@ found the following.
        line.
      - ``make crossings`` on the release run
      - fixed
+
+Review of the field upgrade plan
+================================
+
+The plan of the pattern-dependent jitter upgrade (Field upgrade) was reviewed before any of
+its RTL, by working these cases through it: 80 and 320 MBd, a set with four transitions
+whose history lies in the previous set, a bin that saturates, a gate across a hold and a slip, a
+clk_sample reset in mid-gate, one bin updated by the same slot in consecutive cycles and a
+read during a gate. The review found sound the history and slip alignment (no from-level
+mismatch in about 1.1 million crossings of model runs at both rates with down-spread, at
++100 ppm with 12 slips, and across a hold), the widths of the sums and counts, the fill rate
+and window time (about 1.0 million sets), the forwarding of the bin pipeline (a cycle model
+against a reference for hits one, two and three cycles apart), and the block RAM, latency,
+pin and clock budgets. It found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 28 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - 50
+     - PDJ_SETS did not say which cycles count. A 16-block gate with the loop stopped
+       counts 0 in one reading and 1,024 in another, and a counter ahead of stage C would
+       end three sets after the set that closed the window.
+     - minor
+     - It counts in stage C, once per gate cycle with ``set_strobe`` high while the window
+       is open.
+     - histogram unit tests of the upgrade (a gate with the loop stopped reads 0, the window
+       case ends at the closing set), to be written with the RTL
+     - fixed in the plan, test open
+   * - 51
+     - PDJ_ADDR is write-only only because the committed cases write every read-write
+       sample register, so the host cannot read it back, and after a clk_sample reset in
+       mid-gate it returns to 0 unseen.
+     - minor
+     - Make it read-write with the RTL and leave it out of the loop registers that every case
+       writes, as TABLE already is.
+     - ``register_sweep`` read-back, once built
+     - open
+   * - 52
+     - The resource table listed the per-slot rows beside their four-slot row, so its column
+       added to 1,300 LUT4 against the stated 1,096, and a synthesized sketch of the planned
+       logic took about 1,430 LUT4.
+     - minor
+     - The per-slot rows are marked as shares, and the plan takes about 1,450 LUT4, 54% of
+       the tenth of the customer's estimate.
+     - ``tools/unit_resources.py`` on the built design
+     - fixed in the plan, figure open
+   * - 53
+     - The interface gives no outcome for the window closing on the last set of a gate, a
+       PDJ_SUM read in the cycle that busy falls, or a clear while full.
+     - minor
+     - Add an interface section for the bins with those outcomes when the RTL is built (a
+       read in the first idle cycle sees every update, a clear reopens the window, a close on
+       the last set leaves full and done set).
+     - histogram unit tests of the upgrade
+     - open
+   * - 54
+     - The history table cleared the history on an invalid set "(loop hold, ...)", but the
+       first LOOP_DELAY - 1 updates of every run are loop holds on valid sets, so clearing on
+       the hold would throw away good history.
+     - minor
+     - The history clears on ``set_ok`` low only.
+     - an 80 MBd unit case after a run start, to be written with the RTL
+     - fixed in the plan, test open

@@ -1609,8 +1609,9 @@ decide whether the sequence of symbols goes on.
      - kept, no UI is lost
    * - set that keeps no boundary
      - kept
-   * - invalid set (loop hold, retrain, returning ADC clock)
-     - cleared, ``known`` = 0
+   * - invalid set (``set_ok`` low, as in a retrain or while the ADC clock returns)
+     - cleared, ``known`` = 0. The loop's own holds at the start of a run come on valid sets
+       and keep the history.
    * - no set (LOOP_CONTROL.run clear, so every restart)
      - cleared
    * - over-rate slip after the set
@@ -1672,7 +1673,9 @@ whose update reached 4,095 is the last one added, in all four banks, and the upd
 every later set are dropped, also those already in the pipeline. Stage C flags the count
 and a register holds the closed window, which stops stage C of the next set in the cycle
 after. PDJ_STATUS.full is set, and PDJ_SETS keeps the number of gate sets, valid or not, up
-to and including that set. The histograms go on counting to the end of the gate.
+to and including that set. PDJ_SETS counts in stage C, once per gate cycle with
+``set_strobe`` high while the window is open, so a gate with the loop stopped counts nothing
+and a window that closes at set ``n`` leaves it at set ``n``. The histograms go on counting to the end of the gate.
 
 Windows under down-spread
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1793,12 +1796,12 @@ lanes do not change, so the whole growth falls in residual_hist.
 ===========================================  =====  ==========
 Item                                         LUT4   Flip-flops
 ===========================================  =====  ==========
-forwarding multiplexer, 36 bits              72     110
-sum (24 bits) and count (12 bits) adders     36     36
-rounding and clamp of ``r'``                 24     12
-bin keys, compare, valid, limit flag         20     40
-clear and readout address multiplexers       52     24
-four slots                                   816    888
+one slot: forwarding multiplexer, 36 bits    (72)   (110)
+one slot: sum and count adders               (36)   (36)
+one slot: rounding and clamp of ``r'``       (24)   (12)
+one slot: bin keys, compare, valid, limit    (20)   (40)
+one slot: clear and readout address mux      (52)   (24)
+four slots, four times the rows above        816    888
 four-bank read sums (26 and 14 bits)         114    40
 history, slip delay                          20     17
 window, PDJ_SETS counter                     46     34
@@ -1806,8 +1809,11 @@ register decode and read multiplexer         100    60
 total                                        1,096  1,039
 ===========================================  =====  ==========
 
-The first five rows are per slot. The estimate is 1,096 LUT4, 4 EBR and no multiplier, about a third of the tenth in LUT4 and
-within it even at twice the estimate. For scale, residual_hist synthesized alone
+The rows in parentheses are one slot's share and are counted in the four-slot row only. The
+estimate is 1,096 LUT4, 4 EBR and no multiplier. A synthesized sketch of the same logic, made
+when the plan was reviewed, took about 1,430 LUT4 counted as the Resources table counts, 30%
+above the estimate, so we plan on about 1,450 LUT4. That is 54% of the binding limit, the
+tenth of the customer's estimate (2,660 LUT). For scale, residual_hist synthesized alone
 (synth_ecp5 -nowidelut) takes 2,204 LUT4, 152 CCU2C, 1,483 flip-flops and 48 DP16KD, and
 its four slot pipelines are of the same kind. The design grows to about 57,000 of the 83,640
 LUT4 and 103 of the 208 block RAMs, and the upgrade adds no pins and no clocks.
