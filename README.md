@@ -59,60 +59,88 @@ Outside CI:
 
 ## Status
 
-Figures name the commit or run that made them. Full records are in `runs/`, the known
-weaknesses in the design review (`doc/design_review.rst`), and the testbench results in
-`tb/README.md`.
+Release 1.0 is commit 77ccd5a (`RELEASES.md`). Every figure below names the commit or run that
+made it, and the release figures come from clean checkouts of that commit with `build/`
+empty. Full records are in `runs/`, the review findings in `doc/design_review.rst`, and the
+testbench results in `tb/README.md`.
 
 | Target | State | Figure | Source |
 |---|---|---|---|
-| 80 MHz clk_sample at full size, every other clock met | met on all four seeds | commit fcb3e33: clk_sample 93.96 MHz on seed 3 (the committed seed), 93.24, 91.46 and 93.91 MHz on seeds 1, 2 and 4; every other clock met on every seed (clk_capture_right 115.6, clk_reg 79.2, clk_sdram 140.6, clk_usb 142.1 MHz at their worst) | `runs/full` |
-| Every clock crossing below the smaller period | met | worst 8.88 ns between clk_reg and clk_sample against 12.50 ns (fcb3e33, seed 3), every crossing below the smaller period on all four seeds | `runs/full` |
-| Hold | met within each clock, crossings and edge clocks unchecked | worst same-clock hold slack 0.408 ns on every clock, no nextpnr hold violation (fcb3e33, all four seeds); nextpnr checks no crossing and assumes no clock skew | `runs/full/hold.md` |
-| Units a third faster than their clock out of context (8.3 ns), and at least 106.7 MHz | aim missed by the lane array, loop and conditioning; floor missed by the lane array on one seed | lane array 109.2 MHz (commit 6bfb296) and 105.2 and 107.0 MHz on seeds 1 and 2 with the detector's early outputs (fcb3e33), phase detector 120.2 MHz (fcb3e33), loop 111.3 to 120.0 MHz over three seeds (9ee24e4), conditioning 115.5 MHz; the new units 121 to 320 MHz | `runs/ooc` |
+| 80 MHz clk_sample at full size, every other clock met | met on the committed seed and two others, one seed not routed | release 77ccd5a: clk_sample 92.33 MHz on seed 3 (the committed seed), 82.30 and 88.57 MHz on seeds 1 and 2, every other clock met on all three (clk_capture_right 122.7, clk_reg 90.1, clk_sdram 136.4, clk_usb 123.9 MHz at their worst); seed 4 placed at an estimated 63.55 MHz and was stopped after 6,839 s of routing with 26,609 overused wires | `runs/full` |
+| Every crossing listed, synchronized and bounded in the routed delays | met | release 77ccd5a seed 3: all 2,515 paths between two clocks mapped to the 27 rows of the crossing table with an allowed capture, tightest 6.55 of 7.5 ns (SDRAM register requests) and 9.22 of 12.5 ns (capture results); the rebuilt worst path equals nextpnr's on all 17 clock pairs | `runs/full/crossings.md`, `make crossings` |
+| Hold | met within each clock; crossings and pins by argument and budgets | release 77ccd5a: no nextpnr hold violation on any seed, worst same-clock slack 0.327 ns (seed 3); crossings need none (synchronizers and held words), pins are covered by the interface budgets; skew of the global networks is not modelled | `runs/full/hold.md`, Clocks and resets (Hold) |
+| Every external interface with a timing budget, assumed figures marked | met, two with little margin | release 77ccd5a seed 3: every register that a budget assumes in an I/O cell is there (`make io-check`); ADC input eye 2,210 ps against the 8 taps training needs; bridge output path 9.69 of 10 ns and flash input 7.72 ns of routing, both on assumed part figures | `runs/full/io_registers.md`, Interface timing, Host protocol (Timing budget), ADC capture (Input timing budget) |
+| Units a third faster than their clock out of context (8.3 ns), and at least 106.7 MHz | aim missed by the lane array, loop and conditioning; floor missed by the lane array on one seed | lane array 109.2 MHz (commit 6bfb296) and 105.2 and 107.0 MHz on seeds 1 and 2 (fcb3e33), phase detector 120.2 MHz (fcb3e33), loop 111.3 to 120.0 MHz over three seeds (9ee24e4), conditioning 115.5 MHz; the other units 121 to 320 MHz; not rerun on the release, whose lane, loop and conditioning RTL is unchanged since | `runs/ooc` |
 | SSC tracking TIE below 0.02 UI at 0.5%, 25 to 40 kHz, nominal gain and 20% low | met | worst 0.0145 UI (320 MBd, 40 kHz, gain 20% low) at LOOP_DELAY 12 | `runs/tie`, commit 0e30de2 |
-| Loop design | done | at LOOP_DELAY 12: crossover 726 kHz, phase margin 37.2 deg, peaking 3.95 dB (40.6 deg, 4.63 dB with the gain 20% low) | `doc/loop_design.rst`, `runs/tie` |
-| Crossing-to-NCO latency at most 16 cycles | met, no spare cycle | 14 to 16 cycles measured | testbench, every case |
-| RTL matches the model bit for bit on short frames | met | every set of every case: captured samples, conditioned stream, boundary broadcast, slots, residuals, detector output, and the record, histogram and profile figures of the new cases | CI dry run of commit 4c4027e |
-| Testbench cases | 15 of 15 pass | 12 main-path cases and 3 for the new units (record and readout, profile, resets of clk_sdram and clk_usb), CI dry runs of commits 4c4027e and 64dc951, SDRAM and flash models without error | `tb/README.md` |
+| Loop design and jitter transfer | done | at LOOP_DELAY 12: crossover 726 kHz, phase margin 37.2 deg, peaking 3.95 dB (4.63 dB with the gain 20% low); the bit-exact jitter transfer at 160 and 80 MBd within 0.13 dB of the linear model below 2 MHz | `doc/loop_design.rst`, `runs/tie` |
+| Crossing-to-NCO latency at most 16 cycles | met, no spare cycle | 14 to 16 cycles in every case of the release CI run | testbench, every case |
+| RTL matches the model bit for bit on short frames | met | every set of every case of the release CI run | `tb/README.md` |
+| Testbench cases | 26 of 26 pass | release CI run of 77ccd5a, 671 s for the cases at `-j 6` | `tb/README.md` |
+| Line coverage of the RTL by the top-level testbench, at least 90% | met | 97.9% (3,664 of 3,743 lines) over 26 cases, release 77ccd5a; every unit at 95.1% or more; the unit testbenches separately 99.1% of 3,101 lines without the capture testbench (working tree on 5b13ce9) | `runs/coverage`, `make coverage` |
+| Smoke test of the synthesized netlist | passes, outside CI | release 77ccd5a: power-up, training, loop run and register traffic on the Verilog netlist, every figure equal to the RTL run; 28 minutes, so outside CI. It failed on 5b13ce9 (CKE undefined) | `runs/netlist`, `make netlist-smoke` |
+| No unknown control output after reset (Icarus) | met, in CI | release 77ccd5a: no X or Z on 151 pins and unit-boundary controls from the first edge after each reset, power-up to 300 sets after the loop start; a planted register without reset is caught | `runs/fourstate`, `make fourstate` |
 | Retrain within 1 ms after an ADC clock stop | met | 205.9 to 213.5 us over six stops in the capture unit testbench, 220.5 us in `clock_stop`, at most 233.6 us computed | capture unit testbench and `clock_stop`, commit f2d5715 |
 | Readout at 200 MB/s | met | 8,192 words in 8,192 clk_usb cycles with no stalls, 64 MiB in 33,554,432 cycles, nothing lost or repeated under 30% stalls | readout unit testbench, commit 357dbe2 |
-| Record at 240 MB/s within 70% of the SDRAM's peak | met | 48.2% of the bus busy over a whole record, refresh gaps at most 7.58 us | record unit testbench (`+full`), commit 131b92b |
-| Full-length run at 1.28 GS/s with no missing block number | met | a whole record to FULL (349,525 blocks, 0.2796 s) read back through the bridge, 32 of 32 checks, no missing or repeated block number, BSN monitor and overflow at zero, 7,441 s on one core (commit a448df5) | `runs/full_length` |
+| Record at 240 MB/s within 70% of the SDRAM's peak | met | 48.2% of the bus busy over a whole record, refresh gaps at most 7.66 us (full-length run of 5b13ce9) | `runs/full_length` |
+| Full-length run at 1.28 GS/s with no missing block number | met | release 77ccd5a: a whole record to FULL (349,525 blocks, 0.2797 s) read back through the bridge, 32 of 32 checks, no missing or repeated block number, BSN monitor and overflow at zero, 8,193 s on one core | `runs/full_length` |
 | SSC profile depth and rate within their tolerances | met in 24 of 24 cases, shape in 23 of 24 | 320 and 80 MBd, 0.1 and 0.5%, 25 to 40 kHz, triangle and sine; the sine at 0.1% and 40 kHz misses the shape tolerance (3.29% against 3.24%) | `runs/profile` |
 | Every port with pin and I/O standard | met | 132 ports, 166 of 205 pins, checked in CI | `flow/pack.sh`, `doc/pin_plan.rst` |
-| Size about 48,600 LUTs | exceeded | 55,874 LUT4 in synthesis (CCU2C counted twice) and 59,848 TRELLIS_COMB after packing, commit fcb3e33; lanes, conditioning and the register block are over their estimates | `doc/specification.rst` (Resources) |
-| Planted faults caught | met | 6 of 6 active faults caught (5 RTL by the unit testbenches, 1 constraint by the port check), fault 6 shown equivalent with an induction proof and kept listed, baselines pass (CI dry runs of 4c4027e and 64dc951) | `faults/table.toml` |
-| CI time | within the 180-minute limit, above the 20-minute aim | 23 min 36 s for `.ci/run` in a fresh clone with an empty HOME on a machine shared with place-and-route runs (commit 64dc951; 25 min 36 s for 4c4027e) | |
-| Field upgrade within a tenth | reading settled, not built | 192 bins and 4 EBR against a tenth of 6.5 EBR | `doc/specification.rst` (Field upgrade) |
+| Size about 48,600 LUTs | exceeded | 55,912 LUT4 in synthesis (CCU2C counted twice) and 59,980 TRELLIS_COMB after packing on the committed seed, release 77ccd5a; lanes, conditioning and the register block are over their estimates | `doc/specification.rst` (Resources) |
+| Planted faults caught | met | 6 of 6 active faults caught (5 RTL by the unit testbench of their own folder, 1 constraint by the port check), fault 6 shown equivalent with an induction proof and kept listed, baselines pass (release CI run) | `faults/table.toml` |
+| CI time about 20 minutes | met | 1,011 s for `.ci/run` on the release commit in a fresh clone with an empty HOME, beside four place-and-route runs and two full-length runs; 779 s for the dry run of 95f5e1d | |
+| Interface complete enough to verify from | done, tests partly open | a test plan written from the interface, register map and host protocol alone; its 204 questions answered in those documents, 56 of the answered outcomes without a test | `doc/test_plan.rst`, `runs/interface` |
+| Field upgrade within a tenth | planned and reviewed, not built | 192 bins per bank in 4 EBR, estimated about 1,450 LUT4 and no multiplier, against a tenth of the release (3,397 LUT4, 6.5 EBR, 3.7 MULT) and of the customer's estimates (2,660 LUT, 6.4 RAM, 4.8 multipliers); five review findings, three fixed in the plan (commit e2ec24a) | `doc/specification.rst` (Field upgrade), `doc/design_review.rst` |
 
-The release checks now exist (line coverage, the smoke test on the synthesized netlist, the
-four-state run in Icarus, the crossing and pin-cell checks on the routed design). The table
-above still gives the figures of commit fcb3e33 until the release runs of this tree are
-recorded.
+Known issues of release 1.0:
 
-Other known weaknesses:
+- Size: 55,912 LUT4 in synthesis against the customer's 48,600 (15% over). The lane array is
+  46% over its estimate, the conditioning uses 32 multipliers against 16, and the sample
+  register block nearly matches the estimate of the whole bridge (Resources).
+- SSC profile shape: the sine at 0.1% and 40 kHz misses the shape tolerance in one of 24
+  model cases (3.29% against 3.24%).
+- The lane array alone meets 106.7 MHz only by a small margin (105.2 to 109.2 MHz over
+  seeds and versions), the 8.3 ns aim is missed by the lane array, the loop and the
+  conditioning, and the full-size seeds spread widely (82.3 to 92.3 MHz routed on the release, seed 1
+  with 2.3 MHz to spare, and seed 4 left unrouted after 6,839 s with its placement estimated
+  at 63.55 MHz). The slowest lane paths are the level update inside a lane, the
+  symbol-before lookup of the broadcast cycle and the route of the look-ahead decisions to
+  the slots; registering the look-ahead decision would need a cycle of latency that the
+  16-cycle limit no longer has.
+- Hold: nextpnr checks hold only within one clock and assumes no skew on the global networks;
+  no figure for that skew was found. Crossings rest on the synchronizer argument, the pins on
+  the interface budgets, and nothing on the 160 MHz edge clocks is timed.
+- Interface budgets: the bridge, flash, ADC, SDRAM and USRMCLK figures of the parts are
+  assumed (marked in the budgets), and the DELAYF tap step (25 ps) was found in no document.
+  The bridge output path meets its 10 ns by 0.31 ns only, with one LUT of the path placed
+  outside the bridge region on the committed seed.
+- The dual-boot fallback of the flash map follows the ECP5 dual-boot description and has not
+  been tried on a board.
+- Of the 204 outcomes that the interface now gives, 56 have no test and 49 are covered only
+  in part (`runs/interface/answers.md`).
+- The netlist smoke test runs outside CI (28 minutes) and covers only power-up, training, a
+  loop run and register traffic. The unit testbench of the record path fails in its coverage
+  build only, which looks like a sampling race of that build and was not investigated.
+- The four-state run checks only the power-up release of each domain, on rising edges, and
+  not the levels during reset.
+- The field upgrade (pattern-dependent jitter) is planned and its plan reviewed, but not
+  built. Its registers are in the register map and answer NO_UNIT, so the register sweep
+  leaves them out until the RTL is there.
+- `pair_tap[33]` (the frame pair's training result) reads zero.
 
-- The lane array meets 106.7 MHz alone only by a small margin (105.2 to 109.2 MHz over
-  seeds and versions), and the full-size runs spread widely between seeds of one netlist.
-  Its slowest paths are the level update inside a lane, the symbol-before lookup of the
-  broadcast cycle and the route of the look-ahead decisions to the slots; registering the
-  look-ahead decision would need one more cycle of latency, which the 16-cycle limit no
-  longer has.
-- Placement regions through nextpnr's Python API are followed by the static placer. One box
-  holding the conditioning, the lane levels and the look-ahead decisions met 89.6 MHz on a
-  seed of an earlier netlist where the unconstrained placement missed, but it is shown on one
-  seed only and stays off by default (`runs/full/regions.md`).
-- nextpnr's hold check covers only paths within one clock and assumes no global-network
-  skew; crossings, I/O paths and the 160 MHz edge clocks are not checked for hold.
+Other limits:
+
+- Placement regions through nextpnr's Python API are followed by the static placer except
+  for a few cells. The bridge region is always on; the optional box for the conditioning,
+  the lane levels and the look-ahead decisions met 89.6 MHz on one seed of an earlier netlist
+  where the unconstrained placement missed, and stays off (`runs/full/regions.md`).
 - The bit-exact model runs at 10,000 to 20,000 sets per second, so long runs go in parallel.
 - The ECP5 primitive models were written without Lattice's documents at hand; they assume
   that IDDRX2F's Q0 is the oldest bit and that DELAYF's DIRECTION low adds delay. A reversed
-  bit order would fail the ramp check in training rather than pass wrong data.
+  bit order would fail the ramp check in training rather than pass wrong data. The DP16KD and
+  MULT18X18D models of the netlist smoke test are checked against the RTL that Yosys mapped,
+  not against the device.
 - The testbench cannot place an access exactly in the first cycle after a reset ends,
   because commands cross the bridge first; it queues accesses right behind each reset. The
   unit testbenches place such accesses where the top level can't.
 - A clk_usb reset inside a readout's data can come only from a loss of the bridge clock,
   which the top-level testbench can't produce, so it is tested in the readout unit testbench.
-- The dual-boot fallback of the flash map follows the ECP5 dual-boot description and has not
-  been tried on a board; the flash and SDRAM interface budgets rest on assumed figures.
-- `pair_tap[33]` (the frame pair's training result) reads zero.

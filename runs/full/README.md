@@ -16,6 +16,48 @@ clock table of `spec/lawu.toml` and bounds every crossing by the smaller of its 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11.1 (router1). Placement pictures are drawn by
 `tools/placement_png.py` from the routed JSON.
 
+## Release 1.0, commit 77ccd5a
+
+`make full` on a clean checkout of commit 77ccd5a with `build/` empty, the four seeds side
+by side with the release's CI run and its full-length run on the same machine. Against
+fcb3e33 the netlist changed at the pins (CKE through an OFS1P3DX, constant byte enables, the
+bridge's input registers in their I/O cells), in the capture (the side engines' pair memories
+read through the probe index only, command words and engine states kept as written) and in
+the flow (the bridge region always on, the post-route dump for the crossing check). Every
+clock and same-clock hold is met on seeds 1 to 3, and their bitstreams packed. Seed 4 did
+not finish: its placement left clk_sample at an estimated 63.55 MHz, and router1 still had
+26,609 overused wires after 6,839 s of routing, falling by about 6,000 per 900 s, so it was
+stopped to free the machine before the release was recorded.
+
+| Seed | clk_sample | clk_capture_right | clk_reg | clk_sdram | clk_usb | Worst crossing, to or from pins (ns) | Worst same-clock hold slack | Place, route |
+|---|---|---|---|---|---|---|---|---|
+| 3 (committed) | 92.33 | 137.97 | 90.11 | 151.65 | 123.92 | 9.22 (clk_sample to clk_reg, bound 12.5), 8.27 | 0.327 ns, no violation | 625 s, 1,336 s |
+| 1 | 82.30 | 137.84 | 94.31 | 143.84 | 138.83 | 8.97, 8.71 | 0.408 ns, no violation | 563 s, 974 s |
+| 2 | 88.57 | 122.71 | 90.81 | 136.39 | 138.20 | 7.19, 8.50 | 0.408 ns, no violation | 509 s, 985 s |
+| 4 | not routed | | | | | | | 659 s, stopped after 6,839 s of routing |
+
+Seed 3 reproduced, cell for cell, a run of the same RTL made from the working tree just
+before the release commit (92.33 MHz), so nextpnr is deterministic for one netlist and seed.
+The spread between seeds (82.3 to 92.3 MHz routed, and a seed that placed at an estimated
+63.6 MHz) is as wide as before, and seed 1 keeps only 2.3 MHz over the clock. On fcb3e33 seed
+4 had met at 93.91 MHz after 3,136 s of routing, so the same seed number says nothing across
+netlists. On the committed seed `make crossings` mapped all 2,515 paths between
+two clocks to the crossing table (`crossings.md`), `make io-check` passed with every register
+that a budget assumes in its I/O cell (`io_registers.md`), and 290 of the 295 cells of the
+bridge region landed inside it. `placement_77ccd5a_seed3.png` shows the committed seed.
+
+```
+| clk_sample | $glbnet$clk_sample | 80.0 | 92.33 | met |
+| posedge $glbnet$clk_sample | posedge $glbnet$clk_reg | 9.22 | 12.50 |
+nextpnr hold violations: 0
+2515 paths between two clocks, 0 without a row, 110 to or from pins and clock controls, tolerance 0.01 ns.
+io check: pass
+```
+
+Two working-tree runs on seed 3 led to the release netlist. With the pin fixes alone the
+netlist met every clock (clk_sample 89.88 MHz) and passed `make io-check`, but the crossing
+check failed on 451 capture paths. With the capture fix added it gave the figures above.
+
 ## The whole design, with the lane array organised by interval
 
 This round placed the whole design for the first time: the main path with the lane array

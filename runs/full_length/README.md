@@ -14,6 +14,24 @@ one of the 22,369,599 set entries that has a successor steps as the slot-count r
 with the 69,904,997 decided symbols following the table throughout. The SDRAM model saw no
 timing violation.
 
+## Release 1.0
+
+The data path changed after a448df5 (the lane array by interval, the detector taking the
+classes a cycle early, the over-rate grace), so the whole record was run again: first on
+commit 5b13ce9, whose RTL is that of fcb3e33, then on a clean checkout of the release commit
+77ccd5a, and on 95f5e1d, whose RTL, testbench, models and bench are those of the release
+(`git diff 95f5e1d 77ccd5a` touches only the README and the crossing map). On 5b13ce9 the
+record ended FULL after 349,525 blocks from 0x1_FFFF_0100 to 0x2_0004_5655, all 32 checks
+passed, the 22,369,599 set entries with a successor stepped as the slot-count rule says (worst
+0.0004 UI), the SDRAM model saw no violation in 85,988 refreshes, and the readout delivered
+16,777,216 words at 0.92 halves per clk_usb cycle. The run took 8,940 s beside other work.
+On a clean checkout of the release commit (`make full-length`, `build/` empty) the record
+again ended FULL after 349,525 blocks with the same block numbers, all 32 checks passed, the
+69,904,997 decided symbols followed the table, and the whole SDRAM was read back intact. The
+run took 8,193 s (8,275 s with the build and the checker's own tests) beside the release's
+other runs. The run on 95f5e1d gave the same figures in 8,446 s. The reports are kept as
+`report_5b13ce9.json`, `report_95f5e1d.json` and `report_77ccd5a.json`.
+
 ## How it was run
 
 ```
@@ -34,6 +52,9 @@ run and of the 1,500-block run on the committed tree are kept here as `report_fu
 | full | the same build | FULL, 349,525 blocks | 32 of 32 | 645 ms | 7,608 s |
 | 1,500 blocks | commit a448df5 | STOP, 1,501 blocks | 33 of 33 | 3.4 ms | 47 s |
 | full | commit a448df5 | FULL, 349,525 blocks | 32 of 32 | 645 ms | 7,441 s |
+| full | commit 5b13ce9 (the data path of fcb3e33) | FULL, 349,525 blocks | 32 of 32 | 645 ms | 8,940 s |
+| full | commit 95f5e1d (the RTL, testbench and model of release 1.0) | FULL, 349,525 blocks | 32 of 32 | 645 ms | 8,446 s |
+| full | release 1.0, commit 77ccd5a | FULL, 349,525 blocks | 32 of 32 | 645 ms | 8,193 s |
 
 Before the top was integrated we wired the same record, SDRAM and readout units into a copy
 of the top kept outside the repository. That copy passed the 1,500-block run and reached FULL
