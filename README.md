@@ -68,7 +68,7 @@ testbench results in `tb/README.md`.
 |---|---|---|---|
 | 80 MHz clk_sample at full size, every other clock met | met on the committed seed and two others, one seed not routed | release 77ccd5a: clk_sample 92.33 MHz on seed 3 (the committed seed), 82.30 and 88.57 MHz on seeds 1 and 2, every other clock met on all three (clk_capture_right 122.7, clk_reg 90.1, clk_sdram 136.4, clk_usb 123.9 MHz at their worst); seed 4 placed at an estimated 63.55 MHz and was stopped after 6,839 s of routing with 26,609 overused wires | `runs/full` |
 | Every crossing listed, synchronized and bounded in the routed delays | met | release 77ccd5a seed 3: all 2,515 paths between two clocks mapped to the 27 rows of the crossing table with an allowed capture, tightest 6.55 of 7.5 ns (SDRAM register requests) and 9.22 of 12.5 ns (capture results); the rebuilt worst path equals nextpnr's on all 17 clock pairs | `runs/full/crossings.md`, `make crossings` |
-| Hold | met within each clock; crossings and pins by argument and budgets | release 77ccd5a: no nextpnr hold violation on any seed, worst same-clock slack 0.327 ns (seed 3); crossings need none (synchronizers and held words), pins are covered by the interface budgets; skew of the global networks is not modelled | `runs/full/hold.md`, Clocks and resets (Hold) |
+| Hold | met within each clock; crossings and pins by argument and budgets | release 77ccd5a: no nextpnr hold violation on any routed seed (1 to 3), worst same-clock slack 0.327 ns (seed 3); crossings need none (synchronizers and held words), pins are covered by the interface budgets; skew of the global networks is not modelled | `runs/full/hold.md`, Clocks and resets (Hold) |
 | Every external interface with a timing budget, assumed figures marked | met, two with little margin | release 77ccd5a seed 3: every register that a budget assumes in an I/O cell is there (`make io-check`); ADC input eye 2,210 ps against the 8 taps training needs; bridge output path 9.69 of 10 ns and flash input 7.72 ns of routing, both on assumed part figures | `runs/full/io_registers.md`, Interface timing, Host protocol (Timing budget), ADC capture (Input timing budget) |
 | Units a third faster than their clock out of context (8.3 ns), and at least 106.7 MHz | aim missed by the lane array, loop and conditioning; floor missed by the lane array on one seed | lane array 109.2 MHz (commit 6bfb296) and 105.2 and 107.0 MHz on seeds 1 and 2 (fcb3e33), phase detector 120.2 MHz (fcb3e33), loop 111.3 to 120.0 MHz over three seeds (9ee24e4), conditioning 115.5 MHz; the other units 121 to 320 MHz; not rerun on the release, whose lane, loop and conditioning RTL is unchanged since | `runs/ooc` |
 | SSC tracking TIE below 0.02 UI at 0.5%, 25 to 40 kHz, nominal gain and 20% low | met | worst 0.0145 UI (320 MBd, 40 kHz, gain 20% low) at LOOP_DELAY 12 | `runs/tie`, commit 0e30de2 |

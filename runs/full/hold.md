@@ -24,7 +24,7 @@ no crossing gets a hold check. The crossings rely on their synchronizers and FIF
 
 ## Release 1.0, commit 77ccd5a
 
-No seed of the release reported a hold violation, and no same-clock hold slack is below
+No routed seed of the release (1 to 3) reported a hold violation, and no same-clock hold slack is below
 0.327 ns. The committed seed's per-clock figures:
 
 | Clock | Register inputs | Worst hold slack ns | Endpoint | Result |
