@@ -87,7 +87,7 @@ testbench results in `tb/README.md`.
 | Every port with pin and I/O standard | met | 132 ports, 166 of 205 pins, checked in CI | `flow/pack.sh`, `doc/pin_plan.rst` |
 | Size about 48,600 LUTs | exceeded | 55,912 LUT4 in synthesis (CCU2C counted twice) and 59,980 TRELLIS_COMB after packing on the committed seed, release 77ccd5a; lanes, conditioning and the register block are over their estimates | `doc/specification.rst` (Resources) |
 | Planted faults caught | met | 6 of 6 active faults caught (5 RTL by the unit testbench of their own folder, 1 constraint by the port check), fault 6 shown equivalent with an induction proof and kept listed, baselines pass (release CI run) | `faults/table.toml` |
-| CI time about 20 minutes | met | 1,011 s for `.ci/run` on the release commit in a fresh clone with an empty HOME, beside four place-and-route runs and two full-length runs; 779 s for the dry run of 95f5e1d | |
+| CI time about 20 minutes | met | 1,011 s for `.ci/run` on the release commit in a fresh clone with an empty HOME, beside four place-and-route runs and two full-length runs; 779 s for the dry run of 95f5e1d and 678 s for d46ba67 on a quiet machine | |
 | Interface complete enough to verify from | done, tests partly open | a test plan written from the interface, register map and host protocol alone; its 204 questions answered in those documents, 56 of the answered outcomes without a test | `doc/test_plan.rst`, `runs/interface` |
 | Field upgrade within a tenth | planned and reviewed, not built | 192 bins per bank in 4 EBR, estimated about 1,450 LUT4 and no multiplier, against a tenth of the release (3,397 LUT4, 6.5 EBR, 3.7 MULT) and of the customer's estimates (2,660 LUT, 6.4 RAM, 4.8 multipliers); five review findings, three fixed in the plan (commit e2ec24a) | `doc/specification.rst` (Field upgrade), `doc/design_review.rst` |
 
