@@ -222,7 +222,7 @@ waits for a training run                         up to 434 us
 or read while a transfer runs                    ``clk_reg`` cycles (1.28 us)
 sample-domain command at the start of a          the pause of ``clk_sample``, about 0.5 us
 training run
-sample-domain command meeting an ADC clock       answered CLOCK_ABSENT at most about 1.05 us
+sample-domain command meeting an ADC clock       answered CLOCK_ABSENT at most about 1.15 us
 stop                                             after the last ``adc_dco`` edge
 command behind a readout                         until the readout's trailer has left
 command behind opcode 3 or                       the reset and the read fence, about 1 us
@@ -388,9 +388,10 @@ apart while it still runs, that is below about 10 MHz, or one whose edges resume
 1.1 us after they stopped, while the master is giving up. A testbench keeps out of it by
 running ``adc_dco`` at its specified 160 MHz and stopping it for 2 us or more.
 
-A command that meets a stop is therefore answered CLOCK_ABSENT at most about 1.05 us after
-the last ``adc_dco`` edge (0.88 us for ``clock_present`` to fall and 8 ``clk_reg`` cycles),
-unless its unit answered first. After the clock returns, sample-domain commands are answered
+A command that meets a stop is therefore answered CLOCK_ABSENT on the pins at most about
+1.15 us after the last ``adc_dco`` edge, unless its unit answered first. That is 0.88 us for
+``clock_present`` to fall, 8 ``clk_reg`` cycles (0.16 us), and about 0.1 us for the response
+to cross into ``clk_usb`` and leave on the bus with ``usb_txe_n`` low. After the clock returns, sample-domain commands are answered
 OK as soon as ``clock_present`` is high again, about 0.25 us later, also while the retrain
 runs (Interface, ADC clock stop).
 
