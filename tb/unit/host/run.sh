@@ -24,25 +24,31 @@ verilator --lint-only -Wall --quiet --timing --timescale 1ps/1ps $rtl sim/ecp5/e
 # Build
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -j 4 \
   --Mdir "$out/obj" --top-module tb_host -o tb_host \
-  $rtl sim/ecp5/ehxplll.sv tb/unit/host/tb_host.sv > "$out/build.log" 2>&1 || {
+  $rtl rtl/capture/adc_spi.sv rtl/flash/flash_port.sv sim/ecp5/ehxplll.sv sim/ecp5/usrmclk.sv \
+  tb/unit/host/tb_host.sv > "$out/build.log" 2>&1 || {
     tail -n 20 "$out/build.log"
     echo "FAIL: build"
     exit 1
   }
 
 # Normal run must pass
+status=0
 "$out/obj/tb_host" > "$out/normal.log" 2>&1 || true
-grep -q "^PASS tb_host" "$out/normal.log" || {
+if grep -q "^PASS tb_host" "$out/normal.log"; then
+  grep "^PASS" "$out/normal.log"
+else
   grep -E "ERROR|FAIL" "$out/normal.log" | head -n 20
   echo "FAIL: normal run"
-  exit 1
-}
-grep "^PASS" "$out/normal.log"
+  status=1
+fi
 
-# A corrupted response word must be caught
+# A corrupted response word must be caught, and by the case that reads it. The run goes on
+# after a failed normal run, so that a known miss does not hide this check.
 "$out/obj/tb_host" +inject_fault > "$out/fault.log" 2>&1 || true
-grep -q "^FAIL tb_host" "$out/fault.log" || {
+if grep -q "^FAIL tb_host.* case_registers" "$out/fault.log"; then
+  echo "PASS: corrupted response caught"
+else
   echo "FAIL: the corrupted response was not caught"
-  exit 1
-}
-echo "PASS: corrupted response caught"
+  status=1
+fi
+exit $status

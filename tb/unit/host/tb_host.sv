@@ -62,8 +62,8 @@ module tb_host;
   // Capture status, driven by the test in clk_reg
   logic              train_start, auto_retrain, spi_host_start;
   logic [15:0]       spi_host_frame;
-  logic              spi_busy = 1'b0;
-  logic [15:0]       spi_rx_frame = '0;
+  logic              spi_busy;
+  logic [15:0]       spi_rx_frame;
   logic              capture_valid = 1'b1;
   logic              clock_present = 1'b1;
   logic              training_busy = 1'b0;
@@ -93,7 +93,7 @@ module tb_host;
   logic [15:0][15:0]         lane_gain;
   logic                      table_enable, table_write, sum_start;
   logic [9:0]                table_addr;
-  logic [7:0]                table_wdata, table_rdata, table_stage;
+  logic [7:0]                table_wdata, table_rdata;
   logic [15:0]               sum_interval;
   logic                      sum_done = 1'b1;
   logic [15:0][31:0]         mean_sum;
@@ -117,12 +117,17 @@ module tb_host;
     for (int index = 0; index < 1024; index++) table_memory[index] = 8'(index * 7);
   end
 
-  // Table port with two cycles of read latency
+  // Table port, two cycles of read latency unless a case sets more
+  int         table_latency = 2;
+  logic [7:0] table_pipe [8];
+
   always @(posedge clk_sample) begin
     if (table_write) table_memory[table_addr] <= table_wdata;
-    table_stage <= table_memory[table_addr];
-    table_rdata <= table_stage;
+    table_pipe[0] <= table_memory[table_addr];
+    for (int stage = 1; stage < 8; stage++) table_pipe[stage] <= table_pipe[stage - 1];
   end
+
+  assign table_rdata = table_pipe[table_latency - 1];
 
   always @(posedge clk_sample) bnd_run <= run;
 
@@ -146,8 +151,59 @@ module tb_host;
     .mean_sum(mean_sum), .power_sum(power_sum)
   );
 
+  // clk_reg units on the ext port: the flash port, and a snapshot stand-in that answers
+  // SNAPSHOT_STATUS with a fixed word
+  logic        ext_strobe, ext_write;
+  logic [15:0] ext_address;
+  logic [31:0] ext_wdata;
+  logic        flash_wait, flash_hit, flash_cs_n, flash_mosi;
+  logic [31:0] flash_rdata;
+  logic        snapshot_hit = 1'b0;
+  logic [31:0] snapshot_rdata = '0;
+  localparam logic [31:0] SNAPSHOT_STAND_IN = 32'h0000_0005;
+
+  flash_port u_flash (
+    .clk(clk_reg), .rst_n(rst_reg_n),
+    .strobe(ext_strobe), .write(ext_write), .address(ext_address), .wdata(ext_wdata),
+    .wait_request(flash_wait), .hit(flash_hit), .rdata(flash_rdata),
+    .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(1'b1)
+  );
+
+  wire flash_clock = u_flash.u_usrmclk.mclk;
+
+  always @(posedge clk_reg) begin
+    snapshot_hit   <= ext_strobe && ext_address == REG_SNAPSHOT_STATUS;
+    snapshot_rdata <= (ext_strobe && !ext_write && ext_address == REG_SNAPSHOT_STATUS)
+                      ? SNAPSHOT_STAND_IN : 32'd0;
+  end
+
+  // SDRAM read port stand-in: grants a burst when idle and returns word address a as
+  // 0x5D000000 + a
+  logic        readout_active, read_request;
+  logic [23:0] read_address, burst_address;
+  logic        read_grant = 1'b0;
+  logic        read_valid = 1'b0;
+  logic [31:0] read_data = '0;
+  int          burst_left = 0;
+
+  always @(posedge clk_sdram) begin
+    read_grant <= 1'b0;
+    read_valid <= 1'b0;
+    if (burst_left > 0) begin
+      read_valid    <= 1'b1;
+      read_data     <= 32'h5D00_0000 | 32'(burst_address);
+      burst_address <= burst_address + 24'd1;
+      burst_left    <= burst_left - 1;
+    end else if (read_request && !read_grant) begin
+      read_grant    <= 1'b1;
+      burst_address <= read_address;
+      burst_left    <= 8;
+    end
+  end
+
   // Device under test
   wire  [15:0] usb_data;
+  wire  [1:0]  usb_be;
   logic        usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_drive;
   logic [15:0] usb_data_out;
   logic [1:0]  usb_be_out;
@@ -157,12 +213,13 @@ module tb_host;
   host_bridge u_host (
     .clk_usb(clk_usb), .clk_reg(clk_reg), .clk_sample(clk_sample),
     .clk_sdram(clk_sdram), .rst_sdram_n(rst_sdram_n),
-    .ext_strobe(), .ext_write(), .ext_address(), .ext_wdata(),
-    .ext_wait_request(1'b0), .ext_hit(1'b0), .ext_rdata(32'd0),
+    .ext_strobe(ext_strobe), .ext_write(ext_write), .ext_address(ext_address),
+    .ext_wdata(ext_wdata), .ext_wait_request(flash_wait), .ext_hit(flash_hit || snapshot_hit),
+    .ext_rdata(flash_rdata | snapshot_rdata),
     .sdram_strobe(), .sdram_write(), .sdram_address(), .sdram_wdata(),
     .sdram_wait_request(1'b0), .sdram_hit(1'b0), .sdram_rdata(32'd0),
-    .readout_active(), .read_request(), .read_address(),
-    .read_grant(1'b0), .read_valid(1'b0), .read_data(32'd0),
+    .readout_active(readout_active), .read_request(read_request), .read_address(read_address),
+    .read_grant(read_grant), .read_valid(read_valid), .read_data(read_data),
     .rst_usb_n(rst_usb_n), .rst_reg_n(rst_reg_n),
     .rst_link_usb_n(rst_link_usb_n), .rst_link_reg_n(rst_link_reg_n),
     .rst_handshake_reg_n(rst_handshake_reg_n), .rst_handshake_sample_n(rst_handshake_sample_n),
@@ -191,6 +248,7 @@ module tb_host;
   );
 
   assign usb_data = usb_drive ? usb_data_out : 16'hzzzz;
+  assign usb_be   = usb_drive ? usb_be_out : 2'bzz;
 
   // Host side of the bridge
   // Words are taken on rising edges and the host's outputs change 1.5 ns later. The bridge
@@ -206,8 +264,30 @@ module tb_host;
   int          inject_fault = 0;
   int          commands = 0;
   logic [31:0] noise = 32'h1357_9BDF;
+  logic [1:0]  host_be = 2'b11;
 
   assign usb_data = host_drive ? host_data : 16'hzzzz;
+  assign usb_be   = host_drive ? host_be : 2'bzz;
+
+  // Floating bus: with float_noise set, random words sit on the bus while neither side
+  // drives it, and the host drives random words in every cycle in which no word is taken
+  logic        float_noise = 1'b0;
+  logic [15:0] float_word = '0;
+
+  assign usb_data = (float_noise && !host_drive && !usb_drive) ? float_word : 16'hzzzz;
+
+  always @(posedge usb_clk) begin
+    #1600;
+    float_word = 16'($urandom);
+    if (float_noise && (usb_rd_n || usb_oe_n || usb_rxf_n)) host_data = 16'($urandom);
+  end
+
+  // Pin times and usb_clk edge numbers of every word taken, both ways
+  int      usb_edges = 0;
+  realtime command_word_times [$];
+  int      command_word_edges [$];
+  realtime response_word_times [$];
+  int      response_word_edges [$];
 
   function automatic int permille();
     noise = noise ^ (noise << 13);
@@ -227,8 +307,19 @@ module tb_host;
       $display("ERROR %0t: both ends drive the bridge data bus", $time);
       errors++;
     end
-    if (!usb_rxf_n && !usb_oe_n && !usb_rd_n && to_fpga.size() > 0) void'(to_fpga.pop_front());
+    usb_edges++;
+    if (!usb_rxf_n && !usb_oe_n && !usb_rd_n && to_fpga.size() > 0) begin
+      void'(to_fpga.pop_front());
+      command_word_times.push_back($realtime);
+      command_word_edges.push_back(usb_edges);
+    end
     if (!usb_txe_n && !usb_wr_n) begin
+      response_word_times.push_back($realtime);
+      response_word_edges.push_back(usb_edges);
+      if (usb_be !== 2'b11) begin
+        $display("ERROR %0t: usb_be %b on a word to the bridge", $time, usb_be);
+        errors++;
+      end
       word = usb_data;
       words_back++;
       if (inject_fault != 0 && words_back == 4 * 5 + 3) word[0] = !word[0];
@@ -307,22 +398,128 @@ module tb_host;
     train_done_event <= 1'b0;
   endtask
 
-  // ADC control SPI, busy for 200 clk_reg cycles per frame
+  // ADC control SPI stand-in, busy for 200 clk_reg cycles per frame. With spi_real set the
+  // register bus sees the SPI master of the capture instead, which sends every frame on the
+  // adc_spi pins in both settings.
+  logic        spi_real = 1'b0;
+  logic        stand_in_busy = 1'b0;
+  logic [15:0] stand_in_frame = '0;
+  logic        adc_spi_busy;
+  logic [15:0] adc_spi_frame;
+
   always @(posedge clk_reg) begin
-    if (spi_host_start) begin
-      if (spi_busy) begin
+    if (spi_host_start && !spi_real) begin
+      if (stand_in_busy) begin
         $display("ERROR %0t: ADC SPI started while busy", $time);
         errors++;
       end
-      spi_busy <= 1'b1;
+      stand_in_busy <= 1'b1;
       fork
         begin
           repeat (200) @(posedge clk_reg);
-          spi_rx_frame <= ~spi_host_frame;
-          spi_busy <= 1'b0;
+          stand_in_frame <= ~spi_host_frame;
+          stand_in_busy <= 1'b0;
         end
       join_none
     end
+  end
+
+  assign spi_busy     = spi_real ? adc_spi_busy : stand_in_busy;
+  assign spi_rx_frame = spi_real ? adc_spi_frame : stand_in_frame;
+
+  logic adc_spi_sclk, adc_spi_cs_n, adc_spi_mosi;
+  logic adc_spi_miso = 1'b0;
+
+  adc_spi u_adc_spi (
+    .clk(clk_reg), .rst_n(rst_reg_n),
+    .train_start(1'b0), .train_frame(16'd0), .train_done(), .training(training_busy),
+    .host_start(spi_host_start), .host_frame(spi_host_frame),
+    .host_busy(adc_spi_busy), .host_rx_frame(adc_spi_frame),
+    .sclk(adc_spi_sclk), .cs_n(adc_spi_cs_n), .mosi(adc_spi_mosi), .miso(adc_spi_miso)
+  );
+
+  // ADC side of the SPI: answers frame n with 0xA500 + n, each bit 20 ns after the falling
+  // edge that asks for it
+  int          spi_frames = 0;
+  logic [15:0] spi_reply = 16'hA500;
+  int          spi_reply_bit = 0;
+
+  always @(negedge adc_spi_cs_n) begin
+    spi_reply = 16'hA500 + 16'(spi_frames);
+    spi_reply_bit = 15;
+    adc_spi_miso <= #20000 spi_reply[15];
+  end
+
+  always @(negedge adc_spi_sclk) begin
+    if (!adc_spi_cs_n && spi_reply_bit > 0) begin
+      spi_reply_bit--;
+      adc_spi_miso <= #20000 spi_reply[spi_reply_bit];
+    end
+  end
+
+  // SPI pin timing (Interface, ADC control SPI): 160 ns per bit, the first rising edge
+  // 80 ns after cs_n falls, cs_n rising with the sixteenth falling edge, idle levels
+  // outside a frame, frames at least 20 ns apart. A frame cut by a clk_reg reset is counted
+  // apart.
+  realtime     spi_start = 0;
+  realtime     spi_end = 0;
+  int          spi_rises = 0;
+  int          spi_falls = 0;
+  logic [15:0] spi_sent = '0;
+  logic [15:0] spi_last_sent = '0;
+  int          spi_cut = 0;
+  int          spi_errors = 0;
+
+  task automatic spi_error(input string text);
+    $display("ERROR %0t: ADC SPI pins: %s", $time, text);
+    errors++;
+    spi_errors++;
+  endtask
+
+  function automatic logic near(input realtime actual, input realtime expected);
+    return actual >= expected - 1000 && actual <= expected + 1000;
+  endfunction
+
+  always @(negedge adc_spi_cs_n) begin
+    if (spi_frames + spi_cut > 0 && $realtime - spi_end < 20000)
+      spi_error($sformatf("cs_n high for only %0.0f ps", $realtime - spi_end));
+    spi_start = $realtime;
+    spi_rises = 0;
+    spi_falls = 0;
+  end
+
+  always @(posedge adc_spi_sclk) begin
+    if (adc_spi_cs_n) spi_error("sclk rose outside a frame");
+    else if (!near($realtime, spi_start + 80000 + 160000 * spi_rises))
+      spi_error($sformatf("rising edge %0d at %0.0f ps into the frame", spi_rises,
+                          $realtime - spi_start));
+    spi_sent = {spi_sent[14:0], adc_spi_mosi};
+    spi_rises++;
+  end
+
+  always @(negedge adc_spi_sclk) begin
+    spi_falls++;
+    if (!near($realtime, spi_start + 160000 * spi_falls))
+      spi_error($sformatf("falling edge %0d at %0.0f ps into the frame", spi_falls,
+                          $realtime - spi_start));
+  end
+
+  always @(posedge adc_spi_cs_n) begin
+    #1;
+    spi_end = $realtime;
+    if (!rst_reg_n) spi_cut++;
+    else begin
+      if (spi_rises != 16 || spi_falls != 16 || !near($realtime, spi_start + 2560000))
+        spi_error($sformatf("frame of %0d rising and %0d falling edges, %0.0f ps long",
+                            spi_rises, spi_falls, $realtime - spi_start));
+      spi_last_sent = spi_sent;
+      spi_frames++;
+    end
+  end
+
+  always @(adc_spi_cs_n or adc_spi_sclk or adc_spi_mosi) begin
+    #1;
+    if (adc_spi_cs_n && (adc_spi_sclk || adc_spi_mosi)) spi_error("sclk or mosi high at idle");
   end
 
   // Lane array strobes after the loop starts
@@ -342,6 +539,115 @@ module tb_host;
   logic       started = 1'b0;
 
   always @(negedge rst_usb_n) if (started) usb_resets++;
+
+  // Domain reset edges
+  int      domain_resets = 0;
+  int      sample_reset_falls = 0;
+  realtime sample_reset_fall = 0;
+  realtime sample_reset_rise = 0;
+  realtime capture_right_reset_fall = 0;
+  realtime sdram_reset_fall = 0;
+  realtime usb_reset_fall = 0;
+  realtime reg_reset_fall = 0;
+  realtime reg_reset_rise = 0;
+
+  always @(negedge rst_sample_n or negedge rst_capture_right_n or negedge rst_sdram_n
+           or negedge rst_usb_n or negedge rst_reg_n)
+    if (started) domain_resets++;
+
+  always @(negedge rst_sample_n) begin
+    sample_reset_falls++;
+    sample_reset_fall = $realtime;
+  end
+
+  always @(posedge rst_sample_n) sample_reset_rise = $realtime;
+  always @(negedge rst_capture_right_n) capture_right_reset_fall = $realtime;
+  always @(negedge rst_sdram_n) sdram_reset_fall = $realtime;
+  always @(negedge rst_usb_n) usb_reset_fall = $realtime;
+  always @(negedge rst_reg_n) reg_reset_fall = $realtime;
+  always @(posedge rst_reg_n) reg_reset_rise = $realtime;
+
+  // Strobes of RESET_CONTROL writes on the register bus
+  realtime reset_strobe_times [$];
+
+  always @(posedge clk_reg)
+    if (ext_strobe && ext_write && ext_address == REG_RESET_CONTROL)
+      reset_strobe_times.push_back($realtime);
+
+  // Bridge pins while clk_usb is in reset (Host protocol, Word transfers): strobes high and
+  // usb_data and usb_be released from the moment the reset is asserted
+  int usb_reset_samples = 0;
+
+  task automatic check_usb_pins_in_reset();
+    if (!started || rst_usb_n) return;
+    usb_reset_samples++;
+    if (usb_rd_n !== 1'b1 || usb_oe_n !== 1'b1 || usb_wr_n !== 1'b1 || usb_drive !== 1'b0) begin
+      $display("ERROR %0t: bridge pins in a clk_usb reset: rd_n %b oe_n %b wr_n %b drive %b",
+               $time, usb_rd_n, usb_oe_n, usb_wr_n, usb_drive);
+      errors++;
+    end
+  endtask
+
+  always @(negedge rst_usb_n) #1 check_usb_pins_in_reset();
+  always @(usb_rd_n or usb_oe_n or usb_wr_n or usb_drive) #1 check_usb_pins_in_reset();
+
+  // Pins while clk_reg is in reset (Interface, Resets, opcode 3 row): the ADC SPI and the
+  // flash port idle with chip select high, every LED and flag low
+  int reg_reset_samples = 0;
+
+  task automatic check_reg_pins_in_reset();
+    if (!started || rst_reg_n) return;
+    reg_reset_samples++;
+    if (!adc_spi_cs_n || adc_spi_sclk || adc_spi_mosi || !flash_cs_n || flash_clock === 1'b1
+        || flash_mosi || led !== 4'd0 || flag_clock_loss || flag_over_rate) begin
+      $display("ERROR %0t: pins in a clk_reg reset: spi cs_n %b sclk %b mosi %b, flash cs_n %b clock %b mosi %b, led %b, flags %b %b",
+               $time, adc_spi_cs_n, adc_spi_sclk, adc_spi_mosi, flash_cs_n, flash_clock,
+               flash_mosi, led, flag_clock_loss, flag_over_rate);
+      errors++;
+    end
+  endtask
+
+  always @(negedge rst_reg_n) #1 check_reg_pins_in_reset();
+  always @(adc_spi_cs_n or adc_spi_sclk or adc_spi_mosi or flash_cs_n or flash_clock
+           or flash_mosi or led or flag_clock_loss or flag_over_rate)
+    #1 check_reg_pins_in_reset();
+
+  // Flash clock edges and the ADC SPI frames as they end
+  int          flash_rises = 0;
+  realtime     flash_last_edge = 0;
+  realtime     flash_select_rise = 0;
+  realtime     spi_select_rise = 0;
+  realtime     spi_frame_starts [$];
+  realtime     spi_frame_ends [$];
+  logic [15:0] spi_frame_words [$];
+
+  always @(posedge flash_clock) begin
+    flash_rises++;
+    flash_last_edge = $realtime;
+  end
+
+  always @(negedge flash_clock) flash_last_edge = $realtime;
+  always @(posedge flash_cs_n) flash_select_rise = $realtime;
+  always @(posedge adc_spi_cs_n) spi_select_rise = $realtime;
+
+  always @(spi_frames) begin
+    spi_frame_starts.push_back(spi_start);
+    spi_frame_ends.push_back(spi_end);
+    spi_frame_words.push_back(spi_last_sent);
+  end
+
+  // Sample side of the handshake: clk_sample cycles from a request to its answer
+  int   sample_cycles = 0;
+  int   sample_request_cycle = 0;
+  int   sample_latency = 0;
+  logic sample_request_before = 1'b0;
+
+  always @(posedge clk_sample) begin
+    sample_cycles++;
+    if (sample_request_valid && !sample_request_before) sample_request_cycle = sample_cycles;
+    if (sample_answer) sample_latency = sample_cycles - sample_request_cycle;
+    sample_request_before = sample_request_valid;
+  end
 
   function automatic logic [7:0] next_tag();
     tag = tag + 8'd1;
@@ -433,6 +739,10 @@ module tb_host;
     end
     write_check(next_tag(), REG_FLAGS, 32'd3, ST_OK, "FLAGS clear");
     read_check(next_tag(), REG_FLAGS, ST_OK, 32'd2, "over-rate stays while the loop holds it");
+    release_over_rate();
+  endtask
+
+  task automatic release_over_rate();
     over_rate = 1'b0;
     wait_ns(200);
     write_check(next_tag(), REG_FLAGS, 32'd2, ST_OK, "FLAGS clear again");
@@ -730,6 +1040,146 @@ module tb_host;
     read_check(next_tag(), REG_ADC_SPI, ST_OK, 32'h0000_F2FB, "second SPI frame was still sent");
   endtask
 
+  // Helpers for the protocol cases
+  task automatic fail(input string text);
+    $display("ERROR %0t: %s", $time, text);
+    errors++;
+  endtask
+
+  task automatic send_words(input logic [15:0] w0, input logic [15:0] w1,
+                            input logic [15:0] w2, input logic [15:0] w3);
+    commands++;
+    to_fpga.push_back(w0);
+    to_fpga.push_back(w1);
+    to_fpga.push_back(w2);
+    to_fpga.push_back(w3);
+  endtask
+
+  task automatic wait_quiet();
+    int waited;
+    waited = 0;
+    while ((to_fpga.size() != 0 || from_fpga.size() != 0) && waited < 40000) begin
+      @(posedge usb_clk);
+      waited++;
+    end
+    if (to_fpga.size() != 0 || from_fpga.size() != 0)
+      fail($sformatf("bus not quiet, %0d words to send, %0d unread", to_fpga.size(),
+                     from_fpga.size()));
+  endtask
+
+  // Host protocol, Word transfers: usb_be is not looked at on reads, so every word taken is
+  // a whole command word. The host block checks usb_be 11 on every word to the bridge.
+  task automatic case_byte_enables();
+    host_be = 2'b01;
+    write_check(next_tag(), REG_P_INIT, 32'h2468_ACE1, ST_OK, "P_INIT write with usb_be 01");
+    host_be = 2'b10;
+    read_check(next_tag(), REG_P_INIT, ST_OK, 32'h2468_ACE1, "P_INIT read with usb_be 10");
+    write_check(next_tag(), REG_B_INIT, 32'h8642_1357, ST_OK, "B_INIT write with usb_be 10");
+    host_be = 2'b01;
+    read_check(next_tag(), REG_B_INIT, ST_OK, 32'h8642_1357, "B_INIT read with usb_be 01");
+    host_be = 2'b11;
+  endtask
+
+  // Host protocol, Commands and responses: a command of which fewer than four words have
+  // arrived waits as long as it takes, and the next words complete it
+  task automatic case_partial_command();
+    logic [7:0] broken_tag, read_tag;
+    broken_tag = next_tag();
+    to_fpga.push_back({OP_WRITE, 4'b0000, broken_tag});
+    to_fpga.push_back(REG_P_INIT);
+    wait_ns(20000);
+    if (to_fpga.size() != 0) fail("the two words of a partial command were not taken");
+    if (from_fpga.size() != 0) fail("a partial command was answered");
+
+    // The read's first two words complete the write, its last two begin a command of opcode 0
+    read_tag = next_tag();
+    send(OP_READ, read_tag, REG_B_INIT, 32'd0);
+    expect_response(OP_WRITE, broken_tag, REG_P_INIT, ST_OK, 32'd0,
+                    "partial write completed by the next two words");
+    wait_ns(5000);
+    if (from_fpga.size() != 0) fail("the misframed command was answered before its last words");
+    to_fpga.push_back(16'h0000);
+    to_fpga.push_back(16'h0000);
+    expect_response(4'd0, 8'd0, 16'h0000, ST_BAD_OPCODE, 32'd0,
+                    "two more words complete the misframed command");
+    read_check(next_tag(), REG_P_INIT, ST_OK, {REG_B_INIT, OP_READ, 4'b0000, read_tag},
+               "P_INIT holds the two words that completed the write");
+  endtask
+
+  // Host protocol, Word transfers: with usb_rxf_n low the first word of the next command is
+  // taken at the fourth rising edge after the one that took the response's last word
+  task automatic case_turnaround();
+    int response_start, command_start, gap;
+    wait_quiet();
+    send(OP_READ, next_tag(), REG_ID, 32'd0);
+    for (int round = 0; round < 6; round++) begin
+      response_start = response_word_edges.size();
+      while (response_word_edges.size() == response_start) @(posedge usb_clk);
+      command_start = command_word_edges.size();
+      send(OP_READ, next_tag(), round % 2 == 0 ? REG_P_INIT : REG_ID, 32'd0);
+      while (from_fpga.size() < 4) @(posedge usb_clk);
+      repeat (4) void'(from_fpga.pop_front());
+      while (command_word_edges.size() == command_start) @(posedge usb_clk);
+      gap = command_word_edges[command_start] - response_word_edges[response_start + 3];
+      if (gap != 4)
+        fail($sformatf("next command word taken %0d edges after the last response word", gap));
+    end
+    while (from_fpga.size() < 4) @(posedge usb_clk);
+    repeat (4) void'(from_fpga.pop_front());
+  endtask
+
+  // Host protocol, Word transfers: a floating or unknown bus is legal at every edge at
+  // which no word is taken
+  task automatic case_floating_bus();
+    logic [7:0] first;
+    wait_quiet();
+    float_noise = 1'b1;
+    rx_stall = 300;
+    tx_stall = 300;
+    first = tag + 8'd1;
+    for (int lane = 0; lane < 16; lane++)
+      send(OP_WRITE, next_tag(), REG_LANE_GAIN + 16'(lane), 32'h0000_1000 + 32'(lane * 16'h0111));
+    for (int lane = 0; lane < 16; lane++)
+      send(OP_READ, next_tag(), REG_LANE_GAIN + 16'(lane), 32'd0);
+    for (int lane = 0; lane < 16; lane++)
+      expect_response(OP_WRITE, first + 8'(lane), REG_LANE_GAIN + 16'(lane), ST_OK, 32'd0,
+                      "LANE_GAIN write on a floating bus");
+    for (int lane = 0; lane < 16; lane++)
+      expect_response(OP_READ, first + 8'(16 + lane), REG_LANE_GAIN + 16'(lane), ST_OK,
+                      32'h0000_1000 + 32'(lane * 16'h0111), "LANE_GAIN read on a floating bus");
+    rx_stall = 0;
+    tx_stall = 0;
+    wait_quiet();
+    float_noise = 1'b0;
+  endtask
+
+  // Host protocol, Commands and responses: reserved bits 11:8 are ignored and the response
+  // carries the status there
+  task automatic case_reserved_bits();
+    send_words({OP_WRITE, 4'hF, next_tag()}, REG_P_INIT, 16'h5678, 16'h1234);
+    expect_response(OP_WRITE, tag, REG_P_INIT, ST_OK, 32'd0, "write with reserved bits 1111");
+    send_words({OP_READ, 4'h5, next_tag()}, REG_P_INIT, 16'hFFFF, 16'hFFFF);
+    expect_response(OP_READ, tag, REG_P_INIT, ST_OK, 32'h1234_5678, "read with reserved bits 0101");
+    send_words({OP_READ, 4'hA, next_tag()}, 16'h1007, 16'h0000, 16'h0000);
+    expect_response(OP_READ, tag, 16'h1007, ST_NO_UNIT, 32'd0, "unmapped read with reserved bits 1010");
+    send_words({OP_WRITE, 4'h1, next_tag()}, REG_ID, 16'h0000, 16'h0000);
+    expect_response(OP_WRITE, tag, REG_ID, ST_OK, 32'd0, "write to ID with reserved bits 0001");
+    send_words({4'd9, 4'hC, next_tag()}, REG_P_INIT, 16'h0000, 16'h0000);
+    expect_response(4'd9, tag, REG_P_INIT, ST_BAD_OPCODE, 32'd0, "opcode 9 with reserved bits 1100");
+    read_check(next_tag(), REG_P_INIT, ST_OK, 32'h1234_5678, "P_INIT after opcode 9");
+  endtask
+
+  // Cases in order, each named in the closing line when it logged an error
+  string failed_cases = "";
+
+`define RUN_CASE(name) \
+    begin \
+      int errors_before; \
+      errors_before = errors; \
+      name(); \
+      if (errors != errors_before) failed_cases = {failed_cases, " ", `"name`"}; \
+    end
+
   initial begin
     if ($test$plusargs("inject_fault")) inject_fault = 1;
     if ($test$plusargs("vcd")) begin
@@ -742,32 +1192,41 @@ module tb_host;
     wait_ns(500);
     started = 1'b1;
 
-    case_registers();
-    case_sample_registers();
-    case_counters();
-    case_flags();
-    case_spi();
-    case_write_readback();
-    case_training_flags();
-    case_stalls();
-    case_address_sweep();
-    case_clock_stop();
-    case_stop_after_accept();
-    case_stop_after_answer();
-    case_sample_reset();
-    case_reg_reset();
-    case_usb_reset();
-    case_usb_clock_loss();
+    `RUN_CASE(case_registers)
+    `RUN_CASE(case_sample_registers)
+    `RUN_CASE(case_counters)
+    `RUN_CASE(case_flags)
+    `RUN_CASE(case_spi)
+    `RUN_CASE(case_write_readback)
+    `RUN_CASE(case_training_flags)
+    `RUN_CASE(case_stalls)
+    `RUN_CASE(case_address_sweep)
+    `RUN_CASE(case_clock_stop)
+    `RUN_CASE(case_stop_after_accept)
+    `RUN_CASE(case_stop_after_answer)
+    `RUN_CASE(case_sample_reset)
+    `RUN_CASE(case_reg_reset)
+    `RUN_CASE(case_usb_reset)
+    `RUN_CASE(case_usb_clock_loss)
+    `RUN_CASE(case_byte_enables)
+    `RUN_CASE(case_partial_command)
+    `RUN_CASE(case_turnaround)
+    `RUN_CASE(case_floating_bus)
+    `RUN_CASE(case_reserved_bits)
 
     wait_ns(1000);
     if (from_fpga.size() != 0) begin
       $display("ERROR: %0d words left over", from_fpga.size());
       errors++;
     end
+    $display("checked: %0d ADC SPI frames, %0d cut, %0d pin samples in clk_usb resets, %0d in clk_reg resets",
+             spi_frames, spi_cut, usb_reset_samples, reg_reset_samples);
     if (errors == 0) $display("PASS tb_host, %0d commands", commands);
-    else $display("FAIL tb_host, %0d errors", errors);
+    else $display("FAIL tb_host, %0d errors in%s", errors, failed_cases);
     $finish;
   end
+
+`undef RUN_CASE
 
   initial begin
     #20ms;
