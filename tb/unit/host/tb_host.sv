@@ -1169,6 +1169,278 @@ module tb_host;
     read_check(next_tag(), REG_P_INIT, ST_OK, 32'h1234_5678, "P_INIT after opcode 9");
   endtask
 
+  // Host protocol, Addresses: a write of zero to RESET_CONTROL does nothing
+  task automatic case_write_zero();
+    int         resets_before;
+    logic [7:0] write_tag;
+    write_check(next_tag(), REG_B_INIT, 32'h0000_0B0B, ST_OK, "B_INIT before a write of zero");
+    pulse_clock_loss();
+    wait_ns(100);
+    resets_before = domain_resets;
+    write_tag = next_tag();
+    send(OP_WRITE, write_tag, REG_RESET_CONTROL, 32'd0);
+    send(OP_READ, next_tag(), REG_B_INIT, 32'd0);
+    send(OP_READ, next_tag(), REG_STATUS, 32'd0);
+    send(OP_READ, next_tag(), REG_FLAGS, 32'd0);
+    expect_response(OP_WRITE, write_tag, REG_RESET_CONTROL, ST_OK, 32'd0, "RESET_CONTROL write of zero");
+    expect_response(OP_READ, write_tag + 8'd1, REG_B_INIT, ST_OK, 32'h0000_0B0B,
+                    "B_INIT right behind a RESET_CONTROL write of zero");
+    expect_response(OP_READ, write_tag + 8'd2, REG_STATUS, ST_OK, 32'h0000_0303,
+                    "STATUS right behind a RESET_CONTROL write of zero");
+    expect_response(OP_READ, write_tag + 8'd3, REG_FLAGS, ST_OK, 32'd1,
+                    "FLAGS kept behind a RESET_CONTROL write of zero");
+    wait_ns(2000);
+    if (domain_resets != resets_before)
+      fail($sformatf("%0d domain resets after a RESET_CONTROL write of zero", domain_resets - resets_before));
+    write_check(next_tag(), REG_FLAGS, 32'd1, ST_OK, "FLAGS clear");
+  endtask
+
+  // Register map, RESET_CONTROL: a write that finds the domain still in reset is answered
+  // OK and counts the 16 cycles again from its own strobe
+  task automatic case_reset_extended();
+    realtime single, overlapped, gap;
+    int      falls;
+    logic [7:0] first_tag;
+    wait_quiet();
+    reset_strobe_times.delete();
+    write_check(next_tag(), REG_RESET_CONTROL, 32'd1, ST_OK, "one RESET_CONTROL.sample write");
+    wait_ns(2000);
+    if (reset_strobe_times.size() != 1) begin
+      fail($sformatf("%0d RESET_CONTROL strobes for one write", reset_strobe_times.size()));
+      return;
+    end
+    single = sample_reset_rise - reset_strobe_times[0];
+    if (single < 320000 || single > 450000)
+      fail($sformatf("clk_sample back %0.0f ns after the strobe", single / 1000.0));
+
+    reset_strobe_times.delete();
+    falls = sample_reset_falls;
+    first_tag = next_tag();
+    send(OP_WRITE, first_tag, REG_RESET_CONTROL, 32'd1);
+    send(OP_WRITE, next_tag(), REG_RESET_CONTROL, 32'd1);
+    expect_response(OP_WRITE, first_tag, REG_RESET_CONTROL, ST_OK, 32'd0, "first RESET_CONTROL.sample write");
+    expect_response(OP_WRITE, tag, REG_RESET_CONTROL, ST_OK, 32'd0,
+                    "RESET_CONTROL.sample write while clk_sample is in reset");
+    wait_ns(2000);
+    if (reset_strobe_times.size() != 2) begin
+      fail($sformatf("%0d RESET_CONTROL strobes for two writes", reset_strobe_times.size()));
+      return;
+    end
+    gap = reset_strobe_times[1] - reset_strobe_times[0];
+    overlapped = sample_reset_rise - reset_strobe_times[0];
+    $display("RESET_CONTROL.sample: %0.0f ns alone, %0.0f ns with a second write %0.0f ns later",
+             single / 1000.0, overlapped / 1000.0, gap / 1000.0);
+    if (gap >= 320000) fail("second write after the reset had ended, the case did not run");
+    if (sample_reset_falls != falls + 1)
+      fail($sformatf("%0d clk_sample resets for two overlapping writes", sample_reset_falls - falls));
+    if (overlapped - single - gap > 20000 || overlapped - single - gap < -20000)
+      fail("the reset was not counted again from the second write");
+  endtask
+
+  // Host protocol, Resets: several bits reset the named domains from the strobe and
+  // clk_usb after the response, and the fenced commands are answered OK
+  task automatic several_resets(input logic [31:0] bits, input string what);
+    int         first_word, command_end, resets_before;
+    logic [7:0] reset_tag;
+    realtime    fenced;
+    write_check(next_tag(), REG_P_INIT, 32'h2222_0000, ST_OK, "P_INIT before several resets");
+    wait_quiet();
+    resets_before = usb_resets;
+    first_word = response_word_times.size();
+    command_end = command_word_times.size() + 3;
+    reset_tag = next_tag();
+    send(OP_WRITE, reset_tag, REG_RESET_CONTROL, bits);
+    send(OP_READ, next_tag(), REG_P_INIT, 32'd0);
+    send(OP_READ, next_tag(), REG_STATUS, 32'd0);
+    send(OP_READ, next_tag(), 16'h2002, 32'd0);
+    expect_response(OP_WRITE, reset_tag, REG_RESET_CONTROL, ST_OK, 32'd0, what);
+    expect_response(OP_READ, reset_tag + 8'd1, REG_P_INIT, ST_OK, RST_P_INIT,
+                    {"sample read fenced behind ", what});
+    expect_response(OP_READ, reset_tag + 8'd2, REG_STATUS, ST_OK, 32'h0000_0303,
+                    {"STATUS fenced behind ", what});
+    expect_response(OP_READ, reset_tag + 8'd3, 16'h2002, ST_NO_UNIT, 32'd0,
+                    {"clk_sdram read fenced behind ", what});
+    if (usb_resets != resets_before + 1)
+      fail($sformatf("%s: %0d clk_usb resets", what, usb_resets - resets_before));
+    if (response_word_times.size() < first_word + 8) return;
+    if (!(sample_reset_fall > command_word_times[command_end]
+          && sample_reset_fall < response_word_times[first_word]))
+      fail({what, ": clk_sample reset not between the write and its response"});
+    if (bits[2] && !(sdram_reset_fall > command_word_times[command_end]
+                     && sdram_reset_fall < response_word_times[first_word]))
+      fail({what, ": clk_sdram reset not between the write and its response"});
+    if (bits[1] && !(capture_right_reset_fall > command_word_times[command_end]
+                     && capture_right_reset_fall < response_word_times[first_word]))
+      fail({what, ": clk_capture_right reset not between the write and its response"});
+    if (!(usb_reset_fall > response_word_times[first_word + 3]))
+      fail({what, ": clk_usb reset before the response had left"});
+
+    // Waits: the reset and the read fence, about 1 us on top of the 1 us answer
+    fenced = response_word_times[first_word + 7] - command_word_times[command_end];
+    $display("latency read fenced behind %s: %0.0f ns", what, fenced / 1000.0);
+    if (fenced > 2000000) fail($sformatf("read fenced behind %s took %0.0f ns", what, fenced / 1000.0));
+  endtask
+
+  task automatic case_several_resets();
+    several_resets(32'h0000_0009, "RESET_CONTROL usb and sample");
+    several_resets(32'h0000_000F, "RESET_CONTROL all four bits");
+  endtask
+
+  // Host protocol, Commands and responses: status order. A 0x1xxx address gets
+  // CLOCK_ABSENT, then RESET, then NO_UNIT, and a 0x2xxx address RESET before NO_UNIT. A
+  // 0x0xxx address, the ext units included, never gets RESET or CLOCK_ABSENT.
+  task automatic case_status_order();
+    logic [7:0] reset_tag;
+    logic [15:0] words [4];
+
+    // clk_sample in reset
+    write_check(next_tag(), REG_P_INIT, 32'h2333_0000, ST_OK, "P_INIT before the status order");
+    wait_quiet();
+    reset_tag = next_tag();
+    send(OP_WRITE, reset_tag, REG_RESET_CONTROL, 32'd1);
+    send(OP_READ, next_tag(), 16'h1007, 32'd0);
+    expect_response(OP_WRITE, reset_tag, REG_RESET_CONTROL, ST_OK, 32'd0, "RESET_CONTROL.sample");
+    expect_response(OP_READ, tag, 16'h1007, ST_RESET, 32'd0, "unmapped sample address in a clk_sample reset");
+    wait_ns(1000);
+    read_check(next_tag(), 16'h1007, ST_NO_UNIT, 32'd0, "unmapped sample address after the reset");
+
+    reset_tag = next_tag();
+    send(OP_WRITE, reset_tag, REG_RESET_CONTROL, 32'd1);
+    send(OP_READ, next_tag(), REG_ID, 32'd0);
+    send(OP_READ, next_tag(), REG_FLASH_CONTROL, 32'd0);
+    send(OP_READ, next_tag(), REG_SNAPSHOT_STATUS, 32'd0);
+    expect_response(OP_WRITE, reset_tag, REG_RESET_CONTROL, ST_OK, 32'd0, "RESET_CONTROL.sample");
+    expect_response(OP_READ, reset_tag + 8'd1, REG_ID, ST_OK, RST_ID, "ID in a clk_sample reset");
+    expect_response(OP_READ, reset_tag + 8'd2, REG_FLASH_CONTROL, ST_OK, 32'd0,
+                    "FLASH_CONTROL in a clk_sample reset");
+    expect_response(OP_READ, reset_tag + 8'd3, REG_SNAPSHOT_STATUS, ST_OK, SNAPSHOT_STAND_IN,
+                    "SNAPSHOT_STATUS in a clk_sample reset");
+    wait_ns(1000);
+
+    // clk_sdram in reset
+    reset_tag = next_tag();
+    send(OP_WRITE, reset_tag, REG_RESET_CONTROL, 32'd4);
+    send(OP_READ, next_tag(), 16'h2002, 32'd0);
+    send(OP_READ, next_tag(), REG_ID, 32'd0);
+    expect_response(OP_WRITE, reset_tag, REG_RESET_CONTROL, ST_OK, 32'd0, "RESET_CONTROL.sdram");
+    expect_response(OP_READ, reset_tag + 8'd1, 16'h2002, ST_RESET, 32'd0,
+                    "unmapped clk_sdram address in a clk_sdram reset");
+    expect_response(OP_READ, reset_tag + 8'd2, REG_ID, ST_OK, RST_ID, "ID in a clk_sdram reset");
+    wait_ns(1000);
+    read_check(next_tag(), 16'h2002, ST_NO_UNIT, 32'd0, "unmapped clk_sdram address after the reset");
+
+    // ADC clock absent
+    @(negedge clk_sample);
+    sample_clock_on = 1'b0;
+    wait_ns(1000);
+    clock_present = 1'b0;
+    capture_valid = 1'b0;
+    read_check(next_tag(), 16'h1007, ST_CLOCK_ABSENT, 32'd0, "unmapped sample read, clock absent");
+    write_check(next_tag(), 16'h1007, 32'd1, ST_CLOCK_ABSENT, "unmapped sample write, clock absent");
+    read_check(next_tag(), REG_ID, ST_OK, RST_ID, "ID, clock absent");
+    read_check(next_tag(), REG_FLASH_CONTROL, ST_OK, 32'd0, "FLASH_CONTROL, clock absent");
+    read_check(next_tag(), REG_SNAPSHOT_STATUS, ST_OK, SNAPSHOT_STAND_IN, "SNAPSHOT_STATUS, clock absent");
+
+    // clk_sample reset written while the clock is absent
+    reset_tag = next_tag();
+    send(OP_WRITE, reset_tag, REG_RESET_CONTROL, 32'd1);
+    send(OP_READ, next_tag(), 16'h1007, 32'd0);
+    send(OP_READ, next_tag(), REG_P_INIT, 32'd0);
+    expect_response(OP_WRITE, reset_tag, REG_RESET_CONTROL, ST_OK, 32'd0,
+                    "RESET_CONTROL.sample, clock absent");
+    expect_response(OP_READ, reset_tag + 8'd1, 16'h1007, ST_CLOCK_ABSENT, 32'd0,
+                    "unmapped sample address, clock absent and clk_sample in reset");
+    expect_response(OP_READ, reset_tag + 8'd2, REG_P_INIT, ST_CLOCK_ABSENT, 32'd0,
+                    "P_INIT, clock absent and clk_sample in reset");
+    wait_ns(2000);
+    send(OP_READ, next_tag(), REG_STATUS, 32'd0);
+    while (from_fpga.size() < 4) @(posedge usb_clk);
+    for (int index = 0; index < 4; index++) words[index] = from_fpga.pop_front();
+    if (words[0] !== {OP_READ, ST_OK, tag} || words[2][4] !== 1'b1)
+      fail($sformatf("STATUS %h %h %h during a reset written with the clock absent",
+                     words[0], words[3], words[2]));
+    read_check(next_tag(), REG_ID, ST_OK, RST_ID, "ID, clock absent and clk_sample in reset");
+
+    sample_clock_on = 1'b1;
+    wait_ns(1000);
+    clock_present = 1'b1;
+    capture_valid = 1'b1;
+    read_check(next_tag(), REG_P_INIT, ST_OK, RST_P_INIT, "P_INIT after the clock returned");
+  endtask
+
+  // Host protocol, Where requests meet: FLAGS.training_failed cleared while a failing run
+  // is in progress is set again when it fails, and a clearing write in the cycle in which
+  // the flag is set again leaves it set
+  task automatic case_training_failed();
+    logic [7:0] clear_tag;
+    int         waited;
+    pulse_training_failed();
+    read_check(next_tag(), REG_FLAGS, ST_OK, 32'd4, "FLAGS after a failed run");
+    training_busy = 1'b1;
+    write_check(next_tag(), REG_FLAGS, 32'd4, ST_OK, "FLAGS.training_failed cleared during a run");
+    read_check(next_tag(), REG_FLAGS, ST_OK, 32'd0, "FLAGS during the run");
+    training_busy = 1'b0;
+    pulse_training_failed();
+    read_check(next_tag(), REG_FLAGS, ST_OK, 32'd4, "FLAGS after that run failed");
+
+    // The flag set again at the strobe of the clearing write
+    clear_tag = next_tag();
+    send(OP_WRITE, clear_tag, REG_FLAGS, 32'd4);
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+    end while (!(ext_strobe && ext_write && ext_address == REG_FLAGS) && waited < 1000);
+    if (waited >= 1000) fail("no strobe seen for the FLAGS write");
+    training_failed_event <= 1'b1;
+    @(negedge clk_reg);
+    training_failed_event <= 1'b0;
+    expect_response(OP_WRITE, clear_tag, REG_FLAGS, ST_OK, 32'd0, "FLAGS clear at the failure");
+    read_check(next_tag(), REG_FLAGS, ST_OK, 32'd4, "flag set in the cycle of its clearing write");
+    write_check(next_tag(), REG_FLAGS, 32'd4, ST_OK, "FLAGS clear");
+  endtask
+
+  task automatic pulse_training_failed();
+    @(posedge clk_reg);
+    training_failed_event <= 1'b1;
+    @(posedge clk_reg);
+    training_failed_event <= 1'b0;
+    wait_ns(100);
+  endtask
+
+  // Interface, Resets, opcode 3 row: FLAGS cleared, over_rate set again while the loop's
+  // flag is still set, every LED and flag low during the reset
+  task automatic case_reg_reset_flags();
+    int         samples, first_word, command_end;
+    logic [7:0] reset_tag;
+    realtime    fenced;
+    over_rate = 1'b1;
+    pulse_clock_loss();
+    wait_ns(200);
+    read_check(next_tag(), REG_FLAGS, ST_OK, 32'd3, "FLAGS before opcode 3");
+    if (!flag_clock_loss || !flag_over_rate || !led[2]) fail("flag pins low before opcode 3");
+    wait_quiet();
+    samples = reg_reset_samples;
+    first_word = response_word_times.size();
+    command_end = command_word_times.size() + 3;
+    reset_tag = next_tag();
+    send(OP_RESET_REG, reset_tag, 16'h0000, 32'd0);
+    send(OP_READ, next_tag(), REG_FLAGS, 32'd0);
+    expect_response(OP_RESET_REG, reset_tag, 16'h0000, ST_OK, 32'd0, "opcode 3 with over_rate held");
+    expect_response(OP_READ, reset_tag + 8'd1, REG_FLAGS, ST_OK, 32'd2,
+                    "FLAGS.over_rate set again after opcode 3");
+    if (reg_reset_samples == samples) fail("pins not seen during the clk_reg reset");
+    if (!flag_over_rate || flag_clock_loss || led[2])
+      fail($sformatf("after opcode 3: flag_over_rate %b flag_clock_loss %b led %b",
+                     flag_over_rate, flag_clock_loss, led));
+    if (response_word_times.size() >= first_word + 8) begin
+      fenced = response_word_times[first_word + 7] - command_word_times[command_end];
+      $display("latency read fenced behind opcode 3: %0.0f ns", fenced / 1000.0);
+      if (fenced > 2000000) fail($sformatf("read fenced behind opcode 3 took %0.0f ns", fenced / 1000.0));
+    end
+    release_over_rate();
+  endtask
+
   // Cases in order, each named in the closing line when it logged an error
   string failed_cases = "";
 
@@ -1213,6 +1485,12 @@ module tb_host;
     `RUN_CASE(case_turnaround)
     `RUN_CASE(case_floating_bus)
     `RUN_CASE(case_reserved_bits)
+    `RUN_CASE(case_write_zero)
+    `RUN_CASE(case_reset_extended)
+    `RUN_CASE(case_several_resets)
+    `RUN_CASE(case_status_order)
+    `RUN_CASE(case_training_failed)
+    `RUN_CASE(case_reg_reset_flags)
 
     wait_ns(1000);
     if (from_fpga.size() != 0) begin
