@@ -1028,8 +1028,14 @@ module tb_host;
     write_check(next_tag(), REG_ADC_SPI, 32'h0000_0D03, ST_OK, "SPI frame before bridge clock loss");
     send(OP_WRITE, next_tag(), REG_ADC_SPI, 32'h0000_0D04);
     wait_ns(1000);
+    stop_bridge_clock(5000);
+    read_check(next_tag(), REG_ADC_SPI, ST_OK, 32'h0000_F2FB, "second SPI frame was still sent");
+  endtask
+
+  // Stop usb_clk long enough for the bridge PLL to lose lock, then expect no word back
+  task automatic stop_bridge_clock(input int stopped_ns);
     usb_clock_on = 1'b0;
-    wait_ns(5000);
+    wait_ns(stopped_ns);
     usb_clock_on = 1'b1;
     wait_ns(3000);
     if (from_fpga.size() != 0) begin
@@ -1037,7 +1043,6 @@ module tb_host;
       errors++;
       from_fpga.delete();
     end
-    read_check(next_tag(), REG_ADC_SPI, ST_OK, 32'h0000_F2FB, "second SPI frame was still sent");
   endtask
 
   // Helpers for the protocol cases
@@ -1065,6 +1070,39 @@ module tb_host;
     if (to_fpga.size() != 0 || from_fpga.size() != 0)
       fail($sformatf("bus not quiet, %0d words to send, %0d unread", to_fpga.size(),
                      from_fpga.size()));
+  endtask
+
+  task automatic wait_words_taken();
+    int waited;
+    waited = 0;
+    while (to_fpga.size() != 0 && waited < 10000) begin
+      @(posedge usb_clk);
+      waited++;
+    end
+    if (to_fpga.size() != 0) fail("command words not taken");
+  endtask
+
+  // Time from the edge that takes the first command word to the edge that takes the last
+  // response word, against a limit
+  task automatic timed_check(input logic [3:0] opcode, input logic [15:0] address,
+                             input logic [31:0] wdata, input logic [3:0] status,
+                             input logic [31:0] rdata, input realtime limit,
+                             input string what);
+    int      first, last;
+    realtime elapsed;
+    wait_quiet();
+    first = command_word_times.size();
+    last = response_word_times.size() + 3;
+    send(opcode, next_tag(), address, wdata);
+    expect_response(opcode, tag, address, status, rdata, what);
+    if (response_word_times.size() <= last) begin
+      fail($sformatf("%s: no timed response", what));
+      return;
+    end
+    elapsed = response_word_times[last] - command_word_times[first];
+    $display("latency %s: %0.0f ns (limit %0.0f ns)", what, elapsed / 1000.0, limit / 1000.0);
+    if (elapsed > limit)
+      fail($sformatf("%s took %0.0f ns, limit %0.0f ns", what, elapsed / 1000.0, limit / 1000.0));
   endtask
 
   // Host protocol, Word transfers: usb_be is not looked at on reads, so every word taken is
@@ -1441,6 +1479,269 @@ module tb_host;
     release_over_rate();
   endtask
 
+  // Host protocol, Addresses: every read or write answered within 1 us of its first
+  // command word. A TABLE read takes four clk_sample cycles longer than another sample
+  // read, and conditioning may take up to six cycles to return the table data.
+  task automatic case_bounds();
+    int p_init_cycles, table_cycles;
+    timed_check(OP_READ, REG_ID, 32'd0, ST_OK, RST_ID, 1000000, "clk_reg read");
+    timed_check(OP_WRITE, REG_FLAGS, 32'd0, ST_OK, 32'd0, 1000000, "clk_reg write");
+    timed_check(OP_READ, REG_SNAPSHOT_STATUS, 32'd0, ST_OK, SNAPSHOT_STAND_IN, 1000000, "ext unit read");
+    timed_check(OP_WRITE, REG_P_INIT, 32'h2020_2020, ST_OK, 32'd0, 1000000, "sample write");
+    timed_check(OP_READ, REG_P_INIT, 32'd0, ST_OK, 32'h2020_2020, 1000000, "sample read");
+    p_init_cycles = sample_latency;
+    timed_check(OP_READ, REG_TABLE + 16'd300, 32'd0, ST_OK, 32'(8'(300 * 7)), 1000000, "TABLE read");
+    table_cycles = sample_latency;
+    $display("sample side: P_INIT read %0d cycles, TABLE read %0d cycles", p_init_cycles, table_cycles);
+    if (table_cycles - p_init_cycles != 4)
+      fail($sformatf("TABLE read %0d clk_sample cycles longer than P_INIT", table_cycles - p_init_cycles));
+    timed_check(OP_WRITE, REG_TABLE + 16'd300, 32'h0000_0077, ST_OK, 32'd0, 1000000, "TABLE write");
+    timed_check(OP_READ, 16'h1007, 32'd0, ST_NO_UNIT, 32'd0, 1000000, "unmapped sample read");
+    timed_check(OP_WRITE, 16'h2002, 32'd1, ST_NO_UNIT, 32'd0, 1000000, "unmapped clk_sdram write");
+    timed_check(OP_READ, 16'hF000, 32'd0, ST_NO_UNIT, 32'd0, 1000000, "read outside every region");
+
+    table_latency = 6;
+    wait_ns(100);
+    read_check(next_tag(), REG_TABLE + 16'd300, ST_OK, 32'h0000_0077, "TABLE read, data after six cycles");
+    read_check(next_tag(), REG_TABLE + 16'd1001, ST_OK, 32'(8'(1001 * 7)), "TABLE read, data after six cycles");
+    table_latency = 2;
+  endtask
+
+  // Host protocol, Clock absence: a command that meets a stop is answered CLOCK_ABSENT at
+  // most about 1.05 us after the last adc_dco edge. clock_present falls here 0.88 us after
+  // the last clk_sample edge, the latest that Interface, ADC inputs gives.
+  task automatic case_clock_stop_bound();
+    int      first_word;
+    realtime stopped, answered;
+    write_check(next_tag(), REG_B_INIT, 32'h0000_1111, ST_OK, "B_INIT before the timed stop");
+    wait_quiet();
+    @(negedge clk_sample);
+    sample_clock_on = 1'b0;
+    stopped = $realtime;
+    first_word = response_word_times.size();
+    send(OP_WRITE, next_tag(), REG_B_INIT, 32'hDEAD_0000);
+    #880000;
+    clock_present = 1'b0;
+    capture_valid = 1'b0;
+    expect_response(OP_WRITE, tag, REG_B_INIT, ST_CLOCK_ABSENT, 32'd0, "write meeting a timed stop");
+    if (response_word_times.size() > first_word) begin
+      answered = response_word_times[first_word] - stopped;
+      $display("CLOCK_ABSENT w0 at the pins %0.0f ns after the last clk_sample edge, %0.0f ns after clock_present fell",
+               answered / 1000.0, answered / 1000.0 - 880.0);
+      if (answered > 1050000)
+        fail($sformatf("CLOCK_ABSENT %0.0f ns after the last clk_sample edge", answered / 1000.0));
+    end
+    sample_clock_on = 1'b1;
+    wait_ns(1000);
+    clock_present = 1'b1;
+    capture_valid = 1'b1;
+    read_check(next_tag(), REG_B_INIT, ST_OK, 32'h0000_1111, "B_INIT after the timed stop");
+  endtask
+
+  // Host protocol, Addresses (wait table) with the capture's SPI master: an ADC_SPI write
+  // while a frame runs waits at most one frame, and one behind a frame held by a training
+  // run waits for the rest of the run and one frame
+  task automatic case_spi_waits();
+    int          frames, first, last;
+    realtime     training_end, elapsed;
+    logic [15:0] reply;
+    wait_quiet();
+    spi_real = 1'b1;
+    frames = spi_frames;
+    timed_check(OP_WRITE, REG_ADC_SPI, 32'h0000_8D11, ST_OK, 32'd0, 1000000, "ADC_SPI write, SPI idle");
+    timed_check(OP_WRITE, REG_ADC_SPI, 32'h0000_0D22, ST_OK, 32'd0, 3620000,
+                "ADC_SPI write while a frame runs");
+    wait_ns(3000);
+    reply = 16'hA500 + 16'(frames + 1);
+    read_check(next_tag(), REG_ADC_SPI, ST_OK, {16'd0, reply}, "ADC_SPI after two frames");
+    if (spi_frames != frames + 2 || spi_frame_words[$] != 16'h0D22)
+      fail($sformatf("%0d frames, last %h", spi_frames - frames, spi_frame_words[$]));
+
+    // A frame held by a training run, and a second write behind it
+    training_busy = 1'b1;
+    timed_check(OP_WRITE, REG_ADC_SPI, 32'h0000_0D33, ST_OK, 32'd0, 1000000,
+                "ADC_SPI write during a training run");
+    read_check(next_tag(), REG_ADC_SPI, ST_OK, {1'b1, 15'd0, reply}, "ADC_SPI busy behind the run");
+    wait_quiet();
+    first = command_word_times.size();
+    last = response_word_times.size() + 3;
+    send(OP_WRITE, next_tag(), REG_ADC_SPI, 32'h0000_0D44);
+    wait_ns(10000);
+    training_busy = 1'b0;
+    training_end = $realtime;
+    expect_response(OP_WRITE, tag, REG_ADC_SPI, ST_OK, 32'd0, "ADC_SPI write behind a held frame");
+    if (response_word_times.size() > last) begin
+      elapsed = response_word_times[last] - command_word_times[first];
+      $display("latency ADC_SPI write behind a held frame: %0.0f ns, run ended after %0.0f ns",
+               elapsed / 1000.0, (training_end - command_word_times[first]) / 1000.0);
+      if (elapsed > 1000000 + (training_end - command_word_times[first]) + 2620000)
+        fail("ADC_SPI write behind a held frame waited longer than the run and one frame");
+    end
+    wait_ns(3000);
+    if (spi_frames != frames + 4 || spi_frame_words[$ - 1] != 16'h0D33 || spi_frame_words[$] != 16'h0D44)
+      fail("frames held behind the training run not sent in order");
+    else if (spi_frame_starts[$ - 1] < training_end)
+      fail("a host frame started during the training run");
+    read_check(next_tag(), REG_ADC_SPI, ST_OK, {16'd0, 16'hA500 + 16'(frames + 3)},
+               "ADC_SPI after the held frames");
+    spi_real = 1'b0;
+  endtask
+
+  // Interface, Resets, opcode 3 row: an ADC SPI frame and a flash transfer in progress are
+  // cut, both chip selects rise at once and the registers read zero. Interface, Resets: the
+  // sclk divider restarts with every frame, so the first frame after the reset has the
+  // timing of ADC control SPI.
+  task automatic case_spi_reset();
+    int         cut, frames, rises;
+    logic [7:0] first_tag;
+    wait_quiet();
+    spi_real = 1'b1;
+    write_check(next_tag(), REG_FLASH_CONTROL, 32'h0000_0007, ST_OK, "flash select, four bytes");
+    cut = spi_cut;
+    rises = flash_rises;
+    first_tag = next_tag();
+    send(OP_WRITE, first_tag, REG_ADC_SPI, 32'h0000_8D55);
+    send(OP_WRITE, next_tag(), REG_FLASH_DATA, 32'h0B00_0000);
+    send(OP_RESET_REG, next_tag(), 16'h0000, 32'd0);
+    send(OP_READ, next_tag(), REG_ADC_SPI, 32'd0);
+    send(OP_READ, next_tag(), REG_FLASH_CONTROL, 32'd0);
+    send(OP_READ, next_tag(), REG_FLASH_DATA, 32'd0);
+    expect_response(OP_WRITE, first_tag, REG_ADC_SPI, ST_OK, 32'd0, "ADC_SPI frame before opcode 3");
+    expect_response(OP_WRITE, first_tag + 8'd1, REG_FLASH_DATA, ST_OK, 32'd0, "flash transfer before opcode 3");
+    expect_response(OP_RESET_REG, first_tag + 8'd2, 16'h0000, ST_OK, 32'd0, "opcode 3 during SPI and flash");
+    expect_response(OP_READ, first_tag + 8'd3, REG_ADC_SPI, ST_OK, 32'd0, "ADC_SPI after opcode 3");
+    expect_response(OP_READ, first_tag + 8'd4, REG_FLASH_CONTROL, ST_OK, 32'd0, "FLASH_CONTROL after opcode 3");
+    expect_response(OP_READ, first_tag + 8'd5, REG_FLASH_DATA, ST_OK, 32'd0, "FLASH_DATA after opcode 3");
+    if (spi_cut != cut + 1) fail("no ADC SPI frame was cut by opcode 3");
+    else if (spi_select_rise != reg_reset_fall) fail("adc_spi_cs_n did not rise with the clk_reg reset");
+    if (flash_rises == rises || flash_rises - rises >= 32) fail("no flash transfer was cut by opcode 3");
+    else if (flash_select_rise != reg_reset_fall) fail("flash_cs_n did not rise with the clk_reg reset");
+
+    frames = spi_frames;
+    write_check(next_tag(), REG_ADC_SPI, 32'h0000_0D66, ST_OK, "first ADC_SPI frame after opcode 3");
+    wait_ns(3000);
+    if (spi_frames != frames + 1 || spi_frame_words[$] != 16'h0D66)
+      fail("first frame after opcode 3 not sent whole");
+    read_check(next_tag(), REG_ADC_SPI, ST_OK, {16'd0, 16'hA500 + 16'(frames)}, "ADC_SPI after the first frame");
+    spi_real = 1'b0;
+  endtask
+
+  // Host protocol, Addresses (wait table): FLASH_CONTROL and FLASH_DATA accesses during a
+  // transfer wait at most its rest, 64 clk_reg cycles
+  task automatic case_flash_waits();
+    write_check(next_tag(), REG_FLASH_CONTROL, 32'h0000_0007, ST_OK, "flash select, four bytes");
+    write_check(next_tag(), REG_FLASH_DATA, 32'h0300_0000, ST_OK, "flash transfer");
+    timed_check(OP_WRITE, REG_FLASH_DATA, 32'h0500_0000, ST_OK, 32'd0, 2280000,
+                "FLASH_DATA write while a transfer runs");
+    timed_check(OP_READ, REG_FLASH_DATA, 32'd0, ST_OK, 32'hFFFF_FFFF, 2280000,
+                "FLASH_DATA read while a transfer runs");
+    write_check(next_tag(), REG_FLASH_DATA, 32'h0600_0000, ST_OK, "flash transfer");
+    timed_check(OP_WRITE, REG_FLASH_CONTROL, 32'd0, ST_OK, 32'd0, 2280000,
+                "FLASH_CONTROL write while a transfer runs");
+    read_check(next_tag(), REG_FLASH_DATA, ST_OK, 32'hFFFF_FFFF, "FLASH_DATA after the transfer");
+  endtask
+
+  // Host protocol, Where requests meet: a readout while an ADC_SPI frame and a flash
+  // transfer run. Both end normally during the readout, and ADC_SPI and FLASH commands sent
+  // during the readout wait in the bridge chip until its trailer has left.
+  task automatic case_readout_meets_transfers();
+    int          frames, first_word, command_start, trailer_word;
+    logic [7:0]  readout_tag, spi_tag;
+    logic [15:0] words [4];
+    logic [15:0] data;
+    realtime     header, trailer, elapsed;
+    wait_quiet();
+    spi_real = 1'b1;
+    frames = spi_frames;
+    write_check(next_tag(), REG_FLASH_CONTROL, 32'h0000_0007, ST_OK, "flash select, four bytes");
+    first_word = response_word_times.size();
+    send(OP_WRITE, next_tag(), REG_ADC_SPI, 32'h0000_0D77);
+    send(OP_WRITE, next_tag(), REG_FLASH_DATA, 32'h0900_0000);
+    readout_tag = next_tag();
+    send_words({OP_READOUT, 4'b0000, readout_tag}, 16'd1, 16'h0100, 16'h0000);
+    expect_response(OP_WRITE, readout_tag - 8'd2, REG_ADC_SPI, ST_OK, 32'd0, "ADC_SPI frame before a readout");
+    expect_response(OP_WRITE, readout_tag - 8'd1, REG_FLASH_DATA, ST_OK, 32'd0, "flash transfer before a readout");
+
+    // Header, then the two reads while the data words flow
+    expect_response(OP_READOUT, readout_tag, 16'd1, ST_OK, 32'd0, "readout header");
+    header = response_word_times[first_word + 8];
+    command_start = command_word_times.size();
+    spi_tag = next_tag();
+    send(OP_READ, spi_tag, REG_ADC_SPI, 32'd0);
+    send(OP_READ, next_tag(), REG_FLASH_DATA, 32'd0);
+    for (int index = 0; index < 1024; index++) begin
+      while (from_fpga.size() == 0) @(posedge usb_clk);
+      data = from_fpga.pop_front();
+      if (index < 4 && data !== (index % 2 == 0 ? 16'h0100 + 16'(index / 2) : 16'h5D00))
+        fail($sformatf("readout data word %0d %h", index, data));
+    end
+    trailer_word = response_word_times.size() + 3;
+    expect_response(OP_READOUT, readout_tag, 16'd1, ST_OK, 32'd512, "readout trailer");
+    trailer = response_word_times[trailer_word];
+
+    expect_response(OP_READ, spi_tag, REG_ADC_SPI, ST_OK, {16'd0, 16'hA500 + 16'(frames)},
+                    "ADC_SPI read sent during the readout");
+    expect_response(OP_READ, spi_tag + 8'd1, REG_FLASH_DATA, ST_OK, 32'hFFFF_FFFF,
+                    "FLASH_DATA read sent during the readout");
+    if (spi_frames != frames + 1 || spi_frame_words[$] != 16'h0D77) fail("ADC SPI frame not sent whole");
+    else if (!(spi_frame_ends[$] > header && spi_frame_ends[$] < trailer))
+      fail("the ADC SPI frame did not end during the readout");
+    if (!(flash_last_edge > header && flash_last_edge < trailer))
+      fail("the flash transfer did not end during the readout");
+    if (command_word_times.size() < command_start + 8) fail("reads behind the readout not taken");
+    else begin
+      if (command_word_times[command_start] <= trailer)
+        fail("a command sent during the readout was taken before its trailer");
+      elapsed = response_word_times[trailer_word + 4] - command_word_times[command_start];
+      $display("latency ADC_SPI read behind a readout: %0.0f ns from its first word", elapsed / 1000.0);
+      if (elapsed > 1000000) fail("ADC_SPI read behind a readout not answered within 1 us");
+    end
+    write_check(next_tag(), REG_FLASH_CONTROL, 32'd0, ST_OK, "flash deselect");
+    spi_real = 1'b0;
+  endtask
+
+  // Host protocol, Resets (bridge PLL row): the commands in the command FIFO and a partial
+  // command are dropped without being executed, the executing command completes and its
+  // response is dropped
+  task automatic case_pll_loss_queue();
+    write_check(next_tag(), REG_P_INIT, 32'h2525_0000, ST_OK, "P_INIT before the PLL loss");
+    write_check(next_tag(), REG_B_INIT, 32'h0000_0525, ST_OK, "B_INIT before the PLL loss");
+    write_check(next_tag(), REG_LEVEL_SHIFT, 32'd3, ST_OK, "LEVEL_SHIFT before the PLL loss");
+    write_check(next_tag(), REG_ADC_SPI, 32'h0000_0D05, ST_OK, "SPI frame before the PLL loss");
+    send(OP_WRITE, next_tag(), REG_ADC_SPI, 32'h0000_0D06);
+    send(OP_WRITE, next_tag(), REG_P_INIT, 32'h2626_0000);
+    send(OP_WRITE, next_tag(), REG_B_INIT, 32'h0000_0626);
+    send(OP_READ, next_tag(), REG_ID, 32'd0);
+    to_fpga.push_back({OP_WRITE, 4'b0000, next_tag()});
+    to_fpga.push_back(REG_LEVEL_SHIFT);
+    wait_words_taken();
+    wait_ns(100);
+    stop_bridge_clock(8000);
+    read_check(next_tag(), REG_P_INIT, ST_OK, 32'h2525_0000, "queued P_INIT write dropped");
+    read_check(next_tag(), REG_B_INIT, ST_OK, 32'h0000_0525, "queued B_INIT write dropped");
+    read_check(next_tag(), REG_LEVEL_SHIFT, ST_OK, 32'd3, "partial LEVEL_SHIFT write dropped");
+    read_check(next_tag(), REG_ADC_SPI, ST_OK, 32'h0000_F2F9, "executing ADC_SPI write completed");
+  endtask
+
+  // Host protocol, Readout and Word transfers: a bridge PLL loss in mid-readout releases the
+  // pins at once and ends the response without a trailer
+  task automatic case_pll_loss_readout();
+    int samples, words;
+    wait_quiet();
+    samples = usb_reset_samples;
+    send_words({OP_READOUT, 4'b0000, next_tag()}, 16'd3, 16'h0000, 16'h0000);
+    while (from_fpga.size() < 200) @(posedge usb_clk);
+    usb_clock_on = 1'b0;
+    wait_ns(5000);
+    usb_clock_on = 1'b1;
+    wait_ns(3000);
+    words = from_fpga.size();
+    if (words >= 2048 + 8) fail("readout not cut by the bridge PLL loss");
+    if (usb_reset_samples == samples) fail("bridge pins not seen in the clk_usb reset");
+    from_fpga.delete();
+    read_check(next_tag(), REG_ID, ST_OK, RST_ID, "first command after a cut readout");
+  endtask
+
   // Cases in order, each named in the closing line when it logged an error
   string failed_cases = "";
 
@@ -1491,6 +1792,14 @@ module tb_host;
     `RUN_CASE(case_status_order)
     `RUN_CASE(case_training_failed)
     `RUN_CASE(case_reg_reset_flags)
+    `RUN_CASE(case_bounds)
+    `RUN_CASE(case_clock_stop_bound)
+    `RUN_CASE(case_spi_waits)
+    `RUN_CASE(case_spi_reset)
+    `RUN_CASE(case_flash_waits)
+    `RUN_CASE(case_readout_meets_transfers)
+    `RUN_CASE(case_pll_loss_queue)
+    `RUN_CASE(case_pll_loss_readout)
 
     wait_ns(1000);
     if (from_fpga.size() != 0) begin
