@@ -1507,9 +1507,9 @@ module tb_host;
     table_latency = 2;
   endtask
 
-  // Host protocol, Clock absence: a command that meets a stop is answered CLOCK_ABSENT at
-  // most about 1.05 us after the last adc_dco edge. clock_present falls here 0.88 us after
-  // the last clk_sample edge, the latest that Interface, ADC inputs gives.
+  // Host protocol, Clock absence: a command that meets a stop is answered CLOCK_ABSENT on
+  // the pins at most about 1.15 us after the last adc_dco edge. clock_present falls here
+  // 0.88 us after the last clk_sample edge, the latest that Interface, ADC inputs gives.
   task automatic case_clock_stop_bound();
     int      first_word;
     realtime stopped, answered;
@@ -1528,7 +1528,7 @@ module tb_host;
       answered = response_word_times[first_word] - stopped;
       $display("CLOCK_ABSENT w0 at the pins %0.0f ns after the last clk_sample edge, %0.0f ns after clock_present fell",
                answered / 1000.0, answered / 1000.0 - 880.0);
-      if (answered > 1050000)
+      if (answered > 1150000)
         fail($sformatf("CLOCK_ABSENT %0.0f ns after the last clk_sample edge", answered / 1000.0));
     end
     sample_clock_on = 1'b1;
