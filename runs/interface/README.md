@@ -24,6 +24,11 @@ RTL in these places, and the documents were corrected:
 | the packer arms only while `writer_halt` is low | it arms at any time and starts only after the halt has fallen |
 | with auto_retrain clear, capture stays invalid until train_start | setting auto_retrain again also starts the pending run |
 
+The unit tests written later from the answered documents found one more. Host protocol, Clock
+absence gave about 1.05 us from the last `adc_dco` edge to the CLOCK_ABSENT answer and left out
+the response's way into clk_usb and onto the bus. The host unit testbench saw the answer on the
+pins 1,114 ns after the last clk_sample edge, so the document now gives about 1.15 us.
+
 ## Outcomes without a test
 
 Of the 204 answers, 56 give an outcome that no committed test checks at all and 49 more are

@@ -44,10 +44,10 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 35 | IF Ports, SDRAM pins | SDRAM model timing checks in every case; board delays not modelled |
 | 36 | IF Ports, SDRAM pins (levels in reset, undefined before the PLL, NOP with masks low) | not covered |
 | 37 | IF Ports, Bridge, flash and indicator pins | not covered |
-| 38 | HP Word transfers | not covered |
-| 39 | HP Commands and responses, paragraph after the status table | not covered |
+| 38 | HP Word transfers | tb_host case_byte_enables |
+| 39 | HP Commands and responses, paragraph after the status table | tb_host case_partial_command |
 | 40 | HP Word transfers | back pressure exercised by the host model's stalls in every case; the entry count is not asserted |
-| 41 | HP Word transfers | not covered (reset_each_domain checks answers, not pins) |
+| 41 | HP Word transfers | tb_host bridge pin monitor in case_usb_reset, case_several_resets and case_usb_clock_loss |
 | 42 | IF Ports, Bridge, flash and indicator pins | tb_flash_port edge checks (clock from u_usrmclk.mclk) |
 | 43 | IF Ports, Bridge, flash and indicator pins | tb_flash_port requests_during_transfer |
 | 44 | IF Ports, Bridge, flash and indicator pins | tb_flash_port requests_during_transfer |
@@ -60,10 +60,10 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 51 | HP Addresses | tb_host case_address_sweep; UNMAPPED list of the register sweep in every case |
 | 52 | IF Registers, Writable registers; HP Addresses | tb_host case_write_readback (LEVEL_SHIFT 0x1F, gains, CLASS_WEIGHT) |
 | 53 | IF Registers, Writable registers | tb_host (LEVEL_INIT 0x8001, LANE_OFFSET 0xF0); the 0x00008000 example not covered |
-| 54 | HP Addresses | reads of write-only registers in the register sweep; a write of zero not covered |
+| 54 | HP Addresses | reads of write-only registers in the register sweep; a write of zero to RESET_CONTROL: tb_host case_write_zero; to SNAPSHOT_CONTROL, RECORD_CONTROL and HIST_CONTROL: not covered |
 | 55 | RM PROFILE_STATUS.ready | release in tb_ssc_profile; a write of 0 not covered |
 | 56 | HP Where requests meet (FLAGS.clock_loss row) | over-rate re-set: tb_host case_flags; clock_loss cleared while absent: not covered |
-| 57 | RM RESET_CONTROL | not covered |
+| 57 | RM RESET_CONTROL | tb_host case_reset_extended |
 | 58 | RM STATUS.pll_locked, usb_pll_locked | tb_host case_registers (STATUS 0x0303) |
 | 59 | IF Loop and NCO, second paragraph; RM NCO_P, NCO_B, NCO_R, LEVEL | run start from P_INIT and B_INIT: broadcast check of every case; reads while run is clear: not covered |
 | 60 | IF Loop and NCO, first paragraph; IF Formats; RM NCO_B | NCO_B bits 33:2 in tb_host case_sample_registers (stand-in value); not read against the model at the top |
@@ -146,33 +146,33 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 137 | IF, Conditioning and sums (invalid cycles add zero; clock stop row) | test_sums (20% invalid cycles); clock stop: not covered |
 | 138 | IF, Conditioning and sums table (order free) | test_restart_clears_done (restart after done); the race: not covered |
 | 139 | IF, Resets (board reset table) | case power_up_train for the release; levels during reset: not covered (the four-state run checks from the release on) |
-| 140 | IF, Resets (opcode 3 row); IF, Resets (sclk divider) | not covered |
+| 140 | IF, Resets (opcode 3 row); IF, Resets (sclk divider) | tb_host case_spi_reset |
 | 141 | IF, Resets (opcode 3 row) | case reset_each_domain (flash read after a reset in mid-transfer) |
 | 142 | IF, Resets (opcode 3 row) | case reset_each_domain (clk_reg reset); effect on a record: not covered |
-| 143 | IF, Resets (opcode 3 row) | tb_host case_reg_reset (FLAGS cleared); over_rate set again: not covered |
+| 143 | IF, Resets (opcode 3 row) | tb_host case_reg_reset_flags |
 | 144 | IF, Snapshot (existing rows); IF, Resets (opcode 3 row) | snapshot unit testbench |
 | 145 | IF, Resets (RESET_CONTROL.sample row); IF, Record and readout | case reset_each_domain, tb_record, hist and profile unit testbenches |
 | 146 | IF, Resets (sample row: lasts until the clock returns) | not covered; seen once in the scratch run exp1, not a committed test |
 | 147 | IF, Resets (capture_right row) | capture unit testbench, case reset_phase_sweep |
 | 148 | IF, Resets (sdram row); IF, Record and readout | tb_record "clk_sdram reset", case reset_record_readout |
 | 149 | IF, Resets (usb row); HP, Where requests meet | tb_host case_usb_reset, case reset_each_domain |
-| 150 | HP, Resets (bridge PLL row); HP introduction | tb_host case_usb_clock_loss (executing command done, response dropped); dropped queued commands: not covered |
+| 150 | HP, Resets (bridge PLL row); HP introduction | tb_host case_usb_clock_loss (executing command done, response dropped), case_pll_loss_queue (queued and partial commands dropped), case_pll_loss_readout |
 | 151 | HP, Resets (0.5 us rule) | case reset_each_domain reports the first answer; the bound: not covered; seen once in the scratch run exp1 (CLOCK_ABSENT right behind opcode 3), not a committed test |
-| 152 | HP, Commands and responses (status order) | not covered |
-| 153 | HP, Resets (several bits) | tb_host case_usb_reset (two bits); with the usb bit: not covered |
-| 154 | IF, Resets (sclk divider restarts per frame) | not covered |
+| 152 | HP, Commands and responses (status order) | tb_host case_status_order |
+| 153 | HP, Resets (several bits) | tb_host case_usb_reset (two bits), case_several_resets (with the usb bit) |
+| 154 | IF, Resets (sclk divider restarts per frame) | tb_host case_spi_reset (first frame after the reset timed against the ADC control SPI figures) |
 | 155 | IF, ADC clock stop (loop row) | case clock_stop (model match after the return); hold clear time: not covered |
 | 156 | IF, ADC clock stop table | tb_record clock loss, snapshot and hist unit testbenches; profile and sums: not covered |
-| 157 | HP, Clock absence (1.05 us) | tb_host case_clock_stop; the bound: not covered |
+| 157 | HP, Clock absence (1.15 us) | tb_host case_clock_stop_bound (1,114 ns at the pins) |
 | 158 | HP, Clock absence (slow or resuming dco) | host Rumur model; at the pins: not covered |
 | 159 | IF, Register ports of the units | test_sample_unit_port (unit timeout); no built unit near it: by reading the RTL |
 | 160 | IF, ADC inputs (existing text) | capture unit testbench, case clock_stop |
-| 161 | HP, Commands and responses (status order) | not covered; seen once in the scratch run exp2, not a committed test |
+| 161 | HP, Commands and responses (status order) | tb_host case_status_order |
 | 162 | HP, Commands and responses | tb_host case_registers (opcodes 0 and 9) |
-| 163 | HP, Commands and responses | not covered |
+| 163 | HP, Commands and responses | tb_host case_reserved_bits |
 | 164 | HP, Commands and responses | tb_host case_reg_reset (address 0 only); seen once in the scratch run exp2, not a committed test |
 | 165 | HP, Readout (no command refused) | not covered; seen once in the scratch run exp2, not a committed test |
-| 166 | HP, Addresses (1 us and the wait table) | tb_host prints latencies; the bounds: not covered |
+| 166 | HP, Addresses (1 us and the wait table) | tb_host case_bounds, case_spi_waits, case_flash_waits |
 | 167 | HP, Addresses | not covered; seen once in the scratch run exp2, not a committed test |
 | 168 | IF, Where requests meet (NCO row) | not covered (follows from one command at a time) |
 | 169 | IF, Where requests meet (record packer) | not covered |
@@ -180,9 +180,9 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 171 | IF, Where requests meet; IF, SSC profile | not covered |
 | 172 | IF, Resets (sdram row) | tb_record and case reset_record_readout (SDRAM model timing checks) |
 | 173 | IF, Where requests meet (train_start or clock return) | not covered |
-| 174 | HP, Where requests meet | not covered |
+| 174 | HP, Where requests meet | tb_host case_training_failed |
 | 175 | HP, Where requests meet | not covered |
-| 176 | HP, Where requests meet | not covered |
+| 176 | HP, Where requests meet | tb_host case_readout_meets_transfers |
 | 177 | IF, Where requests meet (OVER_RATE_BSN) | not covered |
 | 178 | IF, Where requests meet (SNAPSHOT_DATA) | not covered |
 | 179 | HP, Commands and responses | tb_host, every case's closing BAD_OPCODE and NO_UNIT reads |
@@ -195,11 +195,11 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 186 | IF, Record and readout (register table); RM record registers | not covered during a record |
 | 187 | IF, Histograms (existing); RM HIST_STATUS.done | hist unit testbench |
 | 188 | IF, Snapshot (existing) | snapshot unit testbench |
-| 189 | HP, Word transfers | not covered |
+| 189 | HP, Word transfers | tb_host case_floating_bus |
 | 190 | IF, Resets (every output defined) | runs/fourstate (no X or Z on any output pin or listed control signal from the first edge after each reset ends, power-up only) |
 | 191 | IF, ADC clock stop; HP, Clock absence | case clock_stop (accesses after the return) |
 | 192 | IF, ADC clock stop (last paragraph) | case clock_stop (FLAGS, LOSS_COUNT, pin) |
-| 193 | HP, Resets (several bits) | not covered; seen once in the scratch run exp1, not a committed test |
+| 193 | HP, Resets (several bits) | tb_host case_several_resets |
 | 194 | IF, Record and readout (FIFO reset with either domain) | tb_record "clk_sample reset" |
 | 195 | IF, Resets (board reset table) | not covered |
 | 196 | RM FLAGS.training_failed; HP, Where requests meet | not covered for automatic runs |
@@ -209,5 +209,5 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 200 | HP, Commands and responses (every unit built) | not covered |
 | 201 | RM STATUS; IF, Resets (0x00000330 with the clock absent) | tb_host (0x00000303); 0x00000330: not covered; seen once in the scratch run exp1 (0x00000330), not a committed test |
 | 202 | HP, Readout (existing); test plan rec.2 | case record_readout |
-| 203 | HP, Word transfers | not covered |
-| 204 | HP, Addresses (four cycles longer) | tb_host TABLE reads; the bound: not covered |
+| 203 | HP, Word transfers | tb_host case_turnaround |
+| 204 | HP, Addresses (four cycles longer) | tb_host case_bounds (TABLE read with six cycles of table latency) |
