@@ -13,7 +13,8 @@ SLOTS = formats.SLOTS
 REG = {name: formats.REGISTERS[name]["addr"] for name in formats.REGISTERS
        if name.startswith("HIST_")}
 RESET_VALUES = {name: formats.REGISTERS[name]["reset"][0] for name in REG}
-FIRST, LAST = min(REG.values()), max(REG.values())
+# residual_hist claims the histogram and the jitter bin registers
+FIRST, LAST = min(REG.values()), formats.REGISTERS["PDJ_COUNT"]["addr"]
 BUSY, DONE = 1, 2
 ARM, CLEAR = 1, 2
 COUNT_LATENCY = 5
@@ -511,3 +512,319 @@ def test_reset_in_mid_gate(binary):
         f"busy after the reset until row {idle[:1]}, reset ended at {release}"
     assert answers[after] == 0, "the gate survived the reset"
     check_readout(answers, pairs, np.zeros((12, 4, 512), dtype=np.int64))
+
+
+# Block source, loop and gate states around the gate
+
+PDJ_SETS = formats.REGISTERS["PDJ_SETS"]["addr"]
+BSN_NAMES = ("HIST_FIRST_BSN_LOW", "HIST_FIRST_BSN_HIGH", "HIST_LAST_BSN_LOW",
+             "HIST_LAST_BSN_HIGH")
+
+
+def gate_stimulus(seed, source, sync_period=2, bsn=0x00000007_FFFFFFFE):
+    stim = Stimulus(seed, bsn=bsn, sync_period=sync_period)
+    settle_after_reset(stim)
+    stim.blocks = True
+    stim.source = source
+    return stim
+
+
+def restart_blocks(stim, bsn):
+    """BSN_CONTROL.enable written again: the next set starts block ``bsn`` with a sync."""
+    stim.blocks = True
+    stim.phase = 0
+    stim.block_number = 0
+    stim.next_bsn = bsn
+
+
+def block_phase(stim, row):
+    return row - max(r for r in range(row + 1) if stim.start[r])
+
+
+def gate_stop_row(stim, arm, blocks):
+    """Stop of the gate armed by request ``arm``, with regular blocks from its sync."""
+    return stim.next_sync_row(stim.requests[arm][0] + 1) + max(blocks, 1) * BLOCK
+
+
+def check_busy_falls(stim, answers, polls, stop, label):
+    """With done already set by an earlier gate, busy falling marks the end of a gate."""
+    idle = [stim.requests[i][0] for i in polls if not answers[i] & BUSY]
+    assert idle and TAIL - 1 <= idle[0] - stop <= TAIL + 4, \
+        f"{label}: busy fell at row {idle[:1]}, the gate's blocks ended at row {stop}"
+    assert all(not answers[i] & BUSY for i in polls if stim.requests[i][0] >= idle[0])
+
+
+def class_edge_sets(rng, start):
+    """Crossings in the end bins of classes 2 and 3, in classes 12 to 15 and in any class."""
+    cross = [1 if rng.random() < 0.7 else 0 for _ in range(SLOTS)]
+    klass = [2, 3, rng.randint(12, 15), rng.randint(0, 15)]
+    resid = [rng.choice([8160, 32767]), rng.choice([-8192, -32768]),
+             rng.randint(-32768, 32767), rng.randint(-32768, 32767)]
+    return (0 if rng.random() < 0.05 else 1), 1, cross, klass, resid
+
+
+def invalid_clock_like(rng, start):
+    return 1, 0, [1] * SLOTS, [2, 9, 2, 9], [100, -3000, 110, -2990]
+
+
+def test_address_step_across_classes(binary):
+    """Bin 511 of a class is followed by bin 0 of the next, and classes 12 to 15 read zero
+    with OK (Interface of lawu-cdr, Histograms)."""
+    stim = gate_stimulus(6, class_edge_sets)
+    stim.write("HIST_BLOCKS", 3)
+    arm, _ = stim.arm()
+    stim.idle_until(gate_stop_row(stim, arm, 3) + 20)
+    status = stim.read("HIST_STATUS")
+    stim.write("HIST_ADDR", (2 << 9) | 510)
+    step_pairs = stim.counts(3)
+    stepped = stim.read("HIST_ADDR")
+    stim.write("HIST_ADDR", 12 << 9)
+    high_pairs = stim.counts(4 * hist.BINS + 1)
+    wrapped = stim.read("HIST_ADDR")
+    answers = run(binary, "address_step", stim)
+
+    gate = gate_of(stim, arm, 3)
+    offered = sum(1 for row in range(gate[0], gate[1]) if stim.valid[row]
+                  for slot in range(SLOTS)
+                  if stim.cross[row][slot] and stim.klass[row][slot] >= hist.CLASSES)
+    assert offered > 100, "the gate offers too few crossings of classes 12 to 15"
+    counts = model_counts(stim, [gate])
+    totals = hist.readout(counts)
+    assert totals[2, 511] > 0 and totals[3, 0] > 0
+    assert answers[status] == DONE
+    check_readout(answers, step_pairs, counts, (2 << 9) | 510)
+    assert answers[stepped] == (3 << 9) | 1
+    values = answers.counts(high_pairs)
+    assert values[:-1] == [0] * (4 * hist.BINS), "a count of classes 12 to 15 is not zero"
+    assert values[-1] == int(totals[0, 0]), "0x1FFF steps to class 0 bin 0"
+    assert answers[wrapped] == 1
+
+
+def test_blocks_written_zero(binary):
+    """HIST_BLOCKS written 0 is stored, reads 0 and counts as 1, and a write in a gate leaves
+    that gate its length (Interface of lawu-cdr, Writable registers and Histograms)."""
+    stim = gate_stimulus(7, clock_like)
+    zero = stim.write("HIST_BLOCKS", 0)
+    zero_back = stim.read("HIST_BLOCKS")
+    one_arm, _ = stim.arm()
+    stim.idle_until(gate_stop_row(stim, one_arm, 1) - 24)
+    one_polls = stim.poll_status(48)
+    one_bsn = [stim.read(name) for name in BSN_NAMES]
+    stim.write("HIST_BLOCKS", 0xFFFFFFFF)
+    full_back = stim.read("HIST_BLOCKS")
+
+    stim.write("HIST_BLOCKS", 3)
+    three_arm, sync_row = stim.arm()
+    stim.idle_until(sync_row + BLOCK + 20)
+    stim.write("HIST_BLOCKS", 0)
+    in_gate_back = stim.read("HIST_BLOCKS")
+    stim.idle_until(sync_row + 3 * BLOCK - 24)
+    three_polls = stim.poll_status(48)
+    three_bsn = [stim.read(name) for name in BSN_NAMES]
+
+    next_arm, _ = stim.arm()
+    stim.idle_until(gate_stop_row(stim, next_arm, 1) + 40)
+    next_bsn = [stim.read(name) for name in BSN_NAMES]
+    stim.write("HIST_ADDR", 2 << 9)
+    pairs = stim.counts(hist.BINS)
+    answers = run(binary, "blocks_zero", stim)
+
+    assert answers[zero] == 0
+    assert answers[zero_back] == 0, "HIST_BLOCKS written 0 does not read 0"
+    assert answers[full_back] == 0xFFFFFFFF
+    assert answers[in_gate_back] == 0
+    one = gate_of(stim, one_arm, 0)
+    three = gate_of(stim, three_arm, 3)
+    after = gate_of(stim, next_arm, 0)
+    assert one[1] - one[0] == BLOCK and after[1] - after[0] == BLOCK
+    assert three[1] - three[0] == 3 * BLOCK
+    check_gate_end(stim, answers, one_polls, one[1])
+    check_gate_bsn(stim, answers, *one_bsn, one)
+    assert answers.wide(one_bsn[0], one_bsn[1]) == answers.wide(one_bsn[2], one_bsn[3])
+    check_busy_falls(stim, answers, three_polls, three[1], "0 written in a gate of 3")
+    check_gate_bsn(stim, answers, *three_bsn, three)
+    check_gate_bsn(stim, answers, *next_bsn, after)
+    check_readout(answers, pairs, model_counts(stim, [one, three, after]), 2 << 9)
+
+
+def test_gate_without_sets_and_with_invalid_sets(binary):
+    """A gate with the loop stopped runs its length, counts nothing and leaves PDJ_SETS, and
+    the invalid sets after an ADC clock stop count towards the blocks and add nothing
+    (Interface of lawu-cdr, Histograms and Pattern-dependent jitter bins)."""
+    stim = gate_stimulus(8, clock_like)
+    stim.write("HIST_BLOCKS", 1)
+    first_arm, _ = stim.arm()
+    stim.idle_until(gate_stop_row(stim, first_arm, 1) + 20)
+    sets_before = stim.read(PDJ_SETS)
+
+    # Loop stopped
+    stim.source = no_sets
+    stim.write("HIST_BLOCKS", 2)
+    stopped_arm, _ = stim.arm()
+    stim.idle_until(gate_stop_row(stim, stopped_arm, 2) - 24)
+    stopped_polls = stim.poll_status(48)
+    stopped_bsn = [stim.read(name) for name in BSN_NAMES]
+    sets_after = stim.read(PDJ_SETS)
+    stim.write("HIST_ADDR", 2 << 9)
+    stopped_pairs = stim.counts(hist.BINS)
+
+    # Invalid sets over the second and third of four blocks
+    stim.source = clock_like
+    stim.write("HIST_BLOCKS", 4)
+    invalid_arm, sync_row = stim.arm()
+    stim.idle_until(sync_row + BLOCK - 5)
+    stim.source = invalid_clock_like
+    stim.idle_until(sync_row + 3 * BLOCK + 3)
+    stim.source = clock_like
+    stim.idle_until(sync_row + 4 * BLOCK - 24)
+    invalid_polls = stim.poll_status(48)
+    invalid_sets = stim.read(PDJ_SETS)
+    stim.write("HIST_ADDR", 0)
+    pairs = stim.counts(BINS)
+    answers = run(binary, "gate_without_sets", stim)
+
+    first = gate_of(stim, first_arm, 1)
+    stopped = gate_of(stim, stopped_arm, 2)
+    invalid = gate_of(stim, invalid_arm, 4)
+    assert not any(stim.valid[stopped[0]:stopped[1]])
+    check_busy_falls(stim, answers, stopped_polls, stopped[1], "gate without sets")
+    check_gate_bsn(stim, answers, *stopped_bsn, stopped)
+    assert answers[sets_before] == BLOCK
+    assert answers[sets_after] == BLOCK, "PDJ_SETS moved in a gate without sets"
+    counts = model_counts(stim, [first])
+    check_readout(answers, stopped_pairs, counts, 2 << 9)
+
+    check_busy_falls(stim, answers, invalid_polls, invalid[1], "gate with invalid sets")
+    assert invalid[1] - invalid[0] == 4 * BLOCK
+    assert sum(1 for row in range(*invalid[:2]) if not stim.valid[row]) == 2 * BLOCK + 8
+    assert answers[invalid_sets] == BLOCK + 4 * BLOCK, "PDJ_SETS skipped the invalid sets"
+    counts = model_counts(stim, [invalid], counts)
+    assert hist.readout(counts).sum() == 256 * 3 - 4 * 8
+    check_readout(answers, pairs, counts)
+
+
+def test_gate_with_the_source_disabled(binary):
+    """With BSN_CONTROL.enable clear an armed unit waits for a sync and a gate for its
+    remaining block starts, as long as it takes, and only a clk_sample reset cancels an
+    armed unit (Interface of lawu-cdr, Histograms and Block numbers)."""
+    stim = gate_stimulus(9, clock_like)
+    stim.blocks = False
+    stim.write("HIST_BLOCKS", 2)
+    waiting_arm = stim.write("HIST_CONTROL", ARM)
+    stim.idle(300 * BLOCK)
+    waiting = stim.read("HIST_STATUS")
+    restart_blocks(stim, 0x0000_0001_0000_0100)
+    restart_sync = len(stim.rows)
+    stim.idle_until(restart_sync + 2 * BLOCK - 24)
+    waited_polls = stim.poll_status(48)
+    waited_bsn = [stim.read(name) for name in BSN_NAMES]
+
+    # Source disabled in the second block of a gate of 3
+    stim.write("HIST_BLOCKS", 3)
+    stopped_arm, sync_row = stim.arm()
+    stim.idle_until(sync_row + BLOCK + 30)
+    stim.blocks = False
+    stim.idle(200 * BLOCK)
+    held = stim.read("HIST_STATUS")
+    held_bsn = [stim.read(name) for name in BSN_NAMES]
+    restart_blocks(stim, 0x0000_0002_0000_0000)
+    restart_row = len(stim.rows)
+    stim.idle_until(restart_row + BLOCK - 24)
+    held_polls = stim.poll_status(48)
+    held_end_bsn = [stim.read(name) for name in BSN_NAMES]
+    stim.write("HIST_ADDR", 0)
+    pairs = stim.counts(BINS)
+
+    # Armed with the source disabled, then a clk_sample reset
+    stim.blocks = False
+    stim.write("HIST_CONTROL", ARM)
+    stim.idle(20 * BLOCK)
+    armed = stim.read("HIST_STATUS")
+    stim.reset = 1
+    stim.idle(3)
+    stim.reset = 0
+    stim.idle(CLEAR_CYCLES + 10)
+    restart_blocks(stim, 0x40)
+    stim.idle(6 * BLOCK)
+    cancelled = stim.read("HIST_STATUS")
+    stim.write("HIST_ADDR", (2 << 9) | 259)
+    cancelled_pair = stim.counts(1)
+    answers = run(binary, "source_disabled", stim)
+
+    assert answers[waiting] == BUSY, "an armed unit gave up without a sync"
+    waited = gate_of(stim, waiting_arm, 2)
+    assert waited[0] == restart_sync, "the armed unit did not take the restart's sync"
+    check_busy_falls(stim, answers, waited_polls, waited[1], "gate after a long wait")
+    check_gate_bsn(stim, answers, *waited_bsn, waited)
+    assert answers.wide(waited_bsn[0], waited_bsn[1]) == 0x0000_0001_0000_0100
+
+    stopped = gate_of(stim, stopped_arm, 3)
+    assert answers[held] == BUSY | DONE, "the gate ended without its block starts"
+    assert answers.wide(held_bsn[2], held_bsn[3]) == stim.set_bsn[stopped[0]] + 1
+    assert stopped[1] == restart_row + BLOCK, "the restart's block start is the third block"
+    check_busy_falls(stim, answers, held_polls, stopped[1], "gate across a disabled source")
+    check_gate_bsn(stim, answers, *held_end_bsn, stopped)
+    assert answers.wide(held_end_bsn[2], held_end_bsn[3]) == 0x0000_0002_0000_0000
+    counts = model_counts(stim, [waited, stopped])
+    # The sets that arrive while the gate waits are inside it
+    assert hist.readout(counts).sum() == 256 * 2 + 4 * (stopped[1] - stopped[0])
+    check_readout(answers, pairs, counts)
+
+    assert answers[armed] == BUSY | DONE
+    assert answers[cancelled] == 0, "an armed unit survived a clk_sample reset"
+    assert answers.counts(cancelled_pair) == [0]
+
+
+def test_gate_bsn_read_during_gates(binary):
+    """Before its sync HIST_FIRST_BSN and HIST_LAST_BSN show the last gate, and during a gate
+    both show the gate in progress, HIST_LAST_BSN its latest block (Interface of lawu-cdr,
+    Histograms)."""
+    stim = gate_stimulus(10, random_sets, bsn=0x00000007_FFFFFFF8)
+    stim.write("HIST_BLOCKS", 1)
+    first_arm, _ = stim.arm()
+    stim.idle_until(gate_stop_row(stim, first_arm, 1) + 20)
+    stim.write("HIST_BLOCKS", 4)
+    # Armed just after a sync, so that the reads before the next one come while armed
+    stim.idle_until(stim.next_sync_row() + 1)
+    second_arm, sync_row = stim.arm()
+    armed_reads = [stim.read(name) for name in BSN_NAMES]
+    during = []
+    for block in range(4):
+        stim.idle_until(sync_row + block * BLOCK + 20)
+        during.append([stim.read(name) for name in BSN_NAMES])
+    stim.idle_until(sync_row + 4 * BLOCK + 20)
+    after = [stim.read(name) for name in BSN_NAMES]
+    answers = run(binary, "bsn_during_gate", stim)
+
+    first = gate_of(stim, first_arm, 1)
+    second = gate_of(stim, second_arm, 4)
+    assert second[0] == sync_row and stim.requests[armed_reads[-1]][0] < sync_row
+    check_gate_bsn(stim, answers, *armed_reads, first)
+    first_bsn = stim.set_bsn[second[0]]
+    assert first_bsn >> 32 != (first_bsn + 3) >> 32, "the gate does not cross into bit 32"
+    for block, reads in enumerate(during):
+        assert block_phase(stim, stim.requests[reads[0]][0]) >= 8
+        assert block_phase(stim, stim.requests[reads[-1]][0]) < BLOCK - 8
+        assert answers.wide(reads[0], reads[1]) == first_bsn, \
+            f"HIST_FIRST_BSN in block {block} of the gate"
+        assert answers.wide(reads[2], reads[3]) == first_bsn + block, \
+            f"HIST_LAST_BSN in block {block} of the gate"
+    check_gate_bsn(stim, answers, *after, second)
+
+
+def test_clock_like_gate_total(binary):
+    """With the clock-like table pattern a gate of N blocks counts 256 N crossings, all in
+    classes 2 and 9 (Interface of lawu-cdr, Histograms). The comparison with CROSS_COUNT
+    needs the loop and is made at the top level."""
+    stim = gate_stimulus(11, clock_like, sync_period=1)
+    stim.write("HIST_BLOCKS", 5)
+    arm, _ = stim.arm()
+    stim.idle_until(gate_stop_row(stim, arm, 5) + 20)
+    stim.write("HIST_ADDR", 0)
+    pairs = stim.counts(BINS)
+    answers = run(binary, "clock_like_total", stim)
+
+    check_readout(answers, pairs, model_counts(stim, [gate_of(stim, arm, 5)]))
+    values = np.array(answers.counts(pairs)).reshape(hist.CLASSES, hist.BINS)
+    assert values.sum() == 256 * 5
+    assert values[[2, 9]].sum() == values.sum()
