@@ -1,4 +1,4 @@
-// Histogram bins at the end of their 36 bits, and the 38-bit sum that HIST_COUNT reads
+// Histogram bins and PDJ_SETS at the end of their count, and the 38-bit HIST_COUNT sum
 module tb_hist_counters;
   import lawu_pkg::*;
 
@@ -69,6 +69,37 @@ module tb_hist_counters;
     endcase
   endfunction
 
+  // Gate of one block over three blocks of sets: valid with four crossings, valid without,
+  // and invalid, none with a symbol history, so the jitter window stays open
+  task automatic gate_of_one_block(input logic [63:0] first_block);
+    logic [31:0] ignored;
+    access(1'b1, REG_HIST_BLOCKS, 32'd1, ignored);
+    access(1'b1, REG_HIST_CONTROL, 32'(1 << HIST_CONTROL_ARM_LSB), ignored);
+    for (int set = 0; set < 3 * CYCLES_PER_BLOCK; set++) begin
+      set_strobe = 1'b1;
+      set_ok = set % 3 != 2;
+      slot_cross = set % 3 == 0 ? '1 : '0;
+      set_block_start = set % CYCLES_PER_BLOCK == 0;
+      set_sync = set % CYCLES_PER_BLOCK == 0;
+      set_bsn = first_block + 64'(set / CYCLES_PER_BLOCK);
+      @(negedge clk);
+    end
+    {set_strobe, set_ok, set_block_start, set_sync, slot_cross} = '0;
+    wait_idle();
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] wanted,
+                                 input string text);
+    logic [31:0] value;
+    access(1'b0, address, '0, value);
+    if (value !== wanted) begin
+      $display("FAIL %s: %h, expected %h", text, value, wanted);
+      errors++;
+    end else begin
+      $display("PASS %s: %h", text, value);
+    end
+  endtask
+
   logic [31:0] ignored, low, high;
   logic [35:0] start_value [SLOTS];
   logic [35:0] wanted [SLOTS];
@@ -133,6 +164,25 @@ module tb_hist_counters;
     end else begin
       $display("PASS HIST_COUNT read %h", {high[5:0], low});
     end
+
+    // PDJ_SETS stops at 2^32 - 1 (Specification of lawu-cdr, Field upgrade). Gate sets at
+    // 80 MHz take 54 s to get there, so we deposit a count 64 short of the end while the
+    // unit is idle, which no logic writes then. Invalid sets would bring it there with the
+    // window open.
+    access(1'b1, REG_HIST_CONTROL, 32'(1 << HIST_CONTROL_CLEAR_LSB), ignored);
+    wait_idle();
+    expect_register(REG_PDJ_SETS, 32'd0, "PDJ_SETS after a clear");
+    dut.pdj_sets = 32'hFFFF_FFFF - 32'(CYCLES_PER_BLOCK);
+    expect_register(REG_PDJ_SETS, 32'hFFFF_FFBF, "PDJ_SETS deposited");
+    gate_of_one_block(64'd10);
+    expect_register(REG_PDJ_SETS, 32'hFFFF_FFFF, "PDJ_SETS after a gate of 64 sets");
+    gate_of_one_block(64'd20);
+    expect_register(REG_PDJ_SETS, 32'hFFFF_FFFF, "PDJ_SETS after a second gate");
+    expect_register(REG_PDJ_STATUS, 32'd0, "PDJ_STATUS at the end of PDJ_SETS");
+    access(1'b1, REG_HIST_CONTROL, 32'(1 << HIST_CONTROL_CLEAR_LSB), ignored);
+    wait_idle();
+    gate_of_one_block(64'd30);
+    expect_register(REG_PDJ_SETS, 32'(CYCLES_PER_BLOCK), "PDJ_SETS after a clear and a gate");
 
     $display("DONE %0d errors", errors);
     $finish;

@@ -1,4 +1,4 @@
-"""Histogram bins at the end of their count."""
+"""Histogram bins and PDJ_SETS at the end of their count."""
 
 import self_check
 
@@ -9,4 +9,9 @@ SOURCES = ["rtl/hist/hist_bank.sv", "rtl/hist/hist_slot.sv", "rtl/hist/pdj_slot.
 
 def test_bins_stop_at_full_count():
     self_check.run("tb_hist_counters", SOURCES,
-                   ["bins stop at fffffffff", "HIST_COUNT read 3fffffffd8"])
+                   ["bins stop at fffffffff", "HIST_COUNT read 3fffffffd8",
+                    "PDJ_SETS deposited: ffffffbf",
+                    "PDJ_SETS after a gate of 64 sets: ffffffff",
+                    "PDJ_SETS after a second gate: ffffffff",
+                    "PDJ_STATUS at the end of PDJ_SETS: 00000000",
+                    "PDJ_SETS after a clear and a gate: 00000040"])
