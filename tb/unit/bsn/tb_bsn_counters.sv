@@ -1,4 +1,4 @@
-// The 64-bit BSN carried across 2^64 from a BSN_INIT just short of it
+// The 64-bit BSN across 2^64 and the 32-bit count of blocks since a sync across 2^32
 module tb_bsn_counters;
   import lawu_pkg::*;
 
@@ -70,6 +70,34 @@ module tb_bsn_counters;
     end
   end
 
+  // Blocks after a restart, and those with a sync
+  logic counting = 1'b0;
+  int   restart_blocks = 0;
+  int   syncs [$];
+
+  always @(posedge clk) begin
+    if (counting && cond_block_start) begin
+      if (cond_sync) syncs.push_back(restart_blocks);
+      restart_blocks <= restart_blocks + 1;
+    end
+  end
+
+  task automatic mid_block(int block);
+    while (restart_blocks <= block) @(negedge clk);
+    repeat (CYCLES_PER_BLOCK / 2) @(negedge clk);
+  endtask
+
+  task automatic expect_syncs(int wanted [$], string text);
+    string seen = "";
+    foreach (syncs[i]) seen = {seen, $sformatf(" %0d", syncs[i])};
+    if (syncs != wanted) begin
+      $display("FAIL %s: syncs on blocks%s", text, seen);
+      errors++;
+    end else begin
+      $display("PASS %s: syncs on blocks%s", text, seen);
+    end
+  endtask
+
   initial begin
     repeat (2) @(negedge clk);
     rst_n = 1'b1;
@@ -95,6 +123,23 @@ module tb_bsn_counters;
     if (errors == 0)
       $display("PASS BSN %h to %h at both outputs, sync every second block", START,
                START + 64'(BLOCKS - 1));
+    // BSN_SYNC_PERIOD written below the blocks since the last sync gives no sync until
+    // their 32-bit count wraps (Interface of lawu-cdr, Block numbers). That takes 2^32
+    // blocks, so we deposit the count near its end in mid-block, standing for the blocks in
+    // between, on which nothing else depends.
+    access(1'b1, REG_BSN_CONTROL, 32'd0, ignored);
+    access(1'b1, REG_BSN_SYNC_PERIOD, 32'd6, ignored);
+    counting = 1'b1;
+    access(1'b1, REG_BSN_CONTROL, 32'd1, ignored);
+    mid_block(9);
+    access(1'b1, REG_BSN_SYNC_PERIOD, 32'd2, ignored);
+    mid_block(30);
+    expect_syncs('{0, 6}, "period 2 written three blocks after a sync");
+    // 25 blocks since the sync, set to where they would be 2^32 - 28 blocks later
+    dut.sync_count = 32'hFFFF_FFFD;
+    mid_block(41);
+    expect_syncs('{0, 6, 36, 38, 40}, "period 2 after the count wrapped");
+
     $display("DONE %0d errors", errors);
     $finish;
   end

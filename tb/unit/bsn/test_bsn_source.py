@@ -285,3 +285,117 @@ def test_reset_in_mid_run(binary):
     assert second <= result[again][0] + 2
     check_blocks(out, second, len(out) - GAP, 0, RESET_VALUES[SYNC_PERIOD])
     check_set_copy(out, again_row + SET_DELAY, len(out))
+
+
+# Sync period written while enabled, and syncs across the wrap
+
+def blocks_after(out, enable_row, answer_row, rows_end):
+    """Block numbers of the syncs from the first block after an enable, and the block starts.
+    The first block comes at the latest two rows after the answer."""
+    starts = [i for i in block_starts(out) if enable_row < i < rows_end]
+    assert starts and starts[0] <= answer_row + 2, f"first block at row {starts[:1]}"
+    assert all(b - a == BLOCK for a, b in zip(starts, starts[1:])), "block spacing"
+    return [n for n, row in enumerate(starts) if out[row]["cond_sync"]], starts
+
+
+def mid_block(stim, enable, block):
+    """Up to mid-block ``block`` after an enable, clear of the block edges."""
+    stim.idle_until(stim.requests[enable][0] + block * BLOCK + BLOCK // 2)
+
+
+def write_in_block(stim, enable, block, address, data):
+    mid_block(stim, enable, block)
+    return stim.write(address, data)
+
+
+def test_sync_period_written_while_enabled(binary):
+    """BSN_SYNC_PERIOD written while enabled applies at once, the next sync coming when the
+    blocks since the last one reach the new value, and none when they have passed it
+    (Interface of lawu-cdr, Block numbers)."""
+    stim = Stimulus()
+    stim.idle(3)
+    stim.write(INIT_LOW, 0x100)
+    stim.write(SYNC_PERIOD, 5)
+    enable = stim.write(CONTROL, 1)
+    # 3 one block after the sync of block 10, 7 two blocks after the sync of block 22, and
+    # 2 five blocks after the sync of block 29
+    write_in_block(stim, enable, 11, SYNC_PERIOD, 3)
+    write_in_block(stim, enable, 24, SYNC_PERIOD, 7)
+    write_in_block(stim, enable, 34, SYNC_PERIOD, 2)
+    period = stim.read(SYNC_PERIOD)
+    stim.idle_until(stim.requests[enable][0] + 80 * BLOCK)
+    again = stim.write(CONTROL, 1)
+    stim.idle(9 * BLOCK)
+    out, result = run(binary, "period_while_enabled", stim)
+
+    again_row = stim.requests[again][0]
+    syncs, starts = blocks_after(out, stim.requests[enable][0], result[enable][0], again_row)
+    assert len(starts) >= 79
+    assert syncs == [0, 5, 10, 13, 16, 19, 22, 29], \
+        f"syncs on blocks {syncs} with the period changed from 5 to 3, 7 and 2"
+    assert result[period][2] == 2
+    syncs, _ = blocks_after(out, again_row, result[again][0], len(out) - GAP)
+    assert syncs == [0, 2, 4, 6, 8], "the restart does not count from the new period"
+    check_set_copy(out, 0, len(out))
+
+
+def test_sync_period_written_zero(binary):
+    """BSN_SYNC_PERIOD written 0 is stored as 1 and reads 1, before and while the source runs
+    (Interface of lawu-cdr, Writable registers and Block numbers)."""
+    stim = Stimulus()
+    stim.idle(3)
+    stim.write(SYNC_PERIOD, 0)
+    stored = stim.read(SYNC_PERIOD)
+    enable = stim.write(CONTROL, 1)
+    # 4 and then 0 written in blocks with a sync, so that the new value counts from there
+    write_in_block(stim, enable, 4, SYNC_PERIOD, 4)
+    write_in_block(stim, enable, 8, SYNC_PERIOD, 0)
+    again = stim.read(SYNC_PERIOD)
+    write_in_block(stim, enable, 14, SYNC_PERIOD, 0xFFFFFFFF)
+    full = stim.read(SYNC_PERIOD)
+    stim.idle_until(stim.requests[enable][0] + 19 * BLOCK)
+    out, result = run(binary, "period_zero", stim)
+
+    assert result[stored][2] == 1 and result[again][2] == 1, "0 is not stored as 1"
+    assert result[full][2] == 0xFFFFFFFF
+    syncs, starts = blocks_after(out, stim.requests[enable][0], result[enable][0],
+                                 len(out) - GAP)
+    assert len(starts) >= 18
+    assert syncs == [0, 1, 2, 3, 4, 8, 9, 10, 11, 12, 13, 14], \
+        f"syncs on blocks {syncs} with the period 0, 4, 0 and 2^32 - 1"
+
+
+def test_sync_across_the_wrap(binary):
+    """The syncs go on counting across the wrap from 2^64 - 1 to 0, on BSN_INIT + k x
+    BSN_SYNC_PERIOD. BSN_LOW reads the block in progress, 0 before the first enable, and the
+    last block after enable is cleared (Interface of lawu-cdr, Block numbers)."""
+    init = (1 << 64) - 4
+    stim = Stimulus()
+    stim.idle(3)
+    before = [stim.read(BSN_LOW), stim.read(BSN_HIGH)]
+    stim.write(INIT_LOW, init & 0xFFFFFFFF)
+    stim.write(INIT_HIGH, init >> 32)
+    stim.write(SYNC_PERIOD, 3)
+    enable = stim.write(CONTROL, 1)
+    mid_block(stim, enable, 3)
+    last_low = stim.read(BSN_LOW)
+    mid_block(stim, enable, 5)
+    last_high = stim.read(BSN_HIGH)
+    wrapped = [stim.read(BSN_LOW), stim.read(BSN_HIGH)]
+    disable = write_in_block(stim, enable, 9, CONTROL, 0)
+    stim.idle(3 * BLOCK)
+    kept = [stim.read(BSN_LOW), stim.read(BSN_HIGH)]
+    stim.idle(BLOCK)
+    out, result = run(binary, "sync_wrap", stim)
+
+    assert [result[i][2] for i in before] == [0, 0], "BSN_LOW before the first enable"
+    first = [i for i in block_starts(out) if i > stim.requests[enable][0]][0]
+    starts = check_blocks(out, first, stim.requests[disable][0], init, 3)
+    assert len(starts) == 10
+    syncs = [(init + n) % (1 << 64) for n, row in enumerate(starts) if out[row]["cond_sync"]]
+    # Multiples of 3 would give 2^64 - 4, 2^64 - 1, 0 and 3, since 2^64 is 1 modulo 3
+    assert syncs == [init, (1 << 64) - 1, 2, 5], f"syncs on {[hex(s) for s in syncs]}"
+    assert result[last_low][2] == 0xFFFFFFFF and result[last_high][2] == 0xFFFFFFFF
+    assert [result[i][2] for i in wrapped] == [1, 0]
+    assert [result[i][2] for i in kept] == [5, 0], "BSN_LOW after enable was cleared"
+    check_set_copy(out, 0, len(out))
