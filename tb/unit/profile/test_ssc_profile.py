@@ -805,3 +805,326 @@ def test_reset_in_mid_buffer(binary):
     assert answers[status] & ~LOCKED == READY
     check_results(answers, reads, frozen[0])
     check_words(answers, pairs, frozen[0])
+
+
+# Writes and events while the estimator runs
+
+def status_polls(stim, rows):
+    return [stim.read_at(row, "PROFILE_STATUS") for row in rows]
+
+
+def read_freeze(stim, row):
+    """Status, results and every word once the freeze of ``row`` is ready."""
+    stim.idle_until(row + SCAN_CYCLES)
+    status = stim.read("PROFILE_STATUS")
+    reads = stim.results()
+    stim.write("PROFILE_ADDR", 0)
+    return status, reads, stim.words()
+
+
+def test_status_writes_other_than_release(binary):
+    """A write of PROFILE_STATUS without bit 1, of 0 or of every other bit, changes nothing
+    (Register map, PROFILE_STATUS)."""
+    config = profile.Config(periods=2, hyst=256)
+    sets, period = double_buffer_sets(70000, seed=12)
+    first, _ = plan(sets, config)
+    freeze = first[0].set
+
+    stim = Stimulus(sets)
+    configure(stim, config)
+    stim.idle_until(freeze + SCAN_CYCLES)
+    status = stim.read("PROFILE_STATUS")
+    for value in (0, 0xFFFFFFFF & ~READY, LOCKED | FROZEN | CLEARING):
+        stim.write("PROFILE_STATUS", value)
+    after = stim.read("PROFILE_STATUS")
+    # Long enough for the accumulating buffer to complete several times over
+    stim.idle(8 * period)
+    late = stim.read("PROFILE_STATUS")
+    reads = stim.results()
+    stim.write("PROFILE_ADDR", 0)
+    pairs = stim.words()
+    release = stim.write("PROFILE_STATUS", READY)
+    released = stim.read("PROFILE_STATUS")
+    frozen, _ = stim.model(config)
+    assert len(frozen) >= 2, "the stimulus is too short for the second freeze"
+    stim.idle_until(frozen[1].set + SCAN_CYCLES)
+    second_status = stim.read("PROFILE_STATUS")
+    second = stim.results()
+    answers = run(binary, "status_writes", stim)
+
+    frozen, _ = stim.model(config)
+    a, b = frozen[:2]
+    release_row = stim.requests[release][0]
+    assert b.set >= release_row + RELEASE_FREE, "the model took a write without bit 1"
+    for index in (status, after, late):
+        assert answers[index] & ~LOCKED == READY, \
+            f"status 0x{answers[index]:x} after writes of PROFILE_STATUS without bit 1"
+    check_results(answers, reads, a)
+    check_words(answers, pairs, a)
+    assert answers[released] & (READY | CLEARING) == CLEARING
+    assert answers[second_status] & ~LOCKED == READY | FROZEN
+    assert b.periods > config.periods, "the second buffer did not wait for the release"
+    check_results(answers, second, b, "second: ")
+
+
+@pytest.mark.parametrize("how", ["enable", "run"])
+def test_inactive_keeps_lock_and_results(binary, how):
+    """With PROFILE_CONTROL.enable or LOOP_CONTROL.run cleared the frozen buffer, ready, the
+    results and locked keep their values and a release still works, and the next activation
+    starts afresh with locked clear (Interface of lawu-cdr, SSC profile)."""
+    config = profile.Config(periods=2, hyst=256)
+    sets, period = double_buffer_sets(90000, seed=13)
+    first, trace = plan(sets, config)
+    freeze = first[0].set
+    # Inactive from a quiet row, locked and accumulating, with the first buffer ready
+    stop = quiet_rows(trace, freeze + SCAN_CYCLES + period, freeze + SCAN_CYCLES + 3 * period,
+                      200, 50)[0]
+    # Active again where P passes its mean, so that the new centre lies mid-profile
+    resume = stop + 6 * period - (stop + 6 * period - 40) % period
+    assert trace.locked[stop - 1]
+    if how == "run":
+        sets.run[stop:resume] = False
+
+    stim = Stimulus(sets)
+    configure(stim, config)
+    stim.idle_until(freeze + SCAN_CYCLES)
+    ready = stim.read("PROFILE_STATUS")
+    if how == "enable":
+        stim.idle_until(stop - APPLIED)
+        stim.write("PROFILE_CONTROL", 0)
+    held = status_polls(stim, range(stop + 50, stop + 2 * period, 400))
+    results_held = stim.results()
+    release = stim.write("PROFILE_STATUS", READY)
+    released = stim.read("PROFILE_STATUS")
+    cleared = stim.read_at(stim.row + CLEAR_CYCLES + 10, "PROFILE_STATUS")
+    results_released = stim.results()
+    if how == "enable":
+        stim.idle_until(resume - APPLIED)
+        stim.write("PROFILE_CONTROL", ENABLE)
+    stim.idle_until(resume + 8)
+    fresh = stim.read("PROFILE_STATUS")
+    frozen, trace = stim.model(config)
+    assert len(frozen) >= 2, "the stimulus is too short for a freeze after the activation"
+    polls = status_polls(stim, quiet_rows(trace, resume + 100, frozen[1].set, 200, 300))
+    status, reads, pairs = read_freeze(stim, frozen[1].set)
+    answers = run(binary, f"inactive_{how}", stim)
+
+    frozen, trace = stim.model(config)
+    a, b = frozen[:2]
+    active = sets.run & stim.enable()
+    assert not active[stop:resume].any() and active[stop - 1] and active[resume]
+    assert answers[ready] & ~LOCKED == READY
+    for index in held:
+        assert answers[index] == LOCKED | READY, \
+            f"status 0x{answers[index]:x} at row {stim.requests[index][0]} while inactive"
+    check_results(answers, results_held, a, "inactive: ")
+    assert answers[released] & (LOCKED | READY | CLEARING) == LOCKED | CLEARING, \
+        "a release while inactive"
+    assert answers[cleared] == LOCKED
+    check_results(answers, results_released, a, "released: ")
+    assert not answers[fresh] & LOCKED, "locked survived the new activation"
+    assert b.set > resume
+    check_locked(stim, answers, polls, trace)
+    assert any(answers[i] & LOCKED for i in polls)
+    assert answers[status] & ~LOCKED == READY | FROZEN
+    check_results(answers, reads, b, "after the activation: ")
+    check_words(answers, pairs, b, label="after the activation: ")
+
+
+def test_retrain_while_locked(binary):
+    """The held sets of a retrain fold nothing, the period that spans them is not accepted,
+    locked clears with the accumulating buffer and comes back within about three periods,
+    and the frozen buffer and the results are kept (Interface of lawu-cdr, SSC profile).
+    The clock stop before the retrain is a pause that the unit does not see."""
+    config = profile.Config(periods=3, hyst=256)
+    period = 2000
+    retrain = 16000
+    length = 90000
+    before = spread("triangle", length, period, seed=14)
+    first, trace = plan(Sets(before, seed=14), config)
+    stop = quiet_rows(trace, first[0].set + SCAN_CYCLES + period, length, 300, 50)[0]
+    assert trace.locked[stop - 1]
+    # The loop holds P through the retrain, and the modulation has moved on meanwhile
+    after = spread("triangle", length, period, seed=15, start=40 + 777)
+    p = np.concatenate([before[:stop], np.full(retrain, before[stop - 1]), after[stop:]])
+    back = stop + retrain
+    sets = Sets(p[:length], seed=14, hold_rate=0.01, kinds={"good": 0.9, "hold": 0.1})
+    sets.holding[stop:back] = True
+    sets.pd_hold[stop - 2:back - 2] = True
+
+    stim = Stimulus(sets)
+    configure(stim, config)
+    stim.idle_until(first[0].set + SCAN_CYCLES)
+    reads_a = stim.results()
+    frozen, trace = stim.model(config)
+    spanning = [(n, size, ok) for n, size, ok in trace.crossings if n >= back][0]
+    polls = status_polls(stim, quiet_rows(trace, stim.row + 10, back + 5 * period, 200, 250))
+    held = stim.results()
+    release = stim.release_at(stim.row + 20)
+    frozen, trace = stim.model(config)
+    assert len(frozen) >= 2, "the stimulus is too short for a freeze after the retrain"
+    status, reads_b, pairs = read_freeze(stim, frozen[1].set)
+    answers = run(binary, "retrain", stim)
+
+    frozen, trace = stim.model(config)
+    a, b = frozen[:2]
+    assert a.set < stop and b.set > back
+    assert not [n for n, _, _ in trace.crossings if stop <= n < back]
+    assert spanning[1] > retrain, "the first crossing after the retrain does not span it"
+    assert not spanning[2], "the period spanning the retrain was accepted"
+    assert trace.locked[spanning[0] - 1] and not trace.locked[spanning[0]]
+    relock = spanning[0] + int(np.argmax(trace.locked[spanning[0]:]))
+    assert relock > spanning[0] and relock - back <= 4 * period, \
+        f"locked again {relock - back} sets after the retrain"
+    assert not any(trace.bin[stop:back] >= 0), "a held set was folded"
+    check_locked(stim, answers, polls, trace)
+    in_retrain = [i for i in polls if stop < stim.requests[i][0] < back]
+    assert in_retrain and all(answers[i] & READY for i in polls)
+    check_results(answers, reads_a, a, "first: ")
+    check_results(answers, held, a, "kept: ")
+    assert stim.requests[release][0] > relock
+    assert answers[status] & ~LOCKED == READY | FROZEN
+    check_results(answers, reads_b, b, "after the retrain: ")
+    check_words(answers, pairs, b, label="after the retrain: ")
+
+
+def accepted_crossings(trace):
+    """Rows of the accepted crossings of a run without a rejection after the first."""
+    verdicts = [(n, ok) for n, _, ok in trace.crossings]
+    first = [ok for _, ok in verdicts].index(True)
+    assert all(ok for _, ok in verdicts[first:]), "a period after the lock was rejected"
+    return [n for n, _ in verdicts[first:]]
+
+
+@pytest.mark.parametrize("initial, counted, written, effective", [
+    (16, 3, 2, 4),     # below the count: freezes at the next accepted crossing
+    (16, 3, 256, 4),   # bits 7:0 are 0, which counts as 1
+    (3, 1, 6, 6),      # above the count: freezes when the count reaches it
+])
+def test_periods_written_while_running(binary, initial, counted, written, effective):
+    """PROFILE_PERIODS written while running applies at once, and the buffer freezes at the
+    first accepted crossing at which its count of periods has reached the new value
+    (Interface of lawu-cdr, SSC profile)."""
+    period = 1500
+    sets = Sets(spread("sine", 16 * period + READ_ROWS + 4000, period, seed=16), seed=16,
+                hold_rate=0.01)
+    _, trace = plan(sets, profile.Config(periods=initial, hyst=256))
+    accepted = accepted_crossings(trace)
+    # The lock is the first accepted crossing and each one after it counts a period
+    write_row = (accepted[counted] + accepted[counted + 1]) // 2
+    expected, _ = plan(sets, profile.Config(periods=effective, hyst=256))
+    assert expected[0].set == accepted[effective] and expected[0].periods == effective
+    assert initial > counted + 1
+
+    stim = Stimulus(sets)
+    configure(stim, profile.Config(periods=initial, hyst=256))
+    stim.idle_until(write_row)
+    stim.write("PROFILE_PERIODS", written)
+    readback = stim.read("PROFILE_PERIODS")
+    early = stim.read_at(accepted[counted + 1] + SCAN_CYCLES + 10, "PROFILE_STATUS") \
+        if effective > counted + 1 else None
+    status, reads, pairs = read_freeze(stim, expected[0].set)
+    answers = run(binary, f"periods_{initial}_{written}", stim)
+
+    assert answers[readback] == written & 0xFF
+    if early is not None:
+        assert not answers[early] & READY, "froze before the count reached the new value"
+    assert answers[status] & ~LOCKED == READY
+    check_results(answers, reads, expected[0])
+    check_words(answers, pairs, expected[0])
+
+
+def hyst_crossings(f, hyst, start):
+    """Crossings with their verdicts, and locked per set, from the smoothed deviation ``f``
+    and a hysteresis per set. A period ends at a rising crossing through the hysteresis and
+    is accepted when it fits and lies within 1/16 of a fitting predecessor (Interface of
+    lawu-cdr, SSC profile)."""
+    below = crossed = locked = False
+    since = 0
+    last = None
+    crossings = []
+    lock = np.zeros(len(f), dtype=bool)
+    for n in range(start, len(f)):
+        rising = below and f[n] > hyst[n]
+        if f[n] < -hyst[n]:
+            below = True
+        elif f[n] > hyst[n]:
+            below = False
+        since = min(since + 1, profile.PERIOD_MAX + 1)
+        if rising:
+            if crossed:
+                fits = profile.PERIOD_MIN <= since <= profile.PERIOD_MAX
+                ok = fits and last is not None and abs(since - last) <= last >> profile.ACCEPT_SHIFT
+                crossings.append((n, since, ok))
+                locked = ok
+                last = since if fits else None
+            crossed = True
+            since = 0
+        lock[n] = locked
+    return crossings, lock
+
+
+def test_hyst_written_while_running(binary):
+    """PROFILE_HYST written while running applies from the next set. A hysteresis above the
+    deviation drops the crossings and locked stays, and set back it ends a period that is
+    not accepted, which clears locked and the accumulating buffer (Interface of lawu-cdr,
+    SSC profile)."""
+    config = profile.Config(periods=3, hyst=256)
+    period = 2000
+    big = 8000
+    start = 40
+    sets = Sets(spread("triangle", 20 * period + READ_ROWS + 4000, period, seed=17), seed=17,
+                run_from=start)
+    _, trace = plan(sets, config)
+    f = trace.f
+    assert np.abs(f[start + period:]).max() < big - 500
+    accepted = accepted_crossings(trace)
+    # Raised in the upper half after the first counted period, lowered three periods later
+    # in the lower half
+    raise_row = next(n for n in range(accepted[1] + 300, accepted[2]) if f[n] > 1500)
+    lower_row = next(n for n in range(raise_row + 3 * period, len(f)) if f[n] < -1500)
+
+    def hyst_from(offset):
+        hyst = np.full(len(f), config.hyst)
+        hyst[raise_row + offset:lower_row + offset] = big
+        return hyst
+
+    crossings, locked = hyst_crossings(f, hyst_from(1), start)
+    for offset in range(4):
+        assert hyst_crossings(f, hyst_from(offset), start)[0] == crossings, \
+            "the rows of the writes are not clear of the thresholds"
+    after = [c for c in crossings if c[0] > lower_row]
+    assert not after[0][2] and not after[1][2] and all(ok for _, _, ok in after[2:])
+    assert not [c for c in crossings if raise_row < c[0] < lower_row]
+    # The buffer freezes at the third counted period after the new lock
+    freeze, _, _ = after[5]
+    lengths = [size for _, size, _ in after[3:6]]
+
+    stim = Stimulus(sets)
+    configure(stim, config)
+    rows = [n for n in range(start + 200, freeze + SCAN_CYCLES - 20, 250)
+            if min(abs(n - c[0]) for c in crossings) >= 200
+            and abs(n - raise_row) >= 50 and abs(n - lower_row) >= 50]
+    polls = status_polls(stim, [n for n in rows if n < raise_row])
+    stim.idle_until(raise_row - LATENCY)
+    stim.write("PROFILE_HYST", big)
+    polls += status_polls(stim, [n for n in rows if raise_row < n < lower_row])
+    stim.idle_until(lower_row - LATENCY)
+    stim.write("PROFILE_HYST", config.hyst)
+    polls += status_polls(stim, [n for n in rows if n > lower_row])
+    status, reads, pairs = read_freeze(stim, freeze)
+    answers = run(binary, "hyst_while_running", stim)
+
+    for index in polls:
+        acts = stim.requests[index][0] + ACTS
+        assert bool(answers[index] & LOCKED) == bool(locked[acts]), \
+            f"locked {answers[index] & LOCKED} at row {acts}, expected {int(locked[acts])}"
+        assert bool(answers[index] & READY) == (acts >= freeze + SCAN_CYCLES)
+    raised = [i for i in polls if raise_row < stim.requests[i][0] < lower_row]
+    assert len(raised) >= 8 and all(answers[i] & LOCKED for i in raised)
+    assert answers[status] & ~LOCKED == READY
+    assert answers[reads["PROFILE_PERIOD"]] == (sum(lengths) << 8) // 3
+    assert answers[reads["PROFILE_CENTER"]] == trace.center[freeze]
+    # Only the three periods after the new lock are in the buffer
+    counts = [profile.split_frequency(word)[1] for word in answers.words(pairs[:profile.BINS])]
+    assert max(counts) == 3 and counts.count(3) > 900
