@@ -29,9 +29,15 @@ module tb_snapshot;
   logic rst_sample_n = 1'b0;
   logic rst_reg_n = 1'b0;
 
+  // An ADC clock stop holds clk_sample low until sample_stopped is cleared
+  logic sample_stopped = 1'b0;
+
   initial begin
     #3_100;
-    forever #(SAMPLE_PERIOD / 2) clk_sample = !clk_sample;
+    forever begin
+      #(SAMPLE_PERIOD / 2);
+      if (!sample_stopped || clk_sample) clk_sample = !clk_sample;
+    end
   end
 
   always #(REG_PERIOD / 2) clk_reg = !clk_reg;
@@ -170,6 +176,24 @@ module tb_snapshot;
     read(BSN_LOW, low);
     read(BSN_HIGH, high);
     bsn = {high, low};
+  endtask
+
+  // Requests in consecutive clk_reg cycles, each answer taken in the edge of its strobe
+  task automatic burst(int count, logic is_write [], logic [15:0] where [],
+                       logic [31:0] value [], output logic [31:0] result [8]);
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk_reg);
+      address = where[i];
+      write   = is_write[i];
+      wdata   = value[i];
+      strobe  = 1'b1;
+      @(posedge clk_reg);
+      #1;
+      check(hit && !wait_request, $sformatf("burst request %0d not answered", i));
+      result[i] = rdata;
+    end
+    @(negedge clk_reg);
+    strobe = 1'b0;
   endtask
 
   // A fill from a regular sync, checked end to end; returns the sync cycle
@@ -422,6 +446,124 @@ module tb_snapshot;
     check_status(status, DONE | INVALID, "invalid first cycle of the fill");
     invalid_cycles = {};
     check_contents(sync_cycle, 256);
+
+    // Reads in the cycles before an arm return the old fill and those after it zero, while
+    // SNAPSHOT_ADDR steps on (Interface of lawu-cdr, Where requests meet)
+    fill(1'b0, first);
+    begin
+      logic        kinds [] = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0};
+      logic [15:0] places [] = '{ADDR, DATA, DATA, CONTROL, DATA, DATA, ADDR, STATUS};
+      logic [31:0] values [] = '{32'd300, 32'd0, 32'd0, 32'd1, 32'd0, 32'd0, 32'd0, 32'd0};
+      logic [31:0] answers [8];
+      burst(8, kinds, places, values, answers);
+      check(answers[1] == expected_word(first, 300) && answers[2] == expected_word(first, 301),
+            $sformatf("reads just before the arm: 0x%08x 0x%08x", answers[1], answers[2]));
+      check(answers[4] == 0 && answers[5] == 0,
+            $sformatf("reads just after the arm: 0x%08x 0x%08x", answers[4], answers[5]));
+      check(answers[6] == 304, $sformatf("SNAPSHOT_ADDR %0d after four reads from 300",
+                                         answers[6]));
+      check_status(answers[7], ARMED, "after the arm between reads");
+    end
+    wait_done(3 * CYCLES, seen, status);
+    check_status(status, DONE, "fill armed between reads");
+    read_bsn(bsn);
+    first = cycle_of_bsn(bsn);
+    request(1'b1, ADDR, 32'd304, word);
+    read(DATA, word);
+    check(word == expected_word(first, 304), "word 304 of the fill armed between reads");
+    $display("arm between reads: old fill before it, zero after it");
+
+    // With clk_sample stopped every register answers from clk_reg at once, and an arm is
+    // held with armed set until the clock returns (Interface of lawu-cdr, Snapshot)
+    @(negedge clk_sample);
+    sample_stopped = 1'b1;
+    #2_000_000;
+    read(STATUS, status);
+    check_status(status, DONE, "with the ADC clock stopped");
+    read_bsn(bsn);
+    check(cycle_of_bsn(bsn) == first, "SNAPSHOT_BSN with the ADC clock stopped");
+    read(PARITY_ADDR, word);
+    check(word == 0, "SNAPSHOT_PARITY_ADDR with the ADC clock stopped");
+    check_contents(first, 256);
+    read(ADDR, word);
+    check(word == 256, "SNAPSHOT_ADDR steps with the ADC clock stopped");
+    arm(armed_at);
+    read(STATUS, status);
+    check_status(status, ARMED, "an arm with the ADC clock stopped");
+    read(DATA, word);
+    check(word == 0, "SNAPSHOT_DATA after an arm with the ADC clock stopped");
+    #5_000_000;
+    read(STATUS, status);
+    check_status(status, ARMED, "5 us after an arm with the ADC clock stopped");
+    last_end = $time;
+    sample_stopped = 1'b0;
+    wait_done(4 * CYCLES, seen, status);
+    check_status(status, DONE, "fill of an arm held through a clock stop");
+    read_bsn(bsn);
+    first = cycle_of_bsn(bsn);
+    check(is_sync(first) && cycle_start[first] > last_end,
+          $sformatf("held arm filled from cycle %0d, before the clock returned", first));
+    check_contents(first, 64);
+    $display("clock stopped: registers answered, arm held until the return");
+
+    // A clock stop in mid-fill pauses the fill, the retrain's invalid cycles after the
+    // return are stored with invalid set, and done follows the 2,048th cycle (Interface of
+    // lawu-cdr, Snapshot)
+    arm_after_sync(armed_at, sync_cycle);
+    wait (cycle > sync_cycle + 700);
+    @(negedge clk_sample);
+    sample_stopped = 1'b1;
+    #3_000_000;
+    read(STATUS, status);
+    check_status(status, ARMED, "fill paused by the ADC clock stop");
+    for (int n = 0; n < 100; n++) invalid_cycles.push_back(cycle + 2 + n);
+    sample_stopped = 1'b0;
+    wait_done(4 * CYCLES, seen, status);
+    invalid_cycles = {};
+    check_status(status, DONE | INVALID, "fill across an ADC clock stop and a retrain");
+    read_bsn(bsn);
+    check(cycle_of_bsn(bsn) == sync_cycle, "SNAPSHOT_BSN of the fill across the stop");
+    last_end = cycle_start[sync_cycle + CYCLES];
+    check(seen >= last_end && seen <= last_end + 150_000 + 2 * REG_PERIOD,
+          $sformatf("done seen %0d ns after the 2,048th cycle of a fill across a stop",
+                    (seen - last_end) / 1000));
+    check_contents(sync_cycle, WORDS);
+    $display("fill across a clock stop: done seen %0d ns after its 2,048th cycle",
+             (seen - last_end) / 1000);
+
+    // An arm without syncs stays armed, a second arm is ignored, and only a reset of
+    // clk_sample or clk_reg disarms it (Interface of lawu-cdr, Snapshot)
+    for (int domain = 0; domain < 2; domain++) begin
+      sync_period = 0;
+      arm(armed_at);
+      repeat (4 * CYCLES) @(posedge clk_sample);
+      read(STATUS, status);
+      check_status(status, ARMED, "an arm with no sync after 4,096 cycles");
+      arm(armed_at);
+      read(STATUS, status);
+      check_status(status, ARMED, "a second arm while armed");
+      if (domain == 0) begin
+        @(negedge clk_sample);
+        rst_sample_n = 1'b0;
+        repeat (4) @(negedge clk_sample);
+        rst_sample_n = 1'b1;
+      end else begin
+        @(negedge clk_reg);
+        rst_reg_n = 1'b0;
+        repeat (3) @(negedge clk_reg);
+        rst_reg_n = 1'b1;
+      end
+      repeat (8) @(negedge clk_reg);
+      read(STATUS, status);
+      check_status(status, 0, $sformatf("an arm waiting for a sync after a %s reset",
+                                        domain == 0 ? "clk_sample" : "clk_reg"));
+      sync_period = 64;
+      repeat (3 * CYCLES) @(posedge clk_sample);
+      read(STATUS, status);
+      check_status(status, 0, "syncs after the arm was cancelled by a reset");
+    end
+    fill(1'b0, first);
+    $display("arm without syncs: armed until a reset of either domain");
 
     if (errors == 0) $display("PASS tb_snapshot");
     else $display("FAIL tb_snapshot: %0d errors", errors);
