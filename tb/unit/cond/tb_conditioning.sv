@@ -22,16 +22,23 @@ module tb_conditioning;
 
   conditioning dut (.*);
 
-  always #5 clk = ~clk;
+  // A pause holds clk low, as an ADC clock stop holds clk_sample
+  logic clock_stopped = 1'b0;
+
+  initial forever begin
+    #5;
+    if (!clock_stopped || clk) clk = ~clk;
+  end
 
   int stim, result, fields;
   string stim_name, result_name;
   logic [127:0] codes_in, offsets_in;
   logic [255:0] gains_in;
-  logic valid_in, enable_in, write_in, start_in;
+  logic valid_in, enable_in, write_in, start_in, reset_in;
   logic [9:0] addr_in;
   logic [7:0] wdata_in;
   logic [15:0] interval_in;
+  int pause_in;
 
   initial begin
     if (!$value$plusargs("stim=%s", stim_name)) $fatal(1, "no +stim");
@@ -47,10 +54,19 @@ module tb_conditioning;
 
     forever begin
       @(negedge clk);
-      fields = $fscanf(stim, "%h %h %h %h %h %h %h %h %h %h\n", valid_in, codes_in, enable_in,
-                       write_in, addr_in, wdata_in, offsets_in, gains_in, start_in,
-                       interval_in);
-      if (fields != 10) break;
+      fields = $fscanf(stim, "%h %h %h %h %h %h %h %h %h %h %h %h\n", valid_in, codes_in,
+                       enable_in, write_in, addr_in, wdata_in, offsets_in, gains_in, start_in,
+                       interval_in, reset_in, pause_in);
+      if (fields != 12) break;
+
+      // The pause ends 2 ns before a rising edge, so that no edge races the restart
+      if (pause_in != 0) begin
+        clock_stopped = 1'b1;
+        #(10 * pause_in - 2);
+        clock_stopped = 1'b0;
+      end
+
+      rst_n        = !reset_in;
       sample_valid = valid_in;
       sample_code  = codes_in;
       table_enable = enable_in;
