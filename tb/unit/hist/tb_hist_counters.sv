@@ -1,4 +1,4 @@
-// Histogram bins and PDJ_SETS at the end of their count, and the 38-bit HIST_COUNT sum
+// Histogram bins and PDJ_SETS at the end of their count, and the latched 38-bit HIST_COUNT sum
 module tb_hist_counters;
   import lawu_pkg::*;
 
@@ -6,6 +6,8 @@ module tb_hist_counters;
   localparam int CLASS = 3;
   localparam int BIN = 259;
   localparam logic [15:0] RESIDUAL = 16'd100;
+  localparam int OTHER_CLASS = 5;
+  localparam int OTHER_BIN = 10;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -164,6 +166,25 @@ module tb_hist_counters;
     end else begin
       $display("PASS HIST_COUNT read %h", {high[5:0], low});
     end
+
+    // HIST_ADDR written between the LOW and the HIGH read
+    for (int slot = 0; slot < SLOTS; slot++) start_value[slot] = 36'h1_0000_0005;
+    dut.g_slot[0].u_slot.g_bank[OTHER_CLASS].u_bank.memory[OTHER_BIN] = start_value[0];
+    dut.g_slot[1].u_slot.g_bank[OTHER_CLASS].u_bank.memory[OTHER_BIN] = start_value[1];
+    dut.g_slot[2].u_slot.g_bank[OTHER_CLASS].u_bank.memory[OTHER_BIN] = start_value[2];
+    dut.g_slot[3].u_slot.g_bank[OTHER_CLASS].u_bank.memory[OTHER_BIN] = start_value[3];
+    access(1'b1, REG_HIST_ADDR, 32'(CLASS << HIST_ADDR_CLASS_LSB | BIN), ignored);
+    access(1'b0, REG_HIST_COUNT_LOW, '0, low);
+    access(1'b1, REG_HIST_ADDR, 32'(OTHER_CLASS << HIST_ADDR_CLASS_LSB | OTHER_BIN), ignored);
+    expect_register(REG_HIST_COUNT_HIGH, 32'(wanted_sum[37:32]), "HIST_COUNT_HIGH latched");
+    expect_register(REG_HIST_ADDR, 32'(OTHER_CLASS << HIST_ADDR_CLASS_LSB | OTHER_BIN + 1),
+                    "HIST_ADDR stepped from the written address");
+    access(1'b1, REG_HIST_ADDR, 32'(OTHER_CLASS << HIST_ADDR_CLASS_LSB | OTHER_BIN), ignored);
+    expect_register(REG_HIST_COUNT_LOW, 32'h0000_0014, "HIST_COUNT_LOW of the other bin");
+    access(1'b1, REG_HIST_ADDR, 32'(CLASS << HIST_ADDR_CLASS_LSB | BIN), ignored);
+    expect_register(REG_HIST_COUNT_HIGH, 32'h4, "HIST_COUNT_HIGH of the other bin latched");
+    expect_register(REG_HIST_ADDR, 32'(CLASS << HIST_ADDR_CLASS_LSB | BIN + 1),
+                    "HIST_ADDR stepped back in the first class");
 
     // PDJ_SETS stops at 2^32 - 1 (Specification of lawu-cdr, Field upgrade). Gate sets at
     // 80 MHz take 54 s to get there, so we deposit a count 64 short of the end while the
