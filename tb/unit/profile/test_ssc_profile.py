@@ -1128,3 +1128,46 @@ def test_hyst_written_while_running(binary):
     # Only the three periods after the new lock are in the buffer
     counts = [profile.split_frequency(word)[1] for word in answers.words(pairs[:profile.BINS])]
     assert max(counts) == 3 and counts.count(3) > 900
+
+
+def test_address_written_between_data_reads(binary):
+    """A write of PROFILE_ADDR between the PROFILE_DATA_LOW and HIGH reads leaves the latched
+    bits, and the HIGH read then steps the written address (Interface of lawu-cdr, SSC
+    profile, and Where requests meet)."""
+    config = profile.Config(periods=4, hyst=256)
+    period = 2000
+    sets = Sets(spread("triangle", 12 * period + 6000, period, seed=18), seed=18,
+                error_range=(-3000, 1000))
+    frozen, _ = plan(sets, config)
+    assert frozen, "the model does not freeze on this profile"
+    words = [int(word) for word in np.concatenate([frozen[0].frequency, frozen[0].residual])]
+    negative = [a for a in range(profile.BINS, WORDS - 1) if words[a] >> 32 == 0xF]
+    positive = [a for a in range(profile.BINS, WORDS - 1) if words[a] >> 32 == 0 and words[a]]
+    assert negative and positive, "no residual words of both signs"
+    # Frequency words hold at most 4 samples, so their bits 35:32 are zero
+    cases = [(negative[0], 5), (7, negative[1]), (positive[0], negative[2])]
+
+    stim = Stimulus(sets)
+    configure(stim, config)
+    stim.idle_until(frozen[0].set + SCAN_CYCLES)
+    status = stim.read("PROFILE_STATUS")
+    reads = []
+    for first, second in cases:
+        stim.write("PROFILE_ADDR", first)
+        low = stim.read("PROFILE_DATA_LOW")
+        stim.write("PROFILE_ADDR", second)
+        high = stim.read("PROFILE_DATA_HIGH")
+        stepped = stim.read("PROFILE_ADDR")
+        reads.append((low, high, stepped, stim.words(1)))
+    answers = run(binary, "address_between_reads", stim)
+
+    assert answers[status] & READY
+    for (first, second), (low, high, stepped, pair) in zip(cases, reads):
+        assert words[first] >> 32 != words[second] >> 32
+        assert answers[low] == words[first] & 0xFFFFFFFF
+        assert answers[high] == words[first] >> 32, \
+            f"PROFILE_DATA_HIGH 0x{answers[high]:x} after 0x{second:03x} was written, " \
+            f"latched from 0x{first:03x} 0x{words[first] >> 32:x}"
+        assert answers[stepped] == second + 1, \
+            f"PROFILE_ADDR 0x{answers[stepped]:03x} after 0x{second:03x} was written"
+        check_words(answers, pair, frozen[0], second + 1)
