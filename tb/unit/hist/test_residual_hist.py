@@ -828,3 +828,66 @@ def test_clock_like_gate_total(binary):
     values = np.array(answers.counts(pairs)).reshape(hist.CLASSES, hist.BINS)
     assert values.sum() == 256 * 5
     assert values[[2, 9]].sum() == values.sum()
+
+
+def first_idle_row(stim, answers, polls):
+    idle = [stim.requests[i][0] for i in polls if not answers[i] & BUSY]
+    assert idle, "busy did not fall inside the polls"
+    return idle[0]
+
+
+def test_arm_as_busy_falls(binary):
+    """An arm in the cycle in which busy falls at the end of a gate is either ignored or
+    armed for the next sync, while an arm before it is ignored and one after it arms the
+    unit (Interface of lawu-cdr, Histograms). The fall is first measured with status polls
+    at both row parities, and the arms are then swept across it."""
+    stim = gate_stimulus(12, clock_like, sync_period=1)
+    stim.write("HIST_BLOCKS", 1)
+    calibration = []
+    for parity in range(2):
+        arm, _ = stim.arm()
+        stop = gate_stop_row(stim, arm, 1)
+        stim.idle_until(stop - 10 + parity)
+        calibration.append((stop, stim.poll_status(40)))
+    answers = run(binary, "busy_falls_calibration", stim)
+    offsets = [first_idle_row(stim, answers, polls) - stop for stop, polls in calibration]
+    fall = min(offsets)
+    assert max(offsets) - fall == 1 and TAIL - 1 <= fall <= TAIL + 4, \
+        f"busy fell {offsets} rows after the end of the gate's blocks"
+
+    stim = gate_stimulus(12, clock_like, sync_period=1)
+    stim.write("HIST_BLOCKS", 1)
+    cases = []
+    for k in range(-4, 5):
+        first_arm, _ = stim.arm()
+        fall_row = gate_stop_row(stim, first_arm, 1) + fall
+        stim.idle_until(fall_row + k)
+        second_arm, _ = stim.arm()
+        stim.idle_until(fall_row + 12)
+        after = stim.read("HIST_STATUS")
+        second_stop = gate_stop_row(stim, second_arm, 1)
+        stim.idle_until(second_stop - 10)
+        polls = stim.poll_status(40)
+        stim.idle(BLOCK)
+        cases.append((k, first_arm, second_arm, after, polls))
+    answers = run(binary, "arm_as_busy_falls", stim)
+
+    outcomes = {}
+    for k, first_arm, second_arm, after, polls in cases:
+        first = gate_of(stim, first_arm, 1)
+        assert stim.requests[second_arm][0] - (first[1] + fall) == k
+        if answers[after] == BUSY | DONE:
+            second = gate_of(stim, second_arm, 1)
+            assert first_idle_row(stim, answers, polls) - second[1] in (fall, fall + 1), \
+                f"k = {k}: the gate of the second arm did not end after its block"
+            outcomes[k] = "armed"
+        else:
+            assert answers[after] == DONE, f"k = {k}: status 0x{answers[after]:x}"
+            busy = [stim.requests[i][0] for i in polls if answers[i] & BUSY]
+            assert not busy, f"k = {k}: busy at rows {busy[:3]} after an ignored arm"
+            outcomes[k] = "ignored"
+    # The first read to see busy clear has its strobe at k = 0
+    switch = [k for k in outcomes if outcomes[k] == "armed"]
+    assert switch and all(outcomes[k] == "armed" for k in outcomes if k >= switch[0]), \
+        f"outcomes {outcomes}"
+    assert -1 <= switch[0] <= 1, f"the first arm taken is {switch[0]} rows from the fall"
