@@ -421,3 +421,28 @@ def test_reset_keeps_the_table(binary):
     cond, cond_valid = expected_stream(stim, tables)
     mismatches = compare_stream(out, cond, cond_valid, enable)
     assert not mismatches, f"{len(mismatches)} mismatches, first {mismatches[:5]}"
+
+
+def test_table_pointer_across_a_clock_stop(binary):
+    """With the table on, an ADC clock stop leaves the pointer where it stood and it goes on
+    from the same entry, and the cycles after the return are valid although the capture is
+    not (Interface of lawu-cdr, ADC clock stop and Conditioning and sums)."""
+    rng = random.Random("table stop")
+    offsets, gains = random_lanes(rng)
+    stim = Stimulus(offsets, gains)
+    table = [rng.randint(0, 255) for _ in range(1024)]
+    for addr in range(1024):
+        stim.add([0] * 16, valid=0, write=1, addr=addr, wdata=table[addr])
+    enable = len(stim.rows)
+    add_random(stim, rng, 37, enable=1)
+    stop = len(stim.rows)
+    add_random(stim, rng, 1, enable=1, valid=0, pause=300)
+    add_random(stim, rng, 150, enable=1, valid=0)
+    add_random(stim, rng, 40, enable=1)
+    out = decode(simulate(binary, "table_stop", stim.lines()))
+
+    tables = [table] * len(stim.rows)
+    cond, cond_valid = expected_stream(stim, tables)
+    assert cond_valid[stop:].all()
+    mismatches = compare_stream(out, cond, cond_valid, enable)
+    assert not mismatches, f"{len(mismatches)} mismatches, first {mismatches[:5]}"
