@@ -71,8 +71,7 @@ module tb_hist_counters;
     endcase
   endfunction
 
-  // Gate of one block over three blocks of sets: valid with four crossings, valid without,
-  // and invalid, none with a symbol history, so the jitter window stays open
+  // One-block gate without a symbol history
   task automatic gate_of_one_block(input logic [63:0] first_block);
     logic [31:0] ignored;
     access(1'b1, REG_HIST_BLOCKS, 32'd1, ignored);
@@ -186,10 +185,9 @@ module tb_hist_counters;
     expect_register(REG_HIST_ADDR, 32'(CLASS << HIST_ADDR_CLASS_LSB | BIN + 1),
                     "HIST_ADDR stepped back in the first class");
 
-    // PDJ_SETS stops at 2^32 - 1 (Specification of lawu-cdr, Field upgrade). Gate sets at
-    // 80 MHz take 54 s to get there, so we deposit a count 64 short of the end while the
-    // unit is idle, which no logic writes then. Invalid sets would bring it there with the
-    // window open.
+    // PDJ_SETS stops at 2^32 - 1 (Specification of lawu-cdr, Field upgrade, Registers).
+    // Gate sets at 80 MHz take 54 s to get there, so we deposit a count 64 short of the end
+    // while the unit is idle, when no logic writes it.
     access(1'b1, REG_HIST_CONTROL, 32'(1 << HIST_CONTROL_CLEAR_LSB), ignored);
     wait_idle();
     expect_register(REG_PDJ_SETS, 32'd0, "PDJ_SETS after a clear");

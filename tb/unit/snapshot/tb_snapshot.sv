@@ -556,7 +556,8 @@ module tb_snapshot;
       repeat (8) @(negedge clk_reg);
       read(STATUS, status);
       check_status(status, 0, $sformatf("an arm waiting for a sync after a %s reset",
-                                        domain == 0 ? "clk_sample" : "clk_reg"));
+                                        domain == 0 ? string'("clk_sample")
+                                                    : string'("clk_reg")));
       sync_period = 64;
       repeat (3 * CYCLES) @(posedge clk_sample);
       read(STATUS, status);
