@@ -17,7 +17,13 @@ module tb_ssc_profile;
 
   ssc_profile dut (.*);
 
-  always #5 clk = ~clk;
+  // A pause holds clk low, as an ADC clock stop holds clk_sample
+  logic clock_stopped = 1'b0;
+
+  initial forever begin
+    #5;
+    if (!clock_stopped || clk) clk = ~clk;
+  end
 
   int stim, result, fields;
   string stim_name, result_name;
@@ -27,6 +33,7 @@ module tb_ssc_profile;
   logic [NCO_P_W-1:0] p_in;
   logic [5:0] weight_in;
   logic [PD_ERROR_W-1:0] error_in;
+  int pause_in;
 
   initial begin
     if (!$value$plusargs("stim=%s", stim_name)) $fatal(1, "no +stim");
@@ -43,10 +50,19 @@ module tb_ssc_profile;
 
     forever begin
       @(negedge clk);
-      fields = $fscanf(stim, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", reset_in,
+      fields = $fscanf(stim, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", reset_in,
                        strobe_in, write_in, address_in, wdata_in, run_in, tag_in, p_in,
-                       holding_in, pd_strobe_in, pd_tag_in, pd_hold_in, weight_in, error_in);
-      if (fields != 14) break;
+                       holding_in, pd_strobe_in, pd_tag_in, pd_hold_in, weight_in, error_in,
+                       pause_in);
+      if (fields != 15) break;
+
+      // The pause ends 2 ns before a rising edge, so that no edge races the restart
+      if (pause_in != 0) begin
+        clock_stopped = 1'b1;
+        #(10 * pause_in - 2);
+        clock_stopped = 1'b0;
+      end
+
       rst_n       = !reset_in;
       reg_strobe  = strobe_in;
       reg_write   = write_in;

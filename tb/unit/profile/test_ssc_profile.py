@@ -116,6 +116,7 @@ class Stimulus:
         self.requests = []
         self.resets = []
         self.reset = 0
+        self.pauses = {}
 
     @property
     def row(self):
@@ -130,7 +131,8 @@ class Stimulus:
         self.rows.append((self.reset, strobe, write, address, data, int(s.run[row]),
                           int(s.tag[row]), int(s.p[row]), int(s.holding[row]),
                           int(s.pd_strobe[row]), int(s.pd_tag[row]), int(s.pd_hold[row]),
-                          int(s.pd_weight[row]), int(s.pd_error[row]) & 0x3FFFF))
+                          int(s.pd_weight[row]), int(s.pd_error[row]) & 0x3FFFF,
+                          self.pauses.get(row, 0)))
 
     def idle(self, cycles):
         for _ in range(cycles):
@@ -931,11 +933,12 @@ def test_inactive_keeps_lock_and_results(binary, how):
     check_words(answers, pairs, b, label="after the activation: ")
 
 
-def test_retrain_while_locked(binary):
+@pytest.mark.parametrize("clock_stop", [False, True])
+def test_retrain_while_locked(binary, clock_stop):
     """The held sets of a retrain fold nothing, the period that spans them is not accepted,
     locked clears with the accumulating buffer and comes back within about three periods,
-    and the frozen buffer and the results are kept (Interface of lawu-cdr, SSC profile).
-    The clock stop before the retrain is a pause that the unit does not see."""
+    and the frozen buffer and the results are kept (Interface of lawu-cdr, SSC profile and
+    ADC clock stop). A clock stop ahead of the retrain holds clk_sample for 3 us."""
     config = profile.Config(periods=3, hyst=256)
     period = 2000
     retrain = 16000
@@ -953,6 +956,8 @@ def test_retrain_while_locked(binary):
     sets.pd_hold[stop - 2:back - 2] = True
 
     stim = Stimulus(sets)
+    if clock_stop:
+        stim.pauses[stop] = 300
     configure(stim, config)
     stim.idle_until(first[0].set + SCAN_CYCLES)
     reads_a = stim.results()
@@ -964,7 +969,7 @@ def test_retrain_while_locked(binary):
     frozen, trace = stim.model(config)
     assert len(frozen) >= 2, "the stimulus is too short for a freeze after the retrain"
     status, reads_b, pairs = read_freeze(stim, frozen[1].set)
-    answers = run(binary, "retrain", stim)
+    answers = run(binary, f"retrain_{int(clock_stop)}", stim)
 
     frozen, trace = stim.model(config)
     a, b = frozen[:2]
