@@ -15,13 +15,20 @@ module tb_bsn_source;
 
   bsn_source dut (.*);
 
-  always #5 clk = ~clk;
+  // A pause holds clk low, as an ADC clock stop holds clk_sample
+  logic clock_stopped = 1'b0;
+
+  initial forever begin
+    #5;
+    if (!clock_stopped || clk) clk = ~clk;
+  end
 
   int stim, result, fields;
   string stim_name, result_name;
   logic reset_in, strobe_in, write_in, over_rate_in;
   logic [15:0] address_in;
   logic [31:0] wdata_in;
+  int pause_in;
 
   initial begin
     if (!$value$plusargs("stim=%s", stim_name)) $fatal(1, "no +stim");
@@ -36,9 +43,17 @@ module tb_bsn_source;
 
     forever begin
       @(negedge clk);
-      fields = $fscanf(stim, "%h %h %h %h %h %h\n", reset_in, strobe_in, write_in, address_in,
-                       wdata_in, over_rate_in);
-      if (fields != 6) break;
+      fields = $fscanf(stim, "%h %h %h %h %h %h %h\n", reset_in, strobe_in, write_in,
+                       address_in, wdata_in, over_rate_in, pause_in);
+      if (fields != 7) break;
+
+      // The pause ends 2 ns before a rising edge, so that no edge races the restart
+      if (pause_in != 0) begin
+        clock_stopped = 1'b1;
+        #(10 * pause_in - 2);
+        clock_stopped = 1'b0;
+      end
+
       rst_n       = !reset_in;
       reg_strobe  = strobe_in;
       reg_write   = write_in;

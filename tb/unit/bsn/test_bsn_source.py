@@ -32,14 +32,18 @@ class Stimulus:
         self.requests = []
         self.over_rate = 0
         self.reset = 0
+        self.pauses = {}
+
+    def pause(self):
+        return self.pauses.get(len(self.rows), 0)
 
     def idle(self, cycles):
         for _ in range(cycles):
-            self.rows.append((self.reset, 0, 0, 0, 0, self.over_rate))
+            self.rows.append((self.reset, 0, 0, 0, 0, self.over_rate, self.pause()))
 
     def request(self, write, address, data=0):
         self.requests.append((len(self.rows), write, address, data))
-        self.rows.append((self.reset, 1, write, address, data, self.over_rate))
+        self.rows.append((self.reset, 1, write, address, data, self.over_rate, self.pause()))
         self.idle(GAP - 1)
         return len(self.requests) - 1
 
@@ -54,7 +58,7 @@ class Stimulus:
         return self.request(0, address)
 
     def lines(self):
-        return [" ".join(f"{v:x}" for v in row) for row in self.rows + [(0,) * 6] * GAP]
+        return [" ".join(f"{v:x}" for v in row) for row in self.rows + [(0,) * 7] * GAP]
 
 
 def run(binary, name, stim):
@@ -398,4 +402,31 @@ def test_sync_across_the_wrap(binary):
     assert result[last_low][2] == 0xFFFFFFFF and result[last_high][2] == 0xFFFFFFFF
     assert [result[i][2] for i in wrapped] == [1, 0]
     assert [result[i][2] for i in kept] == [5, 0], "BSN_LOW after enable was cleared"
+    check_set_copy(out, 0, len(out))
+
+
+def test_clock_stop(binary):
+    """An ADC clock stop holds the count, which goes on from the same cycle of the same block
+    when the clock returns, with no gap in the numbers (Interface of lawu-cdr, Block
+    numbers and ADC clock stop)."""
+    init = 0x0000_0042_FFFF_FFFE
+    stim = Stimulus()
+    stim.idle(3)
+    stim.write(INIT_LOW, init & 0xFFFFFFFF)
+    stim.write(INIT_HIGH, init >> 32)
+    stim.write(SYNC_PERIOD, 2)
+    enable = stim.write(CONTROL, 1)
+    # 3 us stops in mid-block and in each of four cycles around the start of block 4
+    enable_row = stim.requests[enable][0]
+    stim.pauses[enable_row + BLOCK + 37] = 300
+    for offset in range(4):
+        stim.pauses[enable_row + 4 * BLOCK + offset] = 300
+    stim.idle(7 * BLOCK)
+    out, result = run(binary, "clock_stop", stim)
+
+    first = [i for i in block_starts(out) if i > enable_row][0]
+    assert first <= result[enable][0] + 2
+    assert any(first + 4 * BLOCK - 1 <= row <= first + 4 * BLOCK for row in stim.pauses)
+    starts = check_blocks(out, first, len(out) - GAP, init, 2)
+    assert len(starts) >= 7
     check_set_copy(out, 0, len(out))
