@@ -88,7 +88,7 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 79 | IF Snapshot | tb_snapshot, record_readout (Snapshot check) |
 | 80 | IF Snapshot | tb_snapshot; table during a fill not covered at the top |
 | 81 | IF Snapshot table; IF Where requests meet | tb_snapshot (second arm while filling) |
-| 82 | IF Snapshot table | not covered |
+| 82 | IF Snapshot table | tb_snapshot (arm without syncs held 4,096 cycles, a second arm ignored, cancelled only by a clk_sample or clk_reg reset; arm with clk_sample stopped held until the return; arm during a clk_sample reset); BSN_CONTROL.enable clear itself only at the top level |
 | 83 | IF Snapshot | tb_snapshot (invalid cycle inside the fill) |
 | 84 | IF Snapshot table; RM SNAPSHOT_ADDR, SNAPSHOT_DATA | tb_snapshot (step while done is clear, wrap, bits 12:0) |
 | 85 | IF Snapshot; RM SNAPSHOT_PARITY_ADDR | tb_snapshot (corrupted words, first error kept, cleared by arm) |
@@ -105,7 +105,7 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 96 | IF Histograms table | reset in mid-gate: tb_residual_hist; loop stopped, clock stop, BSN disabled: not covered |
 | 97 | IF Histograms; RM HIST_FIRST_BSN, HIST_LAST_BSN | tb_residual_hist gate BSN checks after the gate; reads during a gate not covered |
 | 98 | IF Histograms, last paragraph | not covered |
-| 99 | IF Histograms table; IF Where requests meet | not covered (order free) |
+| 99 | IF Histograms table; IF Where requests meet | test_arm_as_busy_falls (arms swept from four cycles before the measured fall to four after: ignored, then armed, switching within one cycle of the fall) |
 | 100 | IF, SSC profile (set, d, e, units); RM PROFILE_PERIOD | tb/unit/profile test_profile_freezes (results against the model), case profile_ssc |
 | 101 | IF, SSC profile (lock at third crossing, 1,024 to 65,535 sets, 1/16 window) | test_accept_window_and_limits, test_unlock_on_bad_period |
 | 102 | IF, SSC profile table (other buffer not free) | test_double_buffering (second buffer takes more periods) |
@@ -136,15 +136,15 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 127 | IF, Conditioning and sums (entry 16 j + i, 64-cycle repeat) | test_table_path, case table_toggle |
 | 128 | IF, Conditioning and sums (tied to the rise of enable only) | case table_toggle |
 | 129 | IF, Conditioning and sums (no valid flag, valid while enabled) | test_table_path |
-| 130 | IF, Conditioning and sums; RM TABLE | bits 31:8: tb_host TABLE[5]; kept through reset: not covered; seen once in the scratch run exp2, not a committed test |
+| 130 | IF, Conditioning and sums; RM TABLE | bits 31:8: tb_host TABLE[5]; kept through a clk_sample reset: test_reset_keeps_the_table (read back and fed from entry 0 again); TABLE_CONTROL.enable cleared by the reset only at the top level |
 | 131 | IF, Conditioning and sums (one cycle) | case table_toggle |
 | 132 | IF, Conditioning and sums (needs the ADC clock) | case clock_stop (CLOCK_ABSENT during a stop) |
 | 133 | IF, Writable registers (15:0 kept, 0 empty interval) | test_sums (interval 0) |
 | 134 | IF, Conditioning and sums (second cycle after the answer, done + 3) | test_sums (done row) |
 | 135 | IF, Conditioning and sums (formats, one sample per cycle, no overflow) | test_sums; overflow by arithmetic only |
-| 136 | IF, Conditioning and sums table | not covered |
-| 137 | IF, Conditioning and sums (invalid cycles add zero; clock stop row) | test_sums (20% invalid cycles); clock stop: not covered |
-| 138 | IF, Conditioning and sums table (order free) | test_restart_clears_done (restart after done); the race: not covered |
+| 136 | IF, Conditioning and sums table | test_interval_written_during_interval (2 changed to 1 and 1 to 3 in an interval); the register write path only at the top level |
+| 137 | IF, Conditioning and sums (invalid cycles add zero; clock stop row) | test_sums (20% invalid cycles); test_conditioning test_clock_stop (3 us stop and 120 invalid retrain cycles during an interval and after done); CLOCK_ABSENT answers during the stop only at the top level |
+| 138 | IF, Conditioning and sums table (order free) | test_restart_clears_done (restart after done); test_start_at_the_end_of_an_interval (starts 3 cycles before to 6 after 64 x SUM_INTERVAL: abandoned up to 2, published from 3, nothing else seen) |
 | 139 | IF, Resets (board reset table) | case power_up_train for the release; levels during reset: not covered (the four-state run checks from the release on) |
 | 140 | IF, Resets (opcode 3 row); IF, Resets (sclk divider) | tb_host case_spi_reset |
 | 141 | IF, Resets (opcode 3 row) | case reset_each_domain (flash read after a reset in mid-transfer) |
@@ -162,7 +162,7 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 153 | HP, Resets (several bits) | tb_host case_usb_reset (two bits), case_several_resets (with the usb bit) |
 | 154 | IF, Resets (sclk divider restarts per frame) | tb_host case_spi_reset (first frame after the reset timed against the ADC control SPI figures) |
 | 155 | IF, ADC clock stop (loop row) | case clock_stop (model match after the return); hold clear time: not covered |
-| 156 | IF, ADC clock stop table | tb_record clock loss, snapshot and hist unit testbenches; profile and sums: not covered |
+| 156 | IF, ADC clock stop table | tb_record clock loss, snapshot and hist unit testbenches; profile: test_retrain_while_locked[True]; sums: test_conditioning test_clock_stop; table pointer: test_table_pointer_across_a_clock_stop; BSN source: test_bsn_source test_clock_stop (each a pause of clk_sample, which the unit cannot see apart from the retrain's invalid cycles) |
 | 157 | HP, Clock absence (1.15 us) | tb_host case_clock_stop_bound (1,114 ns at the pins) |
 | 158 | HP, Clock absence (slow or resuming dco) | host Rumur model; at the pins: not covered |
 | 159 | IF, Register ports of the units | test_sample_unit_port (unit timeout); no built unit near it: by reading the RTL |
@@ -177,14 +177,14 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 168 | IF, Where requests meet (NCO row) | not covered (follows from one command at a time) |
 | 169 | IF, Where requests meet (record packer) | not covered |
 | 170 | IF, Where requests meet (record packer) | not covered |
-| 171 | IF, Where requests meet; IF, SSC profile | not covered |
+| 171 | IF, Where requests meet; IF, SSC profile | tb_hist_counters (HIST_COUNT_HIGH latched and HIST_ADDR stepped, both ways between bins of different high bits); test_address_written_between_data_reads |
 | 172 | IF, Resets (sdram row) | tb_record and case reset_record_readout (SDRAM model timing checks) |
 | 173 | IF, Where requests meet (train_start or clock return) | not covered |
 | 174 | HP, Where requests meet | tb_host case_training_failed |
 | 175 | HP, Where requests meet | not covered |
 | 176 | HP, Where requests meet | tb_host case_readout_meets_transfers |
 | 177 | IF, Where requests meet (OVER_RATE_BSN) | not covered |
-| 178 | IF, Where requests meet (SNAPSHOT_DATA) | not covered |
+| 178 | IF, Where requests meet (SNAPSHOT_DATA) | tb_snapshot (reads in the clk_reg cycles just before an arm return the old fill, those just after it zero) |
 | 179 | HP, Commands and responses | tb_host, every case's closing BAD_OPCODE and NO_UNIT reads |
 | 180 | HP, Commands and responses | not covered; seen once in the scratch run exp2, not a committed test |
 | 181 | HP, Commands and responses | tb_host case_registers (0xF000) |
