@@ -339,8 +339,9 @@ def test_start_at_the_end_of_an_interval(binary):
     """A start answered up to two cycles after the last cycle of an interval abandons it, and
     a later one finds it published. Either way done reads zero until the new interval ends,
     and the sums hold the earlier ones or the ending interval's (Interface of lawu-cdr,
-    Conditioning and sums). The unit sees a start one cycle after its answer, so the
-    start row ``k`` rows after 64 x SUM_INTERVAL abandons up to ``k`` = 2."""
+    Conditioning and sums). done follows a start row by 64 x SUM_INTERVAL + 3 rows, as it
+    follows the answer, so a start ``k`` rows after the first one's 64 x SUM_INTERVAL
+    abandons it up to ``k`` = 2."""
     rng = random.Random("race")
     stim = Stimulus([0] * 16, [16384] * 16)
     add_random(stim, rng, 10)
