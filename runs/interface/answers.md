@@ -61,7 +61,7 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 52 | IF Registers, Writable registers; HP Addresses | tb_host case_write_readback (LEVEL_SHIFT 0x1F, gains, CLASS_WEIGHT) |
 | 53 | IF Registers, Writable registers | tb_host (LEVEL_INIT 0x8001, LANE_OFFSET 0xF0); the 0x00008000 example not covered |
 | 54 | HP Addresses | reads of write-only registers in the register sweep; a write of zero to RESET_CONTROL: tb_host case_write_zero; to SNAPSHOT_CONTROL, RECORD_CONTROL and HIST_CONTROL: not covered |
-| 55 | RM PROFILE_STATUS.ready | release in tb_ssc_profile; a write of 0 not covered |
+| 55 | RM PROFILE_STATUS.ready | release in tb_ssc_profile; test_status_writes_other_than_release (a write without the ready bit changes nothing) |
 | 56 | HP Where requests meet (FLAGS.clock_loss row) | over-rate re-set: tb_host case_flags; clock_loss cleared while absent: not covered |
 | 57 | RM RESET_CONTROL | tb_host case_reset_extended |
 | 58 | RM STATUS.pll_locked, usb_pll_locked | tb_host case_registers (STATUS 0x0303) |
@@ -80,9 +80,9 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 71 | IF Loop and NCO, Lock, tracking and latency | Latency check of every case (internal); the record method not covered |
 | 72 | IF Block numbers | tb_bsn_source test_numbering_sync_and_latch, Block numbers check of every case |
 | 73 | IF Block numbers (table) | disable and restart: tb_bsn_source; record ending with BSN_ERROR on disable: not covered |
-| 74 | IF Block numbers (table) | BSN_INIT at the next enable: tb_bsn_source; BSN_SYNC_PERIOD while enabled: not covered |
-| 75 | IF Block numbers; IF Writable registers; RM BSN_SYNC_PERIOD | not covered |
-| 76 | IF Block numbers; RM BSN_LOW | test_bsn_counters (wrap, new file not yet committed), tb_bsn_source (latch); sync across the wrap not covered |
+| 74 | IF Block numbers (table) | BSN_INIT at the next enable: tb_bsn_source; test_sync_period_written_while_enabled |
+| 75 | IF Block numbers; IF Writable registers; RM BSN_SYNC_PERIOD | test_sync_period_written_zero (stored as 1) |
+| 76 | IF Block numbers; RM BSN_LOW | test_bsn_counters (wrap), tb_bsn_source (latch), tb_bsn_counters (BSN_LOW before the first enable and after it); test_sync_across_the_wrap |
 | 77 | IF Block numbers (ADC clock stop row) | clock_stop (Block numbers check across the stop) |
 | 78 | IF Block numbers, last paragraph | tb_record "missing BSN", "repeated BSN", "short block"; the 1-in-64 pin-level case not covered |
 | 79 | IF Snapshot | tb_snapshot, record_readout (Snapshot check) |
@@ -93,18 +93,18 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 84 | IF Snapshot table; RM SNAPSHOT_ADDR, SNAPSHOT_DATA | tb_snapshot (step while done is clear, wrap, bits 12:0) |
 | 85 | IF Snapshot; RM SNAPSHOT_PARITY_ADDR | tb_snapshot (corrupted words, first error kept, cleared by arm) |
 | 86 | IF Snapshot table | tb_snapshot (clk_sample reset in mid-fill, clk_reg reset) |
-| 87 | IF Snapshot table | not covered |
-| 88 | IF Snapshot, last paragraph | tb_snapshot (register port in service during the clk_sample reset); CLOCK_ABSENT not covered |
+| 87 | IF Snapshot table | tb_snapshot (a stop in mid-fill pauses it, the retrain cycles are stored with invalid set, done after the 2,048th cycle) |
+| 88 | IF Snapshot, last paragraph | tb_snapshot (register port in service during the clk_sample reset, every register answered with clk_sample stopped); CLOCK_ABSENT only at the top level, not covered |
 | 89 | IF Histograms | tb_residual_hist (model counts), record_readout (Histograms check) |
 | 90 | IF Histograms | tb_residual_hist test_random_gates_accumulate, test_requests_in_the_sync_cycle |
 | 91 | IF Histograms and its table | tb_residual_hist test_requests_against_state |
 | 92 | IF Histograms table; IF Where requests meet | tb_residual_hist (reads while busy) |
-| 93 | IF Histograms; RM HIST_COUNT_HIGH | tb_residual_hist readout; classes 12 to 15 not covered |
+| 93 | IF Histograms; RM HIST_COUNT_HIGH | tb_residual_hist readout; test_address_step_across_classes (bin 511 into the next class, classes 12 to 15 read zero) |
 | 94 | IF Histograms; RM HIST_COUNT_LOW | test_hist_counters test_bins_stop_at_full_count (new file not yet committed) |
-| 95 | IF Histograms table; IF Writable registers | tb_residual_hist test_requests_in_the_sync_cycle; a write of 0 not covered |
-| 96 | IF Histograms table | reset in mid-gate: tb_residual_hist; loop stopped, clock stop, BSN disabled: not covered |
-| 97 | IF Histograms; RM HIST_FIRST_BSN, HIST_LAST_BSN | tb_residual_hist gate BSN checks after the gate; reads during a gate not covered |
-| 98 | IF Histograms, last paragraph | not covered |
+| 95 | IF Histograms table; IF Writable registers | tb_residual_hist test_requests_in_the_sync_cycle; test_blocks_written_zero |
+| 96 | IF Histograms table | reset in mid-gate: tb_residual_hist; test_gate_without_sets_and_with_invalid_sets (loop stopped, invalid sets of a clock stop), test_gate_with_the_source_disabled |
+| 97 | IF Histograms; RM HIST_FIRST_BSN, HIST_LAST_BSN | tb_residual_hist gate BSN checks after the gate; test_gate_bsn_read_during_gates |
+| 98 | IF Histograms, last paragraph | test_clock_like_gate_total (256 per block in classes 2 and 9); the comparison with CROSS_COUNT needs the loop and is not covered |
 | 99 | IF Histograms table; IF Where requests meet | test_arm_as_busy_falls (arms swept from four cycles before the measured fall to four after: ignored, then armed, switching within one cycle of the fall) |
 | 100 | IF, SSC profile (set, d, e, units); RM PROFILE_PERIOD | tb/unit/profile test_profile_freezes (results against the model), case profile_ssc |
 | 101 | IF, SSC profile (lock at third crossing, 1,024 to 65,535 sets, 1/16 window) | test_accept_window_and_limits, test_unlock_on_bad_period |
@@ -112,9 +112,9 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 103 | IF, SSC profile table (release in the completing cycle) | test_buffer_free_after_release, test_release_after_scan (neighbouring cycles) |
 | 104 | IF, SSC profile (zero while not ready, 0x3FF to 0x400, 0x7FF to 0) | test_register_port, test_profile_freezes |
 | 105 | IF, SSC profile (results change only as ready rises, kept after release) | test_profile_freezes (early read), test_double_buffering (results held) |
-| 106 | IF, SSC profile table (enable or run cleared); RM PROFILE_STATUS.locked | test_enable_write_timing (results kept); locked kept while inactive: not covered |
-| 107 | IF, SSC profile table (PROFILE_PERIODS, PROFILE_HYST while running) | masks in test_register_port; writes while running: not covered |
-| 108 | IF, SSC profile table (run cleared, clock stop or retrain) | not covered |
+| 106 | IF, SSC profile table (enable or run cleared); RM PROFILE_STATUS.locked | test_enable_write_timing (results kept); test_inactive_keeps_lock_and_results (enable and run cleared) |
+| 107 | IF, SSC profile table (PROFILE_PERIODS, PROFILE_HYST while running) | masks in test_register_port; test_periods_written_while_running, test_hyst_written_while_running |
+| 108 | IF, SSC profile table (run cleared, clock stop or retrain) | test_inactive_keeps_lock_and_results[run], test_retrain_while_locked (retrain, and a 3 us clk_sample hold ahead of it) |
 | 109 | IF, SSC profile (depth, rate and shape rules, rho table) | runs/profile (24 model cases), case profile_ssc |
 | 110 | IF, SSC profile (bin stops at 255, sums cannot overflow) | test_count_saturation |
 | 111 | IF, Where requests meet (record packer, both bits act as a stop) | not covered; seen once in the scratch run exp2, not a committed test |
