@@ -1,7 +1,6 @@
 // Record path testbench: packer, record FIFO, SDRAM controller and the SDRAM model
 `timescale 1ps/1ps
-// Stimulus runs in sequences on the clock edges and drives the design with non-blocking
-// assignments from them.
+// Stimulus runs in sequences on the clock edges and drives the design 1 ps after them.
 /* verilator lint_off BLKSEQ */
 /* verilator lint_off PROCASSINIT */
 /* verilator lint_off INITIALDLY */
@@ -334,24 +333,35 @@ module tb_record;
     scenario_failures++;
   endtask
 
+  // Drive and sample 1 ps after the edge. Verilator 5.046 can let a flop see a testbench
+  // assignment made at its own edge, and the coverage build did so for reg_strobe while
+  // the read mux still held the previous address, so every read returned the one before.
+  task automatic after_sample_edge();
+    @(posedge clk_sample);
+    #1;
+  endtask
+
+  task automatic after_sdram_edge();
+    @(posedge clk_sdram);
+    #1;
+  endtask
+
   task automatic sample_access(input logic write, input logic [15:0] address, input logic [31:0] wdata,
                                output logic [31:0] rdata);
     int waited;
-    @(posedge clk_sample);
+    after_sample_edge();
     reg_strobe <= 1'b1;
     reg_write <= write;
     reg_address <= address;
     reg_wdata <= wdata;
-    @(posedge clk_sample);
+    after_sample_edge();
     if (!reg_hit) fail($sformatf("no hit at %h", address));
     reg_strobe <= 1'b0;
     waited = 0;
     rdata = '0;
-    if (!reg_ready) begin
-      do begin
-        @(posedge clk_sample);
-        waited++;
-      end while (!reg_ready && waited < 20);
+    while (!reg_ready && waited < 20) begin
+      after_sample_edge();
+      waited++;
     end
     if (!reg_ready) fail($sformatf("no ready at %h", address));
     else rdata = reg_rdata;
@@ -369,14 +379,14 @@ module tb_record;
   endtask
 
   task automatic sdram_read(input logic [15:0] address, output logic [31:0] rdata);
-    @(posedge clk_sdram);
+    after_sdram_edge();
     if (sd_wait) fail("wait_request high");
     sd_strobe <= 1'b1;
     sd_write <= 1'b0;
     sd_address <= address;
-    @(posedge clk_sdram);
+    after_sdram_edge();
     sd_strobe <= 1'b0;
-    @(posedge clk_sdram);
+    after_sdram_edge();
     if (!sd_hit) fail($sformatf("no hit at %h", address));
     rdata = sd_rdata;
   endtask
@@ -733,7 +743,7 @@ module tb_record;
     clear_record_area();
     arm(first);
     wait_slot_set(first + 5 * 64 - 40);
-    @(posedge clk_sdram);
+    after_sdram_edge();
     readout_active <= 1'b1;
     end_set = first + 5 * 64;
     wait_writer_idle(20_000);
@@ -750,7 +760,7 @@ module tb_record;
     if (value[1:0] !== 2'd3) fail($sformatf("RECORD_STATUS %h after a start during the readout", value));
     sdram_read(REG_SDRAM_STATUS, value);
     if (!value[SDRAM_STATUS_READING_LSB]) fail($sformatf("SDRAM_STATUS %h during the readout", value));
-    @(posedge clk_sdram);
+    after_sdram_edge();
     readout_active <= 1'b0;
     wait_sample(20);
     end_scenario($sformatf("%0d words", model.memory[6]));
@@ -761,12 +771,13 @@ module tb_record;
     arm(first);
     wait_slot_set(first + 3 * 64 + 20);
     sample_clock_on = 1'b0;
-    @(posedge clk_sdram);
+    after_sdram_edge();
     clock_lost <= 1'b1;
     wait_writer_idle(20_000);
     for (int word = 0; word < 16; word++) descriptor_copy[word] = model.memory[word];
     sample_clock_on = 1'b1;
     repeat (200) @(posedge clk_sdram);
+    #1;
     clock_lost <= 1'b0;
     wait_sample(200);
     for (int word = 0; word < 16; word++)
