@@ -50,16 +50,16 @@ grep "^PASS" "$out/record.log" || true
 "$out/tb_record/tb_record" +inject_fault > "$out/record_data_fault.log" 2>&1 || true
 caught=$(grep "^FAIL " "$out/record_data_fault.log" | grep -vc "FAIL tb_record" || true)
 passed=$(grep -c "^ok " "$out/record_data_fault.log" || true)
-[ "$caught" = 15 ] && [ "$passed" = 1 ] || {
+[ "$caught" = 23 ] && [ "$passed" = 2 ] || {
   echo "FAIL: a corrupted data word failed $caught scenarios and passed $passed"
   exit 1
 }
-echo "PASS: a corrupted data word fails all 15 scenarios with data"
+echo "PASS: a corrupted data word fails all 23 scenarios with data"
 "$out/tb_record/tb_record" +inject_descriptor > "$out/record_descriptor_fault.log" 2>&1 || true
 caught=$(grep "^FAIL " "$out/record_descriptor_fault.log" | grep -vc "FAIL tb_record" || true)
-[ "$caught" = 13 ] || {
-  echo "FAIL: a corrupted descriptor word failed $caught scenarios, expected 13"
+[ "$caught" = 22 ] || {
+  echo "FAIL: a corrupted descriptor word failed $caught scenarios, expected 22"
   exit 1
 }
-echo "PASS: a corrupted descriptor word fails all 13 scenarios with a descriptor check"
+echo "PASS: a corrupted descriptor word fails all 22 scenarios with a descriptor check"
 exit $status

@@ -166,6 +166,15 @@ module tb_record;
   int          plan_skip_block = -1;
   int          plan_repeat_block = -1;
   int          plan_short_block = -1;
+  int          plan_strobe_low_from = -1;
+  int          plan_strobe_low_to = -1;
+  int          plan_invalid_from = -1;
+  int          plan_invalid_to = -1;
+
+  // BSN source disabled from one set and restarted at another with a new BSN_INIT
+  int          plan_disable = -1;
+  int          plan_enable = -1;
+  logic [63:0] plan_enable_bsn = '0;
 
   int          set_number = 0;
   int          block_position = 0;
@@ -227,8 +236,30 @@ module tb_record;
 
   // Set n is broadcast in stream cycle n, its slot outputs stand SLOT_LATENCY cycles later
   // and its slip and deferral show in the counts one cycle after the broadcast.
+  function automatic logic in_range(input int n, input int from, input int to);
+    return from >= 0 && n >= from && (to < 0 || n < to);
+  endfunction
+
   task automatic make_set(input int n);
     logic block_start;
+
+    ref_ok[ring(n)] = n != plan_invalid && !in_range(n, plan_invalid_from, plan_invalid_to);
+    ref_strobe[ring(n)] = n != plan_strobe_low && !in_range(n, plan_strobe_low_from, plan_strobe_low_to);
+
+    // Restart: the first block carries a sync
+    if (n == plan_enable) begin
+      block_position = 0;
+      block_count = 0;
+      bsn = plan_enable_bsn;
+    end
+
+    // Disabled: no block start and no sync, the BSN keeps the last block
+    if (in_range(n, plan_disable, plan_enable)) begin
+      ref_block_start[ring(n)] = 1'b0;
+      ref_sync[ring(n)] = 1'b0;
+      ref_bsn[ring(n)] = bsn;
+      return;
+    end
 
     block_start = block_position == 0;
     if (block_start) begin
@@ -244,9 +275,6 @@ module tb_record;
     ref_bsn[ring(n)] = bsn;
     block_position++;
     if (block_position == 64 || (n + 1 == plan_short_block)) block_position = 0;
-
-    ref_ok[ring(n)] = n != plan_invalid;
-    ref_strobe[ring(n)] = n != plan_strobe_low;
   endtask
 
   // Stream signals for cycle n
@@ -346,10 +374,13 @@ module tb_record;
     #1;
   endtask
 
+  // at_set: the strobe is taken in the cycle that shows this set at the slot outputs
   task automatic sample_access(input logic write, input logic [15:0] address, input logic [31:0] wdata,
-                               output logic [31:0] rdata);
+                               output logic [31:0] rdata, input int at_set = -1);
     int waited;
     after_sample_edge();
+    while (at_set >= 0 && slot_set() < at_set) after_sample_edge();
+    if (at_set >= 0 && slot_set() != at_set) fail($sformatf("set %0d passed before the write", at_set));
     reg_strobe <= 1'b1;
     reg_write <= write;
     reg_address <= address;
@@ -373,8 +404,8 @@ module tb_record;
 
   logic [31:0] write_answer;
 
-  task automatic sample_write(input logic [15:0] address, input logic [31:0] wdata);
-    sample_access(1'b1, address, wdata, write_answer);
+  task automatic sample_write(input logic [15:0] address, input logic [31:0] wdata, input int at_set = -1);
+    sample_access(1'b1, address, wdata, write_answer, at_set);
     if (write_answer !== 32'd0) fail($sformatf("write answered with data %h", write_answer));
   endtask
 
@@ -587,9 +618,55 @@ module tb_record;
     for (int word = 0; word < 16 + 48 * (long_blocks + 20); word++) model.memory[word] = 32'hC0DE_0000 ^ word;
   endtask
 
+  // RECORD_STATUS to RECORD_BLOCKS, then RECORD_WORDS
+  task automatic read_record_registers(output logic [31:0] values [8]);
+    for (int index = 0; index < 7; index++) sample_read(16'(REG_RECORD_STATUS + index), values[index]);
+    sdram_read(REG_RECORD_WORDS, values[7]);
+  endtask
+
+  task automatic read_descriptor_registers(output logic [31:0] words [16]);
+    for (int word = 0; word < 16; word++) sdram_read(16'(REG_RECORD_DESCRIPTOR + word), words[word]);
+  endtask
+
+  // Everything but the state as before, and no record header in the SDRAM
+  // A stop while ended has no stated outcome, so ended may also read idle
+  task automatic expect_no_record(input logic [31:0] earlier [8], input logic [31:0] descriptor_before [16],
+                                  input logic [1:0] state, input string when);
+    logic [31:0] after [8];
+    logic [31:0] descriptor_now [16];
+    read_record_registers(after);
+    if (after[0] !== {earlier[0][31:2], state} && !(state == 2'd3 && after[0] === {earlier[0][31:2], 2'd0}))
+      fail($sformatf("RECORD_STATUS %h %s, expected state %0d and the last reason %0d", after[0], when,
+                     state, earlier[0][11:8]));
+    for (int index = 1; index < 8; index++)
+      if (after[index] !== earlier[index])
+        fail($sformatf("record register %0d reads %h %s, the last record left %h", index, after[index],
+                       when, earlier[index]));
+    if (model.memory[0] !== 32'hC0DE_0000) fail($sformatf("a descriptor was written %s", when));
+    read_descriptor_registers(descriptor_now);
+    for (int word = 0; word < 16; word++)
+      if (descriptor_now[word] !== descriptor_before[word])
+        fail($sformatf("RECORD_DESCRIPTOR word %0d changed to %h %s", word, descriptor_now[word], when));
+  endtask
+
+  // Wait for a sync block at the slot outputs
+  task automatic wait_sync(output int sync_set);
+    after_sample_edge();
+    while (!(ref_block_start[ring(slot_set())] && ref_sync[ring(slot_set())])) after_sample_edge();
+    sync_set = slot_set();
+  endtask
+
   // ------------------------------------------------------------------------------------------
 
   int first, end_set, mark, reset_set, saved_words, kept;
+  int sync_set, sample_position, blocks_now, row_changes, offset;
+  logic [31:0] previous [8];
+  logic [31:0] current [8];
+  logic [31:0] previous_descriptor [16];
+  logic [31:0] live [16];
+  logic [31:0] words_before, words_after, last_row_words, status_value;
+  string outcomes;
+  int stop_offsets [3] = '{-16, 16, 0};
   int long_blocks = 200;
   logic [31:0] descriptor_copy [16];
   longint refreshes_at_start;
@@ -624,8 +701,10 @@ module tb_record;
       sdram_read(REG_SDRAM_STATUS, value);
     end while (!value[SDRAM_STATUS_INITIALIZED_LSB] && $time < 200_000_000);
     if (!value[SDRAM_STATUS_INITIALIZED_LSB]) fail("SDRAM never initialized");
-    sdram_read(REG_RECORD_DESCRIPTOR, value);
-    if (value !== 32'd0) fail($sformatf("RECORD_DESCRIPTOR reads %h before any record", value));
+    for (int word = 0; word < 16; word++) begin
+      sdram_read(16'(REG_RECORD_DESCRIPTOR + word), value);
+      if (value !== 32'd0) fail($sformatf("RECORD_DESCRIPTOR word %0d reads %h before any record", word, value));
+    end
     end_scenario($sformatf("initialized after %0t ps", $time));
 
     // Whole SDRAM, outside CI: the record ends with FULL at 16,777,200 data words
@@ -704,6 +783,74 @@ module tb_record;
     check_record(first, plan_skip_block, END_BSN_ERROR, 32'h0000_0003, 1'b0);
     end_scenario($sformatf("%0d words", model.memory[6]));
 
+    // Registers while armed and while running, after a record that ended with a count
+    begin_scenario("registers during a record");
+    read_record_registers(previous);
+    read_descriptor_registers(previous_descriptor);
+    clear_record_area();
+    arm(first);
+    read_record_registers(current);
+    if (current[0] !== {previous[0][31:2], 2'd1})
+      fail($sformatf("RECORD_STATUS %h while armed, the last record left %h", current[0], previous[0]));
+    for (int index = 1; index < 8; index++)
+      if (current[index] !== previous[index])
+        fail($sformatf("record register %0d reads %h while armed, the last record left %h", index,
+                       current[index], previous[index]));
+    read_descriptor_registers(live);
+    for (int word = 0; word < 16; word++)
+      if (live[word] !== previous_descriptor[word])
+        fail($sformatf("RECORD_DESCRIPTOR word %0d reads %h while armed, was %h", word, live[word],
+                       previous_descriptor[word]));
+    last_row_words = 0;
+    row_changes = 0;
+    for (int block = 1; block < 24; block += 2) begin
+      wait_slot_set(first + block * 64 + 20);
+      sample_position = slot_set();
+      read_record_registers(current);
+      if (current[0] !== {previous[0][31:2], 2'd2})
+        fail($sformatf("RECORD_STATUS %h in block %0d, expected running with the last reason", current[0], block));
+      if ({current[2], current[1]} !== ref_bsn[ring(first)])
+        fail($sformatf("RECORD_START_BSN %h in block %0d, expected %h", {current[2], current[1]}, block,
+                       ref_bsn[ring(first)]));
+      if (current[3] !== previous[3] || current[4] !== previous[4])
+        fail($sformatf("RECORD_END_BSN %h in block %0d, the last record left %h", {current[4], current[3]},
+                       block, {previous[4], previous[3]}));
+      if (current[5] !== 32'd0) fail($sformatf("BSN_MONITOR %h in block %0d", current[5], block));
+      blocks_now = (slot_set() - first) / 64;
+      if (int'(current[6]) < (sample_position - first) / 64 - 1 || int'(current[6]) > blocks_now)
+        fail($sformatf("RECORD_BLOCKS %0d in block %0d", current[6], block));
+      sdram_read(REG_SDRAM_STATUS, status_value);
+      if (!status_value[SDRAM_STATUS_WRITING_LSB]) fail($sformatf("SDRAM_STATUS %h in block %0d", status_value, block));
+      words_before = current[7];
+      read_descriptor_registers(live);
+      sdram_read(REG_RECORD_WORDS, words_after);
+      if (words_before % 8 != 0 || words_after < words_before ||
+          int'(words_after) > (slot_set() - first + 1) * 3 / 4)
+        fail($sformatf("RECORD_WORDS %0d then %0d at set %0d of the record", words_before, words_after,
+                       slot_set() - first));
+      if (live[0] !== 32'h4C52_4543 || live[1] !== 32'h0000_0100 || live[2] !== 32'd0)
+        fail($sformatf("RECORD_DESCRIPTOR words 0 to 2 %h %h %h in block %0d", live[0], live[1], live[2], block));
+      if ({live[4], live[3]} !== ref_bsn[ring(first)] || live[13] !== p_of(first))
+        fail($sformatf("RECORD_DESCRIPTOR start BSN %h start_p %h in block %0d", {live[4], live[3]}, live[13], block));
+      for (int word = 7; word < 16; word++)
+        if (word != 13 && live[word] !== 32'hFFFF_FFFF)
+          fail($sformatf("RECORD_DESCRIPTOR word %0d reads %h in block %0d", word, live[word], block));
+      if (live[5] !== live[6] / 48 || live[6] > words_after || int'(words_before) - int'(live[6]) > 512 + 16)
+        fail($sformatf("RECORD_DESCRIPTOR words 5 and 6 %0d %0d, RECORD_WORDS %0d then %0d", live[5], live[6],
+                       words_before, words_after));
+      if (live[6] != last_row_words) begin
+        if (last_row_words == 0 ? live[6] > 512 : live[6] != last_row_words + 512)
+          fail($sformatf("descriptor word 6 went from %0d to %0d", last_row_words, live[6]));
+        last_row_words = live[6];
+        row_changes++;
+      end
+    end
+    if (row_changes != 2) fail($sformatf("descriptor word 6 changed %0d times in 23 blocks", row_changes));
+    stop_after(first, 26, end_set);
+    wait_writer_idle(20_000);
+    check_record(first, end_set, END_STOP, 32'd0, 1'b0);
+    end_scenario($sformatf("12 samples, word 6 at %0d after %0d row changes", last_row_words, row_changes));
+
     // Repeated block number
     begin_scenario("repeated BSN");
     clear_record_area();
@@ -737,6 +884,123 @@ module tb_record;
     if (model.memory[6] !== 32'd96) fail($sformatf("%0d words, expected the 96 before word 100", model.memory[6]));
     check_record(first, -1, END_SPACING, 32'd0, 1'b1);
     end_scenario($sformatf("%0d words", model.memory[6]));
+
+    // BSN source disabled in block 3: BSN_ERROR where block 4 was due, without a count
+    begin_scenario("BSN disabled");
+    clear_record_area();
+    arm(first);
+    plan_disable = first + 3 * 64 + 20;
+    end_set = first + 4 * 64;
+    wait_slot_set(end_set + 10);
+    wait_writer_idle(20_000);
+    check_record(first, end_set, END_BSN_ERROR, 32'd0, 1'b0);
+    end_scenario($sformatf("%0d words", model.memory[6]));
+
+    // Armed while the source is disabled, then a restart: the record takes its first block
+    begin_scenario("armed while BSN disabled");
+    clear_record_area();
+    sample_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_START_LSB));
+    wait_sample(3 * SYNC_PERIOD * 64);
+    sample_read(REG_RECORD_STATUS, value);
+    if (value[1:0] !== 2'd1 || value[11:8] !== 4'(END_BSN_ERROR))
+      fail($sformatf("RECORD_STATUS %h after three sync periods without a block", value));
+    plan_enable_bsn = 64'h0000_0100_0000_0400;
+    plan_enable = set_number + 100;
+    first = plan_enable;
+    stop_after(first, 3, end_set);
+    wait_writer_idle(20_000);
+    check_record(first, end_set, END_STOP, 32'd0, 1'b0);
+    sample_read(REG_RECORD_START_BSN_LOW, value);
+    if (value !== plan_enable_bsn[31:0]) fail($sformatf("RECORD_START_BSN_LOW %h, BSN_INIT %h", value, plan_enable_bsn[31:0]));
+    end_scenario($sformatf("started with BSN_INIT %h", plan_enable_bsn));
+
+    // Armed while no set comes, over two syncs
+    begin_scenario("armed while run clear");
+    clear_record_area();
+    wait_sync(sync_set);
+    plan_strobe_low_from = sync_set + 100;
+    plan_strobe_low_to = sync_set + 2 * SYNC_PERIOD * 64 + 100;
+    wait_slot_set(sync_set + 120);
+    sample_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_START_LSB));
+    wait_slot_set(plan_strobe_low_to - 10);
+    sample_read(REG_RECORD_STATUS, value);
+    if (value[1:0] !== 2'd1) fail($sformatf("RECORD_STATUS %h after two syncs without sets", value));
+    first = sync_set + 3 * SYNC_PERIOD * 64;
+    stop_after(first, 2, end_set);
+    wait_writer_idle(20_000);
+    check_record(first, end_set, END_STOP, 32'd0, 1'b0);
+    end_scenario($sformatf("%0d words", model.memory[6]));
+
+    // Armed over two syncs whose sets are invalid
+    begin_scenario("armed over invalid syncs");
+    clear_record_area();
+    wait_sync(sync_set);
+    plan_invalid_from = sync_set + 100;
+    plan_invalid_to = sync_set + 2 * SYNC_PERIOD * 64 + 100;
+    wait_slot_set(sync_set + 120);
+    sample_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_START_LSB));
+    wait_slot_set(plan_invalid_to - 10);
+    sample_read(REG_RECORD_STATUS, value);
+    if (value[1:0] !== 2'd1) fail($sformatf("RECORD_STATUS %h after two invalid syncs", value));
+    first = sync_set + 3 * SYNC_PERIOD * 64;
+    stop_after(first, 2, end_set);
+    wait_writer_idle(20_000);
+    check_record(first, end_set, END_STOP, 32'd0, 1'b0);
+    end_scenario($sformatf("%0d words", model.memory[6]));
+
+    // Start and stop in one write act as a stop, ended, armed, idle and running
+    begin_scenario("start and stop together");
+    read_record_registers(previous);
+    read_descriptor_registers(previous_descriptor);
+    clear_record_area();
+    wait_sync(sync_set);
+    wait_sample(10);
+    sample_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_START_LSB | 1 << RECORD_CONTROL_STOP_LSB));
+    wait_slot_set(sync_set + SYNC_PERIOD * 64 + 64);
+    expect_no_record(previous, previous_descriptor, 2'd3, "after both bits while ended");
+    arm(first);
+    sample_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_START_LSB | 1 << RECORD_CONTROL_STOP_LSB));
+    wait_slot_set(first + 64);
+    expect_no_record(previous, previous_descriptor, 2'd0, "after both bits while armed");
+    sample_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_START_LSB | 1 << RECORD_CONTROL_STOP_LSB));
+    wait_slot_set(first + SYNC_PERIOD * 64 + 64);
+    expect_no_record(previous, previous_descriptor, 2'd0, "after both bits while idle");
+    arm(first);
+    wait_slot_set(first + 2 * 64 - 40);
+    sample_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_START_LSB | 1 << RECORD_CONTROL_STOP_LSB));
+    end_set = first + 2 * 64;
+    wait_writer_idle(20_000);
+    check_record(first, end_set, END_STOP, 32'd0, 1'b0);
+    end_scenario($sformatf("%0d words after both bits while running", model.memory[6]));
+
+    // Start in the cycle of the set that ends a record, then starts until it has ended
+    begin_scenario("start as a record ends");
+    clear_record_area();
+    arm(first);
+    plan_invalid = first + 2 * 64 + 13;
+    sample_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_START_LSB), plan_invalid);
+    mark = slot_set() - plan_invalid;
+    do begin
+      sample_read(REG_RECORD_STATUS, value);
+      mark = slot_set() - plan_invalid;
+    end while (value[1:0] == 2'd2 && mark < 200);
+    wait_slot_set(plan_invalid + SYNC_PERIOD * 64 + 64);
+    wait_writer_idle(20_000);
+    check_record(first, plan_invalid, END_INVALID, 32'd0, 1'b0);
+    clear_record_area();
+    arm(first);
+    plan_strobe_low = first + 64 + 7;
+    sample_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_START_LSB), plan_strobe_low);
+    while (slot_set() < plan_strobe_low + 64) sample_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_START_LSB));
+    sample_read(REG_RECORD_STATUS, value);
+    if (value[1:0] !== 2'd1 || value[11:8] !== 4'(END_RUN_CLEARED))
+      fail($sformatf("RECORD_STATUS %h after starts in every cycle from the ending set on", value));
+    sample_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_STOP_LSB));
+    wait_writer_idle(20_000);
+    check_record(first, plan_strobe_low, END_RUN_CLEARED, 32'd0, 1'b0, 1'b0);
+    sample_read(REG_RECORD_STATUS, value);
+    if (value[1:0] !== 2'd0 || value[11:8] !== 4'(END_RUN_CLEARED)) fail($sformatf("RECORD_STATUS %h after a stop while armed", value));
+    end_scenario($sformatf("state 3 about %0d cycles after the ending set", mark));
 
     // Readout: ends the record with STOP, then a start is ignored while it lasts
     begin_scenario("readout stop");
@@ -893,19 +1157,32 @@ module tb_record;
     begin_scenario("record during SDRAM init");
     sample_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_START_LSB));
     first = last_sync_set + SYNC_PERIOD * 64;
+    time_at_start = $time;
     wait_slot_set(first + 16 * 64);
     do begin
       repeat (500) @(posedge clk_sdram);
       sdram_read(REG_SDRAM_STATUS, value);
-    end while (!value[SDRAM_STATUS_INITIALIZED_LSB] && $time < 64'd900_000_000);
+    end while (!value[SDRAM_STATUS_INITIALIZED_LSB] && $time < time_at_start + 200_000_000);
     wait_writer_idle(40_000);
     sample_read(REG_RECORD_STATUS, value);
     if (value[11:8] !== 4'(END_OVERFLOW))
       fail($sformatf("RECORD_STATUS %h, expected ended by OVERFLOW", value));
     if (model.memory[2] !== 32'(END_OVERFLOW)) fail($sformatf("descriptor end reason %0d", model.memory[2]));
-    check_data(first, int'(model.memory[6]));
+    check_record(first, -1, END_OVERFLOW, 32'd0, 1'b0);
+
+    // Complete descriptor, and the words of the last block cut to whole bursts
+    if (model.memory[8] === 32'hFFFF_FFFF || model.memory[9] === 32'hFFFF_FFFF || model.memory[12] !== 32'd0)
+      fail($sformatf("trailer words 8, 9 and 12 %h %h %h", model.memory[8], model.memory[9], model.memory[12]));
+    sample_read(REG_RECORD_BLOCKS, value);
+    sdram_read(REG_RECORD_WORDS, words_after);
+    if ({model.memory[15], model.memory[14]} < ref_bsn[ring(first)] ||
+        {model.memory[15], model.memory[14]} > ref_bsn[ring(first)] + 64'(value) + 1)
+      fail($sformatf("end BSN %h for a record from %h of %0d blocks", {model.memory[15], model.memory[14]},
+                     ref_bsn[ring(first)], value));
+    if (words_after < 48 * value || words_after >= 48 * (value + 1))
+      fail($sformatf("RECORD_WORDS %0d for %0d blocks", words_after, value));
     if (model.errors != 0) fail($sformatf("%0d SDRAM timing errors", model.errors));
-    end_scenario($sformatf("%0d words kept", model.memory[6]));
+    end_scenario($sformatf("%0d words kept, %0d blocks", model.memory[6], value));
 
     begin_scenario("record after SDRAM init");
     clear_record_area();
@@ -917,6 +1194,51 @@ module tb_record;
       fail($sformatf("the SDRAM saw %0d initializations, expected 2", model.initializations));
     end_scenario($sformatf("%0d words", model.memory[6]));
 
+    // Stop 16 cycles before the sync that would start an armed record, 16 after, and in it.
+    // The order-free case runs last, and a clk_sdram reset follows, so that a wrong outcome
+    // can't spoil another scenario.
+    begin_scenario("stop at the sync");
+    outcomes = "";
+    foreach (stop_offsets[trial]) begin
+      offset = stop_offsets[trial];
+      read_record_registers(previous);
+      read_descriptor_registers(previous_descriptor);
+      clear_record_area();
+      arm(first);
+      sample_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_STOP_LSB), first + offset);
+      wait_slot_set(first + 64 + 40);
+      wait_writer_idle(20_000);
+      sample_read(REG_RECORD_STATUS, value);
+      if (value[1:0] == 2'd0 && offset <= 0) begin
+        expect_no_record(previous, previous_descriptor, 2'd0, $sformatf("after a stop at offset %0d", offset));
+        outcomes = {outcomes, $sformatf(" %0d idle", offset)};
+      end else if (value[1:0] == 2'd3 && offset >= 0) begin
+        check_record(first, first + 64, END_STOP, 32'd0, 1'b0);
+        outcomes = {outcomes, $sformatf(" %0d one block", offset)};
+      end else begin
+        fail($sformatf("RECORD_STATUS %h after a stop %0d cycles from the sync", value, offset));
+      end
+    end
+    end_scenario($sformatf("outcome by offset:%s", outcomes));
+
+    // Armed while clk_sdram is in reset, over three syncs, and a stop that ends the wait
+    begin_scenario("armed in clk_sdram reset");
+    sdram_request = 1'b1;
+    wait (!rst_sdram_n);
+    sample_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_START_LSB));
+    wait_sample(3 * SYNC_PERIOD * 64);
+    sample_read(REG_RECORD_STATUS, value);
+    if (value[1:0] !== 2'd1) fail($sformatf("RECORD_STATUS %h after three syncs in the reset", value));
+    sample_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_STOP_LSB));
+    sample_read(REG_RECORD_STATUS, value);
+    if (value[1:0] !== 2'd0) fail($sformatf("RECORD_STATUS %h after a stop in the reset", value));
+    sdram_request = 1'b0;
+    wait (rst_sdram_n);
+    wait_sample(2 * SYNC_PERIOD * 64);
+    sample_read(REG_RECORD_STATUS, value);
+    if (value[1:0] !== 2'd0) fail($sformatf("RECORD_STATUS %h after the reset", value));
+    end_scenario("armed for three syncs, idle after the stop");
+
     if (model.errors != 0) fail($sformatf("%0d SDRAM timing errors", model.errors));
     if (failures == 0) $display("PASS tb_record");
     else $display("FAIL tb_record: %0d errors", failures);
@@ -926,7 +1248,7 @@ module tb_record;
   // Watchdog, with a delay chosen at run time
   /* verilator lint_off ZERODLY */
   initial begin
-    #($test$plusargs("full") ? 64'd400_000_000_000 : $test$plusargs("long") ? 64'd20_000_000_000 : 64'd900_000_000);
+    #($test$plusargs("full") ? 64'd400_000_000_000 : $test$plusargs("long") ? 64'd20_000_000_000 : 64'd1_500_000_000);
     $display("ERROR watchdog at %0t", $time);
     $display("FAIL tb_record");
     $finish;
