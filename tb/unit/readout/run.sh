@@ -37,10 +37,10 @@ grep "^PASS" "$out/readout.log" || true
 "$out/obj/tb_readout" +inject_fault > "$out/readout_fault.log" 2>&1 || true
 caught=$(grep "^FAIL " "$out/readout_fault.log" | grep -vc "FAIL tb_readout" || true)
 passed=$(grep -c "^ok " "$out/readout_fault.log" || true)
-[ "$caught" = 8 ] && [ "$passed" = 2 ] || {
+[ "$caught" = 13 ] && [ "$passed" = 2 ] || {
   grep -E "^(ok|FAIL)" "$out/readout_fault.log"
-  echo "FAIL: a corrupted word failed $caught scenarios and passed $passed, expected 8 and 2"
+  echo "FAIL: a corrupted word failed $caught scenarios and passed $passed, expected 13 and 2"
   exit 1
 }
-echo "PASS: a corrupted data word fails all 8 scenarios with data"
+echo "PASS: a corrupted data word fails all 13 scenarios with data"
 exit $status

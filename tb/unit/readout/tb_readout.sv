@@ -195,7 +195,11 @@ module tb_readout;
 
   // Packer register port, driven directly
   logic        reg_strobe = 1'b0;
-  logic        reg_ready;
+  logic        reg_write = 1'b1;
+  logic [15:0] reg_address = REG_RECORD_CONTROL;
+  logic [31:0] reg_wdata = 32'(1 << RECORD_CONTROL_START_LSB);
+  logic        reg_hit, reg_ready;
+  logic [31:0] reg_rdata;
 
   // Record packer and FIFO
   logic        fifo_write, fifo_ready_wr, fifo_full, fifo_read, fifo_ready_rd;
@@ -206,9 +210,8 @@ module tb_readout;
 
   record_packer u_packer (
     .clk(clk_sample), .rst_n(rst_sample_n),
-    .reg_strobe(reg_strobe), .reg_write(1'b1), .reg_address(REG_RECORD_CONTROL),
-    .reg_wdata(32'(1 << RECORD_CONTROL_START_LSB)),
-    .reg_hit(), .reg_ready(reg_ready), .reg_rdata(),
+    .reg_strobe(reg_strobe), .reg_write(reg_write), .reg_address(reg_address),
+    .reg_wdata(reg_wdata), .reg_hit(reg_hit), .reg_ready(reg_ready), .reg_rdata(reg_rdata),
     .set_strobe(set_strobe), .set_tag(set_tag), .set_ok(1'b1), .slot_valid(slot_valid),
     .slot_symbol(slot_symbol), .set_block_start(set_block_start), .set_sync(set_sync),
     .set_bsn(set_bsn), .bnd_tag(bnd_tag), .nco_b(nco_b), .nco_p(nco_p),
@@ -263,6 +266,7 @@ module tb_readout;
   logic        host_drive = 1'b0;
   logic [15:0] host_data = '0;
   int          tx_stall = 0;
+  logic        tx_hold = 1'b0;
   longint      usb_cycle = 0;
   longint      ready_cycles = 0;
   int          failures = 0;
@@ -309,7 +313,7 @@ module tb_readout;
       from_ready.push_back(ready_cycles);
     end
     usb_rxf_n  <= #1500 (to_fpga.size() == 0) || !rst_board_reg_n;
-    usb_txe_n  <= #1500 (permille() < tx_stall) || !rst_board_reg_n;
+    usb_txe_n  <= #1500 tx_hold || (permille() < tx_stall) || !rst_board_reg_n;
     host_drive <= #1500 !usb_oe_n;
     host_data  <= #1500 (to_fpga.size() > 0) ? to_fpga[0] : 16'h0000;
   end
@@ -396,9 +400,12 @@ module tb_readout;
   logic   either_end = 1'b0;
   longint last_data_first_cycle, last_data_last_cycle, last_data_ready;
   longint last_latency;
+  longint last_span;
 
+  // ignored: bits 15:8 of w3. The data start at the address rounded down to a multiple of 8.
   task automatic readout(input logic [7:0] tag, input int address, input int pages,
-                         input logic expect_reset, input logic header_only);
+                         input logic expect_reset, input logic header_only,
+                         input logic [7:0] ignored = 8'd0);
     logic [15:0] header [4];
     logic [15:0] trailer [4];
     logic [15:0] word;
@@ -410,12 +417,18 @@ module tb_readout;
     int intact;
     int zero_from;
     int bad;
+    int start_word;
+    longint header_cycle;
 
-    send(OP_READOUT, tag, 16'(pages - 1), 16'(address), {8'd0, 8'(address >> 16)});
+    start_word = address & 32'h00FF_FFF8;
+    send(OP_READOUT, tag, 16'(pages - 1), 16'(address), {ignored, 8'(address >> 16)});
     sent_at = usb_cycle;
     take_words(4, 400_000, ok);
     if (!ok) return;
-    for (int w = 0; w < 4; w++) pop_word(header[w], cycle, ready);
+    for (int w = 0; w < 4; w++) begin
+      pop_word(header[w], cycle, ready);
+      if (w == 0) header_cycle = cycle;
+    end
     if (header[0] !== {OP_READOUT, header_only ? ST_RESET : ST_OK, tag} ||
         header[1] !== 16'(pages - 1) || header[2] !== 16'd0 || header[3] !== 16'd0)
       fail($sformatf("header %h %h %h %h", header[0], header[1], header[2], header[3]));
@@ -442,14 +455,14 @@ module tb_readout;
         last_data_ready = ready - first_ready + 1;
       end
       begin
-        automatic logic [31:0] sdram_word = model.memory[(address + w / 2) & 32'h00FF_FFFF];
+        automatic logic [31:0] sdram_word = model.memory[(start_word + w / 2) & 32'h00FF_FFFF];
         expected = (w % 2 == 0) ? sdram_word[15:0] : sdram_word[31:16];
       end
       if (zero_from < 0 && (expect_reset || either_end) && word === 16'd0 && w % 2 == 0) zero_from = w;
       if (zero_from >= 0) expected = 16'd0;
       if (word !== expected) begin
         if (bad < 5) fail($sformatf("data word %0d (SDRAM word %h) is %h, expected %h", w,
-                                    (address + w / 2) & 32'h00FF_FFFF, word, expected));
+                                    (start_word + w / 2) & 32'h00FF_FFFF, word, expected));
         bad++;
       end
     end
@@ -462,6 +475,7 @@ module tb_readout;
         return;
       end
     end
+    last_span = cycle - header_cycle + 1;
     intact = int'({trailer[3][8:0], trailer[2]});
     last_intact = intact;
     if (either_end) expect_reset = trailer[0][11:8] == ST_RESET;
@@ -532,6 +546,63 @@ module tb_readout;
     force_usb_reset <= 1'b0;
   endtask
 
+  // Packer register access, driven and sampled 1 ps after the clk_sample edge
+  task automatic packer_access(input logic write, input logic [15:0] address, input logic [31:0] wdata,
+                               output logic [31:0] rdata);
+    int waited;
+    @(posedge clk_sample);
+    #1;
+    reg_strobe = 1'b1;
+    reg_write = write;
+    reg_address = address;
+    reg_wdata = wdata;
+    @(posedge clk_sample);
+    #1;
+    if (!reg_hit) fail($sformatf("no packer hit at %h", address));
+    reg_strobe = 1'b0;
+    waited = 0;
+    rdata = '0;
+    while (!reg_ready && waited < 20) begin
+      @(posedge clk_sample);
+      #1;
+      waited++;
+    end
+    if (!reg_ready) fail($sformatf("no packer ready at %h", address));
+    else rdata = reg_rdata;
+  endtask
+
+  logic [31:0] packer_answer;
+
+  task automatic packer_write(input logic [15:0] address, input logic [31:0] wdata);
+    packer_access(1'b1, address, wdata, packer_answer);
+  endtask
+
+  task automatic packer_read(input logic [15:0] address, output logic [31:0] rdata);
+    packer_access(1'b0, address, 32'd0, rdata);
+  endtask
+
+  // Next sync block at the packer's set input, then a few sets into it
+  task automatic after_sync(input int sets);
+    do @(posedge clk_sample); while (!(set_sync && set_block_start));
+    repeat (sets) @(posedge clk_sample);
+  endtask
+
+  // Record registers on both sides: RECORD_STATUS to RECORD_BLOCKS, RECORD_WORDS, the descriptor
+  task automatic read_record_registers(input logic [7:0] tag, output logic [31:0] values [24]);
+    logic [3:0] status;
+    for (int index = 0; index < 7; index++) packer_read(16'(REG_RECORD_STATUS + index), values[index]);
+    register_read(tag, REG_RECORD_WORDS, status, values[7]);
+    if (status != ST_OK) fail($sformatf("RECORD_WORDS answered %0d", status));
+    for (int word = 0; word < 16; word++) begin
+      register_read(tag, 16'(REG_RECORD_DESCRIPTOR + word), status, values[8 + word]);
+      if (status != ST_OK) fail($sformatf("RECORD_DESCRIPTOR answered %0d", status));
+    end
+  endtask
+
+  longint grants = 0;
+
+  always @(posedge clk_sdram) if (read_grant) grants++;
+
   // Read port: a grant only for a request, and eight words from 6 cycles after each grant
   longint sdram_cycle = 0;
   longint valid_due [$];
@@ -576,6 +647,12 @@ module tb_readout;
   real         rate;
   logic [15:0] word;
   longint      cycle, ready;
+  logic [3:0]  status;
+  logic [31:0] value;
+  logic [31:0] kept_registers [24];
+  logic [31:0] now_registers [24];
+  logic [31:0] kept_memory [16];
+  longint      hold_grants, grants_before_hold;
 
   initial begin
     inject_fault = $test$plusargs("inject_fault");
@@ -601,9 +678,11 @@ module tb_readout;
     if (last_data_last_cycle - last_data_first_cycle + 1 != 512 * long_pages)
       fail($sformatf("%0d data words took %0d cycles", 512 * long_pages,
                      last_data_last_cycle - last_data_first_cycle + 1));
-    end_scenario($sformatf("%0d pages, %0d words in %0d cycles, %.0f MB/s, first word %0d cycles after the command",
+    if (last_span > 512 * long_pages + 60)
+      fail($sformatf("%0d pages took %0d cycles from header to trailer", long_pages, last_span));
+    end_scenario($sformatf("%0d pages, %0d words in %0d cycles, %.0f MB/s, first word %0d cycles after the command, %0d cycles header to trailer",
                            long_pages, 512 * long_pages, last_data_last_cycle - last_data_first_cycle + 1,
-                           rate * 200.0, last_latency));
+                           rate * 200.0, last_latency, last_span));
 
     // Random refusals by the bridge chip
     begin_scenario("txe_n stalls");
@@ -644,6 +723,18 @@ module tb_readout;
       for (int w = 0; w < 3; w++) pop_word(word, cycle, ready);
     end
     end_scenario("512 words from 0xFFFF00, 512 from 0, then the queued read");
+
+    // A start that is not a multiple of 8, and bits 15:8 of w3 set: neither is refused
+    begin_scenario("unaligned and high bits");
+    if (inject_fault) fault_word = words_taken + 4 + 333;
+    readout(8'h30, 32'h0000_0403, 1, 1'b0, 1'b0);
+    if (last_span > 512 + 60) fail($sformatf("one page took %0d cycles from header to trailer", last_span));
+    received = int'(last_span);
+    preload(32'h0012_0A00, 256);
+    readout(8'h31, 32'h0012_0A05, 1, 1'b0, 1'b0, 8'hA5);
+    if (last_span > 512 + 60) fail($sformatf("one page took %0d cycles from header to trailer", last_span));
+    end_scenario($sformatf("0x000403 read from 0x000400, 0xA512 in w3 from 0x120A00, %0d and %0d cycles",
+                           received, last_span));
 
     // clk_sdram reset while data flow: zeros, a RESET trailer and the intact count
     begin_scenario("clk_sdram reset in data");
@@ -728,6 +819,73 @@ module tb_readout;
       end_scenario($sformatf("record of %0d blocks stopped, descriptor and data read at the pins", words / 48));
     end
 
+    // Past the record's last word the SDRAM still holds the preload
+    begin_scenario("readout past the record");
+    register_read(8'h32, REG_RECORD_WORDS, status, value);
+    if (status != ST_OK || value == 0 || value !== model.memory[6])
+      fail($sformatf("RECORD_WORDS %0d status %0d, descriptor word 6 %0d", value, status, model.memory[6]));
+    base = 16 + longint'(value);
+    for (int word = 0; word < 256; word++)
+      if (model.memory[int'(base) + word] !== pattern(int'(base) + word))
+        fail($sformatf("SDRAM word %h past the record no longer holds the preload", int'(base) + word));
+    if (inject_fault) fault_word = words_taken + 4 + 77;
+    readout(8'h33, int'(base), 1, 1'b0, 1'b0);
+    if (last_span > 512 + 60) fail($sformatf("one page took %0d cycles from header to trailer", last_span));
+    end_scenario($sformatf("one page from SDRAM word %0d, status OK", base));
+
+    // A start that reaches the packer three clk_sample cycles after the last trailer word
+    begin_scenario("start after the trailer");
+    if (inject_fault) fault_word = words_taken + 4 + 5;
+    readout(8'h34, 32'h0000_1000, 1, 1'b0, 1'b0);
+    repeat (2) @(posedge clk_sample);
+    packer_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_START_LSB));
+    packer_read(REG_RECORD_STATUS, value);
+    if (value[1:0] !== 2'd1) fail($sformatf("RECORD_STATUS %h after the start", value));
+    after_sync(20);
+    packer_read(REG_RECORD_STATUS, value);
+    if (value[1:0] !== 2'd2) fail($sformatf("RECORD_STATUS %h after the next sync", value));
+    packer_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_STOP_LSB));
+    wait_ns(2000);
+    packer_read(REG_RECORD_STATUS, value);
+    if (value[1:0] !== 2'd3 || value[11:8] !== 4'd1) fail($sformatf("RECORD_STATUS %h after the stop", value));
+    do register_read(8'h35, REG_SDRAM_STATUS, status, value);
+    while (status == ST_OK && value[SDRAM_STATUS_WRITING_LSB]);
+    end_scenario("armed, started at the next sync and stopped");
+
+    // A readout while a record is armed: idle at once, the last record's registers kept
+    begin_scenario("readout while armed");
+    read_record_registers(8'h36, kept_registers);
+    for (int word = 0; word < 16; word++) kept_memory[word] = model.memory[word];
+    after_sync(10);
+    packer_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_START_LSB));
+    packer_read(REG_RECORD_STATUS, value);
+    if (value[1:0] !== 2'd1) fail($sformatf("RECORD_STATUS %h after the start", value));
+    if (inject_fault) fault_word = words_taken + 4 + 123;
+    base = words_taken;
+    fork
+      readout(8'h37, 0, 1, 1'b0, 1'b0);
+      begin
+        wait (words_taken > base + 4);
+        packer_read(REG_RECORD_STATUS, value);
+        if (value !== {kept_registers[0][31:2], 2'd0})
+          fail($sformatf("RECORD_STATUS %h at the first data word, expected idle with the last reason", value));
+      end
+    join
+    if (last_span > 512 + 60) fail($sformatf("one page took %0d cycles from header to trailer", last_span));
+    received = int'(last_span);
+    wait_ns(7000);
+    read_record_registers(8'h38, now_registers);
+    if (now_registers[0] !== {kept_registers[0][31:2], 2'd0})
+      fail($sformatf("RECORD_STATUS %h two syncs after the readout", now_registers[0]));
+    for (int index = 1; index < 24; index++)
+      if (now_registers[index] !== kept_registers[index])
+        fail($sformatf("record register %0d reads %h after the readout, was %h", index, now_registers[index],
+                       kept_registers[index]));
+    for (int word = 0; word < 16; word++)
+      if (model.memory[word] !== kept_memory[word])
+        fail($sformatf("descriptor word %0d in the SDRAM changed to %h", word, model.memory[word]));
+    end_scenario($sformatf("idle at the first data word, one page in %0d cycles", received));
+
     // RESET_CONTROL.sdram queued behind a readout: the order of the two is the bus master's
     begin_scenario("RESET_CONTROL behind a readout");
     wait_initialized(8'h21);
@@ -748,6 +906,38 @@ module tb_readout;
     wait_initialized(8'h22);
     end_scenario(last_reset ? $sformatf("the reset met the data, %0d SDRAM words intact", last_intact)
                             : "the reset came after the data");
+
+    // usb_txe_n held high for 250 us in mid-readout, with a read waiting in the bridge chip
+    begin_scenario("long txe_n hold");
+    if (inject_fault) fault_word = words_taken + 4 + 900;
+    base = words_taken;
+    fork
+      readout(8'h39, 32'h0000_0800, 4, 1'b0, 1'b0);
+      begin
+        wait (words_taken > base + 4 + 300);
+        tx_hold = 1'b1;
+        grants_before_hold = grants;
+        wait_ns(20);
+        send(OP_READ, 8'h3A, REG_SDRAM_STATUS, 16'd0, 16'd0);
+        received = int'(words_taken);
+        wait_ns(50_000);
+        hold_grants = grants;
+        wait_ns(200_000);
+        if (words_taken != longint'(received)) fail($sformatf("%0d words taken while txe_n was high", words_taken - received));
+        if (grants != hold_grants) fail($sformatf("%0d grants in the last 200 us of the hold", grants - hold_grants));
+        if (to_fpga.size() != 4) fail($sformatf("%0d command words left in the bridge chip, expected 4", to_fpga.size()));
+        tx_hold = 1'b0;
+      end
+    join
+    take_words(4, 200_000, ok);
+    if (ok) begin
+      logic [15:0] response [4];
+      for (int w = 0; w < 4; w++) pop_word(response[w], cycle, ready);
+      if (response[0] !== {OP_READ, ST_OK, 8'h3A} || response[1] !== REG_SDRAM_STATUS)
+        fail($sformatf("response %h %h after the readout", response[0], response[1]));
+    end
+    end_scenario($sformatf("held after %0d words, %0d grants in the first 50 us, then the rest and the read",
+                           received - int'(base), hold_grants - grants_before_hold));
 
     if (failures == 0) $display("PASS tb_readout");
     else $display("FAIL tb_readout: %0d errors", failures);
