@@ -94,7 +94,7 @@ testbench results in `tb/README.md`.
 | Size about 48,600 LUTs | exceeded | release 1.1 (f200840): 57,966 LUT4 in synthesis (CCU2C counted twice), 36,107 flip-flops, 103 DP16KD, 79 MULT18X18D, and 62,301 TRELLIS_COMB after packing; release 1.0 (77ccd5a) 55,912 LUT4 and 59,980 TRELLIS_COMB; lanes, conditioning and the register block are over their estimates | `doc/specification.rst` (Resources, Field upgrade) |
 | Planted faults caught | met | 7 of 7 active faults caught (6 RTL by the unit testbench of their own folder, fault 8 in the jitter-bin slot among them, 1 constraint by the port check), fault 6 shown equivalent with an induction proof and kept listed, baselines pass (release 1.1 CI run of f200840) | `faults/table.toml` |
 | CI time about 20 minutes | met | 1,058 s for `.ci/run` on the release 1.1 commit f200840 in a fresh clone with an empty HOME, on a 15-core machine beside four place-and-route runs, a full-length run and three out-of-context runs (430 s for b2ef15a with fewer runs beside it); 1,011 s for release 1.0 (77ccd5a) on the earlier machine | |
-| Interface complete enough to verify from | done, tests partly open | a test plan written from the interface, register map and host protocol alone; its 204 questions answered in those documents, 56 of the answered outcomes without a test | `doc/test_plan.rst`, `runs/interface` |
+| Interface complete enough to verify from | done, tests partly open | a test plan written from the interface, register map and host protocol alone; its 204 questions answered in those documents, 48 of the answered outcomes without a test | `doc/test_plan.rst`, `runs/interface` |
 | Field upgrade within a tenth | met, built in release 1.1 | whole-design synthesis of f200840 per unit: lanes and histograms grow by 2,122 LUT4, 4 EBR and no MULT18X18D (residual_hist 2,457 to 3,874 LUT4 and 48 to 52 EBR, lanes 31,516 to 32,221 LUT4 with the level step), which is 62%, 62% and 0% of the tenth of release 1.0 (3,397 LUT4, 6.5 EBR, 3.7 MULT) and 80%, 63% and 0% of the tenth of the customer's estimates (2,660 LUT, 6.4 RAM, 4.8 multipliers); same device, pins and clocks; 192 bins per bank, one 512x36 EBR per bank | `doc/specification.rst` (Field upgrade), `doc/design_review.rst` |
 | Known pattern-dependent jitter recovered by the bins | met, in the model | 192 of 192 bins at 320 MBd and at 80 MBd on two seeds each, with 0.5% down-spread at 33 kHz, ISI, noise and random jitter; worst bin at 0.24 of its tolerance (largest difference 0.00062 UI against 0.0020 to 0.0026 UI), run on commit 3876c37, whose model is that of b2ef15a and f200840 | `runs/pdj`, `make pdj-run`, specification (Recovery of a known jitter) |
 
@@ -128,11 +128,25 @@ Known issues of release 1.1:
   The bridge output path meets its 10 ns by 1.28 ns on release 1.1 (f200840) but by 0.29 ns
   on b2ef15a, where one LUT of the path was placed outside the bridge region, so the margin
   rests on the placement of a few LUTs.
-- Of the 204 outcomes that the interface now gives, 56 have no test and 49 are covered only
+- Of the 204 outcomes that the interface now gives, 48 have no test and 44 are covered only
   in part (`runs/interface/answers.md`).
 - The netlist smoke test runs outside CI (31 minutes on release 1.1 beside a full-length run) and covers only power-up, training, a
-  loop run and register traffic. The unit testbench of the record path fails in its coverage
-  build only, which looks like a sampling race of that build and was not investigated.
+  loop run and register traffic.
+- A stop that reaches the record packer in the very cycle of the sync at which an armed
+  record would start gives neither outcome that the interface allows (Where requests meet,
+  record packer). RECORD_STATUS returns to idle and keeps the last reason, but the record's
+  header has already gone to the SDRAM writer. RECORD_START_BSN moves to the new block,
+  RECORD_BLOCKS and RECORD_WORDS read 0, the header stands in the SDRAM and in
+  RECORD_DESCRIPTOR, and SDRAM_STATUS.writing stays set. Without a clk_sdram reset the next
+  record's descriptor is then written one word out of place. A stop one to three cycles
+  earlier or later gives the allowed outcomes. The record unit testbench fails in
+  `stop at the sync`.
+- The SDRAM controller can still grant a readout burst one clk_sdram cycle after a clk_usb
+  reset of the readout path has withdrawn the request, the symptom of design review finding
+  42, and the burst's eight words follow. The readout unit testbench sees it in
+  `clk_usb reset in readout`, with the grant at 519,815 ns and the request low from
+  519,807.5 ns. Moving the reset by one word at a time gave it at 4 of 24 positions, and the
+  SDRAM model found no illegal command in any of them.
 - The four-state run checks only the power-up release of each domain, on rising edges, and
   not the levels during reset.
 - The dual-boot jump sector is written by `tools/flash_image.py` and equals the jump page of

@@ -31,9 +31,9 @@ pins 1,114 ns after the last clk_sample edge, so the document now gives about 1.
 
 ## Outcomes without a test
 
-Of the 204 answers, 56 give an outcome that no committed test checks at all and 49 more are
+Of the 204 answers, 48 give an outcome that no committed test checks at all and 44 more are
 only partly covered (`answers.md`, "not covered"). Most are corner cases at the register level
 (writes to running units, the order of statuses, reserved bits, bounds on the first answer
-after a reset, the profile estimator's inactive states, record start and stop races, the
+after a reset, the profile estimator's inactive states, the
 sums across a clock stop) and the pin levels during each reset. They are listed as known gaps
 in the README.

@@ -12,8 +12,8 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 3 | HP Where requests meet (three train_start rows, ADC_SPI write during training) | not covered (tb_capture ties spi_host_start low and never starts during a run) |
 | 4 | HP Readout, first paragraph; HP Commands and responses (opcode 4) | tb_readout (header and trailer words), record_readout and reset_record_readout (Readout check) |
 | 5 | HP Readout, paragraph on the first data word | tb_readout scenario "readout during a record" checks the data; the 187-cycle figure was measured in a copy of it with one extra print (not kept), the committed test does not check the latency |
-| 6 | HP Where requests meet, RECORD_CONTROL.start behind a readout | ignored start: tb_record "readout stop"; start accepted after the trailer: not covered |
-| 7 | RM RECORD_STATUS.reason | tb_record scenarios full, stop, run cleared, invalid, missing/repeated BSN, short block, spacing, readout stop, clock loss, clk_sdram reset; STOP also in record_readout; RESET in reset_record_readout; OVERFLOW not covered |
+| 6 | HP Where requests meet, RECORD_CONTROL.start behind a readout | ignored start: tb_record "readout stop"; start accepted after the trailer: tb_readout "start after the trailer" |
+| 7 | RM RECORD_STATUS.reason | tb_record scenarios full, stop, run cleared, invalid, missing/repeated BSN, short block, spacing, readout stop, clock loss, clk_sdram reset; OVERFLOW in "record during SDRAM init" (state, complete descriptor, words within the last block); STOP also in record_readout; RESET in reset_record_readout |
 | 8 | IF intro, second paragraph | top-level checks (record, histograms, profile, snapshot, model register reads) in every case |
 | 9 | IF Loop and NCO, Deferral, slip and over-rate; HP Where requests meet (run row) | tx_fast_100ppm, tb_loop_nco test_grace_case_reaches_the_flag |
 | 10 | IF Registers, Formats | definitions; the model and package are generated from the same table (gen_formats.py --check) |
@@ -79,7 +79,7 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 70 | IF Loop and NCO, Deferral, slip and over-rate; RM OVER_RATE_BSN | tb_bsn_source test_over_rate_bsn |
 | 71 | IF Loop and NCO, Lock, tracking and latency | Latency check of every case (internal); the record method not covered |
 | 72 | IF Block numbers | tb_bsn_source test_numbering_sync_and_latch, Block numbers check of every case |
-| 73 | IF Block numbers (table) | disable and restart: tb_bsn_source; record ending with BSN_ERROR on disable: not covered |
+| 73 | IF Block numbers (table) | disable and restart: tb_bsn_source; record ending with BSN_ERROR on disable: tb_record "BSN disabled" |
 | 74 | IF Block numbers (table) | BSN_INIT at the next enable: tb_bsn_source; test_sync_period_written_while_enabled |
 | 75 | IF Block numbers; IF Writable registers; RM BSN_SYNC_PERIOD | test_sync_period_written_zero (stored as 1) |
 | 76 | IF Block numbers; RM BSN_LOW | test_bsn_counters (wrap), tb_bsn_source (latch), tb_bsn_counters (BSN_LOW before the first enable and after it); test_sync_across_the_wrap |
@@ -117,21 +117,21 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 108 | IF, SSC profile table (run cleared, clock stop or retrain) | test_inactive_keeps_lock_and_results[run], test_retrain_while_locked (retrain, and a 3 us clk_sample hold ahead of it) |
 | 109 | IF, SSC profile (depth, rate and shape rules, rho table) | runs/profile (24 model cases), case profile_ssc |
 | 110 | IF, SSC profile (bin stops at 255, sums cannot overflow) | test_count_saturation |
-| 111 | IF, Where requests meet (record packer, both bits act as a stop) | not covered; seen once in the scratch run exp2, not a committed test |
+| 111 | IF, Where requests meet (record packer, both bits act as a stop) | tb_record "start and stop together" (ended, armed, idle and running) |
 | 112 | IF, Record and readout (start taken in states 0 and 3); RM RECORD_STATUS.state | tb/unit/record scenarios arm again from state 3 |
-| 113 | IF, Record and readout (armed until a valid sync set, never refused) | not covered; seen once in the scratch run exp2, not a committed test |
+| 113 | IF, Record and readout (armed until a valid sync set, never refused) | tb_record "armed while BSN disabled", "armed while run clear", "armed over invalid syncs" and "armed in clk_sdram reset"; a start answered CLOCK_ABSENT while the ADC clock is absent: not covered (top level) |
 | 114 | IF, Record and readout (FULL after 349,525 blocks, no wrap) | tb_record +full and runs/full_length (outside CI) |
 | 115 | IF, Record and readout (END_BSN, RECORD_WORDS against RECORD_BLOCKS); RM RECORD_END_BSN | tb_record check_record (STOP: blocks equal, whole bursts) |
 | 116 | IF, Record and readout (overflow only before SDRAM init) | tb_record "record during SDRAM init" |
 | 117 | IF, Record and readout (event table) | tb_record clock loss, run cleared, clk_sample reset, clk_sdram reset; case reset_record_readout |
-| 118 | IF, Record and readout (register table); RM RECORD_DESCRIPTOR | tb_record (zero after clk_sdram reset, equal to SDRAM at the end); live reads during a record: not covered |
-| 119 | IF, Where requests meet (SDRAM row) | running record: tb_record "readout stop"; armed record: not covered; seen once in the scratch run exp2, not a committed test |
-| 120 | HP, Readout (SDRAM contents as they stand, OK) | not covered; seen once in the scratch run exp2, not a committed test |
+| 118 | IF, Record and readout (register table); RM RECORD_DESCRIPTOR | tb_record (zero before any record and after a clk_sdram reset, equal to SDRAM at the end, live reads in "registers during a record") |
+| 119 | IF, Where requests meet (SDRAM row) | running record: tb_record "readout stop"; armed record: tb_readout "readout while armed" |
+| 120 | HP, Readout (SDRAM contents as they stand, OK) | tb_readout "full rate" (before any record) and "readout past the record" |
 | 121 | HP, Readout (header sent, waits for initialization) | case reset_record_readout (readout right behind a clk_sdram reset, either outcome) |
-| 122 | HP, Readout (page of 256 words, 8 header and trailer words, 512 n + 60 bound) | readout unit testbench (8,192 words in 8,192 cycles); the bound itself: not covered; seen once in the scratch run exp2 (one page, 538 cycles header to trailer), not a committed test |
+| 122 | HP, Readout (page of 256 words, 8 header and trailer words, 512 n + 60 bound) | tb_readout: 8,192 words in 8,192 cycles, and the 512 n + 60 bound in "full rate" (8,220 cycles for 16 pages) and in the one-page readouts (541 to 543 cycles) |
 | 123 | HP, Readout (cut readout, 1 ms rule) | not covered (the testbench cannot stop the bridge clock in a readout) |
-| 124 | HP, Readout (no time-out on usb_txe_n) | readout unit testbench stalls (30%); a long hold: not covered |
-| 125 | IF, Where requests meet (same sync, arm while BSN disabled) | not covered |
+| 124 | HP, Readout (no time-out on usb_txe_n) | tb_readout "txe_n stalls" (30%) and "long txe_n hold" (250 us) |
+| 125 | IF, Where requests meet (same sync, arm while BSN disabled) | record part: tb_record "armed while BSN disabled" (RECORD_START_BSN is BSN_INIT); snapshot and histograms: not covered |
 | 126 | IF, Conditioning and sums (rule, 0x4000 unity, rounding, saturation) | tb/unit/cond test_capture_path, test_sums; case lane_offsets |
 | 127 | IF, Conditioning and sums (entry 16 j + i, 64-cycle repeat) | test_table_path, case table_toggle |
 | 128 | IF, Conditioning and sums (tied to the rise of enable only) | case table_toggle |
@@ -171,12 +171,12 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 162 | HP, Commands and responses | tb_host case_registers (opcodes 0 and 9) |
 | 163 | HP, Commands and responses | tb_host case_reserved_bits |
 | 164 | HP, Commands and responses | tb_host case_reg_reset (address 0 only); seen once in the scratch run exp2, not a committed test |
-| 165 | HP, Readout (no command refused) | not covered; seen once in the scratch run exp2, not a committed test |
+| 165 | HP, Readout (no command refused) | tb_readout "unaligned and high bits" (start 0x000403, bits 15:8 of w3 set, w1 = 0) |
 | 166 | HP, Addresses (1 us and the wait table) | tb_host case_bounds, case_spi_waits, case_flash_waits |
 | 167 | HP, Addresses | not covered; seen once in the scratch run exp2, not a committed test |
 | 168 | IF, Where requests meet (NCO row) | not covered (follows from one command at a time) |
-| 169 | IF, Where requests meet (record packer) | not covered |
-| 170 | IF, Where requests meet (record packer) | not covered |
+| 169 | IF, Where requests meet (record packer) | tb_record "stop at the sync", which fails at the sync cycle itself (README, Known issues) |
+| 170 | IF, Where requests meet (record packer) | tb_record "start as a record ends" |
 | 171 | IF, Where requests meet; IF, SSC profile | tb_hist_counters (HIST_COUNT_HIGH latched and HIST_ADDR stepped, both ways between bins of different high bits); test_address_written_between_data_reads |
 | 172 | IF, Resets (sdram row) | tb_record and case reset_record_readout (SDRAM model timing checks) |
 | 173 | IF, Where requests meet (train_start or clock return) | not covered |
@@ -192,7 +192,7 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 183 | HP, Resets (back to back only) | tb_host case_sample_reset (RESET behind the write), case_usb_reset (STATUS 0x363); seen once in the scratch run exp1, not a committed test |
 | 184 | IF, Record and readout; RM SDRAM_STATUS | tb_record check_record after the spacing scenario |
 | 185 | IF, Record and readout; RM SDRAM_STATUS.writing | tb_record (writing 0 after the writer is idle) |
-| 186 | IF, Record and readout (register table); RM record registers | not covered during a record |
+| 186 | IF, Record and readout (register table); RM record registers | tb_record "registers during a record" |
 | 187 | IF, Histograms (existing); RM HIST_STATUS.done | hist unit testbench |
 | 188 | IF, Snapshot (existing) | snapshot unit testbench |
 | 189 | HP, Word transfers | tb_host case_floating_bus |
