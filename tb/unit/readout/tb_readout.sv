@@ -402,7 +402,7 @@ module tb_readout;
   longint last_latency;
   longint last_span;
 
-  // ignored: bits 15:8 of w3. The data start at the address rounded down to a multiple of 8.
+  // ignored goes to bits 15:8 of w3
   task automatic readout(input logic [7:0] tag, input int address, input int pages,
                          input logic expect_reset, input logic header_only,
                          input logic [7:0] ignored = 8'd0);
@@ -546,7 +546,7 @@ module tb_readout;
     force_usb_reset <= 1'b0;
   endtask
 
-  // Packer register access, driven and sampled 1 ps after the clk_sample edge
+  // Packer register access, 1 ps after the edge
   task automatic packer_access(input logic write, input logic [15:0] address, input logic [31:0] wdata,
                                output logic [31:0] rdata);
     int waited;
@@ -581,13 +581,13 @@ module tb_readout;
     packer_access(1'b0, address, 32'd0, rdata);
   endtask
 
-  // Next sync block at the packer's set input, then a few sets into it
+  // A few sets into the next sync block
   task automatic after_sync(input int sets);
     do @(posedge clk_sample); while (!(set_sync && set_block_start));
     repeat (sets) @(posedge clk_sample);
   endtask
 
-  // Record registers on both sides: RECORD_STATUS to RECORD_BLOCKS, RECORD_WORDS, the descriptor
+  // Record registers of both domains
   task automatic read_record_registers(input logic [7:0] tag, output logic [31:0] values [24]);
     logic [3:0] status;
     for (int index = 0; index < 7; index++) packer_read(16'(REG_RECORD_STATUS + index), values[index]);
@@ -724,7 +724,7 @@ module tb_readout;
     end
     end_scenario("512 words from 0xFFFF00, 512 from 0, then the queued read");
 
-    // A start that is not a multiple of 8, and bits 15:8 of w3 set: neither is refused
+    // Unaligned start and w3 bits 15:8
     begin_scenario("unaligned and high bits");
     if (inject_fault) fault_word = words_taken + 4 + 333;
     readout(8'h30, 32'h0000_0403, 1, 1'b0, 1'b0);
@@ -819,7 +819,7 @@ module tb_readout;
       end_scenario($sformatf("record of %0d blocks stopped, descriptor and data read at the pins", words / 48));
     end
 
-    // Past the record's last word the SDRAM still holds the preload
+    // A page past the record
     begin_scenario("readout past the record");
     register_read(8'h32, REG_RECORD_WORDS, status, value);
     if (status != ST_OK || value == 0 || value !== model.memory[6])
@@ -833,10 +833,12 @@ module tb_readout;
     if (last_span > 512 + 60) fail($sformatf("one page took %0d cycles from header to trailer", last_span));
     end_scenario($sformatf("one page from SDRAM word %0d, status OK", base));
 
-    // A start that reaches the packer three clk_sample cycles after the last trailer word
+    // Start after the trailer
     begin_scenario("start after the trailer");
     if (inject_fault) fault_word = words_taken + 4 + 5;
     readout(8'h34, 32'h0000_1000, 1, 1'b0, 1'b0);
+
+    // The strobe meets the packer at the fourth clk_sample edge after the last trailer word
     repeat (2) @(posedge clk_sample);
     packer_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_START_LSB));
     packer_read(REG_RECORD_STATUS, value);
@@ -852,7 +854,7 @@ module tb_readout;
     while (status == ST_OK && value[SDRAM_STATUS_WRITING_LSB]);
     end_scenario("armed, started at the next sync and stopped");
 
-    // A readout while a record is armed: idle at once, the last record's registers kept
+    // Readout while armed
     begin_scenario("readout while armed");
     read_record_registers(8'h36, kept_registers);
     for (int word = 0; word < 16; word++) kept_memory[word] = model.memory[word];
@@ -907,7 +909,7 @@ module tb_readout;
     end_scenario(last_reset ? $sformatf("the reset met the data, %0d SDRAM words intact", last_intact)
                             : "the reset came after the data");
 
-    // usb_txe_n held high for 250 us in mid-readout, with a read waiting in the bridge chip
+    // Long usb_txe_n hold with a read queued
     begin_scenario("long txe_n hold");
     if (inject_fault) fault_word = words_taken + 4 + 900;
     base = words_taken;

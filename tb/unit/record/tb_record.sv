@@ -171,7 +171,7 @@ module tb_record;
   int          plan_invalid_from = -1;
   int          plan_invalid_to = -1;
 
-  // BSN source disabled from one set and restarted at another with a new BSN_INIT
+  // BSN source disable and restart
   int          plan_disable = -1;
   int          plan_enable = -1;
   logic [63:0] plan_enable_bsn = '0;
@@ -246,14 +246,14 @@ module tb_record;
     ref_ok[ring(n)] = n != plan_invalid && !in_range(n, plan_invalid_from, plan_invalid_to);
     ref_strobe[ring(n)] = n != plan_strobe_low && !in_range(n, plan_strobe_low_from, plan_strobe_low_to);
 
-    // Restart: the first block carries a sync
+    // Restart with a sync block
     if (n == plan_enable) begin
       block_position = 0;
       block_count = 0;
       bsn = plan_enable_bsn;
     end
 
-    // Disabled: no block start and no sync, the BSN keeps the last block
+    // Disabled, no block start or sync
     if (in_range(n, plan_disable, plan_enable)) begin
       ref_block_start[ring(n)] = 1'b0;
       ref_sync[ring(n)] = 1'b0;
@@ -374,7 +374,7 @@ module tb_record;
     #1;
   endtask
 
-  // at_set: the strobe is taken in the cycle that shows this set at the slot outputs
+  // With at_set the strobe meets that set at the slot outputs
   task automatic sample_access(input logic write, input logic [15:0] address, input logic [31:0] wdata,
                                output logic [31:0] rdata, input int at_set = -1);
     int waited;
@@ -628,7 +628,7 @@ module tb_record;
     for (int word = 0; word < 16; word++) sdram_read(16'(REG_RECORD_DESCRIPTOR + word), words[word]);
   endtask
 
-  // Everything but the state as before, and no record header in the SDRAM
+  // Registers kept, no new header
   // A stop while ended has no stated outcome, so ended may also read idle
   task automatic expect_no_record(input logic [31:0] earlier [8], input logic [31:0] descriptor_before [16],
                                   input logic [1:0] state, input string when);
@@ -649,7 +649,7 @@ module tb_record;
         fail($sformatf("RECORD_DESCRIPTOR word %0d changed to %h %s", word, descriptor_now[word], when));
   endtask
 
-  // Wait for a sync block at the slot outputs
+  // Next sync block at the slot outputs
   task automatic wait_sync(output int sync_set);
     after_sample_edge();
     while (!(ref_block_start[ring(slot_set())] && ref_sync[ring(slot_set())])) after_sample_edge();
@@ -783,7 +783,7 @@ module tb_record;
     check_record(first, plan_skip_block, END_BSN_ERROR, 32'h0000_0003, 1'b0);
     end_scenario($sformatf("%0d words", model.memory[6]));
 
-    // Registers while armed and while running, after a record that ended with a count
+    // Registers while armed and running
     begin_scenario("registers during a record");
     read_record_registers(previous);
     read_descriptor_registers(previous_descriptor);
@@ -885,7 +885,7 @@ module tb_record;
     check_record(first, -1, END_SPACING, 32'd0, 1'b1);
     end_scenario($sformatf("%0d words", model.memory[6]));
 
-    // BSN source disabled in block 3: BSN_ERROR where block 4 was due, without a count
+    // BSN source disabled in block 3
     begin_scenario("BSN disabled");
     clear_record_area();
     arm(first);
@@ -896,7 +896,7 @@ module tb_record;
     check_record(first, end_set, END_BSN_ERROR, 32'd0, 1'b0);
     end_scenario($sformatf("%0d words", model.memory[6]));
 
-    // Armed while the source is disabled, then a restart: the record takes its first block
+    // Armed while the BSN is disabled
     begin_scenario("armed while BSN disabled");
     clear_record_area();
     sample_write(REG_RECORD_CONTROL, 32'(1 << RECORD_CONTROL_START_LSB));
@@ -914,7 +914,7 @@ module tb_record;
     if (value !== plan_enable_bsn[31:0]) fail($sformatf("RECORD_START_BSN_LOW %h, BSN_INIT %h", value, plan_enable_bsn[31:0]));
     end_scenario($sformatf("started with BSN_INIT %h", plan_enable_bsn));
 
-    // Armed while no set comes, over two syncs
+    // Armed over two syncs without sets
     begin_scenario("armed while run clear");
     clear_record_area();
     wait_sync(sync_set);
@@ -948,7 +948,7 @@ module tb_record;
     check_record(first, end_set, END_STOP, 32'd0, 1'b0);
     end_scenario($sformatf("%0d words", model.memory[6]));
 
-    // Start and stop in one write act as a stop, ended, armed, idle and running
+    // Start and stop in one write
     begin_scenario("start and stop together");
     read_record_registers(previous);
     read_descriptor_registers(previous_descriptor);
@@ -973,7 +973,7 @@ module tb_record;
     check_record(first, end_set, END_STOP, 32'd0, 1'b0);
     end_scenario($sformatf("%0d words after both bits while running", model.memory[6]));
 
-    // Start in the cycle of the set that ends a record, then starts until it has ended
+    // Start at the ending set, then repeated starts
     begin_scenario("start as a record ends");
     clear_record_area();
     arm(first);
@@ -1170,7 +1170,7 @@ module tb_record;
     if (model.memory[2] !== 32'(END_OVERFLOW)) fail($sformatf("descriptor end reason %0d", model.memory[2]));
     check_record(first, -1, END_OVERFLOW, 32'd0, 1'b0);
 
-    // Complete descriptor, and the words of the last block cut to whole bursts
+    // Complete descriptor and cut last block
     if (model.memory[8] === 32'hFFFF_FFFF || model.memory[9] === 32'hFFFF_FFFF || model.memory[12] !== 32'd0)
       fail($sformatf("trailer words 8, 9 and 12 %h %h %h", model.memory[8], model.memory[9], model.memory[12]));
     sample_read(REG_RECORD_BLOCKS, value);
@@ -1194,7 +1194,7 @@ module tb_record;
       fail($sformatf("the SDRAM saw %0d initializations, expected 2", model.initializations));
     end_scenario($sformatf("%0d words", model.memory[6]));
 
-    // Stop 16 cycles before the sync that would start an armed record, 16 after, and in it.
+    // Stop 16 cycles before the sync, 16 after, and in it
     // The order-free case runs last, and a clk_sdram reset follows, so that a wrong outcome
     // can't spoil another scenario.
     begin_scenario("stop at the sync");
@@ -1221,7 +1221,7 @@ module tb_record;
     end
     end_scenario($sformatf("outcome by offset:%s", outcomes));
 
-    // Armed while clk_sdram is in reset, over three syncs, and a stop that ends the wait
+    // Armed in a clk_sdram reset
     begin_scenario("armed in clk_sdram reset");
     sdram_request = 1'b1;
     wait (!rst_sdram_n);
