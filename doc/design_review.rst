@@ -689,3 +689,51 @@ pin and clock budgets. It found the following.
      - jitter-bin unit testbench (``test_documented_sequences``, 80 MBd after a run start,
        and ``test_hold_and_slip``), top-level case ``pdj_baud80_ssc``
      - fixed
+
+Faults found by the interface unit tests
+========================================
+
+After release 1.1 the outcomes of the answered interface that had no test were checked in
+the unit testbenches, each written from the interface, the register map and the host
+protocol. They found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 28 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - 55
+     - Host protocol, Clock absence gave about 1.05 us from the last ``adc_dco`` edge to the
+       CLOCK_ABSENT answer, leaving out the response's crossing into ``clk_usb``. The answer
+       reached the pins 1,114 ns after the last ``clk_sample`` edge.
+     - minor
+     - The document gives about 1.15 us and derives it.
+     - host unit testbench, ``case_clock_stop_bound``
+     - fixed
+   * - 56
+     - A stop that reaches the record packer in the cycle of the sync at which an armed
+       record starts returned the packer to idle, but the record's header had already gone
+       to the SDRAM writer. The descriptor never completed, SDRAM_STATUS.writing stayed set,
+       and the next record's descriptor was written one word out of place.
+     - breaks a requirement
+     - A stop in that cycle keeps the record from starting, so the packer returns to idle
+       without a record, one of the two outcomes that the interface allows.
+     - record unit testbench, ``stop at the sync`` (stops from 16 cycles before to 16 after
+       the sync)
+     - fixed
+   * - 57
+     - The SDRAM controller checked the readout request when it chose the job, but granted
+       the burst only after opening the row. A clk_usb reset in between withdrew the
+       request, and the grant and the burst's eight words still came, at 5 of 24 reset
+       positions one data word apart.
+     - minor
+     - The controller checks the request again as the column command goes out and drops the
+       read if it is gone. A reset landing just after that edge still meets one grant,
+       which goes to an engine held in reset (Specification, Read port).
+     - readout unit testbench, ``clk_usb reset in readout`` at 24 reset positions
+     - fixed

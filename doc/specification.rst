@@ -956,6 +956,11 @@ read_valid        out    1      one cycle per word, eight in a row, from 6 cycle
 read_data         out    32     the word, valid with read_valid
 ================  =====  =====  ================================================================
 
+A reset of the readout path can withdraw the request at any time. The controller checks the
+request again as the column command goes out, so a request withdrawn before that edge is
+never granted. One withdrawn just after it still gets its grant and its eight words, which
+go to an engine held in reset for longer than the burst and are dropped.
+
 With the next request waiting, a burst in the open row takes 16 cycles from grant to grant
 and one in another row 22, as the command sequence gives them. A readout of consecutive addresses changes row every 64 bursts,
 so it averages 16.1 cycles per burst, 66 M words or 265 MB per second before refresh, above

@@ -206,7 +206,7 @@ module record_packer
   logic [3:0] set_end_reason;
 
   assign start_now = state == ARMED && strobe_q && ok_q && sync_q && block_start_q &&
-                     fifo_ready && !halt_seen && !readout_seen;
+                     fifo_ready && !halt_seen && !readout_seen && !command_stop;
 
   assign block_misplaced = block_start_q != (block_index == '0);
   assign bsn_step_bad    = bsn_bad_q;

@@ -629,7 +629,11 @@ module sdram_engine
           ba   <= job_row[1:0];
           addr <= {4'd0, job_column, 3'd0};
           beat <= 3'd1;
-          if (job_read) begin
+          // A requester reset after S_IDLE withdraws the request while the row opens, so the
+          // read is dropped here rather than granted to nobody.
+          if (job_read && !read_request) begin
+            state <= S_IDLE;
+          end else if (job_read) begin
             {cs_n, ras_n, cas_n, we_n} <= 4'b0101;
             read_grant <= 1'b1;
             read_line  <= {read_line[READ_DELAY+6:0], 1'b1};

@@ -610,13 +610,21 @@ module tb_readout;
 
   initial void'($value$plusargs("grant_latency=%d", grant_latency));
 
+  // A reset of the readout path can withdraw the request just after the edge that raised
+  // the grant, and that one grant goes to an engine held in reset
+  logic request_before = 1'b0;
+  int   grants_into_reset = 0;
+
   always @(posedge clk_sdram) begin
     logic due;
     sdram_cycle++;
     if (!rst_sdram_n) begin
       valid_due.delete();
     end else begin
-      if (read_grant && !read_request) fail($sformatf("grant without a request, address %h", read_address));
+      if (read_grant && !read_request) begin
+        if (request_before && !u_host.rst_readout_sdram_n) grants_into_reset++;
+        else fail($sformatf("grant without a request, address %h", read_address));
+      end
       if (read_grant)
         for (int word = 0; word < 8; word++) valid_due.push_back(sdram_cycle + longint'(grant_latency + word));
       due = valid_due.size() > 0 && valid_due[0] == sdram_cycle;
@@ -626,6 +634,7 @@ module tb_readout;
         valid_due.delete();
       end
     end
+    request_before = read_request;
   end
 
   // Read port trace
@@ -768,33 +777,37 @@ module tb_readout;
       fail($sformatf("%0d SDRAM initializations, expected 3", model.initializations));
     end_scenario($sformatf("data kept, first word %0d cycles after the command", last_latency));
 
-    // clk_usb reset during a readout, with a command waiting in the bridge chip
+    // clk_usb reset during a readout, with a command waiting in the bridge chip. The reset
+    // is stepped one data word at a time, because a late grant meets the withdrawn request
+    // only at a few positions of the burst cycle.
     begin_scenario("clk_usb reset in readout");
-    send(OP_READOUT, 8'h17, 16'd15, 16'h0000, 16'h0000);
-    base = words_taken;
-    wait (words_taken > base + 4 + 1500);
-    pulse_usb_reset();
-    wait (usb_in_reset);
-    send(OP_READ, 8'h18, REG_SDRAM_STATUS, 16'd0, 16'd0);
-    wait (!usb_in_reset);
-    wait_ns(200);
-    from_fpga.delete();
-    from_cycle.delete();
-    from_ready.delete();
-    take_words(4, 200_000, ok);
-    if (ok) begin
-      logic [15:0] response [4];
-      for (int w = 0; w < 4; w++) pop_word(response[w], cycle, ready);
-      if (response[0] !== {OP_READ, ST_OK, 8'h18} || response[1] !== REG_SDRAM_STATUS)
-        fail($sformatf("first response after the reset %h %h %h %h", response[0], response[1],
-                       response[2], response[3]));
-      else if (response[2][SDRAM_STATUS_READING_LSB])
-        fail($sformatf("SDRAM_STATUS %h still reading after the reset", {response[3], response[2]}));
+    for (int offset = 0; offset < 24; offset++) begin
+      send(OP_READOUT, 8'h17, 16'd15, 16'h0000, 16'h0000);
+      base = words_taken;
+      wait (words_taken > base + 4 + 1500 + offset);
+      pulse_usb_reset();
+      wait (usb_in_reset);
+      send(OP_READ, 8'h18, REG_SDRAM_STATUS, 16'd0, 16'd0);
+      wait (!usb_in_reset);
+      wait_ns(200);
+      from_fpga.delete();
+      from_cycle.delete();
+      from_ready.delete();
+      take_words(4, 200_000, ok);
+      if (ok) begin
+        logic [15:0] response [4];
+        for (int w = 0; w < 4; w++) pop_word(response[w], cycle, ready);
+        if (response[0] !== {OP_READ, ST_OK, 8'h18} || response[1] !== REG_SDRAM_STATUS)
+          fail($sformatf("first response after the reset %h %h %h %h", response[0], response[1],
+                         response[2], response[3]));
+        else if (response[2][SDRAM_STATUS_READING_LSB])
+          fail($sformatf("SDRAM_STATUS %h still reading after the reset", {response[3], response[2]}));
+      end
+      wait_ns(2000);
+      if (inject_fault) fault_word = words_taken + 4 + 10;
+      readout(8'h19, 32'h0000_0100, 4, 1'b0, 1'b0);
     end
-    wait_ns(2000);
-    if (inject_fault) fault_word = words_taken + 4 + 10;
-    readout(8'h19, 32'h0000_0100, 4, 1'b0, 1'b0);
-    end_scenario("the waiting command answered first, then a whole readout");
+    end_scenario($sformatf("the waiting command answered first, then a whole readout, at 24 reset positions, %0d grants into the reset", grants_into_reset));
 
     // A readout command while a record runs: STOP at the next block, then the data
     begin_scenario("readout during a record");

@@ -40,6 +40,14 @@ of 24 positions (0, 1, 12 and 13 words later). The SDRAM model found no illegal 
 ERROR clk_usb reset in readout at 519815000: grant without a request, address 000000
 ```
 
+Both faults are fixed (design review findings 56 and 57). A stop in the sync cycle now keeps
+the record from starting, and `stop at the sync` passes with idle at offsets -16 and 0 and one
+block at +16. The SDRAM controller checks the readout request again as the column command
+goes out. `clk_usb reset in readout` now steps the reset over 24 positions one data word
+apart. With the fix it passes, and 3 positions see the allowed grant into the reset (a reset
+landing just after the edge that raised the grant). Without it, the same sweep fails with 2
+grants to a request that was already low at the edge before.
+
 Every other new check passes. The record of an OVERFLOW end is complete, with 520 words in
 10 blocks. A record ended by itself reaches state 3 about 23 cycles after its last set, and a
 start at that set is ignored. The readout bound of 512 n + 60 cycles holds with 8,220 cycles
