@@ -46,6 +46,7 @@ unit-record:
 unit-readout:
 	tb/unit/readout/run.sh $(BUILD)/unit/readout
 
+# Four capture scenarios, each from its own power-up, run side by side inside run.sh
 unit-capture:
 	tb/unit/capture/run.sh +short
 
