@@ -12,7 +12,8 @@ if [ "${1:-}" = "--scenario" ]; then
   shift 2
 fi
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+# gcc -O1 builds as fast as the default -Os and runs the scenarios about a quarter faster.
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -CFLAGS -O1 \
   --top-module tb_capture -Mdir "$out" -o tb_capture \
   rtl/pkg/lawu_pkg.sv rtl/common/sync2.sv rtl/common/reset_sync.sv rtl/capture/*.sv rtl/host/reg_file.sv \
   sim/ecp5/delayf.sv sim/ecp5/iddrx2f.sv sim/ecp5/eclksyncb.sv sim/ecp5/clkdivf.sv sim/ecp5/eclkbridgecs.sv \

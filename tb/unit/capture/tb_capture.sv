@@ -270,7 +270,7 @@ module tb_capture;
     end
   end
 
-  always @(spi_mosi) begin
+  always @(posedge spi_mosi or negedge spi_mosi) begin
     spi_mosi_time = $time;
     spi_mosi_moved = 1'b1;
   end
@@ -1004,6 +1004,8 @@ module tb_capture;
     logic [31:0] train_cycles_passed;
     logic [33:0][31:0] taps;
     int kb;
+    int early;
+    int late;
 
     wait_failed(2 * RETRAIN_LIMIT_PS, "frame_absent");
     check_failed(32'd0, 32'd0, "frame_absent");
@@ -1024,16 +1026,18 @@ module tb_capture;
     join_none
     watch_register(REG_STATUS, 100);
     kb = -1;
+    early = 0;
+    late = 0;
     for (int m = 0; m < watched.size() && kb < 0; m++) if (watched[m][STATUS_TRAINING_BUSY_LSB]) kb = m;
     if (kb < 0) begin
       fail("status_failed_clear: no run started within 2 us of the clock return");
     end else begin
       $display("status_failed_clear: run starts in watched cycle %0d, STATUS %h then %h", kb,
                watched[0], watched[kb]);
-      for (int m = 0; m < kb; m++)
-        if (!watched[m][STATUS_TRAINING_FAILED_LSB]) fail($sformatf("status_failed_clear: cleared %0d cycles before the run started", kb - m));
-      for (int m = kb + 1; m < watched.size(); m++)
-        if (watched[m][STATUS_TRAINING_FAILED_LSB]) fail($sformatf("status_failed_clear: still set %0d cycles into the run", m - kb));
+      for (int m = 0; m < kb; m++) if (!watched[m][STATUS_TRAINING_FAILED_LSB]) early = early + 1;
+      for (int m = kb + 1; m < watched.size(); m++) if (watched[m][STATUS_TRAINING_FAILED_LSB]) late = late + 1;
+      if (early != 0) fail($sformatf("status_failed_clear: clear in %0d cycles before the run started", early));
+      if (late != 0) fail($sformatf("status_failed_clear: still set in %0d cycles of the run", late));
     end
     reg_write(REG_FLAGS, 32'h4);
     reg_read(REG_FLAGS, value);
