@@ -606,6 +606,42 @@ alone. After every run it checks PAIR_LOCK and compares 1,000 to 2,000 valid cyc
 the ADC stream with no gap or repeat. It fails when pairs 3 and 4 never needed the one-word
 delay.
 
+The register file runs in the testbench beside the unit, so STATUS, FLAGS, CONTROL,
+TRAIN_COUNT and the other capture registers are read over the register bus as the host
+reads them. CI runs four scenarios side by side (``make unit-capture``), each from its own
+power-up. The clock stops and resets above follow the main scenario in the full run only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Scenario
+     - Checks
+   * - main
+     - capture_valid within 235 us of reset, TRAIN_CYCLES at its end, gaps of 0.2 and 0.68 us
+       that go unseen and one of 0.82 us that is seen, the loss delay and the flag lag read
+       cycle by cycle, a clock return with auto_retrain clear, and train_start held while
+       the clock is absent
+   * - failures
+     - no frame at power-up, pair 21 held low in a run started by a clock return, pair 10
+       two words late in a run started by train_start, with STATUS, FLAGS, TRAIN_COUNT,
+       TRAIN_CYCLES, PAIR_LOCK and PAIR_TAP after each, and a frame that breaks after
+       training without being noticed
+   * - restarts
+     - a frame that breaks only in marker mode, then a start pulse in the cycle in which
+       clock_present rises and one in the first cycle with training_busy high
+   * - requests
+     - an ADC_SPI write during the power-up run, train_start during a run with PAIR_TAP and
+       PAIR_LOCK read while it goes on, and a start pulse in the second cycle of a run
+
+Every scenario also checks the timing of every SPI frame and that PAIR_LOCK is zero in the
+second cycle of every run. The SPI model drives each answer bit only from 35 to 45 ns after
+its falling edge, so the host frame reads back right only when the bit is taken 40 ns after
+the edge. The check of a start in the first cycle with training_busy high fails, because
+the unit starts a second run after the first, while Host protocol (Where requests meet)
+serves such a start with the first run. A start in the cycle in which clock_present rises
+is served by the run.
+
 .. list-table::
    :header-rows: 1
 

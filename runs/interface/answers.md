@@ -9,7 +9,7 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 |---|---|---|
 | 1 | IF Ports, paragraph after the port table; IF intro (included documents belong to the interface) | not covered (termination and pulls read from the constraints and the packed config of the full-size run: PULLMODE NONE on 100 inputs, UP on reset_n) |
 | 2 | IF Registers, Writable registers (bits kept, legal values, outcome outside) | masking: tb_host case_write_readback and case_sample_registers; consequences of illegal values: not covered |
-| 3 | HP Where requests meet (three train_start rows, ADC_SPI write during training) | not covered (tb_capture ties spi_host_start low and never starts during a run) |
+| 3 | HP Where requests meet (three train_start rows, ADC_SPI write during training) | tb_capture: start_during_training, start_while_absent, start_at_clock_return, start_in_second_cycle, spi_during_training; start_in_first_cycle fails (a start in the first cycle with training_busy high gives a second run); train_start during a capture-domain reset: not covered |
 | 4 | HP Readout, first paragraph; HP Commands and responses (opcode 4) | tb_readout (header and trailer words), record_readout and reset_record_readout (Readout check) |
 | 5 | HP Readout, paragraph on the first data word | tb_readout scenario "readout during a record" checks the data; the 187-cycle figure was measured in a copy of it with one extra print (not kept), the committed test does not check the latency |
 | 6 | HP Where requests meet, RECORD_CONTROL.start behind a readout | ignored start: tb_record "readout stop"; start accepted after the trailer: tb_readout "start after the trailer" |
@@ -21,23 +21,23 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 12 | IF intro (Record format included, layout summary) | record_readout, reset_record_readout (descriptor and data words against the model) |
 | 13 | HP Model check, first paragraph | statement |
 | 14 | IF Ports, ADC inputs | tb/test_adc_model.py and the capture check of every case |
-| 15 | IF Ports, ADC inputs | frame 1100 driven in every case; a wrong or absent frame failing the run: not covered |
+| 15 | IF Ports, ADC inputs | frame 1100 driven in every case; tb_capture frame_absent, frame_broken_in_marker (1110 in marker mode only), frame_break_after_training |
 | 16 | IF Ports, ADC inputs; IF Registers, Formats (adc_code) | capture check and snapshot check of every case |
 | 17 | IF Ports, ADC inputs (pattern table, run time) | tb_capture (205.9 to 213.5 us), clock_stop |
-| 18 | IF Ports, ADC inputs (skew envelope) | tb_capture (900 ps, wrap pair), pair_skew_wrap, right_phase_sweep; the failing envelope (two words, no eye) not covered |
-| 19 | IF Ports, ADC inputs (monitor paragraph) | tb_capture (loss seen 817 to 821 ns), clock_stop (FLAGS and pin set); the 0.75 to 0.88 us window and the one-cycle pin lag are not asserted |
-| 20 | IF Ports, ADC inputs | not covered |
-| 21 | RM PAIR_LOCK | all ones: power_up_train; cleared at run start and no frame bit: not covered |
-| 22 | RM PAIR_TAP (0x0031 reads zero) | status OK in the register sweep of every case; the zero value is not checked |
-| 23 | RM PAIR_TAP and PAIR_LOCK | not covered |
+| 18 | IF Ports, ADC inputs (skew envelope) | tb_capture (900 ps, wrap pair), pair_skew_wrap, right_phase_sweep; failing envelope: tb_capture pair_no_eye (pair 21 held low), pair_two_words (pair 10 eight bits late) |
+| 19 | IF Ports, ADC inputs (monitor paragraph) | tb_capture loss_flags and start_while_absent (clock_present falls 811 to 831 ns after the last edge, against 750 to 880 ns), loss_flags and gap_820ns (FLAGS and LOSS_COUNT one cycle, flag_clock_loss and led[2] two cycles after clock_present); clock_stop |
+| 20 | IF Ports, ADC inputs | tb_capture gap_200ns and gap_680ns (unseen, nothing changes), gap_820ns (seen) |
+| 21 | RM PAIR_LOCK | all ones: power_up_train; tb_capture pair_lock_cleared (zero in the second cycle of every run, during a run and after a run that failed before its check); the frame fails the run instead of having a bit: frame_absent, frame_broken_in_marker |
+| 22 | RM PAIR_TAP (0x0031 reads zero) | status OK in the register sweep of every case; tb_capture pair_tap_33 (register read and entry 33 in every cycle) |
+| 23 | RM PAIR_TAP and PAIR_LOCK | tb_capture pair_tap_live (sweep result with slips cleared read during the run), pair_no_eye (kept after a failed run), pair_lock_cleared |
 | 24 | RM FIFO_OFFSET; IF Ports, ADC inputs | tb_capture (offsets 5 to 7, offset step on every restart) |
-| 25 | RM STATUS.training_failed | not covered |
-| 26 | RM CONTROL.auto_retrain; IF Ports, ADC inputs (235 us after reset_n) | start by itself: power_up_train; the 235 us bound: not asserted |
-| 27 | RM TRAIN_COUNT | passes counted: power_up_train, clock_stop; failed runs not counted: not covered |
-| 28 | RM TRAIN_CYCLES | saturation: tb_capture train_cycles_end (in the working tree, not yet committed); start event: clock_stop; kept after a failure: not covered |
+| 25 | RM STATUS.training_failed | tb_capture status_failed_clear (clears in the first cycles of the next run, set until then, for a clock-return run and a train_start run) |
+| 26 | RM CONTROL.auto_retrain; IF Ports, ADC inputs (235 us after reset_n) | start by itself: power_up_train; tb_capture valid_after_reset (206.0 us) |
+| 27 | RM TRAIN_COUNT | passes counted: power_up_train, clock_stop; tb_capture failed_not_counted and every failing run of the failures and restarts scenarios |
+| 28 | RM TRAIN_CYCLES | tb_capture train_cycles_end (saturation), start_during_training (kept during a run), pair_two_words (kept after a failure); start event: clock_stop |
 | 29 | IF Ports, ADC inputs (1 ms rule) | clock_stop (retrain within 1 ms and TRAIN_CYCLES) |
-| 30 | IF Ports, ADC inputs | not covered |
-| 31 | IF Ports, ADC control SPI | frames exercised by every training run through the ADC model; the 80 ns, 20 ns and 40 ns figures not asserted |
+| 30 | IF Ports, ADC inputs | tb_capture auto_retrain_clear (no run and no capture for 20 us, the pending run within 4 cycles of setting auto_retrain) |
+| 31 | IF Ports, ADC control SPI | tb_capture adc_spi_timing on every frame (80 ns, 160 ns, 20 ns, mosi on falling edges, idle levels); spi_during_training (answer driven only 35 to 45 ns after each falling edge reads back) |
 | 32 | IF Ports, ADC control SPI | tb_host case_spi (busy and the previous frame during a transfer) |
 | 33 | IF Ports, SDRAM pins | SDRAM model command checks in every case; tb_readout power-up (104.2 us) |
 | 34 | IF Ports, SDRAM pins | tb_readout and the record check compare the SDRAM model's word array |
@@ -202,7 +202,7 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 193 | HP, Resets (several bits) | tb_host case_several_resets |
 | 194 | IF, Record and readout (FIFO reset with either domain) | tb_record "clk_sample reset" |
 | 195 | IF, Resets (board reset table) | not covered |
-| 196 | RM FLAGS.training_failed; HP, Where requests meet | not covered for automatic runs |
+| 196 | RM FLAGS.training_failed; HP, Where requests meet | tb_capture frame_absent and frame_broken_in_marker (power-up runs), flags_failed_auto (clock-return run, cleared during it and set again); FLAGS sits in the register file, which tb_capture includes |
 | 197 | IF, ADC inputs (existing text) | capture unit testbench |
 | 198 | HP, Readout (armed record, any BSN_SYNC_PERIOD) | readout unit testbench (187 cycles with a record) |
 | 199 | IF, ADC clock stop; RM FLAGS.clock_loss | not covered; seen once in the scratch run exp1, not a committed test |
