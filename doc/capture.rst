@@ -625,8 +625,8 @@ power-up. The clock stops and resets above follow the main scenario in the full 
    * - failures
      - no frame at power-up, pair 21 held low in a run started by a clock return, pair 10
        two words late in a run started by train_start, with STATUS, FLAGS, TRAIN_COUNT,
-       TRAIN_CYCLES, PAIR_LOCK and PAIR_TAP after each, and a frame that breaks after
-       training without being noticed
+       TRAIN_CYCLES, PAIR_LOCK and PAIR_TAP after each, a frame that breaks after training
+       without being noticed, and train_start held while clk_capture_right is in reset
    * - restarts
      - a frame that breaks only in marker mode, then a start pulse in the cycle in which
        clock_present rises and one in the first cycle with training_busy high

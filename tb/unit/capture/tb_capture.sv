@@ -998,7 +998,7 @@ module tb_capture;
   endtask
 
   // Failing runs: no frame at power-up, a pair without an eye after a clock return, a pair
-  // two words late after train_start
+  // two words late after train_start, then a start held by a capture-domain reset
   task automatic failure_flow();
     logic [31:0] value;
     logic [31:0] train_cycles_passed;
@@ -1006,6 +1006,7 @@ module tb_capture;
     int kb;
     int early;
     int late;
+    longint release_cycle;
 
     wait_failed(2 * RETRAIN_LIMIT_PS, "frame_absent");
     check_failed(32'd0, 32'd0, "frame_absent");
@@ -1079,6 +1080,24 @@ module tb_capture;
     wait_failed(2 * RETRAIN_LIMIT_PS, "pair_two_words");
     check_failed(32'd1, train_cycles_passed, "pair_two_words");
     expect_register(REG_PAIR_LOCK, 32'd0, "pair_lock_cleared: PAIR_LOCK after a run failed before its check");
+
+    // train_start held while clk_capture_right is in reset, auto_retrain clear
+    skew_ps[10] = skew_ps[10] - 8 * BIT_PS;
+    reg_write(REG_CONTROL, 32'h0);
+    right_reset_request = 1'b1;
+    repeat (16) @(posedge clk_reg);
+    reg_write(REG_CONTROL, 32'h1);
+    repeat (100) @(posedge clk_reg);
+    if (training_busy || run_starts != 4) fail("start_during_reset: a run started while clk_capture_right was in reset");
+    @(negedge clk_reg);
+    right_reset_request = 1'b0;
+    release_cycle = reg_cycle;
+    wait_run_start(20, "start_during_reset");
+    $display("start_during_reset: run started %0d clk_reg cycles after the reset request fell", busy_rise_cycle - release_cycle);
+    wait_trained(2 * RETRAIN_LIMIT_PS, "start_during_reset");
+    report_training("start_during_reset");
+    expect_register(REG_TRAIN_COUNT, 32'd2, "start_during_reset: TRAIN_COUNT");
+    check_data(500, "start_during_reset");
   endtask
 
   // A clock return with auto_retrain set, and a start pulse at the unit's port in the
