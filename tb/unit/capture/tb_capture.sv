@@ -230,7 +230,6 @@ module tb_capture;
   logic [15:0] spi_sent [$];
   logic [15:0] spi_answered [$];
   longint      spi_started [$];
-  longint      spi_ended [$];
 
   initial begin
     spi_in_frame = 1'b0;
@@ -314,7 +313,6 @@ module tb_capture;
       spi_sent.push_back(spi_shift);
       spi_answered.push_back(spi_answer);
       spi_started.push_back(spi_cs_fall_time);
-      spi_ended.push_back(spi_cs_rise_time);
     end
   end
 
