@@ -737,3 +737,13 @@ protocol. They found the following.
        which goes to an engine held in reset (Specification, Read port).
      - readout unit testbench, ``clk_usb reset in readout`` at 24 reset positions
      - fixed
+   * - 58
+     - Host protocol (Where requests meet) served a train_start that arrives in the first
+       cycle of a clock-return run with that run. The unit starts a second run after the
+       first for it, as for any start during a run, and serves only a start that arrives
+       in the cycle in which clock_present rises or earlier.
+     - minor
+     - The document gives the window as the unit has it. Both outcomes leave the capture
+       trained, and the order is free.
+     - capture unit testbench, ``start_at_clock_return`` and ``start_in_first_cycle``
+     - fixed

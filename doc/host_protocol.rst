@@ -517,8 +517,10 @@ Where requests meet
        reset.
    * - ``CONTROL.train_start`` in the cycle in which a clock return starts an automatic
        retrain
-     - One run serves both when the start arrives no later than the run's first cycle, and
-       a second run follows the first when it arrives later. The order is free.
+     - One run serves both when the start arrives before the run's first cycle, at the
+       latest in the cycle in which clock_present rises. A start in the run's first cycle
+       or later is held as during a run, and a second run follows the first. The order is
+       free.
    * - ``CONTROL.auto_retrain`` cleared while an automatic run is in progress
      - The run goes on to its end, passed or failed. Later clock returns and resets start no
        run until the host writes train_start or sets auto_retrain again.

@@ -130,7 +130,7 @@ clock_present rises.
 The clock-loss monitor watches both divided clocks. Each shows a beat edge every four
 clk_sample cycles (50 ns), and a clock is lost when no beat edge has come for 38 clk_reg
 cycles (760 ns). STATUS.clock_present therefore falls about 0.75 to 0.88 us after the last
-``adc_dco`` edge (807 to 821 ns in the testbenches). FLAGS.clock_loss and LOSS_COUNT change
+``adc_dco`` edge (807 to 833 ns in the testbenches). FLAGS.clock_loss and LOSS_COUNT change
 one clk_reg cycle after clock_present falls, and ``flag_clock_loss`` and ``led[2]`` one cycle
 later still. The clock counts as present again after four beat edges of each clock, about
 0.25 us after it returns. Any ``adc_dco`` that keeps a beat edge within 760 ns counts as

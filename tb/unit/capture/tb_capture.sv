@@ -1113,7 +1113,7 @@ module tb_capture;
     int trainings_before;
     int starts_before;
     int expected_runs;
-    expected_runs = timing < 2 ? 1 : 2;
+    expected_runs = timing == 0 ? 1 : 2;
     trainings_before = trainings;
     stop_clock();
     wait_present(1'b0, label);

@@ -130,11 +130,6 @@ Known issues of release 1.1:
   rests on the placement of a few LUTs.
 - Of the 204 outcomes that the interface now gives, 48 have no test and 44 are covered only
   in part (`runs/interface/answers.md`).
-- The capture unit testbench fails its check start_in_first_cycle (`make unit-capture`). A
-  train_start that reaches the unit in the first cycle with training_busy high after a clock
-  return gives a second run, while Host protocol (Where requests meet) serves it with the
-  first. A start one cycle earlier is served by the first run, so either the merge window or
-  the text is one cycle off.
 - The netlist smoke test runs outside CI (31 minutes on release 1.1 beside a full-length run) and covers only power-up, training, a
   loop run and register traffic.
 - A stop that reaches the record packer in the very cycle of the sync at which an armed

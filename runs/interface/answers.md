@@ -9,7 +9,7 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 |---|---|---|
 | 1 | IF Ports, paragraph after the port table; IF intro (included documents belong to the interface) | not covered (termination and pulls read from the constraints and the packed config of the full-size run: PULLMODE NONE on 100 inputs, UP on reset_n) |
 | 2 | IF Registers, Writable registers (bits kept, legal values, outcome outside) | masking: tb_host case_write_readback and case_sample_registers; consequences of illegal values: not covered |
-| 3 | HP Where requests meet (three train_start rows, ADC_SPI write during training) | tb_capture: start_during_training, start_while_absent, start_at_clock_return, start_in_second_cycle, spi_during_training; start_during_reset; start_in_first_cycle fails (a start in the first cycle with training_busy high gives a second run) |
+| 3 | HP Where requests meet (three train_start rows, ADC_SPI write during training) | tb_capture: start_during_training, start_while_absent, start_at_clock_return, start_in_second_cycle, spi_during_training; start_during_reset; start_in_first_cycle (a second run, as the corrected row gives it) |
 | 4 | HP Readout, first paragraph; HP Commands and responses (opcode 4) | tb_readout (header and trailer words), record_readout and reset_record_readout (Readout check) |
 | 5 | HP Readout, paragraph on the first data word | tb_readout scenario "readout during a record" checks the data; the 187-cycle figure was measured in a copy of it with one extra print (not kept), the committed test does not check the latency |
 | 6 | HP Where requests meet, RECORD_CONTROL.start behind a readout | ignored start: tb_record "readout stop"; start accepted after the trailer: tb_readout "start after the trailer" |
