@@ -20,7 +20,7 @@ documents and run records.
 | Full size | `make full` (seeds 1 to 4, `--placer static`) | clk_sample 88.22 MHz on seed 3 (committed), 90.33 and 94.96 MHz on seeds 1 and 2; every other clock and same-clock hold met on all four, worst hold slack 0.327 ns; seed 4 misses clk_sample at 73.21 MHz |
 | Crossings | `make crossings` on seed 3 | 2,515 paths between two clocks, every one mapped to a row with an allowed capture and below its bound |
 | Pin cells | `make io-check` on seed 3 | every register that a budget assumes in an I/O cell is there; bridge output path 8.72 of 10 ns |
-| Full length | `make full-length` | not finished when this note was written (after 6,160 s the SDRAM writes had stopped and half of the readout was read, and the checks run at the end); b2ef15a, whose record, SDRAM and readout RTL is the same, passed 32 of 32 checks |
+| Full length | `make full-length` | 32 of 32 checks, FULL after 349,525 blocks, every figure equal to b2ef15a and release 1.0, 4,484 s (run after the release note, on a clean checkout of f200840) |
 | Line coverage | `make coverage` | 97.9% of 3,865 RTL lines over 28 cases |
 | Netlist smoke test | `make netlist-smoke` | passed, every figure equal to the RTL run (1,869 s) |
 | Four-state run | `make fourstate` (in CI) | no X or Z on 151 pins and control signals, planted register caught |

@@ -34,8 +34,14 @@ other runs. The run on 95f5e1d gave the same figures in 8,446 s. The reports are
 
 ## Release 1.1
 
-`make full-length PYTHON=/usr/bin/python3` on a clean checkout of the release commit b2ef15a,
-with `build/` empty, passed: the record ended FULL after 349,525 blocks from 0x1_FFFF_0100 to
+Release 1.1 is commit f200840. `make full-length PYTHON=/usr/bin/python3` on a clean checkout
+of it, with `build/` empty, passed 32 of 32 checks, and every check and figure of its report
+equals that of b2ef15a below, the record ending FULL after 349,525 blocks and the whole SDRAM
+read back intact. The run took 4,484 s (22 s of build before it) on a 15-core machine beside
+the unit test runs of the interface outcomes. The report is kept as `report_f200840.json`.
+
+The first build of release 1.1, commit b2ef15a, was run the same way before the level step of
+the lanes and the gain registers changed the data path, and passed: the record ended FULL after 349,525 blocks from 0x1_FFFF_0100 to
 0x2_0004_5655, all 32 checks passed, the 22,369,599 set entries with a successor stepped as
 the slot-count rule says (worst 0.0004 UI), the 69,904,997 decided symbols followed the
 table, the SDRAM model saw no violation in 85,988 refreshes, and the whole SDRAM was read
@@ -67,6 +73,8 @@ run and of the 1,500-block run on the committed tree are kept here as `report_fu
 | full | commit 5b13ce9 (the data path of fcb3e33) | FULL, 349,525 blocks | 32 of 32 | 645 ms | 8,940 s |
 | full | commit 95f5e1d (the RTL, testbench and model of release 1.0) | FULL, 349,525 blocks | 32 of 32 | 645 ms | 8,446 s |
 | full | release 1.0, commit 77ccd5a | FULL, 349,525 blocks | 32 of 32 | 645 ms | 8,193 s |
+| full | first build of release 1.1, commit b2ef15a | FULL, 349,525 blocks | 32 of 32 | 645 ms | 4,314 s |
+| full | release 1.1, commit f200840 | FULL, 349,525 blocks | 32 of 32 | 645 ms | 4,484 s |
 
 Before the top was integrated we wired the same record, SDRAM and readout units into a copy
 of the top kept outside the repository. That copy passed the 1,500-block run and reached FULL
