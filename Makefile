@@ -4,14 +4,14 @@ BUILD ?= build
 JOBS ?= 8
 SEEDS ?= 1 2 3 4
 
-.PHONY: test checks generated docs lint model-test unit unit-host unit-capture unit-record unit-readout unit-py unit-py-host unit-py-record tb tb-quick synth pack faults faults-rtl faults-lpf pack-faults full model clean
+.PHONY: test checks generated docs lint model-test pin-plan unit unit-host unit-capture unit-record unit-readout unit-py unit-py-host unit-py-record tb tb-quick synth pack faults faults-rtl faults-lpf pack-faults full model clean
 
 # The quick checks run first; the unit testbenches, the top-level testbench, the planted
 # RTL faults and the synthesis chain then run side by side (make -j).
 test: checks
 	$(MAKE) unit tb faults-rtl pack-faults
 
-checks: generated docs lint model-test
+checks: generated docs lint model-test pin-plan
 
 pack-faults: pack
 	$(MAKE) faults-lpf
@@ -28,6 +28,10 @@ lint:
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests tools/tests
+
+# Constraints against Pin and bank plan, and the pulls that the board sees
+pin-plan:
+	$(PYTHON) tools/check_pin_plan.py
 
 unit: unit-host unit-capture unit-py unit-record unit-readout fourstate
 
