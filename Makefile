@@ -35,11 +35,13 @@ pin-plan:
 
 unit: unit-host unit-capture unit-py unit-record unit-readout fourstate
 
-# Power-up to loop start in Icarus with no X on a control signal, then the planted register
+# Power-up to loop start in Icarus with no X on a control signal, then the planted register,
+# then the pin levels through resets and lock losses with the ADC clock absent
 .PHONY: fourstate
 fourstate:
 	$(PYTHON) tb/fourstate/run.py --build $(BUILD)/fourstate
 	$(PYTHON) tb/fourstate/run.py --build $(BUILD)/fourstate --plant
+	$(PYTHON) tb/fourstate/run.py --build $(BUILD)/fourstate --scenario pins
 
 unit-host:
 	tb/unit/host/run.sh $(BUILD)/unit/host

@@ -138,6 +138,22 @@ module fourstate_tb;
   );
 
   fourstate_check u_check ();
+  pin_levels      u_pins ();
+
+  // Icarus starts every register at X, where configuration starts them at their initial values.
+  // Holding the board reset net high for the first nanosecond gives every reset synchronizer the
+  // falling edge that puts it in reset, as configuration does.
+  initial begin
+    force dut.u_clock_reset.board_arst_n = 1'b1;
+    #1000;
+    release dut.u_clock_reset.board_arst_n;
+  end
+
+  // The bridge chip empties its FIFOs while it is held in reset
+  always @(negedge usb_reset_n) begin
+    u_host.to_fpga.delete();
+    u_host.response_fill = 0;
+  end
 
   // Progress of the run
   bit     trained = 1'b0;
@@ -193,13 +209,162 @@ module fourstate_tb;
     value = {u_host.last_response[tag][3], u_host.last_response[tag][2]};
   endtask
 
+  // Scenario steps
+  int steps = 0;
+  int steps_failed = 0;
+
   task automatic stop(input string reason);
     $display("fourstate: end %s at %0t ps, trained %0d, loop start %0t ps, sets %0d, host %0d/%0d",
              reason, $time, trained, loop_start_ps, sets_after_start, u_host.answered, u_host.issued);
     $display("fourstate: sdram errors %0d before the reset %0d, flash errors %0d", u_sdram.errors,
              sdram_errors_before, u_flash_chip.errors);
     u_check.report();
+    u_pins.report();
+    $display("fourstate: scenario steps %0d failed %0d", steps, steps_failed);
     $finish;
+  endtask
+
+  task automatic step(input string name, input bit ok, input string detail);
+    steps++;
+    if (!ok) steps_failed++;
+    if (ok) $display("pins: step %s ok at %0t ps: %s", name, $time, detail);
+    else    $display("pins: step %s FAIL at %0t ps: %s", name, $time, detail);
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] value, input int limit_us,
+                                output bit ok, output logic [3:0] status);
+    logic [7:0] tag;
+    int         seen;
+    longint     deadline;
+    deadline = $time + longint'(limit_us) * 1000000;
+    issue(4'd2, address, value, tag);
+    seen = u_host.response_seen[tag];
+    while (u_host.response_seen[tag] == seen && $time < deadline) #10000;
+    ok = (u_host.response_seen[tag] != seen);
+    status = u_host.last_response[tag][0][11:8];
+  endtask
+
+  task automatic expect_read(input string name, input logic [15:0] address, input logic [3:0] want_status,
+                             input logic [31:0] want_value);
+    bit          ok;
+    logic [3:0]  status;
+    logic [31:0] value;
+    read_register(address, 20, ok, status, value);
+    step(name, ok && status == want_status && (status != 4'd0 || value == want_value),
+         $sformatf("read %04h answered %0d status %0d value %08h, expected status %0d value %08h", address, ok,
+                   status, value, want_status, want_value));
+  endtask
+
+  // One presence of the ADC clock and its loss, which sets FLAGS.clock_loss
+  task automatic clock_once();
+    u_adc.start_clock(0);
+    #2000000;
+    u_adc.stop_clock();
+    #2000000;
+  endtask
+
+  // Resets and lock losses with the ADC clock absent, without stalls on the bridge
+  task automatic pins_scenario();
+    bit          ok;
+    logic [3:0]  status;
+    logic [31:0] value;
+    logic [7:0]  tag;
+    int          seen;
+    longint      release_ps;
+    longint      answer_ps;
+
+    // Power-up with the reference clock late, a command waiting in the bridge during the reset
+    wait (usb_reset_n === 1'b0);
+    #200000;
+    issue(4'd1, 16'h0002, 32'h0, tag);
+    seen = u_host.response_seen[tag];
+    #300000;
+    reset_n = 1'b1;
+    $display("pins: reset pin released at %0t ps, reference clock from %0.0f ps", $time, u_ref_clock.start_ps);
+    while (u_host.response_seen[tag] == seen && $time < 20000000) #10000;
+    step("power_up_command", u_host.response_seen[tag] != seen && u_host.last_response[tag][0][11:8] == 4'd0
+         && {u_host.last_response[tag][3], u_host.last_response[tag][2]} == 32'h0000_0330,
+         $sformatf("STATUS read sent during the reset answered %0d status %0d value %04h%04h, usb_reset_n rose %0d ps",
+                   u_host.response_seen[tag] != seen, u_host.last_response[tag][0][11:8],
+                   u_host.last_response[tag][3], u_host.last_response[tag][2], u_pins.usb_reset_rise_ps));
+    expect_read("status_clock_absent", 16'h0002, 4'd0, 32'h0000_0330);
+    expect_read("flags_clock_absent", 16'h0003, 4'd0, 32'h0);
+    expect_read("loss_count_clock_absent", 16'h0006, 4'd0, 32'h0);
+    expect_read("sample_read_clock_absent", 16'h1000, 4'd2, 32'h0);
+    #3000000;
+    expect_read("flags_still_clear", 16'h0003, 4'd0, 32'h0);
+    expect_read("loss_count_still_zero", 16'h0006, 4'd0, 32'h0);
+
+    // The clock present once, the loop run bit set, then the clock lost
+    u_adc.start_clock(0);
+    #2000000;
+    read_register(16'h0002, 20, ok, status, value);
+    step("clock_present", ok && status == 4'd0 && value[1], $sformatf("STATUS %08h", value));
+    write_register(16'h1000, 32'h1, 20, ok, status);
+    step("loop_run_written", ok && status == 4'd0, $sformatf("status %0d", status));
+    #1000000;
+    u_adc.stop_clock();
+    #2000000;
+    expect_read("flags_after_loss", 16'h0003, 4'd0, 32'h1);
+    expect_read("loss_count_after_loss", 16'h0006, 4'd0, 32'h1);
+    step("loss_pins_high", led[2] === 1'b1 && flag_clock_loss === 1'b1,
+         $sformatf("led %b flag_clock_loss %b", led, flag_clock_loss));
+
+    // clk_reg reset by opcode 3
+    issue(4'd3, 16'h0000, 32'h0, tag);
+    wait_answered(20, ok);
+    #1000000;
+    step("loss_pins_after_reg_reset", led[2] === 1'b0 && flag_clock_loss === 1'b0,
+         $sformatf("led %b flag_clock_loss %b", led, flag_clock_loss));
+    expect_read("flags_after_reg_reset", 16'h0003, 4'd0, 32'h0);
+    expect_read("control_after_reg_reset", 16'h0004, 4'd0, 32'h2);
+
+    // System PLL lock lost while a command is being read
+    clock_once();
+    step("loss_pins_before_lock_loss", led[2] === 1'b1 && flag_clock_loss === 1'b1,
+         $sformatf("led %b flag_clock_loss %b", led, flag_clock_loss));
+    issue(4'd1, 16'h0003, 32'h0, tag);
+    seen = u_host.response_seen[tag];
+    wait (usb_rd_n === 1'b0);
+    #15000;
+    force dut.u_clock_reset.u_system_pll.LOCK = 1'b0;
+    $display("pins: system PLL lock forced low at %0t ps", $time);
+    #1000000;
+    release dut.u_clock_reset.u_system_pll.LOCK;
+    $display("pins: system PLL lock released at %0t ps", $time);
+    #2000000;
+    step("lock_loss_command_dropped", u_host.response_seen[tag] == seen,
+         $sformatf("FLAGS read in flight answered %0d times", u_host.response_seen[tag] - seen));
+    expect_read("status_after_lock_loss", 16'h0002, 4'd0, 32'h0000_0330);
+    expect_read("flags_after_lock_loss", 16'h0003, 4'd0, 32'h0);
+    expect_read("loss_count_after_lock_loss", 16'h0006, 4'd0, 32'h0);
+
+    // A 5 ns board reset pulse
+    write_register(16'h0004, 32'h0, 20, ok, status);
+    step("control_written", ok && status == 4'd0, $sformatf("status %0d", status));
+    clock_once();
+    step("loss_pins_before_pulse", led[2] === 1'b1 && flag_clock_loss === 1'b1,
+         $sformatf("led %b flag_clock_loss %b", led, flag_clock_loss));
+    #3333;
+    reset_n = 1'b0;
+    #5000;
+    reset_n = 1'b1;
+    release_ps = $time;
+    issue(4'd1, 16'h0002, 32'h0, tag);
+    seen = u_host.response_seen[tag];
+    while (u_host.response_seen[tag] == seen && $time < release_ps + 20000000) #1000;
+    answer_ps = $time - release_ps;
+    step("first_answer_after_pulse", u_host.response_seen[tag] != seen && answer_ps <= 1000000
+         && u_host.last_response[tag][0][11:8] == 4'd0
+         && {u_host.last_response[tag][3], u_host.last_response[tag][2]} == 32'h0000_0330,
+         $sformatf("STATUS sent as reset_n rose answered %0d ps later, status %0d value %04h%04h",
+                   answer_ps, u_host.last_response[tag][0][11:8], u_host.last_response[tag][3],
+                   u_host.last_response[tag][2]));
+    expect_read("control_after_pulse", 16'h0004, 4'd0, 32'h2);
+    expect_read("flags_after_pulse", 16'h0003, 4'd0, 32'h0);
+    step("loss_pins_after_pulse", led[2] === 1'b0 && flag_clock_loss === 1'b0,
+         $sformatf("led %b flag_clock_loss %b", led, flag_clock_loss));
+    #2000000;
   endtask
 
   // Settings files from the run script
@@ -231,6 +396,12 @@ module fourstate_tb;
     logic [7:0]  tag;
     bit          ok;
     longint      deadline;
+
+    if ($test$plusargs("pins")) begin
+      u_ref_clock.start_ps = 1.5e6;
+      pins_scenario();
+      stop("done");
+    end
 
     if (!$value$plusargs("skews=%s", skew_file)) stop("no_skews");
     if (!$value$plusargs("registers=%s", register_file)) stop("no_registers");

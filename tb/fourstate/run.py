@@ -33,6 +33,24 @@ LOOP_REGISTERS = ["P_INIT", "B_INIT", "PHASE_GAIN", "FREQ_GAIN", "RAMP_GAIN", "L
                   "LEVEL_INIT", "CLASS_WEIGHT", "LANE_OFFSET", "LANE_GAIN", "SUM_INTERVAL"]
 CONTROL_NAME = re.compile(r"(^run|_valid|_strobe|_en|_enable|_req|_request)$")
 
+# Pin-level checks of pin_levels.sv, and those that each scenario must reach
+ALL_PIN_CHECKS = ["reset_levels", "reg_reset_levels", "wakeup_high", "usb_reset_fall", "usb_reset_rise",
+                  "led_follow", "sdram_before_clock", "sdram_inhibit", "sdram_init", "sdram_idle",
+                  "domains_reset"]
+PIN_CHECKS = {
+    "power_up": ["reset_levels", "reg_reset_levels", "wakeup_high", "usb_reset_rise", "led_follow",
+                 "sdram_before_clock", "sdram_inhibit", "sdram_init", "sdram_idle", "domains_reset"],
+    "pins": ["reset_levels", "reg_reset_levels", "wakeup_high", "usb_reset_fall", "usb_reset_rise",
+             "led_follow", "sdram_before_clock", "sdram_inhibit", "domains_reset"],
+}
+PIN_STEPS = ["power_up_command", "status_clock_absent", "flags_clock_absent", "loss_count_clock_absent",
+             "sample_read_clock_absent", "flags_still_clear", "loss_count_still_zero", "clock_present",
+             "loop_run_written", "flags_after_loss", "loss_count_after_loss", "loss_pins_high",
+             "loss_pins_after_reg_reset", "flags_after_reg_reset", "control_after_reg_reset",
+             "loss_pins_before_lock_loss", "lock_loss_command_dropped", "status_after_lock_loss",
+             "flags_after_lock_loss", "loss_count_after_lock_loss", "control_written", "loss_pins_before_pulse",
+             "first_answer_after_pulse", "control_after_pulse", "flags_after_pulse", "loss_pins_after_pulse"]
+
 # The planted fault: LOOP_CONTROL.run loses its reset value
 PLANT_FILE = "rtl/host/sample_regs.sv"
 PLANT_LINE = "      run          <= RST_LOOP_CONTROL[LOOP_CONTROL_RUN_LSB];\n"
@@ -125,7 +143,7 @@ def sources(plant_dir):
     models = sorted((ROOT / "sim" / "ecp5").glob("*.sv"))
     bench = [ROOT / "tb" / name for name in ("drift_clock.sv", "adc_model.sv", "host_model.sv",
                                              "sdram_model.sv", "flash_model.sv")]
-    return packages + others + models + bench + [HERE / "fourstate_tb.sv"]
+    return packages + others + models + bench + [HERE / "pin_levels.sv", HERE / "fourstate_tb.sv"]
 
 
 def plant(folder):
@@ -156,7 +174,31 @@ def write_settings(build):
     return stimulus, length, len(writes)
 
 
-def judge(log_text, planted):
+def judge_pins(log_text, scenario):
+    """Problems with the pin-level checks and, for the pins scenario, with its steps."""
+    problems = [line for line in log_text.splitlines() if line.startswith("pins: FAIL")]
+    checks = {name: (int(count), int(failed)) for name, count, failed in
+              re.findall(r"^pins: check (\w+) samples (\d+) failures (\d+)$", log_text, re.M)}
+    wanted = PIN_CHECKS[scenario]
+    for name in ALL_PIN_CHECKS:
+        if name not in checks:
+            problems.append(f"pin check {name} not reported")
+        elif checks[name][1] > 0:
+            problems.append(f"pin check {name}: {checks[name][1]} of {checks[name][0]} samples failed")
+        elif name in wanted and checks[name][0] == 0:
+            problems.append(f"pin check {name} never sampled")
+    if scenario == "pins":
+        steps = dict(re.findall(r"^pins: step (\w+) (ok|FAIL) at ", log_text, re.M))
+        for name in PIN_STEPS:
+            if name not in steps:
+                problems.append(f"step {name} not reached")
+        count = re.search(r"^fourstate: scenario steps (\d+) failed (\d+)$", log_text, re.M)
+        if not count or int(count.group(1)) != len(PIN_STEPS) or count.group(2) != "0":
+            problems.append("scenario steps: " + (count.group(0) if count else "no count line"))
+    return problems
+
+
+def judge(log_text, planted, scenario="power_up"):
     """Problems with the run, an empty list when it passed."""
     problems = []
     unknown = re.findall(r"fourstate: X on .*", log_text)
@@ -175,10 +217,11 @@ def judge(log_text, planted):
         reason, _, trained, loop_start, sets = end.groups()
         if reason != "done":
             problems.append(f"testbench ended with {reason}")
-        if trained != "1":
+        if scenario == "power_up" and trained != "1":
             problems.append("training was not done")
-        if int(loop_start) < 0:
+        if scenario == "power_up" and int(loop_start) < 0:
             problems.append("the loop did not start")
+    problems += judge_pins(log_text, scenario)
     models = re.search(r"fourstate: sdram errors (\d+) before the reset (-?\d+), flash errors (\d+)", log_text)
     if not models:
         problems.append("no model error line from the testbench")
@@ -199,12 +242,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "fourstate")
     parser.add_argument("--plant", action="store_true", help="run with the planted register, which must fail")
+    parser.add_argument("--scenario", choices=["power_up", "pins"], default="power_up",
+                        help="power-up to loop start, or the resets and lock losses with the ADC clock absent")
     parser.add_argument("--sets", type=int, default=300, help="loop sets after the start")
     parser.add_argument("--offset", type=int, default=OFFSET_CYCLES, help="edges skipped after each reset")
     parser.add_argument("--timeout", type=int, default=1200, help="wall-time limit of the run in seconds")
     args = parser.parse_args()
 
-    build = args.build.resolve() / ("plant" if args.plant else "run")
+    build = args.build.resolve() / ("plant" if args.plant else "run" if args.scenario == "power_up" else "pins")
     if build.exists():
         shutil.rmtree(build)
     build.mkdir(parents=True)
@@ -237,7 +282,7 @@ def main():
     command = ["vvp", "-n", str(build / "fourstate.vvp"), f"+skews={build / 'skews.txt'}",
                f"+registers={build / 'registers.txt'}", f"+stimulus={stimulus}", f"+length={length}",
                f"+register_count={register_count}",
-               f"+sets={args.sets}"]
+               f"+sets={args.sets}"] + (["+pins"] if args.scenario == "pins" else [])
     try:
         done = subprocess.run(command, capture_output=True, text=True, cwd=build, timeout=args.timeout)
         log_text = done.stdout + done.stderr
@@ -247,16 +292,16 @@ def main():
     run_s = time.time() - started
     (build / "sim.log").write_text(log_text)
 
-    problems = judge(log_text, args.plant)
+    problems = judge(log_text, args.plant, args.scenario)
     if "wall-time limit" in log_text:
         problems.append(f"wall-time limit of {args.timeout} s reached")
-    result = {"plant": args.plant, "offset_cycles": args.offset, "signals": len(rows),
+    result = {"plant": args.plant, "scenario": args.scenario, "offset_cycles": args.offset, "signals": len(rows),
               "compile_s": round(compile_s, 1), "run_s": round(run_s, 1), "problems": problems,
-              "lines": [line for line in log_text.splitlines() if line.startswith("fourstate:")]}
+              "lines": [line for line in log_text.splitlines() if line.startswith(("fourstate:", "pins:"))]}
     (build / "result.json").write_text(json.dumps(result, indent=1) + "\n")
     for line in result["lines"]:
         print(line)
-    label = "planted register" if args.plant else "four-state run"
+    label = "planted register" if args.plant else "four-state run" if args.scenario == "power_up" else "pin scenario"
     print(f"{label}: {len(rows)} signals, offset {args.offset} cycles, compile {compile_s:.0f} s, "
           f"run {run_s:.0f} s")
     if problems:
