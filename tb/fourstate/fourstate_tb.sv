@@ -364,7 +364,18 @@ module fourstate_tb;
     expect_read("flags_after_pulse", 16'h0003, 4'd0, 32'h0);
     step("loss_pins_after_pulse", led[2] === 1'b0 && flag_clock_loss === 1'b0,
          $sformatf("led %b flag_clock_loss %b", led, flag_clock_loss));
-    #2000000;
+
+    // The flag cleared by the host
+    clock_once();
+    step("loss_pins_before_clear", led[2] === 1'b1 && flag_clock_loss === 1'b1,
+         $sformatf("led %b flag_clock_loss %b", led, flag_clock_loss));
+    write_register(16'h0003, 32'h1, 20, ok, status);
+    step("flag_clear_written", ok && status == 4'd0, $sformatf("status %0d", status));
+    #100000;
+    step("loss_pins_after_clear", led[2] === 1'b0 && flag_clock_loss === 1'b0,
+         $sformatf("led %b flag_clock_loss %b", led, flag_clock_loss));
+    expect_read("loss_count_after_clear", 16'h0006, 4'd0, 32'h1);
+    #1000000;
   endtask
 
   // Settings files from the run script

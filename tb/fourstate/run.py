@@ -49,7 +49,8 @@ PIN_STEPS = ["power_up_command", "status_clock_absent", "flags_clock_absent", "l
              "loss_pins_after_reg_reset", "flags_after_reg_reset", "control_after_reg_reset",
              "loss_pins_before_lock_loss", "lock_loss_command_dropped", "status_after_lock_loss",
              "flags_after_lock_loss", "loss_count_after_lock_loss", "control_written", "loss_pins_before_pulse",
-             "first_answer_after_pulse", "control_after_pulse", "flags_after_pulse", "loss_pins_after_pulse"]
+             "first_answer_after_pulse", "control_after_pulse", "flags_after_pulse", "loss_pins_after_pulse",
+             "loss_pins_before_clear", "flag_clear_written", "loss_pins_after_clear", "loss_count_after_clear"]
 
 # The planted fault: LOOP_CONTROL.run loses its reset value
 PLANT_FILE = "rtl/host/sample_regs.sv"
