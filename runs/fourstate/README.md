@@ -20,11 +20,11 @@ bit stops the run with the signal, its value, the time and the cycle count since
 ## Running
 
 ```
-make fourstate                                  # the run, then the planted register
-python3 tb/fourstate/run.py --build build/fourstate [--plant] [--sets 300] [--offset 0]
+make fourstate                                  # the run, the planted register, the pins scenario
+python3 tb/fourstate/run.py --build build/fourstate [--plant] [--scenario pins] [--sets 300] [--offset 0]
 ```
 
-`run.py` writes everything into `build/fourstate/run/` (or `plant/`): the generated checker
+`run.py` writes everything into `build/fourstate/run/` (or `plant/`, `pins/`): the generated checker
 `fourstate_check.sv`, the settings files, `compile.log`, `sim.log` and `result.json`. It exits
 non-zero when Icarus is missing, the compile fails, the run hits its wall-time limit (1,200 s),
 a signal shows X or Z, training or the loop start is not reached, fewer than 300 sets follow the
@@ -48,6 +48,79 @@ output-enable registers of `sdram_io` are low, and `sample_request` while
 | clk_sdram (`rst_sdram_n`) | 24 | pins `sdram_clk`, `sdram_cke`, `sdram_cs_n`, `sdram_ras_n`, `sdram_cas_n`, `sdram_we_n`, `sdram_ba`, `sdram_addr`, `sdram_dqm`, `sdram_dq`; the `dq_off_q` enables; `sdram_strobe`, `sdram_write`, `sdram_wait`, `sdram_hit`, `sdram_fifo_read`, `sdram_fifo_ready`, `writer_halt`, `readout_active`, `read_request`, `read_grant`, `read_valid`, and the bridge's `sdram_request_valid` and `sdram_answer` |
 | clk_sample (`rst_sample_n`) | 51 | capture left side and merge (`left_done`, `left_phase_ok`, `valid_enable`, the five FIFO controls, `merge_done`, `merge_ok`), `sample_valid`; `table_enable`, `table_write`, `sum_start`, `sum_done`, `cond_valid`, `source_valid`; `run`, `bnd_run`, `bnd_keep`, `set_strobe`, `set_ok`, `slot_valid`, `det_strobe`, `det_ok`, `pd_strobe`, `pd_hold`, `over_rate`, `holding`; `bsn_enabled`, the four block-start and sync flags; `unit_strobe`, `unit_write` and the `hit` and `ready` of the four units; `record_fifo_write`, `record_fifo_ready`, `record_fifo_full`, `readout_clear`; `sample_request_valid`, `sample_request`, `sample_answer` |
 | clk_capture_right (`rst_capture_right_n`) | 2 | `right_done`, `right_phase_ok` of the right capture side |
+
+## Pin levels
+
+`tb/fourstate/pin_levels.sv` watches the pins in both scenarios and checks the levels that
+Interface (Ports and Resets) gives for every reset. A board reset here means `reset_n` low or
+the system PLL unlocked, as the pins see it.
+
+| Check | Rule |
+|---|---|
+| `reset_levels` | 100 ps after a board reset starts and at every `usb_clk` edge while it lasts: `usb_reset_n` low, `usb_rd_n`, `usb_oe_n` and `usb_wr_n` high, `usb_data` and `usb_be` released, `usb_wakeup_n` high, `adc_spi_cs_n` high with the SPI clock and data low, `flash_cs_n` high with `flash_mosi` and the USRMCLK net low, every LED and flag low |
+| `reg_reset_levels` | the same ADC SPI, flash, LED and flag levels while clk_reg alone is in reset (opcode 3, and the end of each board reset) |
+| `domains_reset` | 100 ps after a board reset starts, all five domain resets are asserted |
+| `wakeup_high` | `usb_wakeup_n` is high from the first picosecond and never changes |
+| `usb_reset_fall`, `usb_reset_rise` | `usb_reset_n` falls only inside a board reset and rises on a clk_reg edge outside one; after `reset_n` rises with the PLL locked it rises 60 to 80 ns later, at the fourth clk_reg edge |
+| `led_follow` | outside resets each LED and flag equals its source one clk_reg cycle earlier (`capture_valid`, the synchronized loop running, FLAGS.clock_loss, heartbeat bit 24, FLAGS.over_rate) |
+| `sdram_before_clock` | `sdram_clk` does not toggle before the first clk_sdram edge |
+| `sdram_inhibit` | from the first clk_sdram edge of a reset, through the reset and its power-up wait, every word at the SDRAM's clock edge is command inhibit with `sdram_cke` high, masks high, bank and address zero and `sdram_dq` released |
+| `sdram_init` | the first command is a precharge of all banks 13,334 to 13,336 cycles after the clk_sdram reset ends, two refreshes 9 cycles apart follow, and the mode register gets 0x033 on bank 0 13,356 to 13,358 cycles after it (two cycles allowed for the pin registers) |
+| `sdram_idle` | after the mode register no word is an inhibit, `sdram_cke` stays high, and a NOP more than 12 cycles after the last read or write has the masks low |
+
+Icarus starts every register at X, where configuration starts them at their initial values,
+and it misses the falling edge of the reset net at time 0. The testbench therefore holds the
+board reset net of `clock_reset` high for the first nanosecond and then releases it, so every
+synchronizer gets the edge that puts it in reset, and the checks start at 1 ns. Without this
+every pin read X until the first clk_reg edge, and the SDRAM model counted three errors for
+the X pins before its reset.
+
+The pins scenario (`--scenario pins`) runs without host stalls and with the ADC clock absent
+at power-up. It holds `reset_n` low for 0.5 us with the reference clock starting only at
+1.5 us, so the system PLL locks at about 2.5 us, long after `reset_n` has risen. A STATUS read
+is presented by the bridge during the reset. It then steps through the following, each step
+judged from the responses and the pins:
+
+| Step | Expected | Seen |
+|---|---|---|
+| STATUS read presented during the reset | OK, 0x00000330 after the release | OK, 0x00000330 at 2.98 us (`usb_reset_n` rose 60 ns after the PLL locked) |
+| STATUS, FLAGS, LOSS_COUNT, LOOP_CONTROL with the clock absent, and again 3 us later | 0x00000330, 0, 0, CLOCK_ABSENT | as expected |
+| ADC clock on for 3 us with LOOP_CONTROL.run set, then stopped | FLAGS 1, LOSS_COUNT 1, `led[2]` and `flag_clock_loss` high | as expected, `led` 0110 |
+| opcode 3 | LED and flag low at once, FLAGS 0, CONTROL 0x00000002 | as expected |
+| system PLL lock forced low for 1 us while a FLAGS read is being fetched | the read never answered, then STATUS 0x00000330, FLAGS 0, LOSS_COUNT 0 | as expected |
+| CONTROL cleared, flag set again, `reset_n` low for 5 ns | STATUS sent as `reset_n` rises answered OK within 1 us, CONTROL 0x00000002, FLAGS 0, pins low | answered after 507 ns with 0x00000330, `usb_reset_n` rose 71.7 ns after `reset_n` |
+| flag set again and cleared by writing FLAGS | `led[2]` and `flag_clock_loss` low, LOSS_COUNT still 1 | as expected |
+
+The lock loss is made by forcing the LOCK output of the PLL model, so the clocks keep running
+and the SDRAM pins can be seen taking the inhibit at the next clk_sdram edge. The testbench
+empties the bridge model's FIFO whenever `usb_reset_n` falls, as the bridge chip does in reset.
+
+| Check | Power-up run samples | Pins scenario samples |
+|---|---|---|
+| `reset_levels` | 101 | 355 |
+| `reg_reset_levels` | 7 | 39 |
+| `domains_reset` | 1 | 3 |
+| `usb_reset_fall`, `usb_reset_rise` | 0, 2 | 2, 4 |
+| `led_follow` | 11,131 | 1,569 |
+| `sdram_inhibit` | 13,464 | 4,546 |
+| `sdram_init` | 5 | none, the scenario ends before the wait does |
+| `sdram_idle` | 32,648 | none |
+
+No check failed in either scenario. The power-up run saw the precharge 13,335 cycles and the
+mode register 13,356 cycles after the clk_sdram reset ended, and `usb_reset_n` rise 79.98 ns
+after `reset_n`. The pins scenario takes 6 s of `vvp` and the power-up run 120 s, 5 s more
+than without the checks.
+
+Each check was seen to fail once. In one pins run we planted wrong expectations for
+`usb_reset_n` during a reset, `adc_spi_cs_n` low, the 60 to 80 ns window moved to 40 to 60 ns,
+the `led[0]` and `led[1]` sources swapped, SDRAM masks low during the wait, `rst_sample_n` high
+after a reset starts, `usb_reset_n` falling only outside resets, `usb_wakeup_n` low, and
+`sdram_clk` toggling only after clk_sdram, together with STATUS 0x00000331, FLAGS 1 at power-up,
+the loss pins low after a loss, a 0.4 us bound on the first answer, and a stimulus without
+the lock loss. Every one of these checks and steps failed, and the dropped command was answered
+once without the lock loss. In one power-up run a 13,300-cycle wait and masks high on idle
+NOPs failed `sdram_init` and `sdram_idle`. A second pins run with the flag expected high after
+the host's clear, and LOSS_COUNT 0 after it, failed both steps.
 
 ## Cycle offset
 
@@ -175,11 +248,13 @@ tests pass (19 of 19), and `flow/lint.sh` and `tools/gen_formats.py --check` pas
 
 ## Not covered
 
-Only the power-up release of each domain is checked. A reset of one domain alone in mid-traffic
-runs only in the Verilator cases. Signals are sampled at rising edges, so the DDR and
+The power-up run checks only the power-up release of each domain, and the pins scenario adds
+the releases after a clk_reg reset, a system PLL loss and a board reset pulse, all without
+traffic. A reset of one domain alone in mid-traffic runs only in the Verilator cases. Signals are sampled at rising edges, so the DDR and
 negative-edge paths inside the capture sides and the SDRAM clock output are seen only there.
 Data that travels without a reset (samples, phases, register read data) may be X and is not
-checked, and the bit-exact comparison with the model is left to the Verilator testbench. Before
-the first reset the SDRAM pins are X, and the SDRAM model counts three errors at 143.7 ns for
-them (power-up wait, initialization order, burst terminate), which the run leaves out. Levels
-during a reset are not checked either.
+checked, and the bit-exact comparison with the model is left to the Verilator testbench. The
+pin levels are checked as described above, but not the heartbeat's 0.671 s period and duty,
+which would take a third of a second of simulated time, nor a loss of the bridge PLL, a
+RESET_CONTROL reset of clk_sdram or clk_usb, or the pads' own pull resistors, which no
+simulation model holds.
