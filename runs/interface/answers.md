@@ -7,7 +7,7 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 
 | Q | Answered in | Test that covers the outcome |
 |---|---|---|
-| 1 | IF Ports, paragraph after the port table; IF intro (included documents belong to the interface) | not covered (termination and pulls read from the constraints and the packed config of the full-size run: PULLMODE NONE on 100 inputs, UP on reset_n) |
+| 1 | IF Ports, paragraph after the port table; IF intro (included documents belong to the interface) | `make pin-plan` (`tools/check_pin_plan.py`, constraints against Pin and bank plan and the interface's pulls) fails: the 56 inputs and inouts other than the LVDS pairs and `reset_n` have no PULLMODE, so they get the device default, a pull-down; termination, pull-up, pins, standards, drive and slew pass; the pads themselves are not simulated |
 | 2 | IF Registers, Writable registers (bits kept, legal values, outcome outside) | masking: tb_host case_write_readback and case_sample_registers; consequences of illegal values: not covered |
 | 3 | HP Where requests meet (three train_start rows, ADC_SPI write during training) | tb_capture: start_during_training, start_while_absent, start_at_clock_return, start_in_second_cycle, spi_during_training; start_during_reset; start_in_first_cycle (a second run, as the corrected row gives it) |
 | 4 | HP Readout, first paragraph; HP Commands and responses (opcode 4) | tb_readout (header and trailer words), record_readout and reset_record_readout (Readout check) |
@@ -42,8 +42,8 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 33 | IF Ports, SDRAM pins | SDRAM model command checks in every case; tb_readout power-up (104.2 us) |
 | 34 | IF Ports, SDRAM pins | tb_readout and the record check compare the SDRAM model's word array |
 | 35 | IF Ports, SDRAM pins | SDRAM model timing checks in every case; board delays not modelled |
-| 36 | IF Ports, SDRAM pins (levels in reset, undefined before the PLL, NOP with masks low) | not covered |
-| 37 | IF Ports, Bridge, flash and indicator pins | not covered |
+| 36 | IF Ports, SDRAM pins (levels in reset, undefined before the PLL, NOP with masks low) | four-state run, `sdram_before_clock`, `sdram_inhibit`, `sdram_init` and `sdram_idle` (runs/fourstate, Pin levels) |
+| 37 | IF Ports, Bridge, flash and indicator pins | four-state pins scenario: `power_up_command` (a read presented during the reset is answered after it), `reset_levels` (no read strobe in reset), `usb_reset_fall` and `usb_reset_rise` (not stretched, 60 to 80 ns, untouched by opcode 3) |
 | 38 | HP Word transfers | tb_host case_byte_enables |
 | 39 | HP Commands and responses, paragraph after the status table | tb_host case_partial_command |
 | 40 | HP Word transfers | back pressure exercised by the host model's stalls in every case; the entry count is not asserted |
@@ -53,10 +53,10 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 44 | IF Ports, Bridge, flash and indicator pins | tb_flash_port requests_during_transfer |
 | 45 | IF Ports, Bridge, flash and indicator pins | tb_flash_port (FLASH_DATA read held, bytes below 4) |
 | 46 | IF Ports, Bridge, flash and indicator pins | statement (no protection in the module) |
-| 47 | IF Ports, LED table | not covered |
-| 48 | IF Ports, LED table and the paragraph below it | flags set: clock_stop, tx_fast_100ppm; levels during resets: not covered |
-| 49 | IF Ports, Bridge, flash and indicator pins | not covered |
-| 50 | HP Resets table (system PLL row) | not covered |
+| 47 | IF Ports, LED table | `led_follow` (polarity and sources), `loss_pins_*` steps (`led[2]` clears with FLAGS); the heartbeat's 0.671 s period and duty not covered |
+| 48 | IF Ports, LED table and the paragraph below it | `led_follow` (one clk_reg cycle late), `reset_levels` and `reg_reset_levels` (low in a board reset, a system PLL loss and opcode 3), flags set also in clock_stop and tx_fast_100ppm |
+| 49 | IF Ports, Bridge, flash and indicator pins | four-state pins scenario: 5 ns `reset_n` pulse resets every domain (`domains_reset`, `control_after_pulse`), `first_answer_after_pulse` (507 ns), `usb_reset_rise` |
+| 50 | HP Resets table (system PLL row) | four-state pins scenario: `lock_loss_command_dropped`, `status_after_lock_loss`, `flags_after_lock_loss`, `loss_count_after_lock_loss`, `domains_reset` and `reset_levels` during the forced loss |
 | 51 | HP Addresses | tb_host case_address_sweep; UNMAPPED list of the register sweep in every case |
 | 52 | IF Registers, Writable registers; HP Addresses | tb_host case_write_readback (LEVEL_SHIFT 0x1F, gains, CLASS_WEIGHT) |
 | 53 | IF Registers, Writable registers | tb_host (LEVEL_INIT 0x8001, LANE_OFFSET 0xF0); the 0x00008000 example not covered |
@@ -145,7 +145,7 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 136 | IF, Conditioning and sums table | test_interval_written_during_interval (2 changed to 1 and 1 to 3 in an interval); the register write path only at the top level |
 | 137 | IF, Conditioning and sums (invalid cycles add zero; clock stop row) | test_sums (20% invalid cycles); test_conditioning test_clock_stop (3 us stop and 120 invalid retrain cycles during an interval and after done); CLOCK_ABSENT answers during the stop only at the top level |
 | 138 | IF, Conditioning and sums table (order free) | test_restart_clears_done (restart after done); test_start_at_the_end_of_an_interval (starts 3 cycles before to 6 after 64 x SUM_INTERVAL: abandoned up to 2, published from 3, nothing else seen) |
-| 139 | IF, Resets (board reset table) | case power_up_train for the release; levels during reset: not covered (the four-state run checks from the release on) |
+| 139 | IF, Resets (board reset table) | `reset_levels` in both four-state scenarios, in the pins scenario also while the PLL locks 2 us after `reset_n` rose; SDRAM pins by `sdram_before_clock` and `sdram_inhibit` |
 | 140 | IF, Resets (opcode 3 row); IF, Resets (sclk divider) | tb_host case_spi_reset |
 | 141 | IF, Resets (opcode 3 row) | case reset_each_domain (flash read after a reset in mid-transfer) |
 | 142 | IF, Resets (opcode 3 row) | case reset_each_domain (clk_reg reset); effect on a record: not covered |
@@ -201,13 +201,13 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 192 | IF, ADC clock stop (last paragraph) | case clock_stop (FLAGS, LOSS_COUNT, pin) |
 | 193 | HP, Resets (several bits) | tb_host case_several_resets |
 | 194 | IF, Record and readout (FIFO reset with either domain) | tb_record "clk_sample reset" |
-| 195 | IF, Resets (board reset table) | not covered |
+| 195 | IF, Resets (board reset table) | four-state run, `wakeup_high` and `reset_levels` |
 | 196 | RM FLAGS.training_failed; HP, Where requests meet | tb_capture frame_absent and frame_broken_in_marker (power-up runs), flags_failed_auto (clock-return run, cleared during it and set again); FLAGS sits in the register file, which tb_capture includes |
 | 197 | IF, ADC inputs (existing text) | capture unit testbench |
 | 198 | HP, Readout (armed record, any BSN_SYNC_PERIOD) | readout unit testbench (187 cycles with a record) |
-| 199 | IF, ADC clock stop; RM FLAGS.clock_loss | not covered; seen once in the scratch run exp1, not a committed test |
+| 199 | IF, ADC clock stop; RM FLAGS.clock_loss | four-state pins scenario: `flags_clock_absent`, `loss_count_clock_absent`, `flags_still_clear`, `loss_count_still_zero`, then 1 after the first loss |
 | 200 | HP, Commands and responses (every unit built) | not covered |
-| 201 | RM STATUS; IF, Resets (0x00000330 with the clock absent) | tb_host (0x00000303); 0x00000330: not covered; seen once in the scratch run exp1 (0x00000330), not a committed test |
+| 201 | RM STATUS; IF, Resets (0x00000330 with the clock absent) | tb_host (0x00000303); four-state pins scenario: `power_up_command`, `status_clock_absent`, `status_after_lock_loss`, `first_answer_after_pulse` (0x00000330) |
 | 202 | HP, Readout (existing); test plan rec.2 | case record_readout |
 | 203 | HP, Word transfers | tb_host case_turnaround |
 | 204 | HP, Addresses (four cycles longer) | tb_host case_bounds (TABLE read with six cycles of table latency) |
