@@ -140,9 +140,9 @@ module fourstate_tb;
   fourstate_check u_check ();
   pin_levels      u_pins ();
 
-  // Icarus starts every register at X, where configuration starts them at their initial values.
-  // Holding the board reset net high for the first nanosecond gives every reset synchronizer the
-  // falling edge that puts it in reset, as configuration does.
+  // Icarus starts every register at X and misses the reset net falling at time 0, where
+  // configuration starts each register at its initial value. We hold the net high for the first
+  // nanosecond so that every reset synchronizer sees it fall.
   initial begin
     force dut.u_clock_reset.board_arst_n = 1'b1;
     #1000;
@@ -226,9 +226,12 @@ module fourstate_tb;
 
   task automatic step(input string name, input bit ok, input string detail);
     steps++;
-    if (!ok) steps_failed++;
-    if (ok) $display("pins: step %s ok at %0t ps: %s", name, $time, detail);
-    else    $display("pins: step %s FAIL at %0t ps: %s", name, $time, detail);
+    if (ok) begin
+      $display("pins: step %s ok at %0t ps: %s", name, $time, detail);
+    end else begin
+      steps_failed++;
+      $display("pins: step %s FAIL at %0t ps: %s", name, $time, detail);
+    end
   endtask
 
   task automatic write_register(input logic [15:0] address, input logic [31:0] value, input int limit_us,

@@ -34,12 +34,11 @@ module pin_levels;
   endtask
 
   // Board reset as the pins see it
-  wire  reset_n   = fourstate_tb.reset_n;
-  wire  pll_lock  = fourstate_tb.dut.u_clock_reset.pll_locked;
-  wire  in_reset  = (reset_n !== 1'b1) || (pll_lock !== 1'b1);
+  wire  reset_n     = fourstate_tb.reset_n;
+  wire  pll_lock    = fourstate_tb.dut.u_clock_reset.pll_locked;
+  wire  in_reset    = (reset_n !== 1'b1) || (pll_lock !== 1'b1);
   wire  flash_clock = fourstate_tb.dut.u_flash.u_usrmclk.mclk;
 
-  longint reset_start_ps = 0;
   longint reset_n_rise_ps = -1;
   longint lock_rise_ps = -1;
   bit     locked_at_release = 1'b0;
@@ -98,7 +97,6 @@ module pin_levels;
 
   always @(in_reset) begin
     if (in_reset && $time > 1000) begin
-      reset_start_ps = $time;
       #100;
       if (in_reset) reset_started();
     end else if (!in_reset) begin
