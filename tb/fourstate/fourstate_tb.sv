@@ -275,6 +275,9 @@ module fourstate_tb;
     int          seen;
     longint      release_ps;
     longint      answer_ps;
+    int          falls;
+    int          idle_edges;
+    int          busy_edges;
 
     // Power-up with the reference clock late, a command waiting in the bridge during the reset
     wait (usb_reset_n === 1'b0);
@@ -378,6 +381,29 @@ module fourstate_tb;
     step("loss_pins_after_clear", led[2] === 1'b0 && flag_clock_loss === 1'b0,
          $sformatf("led %b flag_clock_loss %b", led, flag_clock_loss));
     expect_read("loss_count_after_clear", 16'h0006, 4'd0, 32'h1);
+
+    // Domain resets and a bridge PLL loss leave usb_reset_n high
+    falls = u_pins.usb_reset_falls;
+    write_register(16'h0005, 32'hF, 20, ok, status);
+    step("domain_resets_written", ok && status == 4'd0, $sformatf("status %0d", status));
+    #2000000;
+    force dut.u_clock_reset.u_usb_pll.LOCK = 1'b0;
+    $display("pins: bridge PLL lock forced low at %0t ps", $time);
+    idle_edges = 0;
+    busy_edges = 0;
+    repeat (100) begin
+      @(posedge usb_clk);
+      #1;
+      if ({usb_rd_n, usb_oe_n, usb_wr_n} === 3'b111 && {usb_data, usb_be} === 18'bz) idle_edges++;
+      else busy_edges++;
+    end
+    release dut.u_clock_reset.u_usb_pll.LOCK;
+    step("bridge_pins_idle_in_usb_pll_loss", idle_edges > 0 && busy_edges == 0,
+         $sformatf("%0d usb_clk edges idle, %0d not", idle_edges, busy_edges));
+    #2000000;
+    step("usb_reset_n_kept", u_pins.usb_reset_falls == falls && usb_reset_n === 1'b1,
+         $sformatf("usb_reset_n %b, %0d falls", usb_reset_n, u_pins.usb_reset_falls - falls));
+    expect_read("status_after_usb_pll_loss", 16'h0002, 4'd0, 32'h0000_0330);
     #1000000;
   endtask
 

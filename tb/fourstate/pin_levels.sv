@@ -136,8 +136,12 @@ module pin_levels;
 
   // usb_reset_n falls only for a board reset and rises at the fourth clk_reg edge after it
   longint usb_reset_rise_ps = -1;
+  int usb_reset_falls = 0;
   always @(negedge fourstate_tb.usb_reset_n)
-    if ($time > 1000) tally(USB_RESET_FALL, in_reset, "fell outside a board reset");
+    if ($time > 1000) begin
+      usb_reset_falls++;
+      tally(USB_RESET_FALL, in_reset, "fell outside a board reset");
+    end
 
   logic usb_reset_last = 1'bx;
   always @(fourstate_tb.usb_reset_n) begin

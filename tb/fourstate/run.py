@@ -50,7 +50,9 @@ PIN_STEPS = ["power_up_command", "status_clock_absent", "flags_clock_absent", "l
              "loss_pins_before_lock_loss", "lock_loss_command_dropped", "status_after_lock_loss",
              "flags_after_lock_loss", "loss_count_after_lock_loss", "control_written", "loss_pins_before_pulse",
              "first_answer_after_pulse", "control_after_pulse", "flags_after_pulse", "loss_pins_after_pulse",
-             "loss_pins_before_clear", "flag_clear_written", "loss_pins_after_clear", "loss_count_after_clear"]
+             "loss_pins_before_clear", "flag_clear_written", "loss_pins_after_clear", "loss_count_after_clear",
+             "domain_resets_written", "bridge_pins_idle_in_usb_pll_loss", "usb_reset_n_kept",
+             "status_after_usb_pll_loss"]
 
 # The planted fault: LOOP_CONTROL.run loses its reset value
 PLANT_FILE = "rtl/host/sample_regs.sv"

@@ -90,6 +90,7 @@ judged from the responses and the pins:
 | system PLL lock forced low for 1 us while a FLAGS read is being fetched | the read never answered, then STATUS 0x00000330, FLAGS 0, LOSS_COUNT 0 | as expected |
 | CONTROL cleared, flag set again, `reset_n` low for 5 ns | STATUS sent as `reset_n` rises answered OK within 1 us, CONTROL 0x00000002, FLAGS 0, pins low | answered after 507 ns with 0x00000330, `usb_reset_n` rose 71.7 ns after `reset_n` |
 | flag set again and cleared by writing FLAGS | `led[2]` and `flag_clock_loss` low, LOSS_COUNT still 1 | as expected |
+| RESET_CONTROL 0xF, then the bridge PLL lock forced low for 1 us | `usb_reset_n` stays high, bridge pins idle during the loss, then STATUS 0x00000330 | as expected, 100 of 100 `usb_clk` edges idle |
 
 The lock loss is made by forcing the LOCK output of the PLL model, so the clocks keep running
 and the SDRAM pins can be seen taking the inhibit at the next clk_sdram edge. The testbench
@@ -101,8 +102,8 @@ empties the bridge model's FIFO whenever `usb_reset_n` falls, as the bridge chip
 | `reg_reset_levels` | 7 | 39 |
 | `domains_reset` | 1 | 3 |
 | `usb_reset_fall`, `usb_reset_rise` | 0, 2 | 2, 4 |
-| `led_follow` | 11,131 | 1,569 |
-| `sdram_inhibit` | 13,464 | 4,546 |
+| `led_follow` | 11,131 | 1,853 |
+| `sdram_inhibit` | 13,464 | 5,303 |
 | `sdram_init` | 5 | none, the scenario ends before the wait does |
 | `sdram_idle` | 32,648 | none |
 
@@ -120,7 +121,9 @@ the loss pins low after a loss, a 0.4 us bound on the first answer, and a stimul
 the lock loss. Every one of these checks and steps failed, and the dropped command was answered
 once without the lock loss. In one power-up run a 13,300-cycle wait and masks high on idle
 NOPs failed `sdram_init` and `sdram_idle`. A second pins run with the flag expected high after
-the host's clear, and LOSS_COUNT 0 after it, failed both steps.
+the host's clear, and LOSS_COUNT 0 after it, failed both steps, and a third with RESET
+status expected for the RESET_CONTROL write, a `usb_reset_n` fall expected, busy bridge pins
+expected in the bridge PLL loss and STATUS 0x00000331 after it failed all four.
 
 ## Cycle offset
 
@@ -255,6 +258,6 @@ negative-edge paths inside the capture sides and the SDRAM clock output are seen
 Data that travels without a reset (samples, phases, register read data) may be X and is not
 checked, and the bit-exact comparison with the model is left to the Verilator testbench. The
 pin levels are checked as described above, but not the heartbeat's 0.671 s period and duty,
-which would take a third of a second of simulated time, nor a loss of the bridge PLL, a
-RESET_CONTROL reset of clk_sdram or clk_usb, or the pads' own pull resistors, which no
-simulation model holds.
+which would take a third of a second of simulated time, nor the dropped commands of a bridge
+PLL loss, the SDRAM pins through a RESET_CONTROL reset of clk_sdram, or the pads' own pull
+resistors, which no simulation model holds.

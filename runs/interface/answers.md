@@ -43,7 +43,7 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 34 | IF Ports, SDRAM pins | tb_readout and the record check compare the SDRAM model's word array |
 | 35 | IF Ports, SDRAM pins | SDRAM model timing checks in every case; board delays not modelled |
 | 36 | IF Ports, SDRAM pins (levels in reset, undefined before the PLL, NOP with masks low) | four-state run, `sdram_before_clock`, `sdram_inhibit`, `sdram_init` and `sdram_idle` (runs/fourstate, Pin levels) |
-| 37 | IF Ports, Bridge, flash and indicator pins | four-state pins scenario: `power_up_command` (a read presented during the reset is answered after it), `reset_levels` (no read strobe in reset), `usb_reset_fall` and `usb_reset_rise` (not stretched, 60 to 80 ns, untouched by opcode 3) |
+| 37 | IF Ports, Bridge, flash and indicator pins | four-state pins scenario: `power_up_command` (a read presented during the reset is answered after it), `reset_levels` (no read strobe in reset), `usb_reset_fall` and `usb_reset_rise` (not stretched, 60 to 80 ns, untouched by opcode 3), `usb_reset_n_kept` (untouched by RESET_CONTROL 0xF and a bridge PLL loss) |
 | 38 | HP Word transfers | tb_host case_byte_enables |
 | 39 | HP Commands and responses, paragraph after the status table | tb_host case_partial_command |
 | 40 | HP Word transfers | back pressure exercised by the host model's stalls in every case; the entry count is not asserted |
