@@ -90,4 +90,4 @@ LOCATE COMP "adc_spi_miso" SITE "B4";
 IOBUF PORT "adc_spi_sclk" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=SLOW;
 IOBUF PORT "adc_spi_cs_n" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=SLOW;
 IOBUF PORT "adc_spi_mosi" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=SLOW;
-IOBUF PORT "adc_spi_miso" IO_TYPE=LVCMOS25;
+IOBUF PORT "adc_spi_miso" IO_TYPE=LVCMOS25 PULLMODE=NONE;

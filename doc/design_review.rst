@@ -747,3 +747,13 @@ protocol. They found the following.
        trained, and the order is free.
      - capture unit testbench, ``start_at_clock_return`` and ``start_in_first_cycle``
      - fixed
+   * - 59
+     - The constraints set a pull only on ``reset_n``. Every other single-ended input and
+       inout (``ref_clk``, ``usb_clk``, ``usb_rxf_n``, ``usb_txe_n``, ``flash_miso``,
+       ``adc_spi_miso``, ``sdram_dq``, ``usb_data`` and ``usb_be``, 56 bits) kept the device's
+       default pull-down, while the interface and the pin plan give them no pull.
+     - minor
+     - ``PULLMODE=NONE`` on those 56 bits.
+     - ``make pin-plan`` (in CI), with planted pull, termination, drive and site errors in
+       its own tests
+     - fixed

@@ -43,9 +43,15 @@ installed database, not from a constant.
 | `ref_clk`, `usb_clk`, `usb_rxf_n`, `usb_txe_n`, `flash_miso`, `adc_spi_miso` | no pull | pull-down |
 | `sdram_dq`, `usb_data`, `usb_be` (released data pins) | no pull, floating unless the board drives them | pull-down |
 
-Either the LPF needs `PULLMODE=NONE` on these 56 bits or the interface and the plan must say
-that they are pulled down. The check stays as the documents state it and fails until one of the
-two changes. The first answer to the interface question on pulls gave PULLMODE NONE on 100
+The documents are right and the LPF was not, so the 56 bits now carry `PULLMODE=NONE` (design
+review finding 59), and the check passes:
+
+```
+132 planned port bits, pulls of 91 inputs: NONE 90, UP 1
+PASS
+```
+
+The first answer to the interface question on pulls gave PULLMODE NONE on 100
 inputs from the configuration of a full-size run. That configuration was not read again here,
 and the test design shows no PULLMODE line for such an input.
 
