@@ -1,6 +1,5 @@
 # Pin plan check on copies of the committed constraints, with and without planted settings
 import pathlib
-import re
 import sys
 
 import pytest
@@ -10,18 +9,11 @@ sys.path.insert(0, str(ROOT / "tools"))
 
 import check_pin_plan  # noqa: E402
 
-INPUTS_WITHOUT_PULL = ["ref_clk", "usb_clk", "usb_rxf_n", "usb_txe_n", "flash_miso", "adc_spi_miso",
-                       "sdram_dq", "usb_data", "usb_be"]
-
-
 def constraints(tmp_path, edit=None):
-    """Copies of both LPF files, every input without a pull set to PULLMODE=NONE, then one edit."""
+    """Copies of both LPF files with one edit."""
     paths = []
     for name in ("adc.lpf", "board.lpf"):
         text = (ROOT / "constraints" / name).read_text()
-        for port in INPUTS_WITHOUT_PULL:
-            text = re.sub(rf'^(IOBUF PORT "{re.escape(port)}(\[\d+\])?" IO_TYPE=LVCMOS\d+)((?: \w+=\w+)*);',
-                          r"\1\3 PULLMODE=NONE;", text, flags=re.M)
         if edit:
             text = edit(text)
         path = tmp_path / name
