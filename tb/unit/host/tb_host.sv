@@ -1390,6 +1390,8 @@ module tb_host;
                     "unmapped sample address, clock absent and clk_sample in reset");
     expect_response(OP_READ, reset_tag + 8'd2, REG_P_INIT, ST_CLOCK_ABSENT, 32'd0,
                     "P_INIT, clock absent and clk_sample in reset");
+    write_check(next_tag(), REG_NCO_P, 32'h1111_1111, ST_CLOCK_ABSENT,
+                "write to read-only NCO_P, clock absent");
     wait_ns(2000);
     send(OP_READ, next_tag(), REG_STATUS, 32'd0);
     while (from_fpga.size() < 4) @(posedge usb_clk);

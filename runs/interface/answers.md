@@ -152,7 +152,7 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 143 | IF, Resets (opcode 3 row) | tb_host case_reg_reset_flags |
 | 144 | IF, Snapshot (existing rows); IF, Resets (opcode 3 row) | snapshot unit testbench |
 | 145 | IF, Resets (RESET_CONTROL.sample row); IF, Record and readout | case reset_each_domain, tb_record, hist and profile unit testbenches |
-| 146 | IF, Resets (sample row: lasts until the clock returns) | not covered; seen once in the scratch run exp1, not a committed test |
+| 146 | IF, Resets (sample row: lasts until the clock returns) | tb_host case_status_order (RESET_CONTROL.sample written with the clock stopped: STATUS.sample_in_reset still set 2 us later, P_INIT at its reset value after the return) |
 | 147 | IF, Resets (capture_right row) | capture unit testbench, case reset_phase_sweep |
 | 148 | IF, Resets (sdram row); IF, Record and readout | tb_record "clk_sdram reset", case reset_record_readout |
 | 149 | IF, Resets (usb row); HP, Where requests meet | tb_host case_usb_reset, case reset_each_domain |
@@ -186,7 +186,7 @@ were seen once in scratch runs of the top-level testbench that are not kept.
 | 177 | IF, Where requests meet (OVER_RATE_BSN) | not covered |
 | 178 | IF, Where requests meet (SNAPSHOT_DATA) | tb_snapshot (reads in the clk_reg cycles just before an arm return the old fill, those just after it zero) |
 | 179 | HP, Commands and responses | tb_host, every case's closing BAD_OPCODE and NO_UNIT reads |
-| 180 | HP, Commands and responses | not covered; seen once in the scratch run exp2, not a committed test |
+| 180 | HP, Commands and responses | tb_host case_status_order (a write to read-only NCO_P with the clock absent is answered CLOCK_ABSENT) |
 | 181 | HP, Commands and responses | tb_host case_registers (0xF000) |
 | 182 | HP, Addresses (5 cycles, 1 us) | test_sample_unit_port |
 | 183 | HP, Resets (back to back only) | tb_host case_sample_reset (RESET behind the write), case_usb_reset (STATUS 0x363); seen once in the scratch run exp1, not a committed test |
