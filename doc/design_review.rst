@@ -590,7 +590,8 @@ found the following.
      - minor
      - Every question is answered in those documents as the RTL behaves, and the ten
        statements are corrected (runs/interface).
-     - the test plan; 56 of the answered outcomes have no test yet and 49 are partly covered
+     - the test plan and the unit tests of findings 55 to 59; 8 of the answered outcomes have
+       no test and 20 are partly covered (runs/interface)
      - fixed, tests partly open
    * - 48
      - The capture side engines loaded their stage registers in every cycle from the pair

@@ -128,27 +128,24 @@ Known issues of release 1.1:
   The bridge output path meets its 10 ns by 1.28 ns on release 1.1 (f200840) but by 0.29 ns
   on b2ef15a, where one LUT of the path was placed outside the bridge region, so the margin
   rests on the placement of a few LUTs.
-- Of the 204 outcomes that the interface now gives, 48 have no test and 44 are covered only
-  in part (`runs/interface/answers.md`).
-- The netlist smoke test runs outside CI (31 minutes on release 1.1 beside a full-length run) and covers only power-up, training, a
-  loop run and register traffic.
-- A stop that reaches the record packer in the very cycle of the sync at which an armed
-  record would start gives neither outcome that the interface allows (Where requests meet,
-  record packer). RECORD_STATUS returns to idle and keeps the last reason, but the record's
-  header has already gone to the SDRAM writer. RECORD_START_BSN moves to the new block,
-  RECORD_BLOCKS and RECORD_WORDS read 0, the header stands in the SDRAM and in
-  RECORD_DESCRIPTOR, and SDRAM_STATUS.writing stays set. Without a clk_sdram reset the next
-  record's descriptor is then written one word out of place. A stop one to three cycles
-  earlier or later gives the allowed outcomes. The record unit testbench fails in
-  `stop at the sync`.
-- The SDRAM controller can still grant a readout burst one clk_sdram cycle after a clk_usb
-  reset of the readout path has withdrawn the request, the symptom of design review finding
-  42, and the burst's eight words follow. The readout unit testbench sees it in
-  `clk_usb reset in readout`, with the grant at 519,815 ns and the request low from
-  519,807.5 ns. Moving the reset by one word at a time gave it at 4 of 24 positions, and the
-  SDRAM model found no illegal command in any of them.
-- The four-state run checks only the power-up release of each domain, on rising edges, and
-  not the levels during reset.
+- Release 1.1 (f200840) has three faults that the tests of the interface outcomes found
+  after it (design review findings 56, 57 and 59). A stop in the very cycle of the sync at
+  which an armed record starts leaves the packer idle with the record's header at the SDRAM
+  writer, so the descriptor never completes and, without a clk_sdram reset, the next record's
+  descriptor is written one word out of place. A clk_usb reset while the SDRAM controller
+  opens a row for a readout burst still gets the burst granted to the withdrawn request. And
+  56 single-ended input and inout bits keep the device's default pull-down, where the
+  interface gives them no pull. All three are fixed on main (commits f9514de and 832cb3f),
+  which is not a release.
+- Of the 204 outcomes that the interface now gives, 8 have no test and 20 are covered only
+  in part (`runs/interface`). A clk_usb reset can still meet one readout grant in the cycle
+  after the edge that raised it, which goes to an engine held in reset (Specification, Read
+  port).
+- The netlist smoke test runs outside CI (31 minutes on release 1.1 beside a full-length run)
+  and covers only power-up, training, a loop run and register traffic.
+- The four-state run checks pin levels during every reset (`runs/fourstate`), but the LED
+  heartbeat's 0.671 s period is out of its reach, and the pads' pulls are checked only
+  statically (`make pin-plan`).
 - The dual-boot jump sector is written by `tools/flash_image.py` and equals the jump page of
   the installed ecpmulti (1.4-12), but its format rests on public generators and on the
   Project Trellis documentation, because the jump section of the vendor's technical note
@@ -162,9 +159,8 @@ Known issues of release 1.1:
   RMS near a third of a single run's standard error, and a bin error below about 0.002 UI
   would pass (`runs/pdj`).
 - PDJ_SETS stops at 2^32 - 1 (a gate of about 54 s at 80 MHz whose window never closes).
-  The RTL holds the counter there, but no test reaches the stop: every simulated gate is far
-  shorter, and the counter has no preset.
-- `pair_tap[33]` (the frame pair's training result) reads zero.
+  The unit test reaches the stop from a count deposited 64 short of it, not through a whole
+  gate.
 
 Other limits:
 
