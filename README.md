@@ -66,8 +66,10 @@ step of the lanes; release 1.0 is commit 77ccd5a (`RELEASES.md`). The first buil
 1.1 (commit b2ef15a) missed the lane array's out-of-context floor, and commit 37cc230, with the
 faster level step alone, missed clk_sample on the committed seed; both are superseded. Every
 figure below names the commit or run that made it, and the release 1.1 figures come from
-clean checkouts of f200840 with `build/` empty. The commits after f200840 change only
-documents and run records. Full records are in `runs/`, the review findings in `doc/design_review.rst`, and the
+clean checkouts of f200840 with `build/` empty. After f200840, main adds tests of the
+interface outcomes and fixes the three faults that they found in release 1.1 (two in the
+record path's RTL, one in the constraints, listed below); the figures of main name its
+commits. Full records are in `runs/`, the review findings in `doc/design_review.rst`, and the
 testbench results in `tb/README.md`.
 
 | Target | State | Figure | Source |
@@ -94,7 +96,7 @@ testbench results in `tb/README.md`.
 | Size about 48,600 LUTs | exceeded | release 1.1 (f200840): 57,966 LUT4 in synthesis (CCU2C counted twice), 36,107 flip-flops, 103 DP16KD, 79 MULT18X18D, and 62,301 TRELLIS_COMB after packing; release 1.0 (77ccd5a) 55,912 LUT4 and 59,980 TRELLIS_COMB; lanes, conditioning and the register block are over their estimates | `doc/specification.rst` (Resources, Field upgrade) |
 | Planted faults caught | met | 7 of 7 active faults caught (6 RTL by the unit testbench of their own folder, fault 8 in the jitter-bin slot among them, 1 constraint by the port check), fault 6 shown equivalent with an induction proof and kept listed, baselines pass (release 1.1 CI run of f200840) | `faults/table.toml` |
 | CI time about 20 minutes | met | 1,058 s for `.ci/run` on the release 1.1 commit f200840 in a fresh clone with an empty HOME, on a 15-core machine beside four place-and-route runs, a full-length run and three out-of-context runs (430 s for b2ef15a with fewer runs beside it); 1,011 s for release 1.0 (77ccd5a) on the earlier machine | |
-| Interface complete enough to verify from | done, tests partly open | a test plan written from the interface, register map and host protocol alone; its 204 questions answered in those documents, 48 of the answered outcomes without a test | `doc/test_plan.rst`, `runs/interface` |
+| Interface complete enough to verify from | done, tests partly open | a test plan written from the interface, register map and host protocol alone; its 204 questions answered in those documents; on main 8 of the answered outcomes without a test and 20 partly covered (55 and 54 on release 1.1 by the same count) | `doc/test_plan.rst`, `runs/interface` |
 | Field upgrade within a tenth | met, built in release 1.1 | whole-design synthesis of f200840 per unit: lanes and histograms grow by 2,122 LUT4, 4 EBR and no MULT18X18D (residual_hist 2,457 to 3,874 LUT4 and 48 to 52 EBR, lanes 31,516 to 32,221 LUT4 with the level step), which is 62%, 62% and 0% of the tenth of release 1.0 (3,397 LUT4, 6.5 EBR, 3.7 MULT) and 80%, 63% and 0% of the tenth of the customer's estimates (2,660 LUT, 6.4 RAM, 4.8 multipliers); same device, pins and clocks; 192 bins per bank, one 512x36 EBR per bank | `doc/specification.rst` (Field upgrade), `doc/design_review.rst` |
 | Known pattern-dependent jitter recovered by the bins | met, in the model | 192 of 192 bins at 320 MBd and at 80 MBd on two seeds each, with 0.5% down-spread at 33 kHz, ISI, noise and random jitter; worst bin at 0.24 of its tolerance (largest difference 0.00062 UI against 0.0020 to 0.0026 UI), run on commit 3876c37, whose model is that of b2ef15a and f200840 | `runs/pdj`, `make pdj-run`, specification (Recovery of a known jitter) |
 
