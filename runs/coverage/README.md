@@ -34,6 +34,22 @@ with `build/` empty, took 540 s beside four full-size place-and-route runs and p
 `capture` now has 637 lines (the side engine's result port has its own read) and misses the
 same 26.
 
+## Release 1.2, commit a810951
+
+`make coverage PYTHON=/usr/bin/python3 JOBS=4` on a clean checkout of the release commit
+a810951, with `build/` empty, took 647 s beside the release's CI, full-size, full-length and
+netlist runs, and passed: 3,785 of 3,867 lines, 97.9%, over the 28 cases. The two new lines
+are the SDRAM controller's dropped read of a withdrawn readout request, which no top-level
+case reaches (a clk_usb reset while a row opens for a readout burst), so `sdram` misses 22
+of 414 lines. The readout unit testbench drives that branch in `clk_usb reset in readout`.
+Every other unit has the lines and misses of f200840.
+
+```
+| sdram | 414 | 392 | 22 | 94.7% |
+| total | 3867 | 3785 | 82 | 97.9% |
+PASS: line coverage 97.9% from 28 runs
+```
+
 ## Release 1.1, commit f200840
 
 `make coverage PYTHON=/usr/bin/python3 JOBS=6` on a clean checkout of the release commit
