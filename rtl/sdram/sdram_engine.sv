@@ -437,6 +437,17 @@ module sdram_engine
     if (desc_final || header_done) desc_pending_next = 2'b11;
   end
 
+  // Eight or more staged words after this cycle, decided on the count before it so that the
+  // staging adder stays off the path into data_ready. The 5-bit wrap of staged_next is kept.
+  logic staged_eight;
+
+  always_comb begin
+    if (drop_staged)                     staged_eight = 1'b0;
+    else if (data_accept == stage_take)  staged_eight = staged_count >= 5'd8;
+    else if (data_accept)                staged_eight = staged_count >= 5'd7 && staged_count != 5'd31;
+    else                                 staged_eight = staged_count >= 5'd9 || staged_count == 5'd0;
+  end
+
   // Job flags, registered ahead of S_IDLE. Every flag that a burst changes is formed from
   // the values after the change, so S_IDLE never sees a stale one.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -453,7 +464,7 @@ module sdram_engine
                        fifo_used == '0 && in_flight == '0 &&
                        (clear_seen || lost_seen || !fifo_ready);
       read_ready    <= read_request && reads_allowed && !read_grant;
-      data_ready    <= staged_next >= 5'd8;
+      data_ready    <= staged_eight;
       desc_ready    <= desc_pending_next != '0;
       desc_hit      <= open_valid && open_row == '0;
       data_hit      <= open_valid && open_row == burst_address[20:6];
