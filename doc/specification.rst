@@ -1299,11 +1299,10 @@ whether the engine's fallback to the jump depends on that setting.
 
 If the primary fails to load, because it is erased, partly programmed or fails its CRC, the
 configuration engine follows the jump and loads the golden image. The host tells which image
-runs from VERSION (0x0100 for release 1.0, 0x0101 for release 1.1, 0x0102 for the image
-after it, meant as release 1.2), so every image is built with a VERSION of its own. This
-fallback is the configuration engine's behaviour as we
-read the ECP5 dual boot and multiple boot technical note (Dual Boot and Multiple Boot
-Feature), and it has not been tried on a board.
+runs from VERSION (0x0100 for release 1.0, 0x0101 for release 1.1, 0x0102 for release
+1.2), so every image is built with a VERSION of its own. This fallback is the configuration
+engine's behaviour as we read the ECP5 dual boot and multiple boot technical note (Dual Boot
+and Multiple Boot Feature), and it has not been tried on a board.
 
 Release 1.0 was shipped with its image at address 0 and a jump back to address 0. Moving to
 the dual-boot layout is done once, in an order that leaves a loadable image at address 0 or

@@ -16,10 +16,11 @@ clock table of `spec/lawu.toml` and bounds every crossing by the smaller of its 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11.1 (router1). Placement pictures are drawn by
 `tools/placement_png.py` from the routed JSON.
 
-## Main after release 1.1, commits f9514de and a810951
+## Release 1.2, commit a810951, and commit f9514de
 
-Commit f9514de fixes two faults of the record path (design review findings 56 and 57), and
-commit a810951 adds the input pulls of the constraints (finding 59) and VERSION 0x0102. Both
+Release 1.2 is commit a810951. Commit f9514de fixes two faults of the record path (design
+review findings 56 and 57), and a810951 adds the input pulls of the constraints (finding 59)
+and VERSION 0x0102. Both
 were run with `make full` on clean checkouts with `build/` empty, on a 15-core machine shared
 with CI, full-length, coverage and netlist runs. Synthesis of a810951 counts 58,071 LUT4
 (57,966 on f200840). The run of f9514de was stopped on seed 4 when a810951 was started.
@@ -27,7 +28,7 @@ with CI, full-length, coverage and netlist runs. Synthesis of a810951 counts 58,
 | Commit | Seed | clk_sample | clk_capture_right | clk_reg | clk_sdram | clk_usb | Worst same-clock hold slack |
 |---|---|---|---|---|---|---|---|
 | a810951 | 3 (committed) | 90.07 | 130.29 | 84.30 | 143.00 | 131.29 | 0.327 ns, no violation |
-| a810951 | 1 | see below | | | | | |
+| a810951 | 1 | 87.54 | 134.57 | 85.90 | 135.23 | 146.20 | 0.327 ns, no violation |
 | a810951 | 2 | 92.78 | 128.12 | 88.00 | 130.06 (missed) | 140.08 | 0.408 ns, no violation |
 | a810951 | 4 | 77.12 (missed) | 130.36 | 84.12 | 127.31 (missed) | 145.62 | 0.408 ns, no violation |
 | f9514de | 3 (committed) | 84.72 | 139.80 | 90.37 | 151.68 | 134.44 | 0.408 ns, no violation |
@@ -35,9 +36,10 @@ with CI, full-length, coverage and netlist runs. Synthesis of a810951 counts 58,
 | f9514de | 2 | 89.28 | 142.15 | 93.22 | 144.57 | 137.38 | 0.408 ns, no violation |
 | f9514de | 4 | stopped | | | | | |
 
-On a810951 only the committed seed meets every clock. The two netlists differ in the VERSION
-constant alone, and f9514de met seeds 1 to 3, so the misses come from placement, as the
-spread of every release has shown. They are of two kinds. On seed 4 the phase detector and
+On a810951 seeds 3 and 1 meet every clock and same-clock hold, and seeds 2 and 4 miss. Seed 1
+was placed at an estimated 67.26 MHz and still closed at 87.54 MHz after a long routing run.
+The two netlists differ in the VERSION constant alone, and f9514de met seeds 1 to 3, so the
+misses come from placement, as the spread of every release has shown. They are of two kinds. On seed 4 the phase detector and
 the loop were again placed apart at the left edge, and the worst clk_sample path (12.97 ns,
 11.31 ns of it routing) runs from the `run` register of the sample register block at (70,57)
 to the detector at (28,85), the loop at (2,85) and the NCO at (87,66). On seeds 2 and 4
@@ -46,7 +48,7 @@ register of the engine through `refresh_due` and the `staged_next` adder to `des
 7.69 ns against 7.5 ns on seed 2, with 5.15 ns of routing inside a 3 by 7 tile area. The
 release runs had met clk_sdram at 130 to 166 MHz, so that path has little margin at
 133.33 MHz whatever the placement, and a register stage in the staging count is the likely
-fix. Neither fix was tried, so a810951 is not a release.
+fix. Such a change came after the release (below).
 
 On the committed seed of a810951 `make crossings` mapped all 2,515 paths between two clocks
 to their rows (tightest 6.92 of 7.5 ns on SDRAM register requests, 8.18 of 12.5 ns on capture
