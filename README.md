@@ -61,49 +61,49 @@ Outside CI:
 
 ## Status
 
+Release 1.2 is commit a810951: the data path of release 1.1 with the three faults fixed that
+the tests of the interface outcomes found in it (two in the record path's RTL, one in the
+constraints' input pulls, design review findings 56, 57 and 59), and VERSION 0x0102.
 Release 1.1 is commit f200840, with the pattern-dependent jitter upgrade and the faster level
-step of the lanes; release 1.0 is commit 77ccd5a (`RELEASES.md`). The first build of release
-1.1 (commit b2ef15a) missed the lane array's out-of-context floor, and commit 37cc230, with the
-faster level step alone, missed clk_sample on the committed seed; both are superseded. Every
-figure below names the commit or run that made it, and the release 1.1 figures come from
-clean checkouts of f200840 with `build/` empty. After f200840, main adds tests of the
-interface outcomes and fixes the three faults that they found in release 1.1 (two in the
-record path's RTL, one in the constraints, listed below); the figures of main name its
-commits. Full records are in `runs/`, the review findings in `doc/design_review.rst`, and the
-testbench results in `tb/README.md`.
+step of the lanes, and release 1.0 is commit 77ccd5a (`RELEASES.md`). Every figure below names
+the commit or run that made it, and the release 1.2 figures come from clean checkouts of
+a810951 with `build/` empty. The lanes, loop, conditioning, histograms and model did not change
+in release 1.2, so their out-of-context, TIE, profile and jitter-bin figures stand from release
+1.1 and were not run again. Full records are in `runs/`, the review findings in
+`doc/design_review.rst`, and the testbench results in `tb/README.md`.
 
 | Target | State | Figure | Source |
 |---|---|---|---|
-| 80 MHz clk_sample at full size, every other clock met | met on the committed seed and two others, missed on seed 4 | release 1.1 (f200840): clk_sample 88.22 MHz on seed 3 (the committed seed), 90.33 and 94.96 MHz on seeds 1 and 2, every other clock met on all four (clk_capture_right 131.2, clk_reg 91.1, clk_sdram 137.8, clk_usb 112.8 MHz at their worst); seed 4 misses clk_sample at 73.21 MHz; the first build b2ef15a met all four (86.46 to 92.96 MHz); release 1.0 (77ccd5a) met seeds 1 to 3 (82.30 to 92.33 MHz) and left seed 4 unrouted | `runs/full` |
-| Every crossing listed, synchronized and bounded in the routed delays | met | release 1.1 (f200840) seed 3: all 2,515 paths between two clocks mapped to the 27 rows of the crossing table with an allowed capture, tightest 6.70 of 7.5 ns (SDRAM register requests) and 8.02 of 12.5 ns (capture results); the rebuilt worst path equals nextpnr's on all 17 clock pairs | `runs/full/crossings.md`, `make crossings` |
-| Hold | met within each clock; crossings and pins by argument and budgets | release 1.1 (f200840): no nextpnr hold violation on any of seeds 1 to 4, worst same-clock slack 0.327 ns (seeds 2 and 4); crossings need none (synchronizers and held words), pins are covered by the interface budgets; skew of the global networks is not modelled | `runs/full/hold.md`, Clocks and resets (Hold) |
-| Every external interface with a timing budget, assumed figures marked | met, the bridge with a margin that depends on placement | release 1.1 (f200840) seed 3: every register that a budget assumes in an I/O cell is there (`make io-check`); ADC input eye 2,210 ps against the 8 taps training needs (a budget figure, not taken from routing); bridge output path 8.72 of 10 ns (9.71 on b2ef15a) and flash input 7.77 ns of routing, both on assumed part figures | `runs/full/io_registers.md`, Interface timing, Host protocol (Timing budget), ADC capture (Input timing budget) |
-| Units a third faster than their clock out of context (8.3 ns), and at least 106.7 MHz | floor met; aim missed by the lane array, loop and conditioning | release 1.1 (f200840): lane array 109.03, 110.18 and 108.25 MHz on seeds 1 to 3 (b2ef15a: 105.19, 106.95 and 104.99 MHz); residual_hist (unchanged since b2ef15a) with the jitter bins 136.48, 128.53 and 122.96 MHz; phase detector 120.2 MHz (fcb3e33), loop 111.3 to 120.0 MHz over three seeds (9ee24e4), conditioning 115.5 MHz; the other units 121 to 320 MHz | `runs/ooc` |
-| SSC tracking TIE below 0.02 UI at 0.5%, 25 to 40 kHz, nominal gain and 20% low | met | worst 0.0145 UI (320 MBd, 40 kHz, gain 20% low) at LOOP_DELAY 12; rerun on a clean checkout of b2ef15a with the same figures in every column but the run speed; the model has not changed since, so it was not run again for f200840 | `runs/tie`, commit 0e30de2 and b2ef15a |
+| 80 MHz clk_sample at full size, every other clock met | met on the committed seed and one other, missed on seeds 2 and 4 | release 1.2 (a810951): seed 3 (the committed seed) clk_sample 90.07, clk_sdram 143.00 MHz and seed 1 87.54 and 135.23 MHz, every other clock met on both; seed 2 misses clk_sdram (130.06 MHz) and seed 4 clk_sample and clk_sdram (77.12 and 127.31 MHz); release 1.1 (f200840) met seeds 1 to 3 (88.22 to 94.96 MHz) and missed seed 4 (73.21 MHz); release 1.0 (77ccd5a) met seeds 1 to 3 and left seed 4 unrouted | `runs/full` |
+| Every crossing listed, synchronized and bounded in the routed delays | met | release 1.2 (a810951) seed 3: all 2,515 paths between two clocks mapped to the 27 rows of the crossing table with an allowed capture, tightest 6.92 of 7.5 ns (SDRAM register requests) and 8.18 of 12.5 ns (capture results); release 1.1 the same with 6.70 and 8.02 ns | `runs/full`, `make crossings` |
+| Hold | met within each clock; crossings and pins by argument and budgets | release 1.2 (a810951): no nextpnr hold violation on any of seeds 1 to 4, worst same-clock slack 0.327 ns; crossings need none (synchronizers and held words), pins are covered by the interface budgets; skew of the global networks is not modelled | `runs/full/hold.md`, Clocks and resets (Hold) |
+| Every external interface with a timing budget, assumed figures marked | met, the bridge with a margin that depends on placement | release 1.2 (a810951) seed 3: every register that a budget assumes in an I/O cell is there (`make io-check`); ADC input eye 2,210 ps against the 8 taps training needs (a budget figure, not taken from routing); bridge output path 9.04 of 10 ns (8.72 on release 1.1, 9.71 on b2ef15a) and flash input 8.24 ns of routing, both on assumed part figures | `runs/full`, `runs/full/io_registers.md`, Interface timing, Host protocol (Timing budget), ADC capture (Input timing budget) |
+| Units a third faster than their clock out of context (8.3 ns), and at least 106.7 MHz | floor met; aim missed by the lane array, loop and conditioning | release 1.1 (f200840), whose lanes, histograms, loop and conditioning release 1.2 keeps: lane array 109.03, 110.18 and 108.25 MHz on seeds 1 to 3; residual_hist with the jitter bins 136.48, 128.53 and 122.96 MHz; phase detector 120.2 MHz (fcb3e33), loop 111.3 to 120.0 MHz over three seeds (9ee24e4), conditioning 115.5 MHz; the other units 121 to 320 MHz; the SDRAM engine and record packer that release 1.2 changed were not timed alone again | `runs/ooc` |
+| SSC tracking TIE below 0.02 UI at 0.5%, 25 to 40 kHz, nominal gain and 20% low | met | worst 0.0145 UI (320 MBd, 40 kHz, gain 20% low) at LOOP_DELAY 12; rerun on a clean checkout of b2ef15a with the same figures in every column but the run speed; the model has not changed since, so it was not run again for f200840 or a810951 | `runs/tie`, commit 0e30de2 and b2ef15a |
 | Loop design and jitter transfer | done | at LOOP_DELAY 12: crossover 726 kHz, phase margin 37.2 deg, peaking 3.95 dB (4.63 dB with the gain 20% low); the bit-exact jitter transfer at 160 and 80 MBd within 0.13 dB of the linear model below 2 MHz | `doc/loop_design.rst`, `runs/tie` |
-| Crossing-to-NCO latency at most 16 cycles | met, no spare cycle | release 1.1 CI run of f200840: 14 to 16 cycles in every one of the 28 cases; the jitter bins sit behind the slot outputs, off the loop path | testbench, every case |
-| RTL matches the model bit for bit on short frames | met | every set of every case of the release 1.1 CI run (f200840), the 26 cases of release 1.0 unchanged (`make_cases.py --check` regenerates them byte for byte with the changed signal generator) and all 192 jitter bins of `pdj_p4_ssc` and `pdj_baud80_ssc` | `tb/README.md` |
-| Testbench cases | 28 of 28 pass | release 1.1 CI run of f200840, 701 s for the cases at `-j 6` beside four place-and-route runs | `tb/README.md` |
-| Line coverage of the RTL by the top-level testbench, at least 90% | met | 97.9% (3,784 of 3,864 lines) over 28 cases, release 1.1 (f200840); every unit at 95.1% or more, the lanes 100% of 260 lines, the histograms with the jitter bins 99.1% of 316 lines; the unit testbenches separately 99.1% of 3,101 lines without the capture testbench (working tree on 5b13ce9) | `runs/coverage`, `make coverage` |
-| Smoke test of the synthesized netlist | passes, outside CI | release 1.1 (f200840): power-up, training, loop run and register traffic on the Verilog netlist, every figure equal to the RTL run and to release 1.0; 1,869 s, so outside CI; the case opens no histogram gate, so the jitter bins are not exercised | `runs/netlist`, `make netlist-smoke` |
-| No unknown control output after reset (Icarus) | met, in CI | release 1.1 CI run (f200840): no X or Z on 151 pins and unit-boundary controls from the first edge after each reset, power-up to 301 sets after the loop start; a planted register without reset is caught | `runs/fourstate`, `make fourstate` |
+| Crossing-to-NCO latency at most 16 cycles | met, no spare cycle | release 1.2 CI run of a810951: 14 to 16 cycles in every one of the 28 cases; the jitter bins sit behind the slot outputs, off the loop path | testbench, every case |
+| RTL matches the model bit for bit on short frames | met | every set of every case of the release 1.2 CI run (a810951), the 26 cases of release 1.0 unchanged (`make_cases.py --check` regenerates them byte for byte) and all 192 jitter bins of `pdj_p4_ssc` and `pdj_baud80_ssc` | `tb/README.md` |
+| Testbench cases | 28 of 28 pass | release 1.2 CI run of a810951, 515 s for the cases at `-j 6` beside the release's other runs | `tb/README.md` |
+| Line coverage of the RTL by the top-level testbench, at least 90% | met | 97.9% (3,785 of 3,867 lines) over 28 cases, release 1.2 (a810951); every unit at 94.7% or more, the lanes 100% of 260 lines, the histograms with the jitter bins 99.1% of 316 lines; the SDRAM engine's dropped read of a withdrawn readout request is reached only in the readout unit testbench | `runs/coverage`, `make coverage` |
+| Smoke test of the synthesized netlist | passes, outside CI | release 1.2 (a810951): power-up, training, loop run and register traffic on the Verilog netlist, every figure equal to the RTL run and to release 1.1; 1,482 s, so outside CI; the case opens no histogram gate and makes no record, so the jitter bins and the record path fixes are not exercised | `runs/netlist`, `make netlist-smoke` |
+| No unknown control output after reset (Icarus) | met, in CI | release 1.2 CI run (a810951): no X or Z on 151 pins and unit-boundary controls from the first edge after each reset, power-up to 301 sets after the loop start, the pin levels during every reset and the PLL lock, and a scenario with the ADC clock absent and a forced PLL loss; a planted register without reset is caught | `runs/fourstate`, `make fourstate` |
 | Retrain within 1 ms after an ADC clock stop | met | 205.9 to 213.5 us over six stops in the capture unit testbench, 220.5 us in `clock_stop`, at most 233.6 us computed | capture unit testbench and `clock_stop`, commit f2d5715 |
 | Readout at 200 MB/s | met | 8,192 words in 8,192 clk_usb cycles with no stalls, 64 MiB in 33,554,432 cycles, nothing lost or repeated under 30% stalls | readout unit testbench, commit 357dbe2 |
 | Record at 240 MB/s within 70% of the SDRAM's peak | met | 48.2% of the bus busy over a whole record, refresh gaps at most 7.66 us (full-length runs of 5b13ce9, of b2ef15a and of release 1.1, f200840) | `runs/full_length` |
 | Full-length run at 1.28 GS/s with no missing block number | met | release 1.1 (f200840): a whole record to FULL (349,525 blocks, 0.2797 s) read back through the bridge, 32 of 32 checks, no missing or repeated block number, BSN monitor and overflow at zero, every figure equal to b2ef15a and release 1.0, 4,484 s on one core | `runs/full_length` |
 | SSC profile depth and rate within their tolerances | met in 24 of 24 cases, shape in 23 of 24 | 320 and 80 MBd, 0.1 and 0.5%, 25 to 40 kHz, triangle and sine; the sine at 0.1% and 40 kHz misses the shape tolerance (3.29% against 3.24%) | `runs/profile` |
-| Every port with pin and I/O standard | met | 132 ports, 166 of 205 pins, checked in CI | `flow/pack.sh`, `doc/pin_plan.rst` |
-| Size about 48,600 LUTs | exceeded | release 1.1 (f200840): 57,966 LUT4 in synthesis (CCU2C counted twice), 36,107 flip-flops, 103 DP16KD, 79 MULT18X18D, and 62,301 TRELLIS_COMB after packing; release 1.0 (77ccd5a) 55,912 LUT4 and 59,980 TRELLIS_COMB; lanes, conditioning and the register block are over their estimates | `doc/specification.rst` (Resources, Field upgrade) |
-| Planted faults caught | met | 7 of 7 active faults caught (6 RTL by the unit testbench of their own folder, fault 8 in the jitter-bin slot among them, 1 constraint by the port check), fault 6 shown equivalent with an induction proof and kept listed, baselines pass (release 1.1 CI run of f200840) | `faults/table.toml` |
-| CI time about 20 minutes | met | 1,058 s for `.ci/run` on the release 1.1 commit f200840 in a fresh clone with an empty HOME, on a 15-core machine beside four place-and-route runs, a full-length run and three out-of-context runs (430 s for b2ef15a with fewer runs beside it); 1,011 s for release 1.0 (77ccd5a) on the earlier machine | |
-| Interface complete enough to verify from | done, tests partly open | a test plan written from the interface, register map and host protocol alone; its 204 questions answered in those documents; on main 8 of the answered outcomes without a test and 20 partly covered (55 and 54 on release 1.1 by the same count) | `doc/test_plan.rst`, `runs/interface` |
+| Every port with pin and I/O standard | met | 132 ports, 166 of 205 pins, checked in CI; from release 1.2 the pulls and terminations too (`make pin-plan`), and the packed configuration of a810951 gives PULLMODE NONE on every input but `reset_n` (UP) | `flow/pack.sh`, `doc/pin_plan.rst`, `runs/pin_plan` |
+| Size about 48,600 LUTs | exceeded | release 1.2 (a810951): 58,071 LUT4 in synthesis (CCU2C counted twice), 36,107 flip-flops, 103 DP16KD, 79 MULT18X18D, and 62,199 TRELLIS_COMB after packing (seed 1); release 1.1 (f200840) 57,966 LUT4; release 1.0 (77ccd5a) 55,912 LUT4; lanes, conditioning and the register block are over their estimates | `doc/specification.rst` (Resources, Field upgrade) |
+| Planted faults caught | met | 7 of 7 active faults caught (6 RTL by the unit testbench of their own folder, 1 constraint by the port check), fault 6 shown equivalent with an induction proof and kept listed, baselines pass (release 1.2 CI run of a810951) | `faults/table.toml` |
+| CI time about 20 minutes | met | 656 s for `.ci/run` on the release 1.2 commit a810951 in a fresh clone with an empty HOME, on a 15-core machine beside the release's place-and-route, full-length, coverage and netlist runs; 1,058 s for release 1.1 (f200840) | |
+| Interface complete enough to verify from | done, tests partly open | a test plan written from the interface, register map and host protocol alone; its 204 questions answered in those documents; from release 1.2, 8 of the answered outcomes without a test and 20 partly covered (55 and 54 on release 1.1 by the same count) | `doc/test_plan.rst`, `runs/interface` |
 | Field upgrade within a tenth | met, built in release 1.1 | whole-design synthesis of f200840 per unit: lanes and histograms grow by 2,122 LUT4, 4 EBR and no MULT18X18D (residual_hist 2,457 to 3,874 LUT4 and 48 to 52 EBR, lanes 31,516 to 32,221 LUT4 with the level step), which is 62%, 62% and 0% of the tenth of release 1.0 (3,397 LUT4, 6.5 EBR, 3.7 MULT) and 80%, 63% and 0% of the tenth of the customer's estimates (2,660 LUT, 6.4 RAM, 4.8 multipliers); same device, pins and clocks; 192 bins per bank, one 512x36 EBR per bank | `doc/specification.rst` (Field upgrade), `doc/design_review.rst` |
 | Known pattern-dependent jitter recovered by the bins | met, in the model | 192 of 192 bins at 320 MBd and at 80 MBd on two seeds each, with 0.5% down-spread at 33 kHz, ISI, noise and random jitter; worst bin at 0.24 of its tolerance (largest difference 0.00062 UI against 0.0020 to 0.0026 UI), run on commit 3876c37, whose model is that of b2ef15a and f200840 | `runs/pdj`, `make pdj-run`, specification (Recovery of a known jitter) |
 
-Known issues of release 1.1:
+Known issues of release 1.2:
 
-- Size: 57,966 LUT4 in synthesis of release 1.1 against the customer's 48,600 (19% over;
-  release 1.0 55,912, 15% over). The lane array is 49% over its estimate, the conditioning uses 32 multipliers against 16, and the sample
+- Size: 58,071 LUT4 in synthesis of release 1.2 against the customer's 48,600 (19% over;
+  release 1.1 57,966, release 1.0 55,912, 15% over). The lane array is 49% over its estimate, the conditioning uses 32 multipliers against 16, and the sample
   register block nearly matches the estimate of the whole bridge (Resources).
 - SSC profile shape: the sine at 0.1% and 40 kHz misses the shape tolerance in one of 24
   model cases (3.29% against 3.24%).
@@ -114,36 +114,36 @@ Known issues of release 1.1:
   lane paths are now the claim select into a lane's `current` register, the pair one-hot to
   the interval units and the symbol-after lookup of the broadcast cycle
   (`runs/ooc/lane_array.md`).
-- Full size, release 1.1 (f200840): seed 4 misses clk_sample at 73.21 MHz. The phase
-  detector was placed in the top left corner, and its strobe, which synthesis shares with the
-  record's strobe register, crosses the die twice on the way to the NCO (12.36 ns of routing
-  in 13.66 ns). A strobe of the detector's own or a region for the detector and loop is the
-  likely fix, and neither was tried. The seeds spread widely (73.2 to 95.0 MHz on f200840,
-  86.5 to 93.0 MHz on b2ef15a, 82.3 to 92.3 MHz on release 1.0 with seed 4 unrouted), and
-  the netlist of commit 37cc230, which differed only by the gain registers, missed on the
-  committed seed (78.52 MHz on the gain stage).
+- Full size, release 1.2 (a810951): seeds 2 and 4 miss. On both, clk_sdram misses inside the
+  SDRAM engine's write staging (130.06 and 127.31 MHz), eight levels of logic from the command
+  register through the staging adder into `data_ready`, and on seed 4 clk_sample misses at
+  77.12 MHz because the phase detector and the loop were placed apart at the left edge
+  (11.31 ns of routing in 12.97 ns), as on seed 4 of release 1.1 (73.21 MHz). Commit f9514de,
+  whose netlist differs only in VERSION, met seeds 1 to 3, so the seeds spread widely (77.1 to
+  92.8 MHz for clk_sample on a810951, 73.2 to 95.0 MHz on f200840). The staging path is
+  changed after the release (commit 1ed98d2, `runs/full`). A region for the detector and
+  loop was not tried.
 - Hold: nextpnr checks hold only within one clock and assumes no skew on the global networks;
   no figure for that skew was found. Crossings rest on the synchronizer argument, the pins on
   the interface budgets, and nothing on the 160 MHz edge clocks is timed.
 - Interface budgets: the bridge, flash, ADC, SDRAM and USRMCLK figures of the parts are
   assumed (marked in the budgets), and the DELAYF tap step (25 ps) was found in no document.
-  The bridge output path meets its 10 ns by 1.28 ns on release 1.1 (f200840) but by 0.29 ns
-  on b2ef15a, where one LUT of the path was placed outside the bridge region, so the margin
+  The bridge output path meets its 10 ns by 0.96 ns on release 1.2 (a810951), 1.28 ns on
+  release 1.1 (f200840) and 0.29 ns on b2ef15a, where one LUT of the path was placed outside the bridge region, so the margin
   rests on the placement of a few LUTs.
 - Release 1.1 (f200840) has three faults that the tests of the interface outcomes found
-  after it (design review findings 56, 57 and 59). A stop in the very cycle of the sync at
+  after it (design review findings 56, 57 and 59), all fixed in release 1.2. A stop in the very cycle of the sync at
   which an armed record starts leaves the packer idle with the record's header at the SDRAM
   writer, so the descriptor never completes and, without a clk_sdram reset, the next record's
   descriptor is written one word out of place. A clk_usb reset while the SDRAM controller
   opens a row for a readout burst still gets the burst granted to the withdrawn request. And
   56 single-ended input and inout bits keep the device's default pull-down, where the
-  interface gives them no pull. All three are fixed on main (commits f9514de and 832cb3f),
-  which is not a release.
+  interface gives them no pull.
 - Of the 204 outcomes that the interface now gives, 8 have no test and 20 are covered only
   in part (`runs/interface`). A clk_usb reset can still meet one readout grant in the cycle
   after the edge that raised it, which goes to an engine held in reset (Specification, Read
   port).
-- The netlist smoke test runs outside CI (31 minutes on release 1.1 beside a full-length run)
+- The netlist smoke test runs outside CI (25 minutes on release 1.2 beside the other release runs)
   and covers only power-up, training, a loop run and register traffic.
 - The four-state run checks pin levels during every reset (`runs/fourstate`), but the LED
   heartbeat's 0.671 s period is out of its reach, and the pads' pulls are checked only
