@@ -39,70 +39,71 @@ global buffers                               clk_sample on the left (x 3, y 46),
 Where the units sit
 -------------------
 
-The figures in this section are those of the committed seed of release 1.1 (commit f200840,
+The figures in this section are those of the committed seed of release 1.2 (commit a810951,
 seed 3) in the table and picture at the end of the document. A unit's box is the smallest
 rectangle that holds all its logic, RAM and multiplier cells, and the middle box drops the
 outer 5% of its cells on each side, which is the better guide for a spread unit. The column
 share is the width of the box over the 123 logic columns.
 
-The lane array holds about 53,000 of the 98,400 placed cells, so it decides the floorplan. On
+The lane array holds about 53,000 of the 98,700 placed cells, so it decides the floorplan. On
 this seed it spreads over nearly the whole die. The lane levels and decisions lean to the
-left (middle box x 3 to 100, y 35 to 86, centroid x 33), while the interval units, the
-crossing-level deltas and the reciprocal ROMs fill x 4 to 117 and y 4 to 93. The interval
+left (middle box x 2 to 65, y 5 to 89, centroid x 19), while the interval units, the
+crossing-level deltas and the reciprocal ROMs fill x 23 to 98 and y 4 to 92. The interval
 units take their 33 multipliers from all three multiplier rows and the reciprocal ROMs use
 all four block RAM rows, so nothing keeps the lanes in a band. The slots lie right of the
-middle (centroid x 85, y 64), towards the phase detector and the loop. On b2ef15a the lanes
-kept to the left two thirds of the die, so the placement moves a lot between netlists that
-differ only inside the lanes.
+middle (centroid x 69, y 67), towards the phase detector and the loop. The placement moves a
+lot between netlists: on release 1.1 the lane levels sat at centroid x 33 and the slots at
+x 85, y 64.
 
 The capture has to start at both edges, because the IDDRX2F and DELAYF of every pair sit in
 the I/O cells of their pins. The right side's engine stays at the right edge (middle box x
-117 to 124, y 6 to 26), next to its pins. The left side's engine does not stay at its pins:
-its middle box is x 23 to 116, y 6 to 30, and the far-side FIFO and the merge sit at x 58 to
-83, y 14 to 20. Its pairs' I/O cells are still at the left edge, so the path from them to the
-engine crosses the upper half of the die. The sequencer, the clock monitor and the ADC SPI
-master lie in the top right (x 83 to 123, y 12 to 31).
+108 to 124, y 5 to 31), next to its pins. The left side's engine does not stay at its pins:
+its middle box is x 3 to 102, y 8 to 31, and the far-side FIFO and the merge sit at x 74 to
+89, y 21 to 29. The sequencer, the clock monitor and the ADC SPI master lie in the top right
+(x 108 to 122, y 8 to 30).
 
-The conditioning lies in the upper left (middle box x 9 to 65, y 6 to 28), and the sample
-register block below and right of it (x 11 to 91, y 9 to 62).
+The conditioning lies in the upper middle (middle box x 46 to 84, y 19 to 48), and the sample
+register block around it (x 15 to 95, y 21 to 54).
 
-The loop side of the main path takes the right half. The loop (middle box x 65 to 102, y 27
-to 50), the phase detector (x 91 to 122, y 40 to 78) and the histograms with the jitter bins
-(x 97 to 123, y 32 to 71) lie close to each other and to the slots, so of the feedback loop
-only the slot outputs and the boundary broadcast back to the lanes cross the die. The profile
-estimator lies in the top rows (x 40 to 84, y 2 to 26).
+The loop side of the main path takes the right half. The loop (middle box x 90 to 122, y 49
+to 76) and the histograms with the jitter bins (x 93 to 123, y 44 to 92) lie close to each
+other and to the slots. The phase detector spreads over a tall box (x 66 to 103, y 7 to 83,
+centroid x 92, y 67), so of the feedback loop the slot outputs, the detector and the boundary
+broadcast back to the lanes cross the die. The profile estimator lies in the top rows (x 79
+to 106, y 5 to 25).
 
-The record path sits under the SDRAM pins. The SDRAM controller is in the top right rows
-(middle box x 85 to 121, y 2 to 25), its command and data registers in the I/O cells, with the
-record FIFO in the top rows (centroid x 101, y 10), the BSN source at x 77 to 103, y 16 to 30,
-and the record packer at x 76 to 103, y 11 to 28. The snapshot's block RAMs are near the
-capture output that it stores (x 66 to 87, y 16 to 26).
+The record path sits under the SDRAM pins. The SDRAM controller is in the top rows (middle
+box x 65 to 117, y 2 to 12), its command and data registers in the I/O cells, with the record
+FIFO near it (centroid x 87, y 15), the BSN source at x 93 to 116, y 30 to 41, and the record
+packer at x 87 to 109, y 31 to 48. The snapshot's block RAMs are near the capture output that
+it stores (x 80 to 106, y 23 to 31).
 
 The host path takes the right edge. The bus master, the register file and the readout lie at
-x 70 to 124, y 19 to 50, and the bridge's pin side is held in the region next to bank 3 (x
-110 to 125, y 46 to 95). Its input registers sit in the I/O cells, and 357 of the 364 cells
-that the region's patterns match landed in it, the 7 others within x 111 to 124, y 42 to 92.
-Both LUTs of the worst output path (``usb_txe_n`` to ``usb_data[6]``, 5.03 ns) lie inside the
-region, which meets the bridge budget (Host protocol, Timing budget) by 1.28 ns. The flash
-port lies at x 107 to 110 while its pins are at the bottom left, and its input path takes
-7.77 ns, which the flash budget (Flash port) allows for at 25 MHz.
+x 100 to 124, y 25 to 50, and the bridge's pin side is held in the region next to bank 3 (x
+110 to 125, y 46 to 95). Its input registers sit in the I/O cells, and 278 of the 282 cells
+that the region's patterns match landed in it, the 4 others within x 114 to 124, y 42 to 92.
+The worst output path (``usb_txe_n`` to ``usb_data[0]``, 5.35 ns) meets the bridge budget
+(Host protocol, Timing budget) by 0.96 ns. The flash port lies at x 112 to 115 while its pins
+are at the bottom left, and its input path takes 8.24 ns, which the flash budget (Flash port)
+allows for at 25 MHz.
 
-The design takes 62,106 of the 83,640 logic cells, 103 of the 208 block RAMs and 79 of the
+The design takes 62,199 of the 83,640 logic cells, 103 of the 208 block RAMs and 79 of the
 156 multipliers.
 
-The worst clk_sample path of this seed (11.34 ns) runs inside the profile estimator, on seed
-1 (11.07 ns) from the sample register block's table address to the bus master's status and on
-seed 2 (10.53 ns) from a conditioning table block RAM to its shifter. Seed 4 missed at
-73.21 MHz, because the phase detector was placed in the top left corner, away from the loop
-and the record unit whose strobe register it shares (runs/full, Release 1.1, commit
-f200840). The other seeds were not drawn.
+The worst clk_sample path of this seed (11.10 ns) runs from the sample register block's table
+address to the answer register of the sample register handshake, and on seeds 1 and 2 (11.42
+and 10.78 ns) inside the phase detector, from its reciprocal register to its error sum. Seed 2
+missed clk_sdram and seed 4 both clk_sdram and clk_sample, the latter because the phase
+detector and the loop were placed apart at the left edge (runs/full, Release 1.2). The other
+seeds were not drawn.
 
 Why the placement is left unconstrained
 ---------------------------------------
 
-The release 1.1 netlist (commit f200840) closes clk_sample with no region in the main path on
-seeds 1 to 3, at 90.33, 94.96 and 88.22 MHz, with every other clock met, and misses on seed 4
-at 73.21 MHz. The first build of release 1.1 (commit b2ef15a) closed all four seeds (86.46 to
+The release 1.2 netlist (commit a810951) closes every clock with no region in the main path on
+seeds 1 and 3 (clk_sample 87.54 and 90.07 MHz), misses clk_sdram on seed 2 and clk_sample and
+clk_sdram on seed 4. The release 1.1 netlist (commit f200840) closed seeds 1 to 3, at 90.33,
+94.96 and 88.22 MHz, and missed on seed 4 at 73.21 MHz. The first build of release 1.1 (commit b2ef15a) closed all four seeds (86.46 to
 92.96 MHz). Release 1.0 closed seeds 1 to 3 at 82.30, 88.57 and 92.33 MHz, and its seed 4
 placed at an estimated 63.55 MHz and did not finish routing. Neither missed seed was tried
 with the region option. A
@@ -169,6 +170,10 @@ release f200840          1, 2,  the bridge   90.33,      register read (1),     
                          3, 4   only         94.96,      conditioning table (2),  930 to 1,223 s
                                              88.22,      profile (3), detector
                                              73.21 MHz   placed apart (4)
+release a810951          1, 2,  the bridge   87.54,      detector sum (1, 2),     1,022 to
+                         3, 4   only         92.78,      table address to the     2,268 s in all
+                                             90.07,      handshake (3), detector
+                                             77.12 MHz   placed apart (4)
 =======================  =====  ===========  ==========  =======================  ===============
 
 On seed 2 the box met every clock, every crossing and the hold check where the
@@ -182,16 +187,16 @@ Placement of the committed seed
 
 .. floorplan figures begin
 
-.. Written by tools/floorplan.py from the routed result of commit f200840, seed 3.
+.. Written by tools/floorplan.py from the routed result of commit a810951, seed 3.
    Do not edit by hand.
 
-.. figure:: ../runs/full/placement_f200840_seed3.png
+.. figure:: ../runs/full/placement_a810951_seed3.png
 
-   Placement of commit f200840, seed 3 (clk_sample 88.22 MHz). Each unit has the colour given in
+   Placement of commit a810951, seed 3 (clk_sample 90.07 MHz). Each unit has the colour given in
    the table, and row 0 is at the top. Cells whose names carry no instance path are purple. Each
    tile is a square of four by four pixels.
 
-.. list-table:: Placement per unit, commit f200840, seed 3
+.. list-table:: Placement per unit, commit a810951, seed 3
    :header-rows: 1
 
    * - Unit
@@ -211,64 +216,64 @@ Placement of the committed seed
      - Middle columns
    * - u_lanes: window, boundaries and look-ahead
      - red
-     - 8452
+     - 8488
      - 6354
      - 0
      - 0
      - 0
      - 0
-     - 2..124
+     - 2..109
      - 2..93
-     - 5..109
-     - 29..90
-     - 56, 63
-     - 100%
-     - 85%
+     - 8..87
+     - 7..91
+     - 46, 55
+     - 88%
+     - 65%
    * - u_lanes: interval units
      - red
-     - 11395
+     - 11437
      - 2574
      - 0
      - 0
      - 33
      - 0
-     - 2..124
+     - 12..103
      - 2..93
-     - 5..117
-     - 8..93
-     - 54, 66
-     - 100%
-     - 92%
+     - 23..86
+     - 7..92
+     - 47, 55
+     - 75%
+     - 52%
    * - u_lanes: lane levels and decisions
      - red
-     - 9996
+     - 10079
      - 3952
      - 0
      - 0
      - 0
      - 0
-     - 2..117
-     - 11..90
-     - 3..100
-     - 35..86
-     - 33, 61
-     - 94%
-     - 80%
+     - 2..78
+     - 2..93
+     - 2..65
+     - 5..89
+     - 19, 50
+     - 63%
+     - 52%
    * - u_lanes: slots
      - red
-     - 2501
-     - 2067
+     - 2717
+     - 2140
      - 0
      - 0
      - 4
      - 0
-     - 44..111
-     - 13..79
-     - 67..102
-     - 44..75
-     - 85, 64
-     - 55%
-     - 29%
+     - 37..124
+     - 23..87
+     - 45..100
+     - 53..79
+     - 69, 67
+     - 72%
+     - 46%
    * - u_lanes: crossing-level deltas
      - red
      - 0
@@ -277,297 +282,297 @@ Placement of the committed seed
      - 0
      - 0
      - 0
-     - 2..122
+     - 19..94
      - 2..93
-     - 4..115
-     - 9..92
-     - 50, 67
-     - 98%
-     - 91%
+     - 23..88
+     - 4..92
+     - 46, 55
+     - 62%
+     - 54%
    * - u_lanes: reciprocal ROMs
      - red
-     - 2206
+     - 2150
      - 0
      - 0
      - 17
      - 0
      - 0
-     - 2..121
-     - 2..93
-     - 4..115
-     - 4..92
-     - 54, 67
-     - 98%
-     - 91%
-   * - u_conditioning
+     - 10..103
+     - 5..93
+     - 25..98
+     - 9..92
+     - 47, 56
+     - 76%
+     - 60%
+   * - u_capture: sequencer, monitor and SPI
      - yellow
-     - 3506
-     - 2746
-     - 0
-     - 8
-     - 32
-     - 0
-     - 3..107
-     - 3..34
-     - 9..65
-     - 6..28
-     - 33, 17
-     - 85%
-     - 46%
-   * - u_hist
-     - green
-     - 3879
-     - 2313
-     - 0
-     - 52
-     - 0
-     - 0
-     - 45..124
-     - 18..83
-     - 97..123
-     - 32..71
-     - 110, 53
-     - 65%
-     - 22%
-   * - u_sample_regs
-     - blue
-     - 3400
-     - 2235
-     - 7
+     - 1301
+     - 1115
      - 0
      - 0
      - 0
-     - 4..121
-     - 4..77
-     - 11..91
-     - 9..62
-     - 41, 26
-     - 96%
-     - 66%
+     - 15
+     - 74..124
+     - 2..36
+     - 108..122
+     - 8..30
+     - 114, 18
+     - 41%
+     - 12%
    * - u_capture: left side
-     - orange
-     - 1477
-     - 570
+     - yellow
+     - 1200
+     - 503
      - 32
      - 0
      - 0
      - 34
-     - 3..124
-     - 3..36
-     - 23..116
-     - 6..30
-     - 57, 18
-     - 99%
-     - 76%
+     - 2..124
+     - 6..38
+     - 3..102
+     - 8..31
+     - 44, 21
+     - 100%
+     - 81%
    * - u_capture: right side
-     - orange
-     - 1018
-     - 484
+     - yellow
+     - 1157
+     - 518
      - 16
      - 0
      - 0
      - 32
-     - 109..124
-     - 3..31
-     - 117..124
-     - 6..26
-     - 121, 17
-     - 13%
-     - 7%
-   * - u_capture: sequencer, monitor and SPI
-     - orange
-     - 570
-     - 810
-     - 0
-     - 0
-     - 0
-     - 14
-     - 65..124
-     - 6..39
-     - 83..123
-     - 12..31
-     - 112, 22
-     - 49%
-     - 33%
+     - 2..124
+     - 3..35
+     - 108..124
+     - 5..31
+     - 119, 19
+     - 100%
+     - 14%
    * - u_capture: far-side FIFO and merge
-     - orange
-     - 411
-     - 216
+     - yellow
+     - 441
+     - 214
      - 32
      - 0
      - 0
      - 16
-     - 57..124
-     - 12..43
-     - 58..83
-     - 14..20
-     - 70, 17
-     - 55%
-     - 21%
+     - 73..124
+     - 18..35
+     - 74..89
+     - 21..29
+     - 83, 25
+     - 42%
+     - 13%
+   * - u_hist
+     - green
+     - 4097
+     - 2368
+     - 0
+     - 52
+     - 0
+     - 0
+     - 60..124
+     - 21..93
+     - 93..123
+     - 44..92
+     - 111, 75
+     - 53%
+     - 25%
+   * - u_conditioning
+     - blue
+     - 3482
+     - 2742
+     - 0
+     - 8
+     - 32
+     - 0
+     - 36..111
+     - 10..53
+     - 46..84
+     - 19..48
+     - 66, 31
+     - 62%
+     - 32%
+   * - u_sample_regs
+     - orange
+     - 2931
+     - 2012
+     - 7
+     - 0
+     - 0
+     - 0
+     - 13..116
+     - 9..85
+     - 15..95
+     - 21..54
+     - 59, 38
+     - 85%
+     - 66%
    * - u_profile
      - cyan
-     - 2578
-     - 1954
+     - 2619
+     - 1969
      - 0
      - 8
      - 5
      - 0
-     - 34..124
-     - 2..83
-     - 40..84
-     - 2..26
-     - 68, 11
-     - 74%
-     - 37%
+     - 49..120
+     - 2..56
+     - 79..106
+     - 5..25
+     - 94, 16
+     - 59%
+     - 23%
    * - u_loop
      - magenta
-     - 3426
-     - 871
+     - 2981
+     - 754
      - 0
      - 0
      - 3
      - 0
-     - 41..124
-     - 20..93
-     - 65..102
-     - 27..50
-     - 82, 37
-     - 68%
-     - 31%
+     - 52..124
+     - 2..86
+     - 90..122
+     - 49..76
+     - 107, 60
+     - 59%
+     - 27%
    * - u_sdram
      - lime
-     - 2140
-     - 1442
+     - 1873
+     - 1291
      - 16
      - 0
      - 0
      - 64
-     - 39..124
-     - 2..36
-     - 85..121
-     - 2..25
-     - 103, 8
-     - 70%
-     - 30%
-   * - u_host
+     - 20..121
+     - 2..38
+     - 65..117
+     - 2..12
+     - 91, 6
+     - 83%
+     - 43%
+   * - u_record
      - pink
-     - 1500
-     - 923
+     - 1568
+     - 1407
+     - 0
+     - 0
+     - 0
+     - 0
+     - 66..124
+     - 11..69
+     - 87..109
+     - 31..48
+     - 97, 40
+     - 48%
+     - 19%
+   * - u_host
+     - teal
+     - 1340
+     - 920
      - 31
      - 1
      - 0
      - 77
-     - 49..124
-     - 7..92
-     - 70..124
-     - 19..50
-     - 112, 37
-     - 62%
-     - 45%
-   * - u_record
-     - teal
-     - 840
-     - 1043
-     - 0
-     - 0
-     - 0
-     - 0
-     - 65..121
-     - 6..51
-     - 76..103
-     - 11..28
-     - 93, 17
-     - 46%
-     - 23%
+     - 61..124
+     - 6..92
+     - 100..124
+     - 25..50
+     - 116, 39
+     - 52%
+     - 20%
    * - u_phase_detector
      - lavender
-     - 1385
-     - 239
+     - 1557
+     - 268
      - 0
      - 0
      - 2
      - 0
-     - 71..124
-     - 28..85
-     - 91..122
-     - 40..78
-     - 99, 54
-     - 44%
-     - 26%
-   * - u_clock_reset
-     - olive
-     - 696
-     - 357
-     - 0
-     - 0
-     - 0
-     - 13
-     - 80..124
-     - 4..56
-     - 98..122
-     - 11..32
-     - 112, 22
+     - 62..106
+     - 3..86
+     - 66..103
+     - 7..83
+     - 92, 67
      - 37%
-     - 20%
+     - 31%
    * - u_snapshot
      - brown
-     - 424
-     - 468
+     - 464
+     - 473
      - 0
      - 16
      - 0
      - 0
-     - 52..120
-     - 14..31
-     - 66..87
-     - 16..26
-     - 79, 21
+     - 48..116
+     - 14..33
+     - 80..106
+     - 23..31
+     - 95, 27
      - 56%
-     - 18%
+     - 22%
    * - u_bsn
      - maroon
-     - 87
-     - 697
+     - 24
+     - 667
      - 0
      - 0
      - 0
      - 0
-     - 61..124
-     - 7..37
-     - 77..103
-     - 16..30
-     - 93, 24
-     - 52%
-     - 22%
+     - 90..119
+     - 29..44
+     - 93..116
+     - 30..41
+     - 103, 36
+     - 24%
+     - 20%
    * - u_record_fifo
-     - grey
-     - 164
-     - 148
+     - olive
+     - 157
+     - 145
      - 0
      - 1
      - 0
      - 0
-     - 92..109
-     - 6..22
-     - 95..105
-     - 8..12
-     - 101, 10
-     - 15%
-     - 9%
+     - 79..124
+     - 5..50
+     - 80..123
+     - 9..49
+     - 87, 15
+     - 37%
+     - 36%
+   * - u_clock_reset
+     - grey
+     - 80
+     - 76
+     - 0
+     - 0
+     - 0
+     - 12
+     - 87..124
+     - 5..45
+     - 110..124
+     - 20..38
+     - 119, 30
+     - 31%
+     - 12%
    * - u_flash
      - grey
-     - 55
-     - 38
+     - 56
+     - 39
      - 0
      - 0
      - 0
      - 1
-     - 107..115
-     - 29..38
-     - 107..110
-     - 31..38
-     - 109, 36
-     - 7%
+     - 111..116
+     - 29..43
+     - 112..115
+     - 30..43
+     - 113, 35
+     - 5%
      - 3%
    * - (global clock buffers)
      -
@@ -585,7 +590,7 @@ Placement of the committed seed
      -
      -
 
-Cells without an instance path in their name (4593 here, mostly carry cells that nextpnr split
+Cells without an instance path in their name (4473 here, mostly carry cells that nextpnr split
 off a chain and registers named after a port) are counted with the unit that most of their
 loads, or else their drivers, belong to.
 
