@@ -8,6 +8,50 @@ routed result: every cell with its type, placement, clock nets and source line, 
 with its driver, its users, their routed delays and the net's other names. `make crossings`
 then runs `tools/crossings.py` with the row map `flow/crossings.toml`.
 
+## Release 1.2, commit a810951, seed 3
+
+On the committed seed of release 1.2, from a clean checkout of the release commit, every one
+of the 2,515 paths between two clocks maps to a row of the right kind and stays below its
+bound. The record path fixes add no crossing, so the path count is that of release 1.1. The
+tightest rows are the SDRAM register requests (6.92 of 7.5 ns) and the capture results (8.18
+of 12.5 ns).
+
+```
+make crossings      # in the release checkout, CROSSINGS_RUN=build/full/seed3
+2515 paths between two clocks, 0 without a row, 110 to or from pins and clock controls, tolerance 0.01 ns.
+crossings: pass (0 failures)
+```
+
+| Crossing | Paths | Worst routed ns | Bound ns | Worst path |
+|---|---|---|---|---|
+| Host commands | 64 | 1.14 | 10 | u_host.u_command_fifo.u_wr_to_rd.d[3] to u_host.u_command_fifo.u_wr_to_rd.meta[3].M |
+| Host responses | 289 | 4.52 | 10 | u_host.u_response_fifo.memory to src:rtl/host/usb_bridge.sv:160.DI |
+| Host FIFO read pointers | 8 | 0.94 | 10 | u_host.u_command_fifo.rd_gray[1] to u_host.u_command_fifo.u_rd_to_wr.meta[1].M |
+| FIFO peer resets | 6 | 1.43 | 7.5 | u_host.rst_readout_sdram_n to u_host.u_readout.u_fifo.u_rd_peer.meta.M |
+| Sample register requests | 50 | 2.20 | 12.5 | sample_request[33] to table_addr[1].M |
+| Sample register answers | 67 | 4.02 | 12.5 | src:rtl/common/req_ack.sv:72 to u_host.response_word_reg[35].DI |
+| SDRAM register requests | 659 | 6.92 | 7.5 | src:rtl/common/req_ack.sv:52 to src:rtl/sdram/sdram_engine.sv:763.DI |
+| Readout start | 175 | 3.21 | 7.5 | src:rtl/common/req_ack.sv:52 to src:rtl/readout/readout_engine.sv:60.DI |
+| Handshake peer resets | 4 | 1.22 | 7.5 | u_host.rst_sdram_handshake_sdram_n to u_host.u_sdram_handshake.u_src_peer.meta.M |
+| Loop running and over-rate | 2 | 3.59 | 12.5 | bnd_run to u_host.u_reg_file.u_loop_sync.meta[1].M |
+| Domain reset state | 4 | 1.01 | 7.5 | rst_sdram_n to u_clock_reset.u_released.meta[2].M |
+| Bridge PLL lock | 0 | | | |
+| Reset enables | 24 | 3.36 | 7.5 | src:rtl/top/clock_reset.sv:196 to u_clock_reset.u_record_sdram.chain[1].LSR |
+| Pair and unit resets | 42 | 2.59 | 7.5 | src:rtl/common/reset_sync.sv:12 to u_host.rst_sdram_handshake_sdram_n.LSR |
+| Capture commands | 96 | 5.29 | 12.5 | src:rtl/capture/capture_sequencer.sv:124 to src:rtl/capture/capture_side.sv:87.DI |
+| Capture results | 782 | 8.18 | 12.5 | src:rtl/capture/capture_side.sv:553 to src:rtl/capture/capture_sequencer.sv:124.DI |
+| Capture clock beats and drift | 3 | 1.12 | 12.5 | u_capture.fifo_drift to u_capture.drift_synchronizer.meta.M |
+| Capture valid release | 3 | 2.74 | 12.5 | capture_valid to u_capture.valid_release.chain[0].LSR |
+| Gearbox reset | 33 | 6.06 | 12.5 | u_capture.ddr_reset to pin:adc_data[14].LSR |
+| Far-side samples | 68 | 1.14 | 12.5 | u_capture.far_fifo.write_gray[2] to u_capture.far_fifo.pointer_synchronizer.meta[2].M |
+| Record words | 21 | 1.18 | 7.5 | u_record_fifo.rd_bin[9] to u_record_fifo.u_rd_to_wr.meta[9].M |
+| Writer halt and reason | 8 | 2.98 | 7.5 | src:rtl/sdram/sdram_engine.sv:221 to src:rtl/record/record_packer.sv:336.DI |
+| Readout active, clear and clock lost | 3 | 2.26 | 7.5 | src:rtl/capture/capture_clock_monitor.sv:36 to u_sdram.u_engine.u_sync.meta[0].DI |
+| Readout words | 21 | 1.41 | 7.5 | u_host.u_readout.u_fifo.rd_gray[0] to u_host.u_readout.u_fifo.u_rd_to_wr.meta[0].M |
+| Snapshot arm and done | 2 | 1.36 | 12.5 | u_snapshot.arm_seq to u_snapshot.u_arm_sync.meta.M |
+| Snapshot BSN and invalid flag | 65 | 1.81 | 12.5 | src:rtl/snapshot/snapshot.sv:75 to src:rtl/snapshot/snapshot.sv:192.DI |
+| Snapshot RAM | 16 | 0.00 | 12.5 | u_snapshot.lane_memory[12].memory to u_snapshot.lane_memory[12].memory.CLKB |
+
 ## Release 1.1, commit f200840, seed 3
 
 On the committed seed of release 1.1, from a clean checkout of the release commit, every one
