@@ -69,7 +69,9 @@ step of the lanes, and release 1.0 is commit 77ccd5a (`RELEASES.md`). Every figu
 the commit or run that made it, and the release 1.2 figures come from clean checkouts of
 a810951 with `build/` empty. The lanes, loop, conditioning, histograms and model did not change
 in release 1.2, so their out-of-context, TIE, profile and jitter-bin figures stand from release
-1.1 and were not run again. Full records are in `runs/`, the review findings in
+1.1 and were not run again. After the release, commit 1ed98d2 takes the SDRAM engine's
+staging adder off the path that missed clk_sdram on two seeds of release 1.2, and meets every
+clock on seeds 1 to 3 (`runs/full`). Full records are in `runs/`, the review findings in
 `doc/design_review.rst`, and the testbench results in `tb/README.md`.
 
 | Target | State | Figure | Source |
@@ -120,9 +122,10 @@ Known issues of release 1.2:
   77.12 MHz because the phase detector and the loop were placed apart at the left edge
   (11.31 ns of routing in 12.97 ns), as on seed 4 of release 1.1 (73.21 MHz). Commit f9514de,
   whose netlist differs only in VERSION, met seeds 1 to 3, so the seeds spread widely (77.1 to
-  92.8 MHz for clk_sample on a810951, 73.2 to 95.0 MHz on f200840). The staging path is
-  changed after the release (commit 1ed98d2, `runs/full`). A region for the detector and
-  loop was not tried.
+  92.8 MHz for clk_sample on a810951, 73.2 to 95.0 MHz on f200840). After the release,
+  commit 1ed98d2 takes the staging adder off that path and meets every clock on seeds 1 to 3
+  (clk_sdram 138.79 to 146.93 MHz); it is not a release. A region for the detector and loop
+  was not tried.
 - Hold: nextpnr checks hold only within one clock and assumes no skew on the global networks;
   no figure for that skew was found. Crossings rest on the synchronizer argument, the pins on
   the interface budgets, and nothing on the 160 MHz edge clocks is timed.

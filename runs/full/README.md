@@ -16,6 +16,26 @@ clock table of `spec/lawu.toml` and bounds every crossing by the smaller of its 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11.1 (router1). Placement pictures are drawn by
 `tools/placement_png.py` from the routed JSON.
 
+## Main after release 1.2, commit 1ed98d2
+
+Commit 1ed98d2 takes the staging adder off the path into the SDRAM engine's `data_ready`
+flag, the path that missed clk_sdram on seeds 2 and 4 of release 1.2 (`runs/ooc/sdram_engine.md`).
+`make full` on a clean checkout, beside a full-length run, synthesized 58,078 LUT4 and met
+every clock and same-clock hold on seeds 1 to 3.
+
+| Seed | clk_sample | clk_capture_right | clk_reg | clk_sdram | clk_usb | Worst same-clock hold slack |
+|---|---|---|---|---|---|---|
+| 3 (committed) | 91.74 | 138.60 | 94.54 | 138.79 | 124.02 | 0.408 ns, no violation |
+| 1 | 94.26 | 143.14 | 96.97 | 146.93 | 130.96 | 0.408 ns, no violation |
+| 2 | 91.04 | 147.97 | 89.67 | 141.10 | 135.41 | 0.408 ns, no violation |
+| 4 | still routing when this was written (placement estimate 66.40 MHz) | | | | | |
+
+On seed 3 `make crossings` mapped all 2,515 paths between two clocks (tightest 6.36 of 7.5 ns
+on SDRAM register requests, 7.03 of 12.5 ns on capture results), and `make io-check` passed
+with the worst bridge output at 5.10 ns (output path 8.79 of 10 ns) and the flash input at
+8.36 ns. `placement_1ed98d2_seed3.png` shows the committed seed. This commit is not a
+release.
+
 ## Release 1.2, commit a810951, and commit f9514de
 
 Release 1.2 is commit a810951. Commit f9514de fixes two faults of the record path (design
@@ -48,7 +68,7 @@ register of the engine through `refresh_due` and the `staged_next` adder to `des
 7.69 ns against 7.5 ns on seed 2, with 5.15 ns of routing inside a 3 by 7 tile area. The
 release runs had met clk_sdram at 130 to 166 MHz, so that path has little margin at
 133.33 MHz whatever the placement, and a register stage in the staging count is the likely
-fix. Such a change came after the release (below).
+fix. Such a change came after the release (Main after release 1.2, above).
 
 On the committed seed of a810951 `make crossings` mapped all 2,515 paths between two clocks
 to their rows (tightest 6.92 of 7.5 ns on SDRAM register requests, 8.18 of 12.5 ns on capture
