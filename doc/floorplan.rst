@@ -39,7 +39,7 @@ global buffers                               clk_sample on the left (x 3, y 46),
 Where the units sit
 -------------------
 
-The figures in this section are those of the committed seed of release 1.2 (commit a810951,
+The figures in this section are those of the committed seed of release 1.2 (commit 1ed98d2,
 seed 3) in the table and picture at the end of the document. A unit's box is the smallest
 rectangle that holds all its logic, RAM and multiplier cells, and the middle box drops the
 outer 5% of its cells on each side, which is the better guide for a spread unit. The column
@@ -47,62 +47,60 @@ share is the width of the box over the 123 logic columns.
 
 The lane array holds about 53,000 of the 98,700 placed cells, so it decides the floorplan. On
 this seed it spreads over nearly the whole die. The lane levels and decisions lean to the
-left (middle box x 2 to 65, y 5 to 89, centroid x 19), while the interval units, the
-crossing-level deltas and the reciprocal ROMs fill x 23 to 98 and y 4 to 92. The interval
+left (middle box x 3 to 60, y 7 to 86, centroid x 21), while the interval units, the
+crossing-level deltas and the reciprocal ROMs fill x 6 to 91 and y 5 to 92. The interval
 units take their 33 multipliers from all three multiplier rows and the reciprocal ROMs use
 all four block RAM rows, so nothing keeps the lanes in a band. The slots lie right of the
-middle (centroid x 69, y 67), towards the phase detector and the loop. The placement moves a
-lot between netlists: on release 1.1 the lane levels sat at centroid x 33 and the slots at
-x 85, y 64.
+middle (centroid x 83, y 71), towards the phase detector and the loop. The placement moves a
+lot between netlists: on the first build of release 1.2 (a810951), whose netlist differs only
+in the SDRAM engine, the slots sat at centroid x 69, y 67.
 
 The capture has to start at both edges, because the IDDRX2F and DELAYF of every pair sit in
 the I/O cells of their pins. The right side's engine stays at the right edge (middle box x
-108 to 124, y 5 to 31), next to its pins. The left side's engine does not stay at its pins:
-its middle box is x 3 to 102, y 8 to 31, and the far-side FIFO and the merge sit at x 74 to
-89, y 21 to 29. The sequencer, the clock monitor and the ADC SPI master lie in the top right
-(x 108 to 122, y 8 to 30).
+113 to 124, y 9 to 23), next to its pins. The left side's engine does not stay at its pins:
+its middle box is x 3 to 107, y 5 to 23, and the far-side FIFO and the merge sit at x 69 to
+88, y 14 to 20. The sequencer, the clock monitor and the ADC SPI master lie in the top right
+(x 91 to 118, y 9 to 23).
 
-The conditioning lies in the upper middle (middle box x 46 to 84, y 19 to 48), and the sample
-register block around it (x 15 to 95, y 21 to 54).
+The conditioning lies in the top rows (middle box x 42 to 78, y 3 to 31), and the sample
+register block around and below it (x 20 to 100, y 4 to 49).
 
-The loop side of the main path takes the right half. The loop (middle box x 90 to 122, y 49
-to 76) and the histograms with the jitter bins (x 93 to 123, y 44 to 92) lie close to each
-other and to the slots. The phase detector spreads over a tall box (x 66 to 103, y 7 to 83,
-centroid x 92, y 67), so of the feedback loop the slot outputs, the detector and the boundary
-broadcast back to the lanes cross the die. The profile estimator lies in the top rows (x 79
-to 106, y 5 to 25).
+The loop side of the main path takes the lower right. The loop (middle box x 72 to 98, y 30
+to 62), the histograms with the jitter bins (x 89 to 122, y 42 to 69) and the phase detector
+(x 96 to 112, y 67 to 91) lie close to each other and to the slots, so of the feedback loop
+only the slot outputs and the boundary broadcast back to the lanes cross the die. The profile
+estimator lies in the bottom right corner (x 100 to 123, y 58 to 92).
 
 The record path sits under the SDRAM pins. The SDRAM controller is in the top rows (middle
-box x 65 to 117, y 2 to 12), its command and data registers in the I/O cells, with the record
-FIFO near it (centroid x 87, y 15), the BSN source at x 93 to 116, y 30 to 41, and the record
-packer at x 87 to 109, y 31 to 48. The snapshot's block RAMs are near the capture output that
-it stores (x 80 to 106, y 23 to 31).
+box x 76 to 122, y 2 to 11), its command and data registers in the I/O cells, with the record
+FIFO near it (centroid x 104, y 12), the BSN source at x 91 to 117, y 24 to 39, and the record
+packer at x 87 to 115, y 27 to 43. The snapshot's block RAMs are near the capture output that
+it stores (x 75 to 100, y 16 to 24).
 
 The host path takes the right edge. The bus master, the register file and the readout lie at
-x 100 to 124, y 25 to 50, and the bridge's pin side is held in the region next to bank 3 (x
-110 to 125, y 46 to 95). Its input registers sit in the I/O cells, and 278 of the 282 cells
-that the region's patterns match landed in it, the 4 others within x 114 to 124, y 42 to 92.
-The worst output path (``usb_txe_n`` to ``usb_data[0]``, 5.35 ns) meets the bridge budget
-(Host protocol, Timing budget) by 0.96 ns. The flash port lies at x 112 to 115 while its pins
-are at the bottom left, and its input path takes 8.24 ns, which the flash budget (Flash port)
+x 98 to 124, y 20 to 51, and the bridge's pin side is held in the region next to bank 3 (x
+110 to 125, y 46 to 95). Its input registers sit in the I/O cells, and 226 of the 231 cells
+that the region's patterns match landed in it, the 5 others within x 113 to 124, y 43 to 92.
+The worst output path (``usb_txe_n`` to ``usb_data[5]``, 5.10 ns) meets the bridge budget
+(Host protocol, Timing budget) by 1.21 ns. The flash port lies at x 108 to 118 while its pins
+are at the bottom left, and its input path takes 8.36 ns, which the flash budget (Flash port)
 allows for at 25 MHz.
 
-The design takes 62,199 of the 83,640 logic cells, 103 of the 208 block RAMs and 79 of the
+The design takes 62,220 of the 83,640 logic cells, 103 of the 208 block RAMs and 79 of the
 156 multipliers.
 
-The worst clk_sample path of this seed (11.10 ns) runs from the sample register block's table
-address to the answer register of the sample register handshake, and on seeds 1 and 2 (11.42
-and 10.78 ns) inside the phase detector, from its reciprocal register to its error sum. Seed 2
-missed clk_sdram and seed 4 both clk_sdram and clk_sample, the latter because the phase
-detector and the loop were placed apart at the left edge (runs/full, Release 1.2). The other
-seeds were not drawn.
+The worst clk_sample path of this seed (10.90 ns) runs from the profile estimator's address
+register to the answer of the sample register handshake, on seed 1 (10.61 ns) from the
+conditioning output to the lanes' look-ahead gather, and on seeds 2 and 4 (10.98 and
+11.35 ns) from a conditioning table block RAM to its shifter (runs/full, Release 1.2). The
+other seeds were not drawn.
 
 Why the placement is left unconstrained
 ---------------------------------------
 
-The release 1.2 netlist (commit a810951) closes every clock with no region in the main path on
-seeds 1 and 3 (clk_sample 87.54 and 90.07 MHz), misses clk_sdram on seed 2 and clk_sample and
-clk_sdram on seed 4. The release 1.1 netlist (commit f200840) closed seeds 1 to 3, at 90.33,
+The release 1.2 netlist (commit 1ed98d2) closes every clock with no region in the main path on
+all four seeds (clk_sample 88.09 to 94.26 MHz). Its first build (commit a810951) closed seeds
+1 and 3 and missed clk_sdram on seed 2 and clk_sample and clk_sdram on seed 4. The release 1.1 netlist (commit f200840) closed seeds 1 to 3, at 90.33,
 94.96 and 88.22 MHz, and missed on seed 4 at 73.21 MHz. The first build of release 1.1 (commit b2ef15a) closed all four seeds (86.46 to
 92.96 MHz). Release 1.0 closed seeds 1 to 3 at 82.30, 88.57 and 92.33 MHz, and its seed 4
 placed at an estimated 63.55 MHz and did not finish routing. Neither missed seed was tried
@@ -170,10 +168,14 @@ release f200840          1, 2,  the bridge   90.33,      register read (1),     
                          3, 4   only         94.96,      conditioning table (2),  930 to 1,223 s
                                              88.22,      profile (3), detector
                                              73.21 MHz   placed apart (4)
-release a810951          1, 2,  the bridge   87.54,      detector sum (1, 2),     1,022 to
+build a810951            1, 2,  the bridge   87.54,      detector sum (1, 2),     1,022 to
                          3, 4   only         92.78,      table address to the     2,268 s in all
                                              90.07,      handshake (3), detector
                                              77.12 MHz   placed apart (4)
+release 1ed98d2          1, 2,  the bridge   94.26,      conditioning output to   1,432 to
+                         3, 4   only         91.04,      the gather (1), table    3,800 s in all
+                                             91.74,      RAM to shifter (2, 4),
+                                             88.09 MHz   profile address (3)
 =======================  =====  ===========  ==========  =======================  ===============
 
 On seed 2 the box met every clock, every crossing and the hold check where the
@@ -187,16 +189,16 @@ Placement of the committed seed
 
 .. floorplan figures begin
 
-.. Written by tools/floorplan.py from the routed result of commit a810951, seed 3.
+.. Written by tools/floorplan.py from the routed result of commit 1ed98d2, seed 3.
    Do not edit by hand.
 
-.. figure:: ../runs/full/placement_a810951_seed3.png
+.. figure:: ../runs/full/placement_1ed98d2_seed3.png
 
-   Placement of commit a810951, seed 3 (clk_sample 90.07 MHz). Each unit has the colour given in
-   the table, and row 0 is at the top. Cells whose names carry no instance path are purple. Each
+   Placement of commit 1ed98d2, seed 3 (clk_sample 91.74 MHz). Each unit has the colour given in
+   the table, and row 0 is at the top. Cells whose names carry no instance path are orange. Each
    tile is a square of four by four pixels.
 
-.. list-table:: Placement per unit, commit a810951, seed 3
+.. list-table:: Placement per unit, commit 1ed98d2, seed 3
    :header-rows: 1
 
    * - Unit
@@ -216,64 +218,64 @@ Placement of the committed seed
      - Middle columns
    * - u_lanes: window, boundaries and look-ahead
      - red
-     - 8488
-     - 6354
+     - 8498
+     - 6352
      - 0
      - 0
      - 0
      - 0
-     - 2..109
+     - 2..108
      - 2..93
-     - 8..87
-     - 7..91
-     - 46, 55
-     - 88%
-     - 65%
+     - 8..89
+     - 11..91
+     - 47, 59
+     - 87%
+     - 67%
    * - u_lanes: interval units
      - red
-     - 11437
+     - 11416
      - 2574
      - 0
      - 0
      - 33
      - 0
-     - 12..103
+     - 2..98
      - 2..93
-     - 23..86
-     - 7..92
-     - 47, 55
-     - 75%
-     - 52%
+     - 9..85
+     - 9..92
+     - 45, 60
+     - 79%
+     - 63%
    * - u_lanes: lane levels and decisions
      - red
-     - 10079
-     - 3952
+     - 10031
+     - 3954
      - 0
      - 0
      - 0
      - 0
      - 2..78
-     - 2..93
-     - 2..65
-     - 5..89
-     - 19, 50
+     - 2..92
+     - 3..60
+     - 7..86
+     - 21, 47
      - 63%
-     - 52%
+     - 47%
    * - u_lanes: slots
      - red
-     - 2717
-     - 2140
+     - 2821
+     - 2169
      - 0
      - 0
      - 4
      - 0
-     - 37..124
-     - 23..87
-     - 45..100
-     - 53..79
-     - 69, 67
-     - 72%
-     - 46%
+     - 35..118
+     - 29..86
+     - 65..106
+     - 39..84
+     - 83, 71
+     - 68%
+     - 34%
    * - u_lanes: crossing-level deltas
      - red
      - 0
@@ -282,298 +284,298 @@ Placement of the committed seed
      - 0
      - 0
      - 0
-     - 19..94
-     - 2..93
-     - 23..88
-     - 4..92
-     - 46, 55
-     - 62%
-     - 54%
+     - 3..84
+     - 3..93
+     - 9..76
+     - 9..92
+     - 38, 60
+     - 67%
+     - 55%
    * - u_lanes: reciprocal ROMs
      - red
-     - 2150
+     - 2176
      - 0
      - 0
      - 17
      - 0
      - 0
-     - 10..103
-     - 5..93
-     - 25..98
-     - 9..92
-     - 47, 56
-     - 76%
-     - 60%
+     - 2..98
+     - 2..93
+     - 6..91
+     - 5..92
+     - 47, 61
+     - 79%
+     - 70%
    * - u_capture: sequencer, monitor and SPI
-     - yellow
-     - 1301
-     - 1115
+     - blue
+     - 1227
+     - 1070
      - 0
      - 0
      - 0
-     - 15
-     - 74..124
-     - 2..36
-     - 108..122
-     - 8..30
-     - 114, 18
-     - 41%
-     - 12%
+     - 14
+     - 85..124
+     - 5..28
+     - 91..118
+     - 9..23
+     - 105, 15
+     - 33%
+     - 23%
    * - u_capture: left side
-     - yellow
-     - 1200
-     - 503
+     - blue
+     - 1400
+     - 588
      - 32
      - 0
      - 0
      - 34
-     - 2..124
-     - 6..38
-     - 3..102
-     - 8..31
-     - 44, 21
-     - 100%
-     - 81%
+     - 2..123
+     - 3..28
+     - 3..107
+     - 5..23
+     - 56, 14
+     - 99%
+     - 85%
    * - u_capture: right side
-     - yellow
-     - 1157
-     - 518
+     - blue
+     - 984
+     - 472
      - 16
      - 0
      - 0
      - 32
      - 2..124
-     - 3..35
-     - 108..124
-     - 5..31
-     - 119, 19
+     - 7..29
+     - 113..124
+     - 9..23
+     - 118, 17
      - 100%
-     - 14%
+     - 10%
    * - u_capture: far-side FIFO and merge
-     - yellow
-     - 441
-     - 214
+     - blue
+     - 377
+     - 203
      - 32
      - 0
      - 0
      - 16
-     - 73..124
-     - 18..35
-     - 74..89
-     - 21..29
-     - 83, 25
-     - 42%
-     - 13%
+     - 68..124
+     - 13..31
+     - 69..88
+     - 14..20
+     - 79, 17
+     - 46%
+     - 16%
    * - u_hist
      - green
-     - 4097
-     - 2368
+     - 3930
+     - 2360
      - 0
      - 52
      - 0
      - 0
      - 60..124
-     - 21..93
-     - 93..123
-     - 44..92
-     - 111, 75
+     - 23..74
+     - 89..122
+     - 42..69
+     - 109, 56
      - 53%
-     - 25%
+     - 28%
    * - u_conditioning
-     - blue
-     - 3482
-     - 2742
+     - yellow
+     - 3479
+     - 2719
      - 0
      - 8
      - 32
      - 0
-     - 36..111
-     - 10..53
-     - 46..84
-     - 19..48
-     - 66, 31
-     - 62%
-     - 32%
+     - 35..102
+     - 2..39
+     - 42..78
+     - 3..31
+     - 60, 17
+     - 55%
+     - 30%
    * - u_sample_regs
-     - orange
-     - 2931
-     - 2012
+     - purple
+     - 3241
+     - 2191
      - 7
      - 0
      - 0
      - 0
-     - 13..116
-     - 9..85
-     - 15..95
-     - 21..54
-     - 59, 38
-     - 85%
+     - 13..111
+     - 2..66
+     - 20..100
+     - 4..49
+     - 58, 23
+     - 80%
      - 66%
    * - u_profile
      - cyan
-     - 2619
-     - 1969
+     - 2744
+     - 1972
      - 0
      - 8
      - 5
      - 0
-     - 49..120
-     - 2..56
-     - 79..106
-     - 5..25
-     - 94, 16
-     - 59%
-     - 23%
+     - 70..124
+     - 19..93
+     - 100..123
+     - 58..92
+     - 113, 79
+     - 45%
+     - 20%
    * - u_loop
      - magenta
-     - 2981
-     - 754
+     - 3153
+     - 815
      - 0
      - 0
      - 3
      - 0
-     - 52..124
-     - 2..86
-     - 90..122
-     - 49..76
-     - 107, 60
-     - 59%
-     - 27%
+     - 59..103
+     - 26..93
+     - 72..98
+     - 30..62
+     - 87, 42
+     - 37%
+     - 22%
    * - u_sdram
      - lime
-     - 1873
-     - 1291
+     - 1848
+     - 1278
      - 16
      - 0
      - 0
      - 64
-     - 20..121
-     - 2..38
-     - 65..117
-     - 2..12
-     - 91, 6
-     - 83%
-     - 43%
-   * - u_record
-     - pink
-     - 1568
-     - 1407
-     - 0
-     - 0
-     - 0
-     - 0
-     - 66..124
-     - 11..69
-     - 87..109
-     - 31..48
-     - 97, 40
-     - 48%
-     - 19%
+     - 49..124
+     - 2..32
+     - 76..122
+     - 2..11
+     - 101, 5
+     - 62%
+     - 38%
    * - u_host
-     - teal
-     - 1340
-     - 920
+     - pink
+     - 1429
+     - 943
      - 31
      - 1
      - 0
-     - 77
-     - 61..124
-     - 6..92
-     - 100..124
-     - 25..50
-     - 116, 39
-     - 52%
-     - 20%
+     - 78
+     - 72..124
+     - 8..92
+     - 98..124
+     - 20..51
+     - 117, 36
+     - 43%
+     - 22%
    * - u_phase_detector
-     - lavender
-     - 1557
-     - 268
+     - teal
+     - 1407
+     - 239
      - 0
      - 0
      - 2
      - 0
-     - 62..106
-     - 3..86
-     - 66..103
-     - 7..83
-     - 92, 67
+     - 75..116
+     - 44..93
+     - 96..112
+     - 67..91
+     - 102, 78
+     - 34%
+     - 14%
+   * - u_bsn
+     - lavender
+     - 683
+     - 887
+     - 0
+     - 0
+     - 0
+     - 0
+     - 78..122
+     - 12..67
+     - 91..117
+     - 24..39
+     - 104, 31
      - 37%
-     - 31%
-   * - u_snapshot
+     - 22%
+   * - u_record
      - brown
-     - 464
-     - 473
+     - 584
+     - 973
+     - 0
+     - 0
+     - 0
+     - 0
+     - 69..121
+     - 12..57
+     - 87..115
+     - 27..43
+     - 103, 35
+     - 43%
+     - 24%
+   * - u_snapshot
+     - maroon
+     - 469
+     - 474
      - 0
      - 16
      - 0
      - 0
-     - 48..116
-     - 14..33
-     - 80..106
-     - 23..31
-     - 95, 27
-     - 56%
-     - 22%
-   * - u_bsn
-     - maroon
-     - 24
-     - 667
-     - 0
-     - 0
-     - 0
-     - 0
-     - 90..119
-     - 29..44
-     - 93..116
-     - 30..41
-     - 103, 36
-     - 24%
-     - 20%
+     - 48..117
+     - 12..25
+     - 75..100
+     - 16..24
+     - 89, 21
+     - 57%
+     - 21%
    * - u_record_fifo
      - olive
-     - 157
-     - 145
+     - 162
+     - 150
      - 0
      - 1
      - 0
      - 0
-     - 79..124
-     - 5..50
-     - 80..123
-     - 9..49
-     - 87, 15
-     - 37%
-     - 36%
+     - 95..124
+     - 6..33
+     - 97..122
+     - 8..27
+     - 104, 12
+     - 24%
+     - 21%
    * - u_clock_reset
      - grey
-     - 80
-     - 76
+     - 106
+     - 111
      - 0
      - 0
      - 0
      - 12
-     - 87..124
-     - 5..45
-     - 110..124
-     - 20..38
-     - 119, 30
-     - 31%
-     - 12%
+     - 96..124
+     - 7..43
+     - 102..124
+     - 12..30
+     - 115, 22
+     - 24%
+     - 19%
    * - u_flash
      - grey
-     - 56
-     - 39
+     - 55
+     - 7
      - 0
      - 0
      - 0
      - 1
-     - 111..116
-     - 29..43
-     - 112..115
-     - 30..43
-     - 113, 35
-     - 5%
-     - 3%
+     - 108..119
+     - 23..40
+     - 108..118
+     - 23..40
+     - 115, 27
+     - 10%
+     - 9%
    * - (global clock buffers)
      -
      - 0
@@ -590,7 +592,7 @@ Placement of the committed seed
      -
      -
 
-Cells without an instance path in their name (4473 here, mostly carry cells that nextpnr split
+Cells without an instance path in their name (5359 here, mostly carry cells that nextpnr split
 off a chain and registers named after a port) are counted with the unit that most of their
 loads, or else their drivers, belong to.
 

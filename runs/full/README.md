@@ -16,31 +16,52 @@ clock table of `spec/lawu.toml` and bounds every crossing by the smaller of its 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11.1 (router1). Placement pictures are drawn by
 `tools/placement_png.py` from the routed JSON.
 
-## Main after release 1.2, commit 1ed98d2
+## Release 1.2, commit 1ed98d2
 
-Commit 1ed98d2 takes the staging adder off the path into the SDRAM engine's `data_ready`
-flag, the path that missed clk_sdram on seeds 2 and 4 of release 1.2 (`runs/ooc/sdram_engine.md`).
-`make full` on a clean checkout, beside a full-length run, synthesized 58,078 LUT4 and met
-every clock and same-clock hold on seeds 1 to 3.
+Release 1.2 is commit 1ed98d2. Against the first build of release 1.2 (a810951, below) it
+takes the staging adder off the path into the SDRAM engine's `data_ready` flag, the path that
+missed clk_sdram on seeds 2 and 4 of that build (`runs/ooc/sdram_engine.md`). `make full` on
+a clean checkout with `build/` empty, beside the release's full-length run, synthesized
+58,078 LUT4 (62,220 TRELLIS_COMB after packing) and met every clock and same-clock hold on
+all four seeds, and their bitstreams packed.
 
-| Seed | clk_sample | clk_capture_right | clk_reg | clk_sdram | clk_usb | Worst same-clock hold slack |
-|---|---|---|---|---|---|---|
-| 3 (committed) | 91.74 | 138.60 | 94.54 | 138.79 | 124.02 | 0.408 ns, no violation |
-| 1 | 94.26 | 143.14 | 96.97 | 146.93 | 130.96 | 0.408 ns, no violation |
-| 2 | 91.04 | 147.97 | 89.67 | 141.10 | 135.41 | 0.408 ns, no violation |
-| 4 | still routing when this was written (placement estimate 66.40 MHz) | | | | | |
+| Seed | clk_sample | clk_capture_right | clk_reg | clk_sdram | clk_usb | Worst same-clock hold slack | Place and route |
+|---|---|---|---|---|---|---|---|
+| 3 (committed) | 91.74 | 138.60 | 94.54 | 138.79 | 124.02 | 0.408 ns, no violation | 1,532 s |
+| 1 | 94.26 | 143.14 | 96.97 | 146.93 | 130.96 | 0.408 ns, no violation | 1,432 s |
+| 2 | 91.04 | 147.97 | 89.67 | 141.10 | 135.41 | 0.408 ns, no violation | 1,690 s |
+| 4 | 88.09 | 141.34 | 84.10 | 133.58 | 116.47 | 0.408 ns, no violation | 3,800 s |
+
+The worst clk_sample path of the committed seed (10.90 ns) runs from the profile estimator's
+address register to the answer of the sample register handshake, on seed 1 (10.61 ns) from
+the conditioning output to the lanes' look-ahead gather, and on seeds 2 and 4 (10.98 and
+11.35 ns) from a conditioning table block RAM to its shifter. Seed 4 placed the phase
+detector apart again (placement estimate 66.40 MHz) and still closed at 88.09 MHz after a
+long routing run, with clk_sdram at 133.58 MHz, so that clock keeps little margin on it.
 
 On seed 3 `make crossings` mapped all 2,515 paths between two clocks (tightest 6.36 of 7.5 ns
 on SDRAM register requests, 7.03 of 12.5 ns on capture results), and `make io-check` passed
-with the worst bridge output at 5.10 ns (output path 8.79 of 10 ns) and the flash input at
-8.36 ns. `placement_1ed98d2_seed3.png` shows the committed seed. This commit is not a
-release.
+with the worst bridge output at 5.10 ns (output path 8.79 of 10 ns on the assumed bridge
+figures) and the flash input at 8.36 ns. 226 of the 231 cells that the bridge region's
+patterns matched landed inside it. `placement_1ed98d2_seed3.png` shows the committed seed.
 
-## Release 1.2, commit a810951, and commit f9514de
+```
+| clk_sample | $glbnet$clk_sample | 80.0 | 91.74 | met |
+2515 paths between two clocks, 0 without a row, 110 to or from pins and clock controls, tolerance 0.01 ns.
+crossings: pass (0 failures)
+io check: pass
+seed 1: met
+seed 2: met
+seed 3: met
+seed 4: met
+```
 
-Release 1.2 is commit a810951. Commit f9514de fixes two faults of the record path (design
-review findings 56 and 57), and a810951 adds the input pulls of the constraints (finding 59)
-and VERSION 0x0102. Both
+## First build of release 1.2, commit a810951, and commit f9514de
+
+Commit f9514de fixes two faults of the record path (design review findings 56 and 57), and
+a810951 adds the input pulls of the constraints (finding 59) and VERSION 0x0102. Commit
+a810951 was the first build of release 1.2 and went through every release run, but it met
+only seeds 1 and 3, so the release took the fix of its clk_sdram path (above). Both
 were run with `make full` on clean checkouts with `build/` empty, on a 15-core machine shared
 with CI, full-length, coverage and netlist runs. Synthesis of a810951 counts 58,071 LUT4
 (57,966 on f200840). The run of f9514de was stopped on seed 4 when a810951 was started.
@@ -68,7 +89,7 @@ register of the engine through `refresh_due` and the `staged_next` adder to `des
 7.69 ns against 7.5 ns on seed 2, with 5.15 ns of routing inside a 3 by 7 tile area. The
 release runs had met clk_sdram at 130 to 166 MHz, so that path has little margin at
 133.33 MHz whatever the placement, and a register stage in the staging count is the likely
-fix. Such a change came after the release (Main after release 1.2, above).
+fix. That is the change of release 1.2 (above).
 
 On the committed seed of a810951 `make crossings` mapped all 2,515 paths between two clocks
 to their rows (tightest 6.92 of 7.5 ns on SDRAM register requests, 8.18 of 12.5 ns on capture

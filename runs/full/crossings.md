@@ -8,9 +8,52 @@ routed result: every cell with its type, placement, clock nets and source line, 
 with its driver, its users, their routed delays and the net's other names. `make crossings`
 then runs `tools/crossings.py` with the row map `flow/crossings.toml`.
 
-## Release 1.2, commit a810951, seed 3
+## Release 1.2, commit 1ed98d2, seed 3
 
 On the committed seed of release 1.2, from a clean checkout of the release commit, every one
+of the 2,515 paths between two clocks maps to a row of the right kind and stays below its
+bound. The tightest rows are the SDRAM register requests (6.36 of 7.5 ns) and the capture
+results (7.03 of 12.5 ns).
+
+```
+make crossings      # in the release checkout, CROSSINGS_RUN=build/full/seed3
+2515 paths between two clocks, 0 without a row, 110 to or from pins and clock controls, tolerance 0.01 ns.
+crossings: pass (0 failures)
+```
+
+| Crossing | Paths | Worst routed ns | Bound ns | Worst path |
+|---|---|---|---|---|
+| Host commands | 64 | 0.96 | 10 | u_host.u_command_fifo.u_wr_to_rd.d[3] to u_host.u_command_fifo.u_wr_to_rd.meta[3].M |
+| Host responses | 289 | 5.15 | 10 | u_host.u_response_fifo.memory to src:rtl/host/usb_bridge.sv:160.DI |
+| Host FIFO read pointers | 8 | 1.26 | 10 | u_host.u_command_fifo.rd_gray[1] to u_host.u_command_fifo.u_rd_to_wr.meta[1].M |
+| FIFO peer resets | 6 | 1.33 | 7.5 | rst_record_sample_n to u_record_fifo.u_rd_peer.meta.M |
+| Sample register requests | 50 | 2.07 | 12.5 | sample_request[33] to table_addr[1].M |
+| Sample register answers | 67 | 4.13 | 12.5 | src:rtl/common/req_ack.sv:72 to u_host.response_word_reg[40].DI |
+| SDRAM register requests | 659 | 6.36 | 7.5 | src:rtl/common/req_ack.sv:52 to src:rtl/sdram/sdram_engine.sv:774.DI |
+| Readout start | 175 | 3.30 | 7.5 | src:rtl/common/req_ack.sv:52 to src:rtl/readout/readout_engine.sv:60.DI |
+| Handshake peer resets | 4 | 1.36 | 7.5 | u_host.rst_sdram_handshake_reg_n to u_host.u_sdram_handshake.u_dst_peer.meta.M |
+| Loop running and over-rate | 2 | 3.68 | 12.5 | bnd_run to u_host.u_reg_file.u_loop_sync.meta[1].M |
+| Domain reset state | 4 | 1.38 | 7.5 | rst_sdram_n to u_clock_reset.u_released.meta[2].M |
+| Bridge PLL lock | 0 | | | |
+| Reset enables | 24 | 3.17 | 7.5 | src:rtl/top/clock_reset.sv:196 to u_clock_reset.u_record_sdram.chain[0].LSR |
+| Pair and unit resets | 42 | 2.74 | 7.5 | src:rtl/common/reset_sync.sv:12 to u_host.u_sdram_handshake_sdram.chain[1].LSR |
+| Capture commands | 96 | 5.30 | 12.5 | src:rtl/capture/capture_sequencer.sv:124 to src:rtl/capture/capture_side.sv:87.DI |
+| Capture results | 782 | 7.03 | 12.5 | src:rtl/capture/capture_pair.sv:148 to src:rtl/capture/capture_sequencer.sv:124.DI |
+| Capture clock beats and drift | 3 | 1.21 | 12.5 | u_capture.left_beat_count[2] to u_capture.monitor.beat_synchronizer.meta[0].M |
+| Capture valid release | 3 | 2.19 | 12.5 | capture_valid to src:rtl/common/reset_sync.sv:12.LSR |
+| Gearbox reset | 33 | 5.95 | 12.5 | u_capture.ddr_reset to pin:adc_data[14].LSR |
+| Far-side samples | 68 | 0.97 | 12.5 | u_capture.far_fifo.write_gray[3] to u_capture.far_fifo.pointer_synchronizer.meta[3].M |
+| Record words | 21 | 1.38 | 7.5 | u_record_fifo.rd_gray[5] to u_record_fifo.u_rd_to_wr.meta[5].M |
+| Writer halt and reason | 8 | 3.23 | 7.5 | src:rtl/sdram/sdram_engine.sv:221 to src:rtl/record/record_packer.sv:336.DI |
+| Readout active, clear and clock lost | 3 | 2.17 | 7.5 | src:rtl/capture/capture_clock_monitor.sv:36 to u_sdram.u_engine.u_sync.meta[0].DI |
+| Readout words | 21 | 1.42 | 7.5 | u_host.u_readout.u_fifo.rd_gray[2] to u_host.u_readout.u_fifo.u_rd_to_wr.meta[2].M |
+| Snapshot arm and done | 2 | 1.54 | 12.5 | u_snapshot.done_seq to u_snapshot.u_done_sync.meta.M |
+| Snapshot BSN and invalid flag | 65 | 1.79 | 12.5 | src:rtl/snapshot/snapshot.sv:75 to src:rtl/snapshot/snapshot.sv:192.DI |
+| Snapshot RAM | 16 | 0.00 | 12.5 | u_snapshot.lane_memory[10].memory to u_snapshot.lane_memory[10].memory.CLKB |
+
+## First build of release 1.2, commit a810951, seed 3
+
+On the committed seed of the first build of release 1.2, from a clean checkout, every one
 of the 2,515 paths between two clocks maps to a row of the right kind and stays below its
 bound. The record path fixes add no crossing, so the path count is that of release 1.1. The
 tightest rows are the SDRAM register requests (6.92 of 7.5 ns) and the capture results (8.18

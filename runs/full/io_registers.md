@@ -8,10 +8,26 @@ or nothing), and compares that with `constraints/io_registers.toml`, which names
 and the placement each port relies on. For fabric pins it takes the routed arrival at the
 pad or at the first register from the detailed net report. The check ended with 4 failures.
 
-## Release 1.2, commit a810951, seed 3
+## Release 1.2, commit 1ed98d2, seed 3
 
 `make io-check` on the committed seed of a clean checkout of the release commit passed with
 the table as committed: every register that a budget assumes in an I/O cell is there. The
+worst bridge output bit is `usb_data[5]` at 5.10 ns (output path 8.79 of 10 ns on the assumed
+bridge figures, Host protocol, Timing budget), and the flash input takes 8.36 ns. 226 of the
+231 cells that the region's name patterns matched landed inside it.
+
+```
+  usb_wr_n         clock to pin       3.35 ns
+  async <async> -> posedge $glbnet$clk_reg: 8.36 ns (flash_miso$tr_io -> flash_cs_n_TRELLIS_FF_Q_DI_LUT4_Z_D_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_Q)
+  async posedge $glbnet$clk_reg -> <async>: 8.55 ns (u_flash.spi_clock_TRELLIS_FF_Q -> u_flash.u_usrmclk)
+  async posedge $glbnet$clk_usb -> <async>: 5.10 ns (usb_txe_n$tr_io$IOL -> usb_data[5]$tr_io)
+io check: pass
+```
+
+## First build of release 1.2, commit a810951, seed 3
+
+`make io-check` on the committed seed of a clean checkout of a810951 passed with the table as
+committed: every register that a budget assumes in an I/O cell is there. The
 worst bridge output bit is `usb_data[0]` at 5.35 ns (output path 9.04 of 10 ns on the assumed
 bridge figures, Host protocol, Timing budget), `usb_wr_n` 3.70 ns, and the flash input
 8.24 ns. 278 of the 282 cells that the region's name patterns matched landed inside it, the
