@@ -61,26 +61,26 @@ Outside CI:
 
 ## Status
 
-Release 1.2 is commit a810951: the data path of release 1.1 with the three faults fixed that
+Release 1.2 is commit 1ed98d2: the data path of release 1.1 with the three faults fixed that
 the tests of the interface outcomes found in it (two in the record path's RTL, one in the
-constraints' input pulls, design review findings 56, 57 and 59), and VERSION 0x0102.
-Release 1.1 is commit f200840, with the pattern-dependent jitter upgrade and the faster level
-step of the lanes, and release 1.0 is commit 77ccd5a (`RELEASES.md`). Every figure below names
-the commit or run that made it, and the release 1.2 figures come from clean checkouts of
-a810951 with `build/` empty. The lanes, loop, conditioning, histograms and model did not change
-in release 1.2, so their out-of-context, TIE, profile and jitter-bin figures stand from release
-1.1 and were not run again. After the release, commit 1ed98d2 takes the SDRAM engine's
-staging adder off the path that missed clk_sdram on two seeds of release 1.2, and meets every
-clock on seeds 1 to 3 (`runs/full`). Full records are in `runs/`, the review findings in
-`doc/design_review.rst`, and the testbench results in `tb/README.md`.
+constraints' input pulls, design review findings 56, 57 and 59), the SDRAM engine's
+`data_ready` taken off its staging adder, and VERSION 0x0102. Its first build (commit
+a810951) went through the release runs without that last change and met only seeds 1 and 3,
+so it is superseded. Release 1.1 is commit f200840 and release 1.0 commit 77ccd5a
+(`RELEASES.md`). Every figure below names the commit or run that made it, and the release 1.2
+figures come from clean checkouts of 1ed98d2 with `build/` empty. The lanes, loop,
+conditioning, histograms and model did not change in release 1.2, so their out-of-context,
+TIE, profile and jitter-bin figures stand from release 1.1 and were not run again. Full
+records are in `runs/`, the review findings in `doc/design_review.rst`, and the testbench
+results in `tb/README.md`.
 
 | Target | State | Figure | Source |
 |---|---|---|---|
-| 80 MHz clk_sample at full size, every other clock met | met on the committed seed and one other, missed on seeds 2 and 4 | release 1.2 (a810951): seed 3 (the committed seed) clk_sample 90.07, clk_sdram 143.00 MHz and seed 1 87.54 and 135.23 MHz, every other clock met on both; seed 2 misses clk_sdram (130.06 MHz) and seed 4 clk_sample and clk_sdram (77.12 and 127.31 MHz); release 1.1 (f200840) met seeds 1 to 3 (88.22 to 94.96 MHz) and missed seed 4 (73.21 MHz); release 1.0 (77ccd5a) met seeds 1 to 3 and left seed 4 unrouted | `runs/full` |
-| Every crossing listed, synchronized and bounded in the routed delays | met | release 1.2 (a810951) seed 3: all 2,515 paths between two clocks mapped to the 27 rows of the crossing table with an allowed capture, tightest 6.92 of 7.5 ns (SDRAM register requests) and 8.18 of 12.5 ns (capture results); release 1.1 the same with 6.70 and 8.02 ns | `runs/full`, `make crossings` |
-| Hold | met within each clock; crossings and pins by argument and budgets | release 1.2 (a810951): no nextpnr hold violation on any of seeds 1 to 4, worst same-clock slack 0.327 ns; crossings need none (synchronizers and held words), pins are covered by the interface budgets; skew of the global networks is not modelled | `runs/full/hold.md`, Clocks and resets (Hold) |
-| Every external interface with a timing budget, assumed figures marked | met, the bridge with a margin that depends on placement | release 1.2 (a810951) seed 3: every register that a budget assumes in an I/O cell is there (`make io-check`); ADC input eye 2,210 ps against the 8 taps training needs (a budget figure, not taken from routing); bridge output path 9.04 of 10 ns (8.72 on release 1.1, 9.71 on b2ef15a) and flash input 8.24 ns of routing, both on assumed part figures | `runs/full`, `runs/full/io_registers.md`, Interface timing, Host protocol (Timing budget), ADC capture (Input timing budget) |
-| Units a third faster than their clock out of context (8.3 ns), and at least 106.7 MHz | floor met; aim missed by the lane array, loop and conditioning | release 1.1 (f200840), whose lanes, histograms, loop and conditioning release 1.2 keeps: lane array 109.03, 110.18 and 108.25 MHz on seeds 1 to 3; residual_hist with the jitter bins 136.48, 128.53 and 122.96 MHz; phase detector 120.2 MHz (fcb3e33), loop 111.3 to 120.0 MHz over three seeds (9ee24e4), conditioning 115.5 MHz; the other units 121 to 320 MHz; the SDRAM engine and record packer that release 1.2 changed were not timed alone again | `runs/ooc` |
+| 80 MHz clk_sample at full size, every other clock met | met on all four seeds | release 1.2 (1ed98d2): clk_sample 91.74 MHz on seed 3 (the committed seed), 94.26, 91.04 and 88.09 MHz on seeds 1, 2 and 4, every other clock met on all four (clk_capture_right 138.6, clk_reg 84.1, clk_sdram 133.6, clk_usb 116.5 MHz at their worst); its first build a810951 met seeds 1 and 3 and missed clk_sdram on seeds 2 and 4 and clk_sample on seed 4 (77.12 MHz); release 1.1 (f200840) met seeds 1 to 3 and missed seed 4 (73.21 MHz) | `runs/full` |
+| Every crossing listed, synchronized and bounded in the routed delays | met | release 1.2 (1ed98d2) seed 3: all 2,515 paths between two clocks mapped to the 27 rows of the crossing table with an allowed capture, tightest 6.36 of 7.5 ns (SDRAM register requests) and 7.03 of 12.5 ns (capture results) | `runs/full/crossings.md`, `make crossings` |
+| Hold | met within each clock; crossings and pins by argument and budgets | release 1.2 (1ed98d2): no nextpnr hold violation on any of seeds 1 to 4, worst same-clock slack 0.408 ns; crossings need none (synchronizers and held words), pins are covered by the interface budgets; skew of the global networks is not modelled | `runs/full/hold.md`, Clocks and resets (Hold) |
+| Every external interface with a timing budget, assumed figures marked | met, the bridge with a margin that depends on placement | release 1.2 (1ed98d2) seed 3: every register that a budget assumes in an I/O cell is there (`make io-check`); ADC input eye 2,210 ps against the 8 taps training needs (a budget figure, not taken from routing); bridge output path 8.79 of 10 ns (9.04 on a810951, 8.72 on release 1.1) and flash input 8.36 ns of routing, both on assumed part figures | `runs/full/io_registers.md`, Interface timing, Host protocol (Timing budget), ADC capture (Input timing budget) |
+| Units a third faster than their clock out of context (8.3 ns), and at least 106.7 MHz | floor met; aim missed by the lane array, loop and conditioning | release 1.1 (f200840), whose lanes, histograms, loop and conditioning release 1.2 keeps: lane array 109.03, 110.18 and 108.25 MHz on seeds 1 to 3; residual_hist with the jitter bins 136.48, 128.53 and 122.96 MHz; phase detector 120.2 MHz (fcb3e33), loop 111.3 to 120.0 MHz over three seeds (9ee24e4), conditioning 115.5 MHz; the other units 121 to 320 MHz; the SDRAM engine of release 1.2 187.86 and 180.44 MHz against 133.33 MHz (176.09 and 172.47 on a810951); the record packer, changed by one term, was not timed alone again | `runs/ooc` |
 | SSC tracking TIE below 0.02 UI at 0.5%, 25 to 40 kHz, nominal gain and 20% low | met | worst 0.0145 UI (320 MBd, 40 kHz, gain 20% low) at LOOP_DELAY 12; rerun on a clean checkout of b2ef15a with the same figures in every column but the run speed; the model has not changed since, so it was not run again for f200840 or a810951 | `runs/tie`, commit 0e30de2 and b2ef15a |
 | Loop design and jitter transfer | done | at LOOP_DELAY 12: crossover 726 kHz, phase margin 37.2 deg, peaking 3.95 dB (4.63 dB with the gain 20% low); the bit-exact jitter transfer at 160 and 80 MBd within 0.13 dB of the linear model below 2 MHz | `doc/loop_design.rst`, `runs/tie` |
 | Crossing-to-NCO latency at most 16 cycles | met, no spare cycle | release 1.2 CI run of a810951: 14 to 16 cycles in every one of the 28 cases; the jitter bins sit behind the slot outputs, off the loop path | testbench, every case |
@@ -94,8 +94,8 @@ clock on seeds 1 to 3 (`runs/full`). Full records are in `runs/`, the review fin
 | Record at 240 MB/s within 70% of the SDRAM's peak | met | 48.2% of the bus busy over a whole record, refresh gaps at most 7.66 us (full-length runs of 5b13ce9, of b2ef15a and of release 1.1, f200840) | `runs/full_length` |
 | Full-length run at 1.28 GS/s with no missing block number | met | release 1.1 (f200840): a whole record to FULL (349,525 blocks, 0.2797 s) read back through the bridge, 32 of 32 checks, no missing or repeated block number, BSN monitor and overflow at zero, every figure equal to b2ef15a and release 1.0, 4,484 s on one core | `runs/full_length` |
 | SSC profile depth and rate within their tolerances | met in 24 of 24 cases, shape in 23 of 24 | 320 and 80 MBd, 0.1 and 0.5%, 25 to 40 kHz, triangle and sine; the sine at 0.1% and 40 kHz misses the shape tolerance (3.29% against 3.24%) | `runs/profile` |
-| Every port with pin and I/O standard | met | 132 ports, 166 of 205 pins, checked in CI; from release 1.2 the pulls and terminations too (`make pin-plan`), and the packed configuration of a810951 gives PULLMODE NONE on every input but `reset_n` (UP) | `flow/pack.sh`, `doc/pin_plan.rst`, `runs/pin_plan` |
-| Size about 48,600 LUTs | exceeded | release 1.2 (a810951): 58,071 LUT4 in synthesis (CCU2C counted twice), 36,107 flip-flops, 103 DP16KD, 79 MULT18X18D, and 62,199 TRELLIS_COMB after packing (seed 1); release 1.1 (f200840) 57,966 LUT4; release 1.0 (77ccd5a) 55,912 LUT4; lanes, conditioning and the register block are over their estimates | `doc/specification.rst` (Resources, Field upgrade) |
+| Every port with pin and I/O standard | met | 132 ports, 166 of 205 pins, checked in CI; from release 1.2 the pulls and terminations too (`make pin-plan`), and the packed configuration of 1ed98d2 gives PULLMODE NONE on every input but `reset_n` (UP) | `flow/pack.sh`, `doc/pin_plan.rst`, `runs/pin_plan` |
+| Size about 48,600 LUTs | exceeded | release 1.2 (1ed98d2): 58,078 LUT4 in synthesis (CCU2C counted twice), 36,107 flip-flops, 103 DP16KD, 79 MULT18X18D, and 62,220 TRELLIS_COMB after packing; release 1.1 (f200840) 57,966 LUT4; release 1.0 (77ccd5a) 55,912 LUT4; lanes, conditioning and the register block are over their estimates | `doc/specification.rst` (Resources, Field upgrade) |
 | Planted faults caught | met | 7 of 7 active faults caught (6 RTL by the unit testbench of their own folder, 1 constraint by the port check), fault 6 shown equivalent with an induction proof and kept listed, baselines pass (release 1.2 CI run of a810951) | `faults/table.toml` |
 | CI time about 20 minutes | met | 656 s for `.ci/run` on the release 1.2 commit a810951 in a fresh clone with an empty HOME, on a 15-core machine beside the release's place-and-route, full-length, coverage and netlist runs; 1,058 s for release 1.1 (f200840) | |
 | Interface complete enough to verify from | done, tests partly open | a test plan written from the interface, register map and host protocol alone; its 204 questions answered in those documents; from release 1.2, 8 of the answered outcomes without a test and 20 partly covered (55 and 54 on release 1.1 by the same count) | `doc/test_plan.rst`, `runs/interface` |
@@ -104,7 +104,7 @@ clock on seeds 1 to 3 (`runs/full`). Full records are in `runs/`, the review fin
 
 Known issues of release 1.2:
 
-- Size: 58,071 LUT4 in synthesis of release 1.2 against the customer's 48,600 (19% over;
+- Size: 58,078 LUT4 in synthesis of release 1.2 against the customer's 48,600 (19% over;
   release 1.1 57,966, release 1.0 55,912, 15% over). The lane array is 49% over its estimate, the conditioning uses 32 multipliers against 16, and the sample
   register block nearly matches the estimate of the whole bridge (Resources).
 - SSC profile shape: the sine at 0.1% and 40 kHz misses the shape tolerance in one of 24
@@ -116,23 +116,20 @@ Known issues of release 1.2:
   lane paths are now the claim select into a lane's `current` register, the pair one-hot to
   the interval units and the symbol-after lookup of the broadcast cycle
   (`runs/ooc/lane_array.md`).
-- Full size, release 1.2 (a810951): seeds 2 and 4 miss. On both, clk_sdram misses inside the
-  SDRAM engine's write staging (130.06 and 127.31 MHz), eight levels of logic from the command
-  register through the staging adder into `data_ready`, and on seed 4 clk_sample misses at
-  77.12 MHz because the phase detector and the loop were placed apart at the left edge
-  (11.31 ns of routing in 12.97 ns), as on seed 4 of release 1.1 (73.21 MHz). Commit f9514de,
-  whose netlist differs only in VERSION, met seeds 1 to 3, so the seeds spread widely (77.1 to
-  92.8 MHz for clk_sample on a810951, 73.2 to 95.0 MHz on f200840). After the release,
-  commit 1ed98d2 takes the staging adder off that path and meets every clock on seeds 1 to 3
-  (clk_sdram 138.79 to 146.93 MHz); it is not a release. A region for the detector and loop
-  was not tried.
+- Full size: release 1.2 meets every clock on all four seeds, but with little margin in two
+  places. On seed 4 the phase detector and the loop were again placed apart (placement
+  estimate 66.40 MHz), and the routed result still closed clk_sample at 88.09 MHz and
+  clk_sdram at 133.58 MHz against 133.33 MHz. The first build of release 1.2 (a810951), whose
+  netlist differed only in the SDRAM engine, missed clk_sdram on seeds 2 and 4 (130.06 and
+  127.31 MHz) and clk_sample on seed 4 (77.12 MHz), and release 1.1 missed seed 4 at
+  73.21 MHz, so the seeds spread widely. A region for the detector and loop was not tried.
 - Hold: nextpnr checks hold only within one clock and assumes no skew on the global networks;
   no figure for that skew was found. Crossings rest on the synchronizer argument, the pins on
   the interface budgets, and nothing on the 160 MHz edge clocks is timed.
 - Interface budgets: the bridge, flash, ADC, SDRAM and USRMCLK figures of the parts are
   assumed (marked in the budgets), and the DELAYF tap step (25 ps) was found in no document.
-  The bridge output path meets its 10 ns by 0.96 ns on release 1.2 (a810951), 1.28 ns on
-  release 1.1 (f200840) and 0.29 ns on b2ef15a, where one LUT of the path was placed outside the bridge region, so the margin
+  The bridge output path meets its 10 ns by 1.21 ns on release 1.2 (1ed98d2), 0.96 ns on
+  a810951, 1.28 ns on release 1.1 (f200840) and 0.29 ns on b2ef15a, where one LUT of the path was placed outside the bridge region, so the margin
   rests on the placement of a few LUTs.
 - Release 1.1 (f200840) has three faults that the tests of the interface outcomes found
   after it (design review findings 56, 57 and 59), all fixed in release 1.2. A stop in the very cycle of the sync at

@@ -43,7 +43,8 @@ On seed 3 `make crossings` mapped all 2,515 paths between two clocks (tightest 6
 on SDRAM register requests, 7.03 of 12.5 ns on capture results), and `make io-check` passed
 with the worst bridge output at 5.10 ns (output path 8.79 of 10 ns on the assumed bridge
 figures) and the flash input at 8.36 ns. 226 of the 231 cells that the bridge region's
-patterns matched landed inside it. `placement_1ed98d2_seed3.png` shows the committed seed.
+patterns matched landed inside it. The packed configuration gives PULLMODE NONE on 124 pads
+and UP on `reset_n`. `placement_1ed98d2_seed3.png` shows the committed seed.
 
 ```
 | clk_sample | $glbnet$clk_sample | 80.0 | 91.74 | met |
