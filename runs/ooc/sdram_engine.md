@@ -1,8 +1,8 @@
 # sdram_engine out of context
 
 The SDRAM engine runs on clk_sdram at 133.33 MHz. The first build of release 1.2 (commit
-a810951) missed that
-clock at full size on seeds 2 and 4 (130.06 and 127.31 MHz, `runs/full`). The worst path of
+a810951) missed that clock at full size on seeds 2 and 4 (130.06 and 127.31 MHz,
+`runs/full`). The worst path of
 seed 2 went from the command register through `stage_take` and the staging adder into the
 `data_ready` flag, eight levels of logic with 5.15 ns of routing in 7.69 ns. Commit 1ed98d2
 decides `data_ready` from the staged count before the cycle's change, with the increment and
