@@ -83,12 +83,12 @@ results in `tb/README.md`.
 | Units a third faster than their clock out of context (8.3 ns), and at least 106.7 MHz | floor met; aim missed by the lane array, loop and conditioning | release 1.1 (f200840), whose lanes, histograms, loop and conditioning release 1.2 keeps: lane array 109.03, 110.18 and 108.25 MHz on seeds 1 to 3; residual_hist with the jitter bins 136.48, 128.53 and 122.96 MHz; phase detector 120.2 MHz (fcb3e33), loop 111.3 to 120.0 MHz over three seeds (9ee24e4), conditioning 115.5 MHz; the other units 121 to 320 MHz; the SDRAM engine of release 1.2 187.86 and 180.44 MHz against 133.33 MHz (176.09 and 172.47 on a810951); the record packer, changed by one term, was not timed alone again | `runs/ooc` |
 | SSC tracking TIE below 0.02 UI at 0.5%, 25 to 40 kHz, nominal gain and 20% low | met | worst 0.0145 UI (320 MBd, 40 kHz, gain 20% low) at LOOP_DELAY 12; rerun on a clean checkout of b2ef15a with the same figures in every column but the run speed; the model has not changed since, so it was not run again for f200840 or a810951 | `runs/tie`, commit 0e30de2 and b2ef15a |
 | Loop design and jitter transfer | done | at LOOP_DELAY 12: crossover 726 kHz, phase margin 37.2 deg, peaking 3.95 dB (4.63 dB with the gain 20% low); the bit-exact jitter transfer at 160 and 80 MBd within 0.13 dB of the linear model below 2 MHz | `doc/loop_design.rst`, `runs/tie` |
-| Crossing-to-NCO latency at most 16 cycles | met, no spare cycle | release 1.2 CI run of a810951: 14 to 16 cycles in every one of the 28 cases; the jitter bins sit behind the slot outputs, off the loop path | testbench, every case |
-| RTL matches the model bit for bit on short frames | met | every set of every case of the release 1.2 CI run (a810951), the 26 cases of release 1.0 unchanged (`make_cases.py --check` regenerates them byte for byte) and all 192 jitter bins of `pdj_p4_ssc` and `pdj_baud80_ssc` | `tb/README.md` |
-| Testbench cases | 28 of 28 pass | release 1.2 CI run of a810951, 515 s for the cases at `-j 6` beside the release's other runs | `tb/README.md` |
-| Line coverage of the RTL by the top-level testbench, at least 90% | met | 97.9% (3,785 of 3,867 lines) over 28 cases, release 1.2 (a810951); every unit at 94.7% or more, the lanes 100% of 260 lines, the histograms with the jitter bins 99.1% of 316 lines; the SDRAM engine's dropped read of a withdrawn readout request is reached only in the readout unit testbench | `runs/coverage`, `make coverage` |
+| Crossing-to-NCO latency at most 16 cycles | met, no spare cycle | release 1.2 CI run of 1ed98d2: 14 to 16 cycles in every one of the 28 cases; the jitter bins sit behind the slot outputs, off the loop path | testbench, every case |
+| RTL matches the model bit for bit on short frames | met | every set of every case of the release 1.2 CI run (1ed98d2), the 26 cases of release 1.0 unchanged (`make_cases.py --check` regenerates them byte for byte) and all 192 jitter bins of `pdj_p4_ssc` and `pdj_baud80_ssc` | `tb/README.md` |
+| Testbench cases | 28 of 28 pass | release 1.2 CI run of 1ed98d2, 387 s for the cases at `-j 6` beside the release's other runs | `tb/README.md` |
+| Line coverage of the RTL by the top-level testbench, at least 90% | met | 97.9% (3,790 of 3,872 lines) over 28 cases, release 1.2 (1ed98d2); every unit at 94.7% or more, the lanes 100% of 260 lines, the histograms with the jitter bins 99.1% of 316 lines; the SDRAM engine's dropped read of a withdrawn readout request is reached only in the readout unit testbench | `runs/coverage`, `make coverage` |
 | Smoke test of the synthesized netlist | passes, outside CI | release 1.2 (a810951): power-up, training, loop run and register traffic on the Verilog netlist, every figure equal to the RTL run and to release 1.1; 1,482 s, so outside CI; the case opens no histogram gate and makes no record, so the jitter bins and the record path fixes are not exercised | `runs/netlist`, `make netlist-smoke` |
-| No unknown control output after reset (Icarus) | met, in CI | release 1.2 CI run (a810951): no X or Z on 151 pins and unit-boundary controls from the first edge after each reset, power-up to 301 sets after the loop start, the pin levels during every reset and the PLL lock, and a scenario with the ADC clock absent and a forced PLL loss; a planted register without reset is caught | `runs/fourstate`, `make fourstate` |
+| No unknown control output after reset (Icarus) | met, in CI | release 1.2 CI run (1ed98d2): no X or Z on 151 pins and unit-boundary controls from the first edge after each reset, power-up to 301 sets after the loop start, the pin levels during every reset and the PLL lock, and a scenario with the ADC clock absent and a forced PLL loss; a planted register without reset is caught | `runs/fourstate`, `make fourstate` |
 | Retrain within 1 ms after an ADC clock stop | met | 205.9 to 213.5 us over six stops in the capture unit testbench, 220.5 us in `clock_stop`, at most 233.6 us computed | capture unit testbench and `clock_stop`, commit f2d5715 |
 | Readout at 200 MB/s | met | 8,192 words in 8,192 clk_usb cycles with no stalls, 64 MiB in 33,554,432 cycles, nothing lost or repeated under 30% stalls | readout unit testbench, commit 357dbe2 |
 | Record at 240 MB/s within 70% of the SDRAM's peak | met | 48.2% of the bus busy over a whole record, refresh gaps at most 7.66 us (full-length runs of 5b13ce9, of b2ef15a and of release 1.1, f200840) | `runs/full_length` |
@@ -96,8 +96,8 @@ results in `tb/README.md`.
 | SSC profile depth and rate within their tolerances | met in 24 of 24 cases, shape in 23 of 24 | 320 and 80 MBd, 0.1 and 0.5%, 25 to 40 kHz, triangle and sine; the sine at 0.1% and 40 kHz misses the shape tolerance (3.29% against 3.24%) | `runs/profile` |
 | Every port with pin and I/O standard | met | 132 ports, 166 of 205 pins, checked in CI; from release 1.2 the pulls and terminations too (`make pin-plan`), and the packed configuration of 1ed98d2 gives PULLMODE NONE on every input but `reset_n` (UP) | `flow/pack.sh`, `doc/pin_plan.rst`, `runs/pin_plan` |
 | Size about 48,600 LUTs | exceeded | release 1.2 (1ed98d2): 58,078 LUT4 in synthesis (CCU2C counted twice), 36,107 flip-flops, 103 DP16KD, 79 MULT18X18D, and 62,220 TRELLIS_COMB after packing; release 1.1 (f200840) 57,966 LUT4; release 1.0 (77ccd5a) 55,912 LUT4; lanes, conditioning and the register block are over their estimates | `doc/specification.rst` (Resources, Field upgrade) |
-| Planted faults caught | met | 7 of 7 active faults caught (6 RTL by the unit testbench of their own folder, 1 constraint by the port check), fault 6 shown equivalent with an induction proof and kept listed, baselines pass (release 1.2 CI run of a810951) | `faults/table.toml` |
-| CI time about 20 minutes | met | 656 s for `.ci/run` on the release 1.2 commit a810951 in a fresh clone with an empty HOME, on a 15-core machine beside the release's place-and-route, full-length, coverage and netlist runs; 1,058 s for release 1.1 (f200840) | |
+| Planted faults caught | met | 7 of 7 active faults caught (6 RTL by the unit testbench of their own folder, 1 constraint by the port check), fault 6 shown equivalent with an induction proof and kept listed, baselines pass (release 1.2 CI run of 1ed98d2) | `faults/table.toml` |
+| CI time about 20 minutes | met | 516 s for `.ci/run` on the release 1.2 commit 1ed98d2 in a fresh clone with an empty HOME, on a 15-core machine beside the release's full-length, coverage and netlist runs; 656 s for its first build a810951, 1,058 s for release 1.1 (f200840) | |
 | Interface complete enough to verify from | done, tests partly open | a test plan written from the interface, register map and host protocol alone; its 204 questions answered in those documents; from release 1.2, 8 of the answered outcomes without a test and 20 partly covered (55 and 54 on release 1.1 by the same count) | `doc/test_plan.rst`, `runs/interface` |
 | Field upgrade within a tenth | met, built in release 1.1 | whole-design synthesis of f200840 per unit: lanes and histograms grow by 2,122 LUT4, 4 EBR and no MULT18X18D (residual_hist 2,457 to 3,874 LUT4 and 48 to 52 EBR, lanes 31,516 to 32,221 LUT4 with the level step), which is 62%, 62% and 0% of the tenth of release 1.0 (3,397 LUT4, 6.5 EBR, 3.7 MULT) and 80%, 63% and 0% of the tenth of the customer's estimates (2,660 LUT, 6.4 RAM, 4.8 multipliers); same device, pins and clocks; 192 bins per bank, one 512x36 EBR per bank | `doc/specification.rst` (Field upgrade), `doc/design_review.rst` |
 | Known pattern-dependent jitter recovered by the bins | met, in the model | 192 of 192 bins at 320 MBd and at 80 MBd on two seeds each, with 0.5% down-spread at 33 kHz, ISI, noise and random jitter; worst bin at 0.24 of its tolerance (largest difference 0.00062 UI against 0.0020 to 0.0026 UI), run on commit 3876c37, whose model is that of b2ef15a and f200840 | `runs/pdj`, `make pdj-run`, specification (Recovery of a known jitter) |

@@ -138,12 +138,13 @@ folder without simulating, with `python3 tb/run_cases.py --judge FOLDER CASE`, a
 
 ## Results
 
-Last full run: the release run of commit a810951 (release 1.2), `.ci/run` in a fresh clone
+Last full run: the release run of commit 1ed98d2 (release 1.2), `.ci/run` in a fresh clone
 with an empty HOME (`python3 tb/run_cases.py -j 6` inside it), beside the release's
-full-size place-and-route, full-length, coverage and netlist runs on a 15-core machine, wall
-time 515 s for the 28 cases. Every case passed, every SDRAM model saw its initialization
+full-length, coverage and netlist runs on a 15-core machine, wall time 387 s for the 28
+cases. Every case passed, every SDRAM model saw its initialization
 and refreshes with no error, the flash model reported no error, and the crossing-to-NCO
-latency was 14 to 16 cycles. The release 1.1 run of f200840 passed the same way in 701 s,
+latency was 14 to 16 cycles. The first build of release 1.2 (a810951) passed the same way in
+515 s, the release 1.1 run of f200840 in 701 s,
 and the first build of release 1.1 (b2ef15a) in 346 s with fewer runs beside it. Each part
 of the reset sweep trains from power-up again, so the four parts take more core time than
 the single case did, but they run side by side. The release 1.0 run of 77ccd5a passed its 26
@@ -151,34 +152,34 @@ cases in 671 s on the earlier machine.
 
 | Case | Result | Time | Latency (cycles) |
 |---|---|---|---|
-| `reset_phase_sweep_0` | PASS | 211 s | 15 |
-| `reset_phase_sweep_1` | PASS | 214 s | 14 to 15 |
-| `reset_phase_sweep_2` | PASS | 188 s | 14 to 15 |
-| `reset_phase_sweep_3` | PASS | 213 s | 14 to 15 |
-| `right_phase_sweep` | PASS | 244 s | 15 |
-| `reset_each_domain` | PASS | 136 s | 14 to 15 |
-| `clock_stop` | PASS | 77 s | 14 to 15 |
-| `record_readout` | PASS | 56 s | 15 |
-| `reset_record_readout` | PASS | 40 s | 14 to 15 |
-| `profile_ssc` | PASS | 49 s | 14 to 15 |
-| `pdj_p4_ssc` | PASS | 56 s | 14 to 15 |
-| `pdj_baud80_ssc` | PASS | 60 s | 14 to 15 |
-| `power_up_train` | PASS | 34 s | 15 |
-| `p4_ssc` | PASS | 38 s | 14 to 15 |
-| `tx_fast_100ppm` | PASS | 42 s | 14 to 16 |
-| `baud80_ssc` | PASS | 37 s | 14 to 15 |
-| `lane_offsets` | PASS | 37 s | 15 |
-| `levels_b3p4` | PASS | 35 s | 14 to 16 |
-| `levels_bm0p6` | PASS | 36 s | 14 to 16 |
-| `levels_p16` | PASS | 34 s | 14 to 16 |
-| `register_sweep` | PASS | 33 s | 15 |
-| `p_clamp` | PASS | 36 s | 14 to 15 |
-| `train_fail` | PASS | 73 s | 15 |
-| `record_clock_loss` | PASS | 69 s | 14 to 15 |
-| `record_slips` | PASS | 49 s | 14 to 16 |
-| `table_toggle` | PASS | 47 s | 15 |
-| `acquire_offset` | PASS | 41 s | 14 to 15 |
-| `pair_skew_wrap` | PASS | 38 s | 15 |
+| `reset_phase_sweep_0` | PASS | 172 s | 15 |
+| `reset_phase_sweep_1` | PASS | 172 s | 14 to 15 |
+| `reset_phase_sweep_2` | PASS | 167 s | 14 to 15 |
+| `reset_phase_sweep_3` | PASS | 171 s | 14 to 15 |
+| `right_phase_sweep` | PASS | 193 s | 15 |
+| `reset_each_domain` | PASS | 110 s | 14 to 15 |
+| `clock_stop` | PASS | 62 s | 14 to 15 |
+| `record_readout` | PASS | 33 s | 15 |
+| `reset_record_readout` | PASS | 33 s | 14 to 15 |
+| `profile_ssc` | PASS | 35 s | 14 to 15 |
+| `pdj_p4_ssc` | PASS | 46 s | 14 to 15 |
+| `pdj_baud80_ssc` | PASS | 46 s | 14 to 15 |
+| `power_up_train` | PASS | 26 s | 15 |
+| `p4_ssc` | PASS | 25 s | 14 to 15 |
+| `tx_fast_100ppm` | PASS | 25 s | 14 to 16 |
+| `baud80_ssc` | PASS | 25 s | 14 to 15 |
+| `lane_offsets` | PASS | 25 s | 15 |
+| `levels_b3p4` | PASS | 22 s | 14 to 16 |
+| `levels_bm0p6` | PASS | 22 s | 14 to 16 |
+| `levels_p16` | PASS | 21 s | 14 to 16 |
+| `register_sweep` | PASS | 23 s | 15 |
+| `p_clamp` | PASS | 24 s | 14 to 15 |
+| `train_fail` | PASS | 43 s | 15 |
+| `record_clock_loss` | PASS | 42 s | 14 to 15 |
+| `record_slips` | PASS | 26 s | 14 to 16 |
+| `table_toggle` | PASS | 28 s | 15 |
+| `acquire_offset` | PASS | 24 s | 14 to 15 |
+| `pair_skew_wrap` | PASS | 21 s | 15 |
 
 In the release 1.0 run (not compared again on release 1.1), in `baud80_ssc` 4 of the 512
 NCO_B reads caught `B` at or above 16 (up to 16.057), and every

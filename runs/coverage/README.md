@@ -34,10 +34,24 @@ with `build/` empty, took 540 s beside four full-size place-and-route runs and p
 `capture` now has 637 lines (the side engine's result port has its own read) and misses the
 same 26.
 
-## Release 1.2, commit a810951
+## Release 1.2, commit 1ed98d2
 
 `make coverage PYTHON=/usr/bin/python3 JOBS=4` on a clean checkout of the release commit
-a810951, with `build/` empty, took 647 s beside the release's CI, full-size, full-length and
+1ed98d2, with `build/` empty, took 531 s beside the release's CI, full-length and netlist
+runs, and passed: 3,790 of 3,872 lines, 97.9%, over the 28 cases. The SDRAM engine has 419
+lines with the three compares of the staging count and misses the 22 lines of its first
+build, the dropped read of a withdrawn readout request among them.
+
+```
+| record | 281 | 276 | 5 | 98.2% |
+| sdram | 419 | 397 | 22 | 94.7% |
+| total | 3872 | 3790 | 82 | 97.9% |
+PASS: line coverage 97.9% from 28 runs
+```
+
+## First build of release 1.2, commit a810951
+
+`make coverage PYTHON=/usr/bin/python3 JOBS=4` on a clean checkout of commit a810951, with `build/` empty, took 647 s beside the release's CI, full-size, full-length and
 netlist runs, and passed: 3,785 of 3,867 lines, 97.9%, over the 28 cases. The two new lines
 are the SDRAM controller's dropped read of a withdrawn readout request, which no top-level
 case reaches (a clk_usb reset while a row opens for a readout burst), so `sdram` misses 22
