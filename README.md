@@ -87,7 +87,7 @@ results in `tb/README.md`.
 | RTL matches the model bit for bit on short frames | met | every set of every case of the release 1.2 CI run (1ed98d2), the 26 cases of release 1.0 unchanged (`make_cases.py --check` regenerates them byte for byte) and all 192 jitter bins of `pdj_p4_ssc` and `pdj_baud80_ssc` | `tb/README.md` |
 | Testbench cases | 28 of 28 pass | release 1.2 CI run of 1ed98d2, 387 s for the cases at `-j 6` beside the release's other runs | `tb/README.md` |
 | Line coverage of the RTL by the top-level testbench, at least 90% | met | 97.9% (3,790 of 3,872 lines) over 28 cases, release 1.2 (1ed98d2); every unit at 94.7% or more, the lanes 100% of 260 lines, the histograms with the jitter bins 99.1% of 316 lines; the SDRAM engine's dropped read of a withdrawn readout request is reached only in the readout unit testbench | `runs/coverage`, `make coverage` |
-| Smoke test of the synthesized netlist | passes, outside CI | release 1.2 (a810951): power-up, training, loop run and register traffic on the Verilog netlist, every figure equal to the RTL run and to release 1.1; 1,482 s, so outside CI; the case opens no histogram gate and makes no record, so the jitter bins and the record path fixes are not exercised | `runs/netlist`, `make netlist-smoke` |
+| Smoke test of the synthesized netlist | passes, outside CI | release 1.2 (1ed98d2): power-up, training, loop run and register traffic on the Verilog netlist, every figure equal to the RTL run and to release 1.1; 1,641 s, so outside CI; the case opens no histogram gate and makes no record, so the jitter bins and the record path changes are not exercised | `runs/netlist`, `make netlist-smoke` |
 | No unknown control output after reset (Icarus) | met, in CI | release 1.2 CI run (1ed98d2): no X or Z on 151 pins and unit-boundary controls from the first edge after each reset, power-up to 301 sets after the loop start, the pin levels during every reset and the PLL lock, and a scenario with the ADC clock absent and a forced PLL loss; a planted register without reset is caught | `runs/fourstate`, `make fourstate` |
 | Retrain within 1 ms after an ADC clock stop | met | 205.9 to 213.5 us over six stops in the capture unit testbench, 220.5 us in `clock_stop`, at most 233.6 us computed | capture unit testbench and `clock_stop`, commit f2d5715 |
 | Readout at 200 MB/s | met | 8,192 words in 8,192 clk_usb cycles with no stalls, 64 MiB in 33,554,432 cycles, nothing lost or repeated under 30% stalls | readout unit testbench, commit 357dbe2 |
@@ -143,7 +143,7 @@ Known issues of release 1.2:
   in part (`runs/interface`). A clk_usb reset can still meet one readout grant in the cycle
   after the edge that raised it, which goes to an engine held in reset (Specification, Read
   port).
-- The netlist smoke test runs outside CI (25 minutes on release 1.2 beside the other release runs)
+- The netlist smoke test runs outside CI (27 minutes on release 1.2 beside the other release runs)
   and covers only power-up, training, a loop run and register traffic.
 - The four-state run checks pin levels during every reset (`runs/fourstate`), but the LED
   heartbeat's 0.671 s period is out of its reach, and the pads' pulls are checked only

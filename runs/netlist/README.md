@@ -9,7 +9,17 @@ the same in both netlists and in the RTL. The smoke test does not fit CI, becaus
 netlist in Verilator alone takes 14 to 22 minutes, so it stays a make target
 (`make netlist-smoke`, 23 minutes in all with synthesis).
 
-## Main after release 1.1, commit a810951
+## Release 1.2, commit 1ed98d2
+
+`make netlist-smoke PYTHON=/usr/bin/python3 JOBS=2` on a clean checkout of the release
+commit passed in 1,641 s (the cell model check with 0 mismatches in 50,000 cycles, a
+Verilator build of 1,237 s and a run of 75 s) beside the release's full-length run. Every
+figure equals that of release 1.1 and of the RTL run: training at 222.2 us, the stream at
+234.2 us, NCO_P 0x2001AA30, NCO_R 1,349,513, CROSS_COUNT 9,079 with no miss, FIFO_OFFSET 5,
+one SDRAM initialization with 25 refreshes, and 178 of 178 commands answered. The case makes
+no record and no readout, so the record path changes are not exercised here.
+
+## First build of release 1.2, commit a810951
 
 `make netlist-smoke PYTHON=/usr/bin/python3 JOBS=2` on a clean checkout of a810951, with the
 record path fixes, the input pulls and VERSION 0x0102, passed in 1,482 s (the cell model
