@@ -91,8 +91,8 @@ results in `tb/README.md`.
 | No unknown control output after reset (Icarus) | met, in CI | release 1.2 CI run (1ed98d2): no X or Z on 151 pins and unit-boundary controls from the first edge after each reset, power-up to 301 sets after the loop start, the pin levels during every reset and the PLL lock, and a scenario with the ADC clock absent and a forced PLL loss; a planted register without reset is caught | `runs/fourstate`, `make fourstate` |
 | Retrain within 1 ms after an ADC clock stop | met | 205.9 to 213.5 us over six stops in the capture unit testbench, 220.5 us in `clock_stop`, at most 233.6 us computed | capture unit testbench and `clock_stop`, commit f2d5715 |
 | Readout at 200 MB/s | met | 8,192 words in 8,192 clk_usb cycles with no stalls, 64 MiB in 33,554,432 cycles, nothing lost or repeated under 30% stalls | readout unit testbench, commit 357dbe2 |
-| Record at 240 MB/s within 70% of the SDRAM's peak | met | 48.2% of the bus busy over a whole record, refresh gaps at most 7.66 us (full-length runs of 5b13ce9, of b2ef15a and of release 1.1, f200840) | `runs/full_length` |
-| Full-length run at 1.28 GS/s with no missing block number | met | release 1.1 (f200840): a whole record to FULL (349,525 blocks, 0.2797 s) read back through the bridge, 32 of 32 checks, no missing or repeated block number, BSN monitor and overflow at zero, every figure equal to b2ef15a and release 1.0, 4,484 s on one core | `runs/full_length` |
+| Record at 240 MB/s within 70% of the SDRAM's peak | met | 48.2% of the bus busy over a whole record, refresh gaps at most 7.66 us (full-length runs of release 1.1, f200840, and release 1.2, 1ed98d2) | `runs/full_length` |
+| Full-length run at 1.28 GS/s with no missing block number | met | release 1.2 (1ed98d2): a whole record to FULL (349,525 blocks, 0.2797 s) read back through the bridge, 32 of 32 checks, no missing or repeated block number, BSN monitor and overflow at zero, every figure equal to release 1.1 (f200840) and its first build a810951, 4,971 s on one core | `runs/full_length` |
 | SSC profile depth and rate within their tolerances | met in 24 of 24 cases, shape in 23 of 24 | 320 and 80 MBd, 0.1 and 0.5%, 25 to 40 kHz, triangle and sine; the sine at 0.1% and 40 kHz misses the shape tolerance (3.29% against 3.24%) | `runs/profile` |
 | Every port with pin and I/O standard | met | 132 ports, 166 of 205 pins, checked in CI; from release 1.2 the pulls and terminations too (`make pin-plan`), and the packed configuration of 1ed98d2 gives PULLMODE NONE on every input but `reset_n` (UP) | `flow/pack.sh`, `doc/pin_plan.rst`, `runs/pin_plan` |
 | Size about 48,600 LUTs | exceeded | release 1.2 (1ed98d2): 58,078 LUT4 in synthesis (CCU2C counted twice), 36,107 flip-flops, 103 DP16KD, 79 MULT18X18D, and 62,220 TRELLIS_COMB after packing; release 1.1 (f200840) 57,966 LUT4; release 1.0 (77ccd5a) 55,912 LUT4; lanes, conditioning and the register block are over their estimates | `doc/specification.rst` (Resources, Field upgrade) |

@@ -1,5 +1,42 @@
 # Releases
 
+## 1.2
+
+Release 1.2 is commit 1ed98d2. It keeps the data path of release 1.1 and fixes the three
+faults that the tests of the interface outcomes found in it (design review findings 56, 57
+and 59): a stop in the sync cycle of an armed record no longer leaves a half-started record
+at the SDRAM writer, the SDRAM controller no longer grants a readout burst whose request a
+clk_usb reset withdrew while the row opened, and the single-ended inputs carry no pull, as
+the interface gives them. The SDRAM engine decides `data_ready` without its staging adder,
+which gives clk_sdram the margin that the first build lacked. VERSION reads 0x0102. It is
+written to flash as the primary image with release 1.0 as the golden one, as release 1.1 was
+(operating section, Writing an upgrade to flash). Every figure below comes from runs on
+clean checkouts of that commit with `build/` empty, recorded in `runs/` (Release 1.2
+sections).
+
+| Check | Command | Result |
+|---|---|---|
+| CI | `.ci/run` (`make -j6 test`) with an empty HOME | passed in 516 s beside the other release runs: 28 of 28 cases, 7 of 7 active planted faults caught, fault 6 equivalent, the pin plan check and the four-state pin levels passed |
+| Full size | `make full` (seeds 1 to 4, `--placer static`) | clk_sample 91.74 MHz on seed 3 (committed), 94.26, 91.04 and 88.09 MHz on seeds 1, 2 and 4; every other clock and same-clock hold met on all four, worst hold slack 0.408 ns |
+| Crossings | `make crossings` on seed 3 | 2,515 paths between two clocks, every one mapped to a row with an allowed capture and below its bound |
+| Pin cells | `make io-check` on seed 3 | every register that a budget assumes in an I/O cell is there; bridge output path 8.79 of 10 ns |
+| Full length | `make full-length` | a whole record to FULL (349,525 blocks) and its readout, 32 of 32 checks, every figure equal to release 1.1, 4,971 s |
+| Line coverage | `make coverage` | 97.9% of 3,872 RTL lines over 28 cases |
+| Netlist smoke test | `make netlist-smoke` | passed, every figure equal to the RTL run and to release 1.1 (1,641 s) |
+| Four-state run | `make fourstate` (in CI) | no X or Z on 151 pins and control signals, pin levels during every reset as the interface gives them, planted register caught |
+| Out of context | `SEED=N flow/ooc.sh sdram_engine` | 187.86 and 180.44 MHz against 133.33 MHz on seeds 1 and 2 |
+
+The lanes, histograms, loop, conditioning and model are those of release 1.1, so their
+out-of-context figures, the SSC tracking TIE and the known-jitter run stand from it and were
+not run again.
+
+The first build of release 1.2, commit a810951, had every change but the one in the SDRAM
+engine. It passed CI (656 s), coverage (97.9%), the netlist smoke test, crossings and io-check
+and make full-length (32 of 32 checks), but met every clock only on seeds 1 and 3. Seed 2 missed clk_sdram (130.06 MHz) in
+the staging path that the release changes, and seed 4 missed clk_sample and clk_sdram (77.12
+and 127.31 MHz). It is not a release. What release 1.2 does not meet, the dual boot untried on
+a board among it, is listed under Known issues in the README.
+
 ## 1.1
 
 Release 1.1 is commit f200840. It adds the pattern-dependent jitter bins (specification,
@@ -11,8 +48,8 @@ and the conditioning registers the lane gains beside its multipliers. It is mean
 written to flash as the primary image with release 1.0 as the golden one, with the jump sector
 from `make flash-image` (specification, Flash map and boot; operating section, Writing an
 upgrade to flash). Every figure below comes from runs on clean checkouts of that commit with
-`build/` empty, recorded in `runs/` (Release 1.1 sections). The commits after it change only
-documents and run records.
+`build/` empty, recorded in `runs/` (Release 1.1 sections). Release 1.2 fixes three faults
+that were found in it later.
 
 | Check | Command | Result |
 |---|---|---|

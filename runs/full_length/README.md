@@ -32,6 +32,22 @@ run took 8,193 s (8,275 s with the build and the checker's own tests) beside the
 other runs. The run on 95f5e1d gave the same figures in 8,446 s. The reports are kept as
 `report_5b13ce9.json`, `report_95f5e1d.json` and `report_77ccd5a.json`.
 
+## Release 1.2
+
+Release 1.2 is commit 1ed98d2. Its record packer ends an armed record differently when a stop
+meets the sync, its SDRAM controller drops a readout read whose request was withdrawn, and
+its SDRAM engine decides `data_ready` from the staged count before the cycle's change.
+`make full-length PYTHON=/usr/bin/python3` on a clean checkout of it, with `build/` empty,
+passed 32 of 32 checks, and every check and figure of its report equals that of release 1.1:
+the record ended FULL after 349,525 blocks, 48.2% of the SDRAM bus busy, and the whole SDRAM
+was read back intact. The run took 4,971 s (31 s of build before it) beside the release's
+coverage and netlist runs. The report is kept as `report_1ed98d2.json`.
+
+The first build of release 1.2, commit a810951, which has every change but the one in
+`data_ready`, passed the same run: 32 of 32 checks and every check and figure equal to
+release 1.1, in 5,281 s beside the release's other runs. Its report is kept as
+`report_a810951.json`.
+
 ## Release 1.1
 
 Release 1.1 is commit f200840. `make full-length PYTHON=/usr/bin/python3` on a clean checkout
@@ -75,6 +91,8 @@ run and of the 1,500-block run on the committed tree are kept here as `report_fu
 | full | release 1.0, commit 77ccd5a | FULL, 349,525 blocks | 32 of 32 | 645 ms | 8,193 s |
 | full | first build of release 1.1, commit b2ef15a | FULL, 349,525 blocks | 32 of 32 | 645 ms | 4,314 s |
 | full | release 1.1, commit f200840 | FULL, 349,525 blocks | 32 of 32 | 645 ms | 4,484 s |
+| full | first build of release 1.2, commit a810951 | FULL, 349,525 blocks | 32 of 32 | 645 ms | 5,281 s |
+| full | release 1.2, commit 1ed98d2 | FULL, 349,525 blocks | 32 of 32 | 645 ms | 4,971 s |
 
 Before the top was integrated we wired the same record, SDRAM and readout units into a copy
 of the top kept outside the repository. That copy passed the 1,500-block run and reached FULL
