@@ -20,7 +20,8 @@ make test
 `.ci/run` installs the Debian packages the tests use (make, python3-numpy, python3-pytest,
 python3-docutils), checks that Yosys with `read_slang`, Verilator, nextpnr-ecp5, ecppack, ecpmulti and
 Icarus are on the path, and runs `make -j6 test PYTHON=/usr/bin/python3 JOBS=6`. That target
-checks the generated files, lints the whole top and each unit with Verilator, runs the model's
+checks the generated files, lints the whole top and each unit with Verilator, checks the
+constraints' pins, standards and pulls against the pin plan (`make pin-plan`), runs the model's
 and the flow tools' unit tests, the unit testbenches and the four-state run of the whole top in
 Icarus, runs the top-level testbench on every case, synthesizes the whole design with
 `synth_ecp5`, packs it for LFE5U-85F CABGA381 with the LPF (failing on any unconstrained or
