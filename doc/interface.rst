@@ -64,7 +64,7 @@ flash_cs_n       out    1      8         LVCMOS33  configuration flash chip sele
 flash_mosi       out    1      8         LVCMOS33  flash data out (the clock goes through USRMCLK and is not a
                                                    port)
 flash_miso       in     1      8         LVCMOS33  flash data in
-led              out    4      3         LVCMOS33  0 capture valid, 1 loop running, 2 clock loss seen, 3
+led              out    4      3         LVCMOS33  0 capture valid, 1 locked, 2 clock loss seen, 3
                                                    heartbeat
 flag_clock_loss  out    1      3         LVCMOS33  FLAGS.clock_loss
 flag_over_rate   out    1      3         LVCMOS33  FLAGS.over_rate
@@ -225,7 +225,7 @@ The LEDs and flags are active high, and each follows its source one clk_reg cycl
 Pin               High while
 ================  ==================================================================
 ``led[0]``        STATUS.capture_valid is set
-``led[1]``        the loop runs (NCO_STATUS.running, through a two-flop synchronizer)
+``led[1]``        STATUS.locked is set (Specification, Lock detector)
 ``led[2]``        FLAGS.clock_loss is set, so it clears with that bit
 ``led[3]``        bit 24 of a free-running clk_reg counter is set, a heartbeat of
                   0.671 s period and 50% duty that starts low after a clk_reg reset
@@ -934,7 +934,7 @@ reset included, has the timing of ADC control SPI against ``adc_spi_cs_n``.
        cycles while NCO_STATUS.over_rate is still set, because the loop's flag is in
        clk_sample.
    * - RESET_CONTROL.sample
-     - ``led[1]`` falls with the loop and ``led[0]`` with capture_valid. No other pin
+     - ``led[1]`` falls with STATUS.locked and ``led[0]`` with capture_valid. No other pin
        changes.
      - Every sample register returns to its reset value, so run clears and the NCO returns
        to its initial state, the BSN source stops (BSN_LOW reads 0) and OVER_RATE_BSN reads

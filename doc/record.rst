@@ -166,6 +166,7 @@ Code    End reason      Cause
 7       SPACING         block starts not 48 data words apart at the SDRAM writer
 8       CLOCK_LOSS      the ADC clock stopped
 9       RESET           clk_sample or clk_sdram was reset alone
+10      TRIGGER         a ring record ran its blocks after the trigger
 ======  ==============  ==================================================================
 
 A descriptor that still says RUNNING while no record runs was cut by a reset of clk_sdram or
@@ -192,7 +193,8 @@ w3    start word address, bits 23:16 in bits 7:0, bits 15:8 ignored
 ====  =================================================================================
 
 The readout starts at the start address rounded down to a multiple of 8, because the SDRAM
-is read in bursts of 8 words, and addresses past the last word wrap to 0. With status OK the
+is read in bursts of 8 words, and addresses past the last word wrap to word 16, the first
+data word, so that a ring record reads back in order (Specification, Event-ended record). With status OK the
 response is a header, ``512 x (w1 + 1)`` data words and a trailer, and with status RESET it
 is the header alone. The data count is fixed by the command, so the host always knows where
 the next response begins.

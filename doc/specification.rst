@@ -36,10 +36,12 @@ lane_array      clk_sample                      levels, decisions, classes, cros
 phase_detector  clk_sample                      class weights and normalised error                          built
 loop_nco        clk_sample                      third-order loop, NCO, boundary broadcast                   built
 ssc_profile     clk_sample                      period detection, folded profiles, depth, rate and shape    built
+lock_detector   clk_sample, clk_reg             window statistic, lock state, clock-loss gating             planned
 residual_hist   clk_sample                      12 classes x 4 banks, gated acquisition, readout            built
 bsn_source      clk_sample                      64-bit BSN per block, programmable sync                     built
 snapshot        clk_sample, clk_reg             32K-sample capture buffers that start at a sync             built
 record          clk_sample, clk_sdram           record packer, BSN monitor, record FIFO, SDRAM controller   built
+ring record     clk_sample, clk_sdram           ring mode, triggers and ring descriptor of the record       planned
 host_bridge     clk_usb, clk_reg                FIFO bridge, command decoder, register bus                  built
 readout         clk_sdram, clk_usb              streaming SDRAM readout                                     built
 flash_port      clk_reg                         SPI access to the configuration flash                       built
@@ -2030,6 +2032,10 @@ Changes from the plan
 .. include:: capture.rst
 
 .. include:: loop_design.rst
+
+.. include:: lock.rst
+
+.. include:: ring.rst
 
 .. include:: clock_reset.rst
 

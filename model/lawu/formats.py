@@ -56,6 +56,8 @@ LATENCY_LIMIT = 16
 RECORD_BLOCK_WORDS = 48
 RECORD_DESCRIPTOR_WORDS = 16
 RECORD_MAX_BLOCKS = 349525
+RECORD_POST_MAX = 349523
+LOCK_TRIGGER_LAG = 3
 PROFILE_BINS = 1024
 PROFILE_COUNT_MAX = 255
 PROFILE_PERIOD_MIN = 1024
@@ -71,12 +73,13 @@ PDJ_RESID_SHIFT = 4
 
 REGISTERS = {
     'ID': {'addr': 0x0000, 'count': 1, 'domain': 'reg', 'access': 'ro', 'reset': [1279480369], 'fields': {}},
-    'VERSION': {'addr': 0x0001, 'count': 1, 'domain': 'reg', 'access': 'ro', 'reset': [258], 'fields': {}},
-    'STATUS': {'addr': 0x0002, 'count': 1, 'domain': 'reg', 'access': 'ro', 'reset': [0], 'fields': {'capture_valid': (0, 1), 'clock_present': (1, 1), 'training_busy': (2, 1), 'training_failed': (3, 1), 'sample_in_reset': (4, 1), 'capture_right_in_reset': (5, 1), 'sdram_in_reset': (6, 1), 'usb_in_reset': (7, 1), 'pll_locked': (8, 1), 'usb_pll_locked': (9, 1)}},
-    'FLAGS': {'addr': 0x0003, 'count': 1, 'domain': 'reg', 'access': 'w1c', 'reset': [0], 'fields': {'clock_loss': (0, 1), 'over_rate': (1, 1), 'training_failed': (2, 1)}},
+    'VERSION': {'addr': 0x0001, 'count': 1, 'domain': 'reg', 'access': 'ro', 'reset': [259], 'fields': {}},
+    'STATUS': {'addr': 0x0002, 'count': 1, 'domain': 'reg', 'access': 'ro', 'reset': [0], 'fields': {'capture_valid': (0, 1), 'clock_present': (1, 1), 'training_busy': (2, 1), 'training_failed': (3, 1), 'sample_in_reset': (4, 1), 'capture_right_in_reset': (5, 1), 'sdram_in_reset': (6, 1), 'usb_in_reset': (7, 1), 'pll_locked': (8, 1), 'usb_pll_locked': (9, 1), 'locked': (10, 1)}},
+    'FLAGS': {'addr': 0x0003, 'count': 1, 'domain': 'reg', 'access': 'w1c', 'reset': [0], 'fields': {'clock_loss': (0, 1), 'over_rate': (1, 1), 'training_failed': (2, 1), 'lock_lost': (3, 1)}},
     'CONTROL': {'addr': 0x0004, 'count': 1, 'domain': 'reg', 'access': 'rw', 'reset': [2], 'fields': {'train_start': (0, 1), 'auto_retrain': (1, 1)}},
     'RESET_CONTROL': {'addr': 0x0005, 'count': 1, 'domain': 'reg', 'access': 'wo', 'reset': [0], 'fields': {'sample': (0, 1), 'capture_right': (1, 1), 'sdram': (2, 1), 'usb': (3, 1)}},
     'LOSS_COUNT': {'addr': 0x0006, 'count': 1, 'domain': 'reg', 'access': 'ro', 'reset': [0], 'fields': {}},
+    'LOCK_LOSS_COUNT': {'addr': 0x000b, 'count': 1, 'domain': 'reg', 'access': 'ro', 'reset': [0], 'fields': {}},
     'TRAIN_COUNT': {'addr': 0x0007, 'count': 1, 'domain': 'reg', 'access': 'ro', 'reset': [0], 'fields': {}},
     'TRAIN_CYCLES': {'addr': 0x0008, 'count': 1, 'domain': 'reg', 'access': 'ro', 'reset': [0], 'fields': {}},
     'PAIR_LOCK': {'addr': 0x0009, 'count': 1, 'domain': 'reg', 'access': 'ro', 'reset': [0], 'fields': {}},
@@ -127,7 +130,7 @@ REGISTERS = {
     'BSN_HIGH': {'addr': 0x1205, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
     'OVER_RATE_BSN_LOW': {'addr': 0x1206, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
     'OVER_RATE_BSN_HIGH': {'addr': 0x1207, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
-    'RECORD_CONTROL': {'addr': 0x1210, 'count': 1, 'domain': 'sample', 'access': 'wo', 'reset': [0], 'fields': {'start': (0, 1), 'stop': (1, 1)}},
+    'RECORD_CONTROL': {'addr': 0x1210, 'count': 1, 'domain': 'sample', 'access': 'wo', 'reset': [0], 'fields': {'start': (0, 1), 'stop': (1, 1), 'trigger': (2, 1)}},
     'RECORD_STATUS': {'addr': 0x1211, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {'state': (0, 2), 'reason': (8, 4)}},
     'RECORD_START_BSN_LOW': {'addr': 0x1212, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
     'RECORD_START_BSN_HIGH': {'addr': 0x1213, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
@@ -135,6 +138,12 @@ REGISTERS = {
     'RECORD_END_BSN_HIGH': {'addr': 0x1215, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
     'BSN_MONITOR': {'addr': 0x1216, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {'missing': (0, 16), 'repeated': (16, 16)}},
     'RECORD_BLOCKS': {'addr': 0x1217, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
+    'RECORD_MODE': {'addr': 0x1218, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [0], 'fields': {'ring': (0, 1), 'mask': (4, 4)}},
+    'RECORD_POST_BLOCKS': {'addr': 0x1219, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [1024], 'fields': {}},
+    'RECORD_TRIGGER': {'addr': 0x121a, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {'source': (0, 4), 'ring': (8, 1)}},
+    'RECORD_TRIGGER_BLOCK': {'addr': 0x121b, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [4294967295], 'fields': {}},
+    'RECORD_TRIGGER_BSN_LOW': {'addr': 0x121c, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
+    'RECORD_TRIGGER_BSN_HIGH': {'addr': 0x121d, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
     'HIST_CONTROL': {'addr': 0x1220, 'count': 1, 'domain': 'sample', 'access': 'wo', 'reset': [0], 'fields': {'arm': (0, 1), 'clear': (1, 1)}},
     'HIST_BLOCKS': {'addr': 0x1221, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [1250], 'fields': {}},
     'HIST_STATUS': {'addr': 0x1222, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {'busy': (0, 1), 'done': (1, 1)}},
@@ -150,6 +159,19 @@ REGISTERS = {
     'PDJ_ADDR': {'addr': 0x122c, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [0], 'fields': {'second': (0, 2), 'third': (2, 2), 'class': (4, 4)}},
     'PDJ_SUM': {'addr': 0x122d, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
     'PDJ_COUNT': {'addr': 0x122e, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
+    'LOCK_WINDOW': {'addr': 0x1240, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [512], 'fields': {}},
+    'LOCK_MIN_CROSS': {'addr': 0x1241, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [384], 'fields': {}},
+    'LOCK_MAX_ERROR': {'addr': 0x1242, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [1000000], 'fields': {}},
+    'LOCK_MAX_MISS': {'addr': 0x1243, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [64], 'fields': {}},
+    'LOCK_COUNTS': {'addr': 0x1244, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [1027], 'fields': {'acquire': (0, 8), 'release': (8, 8)}},
+    'LOCK_STATUS': {'addr': 0x1245, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {'locked': (0, 1), 'good': (1, 1), 'hold': (2, 1), 'slip': (3, 1), 'cause': (4, 2)}},
+    'LOCK_LAST_ERROR': {'addr': 0x1246, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
+    'LOCK_LAST_COUNTS': {'addr': 0x1247, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {'cross': (0, 18), 'miss': (18, 14)}},
+    'LOCK_PEAK_ERROR': {'addr': 0x1248, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
+    'LOCK_BSN_LOW': {'addr': 0x124a, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
+    'LOCK_BSN_HIGH': {'addr': 0x124b, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
+    'LOSS_BSN_LOW': {'addr': 0x124c, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
+    'LOSS_BSN_HIGH': {'addr': 0x124d, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
     'PROFILE_CONTROL': {'addr': 0x1230, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [0], 'fields': {'enable': (0, 1)}},
     'PROFILE_PERIODS': {'addr': 0x1231, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [16], 'fields': {}},
     'PROFILE_HYST': {'addr': 0x1232, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [1024], 'fields': {}},
