@@ -159,6 +159,44 @@ register write during a window         LOCK_WINDOW as above; every other registe
                                        the window's last set.
 =====================================  ========================================================
 
+Ports
+-----
+
+The detector (``lock_detector``, clk_sample) takes one set per strobe with every input
+aligned to it, and the top level delays the lane and NCO signals to meet the phase
+detector's output. The gate (``lock_gate``, clk_reg) forms ``locked`` and its falls for the
+register file.
+
+=================  =====  =====  ==============================================================
+Port               Dir    Width  Function
+=================  =====  =====  ==============================================================
+set_strobe         in     1      one set, at the phase detector's output (``pd_strobe``)
+set_run            in     1      LOOP_CONTROL.run for this set
+set_error          in     18     ``e_n`` (``pd_error``)
+set_weight         in     6      ``w_n`` (``pd_weight``)
+set_hold           in     1      ``h_n`` (``pd_hold``)
+set_cross          in     3      ``c_n``, 0 to 4
+set_miss           in     3      ``m_n``, 0 to 4
+set_slip           in     1      ``s_n``
+set_bsn            in     64     BSN of the set's block
+unlock_request     in     1      from clk_reg, not synchronized
+unlock_ack         out    1      to clk_reg
+locked             out    1      ``L``
+lock_loss          out    1      one cycle at a declared loss, any cause
+reg_*              both          register port of the sample kind, as the record packer's
+=================  =====  =====  ==============================================================
+
+=================  =====  =====  ==============================================================
+Port (lock_gate)   Dir    Width  Function
+=================  =====  =====  ==============================================================
+sample_locked      in     1      ``L``, not synchronized
+unlock_ack         in     1      not synchronized
+clock_present      in     1      STATUS.clock_present of the monitor
+unlock_request     out    1      to clk_sample
+locked             out    1      STATUS.locked
+lock_fall          out    1      one cycle at each fall of ``locked``
+=================  =====  =====  ==============================================================
+
 Crossings
 ---------
 
