@@ -102,8 +102,10 @@ Plan review
        EBR in lanes and histograms.
      - costs margin
      - One 36-bit word per bin and bank. The count of memories is corrected by row 15 below.
-     - upgrade resource figures against runs/full
-     - open (upgrade not built)
+     - upgrade resource figures of release 1.1 (f200840) from the whole-design synthesis:
+       lanes and histograms together grew by 4 EBR from release 1.0 (release notes,
+       Release 1.1)
+     - fixed
    * - 10
      - A 512 x 36 memory is one DP16KD, so the record FIFO and the loop trace were miscounted
        (106 EBR instead of 102). The snapshot memory, written at 80 MHz and read at 50 MHz,
@@ -178,9 +180,9 @@ Second review
      - The reading is settled: the three symbols before a transition's new symbol include its
        from-level, which the class already fixes, so 192 bins and 4 EBR (Field upgrade). The
        other reading's 8 EBR would miss the tenth, and its arithmetic is kept there.
-     - upgrade resource figures against the whole-design synthesis, once the upgrade is
-       built
-     - fixed (reading settled), upgrade not built
+     - upgrade resource figures of release 1.1 (f200840) against the whole-design synthesis:
+       4 EBR for the banks; known-jitter model run of 192 of 192 bins (runs/pdj)
+     - fixed
 
 Later findings
 ==============
