@@ -38,7 +38,7 @@ words and the two halves of the device, and returns the ADC to normal data. It t
      - R
      - VERSION
      -
-     - the version of the image that runs (0x00000100 for release 1.0, 0x00000101 for 1.1, 0x00000102 for 1.2)
+     - the version of the image that runs (0x00000100 for release 1.0, 0x00000101 for 1.1, 0x00000102 for 1.2, 0x00000103 for 1.3)
    * - 3
      - R
      - STATUS
@@ -578,7 +578,7 @@ Then the golden slot is locked in the flash's block protection where the part of
 upper half, and every later upgrade writes only the primary slot (step 3). After the last
 read-back the host starts the new image with a power cycle, the board's PROGRAMN pulse or a
 JTAG refresh, brings the module up as at power-up and reads VERSION. The new image's value
-(0x0102 for release 1.2) means it runs, and 0x0100 means the device fell back to the golden
+(0x0103 for release 1.3) means it runs, and 0x0100 means the device fell back to the golden
 image, in which case the host writes the primary slot again.
 
 A power loss at any step leaves a loadable image behind address 0 or the jump, and the board
