@@ -760,3 +760,196 @@ protocol. They found the following.
      - ``make pin-plan`` (in CI), with planted pull, termination, drive and site errors in
        its own tests
      - fixed
+
+Review of the release 1.3 plan
+==============================
+
+The lock detector and the event-ended record were planned in Lock detector and Event-ended
+record before any RTL. Rows 60 to 64 are faults found in the first plan, and rows 65 to 81
+come from one reviewer who had no part in the plan and read the requirements and the two
+written sections only, working concrete cases through them. Each fix is in the sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 28 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - 60
+     - clk_sample stops with the ADC clock, so a lock flop there freezes at 1. The pin shows
+       lock through a whole reprogramming, and with TABLE_CONTROL.enable the sets after the
+       return are valid and no loss is ever declared. The ring has the same gap, because the
+       writer ends the record on a clock loss and no block can follow that trigger.
+     - breaks a requirement
+     - STATUS.locked, the pin and the loss count are formed in clk_reg and gated by
+       clock_present, and the sample side is cleared by a handshake. Clock loss, invalid
+       capture and a cleared run end a ring at once with the trigger fields.
+     - lock unit testbench (gate cases), top-level clock-stop cases with and without the
+       table, ring unit tests of each immediate end
+     - open
+   * - 61
+     - With no crossings the weight is 0, there is no error, no hold, no miss and, at
+       P_INIT 0x20000000, no slip or deferral, so a flat input reads as locked within 50 us.
+     - breaks a requirement
+     - A good window needs LOCK_MIN_CROSS crossings, to acquire and to keep lock.
+     - model test and top-level case with the input held at one level
+     - open
+   * - 62
+     - 20 modulation periods of twelve cases watch 7.8 ms. A detector with ten false losses a
+       second passes that with a probability of 92%.
+     - costs margin
+     - The false-loss rate is argued from the worst window of each case against the release
+       threshold with its tail extrapolated.
+     - runs/lock
+     - open
+   * - 63
+     - 16 + 48 x 349,525 = 2^24 leaves no spare word, and a readout wrapping to word 0 returns
+       the descriptor in the middle of a ring. The full-length signal repeats every block, so
+       an oldest-block address one block off reads the same bytes.
+     - breaks a requirement
+     - Ring mode reuses descriptor words 1, 2, 6, 10 and 11, the readout wraps to word 16,
+       and the ring run feeds a signal that does not repeat within the ring.
+     - ring unit tests at the wrap, the whole-size ring run with the oldest address planted
+       one block off
+     - open
+   * - 64
+     - The SDRAM engine ran at 176 and 172 MHz alone and missed 133.33 MHz at full size, and at
+       188 and 180 MHz it reached 133.58 MHz: about 0.74 in both, so 140 MHz needs about 190.
+     - costs margin
+     - Every clk_sdram unit is timed alone against about 190 MHz on two seeds, and the ring's
+       registers stay off the engine's command, data_ready and descriptor paths.
+     - runs/ooc/sdram_engine.md, release 1.3 full-size runs
+     - open
+   * - 65
+     - A signal 0.01% beyond P_MIN is followed by the phase path with a steady error of about
+       0.005 UI, with no slip, hold or miss, so it read as locked. Slips start only about 1%
+       beyond the clamp.
+     - breaks a requirement
+     - A set whose ``P`` equals P_MIN or P_MAX makes its window bad.
+     - lock unit testbench (clamp), model run outside the clamp (runs/lock)
+     - open
+   * - 66
+     - A 160 MBd signal with the 320 MBd registers puts every transition on every other
+       boundary, with small error and no miss, and only the crossing count is lower. A
+       LOCK_MIN_CROSS of 0 let a flat input pass, and a longer window without a larger count
+       let a half-rate signal pass.
+     - breaks a requirement
+     - Lock is specified for at least 0.55 transitions per UI, LOCK_MIN_CROSS is derived from
+       that per window and baud rate, and 0 is stored as 1.
+     - runs/lock (wrong-rate cases), lock unit testbench (the stored minimum)
+     - open
+   * - 67
+     - ``E`` is an absolute sum, so a window whose crossings come from few sets has a small
+       ``E`` even at a large mean error.
+     - costs margin
+     - No change to the statistic. ``E`` and ``C`` thresholds are derived together, and the
+       crossing minimum bounds the share of sets without a crossing.
+     - runs/lock
+     - open
+   * - 68
+     - With LOCK_WINDOW 1 and both counts 1, ``L`` can rise and fall within two sets, which
+       the synchronizer into clk_reg misses, so a declared loss is never counted.
+     - breaks a requirement
+     - LOCK_WINDOW below 16 is stored as 16.
+     - lock unit testbench
+     - open
+   * - 69
+     - A clk_reg reset during a clock stop dropped the request, so the frozen ``L`` showed lock
+       after the return.
+     - breaks a requirement
+     - ``pending`` has reset value 1, so the sample side is cleared after every clk_reg reset.
+     - lock unit testbench (clk_reg reset with the clock stopped, with the table)
+     - open
+   * - 70
+     - A second stop soon after a return could clear its request on the stale acknowledge of
+       the first, and a return too short for the monitor raised no request at all.
+     - breaks a requirement
+     - A four-phase handshake: ``pending`` while clock_present is 0, a request only after the
+       previous acknowledge has fallen, cleared only with clock_present set.
+     - lock unit testbench (two stops in short succession)
+     - open
+   * - 71
+     - The request reaches the sample side in its third cycle after a return, so a window can
+       close on mixed sets first.
+     - minor
+     - The outcome is stated. Without the table such sets are holds.
+     - lock unit testbench
+     - open
+   * - 72
+     - LOCK_STATUS.locked is the detector's own bit and reads the frozen value after a return.
+     - minor
+     - Stated as such, and the host judges lock from STATUS.locked.
+     - none needed beyond the register map
+     - fixed
+   * - 73
+     - The set strobe during a cleared run, the set at which a register write counts, a fall
+       and a clear of FLAGS.lock_lost in one cycle, and a torn 64-bit BSN read were undefined.
+     - minor
+     - Run is a level input, a write counts from the set after its strobe, the set wins, and a
+       read of a low half latches the high half.
+     - lock unit testbench
+     - open
+   * - 74
+     - An immediate end in the first 11 sets of a block writes no burst of it, so its trigger
+       block holds no data and its address is that of the oldest block.
+     - breaks a requirement
+     - The host rule ``T < touched`` says whether the trigger's block holds data.
+     - ring unit tests (immediate end in the first sets of a block)
+     - open
+   * - 75
+     - The two trigger entries could not both precede the next data word, and an end between
+       them left a source without its block.
+     - breaks a requirement
+     - ``T`` goes first and the source last, and the writer takes the trigger only with the
+       source.
+     - ring unit tests
+     - open
+   * - 76
+     - After a clock loss the detector declares its loss only when the clock is back, and the
+       packer could take that as a LOCK_LOSS trigger after the writer had ended the ring.
+     - breaks a requirement
+     - A loss with cause CLOCK raises no ``lock_loss``.
+     - lock unit testbench, ring unit tests
+     - open
+   * - 77
+     - A clk_reg reset clears clock_present, so the writer ends a running record with
+       CLOCK_LOSS before the packer's INVALID arrives, while Resets and clock stop and the
+       interface's reset table said INVALID. This holds for linear records of every release.
+     - minor
+     - Both documents now say CLOCK_LOSS, and the ring section gives the same.
+     - ring unit tests, interface test of the clk_reg reset's effect on a record
+     - open
+   * - 78
+     - Word 5 and ``T`` count modulo 2^32, which wraps after 57 minutes, and a writer's own end
+       drops the trailer with end_bsn, so a long ring ended by a clock loss had no exact BSN.
+     - breaks a requirement
+     - The writer counts the newest block's BSN in 64 bits and fills words 14 and 15 on its own
+       ends.
+     - ring unit tests (writer ends)
+     - open
+   * - 79
+     - After a clk_sdram reset the host had no rule for a ring whose descriptor stopped at the
+       last row change.
+     - minor
+     - The rule is stated: wrapped when word 6 exceeds 48 ``K`` - 512, and 11 blocks after the
+       recorded end dropped.
+     - none, a host rule
+     - fixed
+   * - 80
+     - Two trigger entries with a nearly full FIFO, a write of RECORD_MODE in the start cycle,
+       the end precedence of TRIGGER against BSN_ERROR and an empty ring were undefined.
+     - minor
+     - Trigger entries count as data words, a write in the start cycle counts, TRIGGER comes
+       after BSN_ERROR and before STOP, and an empty ring is read as no data.
+     - ring unit tests
+     - open
+   * - 81
+     - RECORD_POST_BLOCKS stopped at 349,523, although 349,524 still keeps the trigger block.
+     - minor
+     - RECORD_POST_MAX is 349,524.
+     - ring unit tests
+     - open

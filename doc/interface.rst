@@ -927,8 +927,9 @@ reset included, has the timing of ADC control SPI against ``adc_spi_cs_n``.
        read zero, CONTROL 0x00000002, ADC_SPI zero, FLASH_DATA, select and the byte count
        zero with busy clear, so the bytes of a cut transfer are lost. The snapshot registers
        return to reset and a fill is abandoned. The capture restarts and trains as at
-       power-up, so capture_valid falls, the loop holds, a running record ends with INVALID,
-       a gate and a sum interval see invalid sets, and the profile estimator usually
+       power-up, so capture_valid falls, the loop holds, a running record ends with
+       CLOCK_LOSS (the SDRAM writer takes the cleared clock_present as a clock loss before the
+       invalid sets reach the packer), a gate and a sum interval see invalid sets, and the profile estimator usually
        unlocks. clock_present falls and rises again about 0.25 us after the reset without a
        loss being counted. FLAGS.over_rate and ``flag_over_rate`` set again within a few
        cycles while NCO_STATUS.over_rate is still set, because the loop's flag is in

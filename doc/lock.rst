@@ -4,7 +4,8 @@ Lock detector
 The lock detector tells the host, and the ring record, whether the recovered clock follows
 the signal. It watches what the loop already forms for every set and judges it over windows
 of LOCK_WINDOW sets. A window is good when the detector error is small, enough crossings were
-timed, few transitions were missed and nothing held or slipped. A run of LOCK_ACQUIRE good
+timed, few transitions were missed, the UI length stayed inside its clamp and nothing held
+or slipped. A run of LOCK_ACQUIRE good
 windows declares lock, and a run of LOCK_RELEASE bad windows declares a loss. The detector
 sits beside the profile estimator on the phase detector's output and is off the loop path,
 so the crossing-to-NCO latency does not change.
@@ -20,8 +21,9 @@ Window statistic
 Set ``n`` counts from 0 at the first set of a run, as in the model (``n`` is the set index
 of the datapath run). For each set the detector takes its detector error ``e_n``
 (``pd_error``), its weight ``w_n`` (``pd_weight``), its hold bit ``h_n`` (``pd_hold``), the
-crossings ``c_n`` timed in its four slots, the misses ``m_n`` of its four slots and the slips
-``s_n`` of its update (0 or 1). Window ``k`` holds sets ``kN`` to ``kN + N - 1``, with ``N``
+crossings ``c_n`` timed in its four slots, the misses ``m_n`` of its four slots, the slips
+``s_n`` of its update (0 or 1) and ``k_n``, which is 1 when the set's ``P`` equals P_MIN or
+P_MAX. Window ``k`` holds sets ``kN`` to ``kN + N - 1``, with ``N``
 the value of LOCK_WINDOW, and gives
 
 =====  ================================================  ===================================
@@ -33,20 +35,39 @@ C      sum of ``c_n``                                    18 bits
 M      sum of ``m_n``                                    18 bits
 S      sum of ``s_n``                                    8 bits, stops at 255
 H      1 when any ``h_n`` is 1                           1 bit
+X      1 when any ``k_n`` is 1                           1 bit
 =====  ================================================  ===================================
 
-The window is good when H = 0, S = 0, C >= LOCK_MIN_CROSS, M <= LOCK_MAX_MISS and
+The window is good when H = 0, S = 0, X = 0, C >= LOCK_MIN_CROSS, M <= LOCK_MAX_MISS and
 E <= LOCK_MAX_ERROR, and bad otherwise. ``E`` is in the pd_error LSB (2^-12 sample), so it
 grows with the window length and the UI length, and its defaults are set per baud rate.
-Deferrals are not used, because a UI length that does not divide 16 samples defers a
-boundary in ordinary operation.
+
+The clamp term is needed because a signal just beyond P_MIN or P_MAX is still followed by the
+phase path, with a steady error that grows with the distance. At 0.01% beyond the clamp at
+320 MBd the error is about 0.005 UI, well inside any error limit that admits the loop's own
+tracking error, and slips start only about 1% beyond it.
+
+The crossing count is what separates a signal at half the set baud rate. With the NCO at
+``P = 4`` and a 160 MBd signal every real transition falls on every other boundary, so its
+error is small, the boundaries between fall inside symbols and miss nothing, and only ``C``
+is lower: 1.5 crossings per set for random PAM4 against 3.0 at the right rate. Lock is
+therefore specified for signals with at least 0.55 transitions per UI (random PAM4 has
+0.75), and LOCK_MIN_CROSS is 0.55 times the UIs of a window less the binomial spread, so a signal at half the rate (at most 0.375 per UI of the set rate) never passes.
+The defaults of Operation are derived that way, and LOCK_MIN_CROSS must be scaled with
+LOCK_WINDOW when the host changes the window. ``E`` and ``C`` are set together, because a
+window whose crossings come from few sets has a small ``E`` as well.
+
+Deferrals are not used, although the loop has them, because a UI length that does not divide
+16 samples defers a boundary in ordinary operation.
 
 State
 -----
 
 The detector keeps the locked bit ``L``, a count ``g`` of good windows in a row while
 unlocked and a count ``b`` of bad windows in a row while locked. All three are 0 after a
-reset and while LOOP_CONTROL.run is clear. At the last set of each window:
+reset and while LOOP_CONTROL.run is clear, which the detector takes as a level, because no
+set strobe comes while the loop is stopped. While the capture is invalid the sets go on as
+holds. At the last set of each window:
 
 ============  ======  ==========================================================================
 Window        ``L``   Action
@@ -61,17 +82,23 @@ bad           1       ``b`` = ``b`` + 1; when it reaches LOCK_RELEASE, ``L`` = 0
 
 A window ends at the set in which its count of sets reaches LOCK_WINDOW, or at the next set
 after a write that makes LOCK_WINDOW no larger than the count already reached. The other
-registers are read at the last set of the window. LOCK_ACQUIRE and LOCK_RELEASE of 0 are
-taken as 1.
+registers are read at the last set of the window. A write reaches the detector in the cycle
+of its register strobe and counts for the sets after it. LOCK_ACQUIRE and LOCK_RELEASE of 0
+are taken as 1. LOCK_WINDOW below 16 is stored as 16 and LOCK_MIN_CROSS of 0 as 1, so that a
+flat input can never pass and ``L`` never changes twice within 16 sets (200 ns), which the
+synchronizer into clk_reg would miss.
 
 When LOOP_CONTROL.run is cleared, ``L``, ``g``, ``b`` and the window return to 0 at once, and
 a detector that was locked declares a loss with cause RUN_CLEARED. The next run starts with
 window 0 at its set 0.
 
-A declared lock stores the BSN of the block of the set that closed the deciding window in
-LOCK_BSN, and a declared loss stores it in LOSS_BSN with the cause in LOCK_STATUS. A declared
-loss also raises ``lock_loss`` for one cycle, which the ring record takes as a trigger
-(Event-ended record).
+A declared lock stores the BSN of the block of the set that closed the deciding window
+(``set_bsn`` at the detector's input) in LOCK_BSN, and a declared loss stores it in LOSS_BSN
+with the cause in LOCK_STATUS. A read of the low half of either latches its high half, so
+the two halves always belong to one event. A loss with cause RELEASE or RUN_CLEARED also
+raises ``lock_loss`` for one cycle, which the ring record takes as a trigger (Event-ended
+record). A loss with cause CLOCK raises no ``lock_loss``, because the writer has already
+ended the record on the clock loss by the time the sample side runs again.
 
 Clock loss
 ----------
@@ -79,26 +106,49 @@ Clock loss
 clk_sample stops with the ADC clock, so ``L`` would hold its last value through a stop and
 show lock for as long as the host reprograms the ADC. With TABLE_CONTROL.enable set the sets
 after the clock's return are valid and the loop never holds, so the detector would not even
-declare a loss then. The state that the host and the pin see is therefore formed in clk_reg:
+declare a loss then. The state that the host and the pin see is therefore formed in clk_reg
+by the gate:
 
-  ``locked = L_sync & clock_present & not unlock_request``
+  ``locked = L_sync & clock_present & not pending & not unlock_request``
 
-with ``L_sync`` the detector's ``L`` through a two-flop synchronizer. ``unlock_request`` is a
-clk_reg flop, set in the cycle in which the monitor clears clock_present, and held until the
-sample side has answered. The sample side takes the request through a synchronizer, clears
-``L``, ``g``, ``b`` and its window while the request is seen, and raises ``unlock_ack``, a
-flop that follows the synchronized request one cycle after ``L`` has been cleared. clk_reg
-clears the request when it sees ``unlock_ack`` through a synchronizer and ``L_sync`` at 0.
-The sample side then restarts with window 0 at the next set, as after a run start, so lock
-is declared again only from new good windows. The request is taken by the sample side as a
-loss with cause CLOCK_LOSS when ``L`` was 1, which stores LOSS_BSN. BSN does not move while
-clk_sample is stopped, so that BSN is the block in progress when the clock stopped or, when
-the stop fell in the last two cycles of a block, the next one.
+with ``L_sync`` the detector's ``L`` through a two-flop synchronizer. The gate asks the sample
+side to clear its state with a four-phase handshake, ``unlock_request`` out and
+``unlock_ack`` back, each through a two-flop synchronizer. In clk_reg, every cycle:
+
+=====================================================  =========================================
+Condition                                              Action
+=====================================================  =========================================
+clock_present is 0, or the gate is in reset            ``pending`` = 1 (reset value 1)
+``pending``, no request and ``ack_sync`` = 0           ``unlock_request`` = 1
+request, ``ack_sync`` = 1, clock_present = 1 and       ``unlock_request`` = 0, ``pending`` = 0,
+``L_sync`` = 0                                         unless the first row sets ``pending`` again
+=====================================================  =========================================
+
+The sample side, while it sees the request, holds ``L``, ``g``, ``b`` and its window at 0 and
+raises ``unlock_ack`` one cycle after ``L`` is 0. When the request falls it lowers the
+acknowledge and starts window 0 at its next set, as after a run start, so lock is declared
+again only from new good windows. Taking the request while ``L`` is 1 declares a loss with
+cause CLOCK, which stores LOSS_BSN once the clock runs again, while clk_reg counted the loss
+already at the monitor's detection. The BSN does not move while clk_sample is stopped, so
+that BSN is the block in progress when the clock stopped or, when the stop fell in the last
+few cycles of a block, the next one.
+
+A clock loss raises ``pending`` for as long as clock_present is 0, and a request is raised
+only once the acknowledge of the previous one has fallen, so two stops in short succession
+each clear the sample side after their own return. A reset of clk_reg alone raises
+``pending`` too, so the sample side is cleared then as well and the cause is again CLOCK.
+The request reaches the sample side in its third cycle after a return. A window that closes
+in the first two cycles still counts its verdict, and the request then clears whatever it
+left. Without the table the sets after a return are holds and can't make a good window.
 
 STATUS.locked is ``locked`` registered. Every fall of it counts LOCK_LOSS_COUNT and sets
-FLAGS.lock_lost, so a clock loss counts as a loss of lock in the cycle after the monitor
-clears clock_present, whether or not the detector ever declares one. ``led[1]`` shows
-STATUS.locked.
+FLAGS.lock_lost, and a fall and a write of 1 to FLAGS.lock_lost in one cycle leave the flag
+set. A clock loss therefore counts as a loss of lock in the cycle after the monitor clears
+clock_present, whether or not the detector ever declares one. LOCK_LOSS_COUNT is cleared only
+by a reset of clk_reg. ``led[1]`` shows STATUS.locked. LOCK_STATUS.locked is the detector's
+own ``L``, which the host can't read while the clock is absent (CLOCK_ABSENT) and which reads
+the frozen value in the first cycles after a return, so the host judges lock from
+STATUS.locked only.
 
 Registers
 ---------
@@ -114,8 +164,8 @@ Address       Register           Domain  Content
 0x1242        LOCK_MAX_ERROR     sample  largest ``E`` of a good window
 0x1243        LOCK_MAX_MISS      sample  largest ``M`` of a good window, bits 17:0
 0x1244        LOCK_COUNTS        sample  LOCK_ACQUIRE in bits 7:0, LOCK_RELEASE in bits 15:8
-0x1245        LOCK_STATUS        sample  ``L``, the last window's verdict, H and S > 0, and the cause of
-                                         the last loss
+0x1245        LOCK_STATUS        sample  ``L``, the last window's verdict, H, S > 0 and X, and the cause
+                                         of the last loss
 0x1246        LOCK_LAST_ERROR    sample  ``E`` of the last window
 0x1247        LOCK_LAST_COUNTS   sample  ``C`` of the last window in bits 17:0, ``min(M, 16383)`` in
                                          bits 31:18
@@ -140,16 +190,17 @@ clk_sample reset alone                 The detector and its registers take their
                                        values. ``L_sync`` falls, so STATUS.locked falls and
                                        counts a loss in clk_reg. The request handshake restarts
                                        at the sample end.
-clk_reg reset alone                    STATUS.locked, FLAGS.lock_lost, LOCK_LOSS_COUNT and the
-                                       request return to 0. STATUS.locked stays 0 until
-                                       clock_present is set again. The capture's handshakes are
-                                       reset, so the loop holds and the detector declares a
-                                       loss after LOCK_RELEASE bad windows.
+clk_reg reset alone                    STATUS.locked, FLAGS.lock_lost and LOCK_LOSS_COUNT
+                                       return to 0 and ``pending`` to 1, so the sample side is
+                                       cleared through the handshake (cause CLOCK when it was
+                                       locked) and STATUS.locked stays 0 until clock_present is
+                                       set again and lock is declared anew.
 clk_capture_right reset alone          The capture output becomes invalid, the sets hold and
                                        the detector declares a loss after LOCK_RELEASE windows.
 clk_sdram or clk_usb reset alone       no effect
 clock loss while ``L`` = 0             The request still clears the window, so the windows
-                                       after the return start afresh. Nothing is counted.
+                                       after the return start afresh. clk_reg counts nothing,
+                                       because STATUS.locked was already 0.
 a window ends on the last edge before   The window's verdict is taken on that edge. The request
 a clock stop                           is taken after the clock returns and clears whatever
                                        state the verdict left.
@@ -171,18 +222,19 @@ register file.
 Port               Dir    Width  Function
 =================  =====  =====  ==============================================================
 set_strobe         in     1      one set, at the phase detector's output (``pd_strobe``)
-set_run            in     1      LOOP_CONTROL.run for this set
+run                in     1      LOOP_CONTROL.run, a level
 set_error          in     18     ``e_n`` (``pd_error``)
 set_weight         in     6      ``w_n`` (``pd_weight``)
 set_hold           in     1      ``h_n`` (``pd_hold``)
 set_cross          in     3      ``c_n``, 0 to 4
 set_miss           in     3      ``m_n``, 0 to 4
 set_slip           in     1      ``s_n``
+set_clamp          in     1      ``k_n``
 set_bsn            in     64     BSN of the set's block
 unlock_request     in     1      from clk_reg, not synchronized
 unlock_ack         out    1      to clk_reg
 locked             out    1      ``L``
-lock_loss          out    1      one cycle at a declared loss, any cause
+lock_loss          out    1      one cycle at a declared loss with cause RELEASE or RUN_CLEARED
 reg_*              both          register port of the sample kind, as the record packer's
 =================  =====  =====  ==============================================================
 
@@ -212,6 +264,6 @@ Model
 -----
 
 The bit-exact model forms the same window sums and state from the per-set arrays of a
-datapath run (``pd_error``, ``pd_weight``, ``pd_hold`` and the differences of
-``cross_count``, ``miss_count`` and ``slip_count``) and gives the set of every declared lock
+datapath run (``pd_error``, ``pd_weight``, ``pd_hold``, ``P`` against P_MIN and P_MAX, and
+the differences of ``cross_count``, ``miss_count`` and ``slip_count``) and gives the set of every declared lock
 and loss. The top-level cases compare the RTL's LOCK_BSN, LOSS_BSN and LOCK_STATUS with it.

@@ -11,13 +11,15 @@ Mode and triggers
 -----------------
 
 RECORD_MODE.ring selects ring mode and RECORD_MODE.mask the trigger sources. Both are read
-when a record starts and hold for that record. A trigger is taken only in a recorded set of
-a running ring record, and only the first one counts. The record then runs on for
-RECORD_POST_BLOCKS whole blocks after the trigger's block and ends with TRIGGER at the first
-set of the block after them, which is not recorded. With a trigger in block ``T`` of the
-record (counted from 0) and ``P`` the value of RECORD_POST_BLOCKS, the last recorded block
-is ``T + P``. RECORD_POST_BLOCKS stores at most 349,523, so the trigger's block is always
-kept.
+when a record starts and hold for that record. A value written in the cycle of the start
+counts for that record. A trigger is taken only in a recorded set of a running ring record,
+and only the first one counts. The record then runs on for RECORD_POST_BLOCKS whole blocks
+after the trigger's block and ends with TRIGGER at the first set of the block after them,
+which is not recorded. With a trigger in block ``T`` of the record (counted from 0) and
+``P`` the value of RECORD_POST_BLOCKS when the trigger is taken, the last recorded block is
+``T + P``. The ring holds 349,525 blocks and a TRIGGER end leaves whole blocks, so
+RECORD_POST_BLOCKS stores at most RECORD_POST_MAX = 349,524, which still keeps the
+trigger's block.
 
 ==========  ===========  =============================================================  ======
 Code        Source       Taken in                                                       Mask
@@ -39,11 +41,19 @@ it neither restarts nor shortens the count.
 
 A clock loss, invalid capture and a cleared run leave no signal to record, so they end a
 ring record at once, with their own end reasons CLOCK_LOSS, INVALID and RUN_CLEARED, as in a
-linear record. When no trigger has been taken before, INVALID and RUN_CLEARED always fill the
+linear record. A reset of clk_reg alone clears clock_present, which the writer takes as a
+clock loss, so it ends a ring with CLOCK_LOSS too. When no trigger has been taken before, INVALID and RUN_CLEARED always fill the
 trigger fields with their own source and block, and CLOCK_LOSS does so when mask bit 6 is
 set. Every other end (STOP, BSN_ERROR, OVERFLOW, SPACING, RESET) ends a ring record as it
 ends a linear one and keeps the trigger fields as they are, with source 0 when no trigger
-was taken. FULL never ends a ring record.
+was taken. FULL never ends a ring record. In the packer's order of precedence TRIGGER comes
+after BSN_ERROR and before STOP.
+
+An immediate end in the first 11 sets of a block has written no burst of that block, so the
+trigger's block then holds no data. With ``touched`` the blocks that hold at least one word
+of the record, word 5 plus 1 when the words kept are not a multiple of 48, the trigger's
+block holds data when ``T < touched``. A record that ends before its first burst keeps no
+word, and the host reads no data.
 
 Space
 -----
@@ -83,18 +93,26 @@ Word  Name            Content in ring mode
 2     end_reason      end reason in bits 3:0, trigger source in bits 11:8 (0 when none), 1 in bit
                       16, the wrap in bit 17
 6     words           data words kept, a multiple of 8
-10    trigger_block   block of the trigger counted from the record's start (``T``), modulo 2^32,
-                      0xFFFFFFFF when none
+10    trigger_block   block of the trigger counted from the record's start (``T``), modulo 2^32;
+                      only a source other than 0 marks a trigger
 11    oldest_address  SDRAM word address of the oldest block kept
 ====  ==============  =============================================================================
 
 The first slip's BSN is not kept in ring mode. Words 0 to 7 are written at every row change
 as in a linear record, so words 2 and 6 follow the ring while it runs. Words 10 and 11 read
-0xFFFFFFFF until the record has ended. Word 5 counts the whole blocks written, modulo 2^32.
+0xFFFFFFFF until the record has ended. Word 5 counts the whole blocks written, modulo 2^32,
+which wraps after 57 minutes. The BSNs of a ring therefore rest on words 14 and 15 (end_bsn),
+which stay exact. When the writer ends a ring on its own (CLOCK_LOSS, SPACING, RESET) the
+packer's trailer is dropped, so the writer fills words 14 and 15 itself with the BSN of the
+newest block that holds data, which it counts in 64 bits from start_bsn.
 
-The BSN of the oldest block kept is ``start_bsn + ceil(W / 48) - ceil(kept / 48)``, and
-``ceil(W / 48)`` is word 5, plus 1 when ``kept`` is not a multiple of 48. The trigger's block
-is at ``16 + 48 (T mod K)`` and its BSN is ``start_bsn + T``.
+The newest block that holds data has BSN ``end_bsn`` after a writer's own end. After an end
+by the packer it has ``end_bsn`` when ``kept`` is not a multiple of 48 (the end cut that
+block) and ``end_bsn - 1`` when it is (the end came at a block start, or before the cut
+block's first burst). The oldest block kept is ``ceil(kept / 48) - 1`` blocks before the
+newest. The trigger's block
+is at ``16 + 48 (T mod K)``, and its BSN is the newest block's BSN less ``touched - 1 - T``,
+taken modulo 2^32.
 
 Readout
 -------
@@ -111,11 +129,17 @@ Packer and writer
 
 The packer latches RECORD_MODE at the start and sends the ring bit in bit 35 of header entry
 0 (start_bsn_low) and mask bit 6 in bit 35 of header entry 1 (start_bsn_high). It counts the
-blocks of the record from 0. At the trigger it sends two FIFO entries of kind 3 in free write
-cycles, the source in bits 3:0 of the first and ``T`` in the second, before any later data
-word of the record. For INVALID and RUN_CLEARED it sends them ahead of the trailer. In ring
-mode the trailer's two slip BSN entries are sent as in a linear record and dropped by the
-writer.
+blocks of the record from 0. At the trigger it sends two FIFO entries of kind 3, ``T`` in the
+first and the source in bits 3:0 of the second, in the first two write cycles that no data
+word takes, so data words lie between them. The writer takes the trigger only with the
+second entry, so a pair cut by an end never leaves a source without its block, and the
+packer sets RECORD_TRIGGER when it writes the second entry. For INVALID and RUN_CLEARED the
+pair goes ahead of the trailer. The pair counts in the FIFO like two data words, so a full
+FIFO ends the record with OVERFLOW as for any entry. Entries still in the FIFO when the writer
+ends a record on its own are dropped with the data, so after a CLOCK_LOSS end RECORD_TRIGGER
+can name a trigger that the descriptor does not have, and the host takes the descriptor's.
+In ring mode the trailer's two slip BSN entries are sent as in a linear record and dropped
+by the writer.
 
 The writer keeps the ring state in registers of their own: the data address with its
 registered wrap compare, the block start address and burst count within the block, the
@@ -125,7 +149,9 @@ are read by the descriptor completion only, so they stay off the engine's comman
 never reach the staging buffer. When the writer ends a ring record with CLOCK_LOSS, it fills
 the trigger fields itself as above, with ``T`` the number of block starts it has taken
 minus one (0 before the first). Every writer end, RESET included, completes the descriptor
-with the ring words.
+with the ring words. The ring adds no clock crossing: the host trigger is a clk_sample
+register, the trigger entries pass the record FIFO, and ``clock_lost`` already crosses to the
+writer.
 
 Registers
 ---------
@@ -136,12 +162,13 @@ Address    Register                    Access  Content
 0x1210     RECORD_CONTROL.trigger      wo      bit 2, a host trigger
 0x1218     RECORD_MODE                 rw      ring in bit 0, mask in bits 7:4
 0x1219     RECORD_POST_BLOCKS          rw      blocks after the trigger's block, bits 18:0,
-                                               values above 349,523 stored as 349,523
+                                               values above 349,524 stored as 349,524
 0x121A     RECORD_TRIGGER              ro      source of the first trigger in bits 3:0, ring mode
                                                of the record in bit 8, for the current or last
                                                record, cleared at its start
 0x121B     RECORD_TRIGGER_BLOCK        ro      ``T``, 0xFFFFFFFF when none
-0x121C     RECORD_TRIGGER_BSN_LOW      ro      BSN of the trigger's block, bits 31:0
+0x121C     RECORD_TRIGGER_BSN_LOW      ro      BSN of the trigger's block, bits 31:0; a read
+                                               latches the high half
 0x121D     RECORD_TRIGGER_BSN_HIGH     ro      bits 63:32
 =========  ==========================  ======  ===================================================
 
@@ -179,10 +206,16 @@ clk_sample reset alone                      The packer is reset and the writer e
                                             with RESET and the trigger fields it has.
 clk_sdram reset alone                       The ring ends with RESET in RECORD_STATUS. The
                                             descriptor keeps RUNNING with words 2, 5 and 6 of
-                                            the last row change, so the extent of the ring is
-                                            known to 512 words. Words 10 and 11 read
-                                            0xFFFFFFFF.
-clk_reg or clk_capture_right reset alone    The capture becomes invalid, so the ring ends at
+                                            the last row change, and up to 504 more words
+                                            were written after it. The host takes the ring as
+                                            wrapped when word 2 says so or word 6 exceeds
+                                            48 ``K`` - 512, and drops the 11 blocks after the
+                                            recorded end, which may have been overwritten.
+                                            Words 10 and 11 read 0xFFFFFFFF.
+clk_reg reset alone                         clock_present clears, so the writer ends the ring
+                                            at once with CLOCK_LOSS, source 3 when mask bit 6
+                                            is set and none was taken.
+clk_capture_right reset alone               The capture becomes invalid, so the ring ends at
                                             once with INVALID and source 5 when none was taken.
 clk_usb reset alone                         no effect on the record
 ==========================================  ===================================================

@@ -1378,7 +1378,9 @@ clk_reg              Register file, training sequencer, clock-loss monitor, ADC 
                      the snapshot's read port return to reset. clk_reg registers take their reset
                      values and the sticky flags and counts are lost. The capture's handshakes
                      and the far-side FIFO are reset at both ends, so the output becomes invalid,
-                     the loop holds and a running record ends with INVALID. With auto_retrain set
+                     the loop holds. A running record ends with CLOCK_LOSS, because the monitor's
+                     clock_present clears with the reset and the SDRAM writer takes that as a
+                     clock loss before the invalid sets reach the packer. With auto_retrain set
                      (its reset value) the capture then trains as at power-up, which also returns
                      the ADC to normal data. Commands sent after the reset command stay in
                      the bridge chip behind the read fence until the reset has ended
