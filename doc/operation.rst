@@ -456,6 +456,68 @@ A record also ends without a stop. RECORD_STATUS.reason then names the cause (Re
 Descriptor), for example INVALID after the capture lost its training or CLOCK_LOSS after an
 ADC clock stop. A readout command sent while a record runs ends it with STOP first.
 
+Ring record
+~~~~~~~~~~~
+
+For a long unattended measurement the record runs as a ring and ends a set number of blocks
+after the first trigger, so the SDRAM holds the 0.28 s up to and just after the event
+(Specification, Event-ended record). The example keeps 1,024 blocks (13 ms) after a loss of
+lock or a slip, with the lock detector set up as in Lock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 22 14 50
+
+   * - Step
+     - Access
+     - Register
+     - Value
+     - Check
+   * - 1
+     - W
+     - RECORD_MODE
+     - 0x00000031
+     - ring, triggers on a loss of lock (bit 4) and a slip (bit 5); add bit 6 to have a
+       clock loss named as the trigger and bit 7 for RECORD_CONTROL.trigger
+   * - 2
+     - W
+     - RECORD_POST_BLOCKS
+     - 0x00000400
+     - at most 349,524
+   * - 3
+     - W
+     - RECORD_CONTROL
+     - 0x00000001
+     - then RECORD_STATUS state 1 or 2 as for a linear record
+   * - 4
+     - Poll
+     - RECORD_STATUS
+     -
+     - state 3 with reason 10 (TRIGGER), or another reason for an end that leaves no signal
+   * - 5
+     - R
+     - RECORD_TRIGGER, RECORD_TRIGGER_BLOCK, RECORD_TRIGGER_BSN_LOW and HIGH
+     -
+     - the source and block of the trigger, for the lab's log
+   * - 6
+     - opcode 4
+     - readout of one page from word 0
+     -
+     - the descriptor: word 1 0x00000101, word 2 with the end reason, the trigger source in
+       bits 11:8 and the wrap in bit 17, word 6 the words kept, word 10 ``T`` and word 11 the
+       oldest block's address
+   * - 7
+     - opcode 4
+     - readout of ``ceil(kept / 256)`` pages from word 11
+     -
+     - the first ``kept`` data words, oldest block first
+
+The readout wraps from the last SDRAM word to word 16, so the data come back in order across
+the end of the record space. The trigger's block lies ``touched - 1 - T`` blocks before the
+newest block kept, with ``touched`` word 5 plus 1 when ``kept`` is not a multiple of 48, and
+it holds data only when ``T < touched``. After a clock loss, an invalid capture or a cleared
+run the ring ends at once with that reason and the trigger fields still name it.
+
 Profile estimator
 -----------------
 
