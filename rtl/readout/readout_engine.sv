@@ -3,8 +3,9 @@
 // A readout command gives a start address and a page count. The engine raises
 // readout_active, which stops any record and lets the SDRAM controller grant reads, and then
 // asks for bursts of 8 words while the readout FIFO has room for the burst and everything
-// already granted. The words go into the FIFO in order, and readout_active falls once the
-// last one is in.
+// already granted. Past the last SDRAM word the address wraps to word 16, so a ring record
+// reads back in order without the descriptor. The words go into the FIFO in order, and
+// readout_active falls once the last one is in.
 module readout_engine
   import host_pkg::*;
 #(
@@ -39,8 +40,9 @@ module readout_engine
   localparam int BURST_BITS      = 16 + $clog2(BURSTS_PER_PAGE) + 1;
   localparam int FLIGHT_BITS     = 6;
   localparam int FILL_LIMIT      = (1 << FIFO_ADDR_BITS) - FREE_MIN;
+  localparam logic [23:0] FIRST_DATA_WORD = 24'd16;
 
-  logic                   waiting, accept, room, just_granted;
+  logic                   waiting, accept, room, just_granted, last_burst;
   logic [FIFO_ADDR_BITS:0] fill;
   logic                   unused_offset;
   logic [BURST_BITS-1:0]  bursts_left;
@@ -69,9 +71,12 @@ module readout_engine
       fifo_data      <= '0;
       fill           <= '0;
       just_granted   <= 1'b0;
+      last_burst     <= 1'b0;
     end else begin
       fill         <= fifo_used + (FIFO_ADDR_BITS + 1)'(in_flight);
       just_granted <= read_grant;
+      // The compare is registered, and no grant follows a change of the address within a cycle
+      last_burst   <= read_address[23:3] == '1;
 
       if (command_valid) waiting <= 1'b1;
 
@@ -86,7 +91,7 @@ module readout_engine
       // Bursts
       if (read_grant) begin
         read_request <= 1'b0;
-        read_address <= read_address + 24'(READOUT_BURST_WORDS);
+        read_address <= last_burst ? FIRST_DATA_WORD : read_address + 24'(READOUT_BURST_WORDS);
         bursts_left  <= bursts_left - 1'b1;
       end else if (readout_active && !read_request && !just_granted && bursts_left != '0 &&
                    fifo_ready && room) begin

@@ -1,11 +1,12 @@
 // SDRAM command engine and record writer, clk_sdram
 //
 // A mover takes record FIFO entries one by one, checks the block spacing and stages data
-// words in a 16-word buffer, while header and trailer entries fill the descriptor. The
-// command side picks one job at a time (refresh, a descriptor burst, a data burst or a
+// words in a 16-word buffer, while header, trailer and trigger entries fill the descriptor.
+// The command side picks one job at a time (refresh, a descriptor burst, a data burst or a
 // readout burst), opens its row if needed and runs the burst. Data bursts in the same row
 // follow each other without a gap. Only one row is ever open, and every row change
-// precharges all banks.
+// precharges all banks. In ring mode the data address wraps to word 16 instead of ending
+// the record, and the ring's own registers give the words kept and the oldest block.
 module sdram_engine
   import lawu_pkg::*;
 (
@@ -72,14 +73,24 @@ module sdram_engine
   localparam logic [31:0] VERSION = 32'h00000100;
   localparam logic [23:0] MAX_WORDS = 24'(RECORD_MAX_BLOCKS * RECORD_BLOCK_WORDS);
 
+  // Ring space in bursts of 8, from burst 2 (word 16) to the last burst of the SDRAM
+  localparam logic [20:0] FIRST_BURST     = 21'd2;
+  localparam logic [20:0] LAST_BURST      = '1;
+  localparam logic [20:0] LAST_BLOCK      = LAST_BURST - 21'd5;
+  localparam logic [23:0] RING_WORDS      = MAX_WORDS;
+  localparam logic [23:0] RING_WORDS_OPEN = MAX_WORDS - 24'(RECORD_BLOCK_WORDS);
+
   localparam logic [1:0] KIND_DATA    = 2'd0;
   localparam logic [1:0] KIND_HEADER  = 2'd1;
   localparam logic [1:0] KIND_TRAILER = 2'd2;
+  localparam logic [1:0] KIND_TRIGGER = 2'd3;
 
   localparam logic [3:0] END_FULL       = 4'd2;
   localparam logic [3:0] END_SPACING    = 4'd7;
   localparam logic [3:0] END_CLOCK_LOSS = 4'd8;
   localparam logic [3:0] END_RESET      = 4'd9;
+
+  localparam logic [3:0] SOURCE_CLOCK_LOSS = 4'd3;
 
   // Crossings
   logic clear_seen, lost_seen;
@@ -107,8 +118,8 @@ module sdram_engine
   logic [2:0]  in_flight_line;
   logic [1:0]  in_flight;
   logic        pop;
-  logic        arrive_data, arrive_header, arrive_trailer;
-  logic        arrive_block;
+  logic        arrive_data, arrive_header, arrive_trailer, arrive_trigger;
+  logic        arrive_block, arrive_flag;
   logic [31:0] arrive_word;
 
   logic [4:0]  staged_count;
@@ -140,13 +151,17 @@ module sdram_engine
       arrive_data    <= 1'b0;
       arrive_header  <= 1'b0;
       arrive_trailer <= 1'b0;
+      arrive_trigger <= 1'b0;
       arrive_block   <= 1'b0;
+      arrive_flag    <= 1'b0;
       arrive_word    <= '0;
     end else begin
       arrive_data    <= in_flight_line[1] && fifo_ready && fifo_data[34:33] == KIND_DATA;
       arrive_header  <= in_flight_line[1] && fifo_ready && fifo_data[34:33] == KIND_HEADER;
       arrive_trailer <= in_flight_line[1] && fifo_ready && fifo_data[34:33] == KIND_TRAILER;
+      arrive_trigger <= in_flight_line[1] && fifo_ready && fifo_data[34:33] == KIND_TRIGGER;
       arrive_block   <= fifo_data[32];
+      arrive_flag    <= fifo_data[35];
       arrive_word    <= fifo_data[31:0];
     end
   end
@@ -194,8 +209,10 @@ module sdram_engine
   logic [3:0]       desc_reason;
   logic [63:0]      desc_start_bsn;
   logic [31:0]      desc_start_p;
-  logic [18:0]      desc_blocks;
+  logic [31:0]      desc_blocks;
   logic [23:0]      desc_words;
+  logic             desc_wrap;
+  logic [3:0]       desc_source;
   logic [7:0][31:0] desc_trailer;
   logic [3:0]       trailer_reason;
   logic [1:0]       desc_pending;
@@ -203,20 +220,44 @@ module sdram_engine
 
   // Counts of the record, advanced by the data bursts
   logic [23:0] words_written;
-  logic [18:0] blocks_written;
+  logic [31:0] blocks_written;
   logic [2:0]  block_bursts;
   logic [20:0] burst_address;
   logic        spacing_error;
 
+  // Ring state, moved by the data bursts and read by the descriptor only
+  logic        ring_mode, loss_trigger, ring_final;
+  logic        burst_top, block_top, past_top, wrapped;
+  logic [20:0] block_start, following_block;
+  logic [23:0] words_kept;
+  logic [20:0] oldest_burst;
+
+  // Trigger fields, from kind 3 entries or the writer's own clock loss
+  logic        trigger_taken, trigger_second;
+  logic [3:0]  trigger_source, trigger_first;
+  logic [31:0] trigger_block;
+  logic [31:0] writer_block;
+  logic        block_seen;
+
   logic [4:0]  staged_next;
+  logic [4:0]  staged_up, staged_down;
   logic        drop_staged;
 
   assign header_done = record_state == R_HEADER && arrive_header &&
                        header_count == 2'd2;
 
-  // A partial burst left at the end of a record is dropped
+  // A partial burst left at the end of a record is dropped. Both neighbours of the count are
+  // formed from the register alone, so the accept and take only select.
   assign drop_staged = record_state == R_FINISH && staged_count < 5'd8;
-  assign staged_next = drop_staged ? '0 : staged_count + 5'(data_accept) - 5'(stage_take);
+  assign staged_up   = staged_count + 5'd1;
+  assign staged_down = staged_count - 5'd1;
+
+  always_comb begin
+    if (drop_staged)                    staged_next = '0;
+    else if (data_accept == stage_take) staged_next = staged_count;
+    else if (data_accept)               staged_next = staged_up;
+    else                                staged_next = staged_down;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,6 +282,15 @@ module sdram_engine
       desc_final      <= 1'b0;
       desc_reason     <= '0;
       spacing_error   <= 1'b0;
+      ring_mode       <= 1'b0;
+      loss_trigger    <= 1'b0;
+      trigger_taken   <= 1'b0;
+      trigger_second  <= 1'b0;
+      trigger_source  <= '0;
+      trigger_first   <= '0;
+      trigger_block   <= '1;
+      writer_block    <= '0;
+      block_seen      <= 1'b0;
     end else begin
       in_flight_line <= {in_flight_line[1:0], pop && fifo_ready};
       desc_final     <= 1'b0;
@@ -250,8 +300,20 @@ module sdram_engine
         stage_write_ptr <= stage_write_ptr + 4'd1;
         block_position  <= block_position == 6'(RECORD_BLOCK_WORDS - 1) ? '0 : block_position + 6'd1;
         block_expected  <= block_position == 6'(RECORD_BLOCK_WORDS - 1);
-        room            <= room - 24'd1;
-        room_empty      <= room == 24'd1;
+        if (!ring_mode) begin
+          room       <= room - 24'd1;
+          room_empty <= room == 24'd1;
+        end
+      end
+
+      // Ring flags ride in bit 35 of the first two header entries
+      if (arrive_header && header_slot[0]) ring_mode    <= arrive_flag;
+      if (arrive_header && header_slot[1]) loss_trigger <= arrive_flag;
+
+      // Block starts taken, counted from 0 at the first one
+      if (data_accept && arrive_block) begin
+        block_seen <= 1'b1;
+        if (block_seen) writer_block <= writer_block + 32'd1;
       end
 
       // Trailer entries are counted in every state of a record, including those that
@@ -282,6 +344,12 @@ module sdram_engine
                 own_end         <= 1'b0;
                 spacing_error   <= 1'b0;
                 stage_write_ptr <= '0;
+                trigger_taken   <= 1'b0;
+                trigger_second  <= 1'b0;
+                trigger_source  <= '0;
+                trigger_block   <= '1;
+                writer_block    <= '0;
+                block_seen      <= 1'b0;
             end
           end
         end
@@ -312,6 +380,11 @@ module sdram_engine
             writer_halt   <= 1'b1;
             writer_reason <= END_CLOCK_LOSS;
             record_state  <= R_END;
+            if (ring_mode && loss_trigger && !trigger_taken) begin
+              trigger_taken  <= 1'b1;
+              trigger_source <= SOURCE_CLOCK_LOSS;
+              trigger_block  <= writer_block;
+            end
           end else if (record_state == R_DATA && arrive_data &&
                        (spacing_bad || room_empty)) begin
             staging       <= 1'b0;
@@ -351,6 +424,20 @@ module sdram_engine
           end
         end
       endcase
+
+      // Trigger entries come in pairs, the source and then the block. Only the first pair of
+      // a ring record is taken, and it wins over a clock loss seen in the same cycle, because
+      // the packer sent it earlier.
+      if (arrive_trigger && staging && ring_mode) begin
+        trigger_second <= !trigger_second;
+        if (!trigger_second) begin
+          trigger_first <= arrive_word[3:0];
+        end else if (!trigger_taken) begin
+          trigger_taken  <= 1'b1;
+          trigger_source <= trigger_first;
+          trigger_block  <= arrive_word;
+        end
+      end
     end
   end
 
@@ -373,30 +460,54 @@ module sdram_engine
     end
   end
 
+  // The slip BSN entries of a ring record's trailer are dropped, and their words take the
+  // trigger block and the oldest address when the descriptor is completed.
   always_ff @(posedge clk) begin
     if (arrive_header && header_slot[0]) desc_start_bsn[31:0]  <= arrive_word;
     if (arrive_header && header_slot[1]) desc_start_bsn[63:32] <= arrive_word;
     if (arrive_header && header_slot[2]) desc_start_p          <= arrive_word;
     if (arrive_trailer && trailer_slot[0]) trailer_reason <= arrive_word[3:0];
     for (int k = 0; k < 8; k++)
-      if (arrive_trailer && trailer_slot[k+1]) desc_trailer[k] <= arrive_word;
+      if (arrive_trailer && trailer_slot[k+1] && !(ring_mode && (k == 3 || k == 4)))
+        desc_trailer[k] <= arrive_word;
+    if (desc_final && ring_mode) begin
+      desc_trailer[3] <= trigger_block;
+      desc_trailer[4] <= {8'd0, oldest_burst, 3'd0};
+    end
   end
 
-  // Descriptor words
-  function automatic logic [31:0] descriptor_word(input logic [3:0] index);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)           ring_final <= 1'b0;
+    else if (header_done) ring_final <= 1'b0;
+    else if (desc_final)  ring_final <= ring_mode;
+  end
+
+  // Descriptor words, with the trailer's 0xFFFFFFFF applied apart so that the register
+  // copy can add it one stage later
+  function automatic logic [31:0] descriptor_raw(input logic [3:0] index);
     case (index)
       4'd0:    return MAGIC;
-      4'd1:    return VERSION;
-      4'd2:    return {28'd0, desc_reason};
+      4'd1:    return VERSION | 32'(ring_mode);
+      4'd2:    return {14'd0, desc_wrap, ring_mode, 4'd0, desc_source, 4'd0, desc_reason};
       4'd3:    return desc_start_bsn[31:0];
       4'd4:    return desc_start_bsn[63:32];
-      4'd5:    return {13'd0, desc_blocks};
+      4'd5:    return desc_blocks;
       4'd6:    return {8'd0, desc_words};
       4'd13:   return desc_start_p;
-      4'd14:   return trailer_void ? '1 : desc_trailer[6];
-      4'd15:   return trailer_void ? '1 : desc_trailer[7];
-      default: return trailer_void ? '1 : desc_trailer[3'(index - 4'd7)];
+      4'd14:   return desc_trailer[6];
+      4'd15:   return desc_trailer[7];
+      default: return desc_trailer[3'(index - 4'd7)];
     endcase
+  endfunction
+
+  function automatic logic descriptor_void(input logic [3:0] index);
+    if (index < 4'd7 || index == 4'd13) return 1'b0;
+    if (ring_final && (index == 4'd10 || index == 4'd11)) return 1'b0;
+    return trailer_void;
+  endfunction
+
+  function automatic logic [31:0] descriptor_word(input logic [3:0] index);
+    return descriptor_raw(index) | {32{descriptor_void(index)}};
   endfunction
 
   // ------------------------------------------------------------------------------------
@@ -426,6 +537,7 @@ module sdram_engine
   logic [2:0]  beat;
   logic [READ_DELAY+7:0] read_line;
   logic        continue_burst;
+  logic        burst_beat, desc_load, row_done;
 
   // Descriptor bursts still to write, half 0 (words 0 to 7) and half 1
   logic [1:0] desc_pending_next;
@@ -484,9 +596,6 @@ module sdram_engine
     end
   end
 
-  // A staged word leaves in every beat of a data burst
-  assign stage_take = job_data && (state == S_WRITE || (state == S_COLUMN && !job_read));
-
   // A data burst runs straight into the next one when eight more words are staged, the
   // next burst stays in the row, and nothing else waits.
   assign continue_burst = state == S_WRITE && beat == 3'd7 && job_data && staged_count >= 5'd9 &&
@@ -517,11 +626,21 @@ module sdram_engine
       desc_pending   <= '0;
       desc_blocks    <= '0;
       desc_words     <= '0;
+      desc_wrap      <= 1'b0;
+      desc_source    <= '0;
       words_written  <= '0;
       blocks_written <= '0;
       block_bursts   <= '0;
       burst_address  <= '0;
+      past_top       <= 1'b0;
+      wrapped        <= 1'b0;
+      block_start    <= FIRST_BURST;
+      following_block <= FIRST_BURST + 21'd6;
       stage_read_ptr <= '0;
+      burst_beat     <= 1'b0;
+      stage_take     <= 1'b0;
+      desc_load      <= 1'b0;
+      row_done       <= 1'b0;
       cke            <= 1'b1;
       {cs_n, ras_n, cas_n, we_n} <= 4'b1111;
       ba             <= '0;
@@ -535,6 +654,10 @@ module sdram_engine
       dq_oe      <= 1'b0;
       read_grant <= 1'b0;
       read_line  <= {read_line[READ_DELAY+6:0], 1'b0};
+      burst_beat <= 1'b0;
+      stage_take <= 1'b0;
+      desc_load  <= 1'b0;
+      row_done   <= 1'b0;
 
       case (state)
         S_POWER: begin
@@ -572,7 +695,11 @@ module sdram_engine
 
         S_WAIT: begin
           wait_count <= wait_count - 4'd1;
-          if (wait_count <= 4'd1) state <= wait_next;
+          if (wait_count <= 4'd1) begin
+            state      <= wait_next;
+            burst_beat <= wait_next == S_COLUMN;
+            stage_take <= wait_next == S_COLUMN && job_data;
+          end
         end
 
         // Choose the next job
@@ -597,13 +724,22 @@ module sdram_engine
             job_row    <= read_address[23:9];
             job_column <= read_address[8:3];
           end
-          if (refresh_due || desc_ready || data_ready || (read_ready && read_request)) state <= S_ISSUE;
+          if (refresh_due || desc_ready || data_ready || (read_ready && read_request)) begin
+            state     <= S_ISSUE;
+            desc_load <= 1'b1;
+          end
         end
 
         S_ISSUE: begin
-          if (job_refresh)  state <= command_state_t'(open_valid ? S_PRECHARGE : S_REFRESH);
-          else if (job_hit) state <= S_COLUMN;
-          else              state <= command_state_t'(open_valid ? S_PRECHARGE : S_ACTIVATE);
+          if (job_refresh) begin
+            state <= command_state_t'(open_valid ? S_PRECHARGE : S_REFRESH);
+          end else if (job_hit) begin
+            state      <= S_COLUMN;
+            burst_beat <= 1'b1;
+            stage_take <= job_data;
+          end else begin
+            state <= command_state_t'(open_valid ? S_PRECHARGE : S_ACTIVATE);
+          end
         end
 
         // Every precharge comes at least three cycles after the last write beat, which
@@ -651,19 +787,26 @@ module sdram_engine
             state      <= S_READ;
           end else begin
             {cs_n, ras_n, cas_n, we_n} <= 4'b0100;
-            dq_oe <= 1'b1;
-            state <= S_WRITE;
+            dq_oe      <= 1'b1;
+            state      <= S_WRITE;
+            burst_beat <= 1'b1;
+            stage_take <= job_data;
             if (job_data) begin
-              burst_address <= burst_address + 21'd1;
+              burst_address <= burst_top ? FIRST_BURST : burst_address + 21'd1;
               words_written <= words_written + 24'd8;
               block_bursts  <= block_bursts == 3'd5 ? '0 : block_bursts + 3'd1;
-              if (block_bursts == 3'd5) blocks_written <= blocks_written + 19'd1;
+              if (block_bursts == 3'd5) begin
+                blocks_written  <= blocks_written + 32'd1;
+                block_start     <= following_block;
+                following_block <= block_top ? FIRST_BURST : following_block + 21'd6;
+              end
+
+              // A burst written after the address came round overwrites the oldest data
+              past_top <= past_top || burst_top;
+              if (past_top) wrapped <= 1'b1;
 
               // The last burst of a row asks for the descriptor update that follows it
-              if (burst_address[5:0] == '1) begin
-                desc_blocks <= blocks_written + 19'(block_bursts == 3'd5);
-                desc_words  <= words_written + 24'd8;
-              end
+              row_done <= burst_address[5:0] == '1;
             end
           end
         end
@@ -675,9 +818,14 @@ module sdram_engine
             if (continue_burst) begin
               job_column <= burst_address[5:0];
               state      <= S_COLUMN;
+              burst_beat <= 1'b1;
+              stage_take <= job_data;
             end else begin
               state <= S_IDLE;
             end
+          end else begin
+            burst_beat <= 1'b1;
+            stage_take <= job_data;
           end
         end
 
@@ -688,34 +836,64 @@ module sdram_engine
         default: state <= S_IDLE;
       endcase
 
-      // Descriptor writes asked by the record side
+      // Descriptor writes asked by the record side. The counts are taken a cycle after the
+      // row's last burst, once the ring registers have moved with it.
       desc_pending <= desc_pending_next;
-      if (desc_final) begin
-        desc_blocks  <= blocks_written;
-        desc_words   <= words_written;
+      if (desc_final || row_done) begin
+        desc_blocks <= blocks_written;
+        desc_words  <= words_kept;
+        desc_wrap   <= wrapped;
+        desc_source <= trigger_source;
       end
       if (header_done) begin
-        desc_blocks    <= '0;
-        desc_words     <= '0;
-        words_written  <= '0;
-        blocks_written <= '0;
-        block_bursts   <= '0;
-        burst_address  <= 21'd2;
-        stage_read_ptr <= '0;
+        desc_blocks     <= '0;
+        desc_words      <= '0;
+        desc_wrap       <= 1'b0;
+        desc_source     <= '0;
+        words_written   <= '0;
+        blocks_written  <= '0;
+        block_bursts    <= '0;
+        burst_address   <= FIRST_BURST;
+        past_top        <= 1'b0;
+        wrapped         <= 1'b0;
+        block_start     <= FIRST_BURST;
+        following_block <= FIRST_BURST + 21'd6;
+        stage_read_ptr  <= '0;
       end
 
       if (stage_take) stage_read_ptr <= stage_read_ptr + 4'd1;
     end
   end
 
+  // Ring words of the descriptor
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_top <= 1'b0;
+      block_top <= 1'b0;
+    end else begin
+      burst_top <= burst_address == LAST_BURST;
+      block_top <= following_block == LAST_BLOCK;
+    end
+  end
+
+  always_comb begin
+    if (!wrapped)                words_kept = words_written;
+    else if (block_bursts == '0) words_kept = RING_WORDS;
+    else                         words_kept = RING_WORDS_OPEN + {18'd0, block_bursts, 3'd0};
+  end
+
+  assign oldest_burst = !wrapped ? FIRST_BURST : block_bursts == '0 ? block_start : following_block;
+
   // Write data, registered with the command. A descriptor burst takes its eight words
-  // into a shift register when the job is issued.
+  // into a shift register when the job is issued. desc_load marks S_ISSUE and burst_beat
+  // S_COLUMN and S_WRITE, both registered with the state to keep the decode off the wide
+  // enable.
   logic [7:0][31:0] desc_shift;
 
   always_ff @(posedge clk) begin
-    if (state == S_ISSUE) begin
+    if (desc_load) begin
       for (int i = 0; i < 8; i++) desc_shift[i] <= descriptor_word({job_half, 3'(i)});
-    end else if (state == S_COLUMN || state == S_WRITE) begin
+    end else if (burst_beat) begin
       desc_shift <= {32'd0, desc_shift[7:1]};
     end
     dq_out <= job_data ? stage[stage_read_ptr] : desc_shift[0];
@@ -739,6 +917,7 @@ module sdram_engine
   logic [31:0]      status_word;
   logic [3:0]       mirror_index, mirror_index_q, mirror_index_qq;
   logic [3:0][31:0] mirror_part;
+  logic             mirror_void;
   logic [31:0]      mirror_word;
   logic [31:0]      mirror [16];
 
@@ -756,8 +935,9 @@ module sdram_engine
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < 4; part++)
-      mirror_part[part] <= descriptor_word({2'(part), mirror_index[1:0]});
-    mirror_word <= mirror_part[mirror_index_q[3:2]];
+      mirror_part[part] <= descriptor_raw({2'(part), mirror_index[1:0]});
+    mirror_void <= descriptor_void(mirror_index);
+    mirror_word <= mirror_part[mirror_index_q[3:2]] | {32{mirror_void}};
     mirror[mirror_index_qq] <= mirror_word;
   end
 
@@ -791,6 +971,6 @@ module sdram_engine
   end
 
   logic unused_inputs;
-  assign unused_inputs = ^{wdata, read_address[2:0], fifo_data[35]};
+  assign unused_inputs = ^{wdata, read_address[2:0]};
 
 endmodule

@@ -704,7 +704,7 @@ module tb_readout;
                            512 * 8, last_data_ready));
     tx_stall = 0;
 
-    // Wrap past the last word, then a register read queued behind the readout
+    // Wrap past the last word to word 16, then a register read queued behind the readout
     begin_scenario("wrap and order");
     if (inject_fault) fault_word = words_taken + 4 + 600;
     send(OP_READOUT, 8'h12, 16'd1, 16'hFF00, 16'h00FF);
@@ -715,7 +715,8 @@ module tb_readout;
       if (word !== {OP_READOUT, ST_OK, 8'h12}) fail($sformatf("header %h", word));
       for (int w = 1; w < 4; w++) pop_word(word, cycle, ready);
       for (int w = 0; w < 1024; w++) begin
-        automatic logic [31:0] sdram_word = model.memory[(32'h00FF_FF00 + w / 2) & 32'h00FF_FFFF];
+        automatic int address = 32'h00FF_FF00 + w / 2;
+        automatic logic [31:0] sdram_word = model.memory[address > 32'h00FF_FFFF ? address - 32'h00FF_FFF0 : address];
         pop_word(word, cycle, ready);
         if (word !== ((w % 2 == 0) ? sdram_word[15:0] : sdram_word[31:16]))
           fail($sformatf("wrapped data word %0d is %h", w, word));
@@ -731,7 +732,7 @@ module tb_readout;
       if (word !== {OP_READ, ST_OK, 8'h13}) fail($sformatf("response %h after the readout", word));
       for (int w = 0; w < 3; w++) pop_word(word, cycle, ready);
     end
-    end_scenario("512 words from 0xFFFF00, 512 from 0, then the queued read");
+    end_scenario("512 words from 0xFFFF00, 512 from 16, then the queued read");
 
     // Unaligned start and w3 bits 15:8
     begin_scenario("unaligned and high bits");
