@@ -537,7 +537,7 @@ module sdram_engine
   logic [2:0]  beat;
   logic [READ_DELAY+7:0] read_line;
   logic        continue_burst;
-  logic        burst_beat, desc_load, row_done;
+  logic        burst_beat, data_column, desc_load, row_done;
 
   // Descriptor bursts still to write, half 0 (words 0 to 7) and half 1
   logic [1:0] desc_pending_next;
@@ -545,7 +545,7 @@ module sdram_engine
   always_comb begin
     desc_pending_next = desc_pending;
     if (state == S_WRITE && beat == 3'd7 && job_desc) desc_pending_next[job_half] = 1'b0;
-    if (state == S_COLUMN && job_data && burst_address[5:0] == '1) desc_pending_next[0] = 1'b1;
+    if (data_column && burst_address[5:0] == '1) desc_pending_next[0] = 1'b1;
     if (desc_final || header_done) desc_pending_next = 2'b11;
   end
 
@@ -638,6 +638,7 @@ module sdram_engine
       following_block <= FIRST_BURST + 21'd6;
       stage_read_ptr <= '0;
       burst_beat     <= 1'b0;
+      data_column    <= 1'b0;
       stage_take     <= 1'b0;
       desc_load      <= 1'b0;
       row_done       <= 1'b0;
@@ -654,10 +655,11 @@ module sdram_engine
       dq_oe      <= 1'b0;
       read_grant <= 1'b0;
       read_line  <= {read_line[READ_DELAY+6:0], 1'b0};
-      burst_beat <= 1'b0;
-      stage_take <= 1'b0;
-      desc_load  <= 1'b0;
-      row_done   <= 1'b0;
+      burst_beat  <= 1'b0;
+      data_column <= 1'b0;
+      stage_take  <= 1'b0;
+      desc_load   <= 1'b0;
+      row_done    <= 1'b0;
 
       case (state)
         S_POWER: begin
@@ -696,9 +698,10 @@ module sdram_engine
         S_WAIT: begin
           wait_count <= wait_count - 4'd1;
           if (wait_count <= 4'd1) begin
-            state      <= wait_next;
-            burst_beat <= wait_next == S_COLUMN;
-            stage_take <= wait_next == S_COLUMN && job_data;
+            state       <= wait_next;
+            burst_beat  <= wait_next == S_COLUMN;
+            data_column <= wait_next == S_COLUMN && job_data;
+            stage_take  <= wait_next == S_COLUMN && job_data;
           end
         end
 
@@ -734,9 +737,10 @@ module sdram_engine
           if (job_refresh) begin
             state <= command_state_t'(open_valid ? S_PRECHARGE : S_REFRESH);
           end else if (job_hit) begin
-            state      <= S_COLUMN;
-            burst_beat <= 1'b1;
-            stage_take <= job_data;
+            state       <= S_COLUMN;
+            burst_beat  <= 1'b1;
+            data_column <= job_data;
+            stage_take  <= job_data;
           end else begin
             state <= command_state_t'(open_valid ? S_PRECHARGE : S_ACTIVATE);
           end
@@ -791,23 +795,6 @@ module sdram_engine
             state      <= S_WRITE;
             burst_beat <= 1'b1;
             stage_take <= job_data;
-            if (job_data) begin
-              burst_address <= burst_top ? FIRST_BURST : burst_address + 21'd1;
-              words_written <= words_written + 24'd8;
-              block_bursts  <= block_bursts == 3'd5 ? '0 : block_bursts + 3'd1;
-              if (block_bursts == 3'd5) begin
-                blocks_written  <= blocks_written + 32'd1;
-                block_start     <= following_block;
-                following_block <= block_top ? FIRST_BURST : following_block + 21'd6;
-              end
-
-              // A burst written after the address came round overwrites the oldest data
-              past_top <= past_top || burst_top;
-              if (past_top) wrapped <= 1'b1;
-
-              // The last burst of a row asks for the descriptor update that follows it
-              row_done <= burst_address[5:0] == '1;
-            end
           end
         end
 
@@ -816,10 +803,11 @@ module sdram_engine
           dq_oe <= 1'b1;
           if (beat == 3'd7) begin
             if (continue_burst) begin
-              job_column <= burst_address[5:0];
-              state      <= S_COLUMN;
-              burst_beat <= 1'b1;
-              stage_take <= job_data;
+              job_column  <= burst_address[5:0];
+              state       <= S_COLUMN;
+              burst_beat  <= 1'b1;
+              data_column <= 1'b1;
+              stage_take  <= 1'b1;
             end else begin
               state <= S_IDLE;
             end
@@ -835,6 +823,26 @@ module sdram_engine
 
         default: state <= S_IDLE;
       endcase
+
+      // Counts and ring pointers of a data burst, moved in its column cycle (data_column is
+      // S_COLUMN of a data job, registered with the state)
+      if (data_column) begin
+        burst_address <= burst_top ? FIRST_BURST : burst_address + 21'd1;
+        words_written <= words_written + 24'd8;
+        block_bursts  <= block_bursts == 3'd5 ? '0 : block_bursts + 3'd1;
+        if (block_bursts == 3'd5) begin
+          blocks_written  <= blocks_written + 32'd1;
+          block_start     <= following_block;
+          following_block <= block_top ? FIRST_BURST : following_block + 21'd6;
+        end
+
+        // A burst written after the address came round overwrites the oldest data
+        past_top <= past_top || burst_top;
+        if (past_top) wrapped <= 1'b1;
+
+        // The last burst of a row asks for the descriptor update that follows it
+        row_done <= burst_address[5:0] == '1;
+      end
 
       // Descriptor writes asked by the record side. The counts are taken a cycle after the
       // row's last burst, once the ring registers have moved with it.
