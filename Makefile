@@ -67,9 +67,10 @@ unit-py-host:
 	UNIT_BUILD_DIR=$(BUILD)/unit $(PYTHON) -m pytest -q -p no:cacheprovider \
 	  tb/unit/host/test_sample_unit_port.py tb/unit/host/test_host_counters.py
 
+# The record counters, and the SAT proofs of data_ready and the state flags of the SDRAM engine
 unit-py-record:
 	UNIT_BUILD_DIR=$(BUILD)/unit $(PYTHON) -m pytest -q -p no:cacheprovider \
-	  tb/unit/record/test_record_counters.py
+	  tb/unit/record/test_record_counters.py tb/unit/record/test_engine_proofs.py
 
 tb:
 	$(PYTHON) tb/run_cases.py -j $(JOBS)
