@@ -36,11 +36,28 @@ grep "^PASS" "$out/sdram_model.log"
 # Pops in flight while reads can be allowed
 tb/unit/record/prove_in_flight.sh "$out"
 
+# Ring mode of the writer, with the FIFO entries written by the testbench. A corrupted data
+# word must fail each of its five scenarios with data.
+status=0
+build tb_ring_writer $rtl tb/sdram_model.sv tb/unit/record/tb_ring_writer.sv
+timeout 300 "$out/tb_ring_writer/tb_ring_writer" > "$out/ring_writer.log" 2>&1 || true
+grep -E "^(ERROR|ok|FAIL)" "$out/ring_writer.log" || true
+grep -q "^PASS tb_ring_writer" "$out/ring_writer.log" || { echo "FAIL: tb_ring_writer"; status=1; }
+grep "^PASS" "$out/ring_writer.log" || true
+timeout 300 "$out/tb_ring_writer/tb_ring_writer" +inject_fault > "$out/ring_writer_fault.log" 2>&1 || true
+caught=$(grep "^FAIL " "$out/ring_writer_fault.log" | grep -vc "FAIL tb_ring_writer" || true)
+passed=$(grep -c "^ok " "$out/ring_writer_fault.log" || true)
+if [ "$caught" = 5 ] && [ "$passed" = 1 ]; then
+  echo "PASS: a corrupted data word fails all 5 ring writer scenarios with data"
+else
+  echo "FAIL: a corrupted data word failed $caught ring writer scenarios and passed $passed"
+  status=1
+fi
+
 # Record path
 build tb_record $rtl tb/sdram_model.sv tb/unit/record/tb_record.sv
 timeout 600 "$out/tb_record/tb_record" $mode > "$out/record.log" 2>&1 || true
 grep -E "^(ERROR|ok|FAIL|measured)" "$out/record.log" | head -n 80 || true
-status=0
 grep -q "^PASS tb_record" "$out/record.log" || { echo "FAIL: tb_record"; status=1; }
 grep "^PASS" "$out/record.log" || true
 
