@@ -231,11 +231,13 @@ module sdram_engine
   logic [20:0] block_start, following_block;
   logic [23:0] words_kept;
   logic [20:0] oldest_burst;
+  logic [63:0] newest_bsn;
+  logic        block_touched;
 
   // Trigger fields, from kind 3 entries or the writer's own clock loss
   logic        trigger_taken, trigger_second;
-  logic [3:0]  trigger_source, trigger_first;
-  logic [31:0] trigger_block;
+  logic [3:0]  trigger_source;
+  logic [31:0] trigger_block, trigger_first;
   logic [31:0] writer_block;
   logic        block_seen;
 
@@ -425,17 +427,17 @@ module sdram_engine
         end
       endcase
 
-      // Trigger entries come in pairs, the source and then the block. Only the first pair of
-      // a ring record is taken, and it wins over a clock loss seen in the same cycle, because
-      // the packer sent it earlier.
+      // Trigger entries come in pairs, the block and then the source, with data words
+      // possibly between them. Only the first pair of a ring record is taken, and it wins over
+      // a clock loss seen in the same cycle, because the packer sent it earlier.
       if (arrive_trigger && staging && ring_mode) begin
         trigger_second <= !trigger_second;
         if (!trigger_second) begin
-          trigger_first <= arrive_word[3:0];
+          trigger_first <= arrive_word;
         end else if (!trigger_taken) begin
           trigger_taken  <= 1'b1;
-          trigger_source <= trigger_first;
-          trigger_block  <= arrive_word;
+          trigger_source <= arrive_word[3:0];
+          trigger_block  <= trigger_first;
         end
       end
     end
@@ -461,7 +463,8 @@ module sdram_engine
   end
 
   // The slip BSN entries of a ring record's trailer are dropped, and their words take the
-  // trigger block and the oldest address when the descriptor is completed.
+  // trigger block and the oldest address when the descriptor is completed. After an end of
+  // the writer's own, the end BSN words of a ring take the newest block that holds data.
   always_ff @(posedge clk) begin
     if (arrive_header && header_slot[0]) desc_start_bsn[31:0]  <= arrive_word;
     if (arrive_header && header_slot[1]) desc_start_bsn[63:32] <= arrive_word;
@@ -473,6 +476,10 @@ module sdram_engine
     if (desc_final && ring_mode) begin
       desc_trailer[3] <= trigger_block;
       desc_trailer[4] <= {8'd0, oldest_burst, 3'd0};
+      if (own_end) begin
+        desc_trailer[6] <= newest_bsn[31:0];
+        desc_trailer[7] <= newest_bsn[63:32];
+      end
     end
   end
 
@@ -502,7 +509,7 @@ module sdram_engine
 
   function automatic logic descriptor_void(input logic [3:0] index);
     if (index < 4'd7 || index == 4'd13) return 1'b0;
-    if (ring_final && (index == 4'd10 || index == 4'd11)) return 1'b0;
+    if (ring_final && (index == 4'd10 || index == 4'd11 || index >= 4'd14)) return 1'b0;
     return trailer_void;
   endfunction
 
@@ -636,6 +643,8 @@ module sdram_engine
       wrapped        <= 1'b0;
       block_start    <= FIRST_BURST;
       following_block <= FIRST_BURST + 21'd6;
+      newest_bsn     <= '0;
+      block_touched  <= 1'b0;
       stage_read_ptr <= '0;
       burst_beat     <= 1'b0;
       data_column    <= 1'b0;
@@ -840,6 +849,12 @@ module sdram_engine
         past_top <= past_top || burst_top;
         if (past_top) wrapped <= 1'b1;
 
+        // BSN of the newest block that holds data, start_bsn until the first burst
+        if (block_bursts == '0) begin
+          block_touched <= 1'b1;
+          if (block_touched) newest_bsn <= newest_bsn + 64'd1;
+        end
+
         // The last burst of a row asks for the descriptor update that follows it
         row_done <= burst_address[5:0] == '1;
       end
@@ -866,6 +881,8 @@ module sdram_engine
         wrapped         <= 1'b0;
         block_start     <= FIRST_BURST;
         following_block <= FIRST_BURST + 21'd6;
+        newest_bsn      <= desc_start_bsn;
+        block_touched   <= 1'b0;
         stage_read_ptr  <= '0;
       end
 

@@ -170,9 +170,10 @@ module tb_ring_writer;
       push(KIND_DATA, w % BLOCK == 0, 1'b0, data_word(record, w));
   endtask
 
+  // The block first and the source second
   task automatic trigger(input int source, input logic [31:0] block);
-    push(KIND_TRIGGER, 1'b0, 1'b0, 32'(source));
     push(KIND_TRIGGER, 1'b0, 1'b0, block);
+    push(KIND_TRIGGER, 1'b0, 1'b0, 32'(source));
   endtask
 
   // Nine trailer entries, the reason first; the slip BSN pair is 0xA5A5_000n
@@ -288,6 +289,8 @@ module tb_ring_writer;
     u_controller.u_engine.blocks_written = 32'(j);
     u_controller.u_engine.writer_block = 32'(j - 1);
     u_controller.u_engine.block_seen = 1'b1;
+    u_controller.u_engine.newest_bsn = START_BSN + 64'(j - 1);
+    u_controller.u_engine.block_touched = 1'b1;
   endtask
 
   // ------------------------------------------------------------------------------------------
@@ -316,8 +319,10 @@ module tb_ring_writer;
     clear_area();
     header(1'b1, 1'b0);
     data(1, 0, 2 * BLOCK + 5);
-    trigger(SOURCE_HOST, 32'd2);
-    data(1, 2 * BLOCK + 5, 3 * BLOCK - 5);
+    push(KIND_TRIGGER, 1'b0, 1'b0, 32'd2);
+    data(1, 2 * BLOCK + 5, 3);
+    push(KIND_TRIGGER, 1'b0, 1'b0, 32'(SOURCE_HOST));
+    data(1, 2 * BLOCK + 8, 3 * BLOCK - 8);
     trailer(END_TRIGGER);
     wait_writer_idle(20_000);
     expect_common(expected, 1'b1, END_TRIGGER, SOURCE_HOST, 1'b0, 1'b0);
@@ -327,7 +332,7 @@ module tb_ring_writer;
     expected[11] = 32'd16;
     check_descriptor(expected);
     check_data(1, 0, 5 * BLOCK);
-    end_scenario("5 blocks, trigger block 2, oldest at 16");
+    end_scenario("5 blocks, trigger block 2 with data words inside the pair, oldest at 16");
 
     // Trigger entries in a linear record are dropped and never staged
     begin_scenario("linear, trigger entries");
@@ -383,24 +388,28 @@ module tb_ring_writer;
     expected[6] = 32'(BLOCK * K);
     expected[10] = 32'(K + 1);
     expected[11] = 32'(16 + 2 * BLOCK);
+    {expected[15], expected[14]} = START_BSN + 64'(K + 1);
     check_descriptor(expected);
     check_data(4, longint'(BLOCK) * (K - 1), 3 * BLOCK);
     end_scenario($sformatf("writer_reason %0d, trigger block %0d, oldest at %0d", writer_reason, K + 1, 16 + 2 * BLOCK));
 
-    // The clock loss takes no trigger when mask bit 6 is clear
+    // The clock loss takes no trigger when mask bit 6 is clear, and the block entry of a pair
+    // cut by the end leaves no trigger either
     begin_scenario("ring, clock loss unmasked");
     clear_area();
     header(1'b1, 1'b0);
     data(5, 0, 2 * BLOCK + 16);
+    push(KIND_TRIGGER, 1'b0, 1'b0, 32'd2);
     lose_clock();
     expect_common(expected, 1'b1, END_CLOCK_LOSS, 0, 1'b0, 1'b1);
     expected[5] = 32'd2;
     expected[6] = 32'(2 * BLOCK + 16);
     expected[10] = 32'hFFFF_FFFF;
     expected[11] = 32'd16;
+    {expected[15], expected[14]} = START_BSN + 64'd2;
     check_descriptor(expected);
     check_data(5, 0, 2 * BLOCK + 16);
-    end_scenario("no trigger, 112 words from 16");
+    end_scenario("no trigger after half a pair, 112 words from 16, end BSN of block 2");
 
     if (failures == 0) $display("PASS tb_ring_writer");
     else $display("FAIL tb_ring_writer: %0d errors", failures);
