@@ -216,7 +216,7 @@ module sdram_engine
   logic [7:0][31:0] desc_trailer;
   logic [3:0]       trailer_reason;
   logic [1:0]       desc_pending;
-  logic             header_done;
+  logic             header_done, record_start;
 
   // Counts of the record, advanced by the data bursts
   logic [23:0] words_written;
@@ -235,7 +235,7 @@ module sdram_engine
   logic        block_touched;
 
   // Trigger fields, from kind 3 entries or the writer's own clock loss
-  logic        trigger_taken, trigger_second;
+  logic        trigger_taken, trigger_second, loss_fill;
   logic [3:0]  trigger_source;
   logic [31:0] trigger_block, trigger_first;
   logic [31:0] writer_block;
@@ -288,6 +288,7 @@ module sdram_engine
       loss_trigger    <= 1'b0;
       trigger_taken   <= 1'b0;
       trigger_second  <= 1'b0;
+      loss_fill       <= 1'b0;
       trigger_source  <= '0;
       trigger_first   <= '0;
       trigger_block   <= '1;
@@ -296,6 +297,7 @@ module sdram_engine
     end else begin
       in_flight_line <= {in_flight_line[1:0], pop && fifo_ready};
       desc_final     <= 1'b0;
+      loss_fill      <= 1'b0;
       staged_count   <= staged_next;
 
       if (data_accept) begin
@@ -346,12 +348,6 @@ module sdram_engine
                 own_end         <= 1'b0;
                 spacing_error   <= 1'b0;
                 stage_write_ptr <= '0;
-                trigger_taken   <= 1'b0;
-                trigger_second  <= 1'b0;
-                trigger_source  <= '0;
-                trigger_block   <= '1;
-                writer_block    <= '0;
-                block_seen      <= 1'b0;
             end
           end
         end
@@ -382,11 +378,7 @@ module sdram_engine
             writer_halt   <= 1'b1;
             writer_reason <= END_CLOCK_LOSS;
             record_state  <= R_END;
-            if (ring_mode && loss_trigger && !trigger_taken) begin
-              trigger_taken  <= 1'b1;
-              trigger_source <= SOURCE_CLOCK_LOSS;
-              trigger_block  <= writer_block;
-            end
+            loss_fill     <= ring_mode && loss_trigger;
           end else if (record_state == R_DATA && arrive_data &&
                        (spacing_bad || room_empty)) begin
             staging       <= 1'b0;
@@ -427,9 +419,27 @@ module sdram_engine
         end
       endcase
 
+      // Ring fields of the new record, a cycle after its header and ahead of its first entry
+      if (record_start) begin
+        trigger_taken  <= 1'b0;
+        trigger_second <= 1'b0;
+        trigger_source <= '0;
+        trigger_block  <= '1;
+        writer_block   <= '0;
+        block_seen     <= 1'b0;
+      end
+
+      // The writer's own clock-loss trigger is filled a cycle after the end, still at least a
+      // cycle ahead of the descriptor completion
+      if (loss_fill && !trigger_taken) begin
+        trigger_taken  <= 1'b1;
+        trigger_source <= SOURCE_CLOCK_LOSS;
+        trigger_block  <= writer_block;
+      end
+
       // Trigger entries come in pairs, the block and then the source, with data words
-      // possibly between them. Only the first pair of a ring record is taken, and it wins over
-      // a clock loss seen in the same cycle, because the packer sent it earlier.
+      // possibly between them. Only the first pair of a ring record is taken, and one that
+      // completes with the clock loss's end wins, because the packer sent it earlier.
       if (arrive_trigger && staging && ring_mode) begin
         trigger_second <= !trigger_second;
         if (!trigger_second) begin
@@ -449,6 +459,15 @@ module sdram_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)           desc_valid <= 1'b0;
     else if (header_done) desc_valid <= 1'b1;
+  end
+
+  // The counts and ring fields of a new record are cleared a cycle after its header, which
+  // keeps the wide enable off the header decode. The first data or trigger entry arrives at
+  // least four cycles after the header, and the first descriptor burst loads its words a
+  // cycle after the clear at the earliest.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) record_start <= 1'b0;
+    else        record_start <= header_done;
   end
 
   // Header and trailer words, each written by its own slot of the arrival order
@@ -868,7 +887,7 @@ module sdram_engine
         desc_wrap   <= wrapped;
         desc_source <= trigger_source;
       end
-      if (header_done) begin
+      if (record_start) begin
         desc_blocks     <= '0;
         desc_words      <= '0;
         desc_wrap       <= 1'b0;
