@@ -153,6 +153,18 @@ with the ring words. The ring adds no clock crossing: the host trigger is a clk_
 register, the trigger entries pass the record FIFO, and ``clock_lost`` already crosses to the
 writer.
 
+A few details of the writer follow from the rules above. Trigger entries in a linear record,
+and every pair after the first one of a ring record, are dropped by the mover. The row change
+writes word 2 with the wrap bit and the trigger source that the writer holds at that burst,
+and the reason stays 0 until the end. The newest block that holds data is the last one whose
+first burst was written, so an end of the writer's own before the first burst leaves
+start_bsn in words 14 and 15. RECORD_WORDS keeps counting the data words written, modulo
+2^24 in ring mode, so only word 6 gives the words kept. For example, a ring cut by an invalid
+set 24 words into record block ``K + 1`` has written ``W`` = 48 ``K`` + 72 words. Its
+descriptor then holds 48 (``K`` - 1) + 24 = 16,777,176 in word 6, the wrap and source 5 in
+word 2, ``K + 1`` in word 5 and 112 in word 11, because block ``K + 2`` at address
+16 + 48 x 2 is the oldest one kept.
+
 Registers
 ---------
 

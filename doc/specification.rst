@@ -830,18 +830,21 @@ without a count. While a readout is active (``readout_active`` through a synchro
 start is ignored, an armed record returns to idle and a running record ends with STOP.
 
 The record FIFO is one 512 x 36 memory across clk_sample and clk_sdram. An entry holds 32
-bits of data (bits 31:0), the block-start bit (bit 32) and its kind (bits 34:33). Header and
-trailer entries go to fixed descriptor words, in this order.
+bits of data (bits 31:0), the block-start bit (bit 32), its kind (bits 34:33) and, in the
+first two header entries, the ring mode and clock-loss mask bits (bit 35, Event-ended record).
+Header, trailer and trigger entries go to fixed descriptor words, in this order.
 
-=========  =======  ======================================================
-Kind       Entries  Descriptor words, in order
-=========  =======  ======================================================
-0 data     any      none, the entry goes to the data area
-1 header   3        start_bsn_low, start_bsn_high, start_p
-2 trailer  9        end_reason, end_phase, slip_count, defer_count,
-                    slip_bsn_low, slip_bsn_high, bsn_monitor, end_bsn_low,
-                    end_bsn_high
-=========  =======  ======================================================
+===========  =======  ======================================================
+Kind         Entries  Descriptor words, in order
+===========  =======  ======================================================
+0 data       any      none, the entry goes to the data area
+1 header     3        start_bsn_low, start_bsn_high, start_p
+2 trailer    9        end_reason, end_phase, slip_count, defer_count,
+                      slip_bsn_low, slip_bsn_high, bsn_monitor, end_bsn_low,
+                      end_bsn_high
+3 trigger    2        trigger_block, then the source in end_reason bits 11:8
+                      (ring mode only)
+===========  =======  ======================================================
 
 The pointers cross in gray code and are converted back to binary in a register of their
 own, and the memory output passes a fabric register, so a read takes two cycles. Both ends
@@ -857,8 +860,8 @@ CAS latency 3 and bursts of 8. Word address ``a`` maps to column ``a[8:0]``, ban
 bank. At most one row is open, and every row change precharges all banks.
 
 A mover takes FIFO entries and sorts them by kind. Header entries start a record, data
-entries are checked and staged in a 16-word buffer in distributed RAM, and trailer entries
-complete the descriptor. An entry arrives three cycles after its read. While a record is
+entries are checked and staged in a 16-word buffer in distributed RAM, trailer entries
+complete the descriptor, and trigger entries fill the trigger fields of a ring record. An entry arrives three cycles after its read. While a record is
 written the mover reads ahead as long as the buffer has room for every entry on its way. At
 most four entries follow the first trailer entry on their way, and they all belong to the
 trailer, which is nine entries long. Header and trailer entries, and the entries dropped
@@ -872,6 +875,13 @@ chosen and one to be issued, then precharges and activates its row if that row i
 and runs its burst. A data burst runs straight into the next one when eight more words are
 staged, the next burst stays in the row, and no other job waits. Precharges always come at
 least three cycles after the last write beat, which covers tWR.
+
+The flags that mark the issue cycle, the column cycle of a data burst and the write beats
+are registers set together with the command state, so the staging count, the record counts
+and the descriptor shift register take them straight from a flip-flop rather than through
+the state decode. ``data_ready`` is decided from the staging count before the cycle's change.
+Both forms are proved equal to the decode and to the staging adder in the record unit tests
+(``tb/unit/record/test_engine_proofs.py``).
 
 The descriptor is written at the start of a record (both halves of words 0 to 15), updated
 after the last burst of every row (words 0 to 7, with the counts of words 5 and 6), and
