@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build and run the record path testbenches: tb/unit/record/run.sh [BUILD_DIR] [+long]
+# Build and run the record path testbenches: tb/unit/record/run.sh [BUILD_DIR] [+long|+full|+lap]
 set -euo pipefail
 
 cd "$(dirname "$0")/../../.."
@@ -36,11 +36,12 @@ grep "^PASS" "$out/sdram_model.log"
 # Pops in flight while reads can be allowed
 tb/unit/record/prove_in_flight.sh "$out"
 
-# Ring mode of the writer, with the FIFO entries written by the testbench. A corrupted data
-# word must fail each of its five scenarios with data.
+# Ring mode of the writer, with the FIFO entries written by the testbench, and with +lap a
+# whole lap (about a minute). A corrupted data word must fail each of its five scenarios
+# with data.
 status=0
 build tb_ring_writer $rtl tb/sdram_model.sv tb/unit/record/tb_ring_writer.sv
-timeout 300 "$out/tb_ring_writer/tb_ring_writer" > "$out/ring_writer.log" 2>&1 || true
+timeout 1800 "$out/tb_ring_writer/tb_ring_writer" $mode > "$out/ring_writer.log" 2>&1 || true
 grep -E "^(ERROR|ok|FAIL)" "$out/ring_writer.log" || true
 grep -q "^PASS tb_ring_writer" "$out/ring_writer.log" || { echo "FAIL: tb_ring_writer"; status=1; }
 grep "^PASS" "$out/ring_writer.log" || true

@@ -151,6 +151,20 @@ module tb_ring_writer;
     fifo_write <= 1'b0;
   endtask
 
+  // Data words at one entry per cycle while the FIFO has room, for the whole lap
+  task automatic stream(input int record, input longint first, input longint count);
+    longint w;
+    w = first;
+    after_sample_edge();
+    while (w < first + count) begin
+      fifo_write <= !fifo_full;
+      fifo_entry <= {1'b0, 2'(KIND_DATA), w % BLOCK == 0, data_word(record, w)};
+      if (!fifo_full) w++;
+      after_sample_edge();
+    end
+    fifo_write <= 1'b0;
+  endtask
+
   // Data word w of record r, unique across the records of this testbench
   function automatic logic [31:0] data_word(input int record, input longint w);
     return {4'(record), 28'(w * 32'h9E37 + 32'h1234)};
@@ -411,6 +425,26 @@ module tb_ring_writer;
     check_data(5, 0, 2 * BLOCK + 16);
     end_scenario("no trigger after half a pair, 112 words from 16, end BSN of block 2");
 
+    // A whole lap and a part block more without the jump, outside CI (+lap)
+    if ($test$plusargs("lap")) begin
+      begin_scenario("ring lap");
+      clear_area();
+      header(1'b1, 1'b0);
+      written = longint'(BLOCK) * (K + 1) + 24;
+      stream(6, 0, written);
+      trigger(SOURCE_INVALID, 32'(K + 1));
+      trailer(END_INVALID);
+      wait_writer_idle(100_000);
+      expect_common(expected, 1'b1, END_INVALID, SOURCE_INVALID, 1'b1, 1'b0);
+      expected[5] = 32'(K + 1);
+      expected[6] = 32'(BLOCK * (K - 1) + 24);
+      expected[10] = 32'(K + 1);
+      expected[11] = 32'(16 + 2 * BLOCK);
+      check_descriptor(expected);
+      check_data(6, written - (longint'(BLOCK) * (K - 1) + 24), longint'(BLOCK) * (K - 1) + 24);
+      end_scenario($sformatf("%0d words written, %0d kept from %0d", written, BLOCK * (K - 1) + 24, 16 + 2 * BLOCK));
+    end
+
     if (failures == 0) $display("PASS tb_ring_writer");
     else $display("FAIL tb_ring_writer: %0d errors", failures);
     $finish;
@@ -418,6 +452,7 @@ module tb_ring_writer;
 
   initial begin
     #2_000_000_000;
+    if ($test$plusargs("lap")) #1_000_000_000_000;
     $display("FAIL tb_ring_writer: time-out");
     $finish;
   end
