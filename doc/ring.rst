@@ -143,9 +143,10 @@ by the writer.
 
 The writer keeps the ring state in registers of their own: the data address with its
 registered wrap compare, the block start address and burst count within the block, the
-wrap bit and the trigger fields. They are updated after the data burst that moves them and
-are read by the descriptor completion only, so they stay off the engine's command,
-``data_ready`` and descriptor burst paths. The entries of kind 3 are taken by the mover and
+wrap bit and the trigger fields. They move in the column cycle of the data burst that moves
+them, with compares registered beforehand, and are read only by the descriptor's row-change
+and completion updates, so they stay off the engine's command, ``data_ready`` and descriptor
+burst paths. The entries of kind 3 are taken by the mover and
 never reach the staging buffer. When the writer ends a ring record with CLOCK_LOSS, it fills
 the trigger fields itself as above, with ``T`` the number of block starts it has taken
 minus one (0 before the first). Every writer end, RESET included, completes the descriptor
