@@ -2,7 +2,9 @@
 // that carries a sync, sends the header entries and then packs each set's symbols and
 // recorded phase into 24-bit entries, four entries to three FIFO words. Data words pass a
 // two-stage delay on their way to the FIFO, which leaves room for the header ahead of
-// them. When the record ends it lets the delay drain and sends the trailer.
+// them. When the record ends it lets the delay drain and sends the trailer. In ring mode
+// the first trigger is sent as two entries of its own, and the record ends
+// RECORD_POST_BLOCKS blocks after the trigger's block.
 module record_packer
   import lawu_pkg::*;
 (
@@ -43,6 +45,9 @@ module record_packer
   input  logic                     fifo_ready,
   input  logic                     fifo_full,
 
+  // one cycle at a declared loss of lock
+  input  logic                     lock_loss,
+
   // SDRAM writer state and readout, from clk_sdram
   input  logic                     writer_halt,
   // held while writer_halt is set, so it is read only after writer_halt has crossed
@@ -54,6 +59,7 @@ module record_packer
   localparam logic [1:0] KIND_DATA    = 2'd0;
   localparam logic [1:0] KIND_HEADER  = 2'd1;
   localparam logic [1:0] KIND_TRAILER = 2'd2;
+  localparam logic [1:0] KIND_TRIGGER = 2'd3;
 
   localparam logic [1:0] IDLE    = 2'd0;
   localparam logic [1:0] ARMED   = 2'd1;
@@ -66,6 +72,15 @@ module record_packer
   localparam logic [3:0] END_BSN_ERROR   = 4'd5;
   localparam logic [3:0] END_OVERFLOW    = 4'd6;
   localparam logic [3:0] END_RESET       = 4'd9;
+  localparam logic [3:0] END_TRIGGER     = 4'd10;
+
+  localparam logic [3:0] SOURCE_LOCK_LOSS   = 4'd1;
+  localparam logic [3:0] SOURCE_SLIP        = 4'd2;
+  localparam logic [3:0] SOURCE_HOST        = 4'd4;
+  localparam logic [3:0] SOURCE_INVALID     = 4'd5;
+  localparam logic [3:0] SOURCE_RUN_CLEARED = 4'd6;
+
+  localparam int POST_W = 19;
 
   // Crossings from clk_sdram
   logic halt_seen, readout_seen;
@@ -141,7 +156,7 @@ module record_packer
   // Slot outputs and block numbers, registered
   // The BSN is compared on its way in, against the expectation set by the previous block
   // start 64 sets earlier.
-  logic                  strobe_q, ok_q, block_start_q, sync_q, bsn_bad_q;
+  logic                  strobe_q, ok_q, block_start_q, sync_q, bsn_bad_q, lock_loss_q;
   logic [SLOTS-1:0]      valid_q;
   logic [SLOTS-1:0][1:0] symbol_q;
   logic [63:0]           bsn_q;
@@ -154,6 +169,7 @@ module record_packer
       block_start_q <= 1'b0;
       sync_q        <= 1'b0;
       bsn_bad_q     <= 1'b0;
+      lock_loss_q   <= 1'b0;
       valid_q       <= '0;
       symbol_q      <= '0;
       bsn_q         <= '0;
@@ -163,6 +179,7 @@ module record_packer
       block_start_q <= set_block_start;
       sync_q        <= set_sync;
       bsn_bad_q     <= set_block_start && set_bsn != expected_bsn;
+      lock_loss_q   <= lock_loss;
       valid_q       <= slot_valid;
       symbol_q      <= slot_symbol;
       bsn_q         <= set_bsn;
@@ -178,21 +195,46 @@ module record_packer
   end
 
   // Register commands
-  logic command_start, command_stop;
+  logic command_start, command_stop, command_trigger;
+  logic control_write;
+
+  assign control_write = reg_strobe && reg_write && reg_address == REG_RECORD_CONTROL;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      command_start <= 1'b0;
-      command_stop  <= 1'b0;
+      command_start   <= 1'b0;
+      command_stop    <= 1'b0;
+      command_trigger <= 1'b0;
     end else begin
-      command_start <= reg_strobe && reg_write && reg_address == REG_RECORD_CONTROL &&
-                       reg_wdata[RECORD_CONTROL_START_LSB];
-      command_stop  <= reg_strobe && reg_write && reg_address == REG_RECORD_CONTROL &&
-                       reg_wdata[RECORD_CONTROL_STOP_LSB];
+      command_start   <= control_write && reg_wdata[RECORD_CONTROL_START_LSB];
+      command_stop    <= control_write && reg_wdata[RECORD_CONTROL_STOP_LSB];
+      command_trigger <= control_write && reg_wdata[RECORD_CONTROL_TRIGGER_LSB];
+    end
+  end
+
+  // Ring mode settings, taken at the start of a record
+  logic              mode_ring;
+  logic [3:0]        mode_mask;
+  logic [POST_W-1:0] post_blocks;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_ring   <= RST_RECORD_MODE[RECORD_MODE_RING_LSB];
+      mode_mask   <= RST_RECORD_MODE[RECORD_MODE_MASK_LSB +: RECORD_MODE_MASK_W];
+      post_blocks <= POST_W'(RST_RECORD_POST_BLOCKS);
+    end else if (reg_strobe && reg_write) begin
+      if (reg_address == REG_RECORD_MODE) begin
+        mode_ring <= reg_wdata[RECORD_MODE_RING_LSB];
+        mode_mask <= reg_wdata[RECORD_MODE_MASK_LSB +: RECORD_MODE_MASK_W];
+      end
+      if (reg_address == REG_RECORD_POST_BLOCKS)
+        post_blocks <= reg_wdata > 32'(RECORD_POST_MAX) ? POST_W'(RECORD_POST_MAX)
+                                                        : reg_wdata[POST_W-1:0];
     end
   end
 
   // Record state
+  logic [3:0]  mode_taken;
   logic [1:0]  state;
   logic        stop_pending;
   logic [1:0]  group_index;
@@ -202,6 +244,17 @@ module record_packer
   logic [3:0]  trailer_index;
 
   logic recording, start_now, record_set, set_end, end_now, overflow, lost_peer;
+  logic ring, triggered, post_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring       <= 1'b0;
+      mode_taken <= '0;
+    end else if (start_now) begin
+      ring       <= mode_ring;
+      mode_taken <= mode_mask;
+    end
+  end
   logic bsn_step_bad, block_misplaced;
   logic [3:0] set_end_reason;
 
@@ -219,6 +272,7 @@ module record_packer
     else if (!strobe_q)                         set_end_reason = END_RUN_CLEARED;
     else if (!ok_q)                             set_end_reason = END_INVALID;
     else if (block_misplaced || bsn_step_bad)   set_end_reason = END_BSN_ERROR;
+    else if (post_done && block_index == '0)    set_end_reason = END_TRIGGER;
     else if (stop_pending && block_index == '0) set_end_reason = END_STOP;
     else                                        set_end = 1'b0;
   end
@@ -327,6 +381,80 @@ module record_packer
     end
   end
 
+  // Trigger
+  // A trigger is taken in a recorded set, the start set included. Its block and BSN are
+  // those of the set, so at a block start they are the next block's.
+  logic              ring_set, trigger_now, fill_now;
+  logic [3:0]        trigger_code, fill_code;
+  logic [31:0]       next_block, trigger_block, set_block;
+  logic [63:0]       block_bsn, trigger_bsn, set_block_bsn;
+  logic [3:0]        trigger_source;
+  logic [POST_W-1:0] post_taken, post_left;
+  logic [1:0]        trigger_entries;
+
+  assign ring_set = start_now ? mode_ring : ring && record_set && !triggered;
+
+  always_comb begin
+    trigger_code = '0;
+    if (lock_loss_q && (start_now ? mode_mask[0] : mode_taken[0]))
+      trigger_code = SOURCE_LOCK_LOSS;
+    else if (slip_event && (start_now ? mode_mask[1] : mode_taken[1]))
+      trigger_code = SOURCE_SLIP;
+    else if (command_trigger && (start_now ? mode_mask[3] : mode_taken[3]))
+      trigger_code = SOURCE_HOST;
+  end
+
+  assign trigger_now = ring_set && trigger_code != '0;
+
+  // An invalid set and a cleared run end a ring record as its own trigger when none came
+  assign fill_code = set_end_reason == END_INVALID ? SOURCE_INVALID : SOURCE_RUN_CLEARED;
+  assign fill_now  = ring && !triggered && end_now && !overflow && !lost_peer && !halt_seen &&
+                     (set_end_reason == END_INVALID || set_end_reason == END_RUN_CLEARED);
+
+  assign set_block     = start_now ? '0 : next_block;
+  assign set_block_bsn = start_now ? bsn_q : block_index == '0 ? expected_bsn : block_bsn;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_block     <= '0;
+      block_bsn      <= '0;
+      triggered      <= 1'b0;
+      trigger_source <= '0;
+      trigger_block  <= RST_RECORD_TRIGGER_BLOCK;
+      trigger_bsn    <= '0;
+      post_taken     <= '0;
+      post_left      <= '0;
+      post_done      <= 1'b0;
+    end else begin
+      if (start_now) begin
+        next_block     <= '0;
+        block_bsn      <= bsn_q;
+        post_taken     <= post_blocks;
+        triggered      <= 1'b0;
+        post_done      <= 1'b0;
+        trigger_source <= '0;
+        trigger_block  <= '1;
+        trigger_bsn    <= '0;
+      end else if (record_set) begin
+        if (block_index == 6'd63) next_block <= next_block + 32'd1;
+        if (block_index == '0) block_bsn <= bsn_q;
+        if (triggered && block_index == '0) begin
+          post_left <= post_left - POST_W'(1);
+          post_done <= post_left == POST_W'(1);
+        end
+      end
+
+      if (trigger_now || fill_now) begin
+        triggered      <= 1'b1;
+        trigger_source <= trigger_now ? trigger_code : fill_code;
+        trigger_block  <= set_block;
+        trigger_bsn    <= set_block_bsn;
+        post_left      <= start_now ? post_blocks : post_taken;
+        post_done      <= (start_now ? post_blocks : post_taken) == '0;
+      end
+    end
+  end
+
   // BSN monitor counts
   // The step of a bad block start is counted a cycle after the set, off the compare path.
   // A positive step beyond +1 counts its missing numbers, any other step one repetition.
@@ -424,6 +552,11 @@ module record_packer
     endcase
   end
 
+  // Trigger entries, the source first and then its block
+  logic [31:0] trigger_word;
+
+  assign trigger_word = trigger_entries == 2'd2 ? {28'd0, trigger_source} : trigger_block;
+
   // FIFO write register
   // Header entries take the three cycles after the start set, before the first data word
   // leaves the delay. Trailer entries go every other cycle, so that the registered full
@@ -438,6 +571,7 @@ module record_packer
       header_busy   <= 1'b0;
       header_index  <= '0;
       trailer_index <= '0;
+      trigger_entries <= '0;
     end else begin
       fifo_write <= 1'b0;
       fifo_data  <= '0;
@@ -446,15 +580,21 @@ module record_packer
         header_busy  <= 1'b1;
         header_index <= 2'd1;
         fifo_write   <= 1'b1;
-        fifo_data    <= {1'b0, KIND_HEADER, 1'b0, bsn_q[31:0]};
+        fifo_data    <= {mode_ring, KIND_HEADER, 1'b0, bsn_q[31:0]};
       end else if (header_busy) begin
         header_index <= header_index + 2'd1;
         header_busy  <= header_index != 2'd2 && !end_now;
         fifo_write   <= !end_now;
-        fifo_data    <= {1'b0, KIND_HEADER, 1'b0, header_index == 2'd1 ? start_bsn[63:32] : start_p};
+        fifo_data    <= header_index == 2'd1 ? {mode_taken[2], KIND_HEADER, 1'b0, start_bsn[63:32]}
+                                             : {1'b0, KIND_HEADER, 1'b0, start_p};
       end else if (stage_valid[1] && !drop_words) begin
         fifo_write <= 1'b1;
         fifo_data  <= {1'b0, KIND_DATA, stage_block[1], stage_data[1]};
+      end else if (trigger_entries != '0 && ((recording && !end_now) ||
+                   (trailer_busy && !fifo_write && !fifo_full && fifo_ready))) begin
+        trigger_entries <= trigger_entries - 2'd1;
+        fifo_write      <= 1'b1;
+        fifo_data       <= {1'b0, KIND_TRIGGER, 1'b0, trigger_word};
       end else if (trailer_busy && trailer_index != 4'd9 && !fifo_write && !fifo_full &&
                    fifo_ready) begin
         trailer_index <= trailer_index + 4'd1;
@@ -462,7 +602,11 @@ module record_packer
         fifo_data     <= {1'b0, KIND_TRAILER, 1'b0, trailer_word};
       end
 
-      if (start_now) trailer_index <= '0;
+      if (start_now) begin
+        trailer_index   <= '0;
+        trigger_entries <= '0;
+      end
+      if (trigger_now || fill_now) trigger_entries <= 2'd2;
     end
   end
 
@@ -503,17 +647,24 @@ module record_packer
   // Register reads
   logic [31:0] read_word;
 
-  assign reg_hit = reg_address[15:3] == REG_RECORD_CONTROL[15:3];
+  assign reg_hit = reg_address[15:4] == REG_RECORD_CONTROL[15:4] &&
+                   reg_address[3:0] <= REG_RECORD_TRIGGER_BSN_HIGH[3:0];
 
   always_comb begin
-    case (reg_address[2:0])
-      3'd1:    read_word = {20'd0, end_reason, 6'd0, state};
-      3'd2:    read_word = start_bsn[31:0];
-      3'd3:    read_word = start_bsn[63:32];
-      3'd4:    read_word = end_bsn[31:0];
-      3'd5:    read_word = end_bsn[63:32];
-      3'd6:    read_word = {repeated_count, missing_count};
-      3'd7:    read_word = record_blocks;
+    case (reg_address[3:0])
+      4'h1:    read_word = {20'd0, end_reason, 6'd0, state};
+      4'h2:    read_word = start_bsn[31:0];
+      4'h3:    read_word = start_bsn[63:32];
+      4'h4:    read_word = end_bsn[31:0];
+      4'h5:    read_word = end_bsn[63:32];
+      4'h6:    read_word = {repeated_count, missing_count};
+      4'h7:    read_word = record_blocks;
+      4'h8:    read_word = {24'd0, mode_mask, 3'd0, mode_ring};
+      4'h9:    read_word = 32'(post_blocks);
+      4'hA:    read_word = {23'd0, ring, 4'd0, trigger_source};
+      4'hB:    read_word = trigger_block;
+      4'hC:    read_word = trigger_bsn[31:0];
+      4'hD:    read_word = trigger_bsn[63:32];
       default: read_word = '0;
     endcase
   end

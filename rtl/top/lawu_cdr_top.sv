@@ -262,6 +262,11 @@ module lawu_cdr_top
   logic        writer_halt, readout_active, readout_clear;
   logic [3:0]  writer_reason;
 
+  // Lock detector not built yet, so the ring record sees no loss of lock
+  logic lock_loss;
+
+  assign lock_loss = 1'b0;
+
   record_packer u_record (
     .clk(clk_sample), .rst_n(rst_sample_n),
     .reg_strobe(unit_strobe), .reg_write(unit_write), .reg_address(unit_address),
@@ -271,7 +276,7 @@ module lawu_cdr_top
     .slot_valid(slot_valid), .slot_symbol(slot_symbol),
     .set_block_start(set_block_start), .set_sync(set_sync), .set_bsn(set_bsn),
     .bnd_tag(bnd_tag), .nco_b(nco_b), .nco_p(nco_p),
-    .slip_count(slip_count), .defer_count(defer_count),
+    .slip_count(slip_count), .defer_count(defer_count), .lock_loss(lock_loss),
     .fifo_write(record_fifo_write), .fifo_data(record_fifo_data),
     .fifo_ready(record_fifo_ready), .fifo_full(record_fifo_full),
     .writer_halt(writer_halt), .writer_reason(writer_reason),
