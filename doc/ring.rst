@@ -141,6 +141,18 @@ can name a trigger that the descriptor does not have, and the host takes the des
 In ring mode the trailer's two slip BSN entries are sent as in a linear record and dropped
 by the writer.
 
+A few details of the packer follow from the rules above. The start set is a recorded set, so
+a trigger in it is taken with ``T`` = 0. For INVALID and RUN_CLEARED, ``T`` and the BSN are
+those of the set that ends the record, so an end at a block start names the block after the
+last recorded one, which holds no data. A write of RECORD_POST_BLOCKS in the trigger's set
+counts for that trigger, as a write of RECORD_MODE in the start set counts for the record.
+A pair that is still waiting when the record ends is sent after the data words in the delay
+have drained and ahead of the trailer, one entry every other cycle as the trailer entries
+go. RECORD_TRIGGER_BLOCK and RECORD_TRIGGER_BSN_LOW read 0xFFFFFFFF and 0 until the second
+entry has been written, together with RECORD_TRIGGER. The clamp of RECORD_POST_BLOCKS
+compares the whole 32-bit value written, so a write of 0x00080000 is stored as 349,524 and
+not as 0.
+
 The writer keeps the ring state in registers of their own: the data address with its
 registered wrap compare, the block start address and burst count within the block, the
 wrap bit and the trigger fields. They are updated after the data burst that moves them and

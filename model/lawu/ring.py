@@ -68,10 +68,27 @@ def extent(written):
     return Extent(written, oldest, block_address(blocks), kept, True)
 
 
-def oldest_bsn(start_bsn, written):
-    """BSN of the oldest block kept, as the descriptor's words give it."""
-    kept = extent(written).kept
-    return start_bsn + -(-written // BLOCK_WORDS) - -(-kept // BLOCK_WORDS)
+def touched_blocks(blocks, kept):
+    """Blocks that hold at least one word of the record, from descriptor words 5 and 6."""
+    return blocks + int(kept % BLOCK_WORDS != 0)
+
+
+def newest_bsn(end_bsn, kept, writer_end=False):
+    """BSN of the newest block with data. After an end by the packer, end_bsn names the
+    block of the ending set, which holds data only when the end cut it."""
+    if writer_end or kept % BLOCK_WORDS:
+        return end_bsn
+    return end_bsn - 1
+
+
+def oldest_bsn(end_bsn, kept, writer_end=False):
+    return newest_bsn(end_bsn, kept, writer_end) - (-(-kept // BLOCK_WORDS) - 1)
+
+
+def trigger_bsn(end_bsn, kept, blocks, trigger_block, writer_end=False):
+    """BSN of the trigger's block from the descriptor words, with T taken modulo 2^32."""
+    behind = (touched_blocks(blocks, kept) - 1 - trigger_block) & 0xFFFFFFFF
+    return newest_bsn(end_bsn, kept, writer_end) - behind
 
 
 def readout_address(address):

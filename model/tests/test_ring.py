@@ -33,11 +33,22 @@ def test_extent_takes_whole_bursts_only():
         ring.extent(100)
 
 
-def test_oldest_bsn_from_the_descriptor_rule():
+def test_block_numbers_from_the_descriptor():
     start = 0x1_FFFF_0000
-    assert ring.oldest_bsn(start, 480) == start
-    assert ring.oldest_bsn(start, 48 * (K + 1000)) == start + 1000
-    assert ring.oldest_bsn(start, 48 * (K + 1000) + 16) == start + 1001
+    # a TRIGGER end at a block start: end_bsn names the unrecorded block
+    blocks = K + 1000
+    assert ring.oldest_bsn(start + blocks, 48 * K) == start + 1000
+    assert ring.trigger_bsn(start + blocks, 48 * K, blocks, K + 500) == start + K + 500
+    # an end that cut block K + 1000 after two bursts
+    kept = ring.extent(48 * (K + 1000) + 16).kept
+    assert ring.oldest_bsn(start + K + 1000, kept) == start + 1001
+    assert ring.trigger_bsn(start + K + 1000, kept, K + 1000, K + 1000) == start + K + 1000
+    # a short ring
+    assert ring.oldest_bsn(start + 10, 480) == start
+    # a ring of 2^32 + 10 blocks, whose words 5 and 10 have wrapped
+    end = start + (1 << 32) + 10
+    assert ring.trigger_bsn(end, 48 * K, 10, 4) == start + (1 << 32) + 4
+    assert ring.oldest_bsn(end, 48 * K) == end - K
 
 
 def test_readout_wraps_to_the_first_data_word():

@@ -212,24 +212,30 @@ module record_packer
     end
   end
 
-  // Ring mode settings, taken at the start of a record
-  logic              mode_ring;
-  logic [3:0]        mode_mask;
-  logic [POST_W-1:0] post_blocks;
+  // Ring settings
+  // The mode is taken at the start and the post-block count at the trigger. A value written
+  // in that very cycle counts, so both are bypassed from the write.
+  logic              mode_ring, mode_ring_now;
+  logic [3:0]        mode_mask, mode_mask_now;
+  logic [POST_W-1:0] post_blocks, post_written, post_now;
+  logic              mode_write, post_write;
+
+  assign mode_write    = reg_strobe && reg_write && reg_address == REG_RECORD_MODE;
+  assign post_write    = reg_strobe && reg_write && reg_address == REG_RECORD_POST_BLOCKS;
+  assign post_written  = reg_wdata > 32'(RECORD_POST_MAX) ? POST_W'(RECORD_POST_MAX) : reg_wdata[POST_W-1:0];
+  assign mode_ring_now = mode_write ? reg_wdata[RECORD_MODE_RING_LSB] : mode_ring;
+  assign mode_mask_now = mode_write ? reg_wdata[RECORD_MODE_MASK_LSB +: RECORD_MODE_MASK_W] : mode_mask;
+  assign post_now      = post_write ? post_written : post_blocks;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode_ring   <= RST_RECORD_MODE[RECORD_MODE_RING_LSB];
       mode_mask   <= RST_RECORD_MODE[RECORD_MODE_MASK_LSB +: RECORD_MODE_MASK_W];
       post_blocks <= POST_W'(RST_RECORD_POST_BLOCKS);
-    end else if (reg_strobe && reg_write) begin
-      if (reg_address == REG_RECORD_MODE) begin
-        mode_ring <= reg_wdata[RECORD_MODE_RING_LSB];
-        mode_mask <= reg_wdata[RECORD_MODE_MASK_LSB +: RECORD_MODE_MASK_W];
-      end
-      if (reg_address == REG_RECORD_POST_BLOCKS)
-        post_blocks <= reg_wdata > 32'(RECORD_POST_MAX) ? POST_W'(RECORD_POST_MAX)
-                                                        : reg_wdata[POST_W-1:0];
+    end else begin
+      mode_ring   <= mode_ring_now;
+      mode_mask   <= mode_mask_now;
+      post_blocks <= post_now;
     end
   end
 
@@ -251,8 +257,8 @@ module record_packer
       ring       <= 1'b0;
       mode_taken <= '0;
     end else if (start_now) begin
-      ring       <= mode_ring;
-      mode_taken <= mode_mask;
+      ring       <= mode_ring_now;
+      mode_taken <= mode_mask_now;
     end
   end
   logic bsn_step_bad, block_misplaced;
@@ -389,18 +395,19 @@ module record_packer
   logic [31:0]       next_block, trigger_block, set_block;
   logic [63:0]       block_bsn, trigger_bsn, set_block_bsn;
   logic [3:0]        trigger_source;
-  logic [POST_W-1:0] post_taken, post_left;
+  logic [POST_W-1:0] post_left;
   logic [1:0]        trigger_entries;
+  logic              trigger_shown;
 
-  assign ring_set = start_now ? mode_ring : ring && record_set && !triggered;
+  assign ring_set = start_now ? mode_ring_now : ring && record_set && !triggered;
 
   always_comb begin
     trigger_code = '0;
-    if (lock_loss_q && (start_now ? mode_mask[0] : mode_taken[0]))
+    if (lock_loss_q && (start_now ? mode_mask_now[0] : mode_taken[0]))
       trigger_code = SOURCE_LOCK_LOSS;
-    else if (slip_event && (start_now ? mode_mask[1] : mode_taken[1]))
+    else if (slip_event && (start_now ? mode_mask_now[1] : mode_taken[1]))
       trigger_code = SOURCE_SLIP;
-    else if (command_trigger && (start_now ? mode_mask[3] : mode_taken[3]))
+    else if (command_trigger && (start_now ? mode_mask_now[3] : mode_taken[3]))
       trigger_code = SOURCE_HOST;
   end
 
@@ -422,14 +429,12 @@ module record_packer
       trigger_source <= '0;
       trigger_block  <= RST_RECORD_TRIGGER_BLOCK;
       trigger_bsn    <= '0;
-      post_taken     <= '0;
       post_left      <= '0;
       post_done      <= 1'b0;
     end else begin
       if (start_now) begin
         next_block     <= '0;
         block_bsn      <= bsn_q;
-        post_taken     <= post_blocks;
         triggered      <= 1'b0;
         post_done      <= 1'b0;
         trigger_source <= '0;
@@ -449,8 +454,8 @@ module record_packer
         trigger_source <= trigger_now ? trigger_code : fill_code;
         trigger_block  <= set_block;
         trigger_bsn    <= set_block_bsn;
-        post_left      <= start_now ? post_blocks : post_taken;
-        post_done      <= (start_now ? post_blocks : post_taken) == '0;
+        post_left      <= post_now;
+        post_done      <= post_now == '0;
       end
     end
   end
@@ -552,10 +557,11 @@ module record_packer
     endcase
   end
 
-  // Trigger entries, the source first and then its block
+  // Trigger entries, the block first and then the source
+  // The writer takes the trigger with the second entry, and the registers show it from then.
   logic [31:0] trigger_word;
 
-  assign trigger_word = trigger_entries == 2'd2 ? {28'd0, trigger_source} : trigger_block;
+  assign trigger_word = trigger_entries == 2'd2 ? trigger_block : {28'd0, trigger_source};
 
   // FIFO write register
   // Header entries take the three cycles after the start set, before the first data word
@@ -572,6 +578,7 @@ module record_packer
       header_index  <= '0;
       trailer_index <= '0;
       trigger_entries <= '0;
+      trigger_shown   <= 1'b0;
     end else begin
       fifo_write <= 1'b0;
       fifo_data  <= '0;
@@ -580,7 +587,7 @@ module record_packer
         header_busy  <= 1'b1;
         header_index <= 2'd1;
         fifo_write   <= 1'b1;
-        fifo_data    <= {mode_ring, KIND_HEADER, 1'b0, bsn_q[31:0]};
+        fifo_data    <= {mode_ring_now, KIND_HEADER, 1'b0, bsn_q[31:0]};
       end else if (header_busy) begin
         header_index <= header_index + 2'd1;
         header_busy  <= header_index != 2'd2 && !end_now;
@@ -593,6 +600,7 @@ module record_packer
       end else if (trigger_entries != '0 && ((recording && !end_now) ||
                    (trailer_busy && !fifo_write && !fifo_full && fifo_ready))) begin
         trigger_entries <= trigger_entries - 2'd1;
+        trigger_shown   <= trigger_entries == 2'd1;
         fifo_write      <= 1'b1;
         fifo_data       <= {1'b0, KIND_TRIGGER, 1'b0, trigger_word};
       end else if (trailer_busy && trailer_index != 4'd9 && !fifo_write && !fifo_full &&
@@ -605,6 +613,7 @@ module record_packer
       if (start_now) begin
         trailer_index   <= '0;
         trigger_entries <= '0;
+        trigger_shown   <= 1'b0;
       end
       if (trigger_now || fill_now) trigger_entries <= 2'd2;
     end
@@ -645,7 +654,7 @@ module record_packer
   assign readout_clear = clear_line[1];
 
   // Register reads
-  logic [31:0] read_word;
+  logic [31:0] read_word, trigger_bsn_high;
 
   assign reg_hit = reg_address[15:4] == REG_RECORD_CONTROL[15:4] &&
                    reg_address[3:0] <= REG_RECORD_TRIGGER_BSN_HIGH[3:0];
@@ -661,21 +670,25 @@ module record_packer
       4'h7:    read_word = record_blocks;
       4'h8:    read_word = {24'd0, mode_mask, 3'd0, mode_ring};
       4'h9:    read_word = 32'(post_blocks);
-      4'hA:    read_word = {23'd0, ring, 4'd0, trigger_source};
-      4'hB:    read_word = trigger_block;
-      4'hC:    read_word = trigger_bsn[31:0];
-      4'hD:    read_word = trigger_bsn[63:32];
+      4'hA:    read_word = {23'd0, ring, 4'd0, trigger_shown ? trigger_source : 4'd0};
+      4'hB:    read_word = trigger_shown ? trigger_block : RST_RECORD_TRIGGER_BLOCK;
+      4'hC:    read_word = trigger_shown ? trigger_bsn[31:0] : '0;
+      4'hD:    read_word = trigger_bsn_high;
       default: read_word = '0;
     endcase
   end
 
+  // A read of the low trigger BSN latches the high half, so the pair reads one value
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_ready <= 1'b0;
-      reg_rdata <= '0;
+      reg_ready        <= 1'b0;
+      reg_rdata        <= '0;
+      trigger_bsn_high <= '0;
     end else begin
       reg_ready <= reg_strobe && reg_hit;
       reg_rdata <= (reg_strobe && reg_hit && !reg_write) ? read_word : '0;
+      if (reg_strobe && !reg_write && reg_address == REG_RECORD_TRIGGER_BSN_LOW)
+        trigger_bsn_high <= trigger_shown ? trigger_bsn[63:32] : '0;
     end
   end
 
