@@ -103,6 +103,15 @@ full-length:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tb/full_length/test_check_record.py
 	$(PYTHON) tb/full_length/run.py --build $(BUILD)/full_length
 
+# A ring record that wraps the whole record space before its host trigger, read back from
+# its oldest block, about an hour and a half on one core; RING_BLOCKS=1500 triggers after
+# 1,500 blocks instead, a dry run of about a minute
+RING_BLOCKS ?= 0
+.PHONY: ring-run
+ring-run:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tb/full_length/test_check_ring.py
+	$(PYTHON) tb/full_length/ring_run.py --build $(BUILD)/ring_run --blocks $(RING_BLOCKS)
+
 # Placement per unit of a routed result, written into doc/floorplan.rst with its picture
 ROUTED ?= $(BUILD)/full/seed3
 FLOORPLAN_RUN ?= commit $(shell git rev-parse --short HEAD), seed $(patsubst seed%,%,$(notdir $(ROUTED)))

@@ -19,7 +19,7 @@ sys.path.insert(0, str(ROOT / "tb"))
 
 import check_trace  # noqa: E402
 from check_trace import SLOTS, datapath, formats  # noqa: E402
-from lawu import hist, pdj, profile  # noqa: E402
+from lawu import hist, pdj, profile, ring  # noqa: E402
 
 # LAWU_TB_BUILD moves the build and case folders, so that two runs can share a tree
 BUILD = pathlib.Path(os.environ.get("LAWU_TB_BUILD", ROOT / "build" / "tb")).resolve()
@@ -32,8 +32,8 @@ CASE_NAMES = ["reset_phase_sweep_0", "reset_phase_sweep_1", "reset_phase_sweep_2
               "right_phase_sweep", "reset_each_domain", "clock_stop", "record_readout", "reset_record_readout",
               "profile_ssc", "pdj_p4_ssc", "pdj_baud80_ssc", "power_up_train", "p4_ssc", "tx_fast_100ppm",
               "baud80_ssc", "lane_offsets", "levels_b3p4", "levels_bm0p6", "levels_p16", "register_sweep",
-              "p_clamp", "train_fail", "record_clock_loss", "record_slips", "table_toggle", "acquire_offset",
-              "pair_skew_wrap"]
+              "p_clamp", "train_fail", "record_clock_loss", "record_slips", "ring_host_trigger",
+              "ring_lock_loss", "table_toggle", "acquire_offset", "pair_skew_wrap"]
 QUICK = ["power_up_train"]
 
 REG = {name: entry["addr"] for name, entry in formats.REGISTERS.items()}
@@ -43,6 +43,10 @@ OK, RESET, CLOCK_ABSENT, NO_UNIT, BAD_OPCODE = range(5)
 # Sample-domain registers written before the loop starts, in this order
 LOOP_REGISTERS = ["P_INIT", "B_INIT", "PHASE_GAIN", "FREQ_GAIN", "RAMP_GAIN", "LEVEL_SHIFT",
                   "LEVEL_INIT", "CLASS_WEIGHT", "LANE_OFFSET", "LANE_GAIN", "SUM_INTERVAL"]
+# Ring mode and lock detector settings, written ahead of the loop registers by the cases that
+# move them from their reset values
+RING_REGISTERS = ["RECORD_MODE", "RECORD_POST_BLOCKS", "LOCK_WINDOW", "LOCK_MIN_CROSS", "LOCK_MAX_ERROR",
+                  "LOCK_MAX_MISS", "LOCK_COUNTS"]
 BRIDGE_DELAY_PS = 900
 LEVEL_CASES = ("lane_offsets", "levels_b3p4", "levels_bm0p6", "levels_p16")
 RESET_CASES = ("reset_each_domain", "reset_phase_sweep_0", "reset_phase_sweep_1", "reset_phase_sweep_2",
@@ -243,6 +247,18 @@ def unit_step(script, event):
         script.read("NCO_R", model="nco_r")
         script.read("CROSS_COUNT", model="cross_count")
         script.read("MISS_COUNT", model="miss_count")
+    elif action == "record_trigger":
+        script.write("RECORD_CONTROL", 1 << formats.REGISTERS["RECORD_CONTROL"]["fields"]["trigger"][0])
+    elif action == "ring_ended":
+        # A short ring never wraps, so descriptor word 2 has bit 17 clear
+        script.add(f"poll {REG['RECORD_STATUS']:04x} 3 3 200")
+        script.read("RECORD_STATUS", mask=0xF03, value=(event["reason"] << 8) | 3)
+        script.read("RECORD_TRIGGER", value=event["source"] | 1 << 8)
+        script.read(REG["RECORD_DESCRIPTOR"] + 2,
+                    value=ring.end_reason_word(event["reason"], event["source"], False))
+        read_record_registers(script, "ring")
+        for name in ("RECORD_TRIGGER_BLOCK", "RECORD_TRIGGER_BSN_LOW", "RECORD_TRIGGER_BSN_HIGH"):
+            script.read(name, record=name.lower())
     elif action == "record_ended":
         script.add(f"poll {REG['RECORD_STATUS']:04x} 3 3 200")
         script.read("RECORD_STATUS", mask=0xF03, value=(event["reason"] << 8) | 3)
@@ -521,6 +537,9 @@ def make_script(name, case):
         for address in (0, 1, 511, 1023):
             script.read(REG["TABLE"] + address, value=codes[address])
     settings = case["registers"]
+    for name in RING_REGISTERS:
+        if name in settings and settings[name] != formats.REGISTERS[name]["reset"][0]:
+            script.write(name, settings[name])
     start_loop(script, settings)
     script.add("mark loop_started")
 
@@ -1408,6 +1427,129 @@ def unit_problems(name, case, report, trace, recorded, events, commands, respons
             problems.append("record_slips: the model makes no slip during the record")
     if name == "reset_record_readout":
         problems += reset_readout_problems(trace, report, recorded, events, by_label, figures)
+    if name in RING_CASES:
+        problems += ring_problems(case, trace, report, recorded, commands, responses, by_label, figures)
+    return problems
+
+
+RING_CASES = ("ring_host_trigger", "ring_lock_loss")
+
+
+def ring_trigger_block(case, trace, report, recorded, commands, responses, result, n, source):
+    """Block of the ring's trigger as the model and the host commands give it, with a
+    problem when it cannot be found."""
+    if source == ring.SOURCE_LOCK_LOSS:
+        try:
+            from lawu import lock
+        except ImportError as missing:
+            return None, f"ring: no lock detector in the model ({missing})"
+        detection = lock.detect(lock.set_inputs(result), case["registers"])
+        taken = [ring.lock_trigger_set(loss) for loss, _ in detection.losses()
+                 if ring.lock_trigger_set(loss) >= n]
+        if not taken:
+            return None, "ring: the model declares no loss of lock during the record"
+        return (taken[0] - n) // ring.SETS_PER_BLOCK, None
+    # A host trigger lands in some set seen while its write was in flight, so the block read
+    # back must hold one of those sets.
+    trigger = 1 << formats.REGISTERS["RECORD_CONTROL"]["fields"]["trigger"][0]
+    writes = step_times(commands, responses, REG["RECORD_CONTROL"], trigger)
+    if not writes or writes[0][1] is None:
+        return None, "ring: the first trigger write was not answered"
+    issued, answered = writes[0]
+    rows = np.flatnonzero((trace["time"] >= issued) & (trace["time"] <= answered)
+                          & (trace["set_strobe"] == 1))
+    blocks = set()
+    for row in rows:
+        row_result, set_number = set_of_row(report, trace, int(row))
+        if row_result is result and set_number >= n:
+            blocks.add((set_number - n) // ring.SETS_PER_BLOCK)
+    block = recorded.get("record_trigger_block")
+    if block not in blocks:
+        return None, (f"ring: RECORD_TRIGGER_BLOCK {block} is not a block that the first trigger "
+                      f"write could reach, {sorted(blocks)}")
+    return block, None
+
+
+def ring_problems(case, trace, report, recorded, commands, responses, by_label, figures):
+    """Ring descriptor, trigger registers and the data read back from the oldest block."""
+    ended = next(event for event in case["events"] if event["action"] == "ring_ended")
+    source = ended["source"]
+    post = ring.stored_post_blocks(case["registers"]["RECORD_POST_BLOCKS"])
+    rule, first = by_label.get("descriptor", (None, None))
+    if first is None:
+        return ["ring: no readout of the descriptor"]
+    problems = readout_problems(first, rule["pages"], "descriptor readout")
+    descriptor = sdram_words(first)[:16]
+    if len(descriptor) < 16:
+        return problems + ["ring: the descriptor readout holds fewer than 16 words"]
+    start_bsn = descriptor[3] | descriptor[4] << 32
+    rows = np.flatnonzero((trace["set_block_start"] == 1) & (trace["set_bsn"] == start_bsn))
+    if len(rows) == 0:
+        return problems + [f"ring: start BSN {start_bsn:#x} is no block in the trace"]
+    result, n = set_of_row(report, trace, int(rows[0]))
+    if result is None:
+        return problems + ["ring: the first set is in no loop run of the model"]
+
+    block, problem = ring_trigger_block(case, trace, report, recorded, commands, responses, result, n,
+                                        source)
+    if problem:
+        return problems + [problem]
+    blocks = ring.record_blocks(block, post)
+    written = ring.BLOCK_WORDS * blocks
+    extent = ring.extent(written)
+    end = n + ring.SETS_PER_BLOCK * blocks
+    if end >= len(result.P):
+        return problems + ["ring: the model run ends inside the record"]
+    figures["ring_trigger_block"] = block
+    figures["ring_blocks"] = blocks
+
+    # Descriptor, with the ring's own words
+    slips = int(result.slip_count[end - 1] - (result.slip_count[n - 1] if n else 0))
+    defers = int(result.defer_count[end - 1] - (result.defer_count[n - 1] if n else 0))
+    end_bsn = start_bsn + blocks
+    expected = ring.descriptor_words(ring.TRIGGER, source, written, block)
+    problems += descriptor_problems(
+        descriptor, "ring", magic=RECORD_MAGIC, version=expected[1], end_reason=expected[2],
+        blocks=blocks, words=expected[6], end_phase=int(result.B[end]) >> 17, slip_count=slips,
+        defer_count=defers, bsn_monitor=0, start_p=int(result.P[n]), end_bsn_low=end_bsn,
+        end_bsn_high=end_bsn >> 32)
+    for word in (10, 11):
+        if descriptor[word] != expected[word]:
+            problems.append(f"ring: descriptor word {word} is {descriptor[word]:#x}, expected {expected[word]:#x}")
+
+    # Registers of the packer
+    registers = {
+        "ring_record_start_bsn_low": start_bsn & 0xFFFFFFFF, "ring_record_start_bsn_high": start_bsn >> 32,
+        "ring_record_end_bsn_low": end_bsn & 0xFFFFFFFF, "ring_record_end_bsn_high": end_bsn >> 32,
+        "ring_bsn_monitor": 0, "ring_record_blocks": blocks, "record_trigger_block": block,
+        "record_trigger_bsn_low": (start_bsn + block) & 0xFFFFFFFF,
+        "record_trigger_bsn_high": (start_bsn + block) >> 32,
+    }
+    for key, value in registers.items():
+        if recorded.get(key) != value:
+            problems.append(f"ring: {key} reads {recorded.get(key)}, expected {value}")
+
+    # Data from the oldest block, in the order that the host reads it
+    rule, data = by_label.get("ring", (None, None))
+    if data is None:
+        return problems + ["ring: no readout from the oldest block"]
+    if rule["start"] != extent.oldest_address or ring.PAGE_WORDS * rule["pages"] < extent.kept:
+        problems.append(f"ring: the case reads {rule['pages']} pages from {rule['start']}, the ring keeps "
+                        f"{extent.kept} words from {extent.oldest_address}")
+    problems += readout_problems(data, rule["pages"], "ring readout")
+    words = sdram_words(data)[:extent.kept]
+    sets = -(-extent.kept // 3) * 4
+    first_set = n + ring.SETS_PER_BLOCK * extent.oldest_block
+    if first_set + sets >= len(result.P):
+        return problems + ["ring: the model run ends inside the record"]
+    model_words = record_entries(result, first_set, sets)[:extent.kept]
+    bad = [i for i, (got, want) in enumerate(zip(words, model_words)) if got != want]
+    if len(words) < extent.kept:
+        problems.append(f"ring: the readout holds {len(words)} of the ring's {extent.kept} words")
+    if bad:
+        i = bad[0]
+        problems.append(f"ring: {len(bad)} of {len(words)} data words differ from the model, first word {i} "
+                        f"(set {first_set + 4 * (i // 3)}) {words[i]:#010x} expected {model_words[i]:#010x}")
     return problems
 
 

@@ -106,6 +106,26 @@ LANE_OFFSETS = (3, -2, 5, -4, 1, -3, 4, -1, 2, -5, 3, 0, -2, 4, -3, 1)
 RESET_DOMAINS = ("sample", "capture_right", "sdram", "usb", "reg")
 
 
+# Ring records: ring mode with one trigger source enabled, and lock windows short enough
+# for a loss to be declared within a case
+RING_HOST = 0x81
+RING_LOCK_LOSS = 0x11
+SHORT_LOCK = {"LOCK_WINDOW": 128, "LOCK_MIN_CROSS": 96, "LOCK_MAX_ERROR": 250_000,
+              "LOCK_MAX_MISS": 16, "LOCK_COUNTS": 0x0202}
+
+
+def flat_tail(seed, random_ui, total_ui):
+    """Random symbols for ``random_ui`` UI, then the top level without a transition."""
+    raw = np.random.PCG64(np.random.SeedSequence([seed, 30])).random_raw(random_ui)
+    return tuple(int(symbol) for symbol in raw >> np.uint64(62)) + (3,) * (total_ui - random_ui)
+
+
+def ring_readouts(pages):
+    """The descriptor page, then a short ring from its oldest block at word 16."""
+    return [{"action": "readout", "pages": 1, "start": 0, "label": "descriptor"},
+            {"action": "readout", "pages": pages, "start": 16, "label": "ring"}]
+
+
 # Case table
 
 CASES = [
@@ -345,6 +365,44 @@ CASES = [
                "equal the model's over the recorded sets.",
                "The SDRAM writer must end the second record with RESET when clk_sample is reset "
                "under it, which descriptor word 2 shows."],
+    ),
+    Case(
+        "ring_host_trigger",
+        "A ring record ended by a host trigger three blocks after the trigger's block, read "
+        "back from its oldest block.",
+        [Part(pam4(seed=131, n_cycles=2400, start_phase_ui=0.3),
+              registers={"RECORD_MODE": RING_HOST, "RECORD_POST_BLOCKS": 3})],
+        events=[{"cycle": 150, "action": "bsn_enable", "bsn_init": 0x7_FFFF_FFFA, "sync_period": 1},
+                {"cycle": 400, "action": "record_start"},
+                {"cycle": 1000, "action": "record_trigger"},
+                {"cycle": 1150, "action": "record_trigger"},
+                {"cycle": 1800, "action": "ring_ended", "reason": 10, "source": 4}],
+        after=ring_readouts(4),
+        notes=["The ring takes the first host trigger and ignores the second. The trigger's "
+               "block must hold a set that the packer saw while the first trigger write was in "
+               "flight, and the record must end with TRIGGER at the first set of the fourth "
+               "block after it.",
+               "The ring has not wrapped, so its oldest block is at word 16 and it keeps every "
+               "word written. The readout from word 16 must equal the model's entries from the "
+               "start set, and the descriptor must carry the ring words."],
+    ),
+    Case(
+        "ring_lock_loss",
+        "A ring record ended by a loss of lock when the signal goes flat, two blocks after "
+        "the trigger's block.",
+        [Part(pam4(seed=132, n_cycles=3600, start_phase_ui=0.3,
+                   symbols=flat_tail(132, 4 * 2600, 4 * 3700)),
+              registers={"RECORD_MODE": RING_LOCK_LOSS, "RECORD_POST_BLOCKS": 2, **SHORT_LOCK})],
+        events=[{"cycle": 150, "action": "bsn_enable", "bsn_init": 0x5000, "sync_period": 1},
+                {"cycle": 1500, "action": "record_start"},
+                {"cycle": 3400, "action": "ring_ended", "reason": 10, "source": 1}],
+        after=ring_readouts(6),
+        notes=["The symbols stop changing at line 2600, so the windows of 128 sets after it "
+               "hold no crossing. The lock detector of the model declares the loss at the set "
+               "that closes the second bad window, and the packer takes it LOCK_TRIGGER_LAG "
+               "sets later. The trigger's block and the end two blocks after it follow from "
+               "the model alone.",
+               "The readout and descriptor checks are those of ring_host_trigger."],
     ),
     Case(
         "reset_record_readout",
@@ -587,6 +645,8 @@ field, and the low 32 bits are written.
 | `adc_spi` | `value` | an SPI frame writes `value` to ADC register 0x20, a second one reads it back |
 | `record_cancel` | none | RECORD_CONTROL.start and then stop are written before the next sync, and the record must return to idle, then NCO_P, NCO_R, CROSS_COUNT and MISS_COUNT are read |
 | `record_ended` | `reason` | RECORD_STATUS must show the record ended with `reason`, and descriptor word 2 as well |
+| `record_trigger` | none | RECORD_CONTROL.trigger is written |
+| `ring_ended` | `reason`, `source` | RECORD_STATUS must show the ring ended with `reason`, RECORD_TRIGGER `source` in ring mode, and descriptor word 2 both, then the record and trigger registers are read |
 
 `after_stream` lists host steps that follow the end of the stream, once the trace has
 stopped: reads of snapshot words, histogram bins and pattern-dependent jitter bins, readouts

@@ -262,12 +262,9 @@ def check_blocks(checks, data, blocks, ui_samples, table_symbols, end_phase, sli
         checks.add("symbol stream", True, f"{len(stream)} symbols follow the table")
 
 
-def evaluate(run, data, expect):
-    """All checks on a parsed run and the readout words; returns a Checks."""
-    checks = Checks()
-    full = expect["blocks"] == 0
-
-    # Host traffic
+def check_traffic(checks, run, marks):
+    """Host traffic, the script's marks and the loop before the record; False when a mark
+    is missing."""
     checks.add("log parsed", not run.unparsed, "; ".join(run.unparsed[:3]))
     checks.add("bench finished", run.end == "done", f"end {run.end}")
     checks.add("host traffic", not run.errors, "; ".join(run.errors[:3]))
@@ -279,17 +276,26 @@ def evaluate(run, data, expect):
               if response.get("command", {}).get("opcode") == 2 and (response["words"][0] >> 8) & 0xF]
     checks.add("register writes", not writes,
                "" if not writes else f"{len(writes)} writes not OK, first 0x{writes[0]['words'][1]:04x}")
-    for name in ("locked", "running", "ended", "readout", "read"):
+    for name in marks:
         if name not in run.marks:
             checks.add("script", False, f"mark {name} missing")
-            return checks
+            return False
 
-    # Loop before the record
     locked = registers_after(run, run.marks["locked"]["time"])
     checks.add("loop locked", locked.get("MISS_COUNT") == 0 and locked.get("SLIP_COUNT") == 0
                and locked.get("NCO_STATUS", 0) & 1 == 1,
                f"MISS_COUNT {locked.get('MISS_COUNT')} SLIP_COUNT {locked.get('SLIP_COUNT')} "
                f"NCO_STATUS {locked.get('NCO_STATUS')}")
+    return True
+
+
+def evaluate(run, data, expect):
+    """All checks on a parsed run and the readout words; returns a Checks."""
+    checks = Checks()
+    full = expect["blocks"] == 0
+
+    if not check_traffic(checks, run, ("locked", "running", "ended", "readout", "read")):
+        return checks
 
     # Registers after the end
     final = registers_after(run, run.marks["ended"]["time"])
@@ -417,8 +423,9 @@ def evaluate(run, data, expect):
     return checks
 
 
-def check_run(run_dir, expect):
-    """Check a run folder; returns the report as a dict."""
+def check_run(run_dir, expect, evaluator=None):
+    """Check a run folder with ``evaluator`` (evaluate by default); returns the report as a
+    dict."""
     run_dir = pathlib.Path(run_dir)
     log = run_dir / "events.log"
     dump = run_dir / "readout.bin"
@@ -427,7 +434,7 @@ def check_run(run_dir, expect):
                 "figures": {}}
     run = parse_log(log)
     data = np.fromfile(dump, dtype="<u4") if dump.exists() else np.zeros(0, dtype=np.uint32)
-    checks = evaluate(run, data, expect)
+    checks = (evaluator or evaluate)(run, data, expect)
     return {"passed": checks.passed, "checks": checks.results, "figures": checks.figures}
 
 

@@ -79,25 +79,9 @@ def check_period_order(checks, numbers, kept_blocks):
 def evaluate_ring(run, data, expect):
     """All checks of a ring run on a parsed log and the readout words; returns a Checks."""
     checks = Checks()
-    checks.add("log parsed", not run.unparsed, "; ".join(run.unparsed[:3]))
-    checks.add("bench finished", run.end == "done", f"end {run.end}")
-    checks.add("host traffic", not run.errors, "; ".join(run.errors[:3]))
-    failed = [read for read in run.reads if read["status"] != check_record.STATUS_OK]
-    checks.add("register reads", not failed,
-               "" if not failed else f"{len(failed)} reads not OK, first 0x{failed[0]['address']:04x}")
-    writes = [response for response in run.responses
-              if response.get("command", {}).get("opcode") == 2 and (response["words"][0] >> 8) & 0xF]
-    checks.add("register writes", not writes,
-               "" if not writes else f"{len(writes)} writes not OK, first 0x{writes[0]['words'][1]:04x}")
-    for name in ("locked", "running", "trigger", "ended", "readout", "readout_start", "read"):
-        if name not in run.marks:
-            checks.add("script", False, f"mark {name} missing")
-            return checks
-
-    locked = registers_after(run, run.marks["locked"]["time"])
-    checks.add("loop locked", locked.get("MISS_COUNT") == 0 and locked.get("SLIP_COUNT") == 0
-               and locked.get("NCO_STATUS", 0) & 1 == 1,
-               f"MISS_COUNT {locked.get('MISS_COUNT')} SLIP_COUNT {locked.get('SLIP_COUNT')}")
+    if not check_record.check_traffic(checks, run, ("locked", "running", "trigger", "ended", "readout",
+                                                     "readout_start", "read")):
+        return checks
 
     # Registers after the end
     final = registers_after(run, run.marks["ended"]["time"])
@@ -148,8 +132,9 @@ def evaluate_ring(run, data, expect):
     end_bsn = final["RECORD_END_BSN_LOW"] | final["RECORD_END_BSN_HIGH"] << 32
     trigger_bsn = final["RECORD_TRIGGER_BSN_LOW"] | final["RECORD_TRIGGER_BSN_HIGH"] << 32
     checks.figures["start_bsn"] = f"0x{start_bsn:016x}"
-    checks.figures["oldest_bsn"] = f"0x{ring.oldest_bsn(start_bsn, written):016x}"
-    checks.add("block numbers", end_bsn == start_bsn + blocks and trigger_bsn == start_bsn + block
+    checks.figures["oldest_bsn"] = f"0x{ring.oldest_bsn(end_bsn, extent.kept):016x}"
+    checks.add("block numbers", end_bsn == start_bsn + blocks
+               and trigger_bsn == ring.trigger_bsn(end_bsn, extent.kept, blocks, block)
                and final["RECORD_BLOCKS"] == blocks,
                f"end BSN - start = {end_bsn - start_bsn}, trigger BSN - start = {trigger_bsn - start_bsn}, "
                f"RECORD_BLOCKS {final['RECORD_BLOCKS']}, {blocks} blocks")

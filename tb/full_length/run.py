@@ -99,8 +99,8 @@ def build(build_dir, jobs, threads, replace, opt_fast=None):
     return binary
 
 
-def script(blocks, pages):
-    """Bench script: set up, lock, record, read out. blocks = 0 records until FULL."""
+def setup_lines():
+    """Bench script up to a locked loop and an initialized SDRAM."""
     lines = [
         "drift ref 2000 1000 300",
         "drift usb -3000 2000 400",
@@ -137,7 +137,12 @@ def script(blocks, pages):
     ]
     lines += [f"read {REG[name]:04x}" for name in check_record.LOCK_READS]
     lines.append(f"poll {REG['SDRAM_STATUS']:04x} 00000001 00000001 1000 5")
+    return lines
 
+
+def script(blocks, pages):
+    """Bench script: set up, lock, record, read out. blocks = 0 records until FULL."""
+    lines = setup_lines()
     lines += [
         "mark armed",
         f"write {REG['RECORD_CONTROL']:04x} 00000001",
@@ -218,8 +223,17 @@ def main():
     (run_dir / "expect.json").write_text(json.dumps(expect, indent=1) + "\n")
 
     timeout_ms = 2000 if args.blocks == 0 else 50 + math.ceil(args.blocks * 0.004)
+    report = simulate(binary, run_dir, [f"+timeout_ms={timeout_ms}"], build_seconds,
+                      lambda: check_record.check_run(run_dir, expect))
+    check_record.print_report(report)
+    print(f"wall time: build {build_seconds:.0f} s, run {report['run_seconds']:.0f} s")
+    return 0 if report["passed"] else 1
+
+
+def simulate(binary, run_dir, arguments, build_seconds, check):
+    """Run the bench in run_dir with its script, then check it and write report.json."""
     command = [str(binary), "+script=script.txt", "+log=events.log", "+dump=readout.bin",
-               f"+timeout_ms={timeout_ms}", "+progress_us=1000"]
+               "+progress_us=1000"] + arguments
     start = time.time()
     with open(run_dir / "progress.log", "w") as progress:
         process = subprocess.Popen(command, cwd=run_dir, stdout=subprocess.PIPE,
@@ -230,7 +244,7 @@ def main():
         returncode = process.wait()
     run_seconds = time.time() - start
 
-    report = check_record.check_run(run_dir, expect)
+    report = check()
     report["build_seconds"] = round(build_seconds, 1)
     report["run_seconds"] = round(run_seconds, 1)
     report["returncode"] = returncode
@@ -239,9 +253,7 @@ def main():
                                  "detail": f"exit code {returncode}"})
         report["passed"] = False
     (run_dir / "report.json").write_text(json.dumps(report, indent=1) + "\n")
-    check_record.print_report(report)
-    print(f"wall time: build {build_seconds:.0f} s, run {run_seconds:.0f} s")
-    return 0 if report["passed"] else 1
+    return report
 
 
 if __name__ == "__main__":

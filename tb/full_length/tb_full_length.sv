@@ -116,6 +116,64 @@ module tb_full_length;
     .flag_over_rate  (flag_over_rate)
   );
 
+  // Ring run: a period number in the table
+  // The bench rewrites a few table samples in every period, so that the symbols of each
+  // period carry its own number and no two blocks of a ring record look alike. The samples
+  // are written while the generator reads the other half of the table.
+  localparam int DIGITS = 10;
+  localparam int DIGIT_SAMPLES = 16;
+  localparam int PATCH_POINTER = 40;
+
+  int         digit_length [DIGITS];
+  int         digit_entry [DIGITS][4][DIGIT_SAMPLES];
+  logic [7:0] digit_code [DIGITS][4][DIGIT_SAMPLES];
+  bit         digits_on = 1'b0;
+  longint     table_periods = 0;
+
+  initial begin
+    string digit_name;
+    int    digit_file, k, v, entry, value;
+    for (int d = 0; d < DIGITS; d++) digit_length[d] = 0;
+    if ($value$plusargs("ring_digits=%s", digit_name)) begin
+      digit_file = $fopen(digit_name, "r");
+      if (digit_file == 0) $fatal(1, "no digit file %s", digit_name);
+      while ($fscanf(digit_file, "%d %d %d %h", k, v, entry, value) == 4) begin
+        digit_entry[k][v][digit_length[k] % DIGIT_SAMPLES] = entry;
+        digit_code[k][v][digit_length[k] % DIGIT_SAMPLES] = value[7:0];
+        if (v == 3) digit_length[k]++;
+      end
+      $fclose(digit_file);
+      digits_on = 1'b1;
+    end
+  end
+
+  logic patch_now;
+
+  assign patch_now = digits_on && dut.u_conditioning.generator.table_enable &&
+                     dut.u_conditioning.generator.pointer == 6'(PATCH_POINTER);
+
+  always @(posedge dut.u_conditioning.generator.clk) if (patch_now) table_periods <= table_periods + 1;
+
+  // Entry 16 j + i of the table is half i % 2 of word j in bank i / 2
+  for (genvar bank = 0; bank < 8; bank++) begin : g_patch
+    always @(posedge dut.u_conditioning.generator.clk) begin
+      if (patch_now) begin
+        for (int d = 0; d < DIGITS; d++) begin
+          int v;
+          v = int'((table_periods >> (2 * d)) & 3);
+          for (int i = 0; i < digit_length[d]; i++) begin
+            int entry;
+            entry = digit_entry[d][v][i];
+            if ((entry % 16) / 2 == bank && entry % 2 == 1)
+              dut.u_conditioning.generator.g_bank[bank].bank_memory.memory[entry / 16][17:9] <= {1'b0, digit_code[d][v][i]};
+            else if ((entry % 16) / 2 == bank)
+              dut.u_conditioning.generator.g_bank[bank].bank_memory.memory[entry / 16][8:0] <= {1'b0, digit_code[d][v][i]};
+          end
+        end
+      end
+    end
+  end
+
   // ADC clock edges, the bench's own time base for the record
   longint adc_edges = 0;
   always @(posedge adc_dco) adc_edges++;
@@ -262,6 +320,20 @@ module tb_full_length;
           code = $fscanf(script_file, "%h %d", hex_a, a);
           issue(4'd4, 16'(a - 1), {8'h00, hex_a[23:0]}, tag);
         end
+        // readout_from <register> <offset> <pages>: a readout from the register's value
+        // plus offset
+        "readout_from": begin
+          int          seen;
+          logic [31:0] start;
+          code = $fscanf(script_file, "%h %d %d", hex_a, a, b);
+          issue(4'd1, hex_a[15:0], 32'h0, tag);
+          seen = u_host.response_seen[tag];
+          while (u_host.response_seen[tag] == seen) #100000;
+          start = {u_host.last_response[tag][3], u_host.last_response[tag][2]} + 32'(a);
+          $fwrite(log_file, "%0t mark readout_start address %0d table_periods %0d\n", $time, start,
+                  table_periods);
+          issue(4'd4, 16'(b - 1), {8'h00, start[23:0]}, tag);
+        end
         "sync": begin
           code = $fscanf(script_file, "%d", a);
           wait_all(a, ok);
@@ -293,8 +365,9 @@ module tb_full_length;
         end
         "mark": begin
           code = $fscanf(script_file, "%s", word);
-          $fwrite(log_file, "%0t mark %s adc_edges %0d sdram_edges %0d sdram_busy %0d write_beats %0d\n",
-                  $time, word, adc_edges, u_sdram.edges, u_sdram.busy_cycles, u_sdram.write_beats);
+          $fwrite(log_file, "%0t mark %s adc_edges %0d sdram_edges %0d sdram_busy %0d write_beats %0d table_periods %0d\n",
+                  $time, word, adc_edges, u_sdram.edges, u_sdram.busy_cycles, u_sdram.write_beats,
+                  table_periods);
           $display("%0t mark %s", $time, word);
           $fflush(log_file);
           $fflush();
