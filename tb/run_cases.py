@@ -537,9 +537,9 @@ def make_script(name, case):
         for address in (0, 1, 511, 1023):
             script.read(REG["TABLE"] + address, value=codes[address])
     settings = case["registers"]
-    for name in RING_REGISTERS:
-        if name in settings and settings[name] != formats.REGISTERS[name]["reset"][0]:
-            script.write(name, settings[name])
+    for register in RING_REGISTERS:
+        if register in settings and settings[register] != formats.REGISTERS[register]["reset"][0]:
+            script.write(register, settings[register])
     start_loop(script, settings)
     script.add("mark loop_started")
 

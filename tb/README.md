@@ -92,6 +92,7 @@ Every case is judged on the following, in this order.
 | Snapshot | SNAPSHOT_BSN names a sync block, the fill starts at the first sync after the arm, and every word read equals the capture output codes from which `cond_sample` of that cycle was computed (the capture check ties these to the stimulus) |
 | Histograms | HIST_FIRST_BSN names the first sync set after the arm, HIST_LAST_BSN is HIST_BLOCKS - 1 later, and every bin read equals `hist.readout` of `hist.histogram` over the model's sets of the gate; the bins read must hold at least 75% of the gate's counts |
 | Pattern-dependent jitter bins | over the same gate, PDJ_SUM and PDJ_COUNT of bins 0 to 191 equal `pdj.registers` of `pdj.accumulate`, bins 192 to 255 read zero, PDJ_SETS and PDJ_STATUS.full equal the model's, and the bins hold at least 95% of the crossings of the window's sets |
+| Ring record | the trigger's block `T` from the model (a loss of lock: the model's loss set plus LOCK_TRIGGER_LAG) or, for a host trigger, a block that holds a set seen while the first trigger write was in flight; then `T + P + 1` blocks, descriptor words 1, 2, 6, 10 and 11 from `lawu.ring`, the trailer words as in a linear record, RECORD_TRIGGER, RECORD_TRIGGER_BLOCK, RECORD_TRIGGER_BSN and RECORD_END_BSN, and the words read from the oldest block equal to the model's entries |
 | Record | descriptor from the readout (magic, version, end reason, start and end BSN, blocks, words, end phase, slip and deferral counts, first-slip BSN, BSN monitor, start `P`) and every data word equal to the model's entries of the sets from the start block, with `phi = B >>> 17`; RECORD_* registers agree with the descriptor |
 | SSC profile | with the estimator's enable traced, `profile.run` on the model's loop inputs of the same sets must freeze a buffer, and PROFILE_STATUS.ready and the six result registers must equal that buffer's results |
 | Readout | header words 2 and 3 zero, 512 data words per page, trailer with the command's tag and page count and the count of SDRAM words, and a readout from an unaligned address equal to the same words of a readout from 0 |
@@ -129,6 +130,8 @@ model. NCO_B is compared as `B >>> 2`.
 | `profile_ssc` | 320 MBd with 0.5% down-spread at 40 kHz, PROFILE_PERIODS 2 and PROFILE_HYST 256, the estimator enabled at line 500 | the SSC profile check above |
 | `pdj_p4_ssc` | 320 MBd behind a post-cursor of 0.1 with 0.5% down-spread at 33 kHz, a histogram gate of 16 blocks armed at line 2500; after the stream 112 histogram bins of every class and all 256 addresses of the pattern-dependent jitter bins | the histogram and bin checks above, PDJ_ADDR back at 0 after the 256 pairs of reads |
 | `pdj_baud80_ssc` | as `pdj_p4_ssc` at 80 MBd, with a sync every fourth block and a gate of 32 blocks that holds sets keeping no boundary | as `pdj_p4_ssc` |
+| `ring_host_trigger` | a ring record with the host trigger enabled (RECORD_MODE 0x81, RECORD_POST_BLOCKS 3), two host triggers 150 lines apart, then the descriptor page and four pages from word 16 | the ring checks above with the first trigger taken, source 4 and end reason TRIGGER, no wrap |
+| `ring_lock_loss` | a ring record with the loss-of-lock trigger enabled (RECORD_MODE 0x11, RECORD_POST_BLOCKS 2) and lock windows of 128 sets, on a signal whose symbols stop changing at line 2600 | the ring checks above with source 1, the trigger's block from the model's lock detector |
 | `reset_record_readout` | clk_sdram reset during a record of 24 blocks; after the stream a readout of the cut record, a readout right behind a clk_sdram reset, a clk_sdram reset right behind a readout, a clk_usb reset right behind a readout and a record on the idle input | the cut record ends with RESET and its block in RECORD_END_BSN, its descriptor still says RUNNING with counts at the last row change and the data of the model; the readout behind the reset gets a RESET header alone or normal data; the readout ahead of the reset carries the first readout's words up to its trailer count, zeros after it and a RESET trailer; the clk_usb reset comes after the trailer; the later record ends with STOP |
 
 Every case ends with reads of the closing status, SDRAM_STATUS, an unmapped SDRAM address
@@ -253,6 +256,12 @@ deferral, so the full flag, the last set of a window and the clearing of the sym
 are left to the unit testbench of the jitter bins (`tb/unit/hist/test_pdj.py`), as are bin
 reads while the unit is busy. That testbench checks the bins against its own reference,
 written from the specification, and against `lawu.pdj`.
+
+The two ring cases keep under 30 blocks, far from the 349,525 of the ring, so neither wraps.
+The wrap, the oldest block after it and the readout across word 2^24 - 1 are left to the
+ring writer's unit testbench and to `make ring-run` (`tb/full_length/README.md`). The slip
+and clock-loss triggers, the INVALID and RUN_CLEARED fills and the precedence of two sources
+in one set are not reached by a case.
 
 ## Resets of each domain and where they are tested
 

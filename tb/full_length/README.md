@@ -65,3 +65,51 @@ part of a block shifts the symbol stream and is seen directly. The last set of a
 has no slot count, because the trailer and its end phase are dropped at FULL. The record time
 check polls every 100 us, so it cannot tell a few blocks more from none. The signal is
 clean and without spread, which the main-path cases cover instead.
+
+## Ring run
+
+`make ring-run` records a ring that wraps the whole record space before a host trigger and
+reads it back from its oldest block (Specification, Event-ended record). It uses the bench
+above with RECORD_MODE 0x81 and RECORD_POST_BLOCKS 1,000. The trigger is written 12,000
+blocks after the ring has filled the space once, so the ring has wrapped at least once
+before the trigger's block, and the record ends about 363,500 blocks after its start. The
+readout command then reads 65,536 pages from the address in descriptor word 11, which the
+bench takes from RECORD_DESCRIPTOR with the script command `readout_from`.
+
+The table repeats every block, so a ring of it would read back the same whatever its order.
+The bench therefore writes a period number into every table period. Ten symbols of the
+table (symbols 8, 16, and so on to 80) carry the number two bits each, counted modulo
+2^20, which is more than the blocks in the ring. Each of these symbols moves 8 samples, all
+of them in the first half of the table and no sample moved by two symbols, so the bench
+writes the codes of each digit from a list that `ring_run.py` makes with the signal
+generator. It writes them into the table memory at the generator's word 40, while the
+generator reads the second half. Every period of the readout must then carry the number of
+the one before it plus one, from the oldest block across the wrap to the newest, and every
+other symbol must be the table's.
+
+```
+make ring-run                                                # the whole ring, about 1.5 hours
+make ring-run RING_BLOCKS=1500                               # trigger after 1,500 blocks, about a minute
+python3 tb/full_length/ring_run.py --blocks 1500 --plant-oldest 48   # read one block too late
+```
+
+The run folder is `<build>/ring_run/full` (or `blocks<N>`), with the same files as the
+full-length run and `digits.txt`, the codes of the digits.
+
+| Check | Rule |
+|---|---|
+| Host, lock | as in the full-length run, with the marks of the ring script |
+| Status | RECORD_STATUS ended with TRIGGER, RECORD_TRIGGER source 4 in ring mode, RECORD_MODE and RECORD_POST_BLOCKS as written, BSN monitor zero, SDRAM status clean, no slip |
+| Descriptor | magic, and words 1, 2, 6, 10 and 11 as `lawu.ring` gives them for the blocks in word 5 and the trigger's block in word 10; word 5 equal to ``T`` + RECORD_POST_BLOCKS + 1 |
+| Wrap | the trigger's block is 349,525 or later and the descriptor says wrapped (no wrap with `--blocks`) |
+| Block numbers | RECORD_END_BSN is start + word 5, RECORD_TRIGGER_BSN is the trigger's BSN from the descriptor words, RECORD_BLOCKS equals word 5 |
+| Trigger time | the trigger's block lies within 3 blocks of the ADC clock edges counted from the poll that saw the ring run to the trigger write |
+| Readout | it starts at descriptor word 11, header and trailer OK, at least the words kept |
+| Sets | slot counts, empty slots and phase range of every set as in the full-length run |
+| Blocks in order | every period number one more than the one before, no other symbol off the table, and as many periods as blocks kept within 2 |
+| Bus share | SDRAM cycles busy from the ring's start to its end at most 70% |
+| SDRAM | no timing violation in the SDRAM model |
+
+`tb/full_length/test_check_ring.py` runs the numbering check on synthetic streams: in order
+across the 2^20 modulus, read from one block past the oldest across the wrap, with a period
+missing or repeated, and with symbols lost.
