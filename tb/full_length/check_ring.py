@@ -44,21 +44,21 @@ def period_numbers(stream, table_symbols):
     if len(offsets) != 1:
         return None, f"the first {per} symbols match the table at {len(offsets)} offsets"
     offset = offsets[0]
-    position = np.arange(len(stream)) + offset
-    index = position % per
+    index = (np.arange(len(stream), dtype=np.int64) + offset) % per
     fixed = ~digit[index]
     wrong = np.flatnonzero(stream[fixed] != table[index[fixed]])
     if len(wrong):
         return None, (f"{len(wrong)} symbols outside the digits differ from the table, first symbol "
                       f"{np.flatnonzero(fixed)[wrong[0]]}")
-    periods = position // per
-    numbers = []
-    for period in range(periods[0], periods[-1] + 1):
-        where = [np.flatnonzero((periods == period) & (index == k)) for k in DIGIT_POSITIONS]
-        if any(len(w) != 1 for w in where):
-            continue
-        numbers.append(sum(int(stream[w[0]]) << (2 * d) for d, w in enumerate(where)))
-    return np.asarray(numbers, dtype=np.int64), None
+    # Stream symbol d - offset + per q holds table symbol d of period q (counted from the one
+    # the stream starts in); only periods with every digit in the stream count.
+    first = -(-(offset - min(DIGIT_POSITIONS)) // per)
+    last = (len(stream) - 1 - max(DIGIT_POSITIONS) + offset) // per
+    periods = np.arange(first, last + 1, dtype=np.int64)
+    numbers = np.zeros(len(periods), dtype=np.int64)
+    for place, position in enumerate(DIGIT_POSITIONS):
+        numbers |= stream[position - offset + per * periods].astype(np.int64) << (2 * place)
+    return numbers, None
 
 
 def check_period_order(checks, numbers, kept_blocks):
