@@ -114,12 +114,6 @@ SHORT_LOCK = {"LOCK_WINDOW": 128, "LOCK_MIN_CROSS": 96, "LOCK_MAX_ERROR": 250_00
               "LOCK_MAX_MISS": 16, "LOCK_COUNTS": 0x0202}
 
 
-def flat_tail(seed, random_ui, total_ui):
-    """Random symbols for ``random_ui`` UI, then the top level without a transition."""
-    raw = np.random.PCG64(np.random.SeedSequence([seed, 30])).random_raw(random_ui)
-    return tuple(int(symbol) for symbol in raw >> np.uint64(62)) + (3,) * (total_ui - random_ui)
-
-
 def ring_readouts(pages):
     """The descriptor page, then a short ring from its oldest block at word 16."""
     return [{"action": "readout", "pages": 1, "start": 0, "label": "descriptor"},
@@ -370,14 +364,14 @@ CASES = [
         "ring_host_trigger",
         "A ring record ended by a host trigger three blocks after the trigger's block, read "
         "back from its oldest block.",
-        [Part(pam4(seed=131, n_cycles=2400, start_phase_ui=0.3),
+        [Part(pam4(seed=131, n_cycles=1200, start_phase_ui=0.3),
               registers={"RECORD_MODE": RING_HOST, "RECORD_POST_BLOCKS": 3})],
-        events=[{"cycle": 150, "action": "bsn_enable", "bsn_init": 0x7_FFFF_FFFA, "sync_period": 1},
-                {"cycle": 400, "action": "record_start"},
-                {"cycle": 1000, "action": "record_trigger"},
-                {"cycle": 1150, "action": "record_trigger"},
-                {"cycle": 1800, "action": "ring_ended", "reason": 10, "source": 4}],
-        after=ring_readouts(4),
+        events=[{"cycle": 150, "action": "bsn_enable", "bsn_init": 0x7_FFFF_FFFC, "sync_period": 1},
+                {"cycle": 300, "action": "record_start"},
+                {"cycle": 650, "action": "record_trigger"},
+                {"cycle": 750, "action": "record_trigger"},
+                {"cycle": 1100, "action": "ring_ended", "reason": 10, "source": 4}],
+        after=ring_readouts(3),
         notes=["The ring takes the first host trigger and ignores the second. The trigger's "
                "block must hold a set that the packer saw while the first trigger write was in "
                "flight, and the record must end with TRIGGER at the first set of the fourth "
@@ -390,18 +384,19 @@ CASES = [
         "ring_lock_loss",
         "A ring record ended by a loss of lock when the signal goes flat, two blocks after "
         "the trigger's block.",
-        [Part(pam4(seed=132, n_cycles=3600, start_phase_ui=0.3,
-                   symbols=flat_tail(132, 4 * 2600, 4 * 3700)),
-              registers={"RECORD_MODE": RING_LOCK_LOSS, "RECORD_POST_BLOCKS": 2, **SHORT_LOCK})],
+        [Part(pam4(seed=132, baud=250e6, n_cycles=1100, start_phase_ui=0.3),
+              registers={"RECORD_MODE": RING_LOCK_LOSS, "RECORD_POST_BLOCKS": 2, **SHORT_LOCK}),
+         Part(pam4(seed=133, baud=250e6, n_cycles=800, symbols=(3,)))],
         events=[{"cycle": 150, "action": "bsn_enable", "bsn_init": 0x5000, "sync_period": 1},
-                {"cycle": 1500, "action": "record_start"},
-                {"cycle": 3400, "action": "ring_ended", "reason": 10, "source": 1}],
-        after=ring_readouts(6),
-        notes=["The symbols stop changing at line 2600, so the windows of 128 sets after it "
-               "hold no crossing. The lock detector of the model declares the loss at the set "
-               "that closes the second bad window, and the packer takes it LOCK_TRIGGER_LAG "
-               "sets later. The trigger's block and the end two blocks after it follow from "
-               "the model alone.",
+                {"cycle": 500, "action": "record_start"},
+                {"cycle": 1800, "action": "ring_ended", "reason": 10, "source": 1}],
+        after=ring_readouts(5),
+        notes=["The second part holds the top level without a transition from line 1100, so "
+               "the windows of 128 sets after it hold no crossing. At 250 MBd no set can keep "
+               "five boundaries, so the coasting NCO defers but never slips. The lock detector of the "
+               "model declares the loss at the set that closes the second bad window, and the "
+               "packer takes it LOCK_TRIGGER_LAG sets later. The trigger's block and the end "
+               "two blocks after it follow from the model alone.",
                "The readout and descriptor checks are those of ring_host_trigger."],
     ),
     Case(

@@ -377,7 +377,7 @@ CASE_NAMES = ["power_up_train", "right_phase_sweep", "p4_ssc", "tx_fast_100ppm",
               "table_toggle", "acquire_offset", "pair_skew_wrap", "record_readout", "profile_ssc",
               "reset_record_readout", "levels_b3p4", "levels_bm0p6", "levels_p16",
               "register_sweep", "p_clamp", "train_fail", "record_clock_loss", "record_slips",
-              "pdj_p4_ssc", "pdj_baud80_ssc"]
+              "pdj_p4_ssc", "pdj_baud80_ssc", "ring_host_trigger", "ring_lock_loss"]
 
 
 def test_case_files():

@@ -33,8 +33,8 @@ committed file differs from what the script writes now.
 | `train_fail` | 1,400 | none | Power-up training with 1.5 ns of data jitter fails, then a host-started training passes. |
 | `record_clock_loss` | 2,300 | bsn_enable, clock_stop, record_ended, record_start | A record cut by a 5 us ADC clock stop, which must end it with CLOCK_LOSS. |
 | `record_slips` | 4,600 | bsn_enable, record_start, record_stop | A record across over-rate slips of a transmitter 100 ppm fast, read out after the stream, then a record on the idle input cut by a clk_sample reset. |
-| `ring_host_trigger` | 2,400 | bsn_enable, record_start, record_trigger, ring_ended | A ring record ended by a host trigger three blocks after the trigger's block, read back from its oldest block. |
-| `ring_lock_loss` | 3,600 | bsn_enable, record_start, ring_ended | A ring record ended by a loss of lock when the signal goes flat, two blocks after the trigger's block. |
+| `ring_host_trigger` | 1,200 | bsn_enable, record_start, record_trigger, ring_ended | A ring record ended by a host trigger three blocks after the trigger's block, read back from its oldest block. |
+| `ring_lock_loss` | 1,900 | bsn_enable, record_start, ring_ended | A ring record ended by a loss of lock when the signal goes flat, two blocks after the trigger's block. |
 | `reset_record_readout` | 2,400 | bsn_enable, record_start, reset | clk_sdram reset during a record and around readouts, clk_usb reset behind a readout. |
 | `pdj_p4_ssc` | 6,000 | bsn_enable, hist_gate | Pattern-dependent jitter bins at 320 MBd behind a post-cursor of 0.1, with 0.5% down-spread at 33 kHz. |
 | `pdj_baud80_ssc` | 6,000 | bsn_enable, hist_gate | Pattern-dependent jitter bins at 80 MBd behind a post-cursor of 0.1, with 0.5% down-spread at 33 kHz. |
