@@ -37,6 +37,7 @@ Outside CI:
 | `make io-check` | lists the cell at every pin of `build/full/seed3` and checks the registers that the interface budgets assume in I/O cells |
 | `make floorplan` | writes the floorplan figures and picture of `build/full/seed3` |
 | `make full-length` | a whole record at full rate and its readout in Verilator (about two hours) |
+| `make ring-run` | a ring record that wraps the whole record space before a host trigger, read back from its oldest block in Verilator (about 1.6 hours; `RING_BLOCKS=1500` for a dry run of about a minute) |
 | `make coverage` | line coverage of the top-level testbench over every case (about 11 minutes at `-j 6`) |
 | `make netlist-smoke` | the smoke case on the synthesized netlist (about 25 minutes) |
 | `make pdj-run` | a known pattern-dependent jitter through the model's bins at 320 and 80 MBd (about 3 minutes, 4.3 GB per process) |
