@@ -203,11 +203,29 @@ A row's worst path is the one with the least margin to its bound.
      - sync2
      - 0.97
      - 7.5
-   * - Loop running and over-rate
+   * - Over-rate
      - ``clk_sample``
      - ``clk_reg``
      - sync2
      - 2.67
+     - 12.5
+   * - Detector lock
+     - ``clk_sample``
+     - ``clk_reg``
+     - sync2, a level
+     - not routed
+     - 12.5
+   * - Clock-loss unlock request
+     - ``clk_reg``
+     - ``clk_sample``
+     - sync2, a level held until answered
+     - not routed
+     - 12.5
+   * - Clock-loss unlock answer
+     - ``clk_sample``
+     - ``clk_reg``
+     - sync2, a level
+     - not routed
      - 12.5
    * - Domain reset state
      - ``clk_usb``, ``clk_sdram``, ``clk_sample``, ``clk_capture_right``

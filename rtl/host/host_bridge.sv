@@ -94,8 +94,11 @@ module host_bridge
   output logic                      abort_request,
 
   // loop state, in clk_sample
-  input  logic                      loop_running,
   input  logic                      over_rate,
+
+  // lock state, in clk_reg
+  input  logic                      locked,
+  input  logic                      lock_fall,
 
   // indicators
   output logic [3:0]                led,
@@ -301,7 +304,7 @@ module host_bridge
     .reset_sample_request(reset_sample_request),
     .reset_capture_right_request(reset_capture_right_request),
     .reset_sdram_request(reset_sdram_request),
-    .loop_running_sample(loop_running), .over_rate_sample(over_rate),
+    .over_rate_sample(over_rate), .locked(locked), .lock_fall(lock_fall),
     .led(led), .flag_clock_loss(flag_clock_loss), .flag_over_rate(flag_over_rate)
   );
 

@@ -43,9 +43,10 @@ module reg_file
   output logic               reset_capture_right_request,
   output logic               reset_sdram_request,
 
-  // loop state from clk_sample
-  input  logic               loop_running_sample,
+  // loop state from clk_sample, lock state already in clk_reg
   input  logic               over_rate_sample,
+  input  logic               locked,
+  input  logic               lock_fall,
 
   // indicators
   output logic [3:0]         led,
@@ -53,19 +54,15 @@ module reg_file
   output logic               flag_over_rate
 );
 
-  logic        loop_running, over_rate;
+  logic        over_rate;
   logic        training_failed_last, training_busy_last;
-  logic [2:0]  flags;
-  logic [31:0] loss_count, train_count;
+  logic [3:0]  flags;
+  logic [31:0] loss_count, train_count, lock_loss_count;
   logic [24:0] heartbeat;
   logic [31:0] status_word;
   logic        do_write;
 
-  sync2 #(.WIDTH(2)) u_loop_sync (
-    .clk(clk), .rst_n(rst_n),
-    .d({loop_running_sample, over_rate_sample}),
-    .q({loop_running, over_rate})
-  );
+  sync2 u_loop_sync (.clk(clk), .rst_n(rst_n), .d(over_rate_sample), .q(over_rate));
 
   assign do_write     = strobe && write;
   assign wait_request = write && (address == REG_ADC_SPI) && spi_busy;
@@ -82,6 +79,7 @@ module reg_file
     status_word[STATUS_USB_IN_RESET_LSB]           = usb_in_reset;
     status_word[STATUS_PLL_LOCKED_LSB]             = pll_locked;
     status_word[STATUS_USB_PLL_LOCKED_LSB]         = usb_pll_locked;
+    status_word[STATUS_LOCKED_LSB]                 = locked;
   end
 
   // Writes, events and counters
@@ -95,6 +93,7 @@ module reg_file
       flags                       <= '0;
       loss_count                  <= '0;
       train_count                 <= '0;
+      lock_loss_count             <= '0;
       training_failed_last        <= 1'b0;
       training_busy_last          <= 1'b0;
       reset_sample_request        <= 1'b0;
@@ -109,7 +108,7 @@ module reg_file
 
       if (do_write) begin
         case (address)
-          REG_FLAGS: flags <= flags & ~wdata[2:0];
+          REG_FLAGS: flags <= flags & ~wdata[3:0];
           REG_CONTROL: begin
             train_start  <= wdata[CONTROL_TRAIN_START_LSB];
             auto_retrain <= wdata[CONTROL_AUTO_RETRAIN_LSB];
@@ -130,9 +129,11 @@ module reg_file
       if (clock_loss_event)      flags[FLAGS_CLOCK_LOSS_LSB]      <= 1'b1;
       if (over_rate)             flags[FLAGS_OVER_RATE_LSB]       <= 1'b1;
       if (training_failed_event) flags[FLAGS_TRAINING_FAILED_LSB] <= 1'b1;
+      if (lock_fall)             flags[FLAGS_LOCK_LOST_LSB]       <= 1'b1;
 
       if (clock_loss_event) loss_count  <= loss_count + 1'b1;
       if (train_done_event) train_count <= train_count + 1'b1;
+      if (lock_fall && lock_loss_count != '1) lock_loss_count <= lock_loss_count + 1'b1;
 
       training_busy_last <= training_busy;
       if (training_failed_event)                   training_failed_last <= 1'b1;
@@ -152,10 +153,11 @@ module reg_file
         REG_ID:            rdata <= RST_ID;
         REG_VERSION:       rdata <= RST_VERSION;
         REG_STATUS:        rdata <= status_word;
-        REG_FLAGS:         rdata <= {29'd0, flags};
+        REG_FLAGS:         rdata <= {28'd0, flags};
         REG_CONTROL:       rdata[CONTROL_AUTO_RETRAIN_LSB] <= auto_retrain;
         REG_RESET_CONTROL: rdata <= '0;
         REG_LOSS_COUNT:    rdata <= loss_count;
+        REG_LOCK_LOSS_COUNT: rdata <= lock_loss_count;
         REG_TRAIN_COUNT:   rdata <= train_count;
         REG_TRAIN_CYCLES:  rdata <= train_cycles;
         REG_PAIR_LOCK:     rdata <= pair_lock;
@@ -180,7 +182,7 @@ module reg_file
       flag_over_rate  <= 1'b0;
     end else begin
       heartbeat       <= heartbeat + 1'b1;
-      led             <= {heartbeat[24], flags[FLAGS_CLOCK_LOSS_LSB], loop_running, capture_valid};
+      led             <= {heartbeat[24], flags[FLAGS_CLOCK_LOSS_LSB], locked, capture_valid};
       flag_clock_loss <= flags[FLAGS_CLOCK_LOSS_LSB];
       flag_over_rate  <= flags[FLAGS_OVER_RATE_LSB];
     end

@@ -83,7 +83,7 @@ package lawu_pkg;
   localparam int RECORD_DESCRIPTOR_WORDS = 16;
   localparam int RECORD_MAX_BLOCKS = 349525;
   localparam int RECORD_POST_MAX = 349524;
-  localparam int LOCK_TRIGGER_LAG = 3;
+  localparam int LOCK_TRIGGER_LAG = 5;
   localparam int PROFILE_BINS = 1024;
   localparam int PROFILE_COUNT_MAX = 255;
   localparam int PROFILE_PERIOD_MIN = 1024;

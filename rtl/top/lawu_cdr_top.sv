@@ -301,13 +301,58 @@ module lawu_cdr_top
     .pd_error(pd_error)
   );
 
+  // Lock detector
+  // The lane counts, slip, BSN and run of a set are delayed to meet its detector output. A
+  // slip shows in the count one cycle after the broadcast, PD_LATENCY + LANE_LATENCY - 1
+  // cycles ahead of the detector output.
+  localparam int SLIP_DELAY = LANE_LATENCY + PD_LATENCY - 1;
+
+  logic                  lock_hit, lock_ready, lock_loss, sample_locked;
+  logic                  unlock_request, unlock_ack;
+  logic [31:0]           lock_rdata;
+  logic [2:0]            lock_cross, lock_miss;
+  logic [63:0]           lock_bsn;
+  logic                  slip_lsb;
+  logic [SLIP_DELAY-1:0] slip_line;
+
+  always_ff @(posedge clk_sample or negedge rst_sample_n) begin
+    if (!rst_sample_n) begin
+      lock_cross <= '0;
+      lock_miss  <= '0;
+      slip_lsb   <= 1'b0;
+      slip_line  <= '0;
+    end else begin
+      lock_cross <= set_strobe ? 3'(slot_cross[0]) + 3'(slot_cross[1]) + 3'(slot_cross[2]) +
+                                 3'(slot_cross[3]) : '0;
+      lock_miss  <= set_strobe ? 3'(slot_miss[0]) + 3'(slot_miss[1]) + 3'(slot_miss[2]) +
+                                 3'(slot_miss[3]) : '0;
+      slip_lsb   <= slip_count[0];
+      slip_line  <= {slip_line[SLIP_DELAY-2:0], slip_count[0] ^ slip_lsb};
+    end
+  end
+
+  always_ff @(posedge clk_sample) lock_bsn <= set_bsn;
+
+  // A set reaches the detector output only while the run that broadcast it was on, so the
+  // detector strobe also stands for that set's run.
+  lock_detector u_lock (
+    .clk(clk_sample), .rst_n(rst_sample_n),
+    .reg_strobe(unit_strobe), .reg_write(unit_write), .reg_address(unit_address),
+    .reg_wdata(unit_wdata), .reg_hit(lock_hit), .reg_ready(lock_ready), .reg_rdata(lock_rdata),
+    .set_strobe(pd_strobe), .set_run(pd_strobe), .set_error(pd_error), .set_weight(pd_weight),
+    .set_hold(pd_hold), .set_cross(lock_cross), .set_miss(lock_miss),
+    .set_slip(slip_line[SLIP_DELAY-1]), .set_bsn(lock_bsn),
+    .unlock_request(unlock_request), .unlock_ack(unlock_ack),
+    .locked(sample_locked), .lock_loss(lock_loss)
+  );
+
   // Every clk_sample unit drives zero outside its answer
   logic        unit_hit, unit_ready;
   logic [31:0] unit_rdata;
 
-  assign unit_hit   = bsn_hit || hist_hit || record_hit || profile_hit;
-  assign unit_ready = bsn_ready || hist_ready || record_ready || profile_ready;
-  assign unit_rdata = bsn_rdata | hist_rdata | record_rdata | profile_rdata;
+  assign unit_hit   = bsn_hit || hist_hit || record_hit || profile_hit || lock_hit;
+  assign unit_ready = bsn_ready || hist_ready || record_ready || profile_ready || lock_ready;
+  assign unit_rdata = bsn_rdata | hist_rdata | record_rdata | profile_rdata | lock_rdata;
 
   sample_regs u_sample_regs (
     .clk(clk_sample), .rst_n(rst_sample_n),
@@ -378,6 +423,15 @@ module lawu_cdr_top
     .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso)
   );
 
+  // Lock state in clk_reg
+  logic locked, lock_fall;
+
+  lock_gate u_lock_gate (
+    .clk(clk_reg), .rst_n(rst_reg_n),
+    .sample_locked(sample_locked), .unlock_ack(unlock_ack), .clock_present(clock_present),
+    .unlock_request(unlock_request), .locked(locked), .lock_fall(lock_fall)
+  );
+
   // Host path
   logic        usb_drive;
   logic [15:0] usb_data_out;
@@ -416,7 +470,7 @@ module lawu_cdr_top
     .reset_sdram_request(reset_sdram_request), .reset_sample_request(reset_sample_request),
     .reset_capture_right_request(reset_capture_right_request),
     .abort_request(abort_request),
-    .loop_running(bnd_run), .over_rate(over_rate),
+    .over_rate(over_rate), .locked(locked), .lock_fall(lock_fall),
     .led(led), .flag_clock_loss(flag_clock_loss), .flag_over_rate(flag_over_rate)
   );
 
@@ -433,6 +487,6 @@ module lawu_cdr_top
   assign usb_wakeup_n = 1'b1;
 
   logic unused;
-  assign unused = ^{usb_be, bsn_enabled, cond_block_start, slot_resid_s};
+  assign unused = ^{usb_be, bsn_enabled, cond_block_start, slot_resid_s, lock_loss};
 
 endmodule

@@ -175,7 +175,7 @@ module pin_levels;
   function automatic logic [5:0] sources();
     return {fourstate_tb.dut.u_host.u_reg_file.flags[1], fourstate_tb.dut.u_host.u_reg_file.flags[0],
             fourstate_tb.dut.u_host.u_reg_file.heartbeat[24], fourstate_tb.dut.u_host.u_reg_file.flags[0],
-            fourstate_tb.dut.u_host.u_reg_file.loop_running, fourstate_tb.dut.capture_valid};
+            fourstate_tb.dut.u_host.u_reg_file.locked, fourstate_tb.dut.capture_valid};
   endfunction
 
   always @(negedge fourstate_tb.dut.clk_reg) begin

@@ -142,8 +142,9 @@ module tb_capture;
     .reset_sample_request       (),
     .reset_capture_right_request(),
     .reset_sdram_request        (),
-    .loop_running_sample        (1'b0),
     .over_rate_sample           (1'b0),
+    .locked                     (1'b0),
+    .lock_fall                  (1'b0),
     .led                        (led),
     .flag_clock_loss            (flag_clock_loss),
     .flag_over_rate             (flag_over_rate)

@@ -243,7 +243,7 @@ module tb_host;
     .reset_sdram_request(reset_sdram_request), .reset_sample_request(reset_sample_request),
     .reset_capture_right_request(reset_capture_right_request),
     .abort_request(abort_request),
-    .loop_running(bnd_run), .over_rate(over_rate),
+    .over_rate(over_rate), .locked(1'b0), .lock_fall(1'b0),
     .led(led), .flag_clock_loss(flag_clock_loss), .flag_over_rate(flag_over_rate)
   );
 

@@ -120,7 +120,7 @@ module tb_readout;
     .reset_sdram_request(reset_sdram_request), .reset_sample_request(reset_sample_request),
     .reset_capture_right_request(reset_capture_right_request),
     .abort_request(abort_request),
-    .loop_running(1'b0), .over_rate(1'b0),
+    .over_rate(1'b0), .locked(1'b0), .lock_fall(1'b0),
     .led(led), .flag_clock_loss(flag_clock_loss), .flag_over_rate(flag_over_rate)
   );
 
