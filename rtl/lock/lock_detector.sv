@@ -1,9 +1,10 @@
-// Lock detector. We sum every set's detector error, crossings, misses, slips and holds over
-// windows of LOCK_WINDOW sets, judge each window good or bad against the LOCK_* limits, and
-// count good windows to declare lock and bad windows to declare a loss. A set passes an input
-// register, the window sums, the verdict and the state update, so a declared lock or loss
-// appears four cycles after the set that closed its window. A cleared run or a clock-loss
-// request travels the same stages as a set, so it acts after every window closed before it.
+// Lock detector. We sum every set's detector error, crossings, misses, kept NCO boundaries,
+// outer symbols, slips, holds and clamp hits over windows of LOCK_WINDOW sets, judge each
+// window against the LOCK_* limits, and count good windows to declare lock and bad ones to
+// declare a loss. A set passes an input register, the window sums, the verdict and the state
+// update, so a lock or loss shows four cycles after the set that closed its window. A cleared
+// run or a clock-loss request takes the same stages, so it acts after every window closed
+// before it.
 module lock_detector
   import lawu_pkg::*;
 (
@@ -19,15 +20,18 @@ module lock_detector
   output logic        reg_ready,
   output logic [31:0] reg_rdata,
 
-  // one set at the phase detector's output
+  // LOOP_CONTROL.run, and one set at the phase detector's output
+  input  logic        run,
   input  logic        set_strobe,
-  input  logic        set_run,
   input  logic [17:0] set_error,
   input  logic [5:0]  set_weight,
   input  logic        set_hold,
   input  logic [2:0]  set_cross,
   input  logic [2:0]  set_miss,
   input  logic        set_slip,
+  input  logic [2:0]  set_kept,
+  input  logic [2:0]  set_outer,
+  input  logic        set_clamp,
   input  logic [63:0] set_bsn,
 
   // clock-loss handshake with clk_reg
@@ -40,11 +44,12 @@ module lock_detector
 
   localparam logic [1:0] CAUSE_RELEASE     = 2'd1;
   localparam logic [1:0] CAUSE_RUN_CLEARED = 2'd2;
-  localparam logic [1:0] CAUSE_CLOCK_LOSS  = 2'd3;
+  localparam logic [1:0] CAUSE_CLOCK       = 2'd3;
+  localparam int         WINDOW_MIN        = 16;
 
   // Settings
   logic [15:0] window_length;
-  logic [17:0] min_cross, max_miss;
+  logic [17:0] min_cross, max_miss, max_kept;
   logic [31:0] max_error;
   logic [7:0]  acquire_count, release_count;
   logic        setting_write;
@@ -57,14 +62,17 @@ module lock_detector
       min_cross     <= RST_LOCK_MIN_CROSS[17:0];
       max_error     <= RST_LOCK_MAX_ERROR;
       max_miss      <= RST_LOCK_MAX_MISS[17:0];
+      max_kept      <= RST_LOCK_MAX_KEPT[17:0];
       acquire_count <= RST_LOCK_COUNTS[LOCK_COUNTS_ACQUIRE_LSB +: 8];
       release_count <= RST_LOCK_COUNTS[LOCK_COUNTS_RELEASE_LSB +: 8];
     end else if (setting_write) begin
       case (reg_address)
-        REG_LOCK_WINDOW:    window_length <= reg_wdata[15:0] == '0 ? 16'd1 : reg_wdata[15:0];
-        REG_LOCK_MIN_CROSS: min_cross     <= reg_wdata[17:0];
+        REG_LOCK_WINDOW:    window_length <= reg_wdata[15:0] < 16'(WINDOW_MIN) ?
+                                             16'(WINDOW_MIN) : reg_wdata[15:0];
+        REG_LOCK_MIN_CROSS: min_cross     <= reg_wdata[17:0] == '0 ? 18'd1 : reg_wdata[17:0];
         REG_LOCK_MAX_ERROR: max_error     <= reg_wdata;
         REG_LOCK_MAX_MISS:  max_miss      <= reg_wdata[17:0];
+        REG_LOCK_MAX_KEPT:  max_kept      <= reg_wdata[17:0];
         REG_LOCK_COUNTS: begin
           acquire_count <= reg_wdata[LOCK_COUNTS_ACQUIRE_LSB +: 8];
           release_count <= reg_wdata[LOCK_COUNTS_RELEASE_LSB +: 8];
@@ -85,7 +93,7 @@ module lock_detector
   logic        input_clear, input_take, input_end;
   logic [15:0] window_count;
 
-  assign input_clear = !set_run || request_seen;
+  assign input_clear = !run || request_seen;
   assign input_take  = set_strobe && !input_clear;
   assign input_end   = input_take && 17'(window_count) + 17'd1 >= 17'(window_length);
 
@@ -97,12 +105,14 @@ module lock_detector
   end
 
   // Stage A: the set registered, with the settings it is judged against
-  logic        a_take, a_end, a_clear, a_request;
+  logic        a_take, a_end, a_clear, a_request, a_run;
+  logic [2:0]  a_outer;
+  logic        a_clamp;
   logic [17:0] a_error;
-  logic [2:0]  a_cross, a_miss;
+  logic [2:0]  a_cross, a_miss, a_kept;
   logic        a_slip, a_hold;
   logic [63:0] a_bsn;
-  logic [17:0] a_min_cross, a_max_miss;
+  logic [17:0] a_min_cross, a_max_miss, a_max_kept;
   logic [31:0] a_max_error;
   logic [7:0]  a_acquire, a_release;
   logic [17:0] error_magnitude;
@@ -115,11 +125,13 @@ module lock_detector
       a_end     <= 1'b0;
       a_clear   <= 1'b0;
       a_request <= 1'b0;
+      a_run     <= 1'b0;
     end else begin
       a_take    <= input_take;
       a_end     <= input_end;
       a_clear   <= input_clear;
       a_request <= request_seen;
+      a_run     <= run;
     end
   end
 
@@ -127,11 +139,15 @@ module lock_detector
     a_error     <= (set_weight != '0 && !set_hold) ? error_magnitude : '0;
     a_cross     <= set_cross;
     a_miss      <= set_miss;
+    a_kept      <= set_kept;
+    a_outer     <= set_outer;
+    a_clamp     <= set_clamp;
     a_slip      <= set_slip;
     a_hold      <= set_hold;
     a_bsn       <= set_bsn;
     a_min_cross <= min_cross;
     a_max_miss  <= max_miss;
+    a_max_kept  <= max_kept;
     a_max_error <= max_error;
     a_acquire   <= acquire_count;
     a_release   <= release_count;
@@ -139,7 +155,9 @@ module lock_detector
 
   // Window sums
   logic [31:0] error_sum, error_next;
-  logic [17:0] cross_sum, miss_sum, cross_next, miss_next;
+  logic [17:0] cross_sum, miss_sum, kept_sum, outer_sum;
+  logic [17:0] cross_next, miss_next, kept_next, outer_next;
+  logic        clamp_seen, clamp_next;
   logic [7:0]  slip_sum, slip_next;
   logic        hold_seen, hold_next;
   logic [32:0] error_wide;
@@ -149,6 +167,9 @@ module lock_detector
   assign error_next = error_wide[32] ? '1 : error_wide[31:0];
   assign cross_next = cross_sum + 18'(a_cross);
   assign miss_next  = miss_sum + 18'(a_miss);
+  assign kept_next  = kept_sum + 18'(a_kept);
+  assign outer_next = outer_sum + 18'(a_outer);
+  assign clamp_next = clamp_seen || a_clamp;
   assign slip_wide  = 9'(slip_sum) + 9'(a_slip);
   assign slip_next  = slip_wide[8] ? '1 : slip_wide[7:0];
   assign hold_next  = hold_seen || a_hold;
@@ -158,30 +179,48 @@ module lock_detector
       error_sum <= '0;
       cross_sum <= '0;
       miss_sum  <= '0;
+      kept_sum  <= '0;
+      outer_sum <= '0;
+      clamp_seen <= 1'b0;
       slip_sum  <= '0;
       hold_seen <= 1'b0;
     end else if (a_clear || a_end) begin
       error_sum <= '0;
       cross_sum <= '0;
       miss_sum  <= '0;
+      kept_sum  <= '0;
+      outer_sum <= '0;
+      clamp_seen <= 1'b0;
       slip_sum  <= '0;
       hold_seen <= 1'b0;
     end else if (a_take) begin
       error_sum <= error_next;
       cross_sum <= cross_next;
       miss_sum  <= miss_next;
+      kept_sum  <= kept_next;
+      outer_sum <= outer_next;
+      clamp_seen <= clamp_next;
       slip_sum  <= slip_next;
       hold_seen <= hold_next;
     end
   end
 
+  // A loss from a run clear or a request keeps the BSN of the last set taken before it
+  logic [63:0] taken_bsn;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)      taken_bsn <= '0;
+    else if (a_take) taken_bsn <= a_bsn;
+  end
+
   // Stage B: a closed window or a clear, with the settings of its last set
-  logic        b_end, b_clear, b_request;
+  logic        b_end, b_clear, b_request, b_run;
   logic [31:0] b_error;
-  logic [17:0] b_cross, b_miss;
+  logic [17:0] b_cross, b_miss, b_kept, b_outer;
+  logic        b_clamp;
   logic        b_slip, b_hold;
   logic [63:0] b_bsn;
-  logic [17:0] b_min_cross, b_max_miss;
+  logic [17:0] b_min_cross, b_max_miss, b_max_kept;
   logic [31:0] b_max_error;
   logic [7:0]  b_acquire, b_release;
 
@@ -190,23 +229,30 @@ module lock_detector
       b_end     <= 1'b0;
       b_clear   <= 1'b0;
       b_request <= 1'b0;
+      b_run     <= 1'b0;
     end else begin
       b_end     <= a_end;
       b_clear   <= a_clear;
       b_request <= a_request;
+      b_run     <= a_run;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (a_end || a_clear) b_bsn <= a_bsn;
+    if (a_end)   b_bsn <= a_bsn;
+    if (a_clear) b_bsn <= taken_bsn;
     if (a_end) begin
       b_error     <= error_next;
       b_cross     <= cross_next;
       b_miss      <= miss_next;
+      b_kept      <= kept_next;
+      b_outer     <= outer_next;
+      b_clamp     <= clamp_next;
       b_slip      <= slip_next != '0;
       b_hold      <= hold_next;
       b_min_cross <= a_min_cross;
       b_max_miss  <= a_max_miss;
+      b_max_kept  <= a_max_kept;
       b_max_error <= a_max_error;
       b_acquire   <= a_acquire;
       b_release   <= a_release;
@@ -214,11 +260,15 @@ module lock_detector
   end
 
   // Stage C: the verdict
-  logic        c_end, c_clear, c_request, c_good;
+  logic        c_end, c_clear, c_request, c_run, c_good;
   logic [31:0] c_error;
   logic [17:0] c_cross;
   logic [13:0] c_miss;
-  logic        c_slip, c_hold;
+  logic        c_slip, c_hold, c_clamp, c_inner;
+  logic        inner;
+
+  // Fewer outer symbols than a quarter of the crossings
+  assign inner = {b_outer, 2'b00} < 20'(b_cross);
   logic [63:0] c_bsn;
   logic [7:0]  c_acquire, c_release;
 
@@ -227,21 +277,25 @@ module lock_detector
       c_end     <= 1'b0;
       c_clear   <= 1'b0;
       c_request <= 1'b0;
+      c_run     <= 1'b0;
     end else begin
       c_end     <= b_end;
       c_clear   <= b_clear;
       c_request <= b_request;
+      c_run     <= b_run;
     end
   end
 
   always_ff @(posedge clk) begin
-    c_good    <= !b_hold && !b_slip && b_cross >= b_min_cross && b_miss <= b_max_miss &&
-                 b_error <= b_max_error;
+    c_good    <= !b_hold && !b_slip && !b_clamp && !inner && b_cross >= b_min_cross &&
+                 b_miss <= b_max_miss && b_kept <= b_max_kept && b_error <= b_max_error;
     c_error   <= b_error;
     c_cross   <= b_cross;
     c_miss    <= b_miss[17:14] != '0 ? '1 : b_miss[13:0];
     c_slip    <= b_slip;
     c_hold    <= b_hold;
+    c_clamp   <= b_clamp;
+    c_inner   <= inner;
     c_bsn     <= b_bsn;
     c_acquire <= b_acquire == '0 ? 8'd1 : b_acquire;
     c_release <= b_release == '0 ? 8'd1 : b_release;
@@ -249,7 +303,7 @@ module lock_detector
 
   // Lock state
   logic [7:0]  good_run, bad_run;
-  logic        last_good, last_hold, last_slip;
+  logic        last_good, last_hold, last_slip, last_clamp, last_inner;
   logic [1:0]  loss_cause;
   logic [31:0] last_error, peak_error;
   logic [17:0] last_cross;
@@ -272,7 +326,7 @@ module lock_detector
       lock_bsn   <= '0;
       loss_bsn   <= '0;
     end else begin
-      lock_loss  <= declare_release || declare_clear;
+      lock_loss  <= declare_release || (declare_clear && !c_run);
       unlock_ack <= c_request && !locked;
 
       if (c_clear) begin
@@ -291,7 +345,7 @@ module lock_detector
       if (declare_lock) lock_bsn <= c_bsn;
       if (declare_release || declare_clear) loss_bsn <= c_bsn;
       if (declare_release) loss_cause <= CAUSE_RELEASE;
-      if (declare_clear) loss_cause <= c_request ? CAUSE_CLOCK_LOSS : CAUSE_RUN_CLEARED;
+      if (declare_clear) loss_cause <= c_run ? CAUSE_CLOCK : CAUSE_RUN_CLEARED;
     end
   end
 
@@ -301,6 +355,8 @@ module lock_detector
       last_good  <= 1'b0;
       last_hold  <= 1'b0;
       last_slip  <= 1'b0;
+      last_clamp <= 1'b0;
+      last_inner <= 1'b0;
       last_error <= '0;
       last_cross <= '0;
       last_miss  <= '0;
@@ -309,6 +365,8 @@ module lock_detector
       last_good  <= c_good;
       last_hold  <= c_hold;
       last_slip  <= c_slip;
+      last_clamp <= c_clamp;
+      last_inner <= c_inner;
       last_error <= c_error;
       last_cross <= c_cross;
       last_miss  <= c_miss;
@@ -318,7 +376,21 @@ module lock_detector
   end
 
   // Register reads
-  logic [31:0] read_word;
+  // A read of a low BSN half latches its high half, so both belong to one event.
+  logic [31:0] read_word, lock_bsn_high, loss_bsn_high;
+  logic        read_strobe;
+
+  assign read_strobe = reg_strobe && !reg_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_bsn_high <= '0;
+      loss_bsn_high <= '0;
+    end else begin
+      if (read_strobe && reg_address == REG_LOCK_BSN_LOW) lock_bsn_high <= lock_bsn[63:32];
+      if (read_strobe && reg_address == REG_LOSS_BSN_LOW) loss_bsn_high <= loss_bsn[63:32];
+    end
+  end
 
   always_comb begin
     reg_hit   = 1'b1;
@@ -329,14 +401,16 @@ module lock_detector
       REG_LOCK_MAX_ERROR:  read_word = max_error;
       REG_LOCK_MAX_MISS:   read_word = 32'(max_miss);
       REG_LOCK_COUNTS:     read_word = {16'd0, release_count, acquire_count};
-      REG_LOCK_STATUS:     read_word = {26'd0, loss_cause, last_slip, last_hold, last_good, locked};
+      REG_LOCK_STATUS:     read_word = {24'd0, last_inner, last_clamp, loss_cause, last_slip,
+                                        last_hold, last_good, locked};
       REG_LOCK_LAST_ERROR: read_word = last_error;
       REG_LOCK_LAST_COUNTS: read_word = {last_miss, last_cross};
       REG_LOCK_PEAK_ERROR: read_word = peak_error;
+      REG_LOCK_MAX_KEPT:   read_word = 32'(max_kept);
       REG_LOCK_BSN_LOW:    read_word = lock_bsn[31:0];
-      REG_LOCK_BSN_HIGH:   read_word = lock_bsn[63:32];
+      REG_LOCK_BSN_HIGH:   read_word = lock_bsn_high;
       REG_LOSS_BSN_LOW:    read_word = loss_bsn[31:0];
-      REG_LOSS_BSN_HIGH:   read_word = loss_bsn[63:32];
+      REG_LOSS_BSN_HIGH:   read_word = loss_bsn_high;
       default:             reg_hit = 1'b0;
     endcase
   end

@@ -13,25 +13,40 @@ module lock_gate (
   output logic lock_fall
 );
 
-  logic locked_seen, ack_seen, clock_present_last, locked_next;
+  logic locked_seen, ack_seen, pending, locked_next;
 
   sync2 u_locked_sync (.clk(clk), .rst_n(rst_n), .d(sample_locked), .q(locked_seen));
   sync2 u_ack_sync (.clk(clk), .rst_n(rst_n), .d(unlock_ack), .q(ack_seen));
 
-  // The request is held until the sample side has cleared its lock and answered, so the
-  // detector cannot show a lock from before the clock stopped.
-  assign locked_next = locked_seen && clock_present && !unlock_request;
+  // Clock-loss handshake
+  // A clock loss or a reset leaves a clear pending, so the sample side can never show a lock
+  // from before the stop. A new request waits until the last acknowledge has fallen.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending        <= 1'b1;
+      unlock_request <= 1'b0;
+    end else begin
+      if (!clock_present) begin
+        pending <= 1'b1;
+      end
+
+      if (pending && !unlock_request && !ack_seen) begin
+        unlock_request <= 1'b1;
+      end else if (unlock_request && ack_seen && clock_present && !locked_seen) begin
+        unlock_request <= 1'b0;
+        pending        <= 1'b0;
+      end
+    end
+  end
+
+  // STATUS.locked and its falls
+  assign locked_next = locked_seen && clock_present && !pending && !unlock_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clock_present_last <= 1'b0;
-      unlock_request     <= 1'b0;
-      locked             <= 1'b0;
-      lock_fall          <= 1'b0;
+      locked    <= 1'b0;
+      lock_fall <= 1'b0;
     end else begin
-      clock_present_last <= clock_present;
-      if (clock_present_last && !clock_present) unlock_request <= 1'b1;
-      else if (ack_seen && !locked_seen)        unlock_request <= 1'b0;
       locked    <= locked_next;
       lock_fall <= locked && !locked_next;
     end

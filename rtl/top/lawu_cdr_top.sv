@@ -302,23 +302,34 @@ module lawu_cdr_top
   );
 
   // Lock detector
-  // The lane counts, slip, BSN and run of a set are delayed to meet its detector output. A
-  // slip shows in the count one cycle after the broadcast, PD_LATENCY + LANE_LATENCY - 1
-  // cycles ahead of the detector output.
-  localparam int SLIP_DELAY = LANE_LATENCY + PD_LATENCY - 1;
+  // The lane counts, kept boundaries, clamp hit, slip and BSN of a set are delayed to meet its
+  // detector output. A slip shows in the count one cycle after the broadcast.
+  localparam int KEPT_DELAY = LANE_LATENCY + PD_LATENCY;
+  localparam int SLIP_DELAY = KEPT_DELAY - 1;
 
-  logic                  lock_hit, lock_ready, lock_loss, sample_locked;
-  logic                  unlock_request, unlock_ack;
-  logic [31:0]           lock_rdata;
-  logic [2:0]            lock_cross, lock_miss;
-  logic [63:0]           lock_bsn;
-  logic                  slip_lsb;
-  logic [SLIP_DELAY-1:0] slip_line;
+  logic                       lock_hit, lock_ready, lock_loss, sample_locked;
+  logic                       unlock_request, unlock_ack;
+  logic [31:0]                lock_rdata;
+  logic [2:0]                 lock_cross, lock_miss, lock_outer;
+  logic [KEPT_DELAY-1:0][2:0] kept_line;
+  logic [KEPT_DELAY-1:0]      clamp_line;
+  logic [63:0]                lock_bsn;
+  logic                       slip_lsb;
+  logic [SLIP_DELAY-1:0]      slip_line;
+  logic [SLOTS-1:0]           slot_outer;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++)
+      slot_outer[k] = slot_valid[k] && (slot_symbol[k] == 2'd0 || slot_symbol[k] == 2'd3);
+  end
 
   always_ff @(posedge clk_sample or negedge rst_sample_n) begin
     if (!rst_sample_n) begin
       lock_cross <= '0;
       lock_miss  <= '0;
+      lock_outer <= '0;
+      kept_line  <= '0;
+      clamp_line <= '0;
       slip_lsb   <= 1'b0;
       slip_line  <= '0;
     end else begin
@@ -326,6 +337,12 @@ module lawu_cdr_top
                                  3'(slot_cross[3]) : '0;
       lock_miss  <= set_strobe ? 3'(slot_miss[0]) + 3'(slot_miss[1]) + 3'(slot_miss[2]) +
                                  3'(slot_miss[3]) : '0;
+      lock_outer <= set_strobe ? 3'(slot_outer[0]) + 3'(slot_outer[1]) + 3'(slot_outer[2]) +
+                                 3'(slot_outer[3]) : '0;
+      kept_line  <= {kept_line[KEPT_DELAY-2:0], 3'(bnd_keep[0]) + 3'(bnd_keep[1]) +
+                                                3'(bnd_keep[2]) + 3'(bnd_keep[3])};
+      clamp_line <= {clamp_line[KEPT_DELAY-2:0],
+                     nco_p == NCO_P_W'(P_MIN) || nco_p == NCO_P_W'(P_MAX)};
       slip_lsb   <= slip_count[0];
       slip_line  <= {slip_line[SLIP_DELAY-2:0], slip_count[0] ^ slip_lsb};
     end
@@ -333,15 +350,14 @@ module lawu_cdr_top
 
   always_ff @(posedge clk_sample) lock_bsn <= set_bsn;
 
-  // A set reaches the detector output only while the run that broadcast it was on, so the
-  // detector strobe also stands for that set's run.
   lock_detector u_lock (
     .clk(clk_sample), .rst_n(rst_sample_n),
     .reg_strobe(unit_strobe), .reg_write(unit_write), .reg_address(unit_address),
     .reg_wdata(unit_wdata), .reg_hit(lock_hit), .reg_ready(lock_ready), .reg_rdata(lock_rdata),
-    .set_strobe(pd_strobe), .set_run(pd_strobe), .set_error(pd_error), .set_weight(pd_weight),
+    .run(run), .set_strobe(pd_strobe), .set_error(pd_error), .set_weight(pd_weight),
     .set_hold(pd_hold), .set_cross(lock_cross), .set_miss(lock_miss),
-    .set_slip(slip_line[SLIP_DELAY-1]), .set_bsn(lock_bsn),
+    .set_slip(slip_line[SLIP_DELAY-1]), .set_kept(kept_line[KEPT_DELAY-1]),
+    .set_outer(lock_outer), .set_clamp(clamp_line[KEPT_DELAY-1]), .set_bsn(lock_bsn),
     .unlock_request(unlock_request), .unlock_ack(unlock_ack),
     .locked(sample_locked), .lock_loss(lock_loss)
   );
