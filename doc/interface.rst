@@ -931,7 +931,10 @@ reset included, has the timing of ADC control SPI against ``adc_spi_cs_n``.
        CLOCK_LOSS (the SDRAM writer takes the cleared clock_present as a clock loss before the
        invalid sets reach the packer), a gate and a sum interval see invalid sets, and the profile estimator usually
        unlocks. clock_present falls and rises again about 0.25 us after the reset without a
-       loss being counted. FLAGS.over_rate and ``flag_over_rate`` set again within a few
+       loss being counted. STATUS.locked, FLAGS.lock_lost and LOCK_LOSS_COUNT read zero, and
+       the lock gate asks the detector to clear its state, so a detector that was locked
+       declares a loss with cause CLOCK and STATUS.locked stays 0 until lock is declared
+       anew. FLAGS.over_rate and ``flag_over_rate`` set again within a few
        cycles while NCO_STATUS.over_rate is still set, because the loop's flag is in
        clk_sample.
    * - RESET_CONTROL.sample
@@ -939,7 +942,9 @@ reset included, has the timing of ADC control SPI against ``adc_spi_cs_n``.
        changes.
      - Every sample register returns to its reset value, so run clears and the NCO returns
        to its initial state, the BSN source stops (BSN_LOW reads 0) and OVER_RATE_BSN reads
-       0. The record packer's registers read zero and a running record ends with RESET. A
+       0. The record packer's registers read zero and a running record ends with RESET. The
+       lock detector's registers and state return to reset, so STATUS.locked falls and, when
+       it was set, FLAGS.lock_lost sets and LOCK_LOSS_COUNT counts one. A
        histogram gate is lost and every bank is cleared (busy for 518 cycles, counts read
        zero), both profile buffers are cleared (1,024 cycles), and a sum interval is lost.
        An armed or filling snapshot is abandoned. The far-side FIFO restarts, so
@@ -952,7 +957,8 @@ reset included, has the timing of ADC control SPI against ``adc_spi_cs_n``.
        holds no register. The capture output becomes invalid at once, PAIR_LOCK bits 31:16
        and FIFO_OFFSET read 0 during the reset, and with auto_retrain set a training run
        follows, which clears PAIR_LOCK at its start and sets it again when it passes,
-       within about 235 us. The loop holds and a running record ends with INVALID.
+       within about 235 us. The loop holds and a running record ends with INVALID. A
+       locked detector declares a loss with cause RELEASE after LOCK_RELEASE windows of holds.
        clock_present, LOSS_COUNT and FLAGS.clock_loss do not change.
    * - RESET_CONTROL.sdram
      - From the next clk_sdram edge the pins carry command inhibit with the masks high and
@@ -996,6 +1002,11 @@ loop                   Holds with clk_sample and goes on from the held state, ne
                        NCO_STATUS.hold clears within about 0.3 us after capture_valid
                        rises.
 record                 ends with CLOCK_LOSS (Record and readout)
+lock detector          STATUS.locked and ``led[1]`` fall in the cycle after clock_present
+                       clears, and FLAGS.lock_lost and LOCK_LOSS_COUNT count that fall. After
+                       the return the gate's request clears the detector, which declares a
+                       loss with cause CLOCK and LOSS_BSN when it was locked, and lock comes
+                       back only from new good windows (Specification, Lock detector).
 snapshot               The fill pauses and marks the retrain's cycles invalid (Snapshot).
 histogram gate         pauses and counts the invalid sets towards its blocks (Histograms)
 profile estimator      unlocks and starts again (SSC profile)

@@ -281,6 +281,38 @@ locked             out    1      STATUS.locked
 lock_fall          out    1      one cycle at each fall of ``locked``
 =================  =====  =====  ==============================================================
 
+Timing
+------
+
+The detector works in four register stages off the loop path: the set and a copy of the
+limits at its input, the window sums, the verdict, and the lock state with ``lock_loss``. A
+window's verdict is therefore taken against the limits in force in the cycle its last set
+reached the input, and ``L`` and ``lock_loss`` change four cycles after that set. A cleared
+run or a request passes the same stages, so a window closed before it is judged first.
+
+The top level brings every input to the phase detector's output, LANE_LATENCY + PD_LATENCY
+(9) cycles after the set's broadcast:
+
+=====================================  ==================================================
+Input                                  Source and delay
+=====================================  ==================================================
+``set_cross``, ``set_miss``,           popcounts of the slot outputs, one register
+``set_outer``, ``set_bsn``
+``set_kept``, ``set_clamp``            popcount of ``bnd_keep`` and ``nco_p`` against
+                                       P_MIN and P_MAX at the broadcast, nine registers
+``set_slip``                           change of bit 0 of SLIP_COUNT, which moves one cycle
+                                       after the broadcast, eight registers
+``run``                                LOOP_CONTROL.run as written, no delay
+=====================================  ==================================================
+
+The record packer registers its set inputs once, so it takes a set in the same cycle as the
+detector's input does. A loss strobe four cycles after the closing set is registered by the
+packer one cycle later, with the fifth set after the closing one, which gives
+LOCK_TRIGGER_LAG = 5.
+
+In clk_reg, ``L`` reaches STATUS.locked through the two synchronizer stages and the gate's
+register, three or four cycles after it changes, and ``led[1]`` one cycle later.
+
 Crossings
 ---------
 

@@ -36,7 +36,7 @@ lane_array      clk_sample                      levels, decisions, classes, cros
 phase_detector  clk_sample                      class weights and normalised error                          built
 loop_nco        clk_sample                      third-order loop, NCO, boundary broadcast                   built
 ssc_profile     clk_sample                      period detection, folded profiles, depth, rate and shape    built
-lock_detector   clk_sample, clk_reg             window statistic, lock state, clock-loss gating             planned
+lock_detector   clk_sample, clk_reg             window statistic, lock state, clock-loss gating             built
 residual_hist   clk_sample                      12 classes x 4 banks, gated acquisition, readout            built
 bsn_source      clk_sample                      64-bit BSN per block, programmable sync                     built
 snapshot        clk_sample, clk_reg             32K-sample capture buffers that start at a sync             built

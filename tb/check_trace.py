@@ -12,7 +12,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from lawu import datapath, formats  # noqa: E402
+from lawu import datapath, formats, lock  # noqa: E402
 
 SAMPLES = formats.SAMPLES_PER_CYCLE
 SLOTS = formats.SLOTS
@@ -64,6 +64,9 @@ COLUMNS = [
     ("set_sync", 1, 1, False),
     ("set_bsn", 1, 64, False),
     ("profile_enable", 1, 1, False),
+    ("lock_request", 1, 1, False),
+    ("lock_locked", 1, 1, False),
+    ("lock_loss", 1, 1, False),
 ]
 
 
@@ -91,6 +94,7 @@ class Report:
     figures: dict = field(default_factory=dict)
     counts: dict = field(default_factory=dict)
     results: list = field(default_factory=list)
+    lock: object = None
 
     @property
     def ok(self):
@@ -392,11 +396,12 @@ def check_status(trace, result, t0, sets, report):
             report.figures.setdefault("status_offsets", {})[label] = best
 
 
-def check_loop(trace, cond, valid, configs, report):
+def check_loop(trace, cond, valid, configs, report, flat=False):
     """Run the model from every first broadcast and compare each set.
 
     ``configs`` holds the register settings of each loop run in order; the last one serves
-    any further runs.
+    any further runs. With ``flat`` the input must give no crossing at all, and the latency
+    has nothing to measure.
     """
     latency = formats.COND_LATENCY
     rows = len(trace["cycle"])
@@ -452,14 +457,171 @@ def check_loop(trace, cond, valid, configs, report):
         if max(latencies) > formats.LATENCY_LIMIT:
             report.errors.append(f"latency: {max(latencies)} cycles against LATENCY_LIMIT "
                                  f"{formats.LATENCY_LIMIT}")
-    elif segments:
+    elif segments and not flat:
         report.errors.append("latency: no set with a crossing, nothing to measure")
+    if flat and report.figures.get("crossings", 0):
+        report.errors.append(f"loop: {report.figures['crossings']} crossings on an input held at one level")
 
 
-def check(trace, stimulus, config, loop=True, configs=None):
+# Rows from a set at the lock detector's input to its lock bit and lock_loss
+LOCK_PIPELINE = 4
+PD_ROW = formats.LANE_LATENCY + formats.PD_LATENCY
+
+
+class LockView:
+    """Register view of the lock detector model, row by row.
+
+    Every change is kept with the row from which the RTL shows it, LOCK_PIPELINE rows after
+    the detector took the set or the clear that made it.
+    """
+
+    def __init__(self):
+        self.locked = []
+        self.events = []
+        self.windows = []
+
+    def view(self, row):
+        values = {"LOCK_STATUS": 0, "LOCK_LAST_ERROR": 0, "LOCK_LAST_COUNTS": 0,
+                  "LOCK_PEAK_ERROR": 0, "LOCK_BSN": 0, "LOSS_BSN": 0, "locked": 0}
+        segment = 0
+        for shown, value, number in self.locked:
+            if shown > row:
+                break
+            values["locked"], segment = value, number
+        cause = 0
+        for shown, kind, event_cause, bsn, number in self.events:
+            if shown > row:
+                break
+            if number != segment:
+                continue
+            if kind == "lock":
+                values["LOCK_BSN"] = bsn
+            else:
+                values["LOSS_BSN"], cause = bsn, event_cause
+        flags = (False, False, False, False, False)
+        for shown, registers, window_flags, number in self.windows:
+            if shown > row:
+                break
+            if number == segment:
+                values.update(registers)
+                flags = window_flags
+        good, hold, slip, clamp, inner = flags
+        values["LOCK_STATUS"] = lock.status_word(values["locked"], good, hold, slip, cause, clamp, inner)
+        return values
+
+
+def check_lock(trace, report, settings):
+    """Lock detector state and loss strobe of every row against ``lawu.lock`` over the model's sets.
+
+    A set is taken by the detector when run is set in the cycle in which it reaches the
+    detector's input. ``settings`` holds the lock registers of each loop run in order, written
+    before its first set; the last one serves any further runs.
+    """
+    view = LockView()
+    report.lock = view
+    strobe, run, request = trace["pd_strobe"], trace["run"], trace["lock_request"]
+    sets_by_row = {}
+    for number, (t0, result) in enumerate(report.results):
+        inputs = lock.set_inputs(result)
+        for n in range(len(result.P)):
+            sets_by_row[t0 + n + PD_ROW] = (number, inputs, n)
+    fields = ("error", "weight", "hold", "cross", "miss", "kept", "outer", "slip", "clamp")
+    checked = 0
+    for segment, (first, stop) in enumerate(spans(trace["rst_n"] == 1)):
+        taken = [row for row in range(first, stop) if strobe[row] == 1 and run[row] == 1]
+        view.locked.append((first, 0, segment))
+        if not taken:
+            continue
+        inputs = {name: np.zeros(len(taken), dtype=np.int64) for name in fields}
+        writes, restarts, last_number = [], [], None
+        for j, row in enumerate(taken):
+            entry = sets_by_row.get(row)
+            if entry is None:
+                report.errors.append(f"lock: detector input at cycle {int(trace['cycle'][row])} "
+                                     "belongs to no set of the model")
+                return
+            number, per_set, n = entry
+            for name in fields:
+                inputs[name][j] = per_set[name][n]
+            if number != last_number:
+                registers = settings[min(number, len(settings) - 1)]
+                writes += [(j, name, value) for name, value in registers.items()]
+                last_number = number
+            if j and (run[taken[j - 1]:row] == 0).any():
+                restarts.append(j)
+        cleared = np.flatnonzero(run[taken[-1]:stop] == 0)
+        unlock = request[taken] == 1
+        detection = lock.detect(inputs, writes=writes, restarts=restarts, stopped=len(cleared) > 0,
+                                unlock=unlock)
+
+        # Rows of each set and of each clear, BSN of each set at the detector's input
+        def clear_row(j):
+            after = np.flatnonzero(run[taken[j]:stop] == 0)
+            return taken[j] + int(after[0])
+
+        bsn = [int(trace["set_bsn"][row - 1]) for row in taken]
+        pulses = set()
+        for j, kind, cause in detection.events:
+            if kind == "lock" or cause == lock.RELEASE:
+                shown = taken[j]
+            elif cause == lock.RUN_CLEARED:
+                shown = clear_row(j)
+            else:
+                shown = taken[j + 1]
+            if kind == "loss" and cause != lock.CLOCK:
+                pulses.add(shown + LOCK_PIPELINE)
+            view.events.append((shown + LOCK_PIPELINE, kind, cause, bsn[j], segment))
+        peak = 0
+        lock_sets = set(detection.locks())
+        windows = detection.windows
+        for k in range(len(windows["last"])):
+            j = int(windows["last"][k])
+            peak = 0 if j in lock_sets else max(peak, int(windows["E"][k]))
+            registers = {"LOCK_LAST_ERROR": int(windows["E"][k]),
+                         "LOCK_LAST_COUNTS": (int(windows["C"][k]) & lock.COUNT_MASK)
+                         | min(int(windows["M"][k]), lock.LAST_MISS_MAX) << 18,
+                         "LOCK_PEAK_ERROR": peak}
+            flags = (bool(windows["good"][k]), bool(windows["H"][k]), int(windows["S"][k]) > 0,
+                     bool(windows["X"][k]), 4 * int(windows["O"][k]) < int(windows["C"][k]))
+            view.windows.append((taken[j] + LOCK_PIPELINE, registers, flags, segment))
+        for j, row in enumerate(taken):
+            view.locked.append((row + LOCK_PIPELINE, int(detection.locked[j]), segment))
+        for j, kind, cause in detection.events:
+            if kind == "loss" and cause == lock.RUN_CLEARED:
+                view.locked.append((clear_row(j) + LOCK_PIPELINE, 0, segment))
+        view.locked.sort(key=lambda change: change[0])
+        view.events.sort(key=lambda event: event[0])
+        view.windows.sort(key=lambda window: window[0])
+
+        # The RTL's lock bit at every set and its loss strobe in every row
+        for j, row in enumerate(taken):
+            shown = row + LOCK_PIPELINE
+            if shown < stop and int(trace["lock_locked"][shown]) != int(detection.locked[j]):
+                cycle, time_ps = where(trace, shown)
+                report.add(Mismatch("lock detector", shown, cycle, time_ps, "lock_locked",
+                                    int(detection.locked[j]), int(trace["lock_locked"][shown]),
+                                    f"set taken in cycle {int(trace['cycle'][row])}"))
+                return
+        strobes = set(int(row) for row in np.flatnonzero(trace["lock_loss"][first:stop] == 1) + first)
+        wrong = sorted(strobes ^ {row for row in pulses if row < stop})
+        if wrong:
+            cycle, time_ps = where(trace, wrong[0])
+            report.add(Mismatch("lock detector", wrong[0], cycle, time_ps, "lock_loss",
+                                int(wrong[0] in pulses), int(wrong[0] in strobes)))
+            return
+        checked += len(taken)
+    report.figures["lock_events"] = [(int(trace["cycle"][min(row, len(trace["cycle"]) - 1)]), kind,
+                                      lock.CAUSES[cause], f"{bsn:#x}")
+                                     for row, kind, cause, bsn, _ in view.events]
+    report.figures["lock_sets"] = checked
+
+
+def check(trace, stimulus, config, loop=True, configs=None, lock_settings=None, flat=False):
     """All checks on one trace; returns a Report.
 
     ``config`` serves conditioning and, unless ``configs`` lists one per loop run, the loop.
+    ``lock_settings`` lists the lock registers of each loop run (reset values when left out),
+    and ``flat`` marks an input held at one level, which must give no crossing.
     """
     configs = configs or [config]
     report = Report()
@@ -470,10 +632,12 @@ def check(trace, stimulus, config, loop=True, configs=None):
         if not (trace["bnd_run"] == 1).any():
             report.errors.append("loop: no boundary set was broadcast")
         else:
-            check_loop(trace, cond, valid, configs, report)
+            check_loop(trace, cond, valid, configs, report, flat)
             if report.figures.get("loop_runs", 0) != len(configs):
                 report.errors.append(f"loop: {report.figures['loop_runs']} loop runs seen, "
                                      f"{len(configs)} expected")
+            if report.ok:
+                check_lock(trace, report, lock_settings or [{}])
     return report
 
 

@@ -19,7 +19,7 @@ sys.path.insert(0, str(ROOT / "tb"))
 
 import check_trace  # noqa: E402
 from check_trace import SLOTS, datapath, formats  # noqa: E402
-from lawu import hist, pdj, profile  # noqa: E402
+from lawu import hist, lock, pdj, profile  # noqa: E402
 
 # LAWU_TB_BUILD moves the build and case folders, so that two runs can share a tree
 BUILD = pathlib.Path(os.environ.get("LAWU_TB_BUILD", ROOT / "build" / "tb")).resolve()
@@ -33,7 +33,8 @@ CASE_NAMES = ["reset_phase_sweep_0", "reset_phase_sweep_1", "reset_phase_sweep_2
               "profile_ssc", "pdj_p4_ssc", "pdj_baud80_ssc", "power_up_train", "p4_ssc", "tx_fast_100ppm",
               "baud80_ssc", "lane_offsets", "levels_b3p4", "levels_bm0p6", "levels_p16", "register_sweep",
               "p_clamp", "train_fail", "record_clock_loss", "record_slips", "table_toggle", "acquire_offset",
-              "pair_skew_wrap"]
+              "pair_skew_wrap", "lock_clock_stop", "lock_clock_stop_table", "lock_p4", "lock_baud80",
+              "lock_flat"]
 QUICK = ["power_up_train"]
 
 REG = {name: entry["addr"] for name, entry in formats.REGISTERS.items()}
@@ -42,11 +43,14 @@ OK, RESET, CLOCK_ABSENT, NO_UNIT, BAD_OPCODE = range(5)
 
 # Sample-domain registers written before the loop starts, in this order
 LOOP_REGISTERS = ["P_INIT", "B_INIT", "PHASE_GAIN", "FREQ_GAIN", "RAMP_GAIN", "LEVEL_SHIFT",
-                  "LEVEL_INIT", "CLASS_WEIGHT", "LANE_OFFSET", "LANE_GAIN", "SUM_INTERVAL"]
+                  "LEVEL_INIT", "CLASS_WEIGHT", "LANE_OFFSET", "LANE_GAIN", "SUM_INTERVAL",
+                  *lock.REGISTER_NAMES]
 BRIDGE_DELAY_PS = 900
 LEVEL_CASES = ("lane_offsets", "levels_b3p4", "levels_bm0p6", "levels_p16")
 RESET_CASES = ("reset_each_domain", "reset_phase_sweep_0", "reset_phase_sweep_1", "reset_phase_sweep_2",
                "reset_phase_sweep_3")
+# The flat input has no transition, so the loop has nothing to lock to.
+FLAT_CASES = ("lock_flat",)
 # B stands at or above 16 in one set of every few hundred at 80 MBd, so the reads are many.
 NCO_B_READS = 512
 TRAIN_TIMEOUT_US = 1500
@@ -243,6 +247,17 @@ def unit_step(script, event):
         script.read("NCO_R", model="nco_r")
         script.read("CROSS_COUNT", model="cross_count")
         script.read("MISS_COUNT", model="miss_count")
+    elif action == "lock_read":
+        label = event["label"]
+        script.read("STATUS", mask=status_mask("locked"), lock="status_locked", record=f"status_locked:{label}")
+        for register in ("LOCK_STATUS", "LOCK_BSN_LOW", "LOCK_BSN_HIGH", "LOSS_BSN_LOW", "LOSS_BSN_HIGH",
+                         "LOCK_LAST_ERROR", "LOCK_LAST_COUNTS", "LOCK_PEAK_ERROR"):
+            script.read(register, lock=register, record=f"{register.lower()}:{label}")
+        script.read("FLAGS", record=f"flags:{label}")
+        script.read("LOCK_LOSS_COUNT", record=f"lock_loss_count:{label}")
+        if event.get("clear_flag"):
+            script.write("FLAGS", 1 << formats.REGISTERS["FLAGS"]["fields"]["lock_lost"][0])
+            script.read("FLAGS", mask=1 << formats.REGISTERS["FLAGS"]["fields"]["lock_lost"][0], value=0)
     elif action == "record_ended":
         script.add(f"poll {REG['RECORD_STATUS']:04x} 3 3 200")
         script.read("RECORD_STATUS", mask=0xF03, value=(event["reason"] << 8) | 3)
@@ -253,7 +268,7 @@ def unit_step(script, event):
     script.add("sync 100")
 
 
-UNMAPPED = (0x000B, 0x0FFF, 0x1007, 0x12FF, 0x1300, 0x1FFF, 0x2002, 0x2FFE, 0x3000, 0xFFFF)
+UNMAPPED = (0x000D, 0x0FFF, 0x1007, 0x12FF, 0x1300, 0x1FFF, 0x2002, 0x2FFE, 0x3000, 0xFFFF)
 # The table is left to table_toggle, which writes and reads it.
 SWEEP_SKIP = ("TABLE",)
 
@@ -537,8 +552,10 @@ def make_script(name, case):
             script.add("delay 3000")
             script.read("P_INIT", status=[CLOCK_ABSENT], value=0)
             script.write("PHASE_GAIN", settings["PHASE_GAIN"] + 1, status=[CLOCK_ABSENT])
-            script.read("STATUS", mask=status_mask("clock_present", "capture_valid"), value=0)
+            script.read("STATUS", mask=status_mask("clock_present", "capture_valid", "locked"), value=0)
             script.read("FLAGS", mask=0x1, value=1)
+            script.read("FLAGS", record="flags_stopped")
+            script.read("LOCK_LOSS_COUNT", record="lock_loss_count_stopped")
             script.add("sync 50")
             script.add(f"delay {length_ns}")
             wait_trained(script, RETRAIN_LIMIT_US + 100)
@@ -743,6 +760,8 @@ def check_host(commands, responses, expect, problems, recorded, model_reads):
             recorded[rule["record"]] = value
         if "model" in rule:
             model_reads.append((rule["model"], command["time"], response["time"], masked, where))
+        if "lock" in rule:
+            model_reads.append(("lock:" + rule["lock"], command["time"], response["time"], masked, where))
     for lost in commands[pending:]:
         problems.append(f"host: command at step {lost['step']} (opcode {lost['opcode']}, tag {lost['tag']:#04x}, "
                         f"address {lost['address']:#06x}) issued at {lost['time'] / 1e6:.3f} us was never answered")
@@ -752,6 +771,8 @@ def model_value(report, trace, name, start_ps, stop_ps):
     """Values the model gives for ``name`` over the sets broadcast between two times."""
     values = set()
     times = trace["time"]
+    if name.startswith("lock:"):
+        return lock_value(report, trace, name[len("lock:"):], start_ps, stop_ps)
     for t0, result in report.results:
         sets = len(result.P)
         rows = np.arange(t0, t0 + sets)
@@ -777,6 +798,37 @@ def model_value(report, trace, name, start_ps, stop_ps):
                 _, lane, symbol = name.split(":")
                 snapshot = result.level_snapshots[n] if len(result.level_snapshots) > n else result.levels
                 values.add(int(snapshot[int(lane)][int(symbol)]) & 0xFFFFFFFF)
+    return values
+
+
+# STATUS.locked follows the detector through two clk_reg synchronizer stages and its own
+# register, up to 4 clk_reg cycles (16 clk_sample cycles at the drifting clocks).
+STATUS_LOCKED_ROWS = 16
+
+
+def lock_value(report, trace, name, start_ps, stop_ps):
+    """Register values of the lock detector model while a command was in flight."""
+    view = report.lock
+    if view is None:
+        return set()
+    times = trace["time"]
+    first = trace_row(trace, start_ps - 200_000)
+    last = min(trace_row(trace, stop_ps + 200_000), len(times) - 1)
+    if name == "status_locked":
+        first = max(0, first - STATUS_LOCKED_ROWS)
+    values = set()
+    for row in range(first, last + 1):
+        registers = view.view(row)
+        if registers is None:
+            continue
+        if name == "status_locked":
+            values.add(registers["locked"] << STATUS_BITS["locked"][0])
+        elif name.endswith("_LOW"):
+            values.add(registers[name[:-len("_LOW")]] & 0xFFFFFFFF)
+        elif name.endswith("_HIGH"):
+            values.add(registers[name[:-len("_HIGH")]] >> 32)
+        else:
+            values.add(registers[name])
     return values
 
 
@@ -807,14 +859,90 @@ def lock_problems(report, name):
     return problems
 
 
+def lock_case_problems(name, case, report, recorded, events):
+    """Lock, loss and relock of the lock cases, as the detector model, the host and led[1] see them."""
+    view = report.lock
+    if view is None:
+        return [f"{name}: the lock detector model did not run"]
+    problems = []
+    found = [(kind, lock.CAUSES[cause]) for _, kind, cause, _, _ in view.events]
+    report.figures["lock_sequence"] = found
+    lock_bit = STATUS_BITS["locked"][0]
+    lost_bit = formats.REGISTERS["FLAGS"]["fields"]["lock_lost"][0]
+    reads = [t for t, f in events if f[:2] == ["mark", "lock_read"]]
+    # led[1] as a list of changes from low, the first line being its value after power-up
+    led, level = [], "0"
+    for time_ps, fields in events:
+        if fields[:2] == ["pin", "led1"] and fields[2] != level:
+            level = fields[2]
+            led.append((time_ps, level))
+
+    def expect(key, wanted, mask=0xFFFFFFFF, shift=0):
+        got = recorded.get(key)
+        if got is None:
+            problems.append(f"{name}: {key} was not read")
+        elif (got & mask) >> shift != wanted:
+            problems.append(f"{name}: {key} reads {(got & mask) >> shift:#x}, expected {wanted:#x}")
+
+    if name == "lock_flat":
+        if found:
+            problems.append(f"{name}: the model declares {found} on a flat input")
+        expect("status_locked:flat", 0, mask=1 << lock_bit)
+        expect("lock_status:flat", 0, mask=1)
+        expect("lock_last_counts:flat", 0, mask=0x3FFFF)
+        expect("lock_loss_count:flat", 0)
+        if any(value == "1" for _, value in led):
+            problems.append(f"{name}: led[1] rose on a flat input")
+        return problems
+
+    clock = name.startswith("lock_clock_stop")
+    cause = "CLOCK" if clock else "RELEASE"
+    if found[:3] != [("lock", "none"), ("loss", cause), ("lock", "none")]:
+        problems.append(f"{name}: the model declares {found[:3]}, not a lock, a loss with cause {cause} "
+                        "and a lock")
+    expect("status_locked:locked", 1, mask=1 << lock_bit, shift=lock_bit)
+    expect("lock_status:locked", 1, mask=1)
+    expect("status_locked:relocked", 1, mask=1 << lock_bit, shift=lock_bit)
+    expect("lock_status:relocked", 1, mask=1)
+    expect("lock_status:relocked", lock.CLOCK if clock else lock.RELEASE, mask=0x30, shift=4)
+    expect("lock_loss_count:locked", 0)
+    expect("lock_loss_count:relocked", 1)
+    if clock:
+        expect("flags_stopped", 1, mask=1 << lost_bit, shift=lost_bit)
+        expect("lock_loss_count_stopped", 1)
+        expect("flags:relocked", 1, mask=1 << lost_bit, shift=lost_bit)
+    else:
+        expect("status_locked:lost", 0, mask=1 << lock_bit)
+        expect("lock_status:lost", lock.RELEASE << 4, mask=0x31)
+        expect("flags:lost", 1, mask=1 << lost_bit, shift=lost_bit)
+        expect("lock_loss_count:lost", 1)
+        expect("flags:relocked", 0, mask=1 << lost_bit, shift=lost_bit)
+    if len(reads) < 2:
+        problems.append(f"{name}: {len(reads)} lock reads marked in the event log")
+    else:
+        edges = [value for time_ps, value in led if time_ps < reads[-1]]
+        if edges != ["1", "0", "1"]:
+            problems.append(f"{name}: led[1] went {' '.join(edges) or 'nowhere'} before the last lock read, "
+                            "expected 1 0 1")
+        if clock:
+            stop = next((e for e in case["events"] if e["action"] == "clock_stop"), None)
+            stopped = [t for t, f in events if f[:2] == ["mark", "clock_stopped"]]
+            falls = [t for t, value in led if value == "0"]
+            if stop and stopped and falls and falls[0] > stopped[0] + stop["length_us"] * 1e6:
+                problems.append(f"{name}: led[1] fell at {falls[0] / 1e6:.3f} us, after the clock returned")
+    return problems
+
+
 def case_problems(name, case, report, recorded, events, responses):
     problems = []
     pins = {}
     for time_ps, fields in events:
         if fields[0] == "pin":
             pins[fields[1]] = fields[2]
-    if name not in RESET_CASES:
+    if name not in RESET_CASES + FLAT_CASES:
         problems += lock_problems(report, name)
+    if name.startswith("lock_"):
+        problems += lock_case_problems(name, case, report, recorded, events)
     if name == "tx_fast_100ppm":
         if report.figures.get("slips", 0) == 0:
             problems.append("tx_fast_100ppm: the model run shows no slip, the case does not reach over-rate")
@@ -1542,7 +1670,8 @@ def run_case(name, timeout_s, folder=None):
     try:
         trace = check_trace.read_trace(folder / "trace.txt")
         config = datapath.Config.from_registers(_config_registers(case, case_dir))
-        report = check_trace.check(trace, stimulus, config, configs=_part_configs(case, case_dir))
+        report = check_trace.check(trace, stimulus, config, configs=_part_configs(case, case_dir),
+                                   lock_settings=_part_lock_settings(case), flat=name in FLAT_CASES)
     except (OSError, ValueError, KeyError) as error:
         return name, False, f"trace: {error}", {}, time.time() - started
     report.trace_cycles = trace["cycle"]
@@ -1587,6 +1716,23 @@ def _config_registers(case, case_dir):
     if case.get("table"):
         registers["TABLE"] = check_trace.read_codes(case_dir / case["table"]["file"])
     return registers
+
+
+def _part_lock_settings(case):
+    """Lock detector registers of every loop run in order, as _part_configs orders the runs."""
+    def pick(registers):
+        return {name: registers[name] for name in lock.REGISTER_NAMES if name in registers}
+
+    base = pick(case["registers"])
+    settings = [base]
+    parts = case.get("parts", [])
+    for event in case.get("events", []):
+        if event["action"] == "loop_restart":
+            settings.append({**base, **pick(parts[event["part"] - 1]["registers"])})
+        elif (event["action"] == "right_phase" and event["cycle"] > 0) or \
+                (event["action"] == "reset" and event["domain"] == "sample"):
+            settings.append(base)
+    return settings
 
 
 def _part_configs(case, case_dir):

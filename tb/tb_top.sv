@@ -169,6 +169,7 @@ module tb_top;
 
   always @(flag_clock_loss) if (log_file != 0) $fwrite(log_file, "%0t pin flag_clock_loss %b\n", $time, flag_clock_loss);
   always @(flag_over_rate)  if (log_file != 0) $fwrite(log_file, "%0t pin flag_over_rate %b\n", $time, flag_over_rate);
+  always @(led[1])         if (log_file != 0) $fwrite(log_file, "%0t pin led1 %b\n", $time, led[1]);
 
   // Domain resets and capture valid as the DUT sees them
   always @(`TB_TOP.rst_reg_n)           if (log_file != 0) $fwrite(log_file, "%0t domain reg %b\n", $time, `TB_TOP.rst_reg_n);

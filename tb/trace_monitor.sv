@@ -27,9 +27,10 @@ module trace_monitor;
       $fwrite(trace_file, "%h %h %h %h %h %h %h %h ", `TB_NCO.run, `TB_NCO.nco_b, `TB_NCO.nco_p,
               `TB_NCO.nco_r, `TB_NCO.slip_count, `TB_NCO.defer_count, `TB_NCO.over_rate,
               `TB_NCO.holding);
-      $fwrite(trace_file, "%h %h %h %h %h %h %h\n", `TB_BSN.cond_block_start, `TB_BSN.cond_sync,
+      $fwrite(trace_file, "%h %h %h %h %h %h %h ", `TB_BSN.cond_block_start, `TB_BSN.cond_sync,
               `TB_BSN.cond_bsn, `TB_BSN.set_block_start, `TB_BSN.set_sync, `TB_BSN.set_bsn,
               `TB_PROFILE.control_enable);
+      $fwrite(trace_file, "%h %h %h\n", `TB_LOCK.request_seen, `TB_LOCK.locked, `TB_LOCK.lock_loss);
     end
     cycle++;
   end

@@ -10,4 +10,5 @@
 `define TB_NCO      tb_top.dut.u_loop
 `define TB_BSN      tb_top.dut.u_bsn
 `define TB_PROFILE  tb_top.dut.u_profile
+`define TB_LOCK     tb_top.dut.u_lock
 `endif

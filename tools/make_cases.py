@@ -103,6 +103,65 @@ def table_symbols(seed):
 
 LANE_OFFSETS = (3, -2, 5, -4, 1, -3, 4, -1, 2, -5, 3, 0, -2, 4, -3, 1)
 
+
+def held_symbols(seed, pieces):
+    """Random PAM4 symbols with stretches held at one level, from ``(count, level)`` pieces
+    (level None for random symbols)."""
+    total = sum(count for count, _ in pieces)
+    raw = np.random.PCG64(np.random.SeedSequence([seed, 30])).random_raw(total)
+    symbols = (raw >> np.uint64(62)).astype(np.int64)
+    first = 0
+    for count, level in pieces:
+        if level is not None:
+            symbols[first:first + count] = level
+        first += count
+    return tuple(int(symbol) for symbol in symbols)
+
+
+LOCK_WINDOW = 64
+
+
+def lock_registers(baud):
+    """Lock detector registers for a window of LOCK_WINDOW sets, so that a case locks within
+    a few hundred sets. The least crossing count is 9/16 of the window's boundaries, between
+    random PAM4 (3/4) and a signal at half the rate (3/8), and the other limits follow the
+    defaults of Operation: the kept bound 1/16 above the boundaries, misses up to 1/64 of them
+    and a mean |e| of 3/64 UI per set."""
+    count = round(LOCK_WINDOW * formats.SAMPLES_PER_CYCLE * baud / 1.28e9)
+    ui_lsb = 1.28e9 / baud * (1 << formats.FORMATS["pd_error"]["frac"])
+    return {
+        "LOCK_WINDOW": LOCK_WINDOW,
+        "LOCK_MIN_CROSS": count * 9 // 16,
+        "LOCK_MAX_ERROR": round(LOCK_WINDOW * ui_lsb * 3 / 64),
+        "LOCK_MAX_MISS": count // 64,
+        "LOCK_MAX_KEPT": count * 17 // 16,
+        "LOCK_COUNTS": formats.REGISTERS["LOCK_COUNTS"]["reset"][0],
+    }
+
+
+def lock_loss_case(name, baud, seed):
+    """Lock on random PAM4, a loss while the input is held at one level, and a relock."""
+    per_cycle = round(formats.SAMPLES_PER_CYCLE * baud / 1.28e9)
+    return Case(
+        name,
+        f"Lock at {baud / 1e6:.0f} MBd, lost while the input is held at one level for 600 "
+        "cycles, and found again.",
+        [Part(pam4(seed=seed, baud=baud, n_cycles=2800, start_phase_ui=0.3,
+                   symbols=held_symbols(seed, [(1000 * per_cycle, None), (600 * per_cycle, 2),
+                                               (1200 * per_cycle + 8, None)])),
+              registers=lock_registers(baud))],
+        events=[{"cycle": 10, "action": "bsn_enable", "bsn_init": 0x5_0000_0000 + seed,
+                 "sync_period": 1},
+                {"cycle": 800, "action": "lock_read", "label": "locked"},
+                {"cycle": 1500, "action": "lock_read", "label": "lost", "clear_flag": True},
+                {"cycle": 2600, "action": "lock_read", "label": "relocked"}],
+        notes=[f"Windows of {LOCK_WINDOW} sets. The detector must declare lock before line 800, a "
+               "loss with cause RELEASE while the input is held (lines 1000 to 1600) and lock "
+               "again before line 2600. LOCK_BSN, LOSS_BSN and LOCK_STATUS read at the three "
+               "steps must equal the model's, FLAGS.lock_lost and LOCK_LOSS_COUNT must show the "
+               "one loss, and led[1] must rise twice and fall once."],
+    )
+
 RESET_DOMAINS = ("sample", "capture_right", "sdram", "usb", "reg")
 
 
@@ -396,6 +455,57 @@ CASES = [
                "of its sets keep no boundary, and the symbol history must run on across them.",
                "The readout and its checks are those of pdj_p4_ssc."],
     ),
+    lock_loss_case("lock_p4", 320e6, 130),
+    lock_loss_case("lock_baud80", 80e6, 131),
+    Case(
+        "lock_flat",
+        "An input held one code above mid-scale from the start, as a dead input is, which must "
+        "never read as locked.",
+        [Part(pam4(seed=132, n_cycles=1500, symbols=(1,), levels=(-96.0, 1.0, 32.0, 96.0),
+                   noise_rms=0.0), registers=lock_registers(320e6))],
+        events=[{"cycle": 10, "action": "bsn_enable", "bsn_init": 0x600, "sync_period": 1},
+                {"cycle": 1300, "action": "lock_read", "label": "flat"}],
+        notes=["The input sits at code 0x81 without noise, one code above the 0x80 that the ADC "
+               "model sends before and after the stream, so not even the stream's start or end "
+               "makes a transition, and the capture check can still tell the stream from the "
+               "idle code. No set has a crossing, an error or a miss, so every window is bad "
+               "for its crossing count alone. LOCK_STATUS, the last window's counts and "
+               "STATUS.locked must read as the model's, which never locks, and led[1] must stay "
+               "low."],
+    ),
+    Case(
+        "lock_clock_stop",
+        "ADC clock stopped for 5 us while locked at 320 MBd, then relock after the retraining.",
+        [Part(pam4(seed=133, n_cycles=4000, start_phase_ui=0.2), registers=lock_registers(320e6))],
+        events=[{"cycle": 10, "action": "bsn_enable", "bsn_init": 0xA00, "sync_period": 1},
+                {"cycle": 800, "action": "lock_read", "label": "locked"},
+                {"cycle": 1200, "action": "clock_stop", "length_us": 5.0,
+                 "resume_cycle": 1200 + round(5.0 / CYCLE_US)},
+                {"cycle": 3700, "action": "lock_read", "label": "relocked"}],
+        notes=["The ADC sends the stimulus on during the retraining, whose capture output is "
+               "invalid, so the relock comes some 1,500 lines after resume_cycle.",
+               "STATUS.locked and led[1] fall as soon as the monitor clears clock_present, and "
+               "FLAGS.lock_lost and LOCK_LOSS_COUNT count that fall while the clock is away. "
+               "After the return the detector declares the loss with cause CLOCK, and "
+               "it locks again only from new good windows once the data are back."],
+    ),
+    Case(
+        "lock_clock_stop_table",
+        "ADC clock stopped for 5 us while locked on the table generator's output.",
+        [Part(pam4(seed=134, n_cycles=2400, start_phase_ui=0.25), registers=lock_registers(320e6))],
+        events=[{"cycle": 100, "action": "table", "enable": True},
+                {"cycle": 150, "action": "bsn_enable", "bsn_init": 0xC00, "sync_period": 1},
+                {"cycle": 800, "action": "lock_read", "label": "locked"},
+                {"cycle": 1200, "action": "clock_stop", "length_us": 5.0,
+                 "resume_cycle": 1200 + round(5.0 / CYCLE_US)},
+                {"cycle": 2200, "action": "lock_read", "label": "relocked"}],
+        table=SignalConfig(n_cycles=64, seed=135, rise_ui=0.5, start_phase_ui=0.25,
+                           symbols=table_symbols(135)),
+        notes=["With TABLE_CONTROL.enable set the sets stay valid through the retraining and "
+               "the loop never holds, so only the clock-loss request clears the detector's "
+               "lock. The loss must have cause CLOCK and the relock must come from new "
+               "windows, as in lock_clock_stop."],
+    ),
 ]
 
 
@@ -587,6 +697,7 @@ field, and the low 32 bits are written.
 | `adc_spi` | `value` | an SPI frame writes `value` to ADC register 0x20, a second one reads it back |
 | `record_cancel` | none | RECORD_CONTROL.start and then stop are written before the next sync, and the record must return to idle, then NCO_P, NCO_R, CROSS_COUNT and MISS_COUNT are read |
 | `record_ended` | `reason` | RECORD_STATUS must show the record ended with `reason`, and descriptor word 2 as well |
+| `lock_read` | `label`, `clear_flag` (optional) | STATUS, the lock detector's status, block number and window registers, FLAGS and LOCK_LOSS_COUNT are read, then FLAGS.lock_lost is cleared when `clear_flag` is set |
 
 `after_stream` lists host steps that follow the end of the stream, once the trace has
 stopped: reads of snapshot words, histogram bins and pattern-dependent jitter bins, readouts

@@ -313,7 +313,8 @@ module fourstate_tb;
     #2000000;
     expect_read("flags_after_loss", 16'h0003, 4'd0, 32'h1);
     expect_read("loss_count_after_loss", 16'h0006, 4'd0, 32'h1);
-    step("loss_pins_high", led[2] === 1'b1 && flag_clock_loss === 1'b1,
+    // led[1] shows STATUS.locked, which the absent clock holds low
+    step("loss_pins_high", led[2] === 1'b1 && led[1] === 1'b0 && flag_clock_loss === 1'b1,
          $sformatf("led %b flag_clock_loss %b", led, flag_clock_loss));
 
     // clk_reg reset by opcode 3

@@ -663,7 +663,7 @@ module tb_host;
     read_check(next_tag(), REG_FIFO_OFFSET, ST_OK, 32'd2, "FIFO_OFFSET");
     read_check(next_tag(), REG_PAIR_TAP + 16'd33, ST_OK, 32'h0005_2021, "PAIR_TAP[33]");
     read_check(next_tag(), REG_PAIR_TAP + 16'd34, ST_NO_UNIT, 32'd0, "past PAIR_TAP");
-    read_check(next_tag(), 16'h000B, ST_NO_UNIT, 32'd0, "reg gap");
+    read_check(next_tag(), 16'h000D, ST_NO_UNIT, 32'd0, "reg gap");
     read_check(next_tag(), 16'h2000, ST_NO_UNIT, 32'd0, "clk_sdram region");
     read_check(next_tag(), 16'hF000, ST_NO_UNIT, 32'd0, "unmapped region");
     write_check(next_tag(), REG_ID, 32'h1234_5678, ST_OK, "write to read-only");
@@ -759,10 +759,10 @@ module tb_host;
 
   // Every address of the two register regions answers OK exactly where the map has a register
   function automatic logic in_map(input logic [15:0] address);
-    logic [15:0] bases [41];
-    int          counts [41];
+    logic [15:0] bases [42];
+    int          counts [42];
     bases = '{REG_ID, REG_VERSION, REG_STATUS, REG_FLAGS, REG_CONTROL, REG_RESET_CONTROL,
-              REG_LOSS_COUNT, REG_TRAIN_COUNT, REG_TRAIN_CYCLES, REG_PAIR_LOCK, REG_FIFO_OFFSET,
+              REG_LOSS_COUNT, REG_LOCK_LOSS_COUNT, REG_TRAIN_COUNT, REG_TRAIN_CYCLES, REG_PAIR_LOCK, REG_FIFO_OFFSET,
               REG_ADC_SPI, REG_PAIR_TAP, REG_LOOP_CONTROL, REG_P_INIT, REG_B_INIT,
               REG_PHASE_GAIN, REG_FREQ_GAIN, REG_RAMP_GAIN, REG_LEVEL_SHIFT, REG_LEVEL_INIT,
               REG_CLASS_WEIGHT, REG_NCO_P, REG_NCO_B, REG_NCO_R, REG_SLIP_COUNT,
@@ -770,12 +770,12 @@ module tb_host;
               REG_LANE_OFFSET, REG_LANE_GAIN, REG_TABLE_CONTROL, REG_SUM_INTERVAL,
               REG_SUM_CONTROL, REG_MEAN_SUM, REG_POWER_SUM_LOW, REG_POWER_SUM_HIGH, REG_LEVEL,
               REG_TABLE, 16'hFFFF};
-    counts = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, REG_PAIR_TAP_COUNT, 1, 1, 1, 1, 1, 1, 1,
+    counts = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, REG_PAIR_TAP_COUNT, 1, 1, 1, 1, 1, 1, 1,
                REG_LEVEL_INIT_COUNT, REG_CLASS_WEIGHT_COUNT, 1, 1, 1, 1, 1, 1, 1, 1,
                REG_LANE_OFFSET_COUNT, REG_LANE_GAIN_COUNT, 1, 1, 1, REG_MEAN_SUM_COUNT,
                REG_POWER_SUM_LOW_COUNT, REG_POWER_SUM_HIGH_COUNT, REG_LEVEL_COUNT,
                REG_TABLE_COUNT, 0};
-    for (int index = 0; index < 41; index++)
+    for (int index = 0; index < 42; index++)
       if (address >= bases[index] && 32'(address) < 32'(bases[index]) + counts[index]) return 1'b1;
     return 1'b0;
   endfunction

@@ -36,6 +36,11 @@ committed file differs from what the script writes now.
 | `reset_record_readout` | 2,400 | bsn_enable, record_start, reset | clk_sdram reset during a record and around readouts, clk_usb reset behind a readout. |
 | `pdj_p4_ssc` | 6,000 | bsn_enable, hist_gate | Pattern-dependent jitter bins at 320 MBd behind a post-cursor of 0.1, with 0.5% down-spread at 33 kHz. |
 | `pdj_baud80_ssc` | 6,000 | bsn_enable, hist_gate | Pattern-dependent jitter bins at 80 MBd behind a post-cursor of 0.1, with 0.5% down-spread at 33 kHz. |
+| `lock_p4` | 2,800 | bsn_enable, lock_read | Lock at 320 MBd, lost while the input is held at one level for 600 cycles, and found again. |
+| `lock_baud80` | 2,800 | bsn_enable, lock_read | Lock at 80 MBd, lost while the input is held at one level for 600 cycles, and found again. |
+| `lock_flat` | 1,500 | bsn_enable, lock_read | An input held one code above mid-scale from the start, as a dead input is, which must never read as locked. |
+| `lock_clock_stop` | 4,000 | bsn_enable, clock_stop, lock_read | ADC clock stopped for 5 us while locked at 320 MBd, then relock after the retraining. |
+| `lock_clock_stop_table` | 2,400 | bsn_enable, clock_stop, lock_read, table | ADC clock stopped for 5 us while locked on the table generator's output. |
 
 ## stimulus.hex
 
@@ -80,6 +85,7 @@ field, and the low 32 bits are written.
 | `adc_spi` | `value` | an SPI frame writes `value` to ADC register 0x20, a second one reads it back |
 | `record_cancel` | none | RECORD_CONTROL.start and then stop are written before the next sync, and the record must return to idle, then NCO_P, NCO_R, CROSS_COUNT and MISS_COUNT are read |
 | `record_ended` | `reason` | RECORD_STATUS must show the record ended with `reason`, and descriptor word 2 as well |
+| `lock_read` | `label`, `clear_flag` (optional) | STATUS, the lock detector's status, block number and window registers, FLAGS and LOCK_LOSS_COUNT are read, then FLAGS.lock_lost is cleared when `clear_flag` is set |
 
 `after_stream` lists host steps that follow the end of the stream, once the trace has
 stopped: reads of snapshot words, histogram bins and pattern-dependent jitter bins, readouts
