@@ -1,14 +1,14 @@
 Lock detector
 =============
 
-The lock detector tells the host, and the ring record, whether the recovered clock follows
-the signal. It watches what the loop already forms for every set and judges it over windows
-of LOCK_WINDOW sets. A window is good when the detector error is small, enough crossings were
-timed, few transitions were missed, the UI length stayed inside its clamp and nothing held
-or slipped. A run of LOCK_ACQUIRE good
-windows declares lock, and a run of LOCK_RELEASE bad windows declares a loss. The detector
-sits beside the profile estimator on the phase detector's output and is off the loop path,
-so the crossing-to-NCO latency does not change.
+The lock detector tells the host, and the ring record, whether the recovered clock follows the
+signal. It watches what the loop already forms for every set and judges it over windows of
+LOCK_WINDOW sets. A window is good when the detector error is small, enough crossings were
+timed, few transitions were missed, the UI length stayed inside its clamp, the NCO kept no more
+boundaries than the UI length allows, the outer levels were seen and nothing held or slipped. A
+run of LOCK_ACQUIRE good windows declares lock, and a run of LOCK_RELEASE bad windows declares
+a loss. The detector sits beside the profile estimator on the phase detector's output and is
+off the loop path, so the crossing-to-NCO latency does not change.
 
 A flat or dead input gives no crossing, so the detector has no error to judge, no miss
 (a miss needs a symbol change) and no slip. The minimum crossing count of a good window is
@@ -21,10 +21,12 @@ Window statistic
 Set ``n`` counts from 0 at the first set of a run, as in the model (``n`` is the set index
 of the datapath run). For each set the detector takes its detector error ``e_n``
 (``pd_error``), its weight ``w_n`` (``pd_weight``), its hold bit ``h_n`` (``pd_hold``), the
-crossings ``c_n`` timed in its four slots, the misses ``m_n`` of its four slots, the slips
+crossings ``c_n`` timed in its four slots, the misses ``m_n`` of its four slots, the
+boundaries ``q_n`` that the NCO kept for it (``m`` of its broadcast, 0 to 4), the outer
+symbols ``o_n`` (valid slots whose decided symbol is 0 or 3, 0 to 4), the slips
 ``s_n`` of its update (0 or 1) and ``k_n``, which is 1 when the set's ``P`` equals P_MIN or
-P_MAX. Window ``k`` holds sets ``kN`` to ``kN + N - 1``, with ``N``
-the value of LOCK_WINDOW, and gives
+P_MAX. Window ``k`` holds sets ``kN`` to ``kN + N - 1``, with ``N`` the value of
+LOCK_WINDOW, and gives
 
 =====  ================================================  ===================================
 Sum    Definition                                        Width and limit
@@ -33,14 +35,19 @@ E      sum of ``|e_n|`` over the sets with ``w_n > 0``   32 bits, stops at 2^32 
        and ``h_n = 0``
 C      sum of ``c_n``                                    18 bits
 M      sum of ``m_n``                                    18 bits
+K      sum of ``q_n``                                    18 bits
+O      sum of ``o_n``                                    18 bits
 S      sum of ``s_n``                                    8 bits, stops at 255
 H      1 when any ``h_n`` is 1                           1 bit
 X      1 when any ``k_n`` is 1                           1 bit
 =====  ================================================  ===================================
 
-The window is good when H = 0, S = 0, X = 0, C >= LOCK_MIN_CROSS, M <= LOCK_MAX_MISS and
-E <= LOCK_MAX_ERROR, and bad otherwise. ``E`` is in the pd_error LSB (2^-12 sample), so it
-grows with the window length and the UI length, and its defaults are set per baud rate.
+The window is good when H = 0, S = 0, X = 0, C >= LOCK_MIN_CROSS, M <= LOCK_MAX_MISS, K <=
+LOCK_MAX_KEPT, 4 O >= C and E <= LOCK_MAX_ERROR, and bad otherwise. C, M, K and O never exceed
+4 x 65,535, so they need no limit. The outer-symbol test is a fixed ratio and has no register,
+so it needs no change with the baud rate or the window. ``E`` is in the pd_error LSB (2^-12
+sample), so it grows with the window length and the UI length, and its defaults are set per
+baud rate.
 
 The clamp term is needed because a signal just beyond P_MIN or P_MAX is still followed by the
 phase path, with a steady error that grows with the distance. At 0.01% beyond the clamp at
@@ -49,13 +56,32 @@ tracking error, and slips start only about 1% beyond it.
 
 The crossing count is what separates a signal at half the set baud rate. With the NCO at
 ``P = 4`` and a 160 MBd signal every real transition falls on every other boundary, so its
-error is small, the boundaries between fall inside symbols and miss nothing, and only ``C``
-is lower: 1.5 crossings per set for random PAM4 against 3.0 at the right rate. Lock is
-therefore specified for signals with at least 0.55 transitions per UI (random PAM4 has
-0.75), and LOCK_MIN_CROSS is 0.55 times the UIs of a window less the binomial spread, so a signal at half the rate (at most 0.375 per UI of the set rate) never passes.
-The defaults of Operation are derived that way, and LOCK_MIN_CROSS must be scaled with
-LOCK_WINDOW when the host changes the window. ``E`` and ``C`` are set together, because a
-window whose crossings come from few sets has a small ``E`` as well.
+error is small, the boundaries between fall inside symbols and miss nothing, and only ``C`` is lower:
+1.5 crossings per set for random PAM4 against 3.0 at the right rate. Lock is therefore
+specified for signals with at least 0.55 transitions per UI (random PAM4 has 0.75), and
+LOCK_MIN_CROSS is 0.55 times the UIs of a window less the binomial spread, so a signal at half
+the rate (at most 0.375 per UI of the set rate) never passes. The defaults of Operation are
+derived that way, and LOCK_MIN_CROSS must be scaled with LOCK_WINDOW when the host changes the
+window. ``E`` and ``C`` are set together, because a window whose crossings come from few sets
+has a small ``E`` as well.
+
+The boundary count is needed because the NCO can also settle on a fraction of the signal's
+UI, away from the clamp. With the 80 MBd registers and a 70 MBd signal the loop was seen to
+hold P at 9.15 samples, half the signal's UI, for up to 504 windows, and a 320 MBd signal
+with the 160 MBd registers can end at P = 4. Only the boundaries near a real transition see
+one, so ``C`` is that of a signal at the set rate and the residuals are as small as in a
+true lock, but ``K`` is two to four times what P_INIT allows.
+
+An input at mid-scale with noise is not always flat to the lanes. When the signal goes, each
+lane's level tracker pulls only the level of the symbol it decides first toward zero, so its
+threshold moves away from the noise and the lane keeps deciding that symbol. The lanes freeze
+on a fixed pattern of symbols 1 and 2 that repeats every 16 samples. At 320 MBd that pattern
+can have a transition at two of the four boundaries of every set, timed with a smaller error
+than a real signal gives, and without the outer-symbol test the model kept lock on it in 5 of
+the 24 removals at 320 MBd of the lock run (runs/lock). Symbols 0 and 3 are never decided then,
+while random PAM4 decides them at half its boundaries and any PAM4 signal at some, so the
+window also counts the outer symbols and needs at least a quarter of its crossing count of
+them.
 
 Deferrals are not used, although the loop has them, because a UI length that does not divide
 16 samples defers a boundary in ordinary operation.
@@ -91,6 +117,10 @@ synchronizer into clk_reg would miss.
 When LOOP_CONTROL.run is cleared, ``L``, ``g``, ``b`` and the window return to 0 at once, and
 a detector that was locked declares a loss with cause RUN_CLEARED. The next run starts with
 window 0 at its set 0.
+
+LOCK_PEAK_ERROR takes the larger of itself and ``E`` at the end of every window, except in
+the window that declares lock, which sets it to 0. It therefore covers the windows after the
+last declared lock and never the acquisition.
 
 A declared lock stores the BSN of the block of the set that closed the deciding window
 (``set_bsn`` at the detector's input) in LOCK_BSN, and a declared loss stores it in LOSS_BSN
@@ -164,21 +194,22 @@ Address       Register           Domain  Content
 0x1242        LOCK_MAX_ERROR     sample  largest ``E`` of a good window
 0x1243        LOCK_MAX_MISS      sample  largest ``M`` of a good window, bits 17:0
 0x1244        LOCK_COUNTS        sample  LOCK_ACQUIRE in bits 7:0, LOCK_RELEASE in bits 15:8
-0x1245        LOCK_STATUS        sample  ``L``, the last window's verdict, H, S > 0 and X, and the cause
-                                         of the last loss
+0x1245        LOCK_STATUS        sample  ``L``, the last window's verdict, H, S > 0, X and 4 O < C, and
+                                         the cause of the last loss
 0x1246        LOCK_LAST_ERROR    sample  ``E`` of the last window
 0x1247        LOCK_LAST_COUNTS   sample  ``C`` of the last window in bits 17:0, ``min(M, 16383)`` in
                                          bits 31:18
 0x1248        LOCK_PEAK_ERROR    sample  largest ``E`` of a window since the last declared lock
+0x1249        LOCK_MAX_KEPT      sample  largest ``K`` of a good window, bits 17:0
 0x124A        LOCK_BSN_LOW/HIGH  sample  BSN of the block of the last declared lock (0x124A, 0x124B)
 0x124C        LOSS_BSN_LOW/HIGH  sample  BSN of the block of the last declared loss (0x124C, 0x124D)
 ============  =================  ======  ==============================================================
 
 The field layout and reset values are in the register map. The reset values of LOCK_WINDOW,
-LOCK_MIN_CROSS, LOCK_MAX_ERROR, LOCK_MAX_MISS and LOCK_COUNTS are the defaults for 320 MBd,
-and the operating section gives them for every baud rate. LOCK_PEAK_ERROR is the margin that
-the false-loss rate of Operation is argued from, so the host can watch it during a long
-measurement.
+LOCK_MIN_CROSS, LOCK_MAX_ERROR, LOCK_MAX_MISS, LOCK_MAX_KEPT and LOCK_COUNTS are the defaults
+for 320 MBd, and the operating section gives them for every baud rate. LOCK_PEAK_ERROR is
+the margin that the false-loss rate of Operation is argued from, so the host can watch it
+during a long measurement.
 
 Resets and requests that meet
 -----------------------------
@@ -229,6 +260,8 @@ set_hold           in     1      ``h_n`` (``pd_hold``)
 set_cross          in     3      ``c_n``, 0 to 4
 set_miss           in     3      ``m_n``, 0 to 4
 set_slip           in     1      ``s_n``
+set_kept           in     3      ``q_n``, the NCO's ``m`` of the set, 0 to 4
+set_outer          in     3      ``o_n``, 0 to 4
 set_clamp          in     1      ``k_n``
 set_bsn            in     64     BSN of the set's block
 unlock_request     in     1      from clk_reg, not synchronized
@@ -249,6 +282,38 @@ locked             out    1      STATUS.locked
 lock_fall          out    1      one cycle at each fall of ``locked``
 =================  =====  =====  ==============================================================
 
+Timing
+------
+
+The detector works in four register stages off the loop path: the set and a copy of the
+limits at its input, the window sums, the verdict, and the lock state with ``lock_loss``. A
+window's verdict is therefore taken against the limits in force in the cycle its last set
+reached the input, and ``L`` and ``lock_loss`` change four cycles after that set. A cleared
+run or a request passes the same stages, so a window closed before it is judged first.
+
+The top level brings every input to the phase detector's output, LANE_LATENCY + PD_LATENCY
+(9) cycles after the set's broadcast:
+
+=====================================  ==================================================
+Input                                  Source and delay
+=====================================  ==================================================
+``set_cross``, ``set_miss``,           popcounts of the slot outputs, one register
+``set_outer``, ``set_bsn``
+``set_kept``, ``set_clamp``            popcount of ``bnd_keep`` and ``nco_p`` against
+                                       P_MIN and P_MAX at the broadcast, nine registers
+``set_slip``                           change of bit 0 of SLIP_COUNT, which moves one cycle
+                                       after the broadcast, eight registers
+``run``                                LOOP_CONTROL.run as written, no delay
+=====================================  ==================================================
+
+The record packer registers its set inputs once, so it takes a set in the same cycle as the
+detector's input does. A loss strobe four cycles after the closing set is registered by the
+packer one cycle later, with the fifth set after the closing one, which gives
+LOCK_TRIGGER_LAG = 5.
+
+In clk_reg, ``L`` reaches STATUS.locked through the two synchronizer stages and the gate's
+register, three or four cycles after it changes, and ``led[1]`` one cycle later.
+
 Crossings
 ---------
 
@@ -263,7 +328,10 @@ Signal                 From            To              Structure
 Model
 -----
 
-The bit-exact model forms the same window sums and state from the per-set arrays of a
-datapath run (``pd_error``, ``pd_weight``, ``pd_hold``, ``P`` against P_MIN and P_MAX, and
-the differences of ``cross_count``, ``miss_count`` and ``slip_count``) and gives the set of every declared lock
-and loss. The top-level cases compare the RTL's LOCK_BSN, LOSS_BSN and LOCK_STATUS with it.
+The bit-exact model (``lawu.lock``) forms the same window sums and state from the per-set
+arrays of a datapath run (``pd_error``, ``pd_weight``, ``pd_hold``, ``m``, the ``symbol``
+of the valid slots, ``P`` against P_MIN and P_MAX, and the differences of ``cross_count``,
+``miss_count`` and ``slip_count``) and gives the set of every declared lock and loss. Run clears are given as
+the sets at which a new run starts, and the clock-loss request as the sets taken while the
+sample side sees it, which belong to no window. A loss from a run clear or a request is
+listed at the last set taken before it, whose ``set_bsn`` is still at the detector's input. The top-level cases compare the RTL's LOCK_BSN, LOSS_BSN and LOCK_STATUS with it.
