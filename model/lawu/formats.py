@@ -57,7 +57,7 @@ RECORD_BLOCK_WORDS = 48
 RECORD_DESCRIPTOR_WORDS = 16
 RECORD_MAX_BLOCKS = 349525
 RECORD_POST_MAX = 349524
-LOCK_TRIGGER_LAG = 3
+LOCK_TRIGGER_LAG = 5
 PROFILE_BINS = 1024
 PROFILE_COUNT_MAX = 255
 PROFILE_PERIOD_MIN = 1024
@@ -160,14 +160,15 @@ REGISTERS = {
     'PDJ_SUM': {'addr': 0x122d, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
     'PDJ_COUNT': {'addr': 0x122e, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
     'LOCK_WINDOW': {'addr': 0x1240, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [512], 'fields': {}},
-    'LOCK_MIN_CROSS': {'addr': 0x1241, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [384], 'fields': {}},
-    'LOCK_MAX_ERROR': {'addr': 0x1242, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [1000000], 'fields': {}},
-    'LOCK_MAX_MISS': {'addr': 0x1243, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [64], 'fields': {}},
+    'LOCK_MIN_CROSS': {'addr': 0x1241, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [942], 'fields': {}},
+    'LOCK_MAX_ERROR': {'addr': 0x1242, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [393216], 'fields': {}},
+    'LOCK_MAX_MISS': {'addr': 0x1243, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [32], 'fields': {}},
     'LOCK_COUNTS': {'addr': 0x1244, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [1027], 'fields': {'acquire': (0, 8), 'release': (8, 8)}},
-    'LOCK_STATUS': {'addr': 0x1245, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {'locked': (0, 1), 'good': (1, 1), 'hold': (2, 1), 'slip': (3, 1), 'cause': (4, 2), 'clamp': (6, 1)}},
+    'LOCK_STATUS': {'addr': 0x1245, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {'locked': (0, 1), 'good': (1, 1), 'hold': (2, 1), 'slip': (3, 1), 'cause': (4, 2), 'clamp': (6, 1), 'inner': (7, 1)}},
     'LOCK_LAST_ERROR': {'addr': 0x1246, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
     'LOCK_LAST_COUNTS': {'addr': 0x1247, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {'cross': (0, 18), 'miss': (18, 14)}},
     'LOCK_PEAK_ERROR': {'addr': 0x1248, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
+    'LOCK_MAX_KEPT': {'addr': 0x1249, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [2176], 'fields': {}},
     'LOCK_BSN_LOW': {'addr': 0x124a, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
     'LOCK_BSN_HIGH': {'addr': 0x124b, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
     'LOSS_BSN_LOW': {'addr': 0x124c, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},

@@ -262,6 +262,9 @@ module lawu_cdr_top
   logic        writer_halt, readout_active, readout_clear;
   logic [3:0]  writer_reason;
 
+  // A declared loss of lock, from the lock detector below
+  logic lock_loss;
+
   record_packer u_record (
     .clk(clk_sample), .rst_n(rst_sample_n),
     .reg_strobe(unit_strobe), .reg_write(unit_write), .reg_address(unit_address),
@@ -271,7 +274,7 @@ module lawu_cdr_top
     .slot_valid(slot_valid), .slot_symbol(slot_symbol),
     .set_block_start(set_block_start), .set_sync(set_sync), .set_bsn(set_bsn),
     .bnd_tag(bnd_tag), .nco_b(nco_b), .nco_p(nco_p),
-    .slip_count(slip_count), .defer_count(defer_count),
+    .slip_count(slip_count), .defer_count(defer_count), .lock_loss(lock_loss),
     .fifo_write(record_fifo_write), .fifo_data(record_fifo_data),
     .fifo_ready(record_fifo_ready), .fifo_full(record_fifo_full),
     .writer_halt(writer_halt), .writer_reason(writer_reason),
@@ -301,13 +304,74 @@ module lawu_cdr_top
     .pd_error(pd_error)
   );
 
+  // Lock detector
+  // The lane counts, kept boundaries, clamp hit, slip and BSN of a set are delayed to meet its
+  // detector output. A slip shows in the count one cycle after the broadcast.
+  localparam int KEPT_DELAY = LANE_LATENCY + PD_LATENCY;
+  localparam int SLIP_DELAY = KEPT_DELAY - 1;
+
+  logic                       lock_hit, lock_ready, sample_locked;
+  logic                       unlock_request, unlock_ack;
+  logic [31:0]                lock_rdata;
+  logic [2:0]                 lock_cross, lock_miss, lock_outer;
+  logic [KEPT_DELAY-1:0][2:0] kept_line;
+  logic [KEPT_DELAY-1:0]      clamp_line;
+  logic [63:0]                lock_bsn;
+  logic                       slip_lsb;
+  logic [SLIP_DELAY-1:0]      slip_line;
+  logic [SLOTS-1:0]           slot_outer;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++)
+      slot_outer[k] = slot_valid[k] && (slot_symbol[k] == 2'd0 || slot_symbol[k] == 2'd3);
+  end
+
+  always_ff @(posedge clk_sample or negedge rst_sample_n) begin
+    if (!rst_sample_n) begin
+      lock_cross <= '0;
+      lock_miss  <= '0;
+      lock_outer <= '0;
+      kept_line  <= '0;
+      clamp_line <= '0;
+      slip_lsb   <= 1'b0;
+      slip_line  <= '0;
+    end else begin
+      lock_cross <= set_strobe ? 3'(slot_cross[0]) + 3'(slot_cross[1]) + 3'(slot_cross[2]) +
+                                 3'(slot_cross[3]) : '0;
+      lock_miss  <= set_strobe ? 3'(slot_miss[0]) + 3'(slot_miss[1]) + 3'(slot_miss[2]) +
+                                 3'(slot_miss[3]) : '0;
+      lock_outer <= set_strobe ? 3'(slot_outer[0]) + 3'(slot_outer[1]) + 3'(slot_outer[2]) +
+                                 3'(slot_outer[3]) : '0;
+      kept_line  <= {kept_line[KEPT_DELAY-2:0], 3'(bnd_keep[0]) + 3'(bnd_keep[1]) +
+                                                3'(bnd_keep[2]) + 3'(bnd_keep[3])};
+      clamp_line <= {clamp_line[KEPT_DELAY-2:0],
+                     nco_p == NCO_P_W'(P_MIN) || nco_p == NCO_P_W'(P_MAX)};
+      slip_lsb   <= slip_count[0];
+      slip_line  <= {slip_line[SLIP_DELAY-2:0], slip_count[0] ^ slip_lsb};
+    end
+  end
+
+  always_ff @(posedge clk_sample) lock_bsn <= set_bsn;
+
+  lock_detector u_lock (
+    .clk(clk_sample), .rst_n(rst_sample_n),
+    .reg_strobe(unit_strobe), .reg_write(unit_write), .reg_address(unit_address),
+    .reg_wdata(unit_wdata), .reg_hit(lock_hit), .reg_ready(lock_ready), .reg_rdata(lock_rdata),
+    .run(run), .set_strobe(pd_strobe), .set_error(pd_error), .set_weight(pd_weight),
+    .set_hold(pd_hold), .set_cross(lock_cross), .set_miss(lock_miss),
+    .set_slip(slip_line[SLIP_DELAY-1]), .set_kept(kept_line[KEPT_DELAY-1]),
+    .set_outer(lock_outer), .set_clamp(clamp_line[KEPT_DELAY-1]), .set_bsn(lock_bsn),
+    .unlock_request(unlock_request), .unlock_ack(unlock_ack),
+    .locked(sample_locked), .lock_loss(lock_loss)
+  );
+
   // Every clk_sample unit drives zero outside its answer
   logic        unit_hit, unit_ready;
   logic [31:0] unit_rdata;
 
-  assign unit_hit   = bsn_hit || hist_hit || record_hit || profile_hit;
-  assign unit_ready = bsn_ready || hist_ready || record_ready || profile_ready;
-  assign unit_rdata = bsn_rdata | hist_rdata | record_rdata | profile_rdata;
+  assign unit_hit   = bsn_hit || hist_hit || record_hit || profile_hit || lock_hit;
+  assign unit_ready = bsn_ready || hist_ready || record_ready || profile_ready || lock_ready;
+  assign unit_rdata = bsn_rdata | hist_rdata | record_rdata | profile_rdata | lock_rdata;
 
   sample_regs u_sample_regs (
     .clk(clk_sample), .rst_n(rst_sample_n),
@@ -378,6 +442,15 @@ module lawu_cdr_top
     .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso)
   );
 
+  // Lock state in clk_reg
+  logic locked, lock_fall;
+
+  lock_gate u_lock_gate (
+    .clk(clk_reg), .rst_n(rst_reg_n),
+    .sample_locked(sample_locked), .unlock_ack(unlock_ack), .clock_present(clock_present),
+    .unlock_request(unlock_request), .locked(locked), .lock_fall(lock_fall)
+  );
+
   // Host path
   logic        usb_drive;
   logic [15:0] usb_data_out;
@@ -416,7 +489,7 @@ module lawu_cdr_top
     .reset_sdram_request(reset_sdram_request), .reset_sample_request(reset_sample_request),
     .reset_capture_right_request(reset_capture_right_request),
     .abort_request(abort_request),
-    .loop_running(bnd_run), .over_rate(over_rate),
+    .over_rate(over_rate), .locked(locked), .lock_fall(lock_fall),
     .led(led), .flag_clock_loss(flag_clock_loss), .flag_over_rate(flag_over_rate)
   );
 
