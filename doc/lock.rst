@@ -4,9 +4,10 @@ Lock detector
 The lock detector tells the host, and the ring record, whether the recovered clock follows
 the signal. It watches what the loop already forms for every set and judges it over windows
 of LOCK_WINDOW sets. A window is good when the detector error is small, enough crossings were
-timed, few transitions were missed, the UI length stayed inside its clamp and nothing held
-or slipped. A run of LOCK_ACQUIRE good
-windows declares lock, and a run of LOCK_RELEASE bad windows declares a loss. The detector
+timed, few transitions were missed, the UI length stayed inside its clamp, the NCO kept no
+more boundaries than the UI length allows and nothing held or slipped. A run of
+LOCK_ACQUIRE good windows declares lock, and a run of LOCK_RELEASE bad windows declares a
+loss. The detector
 sits beside the profile estimator on the phase detector's output and is off the loop path,
 so the crossing-to-NCO latency does not change.
 
@@ -21,10 +22,11 @@ Window statistic
 Set ``n`` counts from 0 at the first set of a run, as in the model (``n`` is the set index
 of the datapath run). For each set the detector takes its detector error ``e_n``
 (``pd_error``), its weight ``w_n`` (``pd_weight``), its hold bit ``h_n`` (``pd_hold``), the
-crossings ``c_n`` timed in its four slots, the misses ``m_n`` of its four slots, the slips
+crossings ``c_n`` timed in its four slots, the misses ``m_n`` of its four slots, the
+boundaries ``q_n`` that the NCO kept for it (``m`` of its broadcast, 0 to 4), the slips
 ``s_n`` of its update (0 or 1) and ``k_n``, which is 1 when the set's ``P`` equals P_MIN or
-P_MAX. Window ``k`` holds sets ``kN`` to ``kN + N - 1``, with ``N``
-the value of LOCK_WINDOW, and gives
+P_MAX. Window ``k`` holds sets ``kN`` to ``kN + N - 1``, with ``N`` the value of
+LOCK_WINDOW, and gives
 
 =====  ================================================  ===================================
 Sum    Definition                                        Width and limit
@@ -33,13 +35,15 @@ E      sum of ``|e_n|`` over the sets with ``w_n > 0``   32 bits, stops at 2^32 
        and ``h_n = 0``
 C      sum of ``c_n``                                    18 bits
 M      sum of ``m_n``                                    18 bits
+K      sum of ``q_n``                                    18 bits
 S      sum of ``s_n``                                    8 bits, stops at 255
 H      1 when any ``h_n`` is 1                           1 bit
 X      1 when any ``k_n`` is 1                           1 bit
 =====  ================================================  ===================================
 
-The window is good when H = 0, S = 0, X = 0, C >= LOCK_MIN_CROSS, M <= LOCK_MAX_MISS and
-E <= LOCK_MAX_ERROR, and bad otherwise. ``E`` is in the pd_error LSB (2^-12 sample), so it
+The window is good when H = 0, S = 0, X = 0, C >= LOCK_MIN_CROSS, M <= LOCK_MAX_MISS,
+K <= LOCK_MAX_KEPT and E <= LOCK_MAX_ERROR, and bad otherwise. C, M and K never exceed
+4 x 65,535, so they need no limit. ``E`` is in the pd_error LSB (2^-12 sample), so it
 grows with the window length and the UI length, and its defaults are set per baud rate.
 
 The clamp term is needed because a signal just beyond P_MIN or P_MAX is still followed by the
@@ -56,6 +60,13 @@ therefore specified for signals with at least 0.55 transitions per UI (random PA
 The defaults of Operation are derived that way, and LOCK_MIN_CROSS must be scaled with
 LOCK_WINDOW when the host changes the window. ``E`` and ``C`` are set together, because a
 window whose crossings come from few sets has a small ``E`` as well.
+
+The boundary count is needed because the NCO can also settle on a fraction of the signal's
+UI, away from the clamp. With the 80 MBd registers and a 70 MBd signal the loop was seen to
+hold P at 9.14 samples, half the signal's UI, for hundreds of windows, and a 320 MBd signal
+with the 160 MBd registers can end at P = 4. Only the boundaries near a real transition see
+one, so ``C`` is that of a signal at the set rate and the residuals are as small as in a
+true lock, but ``K`` is two to four times what P_INIT allows.
 
 Deferrals are not used, although the loop has them, because a UI length that does not divide
 16 samples defers a boundary in ordinary operation.
@@ -91,6 +102,10 @@ synchronizer into clk_reg would miss.
 When LOOP_CONTROL.run is cleared, ``L``, ``g``, ``b`` and the window return to 0 at once, and
 a detector that was locked declares a loss with cause RUN_CLEARED. The next run starts with
 window 0 at its set 0.
+
+LOCK_PEAK_ERROR takes the larger of itself and ``E`` at the end of every window, except in
+the window that declares lock, which sets it to 0. It therefore covers the windows after the
+last declared lock and never the acquisition.
 
 A declared lock stores the BSN of the block of the set that closed the deciding window
 (``set_bsn`` at the detector's input) in LOCK_BSN, and a declared loss stores it in LOSS_BSN
@@ -170,15 +185,16 @@ Address       Register           Domain  Content
 0x1247        LOCK_LAST_COUNTS   sample  ``C`` of the last window in bits 17:0, ``min(M, 16383)`` in
                                          bits 31:18
 0x1248        LOCK_PEAK_ERROR    sample  largest ``E`` of a window since the last declared lock
+0x1249        LOCK_MAX_KEPT      sample  largest ``K`` of a good window, bits 17:0
 0x124A        LOCK_BSN_LOW/HIGH  sample  BSN of the block of the last declared lock (0x124A, 0x124B)
 0x124C        LOSS_BSN_LOW/HIGH  sample  BSN of the block of the last declared loss (0x124C, 0x124D)
 ============  =================  ======  ==============================================================
 
 The field layout and reset values are in the register map. The reset values of LOCK_WINDOW,
-LOCK_MIN_CROSS, LOCK_MAX_ERROR, LOCK_MAX_MISS and LOCK_COUNTS are the defaults for 320 MBd,
-and the operating section gives them for every baud rate. LOCK_PEAK_ERROR is the margin that
-the false-loss rate of Operation is argued from, so the host can watch it during a long
-measurement.
+LOCK_MIN_CROSS, LOCK_MAX_ERROR, LOCK_MAX_MISS, LOCK_MAX_KEPT and LOCK_COUNTS are the defaults
+for 320 MBd, and the operating section gives them for every baud rate. LOCK_PEAK_ERROR is
+the margin that the false-loss rate of Operation is argued from, so the host can watch it
+during a long measurement.
 
 Resets and requests that meet
 -----------------------------
@@ -229,6 +245,7 @@ set_hold           in     1      ``h_n`` (``pd_hold``)
 set_cross          in     3      ``c_n``, 0 to 4
 set_miss           in     3      ``m_n``, 0 to 4
 set_slip           in     1      ``s_n``
+set_kept           in     3      ``q_n``, the NCO's ``m`` of the set, 0 to 4
 set_clamp          in     1      ``k_n``
 set_bsn            in     64     BSN of the set's block
 unlock_request     in     1      from clk_reg, not synchronized
@@ -263,7 +280,10 @@ Signal                 From            To              Structure
 Model
 -----
 
-The bit-exact model forms the same window sums and state from the per-set arrays of a
-datapath run (``pd_error``, ``pd_weight``, ``pd_hold``, ``P`` against P_MIN and P_MAX, and
-the differences of ``cross_count``, ``miss_count`` and ``slip_count``) and gives the set of every declared lock
-and loss. The top-level cases compare the RTL's LOCK_BSN, LOSS_BSN and LOCK_STATUS with it.
+The bit-exact model (``lawu.lock``) forms the same window sums and state from the per-set
+arrays of a datapath run (``pd_error``, ``pd_weight``, ``pd_hold``, ``m``, ``P`` against
+P_MIN and P_MAX, and the differences of ``cross_count``, ``miss_count`` and
+``slip_count``) and gives the set of every declared lock and loss. Run clears are given as
+the sets at which a new run starts, and the clock-loss request as the sets taken while the
+sample side sees it, which belong to no window. A loss from a run clear or a request is
+listed at the last set taken before it, whose ``set_bsn`` is still at the detector's input. The top-level cases compare the RTL's LOCK_BSN, LOSS_BSN and LOCK_STATUS with it.

@@ -168,6 +168,7 @@ REGISTERS = {
     'LOCK_LAST_ERROR': {'addr': 0x1246, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
     'LOCK_LAST_COUNTS': {'addr': 0x1247, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {'cross': (0, 18), 'miss': (18, 14)}},
     'LOCK_PEAK_ERROR': {'addr': 0x1248, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
+    'LOCK_MAX_KEPT': {'addr': 0x1249, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [2176], 'fields': {}},
     'LOCK_BSN_LOW': {'addr': 0x124a, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
     'LOCK_BSN_HIGH': {'addr': 0x124b, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
     'LOSS_BSN_LOW': {'addr': 0x124c, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},

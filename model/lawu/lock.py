@@ -1,10 +1,10 @@
 """Lock detector: window sums of the phase detector's output, the lock state and its events.
 
-Every set adds its error, crossings, misses, slip and hold to the sums of the open window,
-and the window's last set judges it good or bad against LOCK_MIN_CROSS, LOCK_MAX_ERROR and
-LOCK_MAX_MISS. LOCK_ACQUIRE good windows in a row declare lock and LOCK_RELEASE bad windows
-in a row declare a loss. A set with run clear or with the clock-loss request seen clears the
-state, and declares a loss when the detector was locked.
+Every set adds its error, crossings, misses, kept boundaries, slip, hold and clamp to the
+sums of the open window, and the window's last set judges it good or bad against
+LOCK_MIN_CROSS, LOCK_MAX_ERROR, LOCK_MAX_MISS and LOCK_MAX_KEPT. LOCK_ACQUIRE good windows
+in a row declare lock and LOCK_RELEASE bad windows in a row declare a loss. A run clear or
+the clock-loss request clears the state, and declares a loss when the detector was locked.
 """
 
 from dataclasses import dataclass, field
@@ -16,14 +16,14 @@ from . import formats
 ERROR_MAX = (1 << 32) - 1
 SLIP_MAX = 255
 COUNT_MASK = (1 << 18) - 1
+WINDOW_MIN = 16
 LAST_MISS_MAX = (1 << 14) - 1
 
-NONE, RELEASE, RUN_CLEARED, CLOCK_LOSS = 0, 1, 2, 3
-CAUSES = {NONE: "none", RELEASE: "RELEASE", RUN_CLEARED: "RUN_CLEARED",
-          CLOCK_LOSS: "CLOCK_LOSS"}
+NONE, RELEASE, RUN_CLEARED, CLOCK = 0, 1, 2, 3
+CAUSES = {NONE: "none", RELEASE: "RELEASE", RUN_CLEARED: "RUN_CLEARED", CLOCK: "CLOCK"}
 
 REGISTER_NAMES = ("LOCK_WINDOW", "LOCK_MIN_CROSS", "LOCK_MAX_ERROR", "LOCK_MAX_MISS",
-                  "LOCK_COUNTS")
+                  "LOCK_MAX_KEPT", "LOCK_COUNTS")
 
 
 def _reset(name):
@@ -32,17 +32,18 @@ def _reset(name):
 
 @dataclass
 class Settings:
-    """LOCK_WINDOW, LOCK_MIN_CROSS, LOCK_MAX_ERROR, LOCK_MAX_MISS and LOCK_COUNTS as written."""
+    """The lock detector's registers as written (``LOCK_WINDOW`` to ``LOCK_COUNTS``)."""
 
     window: int = field(default_factory=lambda: _reset("LOCK_WINDOW"))
     min_cross: int = field(default_factory=lambda: _reset("LOCK_MIN_CROSS"))
     max_error: int = field(default_factory=lambda: _reset("LOCK_MAX_ERROR"))
     max_miss: int = field(default_factory=lambda: _reset("LOCK_MAX_MISS"))
+    max_kept: int = field(default_factory=lambda: _reset("LOCK_MAX_KEPT"))
     counts: int = field(default_factory=lambda: _reset("LOCK_COUNTS"))
 
     _NAMES = {"LOCK_WINDOW": "window", "LOCK_MIN_CROSS": "min_cross",
               "LOCK_MAX_ERROR": "max_error", "LOCK_MAX_MISS": "max_miss",
-              "LOCK_COUNTS": "counts"}
+              "LOCK_MAX_KEPT": "max_kept", "LOCK_COUNTS": "counts"}
 
     @classmethod
     def from_registers(cls, registers):
@@ -58,12 +59,14 @@ class Settings:
                 setattr(self, attr, int(value))
 
     def decoded(self):
-        """``(N, min_cross, max_error, max_miss, acquire, release)`` cut to their fields."""
+        """``(N, min_cross, max_error, max_miss, max_kept, acquire, release)`` cut to their
+        fields."""
         counts = self.counts & 0xFFFF
-        return ((self.window & 0xFFFF) or 1,
-                self.min_cross & COUNT_MASK,
+        return (max(self.window & 0xFFFF, WINDOW_MIN),
+                (self.min_cross & COUNT_MASK) or 1,
                 self.max_error & ERROR_MAX,
                 self.max_miss & COUNT_MASK,
+                self.max_kept & COUNT_MASK,
                 (counts & 0xFF) or 1,
                 (counts >> 8) or 1)
 
@@ -73,7 +76,7 @@ class Settings:
 
 def set_inputs(result):
     """Per-set detector inputs of a datapath ``Result``: a dict of int64 arrays ``error``,
-    ``weight``, ``hold``, ``cross``, ``miss`` and ``slip``."""
+    ``weight``, ``hold``, ``cross``, ``miss``, ``kept``, ``slip`` and ``clamp``."""
     def per_set(cumulative):
         return np.diff(np.asarray(cumulative, dtype=np.int64), prepend=0)
 
@@ -83,7 +86,10 @@ def set_inputs(result):
         "hold": np.asarray(result.pd_hold, dtype=np.int64),
         "cross": per_set(result.cross_count),
         "miss": per_set(result.miss_count),
+        "kept": np.asarray(result.m, dtype=np.int64),
         "slip": per_set(result.slip_count),
+        "clamp": np.isin(np.asarray(result.P, dtype=np.int64),
+                         (formats.P_MIN, formats.P_MAX)).astype(np.int64),
     }
 
 
@@ -91,7 +97,8 @@ class Detection:
     """Outcome of ``detect``.
 
     ``windows``: dict of arrays, one entry per closed window, ``first`` and ``last`` (sets),
-    ``E``, ``C``, ``M``, ``S``, ``H``, ``good`` and ``locked`` (``L`` after the window).
+    ``E``, ``C``, ``M``, ``K``, ``S``, ``H``, ``X``, ``good`` and ``locked`` (``L`` after
+    the window).
     ``events``: list of ``(set, kind, cause)`` with kind ``"lock"`` or ``"loss"``, in order.
     ``registers``: the detector's register view after the last set (``LOCK_STATUS``,
     ``LOCK_LAST_ERROR``, ``LOCK_LAST_COUNTS``, ``LOCK_PEAK_ERROR``) and ``lock_set`` and
@@ -119,18 +126,21 @@ class Detection:
                 None if loss_set is None else int(bsn[loss_set]))
 
 
-def status_word(locked, good, hold, slip, cause):
-    return int(locked) | int(good) << 1 | int(hold) << 2 | int(slip) << 3 | cause << 4
+def status_word(locked, good, hold, slip, cause, clamp=False):
+    return (int(locked) | int(good) << 1 | int(hold) << 2 | int(slip) << 3 | cause << 4
+            | int(clamp) << 6)
 
 
-def detect(inputs, settings=None, writes=(), run=None, unlock=None):
+def detect(inputs, settings=None, writes=(), restarts=(), stopped=False, unlock=None):
     """Run the lock detector over the per-set ``inputs`` of ``set_inputs``.
 
     ``settings`` holds the register values at set 0 (a ``Settings`` or a mapping of names,
     reset values by default). ``writes`` lists ``(set, name, value)``, each seen from that
-    set on. ``run`` is LOOP_CONTROL.run per set and ``unlock`` the clock-loss request as the
-    sample side sees it per set, both set and clear respectively by default. A set with run
-    clear or the request seen takes part in no window. Returns a ``Detection``.
+    set on. ``restarts`` lists the sets at which a new run starts after a run clear, and
+    ``stopped`` clears run after the last set. ``unlock`` is the clock-loss request as the
+    sample side sees it, per set (clear by default), and a set taken under it belongs to no
+    window. A loss from a run clear or a request is listed at the last set before it.
+    Returns a ``Detection``.
     """
     if settings is None:
         settings = Settings()
@@ -139,39 +149,45 @@ def detect(inputs, settings=None, writes=(), run=None, unlock=None):
     # writes change a copy, never the caller's settings
     settings = Settings.from_registers(settings.registers())
 
-    error = np.asarray(inputs["error"], dtype=np.int64).tolist()
-    n_sets = len(error)
-    weight = np.asarray(inputs["weight"], dtype=np.int64).tolist()
-    hold = np.asarray(inputs["hold"], dtype=np.int64).tolist()
-    cross = np.asarray(inputs["cross"], dtype=np.int64).tolist()
-    miss = np.asarray(inputs["miss"], dtype=np.int64).tolist()
-    slip = np.asarray(inputs["slip"], dtype=np.int64).tolist()
-    for name, values in (("weight", weight), ("hold", hold), ("cross", cross),
-                         ("miss", miss), ("slip", slip)):
+    columns = {name: np.asarray(inputs[name], dtype=np.int64).tolist()
+               for name in ("error", "weight", "hold", "cross", "miss", "kept", "slip", "clamp")}
+    n_sets = len(columns["error"])
+    for name, values in columns.items():
         if len(values) != n_sets:
             raise ValueError(f"{name} has {len(values)} sets, error has {n_sets}")
-    run = [True] * n_sets if run is None else [bool(v) for v in np.asarray(run).reshape(-1)]
+    error, weight, hold, cross, miss, kept, slip, clamp = columns.values()
     unlock = ([False] * n_sets if unlock is None
               else [bool(v) for v in np.asarray(unlock).reshape(-1)])
-    if len(run) != n_sets or len(unlock) != n_sets:
-        raise ValueError("run and unlock need one value per set")
+    if len(unlock) != n_sets:
+        raise ValueError("unlock needs one value per set")
+    starts = set(int(n) for n in restarts)
+    if any(not 0 < n < n_sets for n in starts):
+        raise ValueError("a restart must lie after set 0 and inside the run")
     pending = sorted(writes, key=lambda write: write[0])
     for write in pending:
         if write[1].upper() not in REGISTER_NAMES:
             raise ValueError(f"{write[1]} is not a lock detector register")
 
-    locked = good_run = bad_run = 0
-    count = total_error = total_cross = total_miss = total_slip = held = 0
-    first = 0
-    last_good = last_hold = last_slip = False
-    cause = NONE
-    last_error = last_counts = peak = 0
-    lock_set = loss_set = None
-    decoded = settings.decoded()
+    state = {"locked": 0, "cause": NONE, "loss_set": None}
     windows = []
     events = []
     per_set = np.zeros(n_sets, dtype=bool)
+    decoded = settings.decoded()
     next_write = 0
+    good_run = bad_run = 0
+    count = total_error = total_cross = total_miss = total_kept = total_slip = 0
+    held = clamped = 0
+    first = 0
+    last_good = last_hold = last_slip = last_clamp = False
+    last_error = last_counts = peak = 0
+    lock_set = None
+
+    def clear(n, cause):
+        if state["locked"] and n >= 0:
+            state["cause"] = cause
+            state["loss_set"] = n
+            events.append((n, "loss", cause))
+        state["locked"] = 0
 
     for n in range(n_sets):
         while next_write < len(pending) and pending[next_write][0] <= n:
@@ -179,69 +195,75 @@ def detect(inputs, settings=None, writes=(), run=None, unlock=None):
             decoded = settings.decoded()
             next_write += 1
 
-        # run clear or clock loss
-        if not run[n] or unlock[n]:
-            if locked:
-                cause = RUN_CLEARED if not run[n] else CLOCK_LOSS
-                loss_set = n
-                events.append((n, "loss", cause))
-            locked = good_run = bad_run = 0
-            count = total_error = total_cross = total_miss = total_slip = held = 0
-            first = n + 1
-            continue
+        # run clear or clock-loss request
+        if n in starts or unlock[n]:
+            clear(n - 1, RUN_CLEARED if n in starts else CLOCK)
+            good_run = bad_run = 0
+            count = total_error = total_cross = total_miss = total_kept = total_slip = 0
+            held = clamped = 0
+            first = n if not unlock[n] else n + 1
+            if unlock[n]:
+                continue
 
         # window sums
         if weight[n] > 0 and not hold[n]:
             total_error = min(total_error + abs(error[n]), ERROR_MAX)
         total_cross += cross[n]
         total_miss += miss[n]
+        total_kept += kept[n]
         total_slip = min(total_slip + slip[n], SLIP_MAX)
         held |= bool(hold[n])
+        clamped |= bool(clamp[n])
         count += 1
 
-        window, min_cross, max_error, max_miss, acquire, release = decoded
+        window, min_cross, max_error, max_miss, max_kept, acquire, release = decoded
         if count >= window:
-            good = (not held and total_slip == 0 and total_cross >= min_cross
-                    and total_miss <= max_miss and total_error <= max_error)
+            good = (not held and not clamped and total_slip == 0 and total_cross >= min_cross
+                    and total_miss <= max_miss and total_kept <= max_kept
+                    and total_error <= max_error)
             declared = False
-            if good and not locked:
+            if good and not state["locked"]:
                 good_run += 1
                 if good_run >= acquire:
-                    locked, good_run, declared = 1, 0, True
+                    state["locked"], good_run, declared = 1, 0, True
                     lock_set = n
                     events.append((n, "lock", NONE))
             elif good:
                 bad_run = 0
-            elif not locked:
+            elif not state["locked"]:
                 good_run = 0
             else:
                 bad_run += 1
                 if bad_run >= release:
-                    locked, bad_run = 0, 0
-                    cause = RELEASE
-                    loss_set = n
-                    events.append((n, "loss", RELEASE))
+                    bad_run = 0
+                    clear(n, RELEASE)
             peak = 0 if declared else max(peak, total_error)
             last_error = total_error
             last_counts = (total_cross & COUNT_MASK) | min(total_miss, LAST_MISS_MAX) << 18
             last_good, last_hold, last_slip = good, bool(held), total_slip > 0
-            windows.append((first, n, total_error, total_cross, total_miss, total_slip,
-                            int(held), int(good), locked))
-            count = total_error = total_cross = total_miss = total_slip = held = 0
+            last_clamp = bool(clamped)
+            windows.append((first, n, total_error, total_cross, total_miss, total_kept,
+                            total_slip, int(held), int(clamped), int(good), state["locked"]))
+            count = total_error = total_cross = total_miss = total_kept = total_slip = 0
+            held = clamped = 0
             first = n + 1
-        per_set[n] = bool(locked)
+        per_set[n] = bool(state["locked"])
 
-    table = np.array(windows, dtype=np.int64).reshape(-1, 9)
-    columns = ("first", "last", "E", "C", "M", "S", "H", "good", "locked")
-    arrays = {name: table[:, index] for index, name in enumerate(columns)}
-    for name in ("H", "good", "locked"):
+    if stopped:
+        clear(n_sets - 1, RUN_CLEARED)
+
+    names = ("first", "last", "E", "C", "M", "K", "S", "H", "X", "good", "locked")
+    table = np.array(windows, dtype=np.int64).reshape(-1, len(names))
+    arrays = {name: table[:, index] for index, name in enumerate(names)}
+    for name in ("H", "X", "good", "locked"):
         arrays[name] = arrays[name].astype(bool)
     registers = {
-        "LOCK_STATUS": status_word(locked, last_good, last_hold, last_slip, cause),
+        "LOCK_STATUS": status_word(state["locked"], last_good, last_hold, last_slip,
+                                   state["cause"], last_clamp),
         "LOCK_LAST_ERROR": last_error,
         "LOCK_LAST_COUNTS": last_counts,
         "LOCK_PEAK_ERROR": peak,
         "lock_set": lock_set,
-        "loss_set": loss_set,
+        "loss_set": state["loss_set"],
     }
     return Detection(arrays, events, registers, per_set)

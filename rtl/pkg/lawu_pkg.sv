@@ -448,6 +448,8 @@ package lawu_pkg;
   localparam int LOCK_LAST_COUNTS_MISS_W = 14;
   localparam logic [15:0] REG_LOCK_PEAK_ERROR = 16'h1248;
   localparam logic [31:0] RST_LOCK_PEAK_ERROR = 32'h00000000;
+  localparam logic [15:0] REG_LOCK_MAX_KEPT = 16'h1249;
+  localparam logic [31:0] RST_LOCK_MAX_KEPT = 32'h00000880;
   localparam logic [15:0] REG_LOCK_BSN_LOW = 16'h124A;
   localparam logic [31:0] RST_LOCK_BSN_LOW = 32'h00000000;
   localparam logic [15:0] REG_LOCK_BSN_HIGH = 16'h124B;
