@@ -322,3 +322,10 @@ def test_set_inputs_take_differences_of_the_counters():
     assert inputs["clamp"].tolist() == [1, 0, 0, 1]
     assert inputs["error"].tolist() == [5, -7, 0, 1]
 
+
+
+def test_reset_values_are_the_320_mbd_defaults_of_the_lock_run():
+    import lock_run
+
+    defaults = lock_run.defaults(320e6)
+    assert {name: formats.REGISTERS[name]["reset"][0] for name in defaults} == defaults
