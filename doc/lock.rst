@@ -5,7 +5,8 @@ The lock detector tells the host, and the ring record, whether the recovered clo
 the signal. It watches what the loop already forms for every set and judges it over windows
 of LOCK_WINDOW sets. A window is good when the detector error is small, enough crossings were
 timed, few transitions were missed, the UI length stayed inside its clamp, the NCO kept no
-more boundaries than the UI length allows and nothing held or slipped. A run of
+more boundaries than the UI length allows, the outer levels were seen and nothing held or
+slipped. A run of
 LOCK_ACQUIRE good windows declares lock, and a run of LOCK_RELEASE bad windows declares a
 loss. The detector
 sits beside the profile estimator on the phase detector's output and is off the loop path,
@@ -16,6 +17,16 @@ A flat or dead input gives no crossing, so the detector has no error to judge, n
 therefore what keeps such an input from ever reading as locked, both to acquire and to keep
 lock.
 
+An input at mid-scale with noise is not always flat to the lanes. When the signal goes, each
+lane's level tracker pulls only the level of the symbol it decides first toward zero, so its
+threshold moves away from the noise and the lane keeps deciding that symbol. The lanes
+freeze on a fixed pattern of symbols 1 and 2 that repeats every 16 samples. At 320 MBd that
+pattern can have a transition at two of the four boundaries of every set, timed with a
+smaller error than a real signal gives, and the model kept lock on it in 2 of 24 removals
+with the criterion otherwise unchanged. Symbols 0 and 3 are never decided then, while random
+PAM4 decides them at half its boundaries and any PAM4 signal at some, so the window also
+counts the outer symbols and needs at least a quarter of its crossing count of them.
+
 Window statistic
 ----------------
 
@@ -23,7 +34,8 @@ Set ``n`` counts from 0 at the first set of a run, as in the model (``n`` is the
 of the datapath run). For each set the detector takes its detector error ``e_n``
 (``pd_error``), its weight ``w_n`` (``pd_weight``), its hold bit ``h_n`` (``pd_hold``), the
 crossings ``c_n`` timed in its four slots, the misses ``m_n`` of its four slots, the
-boundaries ``q_n`` that the NCO kept for it (``m`` of its broadcast, 0 to 4), the slips
+boundaries ``q_n`` that the NCO kept for it (``m`` of its broadcast, 0 to 4), the outer
+symbols ``o_n`` (valid slots whose decided symbol is 0 or 3, 0 to 4), the slips
 ``s_n`` of its update (0 or 1) and ``k_n``, which is 1 when the set's ``P`` equals P_MIN or
 P_MAX. Window ``k`` holds sets ``kN`` to ``kN + N - 1``, with ``N`` the value of
 LOCK_WINDOW, and gives
@@ -36,14 +48,16 @@ E      sum of ``|e_n|`` over the sets with ``w_n > 0``   32 bits, stops at 2^32 
 C      sum of ``c_n``                                    18 bits
 M      sum of ``m_n``                                    18 bits
 K      sum of ``q_n``                                    18 bits
+O      sum of ``o_n``                                    18 bits
 S      sum of ``s_n``                                    8 bits, stops at 255
 H      1 when any ``h_n`` is 1                           1 bit
 X      1 when any ``k_n`` is 1                           1 bit
 =====  ================================================  ===================================
 
 The window is good when H = 0, S = 0, X = 0, C >= LOCK_MIN_CROSS, M <= LOCK_MAX_MISS,
-K <= LOCK_MAX_KEPT and E <= LOCK_MAX_ERROR, and bad otherwise. C, M and K never exceed
-4 x 65,535, so they need no limit. ``E`` is in the pd_error LSB (2^-12 sample), so it
+K <= LOCK_MAX_KEPT, 4 O >= C and E <= LOCK_MAX_ERROR, and bad otherwise. C, M, K and O
+never exceed 4 x 65,535, so they need no limit. The outer-symbol test is a fixed ratio and
+has no register, so it needs no change with the baud rate or the window. ``E`` is in the pd_error LSB (2^-12 sample), so it
 grows with the window length and the UI length, and its defaults are set per baud rate.
 
 The clamp term is needed because a signal just beyond P_MIN or P_MAX is still followed by the
@@ -179,8 +193,8 @@ Address       Register           Domain  Content
 0x1242        LOCK_MAX_ERROR     sample  largest ``E`` of a good window
 0x1243        LOCK_MAX_MISS      sample  largest ``M`` of a good window, bits 17:0
 0x1244        LOCK_COUNTS        sample  LOCK_ACQUIRE in bits 7:0, LOCK_RELEASE in bits 15:8
-0x1245        LOCK_STATUS        sample  ``L``, the last window's verdict, H, S > 0 and X, and the cause
-                                         of the last loss
+0x1245        LOCK_STATUS        sample  ``L``, the last window's verdict, H, S > 0, X and 4 O < C, and
+                                         the cause of the last loss
 0x1246        LOCK_LAST_ERROR    sample  ``E`` of the last window
 0x1247        LOCK_LAST_COUNTS   sample  ``C`` of the last window in bits 17:0, ``min(M, 16383)`` in
                                          bits 31:18
@@ -246,6 +260,7 @@ set_cross          in     3      ``c_n``, 0 to 4
 set_miss           in     3      ``m_n``, 0 to 4
 set_slip           in     1      ``s_n``
 set_kept           in     3      ``q_n``, the NCO's ``m`` of the set, 0 to 4
+set_outer          in     3      ``o_n``, 0 to 4
 set_clamp          in     1      ``k_n``
 set_bsn            in     64     BSN of the set's block
 unlock_request     in     1      from clk_reg, not synchronized
@@ -281,9 +296,9 @@ Model
 -----
 
 The bit-exact model (``lawu.lock``) forms the same window sums and state from the per-set
-arrays of a datapath run (``pd_error``, ``pd_weight``, ``pd_hold``, ``m``, ``P`` against
-P_MIN and P_MAX, and the differences of ``cross_count``, ``miss_count`` and
-``slip_count``) and gives the set of every declared lock and loss. Run clears are given as
+arrays of a datapath run (``pd_error``, ``pd_weight``, ``pd_hold``, ``m``, the ``symbol``
+of the valid slots, ``P`` against P_MIN and P_MAX, and the differences of ``cross_count``,
+``miss_count`` and ``slip_count``) and gives the set of every declared lock and loss. Run clears are given as
 the sets at which a new run starts, and the clock-loss request as the sets taken while the
 sample side sees it, which belong to no window. A loss from a run clear or a request is
 listed at the last set taken before it, whose ``set_bsn`` is still at the detector's input. The top-level cases compare the RTL's LOCK_BSN, LOSS_BSN and LOCK_STATUS with it.

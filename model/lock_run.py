@@ -42,6 +42,7 @@ RELEASE = 4
 MIN_DENSITY = 0.55
 HALF_RATE_DENSITY = 0.375
 SSC_DEPTH = 0.005
+REMOVALS = 6
 
 
 def boundaries(baud):
@@ -194,24 +195,34 @@ def window_fit(windows, registers, first, ssc_freq):
     }
 
 
-def failures(windows, registers):
-    """Share of windows that fail each condition."""
-    total = max(len(windows["E"]), 1)
+def conditions(windows, registers):
+    """Each condition of a good window, per window."""
     return {
-        "error": int(np.sum(windows["E"] > registers["LOCK_MAX_ERROR"])) / total,
-        "cross": int(np.sum(windows["C"] < registers["LOCK_MIN_CROSS"])) / total,
-        "miss": int(np.sum(windows["M"] > registers["LOCK_MAX_MISS"])) / total,
-        "kept": int(np.sum(windows["K"] > registers["LOCK_MAX_KEPT"])) / total,
-        "slip": int(np.sum(windows["S"] > 0)) / total,
-        "hold": int(np.sum(windows["H"])) / total,
+        "error": windows["E"] <= registers["LOCK_MAX_ERROR"],
+        "cross": windows["C"] >= registers["LOCK_MIN_CROSS"],
+        "miss": windows["M"] <= registers["LOCK_MAX_MISS"],
+        "kept": windows["K"] <= registers["LOCK_MAX_KEPT"],
+        "outer": 4 * windows["O"] >= windows["C"],
+        "slip": windows["S"] == 0,
+        "hold": ~windows["H"],
+        "clamp": ~windows["X"],
     }
 
 
-def good_without_kept(windows, registers):
-    return ((windows["H"] == 0) & (windows["S"] == 0)
-            & (windows["C"] >= registers["LOCK_MIN_CROSS"])
-            & (windows["M"] <= registers["LOCK_MAX_MISS"])
-            & (windows["E"] <= registers["LOCK_MAX_ERROR"]))
+def failures(windows, registers):
+    """Share of windows that fail each condition."""
+    total = max(len(windows["E"]), 1)
+    return {name: int(np.sum(~passed)) / total
+            for name, passed in conditions(windows, registers).items()}
+
+
+def good_without(windows, registers, left_out):
+    """Verdicts with one condition left out, to show what that condition catches."""
+    verdict = np.ones(len(windows["E"]), dtype=bool)
+    for name, passed in conditions(windows, registers).items():
+        if name != left_out:
+            verdict &= passed
+    return verdict
 
 
 def longest_good(windows):
@@ -289,7 +300,9 @@ def one_case(case):
         "good_windows": int(windows["good"].sum()), "all_windows": int(len(windows["good"])),
         "longest_good": longest_good(windows),
         "longest_good_without_kept": longest_good(
-            {"good": good_without_kept(windows, registers)}),
+            {"good": good_without(windows, registers, "kept")}),
+        "longest_good_without_outer": longest_good(
+            {"good": good_without(windows, registers, "outer")}),
         "failing": failures(windows, registers),
     })
     registers["ui_lsb"] = SAMPLE_RATE / register_baud * ERROR_ONE
@@ -321,9 +334,10 @@ def one_case(case):
             row["loss_us"] = (after[0] - first_bad + 1) * SET_US
         if [n for n in locks if n >= first_bad]:
             problems.append("lock declared again without a signal")
-        late = windows["first"] >= first_bad
-        row["after_switch"] = failures({name: values[late] for name, values in windows.items()},
-                                       registers)
+        late = {name: values[windows["first"] >= first_bad] for name, values in windows.items()}
+        row["after_switch"] = failures(late, registers)
+        row["longest_after_without_outer"] = longest_good(
+            {"good": good_without(late, registers, "outer")})
     else:
         if locks:
             problems.append(f"read as locked {len(locks)} times")
@@ -349,14 +363,17 @@ def cases(periods, loss_periods, seed):
                            "shape": "triangle", "scale": scale, "periods": periods,
                            "seed": index, "density": MIN_DENSITY})
             index += 1
+    # the lanes freeze differently after each removal, so it is tried on more seeds
+    cycles = int(loss_periods * CYCLE_RATE / 25e3)
     for baud in BAUDS:
-        for number, given in enumerate(("removed", "held")):
+        for given, repeats in (("removed", REMOVALS), ("held", 1)):
             for scale in SCALES:
-                cycles = int(loss_periods * CYCLE_RATE / 25e3)
-                listed.append({"kind": "loss", "input": given, "baud": baud, "ssc_freq": 25e3,
-                               "shape": "triangle", "scale": scale, "periods": loss_periods,
-                               "seed": index, "switch_cycle": cycles // 2 + 97 * number})
-                index += 1
+                for repeat in range(repeats):
+                    listed.append({"kind": "loss", "input": given, "baud": baud,
+                                   "ssc_freq": 25e3, "shape": "triangle", "scale": scale,
+                                   "periods": loss_periods, "seed": index,
+                                   "switch_cycle": cycles // 2 + 97 * repeat})
+                    index += 1
     for baud, register_baud in ((160e6, 320e6), (80e6, 160e6), (40e6, 80e6), (320e6, 160e6),
                                 (70e6, 80e6), (330e6, 320e6)):
         for scale in SCALES:
@@ -434,7 +451,8 @@ def main():
         taken = f"{row['loss_us']:6.1f} us" if "loss_us" in row else "  none"
         shares = " ".join(f"{k} {v:.2f}" for k, v in row["after_switch"].items() if v)
         print(f"{describe(row):52} lock {row['lock_us'] or 0:5.1f} us, loss after {taken}, "
-              f"failing {shares}  {'FAIL' if row['problems'] else 'pass'} "
+              f"failing {shares} ({row['longest_after_without_outer']} good without O)  "
+              f"{'FAIL' if row['problems'] else 'pass'} "
               f"{' '.join(row['problems'])}")
 
     print("\nWrong rate and outside the clamp")
@@ -444,7 +462,8 @@ def main():
         failed += bool(row["problems"])
         shares = " ".join(f"{k} {v:.2f}" for k, v in row["failing"].items() if v)
         print(f"{describe(row):52} good {row['good_windows']:3d}/{row['all_windows']:3d}, "
-              f"longest run {row['longest_good']} ({row['longest_good_without_kept']} without K), "
+              f"longest run {row['longest_good']} ({row['longest_good_without_kept']} without K, "
+              f"{row['longest_good_without_outer']} without O), "
               f"P {row['p_last']:6.3f}, failing {shares}  "
               f"{'FAIL' if row['problems'] else 'pass'} {' '.join(row['problems'])}")
 

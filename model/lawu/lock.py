@@ -1,8 +1,9 @@
 """Lock detector: window sums of the phase detector's output, the lock state and its events.
 
-Every set adds its error, crossings, misses, kept boundaries, slip, hold and clamp to the
-sums of the open window, and the window's last set judges it good or bad against
-LOCK_MIN_CROSS, LOCK_MAX_ERROR, LOCK_MAX_MISS and LOCK_MAX_KEPT. LOCK_ACQUIRE good windows
+Every set adds its error, crossings, misses, kept boundaries, outer symbols, slip, hold and
+clamp to the sums of the open window, and the window's last set judges it good or bad
+against LOCK_MIN_CROSS, LOCK_MAX_ERROR, LOCK_MAX_MISS and LOCK_MAX_KEPT, and its outer
+symbols against a quarter of its crossings. LOCK_ACQUIRE good windows
 in a row declare lock and LOCK_RELEASE bad windows in a row declare a loss. A run clear or
 the clock-loss request clears the state, and declares a loss when the detector was locked.
 """
@@ -76,7 +77,10 @@ class Settings:
 
 def set_inputs(result):
     """Per-set detector inputs of a datapath ``Result``: a dict of int64 arrays ``error``,
-    ``weight``, ``hold``, ``cross``, ``miss``, ``kept``, ``slip`` and ``clamp``."""
+    ``weight``, ``hold``, ``cross``, ``miss``, ``kept``, ``outer``, ``slip`` and ``clamp``.
+
+    ``outer`` counts the valid slots whose decided symbol is 0 or 3.
+    """
     def per_set(cumulative):
         return np.diff(np.asarray(cumulative, dtype=np.int64), prepend=0)
 
@@ -87,6 +91,8 @@ def set_inputs(result):
         "cross": per_set(result.cross_count),
         "miss": per_set(result.miss_count),
         "kept": np.asarray(result.m, dtype=np.int64),
+        "outer": np.sum(np.asarray(result.slot_valid, dtype=bool)
+                        & np.isin(np.asarray(result.symbol), (0, 3)), axis=1).astype(np.int64),
         "slip": per_set(result.slip_count),
         "clamp": np.isin(np.asarray(result.P, dtype=np.int64),
                          (formats.P_MIN, formats.P_MAX)).astype(np.int64),
@@ -97,8 +103,8 @@ class Detection:
     """Outcome of ``detect``.
 
     ``windows``: dict of arrays, one entry per closed window, ``first`` and ``last`` (sets),
-    ``E``, ``C``, ``M``, ``K``, ``S``, ``H``, ``X``, ``good`` and ``locked`` (``L`` after
-    the window).
+    ``E``, ``C``, ``M``, ``K``, ``O``, ``S``, ``H``, ``X``, ``good`` and ``locked`` (``L``
+    after the window).
     ``events``: list of ``(set, kind, cause)`` with kind ``"lock"`` or ``"loss"``, in order.
     ``registers``: the detector's register view after the last set (``LOCK_STATUS``,
     ``LOCK_LAST_ERROR``, ``LOCK_LAST_COUNTS``, ``LOCK_PEAK_ERROR``) and ``lock_set`` and
@@ -126,9 +132,9 @@ class Detection:
                 None if loss_set is None else int(bsn[loss_set]))
 
 
-def status_word(locked, good, hold, slip, cause, clamp=False):
+def status_word(locked, good, hold, slip, cause, clamp=False, inner=False):
     return (int(locked) | int(good) << 1 | int(hold) << 2 | int(slip) << 3 | cause << 4
-            | int(clamp) << 6)
+            | int(clamp) << 6 | int(inner) << 7)
 
 
 def detect(inputs, settings=None, writes=(), restarts=(), stopped=False, unlock=None):
@@ -150,12 +156,13 @@ def detect(inputs, settings=None, writes=(), restarts=(), stopped=False, unlock=
     settings = Settings.from_registers(settings.registers())
 
     columns = {name: np.asarray(inputs[name], dtype=np.int64).tolist()
-               for name in ("error", "weight", "hold", "cross", "miss", "kept", "slip", "clamp")}
+               for name in ("error", "weight", "hold", "cross", "miss", "kept", "outer", "slip",
+                            "clamp")}
     n_sets = len(columns["error"])
     for name, values in columns.items():
         if len(values) != n_sets:
             raise ValueError(f"{name} has {len(values)} sets, error has {n_sets}")
-    error, weight, hold, cross, miss, kept, slip, clamp = columns.values()
+    error, weight, hold, cross, miss, kept, outer, slip, clamp = columns.values()
     unlock = ([False] * n_sets if unlock is None
               else [bool(v) for v in np.asarray(unlock).reshape(-1)])
     if len(unlock) != n_sets:
@@ -175,10 +182,10 @@ def detect(inputs, settings=None, writes=(), restarts=(), stopped=False, unlock=
     decoded = settings.decoded()
     next_write = 0
     good_run = bad_run = 0
-    count = total_error = total_cross = total_miss = total_kept = total_slip = 0
-    held = clamped = 0
+    count = total_error = total_cross = total_miss = total_kept = 0
+    total_outer = total_slip = held = clamped = 0
     first = 0
-    last_good = last_hold = last_slip = last_clamp = False
+    last_good = last_hold = last_slip = last_clamp = last_inner = False
     last_error = last_counts = peak = 0
     lock_set = None
 
@@ -199,8 +206,8 @@ def detect(inputs, settings=None, writes=(), restarts=(), stopped=False, unlock=
         if n in starts or unlock[n]:
             clear(n - 1, RUN_CLEARED if n in starts else CLOCK)
             good_run = bad_run = 0
-            count = total_error = total_cross = total_miss = total_kept = total_slip = 0
-            held = clamped = 0
+            count = total_error = total_cross = total_miss = total_kept = 0
+            total_outer = total_slip = held = clamped = 0
             first = n if not unlock[n] else n + 1
             if unlock[n]:
                 continue
@@ -211,6 +218,7 @@ def detect(inputs, settings=None, writes=(), restarts=(), stopped=False, unlock=
         total_cross += cross[n]
         total_miss += miss[n]
         total_kept += kept[n]
+        total_outer += outer[n]
         total_slip = min(total_slip + slip[n], SLIP_MAX)
         held |= bool(hold[n])
         clamped |= bool(clamp[n])
@@ -218,9 +226,10 @@ def detect(inputs, settings=None, writes=(), restarts=(), stopped=False, unlock=
 
         window, min_cross, max_error, max_miss, max_kept, acquire, release = decoded
         if count >= window:
-            good = (not held and not clamped and total_slip == 0 and total_cross >= min_cross
-                    and total_miss <= max_miss and total_kept <= max_kept
-                    and total_error <= max_error)
+            inner = 4 * total_outer < total_cross
+            good = (not held and not clamped and not inner and total_slip == 0
+                    and total_cross >= min_cross and total_miss <= max_miss
+                    and total_kept <= max_kept and total_error <= max_error)
             declared = False
             if good and not state["locked"]:
                 good_run += 1
@@ -241,25 +250,26 @@ def detect(inputs, settings=None, writes=(), restarts=(), stopped=False, unlock=
             last_error = total_error
             last_counts = (total_cross & COUNT_MASK) | min(total_miss, LAST_MISS_MAX) << 18
             last_good, last_hold, last_slip = good, bool(held), total_slip > 0
-            last_clamp = bool(clamped)
+            last_clamp, last_inner = bool(clamped), inner
             windows.append((first, n, total_error, total_cross, total_miss, total_kept,
-                            total_slip, int(held), int(clamped), int(good), state["locked"]))
-            count = total_error = total_cross = total_miss = total_kept = total_slip = 0
-            held = clamped = 0
+                            total_outer, total_slip, int(held), int(clamped), int(good),
+                            state["locked"]))
+            count = total_error = total_cross = total_miss = total_kept = 0
+            total_outer = total_slip = held = clamped = 0
             first = n + 1
         per_set[n] = bool(state["locked"])
 
     if stopped:
         clear(n_sets - 1, RUN_CLEARED)
 
-    names = ("first", "last", "E", "C", "M", "K", "S", "H", "X", "good", "locked")
+    names = ("first", "last", "E", "C", "M", "K", "O", "S", "H", "X", "good", "locked")
     table = np.array(windows, dtype=np.int64).reshape(-1, len(names))
     arrays = {name: table[:, index] for index, name in enumerate(names)}
     for name in ("H", "X", "good", "locked"):
         arrays[name] = arrays[name].astype(bool)
     registers = {
         "LOCK_STATUS": status_word(state["locked"], last_good, last_hold, last_slip,
-                                   state["cause"], last_clamp),
+                                   state["cause"], last_clamp, last_inner),
         "LOCK_LAST_ERROR": last_error,
         "LOCK_LAST_COUNTS": last_counts,
         "LOCK_PEAK_ERROR": peak,

@@ -8,10 +8,11 @@ from lawu import formats, lock
 W = 16
 
 
-def sets(count, error=100, weight=4, hold=0, cross=3, miss=0, kept=4, slip=0, clamp=0):
+def sets(count, error=100, weight=4, hold=0, cross=3, miss=0, kept=4, outer=2, slip=0,
+         clamp=0):
     """Per-set inputs, every set alike."""
     values = dict(error=error, weight=weight, hold=hold, cross=cross, miss=miss, kept=kept,
-                  slip=slip, clamp=clamp)
+                  outer=outer, slip=slip, clamp=clamp)
     return {name: np.full(count, value, dtype=np.int64) for name, value in values.items()}
 
 
@@ -26,7 +27,7 @@ def settings(window=W, min_cross=32, max_error=4000, max_miss=2, max_kept=64, ac
             "LOCK_COUNTS": acquire | release << 8}
 
 
-# a good window: E = 1600, C = 48, M = 0, K = 64; a bad one has E = 6400
+# a good window: E = 1600, C = 48, M = 0, K = 64, O = 32; a bad one has E = 6400
 GOOD = dict(error=100, cross=3)
 BAD = dict(error=400, cross=3)
 
@@ -76,6 +77,7 @@ def test_window_sums_and_bounds():
     inputs["slip"][20] = 1
     inputs["kept"][W:W + 4] = [3, 4, 4, 3]
     inputs["clamp"][5] = 1
+    inputs["outer"][:3] = 0
     result = lock.detect(inputs, settings())
     assert result.windows["first"].tolist() == [0, 16]
     assert result.windows["last"].tolist() == [15, 31]
@@ -83,6 +85,7 @@ def test_window_sums_and_bounds():
     assert result.windows["C"].tolist() == [32, 32]
     assert result.windows["M"].tolist() == [16, 16]
     assert result.windows["K"].tolist() == [64, 62]
+    assert result.windows["O"].tolist() == [26, 32]
     assert result.windows["S"].tolist() == [0, 1]
     assert result.windows["X"].tolist() == [True, False]
 
@@ -128,6 +131,27 @@ def test_harmonic_lock_is_bad():
     result = lock.detect(inputs, settings(max_kept=68, acquire=1))
     assert result.windows["K"].tolist() == [128, 128]
     assert not result.windows["good"].any()
+
+
+def test_inner_levels_only_make_a_window_bad():
+    # decisions frozen on the inner levels, as the level trackers leave them without a
+    # signal, can still give a regular crossing pattern with a small error
+    inputs = joined(sets(W, **GOOD), sets(2 * W, **GOOD, outer=0))
+    result = lock.detect(inputs, settings(acquire=1, release=2))
+    assert result.windows["good"].tolist() == [True, False, False]
+    assert result.events == [(15, "lock", lock.NONE), (47, "loss", lock.RELEASE)]
+    assert result.registers["LOCK_STATUS"] == lock.status_word(0, 0, 0, 0, lock.RELEASE,
+                                                               inner=True)
+    assert result.registers["LOCK_STATUS"] == 0b10010000
+
+
+@pytest.mark.parametrize("outer, good", [(12, True), (11, False)])
+def test_outer_symbols_against_a_quarter_of_the_crossings(outer, good):
+    # C = 48, so O must reach 12
+    inputs = sets(W, **GOOD, outer=0)
+    inputs["outer"][:outer] = 1
+    result = lock.detect(inputs, settings(acquire=1))
+    assert result.windows["good"].tolist() == [good]
 
 
 @pytest.mark.parametrize("name, value, good", [
@@ -312,6 +336,8 @@ def test_set_inputs_take_differences_of_the_counters():
         pd_hold=np.array([False, False, True, False]), cross_count=np.array([3, 5, 5, 6]),
         miss_count=np.array([0, 1, 1, 1]), slip_count=np.array([0, 0, 1, 1]),
         m=np.array([4, 3, 4, 1]),
+        slot_valid=np.array([[1, 1, 1, 1], [1, 1, 1, 0], [0, 0, 0, 0], [1, 0, 0, 0]], dtype=bool),
+        symbol=np.array([[0, 1, 2, 3], [3, 3, 1, 0], [0, 0, 0, 0], [2, 0, 0, 0]]),
         P=np.array([formats.P_MIN, formats.P_MIN + 1, formats.P_MAX - 1, formats.P_MAX]))
     inputs = lock.set_inputs(result)
     assert inputs["cross"].tolist() == [3, 2, 0, 1]
@@ -320,6 +346,7 @@ def test_set_inputs_take_differences_of_the_counters():
     assert inputs["hold"].tolist() == [0, 0, 1, 0]
     assert inputs["kept"].tolist() == [4, 3, 4, 1]
     assert inputs["clamp"].tolist() == [1, 0, 0, 1]
+    assert inputs["outer"].tolist() == [2, 2, 0, 0]
     assert inputs["error"].tolist() == [5, -7, 0, 1]
 
 

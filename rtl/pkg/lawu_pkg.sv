@@ -438,6 +438,8 @@ package lawu_pkg;
   localparam int LOCK_STATUS_CAUSE_W = 2;
   localparam int LOCK_STATUS_CLAMP_LSB = 6;
   localparam int LOCK_STATUS_CLAMP_W = 1;
+  localparam int LOCK_STATUS_INNER_LSB = 7;
+  localparam int LOCK_STATUS_INNER_W = 1;
   localparam logic [15:0] REG_LOCK_LAST_ERROR = 16'h1246;
   localparam logic [31:0] RST_LOCK_LAST_ERROR = 32'h00000000;
   localparam logic [15:0] REG_LOCK_LAST_COUNTS = 16'h1247;
