@@ -42,7 +42,7 @@ RELEASE = 4
 MIN_DENSITY = 0.55
 HALF_RATE_DENSITY = 0.375
 SSC_DEPTH = 0.005
-REMOVALS = 6
+REMOVALS = tuple(start + 97 * step for start in (4800, 8000) for step in range(6))
 
 
 def boundaries(baud):
@@ -363,16 +363,16 @@ def cases(periods, loss_periods, seed):
                            "shape": "triangle", "scale": scale, "periods": periods,
                            "seed": index, "density": MIN_DENSITY})
             index += 1
-    # the lanes freeze differently after each removal, so it is tried on more seeds
-    cycles = int(loss_periods * CYCLE_RATE / 25e3)
+    # whether the lanes freeze on a pattern after a removal depends on its moment, so it is
+    # tried at twelve
     for baud in BAUDS:
-        for given, repeats in (("removed", REMOVALS), ("held", 1)):
+        for given, moments in (("removed", REMOVALS), ("held", REMOVALS[:1])):
             for scale in SCALES:
-                for repeat in range(repeats):
+                for moment in moments:
                     listed.append({"kind": "loss", "input": given, "baud": baud,
                                    "ssc_freq": 25e3, "shape": "triangle", "scale": scale,
                                    "periods": loss_periods, "seed": index,
-                                   "switch_cycle": cycles // 2 + 97 * repeat})
+                                   "switch_cycle": moment})
                     index += 1
     for baud, register_baud in ((160e6, 320e6), (80e6, 160e6), (40e6, 80e6), (320e6, 160e6),
                                 (70e6, 80e6), (330e6, 320e6)):
@@ -402,12 +402,14 @@ def main():
     parser.add_argument("--periods", type=float, default=100,
                         help="modulation periods of a tracking or wrong-rate case")
     parser.add_argument("--loss-periods", type=float, default=10,
-                        help="25 kHz periods of a loss case, the signal goes halfway")
+                        help="25 kHz periods of a loss case, the signal goes 60 to 107 us in")
     parser.add_argument("--seed", type=int, default=41)
     parser.add_argument("--jobs", type=int, default=12)
     parser.add_argument("--out", type=pathlib.Path, required=True, help="results JSON")
     args = parser.parse_args()
 
+    if args.loss_periods * CYCLE_RATE / 25e3 < max(REMOVALS) + 8000:
+        parser.error("--loss-periods leaves less than 100 us after the last removal")
     started = time.time()
     listed = cases(args.periods, args.loss_periods, args.seed)
     listed.sort(key=lambda case: -case["periods"] / case["ssc_freq"] * case["baud"])
