@@ -294,7 +294,6 @@ def one_case(case):
         "ssc_periods": sets / CYCLE_RATE * case["ssc_freq"],
         "lock_us": (locks[0] + 1) * SET_US if locks else None,
         "locks": len(locks), "losses": [[n, lock.CAUSES[cause]] for n, cause in losses],
-        "registers": {name: registers[name] for name in lock.REGISTER_NAMES},
         "slip_count": int(result.slip_count[-1]),
         "p_last": float(result.P[-1] / 2 ** formats.FORMATS["nco_p"]["frac"]),
         "good_windows": int(windows["good"].sum()), "all_windows": int(len(windows["good"])),
@@ -385,6 +384,17 @@ def cases(periods, loss_periods, seed):
     return listed
 
 
+def rounded(value):
+    """Floats to five significant digits, for the results file."""
+    if isinstance(value, float):
+        return float(f"{value:.5g}")
+    if isinstance(value, dict):
+        return {key: rounded(item) for key, item in value.items()}
+    if isinstance(value, list):
+        return [rounded(item) for item in value]
+    return value
+
+
 def describe(row):
     text = f"{row['baud'] / 1e6:.0f} MBd"
     if row["kind"] == "wrong":
@@ -469,13 +479,15 @@ def main():
               f"P {row['p_last']:6.3f}, failing {shares}  "
               f"{'FAIL' if row['problems'] else 'pass'} {' '.join(row['problems'])}")
 
+    # one case per line keeps the file small and its changes readable
     args.out.parent.mkdir(parents=True, exist_ok=True)
-    args.out.write_text(json.dumps({
+    head = json.dumps({
         "defaults": {f"{baud / 1e6:.0f}": defaults(baud) for baud in BAUDS},
         "cross_limit": {f"{baud / 1e6:.0f}": cross_limit(baud) for baud in BAUDS},
         "window": WINDOW, "acquire": ACQUIRE, "release": RELEASE,
-        "loop_delay": formats.LOOP_DELAY, "cases": rows,
-        "seconds": time.time() - started}, indent=1) + "\n")
+        "loop_delay": formats.LOOP_DELAY, "seconds": round(time.time() - started)})
+    lines = ",\n".join(json.dumps(rounded(row), separators=(",", ":")) for row in rows)
+    args.out.write_text(head[:-1] + ', "cases": [\n' + lines + "\n]}\n")
     print(f"\n{len(rows) - failed} passed, {failed} failed, {time.time() - started:.0f} s")
     return 1 if failed else 0
 
