@@ -102,6 +102,12 @@ def log10_q(z):
     return density / math.log(10)
 
 
+def log10_sum(*logs):
+    """log10 of a sum of terms given as log10."""
+    peak = max(logs)
+    return peak + math.log10(sum(10.0 ** (value - peak) for value in logs))
+
+
 def poisson_upper(events, confidence=0.95):
     """Upper confidence limit of a Poisson mean after ``events`` counts."""
     def cdf(mean):
@@ -167,9 +173,8 @@ def window_fit(windows, registers, first, ssc_freq):
     log_cross = log10_q(z_cross)
     log_miss = log10_poisson_above(miss_rate * (cross_mean + miss.mean()),
                                    registers["LOCK_MAX_MISS"])
-    parts = [10.0 ** v for v in (log_error, log_cross, log_miss) if v > -300]
-    largest = max(log_error, log_cross, log_miss)
-    log_bad = math.log10(sum(parts)) if parts else largest
+    log_bad = log10_sum(log_error, log_cross, log_miss)
+    log_windows = math.log10(SETS_PER_DAY / WINDOW)
     centred = error - error_mean
     return {
         "windows": int(len(error)),
@@ -189,9 +194,13 @@ def window_fit(windows, registers, first, ssc_freq):
         "slips": int(windows["S"][keep].sum()), "holds": int(windows["H"][keep].sum()),
         "log10_p_error": log_error, "log10_p_cross": log_cross, "log10_p_miss": log_miss,
         "log10_p_bad": log_bad,
-        # independent windows, and the worst case of one bad window always making a run
-        "log10_losses_per_day": math.log10(SETS_PER_DAY / WINDOW) + RELEASE * log_bad,
-        "log10_losses_per_day_correlated": math.log10(SETS_PER_DAY / WINDOW) + log_bad,
+        # The error and the misses follow the modulation, so one bad window of theirs is taken
+        # to bring LOCK_RELEASE - 1 more. The crossing count is set by the data, which are
+        # independent from window to window.
+        "log10_losses_per_day": log_windows + log10_sum(log_error, log_miss,
+                                                        RELEASE * log_cross),
+        "log10_losses_per_day_independent": log_windows + RELEASE * log_bad,
+        "log10_losses_per_day_correlated": log_windows + log_bad,
     }
 
 
@@ -436,7 +445,7 @@ def main():
     print("Tracking")
     print(f"{'case':52} {'lock us':>7} {'periods':>7} {'E/UI':>6} {'worst':>6} {'zE':>5} "
           f"{'zEw':>5} {'zEp':>5} {'zC':>5} {'K max':>6} {'miss':>4} {'lag1':>5} {'lag1r':>5} "
-          f"{'log10/day':>9} {'corr.':>6}")
+          f"{'log10/day':>9} {'indep.':>6} {'corr.':>6}")
     for row in rows:
         if row["kind"] != "track":
             continue
@@ -450,6 +459,7 @@ def main():
                   f"{fit['z_error']:5.1f} {fit['z_error_worst']:5.1f} {fit['z_error_phase']:5.1f} "
                   f"{fit['z_cross']:5.1f} {fit['kept_max']:6d} {fit['miss_total']:4d} "
                   f"{fit['error_lag1']:5.2f} {fit['residual_lag1']:5.2f} {rate:9.0f} "
+                  f"{fit['log10_losses_per_day_independent']:6.0f} "
                   f"{fit['log10_losses_per_day_correlated']:6.0f}  "
                   f"{'FAIL' if bad else 'pass'} {' '.join(row['problems'])}")
         else:
