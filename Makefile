@@ -148,7 +148,7 @@ netlist-smoke: synth
 pdj-run:
 	$(PYTHON) model/pdj_run.py --out $(BUILD)/pdj/results.json
 
-# Lock detector defaults against the model at 320, 160 and 80 MBd, outside CI (about 2 minutes)
+# Lock detector defaults against the model at 320, 160 and 80 MBd, outside CI (about 4 minutes)
 .PHONY: lock-run
 lock-run:
 	$(PYTHON) model/lock_run.py --out $(BUILD)/lock/results.json

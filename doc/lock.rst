@@ -22,8 +22,8 @@ lane's level tracker pulls only the level of the symbol it decides first toward 
 threshold moves away from the noise and the lane keeps deciding that symbol. The lanes
 freeze on a fixed pattern of symbols 1 and 2 that repeats every 16 samples. At 320 MBd that
 pattern can have a transition at two of the four boundaries of every set, timed with a
-smaller error than a real signal gives, and the model kept lock on it in 2 of 24 removals
-with the criterion otherwise unchanged. Symbols 0 and 3 are never decided then, while random
+smaller error than a real signal gives, and without the test below the model kept lock on it
+in 5 of the 24 removals at 320 MBd of the lock run (runs/lock). Symbols 0 and 3 are never decided then, while random
 PAM4 decides them at half its boundaries and any PAM4 signal at some, so the window also
 counts the outer symbols and needs at least a quarter of its crossing count of them.
 
@@ -77,7 +77,7 @@ window whose crossings come from few sets has a small ``E`` as well.
 
 The boundary count is needed because the NCO can also settle on a fraction of the signal's
 UI, away from the clamp. With the 80 MBd registers and a 70 MBd signal the loop was seen to
-hold P at 9.14 samples, half the signal's UI, for hundreds of windows, and a 320 MBd signal
+hold P at 9.15 samples, half the signal's UI, for up to 504 windows, and a 320 MBd signal
 with the 160 MBd registers can end at P = 4. Only the boundaries near a real transition see
 one, so ``C`` is that of a signal at the set rate and the residuals are as small as in a
 true lock, but ``K`` is two to four times what P_INIT allows.

@@ -135,8 +135,8 @@ Starting the loop
      - only when a loop already runs, for example to change the rate
    * - 2
      - W
-     - P_INIT, PHASE_GAIN, FREQ_GAIN, RAMP_GAIN
-     - from the table
+     - P_INIT, PHASE_GAIN, FREQ_GAIN, RAMP_GAIN, and the LOCK_* registers of Lock detector
+     - from the tables
      -
    * - 3
      - W
@@ -148,18 +148,75 @@ Starting the loop
      - NCO_STATUS
      -
      - running set, hold clear, over_rate clear
+   * - 5
+     - Poll
+     - STATUS
+     -
+     - locked set, within 0.1 ms
 
 The loop settles within about 10 us (about 630 updates with the gain 20% low), so its lock can
 be checked a millisecond later. Clearing run returns the NCO to P_INIT and B_INIT and clears
 SLIP_COUNT, DEFER_COUNT and the over-rate flag, and setting it clears CROSS_COUNT and
 MISS_COUNT.
 
+Lock detector
+-------------
+
+STATUS.locked and ``led[1]`` show whether the recovered clock follows the signal (Lock
+detector). The detector judges windows of 512 sets (6.4 us), declares lock after three good
+windows in a row and a loss after four bad ones. Its registers are written with the loop
+registers, from this table, and the reset values are those of 320 MBd.
+
+==============  =============  =============  =============
+Register        320 MBd        160 MBd        80 MBd
+==============  =============  =============  =============
+LOCK_WINDOW     0x00000200     0x00000200     0x00000200
+LOCK_MIN_CROSS  0x000003AE     0x000001D7     0x000000EB
+LOCK_MAX_ERROR  0x00060000     0x000C0000     0x00180000
+LOCK_MAX_MISS   0x00000020     0x00000010     0x00000008
+LOCK_MAX_KEPT   0x00000880     0x00000440     0x00000220
+LOCK_COUNTS     0x00000403     0x00000403     0x00000403
+==============  =============  =============  =============
+
+In decimal LOCK_MIN_CROSS is 942, 471 and 235, LOCK_MAX_ERROR 393,216, 786,432 and
+1,572,864, LOCK_MAX_MISS 32, 16 and 8 and LOCK_MAX_KEPT 2,176, 1,088 and 544. They follow
+from the boundaries ``B`` that the NCO keeps in a window at the nominal UI, 512 x 16 x baud /
+1.28 GHz (2,048, 1,024 and 512):
+
+- LOCK_MAX_KEPT is 17 B / 16. Down-spread only lowers the count, while a loop that has
+  settled on half or a quarter of the signal's UI keeps 2 B or more.
+- LOCK_MAX_MISS is B / 64. No locked window of the model missed a transition.
+- LOCK_MAX_ERROR is a mean ``|pd_error|`` of 3/64 UI per set, 512 x 2^12 x UI x 3/64 with the
+  UI in samples. Locked windows of the model reach 0.029 UI.
+- LOCK_MIN_CROSS lies between a signal with 0.55 transitions per UI at the bottom of a 0.5%
+  down-spread (0.55 x 0.995 B crossings) and random PAM4 at half the set rate (0.375 B), the
+  same number of binomial spreads from each: 7.9, 5.6 and 4.0 spreads at 320, 160 and 80 MBd.
+
+For another rate the host forms B and applies the same rules, and when it changes
+LOCK_WINDOW it scales the four limits with it.
+
+In the bit-exact model at 320, 160 and 80 MBd, with 0.5% down-spread at 25 and 40 kHz, ISI,
+noise and random jitter, lock is declared 19.2 to 25.6 us after the loop starts, with the
+nominal gain and with the gain 20% low. A loss is declared 20 to 29 us after the signal is
+removed or held at one level. When the ADC clock stops, STATUS.locked falls one clk_reg cycle
+after clock_present, 0.77 to 0.90 us after the last ``adc_dco`` edge (Interface, ADC inputs),
+which the model does not cover. A signal at half or twice the set rate, and signals at 70 and
+330 MBd outside the NCO's range, never read as locked.
+
+The defaults keep false losses below one a day with a wide margin for signals like the
+model's, and below one in 10^9 days for the least specified transition density of 0.55 at
+80 MBd. The argument rests on the window statistic's distance from its limits, which the
+host can watch as LOCK_PEAK_ERROR against LOCK_MAX_ERROR. The model's locked windows stay
+below 62% of the limit, so a peak above about 80% (0x0004CCCC at 320 MBd) means a signal
+worse than the model's, for which the false-loss figure does not hold.
+
 Lock and over-rate
 ------------------
 
-The module has no single lock bit. A locked loop times the crossing of every transition, misses
-none, and holds its UI length inside the range of the signal. The host checks the following,
-taking two readings of each counter 10 ms apart and their difference modulo 2^32.
+STATUS.locked is the module's lock bit. A locked loop times the crossing of every transition,
+misses none, and holds its UI length inside the range of the signal, and the host can check
+those directly, taking two readings of each counter 10 ms apart and their difference modulo
+2^32.
 
 ================  ==============================================================================
 Register          Check of a locked loop
@@ -462,7 +519,7 @@ Ring record
 For a long unattended measurement the record runs as a ring and ends a set number of blocks
 after the first trigger, so the SDRAM holds the 0.28 s up to and just after the event
 (Specification, Event-ended record). The example keeps 1,024 blocks (13 ms) after a loss of
-lock or a slip, with the lock detector set up as in Lock.
+lock or a slip, with the lock detector set up as in Lock detector.
 
 .. list-table::
    :header-rows: 1

@@ -40,6 +40,7 @@ Outside CI:
 | `make coverage` | line coverage of the top-level testbench over every case (about 11 minutes at `-j 6`) |
 | `make netlist-smoke` | the smoke case on the synthesized netlist (about 25 minutes) |
 | `make pdj-run` | a known pattern-dependent jitter through the model's bins at 320 and 80 MBd (about 3 minutes, 4.3 GB per process) |
+| `make lock-run` | the lock detector's defaults against the model at 320, 160 and 80 MBd: lock time, false-loss margin, signal loss and wrong rates (about 4 minutes) |
 | `make model` | the Rumur models of the register handshake and of the bridge's write path |
 | `make flash-image PRIMARY=… GOLDEN=…` | writes `build/flash/dual_boot.bin`, the whole 32 Mbit flash of the dual-boot layout, and `build/flash/jump_sector.bin`, its last sector with the jump to the golden image at 0x200000 (`tools/flash_image.py`) |
 
@@ -52,7 +53,7 @@ Outside CI:
 | `rtl/` | the design, by unit (`capture`, `cond`, `lanes`, `loop`, `bsn`, `hist`, `profile`, `snapshot`, `record`, `sdram`, `readout`, `flash`, `host`, `top`, `common`, `pkg`) |
 | `sim/ecp5/` | behavioural models of the ECP5 primitives, for simulation only |
 | `constraints/` | `adc.lpf`, `board.lpf` and the pin cells that the interface budgets assume (`io_registers.toml`) |
-| `model/` | the signal generator, the bit-exact data path, the loop design and the TIE run |
+| `model/` | the signal generator, the bit-exact data path and lock detector, the loop design, the TIE run and the lock run |
 | `tb/` | the top-level testbench, its checker and runner; `tb/unit/` holds the unit testbenches, `tb/fourstate/` the Icarus run, `tb/netlist/` the netlist smoke test, `tb/coverage/` the coverage report, `tb/full_length/` the full-length run |
 | `tests/cases/` | short test cases written by `tools/make_cases.py` from fixed seeds |
 | `flow/` | synthesis, packing, place-and-route, placement regions, post-route dumps, the crossing map and out-of-context scripts |
