@@ -1,11 +1,11 @@
 """Lock detector: window sums of the phase detector's output, the lock state and its events.
 
 Every set adds its error, crossings, misses, kept boundaries, outer symbols, slip, hold and
-clamp to the sums of the open window, and the window's last set judges it good or bad
-against LOCK_MIN_CROSS, LOCK_MAX_ERROR, LOCK_MAX_MISS and LOCK_MAX_KEPT, and its outer
-symbols against a quarter of its crossings. LOCK_ACQUIRE good windows
-in a row declare lock and LOCK_RELEASE bad windows in a row declare a loss. A run clear or
-the clock-loss request clears the state, and declares a loss when the detector was locked.
+clamp to the sums of the open window. The window's last set judges it good or bad against
+LOCK_MIN_CROSS, LOCK_MAX_ERROR, LOCK_MAX_MISS and LOCK_MAX_KEPT, and its outer symbols
+against a quarter of its crossings. LOCK_ACQUIRE good windows in a row declare lock and
+LOCK_RELEASE bad windows in a row declare a loss. A run clear or the clock-loss request
+clears the state, and declares a loss when the detector was locked.
 """
 
 from dataclasses import dataclass, field
