@@ -1,31 +1,19 @@
 Lock detector
 =============
 
-The lock detector tells the host, and the ring record, whether the recovered clock follows
-the signal. It watches what the loop already forms for every set and judges it over windows
-of LOCK_WINDOW sets. A window is good when the detector error is small, enough crossings were
-timed, few transitions were missed, the UI length stayed inside its clamp, the NCO kept no
-more boundaries than the UI length allows, the outer levels were seen and nothing held or
-slipped. A run of
-LOCK_ACQUIRE good windows declares lock, and a run of LOCK_RELEASE bad windows declares a
-loss. The detector
-sits beside the profile estimator on the phase detector's output and is off the loop path,
-so the crossing-to-NCO latency does not change.
+The lock detector tells the host, and the ring record, whether the recovered clock follows the
+signal. It watches what the loop already forms for every set and judges it over windows of
+LOCK_WINDOW sets. A window is good when the detector error is small, enough crossings were
+timed, few transitions were missed, the UI length stayed inside its clamp, the NCO kept no more
+boundaries than the UI length allows, the outer levels were seen and nothing held or slipped. A
+run of LOCK_ACQUIRE good windows declares lock, and a run of LOCK_RELEASE bad windows declares
+a loss. The detector sits beside the profile estimator on the phase detector's output and is
+off the loop path, so the crossing-to-NCO latency does not change.
 
 A flat or dead input gives no crossing, so the detector has no error to judge, no miss
 (a miss needs a symbol change) and no slip. The minimum crossing count of a good window is
 therefore what keeps such an input from ever reading as locked, both to acquire and to keep
 lock.
-
-An input at mid-scale with noise is not always flat to the lanes. When the signal goes, each
-lane's level tracker pulls only the level of the symbol it decides first toward zero, so its
-threshold moves away from the noise and the lane keeps deciding that symbol. The lanes
-freeze on a fixed pattern of symbols 1 and 2 that repeats every 16 samples. At 320 MBd that
-pattern can have a transition at two of the four boundaries of every set, timed with a
-smaller error than a real signal gives, and without the test below the model kept lock on it
-in 5 of the 24 removals at 320 MBd of the lock run (runs/lock). Symbols 0 and 3 are never decided then, while random
-PAM4 decides them at half its boundaries and any PAM4 signal at some, so the window also
-counts the outer symbols and needs at least a quarter of its crossing count of them.
 
 Window statistic
 ----------------
@@ -54,11 +42,12 @@ H      1 when any ``h_n`` is 1                           1 bit
 X      1 when any ``k_n`` is 1                           1 bit
 =====  ================================================  ===================================
 
-The window is good when H = 0, S = 0, X = 0, C >= LOCK_MIN_CROSS, M <= LOCK_MAX_MISS,
-K <= LOCK_MAX_KEPT, 4 O >= C and E <= LOCK_MAX_ERROR, and bad otherwise. C, M, K and O
-never exceed 4 x 65,535, so they need no limit. The outer-symbol test is a fixed ratio and
-has no register, so it needs no change with the baud rate or the window. ``E`` is in the pd_error LSB (2^-12 sample), so it
-grows with the window length and the UI length, and its defaults are set per baud rate.
+The window is good when H = 0, S = 0, X = 0, C >= LOCK_MIN_CROSS, M <= LOCK_MAX_MISS, K <=
+LOCK_MAX_KEPT, 4 O >= C and E <= LOCK_MAX_ERROR, and bad otherwise. C, M, K and O never exceed
+4 x 65,535, so they need no limit. The outer-symbol test is a fixed ratio and has no register,
+so it needs no change with the baud rate or the window. ``E`` is in the pd_error LSB (2^-12
+sample), so it grows with the window length and the UI length, and its defaults are set per
+baud rate.
 
 The clamp term is needed because a signal just beyond P_MIN or P_MAX is still followed by the
 phase path, with a steady error that grows with the distance. At 0.01% beyond the clamp at
@@ -67,13 +56,14 @@ tracking error, and slips start only about 1% beyond it.
 
 The crossing count is what separates a signal at half the set baud rate. With the NCO at
 ``P = 4`` and a 160 MBd signal every real transition falls on every other boundary, so its
-error is small, the boundaries between fall inside symbols and miss nothing, and only ``C``
-is lower: 1.5 crossings per set for random PAM4 against 3.0 at the right rate. Lock is
-therefore specified for signals with at least 0.55 transitions per UI (random PAM4 has
-0.75), and LOCK_MIN_CROSS is 0.55 times the UIs of a window less the binomial spread, so a signal at half the rate (at most 0.375 per UI of the set rate) never passes.
-The defaults of Operation are derived that way, and LOCK_MIN_CROSS must be scaled with
-LOCK_WINDOW when the host changes the window. ``E`` and ``C`` are set together, because a
-window whose crossings come from few sets has a small ``E`` as well.
+error is small, the boundaries between fall inside symbols and miss nothing, and only ``C`` is lower:
+1.5 crossings per set for random PAM4 against 3.0 at the right rate. Lock is therefore
+specified for signals with at least 0.55 transitions per UI (random PAM4 has 0.75), and
+LOCK_MIN_CROSS is 0.55 times the UIs of a window less the binomial spread, so a signal at half
+the rate (at most 0.375 per UI of the set rate) never passes. The defaults of Operation are
+derived that way, and LOCK_MIN_CROSS must be scaled with LOCK_WINDOW when the host changes the
+window. ``E`` and ``C`` are set together, because a window whose crossings come from few sets
+has a small ``E`` as well.
 
 The boundary count is needed because the NCO can also settle on a fraction of the signal's
 UI, away from the clamp. With the 80 MBd registers and a 70 MBd signal the loop was seen to
@@ -81,6 +71,17 @@ hold P at 9.15 samples, half the signal's UI, for up to 504 windows, and a 320 M
 with the 160 MBd registers can end at P = 4. Only the boundaries near a real transition see
 one, so ``C`` is that of a signal at the set rate and the residuals are as small as in a
 true lock, but ``K`` is two to four times what P_INIT allows.
+
+An input at mid-scale with noise is not always flat to the lanes. When the signal goes, each
+lane's level tracker pulls only the level of the symbol it decides first toward zero, so its
+threshold moves away from the noise and the lane keeps deciding that symbol. The lanes freeze
+on a fixed pattern of symbols 1 and 2 that repeats every 16 samples. At 320 MBd that pattern
+can have a transition at two of the four boundaries of every set, timed with a smaller error
+than a real signal gives, and without the outer-symbol test the model kept lock on it in 5 of
+the 24 removals at 320 MBd of the lock run (runs/lock). Symbols 0 and 3 are never decided then,
+while random PAM4 decides them at half its boundaries and any PAM4 signal at some, so the
+window also counts the outer symbols and needs at least a quarter of its crossing count of
+them.
 
 Deferrals are not used, although the loop has them, because a UI length that does not divide
 16 samples defers a boundary in ordinary operation.
