@@ -139,25 +139,25 @@ def lock_registers(baud):
     }
 
 
-def lock_loss_case(name, baud, seed):
+def lock_loss_case(name, baud, seed, n_cycles):
     """Lock on random PAM4, a loss while the input is held at one level, and a relock."""
     per_cycle = round(formats.SAMPLES_PER_CYCLE * baud / 1.28e9)
     return Case(
         name,
-        f"Lock at {baud / 1e6:.0f} MBd, lost while the input is held at one level for 600 "
+        f"Lock at {baud / 1e6:.0f} MBd, lost while the input is held at one level for 400 "
         "cycles, and found again.",
-        [Part(pam4(seed=seed, baud=baud, n_cycles=2800, start_phase_ui=0.3,
-                   symbols=held_symbols(seed, [(1000 * per_cycle, None), (600 * per_cycle, 2),
-                                               (1200 * per_cycle + 8, None)])),
+        [Part(pam4(seed=seed, baud=baud, n_cycles=n_cycles, start_phase_ui=0.3,
+                   symbols=held_symbols(seed, [(500 * per_cycle, None), (400 * per_cycle, 2),
+                                               ((n_cycles - 900) * per_cycle + 8, None)])),
               registers=lock_registers(baud))],
         events=[{"cycle": 10, "action": "bsn_enable", "bsn_init": 0x5_0000_0000 + seed,
                  "sync_period": 1},
-                {"cycle": 800, "action": "lock_read", "label": "locked"},
-                {"cycle": 1500, "action": "lock_read", "label": "lost", "clear_flag": True},
-                {"cycle": 2600, "action": "lock_read", "label": "relocked"}],
-        notes=[f"Windows of {LOCK_WINDOW} sets. The detector must declare lock before line 800, a "
-               "loss with cause RELEASE while the input is held (lines 1000 to 1600) and lock "
-               "again before line 2600. LOCK_BSN, LOSS_BSN and LOCK_STATUS read at the three "
+                {"cycle": 400, "action": "lock_read", "label": "locked"},
+                {"cycle": 820, "action": "lock_read", "label": "lost", "clear_flag": True},
+                {"cycle": 1450, "action": "lock_read", "label": "relocked"}],
+        notes=[f"Windows of {LOCK_WINDOW} sets. The detector must declare lock before line 400, a "
+               "loss with cause RELEASE while the input is held (lines 500 to 900) and lock "
+               "again before line 1450. LOCK_BSN, LOSS_BSN and LOCK_STATUS read at the three "
                "steps must equal the model's, FLAGS.lock_lost and LOCK_LOSS_COUNT must show the "
                "one loss, and led[1] must rise twice and fall once."],
     )
@@ -455,16 +455,18 @@ CASES = [
                "of its sets keep no boundary, and the symbol history must run on across them.",
                "The readout and its checks are those of pdj_p4_ssc."],
     ),
-    lock_loss_case("lock_p4", 320e6, 130),
-    lock_loss_case("lock_baud80", 80e6, 131),
+    lock_loss_case("lock_p4", 320e6, 130, 1700),
+    # The ADC model's idle code after the stream gives misses at 80 MBd in the second half
+    # of a run that ends at line 1700, so this run is longer.
+    lock_loss_case("lock_baud80", 80e6, 131, 2800),
     Case(
         "lock_flat",
         "An input held one code above mid-scale from the start, as a dead input is, which must "
         "never read as locked.",
-        [Part(pam4(seed=132, n_cycles=1500, symbols=(1,), levels=(-96.0, 1.0, 32.0, 96.0),
+        [Part(pam4(seed=132, n_cycles=1000, symbols=(1,), levels=(-96.0, 1.0, 32.0, 96.0),
                    noise_rms=0.0), registers=lock_registers(320e6))],
         events=[{"cycle": 10, "action": "bsn_enable", "bsn_init": 0x600, "sync_period": 1},
-                {"cycle": 1300, "action": "lock_read", "label": "flat"}],
+                {"cycle": 800, "action": "lock_read", "label": "flat"}],
         notes=["The input sits at code 0x81 without noise, one code above the 0x80 that the ADC "
                "model sends before and after the stream, so not even the stream's start or end "
                "makes a transition, and the capture check can still tell the stream from the "
@@ -476,14 +478,14 @@ CASES = [
     Case(
         "lock_clock_stop",
         "ADC clock stopped for 5 us while locked at 320 MBd, then relock after the retraining.",
-        [Part(pam4(seed=133, n_cycles=4000, start_phase_ui=0.2), registers=lock_registers(320e6))],
+        [Part(pam4(seed=133, n_cycles=2300, start_phase_ui=0.2), registers=lock_registers(320e6))],
         events=[{"cycle": 10, "action": "bsn_enable", "bsn_init": 0xA00, "sync_period": 1},
-                {"cycle": 800, "action": "lock_read", "label": "locked"},
-                {"cycle": 1200, "action": "clock_stop", "length_us": 5.0,
-                 "resume_cycle": 1200 + round(5.0 / CYCLE_US)},
-                {"cycle": 3700, "action": "lock_read", "label": "relocked"}],
+                {"cycle": 400, "action": "lock_read", "label": "locked"},
+                {"cycle": 650, "action": "clock_stop", "length_us": 5.0,
+                 "resume_cycle": 650 + round(5.0 / CYCLE_US)},
+                {"cycle": 2000, "action": "lock_read", "label": "relocked"}],
         notes=["The ADC sends the stimulus on during the retraining, whose capture output is "
-               "invalid, so the relock comes some 1,500 lines after resume_cycle.",
+               "invalid, so the relock comes some 750 lines after resume_cycle.",
                "STATUS.locked and led[1] fall as soon as the monitor clears clock_present, and "
                "FLAGS.lock_lost and LOCK_LOSS_COUNT count that fall while the clock is away. "
                "After the return the detector declares the loss with cause CLOCK, and "
@@ -492,13 +494,13 @@ CASES = [
     Case(
         "lock_clock_stop_table",
         "ADC clock stopped for 5 us while locked on the table generator's output.",
-        [Part(pam4(seed=134, n_cycles=2400, start_phase_ui=0.25), registers=lock_registers(320e6))],
+        [Part(pam4(seed=134, n_cycles=1800, start_phase_ui=0.25), registers=lock_registers(320e6))],
         events=[{"cycle": 100, "action": "table", "enable": True},
                 {"cycle": 150, "action": "bsn_enable", "bsn_init": 0xC00, "sync_period": 1},
-                {"cycle": 800, "action": "lock_read", "label": "locked"},
-                {"cycle": 1200, "action": "clock_stop", "length_us": 5.0,
-                 "resume_cycle": 1200 + round(5.0 / CYCLE_US)},
-                {"cycle": 2200, "action": "lock_read", "label": "relocked"}],
+                {"cycle": 400, "action": "lock_read", "label": "locked"},
+                {"cycle": 650, "action": "clock_stop", "length_us": 5.0,
+                 "resume_cycle": 650 + round(5.0 / CYCLE_US)},
+                {"cycle": 1500, "action": "lock_read", "label": "relocked"}],
         table=SignalConfig(n_cycles=64, seed=135, rise_ui=0.5, start_phase_ui=0.25,
                            symbols=table_symbols(135)),
         notes=["With TABLE_CONTROL.enable set the sets stay valid through the retraining and "

@@ -130,10 +130,10 @@ model. NCO_B is compared as `B >>> 2`.
 | `profile_ssc` | 320 MBd with 0.5% down-spread at 40 kHz, PROFILE_PERIODS 2 and PROFILE_HYST 256, the estimator enabled at line 500 | the SSC profile check above |
 | `pdj_p4_ssc` | 320 MBd behind a post-cursor of 0.1 with 0.5% down-spread at 33 kHz, a histogram gate of 16 blocks armed at line 2500; after the stream 112 histogram bins of every class and all 256 addresses of the pattern-dependent jitter bins | the histogram and bin checks above, PDJ_ADDR back at 0 after the 256 pairs of reads |
 | `pdj_baud80_ssc` | as `pdj_p4_ssc` at 80 MBd, with a sync every fourth block and a gate of 32 blocks that holds sets keeping no boundary | as `pdj_p4_ssc` |
-| `lock_p4` | 320 MBd random PAM4 with the input held at one level from line 1000 to 1600, windows of 64 sets, reads of the lock registers at lines 800, 1500 and 2600 | lock, a loss with cause RELEASE and a relock in the model, STATUS.locked and LOCK_STATUS as read, FLAGS.lock_lost set after the loss and cleared by the host, LOCK_LOSS_COUNT 1, `led[1]` rising, falling and rising again |
+| `lock_p4` | 320 MBd random PAM4 with the input held at one level from line 500 to 900, windows of 64 sets, reads of the lock registers at lines 400, 820 and 1450 | lock, a loss with cause RELEASE and a relock in the model, STATUS.locked and LOCK_STATUS as read, FLAGS.lock_lost set after the loss and cleared by the host, LOCK_LOSS_COUNT 1, `led[1]` rising, falling and rising again |
 | `lock_baud80` | as `lock_p4` at 80 MBd | as `lock_p4` |
 | `lock_flat` | the input held at code 0x81 from the start, without noise | no crossing in the model, no lock declared, STATUS.locked, LOCK_STATUS.locked and the last window's crossing count 0, LOCK_LOSS_COUNT 0, `led[1]` never high |
-| `lock_clock_stop` | 320 MBd, locked at line 800, ADC clock stopped for 5 us at line 1200 | during the stop STATUS.locked 0, FLAGS.lock_lost set and LOCK_LOSS_COUNT 1; a loss with cause CLOCK after the return and a relock before line 3700; `led[1]` fell before the clock returned |
+| `lock_clock_stop` | 320 MBd, locked by line 400, ADC clock stopped for 5 us at line 650 | during the stop STATUS.locked 0, FLAGS.lock_lost set and LOCK_LOSS_COUNT 1; a loss with cause CLOCK after the return and a relock before line 2000; `led[1]` fell before the clock returned |
 | `lock_clock_stop_table` | as `lock_clock_stop` with TABLE_CONTROL.enable set from line 100, so the sets stay valid through the retraining | as `lock_clock_stop`, the relock coming from new windows on the table's output |
 | `reset_record_readout` | clk_sdram reset during a record of 24 blocks; after the stream a readout of the cut record, a readout right behind a clk_sdram reset, a clk_sdram reset right behind a readout, a clk_usb reset right behind a readout and a record on the idle input | the cut record ends with RESET and its block in RECORD_END_BSN, its descriptor still says RUNNING with counts at the last row change and the data of the model; the readout behind the reset gets a RESET header alone or normal data; the readout ahead of the reset carries the first readout's words up to its trailer count, zeros after it and a RESET trailer; the clk_usb reset comes after the trailer; the later record ends with STOP |
 

@@ -139,6 +139,18 @@ the reset synchronizers are X in Icarus, and `if (!arst_n)` with an X input take
 branch, so `rst_usb_n` went high at 45 ns before any reset had been applied. The device starts
 every register at its initial value from configuration, which Icarus does not model.
 
+## Lock detector, commit 730b31c
+
+`led[1]` now shows STATUS.locked instead of the synchronized loop-running bit, so the pins
+scenario expects it low with the ADC clock stopped, and `led_follow` takes STATUS.locked as
+its source. The 159 signals include the detector's `lock_hit`, `lock_ready`, `lock_loss`,
+`sample_locked` and `unlock_ack` in clk_sample and the gate's `unlock_request`, `locked` and
+`lock_fall` in clk_reg. On the tree of 730b31c the power-up run passed as before (trained at
+208.06 us, loop start at 219.88 us, 301 sets, 146 of 146 commands, no X or Z, 395 s of `vvp`
+on a loaded machine), and the pins scenario passed with `led` 0100 at `loss_pins_high`,
+where release 1.2 saw 0110. A copy of the register file with `led[1]` tied high failed
+`loss_pins_high` and all 1,853 `led_follow` samples.
+
 ## Release 1.1, commit f200840
 
 The release's CI run (`.ci/run` on a clean checkout) ran `make fourstate` and passed with the

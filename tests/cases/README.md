@@ -36,11 +36,11 @@ committed file differs from what the script writes now.
 | `reset_record_readout` | 2,400 | bsn_enable, record_start, reset | clk_sdram reset during a record and around readouts, clk_usb reset behind a readout. |
 | `pdj_p4_ssc` | 6,000 | bsn_enable, hist_gate | Pattern-dependent jitter bins at 320 MBd behind a post-cursor of 0.1, with 0.5% down-spread at 33 kHz. |
 | `pdj_baud80_ssc` | 6,000 | bsn_enable, hist_gate | Pattern-dependent jitter bins at 80 MBd behind a post-cursor of 0.1, with 0.5% down-spread at 33 kHz. |
-| `lock_p4` | 2,800 | bsn_enable, lock_read | Lock at 320 MBd, lost while the input is held at one level for 600 cycles, and found again. |
-| `lock_baud80` | 2,800 | bsn_enable, lock_read | Lock at 80 MBd, lost while the input is held at one level for 600 cycles, and found again. |
-| `lock_flat` | 1,500 | bsn_enable, lock_read | An input held one code above mid-scale from the start, as a dead input is, which must never read as locked. |
-| `lock_clock_stop` | 4,000 | bsn_enable, clock_stop, lock_read | ADC clock stopped for 5 us while locked at 320 MBd, then relock after the retraining. |
-| `lock_clock_stop_table` | 2,400 | bsn_enable, clock_stop, lock_read, table | ADC clock stopped for 5 us while locked on the table generator's output. |
+| `lock_p4` | 1,700 | bsn_enable, lock_read | Lock at 320 MBd, lost while the input is held at one level for 400 cycles, and found again. |
+| `lock_baud80` | 2,800 | bsn_enable, lock_read | Lock at 80 MBd, lost while the input is held at one level for 400 cycles, and found again. |
+| `lock_flat` | 1,000 | bsn_enable, lock_read | An input held one code above mid-scale from the start, as a dead input is, which must never read as locked. |
+| `lock_clock_stop` | 2,300 | bsn_enable, clock_stop, lock_read | ADC clock stopped for 5 us while locked at 320 MBd, then relock after the retraining. |
+| `lock_clock_stop_table` | 1,800 | bsn_enable, clock_stop, lock_read, table | ADC clock stopped for 5 us while locked on the table generator's output. |
 
 ## stimulus.hex
 
