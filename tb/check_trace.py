@@ -2,6 +2,7 @@
 """Check a main-path trace of the testbench against the bit-exact model."""
 
 import argparse
+import bisect
 import json
 import pathlib
 import sys
@@ -477,6 +478,7 @@ class LockView:
 
     def __init__(self):
         self.locked = []
+        self.shown = []
         self.events = []
         self.windows = []
 
@@ -484,10 +486,12 @@ class LockView:
         values = {"LOCK_STATUS": 0, "LOCK_LAST_ERROR": 0, "LOCK_LAST_COUNTS": 0,
                   "LOCK_PEAK_ERROR": 0, "LOCK_BSN": 0, "LOSS_BSN": 0, "locked": 0}
         segment = 0
-        for shown, value, number in self.locked:
-            if shown > row:
-                break
-            values["locked"], segment = value, number
+        if self.locked:
+            if len(self.shown) != len(self.locked):
+                self.shown = [change[0] for change in self.locked]
+            index = bisect.bisect_right(self.shown, row) - 1
+            if index >= 0:
+                _, values["locked"], segment = self.locked[index]
         cause = 0
         for shown, kind, event_cause, bsn, number in self.events:
             if shown > row:

@@ -233,6 +233,32 @@ answer raised by one fails under `--judge` with "pdj: 1 of 256 bins differ from 
 first bin 35 (class 2, third 0, second 3) read sum -239 count 16, expected sum -240 count 16".
 `tools/tests/test_pdj_check.py` keeps bad reads of this kind as tests of the check.
 
+The lock cases were first run on commit 5519000, all 33 cases at `-j 8` on a loaded
+machine in 440 s of wall time. The five lock cases passed in 33 to 73 s each, and every
+other case passed the lock detector check as well, 28 of them with the reset values of the
+LOCK registers. `register_sweep` failed only on its ten accesses to RECORD_MODE through
+RECORD_TRIGGER_BSN_HIGH (0x1218 to 0x121D), which the record packer does not answer yet.
+The windows of the lock cases hold 64 sets, so the sets below are window ends.
+
+| Case | Lock | Loss | Relock | LOCK_BSN of the relock |
+|---|---|---|---|---|
+| `lock_p4` | set 191 | set 767, RELEASE | set 1,151 | 0x500000092 |
+| `lock_baud80` | set 191 | set 767, RELEASE | set 1,151 | 0x500000093 |
+| `lock_flat` | none | none | none | 0 |
+| `lock_clock_stop` | set 191 | set 641, CLOCK | set 18,581 | 0xB21 |
+| `lock_clock_stop_table` | set 255 | set 641, CLOCK | set 856 | 0xC09 |
+
+A loss from the clock-loss request is listed at the last set taken before it. Without the
+table the relock waits for the retraining, some 17,900 sets, while with the table it comes
+three windows after the request. The crossing-to-NCO latency was 14 to 15 cycles in the lock
+cases, and `lock_flat` had no crossing at all. A copy of the detector that declares lock one
+window late failed `lock_p4` with "lock detector: cycle 18994 (237984.8 ns) lock_locked
+expected 1 got 0, set taken in cycle 18990", a top level that hands the detector the BSN plus
+one failed it on the LOCK_BSN_LOW and LOSS_BSN_LOW reads ("data 0x84 is not the model's
+lock:LOCK_BSN_LOW at that time [131]"), and a gate without its clock and request terms failed
+`lock_clock_stop` on the STATUS read during the stop, FLAGS.lock_lost, LOCK_LOSS_COUNT and
+`led[1]`.
+
 ## Known limits
 
 The clock-to-output of the bridge model is fixed at 6 ns. The random stalls exercise flow
@@ -250,7 +276,9 @@ testbench, because reading them takes 4,096 register reads.
 Two checks are weaker than they look. The NCO status offset is found by search, so while
 `nco_p` stays constant several offsets fit and the check says little. The loop part of the
 latency figure rests on the bit-exact match, because the trace cannot show by itself which
-set first carries an error. The lock rule is not applied in the reset cases, where most sets
+set first carries an error. The lock rule also judges the sets after the stream, when the ADC
+model sends its idle code, and at 80 MBd a run that ends soon after its relock showed misses
+there (`lock_baud80` with 1,700 lines), so that case runs to 2,800 lines. The lock rule is not applied in the reset cases, where most sets
 see no data. The records made after the stream in `reset_record_readout` and `record_slips` run on the
 idle input without a trace, so only their descriptors are judged.
 
