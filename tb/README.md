@@ -133,10 +133,10 @@ model. NCO_B is compared as `B >>> 2`.
 | `pdj_baud80_ssc` | as `pdj_p4_ssc` at 80 MBd, with a sync every fourth block and a gate of 32 blocks that holds sets keeping no boundary | as `pdj_p4_ssc` |
 | `ring_host_trigger` | a ring record with the host trigger enabled (RECORD_MODE 0x81, RECORD_POST_BLOCKS 3), two host triggers 150 lines apart, then the descriptor page and four pages from word 16 | the ring checks above with the first trigger taken, source 4 and end reason TRIGGER, no wrap |
 | `ring_lock_loss` | a ring record with the loss-of-lock trigger enabled (RECORD_MODE 0x11, RECORD_POST_BLOCKS 2) and lock windows of 128 sets, at 250 MBd with the input held at the top level from line 1100 | the ring checks above with source 1, the trigger's block from the model's lock detector |
-| `lock_p4` | 320 MBd random PAM4 with the input held at one level from line 1000 to 1600, windows of 64 sets, reads of the lock registers at lines 800, 1500 and 2600 | lock, a loss with cause RELEASE and a relock in the model, STATUS.locked and LOCK_STATUS as read, FLAGS.lock_lost set after the loss and cleared by the host, LOCK_LOSS_COUNT 1, `led[1]` rising, falling and rising again |
+| `lock_p4` | 320 MBd random PAM4 with the input held at one level from line 500 to 900, windows of 64 sets, reads of the lock registers at lines 400, 820 and 1450 | lock, a loss with cause RELEASE and a relock in the model, STATUS.locked and LOCK_STATUS as read, FLAGS.lock_lost set after the loss and cleared by the host, LOCK_LOSS_COUNT 1, `led[1]` rising, falling and rising again |
 | `lock_baud80` | as `lock_p4` at 80 MBd | as `lock_p4` |
 | `lock_flat` | the input held at code 0x81 from the start, without noise | no crossing in the model, no lock declared, STATUS.locked, LOCK_STATUS.locked and the last window's crossing count 0, LOCK_LOSS_COUNT 0, `led[1]` never high |
-| `lock_clock_stop` | 320 MBd, locked at line 800, ADC clock stopped for 5 us at line 1200 | during the stop STATUS.locked 0, FLAGS.lock_lost set and LOCK_LOSS_COUNT 1; a loss with cause CLOCK after the return and a relock before line 3700; `led[1]` fell before the clock returned |
+| `lock_clock_stop` | 320 MBd, locked by line 400, ADC clock stopped for 5 us at line 650 | during the stop STATUS.locked 0, FLAGS.lock_lost set and LOCK_LOSS_COUNT 1; a loss with cause CLOCK after the return and a relock before line 2000; `led[1]` fell before the clock returned |
 | `lock_clock_stop_table` | as `lock_clock_stop` with TABLE_CONTROL.enable set from line 100, so the sets stay valid through the retraining | as `lock_clock_stop`, the relock coming from new windows on the table's output |
 | `reset_record_readout` | clk_sdram reset during a record of 24 blocks; after the stream a readout of the cut record, a readout right behind a clk_sdram reset, a clk_sdram reset right behind a readout, a clk_usb reset right behind a readout and a record on the idle input | the cut record ends with RESET and its block in RECORD_END_BSN, its descriptor still says RUNNING with counts at the last row change and the data of the model; the readout behind the reset gets a RESET header alone or normal data; the readout ahead of the reset carries the first readout's words up to its trailer count, zeros after it and a RESET trailer; the clk_usb reset comes after the trailer; the later record ends with STOP |
 
@@ -236,6 +236,32 @@ answer raised by one fails under `--judge` with "pdj: 1 of 256 bins differ from 
 first bin 35 (class 2, third 0, second 3) read sum -239 count 16, expected sum -240 count 16".
 `tools/tests/test_pdj_check.py` keeps bad reads of this kind as tests of the check.
 
+The lock cases were first run on commit 5519000, all 33 cases at `-j 8` on a loaded
+machine in 440 s of wall time. The five lock cases passed in 33 to 73 s each, and every
+other case passed the lock detector check as well, 28 of them with the reset values of the
+LOCK registers. `register_sweep` failed only on its ten accesses to RECORD_MODE through
+RECORD_TRIGGER_BSN_HIGH (0x1218 to 0x121D), which the record packer does not answer yet.
+The windows of the lock cases hold 64 sets, so the sets below are window ends.
+
+| Case | Lock | Loss | Relock | LOCK_BSN of the relock |
+|---|---|---|---|---|
+| `lock_p4` | set 191 | set 767, RELEASE | set 1,151 | 0x500000092 |
+| `lock_baud80` | set 191 | set 767, RELEASE | set 1,151 | 0x500000093 |
+| `lock_flat` | none | none | none | 0 |
+| `lock_clock_stop` | set 191 | set 641, CLOCK | set 18,581 | 0xB21 |
+| `lock_clock_stop_table` | set 255 | set 641, CLOCK | set 856 | 0xC09 |
+
+A loss from the clock-loss request is listed at the last set taken before it. Without the
+table the relock waits for the retraining, some 17,900 sets, while with the table it comes
+three windows after the request. The crossing-to-NCO latency was 14 to 15 cycles in the lock
+cases, and `lock_flat` had no crossing at all. A copy of the detector that declares lock one
+window late failed `lock_p4` with "lock detector: cycle 18994 (237984.8 ns) lock_locked
+expected 1 got 0, set taken in cycle 18990", a top level that hands the detector the BSN plus
+one failed it on the LOCK_BSN_LOW and LOSS_BSN_LOW reads ("data 0x84 is not the model's
+lock:LOCK_BSN_LOW at that time [131]"), and a gate without its clock and request terms failed
+`lock_clock_stop` on the STATUS read during the stop, FLAGS.lock_lost, LOCK_LOSS_COUNT and
+`led[1]`.
+
 ## Known limits
 
 The clock-to-output of the bridge model is fixed at 6 ns. The random stalls exercise flow
@@ -253,7 +279,9 @@ testbench, because reading them takes 4,096 register reads.
 Two checks are weaker than they look. The NCO status offset is found by search, so while
 `nco_p` stays constant several offsets fit and the check says little. The loop part of the
 latency figure rests on the bit-exact match, because the trace cannot show by itself which
-set first carries an error. The lock rule is not applied in the reset cases, where most sets
+set first carries an error. The lock rule also judges the sets after the stream, when the ADC
+model sends its idle code, and at 80 MBd a run that ends soon after its relock showed misses
+there (`lock_baud80` with 1,700 lines), so that case runs to 2,800 lines. The lock rule is not applied in the reset cases, where most sets
 see no data. The records made after the stream in `reset_record_readout` and `record_slips` run on the
 idle input without a trace, so only their descriptors are judged.
 
