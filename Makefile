@@ -57,7 +57,7 @@ unit-capture:
 	tb/unit/capture/run.sh +short
 
 # One pytest run per unit folder, so that make -j runs them side by side
-UNIT_PY = cond loop lanes bsn hist snapshot flash profile
+UNIT_PY = cond loop lanes bsn hist snapshot flash profile lock
 unit-py: $(addprefix unit-py-,$(UNIT_PY)) unit-py-host unit-py-record
 
 unit-py-%:
