@@ -4,7 +4,7 @@ BUILD ?= build
 JOBS ?= 8
 SEEDS ?= 1 2 3 4
 
-.PHONY: test checks generated docs lint model-test pin-plan unit unit-host unit-capture unit-record unit-readout unit-py unit-py-host unit-py-record tb tb-quick synth pack faults faults-rtl faults-lpf pack-faults full model clean
+.PHONY: test checks generated docs lint model-test pin-plan unit unit-host unit-capture unit-record unit-ring unit-readout unit-py unit-py-host unit-py-record tb tb-quick synth pack faults faults-rtl faults-lpf pack-faults full model clean
 
 # The quick checks run first; the unit testbenches, the top-level testbench, the planted
 # RTL faults and the synthesis chain then run side by side (make -j).
@@ -33,7 +33,7 @@ model-test:
 pin-plan:
 	$(PYTHON) tools/check_pin_plan.py
 
-unit: unit-host unit-capture unit-py unit-record unit-readout fourstate
+unit: unit-host unit-capture unit-py unit-record unit-ring unit-readout fourstate
 
 # Power-up to loop start in Icarus with no X on a control signal, then the planted register,
 # then the pin levels through resets and lock losses with the ADC clock absent
@@ -51,6 +51,14 @@ unit-record:
 
 unit-readout:
 	tb/unit/readout/run.sh $(BUILD)/unit/readout
+
+unit-ring:
+	tb/unit/record/ring.sh $(BUILD)/unit/ring
+
+# Two ring records past the top of the SDRAM, outside CI
+.PHONY: unit-ring-wrap
+unit-ring-wrap:
+	tb/unit/record/ring.sh $(BUILD)/unit/ring_wrap +wrap
 
 # Four capture scenarios, each from its own power-up, run side by side inside run.sh
 unit-capture:
