@@ -6,7 +6,7 @@ REG = {name: formats.REGISTERS[name]["addr"] for name in formats.REGISTERS
        if name.startswith(("LOCK_", "LOSS_")) and formats.REGISTERS[name]["domain"] == "sample"}
 RESET_VALUES = {name: formats.REGISTERS[name]["reset"][0] for name in REG}
 WRITE_MASK = {"LOCK_WINDOW": 0xFFFF, "LOCK_MIN_CROSS": 0x3FFFF, "LOCK_MAX_ERROR": 0xFFFFFFFF,
-              "LOCK_MAX_MISS": 0x3FFFF, "LOCK_COUNTS": 0xFFFF}
+              "LOCK_MAX_MISS": 0x3FFFF, "LOCK_COUNTS": 0xFFFF, "LOCK_MAX_KEPT": 0x3FFFF}
 
 RELEASE, RUN_CLEARED, CLOCK = 1, 2, 3
 WINDOW_MIN = 16
@@ -25,7 +25,7 @@ class LockReference:
         self.good_run = 0
         self.bad_run = 0
         self.clear_window()
-        self.good = self.hold = self.slip = self.clamp = False
+        self.good = self.hold = self.slip = self.clamp = self.inner = False
         self.cause = 0
         self.last_error = 0
         self.last_cross = 0
@@ -44,6 +44,8 @@ class LockReference:
         self.slip_sum = 0
         self.held = False
         self.clamped = False
+        self.kept_sum = 0
+        self.outer_sum = 0
 
     def clear_state(self):
         self.locked = False
@@ -66,7 +68,8 @@ class LockReference:
             return self.config[name]
         if name == "LOCK_STATUS":
             return (int(self.locked) | int(self.good) << 1 | int(self.hold) << 2
-                    | int(self.slip) << 3 | self.cause << 4 | int(self.clamp) << 6)
+                    | int(self.slip) << 3 | self.cause << 4 | int(self.clamp) << 6
+                    | int(self.inner) << 7)
         if name == "LOCK_LAST_ERROR":
             return self.last_error
         if name == "LOCK_LAST_COUNTS":
@@ -112,7 +115,7 @@ class LockReference:
         self.clear_state()
         return events
 
-    def step(self, error, weight, hold, cross, miss, slip, clamp, bsn):
+    def step(self, error, weight, hold, cross, miss, slip, clamp, kept, outer, bsn):
         """One set of a running loop. Returns the declared events."""
         if weight > 0 and not hold:
             self.error_sum = min(self.error_sum + abs(error), E_MAX)
@@ -121,6 +124,8 @@ class LockReference:
         self.slip_sum = min(self.slip_sum + slip, S_MAX)
         self.held = self.held or bool(hold)
         self.clamped = self.clamped or bool(clamp)
+        self.kept_sum += kept
+        self.outer_sum += outer
         self.count += 1
         if self.count < self.config["LOCK_WINDOW"]:
             return []
@@ -128,9 +133,12 @@ class LockReference:
         good = (not self.held and self.slip_sum == 0 and not self.clamped
                 and self.cross_sum >= self.config["LOCK_MIN_CROSS"]
                 and self.miss_sum <= self.config["LOCK_MAX_MISS"]
+                and self.kept_sum <= self.config["LOCK_MAX_KEPT"]
+                and 4 * self.outer_sum >= self.cross_sum
                 and self.error_sum <= self.config["LOCK_MAX_ERROR"])
         self.good, self.hold, self.slip = good, self.held, self.slip_sum > 0
         self.clamp = self.clamped
+        self.inner = 4 * self.outer_sum < self.cross_sum
         self.last_error, self.last_cross, self.last_miss = (self.error_sum, self.cross_sum,
                                                             self.miss_sum)
         self.peak = max(self.peak, self.error_sum)

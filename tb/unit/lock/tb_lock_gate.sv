@@ -47,6 +47,8 @@ module tb_lock_gate;
   logic [2:0]  set_miss = '0;
   logic        set_slip = 1'b0;
   logic        set_clamp = 1'b0;
+  logic [2:0]  set_kept = 3'd4;
+  logic [2:0]  set_outer = 3'd4;
   logic [63:0] set_bsn = '0;
   logic        unlock_request, unlock_ack, sample_locked, lock_loss;
 
@@ -56,7 +58,8 @@ module tb_lock_gate;
     .reg_wdata(reg_wdata), .reg_hit(reg_hit), .reg_ready(reg_ready), .reg_rdata(reg_rdata),
     .set_strobe(set_strobe), .run(run), .set_error(set_error),
     .set_weight(set_weight), .set_hold(set_hold), .set_cross(set_cross),
-    .set_miss(set_miss), .set_slip(set_slip), .set_clamp(set_clamp), .set_bsn(set_bsn),
+    .set_miss(set_miss), .set_slip(set_slip), .set_kept(set_kept),
+    .set_outer(set_outer), .set_clamp(set_clamp), .set_bsn(set_bsn),
     .unlock_request(unlock_request), .unlock_ack(unlock_ack),
     .locked(sample_locked), .lock_loss(lock_loss)
   );
@@ -225,6 +228,7 @@ module tb_lock_gate;
     sample_write(REG_LOCK_MAX_ERROR, 32'd100);
     sample_write(REG_LOCK_MAX_MISS, 32'd0);
     sample_write(REG_LOCK_COUNTS, 32'(RELEASE << 8 | ACQUIRE));
+    sample_write(REG_LOCK_MAX_KEPT, 32'(4 * WINDOW));
   endtask
 
   // Sets until the detector's L has the given value

@@ -45,10 +45,10 @@ class Bench:
         self.last_set = -SETTLE
 
     def line(self, reset=0, strobe=0, write=0, address=0, wdata=0, set_strobe=0, error=0,
-             weight=0, hold=0, cross=0, miss=0, slip=0, clamp=0):
+             weight=0, hold=0, cross=0, miss=0, slip=0, clamp=0, kept=0, outer=0):
         self.lines.append(" ".join(f"{value:x}" for value in (
             reset, strobe, write, address, wdata, set_strobe, self.run, error & 0x3FFFF,
-            weight, hold, cross, miss, slip, clamp, self.bsn, self.request)))
+            weight, hold, cross, miss, slip, clamp, kept, outer, self.bsn, self.request)))
         self.expected_locked.append(int(self.ref.locked))
         return len(self.lines) - 1
 
@@ -63,13 +63,15 @@ class Bench:
         """The first set of a run comes with run set."""
         self.run = 1
 
-    def set(self, error=0, weight=1, hold=0, cross=4, miss=0, slip=0, clamp=0):
+    def set(self, error=0, weight=1, hold=0, cross=4, miss=0, slip=0, clamp=0, kept=4,
+            outer=1):
         assert self.run
         self.bsn = FIRST_BSN + self.sets // 64
         index = len(self.lines)
-        events = self.ref.step(error, weight, hold, cross, miss, slip, clamp, self.bsn)
+        events = self.ref.step(error, weight, hold, cross, miss, slip, clamp, kept, outer,
+                               self.bsn)
         self.line(set_strobe=1, error=error, weight=weight, hold=hold, cross=cross, miss=miss,
-                  slip=slip, clamp=clamp)
+                  slip=slip, clamp=clamp, kept=kept, outer=outer)
         self.events += [(index, kind, cause) for kind, cause in events]
         self.sets += 1
         self.last_set = index
@@ -260,7 +262,8 @@ def verdict(result):
 
 
 def configure(bench, window, min_cross=0, max_error=0xFFFFFFFF, max_miss=0x3FFFF,
-              acquire=1, release=1):
+              acquire=1, release=1, max_kept=0x3FFFF):
+    bench.write("LOCK_MAX_KEPT", max_kept)
     bench.write("LOCK_WINDOW", window)
     bench.write("LOCK_MIN_CROSS", min_cross)
     bench.write("LOCK_MAX_ERROR", max_error)
@@ -295,7 +298,9 @@ def test_reset_values(binary):
     bench.write("LOCK_MAX_MISS", 0xFFFFFFFF)
     bench.write("LOCK_COUNTS", 0xFFFFFFFF)
     bench.write("LOCK_MAX_ERROR", 0xFFFFFFFF)
-    for name in ("LOCK_MIN_CROSS", "LOCK_MAX_MISS", "LOCK_COUNTS", "LOCK_MAX_ERROR"):
+    bench.write("LOCK_MAX_KEPT", 0xFFFFFFFF)
+    for name in ("LOCK_MIN_CROSS", "LOCK_MAX_MISS", "LOCK_COUNTS", "LOCK_MAX_ERROR",
+                 "LOCK_MAX_KEPT"):
         bench.read(name, "all ones written")
     for name in ("LOCK_STATUS", "LOCK_LAST_ERROR", "LOCK_PEAK_ERROR", "LOSS_BSN_LOW"):
         bench.write(name, 0x5A5A5A5A)
@@ -337,6 +342,14 @@ def test_thresholds(binary):
     window("one slip", [dict(base, slip=1) if k == 0 else dict(base) for k in range(16)])
     window("one set at the P clamp", [dict(base, clamp=1) if k == 7 else dict(base)
                                       for k in range(16)])
+    bench.write("LOCK_MAX_KEPT", 50)
+    window("K at LOCK_MAX_KEPT", [dict(base, kept=4 if k < 2 else 3) for k in range(16)])
+    window("K one past", [dict(base, kept=4 if k < 3 else 3) for k in range(16)])
+    bench.write("LOCK_MAX_KEPT", 0x3FFFF)
+    window("4 O equal to C", [dict(base, cross=3 if k < 12 else 2, outer=1 if k < 11 else 0)
+                              for k in range(16)])
+    window("4 O one below C", [dict(base, cross=3 if k < 13 else 2, outer=1 if k < 11 else 0)
+                               for k in range(16)])
     window("all clean", plain)
     window("negative full scale", [dict(base, error=-131072 if k == 1 else 0)
                                    for k in range(16)])
