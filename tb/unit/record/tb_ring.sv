@@ -443,6 +443,11 @@ module tb_ring;
     if (status[SDRAM_STATUS_WRITING_LSB]) fail("descriptor never completed");
   endtask
 
+  // The stream has no gap in its block numbers, so the BSN of any set follows from its number
+  function automatic logic [63:0] bsn_of(input int n);
+    return FIRST_BSN + 64'(n / 64);
+  endfunction
+
   // SDRAM address of data word w of a ring record
   function automatic int ring_address(input longint w);
     return 16 + int'(w % longint'(RING_WORDS));
@@ -509,7 +514,7 @@ module tb_ring;
     int slips, defers;
 
     for (int word = 0; word < 16; word++) descriptor[word] = model.memory[word];
-    start_bsn = ref_bsn[ring(first)];
+    start_bsn = bsn_of(first);
     kept = longint'(descriptor[6]);
     wrapped = descriptor[2][17];
     // W from the kept count: unwrapped W = kept, wrapped W is known only through the blocks
@@ -564,8 +569,8 @@ module tb_ring;
       if (descriptor[8] !== 32'(slips)) fail($sformatf("slip_count %0d, expected %0d", descriptor[8], slips));
       if (descriptor[9] !== 32'(defers)) fail($sformatf("defer_count %0d, expected %0d", descriptor[9], defers));
       if (descriptor[12] !== 32'd0) fail($sformatf("bsn_monitor %h", descriptor[12]));
-      if ({descriptor[15], descriptor[14]} !== ref_bsn[ring(end_set)])
-        fail($sformatf("end BSN %h, expected %h", {descriptor[15], descriptor[14]}, ref_bsn[ring(end_set)]));
+      if ({descriptor[15], descriptor[14]} !== bsn_of(end_set))
+        fail($sformatf("end BSN %h, expected %h", {descriptor[15], descriptor[14]}, bsn_of(end_set)));
     end
 
     if (!registers) return;
@@ -587,7 +592,7 @@ module tb_ring;
       if (value !== (start_bsn + 64'(trigger)) >> 32) fail($sformatf("RECORD_TRIGGER_BSN_HIGH %h", value));
     end
     sdram_read(REG_RECORD_WORDS, value);
-    if (value !== 32'(kept)) fail($sformatf("RECORD_WORDS %0d, descriptor %0d", value, kept));
+    if (value !== 32'(written)) fail($sformatf("RECORD_WORDS %0d, %0d data words written", value, written));
     for (int word = 0; word < 16; word++) begin
       sdram_read(16'(REG_RECORD_DESCRIPTOR + word), value);
       if (value !== descriptor[word])
@@ -733,17 +738,28 @@ module tb_ring;
 
     begin_scenario("wrap with a cut block");
     plan_lock_loss = -1;
-    set_mode(1'b1, MASK_HOST, 10);
+    set_mode(1'b1, 0, 1);
     arm(first);
-    host_trigger(quiet_set(first, 1));
     plan_invalid = first + (K + 2) * 64 + 30;
     wait_slot_set(plan_invalid + 100);
     wait_writer_idle(20_000);
-    check_ring(first, plan_invalid, END_INVALID, SOURCE_HOST, 1, SOURCE_HOST, 1'b0);
+    check_ring(first, plan_invalid, END_INVALID, SOURCE_INVALID, K + 2, SOURCE_INVALID, 1'b0);
     read_ring(first);
     plan_invalid = -1;
     end_scenario($sformatf("%0d words kept from %0d, %0d words in the cut block",
                            model.memory[6], model.memory[11], model.memory[6] % 48));
+
+    // The largest post count still keeps the trigger's block
+    begin_scenario("RECORD_POST_MAX after block 0");
+    set_mode(1'b1, MASK_HOST, RECORD_POST_MAX);
+    arm(first);
+    host_trigger(quiet_set(first, 0));
+    end_set = first + (RECORD_POST_MAX + 1) * 64;
+    wait_slot_set(end_set + 100);
+    wait_writer_idle(20_000);
+    check_ring(first, end_set, END_TRIGGER, SOURCE_HOST, 0, SOURCE_HOST, 1'b0);
+    if (model.memory[16] !== record_word(first, 0)) fail("the trigger's block 0 was overwritten");
+    end_scenario($sformatf("%0d words kept from %0d", model.memory[6], model.memory[11]));
   endtask
 
   initial begin
