@@ -271,8 +271,36 @@ directly.
 
 | Domain | Top level (mid-traffic) | First cycle after the reset, unit testbench |
 |---|---|---|
-| clk_sample | `reset_each_domain`, `reset_phase_sweep_0` to `_3` | record (a start written in the first cycle), histograms (a read), profile (a status read), BSN source (a read), snapshot (an arm during the reset, a read after) |
+| clk_sample | `reset_each_domain`, `reset_phase_sweep_0` to `_3` | record (a start written in the first cycle), ring record (a RECORD_MODE write), lock detector (a LOCK_WINDOW read, also while the gate's request waits), histograms (a read), profile (a status read), BSN source (a read), snapshot (an arm during the reset, a read after) |
 | clk_capture_right | `reset_each_domain`, `reset_phase_sweep_0` to `_3` | capture unit testbench |
-| clk_reg | `reset_each_domain` | snapshot (a read in the first clk_reg cycle), flash port (a read after a reset in mid-transfer), host testbench |
-| clk_sdram | `reset_record_readout` (during a record and around readouts) | record (an SDRAM_STATUS read in the first cycle), readout (a reset in the data) |
+| clk_reg | `reset_each_domain` | snapshot (a read in the first clk_reg cycle), flash port (a read after a reset in mid-transfer), host testbench, lock gate (clock_present set in the first cycle), lock registers (a LOCK_LOSS_COUNT read) |
+| clk_sdram | `reset_record_readout` (during a record and around readouts) | record and ring record (an SDRAM_STATUS read in the first cycle, and for the ring an arm right after the reset), readout (a reset in the data) |
 | clk_usb | `reset_each_domain`, `reset_record_readout` (right behind a readout) | readout (a reset during the readout, driven into the reset controller) |
+
+## Unit testbenches of the lock detector and the ring record
+
+`tb/unit/lock` (`make unit-py-lock`) drives `lock_detector` from a stimulus file, one
+clk_sample cycle a line, and judges it against `lock_reference.py`, a window model of its
+own written from the specification. Every register read is compared with the reference, and
+`locked` and `lock_loss` must follow it at one fixed delay per cause. `tb_lock_gate.sv` runs
+the detector and `lock_gate` on their own clocks through clock stops, returns with `L` still
+at 1, a window that closes on the last edge before a stop or the first edge after it, two
+stops in a row and each domain's reset. `tb_lock_registers.sv` covers STATUS.locked,
+FLAGS.lock_lost and LOCK_LOSS_COUNT in the register file, with the count preset near its end.
+
+`tb/unit/record/tb_ring.sv` (`make unit-ring`) runs the packer, the record FIFO, the SDRAM
+controller, the readout engine and the SDRAM model on a ring record: every trigger source and
+the mask, two sources in one set, the post count, the immediate ends, the writer's own clock
+loss trigger, the requests that meet, the resets and the readout wrap to word 16. Its records
+are a few blocks long, so they never reach the top of the space. `make unit-ring-wrap`
+(outside CI) records past the top through the same path, with no force and no build
+parameter: a ring that wraps at a block boundary with the trigger in block 349,525, one cut
+inside a block after the wrap, and one that keeps block 0 with RECORD_POST_MAX. Each takes
+about 0.28 s of simulated time.
+
+On commit 5c4090e the three wrap records took 452 s of wall time on one core (1.33 s
+simulated), and every check passed except RECORD_WORDS in the two wrapped rings. It read 176
+after 16,777,392 data words written and 96 after 16,777,312, which is the count modulo 2^24,
+where the register map gives the data words written. The descriptor's words kept, oldest
+address and wrap bit were right in both. The CI scenarios of `tb_ring.sv` all passed on that
+commit.
