@@ -155,15 +155,28 @@ not as 0.
 
 The writer keeps the ring state in registers of their own: the data address with its
 registered wrap compare, the block start address and burst count within the block, the
-wrap bit and the trigger fields. They are updated after the data burst that moves them and
-are read by the descriptor completion only, so they stay off the engine's command,
-``data_ready`` and descriptor burst paths. The entries of kind 3 are taken by the mover and
+wrap bit and the trigger fields. They move in the column cycle of the data burst that moves
+them, with compares registered beforehand, and are read only by the descriptor's row-change
+and completion updates, so they stay off the engine's command, ``data_ready`` and descriptor
+burst paths. The entries of kind 3 are taken by the mover and
 never reach the staging buffer. When the writer ends a ring record with CLOCK_LOSS, it fills
 the trigger fields itself as above, with ``T`` the number of block starts it has taken
 minus one (0 before the first). Every writer end, RESET included, completes the descriptor
 with the ring words. The ring adds no clock crossing: the host trigger is a clk_sample
 register, the trigger entries pass the record FIFO, and ``clock_lost`` already crosses to the
 writer.
+
+A few details of the writer follow from the rules above. Trigger entries in a linear record,
+and every pair after the first one of a ring record, are dropped by the mover. The row change
+writes word 2 with the wrap bit and the trigger source that the writer holds at that burst,
+and the reason stays 0 until the end. The newest block that holds data is the last one whose
+first burst was written, so an end of the writer's own before the first burst leaves
+start_bsn in words 14 and 15. RECORD_WORDS keeps counting the data words written, modulo
+2^24 in ring mode, so only word 6 gives the words kept. For example, a ring cut by an invalid
+set 24 words into record block ``K + 1`` has written ``W`` = 48 ``K`` + 72 words. Its
+descriptor then holds 48 (``K`` - 1) + 24 = 16,777,176 in word 6, the wrap and source 5 in
+word 2, ``K + 1`` in word 5 and 112 in word 11, because block ``K + 2`` at address
+16 + 48 x 2 is the oldest one kept.
 
 Registers
 ---------
