@@ -550,7 +550,8 @@ module tb_ring;
       fail($sformatf("trigger_block %h after a stop with no trigger", descriptor[10]));
     check_kept(first, written);
 
-    newest_bsn = start_bsn + 64'(touched) - 64'd1;
+    // An end before the first burst leaves start_bsn
+    newest_bsn = touched == 0 ? start_bsn : start_bsn + 64'(touched) - 64'd1;
     if (writer_ended) begin
       foreach (descriptor[word])
         if ((word == 7 || word == 8 || word == 9 || word == 12) && descriptor[word] !== 32'hFFFF_FFFF)
@@ -591,8 +592,10 @@ module tb_ring;
       sample_read(REG_RECORD_TRIGGER_BSN_HIGH, value);
       if (value !== (start_bsn + 64'(trigger)) >> 32) fail($sformatf("RECORD_TRIGGER_BSN_HIGH %h", value));
     end
+    // RECORD_WORDS counts the words written modulo 2^24 in ring mode
     sdram_read(REG_RECORD_WORDS, value);
-    if (value !== 32'(written)) fail($sformatf("RECORD_WORDS %0d, %0d data words written", value, written));
+    if (value !== 32'(written % (1 << 24)))
+      fail($sformatf("RECORD_WORDS %0d, %0d data words written", value, written));
     for (int word = 0; word < 16; word++) begin
       sdram_read(16'(REG_RECORD_DESCRIPTOR + word), value);
       if (value !== descriptor[word])
@@ -1119,8 +1122,9 @@ module tb_ring;
     sample_read(REG_RECORD_STATUS, value);
     if (value[1:0] !== 2'd3 || value[11:8] !== 4'(END_RESET))
       fail($sformatf("RECORD_STATUS %h, expected ended by RESET", value));
-    if (model.memory[2][3:0] !== 4'd0 || model.memory[2][16] !== 1'b1 || model.memory[1] !== 32'h101)
-      fail($sformatf("descriptor words 1 and 2 %h %h, expected a running ring", model.memory[1], model.memory[2]));
+    if (model.memory[2] !== 32'(SOURCE_HOST << 8 | 1 << 16) || model.memory[1] !== 32'h101)
+      fail($sformatf("descriptor words 1 and 2 %h %h, expected a running ring with the host trigger",
+                     model.memory[1], model.memory[2]));
     if (model.memory[6] % 512 != 496) fail($sformatf("descriptor word count %0d is not a row end", model.memory[6]));
     if (model.memory[10] !== NO_TRIGGER || model.memory[11] !== NO_TRIGGER)
       fail($sformatf("descriptor words 10 and 11 %h %h while running", model.memory[10], model.memory[11]));
