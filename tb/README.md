@@ -301,7 +301,7 @@ about 0.28 s of simulated time.
 On commit 5c4090e the three wrap records took 452 s of wall time on one core (1.33 s
 simulated), and every check passed except RECORD_WORDS in the two wrapped rings, which read
 176 after 16,777,392 data words written and 96 after 16,777,312. The ring section now states
-that RECORD_WORDS counts modulo 2^24 in ring mode, and on commit 7a0e991 all four wrap
+that RECORD_WORDS counts modulo 2^24 in ring mode, and on commit 7a0e991 all three wrap
 scenarios passed in 431 s. The ring at a block boundary kept 16,777,200 words from address
 208 with its trigger block 349,525 at word 16, and the ring cut after the wrap kept
 16,777,168 words from address 160, 16 of them in the cut block.
