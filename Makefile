@@ -65,7 +65,7 @@ unit-py-%:
 
 unit-py-host:
 	UNIT_BUILD_DIR=$(BUILD)/unit $(PYTHON) -m pytest -q -p no:cacheprovider \
-	  tb/unit/host/test_sample_unit_port.py tb/unit/host/test_host_counters.py
+	  tb/unit/host/test_sample_unit_port.py tb/unit/host/test_host_counters.py tb/unit/host/test_heartbeat.py
 
 unit-py-record:
 	UNIT_BUILD_DIR=$(BUILD)/unit $(PYTHON) -m pytest -q -p no:cacheprovider \

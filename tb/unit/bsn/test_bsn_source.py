@@ -430,3 +430,34 @@ def test_clock_stop(binary):
     starts = check_blocks(out, first, len(out) - GAP, init, 2)
     assert len(starts) >= 7
     check_set_copy(out, 0, len(out))
+
+
+def test_over_rate_bsn_halves(binary):
+    """OVER_RATE_BSN_LOW and HIGH change only as the over-rate flag rises, so reads within one
+    run, and while run is clear, give the two halves of one event, also while the running
+    block number carries into bit 32 (Interface of lawu-cdr, Where requests meet)."""
+    init = 0x00000001_FFFFFFFC
+    stim = Stimulus()
+    stim.idle(3)
+    stim.write(INIT_LOW, init & 0xFFFFFFFF)
+    stim.write(INIT_HIGH, init >> 32)
+    enable = stim.write(CONTROL, 1)
+    stim.idle_until(stim.requests[enable][0] + BLOCK // 2 + 2 * BLOCK)
+    rise = len(stim.rows)
+    stim.over_rate = 1
+    # a read in the cycles of the rise may see either value, the order is free there
+    stim.idle(GAP)
+    pairs = [(stim.read(OVER_LOW), stim.read(OVER_HIGH)) for _ in range(40)]
+
+    # run cleared, so the flag falls and the halves stay
+    stim.over_rate = 0
+    pairs += [(stim.read(OVER_LOW), stim.read(OVER_HIGH)) for _ in range(8)]
+    out, result = run(binary, "over_rate_halves", stim)
+
+    first = block_starts(out)[0]
+    event = init + (rise - first) // BLOCK
+    assert event >> 32 == 1 and out[-1]["cond_bsn"] >> 32 == 2, "the running count did not carry"
+    for low, high in pairs:
+        got = result[high][2] << 32 | result[low][2]
+        assert got == event, f"halves read {got:#x} at rows {result[low][0]} and {result[high][0]}, " \
+                             f"event block {event:#x}"

@@ -966,6 +966,37 @@ module tb_capture;
     reg_write(REG_CONTROL, 32'h2);
     check_data(500, "start_while_absent");
 
+    // auto_retrain cleared while an automatic run is in progress
+    reg_read(REG_TRAIN_COUNT, train_count);
+    stop_clock();
+    wait_present(1'b0, "auto_retrain_cleared");
+    start_clock();
+    wait_run_start(100, "auto_retrain_cleared: clock return");
+    repeat (200) @(posedge clk_reg);
+    reg_write(REG_CONTROL, 32'h0);
+    if (!training_busy) fail("auto_retrain_cleared: the run ended when auto_retrain was cleared");
+    wait_trained(2 * RETRAIN_LIMIT_PS, "auto_retrain_cleared");
+    expect_register(REG_TRAIN_COUNT, train_count + 1, "auto_retrain_cleared: TRAIN_COUNT");
+    check_data(500, "auto_retrain_cleared");
+
+    // later clock returns and capture resets start no run
+    starts_before = run_starts;
+    stop_clock();
+    wait_present(1'b0, "auto_retrain_cleared: second stop");
+    start_clock();
+    wait_present(1'b1, "auto_retrain_cleared: second return");
+    right_reset_request = 1'b1;
+    repeat (16) @(posedge clk_reg);
+    right_reset_request = 1'b0;
+    repeat (1000) @(posedge clk_reg);
+    if (run_starts != starts_before) fail("auto_retrain_cleared: a clock return or reset started a run");
+    if (capture_valid) fail("auto_retrain_cleared: capture valid without a run");
+    reg_write(REG_CONTROL, 32'h2);
+    wait_run_start(4, "auto_retrain_cleared: setting auto_retrain again");
+    wait_trained(2 * RETRAIN_LIMIT_PS, "auto_retrain_cleared: pending run");
+    report_training("auto_retrain_cleared");
+    check_data(500, "auto_retrain_cleared: pending run");
+
     if ($test$plusargs("short")) return;
 
     // clock stops with the edges restarting at new phases

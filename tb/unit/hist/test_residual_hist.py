@@ -891,3 +891,30 @@ def test_arm_as_busy_falls(binary):
     assert switch and all(outcomes[k] == "armed" for k in outcomes if k >= switch[0]), \
         f"outcomes {outcomes}"
     assert -1 <= switch[0] <= 1, f"the first arm taken is {switch[0]} rows from the fall"
+
+
+def test_run_cleared_in_a_gate(binary):
+    """LOOP_CONTROL.run cleared in the second of four blocks: no set follows, the gate runs its
+    length with nothing added, and the bins and PDJ_SETS hold only the sets before the clear
+    (Interface of lawu-cdr, Where requests meet, LOOP_CONTROL.run)."""
+    stim = gate_stimulus(12, clock_like)
+    stim.write("HIST_BLOCKS", 4)
+    arm, sync_row = stim.arm()
+    stim.idle_until(sync_row + BLOCK + 17)
+    stim.source = no_sets
+    stim.idle_until(sync_row + 4 * BLOCK - 24)
+    polls = stim.poll_status(48)
+    window_sets = stim.read(PDJ_SETS)
+    stim.write("HIST_ADDR", 2 << 9)
+    pairs = stim.counts(hist.BINS)
+    answers = run(binary, "run_cleared_in_a_gate", stim)
+
+    gate = gate_of(stim, arm, 4)
+    assert gate[0] == sync_row and gate[1] - gate[0] == 4 * BLOCK
+    check_gate_end(stim, answers, polls, gate[1])
+    sets = sum(stim.valid[gate[0]:gate[1]])
+    assert sets == BLOCK + 17
+    counts = model_counts(stim, [gate])
+    assert hist.readout(counts).sum() == SLOTS * sets
+    assert answers[window_sets] == sets, "PDJ_SETS counted sets after run was cleared"
+    check_readout(answers, pairs, counts, 2 << 9)

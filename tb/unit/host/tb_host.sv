@@ -1045,6 +1045,87 @@ module tb_host;
     end
   endtask
 
+  // Behind a command that the bus master holds, the FPGA reads whole commands until its
+  // command FIFO of eight entries has fewer than two free ones, then none until one leaves
+  task automatic case_fifo_entries();
+    int          first, taken;
+    logic [7:0]  held_tag, read_tags [12];
+    wait_quiet();
+    spi_real = 1'b1;
+    training_busy = 1'b1;
+    write_check(next_tag(), REG_ADC_SPI, 32'h0000_0D55, ST_OK, "ADC_SPI write during a training run");
+    first = command_word_times.size();
+    held_tag = next_tag();
+    send(OP_WRITE, held_tag, REG_ADC_SPI, 32'h0000_0D66);
+    for (int i = 0; i < 12; i++) begin
+      read_tags[i] = next_tag();
+      send(OP_READ, read_tags[i], REG_ID, 32'd0);
+    end
+    wait_ns(5000);
+    taken = command_word_times.size() - first - 4;
+    $display("fifo_entries: %0d command words taken behind the held write", taken);
+    // Seven whole entries fill the FIFO to one free entry, and the eighth can never complete.
+    // Words of it may already be on their way when reading stops.
+    if (taken < 4 * 7 || taken >= 4 * 8)
+      fail($sformatf("%0d words taken behind a held command, expected 7 entries and less than an eighth", taken));
+    wait_ns(5000);
+    if (command_word_times.size() - first - 4 != taken)
+      fail("command words taken while the FIFO had fewer than two free entries");
+    training_busy = 1'b0;
+    expect_response(OP_WRITE, held_tag, REG_ADC_SPI, ST_OK, 32'd0, "ADC_SPI write held behind the run");
+    for (int i = 0; i < 12; i++)
+      expect_response(OP_READ, read_tags[i], REG_ID, ST_OK, RST_ID, "ID read behind the held write");
+    wait_ns(6000);
+    spi_real = 1'b0;
+  endtask
+
+  // Lane settings: cycles in which each lane's LANE_OFFSET and LANE_GAIN outputs change
+  int                lane_changes [2][16];
+  logic [15:0][7:0]  offset_before;
+  logic [15:0][15:0] gain_before;
+
+  always @(posedge clk_sample) begin
+    for (int lane = 0; lane < 16; lane++) begin
+      if (u_sample_regs.lane_offset[lane] != offset_before[lane]) lane_changes[0][lane]++;
+      if (u_sample_regs.lane_gain[lane] != gain_before[lane]) lane_changes[1][lane]++;
+    end
+    offset_before <= u_sample_regs.lane_offset;
+    gain_before <= u_sample_regs.lane_gain;
+  end
+
+  // A lane setting changes its own lane only, every bit of it in one clk_sample cycle, so
+  // the 16 lanes change in 16 writes
+  task automatic case_lane_settings();
+    logic [31:0] value;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        for (int k = 0; k < 2; k++)
+          for (int l = 0; l < 16; l++) lane_changes[k][l] = 0;
+        if (kind == 0) begin
+          value = 32'(~u_sample_regs.lane_offset[lane]);
+          write_check(next_tag(), REG_LANE_OFFSET + 16'(lane), value, ST_OK, "LANE_OFFSET write");
+        end else begin
+          value = 32'(~u_sample_regs.lane_gain[lane]);
+          write_check(next_tag(), REG_LANE_GAIN + 16'(lane), value, ST_OK, "LANE_GAIN write");
+        end
+        repeat (4) @(posedge clk_sample);
+        for (int k = 0; k < 2; k++)
+          for (int l = 0; l < 16; l++) begin
+            if (k == kind && l == lane && lane_changes[k][l] != 1)
+              fail($sformatf("%s of lane %0d changed in %0d cycles, not in one", kind ? "LANE_GAIN" : "LANE_OFFSET",
+                             lane, lane_changes[k][l]));
+            if ((k != kind || l != lane) && lane_changes[k][l] != 0)
+              fail($sformatf("a %s write to lane %0d changed %s of lane %0d", kind ? "LANE_GAIN" : "LANE_OFFSET",
+                             lane, k ? "LANE_GAIN" : "LANE_OFFSET", l));
+          end
+        if (kind == 0 && u_sample_regs.lane_offset[lane] != value[7:0])
+          fail($sformatf("LANE_OFFSET of lane %0d holds %h, written %h", lane, u_sample_regs.lane_offset[lane], value[7:0]));
+        if (kind == 1 && u_sample_regs.lane_gain[lane] != value[15:0])
+          fail($sformatf("LANE_GAIN of lane %0d holds %h, written %h", lane, u_sample_regs.lane_gain[lane], value[15:0]));
+      end
+    end
+  endtask
+
   // Helpers for the protocol cases
   task automatic fail(input string text);
     $display("ERROR %0t: %s", $time, text);
@@ -1728,7 +1809,7 @@ module tb_host;
   // Host protocol, Readout and Word transfers: a bridge PLL loss in mid-readout releases the
   // pins at once and ends the response without a trailer
   task automatic case_pll_loss_readout();
-    int samples, words;
+    int samples;
     wait_quiet();
     samples = usb_reset_samples;
     send_words({OP_READOUT, 4'b0000, next_tag()}, 16'd3, 16'h0000, 16'h0000);
@@ -1737,11 +1818,43 @@ module tb_host;
     wait_ns(5000);
     usb_clock_on = 1'b1;
     wait_ns(3000);
-    words = from_fpga.size();
-    if (words >= 2048 + 8) fail("readout not cut by the bridge PLL loss");
     if (usb_reset_samples == samples) fail("bridge pins not seen in the clk_usb reset");
+    check_cut_readout(tag, "bridge PLL loss");
+  endtask
+
+  // No word marks a cut readout: a header, data words, no trailer and then silence, after
+  // which the next command is answered normally
+  task automatic check_cut_readout(input logic [7:0] readout_tag, input string cause);
+    int words;
+    words = from_fpga.size();
+    if (words >= 2048 + 8) fail({"readout not cut by the ", cause});
+    if (from_fpga[0] != {OP_READOUT, ST_OK, readout_tag} || from_fpga[1] != 16'd3)
+      fail({"readout cut by the ", cause, ": no OK header"});
+    for (int k = 4; k + 1 < words; k++)
+      if (from_fpga[k] == {OP_READOUT, ST_OK, readout_tag} && from_fpga[k + 1] == 16'd3)
+        fail($sformatf("readout cut by the %s: a trailer at word %0d", cause, k));
+    wait_ns(1000000);
+    if (from_fpga.size() != words)
+      fail($sformatf("readout cut by the %s: %0d words arrived in the next 1 ms", cause, from_fpga.size() - words));
+    $display("cut readout, %s: %0d words before the cut, none in the next 1 ms", cause, words);
     from_fpga.delete();
-    read_check(next_tag(), REG_ID, ST_OK, RST_ID, "first command after a cut readout");
+    read_check(next_tag(), REG_ID, ST_OK, RST_ID, {"first command after the ", cause});
+  endtask
+
+  // A board reset in mid-readout ends the response without a trailer too, and the next
+  // command after it is answered normally
+  task automatic case_board_reset_readout();
+    logic [7:0]  readout_tag;
+    wait_quiet();
+    readout_tag = next_tag();
+    send_words({OP_READOUT, 4'b0000, readout_tag}, 16'd3, 16'h0000, 16'h0000);
+    while (from_fpga.size() < 200) @(posedge usb_clk);
+    reset_n = 1'b0;
+    wait_ns(100);
+    reset_n = 1'b1;
+    wait (usb_in_reset == 1'b0 && sample_in_reset == 1'b0);
+    wait_ns(1000);
+    check_cut_readout(readout_tag, "board reset");
   endtask
 
   // Cases in order, each named in the closing line when it logged an error
@@ -1795,6 +1908,8 @@ module tb_host;
     `RUN_CASE(case_training_failed)
     `RUN_CASE(case_reg_reset_flags)
     `RUN_CASE(case_bounds)
+    `RUN_CASE(case_lane_settings)
+    `RUN_CASE(case_fifo_entries)
     `RUN_CASE(case_clock_stop_bound)
     `RUN_CASE(case_spi_waits)
     `RUN_CASE(case_spi_reset)
@@ -1802,6 +1917,7 @@ module tb_host;
     `RUN_CASE(case_readout_meets_transfers)
     `RUN_CASE(case_pll_loss_queue)
     `RUN_CASE(case_pll_loss_readout)
+    `RUN_CASE(case_board_reset_readout)
 
     wait_ns(1000);
     if (from_fpga.size() != 0) begin
