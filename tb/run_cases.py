@@ -34,6 +34,10 @@ CASE_NAMES = ["reset_phase_sweep_0", "reset_phase_sweep_1", "reset_phase_sweep_2
               "baud80_ssc", "lane_offsets", "levels_b3p4", "levels_bm0p6", "levels_p16", "register_sweep",
               "p_clamp", "train_fail", "record_clock_loss", "record_slips", "table_toggle", "acquire_offset",
               "pair_skew_wrap"]
+# The interface-outcome cases run about a minute each, the closing bin window about 40 s
+_position = CASE_NAMES.index("reset_each_domain")
+CASE_NAMES[_position:_position] = ["retrain_outcomes", "interface_outcomes"]
+CASE_NAMES.insert(CASE_NAMES.index("pdj_p4_ssc"), "pdj_clock_full")
 QUICK = ["power_up_train"]
 
 REG = {name: entry["addr"] for name, entry in formats.REGISTERS.items()}
@@ -203,6 +207,9 @@ def unit_step(script, event):
         script.write("HIST_CONTROL", 2)
         script.add(f"poll {REG['HIST_STATUS']:04x} 3 0 100")
         script.write("HIST_BLOCKS", event["blocks"])
+        if event.get("cross_count"):
+            script.read("CROSS_COUNT", record="cross_before_gate")
+            script.read("MISS_COUNT", record="miss_before_gate")
         script.write("HIST_CONTROL", 1)
         script.read("HIST_STATUS", mask=0x3, value=0x1)
         script.read("HIST_BLOCKS", value=event["blocks"])
@@ -243,6 +250,8 @@ def unit_step(script, event):
         script.read("NCO_R", model="nco_r")
         script.read("CROSS_COUNT", model="cross_count")
         script.read("MISS_COUNT", model="miss_count")
+    elif action in OUTCOME_STEPS:
+        OUTCOME_STEPS[action](script, event)
     elif action == "record_ended":
         script.add(f"poll {REG['RECORD_STATUS']:04x} 3 3 200")
         script.read("RECORD_STATUS", mask=0xF03, value=(event["reason"] << 8) | 3)
@@ -296,8 +305,9 @@ def closing_unit_reads(script, events):
     """Results of the in-stream steps, read while the trace still runs."""
     actions = {event["action"] for event in events}
     if "snapshot_arm" in actions:
+        invalid = any(event.get("invalid") for event in events)
         script.add(f"poll {REG['SNAPSHOT_STATUS']:04x} 1 1 200")
-        script.read("SNAPSHOT_STATUS", mask=0xF, value=0x1)
+        script.read("SNAPSHOT_STATUS", mask=0xF, value=0x5 if invalid else 0x1)
         script.read("SNAPSHOT_BSN_LOW", record="snapshot_bsn_low")
         script.read("SNAPSHOT_BSN_HIGH", record="snapshot_bsn_high")
     if "hist_gate" in actions:
@@ -305,6 +315,9 @@ def closing_unit_reads(script, events):
         for name in ("HIST_FIRST_BSN_LOW", "HIST_FIRST_BSN_HIGH", "HIST_LAST_BSN_LOW",
                      "HIST_LAST_BSN_HIGH"):
             script.read(name, record=name.lower())
+        if any(event.get("cross_count") for event in events):
+            script.read("CROSS_COUNT", record="cross_after_gate")
+            script.read("MISS_COUNT", record="miss_after_gate")
     if "record_start" in actions and "record_stop" in actions:
         script.add(f"poll {REG['RECORD_STATUS']:04x} 3 3 200")
         script.read("RECORD_STATUS", mask=0xF03, value=(RECORD_STOP << 8) | 3)
@@ -422,6 +435,8 @@ def after_step(script, step):
         script.read("SDRAM_STATUS", mask=0xF, value=0x1)
     elif action == "register_sweep":
         register_sweep(script)
+    elif action in OUTCOME_AFTER_STEPS:
+        OUTCOME_AFTER_STEPS[action](script, step)
     elif action == "record_sample_reset":
         # The writer must end the record itself when clk_sample is reset under it
         script.write("RECORD_CONTROL", 1)
@@ -465,6 +480,216 @@ def after_step(script, step):
         script.add("sync 200")
     else:
         raise ValueError(f"unknown step {action}")
+
+
+# Interface outcomes
+
+RECORD_INVALID, RECORD_BSN_ERROR = 3, 5
+BSN_MONITOR_MAX = 0xFFFF
+# Writes of SUM_INTERVAL sent as the ADC clock stops, and the line at which they start. The
+# register feeds no loop input, so an applied write leaves the model comparison alone.
+STOP_WRITES = [0x101, 0x102, 0x103, 0x104, 0x105, 0x106]
+STOP_WRITES_LEAD = 30
+RESET_BOUND_NS = 500
+HOLD_CLEAR_PS = 300_000
+
+
+def sign_extend(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def initial_state(script, step, settings):
+    """Values outside the legal ranges and the loop's initial state, read while run is clear."""
+    script.add("mark initial_state")
+    written = {"P_INIT": 0x10000000, "B_INIT": 0xF0000000, "PHASE_GAIN": 0xFFFF}
+    for name, value in written.items():
+        script.write(name, value)
+    script.write(REG["LEVEL_INIT"] + 1, 0x00018000)
+    script.write(REG["LANE_OFFSET"], 0x00008000)
+    script.write("LEVEL_SHIFT", 0x1F)
+    script.write("CLASS_WEIGHT", 0x1F)
+    script.add("sync 50")
+    script.add("delay 200")
+    for name, value in written.items():
+        script.read(name, value=value)
+    script.read(REG["LEVEL_INIT"] + 1, value=0xFFFF8000)
+    script.read(REG["LANE_OFFSET"], value=0)
+    script.read("LEVEL_SHIFT", value=0xF)
+    script.read("CLASS_WEIGHT", value=0xF)
+
+    # nothing clamps, and the loop's initial state shows the values written
+    script.read("NCO_P", value=0x10000000)
+    script.read("NCO_B", value=(sign_extend(0xF0000000, 32) >> 2) & 0xFFFFFFFF)
+    script.read("NCO_R", value=0)
+    level_init = formats.REGISTERS["LEVEL_INIT"]["reset"]
+    for lane in (0, 7, 15):
+        script.read(REG["LEVEL"] + 4 * lane + 1, value=0xFFFF8000)
+        script.read(REG["LEVEL"] + 4 * lane + 3, value=sign_extend(level_init[3], 16) & 0xFFFFFFFF)
+    script.read("NCO_STATUS", mask=0x5, value=0)
+    script.read("FLAGS", mask=0x7, value=0)
+    script.read("SLIP_COUNT", value=0)
+    script.read("DEFER_COUNT", value=0)
+
+    # a legal P_INIT shows in NCO_P a few cycles after its write
+    script.write("P_INIT", settings["P_INIT"])
+    script.add("sync 50")
+    script.read("NCO_P", value=settings["P_INIT"])
+
+
+def zero_writes(script, event):
+    """Zero written to every write-only control register while all three units are armed."""
+    for name in ("SNAPSHOT_CONTROL", "HIST_CONTROL", "RECORD_CONTROL", "RESET_CONTROL"):
+        script.write(name, 0)
+    script.read("SNAPSHOT_STATUS", mask=0xF, value=0x8)
+    script.read("HIST_STATUS", mask=0x3, value=0x1)
+    script.read("RECORD_STATUS", mask=0x3, value=0x1)
+    in_reset = status_mask("sample_in_reset", "capture_right_in_reset", "sdram_in_reset")
+    script.read("STATUS", mask=in_reset, value=0)
+    script.read("LOOP_CONTROL", value=1)
+
+
+def train_start(script, event):
+    """A host training run under a fill, a gate and a record. With the table off the capture
+    output turns invalid, with it on only the pause at the start of the run is seen."""
+    valid = status_mask("capture_valid")
+    script.write("CONTROL", 0x3)
+    script.add(f"poll {REG['STATUS']:04x} {valid:x} 0 20")
+    wait_trained(script, RETRAIN_LIMIT_US + 100)
+    script.add("mark train_start_done")
+    if event.get("table"):
+        script.read("SNAPSHOT_STATUS", mask=0x4, value=0)
+        script.read("RECORD_STATUS", mask=0xF03, value=RECORD_STOP << 8 | 3)
+        return
+    script.read("SNAPSHOT_STATUS", mask=0xF, value=0x5)
+    script.read("HIST_STATUS", mask=0x3, value=0x2)
+    script.read("RECORD_STATUS", mask=0xF03, value=RECORD_INVALID << 8 | 3)
+
+
+def reg_reset_record(script, step):
+    """Opcode 3 under a running record: the capture trains again, which ends the record. The
+    end reason is judged last of all, by ``reset_reason_problems``."""
+    script.add("sync 1000")
+    script.write("RECORD_CONTROL", 1)
+    script.add(f"poll {REG['RECORD_STATUS']:04x} 3 2 50")
+    script.add("mark reg_reset")
+    script.add("op 3 0000 00000000", status=[OK])
+    script.read("FLAGS", mask=0x7, value=0)
+    script.read("LOSS_COUNT", value=0)
+    script.read("TRAIN_COUNT", value=0)
+    script.read("CONTROL", value=0x2)
+    script.add(f"poll {REG['RECORD_STATUS']:04x} 3 3 200")
+    script.read("RECORD_STATUS", mask=0xF03, record="reg_reset_record_status")
+    script.read(REG["RECORD_DESCRIPTOR"] + 2, record="reg_reset_descriptor_reason")
+    script.add("delay 2000")
+    script.read("STATUS", mask=status_mask("clock_present"), value=status_mask("clock_present"))
+    script.read("LOSS_COUNT", value=0)
+    script.read("FLAGS", mask=0x1, value=0)
+
+
+def stop_requests(script, line):
+    """Writes sent just ahead of a clock stop, answered OK or CLOCK_ABSENT."""
+    script.add(f"wait_stream {line - STOP_WRITES_LEAD} 2000")
+    script.add("mark stop_writes")
+    for value in STOP_WRITES:
+        script.write("SUM_INTERVAL", value, status=[OK, CLOCK_ABSENT])
+
+
+def requests_while_absent(script):
+    """FLAGS.clock_loss cleared, the snapshot registers and a record start during the stop."""
+    script.write("FLAGS", 0x1)
+    script.read("FLAGS", mask=0x1, value=0)
+    script.read("LOSS_COUNT", value=1)
+    for name in ("SNAPSHOT_STATUS", "SNAPSHOT_ADDR", "SNAPSHOT_BSN_LOW", "SNAPSHOT_BSN_HIGH",
+                 "SNAPSHOT_PARITY_ADDR", "SNAPSHOT_DATA"):
+        script.read(name, status=[OK])
+    script.write("RECORD_CONTROL", 1, status=[CLOCK_ABSENT])
+    script.read("RECORD_STATUS", status=[CLOCK_ABSENT], value=0)
+
+
+def requests_after_return(script):
+    script.read("FLAGS", mask=0x1, value=0)
+    script.read("RECORD_STATUS", mask=0xF03, value=RECORD_INVALID << 8 | 3)
+    script.read("SUM_INTERVAL", record="sum_interval_after_stop")
+
+
+def bsn_restart_record(script, step):
+    """A record cut by a restart of the block numbers far ahead of the running count."""
+    script.add("sync 1000")
+    script.write("BSN_INIT_LOW", 0x90000000)
+    script.write("BSN_INIT_HIGH", 0)
+    script.write("RECORD_CONTROL", 1)
+    script.add(f"poll {REG['RECORD_STATUS']:04x} 3 2 50")
+    script.add("delay 3000")
+    script.add("mark bsn_restart")
+    script.write("BSN_CONTROL", 1)
+    script.add(f"poll {REG['RECORD_STATUS']:04x} 3 3 200")
+    script.read("RECORD_STATUS", mask=0xF03, value=RECORD_BSN_ERROR << 8 | 3)
+    script.read("BSN_MONITOR", values=[0, BSN_MONITOR_MAX], record="bsn_restart_monitor")
+    script.read(REG["RECORD_DESCRIPTOR"] + 2, value=RECORD_BSN_ERROR)
+    script.read(REG["RECORD_DESCRIPTOR"] + 12, values=[0, BSN_MONITOR_MAX], record="bsn_restart_descriptor")
+    script.read("BSN_HIGH", value=0)
+    script.read("BSN_LOW", minimum=0x90000000)
+
+
+def unmapped_ranges():
+    """Address ranges of the three register regions that the register map does not name."""
+    named = set()
+    for entry in formats.REGISTERS.values():
+        named.update(range(entry["addr"], entry["addr"] + entry.get("count", 1)))
+    ranges = []
+    for low, high in ((0x0000, 0x0FFF), (0x1000, 0x1FFF), (0x2000, 0x2FFF)):
+        address = low
+        while address <= high:
+            if address in named:
+                address += 1
+                continue
+            end = address
+            while end + 1 <= high and end + 1 not in named:
+                end += 1
+            ranges.append((address, end))
+            address = end + 1
+    return ranges + [(0x3000, 0xFFFF)]
+
+
+def address_sweep(script, step):
+    """Every named address answered without NO_UNIT, each end of every gap with NO_UNIT."""
+    for name, entry in formats.REGISTERS.items():
+        count = entry.get("count", 1)
+        indices = sorted({0, count - 1}) if name == "TABLE" else range(count)
+        for index in indices:
+            if entry["access"] == "wo":
+                script.read(entry["addr"] + index, value=0)
+            else:
+                script.read(entry["addr"] + index)
+    for low, high in unmapped_ranges():
+        for address in sorted({low, high}):
+            script.read(address, status=[NO_UNIT], value=0)
+            script.write(address, 0xA5A5A5A5, status=[NO_UNIT])
+    script.add("sync 1000")
+
+
+def reset_bounds(script, step):
+    """A command right behind a reset write gets RESET, one sent 0.5 us after its answer OK."""
+    for domain, probe in (("sdram", "SDRAM_STATUS"), ("sample", "P_INIT")):
+        bit = 1 << formats.REGISTERS["RESET_CONTROL"]["fields"][domain][0]
+        script.add(f"mark bound_{domain}")
+        script.write("RESET_CONTROL", bit)
+        script.read(probe, status=[RESET])
+        script.read("STATUS", mask=status_mask(f"{domain}_in_reset"), value=status_mask(f"{domain}_in_reset"))
+        script.add("sync 50")
+        script.write("RESET_CONTROL", bit)
+        script.add("sync 50")
+        script.add(f"delay {RESET_BOUND_NS}")
+        script.read(probe, status=[OK], record=f"bound_{domain}")
+        script.add("sync 50")
+        script.add(f"mark bound_{domain}_done")
+
+
+OUTCOME_BEFORE_STEPS = {"initial_state": initial_state}
+OUTCOME_STEPS = {"zero_writes": zero_writes, "train_start": train_start}
+OUTCOME_AFTER_STEPS = {"bsn_restart_record": bsn_restart_record, "address_sweep": address_sweep,
+                       "reset_bounds": reset_bounds, "reg_reset_record": reg_reset_record}
 
 
 def make_script(name, case):
@@ -521,6 +746,8 @@ def make_script(name, case):
         for address in (0, 1, 511, 1023):
             script.read(REG["TABLE"] + address, value=codes[address])
     settings = case["registers"]
+    for step in case.get("before_loop", []):
+        OUTCOME_BEFORE_STEPS[step["action"]](script, step, settings)
     start_loop(script, settings)
     script.add("mark loop_started")
 
@@ -532,6 +759,8 @@ def make_script(name, case):
         if action == "clock_stop":
             length_ns = int(event["length_us"] * 1000)
             script.add(f"stop_at {line} {length_ns} {event['resume_cycle']}")
+            if event.get("requests"):
+                stop_requests(script, line)
             script.add(f"wait_stream {line} 2000")
             script.add("mark clock_stopped")
             script.add("delay 3000")
@@ -539,6 +768,8 @@ def make_script(name, case):
             script.write("PHASE_GAIN", settings["PHASE_GAIN"] + 1, status=[CLOCK_ABSENT])
             script.read("STATUS", mask=status_mask("clock_present", "capture_valid"), value=0)
             script.read("FLAGS", mask=0x1, value=1)
+            if event.get("requests"):
+                requests_while_absent(script)
             script.add("sync 50")
             script.add(f"delay {length_ns}")
             wait_trained(script, RETRAIN_LIMIT_US + 100)
@@ -548,6 +779,8 @@ def make_script(name, case):
             script.read("P_INIT", value=settings["P_INIT"])
             script.read("PHASE_GAIN", value=settings["PHASE_GAIN"])
             script.read("LOOP_CONTROL", value=1)
+            if event.get("requests"):
+                requests_after_return(script)
         elif action == "right_phase":
             script.add(f"pause_at {line}")
             script.add(f"wait_stream {line} 2000")
@@ -780,6 +1013,33 @@ def model_value(report, trace, name, start_ps, stop_ps):
     return values
 
 
+def set_order_problems(report, trace, model_reads):
+    """NCO_B reads sent one after the other come from later and later sets, never from one
+    set twice. B moves in every set, so its value names the set a read came from."""
+    if not report.results:
+        return []
+    times = trace["time"]
+    t0, result = report.results[-1]
+    rows = np.arange(t0, t0 + len(result.P))
+    words = (np.asarray(result.B, dtype=np.int64) >> 2) & 0xFFFFFFFF
+    last = -1
+    reads = 0
+    for field, start_ps, stop_ps, value, where in model_reads:
+        if field != "nco_b":
+            continue
+        inside = np.flatnonzero((times[rows] >= start_ps - 200_000) & (times[rows] <= stop_ps + 200_000)
+                                & (words == value))
+        later = inside[inside > last]
+        if len(inside) and not len(later):
+            return [f"host: {where} NCO_B {value:#x} comes from set {int(inside[-1])}, no later than the read "
+                    f"before it (set {last})"]
+        if len(later):
+            last = int(later[0])
+            reads += 1
+    report.figures["nco_b_reads_in_set_order"] = reads
+    return []
+
+
 # Case expectations beyond bit-exactness
 
 def lock_problems(report, name):
@@ -857,6 +1117,10 @@ def case_problems(name, case, report, recorded, events, responses):
             if answered:
                 gaps.append(round((answered[0] - release) / 1000.0))
         report.figures["first_answer_after_release_ns"] = gaps
+    if name == "pdj_clock_full":
+        problems += clock_full_problems(case, recorded, report)
+    if name == "retrain_outcomes":
+        problems += retrain_problems(case, report, recorded, events, responses)
     if name in LEVEL_CASES:
         init = formats.REGISTERS["LEVEL_INIT"]["reset"]
         if report.results:
@@ -886,6 +1150,107 @@ def case_problems(name, case, report, recorded, events, responses):
 SDRAM_CHECKS = ["tRCD", "tRP", "tRAS", "tRC", "tRFC", "tWR", "tMRD", "tRRD", "mode", "CAS latency",
                 "burst", "refresh interval", "retention", "power-up wait", "init order", "bank state",
                 "unsupported"]
+
+
+def clock_full_problems(case, recorded, report):
+    """The window closes at the 4,095th gate set, and the gate counts 256 per block."""
+    gate = next(e for e in case["events"] if e["action"] == "hist_gate")
+    problems = []
+    if not recorded.get("pdj_status", 0) & 1:
+        problems.append("pdj_clock_full: PDJ_STATUS.full is clear, the window did not close")
+    if recorded.get("pdj_sets") != formats.PDJ_COUNT_MAX:
+        problems.append(f"pdj_clock_full: PDJ_SETS {recorded.get('pdj_sets')}, expected {formats.PDJ_COUNT_MAX}")
+    total = sum(value for key, value in recorded.items()
+                if key.startswith("hist:") and key.endswith(":low"))
+    expected = formats.CYCLES_PER_BLOCK * formats.SLOTS * gate["blocks"]
+    report.figures["hist_total_read"] = total
+    if abs(total - expected) > 2:
+        problems.append(f"pdj_clock_full: the histograms hold {total} crossings, expected {expected} within one "
+                        f"at either end")
+    try:
+        crossings = (recorded["cross_after_gate"] - recorded["cross_before_gate"]) & 0xFFFFFFFF
+        misses = (recorded["miss_after_gate"] - recorded["miss_before_gate"]) & 0xFFFFFFFF
+    except KeyError as missing:
+        return problems + [f"pdj_clock_full: {missing} was not read"]
+    report.figures["cross_count_over_gate"] = crossings
+    if misses:
+        problems.append(f"pdj_clock_full: MISS_COUNT grew by {misses} over the gate")
+    if total > crossings:
+        problems.append(f"pdj_clock_full: the histograms hold {total} crossings, CROSS_COUNT grew by only {crossings}")
+    return problems
+
+
+def retrain_problems(case, report, recorded, events, responses):
+    """Writes that met the clock stop, and the hold after each retrain."""
+    problems = []
+    stop = next(e for e in case["events"] if e["action"] == "clock_stop")
+    marks = {f[1]: t for t, f in events if f[0] == "mark"}
+    if "stop_writes" not in marks:
+        return ["clock stop: the writes ahead of the stop were never sent"]
+    address = REG["SUM_INTERVAL"]
+    answers = [(r["words"][0] >> 8) & 0xF for r in responses
+               if r["time"] > marks["stop_writes"] and r["words"][0] >> 12 == 2 and r["words"][1] == address]
+    answers = answers[:len(STOP_WRITES)]
+    if len(answers) != len(STOP_WRITES):
+        problems.append(f"clock stop: {len(answers)} of the {len(STOP_WRITES)} writes ahead of the stop answered")
+    ok = [STOP_WRITES[i] for i, status in enumerate(answers) if status == OK]
+    report.figures["stop_writes_ok"] = len(ok)
+    report.figures["stop_writes_absent"] = len(answers) - len(ok)
+    expected = ok[-1] if ok else case["registers"]["SUM_INTERVAL"]
+    if recorded.get("sum_interval_after_stop") != expected:
+        problems.append(f"clock stop: SUM_INTERVAL reads {recorded.get('sum_interval_after_stop')} after the return, "
+                        f"expected {expected:#x}, the last write answered OK")
+
+    # NCO_STATUS.hold after capture_valid rises again
+    trace_rises = [t for t, f in events if f[0] == "sample_valid" and f[1] == "1"]
+    if "clock_stopped" not in marks:
+        return problems + ["clock stop: the stop never came"]
+    back = marks["clock_stopped"] + int(stop["length_us"] * 1e6)
+    rise = next((t for t in trace_rises if t > back), None)
+    if rise is None:
+        return problems + ["clock stop: capture_valid never rose after the return"]
+    cleared = {}
+    problems += [f"clock stop: {problem}" for problem in hold_problems(report, rise, "clock_return", cleared)]
+
+    # the other two retrains are measured, and judged by the same rule
+    for mark in ("train_start_done",):
+        if mark not in marks:
+            problems.append(f"retrain: the step before {mark} did not end")
+            continue
+        earlier = [t for t in trace_rises if t < marks[mark]]
+        if earlier:
+            problems += [f"{mark}: {problem}" for problem in hold_problems(report, earlier[-1], mark, cleared)]
+    report.figures["hold_clear_ns"] = cleared
+    return problems
+
+
+def reset_reason_problems(name, recorded):
+    """End reason of a record cut by opcode 3, judged after every other check so that a
+    known miss here hides no other problem."""
+    if name != "retrain_outcomes":
+        return []
+    status = recorded.get("reg_reset_record_status")
+    reason = recorded.get("reg_reset_descriptor_reason")
+    if status is None or reason is None:
+        return ["opcode 3: the record's end was not read"]
+    if status != RECORD_INVALID << 8 | 3 or reason != RECORD_INVALID:
+        return [f"opcode 3: the running record ended with reason {status >> 8} (RECORD_STATUS {status:#x}, "
+                f"descriptor word 2 {reason}), expected INVALID ({RECORD_INVALID})"]
+    return []
+
+
+def hold_problems(report, rise_ps, label, figures):
+    trace = report.trace
+    row = int(np.searchsorted(trace["time"], rise_ps))
+    clear = np.flatnonzero((trace["holding"][row:] == 0) & (trace["run"][row:] == 1))
+    if len(clear) == 0:
+        return [f"NCO_STATUS.hold never cleared after capture_valid rose at {rise_ps / 1e6:.3f} us"]
+    delay = int(trace["time"][row + int(clear[0])]) - rise_ps
+    figures[label] = round(delay / 1000)
+    if delay > HOLD_CLEAR_PS:
+        return [f"NCO_STATUS.hold cleared {delay / 1000:.0f} ns after capture_valid rose, "
+                f"beyond {HOLD_CLEAR_PS / 1000:.0f} ns"]
+    return []
 
 
 def model_problems(events, figures):
@@ -1008,7 +1373,23 @@ def step_times(commands, responses, address, value=None):
     return times
 
 
-def snapshot_problems(case, trace, recorded, commands, responses, figures):
+def table_override(trace, table):
+    """Codes at the conditioning input: the capture output, or the table entry while the table
+    generator runs (entry 16 j + i in the j-th cycle after the enable rose)."""
+    codes = np.array(trace["sample_code"], dtype=np.int64)
+    enable = trace["table_enable"] == 1
+    if table is None or not enable.any():
+        return codes, enable
+    pointer = np.zeros(len(enable), dtype=np.int64)
+    for row in range(1, len(enable)):
+        pointer[row] = pointer[row - 1] + 1 if enable[row - 1] else 0
+    index = (formats.SAMPLES_PER_CYCLE * pointer[:, None] + np.arange(formats.SAMPLES_PER_CYCLE)[None, :]) \
+        % formats.TABLE_DEPTH
+    codes = np.where(enable[:, None], np.asarray(table, dtype=np.int64)[index], codes)
+    return codes, enable
+
+
+def snapshot_problems(case, trace, recorded, commands, responses, figures, table=None):
     bsn = recorded.get("snapshot_bsn_low", 0) | recorded.get("snapshot_bsn_high", 0) << 32
     rows = np.flatnonzero((trace["cond_sync"] == 1) & (trace["cond_bsn"] == bsn))
     if len(rows) == 0:
@@ -1028,15 +1409,26 @@ def snapshot_problems(case, trace, recorded, commands, responses, figures):
     base = start - formats.COND_LATENCY
     if base + 2048 > len(trace["cycle"]) or base < 0:
         return problems + ["snapshot: the trace does not cover the fill"]
-    if (trace["sample_valid"][base:base + 2048] == 0).any():
+    codes_in, enable = table_override(trace, table)
+    invalid_expected = any(event.get("invalid") for event in case["events"] if event["action"] == "snapshot_arm")
+    invalid = (~(trace["sample_valid"][base:base + 2048] == 1) & ~enable[base:base + 2048]).any()
+    figures["snapshot_invalid_cycles"] = int((~(trace["sample_valid"][base:base + 2048] == 1)
+                                              & ~enable[base:base + 2048]).sum())
+    if invalid and not invalid_expected:
         problems.append("snapshot: the stream was not valid through the fill, the case cannot judge it")
+    if invalid_expected and not invalid:
+        problems.append("snapshot: the fill held no invalid cycle, so SNAPSHOT_STATUS.invalid goes unjudged")
     words = sorted(int(key.split(":")[1]) for key in recorded if key.startswith("snapshot:"))
     if not words:
         problems.append("snapshot: no words read")
+    table_words = [word for word in words if enable[base + word // 4]]
+    figures["snapshot_table_words"] = len(table_words)
+    if table is not None and not table_words:
+        problems.append("snapshot: no word read from a cycle with the table on")
     wrong = []
     for word in words:
         cycle, quarter = word // 4, word % 4
-        codes = trace["sample_code"][base + cycle][4 * quarter:4 * quarter + 4]
+        codes = codes_in[base + cycle][4 * quarter:4 * quarter + 4]
         expected = sum(int(code) << (8 * i) for i, code in enumerate(codes))
         if recorded[f"snapshot:{word}"] != expected:
             wrong.append(f"word {word} read {recorded[f'snapshot:{word}']:#010x} expected {expected:#010x}")
@@ -1377,12 +1769,13 @@ def unit_problems(name, case, report, trace, recorded, events, commands, respons
     by_label = readouts_by_label(commands, expect, readouts)
     figures["readouts"] = len(readouts)
     if "snapshot_arm" in actions:
-        problems += snapshot_problems(case, trace, recorded, commands, responses, figures)
+        table = check_trace.read_codes(CASES / name / case["table"]["file"]) if case.get("table") else None
+        problems += snapshot_problems(case, trace, recorded, commands, responses, figures, table)
     if "hist_gate" in actions:
         problems += hist_problems(case, trace, report, recorded, commands, responses, figures)
     if any(step["action"] == "pdj_read" for step in case["after_stream"]):
         problems += pdj_problems(case, trace, report, recorded, figures)
-    if name in ("record_readout", "record_slips"):
+    if name in ("record_readout", "record_slips", "interface_outcomes"):
         rule, first = by_label.get("record", (None, None))
         if first is None:
             return problems + ["record: no readout from word 0"]
@@ -1408,7 +1801,77 @@ def unit_problems(name, case, report, trace, recorded, events, commands, respons
             problems.append("record_slips: the model makes no slip during the record")
     if name == "reset_record_readout":
         problems += reset_readout_problems(trace, report, recorded, events, by_label, figures)
+    if name == "interface_outcomes":
+        problems += same_sync_problems(case, recorded, figures)
+        rule, first = by_label.get("record", (None, None))
+        if first is not None:
+            problems += loop_delay_problems(name, case, trace, report, sdram_words(first), figures)
     return problems
+
+
+def same_sync_problems(case, recorded, figures):
+    """Snapshot, gate and record armed while the source was off all start at BSN_INIT."""
+    bsn_init = next(e["bsn_init"] for e in case["events"] if e["action"] == "bsn_enable")
+    starts = {
+        "SNAPSHOT_BSN": ("snapshot_bsn_low", "snapshot_bsn_high"),
+        "HIST_FIRST_BSN": ("hist_first_bsn_low", "hist_first_bsn_high"),
+        "RECORD_START_BSN": ("record_record_start_bsn_low", "record_record_start_bsn_high"),
+    }
+    problems = []
+    for register, (low, high) in starts.items():
+        if low not in recorded or high not in recorded:
+            problems.append(f"same sync: {register} was not read")
+            continue
+        value = recorded[low] | recorded[high] << 32
+        figures[f"start_{register.lower()}"] = hex(value)
+        if value != bsn_init:
+            problems.append(f"same sync: {register} {value:#x}, expected BSN_INIT {bsn_init:#x}")
+    if recorded.get("bsn_restart_monitor") != recorded.get("bsn_restart_descriptor"):
+        problems.append(f"bsn restart: BSN_MONITOR {recorded.get('bsn_restart_monitor')} differs from the "
+                        f"descriptor's {recorded.get('bsn_restart_descriptor')}")
+    figures["bsn_restart_monitor"] = recorded.get("bsn_restart_monitor")
+    return problems
+
+
+def loop_delay_problems(name, case, trace, report, words, figures):
+    """The record alone fixes the loop delay: its entries equal the model at LOOP_DELAY and
+    differ at one set more or less."""
+    if len(words) < 16 or not report.results:
+        return ["loop delay: no record to judge"]
+    start_bsn = words[3] | words[4] << 32
+    rows = np.flatnonzero((trace["set_block_start"] == 1) & (trace["set_bsn"] == start_bsn))
+    if len(rows) == 0:
+        return [f"loop delay: record start {start_bsn:#x} is no block in the trace"]
+    t0, _ = report.results[0]
+    result, n = set_of_row(report, trace, int(rows[0]))
+    if result is None or result is not report.results[0][1]:
+        return ["loop delay: the record is not in the first loop run"]
+    n_words = words[6]
+    data = words[16:16 + n_words]
+    sets = -(-n_words // 3) * 4
+    config = datapath.Config.from_registers(_config_registers(case, CASES / name))
+    cond, valid = check_trace.condition_rows(trace, config)
+    latency = formats.COND_LATENCY
+    at_lanes = np.zeros_like(cond)
+    at_lanes[latency:] = cond[:len(cond) - latency]
+    at_lanes_valid = np.zeros(len(valid), dtype=bool)
+    at_lanes_valid[latency:] = valid[:len(valid) - latency]
+    count = n + sets + 1
+    matching = []
+    design = formats.LOOP_DELAY
+    try:
+        for delay in range(design - 1, design + 2):
+            formats.LOOP_DELAY = delay
+            model = datapath.run(at_lanes[t0 - 2:t0 + count], at_lanes_valid[t0 - 2:t0 + count], config,
+                                 run_start=1, n_sets=count, level_every=1)
+            if record_entries(model, n, sets)[:n_words] == data:
+                matching.append(delay)
+    finally:
+        formats.LOOP_DELAY = design
+    figures["record_loop_delay"] = matching
+    if matching != [design]:
+        return [f"loop delay: the record matches the model at LOOP_DELAY {matching}, expected only {design}"]
+    return []
 
 
 def reset_readout_problems(trace, report, recorded, events, by_label, figures):
@@ -1546,6 +2009,7 @@ def run_case(name, timeout_s, folder=None):
     except (OSError, ValueError, KeyError) as error:
         return name, False, f"trace: {error}", {}, time.time() - started
     report.trace_cycles = trace["cycle"]
+    report.trace = trace
     if not report.ok:
         problems.insert(0, report.first())
     recorded, model_reads = {}, []
@@ -1556,6 +2020,8 @@ def run_case(name, timeout_s, folder=None):
         if value not in allowed:
             shown = sorted(allowed)[:4]
             problems.append(f"host: {where} data {value:#x} is not the model's {field} at that time {shown}")
+    if report.ok:
+        problems += set_order_problems(report, trace, model_reads)
     problems += case_problems(name, case, report, recorded, events, responses)
     unit_figures = {}
     problems += model_problems(events, unit_figures)
@@ -1569,6 +2035,7 @@ def run_case(name, timeout_s, folder=None):
     elif case.get("after_stream"):
         problems.append("unit checks could not run: no loop run in the model")
     problems += bench
+    problems += reset_reason_problems(name, recorded)
     figures = {k: v for k, v in report.figures.items() if k != "capture_runs"}
     figures.update(unit_figures)
     figures.update({key: value for key, value in recorded.items() if ":" not in key})

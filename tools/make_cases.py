@@ -55,6 +55,7 @@ class Case:
     notes: list = field(default_factory=list)
     after: list = field(default_factory=list)
     train_fail: dict | None = None
+    before: list = field(default_factory=list)
 
 
 # Signals
@@ -399,6 +400,99 @@ CASES = [
 ]
 
 
+# Interface outcomes and a jitter-bin window that closes
+
+CASES += [
+    Case(
+        "pdj_clock_full",
+        "Clock-like 0, 3, 0, 3 at 320 MBd, so that the jitter-bin window closes on a full count "
+        "inside a histogram gate.",
+        [Part(pam4(seed=129, n_cycles=6400, start_phase_ui=0.5, pattern="clock"))],
+        events=[{"cycle": 150, "action": "bsn_enable", "bsn_init": 0x4000, "sync_period": 1},
+                {"cycle": 600, "action": "hist_gate", "blocks": 72, "cross_count": True}],
+        after=[{"action": "hist_read", "bins": [200, 312]},
+               {"action": "pdj_read"}],
+        notes=["Without spread the UI is exactly four samples and the first boundary lies near "
+               "2.0, so every set keeps four boundaries. Each bank then adds one crossing per "
+               "set, to bin 35 in two banks and bin 156 in the other two, and all four counts "
+               "reach 4,095 in the 4,095th set of the gate, with the next sets already in the "
+               "pipeline.",
+               "The gate of 72 blocks (4,608 sets) runs on for about 500 sets after the window "
+               "has closed. PDJ_STATUS.full must read 1, PDJ_SETS 4,095, and every bin must equal "
+               "the model, while the histograms count the whole gate. With every UI boundary a "
+               "crossing, the gate counts 256 per block, and CROSS_COUNT read before the arm and "
+               "after done must grow by at least that total."],
+    ),
+    Case(
+        "interface_outcomes",
+        "Register outcomes while run is clear, a snapshot, gate and record armed for the same "
+        "sync, the table on during the fill, then reset bounds, a block-number restart in a "
+        "record and every address.",
+        [Part(pam4(seed=130, n_cycles=3600, start_phase_ui=0.3))],
+        events=[{"cycle": 250, "action": "snapshot_arm"},
+                {"cycle": 300, "action": "hist_gate", "blocks": 16},
+                {"cycle": 1100, "action": "record_start"},
+                {"cycle": 1150, "action": "zero_writes"},
+                {"cycle": 1200, "action": "bsn_enable", "bsn_init": 0x5000, "sync_period": 2},
+                {"cycle": 1500, "action": "table", "enable": True},
+                {"cycle": 1700, "action": "table", "enable": False},
+                {"cycle": 1900, "action": "record_stop"},
+                {"cycle": 2000, "action": "table", "enable": True},
+                {"cycle": 2050, "action": "train_start", "table": True},
+                {"cycle": 2300, "action": "table", "enable": False}],
+        table=SignalConfig(n_cycles=64, seed=131, rise_ui=0.5, start_phase_ui=0.3,
+                           symbols=table_symbols(131)),
+        before=[{"action": "initial_state"}],
+        after=[{"action": "snapshot_read", "words": [[0, 64], [640, 512], [3072, 128]]},
+               {"action": "hist_read", "bins": [232, 280]},
+               {"action": "readout", "pages": 2, "start": 0, "label": "record"},
+               {"action": "readout", "pages": 1, "start": 0x104, "label": "offset"},
+               {"action": "bsn_restart_record"},
+               {"action": "address_sweep"},
+               {"action": "reset_bounds"}],
+        notes=["Before the loop starts, values outside the legal ranges are written and read back "
+               "unchanged, with NCO_P, NCO_B, NCO_R and LEVEL showing the initial state and no "
+               "flag set. LANE_OFFSET and LEVEL_INIT read back sign-extended from their fields.",
+               "The snapshot, the gate and the record are armed while BSN_CONTROL.enable is "
+               "clear, then writes of zero to the four write-only control registers change "
+               "nothing, and the enable starts all three at BSN_INIT. The table generator runs "
+               "during the fill, so those snapshot words hold TABLE codes. It runs again through "
+               "a host training run, so the fill and the gate see valid data and only the pause "
+               "at the start of the run.",
+               "After the stream, a record is cut by a restart of the block numbers and must end "
+               "with BSN_ERROR, every mapped address is answered other than NO_UNIT and the first "
+               "and last address of every unmapped range NO_UNIT, and commands 0.5 us after a "
+               "clk_sample or clk_sdram reset are answered OK."],
+    ),
+    Case(
+        "retrain_outcomes",
+        "A host training start under a snapshot fill, a gate and a record, then an ADC clock "
+        "stop with host requests during it, then a clk_reg reset under a record.",
+        [Part(pam4(seed=132, n_cycles=3800, start_phase_ui=0.4))],
+        events=[{"cycle": 150, "action": "bsn_enable", "bsn_init": 0x6000, "sync_period": 1},
+                {"cycle": 300, "action": "snapshot_arm", "invalid": True},
+                {"cycle": 320, "action": "hist_gate", "blocks": 8},
+                {"cycle": 1100, "action": "record_start"},
+                {"cycle": 1200, "action": "train_start"},
+                {"cycle": 1900, "action": "record_ended", "reason": 3},
+                {"cycle": 2100, "action": "clock_stop", "length_us": 10.0,
+                 "resume_cycle": 2100 + round(10.0 / CYCLE_US), "requests": True}],
+        after=[{"action": "snapshot_read", "words": [[0, 64], [4096, 64]]},
+               {"action": "hist_read", "bins": [232, 280]},
+               {"action": "reg_reset_record"}],
+        notes=["CONTROL.train_start with the table off makes the capture output invalid, so the "
+               "fill runs on and ends with invalid set, the gate adds nothing for the invalid "
+               "sets and the record ends with INVALID.",
+               "During the 10 us stop, FLAGS.clock_loss is cleared and must stay clear after the "
+               "return, the snapshot registers answer OK and a record start gets CLOCK_ABSENT "
+               "and changes nothing. Writes sent as the clock stops are applied exactly when "
+               "answered OK. NCO_STATUS.hold must clear within 0.3 us of capture_valid rising.",
+               "After the stream, a clk_reg reset under a running record restarts the capture's "
+               "training, which must end the record with INVALID and count no clock loss."],
+    ),
+]
+
+
 # Pair skews
 
 def skew_uniform(seed, low, high, count):
@@ -520,6 +614,8 @@ def write_case(case, folder):
         "table": table,
         "notes": case.notes,
     }
+    if case.before:
+        description["before_loop"] = case.before
     if case.after:
         description["after_stream"] = case.after
     if case.train_fail:
@@ -564,6 +660,7 @@ line whenever it is back in normal mode.
 | `table` | for `table_toggle`, the file with the 1,024 table codes and the signal they hold |
 | `notes` | what the case expects beyond the bit-exact comparison |
 | `train_fail` | when present, the data jitter in ps under which the power-up training must fail |
+| `before_loop` | when present, host steps after the power-up training and before the loop starts |
 
 `P_INIT` is round(sample_rate / baud x 2^27) for the nominal baud rate unless a part sets it. `B_INIT` is the
 true position of the first boundary at or after sample -1 of line `first_cycle`, moved
@@ -572,27 +669,32 @@ field, and the low 32 bits are written.
 
 | Action | Fields | Step |
 |---|---|---|
-| `clock_stop` | `length_us`, `resume_cycle` | the ADC clock stops before line `cycle` and returns `length_us` later, normal data resume at `resume_cycle` |
+| `clock_stop` | `length_us`, `resume_cycle`, `requests` (optional) | the ADC clock stops before line `cycle` and returns `length_us` later, normal data resume at `resume_cycle`; with `requests`, writes are sent just ahead of the stop and more requests made during it and after the return |
 | `reset` | `domain` | that clock domain alone is reset before line `cycle` is sent (`reg` by host opcode 3) |
 | `right_phase` | `phase_fraction`, `phase_ps` | the ADC clock is restarted so that the right CLKDIVF runs this far behind the left, then training and the loop start again from line `cycle` |
 | `table` | `enable` | TABLE_CONTROL.enable is written before line `cycle` reaches the capture output |
 | `loop_restart` | `part` | run is cleared, the part's registers are written and run is set again |
 | `bsn_enable` | `bsn_init`, `sync_period` | the BSN source starts at `bsn_init` with a sync every `sync_period` blocks |
 | `profile_enable` | `periods`, `hyst` (optional) | PROFILE_PERIODS and PROFILE_HYST are written when given, then the SSC profile estimator is enabled |
-| `snapshot_arm` | none | the snapshot is armed and fills from the next sync |
-| `hist_gate` | `blocks` | the histograms and the pattern-dependent jitter bins are cleared and armed for a gate of `blocks` blocks |
+| `snapshot_arm` | `invalid` (optional) | the snapshot is armed and fills from the next sync; with `invalid` the fill must hold invalid cycles |
+| `hist_gate` | `blocks`, `cross_count` (optional) | the histograms and the pattern-dependent jitter bins are cleared and armed for a gate of `blocks` blocks; with `cross_count`, CROSS_COUNT and MISS_COUNT are read before the arm and after done |
 | `record_start`, `record_stop` | none | RECORD_CONTROL.start or stop is written |
 | `register_sweep` | none | every register is read, the read-only ones written, and unmapped addresses and unknown opcodes sent |
 | `lane_sums` | `interval` | SUM_INTERVAL is written and SUM_CONTROL.start set, then the 48 sum registers are read |
 | `adc_spi` | `value` | an SPI frame writes `value` to ADC register 0x20, a second one reads it back |
 | `record_cancel` | none | RECORD_CONTROL.start and then stop are written before the next sync, and the record must return to idle, then NCO_P, NCO_R, CROSS_COUNT and MISS_COUNT are read |
 | `record_ended` | `reason` | RECORD_STATUS must show the record ended with `reason`, and descriptor word 2 as well |
+| `zero_writes` | none | zero is written to SNAPSHOT_CONTROL, HIST_CONTROL, RECORD_CONTROL and RESET_CONTROL, and the armed units must stay armed |
+| `train_start` | `table` (optional) | CONTROL.train_start is set and the training run waited out; with `table` the table generator runs through it |
 
 `after_stream` lists host steps that follow the end of the stream, once the trace has
 stopped: reads of snapshot words, histogram bins and pattern-dependent jitter bins, readouts
 of SDRAM pages, readouts that meet a reset of clk_sdram or clk_usb in either order, a record
-of a few blocks on the idle input, a flash erase, program and read-back, and a sweep over
-every register, unmapped addresses and unknown opcodes.
+of a few blocks on the idle input, a record cut by a restart of the block numbers or by host
+opcode 3, a flash
+erase, program and read-back, a sweep over every register, unmapped addresses and unknown
+opcodes, a read of every named address and of each end of every unmapped range, and
+commands right behind and 0.5 us after a clk_sdram and a clk_sample reset.
 
 Events after which the loop starts again (a clock stop, a right-phase restart and a reset of
 clk_sample, which also returns the sample-domain registers to their reset values) give

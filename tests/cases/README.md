@@ -36,6 +36,9 @@ committed file differs from what the script writes now.
 | `reset_record_readout` | 2,400 | bsn_enable, record_start, reset | clk_sdram reset during a record and around readouts, clk_usb reset behind a readout. |
 | `pdj_p4_ssc` | 6,000 | bsn_enable, hist_gate | Pattern-dependent jitter bins at 320 MBd behind a post-cursor of 0.1, with 0.5% down-spread at 33 kHz. |
 | `pdj_baud80_ssc` | 6,000 | bsn_enable, hist_gate | Pattern-dependent jitter bins at 80 MBd behind a post-cursor of 0.1, with 0.5% down-spread at 33 kHz. |
+| `pdj_clock_full` | 6,400 | bsn_enable, hist_gate | Clock-like 0, 3, 0, 3 at 320 MBd, so that the jitter-bin window closes on a full count inside a histogram gate. |
+| `interface_outcomes` | 3,600 | bsn_enable, hist_gate, record_start, record_stop, snapshot_arm, table, train_start, zero_writes | Register outcomes while run is clear, a snapshot, gate and record armed for the same sync, the table on during the fill, then reset bounds, a block-number restart in a record and every address. |
+| `retrain_outcomes` | 3,800 | bsn_enable, clock_stop, hist_gate, record_ended, record_start, snapshot_arm, train_start | A host training start under a snapshot fill, a gate and a record, then an ADC clock stop with host requests during it, then a clk_reg reset under a record. |
 
 ## stimulus.hex
 
@@ -57,6 +60,7 @@ line whenever it is back in normal mode.
 | `table` | for `table_toggle`, the file with the 1,024 table codes and the signal they hold |
 | `notes` | what the case expects beyond the bit-exact comparison |
 | `train_fail` | when present, the data jitter in ps under which the power-up training must fail |
+| `before_loop` | when present, host steps after the power-up training and before the loop starts |
 
 `P_INIT` is round(sample_rate / baud x 2^27) for the nominal baud rate unless a part sets it. `B_INIT` is the
 true position of the first boundary at or after sample -1 of line `first_cycle`, moved
@@ -65,27 +69,32 @@ field, and the low 32 bits are written.
 
 | Action | Fields | Step |
 |---|---|---|
-| `clock_stop` | `length_us`, `resume_cycle` | the ADC clock stops before line `cycle` and returns `length_us` later, normal data resume at `resume_cycle` |
+| `clock_stop` | `length_us`, `resume_cycle`, `requests` (optional) | the ADC clock stops before line `cycle` and returns `length_us` later, normal data resume at `resume_cycle`; with `requests`, writes are sent just ahead of the stop and more requests made during it and after the return |
 | `reset` | `domain` | that clock domain alone is reset before line `cycle` is sent (`reg` by host opcode 3) |
 | `right_phase` | `phase_fraction`, `phase_ps` | the ADC clock is restarted so that the right CLKDIVF runs this far behind the left, then training and the loop start again from line `cycle` |
 | `table` | `enable` | TABLE_CONTROL.enable is written before line `cycle` reaches the capture output |
 | `loop_restart` | `part` | run is cleared, the part's registers are written and run is set again |
 | `bsn_enable` | `bsn_init`, `sync_period` | the BSN source starts at `bsn_init` with a sync every `sync_period` blocks |
 | `profile_enable` | `periods`, `hyst` (optional) | PROFILE_PERIODS and PROFILE_HYST are written when given, then the SSC profile estimator is enabled |
-| `snapshot_arm` | none | the snapshot is armed and fills from the next sync |
-| `hist_gate` | `blocks` | the histograms and the pattern-dependent jitter bins are cleared and armed for a gate of `blocks` blocks |
+| `snapshot_arm` | `invalid` (optional) | the snapshot is armed and fills from the next sync; with `invalid` the fill must hold invalid cycles |
+| `hist_gate` | `blocks`, `cross_count` (optional) | the histograms and the pattern-dependent jitter bins are cleared and armed for a gate of `blocks` blocks; with `cross_count`, CROSS_COUNT and MISS_COUNT are read before the arm and after done |
 | `record_start`, `record_stop` | none | RECORD_CONTROL.start or stop is written |
 | `register_sweep` | none | every register is read, the read-only ones written, and unmapped addresses and unknown opcodes sent |
 | `lane_sums` | `interval` | SUM_INTERVAL is written and SUM_CONTROL.start set, then the 48 sum registers are read |
 | `adc_spi` | `value` | an SPI frame writes `value` to ADC register 0x20, a second one reads it back |
 | `record_cancel` | none | RECORD_CONTROL.start and then stop are written before the next sync, and the record must return to idle, then NCO_P, NCO_R, CROSS_COUNT and MISS_COUNT are read |
 | `record_ended` | `reason` | RECORD_STATUS must show the record ended with `reason`, and descriptor word 2 as well |
+| `zero_writes` | none | zero is written to SNAPSHOT_CONTROL, HIST_CONTROL, RECORD_CONTROL and RESET_CONTROL, and the armed units must stay armed |
+| `train_start` | `table` (optional) | CONTROL.train_start is set and the training run waited out; with `table` the table generator runs through it |
 
 `after_stream` lists host steps that follow the end of the stream, once the trace has
 stopped: reads of snapshot words, histogram bins and pattern-dependent jitter bins, readouts
 of SDRAM pages, readouts that meet a reset of clk_sdram or clk_usb in either order, a record
-of a few blocks on the idle input, a flash erase, program and read-back, and a sweep over
-every register, unmapped addresses and unknown opcodes.
+of a few blocks on the idle input, a record cut by a restart of the block numbers or by host
+opcode 3, a flash
+erase, program and read-back, a sweep over every register, unmapped addresses and unknown
+opcodes, a read of every named address and of each end of every unmapped range, and
+commands right behind and 0.5 us after a clk_sdram and a clk_sample reset.
 
 Events after which the loop starts again (a clock stop, a right-phase restart and a reset of
 clk_sample, which also returns the sample-domain registers to their reset values) give
