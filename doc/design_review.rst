@@ -592,9 +592,9 @@ found the following.
      - minor
      - Every question is answered in those documents as the RTL behaves, and the ten
        statements are corrected (runs/interface).
-     - the test plan and the unit tests of findings 55 to 59; 8 of the answered outcomes have
-       no test and 20 are partly covered (runs/interface)
-     - fixed, tests partly open
+     - the test plan, the unit tests of findings 55 to 59 and the tests of every other
+       answered outcome, which found finding 82 (runs/interface)
+     - fixed
    * - 48
      - The capture side engines loaded their stage registers in every cycle from the pair
        memories, whose read address was the sequencer's clk_reg result index while the engine
@@ -760,6 +760,14 @@ protocol. They found the following.
      - ``make pin-plan`` (in CI), with planted pull, termination, drive and site errors in
        its own tests
      - fixed
+   * - 82
+     - Host protocol, Addresses lists 0x122A to 0x122F as unmapped, from before the jitter
+       bins took 0x122A to 0x122E. Those five answer OK, as the register map gives them.
+     - minor
+     - None yet. The list must lose 0x122A to 0x122E. The address sweep takes the unmapped
+       ranges from the register map.
+     - ``interface_outcomes``
+     - open
 
 Review of the release 1.3 plan
 ==============================

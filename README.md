@@ -99,7 +99,7 @@ results in `tb/README.md`.
 | Size about 48,600 LUTs | exceeded | release 1.2 (1ed98d2): 58,078 LUT4 in synthesis (CCU2C counted twice), 36,107 flip-flops, 103 DP16KD, 79 MULT18X18D, and 62,220 TRELLIS_COMB after packing; release 1.1 (f200840) 57,966 LUT4; release 1.0 (77ccd5a) 55,912 LUT4; lanes, conditioning and the register block are over their estimates | `doc/specification.rst` (Resources, Field upgrade) |
 | Planted faults caught | met | 7 of 7 active faults caught (6 RTL by the unit testbench of their own folder, 1 constraint by the port check), fault 6 shown equivalent with an induction proof and kept listed, baselines pass (release 1.2 CI run of 1ed98d2) | `faults/table.toml` |
 | CI time about 20 minutes | met | 516 s for `.ci/run` on the release 1.2 commit 1ed98d2 in a fresh clone with an empty HOME, on a 15-core machine beside the release's full-length, coverage and netlist runs; 656 s for its first build a810951, 1,058 s for release 1.1 (f200840) | |
-| Interface complete enough to verify from | done, tests partly open | a test plan written from the interface, register map and host protocol alone; its 204 questions answered in those documents; from release 1.2, 8 of the answered outcomes without a test and 20 partly covered (55 and 54 on release 1.1 by the same count) | `doc/test_plan.rst`, `runs/interface` |
+| Interface complete enough to verify from | done, tests partly open | a test plan written from the interface, register map and host protocol alone; its 204 questions answered in those documents; from release 1.2, 8 of the answered outcomes without a test and 20 partly covered (55 and 54 on release 1.1 by the same count); since then every outcome has a test, and one shows a disagreement between the documents (below) | `doc/test_plan.rst`, `runs/interface` |
 | Field upgrade within a tenth | met, built in release 1.1 | whole-design synthesis of f200840 per unit: lanes and histograms grow by 2,122 LUT4, 4 EBR and no MULT18X18D (residual_hist 2,457 to 3,874 LUT4 and 48 to 52 EBR, lanes 31,516 to 32,221 LUT4 with the level step), which is 62%, 62% and 0% of the tenth of release 1.0 (3,397 LUT4, 6.5 EBR, 3.7 MULT) and 80%, 63% and 0% of the tenth of the customer's estimates (2,660 LUT, 6.4 RAM, 4.8 multipliers); same device, pins and clocks; 192 bins per bank, one 512x36 EBR per bank | `doc/specification.rst` (Field upgrade), `doc/design_review.rst` |
 | Known pattern-dependent jitter recovered by the bins | met, in the model | 192 of 192 bins at 320 MBd and at 80 MBd on two seeds each, with 0.5% down-spread at 33 kHz, ISI, noise and random jitter; worst bin at 0.24 of its tolerance (largest difference 0.00062 UI against 0.0020 to 0.0026 UI), run on commit 3876c37, whose model is that of b2ef15a and f200840 | `runs/pdj`, `make pdj-run`, specification (Recovery of a known jitter) |
 
@@ -140,10 +140,12 @@ Known issues of release 1.2:
   opens a row for a readout burst still gets the burst granted to the withdrawn request. And
   56 single-ended input and inout bits keep the device's default pull-down, where the
   interface gives them no pull.
-- Of the 204 outcomes that the interface now gives, 8 have no test and 20 are covered only
-  in part (`runs/interface`). A clk_usb reset can still meet one readout grant in the cycle
-  after the edge that raised it, which goes to an engine held in reset (Specification, Read
-  port).
+- Every one of the 204 outcomes that the interface gives now has a test (`runs/interface`).
+  The unmapped addresses of Host protocol, Addresses still take in 0x122A to 0x122E, the
+  jitter bin registers, which answer OK as the register map gives them (design review
+  finding 82). A clk_usb reset can still meet one readout
+  grant in the cycle after the edge that raised it, which goes to an engine held in reset
+  (Specification, Read port).
 - The netlist smoke test runs outside CI (27 minutes on release 1.2 beside the other release runs)
   and covers only power-up, training, a loop run and register traffic.
 - The four-state run checks pin levels during every reset (`runs/fourstate`), but the LED
@@ -155,9 +157,10 @@ Known issues of release 1.2:
   could not be read here (`runs/flash`). The dual boot has not been tried on a board, and our
   images are packed without the multi-boot setting of control register 0 that ecpmulti
   writes; whether the fallback needs it is not known.
-- The two top-level cases of the jitter bins (`pdj_p4_ssc`, `pdj_baud80_ssc`) are short and
-  close no window: a window that ends on a full count, with sets in flight, is compared only
-  in the unit testbench of the bins and in the model.
+- The top-level case `pdj_clock_full` closes the jitter-bin window on a full count with the
+  next sets in flight, on the clock-like pattern at 320 MBd without spread. A window that
+  closes under down-spread, where a bank's count grows less than once per set, is compared
+  only in the unit testbench of the bins and in the model.
 - The tolerance of the known-jitter run is conservative: the differences between runs have an
   RMS near a third of a single run's standard error, and a bin error below about 0.002 UI
   would pass (`runs/pdj`).

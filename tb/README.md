@@ -129,6 +129,9 @@ model. NCO_B is compared as `B >>> 2`.
 | `profile_ssc` | 320 MBd with 0.5% down-spread at 40 kHz, PROFILE_PERIODS 2 and PROFILE_HYST 256, the estimator enabled at line 500 | the SSC profile check above |
 | `pdj_p4_ssc` | 320 MBd behind a post-cursor of 0.1 with 0.5% down-spread at 33 kHz, a histogram gate of 16 blocks armed at line 2500; after the stream 112 histogram bins of every class and all 256 addresses of the pattern-dependent jitter bins | the histogram and bin checks above, PDJ_ADDR back at 0 after the 256 pairs of reads |
 | `pdj_baud80_ssc` | as `pdj_p4_ssc` at 80 MBd, with a sync every fourth block and a gate of 32 blocks that holds sets keeping no boundary | as `pdj_p4_ssc` |
+| `pdj_clock_full` | the clock-like pattern (0, 3, 0, 3) at 320 MBd without spread, a histogram gate of 72 blocks armed at line 600, CROSS_COUNT and MISS_COUNT read before the arm and after done | the histogram and bin checks above, PDJ_STATUS.full set and PDJ_SETS 4,095 (one count per bank and set), 256 counts per block of the gate in the bins read, at most the growth of CROSS_COUNT, MISS_COUNT unchanged |
+| `interface_outcomes` | before the loop starts, values outside the legal ranges and the initial state read while run is clear; a snapshot, a gate and a record armed with the BSN source off, zero written to the four write-only controls, then the source enabled; the table on during the fill and through a host training run; after the stream a record cut by a BSN restart, every named address and each end of every unmapped range, and commands right behind and 0.5 us after a clk_sdram and a clk_sample reset | values stored as written and shown by NCO_P and NCO_B, no flag; the three units still armed after the zero writes and all starting at BSN_INIT; snapshot words of the table cycles equal to TABLE; the record's entries equal to the model at LOOP_DELAY and not at one set more or less; BSN_ERROR with BSN_MONITOR 0 or 65,535; NO_UNIT exactly where the register map names nothing; RESET right behind a reset write and OK 0.5 us after its response |
+| `retrain_outcomes` | CONTROL.train_start with the table off under a fill, a gate of 8 blocks and a record; a 10 us ADC clock stop with writes sent just ahead of it and FLAGS.clock_loss cleared, snapshot reads and a record start during it; after the stream, opcode 3 under a running record | the fill ends with invalid set, the gate equals the model, the record ends with INVALID; the writes applied exactly when answered OK; FLAGS.clock_loss stays clear; snapshot registers OK and the record start CLOCK_ABSENT; NCO_STATUS.hold clear within 0.3 us of capture_valid rising; the record cut by opcode 3 ends with CLOCK_LOSS and counts no clock loss |
 | `reset_record_readout` | clk_sdram reset during a record of 24 blocks; after the stream a readout of the cut record, a readout right behind a clk_sdram reset, a clk_sdram reset right behind a readout, a clk_usb reset right behind a readout and a record on the idle input | the cut record ends with RESET and its block in RECORD_END_BSN, its descriptor still says RUNNING with counts at the last row change and the data of the model; the readout behind the reset gets a RESET header alone or normal data; the readout ahead of the reset carries the first readout's words up to its trailer count, zeros after it and a RESET trailer; the clk_usb reset comes after the trailer; the later record ends with STOP |
 
 Every case ends with reads of the closing status, SDRAM_STATUS, an unmapped SDRAM address
@@ -248,10 +251,11 @@ set first carries an error. The lock rule is not applied in the reset cases, whe
 see no data. The records made after the stream in `reset_record_readout` and `record_slips` run on the
 idle input without a trace, so only their descriptors are judged.
 
-The two bin cases never close the window, and their gates hold no invalid set, slip or
-deferral, so the full flag, the last set of a window and the clearing of the symbol history
-are left to the unit testbench of the jitter bins (`tb/unit/hist/test_pdj.py`), as are bin
-reads while the unit is busy. That testbench checks the bins against its own reference,
+`pdj_clock_full` closes the window at the top level, but without spread, because under
+down-spread a set that keeps three boundaries moves the clock-like pattern to the other bin of
+each bank. No top-level gate holds a slip or deferral, so the clearing of the symbol history
+and a window closed under down-spread are left to the unit testbench of the jitter bins
+(`tb/unit/hist/test_pdj.py`), as are bin reads while the unit is busy. That testbench checks the bins against its own reference,
 written from the specification, and against `lawu.pdj`.
 
 ## Resets of each domain and where they are tested
@@ -262,8 +266,8 @@ directly.
 
 | Domain | Top level (mid-traffic) | First cycle after the reset, unit testbench |
 |---|---|---|
-| clk_sample | `reset_each_domain`, `reset_phase_sweep_0` to `_3` | record (a start written in the first cycle), histograms (a read), profile (a status read), BSN source (a read), snapshot (an arm during the reset, a read after) |
+| clk_sample | `reset_each_domain`, `reset_phase_sweep_0` to `_3`, `interface_outcomes` (commands right behind and 0.5 us after the reset) | record (a start written in the first cycle), histograms (a read), profile (a status read), BSN source (a read), snapshot (an arm during the reset, a read after) |
 | clk_capture_right | `reset_each_domain`, `reset_phase_sweep_0` to `_3` | capture unit testbench |
 | clk_reg | `reset_each_domain` | snapshot (a read in the first clk_reg cycle), flash port (a read after a reset in mid-transfer), host testbench |
-| clk_sdram | `reset_record_readout` (during a record and around readouts) | record (an SDRAM_STATUS read in the first cycle), readout (a reset in the data) |
+| clk_sdram | `reset_record_readout` (during a record and around readouts), `interface_outcomes` (commands right behind and 0.5 us after the reset) | record (an SDRAM_STATUS read in the first cycle), readout (a reset in the data) |
 | clk_usb | `reset_each_domain`, `reset_record_readout` (right behind a readout) | readout (a reset during the readout, driven into the reset controller) |

@@ -43,15 +43,32 @@ The record and readout faults are in release 1.1 (f200840) and fixed in commit f
 record path run record is `record_readout.md`, the pin checks are in `runs/fourstate` and
 `runs/pin_plan`.
 
+## Tests of the remaining outcomes
+
+The 28 outcomes that were left without a test or covered in part on release 1.2 then got
+tests, written from the answered documents: three top-level cases (`interface_outcomes`,
+`retrain_outcomes` and `pdj_clock_full`), checks of `baud80_ssc` against the model, and unit
+tests of the host path, the register file, the capture, the BSN source and the histograms.
+Each was seen to fail once on a planted fault or a wrong expectation. They found two places
+where the documents and the design disagreed:
+
+| Found by | Document says | Design does |
+|---|---|---|
+| `retrain_outcomes`, opcode 3 under a running record | Interface, Resets: the record ends with INVALID (3) | RECORD_STATUS 0x803 and descriptor word 2 give CLOCK_LOSS (8). The plan of release 1.3 changed the document to CLOCK_LOSS, and the test now expects that |
+| `interface_outcomes`, sweep of every address | Host protocol, Addresses: 0x122A to 0x122F are unmapped and answer NO_UNIT | 0x122A to 0x122E are PDJ_STATUS to PDJ_COUNT in the register map and answer OK, as the specification (Field upgrade, Registers) gives them |
+
+The second stays open as design review finding 82. The sweep takes the unmapped ranges from
+the register map, which leaves 0x122F alone of that list.
+
 ## Outcomes without a test
 
 We count an outcome as without a test when its row in `answers.md` names no test, and as
 partly covered when the row names a test but still says "not covered", "not asserted" or
-"not checked" for part of it. Of the 204 answers, 8 are now without a test and 20 partly
-covered, against 55 and 54 by the same count on release 1.1 (the hand count given then was
-56 and 49). The eight are two orders that the documents leave free (questions 68 and 168), a
-readout cut by a bridge clock loss, which the top-level testbench cannot produce (123), a
-read of a write-only register (167), races of a train_start or clock return with a fill,
-gate or record (173), a command behind a readout in the bridge chip (175), OVER_RATE_BSN
-halves from different events (177), and the units that a build can leave out (200). They
-are listed in the README.
+"not checked" for part of it. Of the 204 answers, none is now without a test and none partly
+covered by that count, against 8 and 20 on release 1.2 and 55 and 54 on release 1.1. Five
+rows give a reason why part of their outcome has no test, because the documents give no
+rule for it or leave it free: the loop with gains outside their legal values (question 2),
+the set from which a lane setting applies (68), how the profile estimator fares after a
+clk_reg reset (142), an `adc_dco` below 10 MHz or resuming within the grace time (158), and
+whether NCO_P and NCO_B or two LEVEL words read back to back came from different sets (168),
+whose values name no set.
