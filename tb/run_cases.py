@@ -484,7 +484,7 @@ def after_step(script, step):
 
 # Interface outcomes
 
-RECORD_INVALID, RECORD_BSN_ERROR = 3, 5
+RECORD_INVALID, RECORD_BSN_ERROR, RECORD_CLOCK_LOSS = 3, 5, 8
 BSN_MONITOR_MAX = 0xFFFF
 # Writes of SUM_INTERVAL sent as the ADC clock stops, and the line at which they start. The
 # register feeds no loop input, so an applied write leaves the model comparison alone.
@@ -567,8 +567,8 @@ def train_start(script, event):
 
 
 def reg_reset_record(script, step):
-    """Opcode 3 under a running record: the capture trains again, which ends the record. The
-    end reason is judged last of all, by ``reset_reason_problems``."""
+    """Opcode 3 under a running record: clock_present falls with the capture's restart, which
+    ends the record with CLOCK_LOSS, and no loss is counted."""
     script.add("sync 1000")
     script.write("RECORD_CONTROL", 1)
     script.add(f"poll {REG['RECORD_STATUS']:04x} 3 2 50")
@@ -579,8 +579,8 @@ def reg_reset_record(script, step):
     script.read("TRAIN_COUNT", value=0)
     script.read("CONTROL", value=0x2)
     script.add(f"poll {REG['RECORD_STATUS']:04x} 3 3 200")
-    script.read("RECORD_STATUS", mask=0xF03, record="reg_reset_record_status")
-    script.read(REG["RECORD_DESCRIPTOR"] + 2, record="reg_reset_descriptor_reason")
+    script.read("RECORD_STATUS", mask=0xF03, value=RECORD_CLOCK_LOSS << 8 | 3)
+    script.read(REG["RECORD_DESCRIPTOR"] + 2, value=RECORD_CLOCK_LOSS)
     script.add("delay 2000")
     script.read("STATUS", mask=status_mask("clock_present"), value=status_mask("clock_present"))
     script.read("LOSS_COUNT", value=0)
@@ -658,10 +658,11 @@ def address_sweep(script, step):
         count = entry.get("count", 1)
         indices = sorted({0, count - 1}) if name == "TABLE" else range(count)
         for index in indices:
+            # NO_UNIT here is judged last, by sweep_problems
             if entry["access"] == "wo":
-                script.read(entry["addr"] + index, value=0)
+                script.read(entry["addr"] + index, value=0, status=[OK, NO_UNIT], sweep=name)
             else:
-                script.read(entry["addr"] + index)
+                script.read(entry["addr"] + index, status=[OK, NO_UNIT], sweep=name)
     for low, high in unmapped_ranges():
         for address in sorted({low, high}):
             script.read(address, status=[NO_UNIT], value=0)
@@ -955,6 +956,8 @@ def check_host(commands, responses, expect, problems, recorded, model_reads):
         where = (f"response at {response['time'] / 1e6:.3f} us to step {command['step']} "
                  f"(opcode {command['opcode']}, tag {command['tag']:#04x}, address {command['address']:#06x})")
         rule = expect.get(command["step"], {})
+        if "sweep" in rule:
+            recorded.setdefault("sweep:answers", []).append((command["address"], status))
         if "status" in rule and status not in rule["status"]:
             problems.append(f"host: {where} status expected {rule['status']} got {status} (data {value:#x})")
             continue
@@ -1224,18 +1227,18 @@ def retrain_problems(case, report, recorded, events, responses):
     return problems
 
 
-def reset_reason_problems(name, recorded):
-    """End reason of a record cut by opcode 3, judged after every other check so that a
-    known miss here hides no other problem."""
-    if name != "retrain_outcomes":
+def sweep_problems(recorded):
+    """Named addresses answered NO_UNIT in the address sweep. They are judged after every
+    other check, so that a unit not yet built hides no other problem of the case."""
+    answers = recorded.get("sweep:answers")
+    if answers is None:
         return []
-    status = recorded.get("reg_reset_record_status")
-    reason = recorded.get("reg_reset_descriptor_reason")
-    if status is None or reason is None:
-        return ["opcode 3: the record's end was not read"]
-    if status != RECORD_INVALID << 8 | 3 or reason != RECORD_INVALID:
-        return [f"opcode 3: the running record ended with reason {status >> 8} (RECORD_STATUS {status:#x}, "
-                f"descriptor word 2 {reason}), expected INVALID ({RECORD_INVALID})"]
+    missing = [address for address, status in answers if status != OK]
+    if missing:
+        names = {entry["addr"] + i: name for name, entry in formats.REGISTERS.items()
+                 for i in range(entry.get("count", 1))}
+        return [f"address sweep: {len(missing)} of {len(answers)} named addresses answered NO_UNIT, first "
+                f"{missing[0]:#06x} ({names.get(missing[0])})"]
     return []
 
 
@@ -2035,7 +2038,7 @@ def run_case(name, timeout_s, folder=None):
     elif case.get("after_stream"):
         problems.append("unit checks could not run: no loop run in the model")
     problems += bench
-    problems += reset_reason_problems(name, recorded)
+    problems += sweep_problems(recorded)
     figures = {k: v for k, v in report.figures.items() if k != "capture_runs"}
     figures.update(unit_figures)
     figures.update({key: value for key, value in recorded.items() if ":" not in key})

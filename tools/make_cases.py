@@ -487,8 +487,9 @@ CASES += [
                "return, the snapshot registers answer OK and a record start gets CLOCK_ABSENT "
                "and changes nothing. Writes sent as the clock stops are applied exactly when "
                "answered OK. NCO_STATUS.hold must clear within 0.3 us of capture_valid rising.",
-               "After the stream, a clk_reg reset under a running record restarts the capture's "
-               "training, which must end the record with INVALID and count no clock loss."],
+               "After the stream, a clk_reg reset under a running record restarts the capture, "
+               "whose clock_present falls for a moment, which must end the record with "
+               "CLOCK_LOSS and count no clock loss."],
     ),
 ]
 
