@@ -143,7 +143,10 @@ Known issues of release 1.2:
 - Every one of the 204 outcomes that the interface gives now has a test (`runs/interface`).
   The unmapped addresses of Host protocol, Addresses still take in 0x122A to 0x122E, the
   jitter bin registers, which answer OK as the register map gives them (design review
-  finding 82). A clk_usb reset can still meet one readout
+  finding 82). The address sweep of `interface_outcomes` fails until the units of release
+  1.3 are built, because their 20 registers are in the register map and answer NO_UNIT. The
+  case is a listed miss (`tb/known_misses.toml`) whose sweep is judged after its other checks.
+  A clk_usb reset can still meet one readout
   grant in the cycle after the edge that raised it, which goes to an engine held in reset
   (Specification, Read port).
 - The netlist smoke test runs outside CI (27 minutes on release 1.2 beside the other release runs)

@@ -58,7 +58,10 @@ where the documents and the design disagreed:
 | `interface_outcomes`, sweep of every address | Host protocol, Addresses: 0x122A to 0x122F are unmapped and answer NO_UNIT | 0x122A to 0x122E are PDJ_STATUS to PDJ_COUNT in the register map and answer OK, as the specification (Field upgrade, Registers) gives them |
 
 The second stays open as design review finding 82. The sweep takes the unmapped ranges from
-the register map, which leaves 0x122F alone of that list.
+the register map, which leaves 0x122F alone of that list. Since the plan of release 1.3 put
+20 registers of units not yet built into the register map, the sweep fails on them with
+NO_UNIT. It is judged after every other check of `interface_outcomes`, and the case is a
+listed miss until those units are built.
 
 ## Outcomes without a test
 

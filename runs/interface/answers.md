@@ -206,7 +206,7 @@ mention scratch runs of the top-level testbench that are not kept.
 | 197 | IF, ADC inputs (existing text) | capture unit testbench |
 | 198 | HP, Readout (armed record, any BSN_SYNC_PERIOD) | readout unit testbench (187 cycles with a record) |
 | 199 | IF, ADC clock stop; RM FLAGS.clock_loss | four-state pins scenario: `flags_clock_absent`, `loss_count_clock_absent`, `flags_still_clear`, `loss_count_still_zero`, then 1 after the first loss |
-| 200 | HP, Commands and responses (every unit built) | interface_outcomes `address_sweep` (every address that the register map names answered without NO_UNIT, the first and last address of every unnamed range and 0x3000 to 0xFFFF answered NO_UNIT for reads and writes); the list of unmapped addresses in HP Addresses still names 0x122A to 0x122E, the jitter bin registers, so the sweep takes the ranges from the register map |
+| 200 | HP, Commands and responses (every unit built) | interface_outcomes `address_sweep` (every address that the register map names must be answered without NO_UNIT, which fails for the 20 registers of release 1.3 whose units are not built yet, the first and last address of every unnamed range and 0x3000 to 0xFFFF answered NO_UNIT for reads and writes); the list of unmapped addresses in HP Addresses still names 0x122A to 0x122E, the jitter bin registers, so the sweep takes the ranges from the register map |
 | 201 | RM STATUS; IF, Resets (0x00000330 with the clock absent) | tb_host (0x00000303); four-state pins scenario: `power_up_command`, `status_clock_absent`, `status_after_lock_loss`, `first_answer_after_pulse` (0x00000330) |
 | 202 | HP, Readout (existing); test plan rec.2 | case record_readout |
 | 203 | HP, Word transfers | tb_host case_turnaround |
