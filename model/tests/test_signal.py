@@ -377,7 +377,8 @@ CASE_NAMES = ["power_up_train", "right_phase_sweep", "p4_ssc", "tx_fast_100ppm",
               "table_toggle", "acquire_offset", "pair_skew_wrap", "record_readout", "profile_ssc",
               "reset_record_readout", "levels_b3p4", "levels_bm0p6", "levels_p16",
               "register_sweep", "p_clamp", "train_fail", "record_clock_loss", "record_slips",
-              "pdj_p4_ssc", "pdj_baud80_ssc"]
+              "pdj_p4_ssc", "pdj_baud80_ssc",
+              "pdj_clock_full", "interface_outcomes", "retrain_outcomes"]
 
 
 def test_case_files():
@@ -390,5 +391,5 @@ def test_case_files():
         assert all(len(line) == 32 for line in lines[1:])
         total += sum(path.stat().st_size for path in folder.iterdir())
 
-    # About 200 kB per case of 6,000 lines, 28 cases
-    assert total < 3_500_000
+    # About 200 kB per case of 6,000 lines, 31 cases
+    assert total < 4_000_000
