@@ -230,8 +230,8 @@ answer raised by one fails under `--judge` with "pdj: 1 of 256 bins differ from 
 first bin 35 (class 2, third 0, second 3) read sum -239 count 16, expected sum -240 count 16".
 `tools/tests/test_pdj_check.py` keeps bad reads of this kind as tests of the check.
 
-The cases of the interface outcomes and the closing bin window were added after release 1.2
-and first ran on commit faa766d. In `make -k -j6 test` on commit c07e235, rebased on the plan
+The cases of the interface outcomes and the closing bin window were added after release 1.2,
+in commit faa766d. In `make -k -j6 test` on commit c07e235, rebased on the plan
 of release 1.3, with the machine's load near 50 from other runs (1,236 s for all 31 cases),
 `pdj_clock_full` passed in 103.5 s, `retrain_outcomes` in 265.2 s, and `interface_outcomes`
 failed as its listed miss, with every other check passing, because the 20 registers of
@@ -245,8 +245,8 @@ machine before the rebase the three took 41, 67 and 55 s.
 | `retrain_outcomes` | 1,175 invalid cycles in the fill; 1 of the 6 writes ahead of the stop answered OK, 5 CLOCK_ABSENT, SUM_INTERVAL equal to the one answered OK; NCO_STATUS.hold clear 200 ns after capture_valid rose, after the stop and after the training run; the record cut by opcode 3 ended with CLOCK_LOSS |
 | `baud80_ssc` | 512 of 512 NCO_B reads each from a later set than the one before |
 
-A copy of the `pdj_clock_full` RTL with the close of the window seen one cycle late by the
-slots fails with "pdj: 2 of 256 bins differ from the model, first bin 35 (class 2, third 0,
+With the RTL changed so that the slots see the close of the window one cycle late,
+`pdj_clock_full` fails with "pdj: 2 of 256 bins differ from the model, first bin 35 (class 2, third 0,
 second 3) read sum -1679 count 0, expected sum -1718 count 8190".
 
 ## Known limits
