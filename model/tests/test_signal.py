@@ -378,7 +378,8 @@ CASE_NAMES = ["power_up_train", "right_phase_sweep", "p4_ssc", "tx_fast_100ppm",
               "reset_record_readout", "levels_b3p4", "levels_bm0p6", "levels_p16",
               "register_sweep", "p_clamp", "train_fail", "record_clock_loss", "record_slips",
               "pdj_p4_ssc", "pdj_baud80_ssc", "ring_host_trigger", "ring_lock_loss", "lock_p4",
-              "lock_baud80", "lock_flat", "lock_clock_stop", "lock_clock_stop_table"]
+              "lock_baud80", "lock_flat", "lock_clock_stop", "lock_clock_stop_table",
+              "pdj_clock_full", "interface_outcomes", "retrain_outcomes"]
 
 
 def test_case_files():
@@ -391,5 +392,5 @@ def test_case_files():
         assert all(len(line) == 32 for line in lines[1:])
         total += sum(path.stat().st_size for path in folder.iterdir())
 
-    # About 200 kB per case of 6,000 lines, 28 cases
-    assert total < 3_500_000
+    # About 200 kB per case of 6,000 lines, 31 cases
+    assert total < 4_000_000

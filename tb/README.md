@@ -138,6 +138,9 @@ model. NCO_B is compared as `B >>> 2`.
 | `lock_flat` | the input held at code 0x81 from the start, without noise | no crossing in the model, no lock declared, STATUS.locked, LOCK_STATUS.locked and the last window's crossing count 0, LOCK_LOSS_COUNT 0, `led[1]` never high |
 | `lock_clock_stop` | 320 MBd, locked by line 400, ADC clock stopped for 5 us at line 650 | during the stop STATUS.locked 0, FLAGS.lock_lost set and LOCK_LOSS_COUNT 1; a loss with cause CLOCK after the return and a relock before line 2000; `led[1]` fell before the clock returned |
 | `lock_clock_stop_table` | as `lock_clock_stop` with TABLE_CONTROL.enable set from line 100, so the sets stay valid through the retraining | as `lock_clock_stop`, the relock coming from new windows on the table's output |
+| `pdj_clock_full` | the clock-like pattern (0, 3, 0, 3) at 320 MBd without spread, a histogram gate of 72 blocks armed at line 600, CROSS_COUNT and MISS_COUNT read before the arm and after done | the histogram and bin checks above, PDJ_STATUS.full set and PDJ_SETS 4,095 (one count per bank and set), 256 counts per block of the gate in the bins read, at most the growth of CROSS_COUNT, MISS_COUNT unchanged |
+| `interface_outcomes` | before the loop starts, values outside the legal ranges and the initial state read while run is clear; a snapshot, a gate and a record armed with the BSN source off, zero written to the four write-only controls, then the source enabled; the table on during the fill and through a host training run; after the stream a record cut by a BSN restart, every named address and each end of every unmapped range, and commands right behind and 0.5 us after a clk_sdram and a clk_sample reset | values stored as written and shown by NCO_P and NCO_B, no flag; the three units still armed after the zero writes and all starting at BSN_INIT; snapshot words of the table cycles equal to TABLE; the record's entries equal to the model at LOOP_DELAY and not at one set more or less; BSN_ERROR with BSN_MONITOR 0 or 65,535; NO_UNIT exactly where the register map names nothing; RESET right behind a reset write and OK 0.5 us after its response |
+| `retrain_outcomes` | CONTROL.train_start with the table off under a fill, a gate of 8 blocks and a record; a 10 us ADC clock stop with writes sent just ahead of it and FLAGS.clock_loss cleared, snapshot reads and a record start during it; after the stream, opcode 3 under a running record | the fill ends with invalid set, the gate equals the model, the record ends with INVALID; the writes applied exactly when answered OK; FLAGS.clock_loss stays clear; snapshot registers OK and the record start CLOCK_ABSENT; NCO_STATUS.hold clear within 0.3 us of capture_valid rising; the record cut by opcode 3 ends with CLOCK_LOSS and counts no clock loss |
 | `reset_record_readout` | clk_sdram reset during a record of 24 blocks; after the stream a readout of the cut record, a readout right behind a clk_sdram reset, a clk_sdram reset right behind a readout, a clk_usb reset right behind a readout and a record on the idle input | the cut record ends with RESET and its block in RECORD_END_BSN, its descriptor still says RUNNING with counts at the last row change and the data of the model; the readout behind the reset gets a RESET header alone or normal data; the readout ahead of the reset carries the first readout's words up to its trailer count, zeros after it and a RESET trailer; the clk_usb reset comes after the trailer; the later record ends with STOP |
 
 Every case ends with reads of the closing status, SDRAM_STATUS, an unmapped SDRAM address
@@ -262,6 +265,25 @@ lock:LOCK_BSN_LOW at that time [131]"), and a gate without its clock and request
 `lock_clock_stop` on the STATUS read during the stop, FLAGS.lock_lost, LOCK_LOSS_COUNT and
 `led[1]`.
 
+The cases of the interface outcomes and the closing bin window were added after release 1.2,
+in commit faa766d. In `make -k -j6 test` on commit c07e235, rebased on the plan
+of release 1.3, with the machine's load near 50 from other runs (1,236 s for all 31 cases),
+`pdj_clock_full` passed in 103.5 s, `retrain_outcomes` in 265.2 s, and `interface_outcomes`
+failed as its listed miss, with every other check passing, because the 20 registers of
+release 1.3 answer NO_UNIT. `register_sweep` failed for the same registers. On the quieter
+machine before the rebase the three took 41, 67 and 55 s.
+
+| Case | Figure |
+|---|---|
+| `pdj_clock_full` | gate opened at set 1,306 and held 4,608 sets; window closed at PDJ_SETS 4,095 with PDJ_STATUS.full set, 16,380 counts in bins 35 and 156; 18,432 histogram counts, CROSS_COUNT up by 20,620 between the reads around the gate |
+| `interface_outcomes` | SNAPSHOT_BSN, HIST_FIRST_BSN and RECORD_START_BSN all 0x5000; 608 of 704 snapshot words read from cycles with the table on; record of 9 blocks matching the model only at LOOP_DELAY 12; BSN_MONITOR 65,535 after the restart |
+| `retrain_outcomes` | 1,175 invalid cycles in the fill; 1 of the 6 writes ahead of the stop answered OK, 5 CLOCK_ABSENT, SUM_INTERVAL equal to the one answered OK; NCO_STATUS.hold clear 200 ns after capture_valid rose, after the stop and after the training run; the record cut by opcode 3 ended with CLOCK_LOSS |
+| `baud80_ssc` | 512 of 512 NCO_B reads each from a later set than the one before |
+
+With the RTL changed so that the slots see the close of the window one cycle late,
+`pdj_clock_full` fails with "pdj: 2 of 256 bins differ from the model, first bin 35 (class 2, third 0,
+second 3) read sum -1679 count 0, expected sum -1718 count 8190".
+
 ## Known limits
 
 The clock-to-output of the bridge model is fixed at 6 ns. The random stalls exercise flow
@@ -285,10 +307,11 @@ there (`lock_baud80` with 1,700 lines), so that case runs to 2,800 lines. The lo
 see no data. The records made after the stream in `reset_record_readout` and `record_slips` run on the
 idle input without a trace, so only their descriptors are judged.
 
-The two bin cases never close the window, and their gates hold no invalid set, slip or
-deferral, so the full flag, the last set of a window and the clearing of the symbol history
-are left to the unit testbench of the jitter bins (`tb/unit/hist/test_pdj.py`), as are bin
-reads while the unit is busy. That testbench checks the bins against its own reference,
+`pdj_clock_full` closes the window at the top level, but without spread, because under
+down-spread a set that keeps three boundaries moves the clock-like pattern to the other bin of
+each bank. No top-level gate holds a slip or deferral, so the clearing of the symbol history
+and a window closed under down-spread are left to the unit testbench of the jitter bins
+(`tb/unit/hist/test_pdj.py`), as are bin reads while the unit is busy. That testbench checks the bins against its own reference,
 written from the specification, and against `lawu.pdj`.
 
 The two ring cases keep under 30 blocks, far from the 349,525 of the ring, so neither wraps.
@@ -305,10 +328,10 @@ directly.
 
 | Domain | Top level (mid-traffic) | First cycle after the reset, unit testbench |
 |---|---|---|
-| clk_sample | `reset_each_domain`, `reset_phase_sweep_0` to `_3` | record (a start written in the first cycle), ring record (a RECORD_MODE write), lock detector (a LOCK_WINDOW read, also while the gate's request waits), histograms (a read), profile (a status read), BSN source (a read), snapshot (an arm during the reset, a read after) |
+| clk_sample | `reset_each_domain`, `reset_phase_sweep_0` to `_3`, `interface_outcomes` (commands right behind and 0.5 us after the reset) | record (a start written in the first cycle), ring record (a RECORD_MODE write), lock detector (a LOCK_WINDOW read, also while the gate's request waits), histograms (a read), profile (a status read), BSN source (a read), snapshot (an arm during the reset, a read after) |
 | clk_capture_right | `reset_each_domain`, `reset_phase_sweep_0` to `_3` | capture unit testbench |
 | clk_reg | `reset_each_domain` | snapshot (a read in the first clk_reg cycle), flash port (a read after a reset in mid-transfer), host testbench, lock gate (clock_present set in the first cycle), lock registers (a LOCK_LOSS_COUNT read) |
-| clk_sdram | `reset_record_readout` (during a record and around readouts) | record and ring record (an SDRAM_STATUS read in the first cycle, and for the ring an arm right after the reset), readout (a reset in the data) |
+| clk_sdram | `reset_record_readout` (during a record and around readouts), `interface_outcomes` (commands right behind and 0.5 us after the reset) | record and ring record (an SDRAM_STATUS read in the first cycle, and for the ring an arm right after the reset), readout (a reset in the data) |
 | clk_usb | `reset_each_domain`, `reset_record_readout` (right behind a readout) | readout (a reset during the readout, driven into the reset controller) |
 
 ## Unit testbenches of the lock detector and the ring record
