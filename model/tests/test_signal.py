@@ -392,5 +392,5 @@ def test_case_files():
         assert all(len(line) == 32 for line in lines[1:])
         total += sum(path.stat().st_size for path in folder.iterdir())
 
-    # About 200 kB per case of 6,000 lines, 31 cases
-    assert total < 4_000_000
+    # About 200 kB per case of 6,000 lines, 38 cases of which most are shorter
+    assert total < 5_000_000
