@@ -24,7 +24,7 @@ module tb_heartbeat;
     .sample_in_reset(1'b0), .capture_right_in_reset(1'b0), .sdram_in_reset(1'b0),
     .usb_in_reset(1'b0), .pll_locked(1'b1), .usb_pll_locked(1'b1),
     .reset_sample_request(), .reset_capture_right_request(), .reset_sdram_request(),
-    .loop_running_sample(1'b0), .over_rate_sample(1'b0),
+    .over_rate_sample(1'b0), .locked(1'b0), .lock_fall(1'b0),
     .led(led), .flag_clock_loss(), .flag_over_rate()
   );
 
