@@ -81,8 +81,42 @@ and the readout engine, whose address now wraps to word 16, gives 265.46 and 258
 seeds 1 and 2 of d2fbf3c (`flow/ooc.sh readout_engine ... rtl/host/host_pkg.sv
 rtl/readout/readout_engine.sv`).
 
+## Full size
+
+`make full` on d2fbf3c placed and routed the whole design on seeds 1 to 4 side by side, on a
+machine shared with other runs (70 minutes). clk_sdram came out between 153.44 and 166.09
+MHz, 1.09 to 1.21 times release 1.2 on the same seed, and above the 140 MHz aim on every seed.
+Its worst path is no longer in the engine. On seeds 1 to 3 it runs from the record FIFO's
+write pointer synchronizer through the gray decode into `rd_used`, and on seed 4 from the
+FIFO's block RAM output into its read register:
+
+```
+seed 3: Max frequency for clock '$glbnet$clk_sdram': 161.60 MHz (PASS at 133.33 MHz)
+        u_record_fifo.u_wr_to_rd.q -> rtl/record/record_fifo.sv:101 (rd_used), 2.02 ns logic, 4.17 ns routing
+seed 4: u_record_fifo.memory.0.0.DOB0 -> u_record_fifo.rd_data, 4.26 ns logic, 2.17 ns routing
+```
+
+| Seed | clk_sdram 1ed98d2 | clk_sdram d2fbf3c | clk_sample 1ed98d2 | clk_sample d2fbf3c |
+|---|---|---|---|---|
+| 1 | 146.93 | 153.44 | 94.26 | 87.25 |
+| 2 | 141.10 | 166.09 | 91.04 | 96.81 |
+| 3 (committed) | 138.79 | 161.60 | 91.74 | 79.43, missed |
+| 4 | 133.58 | 155.42 | 88.09 | 82.62 |
+
+Every other clock was met on every seed, and nextpnr reported no hold violation. The
+crossing map of seed 3 (`make crossings`) placed all 2,515 paths between two clocks in a row
+with an allowed capture, the writer's halt and reason at 2.77 of 7.5 ns.
+
+clk_sample missed 80 MHz on the committed seed 3 by 0.07 ns. Its worst path is in a lane slot
+(`u_lanes.g_slot[2].u_slot`, from `inv_p_line` through the multiplier and the crossing
+detector's carry chain into `resid_ui`, 4.62 ns logic and 7.96 ns routing), which this change
+does not touch. The netlist differs from 1ed98d2 only in the SDRAM engine and the readout
+engine, so the miss comes from the placement moving with the larger engine, as a810951
+moved clk_sample to 77.12 MHz on seed 4. It stands as a miss of this build until the lanes
+gain margin or another seed is committed.
+
 ## Not checked
 
 The SDRAM I/O registers and the controller wrapper were not timed alone, because the
-controller has inout ports, which `flow/ooc.sh` leaves untimed. The full-size result of these
-changes is in `runs/full` where it has been run.
+controller has inout ports, which `flow/ooc.sh` leaves untimed. The full-size runs were not
+repeated from a clean checkout, and no bitstream of them is kept.
