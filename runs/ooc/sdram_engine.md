@@ -85,7 +85,7 @@ rtl/readout/readout_engine.sv`).
 
 `make full` on d2fbf3c placed and routed the whole design on seeds 1 to 4 side by side, on a
 machine shared with other runs (70 minutes). clk_sdram came out between 153.44 and 166.09
-MHz, 1.09 to 1.21 times release 1.2 on the same seed, and above the 140 MHz aim on every seed.
+MHz, 1.04 to 1.18 times release 1.2 on the same seed, and above the 140 MHz aim on every seed.
 Its worst path is no longer in the engine. On seeds 1 to 3 it runs from the record FIFO's
 write pointer synchronizer through the gray decode into `rd_used`, and on seed 4 from the
 FIFO's block RAM output into its read register:
@@ -107,7 +107,7 @@ Every other clock was met on every seed, and nextpnr reported no hold violation.
 crossing map of seed 3 (`make crossings`) placed all 2,515 paths between two clocks in a row
 with an allowed capture, the writer's halt and reason at 2.77 of 7.5 ns.
 
-clk_sample missed 80 MHz on the committed seed 3 by 0.07 ns. Its worst path is in a lane slot
+clk_sample missed 80 MHz on the committed seed 3 by 0.09 ns. Its worst path is in a lane slot
 (`u_lanes.g_slot[2].u_slot`, from `inv_p_line` through the multiplier and the crossing
 detector's carry chain into `resid_ui`, 4.62 ns logic and 7.96 ns routing), which this change
 does not touch. The netlist differs from 1ed98d2 only in the SDRAM engine and the readout
