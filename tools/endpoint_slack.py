@@ -27,7 +27,7 @@ def worst_input(design, cell, port):
         if sink != port:
             continue
         source_net = design.cells[cell]["ports"][source][1]
-        times = design.arrival(source_net).values()
+        times = [time for (launch, _), time in design.arrival(source_net).items() if launch == "clk"]
         if not times:
             continue
         total = max(times) + design.route.get((source_net, cell, source), 0.0) + delay
@@ -45,7 +45,7 @@ def trace(design, cell, port):
         if driver is None:
             break
         driver_cell, driver_port = driver
-        times = design.arrival(net_name).values()
+        times = [time for (launch, _), time in design.arrival(net_name).items() if launch == "clk"]
         steps.append((driver_cell, max(times) if times else 0.0))
         if any(start == driver_port for start, _, _ in design.timing[driver_cell].starts):
             break
@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--window", type=float, default=0.5,
                         help="families counted within this many ns of the worst")
     parser.add_argument("--trace", type=int, default=3, help="worst end points traced")
+    parser.add_argument("--clock", help="clock net of a full-size run (for example clk_sample)")
     args = parser.parse_args()
 
     try:
@@ -74,8 +75,15 @@ def main():
         clock_nets = {}
         for cell in capture["cells"].values():
             if cell["type"] == "TRELLIS_FF" and "CLK" in cell["ports"]:
-                clock_nets[cell["ports"]["CLK"][1]] = "clk"
-        if len(clock_nets) != 1:
+                clock_nets[cell["ports"]["CLK"][1]] = "other"
+        if args.clock:
+            chosen = [net for net in clock_nets if net.split("$")[-1] == args.clock]
+            if len(chosen) != 1:
+                raise CheckError(f"clock {args.clock} not among {sorted(clock_nets)}")
+            clock_nets[chosen[0]] = "clk"
+        elif len(clock_nets) == 1:
+            clock_nets = {net: "clk" for net in clock_nets}
+        else:
             raise CheckError(f"expected one clock net, found {sorted(clock_nets)}")
         design = Design(capture, speed, clock_nets)
     except (OSError, KeyError, ValueError, CheckError, tomllib.TOMLDecodeError) as error:
@@ -100,9 +108,9 @@ def main():
     ends.sort(reverse=True)
 
     # The worst end point must agree with nextpnr's critical path
+    clock_net = next(net for net, name in clock_nets.items() if name == "clk")
     theirs = [sum(step["delay"] for step in path["path"]) for path in report.get("critical_paths", [])
-              if path["from"].endswith(" " + next(iter(clock_nets)))
-              and path["to"].endswith(" " + next(iter(clock_nets)))]
+              if path["from"].endswith(" " + clock_net) and path["to"].endswith(" " + clock_net)]
     if len(theirs) != 1 or abs(theirs[0] - ends[0][0]) > crossing_map.get("tolerance_ns", 0.01):
         print(f"FAIL: worst end point {ends[0][0]:.3f} ns, nextpnr {theirs}")
         return 1
