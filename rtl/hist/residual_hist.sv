@@ -259,10 +259,11 @@ module residual_hist
   logic [PDJ_COUNT_W+1:0] pdj_count_latched;
 
   assign reg_hit        = reg_address >= REG_HIST_CONTROL && reg_address <= REG_PDJ_COUNT;
-  // A write or an address step takes effect in the edge that ends its answer cycle, the
-  // edge in which the sample register block answers the host, so a clock stop can't split
-  // the two.
+  // A write takes effect in the edge that ends its answer cycle, the edge in which the
+  // sample register block answers the host, so a clock stop can't split the two. The block
+  // answers a read a cycle after the unit, so an address step waits one cycle more.
   logic        write_pending, step_pending, pdj_step_pending;
+  logic        step_answer, pdj_step_answer;
   logic [15:0] write_address;
   logic [31:0] write_data;
 
@@ -271,12 +272,16 @@ module residual_hist
       write_pending <= 1'b0;
       step_pending  <= 1'b0;
       pdj_step_pending <= 1'b0;
+      step_answer   <= 1'b0;
+      pdj_step_answer <= 1'b0;
       write_address <= '0;
       write_data    <= '0;
     end else begin
       write_pending <= reg_strobe && reg_hit && reg_write;
       step_pending  <= reg_strobe && !reg_write && reg_address == REG_HIST_COUNT_HIGH;
       pdj_step_pending <= reg_strobe && !reg_write && reg_address == REG_PDJ_COUNT;
+      step_answer   <= step_pending;
+      pdj_step_answer <= pdj_step_pending;
       write_address <= reg_address;
       write_data    <= reg_wdata;
     end
@@ -325,8 +330,8 @@ module residual_hist
           default: ;
         endcase
       end
-      if (step_pending) read_address <= read_address + 13'd1;
-      if (pdj_step_pending) pdj_address <= pdj_address + 8'd1;
+      if (step_answer) read_address <= read_address + 13'd1;
+      if (pdj_step_answer) pdj_address <= pdj_address + 8'd1;
 
       if (reg_strobe && reg_hit && reg_write) begin
         reg_ready <= 1'b1;

@@ -5,7 +5,8 @@
 // stop between the two, and a request still open when the handshake is reset is dropped
 // unapplied. The per-lane and per-class settings are read back from a RAM copy written
 // beside the output registers, which is refilled with the reset values after every reset.
-// Requests in the unit range go out on the unit port and are answered when a unit is ready.
+// Requests in the unit range go out on the unit port. A unit's write is answered in its
+// ready cycle and a unit's read one cycle later, from a register.
 module sample_regs
   import lawu_pkg::*, host_pkg::*;
 #(
@@ -160,15 +161,17 @@ module sample_regs
     endcase
   end
 
-  // Answer, together with any write. A unit's answer goes straight through in its ready
-  // cycle, so that a unit applying its write in that edge is answered in the same edge.
+  // Answer, together with any write. A unit's write is answered straight through in its
+  // ready cycle, so that a unit applying it in that edge is answered in the same edge. A
+  // unit's read data are registered before the answer, because the units sit across the
+  // device from the handshake, and a read's address step in a unit waits for that answer.
   logic unit_answer;
 
-  assign unit_answer = state == UNIT_WAIT && unit_ready;
+  assign unit_answer = state == UNIT_WAIT && unit_ready && write;
   assign answer = state == ANSWER || unit_answer;
 
   always_comb begin
-    if (unit_answer)                              response = {1'b0, write ? 32'd0 : unit_rdata};
+    if (unit_answer)                              response = {1'b0, 32'd0};
     else if (group == GROUP_NONE || unit_missing) response = {1'b1, 32'd0};
     else if (write)                               response = {1'b0, 32'd0};
     else if (group == GROUP_TABLE)                response = {1'b0, 24'd0, table_rdata};
@@ -296,8 +299,10 @@ module sample_regs
         // A unit that never answers is given NO_UNIT, so it cannot hold the bus
         UNIT_WAIT: begin
           unit_count <= unit_count + 6'd1;
-          if (unit_ready) begin
+          if (unit_ready && write) begin
             state <= IDLE;
+          end else if (unit_ready) begin
+            state <= ANSWER;
           end else if (unit_count == 6'(UNIT_TIMEOUT_CYCLES - 2)) begin
             unit_missing <= 1'b1;
             state        <= ANSWER;
@@ -440,6 +445,8 @@ module sample_regs
     if (state == SELECT)
       array_value <= single_value | level_init_pick | copy_pick | mean_pick | power_low_pick |
                      power_high_pick | 32'(signed'(level_pick));
+    else if (state == UNIT_WAIT && unit_ready)
+      array_value <= unit_rdata;
   end
 
 endmodule

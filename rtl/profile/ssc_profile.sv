@@ -72,22 +72,25 @@ module ssc_profile
   assign request = request_q;
   assign writing = request_q && write_q;
 
-  // A write, and the address step of a PROFILE_DATA_HIGH read, take effect in the edge that
-  // ends the answer cycle, the edge in which the sample register block answers the host,
-  // so a clock stop can't split the two.
-  logic        apply_write, apply_step;
+  // A write takes effect in the edge that ends the answer cycle, the edge in which the
+  // sample register block answers the host, so a clock stop can't split the two. The block
+  // answers a read a cycle after the unit, so the address step of a PROFILE_DATA_HIGH read
+  // waits one cycle more.
+  logic        apply_write, step_pending, apply_step;
   logic [15:0] apply_address;
   logic [31:0] apply_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_write   <= 1'b0;
+      step_pending  <= 1'b0;
       apply_step    <= 1'b0;
       apply_address <= '0;
       apply_data    <= '0;
     end else begin
       apply_write   <= writing;
-      apply_step    <= request && !write_q && address_q == REG_PROFILE_DATA_HIGH;
+      step_pending  <= request && !write_q && address_q == REG_PROFILE_DATA_HIGH;
+      apply_step    <= step_pending;
       apply_address <= address_q;
       apply_data    <= wdata_q;
     end

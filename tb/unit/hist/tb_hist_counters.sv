@@ -49,7 +49,9 @@ module tb_hist_counters;
       @(negedge clk);
     end
     read_data = reg_rdata;
-    @(negedge clk);
+
+    // The sample register block answers a read one cycle after the unit
+    repeat (2) @(negedge clk);
   endtask
 
   task automatic wait_idle();
@@ -102,6 +104,8 @@ module tb_hist_counters;
   endtask
 
   logic [31:0] ignored, low, high;
+  logic [12:0] step_from, address_at_answer;
+  logic        ready_seen;
   logic [35:0] start_value [SLOTS];
   logic [35:0] wanted [SLOTS];
   logic [37:0] wanted_sum;
@@ -184,6 +188,26 @@ module tb_hist_counters;
     expect_register(REG_HIST_COUNT_HIGH, 32'h4, "HIST_COUNT_HIGH of the other bin latched");
     expect_register(REG_HIST_ADDR, 32'(CLASS << HIST_ADDR_CLASS_LSB | BIN + 1),
                     "HIST_ADDR stepped back in the first class");
+
+    // The step of a HIST_COUNT_HIGH read lands in the edge in which the sample register block
+    // answers, one cycle after the unit's ready cycle
+    step_from = dut.read_address;
+    reg_address = REG_HIST_COUNT_HIGH;
+    reg_write = 1'b0;
+    reg_strobe = 1'b1;
+    @(negedge clk);
+    reg_strobe = 1'b0;
+    ready_seen = reg_ready;
+    @(negedge clk);
+    address_at_answer = dut.read_address;
+    @(negedge clk);
+    if (!ready_seen || address_at_answer !== step_from || dut.read_address !== step_from + 13'd1) begin
+      $display("FAIL HIST_ADDR step edge: ready %b, %h in the answer cycle, %h after it, from %h",
+               ready_seen, address_at_answer, dut.read_address, step_from);
+      errors++;
+    end else begin
+      $display("PASS HIST_ADDR stepped in the answer edge: %h", dut.read_address);
+    end
 
     // PDJ_SETS stops at 2^32 - 1 (Specification of lawu-cdr, Field upgrade, Registers).
     // Gate sets at 80 MHz take 54 s to get there, so we deposit a count 64 short of the end

@@ -15,6 +15,7 @@ def test_bins_stop_at_full_count():
                     "HIST_COUNT_LOW of the other bin: 00000014",
                     "HIST_COUNT_HIGH of the other bin latched: 00000004",
                     "HIST_ADDR stepped back in the first class: 00000704",
+                    "HIST_ADDR stepped in the answer edge: 0705",
                     "PDJ_SETS deposited: ffffffbf",
                     "PDJ_SETS after a gate of 64 sets: ffffffff",
                     "PDJ_SETS after a second gate: ffffffff",

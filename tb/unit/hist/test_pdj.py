@@ -207,7 +207,9 @@ class Stimulus:
         latency = (latency,) if isinstance(latency, int) else tuple(latency)
         self.requests.append((len(self.rows), write, address, data, latency))
         self.step(1, write, address, data)
-        self.idle((spacing or max(latency) + 1) - 1)
+        # The sample register block answers a read one cycle after the unit and strobes
+        # again only after that, so the next request is two cycles after the answer
+        self.idle((spacing or max(latency) + 2) - 1)
         return len(self.requests) - 1
 
     def write(self, name, data):
@@ -217,7 +219,7 @@ class Stimulus:
         """A read; ``busy`` lets PDJ_SUM be answered after one cycle or five."""
         if REG.get(name, name) == REG["PDJ_SUM"] and "latency" not in kwargs:
             kwargs["latency"] = (1, SUM_LATENCY) if busy else SUM_LATENCY
-            kwargs["spacing"] = SUM_LATENCY + 1
+            kwargs["spacing"] = SUM_LATENCY + 2
         return self.request(0, name, **kwargs)
 
     def arm(self):

@@ -126,7 +126,9 @@ class Stimulus:
         latency = (latency,) if isinstance(latency, int) else tuple(latency)
         self.requests.append((len(self.rows), write, address, data, latency))
         self.step(1, write, address, data)
-        self.idle((spacing or max(latency) + 1) - 1)
+        # The sample register block answers a read one cycle after the unit and strobes
+        # again only after that, so the next request is two cycles after the answer
+        self.idle((spacing or max(latency) + 2) - 1)
         return len(self.requests) - 1
 
     def write(self, name, data):
@@ -148,8 +150,8 @@ class Stimulus:
                  self.read("HIST_COUNT_HIGH")) for _ in range(pairs)]
 
     def poll_status(self, cycles):
-        """HIST_STATUS read every other cycle."""
-        return [self.read("HIST_STATUS") for _ in range(cycles // 2)]
+        """HIST_STATUS read every other cycle, which a read without an address step allows."""
+        return [self.read("HIST_STATUS", spacing=2) for _ in range(cycles // 2)]
 
     def lines(self):
         self.idle(16)

@@ -11,6 +11,8 @@ SOURCES = ["rtl/host/host_pkg.sv", "rtl/common/sync2.sv", "rtl/common/req_ack.sv
            "rtl/host/sample_regs.sv", "tb/unit/host/tb_sample_unit_port.sv"]
 TIMEOUT = 64
 MISS_LATENCY = 2
+# A unit's read data are registered in the block, so a read is answered a cycle after ready
+READ_STAGE = 1
 NEVER = 0
 P_INIT = formats.REGISTERS["P_INIT"]["addr"]
 B_INIT = formats.REGISTERS["B_INIT"]["addr"]
@@ -72,8 +74,9 @@ def expected_answer(request):
     if forwarded(request["address"]) and claimed(request["address"]):
         if request["latency"] == NEVER:
             return TIMEOUT, UNMAPPED
-        data = 0 if request["write"] else request["rdata"]
-        return request["latency"], data
+        if request["write"]:
+            return request["latency"], 0
+        return request["latency"] + READ_STAGE, request["rdata"]
     return None, None
 
 
@@ -118,7 +121,7 @@ def check(stim, out):
         else:
             ready = [r for r in range(strobe + 1, end) if out[r][READY]]
             if latency != TIMEOUT:
-                assert ready == [strobe + latency], f"stand-in ready at rows {ready}"
+                assert ready == [strobe + request["latency"]], f"stand-in ready at rows {ready}"
             assert answer - strobe == latency, \
                 f"{name}: answered {answer - strobe} cycles after the strobe, not {latency}"
             if request["write"] and word != UNMAPPED:
@@ -216,7 +219,8 @@ def set_response(out, row, word):
 
 
 @pytest.mark.parametrize("fault, message", [
-    ("late_answer", "answered 2 cycles after the strobe, not 1"),
+    ("late_answer", "answered 3 cycles after the strobe, not 2"),
+    ("early_read", "answered 1 cycles after the strobe, not 2"),
     ("early_timeout", "answered 63 cycles after the strobe, not 64"),
     ("data", "response 0xcafe0081"),
     ("stray_strobe", "outside the range but strobed"),
@@ -229,6 +233,8 @@ def test_check_catches(result, fault, message):
     row = answers[reads["read_1"]][0]
     if fault == "late_answer":
         shift_answer(bad, row, 1)
+    elif fault == "early_read":
+        shift_answer(bad, row, -1)
     elif fault == "early_timeout":
         shift_answer(bad, answers[reads["timeout_read"]][0], -1)
     elif fault == "data":
