@@ -11,6 +11,7 @@ module conditioning
   input  logic                                            sample_valid,
 
   input  logic                                            table_enable,
+  input  logic                                            table_enable_next,
   input  logic                                            table_write,
   input  logic [9:0]                                      table_addr,
   input  logic [7:0]                                      table_wdata,
@@ -39,14 +40,15 @@ module conditioning
   logic [SAMPLES_PER_CYCLE-1:0][7:0] table_code;
 
   table_generator generator (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .table_enable (table_enable),
-    .table_write  (table_write),
-    .table_addr   (table_addr),
-    .table_wdata  (table_wdata),
-    .table_rdata  (table_rdata),
-    .table_code   (table_code)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .table_enable      (table_enable),
+    .table_enable_next (table_enable_next),
+    .table_write       (table_write),
+    .table_addr        (table_addr),
+    .table_wdata       (table_wdata),
+    .table_rdata       (table_rdata),
+    .table_code        (table_code)
   );
 
   // Source select and offset

@@ -31,13 +31,23 @@ module table_bank
 
   assign word_a = memory[read_word_q];
 
+  // Output register beside the block, which keeps the block's slow clock-to-output off the
+  // conditioning adders. A write in the cycle of the register is merged in, so the data
+  // still show every write up to the edge before the cycle that uses them.
+  logic [1:0][7:0] read_q;
+
+  always_ff @(posedge clk) begin
+    read_q <= {word_a[16:9], word_a[7:0]};
+    if (host_write && host_word == read_word_q) read_q[host_half] <= host_wdata;
+  end
+
   always_ff @(posedge clk) begin
     if (host_write && !host_half) memory[host_word][8:0]  <= {1'b0, host_wdata};
     if (host_write &&  host_half) memory[host_word][17:9] <= {1'b0, host_wdata};
     word_b <= memory[host_word];
   end
 
-  assign read_data  = {word_a[16:9], word_a[7:0]};
+  assign read_data  = read_q;
   assign host_rdata = {word_b[16:9], word_b[7:0]};
 
 endmodule

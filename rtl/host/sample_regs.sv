@@ -63,6 +63,7 @@ module sample_regs
   output logic [15:0][7:0]          lane_offset,
   output logic [15:0][15:0]         lane_gain,
   output logic                      table_enable,
+  output logic                      table_enable_next,
   output logic                      table_write,
   output logic [9:0]                table_addr,
   output logic [7:0]                table_wdata,
@@ -209,6 +210,13 @@ module sample_regs
     if (filling || (copy_write && group == GROUP_LANE_GAIN))    gain_memory[copy_index]   <= gain_data;
   end
 
+  // TABLE_CONTROL.enable as the next edge leaves it, which the table generator needs a cycle
+  // early to read its block ahead
+  logic table_control_answer;
+
+  assign table_enable_next = table_control_answer ? wdata[TABLE_CONTROL_ENABLE_LSB]
+                                                  : table_enable;
+
   // Requests and writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,6 +246,7 @@ module sample_regs
         lane_gain[lane]   <= RST_LANE_GAIN[15:0];
       end
       table_enable <= RST_TABLE_CONTROL[TABLE_CONTROL_ENABLE_LSB];
+      table_control_answer <= 1'b0;
       table_write  <= 1'b0;
       table_addr   <= '0;
       table_wdata  <= '0;
@@ -247,6 +256,8 @@ module sample_regs
       table_write <= 1'b0;
       sum_start   <= 1'b0;
       unit_strobe <= 1'b0;
+      table_control_answer <= state == SELECT && request_enable && write &&
+                              address == REG_TABLE_CONTROL;
 
       if (filling) begin
         fill_index <= fill_index + 4'd1;

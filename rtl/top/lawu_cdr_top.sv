@@ -124,7 +124,7 @@ module lawu_cdr_top
   logic [11:0][3:0]          class_weight;
   logic [15:0][7:0]          lane_offset;
   logic [15:0][15:0]         lane_gain;
-  logic                      table_enable, table_write;
+  logic                      table_enable, table_enable_next, table_write;
   logic [9:0]                table_addr;
   logic [7:0]                table_wdata, table_rdata;
   logic                      sum_start, sum_done;
@@ -141,7 +141,8 @@ module lawu_cdr_top
   conditioning u_conditioning (
     .clk(clk_sample), .rst_n(rst_sample_n),
     .sample_code(sample_code), .sample_valid(sample_valid),
-    .table_enable(table_enable), .table_write(table_write), .table_addr(table_addr),
+    .table_enable(table_enable), .table_enable_next(table_enable_next),
+    .table_write(table_write), .table_addr(table_addr),
     .table_wdata(table_wdata), .table_rdata(table_rdata),
     .lane_offset(lane_offset), .lane_gain(lane_gain),
     .sum_start(sum_start), .sum_interval(sum_interval), .sum_done(sum_done),
@@ -326,7 +327,8 @@ module lawu_cdr_top
     .set_strobe(set_strobe), .slot_cross(slot_cross), .slot_miss(slot_miss), .level(level),
     .class_weight(class_weight),
     .lane_offset(lane_offset), .lane_gain(lane_gain),
-    .table_enable(table_enable), .table_write(table_write), .table_addr(table_addr),
+    .table_enable(table_enable), .table_enable_next(table_enable_next),
+    .table_write(table_write), .table_addr(table_addr),
     .table_wdata(table_wdata), .table_rdata(table_rdata),
     .sum_start(sum_start), .sum_interval(sum_interval), .sum_done(sum_done),
     .mean_sum(mean_sum), .power_sum(power_sum)

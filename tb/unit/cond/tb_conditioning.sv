@@ -5,7 +5,8 @@ module tb_conditioning;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic [SAMPLES_PER_CYCLE-1:0][ADC_CODE_W-1:0] sample_code;
-  logic sample_valid, table_enable, table_write, sum_start, sum_done, cond_valid;
+  logic sample_valid, table_enable, table_enable_next, table_write, sum_start, sum_done;
+  logic cond_valid;
   logic [9:0] table_addr;
   logic [7:0] table_wdata, table_rdata;
   logic [LANES-1:0][LANE_OFFSET_W-1:0] lane_offset;
@@ -34,7 +35,7 @@ module tb_conditioning;
   string stim_name, result_name;
   logic [127:0] codes_in, offsets_in;
   logic [255:0] gains_in;
-  logic valid_in, enable_in, write_in, start_in, reset_in;
+  logic valid_in, enable_in, enable_next_in, write_in, start_in, reset_in;
   logic [9:0] addr_in;
   logic [7:0] wdata_in;
   logic [15:0] interval_in;
@@ -47,17 +48,18 @@ module tb_conditioning;
     result = $fopen(result_name, "w");
     if (stim == 0 || result == 0) $fatal(1, "cannot open files");
 
-    {sample_code, sample_valid, table_enable, table_write, table_addr, table_wdata} = '0;
+    {sample_code, sample_valid, table_enable, table_enable_next, table_write} = '0;
+    {table_addr, table_wdata} = '0;
     {lane_offset, lane_gain, sum_start, sum_interval} = '0;
     repeat (2) @(negedge clk);
     rst_n = 1'b1;
 
     forever begin
       @(negedge clk);
-      fields = $fscanf(stim, "%h %h %h %h %h %h %h %h %h %h %h %h\n", valid_in, codes_in,
-                       enable_in, write_in, addr_in, wdata_in, offsets_in, gains_in, start_in,
-                       interval_in, reset_in, pause_in);
-      if (fields != 12) break;
+      fields = $fscanf(stim, "%h %h %h %h %h %h %h %h %h %h %h %h %h\n", valid_in, codes_in,
+                       enable_in, enable_next_in, write_in, addr_in, wdata_in, offsets_in,
+                       gains_in, start_in, interval_in, reset_in, pause_in);
+      if (fields != 13) break;
 
       // The pause ends 2 ns before a rising edge, so that no edge races the restart
       if (pause_in != 0) begin
@@ -70,6 +72,7 @@ module tb_conditioning;
       sample_valid = valid_in;
       sample_code  = codes_in;
       table_enable = enable_in;
+      table_enable_next = enable_next_in;
       table_write  = write_in;
       table_addr   = addr_in;
       table_wdata  = wdata_in;

@@ -52,11 +52,14 @@ class Stimulus:
         idle = dict(codes=[0] * 16, valid=0, enable=0, write=0, addr=0, wdata=0, start=0,
                     interval=0, reset=0, pause=0)
         out = []
-        for row in self.rows + [idle] * (LATENCY + DONE_DELAY + 2):
+        rows = self.rows + [idle] * (LATENCY + DONE_DELAY + 2)
+        # The table generator is told the enable of the next cycle, as the register block does
+        for index, row in enumerate(rows):
+            enable_next = rows[index + 1]["enable"] if index + 1 < len(rows) else 0
             out.append(" ".join(f"{v:x}" for v in (
-                row["valid"], pack(row["codes"], 8), row["enable"], row["write"], row["addr"],
-                row["wdata"], offsets, gains, row["start"], row["interval"], row["reset"],
-                row["pause"])))
+                row["valid"], pack(row["codes"], 8), row["enable"], enable_next, row["write"],
+                row["addr"], row["wdata"], offsets, gains, row["start"], row["interval"],
+                row["reset"], row["pause"])))
         return out
 
 

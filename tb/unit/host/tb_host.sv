@@ -145,7 +145,8 @@ module tb_host;
     .set_strobe(set_strobe), .slot_cross(slot_cross), .slot_miss(slot_miss), .level(level),
     .class_weight(class_weight),
     .lane_offset(lane_offset), .lane_gain(lane_gain),
-    .table_enable(table_enable), .table_write(table_write), .table_addr(table_addr),
+    .table_enable(table_enable), .table_enable_next(), .table_write(table_write),
+    .table_addr(table_addr),
     .table_wdata(table_wdata), .table_rdata(table_rdata),
     .sum_start(sum_start), .sum_interval(sum_interval), .sum_done(sum_done),
     .mean_sum(mean_sum), .power_sum(power_sum)

@@ -43,7 +43,7 @@ module tb_host_counters;
     .level_shift(), .level_init(),
     .set_strobe(set_strobe), .slot_cross(slot_cross), .slot_miss(slot_miss), .level('0),
     .class_weight(), .lane_offset(), .lane_gain(),
-    .table_enable(), .table_write(), .table_addr(), .table_wdata(), .table_rdata('0),
+    .table_enable(), .table_enable_next(), .table_write(), .table_addr(), .table_wdata(), .table_rdata('0),
     .sum_start(), .sum_interval(), .sum_done(1'b0), .mean_sum('0), .power_sum('0)
   );
 

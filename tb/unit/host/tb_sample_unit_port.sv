@@ -70,7 +70,7 @@ module tb_sample_unit_port;
     .level_shift(), .level_init(),
     .set_strobe(1'b0), .slot_cross('0), .slot_miss('0), .level('0),
     .class_weight(), .lane_offset(), .lane_gain(),
-    .table_enable(), .table_write(), .table_addr(), .table_wdata(), .table_rdata('0),
+    .table_enable(), .table_enable_next(), .table_write(), .table_addr(), .table_wdata(), .table_rdata('0),
     .sum_start(), .sum_interval(), .sum_done(1'b0), .mean_sum('0), .power_sum('0)
   );
 
