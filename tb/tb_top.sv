@@ -182,7 +182,7 @@ module tb_top;
 
   // The stream starts when the loop's run input rises, so that the case's B_INIT holds
   bit stream_armed = 1'b0;
-  always @(posedge `TB_NCO.run) begin
+  always @(posedge `TB_NCO.run[0]) begin
     if (stream_armed) begin
       stream_armed = 1'b0;
       u_adc.stream_on = 1'b1;

@@ -24,7 +24,7 @@ module trace_monitor;
               `TB_LANES.slot_resid_ui, `TB_LANES.slot_miss);
       $fwrite(trace_file, "%h %h %h %h %h ", `TB_PD.pd_strobe, `TB_PD.pd_tag, `TB_PD.pd_hold,
               `TB_PD.pd_weight, `TB_PD.pd_error);
-      $fwrite(trace_file, "%h %h %h %h %h %h %h %h ", `TB_NCO.run, `TB_NCO.nco_b, `TB_NCO.nco_p,
+      $fwrite(trace_file, "%h %h %h %h %h %h %h %h ", `TB_NCO.run[0], `TB_NCO.nco_b, `TB_NCO.nco_p,
               `TB_NCO.nco_r, `TB_NCO.slip_count, `TB_NCO.defer_count, `TB_NCO.over_rate,
               `TB_NCO.holding);
       $fwrite(trace_file, "%h %h %h %h %h %h %h\n", `TB_BSN.cond_block_start, `TB_BSN.cond_sync,

@@ -11,7 +11,8 @@ module sample_regs
   import lawu_pkg::*, host_pkg::*;
 #(
   parameter int TABLE_READ_CYCLES = 4,
-  parameter int UNIT_TIMEOUT_CYCLES = 64
+  parameter int UNIT_TIMEOUT_CYCLES = 64,
+  parameter int RUN_COPIES = 3
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -32,8 +33,8 @@ module sample_regs
   input  logic                      unit_ready,
   input  logic [31:0]               unit_rdata,
 
-  // loop_nco
-  output logic                      run,
+  // loop_nco, one copy of run per group of loads
+  output logic [RUN_COPIES-1:0]     run,
   output logic [31:0]               p_init,
   output logic [31:0]               b_init,
   output logic [15:0]               phase_gain,
@@ -230,7 +231,6 @@ module sample_regs
       unit_strobe  <= 1'b0;
       fill_index   <= '0;
       filling      <= 1'b1;
-      run          <= RST_LOOP_CONTROL[LOOP_CONTROL_RUN_LSB];
       p_init       <= RST_P_INIT;
       b_init       <= RST_B_INIT;
       phase_gain   <= RST_PHASE_GAIN[15:0];
@@ -326,7 +326,6 @@ module sample_regs
             case (group)
               GROUP_SINGLE: begin
                 case (address)
-                  REG_LOOP_CONTROL:  run          <= wdata[LOOP_CONTROL_RUN_LSB];
                   REG_P_INIT:        p_init       <= wdata;
                   REG_B_INIT:        b_init       <= wdata;
                   REG_PHASE_GAIN:    phase_gain   <= wdata[15:0];
@@ -354,6 +353,22 @@ module sample_regs
 
       // A handshake reset drops the open request before ANSWER, so its write is never made
       if (!request_enable) state <= IDLE;
+    end
+  end
+
+  // Copies of LOOP_CONTROL.run, one for each group of loads in loop_nco, which the placer can
+  // then put beside their loads. The keep stops synthesis from merging them into one flop.
+  logic run_write;
+
+  assign run_write = state == ANSWER && write && address == REG_LOOP_CONTROL;
+
+  for (genvar copy = 0; copy < RUN_COPIES; copy++) begin : g_run
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        run[copy] <= RST_LOOP_CONTROL[LOOP_CONTROL_RUN_LSB];
+      end else if (run_write) begin
+        run[copy] <= wdata[LOOP_CONTROL_RUN_LSB];
+      end
     end
   end
 
@@ -411,7 +426,7 @@ module sample_regs
 
       single_value <= '0;
       case (address)
-        REG_LOOP_CONTROL:  single_value <= 32'(run);
+        REG_LOOP_CONTROL:  single_value <= 32'(run[0]);
         REG_P_INIT:        single_value <= p_init;
         REG_B_INIT:        single_value <= b_init;
         REG_PHASE_GAIN:    single_value <= 32'(phase_gain);

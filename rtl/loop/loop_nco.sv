@@ -7,7 +7,7 @@ module loop_nco
 (
   input  logic                              clk,
   input  logic                              rst_n,
-  input  logic                              run,
+  input  logic [2:0]                        run,
   input  logic [NCO_P_W-1:0]                p_init,
   input  logic [31:0]                       b_init,
   input  logic [LOOP_GAIN_W-1:0]            phase_gain,
@@ -53,6 +53,11 @@ module loop_nco
     return partial + carry;
   endfunction
 
+  // Copies of one run register: the set numbering and gain stage, the NCO state, and the rest
+  logic run_count, run_state, run_other;
+
+  assign {run_other, run_state, run_count} = run;
+
   // Set numbering
   logic [15:0] set_count;
   logic [15:0] expect_tag;
@@ -65,7 +70,7 @@ module loop_nco
       expect_tag       <= 16'(-(LOOP_DELAY - 2));
       warm             <= 1'b0;
       past_first_block <= 1'b0;
-    end else if (!run) begin
+    end else if (!run_count) begin
       set_count        <= '0;
       expect_tag       <= 16'(-(LOOP_DELAY - 2));
       warm             <= 1'b0;
@@ -83,7 +88,7 @@ module loop_nco
   // forms set set_count + 2. It must therefore belong to set set_count + 2 - LOOP_DELAY.
   logic entry_ok, full_step, ramp_only;
 
-  assign entry_ok  = run && warm && pd_strobe && !pd_hold && pd_tag == expect_tag;
+  assign entry_ok  = run_count && warm && pd_strobe && !pd_hold && pd_tag == expect_tag;
   assign full_step = entry_ok && pd_weight != '0;
   assign ramp_only = entry_ok && pd_weight == '0;
 
@@ -276,7 +281,7 @@ module loop_nco
       p_low      <= '0;
       p_high     <= '0;
       r          <= '0;
-    end else if (!run) begin
+    end else if (!run_state) begin
       b          <= NCO_B_W'(signed'(b_init));
       p          <= p_init;
       p3         <= init_p3;
@@ -321,20 +326,20 @@ module loop_nco
   logic [INV_P_W-1:0]  inv_current, inv_next, inv_selected;
   logic                block_start;
 
-  assign block_start = run && set_count[4:0] == '0;
+  assign block_start = run_other && set_count[4:0] == '0;
 
   // While run is clear the divider keeps recomputing the reciprocal of P_INIT, so that
   // sets 0 to 31 have it from the first broadcast.
   always_comb begin
-    if (run) divider_start = block_start;
-    else     divider_start = run_q || (!divider_busy && divider_source != p_init);
+    if (run_other) divider_start = block_start;
+    else           divider_start = run_q || (!divider_busy && divider_source != p_init);
   end
 
   inv_p_divider divider (
     .clk        (clk),
     .rst_n      (rst_n),
     .start      (divider_start),
-    .divisor_in (run ? p[NCO_P_W-1:11] : p_init[NCO_P_W-1:11]),
+    .divisor_in (run_other ? p[NCO_P_W-1:11] : p_init[NCO_P_W-1:11]),
     .busy       (divider_busy),
     .done       (divider_done),
     .quotient   (divider_quotient)
@@ -349,10 +354,10 @@ module loop_nco
       inv_current    <= '1;
       inv_next       <= '1;
     end else begin
-      run_q <= run;
-      if (divider_start) divider_source <= run ? p : p_init;
+      run_q <= run_other;
+      if (divider_start) divider_source <= run_other ? p : p_init;
 
-      if (run) begin
+      if (run_other) begin
         inv_current <= inv_selected;
         if (divider_done) inv_next <= divider_quotient;
       end else if (divider_done && !run_q) begin
@@ -372,10 +377,10 @@ module loop_nco
   assign armed = !hold_q && calm[CALM_W-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)       calm <= '0;
-    else if (!run)    calm <= '0;
-    else if (hold_q)  calm <= '0;
-    else              calm <= calm + CALM_W'(!calm[CALM_W-1]);
+    if (!rst_n)          calm <= '0;
+    else if (!run_other) calm <= '0;
+    else if (hold_q)     calm <= '0;
+    else                 calm <= calm + CALM_W'(!calm[CALM_W-1]);
   end
 
   // Event counters
@@ -393,8 +398,8 @@ module loop_nco
       defer_count <= '0;
       over_rate   <= 1'b0;
     end else begin
-      slip_q      <= run && slip;
-      defer_q     <= run && defer;
+      slip_q      <= run_other && slip;
+      defer_q     <= run_other && defer;
       armed_q     <= armed;
       slip_count  <= run_q ? slip_count + 32'(slip_q) : '0;
       defer_count <= run_q ? defer_count + 32'(defer_q) : '0;
@@ -424,16 +429,16 @@ module loop_nco
       nco_r       <= '0;
       holding     <= 1'b0;
     end else begin
-      bnd_run     <= run;
+      bnd_run     <= run_other;
       bnd_tag     <= set_count;
-      bnd_keep    <= run ? before_end[SLOTS-1:0] : '0;
+      bnd_keep    <= run_other ? before_end[SLOTS-1:0] : '0;
       bnd_pos     <= position;
       bnd_half_p  <= p[NCO_P_W-1:16];
       bnd_inv_p   <= inv_selected;
       nco_b       <= b;
       nco_p       <= p;
       nco_r       <= r;
-      holding     <= run && hold_q;
+      holding     <= run_other && hold_q;
     end
   end
 

@@ -116,7 +116,7 @@ module lawu_cdr_top
   logic [BUS_REQUEST_W-1:0]  sample_request;
   logic [BUS_RESPONSE_W-1:0] sample_response;
 
-  logic                      run;
+  logic [2:0]                run;
   logic [31:0]               p_init, b_init;
   logic [15:0]               phase_gain, freq_gain, ramp_gain;
   logic [3:0]                level_shift;

@@ -83,7 +83,7 @@ module tb_host;
   logic                      sample_request_valid, sample_answer;
   logic [BUS_REQUEST_W-1:0]  sample_request;
   logic [BUS_RESPONSE_W-1:0] sample_response;
-  logic                      run;
+  logic [2:0]                run;
   logic [31:0]               p_init, b_init;
   logic [15:0]               phase_gain, freq_gain, ramp_gain;
   logic [3:0]                level_shift;
@@ -129,7 +129,7 @@ module tb_host;
 
   assign table_rdata = table_pipe[table_latency - 1];
 
-  always @(posedge clk_sample) bnd_run <= run;
+  always @(posedge clk_sample) bnd_run <= run[0];
 
   sample_regs u_sample_regs (
     .clk(clk_sample), .rst_n(rst_sample_n),

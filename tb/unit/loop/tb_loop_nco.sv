@@ -25,7 +25,7 @@ module tb_loop_nco;
   logic [31:0] slip_count, defer_count;
   logic over_rate, holding;
 
-  loop_nco dut (.*);
+  loop_nco dut (.*, .run({3{run}}));
 
   always #5 clk = ~clk;
 
