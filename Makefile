@@ -96,6 +96,8 @@ full: synth
 	$(PYTHON) tools/unit_resources.py $(BUILD)/synth/lawu_cdr_top.json --markdown $(BUILD)/full/unit_resources.md
 	for seed in $(SEEDS); do (PYTHON=$(PYTHON) flow/pnr.sh $$seed $(BUILD)/full/seed$$seed $(BUILD)/synth/lawu_cdr_top.json > $(BUILD)/full/seed$$seed.out 2>&1; echo "seed $$seed exit $$?" >> $(BUILD)/full/seed$$seed.out) & done; wait
 	cat $(BUILD)/full/seed*.out
+	@echo "Seed summary (timing, hold and the pin-cell check):"
+	@for seed in $(SEEDS); do grep -h "^seed $$seed:" $(BUILD)/full/seed$$seed.out || echo "seed $$seed: no result"; done
 
 # A whole record until FULL and its readout, about two hours on one core
 .PHONY: full-length

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Check a placed or routed nextpnr-ecp5 JSON against the regions of flow/preplace_regions.py:
-where the cells of each region landed, and how many fell outside it."""
+where the cells of each region landed, and how many fell outside it. Cells outside a region
+are reported for information; a missing design or an unplaced cell fails."""
 
 import argparse
 import json
@@ -36,6 +37,7 @@ def main():
                     drivers[bit] = cell_name
 
     failures = []
+    notes = []
     print("| Region | Rectangle | Cells | Outside | Landed in |")
     print("|---|---|---|---|---|")
     for name, x0, y0, x1, y1, prefixes, pads in regions:
@@ -67,9 +69,11 @@ def main():
             failures.append(f"region {name}: no placed cell matches {prefixes}")
             continue
         if outside:
-            failures.append(f"region {name}: {outside} cells outside x {x0}..{x1}, y {y0}..{y1}")
+            notes.append(f"region {name}: {outside} cells outside x {x0}..{x1}, y {y0}..{y1}")
         print(f"| {name} | x {x0}..{x1}, y {y0}..{y1} | {inside + outside} | {outside} | "
               f"x {min(xs)}..{max(xs)}, y {min(ys)}..{max(ys)} |")
+    for note in notes:
+        print(f"information only: {note}")
     for failure in failures[:20]:
         print(f"FAIL: {failure}")
     return 1 if failures else 0

@@ -11,6 +11,7 @@ import tomllib
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 PLACEMENTS = ("io", "fabric", "clock", "none")
 SIDES = ("input", "output", "enable")
+FIGURES = ("pin to register", "clock to pin", "clock to enable")
 IO_LOGIC = ("IOLOGIC", "SIOLOGIC")
 CLOCK_CELLS = ("EHXPLLL", "ECLKSYNCB", "ECLKBRIDGECS", "DCCA", "DCSC", "CLKDIVF", "TRELLIS_ECLKBUF")
 FLOPS = ("TRELLIS_FF",)
@@ -39,9 +40,15 @@ def load_table(path):
         raise CheckError(f"unreadable placement table {path}: {error}") from error
 
     expected = {}
+    limits = {}
     for entry in table.get("port", []):
         name, placement, budget = entry.get("name"), entry.get("placement"), entry.get("budget")
         sides = entry.get("sides")
+        limit = entry.get("limit_ns", {})
+        if not isinstance(limit, dict) or any(figure not in FIGURES or not isinstance(value, (int, float))
+                                               for figure, value in limit.items()):
+            raise CheckError(f"bad limit_ns {limit} for port {name}, give ns for any of {FIGURES}")
+        limits[name] = limit
         if not name or placement not in PLACEMENTS or not budget:
             raise CheckError(f"bad table entry {entry}: needs name, budget and a placement of {PLACEMENTS}")
         if sides is not None and (not sides or any(side not in SIDES for side in sides)):
@@ -51,7 +58,7 @@ def load_table(path):
         expected[name] = (placement, budget, tuple(sides) if sides else None)
     if not expected:
         raise CheckError(f"no [[port]] entries in {path}")
-    return expected
+    return expected, limits
 
 
 class Netlist:
@@ -274,7 +281,7 @@ def classify(netlist, timing, port, index, bit):
     return row
 
 
-def check(rows, expected, netlist):
+def check(rows, expected, netlist, limits=None):
     failures = []
     for port in netlist.ports:
         if port not in expected:
@@ -307,6 +314,12 @@ def check(rows, expected, netlist):
             for figure in needed:
                 if figure not in row["figures"]:
                     failures.append(f"{row['port']}: {budget} needs the routed {figure} figure, none in the report")
+        for figure, limit in (limits or {}).get(row["name"], {}).items():
+            if figure not in row["figures"]:
+                failures.append(f"{row['port']}: {budget} limits the routed {figure} figure, none in the report")
+            elif row["figures"][figure][0] > limit:
+                failures.append(f"{row['port']}: {budget} allows {limit:.2f} ns {figure}, "
+                                f"routed {row['figures'][figure][0]:.2f} ns")
     return failures
 
 
@@ -355,7 +368,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     try:
-        expected = load_table(args.table)
+        expected, limits = load_table(args.table)
         netlist = Netlist(load_json(args.run / "routed.json", "routed design"))
         timing = Timing(load_json(args.run / "report.json", "timing report"))
         rows = []
@@ -367,7 +380,7 @@ def main(argv=None):
         print(f"io check: {error}")
         return 1
 
-    failures = check(rows, expected, netlist)
+    failures = check(rows, expected, netlist, limits)
     if args.markdown:
         args.markdown.parent.mkdir(parents=True, exist_ok=True)
         args.markdown.write_text(markdown(rows, expected, async_rows, failures, args.run))

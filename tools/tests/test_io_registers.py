@@ -213,3 +213,35 @@ def test_table_covers_every_top_port():
                           TOP.read_text(), flags=re.MULTILINE)
     assert declared, "no ports found in the top level"
     assert sorted(names) == sorted(declared)
+
+
+def limited_table(limit):
+    return TABLE_TEXT.format(flag_in="fabric").replace(
+        'name = "flag_out"\nbudget = "test"\nplacement = "fabric"',
+        f'name = "flag_out"\nbudget = "test"\nplacement = "fabric"\nlimit_ns = {{ "clock to pin" = {limit} }}')
+
+
+def test_figure_within_limit_passes(tmp_path):
+    result = run(tmp_path, table=limited_table("3.10"))
+    assert result.returncode == 0, result.stdout
+
+
+def test_figure_over_limit_fails(tmp_path):
+    result = run(tmp_path, table=limited_table("3.05"))
+    assert result.returncode == 1
+    assert "FAIL flag_out: test allows 3.05 ns clock to pin, routed 3.10 ns" in result.stdout
+
+
+def test_limit_without_figure_fails(tmp_path):
+    timing = report()
+    timing["detailed_net_timings"] = timing["detailed_net_timings"][:1]
+    result = run(tmp_path, timing=timing, table=limited_table("3.10"))
+    assert result.returncode == 1
+    assert "FAIL flag_out: test limits the routed clock to pin figure, none in the report" in result.stdout
+
+
+def test_bad_limit_entry_fails(tmp_path):
+    table = limited_table("3.10").replace('"clock to pin" = 3.10', '"clock to pad" = 3.10')
+    result = run(tmp_path, table=table)
+    assert result.returncode == 1
+    assert "bad limit_ns" in result.stdout

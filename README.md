@@ -32,9 +32,9 @@ Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make full` | places and routes the synthesized top on seeds 1 to 4 side by side (`flow/pnr.sh`, `--placer static`), packs the bitstreams and compares every clock with its target, hold included |
+| `make full` | places and routes the synthesized top on seeds 1 to 4 side by side (`flow/pnr.sh`, `--placer static`), packs the bitstreams, compares every clock with its target, hold included, and runs the pin-cell check on every seed that meets timing; a seed counts as met only when both pass |
 | `make crossings` | maps every routed path between two clocks of `build/full/seed3` to a row of the crossing table and checks its capture and bound |
-| `make io-check` | lists the cell at every pin of `build/full/seed3` and checks the registers that the interface budgets assume in I/O cells |
+| `make io-check` | lists the cell at every pin of `build/full/seed3`, checks the registers that the interface budgets assume in I/O cells and the routed bridge outputs against their 6.31 ns |
 | `make floorplan` | writes the floorplan figures and picture of `build/full/seed3` |
 | `make full-length` | a whole record at full rate and its readout in Verilator (about two hours) |
 | `make coverage` | line coverage of the top-level testbench over every case (about 11 minutes at `-j 6`) |
