@@ -36,7 +36,7 @@ ${PYTHON:-python3} tools/timing_summary.py "$out/report.json" --markdown "$out/s
 # routed path to the pins, which the pin-cell check below measures, not on every matched
 # cell being inside the box.
 optional=()
-[ -n "${PNR_REGIONS:-}" ] && optional=(--optional)
+[ -n "${PNR_REGIONS:-}" ] && optional=(--optional "$PNR_REGIONS")
 ${PYTHON:-python3} flow/preplace_check.py "$out/routed.json" "${optional[@]}" > "$out/regions_check.md" || status=1
 cat "$out/regions_check.md"
 

@@ -19,14 +19,18 @@ def main():
     parser.add_argument("placed_json", type=pathlib.Path)
     parser.add_argument("--regions", type=pathlib.Path, default=HERE / "preplace_regions.py")
     parser.add_argument("--top", default="lawu_cdr_top")
-    parser.add_argument("--optional", action="store_true",
-                        help="check the optional regions too (a run with PNR_REGIONS set)")
+    parser.add_argument("--optional", nargs="?", const="1", default="",
+                        help="check the optional regions too, all or those named as in PNR_REGIONS")
     args = parser.parse_args()
 
     if not args.placed_json.exists():
         print(f"FAIL: missing {args.placed_json}")
         return 1
-    regions = runpy.run_path(str(args.regions))["active_regions"](args.optional)
+    try:
+        regions = runpy.run_path(str(args.regions))["active_regions"](args.optional)
+    except ValueError as error:
+        print(f"FAIL: {error}")
+        return 1
     modules = json.loads(args.placed_json.read_text())["modules"]
     module = modules.get(args.top) or next(iter(modules.values()))
     drivers = {}

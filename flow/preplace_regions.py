@@ -4,7 +4,8 @@
 # and every placed cell whose name starts with one of its prefixes is kept inside it, as is
 # every cell driving a pad whose name starts with one of its pad prefixes. A cell that
 # matches several regions is kept in the first. Regions marked optional apply only when
-# PNR_REGIONS is set. flow/preplace_check.py reads the routed design back against the table.
+# PNR_REGIONS is set, all of them for 1 and otherwise those it names (for example
+# PNR_REGIONS=loop). flow/preplace_check.py reads the routed design back against the table.
 import os
 
 # The bridge's pins leave through a multiplexer on the registered usb_txe_n, so the pin
@@ -14,18 +15,30 @@ import os
 # The conditioning output, the level comparators of the lanes and the gather of the
 # look-ahead symbols form one cycle, so they can share a box at the left edge of the lanes.
 # The box spans the multiplier rows 34 and 58 and the block RAM rows 46 and 70.
+#
+# The phase detector, the loop and the NCO close one recursion with the detector's output
+# and the NCO state, and were placed up to 80 tiles apart on some seeds. Their box sits
+# between the lanes' slot outputs and the histograms, with the multiplier row 58 inside.
 REGIONS = [
     ("bridge", 110, 46, 125, 95, ("u_host.u_usb_bridge.",),
      ("usb_data[", "usb_wr_n", "usb_rd_n", "usb_oe_n"), False),
     ("front", 10, 30, 56, 80, ("u_conditioning.", "u_lanes.g_lane[", "u_lanes.later_",
                                "u_lanes.decision", "u_lanes.decided"), (), True),
+    ("loop", 78, 44, 107, 75, ("u_phase_detector.", "u_loop."), (), True),
 ]
 
 
 def active_regions(optional=None):
     if optional is None:
-        optional = bool(os.environ.get("PNR_REGIONS"))
-    return [region[:7] for region in REGIONS if optional or not region[7]]
+        optional = os.environ.get("PNR_REGIONS", "")
+    if optional is True or optional == "1":
+        chosen = {region[0] for region in REGIONS}
+    else:
+        chosen = set(optional.split(",")) if optional else set()
+    unknown = chosen - {region[0] for region in REGIONS}
+    if unknown:
+        raise ValueError("no placement region named " + ", ".join(sorted(unknown)))
+    return [region[:7] for region in REGIONS if not region[7] or region[0] in chosen]
 
 
 def pad_drivers(context, pad_prefixes):
