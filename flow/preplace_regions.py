@@ -16,15 +16,16 @@ import os
 # look-ahead symbols form one cycle, so they can share a box at the left edge of the lanes.
 # The box spans the multiplier rows 34 and 58 and the block RAM rows 46 and 70.
 #
-# The phase detector, the loop and the NCO close one recursion with the detector's output
-# and the NCO state, and were placed up to 80 tiles apart on some seeds. Their box sits
-# between the lanes' slot outputs and the histograms, with the multiplier row 58 inside.
+# The phase detector, the loop and the NCO close one recursion through the detector's output,
+# the loop's multipliers and the NCO state, and were placed up to 80 tiles apart on some
+# seeds, which cost up to 7 ns of route on one path. Their box sits between the lanes' slot
+# outputs and the histograms, with the multiplier row 58 inside.
 REGIONS = [
     ("bridge", 110, 46, 125, 95, ("u_host.u_usb_bridge.",),
      ("usb_data[", "usb_wr_n", "usb_rd_n", "usb_oe_n"), False),
     ("front", 10, 30, 56, 80, ("u_conditioning.", "u_lanes.g_lane[", "u_lanes.later_",
                                "u_lanes.decision", "u_lanes.decided"), (), True),
-    ("loop", 78, 44, 107, 75, ("u_phase_detector.", "u_loop."), (), True),
+    ("loop", 78, 44, 107, 75, ("u_phase_detector.", "u_loop."), (), False),
 ]
 
 
