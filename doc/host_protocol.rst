@@ -205,7 +205,8 @@ rest of the run (Interface, ADC inputs).
 
 A ``clk_reg`` read takes about 0.4 us from its first command word to its last response word
 in the unit testbench, and a sample-domain or ``clk_sdram`` read about 0.1 us more. A sample
-unit answers within 5 ``clk_sample`` cycles. A ``TABLE`` read takes four ``clk_sample``
+unit answers within 5 ``clk_sample`` cycles, and a read of a unit register reaches the
+handshake one cycle after its unit's answer. A ``TABLE`` read takes four ``clk_sample``
 cycles (50 ns) longer than another sample read, because it holds the table address steady
 for seven cycles before it takes the data, so conditioning must return table data within
 six cycles of a steady address (it takes two). With ``usb_rxf_n`` and ``usb_txe_n`` low and
@@ -375,8 +376,8 @@ once with CLOCK_ABSENT. When the ADC clock stops under a request that the bus ma
 already raised, the master waits. If the sample side answers, the command completes with OK.
 If ``clock_present`` falls first, the master waits ABSENT_GRACE_CYCLES (8) more ``clk_reg``
 cycles for a late answer, then resets both ends of the handshake and answers CLOCK_ABSENT.
-This is safe because the sample side applies a write in the same edge that sends its
-answer, and the answer needs only ``clk_reg`` to arrive, so a write that was applied has
+This is safe because the sample side applies a write, and the address step of a read, in the
+same edge that sends its answer, and the answer needs only ``clk_reg`` to arrive, so a write that was applied has
 always been answered before the master gives up. A request that the sample side had taken
 but not yet answered is dropped unapplied when the handshake reset reaches it.
 

@@ -337,9 +337,13 @@ Register ports of the units
 
 The sample register block passes every request in 0x1200 to 0x12FF to the clk_sample units
 over one register port (the BSN source, the record packer, the histograms and the profile
-estimator), and answers NO_UNIT when no unit claims the address. A unit answers within 15 clk_sample cycles and
-applies a write in the edge of its answer, the same edge in which the block answers the
-host, so a clock stop never leaves a write applied but unanswered. If the unit that claimed
+estimator), and answers NO_UNIT when no unit claims the address. A unit answers within 15
+clk_sample cycles and applies a write in the edge of its answer, the same edge in which the
+block answers the host, so a clock stop never leaves a write applied but unanswered. The
+block registers a unit's read data and answers a read one cycle after the unit, so the
+address step that a read of HIST_COUNT_HIGH, PDJ_COUNT or PROFILE_DATA_HIGH makes is
+applied one cycle after the unit's answer, again in the edge in which the block answers.
+The block never strobes a unit again within two cycles of such an answer. If the unit that claimed
 the address has not answered 64 cycles after the request, the block answers NO_UNIT, so that
 a faulty unit cannot hold the register bus. Whether a write answered that way took effect
 is unknown, but no built unit comes near the limit. The slowest answer is a read of

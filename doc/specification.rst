@@ -108,7 +108,11 @@ The table generator holds 1,024 ADC codes (TABLE). When TABLE_CONTROL.enable is 
 whatever the capture says. Because every cycle reads 16 consecutive entries that start at a
 multiple of 16, entry ``16 j + i`` always belongs to lane ``i``. The table is therefore held
 as eight blocks of 64 x 16, each serving two lanes on one port, which leaves the other port
-of each block to the host.
+of each block to the host. Each block's word passes through a register beside the block
+before the source select, because the block's clock-to-output alone takes 4.26 ns. The
+block is therefore read two cycles ahead, from the pointer two cycles on, and the register
+block supplies the enable that the next cycle will have for that purpose. A host write in the
+cycle of the register is merged into it, so a write is still seen from the next cycle on.
 
 The mean and power sums run over SUM_INTERVAL x 64 cycles. The mean_sum and power_sum
 formats are wide enough for the longest interval. At 65,535 x 64 = 4,194,240 samples per
@@ -395,9 +399,9 @@ enable set           inactive before   state starts afresh, the accumulating buf
 
 A request is decoded one cycle after its strobe. A write and any read but one of
 PROFILE_DATA_LOW are answered two cycles after the strobe, a read of PROFILE_DATA_LOW four
-cycles after it. A write, and the address step of a PROFILE_DATA_HIGH read, take effect in
-the clock edge that ends the answer cycle, as the sample register port requires (Interface,
-clk_sample registers). PROFILE_PERIODS keeps bits 7:0, PROFILE_HYST bits 18:0 and PROFILE_ADDR
+cycles after it. A write takes effect in the clock edge that ends the answer cycle, and the
+address step of a PROFILE_DATA_HIGH read one edge later, because the sample register block
+answers a read one cycle after the unit (Interface, Register ports of the units). PROFILE_PERIODS keeps bits 7:0, PROFILE_HYST bits 18:0 and PROFILE_ADDR
 bits 10:0, and the other bits read as zero.
 PROFILE_STATUS.clearing is set while the buffer that is not accumulating is being cleared,
 after a release or a reset. A reset of clk_sample returns every register to its reset
@@ -542,9 +546,9 @@ set_bsn          in     64           BSN of the set's block
 The slot inputs come from the lane array and the block inputs from the BSN source, all for
 the same set in the same cycle. A write is answered one cycle after its strobe, a read of
 HIST_COUNT_LOW while not busy five cycles after it, and any other read one cycle after it. A
-write, and the address step of a HIST_COUNT_HIGH read, take effect in the clock edge that
-ends the answer cycle, as the sample register port requires (Interface, clk_sample
-registers).
+write takes effect in the clock edge that ends the answer cycle, and the address step of a
+HIST_COUNT_HIGH or PDJ_COUNT read one edge later, because the sample register block answers
+a read one cycle after the unit (Interface, Register ports of the units).
 
 Gates
 -----
