@@ -5,12 +5,14 @@
 // stop between the two, and a request still open when the handshake is reset is dropped
 // unapplied. The per-lane and per-class settings are read back from a RAM copy written
 // beside the output registers, which is refilled with the reset values after every reset.
-// Requests in the unit range go out on the unit port and are answered when a unit is ready.
+// Requests in the unit range go out on the unit port. A unit's write is answered in its
+// ready cycle and a unit's read one cycle later, from a register.
 module sample_regs
   import lawu_pkg::*, host_pkg::*;
 #(
   parameter int TABLE_READ_CYCLES = 4,
-  parameter int UNIT_TIMEOUT_CYCLES = 64
+  parameter int UNIT_TIMEOUT_CYCLES = 64,
+  parameter int RUN_COPIES = 3
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -31,8 +33,8 @@ module sample_regs
   input  logic                      unit_ready,
   input  logic [31:0]               unit_rdata,
 
-  // loop_nco
-  output logic                      run,
+  // loop_nco, one copy of run per group of loads
+  output logic [RUN_COPIES-1:0]     run,
   output logic [31:0]               p_init,
   output logic [31:0]               b_init,
   output logic [15:0]               phase_gain,
@@ -62,6 +64,7 @@ module sample_regs
   output logic [15:0][7:0]          lane_offset,
   output logic [15:0][15:0]         lane_gain,
   output logic                      table_enable,
+  output logic                      table_enable_next,
   output logic                      table_write,
   output logic [9:0]                table_addr,
   output logic [7:0]                table_wdata,
@@ -160,15 +163,17 @@ module sample_regs
     endcase
   end
 
-  // Answer, together with any write. A unit's answer goes straight through in its ready
-  // cycle, so that a unit applying its write in that edge is answered in the same edge.
+  // Answer, together with any write. A unit's write is answered straight through in its
+  // ready cycle, so that a unit applying it in that edge is answered in the same edge. A
+  // unit's read data are registered before the answer, because the units sit across the
+  // device from the handshake, and a read's address step in a unit waits for that answer.
   logic unit_answer;
 
-  assign unit_answer = state == UNIT_WAIT && unit_ready;
+  assign unit_answer = state == UNIT_WAIT && unit_ready && write;
   assign answer = state == ANSWER || unit_answer;
 
   always_comb begin
-    if (unit_answer)                              response = {1'b0, write ? 32'd0 : unit_rdata};
+    if (unit_answer)                              response = {1'b0, 32'd0};
     else if (group == GROUP_NONE || unit_missing) response = {1'b1, 32'd0};
     else if (write)                               response = {1'b0, 32'd0};
     else if (group == GROUP_TABLE)                response = {1'b0, 24'd0, table_rdata};
@@ -206,6 +211,13 @@ module sample_regs
     if (filling || (copy_write && group == GROUP_LANE_GAIN))    gain_memory[copy_index]   <= gain_data;
   end
 
+  // TABLE_CONTROL.enable as the next edge leaves it, which the table generator needs a cycle
+  // early to read its block ahead
+  logic table_control_answer;
+
+  assign table_enable_next = table_control_answer ? wdata[TABLE_CONTROL_ENABLE_LSB]
+                                                  : table_enable;
+
   // Requests and writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -219,7 +231,6 @@ module sample_regs
       unit_strobe  <= 1'b0;
       fill_index   <= '0;
       filling      <= 1'b1;
-      run          <= RST_LOOP_CONTROL[LOOP_CONTROL_RUN_LSB];
       p_init       <= RST_P_INIT;
       b_init       <= RST_B_INIT;
       phase_gain   <= RST_PHASE_GAIN[15:0];
@@ -235,6 +246,7 @@ module sample_regs
         lane_gain[lane]   <= RST_LANE_GAIN[15:0];
       end
       table_enable <= RST_TABLE_CONTROL[TABLE_CONTROL_ENABLE_LSB];
+      table_control_answer <= 1'b0;
       table_write  <= 1'b0;
       table_addr   <= '0;
       table_wdata  <= '0;
@@ -244,6 +256,8 @@ module sample_regs
       table_write <= 1'b0;
       sum_start   <= 1'b0;
       unit_strobe <= 1'b0;
+      table_control_answer <= state == SELECT && request_enable && write &&
+                              address == REG_TABLE_CONTROL;
 
       if (filling) begin
         fill_index <= fill_index + 4'd1;
@@ -296,8 +310,10 @@ module sample_regs
         // A unit that never answers is given NO_UNIT, so it cannot hold the bus
         UNIT_WAIT: begin
           unit_count <= unit_count + 6'd1;
-          if (unit_ready) begin
+          if (unit_ready && write) begin
             state <= IDLE;
+          end else if (unit_ready) begin
+            state <= ANSWER;
           end else if (unit_count == 6'(UNIT_TIMEOUT_CYCLES - 2)) begin
             unit_missing <= 1'b1;
             state        <= ANSWER;
@@ -310,7 +326,6 @@ module sample_regs
             case (group)
               GROUP_SINGLE: begin
                 case (address)
-                  REG_LOOP_CONTROL:  run          <= wdata[LOOP_CONTROL_RUN_LSB];
                   REG_P_INIT:        p_init       <= wdata;
                   REG_B_INIT:        b_init       <= wdata;
                   REG_PHASE_GAIN:    phase_gain   <= wdata[15:0];
@@ -338,6 +353,22 @@ module sample_regs
 
       // A handshake reset drops the open request before ANSWER, so its write is never made
       if (!request_enable) state <= IDLE;
+    end
+  end
+
+  // Copies of LOOP_CONTROL.run, one for each group of loads in loop_nco, which the placer can
+  // then put beside their loads. The keep stops synthesis from merging them into one flop.
+  logic run_write;
+
+  assign run_write = state == ANSWER && write && address == REG_LOOP_CONTROL;
+
+  for (genvar copy = 0; copy < RUN_COPIES; copy++) begin : g_run
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        run[copy] <= RST_LOOP_CONTROL[LOOP_CONTROL_RUN_LSB];
+      end else if (run_write) begin
+        run[copy] <= wdata[LOOP_CONTROL_RUN_LSB];
+      end
     end
   end
 
@@ -395,7 +426,7 @@ module sample_regs
 
       single_value <= '0;
       case (address)
-        REG_LOOP_CONTROL:  single_value <= 32'(run);
+        REG_LOOP_CONTROL:  single_value <= 32'(run[0]);
         REG_P_INIT:        single_value <= p_init;
         REG_B_INIT:        single_value <= b_init;
         REG_PHASE_GAIN:    single_value <= 32'(phase_gain);
@@ -440,6 +471,8 @@ module sample_regs
     if (state == SELECT)
       array_value <= single_value | level_init_pick | copy_pick | mean_pick | power_low_pick |
                      power_high_pick | 32'(signed'(level_pick));
+    else if (state == UNIT_WAIT && unit_ready)
+      array_value <= unit_rdata;
   end
 
 endmodule

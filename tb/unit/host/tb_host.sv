@@ -83,7 +83,7 @@ module tb_host;
   logic                      sample_request_valid, sample_answer;
   logic [BUS_REQUEST_W-1:0]  sample_request;
   logic [BUS_RESPONSE_W-1:0] sample_response;
-  logic                      run;
+  logic [2:0]                run;
   logic [31:0]               p_init, b_init;
   logic [15:0]               phase_gain, freq_gain, ramp_gain;
   logic [3:0]                level_shift;
@@ -129,7 +129,7 @@ module tb_host;
 
   assign table_rdata = table_pipe[table_latency - 1];
 
-  always @(posedge clk_sample) bnd_run <= run;
+  always @(posedge clk_sample) bnd_run <= run[0];
 
   sample_regs u_sample_regs (
     .clk(clk_sample), .rst_n(rst_sample_n),
@@ -145,7 +145,8 @@ module tb_host;
     .set_strobe(set_strobe), .slot_cross(slot_cross), .slot_miss(slot_miss), .level(level),
     .class_weight(class_weight),
     .lane_offset(lane_offset), .lane_gain(lane_gain),
-    .table_enable(table_enable), .table_write(table_write), .table_addr(table_addr),
+    .table_enable(table_enable), .table_enable_next(), .table_write(table_write),
+    .table_addr(table_addr),
     .table_wdata(table_wdata), .table_rdata(table_rdata),
     .sum_start(sum_start), .sum_interval(sum_interval), .sum_done(sum_done),
     .mean_sum(mean_sum), .power_sum(power_sum)
