@@ -358,7 +358,7 @@ module lawu_cdr_top
     .clk(clk_sample), .rst_n(rst_sample_n),
     .reg_strobe(unit_strobe), .reg_write(unit_write), .reg_address(unit_address),
     .reg_wdata(unit_wdata), .reg_hit(lock_hit), .reg_ready(lock_ready), .reg_rdata(lock_rdata),
-    .run(run), .set_strobe(pd_strobe), .set_error(pd_error), .set_weight(pd_weight),
+    .run(run[2]), .set_strobe(pd_strobe), .set_error(pd_error), .set_weight(pd_weight),
     .set_hold(pd_hold), .set_cross(lock_cross), .set_miss(lock_miss),
     .set_slip(slip_line[SLIP_DELAY-1]), .set_kept(kept_line[KEPT_DELAY-1]),
     .set_outer(lock_outer), .set_clamp(clamp_line[KEPT_DELAY-1]), .set_bsn(lock_bsn),
