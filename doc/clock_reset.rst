@@ -207,7 +207,7 @@ A row's worst path is the one with the least margin to its bound.
      - ``clk_sample``
      - ``clk_reg``
      - sync2
-     - 2.67
+     - not routed
      - 12.5
    * - Detector lock
      - ``clk_sample``
@@ -331,7 +331,10 @@ A row's worst path is the one with the least margin to its bound.
      - 12.5
 
 The worst routed delays are those of the committed seed of release 1.0 (commit 77ccd5a,
-seed 3), on which all 2,515 paths between two clocks map to a row. A gray
+seed 3), on which all 2,515 paths between two clocks map to a row. The over-rate row lost
+the loop-running bit, whose path gave its 2.67 ns, when ``led[1]`` moved to STATUS.locked,
+and it and the three rows of the lock detector have no routed figure until the full-size run
+of release 1.3. A gray
 FIFO's memory is written in the same edge as the pointer that exposes it, and that pointer
 needs two read-clock flops to arrive, so its read is a RAM after its flag. The request word
 of a handshake changes in the same ``clk_reg`` edge as ``req_seq`` and then stays put until
