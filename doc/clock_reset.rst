@@ -207,25 +207,25 @@ A row's worst path is the one with the least margin to its bound.
      - ``clk_sample``
      - ``clk_reg``
      - sync2
-     - not routed
+     - 1.28
      - 12.5
    * - Detector lock
      - ``clk_sample``
      - ``clk_reg``
      - sync2, a level
-     - not routed
+     - 1.72
      - 12.5
    * - Clock-loss unlock request
      - ``clk_reg``
      - ``clk_sample``
      - sync2, a level held until answered
-     - not routed
+     - 0.93
      - 12.5
    * - Clock-loss unlock answer
      - ``clk_sample``
      - ``clk_reg``
      - sync2, a level
-     - not routed
+     - 1.12
      - 12.5
    * - Domain reset state
      - ``clk_usb``, ``clk_sdram``, ``clk_sample``, ``clk_capture_right``
@@ -332,9 +332,9 @@ A row's worst path is the one with the least margin to its bound.
 
 The worst routed delays are those of the committed seed of release 1.0 (commit 77ccd5a,
 seed 3), on which all 2,515 paths between two clocks map to a row. The over-rate row lost
-the loop-running bit, whose path gave its 2.67 ns, when ``led[1]`` moved to STATUS.locked,
-and it and the three rows of the lock detector have no routed figure until the full-size run
-of release 1.3. A gray
+the loop-running bit, whose path gave its 2.67 ns, when ``led[1]`` moved to STATUS.locked.
+Its figure and those of the three lock detector rows come from a full-size run of commit
+df1aa4d on seed 3, before the ring record was merged, until the release 1.3 runs. A gray
 FIFO's memory is written in the same edge as the pointer that exposes it, and that pointer
 needs two read-clock flops to arrive, so its read is a RAM after its flag. The request word
 of a handshake changes in the same ``clk_reg`` edge as ``req_seq`` and then stays put until

@@ -48,8 +48,22 @@ own. Should the full chip place the detector far from its inputs, the compare of
 `good_run` with LOCK_ACQUIRE can be moved into the verdict stage, because the count changes
 only at a window's end, 16 sets apart at the least.
 
-## What was not run
+## In the full chip
 
-The detector was not placed and routed in the full chip (no `make full` was run for it), so
-its three synchronizers have no routed figure in the crossing table. The gate
-(`lock_gate`, clk_reg) is a handful of flip-flops and was not timed alone.
+Commit df1aa4d (the detector of run B, before the ring record was merged) was placed and
+routed at full size on seed 3 with `flow/pnr.sh`, outside the release runs. Every clock was
+met (clk_sample 84.45 MHz, clk_sdram 153.61, clk_usb 122.46, clk_reg 83.50 and
+clk_capture_right 140.63 MHz) with no hold violation, and `make crossings` mapped the
+detector's synchronizers to their rows:
+
+| Row | Path | Routed | Bound |
+|---|---|---|---|
+| Detector lock | `sample_locked` to `u_lock_gate.u_locked_sync.meta` | 1.72 ns | 12.5 ns |
+| Clock-loss unlock request | `unlock_request` to `u_lock.u_request_sync.meta` | 0.93 ns | 12.5 ns |
+| Clock-loss unlock answer | `unlock_ack` to `u_lock_gate.u_ack_sync.meta` | 1.12 ns | 12.5 ns |
+| Over-rate | `over_rate` to `u_host.u_reg_file.u_loop_sync.meta` | 1.28 ns | 12.5 ns |
+
+The crossing check still failed on that netlist, on 7 paths from the SDRAM writer's reason
+register into the record packer that its held-word rule did not name, and the bridge region
+check found 2 cells outside the region. Neither involves the detector, and neither was
+looked into further. The gate (`lock_gate`, clk_reg) was not timed alone.
