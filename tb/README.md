@@ -284,6 +284,18 @@ With the RTL changed so that the slots see the close of the window one cycle lat
 `pdj_clock_full` fails with "pdj: 2 of 256 bins differ from the model, first bin 35 (class 2, third 0,
 second 3) read sum -1679 count 0, expected sum -1718 count 8190".
 
+The ring cases first ran on commit dc22799, in a run of all 35 cases at `-j 6` beside
+other work in which every case passed. In `ring_host_trigger` (46.8 s) the ring started at
+block 0x7_FFFF_FFFE, took the first host trigger in block 4 and ignored the second, and
+ended with TRIGGER after 8 blocks, whose trigger BSN 0x8_0000_0002 crosses bit 32. In
+`ring_lock_loss` (40.2 s) the model's detector declared the loss at set 1,407, the ring took
+it in block 13 and ended after 16 blocks, as RECORD_TRIGGER_BLOCK and the descriptor said.
+The crossing-to-NCO latency was 15 cycles and 14 to 15 cycles. A copy of either folder with
+RECORD_TRIGGER_BLOCK read one lower fails under `--judge` ("ring: record_trigger_block reads
+12, expected 13" for the lock case, and "is not a block that the first trigger write could
+reach" for the host case), and one with a data word of the ring readout changed fails with
+"ring: 1 of 624 data words differ from the model" (on the earlier, longer host case).
+
 ## Known limits
 
 The clock-to-output of the bridge model is fixed at 6 ns. The random stalls exercise flow
@@ -318,7 +330,8 @@ The two ring cases keep under 30 blocks, far from the 349,525 of the ring, so ne
 The wrap, the oldest block after it and the readout across word 2^24 - 1 are left to the
 ring writer's unit testbench and to `make ring-run` (`tb/full_length/README.md`). The slip
 and clock-loss triggers, the INVALID and RUN_CLEARED fills and the precedence of two sources
-in one set are not reached by a case.
+in one set are not reached by a case. The packer shows the trigger only to the block, so the
+lock case checks LOCK_TRIGGER_LAG only as far as it moves the trigger across a block start.
 
 ## Resets of each domain and where they are tested
 
