@@ -290,11 +290,12 @@ block 0x7_FFFF_FFFE, took the first host trigger in block 4 and ignored the seco
 ended with TRIGGER after 8 blocks, whose trigger BSN 0x8_0000_0002 crosses bit 32. In
 `ring_lock_loss` (40.2 s) the model's detector declared the loss at set 1,407, the ring took
 it in block 13 and ended after 16 blocks, as RECORD_TRIGGER_BLOCK and the descriptor said.
-The crossing-to-NCO latency was 15 cycles and 14 to 15 cycles. A copy of either folder with
-RECORD_TRIGGER_BLOCK read one lower fails under `--judge` ("ring: record_trigger_block reads
-12, expected 13" for the lock case, and "is not a block that the first trigger write could
-reach" for the host case), and one with a data word of the ring readout changed fails with
-"ring: 1 of 624 data words differ from the model" (on the earlier, longer host case).
+The crossing-to-NCO latency was 15 cycles and 14 to 15 cycles. A copy of the lock case's
+folder with RECORD_TRIGGER_BLOCK read as 12 fails under `--judge` with "ring:
+record_trigger_block reads 12, expected 13". On the longer host case that came before commit
+1db80bc, a copy with that read one higher failed with "ring: RECORD_TRIGGER_BLOCK 10 is not a
+block that the first trigger write could reach, [9]", and one with a data word of the ring
+readout changed with "ring: 1 of 624 data words differ from the model, first word 288".
 
 ## Known limits
 
