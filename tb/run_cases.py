@@ -1948,6 +1948,11 @@ def unit_problems(name, case, report, trace, recorded, events, commands, respons
             problems.append("record_slips: the model makes no slip during the record")
     if name == "reset_record_readout":
         problems += reset_readout_problems(trace, report, recorded, events, by_label, figures)
+    if name == "interface_outcomes":
+        problems += same_sync_problems(case, recorded, figures)
+        rule, first = by_label.get("record", (None, None))
+        if first is not None:
+            problems += loop_delay_problems(name, case, trace, report, sdram_words(first), figures)
     if name in RING_CASES:
         problems += ring_problems(case, trace, report, recorded, commands, responses, by_label, figures)
     return problems
@@ -2068,11 +2073,6 @@ def ring_problems(case, trace, report, recorded, commands, responses, by_label, 
         i = bad[0]
         problems.append(f"ring: {len(bad)} of {len(words)} data words differ from the model, first word {i} "
                         f"(set {first_set + 4 * (i // 3)}) {words[i]:#010x} expected {model_words[i]:#010x}")
-    if name == "interface_outcomes":
-        problems += same_sync_problems(case, recorded, figures)
-        rule, first = by_label.get("record", (None, None))
-        if first is not None:
-            problems += loop_delay_problems(name, case, trace, report, sdram_words(first), figures)
     return problems
 
 
