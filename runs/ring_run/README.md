@@ -1,0 +1,51 @@
+# Ring record in Verilator
+
+The ring record must keep the 0.28 s before its trigger, wrap the record space without a
+gap and read back from its oldest block in order (Specification, Event-ended record). We
+recorded a ring on the pins of `lawu_cdr_top` with the full-length bench, wrapped the whole
+space once, ended it with a host trigger and read the whole ring back through the bridge
+from the address in descriptor word 11. Every table period carries its own number in ten of
+its symbols, so a block missing, repeated or out of order shows in the readout. The bench,
+its script and its checks are described in `tb/full_length/README.md`.
+
+## Dry runs
+
+`make ring-run RING_BLOCKS=1500` triggers after 1,500 blocks, so the ring does not wrap. On
+commit dc22799 it passed all 28 checks in 97 s of wall time (61 s of build): 2,502 blocks
+read back from word 16 in order, the trigger in block 1,501, bus busy 48.2% of the SDRAM
+cycles.
+
+Planted fault: with the readout started one block past the oldest block
+(`--plant-oldest 48`, commit 96c704a with the ring writer), the run failed three checks:
+
+```
+FAIL readout start: read from 64, oldest block at 16
+FAIL slot counts: 2 sets off, first set 102463 (block 1600)
+FAIL blocks in order: 147 symbols outside the digits differ from the table, first symbol 320201
+```
+
+The last block read then lies past the newest one. A ring read one block late across the
+wrap ends with its oldest block instead, which `tb/full_length/test_check_ring.py` plants on
+a synthetic stream (`1059 then 1000`).
+
+## Whole ring
+`make ring-run` ran on commit 7fb9d22 (`tb/full_length/ring_run.py --build build/ring_final`)
+and passed all 28 checks in 5,040 s of simulation beside other work. The ring ran 361,531
+blocks before the host trigger, so it had wrapped the whole space once and 12,006 blocks
+more, and ended with TRIGGER after 362,532 blocks (290.0 ms). The descriptor said wrapped,
+kept 16,777,200 words from address 624,352 (block 13,007 of the space), and named the
+trigger's block 361,531, which the ADC clock edges put at 361,530.4 blocks after the
+running poll. The readout of 65,536 pages from that address gave 349,525 table periods,
+numbered 13,263 to 362,787 one after the other across the wrap, every set within 0.0005 UI
+of a whole slot count, and the bus was busy 48.2% of the SDRAM cycles while the ring ran,
+against the 70% allowance. The same run on commit 96c704a, whose SDRAM engine predates the
+one merged since, gave the same figures in 7,142 s.
+
+| Commit | Checks | Trigger block | Blocks | Oldest address | Periods in order | Bus busy | Wall time |
+|---|---|---|---|---|---|---|---|
+| 96c704a | 28 of 28 | 361,531 | 362,532 | 624,352 | 349,525 | 48.24% | 7,142 s |
+| 7fb9d22 | 28 of 28 | 361,531 | 362,532 | 624,352 | 349,525 | 48.24% | 5,040 s |
+
+The reports are kept as `report_96c704a.json` and `report_7fb9d22.json`. The run uses only
+the host trigger and a clean signal, so the other trigger sources and a ring cut inside a
+block after the wrap are left to the ring unit testbench (`make unit-ring-wrap`).
