@@ -157,11 +157,14 @@ clean:
 coverage:
 	$(PYTHON) tb/run_cases.py --coverage -j $(JOBS); status=$$?; $(PYTHON) tb/coverage/report.py && exit $$status
 
-# The smoke case on the synthesized netlist, outside CI (runs/netlist/README.md)
+# The two smoke cases on the synthesized netlist, outside CI (runs/netlist/README.md). The RTL
+# runs first, and every answer of the netlist runs must equal its answers.
 .PHONY: netlist-smoke
 netlist-smoke: synth
 	tb/netlist/cell_check.sh $(BUILD)/netlist/cell_check
-	$(PYTHON) tb/netlist/run_netlist.py --netlist $(BUILD)/synth/lawu_cdr_top.v --build $(BUILD)/netlist --jobs $(JOBS)
+	$(PYTHON) tb/netlist/run_netlist.py --rtl --build $(BUILD)/netlist_rtl --jobs $(JOBS)
+	$(PYTHON) tb/netlist/run_netlist.py --netlist $(BUILD)/synth/lawu_cdr_top.v --build $(BUILD)/netlist --jobs $(JOBS) \
+	  --reference $(BUILD)/netlist_rtl
 
 # Known pattern-dependent jitter recovered through the model's bins, outside CI (about 3 minutes)
 .PHONY: pdj-run

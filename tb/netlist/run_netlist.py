@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Smoke case of tb_top on the synthesized netlist, judged by the checks that need no trace."""
+"""Smoke cases of tb_top on the synthesized netlist, judged by the checks that need no trace."""
 
 import argparse
+import concurrent.futures
 import json
 import pathlib
 import re
@@ -12,11 +13,13 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "tb"))
+sys.path.insert(0, str(ROOT / "tb" / "netlist"))
 
+import netlist_cases  # noqa: E402
 import run_cases  # noqa: E402
 from run_cases import REG, formats  # noqa: E402
 
-CASE = "power_up_train"
+CASE_NAMES = ["smoke", "gate_record"]
 HERE = ROOT / "tb" / "netlist"
 
 # Checks of the top-level testbench that read the trace, and so cannot run on a netlist
@@ -35,16 +38,32 @@ TRACE_CHECKS = {
                             "set broadcast times from the trace",
 }
 NOT_EXERCISED = {
-    "snapshot": "the smoke case does not arm the snapshot",
-    "histograms": "the smoke case opens no histogram gate",
-    "record": "the smoke case makes no record",
-    "ssc_profile": "the smoke case leaves the estimator off",
-    "readout": "the smoke case makes no readout",
-    "flash": "the smoke case makes no flash access",
-    "domain_resets": "the smoke case resets no domain alone",
+    "smoke": {
+        "snapshot": "the smoke case does not arm the snapshot",
+        "histograms": "the smoke case opens no histogram gate",
+        "record": "the smoke case makes no record",
+        "ssc_profile": "the smoke case leaves the estimator off",
+        "readout": "the smoke case makes no readout",
+        "flash": "the smoke case makes no flash access",
+        "domain_resets": "the smoke case resets no domain alone",
+    },
+    "gate_record": {
+        "snapshot": "the case does not arm the snapshot",
+        "ssc_profile": "the case leaves the estimator off",
+        "flash": "the case makes no flash access",
+        "domain_resets": "the case resets no domain alone",
+    },
 }
-APPLIED = ["host", "case_power_up_train", "smoke_registers", "sdram_and_flash", "sdram_in_use", "flag_pins",
-           "testbench_end", "netlist_output_constants"]
+APPLIED = {
+    "smoke": ["host", "case_power_up_train", "smoke_registers", "sdram_and_flash", "sdram_in_use", "flag_pins",
+              "testbench_end", "netlist_output_constants"],
+    "gate_record": ["host", "case_power_up_train", "sdram_and_flash", "sdram_in_use", "flag_pins",
+                    "testbench_end", "netlist_output_constants"],
+}
+# With a trace (the RTL run) the second case is judged against the model, and with a
+# reference run every answer, readout word and model count must equal the reference's.
+MODEL_CHECKS = ["loop_bit_exact", "latency", "lock", "block_numbers", "histogram_bins", "pdj_bins",
+                "record_descriptor_and_data", "record_readout"]
 NOT_LOGGED = ["sample_valid", "domain reg"]
 
 BENCH = ["drift_clock.sv", "adc_model.sv", "host_model.sv", "sdram_model.sv", "flash_model.sv"]
@@ -132,53 +151,6 @@ def build(mode, netlist, folder, jobs, optimize):
     return None, seconds
 
 
-def smoke_script(case, wrong_expect=False):
-    """Power-up and training as in the case, then a loop run, register writes and status reads."""
-    full = run_cases.make_script(CASE, case)
-    cut = full.lines.index("mark loop_started") + 1
-    script = run_cases.Script()
-    script.lines = full.lines[:cut]
-    script.expect = {line: rule for line, rule in full.expect.items() if line <= cut}
-
-    # Loop run over the whole stimulus
-    n_cycles = case["n_cycles"]
-    script.add(f"wait_stream {n_cycles // 2} 4000")
-    script.read("NCO_STATUS", mask=0x7, value=0x1)
-    script.add(f"wait_stream {n_cycles} 4000")
-    script.add("mark stream_end")
-    script.read("NCO_STATUS", mask=0x7, value=0x1)
-    script.read("NCO_P", record="nco_p")
-    script.read("NCO_R", record="nco_r")
-    script.read("CROSS_COUNT", record="cross_count")
-    script.read("MISS_COUNT", record="miss_count")
-    script.read("SLIP_COUNT", value=0)
-    script.read("LOOP_CONTROL", value=1)
-    script.read("FLAGS", value=0)
-    script.read("STATUS", mask=run_cases.status_mask("capture_valid", "clock_present", "training_busy",
-                                                     "training_failed"),
-                value=run_cases.status_mask("capture_valid", "clock_present"))
-
-    # Writes read back, in clk_sample registers and in the table memory
-    script.write("SUM_INTERVAL", 0x1234)
-    script.read("SUM_INTERVAL", value=0x1234)
-    for address, code in ((0x000, 0x5A), (0x3FF, 0xC3)):
-        script.write(REG["TABLE"] + address, code)
-    script.read(REG["TABLE"] + 0x000, value=0x5A)
-    script.read(REG["TABLE"] + 0x3FF, value=0xC3 if not wrong_expect else 0x3C)
-    script.write("CONTROL", 0x2)
-    script.read("CONTROL", value=0x2)
-
-    # Closing reads of every case
-    script.read("SDRAM_STATUS", mask=0x1, value=1)
-    script.read(0x2FFF, status=[run_cases.NO_UNIT], value=0)
-    script.add(f"op 7 {REG['ID']:04x} 00000000", status=[run_cases.BAD_OPCODE], value=0)
-    script.read("ID", value=formats.REGISTERS["ID"]["reset"][0])
-    script.add("sync 200")
-    script.add("delay 1000")
-    script.add("finish")
-    return script
-
-
 def pin_problems(events):
     """Both flag pins reported and low at the end."""
     last = {}
@@ -235,8 +207,8 @@ def output_constant_problems(netlist):
     return problems
 
 
-def judge(folder, script):
-    """Problems and figures of one run from its event log."""
+def judge(name, mode, folder, script, case, stimulus, reference, wrong_expect):
+    """Problems and figures of one run from its event log, and its trace in the RTL run."""
     problems, figures, recorded = [], {}, {}
     try:
         commands, responses, events = run_cases.read_log(folder / "events.log")
@@ -249,11 +221,17 @@ def judge(folder, script):
     model_reads = []
     run_cases.check_host(commands, responses, script.expect, problems, recorded, model_reads)
     if model_reads:
-        problems.append(f"smoke: {len(model_reads)} reads wait for a model that cannot run here")
-    problems += smoke_problems(recorded, figures)
+        problems.append(f"{name}: {len(model_reads)} reads wait for a model that cannot run here")
+    if name == "smoke":
+        problems += smoke_problems(recorded, figures)
     problems += run_cases.model_problems(events, figures)
     problems += sdram_use_problems(figures)
     problems += pin_problems(events)
+    if name == "gate_record" and mode == "rtl":
+        problems += netlist_cases.gate_record_problems(folder, case, stimulus, script, commands, responses, events,
+                                               recorded, figures)
+    if reference is not None:
+        problems += compare_problems(folder, reference, wrong_expect and name == "gate_record")
     trained = [t for t, f in events if f[:2] == ["poll_done", f"{REG['STATUS']:04x}"]]
     stream = [t for t, f in events if f[0] == "stream_on"]
     figures["trained_us"] = round(trained[0] / 1e6, 1) if trained else None
@@ -261,8 +239,85 @@ def judge(folder, script):
     figures["sim_us"] = round(max((t for t, _ in events), default=0) / 1e6, 1)
     figures["commands"] = len(commands)
     figures["responses"] = len(responses)
-    figures.update(recorded)
+    figures.update({key: value for key, value in recorded.items() if ":" not in key})
     return problems, figures
+
+
+def host_view(folder):
+    """Every answer and readout of a run, in the order the host saw them."""
+    commands, responses, _ = run_cases.read_log(folder / "events.log")
+    answers = []
+    pending = 0
+    for response in responses:
+        words = response["words"]
+        key = (words[0] >> 12, words[0] & 0xFF, words[1])
+        match = next((i for i in range(pending, min(pending + 8, len(commands)))
+                      if (commands[i]["opcode"], commands[i]["tag"], commands[i]["address"]) == key), None)
+        step = None
+        if match is not None:
+            pending = match + 1
+            step = commands[match]["step"]
+        answers.append((step, key[0], key[2], (words[0] >> 8) & 0xF, words[2] | words[3] << 16))
+    return answers, run_cases.read_readouts(folder / "events.log")
+
+
+def model_counts(folder):
+    """Closing lines of the SDRAM and flash models without their time stamps."""
+    counts = []
+    for line in (folder / "events.log").read_text().splitlines():
+        fields = line.split()
+        if len(fields) > 1 and fields[1] in ("sdram", "flash"):
+            counts.append(" ".join(fields[1:]))
+    return counts
+
+
+def plant_wrong_bin(answers):
+    """Reference answers with the first nonzero PDJ_SUM one higher, which the comparison must catch."""
+    planted = list(answers)
+    for index, (step, opcode, address, status, value) in enumerate(planted):
+        if opcode == 1 and address == REG["PDJ_SUM"] and value:
+            planted[index] = (step, opcode, address, status, (value + 1) & 0xFFFFFFFF)
+            break
+    return planted
+
+
+def compare_problems(folder, reference, wrong_expect=False):
+    """Every answer, readout word and model count equal to those of the reference run of the script."""
+    if not (reference / "events.log").exists() or not (reference / "report.json").exists():
+        return [f"reference: no judged run in {reference}"]
+    if not json.loads((reference / "report.json").read_text()).get("pass"):
+        return [f"reference: the run in {reference} failed"]
+    if (reference / "script.txt").read_text() != (folder / "script.txt").read_text():
+        return [f"reference: {reference} ran another script"]
+    answers, readouts = host_view(folder)
+    expected, expected_readouts = host_view(reference)
+    if wrong_expect:
+        expected = plant_wrong_bin(expected)
+    problems = []
+    if len(answers) != len(expected):
+        problems.append(f"reference: {len(answers)} answers, the reference run had {len(expected)}")
+    for index, (got, want) in enumerate(zip(answers, expected)):
+        if got != want:
+            problems.append(f"reference: answer {index} (step {want[0]}, opcode {want[1]}, address "
+                            f"{want[2]:#06x}) status {got[3]} data {got[4]:#x}, the reference run gave "
+                            f"status {want[3]} data {want[4]:#x}")
+            break
+    if len(readouts) != len(expected_readouts):
+        problems.append(f"reference: {len(readouts)} readouts, the reference run had {len(expected_readouts)}")
+    for index, (got, want) in enumerate(zip(readouts, expected_readouts)):
+        for part in ("header", "data", "trailer"):
+            if got[part] == want[part]:
+                continue
+            where = ""
+            if part == "data":
+                first = next((i for i, (a, b) in enumerate(zip(got[part], want[part])) if a != b),
+                             min(len(got[part]), len(want[part])))
+                where = f" from 16-bit word {first}"
+            problems.append(f"reference: readout {index} {part} differs{where}")
+    mine, theirs = model_counts(folder), model_counts(reference)
+    if mine != theirs:
+        problems.append(f"reference: model closing lines {mine}, the reference run {theirs}")
+    return problems
 
 
 def plant_reset(netlist, net, folder):
@@ -288,92 +343,126 @@ def plant_reset(netlist, net, folder):
     raise SystemExit(f"no TRELLIS_FF drives {net} in {netlist}")
 
 
+def run_case(name, mode, binary, folder, netlist, args):
+    """Simulate one case on the binary, or judge its last run again; returns its report."""
+    case_dir = run_cases.CASES / netlist_cases.CASE
+    case = json.loads((case_dir / "case.json").read_text())
+    stimulus = run_cases.check_trace.read_hex_lines(case_dir / "stimulus.hex")
+    script = netlist_cases.smoke_script(case, args.wrong_expect) if name == "smoke" else \
+        netlist_cases.gate_record_script(case)
+    run = folder / name
+    report = {"mode": mode, "case": name, "stimulus": netlist_cases.CASE,
+              "netlist": str(netlist) if mode == "netlist" else None,
+              "checks_applied": APPLIED[name] + (["reference"] if args.reference else [])
+              + (MODEL_CHECKS if name == "gate_record" and mode == "rtl" else []),
+              "checks_not_applied": {} if name == "gate_record" and mode == "rtl" else TRACE_CHECKS,
+              "not_exercised": NOT_EXERCISED[name],
+              "events_not_logged": NOT_LOGGED if mode == "netlist" else [],
+              "reference": str(args.reference / name) if args.reference else None}
+    if args.plant_reset:
+        report["planted"] = f"reset value of the flop driving {args.plant_reset} flipped"
+    if args.wrong_expect:
+        report["planted"] = ("TABLE[0x3FF] read-back expected as 0x3C instead of 0xC3" if name == "smoke" else
+                             "the first nonzero PDJ_SUM answer of the reference run taken one higher")
+
+    problems, figures, run_seconds = [], {}, 0.0
+    if args.wrong_expect and name == "gate_record" and args.reference is None:
+        problems.append("the planted bin of gate_record needs --reference")
+    if not args.judge and not problems:
+        if run.exists():
+            shutil.rmtree(run)
+        run.mkdir(parents=True)
+        (run / "script.txt").write_text(script.text())
+        (run / "expect.json").write_text(json.dumps(script.expect, indent=1))
+        command = [str(binary), f"+script={run / 'script.txt'}", f"+log={run / 'events.log'}",
+                   f"+stimulus={case_dir / 'stimulus.hex'}", f"+length={len(stimulus)}", "+timeout_us=3000"]
+        if mode == "rtl" and name == "gate_record":
+            command.append(f"+trace={run / 'trace.txt'}")
+        started = time.time()
+        try:
+            with open(run / "sim.log", "w") as log:
+                done = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=run,
+                                      timeout=args.timeout)
+            if done.returncode != 0:
+                problems.append(f"simulator exit code {done.returncode}, see {run / 'sim.log'}")
+        except subprocess.TimeoutExpired:
+            problems.append(f"time-out after {args.timeout} s of wall time")
+        run_seconds = time.time() - started
+    if not problems:
+        reference = args.reference.resolve() / name if args.reference else None
+        found, figures = judge(name, mode, run, script, case, stimulus, reference,
+                               args.wrong_expect)
+        problems += found
+    if mode == "netlist":
+        problems += output_constant_problems(netlist)
+    report["run_seconds"] = round(run_seconds, 1)
+    if args.judge and (run / "report.json").exists():
+        report["run_seconds"] = json.loads((run / "report.json").read_text()).get("run_seconds", 0.0)
+    report["problems"] = problems
+    report["figures"] = figures
+    report["pass"] = not problems
+    run.mkdir(parents=True, exist_ok=True)
+    (run / "report.json").write_text(json.dumps(report, indent=1, default=str))
+    return report
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=pathlib.Path, default=ROOT / "build" / "synth" / "lawu_cdr_top.v")
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "netlist")
-    parser.add_argument("--rtl", action="store_true", help="run the same smoke case on the RTL instead")
+    parser.add_argument("--rtl", action="store_true", help="run the same cases on the RTL instead")
+    parser.add_argument("--case", choices=CASE_NAMES + ["both"], default="both",
+                        help="one case, or both side by side on the same binary")
+    parser.add_argument("--reference", type=pathlib.Path, metavar="FOLDER",
+                        help="build folder of a passed run of the same cases, whose answers must be repeated")
     parser.add_argument("--no-build", action="store_true", help="use the binary already built")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--optimize", default="-O1", choices=["-O0", "-O1", "-O2", "-O3"])
-    parser.add_argument("--timeout", type=int, default=3600, help="wall-clock limit of the run in seconds")
+    parser.add_argument("--timeout", type=int, default=3600, help="wall-clock limit of each run in seconds")
     parser.add_argument("--plant-reset", metavar="NET", help="flip the reset value of the flop driving NET")
-    parser.add_argument("--wrong-expect", action="store_true", help="expect a wrong table read-back")
-    parser.add_argument("--judge", action="store_true", help="judge the last run in the build folder again")
+    parser.add_argument("--wrong-expect", action="store_true",
+                        help="expect a wrong table read-back (smoke) or a wrong jitter bin (gate_record)")
+    parser.add_argument("--judge", action="store_true", help="judge the last runs in the build folder again")
     args = parser.parse_args()
 
     mode = "rtl" if args.rtl else "netlist"
     folder = args.build.resolve()
     netlist = args.netlist.resolve()
-    report = {"mode": mode, "case": CASE, "netlist": str(netlist) if mode == "netlist" else None,
-              "checks_applied": APPLIED, "checks_not_applied": TRACE_CHECKS, "not_exercised": NOT_EXERCISED,
-              "events_not_logged": NOT_LOGGED if mode == "netlist" else []}
+    names = CASE_NAMES if args.case == "both" else [args.case]
     if args.plant_reset:
-        netlist, flop = plant_reset(netlist, args.plant_reset, folder / "planted")
-        report["planted"] = f"reset value of {flop} (driving {args.plant_reset}) flipped"
-    if args.wrong_expect:
-        report["planted"] = "TABLE[0x3FF] read-back expected as 0x3C instead of 0xC3"
+        netlist, _ = plant_reset(netlist, args.plant_reset, folder / "planted")
 
     error, build_seconds = (None, 0.0) if args.no_build or args.judge else \
         build(mode, netlist, folder, args.jobs, args.optimize)
-    report["build_seconds"] = round(build_seconds, 1)
+    if args.judge and (folder / "report.json").exists():
+        build_seconds = json.loads((folder / "report.json").read_text()).get("build_seconds", 0.0)
     binary = folder / "obj" / "tb_top"
-    if error is None and not binary.exists():
+    if error is None and not args.judge and not binary.exists():
         error = "no testbench binary, build it first"
-    if error is None and mode == "netlist" and binary.stat().st_mtime < netlist.stat().st_mtime:
+    if error is None and not args.judge and mode == "netlist" and binary.stat().st_mtime < netlist.stat().st_mtime:
         error = "the netlist is newer than the testbench binary, rebuild"
 
-    problems, figures, run_seconds = [], {}, 0.0
     if error:
-        problems = [error]
+        reports = [{"case": name, "pass": False, "problems": [error], "run_seconds": 0.0} for name in names]
     else:
-        case_dir = run_cases.CASES / CASE
-        case = json.loads((case_dir / "case.json").read_text())
-        length = len(run_cases.check_trace.read_hex_lines(case_dir / "stimulus.hex"))
-        script = smoke_script(case, args.wrong_expect)
-        run = folder / "case"
-        if not args.judge:
-            if run.exists():
-                shutil.rmtree(run)
-            run.mkdir(parents=True)
-            (run / "script.txt").write_text(script.text())
-            (run / "expect.json").write_text(json.dumps(script.expect, indent=1))
-            command = [str(binary), f"+script={run / 'script.txt'}", f"+log={run / 'events.log'}",
-                       f"+stimulus={case_dir / 'stimulus.hex'}", f"+length={length}", "+timeout_us=3000"]
-            started = time.time()
-            try:
-                with open(run / "sim.log", "w") as log:
-                    done = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=run,
-                                          timeout=args.timeout)
-                if done.returncode != 0:
-                    problems.append(f"simulator exit code {done.returncode}, see {run / 'sim.log'}")
-            except subprocess.TimeoutExpired:
-                problems.append(f"time-out after {args.timeout} s of wall time")
-            run_seconds = time.time() - started
-        if not problems:
-            found, figures = judge(run, script)
-            problems += found
-        if mode == "netlist":
-            problems += output_constant_problems(netlist)
-    report["run_seconds"] = round(run_seconds, 1)
-    if args.judge and (folder / "report.json").exists():
-        earlier = json.loads((folder / "report.json").read_text())
-        report["build_seconds"] = earlier.get("build_seconds", 0.0)
-        report["run_seconds"] = earlier.get("run_seconds", 0.0)
-    report["problems"] = problems
-    report["figures"] = figures
-    report["pass"] = not problems
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(names)) as pool:
+            reports = list(pool.map(lambda name: run_case(name, mode, binary, folder, netlist, args), names))
+    summary = {"mode": mode, "build_seconds": round(build_seconds, 1),
+               "cases": {report["case"]: report["pass"] for report in reports}}
     folder.mkdir(parents=True, exist_ok=True)
-    (folder / "report.json").write_text(json.dumps(report, indent=1, default=str))
+    (folder / "report.json").write_text(json.dumps(summary, indent=1))
 
-    print(f"{mode} smoke {CASE}: {'PASS' if not problems else 'FAIL'}  build {report['build_seconds']:.0f} s, "
-          f"run {report['run_seconds']:.0f} s" + ("  (judged again)" if args.judge else ""))
-    for problem in problems[:10]:
-        print(f"  {problem}")
-    if len(problems) > 10:
-        print(f"  and {len(problems) - 10} more in {folder / 'report.json'}")
-    print(f"checks not applied (no trace): {', '.join(TRACE_CHECKS)}")
-    return 0 if not problems else 1
+    print(f"{mode} build {build_seconds:.0f} s" + ("  (judged again)" if args.judge else ""))
+    for report in reports:
+        problems = report["problems"]
+        print(f"{mode} {report['case']}: {'PASS' if report['pass'] else 'FAIL'}  run {report['run_seconds']:.0f} s")
+        for problem in problems[:10]:
+            print(f"  {problem}")
+        if len(problems) > 10:
+            print(f"  and {len(problems) - 10} more in {folder / report['case'] / 'report.json'}")
+    if mode == "netlist":
+        print(f"checks not applied (no trace): {', '.join(TRACE_CHECKS)}")
+    return 0 if all(report["pass"] for report in reports) else 1
 
 
 if __name__ == "__main__":
