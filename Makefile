@@ -158,13 +158,14 @@ coverage:
 	$(PYTHON) tb/run_cases.py --coverage -j $(JOBS); status=$$?; $(PYTHON) tb/coverage/report.py && exit $$status
 
 # The two smoke cases on the synthesized netlist, outside CI (runs/netlist/README.md). The RTL
-# runs first, and every answer of the netlist runs must equal its answers.
+# runs first, and every answer of the netlist runs must equal its answers. The netlist runs
+# even when the model finds the RTL run wrong, and the target then fails after it.
 .PHONY: netlist-smoke
 netlist-smoke: synth
 	tb/netlist/cell_check.sh $(BUILD)/netlist/cell_check
-	$(PYTHON) tb/netlist/run_netlist.py --rtl --build $(BUILD)/netlist_rtl --jobs $(JOBS)
+	$(PYTHON) tb/netlist/run_netlist.py --rtl --build $(BUILD)/netlist_rtl --jobs $(JOBS); rtl=$$?; \
 	$(PYTHON) tb/netlist/run_netlist.py --netlist $(BUILD)/synth/lawu_cdr_top.v --build $(BUILD)/netlist --jobs $(JOBS) \
-	  --reference $(BUILD)/netlist_rtl
+	  --reference $(BUILD)/netlist_rtl && test $$rtl -eq 0
 
 # Known pattern-dependent jitter recovered through the model's bins, outside CI (about 3 minutes)
 .PHONY: pdj-run

@@ -282,11 +282,12 @@ def plant_wrong_bin(answers):
 
 
 def compare_problems(folder, reference, wrong_expect=False):
-    """Every answer, readout word and model count equal to those of the reference run of the script."""
-    if not (reference / "events.log").exists() or not (reference / "report.json").exists():
-        return [f"reference: no judged run in {reference}"]
-    if not json.loads((reference / "report.json").read_text()).get("pass"):
-        return [f"reference: the run in {reference} failed"]
+    """Every answer, readout word and model count equal to those of the reference run of the script.
+
+    The reference need not have passed its own checks, which its own report gives, so that a
+    netlist is still compared with an RTL run that the model judges wrong."""
+    if not (reference / "events.log").exists() or not (reference / "script.txt").exists():
+        return [f"reference: no run in {reference}"]
     if (reference / "script.txt").read_text() != (folder / "script.txt").read_text():
         return [f"reference: {reference} ran another script"]
     answers, readouts = host_view(folder)

@@ -1,30 +1,36 @@
 # Netlist smoke test
 
 We run tb_top against the netlist that `flow/synth.sh` writes (`build/synth/lawu_cdr_top.v`,
-from `synth_ecp5 -nowidelut` and `write_verilog -noattr`), with the same case script, board
-models and host checks as the RTL cases. The netlist is flat, so the trace monitor cannot run.
-The runner judges the case only on what the pins and the host see, and says in its report
-which checks it switched off.
+from `synth_ecp5 -nowidelut` and `write_verilog -noattr`), with the same board models and host
+checks as the RTL cases. The netlist is flat, so the trace monitor cannot run. Two cases,
+`smoke` and `gate_record`, run side by side on one build of the netlist, because the build
+takes 15 to 25 minutes and a case script is only data. The runner judges them on what the
+pins and the host see, and with `--reference` every answer, readout word and SDRAM and flash
+model count must also equal those of an RTL run of the same script.
 
 ## Running
 
 ```
 make netlist-smoke
 tb/netlist/cell_check.sh build/netlist/cell_check
-python3 tb/netlist/run_netlist.py --netlist build/synth/lawu_cdr_top.v --build build/netlist
 python3 tb/netlist/run_netlist.py --rtl --build build/netlist_rtl
-python3 tb/netlist/run_netlist.py --build build/netlist --no-build --wrong-expect
-python3 tb/netlist/run_netlist.py --build build/netlist --judge
+python3 tb/netlist/run_netlist.py --netlist build/synth/lawu_cdr_top.v --build build/netlist --reference build/netlist_rtl
+python3 tb/netlist/run_netlist.py --build build/netlist --no-build --case smoke --wrong-expect
+python3 tb/netlist/run_netlist.py --build build/netlist --no-build --case gate_record --wrong-expect --reference build/netlist_rtl
+python3 tb/netlist/run_netlist.py --build build/netlist --judge --reference build/netlist_rtl
 ```
 
-`make netlist-smoke` synthesizes, runs the cell model check and then the smoke case. The
-second and third lines are its two steps. `--rtl` runs the same script and judgement on the
-RTL, which is how the smoke case was checked before the netlist was. `--wrong-expect` expects
-a wrong table read-back, `--plant-reset NET` flips the reset value of the flip-flop that drives
-NET in a copy of the netlist, and both must fail. `--judge` judges the last run again without
-simulating. The runner prints PASS or FAIL with the problems, exits non-zero on FAIL, and
-writes `report.json` into the build folder with the checks applied, the checks switched off
-and the figures.
+`make netlist-smoke` synthesizes, runs the cell model check, the RTL run of both cases and
+then the netlist run, the second to fourth lines above. The netlist is run and compared even
+when the model finds the RTL run wrong, and the target then fails after it. `--rtl` builds the
+RTL with the trace monitor, and `gate_record` is then judged against the bit-exact model as
+well. `--case` runs one case alone. `--wrong-expect` expects a wrong table read-back in
+`smoke` and takes the first nonzero PDJ_SUM answer of the reference one higher in
+`gate_record`, `--plant-reset NET` flips the reset value of the flip-flop that drives NET in a
+copy of the netlist, and each must fail. `--judge` judges the last runs again without
+simulating. The runner prints PASS or FAIL per case with the problems, exits non-zero when a
+case fails, and writes `report.json` into each case folder with the checks applied, the
+checks switched off and the figures.
 
 ## Smoke case
 
@@ -42,6 +48,48 @@ the RTL case. Then the runner's own steps follow.
 | SDRAM_STATUS, an unmapped address, an unknown opcode, ID | ready, NO_UNIT, BAD_OPCODE, the ID value |
 
 The table words sit in block RAM, so the read-back also exercises the DP16KD model.
+
+## Histogram, record and lock case
+
+`gate_record` has the same power-up and stimulus. Ahead of the loop start it writes the lock
+windows small, so that lock and its loss fit into the stimulus, and then runs the steps below
+while the stream runs. The stimulus ends at line 3,000, and the idle ADC word 0x80 that follows
+it is the removed signal.
+
+| Register | Value | Reason |
+|---|---|---|
+| LOCK_WINDOW | 32 | 128 UI per window |
+| LOCK_MIN_CROSS | 76 | a locked window of this stimulus holds 86 to 106 crossings, the idle word 64 |
+| LOCK_MAX_ERROR | 16,000 | locked windows stay below 9,000 |
+| LOCK_MAX_MISS | 4 | |
+| LOCK_COUNTS | 0x0210 | 16 good windows declare lock, after the first block number, and 2 bad ones a loss |
+
+The idle word lies exactly on the middle decision threshold, and the slicer then finds 2
+crossings in every set (64 in a window), so the crossing limit has to lie above 64 for that
+input to lose lock.
+
+| Line | Step | Expected |
+|---|---|---|
+| 150 | block numbers from 0x7_FFFF_FFD5, a sync at every block | read back |
+| 300 | histogram gate of 8 blocks, after a clear | armed |
+| 1,000 to 1,400 | a linear record, stopped by the host | RECORD_STATUS STOP, then its registers and a readout of 2 pages from word 0 |
+| 2,000 or later | STATUS.locked, LOCK_STATUS.locked, LOCK_BSN, then RECORD_MODE 0x11 (ring, LOCK_LOSS trigger), RECORD_POST_BLOCKS 3 and a start | locked, the ring running |
+| after 3,000 | HIST_FIRST_BSN and HIST_LAST_BSN, then the end of the ring | RECORD_STATUS TRIGGER, RECORD_TRIGGER source 1 with the ring bit, LOCK_STATUS cause RELEASE and not locked, STATUS.locked 0, FLAGS lock_lost alone, LOCK_LOSS_COUNT 1, SLIP_COUNT 0 |
+| after the trace | 32 bins (240 to 271) of every class, the 256 pairs of PDJ_SUM and PDJ_COUNT, a readout of 3 pages from word 0, and the closing reads of every case | HIST_ADDR and PDJ_ADDR where the reads leave them |
+
+The ring starts in block 0x7_FFFF_FFFE, so its block numbers cross bit 32.
+
+In the RTL run the trace gives the model run, and the case is judged with the top-level
+testbench's own checks: every set bit-exact, the crossing-to-NCO latency, the block numbers,
+the histogram bins read (which must hold at least 75% of the gate's counts), all 256 jitter
+bins with PDJ_SETS and PDJ_STATUS, and the linear record's descriptor and data. For the ring,
+the model's lock detector (`lawu.lock`) must declare one lock before the ring starts and one
+loss with cause RELEASE inside it, LOCK_BSN and LOSS_BSN must be the blocks of the sets that
+closed those windows, and the trigger's block is that of the set LOCK_TRIGGER_LAG sets after
+the loss. From it `lawu.ring` gives the blocks and words of the record and descriptor words 1,
+2, 6, 10 and 11, and the other descriptor words, the trigger and record registers and the data
+words from word 16 are checked as for a linear record. On the netlist all of these figures
+are judged by equality with the RTL run.
 
 ## How the netlist is simulated
 
@@ -97,15 +145,17 @@ testbench's one.
 
 ## Checks
 
-| Check | In the netlist run |
-|---|---|
-| Host: every response in order with its opcode, tag, address, status and data | applied, as in the RTL cases |
-| SDRAM and flash model errors | applied, and the SDRAM model must have seen its power-up sequence and a refresh |
-| Flag pins | applied, both reported and low at the end |
-| Output constants | applied, no output port of the netlist driven by an undefined constant |
-| Capture, conditioning, broadcast, lanes, phase detector, NCO status, latency, lock, block numbers | switched off, they read the trace |
-| Register reads against the model (SLIP_COUNT, DEFER_COUNT, NCO_STATUS.over_rate) | switched off, they need the set times from the trace |
-| Snapshot, histograms, record, SSC profile, readout, flash, domain resets | not exercised by the smoke case |
+| Check | Netlist run | RTL run (`--rtl`) |
+|---|---|---|
+| Host: every response in order with its opcode, tag, address, status and data | applied, as in the RTL cases | applied |
+| SDRAM and flash model errors | applied, and the SDRAM model must have seen its power-up sequence and a refresh | applied |
+| Flag pins | applied, both reported and low at the end | applied |
+| Output constants | applied, no output port of the netlist driven by an undefined constant | not applicable |
+| Every answer, readout word and model count equal to the reference run (`--reference`) | applied to both cases | applied when given |
+| Capture, conditioning, broadcast, lanes, phase detector, NCO status, latency, lock, block numbers | switched off, they read the trace | applied to `gate_record` |
+| Histogram and jitter bins, record and ring descriptors and data, lock and loss blocks against the model | by equality with the RTL run | applied to `gate_record` |
+| Register reads against the model (SLIP_COUNT, DEFER_COUNT, NCO_STATUS.over_rate) | switched off, they need the set times from the trace | not read |
+| Snapshot, SSC profile, flash, domain resets | not exercised | not exercised |
 
 Verilator is two-state, so an undefined constant in the netlist runs as 0. The output
 constant check reads the netlist text for that reason. Undefined constants inside the netlist
