@@ -354,7 +354,9 @@ def run_case(name, mode, binary, folder, netlist, args):
     run = folder / name
     report = {"mode": mode, "case": name, "stimulus": netlist_cases.CASE,
               "netlist": str(netlist) if mode == "netlist" else None,
-              "checks_applied": APPLIED[name] + (["reference"] if args.reference else [])
+              "checks_applied": [check for check in APPLIED[name]
+                                 if mode == "netlist" or check != "netlist_output_constants"]
+              + (["reference"] if args.reference else [])
               + (MODEL_CHECKS if name == "gate_record" and mode == "rtl" else []),
               "checks_not_applied": {} if name == "gate_record" and mode == "rtl" else TRACE_CHECKS,
               "not_exercised": NOT_EXERCISED[name],
