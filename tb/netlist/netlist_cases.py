@@ -27,6 +27,7 @@ LOCK_SETTINGS = {
     "LOCK_MIN_CROSS": 76,
     "LOCK_MAX_ERROR": 16000,
     "LOCK_MAX_MISS": 4,
+    "LOCK_MAX_KEPT": 136,
     "LOCK_COUNTS": 16 | 2 << 8,
 }
 RING_LINE = 2000
@@ -167,13 +168,20 @@ def gate_record_script(case):
     return closing_reads(script, 2000)
 
 
+def lock_settings(case):
+    """Lock registers as the run leaves them at the loop start: the case's, then the case's own."""
+    settings = {name: value for name, value in case["registers"].items() if name.startswith("LOCK_")}
+    settings.update(LOCK_SETTINGS)
+    return settings
+
+
 def gate_record_problems(folder, case, stimulus, script, commands, responses, events, recorded, figures):
     """The RTL run against the bit-exact model through its trace."""
     try:
         trace = check_trace.read_trace(folder / "trace.txt")
         config = datapath.Config.from_registers(case["registers"])
-        report = check_trace.check(trace, stimulus, config)
-    except (OSError, ValueError, KeyError) as error:
+        report = check_trace.check(trace, stimulus, config, lock_settings=[lock_settings(case)])
+    except (OSError, ValueError, KeyError, TypeError) as error:
         return [f"trace: {error}"]
     report.trace_cycles = trace["cycle"]
     problems = [] if report.ok else [report.first()]
@@ -205,11 +213,11 @@ def gate_record_problems(folder, case, stimulus, script, commands, responses, ev
     if ring_readout is None:
         return problems + ["ring: no readout"]
     problems += run_cases.readout_problems(ring_readout, rule["pages"], "ring readout")
-    problems += ring_problems(trace, report, recorded, run_cases.sdram_words(ring_readout), figures)
+    problems += ring_problems(case, trace, report, recorded, run_cases.sdram_words(ring_readout), figures)
     return problems
 
 
-def ring_problems(trace, report, recorded, words, figures):
+def ring_problems(case, trace, report, recorded, words, figures):
     """The ring record, its trigger and the lock and loss that the model declares."""
     try:
         from lawu import lock, ring
@@ -229,7 +237,7 @@ def ring_problems(trace, report, recorded, words, figures):
     bsn = trace["set_bsn"][np.minimum(set_rows, len(trace["cycle"]) - 1)].astype(np.int64)
 
     # Lock and loss of the model's detector over the same sets
-    detection = lock.detect(lock.set_inputs(result), LOCK_SETTINGS)
+    detection = lock.detect(lock.set_inputs(result), lock_settings(case))
     events = [(kind, cause) for _, kind, cause in detection.events]
     figures["lock_events"] = [(int(m), kind) for m, kind, _ in detection.events]
     if events != [("lock", lock.NONE), ("loss", lock.RELEASE)]:

@@ -349,9 +349,14 @@ def run_case(name, mode, binary, folder, netlist, args):
     case_dir = run_cases.CASES / netlist_cases.CASE
     case = json.loads((case_dir / "case.json").read_text())
     stimulus = run_cases.check_trace.read_hex_lines(case_dir / "stimulus.hex")
-    script = netlist_cases.smoke_script(case, args.wrong_expect) if name == "smoke" else \
-        netlist_cases.gate_record_script(case)
     run = folder / name
+    problems, figures, run_seconds = [], {}, 0.0
+    try:
+        script = netlist_cases.smoke_script(case, args.wrong_expect) if name == "smoke" else \
+            netlist_cases.gate_record_script(case)
+    except KeyError as error:
+        script = None
+        problems.append(f"script: no register {error} in the register map")
     report = {"mode": mode, "case": name, "stimulus": netlist_cases.CASE,
               "netlist": str(netlist) if mode == "netlist" else None,
               "checks_applied": [check for check in APPLIED[name]
@@ -368,7 +373,6 @@ def run_case(name, mode, binary, folder, netlist, args):
         report["planted"] = ("TABLE[0x3FF] read-back expected as 0x3C instead of 0xC3" if name == "smoke" else
                              "the first nonzero PDJ_SUM answer of the reference run taken one higher")
 
-    problems, figures, run_seconds = [], {}, 0.0
     if args.wrong_expect and name == "gate_record" and args.reference is None:
         problems.append("the planted bin of gate_record needs --reference")
     if not args.judge and not problems:
