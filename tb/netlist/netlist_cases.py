@@ -19,9 +19,9 @@ EVENTS = [
 ]
 
 # Lock windows of 32 sets (128 UI at 320 MBd). A locked window of this stimulus holds 86 to
-# 106 crossings and an error sum below 9,000. The idle ADC word that follows the stimulus
-# sits exactly on the middle decision threshold, and the slicer then finds 2 crossings in
-# every set, so LOCK_MIN_CROSS lies between 64 and 86 to make that input a loss.
+# 106 crossings and an error sum below 9,000. On the idle ADC word that follows the stimulus
+# the lanes freeze on a pattern of symbols 1 and 2 with 2 crossings in every set, so
+# LOCK_MIN_CROSS lies between 64 and 86 to make that input a loss without the outer symbols.
 LOCK_SETTINGS = {
     "LOCK_WINDOW": 32,
     "LOCK_MIN_CROSS": 76,

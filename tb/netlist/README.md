@@ -62,18 +62,19 @@ it is the removed signal.
 | LOCK_MIN_CROSS | 76 | a locked window of this stimulus holds 86 to 106 crossings, the idle word 64 |
 | LOCK_MAX_ERROR | 16,000 | locked windows stay below 9,000 |
 | LOCK_MAX_MISS | 4 | |
+| LOCK_MAX_KEPT | 136 | 4.25 kept boundaries per set, as the reset value for 512 sets |
 | LOCK_COUNTS | 0x0210 | 16 good windows declare lock, after the first block number, and 2 bad ones a loss |
 
-The idle word lies exactly on the middle decision threshold, and the slicer then finds 2
-crossings in every set (64 in a window), so the crossing limit has to lie above 64 for that
-input to lose lock.
+On the idle word the lanes freeze on a pattern of symbols 1 and 2 with 2 crossings in every
+set (64 in a window), so the crossing limit lies above 64 and the loss does not rest on the
+outer-symbol test alone.
 
 | Line | Step | Expected |
 |---|---|---|
 | 150 | block numbers from 0x7_FFFF_FFD5, a sync at every block | read back |
 | 300 | histogram gate of 8 blocks, after a clear | armed |
 | 1,000 to 1,400 | a linear record, stopped by the host | RECORD_STATUS STOP, then its registers and a readout of 2 pages from word 0 |
-| 2,000 or later | STATUS.locked, LOCK_STATUS.locked, LOCK_BSN, then RECORD_MODE 0x11 (ring, LOCK_LOSS trigger), RECORD_POST_BLOCKS 3 and a start | locked, the ring running |
+| 2,000 (reached near 2,900, after the readout) | STATUS.locked, LOCK_STATUS.locked, LOCK_BSN, then RECORD_MODE 0x11 (ring, LOCK_LOSS trigger), RECORD_POST_BLOCKS 3 and a start | locked, the ring running |
 | after 3,000 | HIST_FIRST_BSN and HIST_LAST_BSN, then the end of the ring | RECORD_STATUS TRIGGER, RECORD_TRIGGER source 1 with the ring bit, LOCK_STATUS cause RELEASE and not locked, STATUS.locked 0, FLAGS lock_lost alone, LOCK_LOSS_COUNT 1, SLIP_COUNT 0 |
 | after the trace | 32 bins (240 to 271) of every class, the 256 pairs of PDJ_SUM and PDJ_COUNT, a readout of 3 pages from word 0, and the closing reads of every case | HIST_ADDR and PDJ_ADDR where the reads leave them |
 
