@@ -9,6 +9,79 @@ the same in both netlists and in the RTL. The smoke test does not fit CI, becaus
 netlist in Verilator alone takes 14 to 22 minutes, so it stays a make target
 (`make netlist-smoke`, 23 minutes in all with synthesis).
 
+## Second case with the lock detector and ring record, commit 190020c
+
+The smoke case opens no histogram gate and makes no record, so the jitter bins, the record
+path, the lock detector and the ring record were never run on a netlist. The second case,
+`gate_record` (tb/netlist/README.md), runs a gate of 8 blocks with its bins read back, a
+linear record of 6 blocks read out over the bridge, and a ring record that the loss of lock
+ends once the stimulus gives way to the idle ADC word. It runs beside the smoke case on the
+same netlist build. The RTL run of the same script is judged against the model through its
+trace, and the netlist run must give every answer, readout word and SDRAM and flash model
+count of the RTL run.
+
+`make netlist-smoke BUILD=build/final JOBS=8 PYTHON=/usr/bin/python3` on commit 190020c
+passed in 1,165 s on a machine at a load of 30 to 60: synthesis, the cell model check with 0
+mismatches in 50,000 cycles, the RTL build of 41 s with runs of 21 s and 26 s, and the netlist
+build of 680 s with runs of 62 s (`smoke`) and 96 s (`gate_record`). Every figure of both
+netlist runs equals the RTL run's. The netlist has 45,086 LUT4, 7,630 CCU2C, 38,090
+TRELLIS_FF, 103 DP16KD and 79 MULT18X18D.
+
+| Figure of `gate_record` | RTL, judged against the model | Netlist |
+|---|---|---|
+| Training seen, stream start (us) | 222.2, 237.8 | same |
+| Sets bit-exact, crossing-to-NCO latency | 3,820 sets, 15 cycles | not traced |
+| Histogram gate | blocks 0x7_FFFF_FFE1 to 0x7_FFFF_FFE8, 512 sets, 1,530 crossings, 83% of them in the 384 bins read | same reads |
+| Jitter bins | 192 of 192 equal to the model, PDJ_SETS 512, 1,530 counts for 1,530 crossings | same reads |
+| Linear record | blocks 0x7_FFFF_FFE2 to 0x7_FFFF_FFE7, 288 words, descriptor and data equal to the model | same readout |
+| Lock and loss | lock at set 543 (LOCK_BSN 0x7_FFFF_FFDA), loss with cause RELEASE at set 3,071 (LOSS_BSN 0x8_0000_0001), as the model's detector | same reads |
+| Ring record | from block 0x7_FFFF_FFFF, trigger LOCK_LOSS in block 2, 6 blocks and 288 words kept, end TRIGGER at 0x8_0000_0005, descriptor and data equal to the model | same readout |
+| Commands answered, SDRAM writes, reads and refreshes | 1,544, 640, 1,280, 68 | same |
+
+The smoke case gives the figures of release 1.2 (NCO_P 0x2001AA30, NCO_R 1,349,513,
+CROSS_COUNT 9,079 with no miss, FIFO_OFFSET 5), with the stream starting at 235.4 us instead
+of 234.2 us, because every case now writes the lock registers ahead of the loop start.
+
+On the way the case ran on four trees, each on the RTL and, but for the second, on its netlist.
+
+| Tree | RTL | Netlist | Result |
+|---|---|---|---|
+| f6dbe08, the case without the lock and ring parts | 24 s build, 28 s run | 784 s build, 88 s run | passed, every answer equal |
+| d0c37f1 with the lock detector of 0cce0d0 (an earlier form of the one merged in fdb1081) and the ring packer of 425bea0 merged | 34 s build, 26 s run | not built | failed, see below |
+| d0c37f1 with 0cce0d0 and the ring record of ae0a797 merged | 50 s build, 42 s run | 871 s build, 97 s run | passed, every answer equal |
+| d0c37f1 with the lock detector of f53e80a, the ring record of 1db80bc and the SDRAM writer of c222c9b merged, and the case as in 3de8f5a, `make netlist-smoke` | 43 s build, 27 s run | 780 s build, 95 s run | passed, every answer equal, 1,289 s in all |
+
+On the second tree the RTL run failed with "ring: descriptor word 2 is 0x1030a, expected
+0x1010a" and "ring: descriptor word 10 is 0x1, expected 0x3". The packer of 425bea0 sent the
+two trigger entries with the source first, while the writer takes the block first and the
+source second, as Event-ended record (Packer and writer) gives them. The writer therefore
+stored source 3 and block 1 for a LOCK_LOSS trigger in block 3. RECORD_TRIGGER, which the
+packer fills, read correctly. The packer of 65937ad sends the block first, and the third
+tree passed with it.
+
+Each new check was seen to fail once.
+
+| Planted | Run | Failure printed |
+|---|---|---|
+| the first nonzero PDJ_SUM answer of the reference one higher (`--wrong-expect`) | netlist of 190020c | reference: answer 1026 (step 996, opcode 1, address 0x122d) status 0 data 0x133, the reference run gave status 0 data 0x134 |
+| TABLE[0x3FF] expected 0x3C (`--wrong-expect`) | netlist of 190020c | host: response at 276.073 us to step 133 (opcode 1, tag 0xb1, address 0x17ff) data expected 0x3c got 0xc3 |
+| one HIST_COUNT_LOW answer raised by one in a copy of the RTL run, `--judge` | RTL, first tree | hist: 1 bins differ from the model, first class 0 bin 242 read 5 expected 4 |
+| descriptor word 10 of the ring readout raised by one in a copy of the RTL run, `--judge` | RTL, third tree | ring: descriptor word 10 is 0x4, expected 0x3 |
+| the packer's trigger entries in the wrong order, an RTL fault | RTL, second tree | as above |
+
+The idle ADC word (0x80) that follows the stimulus is not a flat input to the lanes. They
+freeze on a pattern of symbols 1 and 2 with 2 crossings in every set, as Lock detector
+(Window statistic) describes for mid-scale noise, although the same section still says that
+a flat or dead input gives no crossing. The case sets LOCK_MIN_CROSS to 76 for its window of
+32 sets, above the 64 crossings of that pattern and below the 86 of the weakest locked window,
+so its loss does not rest on the outer-symbol test alone.
+
+Not checked: the netlist run gives no trace, so the latency, the lock bit of every set and
+the loss strobe are judged in the RTL run only. The ring does not wrap and its readout does
+not pass the last word, so the wrap to word 16 is left to the unit testbenches and the ring
+run. The host trigger, a clock loss, an invalid capture and a cleared run as ring ends, the
+snapshot, the SSC profile, the flash and the domain resets are not in either case.
+
 ## Release 1.2, commit 1ed98d2
 
 `make netlist-smoke PYTHON=/usr/bin/python3 JOBS=2` on a clean checkout of the release
