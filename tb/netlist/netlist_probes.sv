@@ -5,7 +5,7 @@
 /* verilator lint_off UNUSEDSIGNAL */
 
 module netlist_loop_probe (
-  input wire run
+  input wire [2:0] run
 );
 endmodule
 

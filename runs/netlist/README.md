@@ -20,8 +20,8 @@ same netlist build. The RTL run of the same script is judged against the model t
 trace, and the netlist run must give every answer, readout word and SDRAM and flash model
 count of the RTL run.
 
-`make netlist-smoke BUILD=build/final JOBS=8 PYTHON=/usr/bin/python3` on commit 190020c
-passed in 1,165 s on a machine at a load of 30 to 60: synthesis, the cell model check with 0
+`make netlist-smoke BUILD=build/final JOBS=8 PYTHON=/usr/bin/python3` on commit 190020c (the
+case on 01fe40f) passed in 1,165 s on a machine at a load of 30 to 60: synthesis, the cell model check with 0
 mismatches in 50,000 cycles, the RTL build of 41 s with runs of 21 s and 26 s, and the netlist
 build of 680 s with runs of 62 s (`smoke`) and 96 s (`gate_record`). Every figure of both
 netlist runs equals the RTL run's. The netlist has 45,086 LUT4, 7,630 CCU2C, 38,090
@@ -58,6 +58,11 @@ source second, as Event-ended record (Packer and writer) gives them. The writer 
 stored source 3 and block 1 for a LOCK_LOSS trigger in block 3. RECORD_TRIGGER, which the
 packer fills, read correctly. The packer of 65937ad sends the block first, and the third
 tree passed with it.
+
+On cc44b11, where LOOP_CONTROL.run reaches the loop as three copies, the netlist build
+failed in tb_top ("Illegal bit or array select" at the read of the loop's run[0]), because
+the wrapper's probe of the run input was one bit wide. The probe now takes all three bits.
+That fix has not been run on a netlist yet, and neither case has run on cc44b11.
 
 Each new check was seen to fail once.
 
