@@ -95,8 +95,16 @@ conditioning output to the lanes' look-ahead gather, and on seeds 2 and 4 (10.98
 11.35 ns) from a conditioning table block RAM to its shifter (runs/full, Release 1.2). The
 other seeds were not drawn.
 
-Why the placement is left unconstrained
----------------------------------------
+Where the placement is constrained
+----------------------------------
+
+Two boxes are always applied, one for the bridge's pin side and one for the phase detector,
+the loop and the NCO (x 78 to 107, y 44 to 75). The detector's output, the loop's gain
+multipliers and the NCO state form one recursion, and without the box the placer put the
+detector 35 tiles from the loop on two of four seeds of commit 433e36f, whose worst path
+then crossed that gap (83.86 MHz on seed 2). With the box the same netlist closed clk_sample
+at 86.19 to 97.60 MHz on all four seeds (runs/full/regions.md, Detector, loop and NCO box).
+The rest of the main path has no region, for the reasons below.
 
 The release 1.2 netlist (commit 1ed98d2) closes every clock with no region in the main path on
 all four seeds (clk_sample 88.09 to 94.26 MHz). Its first build (commit a810951) closed seeds
@@ -104,9 +112,9 @@ all four seeds (clk_sample 88.09 to 94.26 MHz). Its first build (commit a810951)
 94.96 and 88.22 MHz, and missed on seed 4 at 73.21 MHz. The first build of release 1.1 (commit b2ef15a) closed all four seeds (86.46 to
 92.96 MHz). Release 1.0 closed seeds 1 to 3 at 82.30, 88.57 and 92.33 MHz, and its seed 4
 placed at an estimated 63.55 MHz and did not finish routing. Neither missed seed was tried
-with the region option. A
-region would be worth its cost only if it closed such a seed without losing the others. The bridge region is the
-exception, because its budget depends on timing that nextpnr does not see: the placer times no
+with the region option. A region would be worth its cost only if it closed such a seed
+without losing the others, which the detector and loop box did. The bridge region is the
+other exception, because its budget depends on timing that nextpnr does not see: the placer times no
 path from a register to a pin against the bridge's clock, so it had put the bridge's pin side
 40 rows from bank 3.
 
@@ -124,24 +132,30 @@ The region option
 -----------------
 
 ``flow/pnr.sh`` always runs ``flow/preplace_regions.py`` before placement, which applies the
-bridge region, and adds the optional regions of its table when ``PNR_REGIONS`` is set.
-``flow/preplace_check.py`` then lists the cells that landed outside their region, and
-``flow/pnr.sh`` prints that list after every run:
+bridge region, and adds the optional regions of its table when ``PNR_REGIONS`` is set, all of
+them for 1 and otherwise those it names. ``flow/preplace_check.py`` then lists the cells that
+landed outside their region, and ``flow/pnr.sh`` prints that list after every run. The list
+is information only, also for the bridge, because the bridge budget rests on the routed path
+to its pins, which the pin-cell check of every met seed measures (Host protocol, Timing
+budget):
 
 ::
 
-   PNR_REGIONS=1 flow/pnr.sh SEED OUTDIR NETLIST
-   python3 flow/preplace_check.py OUTDIR/routed.json --optional
+   PNR_REGIONS=loop flow/pnr.sh SEED OUTDIR NETLIST
+   python3 flow/preplace_check.py OUTDIR/routed.json --optional loop
 
-The optional part of the table has one box, x 10 to 56 and y 30 to 80, that holds the conditioning, the
-16 lane levels and the lane array's decisions and look-ahead cells, about 17,000 packed cells.
-It spans the multiplier rows 34 and 58 and the block RAM rows 46 and 70, and the script checks
+The optional part of the table has two boxes. The first, ``front``, x 10 to 56 and y 30 to
+80, holds the conditioning, the 16 lane levels and the lane array's decisions and look-ahead
+cells, about 17,000 packed cells. It spans the multiplier rows 34 and 58 and the block RAM
+rows 46 and 70, and the script checks
 that a box has enough multiplier and block RAM sites before placing, because the legaliser
 loops without end when it has too few. About 60 cells escape the box, all within eight tiles
 of it.
 
-The box was run on one seed of an earlier netlist, between the lane array by interval and its
-final timing work, whose unconstrained runs had met on seed 1 and missed on seed 2.
+The second, ``loop``, holds the phase detector, the loop and the NCO and is no longer
+optional. The ``front`` box was run on one seed of an earlier netlist, between the lane array
+by interval and its final timing work, whose unconstrained runs had met on seed 1 and missed
+on seed 2.
 
 =======================  =====  ===========  ==========  =======================  ===============
 Netlist                  Seed   Region       clk_sample  Worst clk_sample path    Place, route
@@ -176,6 +190,14 @@ release 1ed98d2          1, 2,  the bridge   94.26,      conditioning output to 
                          3, 4   only         91.04,      the gather (1), table    3,800 s in all
                                              91.74,      RAM to shifter (2, 4),
                                              88.09 MHz   profile address (3)
+commit 433e36f           1, 2,  the bridge   90.13,      capture LUT RAM (1),     47 to 67 min
+                         3, 4   only         83.86,      detector to the loop's   in all, on a
+                                             94.93,      multipliers (2, 4),      loaded machine
+                                             87.43 MHz   lane decision (3)
+commit 45b5780           1, 2,  the bridge   97.60,      slot residual (1),       32 to 44 min
+                         3, 4   and the      86.19,      power-sum multiplier     in all, on a
+                                loop box     92.79,      (2), lane level (3),     loaded machine
+                                             92.54 MHz   capture LUT RAM (4)
 =======================  =====  ===========  ==========  =======================  ===============
 
 On seed 2 the box met every clock, every crossing and the hold check where the

@@ -79,14 +79,14 @@ results in `tb/README.md`.
 
 | Target | State | Figure | Source |
 |---|---|---|---|
-| 80 MHz clk_sample at full size, every other clock met | met on all four seeds | release 1.2 (1ed98d2): clk_sample 91.74 MHz on seed 3 (the committed seed), 94.26, 91.04 and 88.09 MHz on seeds 1, 2 and 4, every other clock met on all four (clk_capture_right 138.6, clk_reg 84.1, clk_sdram 133.6, clk_usb 116.5 MHz at their worst); its first build a810951 met seeds 1 and 3 and missed clk_sdram on seeds 2 and 4 and clk_sample on seed 4 (77.12 MHz); release 1.1 (f200840) met seeds 1 to 3 and missed seed 4 (73.21 MHz) | `runs/full` |
+| 80 MHz clk_sample at full size, every other clock met | met on all four seeds | after release 1.2 (45b5780, with the detector and loop box): clk_sample 92.79 MHz on seed 3, 97.60, 86.19 and 92.54 MHz on seeds 1, 2 and 4, every other clock and the pin-cell check met on all four (clk_capture_right 126.6, clk_reg 89.1, clk_sdram 149.6, clk_usb 117.4 MHz at their worst); release 1.2 (1ed98d2): clk_sample 91.74 MHz on seed 3 (the committed seed), 94.26, 91.04 and 88.09 MHz on seeds 1, 2 and 4, every other clock met on all four (clk_capture_right 138.6, clk_reg 84.1, clk_sdram 133.6, clk_usb 116.5 MHz at their worst); its first build a810951 met seeds 1 and 3 and missed clk_sdram on seeds 2 and 4 and clk_sample on seed 4 (77.12 MHz); release 1.1 (f200840) met seeds 1 to 3 and missed seed 4 (73.21 MHz) | `runs/full` |
 | Every crossing listed, synchronized and bounded in the routed delays | met | release 1.2 (1ed98d2) seed 3: all 2,515 paths between two clocks mapped to the 27 rows of the crossing table with an allowed capture, tightest 6.36 of 7.5 ns (SDRAM register requests) and 7.03 of 12.5 ns (capture results) | `runs/full/crossings.md`, `make crossings` |
 | Hold | met within each clock; crossings and pins by argument and budgets | release 1.2 (1ed98d2): no nextpnr hold violation on any of seeds 1 to 4, worst same-clock slack 0.408 ns; crossings need none (synchronizers and held words), pins are covered by the interface budgets; skew of the global networks is not modelled | `runs/full/hold.md`, Clocks and resets (Hold) |
-| Every external interface with a timing budget, assumed figures marked | met, the bridge with a margin that depends on placement | release 1.2 (1ed98d2) seed 3: every register that a budget assumes in an I/O cell is there (`make io-check`); ADC input eye 2,210 ps against the 8 taps training needs (a budget figure, not taken from routing); bridge output path 8.79 of 10 ns (9.04 on a810951, 8.72 on release 1.1) and flash input 8.36 ns of routing, both on assumed part figures | `runs/full/io_registers.md`, Interface timing, Host protocol (Timing budget), ADC capture (Input timing budget) |
+| Every external interface with a timing budget, assumed figures marked | met, the bridge with a margin that depends on placement | after release 1.2 (45b5780): the pin-cell check, which now holds the bridge outputs to 6.31 ns, passed on every seed of `make full`, bridge output path 9.11, 8.56, 9.80 and 9.33 of 10 ns on seeds 1 to 4; release 1.2 (1ed98d2) seed 3: every register that a budget assumes in an I/O cell is there (`make io-check`); ADC input eye 2,210 ps against the 8 taps training needs (a budget figure, not taken from routing); bridge output path 8.79 of 10 ns (9.04 on a810951, 8.72 on release 1.1) and flash input 8.36 ns of routing, both on assumed part figures | `runs/full/io_registers.md`, Interface timing, Host protocol (Timing budget), ADC capture (Input timing budget) |
 | Units a third faster than their clock out of context (8.3 ns), and at least 106.7 MHz | floor met; aim missed by the lane array, loop and conditioning | release 1.1 (f200840), whose lanes, histograms, loop and conditioning release 1.2 keeps: lane array 109.03, 110.18 and 108.25 MHz on seeds 1 to 3; residual_hist with the jitter bins 136.48, 128.53 and 122.96 MHz; phase detector 120.2 MHz (fcb3e33), loop 111.3 to 120.0 MHz over three seeds (9ee24e4), conditioning 115.5 MHz; the other units 121 to 320 MHz; the SDRAM engine of release 1.2 187.86 and 180.44 MHz against 133.33 MHz (176.09 and 172.47 on a810951); the record packer, changed by one term, was not timed alone again | `runs/ooc` |
 | SSC tracking TIE below 0.02 UI at 0.5%, 25 to 40 kHz, nominal gain and 20% low | met | worst 0.0145 UI (320 MBd, 40 kHz, gain 20% low) at LOOP_DELAY 12; rerun on a clean checkout of b2ef15a with the same figures in every column but the run speed; the model has not changed since, so it was not run again for f200840 or a810951 | `runs/tie`, commit 0e30de2 and b2ef15a |
 | Loop design and jitter transfer | done | at LOOP_DELAY 12: crossover 726 kHz, phase margin 37.2 deg, peaking 3.95 dB (4.63 dB with the gain 20% low); the bit-exact jitter transfer at 160 and 80 MBd within 0.13 dB of the linear model below 2 MHz | `doc/loop_design.rst`, `runs/tie` |
-| Crossing-to-NCO latency at most 16 cycles | met, no spare cycle | release 1.2 CI run of 1ed98d2: 14 to 16 cycles in every one of the 28 cases; the jitter bins sit behind the slot outputs, off the loop path | testbench, every case |
+| Crossing-to-NCO latency at most 16 cycles | met, no spare cycle | `make tb` on the RTL of 45b5780 and the release 1.2 CI run of 1ed98d2: 14 to 16 cycles in every one of the 28 cases; the jitter bins sit behind the slot outputs, off the loop path | testbench, every case |
 | RTL matches the model bit for bit on short frames | met | every set of every case of the release 1.2 CI run (1ed98d2), the 26 cases of release 1.0 unchanged (`make_cases.py --check` regenerates them byte for byte) and all 192 jitter bins of `pdj_p4_ssc` and `pdj_baud80_ssc` | `tb/README.md` |
 | Testbench cases | 28 of 28 pass | release 1.2 CI run of 1ed98d2, 387 s for the cases at `-j 6` beside the release's other runs | `tb/README.md` |
 | Line coverage of the RTL by the top-level testbench, at least 90% | met | 97.9% (3,790 of 3,872 lines) over 28 cases, release 1.2 (1ed98d2); every unit at 94.7% or more, the lanes 100% of 260 lines, the histograms with the jitter bins 99.1% of 316 lines; the SDRAM engine's dropped read of a withdrawn readout request is reached only in the readout unit testbench | `runs/coverage`, `make coverage` |
@@ -98,7 +98,7 @@ results in `tb/README.md`.
 | Full-length run at 1.28 GS/s with no missing block number | met | release 1.2 (1ed98d2): a whole record to FULL (349,525 blocks, 0.2797 s) read back through the bridge, 32 of 32 checks, no missing or repeated block number, BSN monitor and overflow at zero, every figure equal to release 1.1 (f200840) and its first build a810951, 4,971 s on one core | `runs/full_length` |
 | SSC profile depth and rate within their tolerances | met in 24 of 24 cases, shape in 23 of 24 | 320 and 80 MBd, 0.1 and 0.5%, 25 to 40 kHz, triangle and sine; the sine at 0.1% and 40 kHz misses the shape tolerance (3.29% against 3.24%) | `runs/profile` |
 | Every port with pin and I/O standard | met | 132 ports, 166 of 205 pins, checked in CI; from release 1.2 the pulls and terminations too (`make pin-plan`), and the packed configuration of 1ed98d2 gives PULLMODE NONE on every input but `reset_n` (UP) | `flow/pack.sh`, `doc/pin_plan.rst`, `runs/pin_plan` |
-| Size about 48,600 LUTs | exceeded | release 1.2 (1ed98d2): 58,078 LUT4 in synthesis (CCU2C counted twice), 36,107 flip-flops, 103 DP16KD, 79 MULT18X18D, and 62,220 TRELLIS_COMB after packing; release 1.1 (f200840) 57,966 LUT4; release 1.0 (77ccd5a) 55,912 LUT4; lanes, conditioning and the register block are over their estimates | `doc/specification.rst` (Resources, Field upgrade) |
+| Size about 48,600 LUTs | exceeded | after release 1.2 (45b5780): 58,265 LUT4 and 36,247 flip-flops; release 1.2 (1ed98d2): 58,078 LUT4 in synthesis (CCU2C counted twice), 36,107 flip-flops, 103 DP16KD, 79 MULT18X18D, and 62,220 TRELLIS_COMB after packing; release 1.1 (f200840) 57,966 LUT4; release 1.0 (77ccd5a) 55,912 LUT4; lanes, conditioning and the register block are over their estimates | `doc/specification.rst` (Resources, Field upgrade) |
 | Planted faults caught | met | 7 of 7 active faults caught (6 RTL by the unit testbench of their own folder, 1 constraint by the port check), fault 6 shown equivalent with an induction proof and kept listed, baselines pass (release 1.2 CI run of 1ed98d2) | `faults/table.toml` |
 | CI time about 20 minutes | met | 516 s for `.ci/run` on the release 1.2 commit 1ed98d2 in a fresh clone with an empty HOME, on a 15-core machine beside the release's full-length, coverage and netlist runs; 656 s for its first build a810951, 1,058 s for release 1.1 (f200840) | |
 | Interface complete enough to verify from | done, tests partly open | a test plan written from the interface, register map and host protocol alone; its 204 questions answered in those documents; from release 1.2, 8 of the answered outcomes without a test and 20 partly covered (55 and 54 on release 1.1 by the same count); since then every outcome has a test, and one shows a disagreement between the documents (below) | `doc/test_plan.rst`, `runs/interface` |
@@ -125,15 +125,23 @@ Known issues of release 1.2:
   clk_sdram at 133.58 MHz against 133.33 MHz. The first build of release 1.2 (a810951), whose
   netlist differed only in the SDRAM engine, missed clk_sdram on seeds 2 and 4 (130.06 and
   127.31 MHz) and clk_sample on seed 4 (77.12 MHz), and release 1.1 missed seed 4 at
-  73.21 MHz, so the seeds spread widely. A region for the detector and loop was not tried.
+  73.21 MHz, so the seeds spread widely. After release 1.2, commit 45b5780 registers the
+  unit reads of the sample register block and the table blocks' outputs, copies
+  LOOP_CONTROL.run per group of loads and keeps the detector, loop and NCO in a box, and
+  closes clk_sample at 86.19 MHz or more on every seed, each placed and routed in 32 to 44
+  minutes on a shared machine. Its slowest seed (2) is limited by a power-sum multiplier
+  placed at the far right (`runs/full`, Closure margin).
 - Hold: nextpnr checks hold only within one clock and assumes no skew on the global networks;
   no figure for that skew was found. Crossings rest on the synchronizer argument, the pins on
   the interface budgets, and nothing on the 160 MHz edge clocks is timed.
 - Interface budgets: the bridge, flash, ADC, SDRAM and USRMCLK figures of the parts are
   assumed (marked in the budgets), and the DELAYF tap step (25 ps) was found in no document.
   The bridge output path meets its 10 ns by 1.21 ns on release 1.2 (1ed98d2), 0.96 ns on
-  a810951, 1.28 ns on release 1.1 (f200840) and 0.29 ns on b2ef15a, where one LUT of the path was placed outside the bridge region, so the margin
-  rests on the placement of a few LUTs.
+  a810951, 1.28 ns on release 1.1 (f200840) and 0.29 ns on b2ef15a, where one LUT of the
+  path was placed outside the bridge region, so the margin rests on the placement of a few
+  LUTs. On 45b5780 it is 0.20 ns on seed 3, the committed seed, and 0.67 to 1.44 ns on the
+  others. `make full` now checks it on every seed that meets timing and fails the seed above
+  6.31 ns to the buffer.
 - Release 1.1 (f200840) has three faults that the tests of the interface outcomes found
   after it (design review findings 56, 57 and 59), all fixed in release 1.2. A stop in the very cycle of the sync at
   which an armed record starts leaves the packer idle with the record's header at the SDRAM
@@ -176,9 +184,11 @@ Known issues of release 1.2:
 Other limits:
 
 - Placement regions through nextpnr's Python API are followed by the static placer except
-  for a few cells. The bridge region is always on; the optional box for the conditioning,
-  the lane levels and the look-ahead decisions met 89.6 MHz on one seed of an earlier netlist
-  where the unconstrained placement missed, and stays off (`runs/full/regions.md`).
+  for a few cells. The bridge region and the box for the detector, the loop and the NCO are
+  always on; the optional box for the conditioning, the lane levels and the look-ahead
+  decisions met 89.6 MHz on one seed of an earlier netlist where the unconstrained placement
+  missed, and stays off (`runs/full/regions.md`). The cells outside a region are reported
+  for information only.
 - The bit-exact model runs at 10,000 to 20,000 sets per second, so long runs go in parallel.
 - The ECP5 primitive models were written without Lattice's documents at hand; they assume
   that IDDRX2F's Q0 is the oldest bit and that DELAYF's DIRECTION low adds delay. A reversed

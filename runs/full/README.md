@@ -16,6 +16,121 @@ clock table of `spec/lawu.toml` and bounds every crossing by the smaller of its 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11.1 (router1). Placement pictures are drawn by
 `tools/placement_png.py` from the routed JSON.
 
+## Closure margin after release 1.2, commit 45b5780
+
+Release 1.2 met every clock on all four seeds, but its worst clk_sample paths showed where
+the margin rested on placement. We changed the design at three of them, added a placement
+box for the phase detector, the loop and the NCO, and ran `make full` on commit 45b5780
+(`BUILD=build/final`, seeds 1 to 4 side by side). Its netlist is byte for byte that of commit
+433e36f, whose runs with and without the box are in `runs/full/regions.md` (Detector, loop
+and NCO box), and the four seeds reproduced the runs with the box exactly.
+`tools/endpoint_slack.py --clock clk_sample` listed the end points of each routed result.
+
+**Unit reads of the sample register block.** The 10.90 ns path of seed 3 ended at the profile
+estimator's `reg_rdata`, placed at x 115, y 78, 50 tiles from its read multiplexer, because
+that register fed the handshake's response register through the units' OR and the block's
+response multiplexer in the same cycle. Its launch was the profile's `address_q`, which Yosys
+had merged with the address copies of the BSN source and the histograms into one flop at
+x 89, y 26. The block now registers a unit's read data before the answer and answers reads
+one clk_sample cycle later. Writes are still answered in the unit's ready cycle, and the
+address steps of HIST_COUNT_HIGH, PDJ_COUNT and PROFILE_DATA_HIGH reads moved one edge later
+so that they still land in the edge of the answer (Interface, Register ports of the units).
+A unit read therefore takes 12.5 ns more at the host. The merged address flop was left as it
+is.
+
+**Table blocks.** On seeds 2 and 4 (10.98 and 11.35 ns) the path left a table block RAM with
+its 4.26 ns clock-to-output, passed the read-during-write bypass that Yosys adds, and took
+2.5 to 2.8 ns of route to the source select and offset adder of conditioning. Each block's
+word now goes through a 16-bit register beside the block (128 flip-flops in all). The block
+is read two cycles ahead, from the pointer two cycles on, which needs the enable of the next
+cycle, so the sample register block supplies `table_enable_next` from a flag set in the
+cycle before it answers a TABLE_CONTROL write. A write in the register's cycle is merged
+into it. Entry `16 j + i` still feeds lane `i` from the first enabled cycle, and a write is
+still seen from the next cycle on (the conditioning unit test checks both), so no cycle of
+the data path moved.
+
+**LOOP_CONTROL.run.** On seed 4 of a810951 (77.12 MHz) the single `run` flop at x 70, y 57
+reached the loop's entry check at x 28, y 85 after 3.4 ns, and the loop went on to the NCO at
+x 87 to 95. `run` is now three copies of one register, kept apart by a keep attribute
+(Yosys merged them without it), one for `loop_nco`'s set numbering and gain stage, one for
+its NCO state and one for the rest. Every copy changes in the edge in which the single flop
+did, so the run timing and the crossing-to-NCO latency (14 to 16 cycles in every case) did
+not move.
+
+**Detector and loop apart.** With those three changes the worst path of seeds 2 and 4 became
+the detector's output and sum against the loop's and the detector's multipliers, with the
+detector 35 tiles from the loop (83.86 MHz on seed 2). The box x 78..107, y 44..75 around
+`u_phase_detector` and `u_loop` is now always applied, like the bridge region, and it raised
+the slowest seed to 86.19 MHz.
+
+| Seed | clk_sample, 1ed98d2 | 433e36f, no box | 45b5780 | clk_capture_right | clk_reg | clk_sdram | clk_usb | Worst hold slack | `usb_data` clock to pin | nextpnr wall, CPU |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 3 (committed) | 91.74 | 94.93 | 92.79 | 144.07 | 97.19 | 157.95 | 126.47 | 0.408 ns | 6.11 ns | 40 min, 31 min |
+| 1 | 94.26 | 90.13 | 97.60 | 126.57 | 95.73 | 149.63 | 117.36 | 0.327 ns | 5.42 ns | 44 min, 35 min |
+| 2 | 91.04 | 83.86 | 86.19 | 136.65 | 89.10 | 158.70 | 136.50 | 0.408 ns | 4.87 ns | 32 min, 23 min |
+| 4 | 88.09 | 87.43 | 92.54 | 134.95 | 100.24 | 158.18 | 132.42 | 0.408 ns | 5.64 ns | 34 min, 25 min |
+
+All figures are MHz from routed timing on 45b5780 unless named otherwise. Every clock and
+same-clock hold was met on all four seeds, the pin-cell check passed on all four, and the
+bitstreams packed. The worst clk_sample paths are now a slot residual (seed 1, 10.25 ns), the
+conditioning output to a power-sum multiplier placed at x 119 (seed 2, 11.60 ns), a lane
+level's `current` register (seed 3, 10.78 ns) and the capture's LUT RAM on the left side
+(seed 4, 10.81 ns). The table shifter, the unit read path and the `run` fan-out no longer
+come within 1 ns of the worst on any seed. Synthesis gave 58,265 LUT4 (187 more than
+release 1.2) and 36,247 flip-flops (140 more).
+
+Each seed was placed and routed within 45 minutes of wall time (32 to 44 minutes), although
+another worktree's four seeds and other jobs ran beside them (load 16 to 37 on 15 cores).
+The trial runs of 433e36f, eight of ours side by side, took 47 to 67 minutes, and on an idle
+machine release 1.2 took 1,432 to 3,800 s, so the wall times depend on the load as much as on
+the design.
+
+```
+| clk_sample | $glbnet$clk_sample | 80.0 | 92.79 | met |
+information only: region bridge: 5 cells outside x 110..125, y 46..95
+information only: region loop: 64 cells outside x 78..107, y 44..75
+  usb_data         clock to pin       6.11 ns
+io check: pass
+2515 paths between two clocks, 0 without a row, 110 to or from pins and clock controls, tolerance 0.01 ns.
+crossings: pass (0 failures)
+Seed summary (timing, hold and the pin-cell check):
+seed 1: met, io-check pass
+seed 2: met, io-check pass
+seed 3: met, io-check pass
+seed 4: met, io-check pass
+```
+
+### The region line and the pin-cell check
+
+`flow/pnr.sh` printed `FAIL: region bridge` and still reported the seed as met, and `make
+io-check` ran on the committed seed alone. The bridge budget (Host protocol, Timing budget)
+rests on two things that the routed result shows directly: the input registers in their I/O
+cells and the clock-to-pin delay of each output, which must stay within 10 - 2.19 - 0.5 -
+1.0 = 6.31 ns. Cells of the bridge region outside its box matter only through that delay.
+Seed 4 of 1ed98d2 left 12 of 231 cells outside the box and its worst `usb_data` bit took
+5.85 ns, inside the budget. The region lines now say `information only`, `tools/io_registers.py`
+holds the bridge outputs to 6.31 ns (`limit_ns` in `constraints/io_registers.toml`), and
+`flow/pnr.sh` runs it on every seed that meets timing. A seed counts as met only when both
+pass, and `make full` ends with one summary line per seed. On the four seeds of 1ed98d2 the
+check passes, with the worst `usb_data` bit at 5.60, 5.43, 5.11 and 5.85 ns. With the limit
+lowered to 5.80 ns the check failed on seed 4 of 1ed98d2 (`FAIL usb_data[3]: bridge timing
+budget allows 5.80 ns clock to pin, routed 5.85 ns`), and `flow/pnr.sh`, given that routed
+result in place of a nextpnr run, ended with `seed 4: not met or failed, io-check failed`.
+
+### Not run
+
+The netlist smoke test, coverage, the full-length run, `make floorplan`, the planted
+constraint fault and the out-of-context runs of the changed units were not run on 45b5780,
+and the floorplan picture and tables still show release 1.2. `make crossings` on seed 3
+mapped all 2,515 paths between two clocks (tightest 5.75 of 7.5 ns on SDRAM register
+requests and 7.38 of 12.5 ns on capture results). The bridge output path of the committed
+seed is 9.80 of 10 ns (6.11 ns to the buffer), inside the budget but 1.01 ns closer to it
+than on release 1.2. `make tb` (28 of 28 cases, crossing-to-NCO
+latency 14 to 16 cycles), the unit tests of the host, histogram, profile, conditioning and
+loop units, `make fourstate`, `make checks` and the planted RTL faults (6 caught, 1
+equivalent) passed on the RTL of 45b5780. The address step of a PROFILE_DATA_HIGH read has no
+test of the edge it lands in, only the histogram's HIST_COUNT_HIGH step has one.
+
 ## Release 1.2, commit 1ed98d2
 
 Release 1.2 is commit 1ed98d2. Against the first build of release 1.2 (a810951, below) it

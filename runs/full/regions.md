@@ -160,3 +160,36 @@ on seed 1). Checked against the same constraint written with the conditioning's 
 stems instead, `front1` has 47 true escapes. The committed table has no overlapping
 prefixes, so its check is exact. The 61 escapes of `front3` are, as before, cells within
 eight tiles of the box (x 9..64, y 28..80).
+
+## Detector, loop and NCO box
+
+After the closure changes of commit 433e36f (runs/full, Closure margin) the netlist was placed
+and routed on seeds 1 to 4 twice, without an optional region (`make full`) and with the box
+`loop`, x 78..107 and y 44..75, around the phase detector and `loop_nco` (prefixes
+`u_phase_detector.` and `u_loop.`, 5,694 packed cells, 5 multipliers on 14 sites). The eight
+runs went side by side beside another worktree's four, on a machine loaded with 16 to 34 jobs
+on 15 cores, so each nextpnr got about half a core.
+
+```
+PNR_REGIONS=loop flow/pnr.sh SEED build/full_loop/seedSEED build/synth/lawu_cdr_top.json
+```
+
+| Seed | Box | clk_sample, placer estimate | clk_sample, routed | Worst clk_sample path | Cells outside | nextpnr wall, CPU |
+|---|---|---|---|---|---|---|
+| 1 | none | 68.67 MHz | 90.13 MHz | capture left side's LUT RAM, 11.10 ns | | 53 min, 25 min |
+| 2 | none | 68.64 MHz | 83.86 MHz | `pd_error` to the loop's gain multiplier (6.8 ns of route) and its carry chain, 11.93 ns | | 47 min, 23 min |
+| 3 | none | 68.93 MHz | 94.93 MHz | lane decision to the look-ahead gather, 10.53 ns | | 57 min, 28 min |
+| 4 | none | 69.02 MHz | 87.43 MHz | detector sum to `pd_error` through a multiplier 26 rows away, 11.44 ns | | 67 min, 37 min |
+| 1 | loop | 72.65 MHz | 97.60 MHz | slot residual, 10.25 ns | 142 | 65 min, 35 min |
+| 2 | loop | 59.30 MHz | 86.19 MHz | conditioning output to a power-sum multiplier at x 119, 11.60 ns | 57 | 48 min, 23 min |
+| 3 | loop | 71.09 MHz | 92.79 MHz | a lane level's `current` register, 10.78 ns | 64 | 61 min, 31 min |
+| 4 | loop | 70.47 MHz | 92.54 MHz | capture left side's LUT RAM, 10.81 ns | 54 | 53 min, 25 min |
+
+Without the box the detector and the loop were placed apart on seeds 2 and 4 (detector at y 18
+to 33 and the loop at y 54 to 74 on seed 2), and their connection was the worst path of both.
+With it, no detector or loop path is the worst on any seed, and the slowest seed rose from
+83.86 to 86.19 MHz. Every other clock and the same-clock hold were met in all eight runs
+(worst hold slack 0.327 ns, seed 1 with the box), and the pin-cell check passed on all eight.
+The cells that escaped lie within eight tiles of the box, as in the earlier trials. The
+placer estimate of seed 2 fell to 59.30 MHz with the box, but the routed figure did not
+follow it. We made the box part of the committed table, so every run now applies it.
