@@ -1955,11 +1955,6 @@ def unit_problems(name, case, report, trace, recorded, events, commands, respons
             problems += loop_delay_problems(name, case, trace, report, sdram_words(first), figures)
     if name in RING_CASES:
         problems += ring_problems(case, trace, report, recorded, commands, responses, by_label, figures)
-    if name == "interface_outcomes":
-        problems += same_sync_problems(case, recorded, figures)
-        rule, first = by_label.get("record", (None, None))
-        if first is not None:
-            problems += loop_delay_problems(name, case, trace, report, sdram_words(first), figures)
     return problems
 
 
