@@ -64,21 +64,25 @@ Outside CI:
 
 ## Status
 
-Release 1.2 is commit 1ed98d2: the data path of release 1.1 with the three faults fixed that
-the tests of the interface outcomes found in it (two in the record path's RTL, one in the
-constraints' input pulls, design review findings 56, 57 and 59), the SDRAM engine's
-`data_ready` taken off its staging adder, and VERSION 0x0102. Its first build (commit
-a810951) went through the release runs without that last change and met only seeds 1 and 3,
-so it is superseded. Release 1.1 is commit f200840 and release 1.0 commit 77ccd5a
-(`RELEASES.md`). Every figure below names the commit or run that made it, and the release 1.2
-figures come from clean checkouts of 1ed98d2 with `build/` empty. The lanes, loop,
-conditioning, histograms and model did not change in release 1.2, so their out-of-context,
-TIE, profile and jitter-bin figures stand from release 1.1 and were not run again. Full
-records are in `runs/`, the review findings in `doc/design_review.rst`, and the testbench
-results in `tb/README.md`.
+Release 1.3 is not made yet. Its lock indication and event-ended ring record are planned,
+reviewed (design review rows 60 to 81), built and tested in the commits after release 1.2,
+with VERSION 0x0103, and the closure fixes of the sample clock and the SDRAM engine are in
+(`runs/full`, Closure margin, and `runs/ooc/sdram_engine.md`). The RTL of commit cc44b11 is
+the candidate, and the commits up to c66a87c change only testbenches and documents. Its
+release runs are not all done: `make full` of cc44b11 met every clock on seeds 3 and 4 and
+missed on seeds 1 and 2 (below), and CI, coverage and the netlist smoke test of c66a87c
+were started, while the full-length run, the ring run on the candidate, the four-state run
+outside CI and the floorplan are not. Release 1.2 is commit 1ed98d2, release 1.1 commit
+f200840 and release 1.0 commit 77ccd5a (`RELEASES.md`). Every figure below names the
+commit or run that made it. Full records are in `runs/`, the review findings in
+`doc/design_review.rst`, and the testbench results in `tb/README.md`.
 
 | Target | State | Figure | Source |
 |---|---|---|---|
+| Release 1.3 candidate at full size (cc44b11, lock detector and ring built in) | met on seeds 3 and 4, missed on 1 and 2 | `make full` on a clean checkout of cc44b11: seed 3 (committed) clk_sample 97.21, clk_sdram 159.34 MHz, seed 4 92.54 and 155.98 MHz, every other clock, same-clock hold (worst 0.408 ns) and the pin-cell check met on both, `make crossings` on seed 3 passed (2,519 paths, tightest 6.36 of 7.5 ns); seed 1 missed clk_sample at 79.85 MHz (conditioning output into a lane's look-ahead register, 12.52 ns), seed 2 missed clk_sdram at 115.63 MHz (the SDRAM mover's read-ahead count into `data_accept`, placed apart); the release rule (committed seed and one other) is met, the aim of every seed at 84 and 140 MHz is not | `runs/full` (Release 1.3 candidate) |
+| Lock indication: lock within 50 us, no false loss, loss on a dead, held or stopped input, no lock at a wrong rate or outside the clamp | met in the model; RTL bit-exact in five top-level cases | `make lock-run` on a793c7e, 132 of 132 cases: lock 19.2 to 25.6 us after the loop start at 320, 160 and 80 MBd, nominal gain and 20% low, 0.5% down-spread at 25 and 40 kHz; no loss over 99 modulation periods after lock; worst locked window 0.029 UI against 0.0469; extrapolated false losses at most 1e-12 a day (1e-9 at 0.55 transitions per UI, 80 MBd); loss 20.4 to 28.4 us after the signal is removed or held; no lock in any wrong-rate or out-of-range case; `lock_p4`, `lock_baud80`, `lock_flat`, `lock_clock_stop`, `lock_clock_stop_table` pass on 1fe9762 and in `make test` of cc44b11 | `runs/lock`, `tb/README.md` |
+| Event-ended ring record | met in the whole-size run, unit and top-level tests | `make ring-run` on 7fb9d22 (RTL of the ring as in cc44b11 but for the sample-clock closure changes): 28 of 28 checks, the ring wrapped once before the trigger in block 361,531, 349,525 blocks read in order from the oldest across the wrap, bus 48.2% busy; fails with the oldest address planted one block off; `ring_host_trigger` and `ring_lock_loss` bit-exact against the model; 25 ring unit scenarios and the whole-lap unit run | `runs/ring_run`, `tb/README.md` |
+| Whole test set on the merged candidate | passes | `make -k -j8 test` on cc44b11: 38 of 38 top-level cases, every unit testbench, the four-state run, 6 of 6 RTL and 1 of 1 constraint faults caught, 922 s of wall time on a loaded machine | this table |
 | 80 MHz clk_sample at full size, every other clock met | met on all four seeds | after release 1.2 (45b5780, with the detector and loop box): clk_sample 92.79 MHz on seed 3, 97.60, 86.19 and 92.54 MHz on seeds 1, 2 and 4, every other clock and the pin-cell check met on all four (clk_capture_right 126.6, clk_reg 89.1, clk_sdram 149.6, clk_usb 117.4 MHz at their worst); release 1.2 (1ed98d2): clk_sample 91.74 MHz on seed 3 (the committed seed), 94.26, 91.04 and 88.09 MHz on seeds 1, 2 and 4, every other clock met on all four (clk_capture_right 138.6, clk_reg 84.1, clk_sdram 133.6, clk_usb 116.5 MHz at their worst); its first build a810951 met seeds 1 and 3 and missed clk_sdram on seeds 2 and 4 and clk_sample on seed 4 (77.12 MHz); release 1.1 (f200840) met seeds 1 to 3 and missed seed 4 (73.21 MHz) | `runs/full` |
 | Every crossing listed, synchronized and bounded in the routed delays | met | release 1.2 (1ed98d2) seed 3: all 2,515 paths between two clocks mapped to the 27 rows of the crossing table with an allowed capture, tightest 6.36 of 7.5 ns (SDRAM register requests) and 7.03 of 12.5 ns (capture results) | `runs/full/crossings.md`, `make crossings` |
 | Hold | met within each clock; crossings and pins by argument and budgets | release 1.2 (1ed98d2): no nextpnr hold violation on any of seeds 1 to 4, worst same-clock slack 0.408 ns; crossings need none (synchronizers and held words), pins are covered by the interface budgets; skew of the global networks is not modelled | `runs/full/hold.md`, Clocks and resets (Hold) |
@@ -104,6 +108,28 @@ results in `tb/README.md`.
 | Interface complete enough to verify from | done, tests partly open | a test plan written from the interface, register map and host protocol alone; its 204 questions answered in those documents; from release 1.2, 8 of the answered outcomes without a test and 20 partly covered (55 and 54 on release 1.1 by the same count); since then every outcome has a test, and one shows a disagreement between the documents (below) | `doc/test_plan.rst`, `runs/interface` |
 | Field upgrade within a tenth | met, built in release 1.1 | whole-design synthesis of f200840 per unit: lanes and histograms grow by 2,122 LUT4, 4 EBR and no MULT18X18D (residual_hist 2,457 to 3,874 LUT4 and 48 to 52 EBR, lanes 31,516 to 32,221 LUT4 with the level step), which is 62%, 62% and 0% of the tenth of release 1.0 (3,397 LUT4, 6.5 EBR, 3.7 MULT) and 80%, 63% and 0% of the tenth of the customer's estimates (2,660 LUT, 6.4 RAM, 4.8 multipliers); same device, pins and clocks; 192 bins per bank, one 512x36 EBR per bank | `doc/specification.rst` (Field upgrade), `doc/design_review.rst` |
 | Known pattern-dependent jitter recovered by the bins | met, in the model | 192 of 192 bins at 320 MBd and at 80 MBd on two seeds each, with 0.5% down-spread at 33 kHz, ISI, noise and random jitter; worst bin at 0.24 of its tolerance (largest difference 0.00062 UI against 0.0020 to 0.0026 UI), run on commit 3876c37, whose model is that of b2ef15a and f200840 | `runs/pdj`, `make pdj-run`, specification (Recovery of a known jitter) |
+
+Known issues of the release 1.3 candidate:
+
+- Full size: the candidate cc44b11 misses two of four seeds (clk_sample 79.85 MHz on seed 1,
+  clk_sdram 115.63 MHz on seed 2). The same closure changes without the lock detector and
+  the ring (45b5780) met all four seeds at 86.19 MHz or more, and the SDRAM engine alone
+  runs at 195 to 212 MHz on four seeds, so the misses come from placement: the mover's
+  read-ahead count on seed 2 was placed apart from `data_accept` (3.3 ns of routing in one
+  hop), and on seed 1 the conditioning output reached a lane's look-ahead register over a
+  long route. Neither is fixed.
+- Release runs of the candidate not done: full-length, the ring run on the candidate
+  commit, and the floorplan and placement table. The floorplan still shows release
+  1.2.
+- The lock criterion gained two terms while it was tuned in the model (a bound on the
+  boundaries the NCO keeps per window and a count of outer symbols), which had no independent
+  review. Lock is specified for signals with at least 0.55 transitions per UI; at 80 MBd the
+  crossing margin at that density is 4.2 spreads, and the false-loss figure rests on Gaussian
+  tails and independent windows (`runs/lock`). An input at the ADC's idle code gives about
+  two crossings per set, as the lanes freeze on symbols 1 and 2, which the outer-symbol term
+  rejects.
+- The ring's top-level cases never wrap; the wrap is shown by the whole-size run and the unit
+  testbenches only, and the ring run uses the host trigger on a clean signal.
 
 Known issues of release 1.2:
 
@@ -153,9 +179,7 @@ Known issues of release 1.2:
 - Every one of the 204 outcomes that the interface gives now has a test (`runs/interface`).
   The unmapped addresses of Host protocol, Addresses still take in 0x122A to 0x122E, the
   jitter bin registers, which answer OK as the register map gives them (design review
-  finding 82). The address sweep of `interface_outcomes` fails until the units of release
-  1.3 are built, because their 20 registers are in the register map and answer NO_UNIT. The
-  case is a listed miss (`tb/known_misses.toml`) whose sweep is judged after its other checks.
+  finding 82). `interface_outcomes` passes now that the release 1.3 registers answer.
   A clk_usb reset can still meet one readout
   grant in the cycle after the edge that raised it, which goes to an engine held in reset
   (Specification, Read port).
