@@ -798,14 +798,14 @@ written sections only, working concrete cases through them. Each fix is in the s
        capture and a cleared run end a ring at once with the trigger fields.
      - lock unit testbench (gate cases), top-level clock-stop cases with and without the
        table, ring unit tests of each immediate end
-     - open
+     - fixed
    * - 61
      - With no crossings the weight is 0, there is no error, no hold, no miss and, at
        P_INIT 0x20000000, no slip or deferral, so a flat input reads as locked within 50 us.
      - breaks a requirement
      - A good window needs LOCK_MIN_CROSS crossings, to acquire and to keep lock.
      - model test and top-level case with the input held at one level
-     - open
+     - fixed
    * - 62
      - 20 modulation periods of twelve cases watch 7.8 ms. A detector with ten false losses a
        second passes that with a probability of 92%.
@@ -813,7 +813,7 @@ written sections only, working concrete cases through them. Each fix is in the s
      - The false-loss rate is argued from the worst window of each case against the release
        threshold with its tail extrapolated.
      - runs/lock
-     - open
+     - fixed
    * - 63
      - 16 + 48 x 349,525 = 2^24 leaves no spare word, and a readout wrapping to word 0 returns
        the descriptor in the middle of a ring. The full-length signal repeats every block, so
@@ -823,7 +823,7 @@ written sections only, working concrete cases through them. Each fix is in the s
        and the ring run feeds a signal that does not repeat within the ring.
      - ring unit tests at the wrap, the whole-size ring run with the oldest address planted
        one block off
-     - open
+     - fixed
    * - 64
      - The SDRAM engine ran at 176 and 172 MHz alone and missed 133.33 MHz at full size, and at
        188 and 180 MHz it reached 133.58 MHz: about 0.74 in both, so 140 MHz needs about 190.
@@ -839,7 +839,7 @@ written sections only, working concrete cases through them. Each fix is in the s
      - breaks a requirement
      - A set whose ``P`` equals P_MIN or P_MAX makes its window bad.
      - lock unit testbench (clamp), model run outside the clamp (runs/lock)
-     - open
+     - fixed
    * - 66
      - A 160 MBd signal with the 320 MBd registers puts every transition on every other
        boundary, with small error and no miss, and only the crossing count is lower. A
@@ -849,7 +849,7 @@ written sections only, working concrete cases through them. Each fix is in the s
      - Lock is specified for at least 0.55 transitions per UI, LOCK_MIN_CROSS is derived from
        that per window and baud rate, and 0 is stored as 1.
      - runs/lock (wrong-rate cases), lock unit testbench (the stored minimum)
-     - open
+     - fixed
    * - 67
      - ``E`` is an absolute sum, so a window whose crossings come from few sets has a small
        ``E`` even at a large mean error.
@@ -857,21 +857,21 @@ written sections only, working concrete cases through them. Each fix is in the s
      - No change to the statistic. ``E`` and ``C`` thresholds are derived together, and the
        crossing minimum bounds the share of sets without a crossing.
      - runs/lock
-     - open
+     - fixed
    * - 68
      - With LOCK_WINDOW 1 and both counts 1, ``L`` can rise and fall within two sets, which
        the synchronizer into clk_reg misses, so a declared loss is never counted.
      - breaks a requirement
      - LOCK_WINDOW below 16 is stored as 16.
      - lock unit testbench
-     - open
+     - fixed
    * - 69
      - A clk_reg reset during a clock stop dropped the request, so the frozen ``L`` showed lock
        after the return.
      - breaks a requirement
      - ``pending`` has reset value 1, so the sample side is cleared after every clk_reg reset.
      - lock unit testbench (clk_reg reset with the clock stopped, with the table)
-     - open
+     - fixed
    * - 70
      - A second stop soon after a return could clear its request on the stale acknowledge of
        the first, and a return too short for the monitor raised no request at all.
@@ -879,14 +879,14 @@ written sections only, working concrete cases through them. Each fix is in the s
      - A four-phase handshake: ``pending`` while clock_present is 0, a request only after the
        previous acknowledge has fallen, cleared only with clock_present set.
      - lock unit testbench (two stops in short succession)
-     - open
+     - fixed
    * - 71
      - The request reaches the sample side in its third cycle after a return, so a window can
        close on mixed sets first.
      - minor
      - The outcome is stated. Without the table such sets are holds.
      - lock unit testbench
-     - open
+     - fixed
    * - 72
      - LOCK_STATUS.locked is the detector's own bit and reads the frozen value after a return.
      - minor
@@ -900,14 +900,14 @@ written sections only, working concrete cases through them. Each fix is in the s
      - Run is a level input, a write counts from the set after its strobe, the set wins, and a
        read of a low half latches the high half.
      - lock unit testbench
-     - open
+     - fixed
    * - 74
      - An immediate end in the first 11 sets of a block writes no burst of it, so its trigger
        block holds no data and its address is that of the oldest block.
      - breaks a requirement
      - The host rule ``T < touched`` says whether the trigger's block holds data.
      - ring unit tests (immediate end in the first sets of a block)
-     - open
+     - fixed
    * - 75
      - The two trigger entries could not both precede the next data word, and an end between
        them left a source without its block.
@@ -915,14 +915,14 @@ written sections only, working concrete cases through them. Each fix is in the s
      - ``T`` goes first and the source last, and the writer takes the trigger only with the
        source.
      - ring unit tests
-     - open
+     - fixed
    * - 76
      - After a clock loss the detector declares its loss only when the clock is back, and the
        packer could take that as a LOCK_LOSS trigger after the writer had ended the ring.
      - breaks a requirement
      - A loss with cause CLOCK raises no ``lock_loss``.
      - lock unit testbench, ring unit tests
-     - open
+     - fixed
    * - 77
      - A clk_reg reset clears clock_present, so the writer ends a running record with
        CLOCK_LOSS before the packer's INVALID arrives, while Resets and clock stop and the
@@ -930,7 +930,7 @@ written sections only, working concrete cases through them. Each fix is in the s
      - minor
      - Both documents now say CLOCK_LOSS, and the ring section gives the same.
      - ring unit tests, interface test of the clk_reg reset's effect on a record
-     - open
+     - fixed
    * - 78
      - Word 5 and ``T`` count modulo 2^32, which wraps after 57 minutes, and a writer's own end
        drops the trailer with end_bsn, so a long ring ended by a clock loss had no exact BSN.
@@ -938,7 +938,7 @@ written sections only, working concrete cases through them. Each fix is in the s
      - The writer counts the newest block's BSN in 64 bits and fills words 14 and 15 on its own
        ends.
      - ring unit tests (writer ends)
-     - open
+     - fixed
    * - 79
      - After a clk_sdram reset the host had no rule for a ring whose descriptor stopped at the
        last row change.
@@ -954,10 +954,10 @@ written sections only, working concrete cases through them. Each fix is in the s
      - Trigger entries count as data words, a write in the start cycle counts, TRIGGER comes
        after BSN_ERROR and before STOP, and an empty ring is read as no data.
      - ring unit tests
-     - open
+     - fixed
    * - 81
      - RECORD_POST_BLOCKS stopped at 349,523, although 349,524 still keeps the trigger block.
      - minor
      - RECORD_POST_MAX is 349,524.
      - ring unit tests
-     - open
+     - fixed

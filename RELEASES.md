@@ -1,5 +1,14 @@
 # Releases
 
+## 1.3 (not yet released)
+
+Release 1.3 adds the lock indication and the event-ended ring record (Specification, Lock
+detector and Event-ended record) with VERSION 0x0103, and the closure changes of the sample
+clock and the SDRAM engine. Its RTL candidate is commit cc44b11. No commit is release 1.3
+yet: the candidate meets every clock on the committed seed 3 and on seed 4 but misses on
+seeds 1 and 2, and its full-length run, the ring run on the candidate commit and the
+floorplan are not done. The figures so far are in the README status.
+
 ## 1.2
 
 Release 1.2 is commit 1ed98d2. It keeps the data path of release 1.1 and fixes the three
