@@ -34,6 +34,13 @@ with `build/` empty, took 540 s beside four full-size place-and-route runs and p
 `capture` now has 637 lines (the side engine's result port has its own read) and misses the
 same 26.
 
+## Release 1.3 candidate, commit c66a87c
+
+`make coverage` on a clean checkout of c66a87c (the RTL of cc44b11) passed in 368 s: 98.1%
+of 4,396 RTL lines over the 38 cases. The lock detector is covered in full (245 of 245
+lines), the record packer at 98.7% and the SDRAM engine with its ring writer at 94.4%, whose
+missed lines are the writer's own ends and the wrap, which no top-level case reaches.
+
 ## Release 1.2, commit 1ed98d2
 
 `make coverage PYTHON=/usr/bin/python3 JOBS=4` on a clean checkout of the release commit
