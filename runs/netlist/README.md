@@ -9,6 +9,28 @@ the same in both netlists and in the RTL. The smoke test does not fit CI, becaus
 netlist in Verilator alone takes 14 to 22 minutes, so it stays a make target
 (`make netlist-smoke`, 23 minutes in all with synthesis).
 
+## Release 1.3 candidate, commit c66a87c
+
+`make netlist-smoke PYTHON=/usr/bin/python3 JOBS=2` on a clean checkout of c66a87c (the RTL
+of cc44b11) failed in 1,763 s. Both cases passed on the RTL (`smoke` in 19 s, `gate_record`
+in 25 s). The netlist built in 1,027 s, and in both netlist runs the training passed, the loop
+registers were written and answered, and then the testbench waited for the stimulus stream
+until its time-out:
+
+```
+netlist smoke: FAIL  run 321 s
+  testbench ended with timeout
+  smoke: NCO_P, CROSS_COUNT or MISS_COUNT not read
+netlist gate_record: FAIL  run 320 s
+  testbench error wait_stream 150 at 2238.050 us
+```
+
+The testbench starts the stream on the rise of `run[0]` of the loop, which the netlist top
+reads through `netlist_loop_probe`. That probe was widened to the three copies of
+LOOP_CONTROL.run after the last passing netlist run (190020c) and was first run here. Whether
+the probe or the netlist is at fault was not found, so the candidate's netlist is not shown
+to run the loop.
+
 ## Second case with the lock detector and ring record, commit 190020c
 
 The smoke case opens no histogram gate and makes no record, so the jitter bins, the record
