@@ -79,11 +79,11 @@ commit or run that made it. Full records are in `runs/`, the review findings in
 
 | Target | State | Figure | Source |
 |---|---|---|---|
-| Release 1.3 candidate at full size (cc44b11, lock detector and ring built in) | met on seeds 3 and 4, missed on 1 and 2 | `make full` on a clean checkout of cc44b11: seed 3 (committed) clk_sample 97.21, clk_sdram 159.34 MHz, seed 4 92.54 and 155.98 MHz, every other clock, same-clock hold (worst 0.408 ns) and the pin-cell check met on both, `make crossings` on seed 3 passed (2,519 paths, tightest 6.36 of 7.5 ns); seed 1 missed clk_sample at 79.85 MHz (conditioning output into a lane's look-ahead register, 12.52 ns), seed 2 missed clk_sdram at 115.63 MHz (the SDRAM mover's read-ahead count into `data_accept`, placed apart); the release rule (committed seed and one other) is met, the aim of every seed at 84 and 140 MHz is not | `runs/full` (Release 1.3 candidate) |
+| Release 1.3 candidate at full size (cc44b11, lock detector and ring built in) | does not stand: two copies of the loop's run input are undriven in its netlist; as routed, seeds 3 and 4 met and 1 and 2 missed | `make full` on a clean checkout of cc44b11: seed 3 (committed) clk_sample 97.21, clk_sdram 159.34 MHz, seed 4 92.54 and 155.98 MHz, every other clock, same-clock hold (worst 0.408 ns) and the pin-cell check met on both, `make crossings` on seed 3 passed (2,519 paths, tightest 6.36 of 7.5 ns); seed 1 missed clk_sample at 79.85 MHz (conditioning output into a lane's look-ahead register, 12.52 ns), seed 2 missed clk_sdram at 115.63 MHz (the SDRAM mover's read-ahead count into `data_accept`, placed apart); the release rule (committed seed and one other) is met, the aim of every seed at 84 and 140 MHz is not | `runs/full` (Release 1.3 candidate) |
 | Lock indication: lock within 50 us, no false loss, loss on a dead, held or stopped input, no lock at a wrong rate or outside the clamp | met in the model; RTL bit-exact in five top-level cases | `make lock-run` on a793c7e, 132 of 132 cases: lock 19.2 to 25.6 us after the loop start at 320, 160 and 80 MBd, nominal gain and 20% low, 0.5% down-spread at 25 and 40 kHz; no loss over 99 modulation periods after lock; worst locked window 0.029 UI against 0.0469; extrapolated false losses at most 1e-12 a day (1e-9 at 0.55 transitions per UI, 80 MBd); loss 20.4 to 28.4 us after the signal is removed or held; no lock in any wrong-rate or out-of-range case; `lock_p4`, `lock_baud80`, `lock_flat`, `lock_clock_stop`, `lock_clock_stop_table` pass on 1fe9762 and in `make test` of cc44b11 | `runs/lock`, `tb/README.md` |
 | Event-ended ring record | met in the whole-size run, unit and top-level tests | `make ring-run` on 7fb9d22 (RTL of the ring as in cc44b11 but for the sample-clock closure changes): 28 of 28 checks, the ring wrapped once before the trigger in block 361,531, 349,525 blocks read in order from the oldest across the wrap, bus 48.2% busy; fails with the oldest address planted one block off; `ring_host_trigger` and `ring_lock_loss` bit-exact against the model; 25 ring unit scenarios and the whole-lap unit run | `runs/ring_run`, `tb/README.md` |
 | Line coverage of the candidate | met | `make coverage` on c66a87c: 98.1% of 4,396 lines over 38 cases, the lock detector 245 of 245 lines, the SDRAM unit 94.4% | `runs/coverage` |
-| Netlist smoke test of the candidate (both cases) | fails | `make netlist-smoke` on a clean checkout of c66a87c, 1,763 s: both cases pass on the RTL, and on the netlist both time out because the stimulus stream never starts; the testbench starts it on the rise of the loop's run input, which the netlist run never showed. The cause is not found: it may be the testbench's probe of the three run copies or the netlist itself. On 190020c, before the closure changes, both cases passed on the netlist with every figure equal to the RTL run | `runs/netlist` |
+| Netlist smoke test of the candidate (both cases) | fails | `make netlist-smoke` on a clean checkout of c66a87c, 1,763 s: both cases pass on the RTL, and on the netlist both time out because the stimulus stream never starts; in the netlist `run[0]` and `run[1]` of LOOP_CONTROL.run have no driver, so the loop never runs (Known issues). On 190020c, before the closure changes, both cases passed on the netlist with every figure equal to the RTL run | `runs/netlist` |
 | CI of the candidate | passes | `.ci/run` on a clean clone of c66a87c with an empty HOME: passed in 593 s, 38 of 38 top-level cases, 6 of 6 RTL faults and 1 of 1 constraint fault caught, beside the coverage and netlist runs | this table |
 | Whole test set on the merged candidate | passes | `make -k -j8 test` on cc44b11: 38 of 38 top-level cases, every unit testbench, the four-state run, 6 of 6 RTL and 1 of 1 constraint faults caught, 922 s of wall time on a loaded machine | this table |
 | 80 MHz clk_sample at full size, every other clock met | met on all four seeds | after release 1.2 (45b5780, with the detector and loop box): clk_sample 92.79 MHz on seed 3, 97.60, 86.19 and 92.54 MHz on seeds 1, 2 and 4, every other clock and the pin-cell check met on all four (clk_capture_right 126.6, clk_reg 89.1, clk_sdram 149.6, clk_usb 117.4 MHz at their worst); release 1.2 (1ed98d2): clk_sample 91.74 MHz on seed 3 (the committed seed), 94.26, 91.04 and 88.09 MHz on seeds 1, 2 and 4, every other clock met on all four (clk_capture_right 138.6, clk_reg 84.1, clk_sdram 133.6, clk_usb 116.5 MHz at their worst); its first build a810951 met seeds 1 and 3 and missed clk_sdram on seeds 2 and 4 and clk_sample on seed 4 (77.12 MHz); release 1.1 (f200840) met seeds 1 to 3 and missed seed 4 (73.21 MHz) | `runs/full` |
@@ -122,8 +122,15 @@ Known issues of the release 1.3 candidate:
   hop), and on seed 1 the conditioning output reached a lane's look-ahead register over a
   long route. Neither is fixed.
 - The netlist smoke test fails on the candidate (c66a87c) in both cases: the stream never
-  starts in the netlist run, while the RTL run passes. Until its cause is found, the
-  candidate's netlist is not shown to run the loop. This is the first item to settle.
+  starts in the netlist run, while the RTL run passes. The synthesized netlist shows why:
+  of the three copies of LOOP_CONTROL.run, only the third has a flip-flop, and `run[0]` and
+  `run[1]` (the loop's `run_count` and `run_state`) have no driver at all, so synthesis
+  dropped the two copies that the `(* keep *)` on their always block was meant to keep. The
+  loop therefore never runs in the netlist, and the full-size figures of cc44b11 and of the
+  closure runs on 45b5780 (which has the same copies) come from a netlist in which the loop's
+  run inputs are undriven, so they do not stand until the copies are kept and the runs are
+  made again. This is the first item to fix. Neither CI nor the pin-cell check looks for an
+  undriven net inside the design.
 - Release runs of the candidate not done: full-length, the ring run on the candidate
   commit, and the floorplan and placement table. The floorplan still shows release
   1.2.

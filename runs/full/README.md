@@ -18,6 +18,11 @@ Tools: Yosys 0.69, nextpnr-ecp5 0.11.1 (router1). Placement pictures are drawn b
 
 ## Release 1.3 candidate, commit cc44b11
 
+These figures do not stand. The netlist of this commit leaves two of the three copies of
+LOOP_CONTROL.run undriven (`runs/netlist`, Release 1.3 candidate), so the loop's run inputs
+are undriven in what was placed and routed, and the same holds for the closure runs of
+45b5780 below, which have the same copies. They are kept as a record of the run.
+
 `make full` on a clean checkout of cc44b11, which holds the lock detector, the ring record,
 the SDRAM engine's registered flags and the closure changes below, with `build/` empty. The
 four seeds ran side by side on a shared machine. Two seeds meet every clock, the committed

@@ -27,9 +27,12 @@ netlist gate_record: FAIL  run 320 s
 
 The testbench starts the stream on the rise of `run[0]` of the loop, which the netlist top
 reads through `netlist_loop_probe`. That probe was widened to the three copies of
-LOOP_CONTROL.run after the last passing netlist run (190020c) and was first run here. Whether
-the probe or the netlist is at fault was not found, so the candidate's netlist is not shown
-to run the loop.
+LOOP_CONTROL.run after the last passing netlist run (190020c) and was first run here. The netlist
+itself is at fault. Of the three copies of LOOP_CONTROL.run only `run[2]` has a flip-flop
+(`.Q(\u_lock.run )`), while `run[0]` and `run[1]` appear only on the right of
+`assign \u_loop.run_count = run[0];` and `assign \u_loop.run_state = run[1];`, with no
+driver. Synthesis dropped the two copies that the keep attribute on their always block
+should have kept, so the loop never starts in the netlist.
 
 ## Second case with the lock detector and ring record, commit 190020c
 
