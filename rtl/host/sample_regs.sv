@@ -362,14 +362,20 @@ module sample_regs
 
   assign run_write = state == ANSWER && write && address == REG_LOOP_CONTROL;
 
+  // The keep sits on each copy's own variable. On the always block alone, synthesis kept one
+  // flop and left the other two copies without a driver.
   for (genvar copy = 0; copy < RUN_COPIES; copy++) begin : g_run
-    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    (* keep *) logic copy_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        run[copy] <= RST_LOOP_CONTROL[LOOP_CONTROL_RUN_LSB];
+        copy_q <= RST_LOOP_CONTROL[LOOP_CONTROL_RUN_LSB];
       end else if (run_write) begin
-        run[copy] <= wdata[LOOP_CONTROL_RUN_LSB];
+        copy_q <= wdata[LOOP_CONTROL_RUN_LSB];
       end
     end
+
+    assign run[copy] = copy_q;
   end
 
   assign unit_write   = write;
