@@ -64,7 +64,9 @@ Outside CI:
 
 ## Status
 
-Release 1.3 is not made yet. Its lock indication and event-ended ring record are planned,
+Release 1.3 is not made yet. The RTL candidate cc44b11 turned out to leave two copies of
+the loop's run input undriven after synthesis (Known issues), and commit 540ff03 fixes that
+without a full-size run yet. Its lock indication and event-ended ring record are planned,
 reviewed (design review rows 60 to 81), built and tested in the commits after release 1.2,
 with VERSION 0x0103, and the closure fixes of the sample clock and the SDRAM engine are in
 (`runs/full`, Closure margin, and `runs/ooc/sdram_engine.md`). The RTL of commit cc44b11 is
@@ -129,8 +131,11 @@ Known issues of the release 1.3 candidate:
   loop therefore never runs in the netlist, and the full-size figures of cc44b11 and of the
   closure runs on 45b5780 (which has the same copies) come from a netlist in which the loop's
   run inputs are undriven, so they do not stand until the copies are kept and the runs are
-  made again. This is the first item to fix. Neither CI nor the pin-cell check looks for an
-  undriven net inside the design.
+  made again. Commit 540ff03 puts the keep on each copy's own variable, and in its netlist
+  all three bits are driven, but by one flop: synthesis still merges the copies, so the
+  fan-out split that the copies were meant for is not there. Its full-size run, netlist
+  smoke test and the other release runs are not made yet. Neither CI nor the pin-cell check
+  looks for a net inside the design that has lost its driver.
 - Release runs of the candidate not done: full-length, the ring run on the candidate
   commit, and the floorplan and placement table. The floorplan still shows release
   1.2.

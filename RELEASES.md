@@ -4,7 +4,9 @@
 
 Release 1.3 adds the lock indication and the event-ended ring record (Specification, Lock
 detector and Event-ended record) with VERSION 0x0103, and the closure changes of the sample
-clock and the SDRAM engine. Its RTL candidate is commit cc44b11. No commit is release 1.3
+clock and the SDRAM engine. Its first RTL candidate was commit cc44b11, whose synthesized netlist leaves two copies of
+the loop's run input without a driver; commit 540ff03 fixes that and is not yet run at full
+size. No commit is release 1.3
 yet: the candidate meets every clock on the committed seed 3 and on seed 4 but misses on
 seeds 1 and 2, and its full-length run, the ring run on the candidate commit and the
 floorplan are not done. The figures so far are in the README status.
