@@ -768,6 +768,18 @@ protocol. They found the following.
        ranges from the register map.
      - ``interface_outcomes``
      - open
+   * - 83
+     - LOOP_CONTROL.run was split into three copies with a keep attribute on their always
+       block. Synthesis kept one flop, for the third copy, and left ``run[0]`` and
+       ``run[1]`` (the loop's ``run_count`` and ``run_state``) without a driver, so the loop's
+       logic behind them was simplified away and the netlist never starts the loop. Every RTL
+       check passed, because the RTL is right.
+     - breaks a requirement
+     - The keep sits on each copy's own variable. All three bits are then driven, by one
+       merged flop, so the fan-out split is not there.
+     - netlist smoke test (failed on c66a87c, not yet run on the fix), a check of the
+       synthesized netlist for undriven nets (not yet written)
+     - open
 
 Review of the release 1.3 plan
 ==============================
