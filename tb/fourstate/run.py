@@ -56,7 +56,7 @@ PIN_STEPS = ["power_up_command", "status_clock_absent", "flags_clock_absent", "l
 
 # The planted fault: LOOP_CONTROL.run loses its reset value
 PLANT_FILE = "rtl/host/sample_regs.sv"
-PLANT_LINE = "        run[copy] <= RST_LOOP_CONTROL[LOOP_CONTROL_RUN_LSB];\n"
+PLANT_LINE = "        copy_q <= RST_LOOP_CONTROL[LOOP_CONTROL_RUN_LSB];\n"
 
 
 def read_signals(path):
