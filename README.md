@@ -86,7 +86,7 @@ commit or run that made it. Full records are in `runs/`, the review findings in
 | Event-ended ring record | met in the whole-size run, unit and top-level tests | `make ring-run` on 7fb9d22 (RTL of the ring as in cc44b11 but for the sample-clock closure changes): 28 of 28 checks, the ring wrapped once before the trigger in block 361,531, 349,525 blocks read in order from the oldest across the wrap, bus 48.2% busy; fails with the oldest address planted one block off; `ring_host_trigger` and `ring_lock_loss` bit-exact against the model; 25 ring unit scenarios and the whole-lap unit run | `runs/ring_run`, `tb/README.md` |
 | Line coverage of the candidate | met | `make coverage` on c66a87c: 98.1% of 4,396 lines over 38 cases, the lock detector 245 of 245 lines, the SDRAM unit 94.4% | `runs/coverage` |
 | Netlist smoke test of the candidate (both cases) | fails | `make netlist-smoke` on a clean checkout of c66a87c, 1,763 s: both cases pass on the RTL, and on the netlist both time out because the stimulus stream never starts; in the netlist `run[0]` and `run[1]` of LOOP_CONTROL.run have no driver, so the loop never runs (Known issues). On 190020c, before the closure changes, both cases passed on the netlist with every figure equal to the RTL run | `runs/netlist` |
-| CI of the candidate | passes | `.ci/run` on a clean clone of c66a87c with an empty HOME: passed in 593 s, 38 of 38 top-level cases, 6 of 6 RTL faults and 1 of 1 constraint fault caught, beside the coverage and netlist runs | this table |
+| CI of the candidate | passes | `.ci/run` on a clean clone of 1bec523 (the run-copy fix) with an empty HOME: passed in 499 s, 38 of 38 cases, 7 of 7 faults caught; on c66a87c: passed in 593 s, 38 of 38 top-level cases, 6 of 6 RTL faults and 1 of 1 constraint fault caught, beside the coverage and netlist runs | this table |
 | Whole test set on the merged candidate | passes | `make -k -j8 test` on cc44b11: 38 of 38 top-level cases, every unit testbench, the four-state run, 6 of 6 RTL and 1 of 1 constraint faults caught, 922 s of wall time on a loaded machine | this table |
 | 80 MHz clk_sample at full size, every other clock met | met on all four seeds | after release 1.2 (45b5780, with the detector and loop box): clk_sample 92.79 MHz on seed 3, 97.60, 86.19 and 92.54 MHz on seeds 1, 2 and 4, every other clock and the pin-cell check met on all four (clk_capture_right 126.6, clk_reg 89.1, clk_sdram 149.6, clk_usb 117.4 MHz at their worst); release 1.2 (1ed98d2): clk_sample 91.74 MHz on seed 3 (the committed seed), 94.26, 91.04 and 88.09 MHz on seeds 1, 2 and 4, every other clock met on all four (clk_capture_right 138.6, clk_reg 84.1, clk_sdram 133.6, clk_usb 116.5 MHz at their worst); its first build a810951 met seeds 1 and 3 and missed clk_sdram on seeds 2 and 4 and clk_sample on seed 4 (77.12 MHz); release 1.1 (f200840) met seeds 1 to 3 and missed seed 4 (73.21 MHz) | `runs/full` |
 | Every crossing listed, synchronized and bounded in the routed delays | met | release 1.2 (1ed98d2) seed 3: all 2,515 paths between two clocks mapped to the 27 rows of the crossing table with an allowed capture, tightest 6.36 of 7.5 ns (SDRAM register requests) and 7.03 of 12.5 ns (capture results) | `runs/full/crossings.md`, `make crossings` |
