@@ -139,6 +139,18 @@ module ODDRX1F (
 endmodule
 
 (* blackbox *)
+module FD1P3DX #(
+  parameter GSR = "ENABLED"
+) (
+  input  D,
+  input  SP,
+  input  CK,
+  input  CD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
 module OFS1P3DX #(
   parameter GSR = "ENABLED"
 ) (

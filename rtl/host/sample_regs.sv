@@ -357,25 +357,28 @@ module sample_regs
   end
 
   // Copies of LOOP_CONTROL.run, one for each group of loads in loop_nco, which the placer can
-  // then put beside their loads. The keep stops synthesis from merging them into one flop.
+  // then put beside their loads. Each copy is an FD1P3DX primitive: synthesis merges inferred
+  // flops with the same inputs into one, even with a keep on each copy's variable, but it does
+  // not merge primitive instances, so the three flops stay apart in the netlist.
   logic run_write;
+  logic run_d;
 
   assign run_write = state == ANSWER && write && address == REG_LOOP_CONTROL;
+  assign run_d     = wdata[LOOP_CONTROL_RUN_LSB];
 
-  // The keep sits on each copy's own variable. On the always block alone, synthesis kept one
-  // flop and left the other two copies without a driver.
+  // The clear gives the reset value of LOOP_CONTROL.run, which is 0.
+  if (RST_LOOP_CONTROL[LOOP_CONTROL_RUN_LSB] != 1'b0) begin : g_run_reset_check
+    $error("LOOP_CONTROL.run copies clear to 0, the register's reset value is not 0");
+  end
+
   for (genvar copy = 0; copy < RUN_COPIES; copy++) begin : g_run
-    (* keep *) logic copy_q;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        copy_q <= RST_LOOP_CONTROL[LOOP_CONTROL_RUN_LSB];
-      end else if (run_write) begin
-        copy_q <= wdata[LOOP_CONTROL_RUN_LSB];
-      end
-    end
-
-    assign run[copy] = copy_q;
+    (* keep *) FD1P3DX #(.GSR("DISABLED")) u_copy (
+      .D (run_d),
+      .SP(run_write),
+      .CK(clk),
+      .CD(!rst_n),
+      .Q (run[copy])
+    );
   end
 
   assign unit_write   = write;

@@ -54,9 +54,10 @@ PIN_STEPS = ["power_up_command", "status_clock_absent", "flags_clock_absent", "l
              "domain_resets_written", "bridge_pins_idle_in_usb_pll_loss", "usb_reset_n_kept",
              "status_after_usb_pll_loss"]
 
-# The planted fault: LOOP_CONTROL.run loses its reset value
+# The planted fault: LOOP_CONTROL.run loses its reset value (the copies' clear is tied off)
 PLANT_FILE = "rtl/host/sample_regs.sv"
-PLANT_LINE = "        copy_q <= RST_LOOP_CONTROL[LOOP_CONTROL_RUN_LSB];\n"
+PLANT_LINE = "      .CD(!rst_n),\n"
+PLANT_WITH = "      .CD(1'b0),\n"
 
 
 def read_signals(path):
@@ -152,9 +153,9 @@ def sources(plant_dir):
 def plant(folder):
     original = (ROOT / PLANT_FILE).read_text()
     if original.count(PLANT_LINE) != 1:
-        raise SystemExit(f"plant: the reset line of run is not found exactly once in {PLANT_FILE}")
+        raise SystemExit(f"plant: the clear of the run copies is not found exactly once in {PLANT_FILE}")
     folder.mkdir(parents=True, exist_ok=True)
-    (folder / pathlib.Path(PLANT_FILE).name).write_text(original.replace(PLANT_LINE, ""))
+    (folder / pathlib.Path(PLANT_FILE).name).write_text(original.replace(PLANT_LINE, PLANT_WITH))
     return folder
 
 

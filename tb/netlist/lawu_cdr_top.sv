@@ -51,7 +51,11 @@ module lawu_cdr_top (
   wire rst_sample_n        = netlist.rst_sample_n;
   wire rst_capture_right_n = netlist.rst_capture_right_n;
 
-  netlist_loop_probe u_loop (.run(netlist.\u_loop.run ));
+  // The copies of LOOP_CONTROL.run are read at their flip-flops. Synthesis keeps the names of
+  // the loop's run nets only as aliases, and those of two copies end with no driver.
+  netlist_loop_probe u_loop (.run({netlist.\u_sample_regs.g_run[2].u_copy .Q,
+                                   netlist.\u_sample_regs.g_run[1].u_copy .Q,
+                                   netlist.\u_sample_regs.g_run[0].u_copy .Q}));
   netlist_flash_probe u_flash (.mclk(netlist.\u_flash.u_usrmclk .mclk));
 
   netlist_capture_probe u_capture (.sample_valid(1'b0));

@@ -13,11 +13,12 @@ done
 rtl="rtl/pkg/lawu_pkg.sv rtl/host/host_pkg.sv rtl/common/sync2.sv rtl/common/reset_sync.sv
      rtl/common/gray_fifo.sv rtl/common/req_ack.sv rtl/host/usb_bridge.sv rtl/host/response_stream.sv rtl/host/handshake_reg_port.sv
      rtl/readout/readout_fifo.sv rtl/readout/readout_engine.sv rtl/readout/readout.sv rtl/host/bus_master.sv
-     rtl/host/reg_file.sv rtl/host/sample_regs.sv rtl/host/host_bridge.sv rtl/top/clock_reset.sv"
+     rtl/host/reg_file.sv rtl/host/sample_regs.sv rtl/host/host_bridge.sv rtl/top/clock_reset.sv
+     sim/ecp5/fd1p3dx.sv"
 
 # Lint
 for top in host_bridge sample_regs; do
-  verilator --lint-only -Wall --quiet $rtl --top-module "$top"
+  verilator --lint-only -Wall --quiet --timescale 1ps/1ps $rtl --top-module "$top"
 done
 verilator --lint-only -Wall --quiet --timing --timescale 1ps/1ps $rtl sim/ecp5/ehxplll.sv --top-module clock_reset
 

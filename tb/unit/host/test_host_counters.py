@@ -3,7 +3,7 @@
 import self_check
 
 SOURCES = ["rtl/host/host_pkg.sv", "rtl/common/sync2.sv", "rtl/common/req_ack.sv",
-           "rtl/host/sample_regs.sv", "rtl/host/reg_file.sv", "tb/unit/host/tb_host_counters.sv"]
+           "rtl/host/sample_regs.sv", "sim/ecp5/fd1p3dx.sv", "rtl/host/reg_file.sv", "tb/unit/host/tb_host_counters.sv"]
 
 
 def test_host_read_counters_wrap():

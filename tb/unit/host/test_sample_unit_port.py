@@ -8,7 +8,7 @@ from file_harness import simulate, verilate
 from lawu import formats
 
 SOURCES = ["rtl/host/host_pkg.sv", "rtl/common/sync2.sv", "rtl/common/req_ack.sv",
-           "rtl/host/sample_regs.sv", "tb/unit/host/tb_sample_unit_port.sv"]
+           "rtl/host/sample_regs.sv", "sim/ecp5/fd1p3dx.sv", "tb/unit/host/tb_sample_unit_port.sv"]
 TIMEOUT = 64
 MISS_LATENCY = 2
 # A unit's read data are registered in the block, so a read is answered a cycle after ready
