@@ -88,6 +88,7 @@ tb-quick:
 
 synth:
 	flow/synth.sh $(BUILD)/synth
+	$(PYTHON) tools/netlist_drivers.py $(BUILD)/synth/lawu_cdr_top.json --cells flow/netlist_cells.txt
 
 pack: synth
 	PYTHON=$(PYTHON) flow/pack.sh $(BUILD)/synth
