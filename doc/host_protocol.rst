@@ -190,11 +190,12 @@ The registers themselves are listed in the register map. A few rules hold for al
 A write to a read-only register is answered OK and changes nothing. A read of a write-only
 register returns zero with OK, and a write of zero to one (RESET_CONTROL, SNAPSHOT_CONTROL,
 RECORD_CONTROL, HIST_CONTROL) does nothing. Every address inside a region that the register
-map does not name is answered NO_UNIT, for reads and writes alike: 0x000B, 0x000D to 0x000F,
+map does not name is answered NO_UNIT, for reads and writes alike: 0x000D to 0x000F,
 0x0032 to 0x003F, 0x0047 to 0x004F and 0x0052 to 0x0FFF, then 0x1007, 0x100C to 0x100F,
 0x101C to 0x101F, 0x1028 to 0x103F, 0x1063 to 0x107F, 0x1090 to 0x109F, 0x10C0 to 0x10FF,
-0x1140 to 0x11FF, 0x1208 to 0x120F, 0x1218 to 0x121F, 0x122A to 0x122F, 0x123D to 0x13FF and
-0x1800 to 0x1FFF, and 0x2002 to 0x200F and 0x2020 to 0x2FFF. Fields shorter than 32 bits
+0x1140 to 0x11FF, 0x1208 to 0x120F, 0x121E to 0x121F, 0x122F, 0x123D to 0x123F, 0x124E to
+0x13FF and 0x1800 to 0x1FFF, and 0x2002 to 0x200F and 0x2020 to 0x2FFF (a model test compares
+this list with the register map). Fields shorter than 32 bits
 read back zero-extended, except those whose register description says sign-extended, and
 the bits that each writable register keeps are listed in the interface (Registers). A write
 to ``ADC_SPI`` while a transfer is in progress waits until the transfer has finished and
