@@ -764,21 +764,26 @@ protocol. They found the following.
      - Host protocol, Addresses lists 0x122A to 0x122F as unmapped, from before the jitter
        bins took 0x122A to 0x122E. Those five answer OK, as the register map gives them.
      - minor
-     - None yet. The list must lose 0x122A to 0x122E. The address sweep takes the unmapped
-       ranges from the register map.
-     - ``interface_outcomes``
-     - open
+     - The list follows the register map, which also maps 0x000B, 0x1218 to 0x121D and
+       0x1240 to 0x124D since then.
+     - ``interface_outcomes``, a model test that compares the list with the register map
+       (fails on the old list)
+     - fixed
    * - 83
-     - LOOP_CONTROL.run was split into three copies with a keep attribute on their always
-       block. Synthesis kept one flop, for the third copy, and left ``run[0]`` and
-       ``run[1]`` (the loop's ``run_count`` and ``run_state``) without a driver, so the loop's
-       logic behind them was simplified away and the netlist never starts the loop. Every RTL
-       check passed, because the RTL is right.
-     - breaks a requirement
-     - The keep sits on each copy's own variable. All three bits are then driven, by one
-       merged flop, so the fan-out split is not there.
-     - netlist smoke test (failed on c66a87c, not yet run on the fix), a check of the
-       synthesized netlist for undriven nets (not yet written)
+     - The netlist smoke test of the candidate c66a87c never started its stream. The
+       testbench reads LOOP_CONTROL.run through the loop's ``run`` net, and in the netlist
+       the names ``run[0]`` and ``run[1]`` are aliases without a driver, while the three
+       copies are flops under other net names (36, 262 and 74 loads in the netlist of
+       cc44b11). That was first read as synthesis dropping two copies, and the change made
+       for it (a keep on each copy's variable, 540ff03) merged the three copies into one
+       flop with 364 loads.
+     - costs margin
+     - Each copy is an FD1P3DX instance, which synthesis does not merge, and the netlist
+       testbench reads the copies at their flops. ``make synth`` fails when a listed copy
+       is not a flop with loads, when a read bit has no driver or when a bit outside the
+       inout pins has two drivers.
+     - ``make synth`` (in CI; fails on the netlists of cc44b11 and 1bec523), netlist smoke
+       test of the release 1.3 commit
      - open
 
 Review of the release 1.3 plan

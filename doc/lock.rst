@@ -10,10 +10,12 @@ run of LOCK_ACQUIRE good windows declares lock, and a run of LOCK_RELEASE bad wi
 a loss. The detector sits beside the profile estimator on the phase detector's output and is
 off the loop path, so the crossing-to-NCO latency does not change.
 
-A flat or dead input gives no crossing, so the detector has no error to judge, no miss
-(a miss needs a symbol change) and no slip. The minimum crossing count of a good window is
-therefore what keeps such an input from ever reading as locked, both to acquire and to keep
-lock.
+An input held at one level gives no crossing, so the detector has no error to judge, no miss
+(a miss needs a symbol change) and no slip. The minimum crossing count of a good window keeps
+such an input from reading as locked, both to acquire and to keep lock. A dead input is not
+always that quiet. Noise at mid-scale, and the ADC's idle code too, can give about two
+crossings per set once the lanes freeze on symbols 1 and 2 (below), and the outer-symbol test
+is what rejects those.
 
 Window statistic
 ----------------
@@ -24,8 +26,13 @@ of the datapath run). For each set the detector takes its detector error ``e_n``
 crossings ``c_n`` timed in its four slots, the misses ``m_n`` of its four slots, the
 boundaries ``q_n`` that the NCO kept for it (``m`` of its broadcast, 0 to 4), the outer
 symbols ``o_n`` (valid slots whose decided symbol is 0 or 3, 0 to 4), the slips
-``s_n`` of its update (0 or 1) and ``k_n``, which is 1 when the set's ``P`` equals P_MIN or
-P_MAX. Window ``k`` holds sets ``kN`` to ``kN + N - 1``, with ``N`` the value of
+``s_n`` of its update (0 or 1), ``k_n``, which is 1 when the set's ``P`` equals P_MIN or
+P_MAX, and the adjacent crossings ``a_n``. The valid slots of a set are its first ``v_n``
+slots in boundary order, and ``x_{n,j}`` is 1 when valid slot ``j`` timed a crossing. Then
+``a_n`` counts the valid slots ``j`` with ``x_{n,j} = 1`` whose boundary before also timed a
+crossing: slot ``j - 1`` of the same set for ``j >= 1``, and for slot 0 the last valid slot
+of the latest earlier set of the run that had one (none at set 0 of a run, or after a
+clock-loss request). Window ``k`` holds sets ``kN`` to ``kN + N - 1``, with ``N`` the value of
 LOCK_WINDOW, and gives
 
 =====  ================================================  ===================================
@@ -37,15 +44,17 @@ C      sum of ``c_n``                                    18 bits
 M      sum of ``m_n``                                    18 bits
 K      sum of ``q_n``                                    18 bits
 O      sum of ``o_n``                                    18 bits
+A      sum of ``a_n``                                    18 bits
 S      sum of ``s_n``                                    8 bits, stops at 255
 H      1 when any ``h_n`` is 1                           1 bit
 X      1 when any ``k_n`` is 1                           1 bit
 =====  ================================================  ===================================
 
 The window is good when H = 0, S = 0, X = 0, C >= LOCK_MIN_CROSS, M <= LOCK_MAX_MISS, K <=
-LOCK_MAX_KEPT, 4 O >= C and E <= LOCK_MAX_ERROR, and bad otherwise. C, M, K and O never exceed
-4 x 65,535, so they need no limit. The outer-symbol test is a fixed ratio and has no register,
-so it needs no change with the baud rate or the window. ``E`` is in the pd_error LSB (2^-12
+LOCK_MAX_KEPT, 8 O >= C, 8 A >= C and E <= LOCK_MAX_ERROR, and bad otherwise. C, M, K, O and
+A never exceed 4 x 65,535, so they need no limit. The outer-symbol and adjacent-crossing tests
+are fixed ratios and have no register, so they need no change with the baud rate or the
+window. ``E`` is in the pd_error LSB (2^-12
 sample), so it grows with the window length and the UI length, and its defaults are set per
 baud rate.
 
@@ -59,11 +68,23 @@ The crossing count is what separates a signal at half the set baud rate. With th
 error is small, the boundaries between fall inside symbols and miss nothing, and only ``C`` is lower:
 1.5 crossings per set for random PAM4 against 3.0 at the right rate. Lock is therefore
 specified for signals with at least 0.55 transitions per UI (random PAM4 has 0.75), and
-LOCK_MIN_CROSS is 0.55 times the UIs of a window less the binomial spread, so a signal at half
-the rate (at most 0.375 per UI of the set rate) never passes. The defaults of Operation are
-derived that way, and LOCK_MIN_CROSS must be scaled with LOCK_WINDOW when the host changes the
-window. ``E`` and ``C`` are set together, because a window whose crossings come from few sets
-has a small ``E`` as well.
+LOCK_MIN_CROSS is 0.55 times the UIs of a window less the binomial spread, so random data at
+half the rate never passes. The defaults of Operation are derived that way, and
+LOCK_MIN_CROSS must be scaled with LOCK_WINDOW when the host changes the window. ``E`` and
+``C`` are set together, because a window whose crossings come from few sets has a small
+``E`` as well.
+
+The crossing count alone does not hold for a half-rate signal that changes at almost every
+one of its own symbols. A 160 MBd clock pattern on the 320 MBd registers gives 2 crossings
+per set, as many as a signal at the set rate with 0.5 transitions per UI. The
+adjacent-crossing test separates them. At half the rate the transitions fall on every other
+boundary, so no crossing ever follows a crossing at the boundary before, and ``A`` is 0
+whatever the pattern. At the set rate, ``B`` boundaries with ``C`` crossings among them have
+at least 2 C - B adjacent pairs, so 8 A >= C holds for every signal whose timed crossings
+make up 8/15 (0.533) of its boundaries or more. Random PAM4 gives A close to 0.75 C, six
+times the limit. A signal at the set rate whose symbols all come in pairs is, sample for
+sample, a signal at half the rate, and cannot be told from one. It reads as unlocked, and
+LOCK_STATUS.paired shows why.
 
 The boundary count is needed because the NCO can also settle on a fraction of the signal's
 UI, away from the clamp. With the 80 MBd registers and a 70 MBd signal the loop was seen to
@@ -80,8 +101,11 @@ can have a transition at two of the four boundaries of every set, timed with a s
 than a real signal gives, and without the outer-symbol test the model kept lock on it in 5 of
 the 24 removals at 320 MBd of the lock run (runs/lock). Symbols 0 and 3 are never decided then,
 while random PAM4 decides them at half its boundaries and any PAM4 signal at some, so the
-window also counts the outer symbols and needs at least a quarter of its crossing count of
-them.
+window also counts the outer symbols and needs at least an eighth of its crossing count of
+them. Lock is therefore specified only for signals that decide symbols 0 or 3 at least that
+often. Random PAM4 gives about two thirds, five times the limit, and a signal that never
+leaves the inner levels never locks. In the noisy mid-scale removals of the lock run ``O``
+stayed at 16 or less against ``C`` of 211 or more.
 
 Deferrals are not used, although the loop has them, because a UI length that does not divide
 16 samples defers a boundary in ordinary operation.
@@ -194,8 +218,8 @@ Address       Register           Domain  Content
 0x1242        LOCK_MAX_ERROR     sample  largest ``E`` of a good window
 0x1243        LOCK_MAX_MISS      sample  largest ``M`` of a good window, bits 17:0
 0x1244        LOCK_COUNTS        sample  LOCK_ACQUIRE in bits 7:0, LOCK_RELEASE in bits 15:8
-0x1245        LOCK_STATUS        sample  ``L``, the last window's verdict, H, S > 0, X and 4 O < C, and
-                                         the cause of the last loss
+0x1245        LOCK_STATUS        sample  ``L``, the last window's verdict, H, S > 0, X, 8 O < C,
+                                         8 A < C, K > LOCK_MAX_KEPT and the cause of the last loss
 0x1246        LOCK_LAST_ERROR    sample  ``E`` of the last window
 0x1247        LOCK_LAST_COUNTS   sample  ``C`` of the last window in bits 17:0, ``min(M, 16383)`` in
                                          bits 31:18

@@ -164,7 +164,7 @@ REGISTERS = {
     'LOCK_MAX_ERROR': {'addr': 0x1242, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [393216], 'fields': {}},
     'LOCK_MAX_MISS': {'addr': 0x1243, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [32], 'fields': {}},
     'LOCK_COUNTS': {'addr': 0x1244, 'count': 1, 'domain': 'sample', 'access': 'rw', 'reset': [1027], 'fields': {'acquire': (0, 8), 'release': (8, 8)}},
-    'LOCK_STATUS': {'addr': 0x1245, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {'locked': (0, 1), 'good': (1, 1), 'hold': (2, 1), 'slip': (3, 1), 'cause': (4, 2), 'clamp': (6, 1), 'inner': (7, 1)}},
+    'LOCK_STATUS': {'addr': 0x1245, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {'locked': (0, 1), 'good': (1, 1), 'hold': (2, 1), 'slip': (3, 1), 'cause': (4, 2), 'clamp': (6, 1), 'inner': (7, 1), 'paired': (8, 1), 'kept': (9, 1)}},
     'LOCK_LAST_ERROR': {'addr': 0x1246, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},
     'LOCK_LAST_COUNTS': {'addr': 0x1247, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {'cross': (0, 18), 'miss': (18, 14)}},
     'LOCK_PEAK_ERROR': {'addr': 0x1248, 'count': 1, 'domain': 'sample', 'access': 'ro', 'reset': [0], 'fields': {}},

@@ -18,10 +18,11 @@ Tools: Yosys 0.69, nextpnr-ecp5 0.11.1 (router1). Placement pictures are drawn b
 
 ## Release 1.3 candidate, commit cc44b11
 
-These figures do not stand. The netlist of this commit leaves two of the three copies of
-LOOP_CONTROL.run undriven (`runs/netlist`, Release 1.3 candidate), so the loop's run inputs
-are undriven in what was placed and routed, and the same holds for the closure runs of
-45b5780 below, which have the same copies. They are kept as a record of the run.
+These figures were first marked as not standing, on a reading of the netlist that turned out
+wrong (`runs/netlist`, Release 1.3 candidate). The netlist of cc44b11 has all three copies
+of LOOP_CONTROL.run as flops with their loads, and what failed was the netlist testbench's
+probe. No simulation of this netlist passed, so the figures rest on the JSON netlist read by
+hand. The closure runs of 45b5780 below used the same form of the copies.
 
 `make full` on a clean checkout of cc44b11, which holds the lock detector, the ring record,
 the SDRAM engine's registered flags and the closure changes below, with `build/` empty. The

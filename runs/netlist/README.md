@@ -26,13 +26,26 @@ netlist gate_record: FAIL  run 320 s
 ```
 
 The testbench starts the stream on the rise of `run[0]` of the loop, which the netlist top
-reads through `netlist_loop_probe`. That probe was widened to the three copies of
-LOOP_CONTROL.run after the last passing netlist run (190020c) and was first run here. The netlist
-itself is at fault. Of the three copies of LOOP_CONTROL.run only `run[2]` has a flip-flop
-(`.Q(\u_lock.run )`), while `run[0]` and `run[1]` appear only on the right of
+read through `netlist_loop_probe` from the loop's `run` net. That probe was widened to the
+three copies of LOOP_CONTROL.run after the last passing netlist run (190020c) and was first
+run here. In the netlist, `run[0]` and `run[1]` appear only on the right of
 `assign \u_loop.run_count = run[0];` and `assign \u_loop.run_state = run[1];`, with no
-driver. Synthesis dropped the two copies that the keep attribute on their always block
-should have kept, so the loop never starts in the netlist.
+driver, and this was first taken for synthesis dropping two copies. It was not. The JSON
+netlist of cc44b11 has all three copies as flip-flops with LOOP_CONTROL's write as their
+enable, under other net names (`u_sample_regs.run_write_TRELLIS_FF_CE` with 36 loads,
+`..._CE_1` with 262 and `u_lock.run_TRELLIS_FF_Q` with 74). After mapping, a net keeps its
+RTL names only as aliases, and the aliases of `run[0]` and `run[1]` were left on wires
+that nothing drives, so the probe read a constant while the loop in the netlist had its run
+inputs. The testbench was at fault, and whether the netlist of cc44b11 passes was not found
+out, because it was not run again with a probe on the flops.
+
+The change first made for it (540ff03, a keep on each copy's variable) merged the three
+copies into one flop with 364 loads. Commit e6650bc makes each copy an FD1P3DX instance,
+which synthesis keeps as three flops (36, 261 and 75 loads), and the netlist top reads the
+copies at those flops. `make synth` now fails when a listed copy is not a flop with a load,
+when a bit that a cell reads has no driver, or when a bit outside the inout pins has two
+drivers (`tools/netlist_drivers.py`, `flow/netlist_cells.txt`). It fails on the netlists of
+cc44b11 and 1bec523, which name the copies otherwise or merge them.
 
 ## Second case with the lock detector and ring record, commit 190020c
 
