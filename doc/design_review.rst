@@ -978,3 +978,97 @@ written sections only, working concrete cases through them. Each fix is in the s
      - RECORD_POST_MAX is 349,524.
      - ring unit tests
      - fixed
+
+Review of the lock window terms
+===============================
+
+The kept-boundary bound and the outer-symbol test were added to the lock window while its
+defaults were set in the model, after the plan review. One reviewer with no part in them read
+the requirements, Lock detector and the lock defaults of Operation, and worked about 1,350
+model cases through them, at commit 200a883.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 28 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - 84
+     - A signal at half the set rate that changes at almost every one of its symbols read as
+       locked: JP03A, JP03B, the staircase 0,1,2,3,2,1 and random PAM4 without a repeated
+       symbol, at 160, 80 and 40 MBd on the registers of 320, 160 and 80 MBd, locked in 3 to
+       5 of 6 runs of most patterns. The crossing count passes such signals from about 0.92
+       transitions per UI, and K equals its value at the right rate.
+     - breaks a requirement
+     - The adjacent-crossing test (8 A >= C). At half the rate no crossing follows a crossing
+       at the boundary before, so A is 0 whatever the pattern.
+     - lock run (half-rate patterns), lock unit tests
+     - open
+   * - 85
+     - The outer-symbol test put a condition on the signal that the section did not state, and
+       the false-loss figure left it out: random PAM4 with 14% outer symbols never locked, and
+       20% gave about 160 false losses a day at 80 MBd.
+     - costs margin
+     - 8 O >= C, the condition stated, and the false-loss figure taken over every term.
+     - lock run (outer-symbol cases)
+     - open
+   * - 86
+     - Random PAM4 without a repeated symbol at 320 MBd locked and then lost lock in 5 of 6
+       runs, on the outer-symbol test (the lanes decide 21 to 26% outer symbols there).
+     - costs margin
+     - 8 O >= C.
+     - lock run
+     - open
+   * - 87
+     - Operation's rule of 17 B/16 for LOCK_MAX_KEPT overflows its 18 bits at 320 MBd for
+       windows of 61,681 sets or more.
+     - minor
+     - The rule is capped at 2^18 - 1.
+     - none, a documented rule
+     - open
+   * - 88
+     - Lock detector told the host to scale only LOCK_MIN_CROSS with the window, Operation four
+       limits; with a 1,024-set window and LOCK_MAX_KEPT unscaled no rate locks.
+     - minor
+     - Every limit that scales with the window is named once.
+     - none, a documented rule
+     - open
+   * - 89
+     - The account of the kept-boundary bound did not match what it does: 320 MBd on the
+       160 MBd registers ends at P near 4, and the bound also caps the rate at about 17/16 of
+       the set rate (86 MBd on the 80 MBd registers never locks).
+     - minor
+     - The bound is described as a limit on signal rate over set rate, with its range.
+     - lock run (off-rate cases)
+     - open
+   * - 90
+     - The limits of LOCK_MAX_KEPT were not described: it cannot act at 320 MBd, and 0 means
+       lock is never declared.
+     - minor
+     - Described in Lock detector.
+     - none, a documented rule
+     - open
+   * - 91
+     - LOCK_STATUS had no bit for a failed kept-boundary bound.
+     - minor
+     - LOCK_STATUS.kept, with paired for the adjacent-crossing test.
+     - lock unit tests
+     - open
+   * - 92
+     - The register table of Lock detector stored a LOCK_WINDOW of 0 as 1, its text, the
+       register map and the RTL store anything below 16 as 16.
+     - minor
+     - The table follows the text.
+     - lock unit tests (window floor)
+     - open
+   * - 93
+     - With LOCK_MIN_CROSS of 0 (stored as 1) a flat input at +64 codes with 4 codes of noise
+       gave isolated good windows in 14 of 36 cases, so with LOCK_ACQUIRE of 1 it would lock.
+     - minor
+     - What the flat-input claim needs of the registers is stated.
+     - none, a documented rule
+     - open
