@@ -105,7 +105,7 @@ module sample_regs
   } group_t;
 
   state_t      state;
-  group_t      group;
+  group_t      group, group_q;
   logic        write;
   logic [15:0] address;
   logic [31:0] wdata;
@@ -163,6 +163,14 @@ module sample_regs
     endcase
   end
 
+  // The group again a cycle later, for the answer and the write. The address stays from PICK
+  // to the answer, so group_q is settled from SELECT on, and the range compares reach no
+  // path to the handshake.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) group_q <= GROUP_NONE;
+    else        group_q <= group;
+  end
+
   // Answer, together with any write. A unit's write is answered straight through in its
   // ready cycle, so that a unit applying it in that edge is answered in the same edge. A
   // unit's read data are registered before the answer, because the units sit across the
@@ -173,11 +181,11 @@ module sample_regs
   assign answer = state == ANSWER || unit_answer;
 
   always_comb begin
-    if (unit_answer)                              response = {1'b0, 32'd0};
-    else if (group == GROUP_NONE || unit_missing) response = {1'b1, 32'd0};
-    else if (write)                               response = {1'b0, 32'd0};
-    else if (group == GROUP_TABLE)                response = {1'b0, 24'd0, table_rdata};
-    else                                          response = {1'b0, array_value};
+    if (unit_answer)                                  response = {1'b0, 32'd0};
+    else if (group_q == GROUP_NONE || unit_missing)   response = {1'b1, 32'd0};
+    else if (write)                                   response = {1'b0, 32'd0};
+    else if (group_q == GROUP_TABLE)                  response = {1'b0, 24'd0, table_rdata};
+    else                                              response = {1'b0, array_value};
   end
 
   // RAM copy of the lane and class settings. The copy is refilled with the reset values in
@@ -206,9 +214,9 @@ module sample_regs
   assign copy_write  = state == ANSWER && write;
 
   always_ff @(posedge clk) begin
-    if (filling || (copy_write && group == GROUP_CLASS_WEIGHT)) weight_memory[copy_index] <= weight_data;
-    if (filling || (copy_write && group == GROUP_LANE_OFFSET))  offset_memory[copy_index] <= offset_data;
-    if (filling || (copy_write && group == GROUP_LANE_GAIN))    gain_memory[copy_index]   <= gain_data;
+    if (filling || (copy_write && group_q == GROUP_CLASS_WEIGHT)) weight_memory[copy_index] <= weight_data;
+    if (filling || (copy_write && group_q == GROUP_LANE_OFFSET))  offset_memory[copy_index] <= offset_data;
+    if (filling || (copy_write && group_q == GROUP_LANE_GAIN))    gain_memory[copy_index]   <= gain_data;
   end
 
   // TABLE_CONTROL.enable as the next edge leaves it, which the table generator needs a cycle
@@ -323,7 +331,7 @@ module sample_regs
         ANSWER: begin
           state <= IDLE;
           if (write) begin
-            case (group)
+            case (group_q)
               GROUP_SINGLE: begin
                 case (address)
                   REG_P_INIT:        p_init       <= wdata;

@@ -1,7 +1,7 @@
 // Readout FIFO, 512 words in one block RAM, clk_sdram to clk_usb
 //
 // The pointers cross in gray code through two-flop synchronizers and are turned back into
-// binary in a register of their own. The RAM's output register is the head of the FIFO,
+// binary in a register of their own, on the clk_sdram side in two stages. The RAM's output register is the head of the FIFO,
 // refilled in the cycle in which the head is taken, so the reader sees the next word at once.
 // Both ends take resets from one request and refuse transfers until they have seen the other
 // end out of reset.
@@ -34,7 +34,7 @@ module readout_fifo #(
   logic [WIDTH-1:0] memory [DEPTH];
 
   logic [ADDR_BITS:0] wr_bin, wr_gray, wr_gray_sync, wr_bin_at_rd;
-  logic [ADDR_BITS:0] rd_bin, rd_gray, rd_gray_sync, rd_bin_at_wr;
+  logic [ADDR_BITS:0] rd_bin, rd_gray, rd_gray_sync, rd_bin_at_wr, rd_groups_at_wr;
   logic               wr_peer_up, rd_peer_up;
   logic               write_ok, read_en, stored;
 
@@ -47,6 +47,27 @@ module readout_fifo #(
     result[ADDR_BITS] = value[ADDR_BITS];
     for (int bit_index = ADDR_BITS - 1; bit_index >= 0; bit_index--)
       result[bit_index] = result[bit_index + 1] ^ value[bit_index];
+    return result;
+  endfunction
+
+  // Gray to binary in two stages of one LUT level each: the prefix within each group of four
+  // bits, then the parities of the groups above. The one-chain form placed as seven LUTs in a
+  // row on clk_sdram.
+  function automatic logic [ADDR_BITS:0] gray_groups(input logic [ADDR_BITS:0] value);
+    logic [ADDR_BITS:0] result;
+    for (int bit_index = ADDR_BITS; bit_index >= 0; bit_index--)
+      if (bit_index == ADDR_BITS || bit_index % 4 == 3) result[bit_index] = value[bit_index];
+      else result[bit_index] = result[bit_index + 1] ^ value[bit_index];
+    return result;
+  endfunction
+
+  function automatic logic [ADDR_BITS:0] groups_to_binary(input logic [ADDR_BITS:0] value);
+    logic [ADDR_BITS:0] result;
+    for (int bit_index = 0; bit_index <= ADDR_BITS; bit_index++) begin
+      result[bit_index] = value[bit_index];
+      for (int group_start = (bit_index / 4 + 1) * 4; group_start <= ADDR_BITS; group_start += 4)
+        result[bit_index] = result[bit_index] ^ value[group_start];
+    end
     return result;
   endfunction
 
@@ -75,9 +96,11 @@ module readout_fifo #(
     if (!wr_rst_n) begin
       wr_bin       <= '0;
       wr_gray      <= '0;
-      rd_bin_at_wr <= '0;
+      rd_groups_at_wr <= '0;
+      rd_bin_at_wr    <= '0;
     end else begin
-      rd_bin_at_wr <= from_gray(rd_gray_sync);
+      rd_groups_at_wr <= gray_groups(rd_gray_sync);
+      rd_bin_at_wr    <= groups_to_binary(rd_groups_at_wr);
       if (write_ok) begin
         wr_bin  <= wr_bin + 1'b1;
         wr_gray <= to_gray(wr_bin + 1'b1);
