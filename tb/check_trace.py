@@ -502,15 +502,16 @@ class LockView:
                 values["LOCK_BSN"] = bsn
             else:
                 values["LOSS_BSN"], cause = bsn, event_cause
-        flags = (False, False, False, False, False)
+        flags = (False,) * 7
         for shown, registers, window_flags, number in self.windows:
             if shown > row:
                 break
             if number == segment:
                 values.update(registers)
                 flags = window_flags
-        good, hold, slip, clamp, inner = flags
-        values["LOCK_STATUS"] = lock.status_word(values["locked"], good, hold, slip, cause, clamp, inner)
+        good, hold, slip, clamp, inner, paired, kept = flags
+        values["LOCK_STATUS"] = lock.status_word(values["locked"], good, hold, slip, cause, clamp, inner,
+                                                 paired, kept)
         return values
 
 
@@ -529,7 +530,7 @@ def check_lock(trace, report, settings):
         inputs = lock.set_inputs(result)
         for n in range(len(result.P)):
             sets_by_row[t0 + n + PD_ROW] = (number, inputs, n)
-    fields = ("error", "weight", "hold", "cross", "miss", "kept", "outer", "slip", "clamp")
+    fields = lock.FIELDS
     checked = 0
     for segment, (first, stop) in enumerate(spans(trace["rst_n"] == 1)):
         taken = [row for row in range(first, stop) if strobe[row] == 1 and run[row] == 1]
@@ -586,7 +587,8 @@ def check_lock(trace, report, settings):
                          | min(int(windows["M"][k]), lock.LAST_MISS_MAX) << 18,
                          "LOCK_PEAK_ERROR": peak}
             flags = (bool(windows["good"][k]), bool(windows["H"][k]), int(windows["S"][k]) > 0,
-                     bool(windows["X"][k]), 4 * int(windows["O"][k]) < int(windows["C"][k]))
+                     bool(windows["X"][k]), bool(windows["inner"][k]), bool(windows["paired"][k]),
+                     bool(windows["kept"][k]))
             view.windows.append((taken[j] + LOCK_PIPELINE, registers, flags, segment))
         for j, row in enumerate(taken):
             view.locked.append((row + LOCK_PIPELINE, int(detection.locked[j]), segment))

@@ -1,11 +1,12 @@
 """Lock detector: window sums of the phase detector's output, the lock state and its events.
 
-Every set adds its error, crossings, misses, kept boundaries, outer symbols, slip, hold and
-clamp to the sums of the open window. The window's last set judges it good or bad against
-LOCK_MIN_CROSS, LOCK_MAX_ERROR, LOCK_MAX_MISS and LOCK_MAX_KEPT, and its outer symbols
-against a quarter of its crossings. LOCK_ACQUIRE good windows in a row declare lock and
-LOCK_RELEASE bad windows in a row declare a loss. A run clear or the clock-loss request
-clears the state, and declares a loss when the detector was locked.
+Every set adds its error, crossings, misses, kept boundaries, outer symbols, adjacent
+crossings, slip, hold and clamp to the sums of the open window. The window's last set judges
+it good or bad against LOCK_MIN_CROSS, LOCK_MAX_ERROR, LOCK_MAX_MISS and LOCK_MAX_KEPT, and
+its outer symbols and adjacent crossings each against an eighth of its crossings.
+LOCK_ACQUIRE good windows in a row declare lock and LOCK_RELEASE bad windows in a row declare
+a loss. A run clear or the clock-loss request clears the state, and declares a loss when the
+detector was locked.
 """
 
 from dataclasses import dataclass, field
@@ -75,15 +76,29 @@ class Settings:
         return {name: getattr(self, attr) for name, attr in self._NAMES.items()}
 
 
+FIELDS = ("error", "weight", "hold", "cross", "miss", "kept", "outer", "slot_cross",
+          "slot_valid", "slip", "clamp")
+
+
+def slot_mask(flags):
+    """[S, 4] slot flags as one int64 per set, slot ``j`` in bit ``j``."""
+    flags = np.asarray(flags, dtype=np.int64)
+    return flags @ (1 << np.arange(flags.shape[1], dtype=np.int64))
+
+
 def set_inputs(result):
     """Per-set detector inputs of a datapath ``Result``: a dict of int64 arrays ``error``,
-    ``weight``, ``hold``, ``cross``, ``miss``, ``kept``, ``outer``, ``slip`` and ``clamp``.
+    ``weight``, ``hold``, ``cross``, ``miss``, ``kept``, ``outer``, ``slot_cross``,
+    ``slot_valid``, ``slip`` and ``clamp``.
 
-    ``outer`` counts the valid slots whose decided symbol is 0 or 3.
+    ``outer`` counts the valid slots whose decided symbol is 0 or 3. ``slot_valid`` and
+    ``slot_cross`` hold one bit per slot (slot ``j`` in bit ``j``), the crossings on valid
+    slots only.
     """
     def per_set(cumulative):
         return np.diff(np.asarray(cumulative, dtype=np.int64), prepend=0)
 
+    valid = np.asarray(result.slot_valid, dtype=bool)
     return {
         "error": np.asarray(result.pd_error, dtype=np.int64),
         "weight": np.asarray(result.pd_weight, dtype=np.int64),
@@ -91,8 +106,10 @@ def set_inputs(result):
         "cross": per_set(result.cross_count),
         "miss": per_set(result.miss_count),
         "kept": np.asarray(result.m, dtype=np.int64),
-        "outer": np.sum(np.asarray(result.slot_valid, dtype=bool)
-                        & np.isin(np.asarray(result.symbol), (0, 3)), axis=1).astype(np.int64),
+        "outer": np.sum(valid & np.isin(np.asarray(result.symbol), (0, 3)),
+                        axis=1).astype(np.int64),
+        "slot_cross": slot_mask(valid & np.asarray(result.cross, dtype=bool)),
+        "slot_valid": slot_mask(valid),
         "slip": per_set(result.slip_count),
         "clamp": np.isin(np.asarray(result.P, dtype=np.int64),
                          (formats.P_MIN, formats.P_MAX)).astype(np.int64),
@@ -103,8 +120,9 @@ class Detection:
     """Outcome of ``detect``.
 
     ``windows``: dict of arrays, one entry per closed window, ``first`` and ``last`` (sets),
-    ``E``, ``C``, ``M``, ``K``, ``O``, ``S``, ``H``, ``X``, ``good`` and ``locked`` (``L``
-    after the window).
+    ``E``, ``C``, ``M``, ``K``, ``O``, ``A``, ``S``, ``H``, ``X``, the flags ``inner``
+    (8 O < C), ``paired`` (8 A < C) and ``kept`` (K > LOCK_MAX_KEPT), ``good`` and ``locked``
+    (``L`` after the window).
     ``events``: list of ``(set, kind, cause)`` with kind ``"lock"`` or ``"loss"``, in order.
     ``registers``: the detector's register view after the last set (``LOCK_STATUS``,
     ``LOCK_LAST_ERROR``, ``LOCK_LAST_COUNTS``, ``LOCK_PEAK_ERROR``) and ``lock_set`` and
@@ -132,9 +150,21 @@ class Detection:
                 None if loss_set is None else int(bsn[loss_set]))
 
 
-def status_word(locked, good, hold, slip, cause, clamp=False, inner=False):
+def status_word(locked, good, hold, slip, cause, clamp=False, inner=False, paired=False,
+                kept=False):
     return (int(locked) | int(good) << 1 | int(hold) << 2 | int(slip) << 3 | cause << 4
-            | int(clamp) << 6 | int(inner) << 7)
+            | int(clamp) << 6 | int(inner) << 7 | int(paired) << 8 | int(kept) << 9)
+
+
+def adjacent(crossed, valid, before):
+    """Adjacent crossings of one set and the crossing bit that its last valid slot leaves.
+
+    ``before`` is that bit of the latest earlier set with a valid slot, 0 when there is none.
+    """
+    chain = crossed & ((crossed << 1) | before)
+    if valid:
+        before = crossed >> (valid.bit_length() - 1) & 1
+    return bin(chain).count("1"), before
 
 
 def detect(inputs, settings=None, writes=(), restarts=(), stopped=False, unlock=None):
@@ -155,14 +185,16 @@ def detect(inputs, settings=None, writes=(), restarts=(), stopped=False, unlock=
     # writes change a copy, never the caller's settings
     settings = Settings.from_registers(settings.registers())
 
-    columns = {name: np.asarray(inputs[name], dtype=np.int64).tolist()
-               for name in ("error", "weight", "hold", "cross", "miss", "kept", "outer", "slip",
-                            "clamp")}
+    missing = [name for name in FIELDS if name not in inputs]
+    if missing:
+        raise ValueError(f"inputs lack {', '.join(missing)}")
+    columns = {name: np.asarray(inputs[name], dtype=np.int64).tolist() for name in FIELDS}
     n_sets = len(columns["error"])
     for name, values in columns.items():
         if len(values) != n_sets:
             raise ValueError(f"{name} has {len(values)} sets, error has {n_sets}")
-    error, weight, hold, cross, miss, kept, outer, slip, clamp = columns.values()
+    error, weight, hold, cross, miss, kept, outer, slot_cross, slot_valid, slip, clamp = (
+        columns[name] for name in FIELDS)
     unlock = ([False] * n_sets if unlock is None
               else [bool(v) for v in np.asarray(unlock).reshape(-1)])
     if len(unlock) != n_sets:
@@ -183,9 +215,11 @@ def detect(inputs, settings=None, writes=(), restarts=(), stopped=False, unlock=
     next_write = 0
     good_run = bad_run = 0
     count = total_error = total_cross = total_miss = total_kept = 0
-    total_outer = total_slip = held = clamped = 0
+    total_outer = total_adjacent = total_slip = held = clamped = 0
+    before = 0
     first = 0
     last_good = last_hold = last_slip = last_clamp = last_inner = False
+    last_paired = last_kept = False
     last_error = last_counts = peak = 0
     lock_set = None
 
@@ -207,7 +241,8 @@ def detect(inputs, settings=None, writes=(), restarts=(), stopped=False, unlock=
             clear(n - 1, RUN_CLEARED if n in starts else CLOCK)
             good_run = bad_run = 0
             count = total_error = total_cross = total_miss = total_kept = 0
-            total_outer = total_slip = held = clamped = 0
+            total_outer = total_adjacent = total_slip = held = clamped = 0
+            before = 0
             first = n if not unlock[n] else n + 1
             if unlock[n]:
                 continue
@@ -219,6 +254,9 @@ def detect(inputs, settings=None, writes=(), restarts=(), stopped=False, unlock=
         total_miss += miss[n]
         total_kept += kept[n]
         total_outer += outer[n]
+        valid = slot_valid[n] & 0xF
+        pairs, before = adjacent(slot_cross[n] & valid, valid, before)
+        total_adjacent += pairs
         total_slip = min(total_slip + slip[n], SLIP_MAX)
         held |= bool(hold[n])
         clamped |= bool(clamp[n])
@@ -226,10 +264,12 @@ def detect(inputs, settings=None, writes=(), restarts=(), stopped=False, unlock=
 
         window, min_cross, max_error, max_miss, max_kept, acquire, release = decoded
         if count >= window:
-            inner = 4 * total_outer < total_cross
-            good = (not held and not clamped and not inner and total_slip == 0
-                    and total_cross >= min_cross and total_miss <= max_miss
-                    and total_kept <= max_kept and total_error <= max_error)
+            inner = 8 * total_outer < total_cross
+            paired = 8 * total_adjacent < total_cross
+            over_kept = total_kept > max_kept
+            good = (not held and not clamped and not inner and not paired and not over_kept
+                    and total_slip == 0 and total_cross >= min_cross
+                    and total_miss <= max_miss and total_error <= max_error)
             declared = False
             if good and not state["locked"]:
                 good_run += 1
@@ -251,25 +291,29 @@ def detect(inputs, settings=None, writes=(), restarts=(), stopped=False, unlock=
             last_counts = (total_cross & COUNT_MASK) | min(total_miss, LAST_MISS_MAX) << 18
             last_good, last_hold, last_slip = good, bool(held), total_slip > 0
             last_clamp, last_inner = bool(clamped), inner
+            last_paired, last_kept = paired, over_kept
             windows.append((first, n, total_error, total_cross, total_miss, total_kept,
-                            total_outer, total_slip, int(held), int(clamped), int(good),
+                            total_outer, total_adjacent, total_slip, int(held), int(clamped),
+                            int(inner), int(paired), int(over_kept), int(good),
                             state["locked"]))
             count = total_error = total_cross = total_miss = total_kept = 0
-            total_outer = total_slip = held = clamped = 0
+            total_outer = total_adjacent = total_slip = held = clamped = 0
             first = n + 1
         per_set[n] = bool(state["locked"])
 
     if stopped:
         clear(n_sets - 1, RUN_CLEARED)
 
-    names = ("first", "last", "E", "C", "M", "K", "O", "S", "H", "X", "good", "locked")
+    names = ("first", "last", "E", "C", "M", "K", "O", "A", "S", "H", "X", "inner", "paired",
+             "kept", "good", "locked")
     table = np.array(windows, dtype=np.int64).reshape(-1, len(names))
     arrays = {name: table[:, index] for index, name in enumerate(names)}
-    for name in ("H", "X", "good", "locked"):
+    for name in ("H", "X", "inner", "paired", "kept", "good", "locked"):
         arrays[name] = arrays[name].astype(bool)
     registers = {
         "LOCK_STATUS": status_word(state["locked"], last_good, last_hold, last_slip,
-                                   state["cause"], last_clamp, last_inner),
+                                   state["cause"], last_clamp, last_inner, last_paired,
+                                   last_kept),
         "LOCK_LAST_ERROR": last_error,
         "LOCK_LAST_COUNTS": last_counts,
         "LOCK_PEAK_ERROR": peak,

@@ -9,10 +9,14 @@ W = 16
 
 
 def sets(count, error=100, weight=4, hold=0, cross=3, miss=0, kept=4, outer=2, slip=0,
-         clamp=0):
-    """Per-set inputs, every set alike."""
+         clamp=0, slot_cross=None, slot_valid=0b1111):
+    """Per-set inputs, every set alike. The crossings sit in the first slots unless
+    ``slot_cross`` is given."""
+    if slot_cross is None:
+        slot_cross = (1 << cross) - 1
     values = dict(error=error, weight=weight, hold=hold, cross=cross, miss=miss, kept=kept,
-                  outer=outer, slip=slip, clamp=clamp)
+                  outer=outer, slot_cross=slot_cross, slot_valid=slot_valid, slip=slip,
+                  clamp=clamp)
     return {name: np.full(count, value, dtype=np.int64) for name, value in values.items()}
 
 
@@ -27,7 +31,7 @@ def settings(window=W, min_cross=32, max_error=4000, max_miss=2, max_kept=64, ac
             "LOCK_COUNTS": acquire | release << 8}
 
 
-# a good window: E = 1600, C = 48, M = 0, K = 64, O = 32; a bad one has E = 6400
+# a good window: E = 1600, C = 48, M = 0, K = 64, O = 32, A = 32; a bad one has E = 6400
 GOOD = dict(error=100, cross=3)
 BAD = dict(error=400, cross=3)
 
@@ -86,6 +90,7 @@ def test_window_sums_and_bounds():
     assert result.windows["M"].tolist() == [16, 16]
     assert result.windows["K"].tolist() == [64, 62]
     assert result.windows["O"].tolist() == [26, 32]
+    assert result.windows["A"].tolist() == [16, 16]
     assert result.windows["S"].tolist() == [0, 1]
     assert result.windows["X"].tolist() == [True, False]
 
@@ -145,13 +150,112 @@ def test_inner_levels_only_make_a_window_bad():
     assert result.registers["LOCK_STATUS"] == 0b10010000
 
 
-@pytest.mark.parametrize("outer, good", [(12, True), (11, False)])
-def test_outer_symbols_against_a_quarter_of_the_crossings(outer, good):
-    # C = 48, so O must reach 12
+@pytest.mark.parametrize("outer, good", [(6, True), (5, False)])
+def test_outer_symbols_against_an_eighth_of_the_crossings(outer, good):
+    # C = 48, so O must reach 6
     inputs = sets(W, **GOOD, outer=0)
     inputs["outer"][:outer] = 1
     result = lock.detect(inputs, settings(acquire=1))
     assert result.windows["good"].tolist() == [good]
+    assert result.registers["LOCK_STATUS"] >> 7 & 1 == (not good)
+
+
+# Adjacent crossings
+
+def test_adjacent_crossings_within_a_set():
+    # slots 0 to 3 as 1011: slot 1 follows slot 0, slot 3 follows a slot without one, and
+    # slot 0 of the next set follows slot 3
+    inputs = sets(W, cross=3, slot_cross=0b1011)
+    result = lock.detect(inputs, settings())
+    assert result.windows["A"].tolist() == [1 + 2 * (W - 1)]
+
+
+@pytest.mark.parametrize("first, second, pairs", [
+    (0b1000, 0b0001, 1), (0b0100, 0b0001, 0), (0b0000, 0b0001, 0), (0b1111, 0b1111, 7)])
+def test_adjacent_crossing_across_two_sets(first, second, pairs):
+    inputs = joined(sets(1, slot_cross=first), sets(1, slot_cross=second), sets(14, cross=0))
+    result = lock.detect(inputs, settings())
+    assert result.windows["A"].tolist() == [pairs]
+
+
+def test_last_valid_slot_is_the_one_before_slot_zero():
+    # three valid slots with a crossing at the last; slot 3 is invalid and never counts
+    inputs = joined(sets(1, slot_cross=0b0100, slot_valid=0b0111),
+                    sets(1, slot_cross=0b0001, slot_valid=0b0011), sets(14, cross=0))
+    assert lock.detect(inputs, settings()).windows["A"].tolist() == [1]
+    inputs = joined(sets(1, slot_cross=0b0010, slot_valid=0b0111),
+                    sets(1, slot_cross=0b0001, slot_valid=0b0011), sets(14, cross=0))
+    assert lock.detect(inputs, settings()).windows["A"].tolist() == [0]
+
+
+def test_crossings_on_invalid_slots_are_ignored():
+    inputs = joined(sets(1, slot_cross=0b1111, slot_valid=0b0011),
+                    sets(1, slot_cross=0b1111, slot_valid=0b0000), sets(14, cross=0))
+    assert lock.detect(inputs, settings()).windows["A"].tolist() == [1]
+
+
+def test_set_without_valid_slots_passes_the_last_crossing_on():
+    # the held set in between has no valid slot, so slot 0 after it follows slot 3 before it
+    inputs = joined(sets(1, slot_cross=0b1000), sets(1, cross=0, slot_valid=0, hold=1),
+                    sets(1, slot_cross=0b0001), sets(13, cross=0))
+    assert lock.detect(inputs, settings()).windows["A"].tolist() == [1]
+
+
+def test_adjacent_pair_across_a_window_end():
+    inputs = joined(sets(W - 1, cross=0), sets(1, slot_cross=0b1000),
+                    sets(1, slot_cross=0b0001), sets(W - 1, cross=0))
+    assert lock.detect(inputs, settings()).windows["A"].tolist() == [0, 1]
+
+
+def test_no_pair_across_a_run_start_or_the_request():
+    inputs = joined(sets(20, slot_cross=0b1001), sets(20, slot_cross=0b1001))
+    # slot 0 pairs with slot 3 of the set before, except at set 0 of each run
+    result = lock.detect(inputs, settings(window=20), restarts=[20])
+    assert result.windows["A"].tolist() == [19, 19]
+    unlock = np.zeros(40, dtype=bool)
+    unlock[20] = True
+    result = lock.detect(inputs, settings(window=19), unlock=unlock)
+    assert result.windows["A"].tolist() == [18, 18]
+    assert result.windows["first"].tolist() == [0, 21]
+
+
+def test_half_rate_pattern_is_bad_whatever_its_density():
+    # every other boundary crosses, as a signal at half the rate does: C = 32, A = 0
+    inputs = sets(4 * W, cross=2, slot_cross=0b0101, outer=2)
+    result = lock.detect(inputs, settings(acquire=1))
+    assert result.windows["A"].tolist() == [0] * 4
+    assert not result.windows["good"].any()
+    assert result.registers["LOCK_STATUS"] == lock.status_word(0, 0, 0, 0, lock.NONE,
+                                                               paired=True)
+    assert result.registers["LOCK_STATUS"] == 0b1_0000_0000
+
+
+@pytest.mark.parametrize("pairs, good", [(4, True), (3, False)])
+def test_adjacent_crossings_against_an_eighth_of_the_crossings(pairs, good):
+    # C = 32 with one adjacent pair in each of the first ``pairs`` sets
+    inputs = sets(W, cross=2, slot_cross=0b0101)
+    inputs["slot_cross"][:pairs] = 0b0011
+    result = lock.detect(inputs, settings(acquire=1, min_cross=32))
+    assert result.windows["C"].tolist() == [32]
+    assert result.windows["A"].tolist() == [pairs]
+    assert result.windows["good"].tolist() == [good]
+    assert result.registers["LOCK_STATUS"] >> 8 & 1 == (not good)
+
+
+def test_kept_bit_shows_a_window_over_the_bound():
+    inputs = joined(sets(W, **GOOD), sets(W, **GOOD, kept=5))
+    result = lock.detect(inputs, settings(acquire=1, release=2))
+    assert result.windows["good"].tolist() == [True, False]
+    assert result.registers["LOCK_STATUS"] == lock.status_word(1, 0, 0, 0, lock.NONE,
+                                                               kept=True)
+    assert result.registers["LOCK_STATUS"] == 0b10_0000_0001
+
+
+def test_missing_slot_inputs_are_refused():
+    inputs = sets(W)
+    del inputs["slot_cross"]
+    with pytest.raises(ValueError, match="slot_cross"):
+        lock.detect(inputs, settings())
 
 
 @pytest.mark.parametrize("name, value, good", [
@@ -337,6 +441,7 @@ def test_set_inputs_take_differences_of_the_counters():
         miss_count=np.array([0, 1, 1, 1]), slip_count=np.array([0, 0, 1, 1]),
         m=np.array([4, 3, 4, 1]),
         slot_valid=np.array([[1, 1, 1, 1], [1, 1, 1, 0], [0, 0, 0, 0], [1, 0, 0, 0]], dtype=bool),
+        cross=np.array([[1, 1, 0, 1], [0, 1, 1, 0], [0, 0, 0, 0], [1, 0, 0, 0]], dtype=bool),
         symbol=np.array([[0, 1, 2, 3], [3, 3, 1, 0], [0, 0, 0, 0], [2, 0, 0, 0]]),
         P=np.array([formats.P_MIN, formats.P_MIN + 1, formats.P_MAX - 1, formats.P_MAX]))
     inputs = lock.set_inputs(result)
@@ -348,6 +453,8 @@ def test_set_inputs_take_differences_of_the_counters():
     assert inputs["clamp"].tolist() == [1, 0, 0, 1]
     assert inputs["outer"].tolist() == [2, 2, 0, 0]
     assert inputs["error"].tolist() == [5, -7, 0, 1]
+    assert inputs["slot_cross"].tolist() == [0b1011, 0b0110, 0, 0b0001]
+    assert inputs["slot_valid"].tolist() == [0b1111, 0b0111, 0, 0b0001]
 
 
 
