@@ -286,6 +286,8 @@ set_miss           in     3      ``m_n``, 0 to 4
 set_slip           in     1      ``s_n``
 set_kept           in     3      ``q_n``, the NCO's ``m`` of the set, 0 to 4
 set_outer          in     3      ``o_n``, 0 to 4
+set_slot_cross     in     4      ``x_{n,j}`` in bit ``j``, 0 on an invalid slot
+set_slot_valid     in     4      the valid slots, the first ``v_n``
 set_clamp          in     1      ``k_n``
 set_bsn            in     64     BSN of the set's block
 unlock_request     in     1      from clk_reg, not synchronized
@@ -315,6 +317,11 @@ window's verdict is therefore taken against the limits in force in the cycle its
 reached the input, and ``L`` and ``lock_loss`` change four cycles after that set. A cleared
 run or a request passes the same stages, so a window closed before it is judged first.
 
+The input stage counts a set's adjacent crossings from ``set_slot_cross`` and
+``set_slot_valid`` and one bit kept from the sets before, the crossing of the last valid slot
+of the latest taken set that had one. That bit is cleared while run is clear or the request
+is seen, so the first set after either pairs nothing with its slot 0.
+
 The top level brings every input to the phase detector's output, LANE_LATENCY + PD_LATENCY
 (9) cycles after the set's broadcast:
 
@@ -323,6 +330,8 @@ Input                                  Source and delay
 =====================================  ==================================================
 ``set_cross``, ``set_miss``,           popcounts of the slot outputs, one register
 ``set_outer``, ``set_bsn``
+``set_slot_cross``,                    the slot outputs, one register
+``set_slot_valid``
 ``set_kept``, ``set_clamp``            popcount of ``bnd_keep`` and ``nco_p`` against
                                        P_MIN and P_MAX at the broadcast, nine registers
 ``set_slip``                           change of bit 0 of SLIP_COUNT, which moves one cycle
@@ -354,7 +363,7 @@ Model
 
 The bit-exact model (``lawu.lock``) forms the same window sums and state from the per-set
 arrays of a datapath run (``pd_error``, ``pd_weight``, ``pd_hold``, ``m``, the ``symbol``
-of the valid slots, ``P`` against P_MIN and P_MAX, and the differences of ``cross_count``,
+and ``cross`` of the valid slots (``slot_valid``), ``P`` against P_MIN and P_MAX, and the differences of ``cross_count``,
 ``miss_count`` and ``slip_count``) and gives the set of every declared lock and loss. Run clears are given as
 the sets at which a new run starts, and the clock-loss request as the sets taken while the
 sample side sees it, which belong to no window. A loss from a run clear or a request is

@@ -34,7 +34,7 @@ CASE_NAMES = ["reset_phase_sweep_0", "reset_phase_sweep_1", "reset_phase_sweep_2
               "baud80_ssc", "lane_offsets", "levels_b3p4", "levels_bm0p6", "levels_p16", "register_sweep",
               "p_clamp", "train_fail", "record_clock_loss", "record_slips", "ring_host_trigger",
               "ring_lock_loss", "table_toggle", "acquire_offset", "pair_skew_wrap", "lock_clock_stop",
-              "lock_clock_stop_table", "lock_p4", "lock_baud80", "lock_flat"]
+              "lock_clock_stop_table", "lock_p4", "lock_baud80", "lock_half_rate", "lock_flat"]
 # The interface-outcome cases run about a minute each, the closing bin window about 40 s
 _position = CASE_NAMES.index("reset_each_domain")
 CASE_NAMES[_position:_position] = ["retrain_outcomes", "interface_outcomes"]
@@ -1172,6 +1172,19 @@ def lock_case_problems(name, case, report, recorded, events):
         expect("lock_loss_count:flat", 0)
         if any(value == "1" for _, value in led):
             problems.append(f"{name}: led[1] rose on a flat input")
+        return problems
+
+    if name == "lock_half_rate":
+        paired_bit = formats.REGISTERS["LOCK_STATUS"]["fields"]["paired"][0]
+        if found:
+            problems.append(f"{name}: the model declares {found} at half the rate")
+        if not any(flags[5] for _, _, flags, _ in view.windows):
+            problems.append(f"{name}: no window of the model fails the adjacent-crossing test")
+        expect("status_locked:half", 0, mask=1 << lock_bit)
+        expect("lock_status:half", 1 << paired_bit, mask=1 << paired_bit | 1)
+        expect("lock_loss_count:half", 0)
+        if any(value == "1" for _, value in led):
+            problems.append(f"{name}: led[1] rose at half the rate")
         return problems
 
     clock = name.startswith("lock_clock_stop")

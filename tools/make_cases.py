@@ -530,6 +530,25 @@ CASES = [
                "low."],
     ),
     Case(
+        "lock_half_rate",
+        "The {0,3} clock pattern at 160 MBd on the 320 MBd registers, which the loop follows "
+        "at half the signal's UI and which must never read as locked.",
+        [Part(pam4(seed=136, baud=160e6, n_cycles=1000, symbols=(0, 3), start_phase_ui=0.3),
+              registers={**lock_registers(320e6),
+                         "LOCK_MIN_CROSS": lock_registers(320e6)["LOCK_MIN_CROSS"] * 2 // 3,
+                         "P_INIT": signal.p_word(1.28e9, 320e6),
+                         **loop_design.register_values(320e6, 1.28e9)})],
+        events=[{"cycle": 10, "action": "bsn_enable", "bsn_init": 0xE00, "sync_period": 1},
+                {"cycle": 800, "action": "lock_read", "label": "half"}],
+        notes=["Every boundary of the 320 MBd NCO between two of the signal's own falls inside a "
+               "symbol, so the error is small, nothing is missed and a window holds 128 crossings. "
+               "LOCK_MIN_CROSS is lowered to 96 so that the crossing count lets these windows "
+               "through, and only the adjacent-crossing test keeps them out. No crossing follows "
+               "one at the boundary before, so A is 0 in every window.",
+               "The model must declare nothing, LOCK_STATUS must read paired and not locked, and "
+               "STATUS.locked and led[1] must stay low."],
+    ),
+    Case(
         "lock_clock_stop",
         "ADC clock stopped for 5 us while locked at 320 MBd, then relock after the retraining.",
         [Part(pam4(seed=133, n_cycles=2300, start_phase_ui=0.2), registers=lock_registers(320e6))],

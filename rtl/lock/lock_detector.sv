@@ -1,7 +1,7 @@
 // Lock detector. We sum every set's detector error, crossings, misses, kept NCO boundaries,
-// outer symbols, slips, holds and clamp hits over windows of LOCK_WINDOW sets, judge each
-// window against the LOCK_* limits, and count good windows to declare lock and bad ones to
-// declare a loss. A set passes an input register, the window sums, the verdict and the state
+// outer symbols, adjacent crossings, slips, holds and clamp hits over windows of LOCK_WINDOW
+// sets, judge each window against the LOCK_* limits, and count good windows to declare lock
+// and bad ones to declare a loss. A set passes an input register, the window sums, the verdict and the state
 // update, so a lock or loss shows four cycles after the set that closed its window. A cleared
 // run or a clock-loss request takes the same stages, so it acts after every window closed
 // before it.
@@ -31,6 +31,8 @@ module lock_detector
   input  logic        set_slip,
   input  logic [2:0]  set_kept,
   input  logic [2:0]  set_outer,
+  input  logic [3:0]  set_slot_cross,
+  input  logic [3:0]  set_slot_valid,
   input  logic        set_clamp,
   input  logic [63:0] set_bsn,
 
@@ -104,9 +106,33 @@ module lock_detector
     else if (input_take)            window_count <= window_count + 16'd1;
   end
 
+  // Adjacent crossings
+  // Slot 0 pairs with the last valid slot of the latest taken set that had one, so a set
+  // without valid slots passes the bit on. A clear drops it, as at set 0 of a run.
+  logic [3:0] slot_crossed, slot_chain;
+  logic [2:0] set_adjacent;
+  logic       last_crossed, crossed_before;
+
+  assign slot_crossed = set_slot_cross & set_slot_valid;
+  assign slot_chain   = slot_crossed & {slot_crossed[2:0], crossed_before};
+  assign set_adjacent = 3'(slot_chain[0]) + 3'(slot_chain[1]) + 3'(slot_chain[2]) +
+                        3'(slot_chain[3]);
+
+  always_comb begin
+    last_crossed = slot_crossed[0];
+    for (int k = 1; k < 4; k++)
+      if (set_slot_valid[k]) last_crossed = slot_crossed[k];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)                                  crossed_before <= 1'b0;
+    else if (input_clear)                        crossed_before <= 1'b0;
+    else if (input_take && set_slot_valid != '0) crossed_before <= last_crossed;
+  end
+
   // Stage A: the set registered, with the settings it is judged against
   logic        a_take, a_end, a_clear, a_request, a_run;
-  logic [2:0]  a_outer;
+  logic [2:0]  a_outer, a_adjacent;
   logic        a_clamp;
   logic [17:0] a_error;
   logic [2:0]  a_cross, a_miss, a_kept;
@@ -141,6 +167,7 @@ module lock_detector
     a_miss      <= set_miss;
     a_kept      <= set_kept;
     a_outer     <= set_outer;
+    a_adjacent  <= set_adjacent;
     a_clamp     <= set_clamp;
     a_slip      <= set_slip;
     a_hold      <= set_hold;
@@ -155,8 +182,8 @@ module lock_detector
 
   // Window sums
   logic [31:0] error_sum, error_next;
-  logic [17:0] cross_sum, miss_sum, kept_sum, outer_sum;
-  logic [17:0] cross_next, miss_next, kept_next, outer_next;
+  logic [17:0] cross_sum, miss_sum, kept_sum, outer_sum, adjacent_sum;
+  logic [17:0] cross_next, miss_next, kept_next, outer_next, adjacent_next;
   logic        clamp_seen, clamp_next;
   logic [7:0]  slip_sum, slip_next;
   logic        hold_seen, hold_next;
@@ -169,6 +196,7 @@ module lock_detector
   assign miss_next  = miss_sum + 18'(a_miss);
   assign kept_next  = kept_sum + 18'(a_kept);
   assign outer_next = outer_sum + 18'(a_outer);
+  assign adjacent_next = adjacent_sum + 18'(a_adjacent);
   assign clamp_next = clamp_seen || a_clamp;
   assign slip_wide  = 9'(slip_sum) + 9'(a_slip);
   assign slip_next  = slip_wide[8] ? '1 : slip_wide[7:0];
@@ -181,6 +209,7 @@ module lock_detector
       miss_sum  <= '0;
       kept_sum  <= '0;
       outer_sum <= '0;
+      adjacent_sum <= '0;
       clamp_seen <= 1'b0;
       slip_sum  <= '0;
       hold_seen <= 1'b0;
@@ -190,6 +219,7 @@ module lock_detector
       miss_sum  <= '0;
       kept_sum  <= '0;
       outer_sum <= '0;
+      adjacent_sum <= '0;
       clamp_seen <= 1'b0;
       slip_sum  <= '0;
       hold_seen <= 1'b0;
@@ -199,6 +229,7 @@ module lock_detector
       miss_sum  <= miss_next;
       kept_sum  <= kept_next;
       outer_sum <= outer_next;
+      adjacent_sum <= adjacent_next;
       clamp_seen <= clamp_next;
       slip_sum  <= slip_next;
       hold_seen <= hold_next;
@@ -216,7 +247,7 @@ module lock_detector
   // Stage B: a closed window or a clear, with the settings of its last set
   logic        b_end, b_clear, b_request, b_run;
   logic [31:0] b_error;
-  logic [17:0] b_cross, b_miss, b_kept, b_outer;
+  logic [17:0] b_cross, b_miss, b_kept, b_outer, b_adjacent;
   logic        b_clamp;
   logic        b_slip, b_hold;
   logic [63:0] b_bsn;
@@ -247,6 +278,7 @@ module lock_detector
       b_miss      <= miss_next;
       b_kept      <= kept_next;
       b_outer     <= outer_next;
+      b_adjacent  <= adjacent_next;
       b_clamp     <= clamp_next;
       b_slip      <= slip_next != '0;
       b_hold      <= hold_next;
@@ -264,11 +296,13 @@ module lock_detector
   logic [31:0] c_error;
   logic [17:0] c_cross;
   logic [13:0] c_miss;
-  logic        c_slip, c_hold, c_clamp, c_inner;
-  logic        inner;
+  logic        c_slip, c_hold, c_clamp, c_inner, c_paired, c_kept;
+  logic        inner, paired, kept_over;
 
-  // Fewer outer symbols than a quarter of the crossings
-  assign inner = {b_outer, 2'b00} < 20'(b_cross);
+  // Fewer outer symbols, or adjacent crossings, than an eighth of the crossings
+  assign inner     = {b_outer, 3'b000} < 21'(b_cross);
+  assign paired    = {b_adjacent, 3'b000} < 21'(b_cross);
+  assign kept_over = b_kept > b_max_kept;
   logic [63:0] c_bsn;
   logic [7:0]  c_acquire, c_release;
 
@@ -287,8 +321,8 @@ module lock_detector
   end
 
   always_ff @(posedge clk) begin
-    c_good    <= !b_hold && !b_slip && !b_clamp && !inner && b_cross >= b_min_cross &&
-                 b_miss <= b_max_miss && b_kept <= b_max_kept && b_error <= b_max_error;
+    c_good    <= !b_hold && !b_slip && !b_clamp && !inner && !paired && !kept_over &&
+                 b_cross >= b_min_cross && b_miss <= b_max_miss && b_error <= b_max_error;
     c_error   <= b_error;
     c_cross   <= b_cross;
     c_miss    <= b_miss[17:14] != '0 ? '1 : b_miss[13:0];
@@ -296,6 +330,8 @@ module lock_detector
     c_hold    <= b_hold;
     c_clamp   <= b_clamp;
     c_inner   <= inner;
+    c_paired  <= paired;
+    c_kept    <= kept_over;
     c_bsn     <= b_bsn;
     c_acquire <= b_acquire == '0 ? 8'd1 : b_acquire;
     c_release <= b_release == '0 ? 8'd1 : b_release;
@@ -303,7 +339,7 @@ module lock_detector
 
   // Lock state
   logic [7:0]  good_run, bad_run;
-  logic        last_good, last_hold, last_slip, last_clamp, last_inner;
+  logic        last_good, last_hold, last_slip, last_clamp, last_inner, last_paired, last_kept;
   logic [1:0]  loss_cause;
   logic [31:0] last_error, peak_error;
   logic [17:0] last_cross;
@@ -357,6 +393,8 @@ module lock_detector
       last_slip  <= 1'b0;
       last_clamp <= 1'b0;
       last_inner <= 1'b0;
+      last_paired <= 1'b0;
+      last_kept  <= 1'b0;
       last_error <= '0;
       last_cross <= '0;
       last_miss  <= '0;
@@ -367,6 +405,8 @@ module lock_detector
       last_slip  <= c_slip;
       last_clamp <= c_clamp;
       last_inner <= c_inner;
+      last_paired <= c_paired;
+      last_kept  <= c_kept;
       last_error <= c_error;
       last_cross <= c_cross;
       last_miss  <= c_miss;
@@ -401,8 +441,8 @@ module lock_detector
       REG_LOCK_MAX_ERROR:  read_word = max_error;
       REG_LOCK_MAX_MISS:   read_word = 32'(max_miss);
       REG_LOCK_COUNTS:     read_word = {16'd0, release_count, acquire_count};
-      REG_LOCK_STATUS:     read_word = {24'd0, last_inner, last_clamp, loss_cause, last_slip,
-                                        last_hold, last_good, locked};
+      REG_LOCK_STATUS:     read_word = {22'd0, last_kept, last_paired, last_inner, last_clamp,
+                                        loss_cause, last_slip, last_hold, last_good, locked};
       REG_LOCK_LAST_ERROR: read_word = last_error;
       REG_LOCK_LAST_COUNTS: read_word = {last_miss, last_cross};
       REG_LOCK_PEAK_ERROR: read_word = peak_error;

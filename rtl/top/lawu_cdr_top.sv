@@ -315,6 +315,7 @@ module lawu_cdr_top
   logic                       unlock_request, unlock_ack;
   logic [31:0]                lock_rdata;
   logic [2:0]                 lock_cross, lock_miss, lock_outer;
+  logic [SLOTS-1:0]           lock_slot_cross, lock_slot_valid;
   logic [KEPT_DELAY-1:0][2:0] kept_line;
   logic [KEPT_DELAY-1:0]      clamp_line;
   logic [63:0]                lock_bsn;
@@ -332,6 +333,8 @@ module lawu_cdr_top
       lock_cross <= '0;
       lock_miss  <= '0;
       lock_outer <= '0;
+      lock_slot_cross <= '0;
+      lock_slot_valid <= '0;
       kept_line  <= '0;
       clamp_line <= '0;
       slip_lsb   <= 1'b0;
@@ -343,6 +346,8 @@ module lawu_cdr_top
                                  3'(slot_miss[3]) : '0;
       lock_outer <= set_strobe ? 3'(slot_outer[0]) + 3'(slot_outer[1]) + 3'(slot_outer[2]) +
                                  3'(slot_outer[3]) : '0;
+      lock_slot_cross <= set_strobe ? slot_cross & slot_valid : '0;
+      lock_slot_valid <= set_strobe ? slot_valid : '0;
       kept_line  <= {kept_line[KEPT_DELAY-2:0], 3'(bnd_keep[0]) + 3'(bnd_keep[1]) +
                                                 3'(bnd_keep[2]) + 3'(bnd_keep[3])};
       clamp_line <= {clamp_line[KEPT_DELAY-2:0],
@@ -361,7 +366,8 @@ module lawu_cdr_top
     .run(run[2]), .set_strobe(pd_strobe), .set_error(pd_error), .set_weight(pd_weight),
     .set_hold(pd_hold), .set_cross(lock_cross), .set_miss(lock_miss),
     .set_slip(slip_line[SLIP_DELAY-1]), .set_kept(kept_line[KEPT_DELAY-1]),
-    .set_outer(lock_outer), .set_clamp(clamp_line[KEPT_DELAY-1]), .set_bsn(lock_bsn),
+    .set_outer(lock_outer), .set_slot_cross(lock_slot_cross), .set_slot_valid(lock_slot_valid),
+    .set_clamp(clamp_line[KEPT_DELAY-1]), .set_bsn(lock_bsn),
     .unlock_request(unlock_request), .unlock_ack(unlock_ack),
     .locked(sample_locked), .lock_loss(lock_loss)
   );

@@ -136,6 +136,7 @@ model. NCO_B is compared as `B >>> 2`.
 | `lock_p4` | 320 MBd random PAM4 with the input held at one level from line 500 to 900, windows of 64 sets, reads of the lock registers at lines 400, 820 and 1450 | lock, a loss with cause RELEASE and a relock in the model, STATUS.locked and LOCK_STATUS as read, FLAGS.lock_lost set after the loss and cleared by the host, LOCK_LOSS_COUNT 1, `led[1]` rising, falling and rising again |
 | `lock_baud80` | as `lock_p4` at 80 MBd | as `lock_p4` |
 | `lock_flat` | the input held at code 0x81 from the start, without noise | no crossing in the model, no lock declared, STATUS.locked, LOCK_STATUS.locked and the last window's crossing count 0, LOCK_LOSS_COUNT 0, `led[1]` never high |
+| `lock_half_rate` | the {0,3} clock pattern at 160 MBd with the 320 MBd loop and lock registers, LOCK_MIN_CROSS lowered to 96 of the window's 256 boundaries | no lock declared, every window failing only the adjacent-crossing test (A = 0 against C = 128), LOCK_STATUS.paired set and LOCK_STATUS.locked clear, STATUS.locked 0, LOCK_LOSS_COUNT 0, `led[1]` never high |
 | `lock_clock_stop` | 320 MBd, locked by line 400, ADC clock stopped for 5 us at line 650 | during the stop STATUS.locked 0, FLAGS.lock_lost set and LOCK_LOSS_COUNT 1; a loss with cause CLOCK after the return and a relock before line 2000; `led[1]` fell before the clock returned |
 | `lock_clock_stop_table` | as `lock_clock_stop` with TABLE_CONTROL.enable set from line 100, so the sets stay valid through the retraining | as `lock_clock_stop`, the relock coming from new windows on the table's output |
 | `pdj_clock_full` | the clock-like pattern (0, 3, 0, 3) at 320 MBd without spread, a histogram gate of 72 blocks armed at line 600, CROSS_COUNT and MISS_COUNT read before the arm and after done | the histogram and bin checks above, PDJ_STATUS.full set and PDJ_SETS 4,095 (one count per bank and set), 256 counts per block of the gate in the bins read, at most the growth of CROSS_COUNT, MISS_COUNT unchanged |

@@ -41,6 +41,7 @@ committed file differs from what the script writes now.
 | `lock_p4` | 1,700 | bsn_enable, lock_read | Lock at 320 MBd, lost while the input is held at one level for 400 cycles, and found again. |
 | `lock_baud80` | 2,800 | bsn_enable, lock_read | Lock at 80 MBd, lost while the input is held at one level for 400 cycles, and found again. |
 | `lock_flat` | 1,000 | bsn_enable, lock_read | An input held one code above mid-scale from the start, as a dead input is, which must never read as locked. |
+| `lock_half_rate` | 1,000 | bsn_enable, lock_read | The {0,3} clock pattern at 160 MBd on the 320 MBd registers, which the loop follows at half the signal's UI and which must never read as locked. |
 | `lock_clock_stop` | 2,300 | bsn_enable, clock_stop, lock_read | ADC clock stopped for 5 us while locked at 320 MBd, then relock after the retraining. |
 | `lock_clock_stop_table` | 1,800 | bsn_enable, clock_stop, lock_read, table | ADC clock stopped for 5 us while locked on the table generator's output. |
 | `pdj_clock_full` | 6,400 | bsn_enable, hist_gate | Clock-like 0, 3, 0, 3 at 320 MBd, so that the jitter-bin window closes on a full count inside a histogram gate. |
