@@ -42,6 +42,9 @@ RELEASE = 4
 MIN_DENSITY = 0.55
 HALF_RATE_DENSITY = 0.375
 SSC_DEPTH = 0.005
+PATTERN_PERIODS = 22
+PATTERNS = ("jp03a", "jp03b", "staircase", "no_repeat")
+OUTER_SHARES = (0.14, 0.20)
 REMOVALS = tuple(start + 97 * step for start in (4800, 8000) for step in range(6))
 
 
@@ -136,6 +139,14 @@ def log10_poisson_above(mean, limit):
     return (peak + math.log(sum(math.exp(v - peak) for v in logs))) / math.log(10)
 
 
+def spreads(margin, spread):
+    """Distance of a mean from its limit in spreads; a sum without spread is either always
+    inside or always outside."""
+    if spread > 0:
+        return margin / spread
+    return math.inf if margin > 0 else -math.inf
+
+
 def window_fit(windows, registers, first, ssc_freq):
     """Gaussian fits of the windows from index ``first`` on, and the margin of each sum.
 
@@ -154,8 +165,16 @@ def window_fit(windows, registers, first, ssc_freq):
     cross_mean, cross_sd = cross.mean(), cross.std(ddof=1)
     transitions = float(cross.sum() + miss.sum())
     miss_rate = poisson_upper(int(miss.sum())) / transitions
-    z_error = (max_error - error_mean) / error_sd
-    z_cross = (cross_mean - min_cross) / cross_sd
+    z_error = spreads(max_error - error_mean, error_sd)
+    z_cross = spreads(cross_mean - min_cross, cross_sd)
+
+    # The outer-symbol and adjacent-crossing tests as margins 8 O - C and 8 A - C
+    outer_margin = 8 * windows["O"][keep].astype(float) - cross
+    adjacent_margin = 8 * windows["A"][keep].astype(float) - cross
+    outer_sd = outer_margin.std(ddof=1)
+    adjacent_sd = adjacent_margin.std(ddof=1)
+    z_outer = spreads(outer_margin.mean(), outer_sd)
+    z_adjacent = spreads(adjacent_margin.mean(), adjacent_sd)
 
     # per modulation phase
     middle = (windows["first"][keep] + windows["last"][keep]) / 2 + RUN_START + 0.5
@@ -167,13 +186,16 @@ def window_fit(windows, registers, first, ssc_freq):
     bin_mean = np.bincount(bins, weights=error, minlength=PHASE_BINS) / count
     residual = error - bin_mean[bins]
     residual_sd = math.sqrt(np.dot(residual, residual) / (len(error) - PHASE_BINS))
-    z_phase = (max_error - bin_mean.max()) / residual_sd
+    z_phase = spreads(max_error - bin_mean.max(), residual_sd)
 
     log_error = max(log10_q(z_error), log10_q(z_phase))
     log_cross = log10_q(z_cross)
+    log_outer = log10_q(z_outer)
+    log_adjacent = log10_q(z_adjacent)
+    log_data = log10_sum(log_cross, log_outer, log_adjacent)
     log_miss = log10_poisson_above(miss_rate * (cross_mean + miss.mean()),
                                    registers["LOCK_MAX_MISS"])
-    log_bad = log10_sum(log_error, log_cross, log_miss)
+    log_bad = log10_sum(log_error, log_data, log_miss)
     log_windows = math.log10(SETS_PER_DAY / WINDOW)
     centred = error - error_mean
     return {
@@ -181,24 +203,28 @@ def window_fit(windows, registers, first, ssc_freq):
         "error_mean": error_mean, "error_sd": error_sd, "error_max": int(error.max()),
         "error_mean_ui": error_mean / (WINDOW * registers["ui_lsb"]),
         "error_max_ui": error.max() / (WINDOW * registers["ui_lsb"]),
-        "z_error": z_error, "z_error_worst": (max_error - error.max()) / error_sd,
+        "z_error": z_error, "z_error_worst": spreads(max_error - error.max(), error_sd),
         "error_lag1": float(np.dot(centred[1:], centred[:-1]) / np.dot(centred, centred)),
         "error_bin_max": float(bin_mean.max()), "error_residual_sd": residual_sd,
         "z_error_phase": z_phase,
         "residual_lag1": float(np.dot(residual[1:], residual[:-1]) / np.dot(residual, residual)),
         "cross_mean": cross_mean, "cross_sd": cross_sd, "cross_min": int(cross.min()),
-        "z_cross": z_cross, "z_cross_worst": (cross.min() - min_cross) / cross_sd,
+        "z_cross": z_cross, "z_cross_worst": spreads(cross.min() - min_cross, cross_sd),
+        "outer_ratio_min": float((8 * windows["O"][keep] / np.maximum(cross, 1)).min()),
+        "z_outer": z_outer, "z_outer_worst": spreads(outer_margin.min(), outer_sd),
+        "adjacent_ratio_min": float((8 * windows["A"][keep] / np.maximum(cross, 1)).min()),
+        "z_adjacent": z_adjacent, "z_adjacent_worst": spreads(adjacent_margin.min(), adjacent_sd),
         "miss_total": int(miss.sum()), "miss_max": int(miss.max()),
         "miss_rate_upper": miss_rate,
         "kept_max": int(kept.max()), "kept_min": int(kept.min()),
         "slips": int(windows["S"][keep].sum()), "holds": int(windows["H"][keep].sum()),
         "log10_p_error": log_error, "log10_p_cross": log_cross, "log10_p_miss": log_miss,
-        "log10_p_bad": log_bad,
+        "log10_p_outer": log_outer, "log10_p_adjacent": log_adjacent, "log10_p_bad": log_bad,
         # The error and the misses follow the modulation, so one bad window of theirs is taken
-        # to bring LOCK_RELEASE - 1 more. The crossing count is set by the data, which are
-        # independent from window to window.
+        # to bring LOCK_RELEASE - 1 more. The crossing, outer-symbol and adjacent-crossing
+        # counts are set by the data, which are independent from window to window.
         "log10_losses_per_day": log_windows + log10_sum(log_error, log_miss,
-                                                        RELEASE * log_cross),
+                                                        RELEASE * log_data),
         "log10_losses_per_day_independent": log_windows + RELEASE * log_bad,
         "log10_losses_per_day_correlated": log_windows + log_bad,
     }
@@ -211,7 +237,8 @@ def conditions(windows, registers):
         "cross": windows["C"] >= registers["LOCK_MIN_CROSS"],
         "miss": windows["M"] <= registers["LOCK_MAX_MISS"],
         "kept": windows["K"] <= registers["LOCK_MAX_KEPT"],
-        "outer": 4 * windows["O"] >= windows["C"],
+        "outer": 8 * windows["O"] >= windows["C"],
+        "paired": 8 * windows["A"] >= windows["C"],
         "slip": windows["S"] == 0,
         "hold": ~windows["H"],
         "clamp": ~windows["X"],
@@ -242,6 +269,16 @@ def longest_good(windows):
     return best
 
 
+def earlier_window(windows, registers):
+    """Verdicts of the window before the adjacent-crossing test, whose outer-symbol test was
+    4 O >= C."""
+    verdict = 4 * windows["O"] >= windows["C"]
+    for name, passed in conditions(windows, registers).items():
+        if name not in ("outer", "paired"):
+            verdict &= passed
+    return verdict
+
+
 # Cases
 
 def sparse_symbols(density, seed, count=1 << 16):
@@ -256,6 +293,26 @@ def sparse_symbols(density, seed, count=1 << 16):
     for index in range(1, count):
         symbols[index] = (symbols[index - 1] + step[index] * change[index]) % 4
     return tuple(symbols.tolist())
+
+
+def outer_symbols(share, seed, count=1 << 16):
+    """Independent PAM4 symbols, 0 and 3 each with probability share / 2."""
+    uniform = (np.random.PCG64(np.random.SeedSequence([seed, 12])).random_raw(count)
+               >> np.uint64(11)).astype(np.float64) * 2.0 ** -53
+    edges = np.array([share / 2, 0.5, 1 - share / 2])
+    return tuple(np.searchsorted(edges, uniform, side="right").tolist())
+
+
+def pattern_symbols(name, seed):
+    if name == "jp03a":
+        return (0, 3)
+    if name == "jp03b":
+        return (0, 3) * 15 + (3, 0) * 16
+    if name == "staircase":
+        return (0, 1, 2, 3, 2, 1)
+    if name == "no_repeat":
+        return sparse_symbols(1.0, seed)
+    raise ValueError(f"unknown pattern {name}")
 
 
 def generate(baud, ssc_freq, shape, periods, seed, **changes):
@@ -280,6 +337,10 @@ def one_case(case):
     extra = {}
     if case.get("density"):
         extra["symbols"] = sparse_symbols(case["density"], case["seed"])
+    if case.get("pattern"):
+        extra["symbols"] = pattern_symbols(case["pattern"], case["seed"])
+    if case.get("outer"):
+        extra["symbols"] = outer_symbols(case["outer"], case["seed"])
     generated, config = generate(baud, case["ssc_freq"], case["shape"], case["periods"],
                                  case["seed"], **extra)
     codes = generated.codes
@@ -311,6 +372,9 @@ def one_case(case):
             {"good": good_without(windows, registers, "kept")}),
         "longest_good_without_outer": longest_good(
             {"good": good_without(windows, registers, "outer")}),
+        "longest_good_without_paired": longest_good(
+            {"good": good_without(windows, registers, "paired")}),
+        "longest_good_earlier": longest_good({"good": earlier_window(windows, registers)}),
         "failing": failures(windows, registers),
     })
     registers["ui_lsb"] = SAMPLE_RATE / register_baud * ERROR_ONE
@@ -327,7 +391,13 @@ def one_case(case):
             if after < PERIODS_AFTER_LOCK:
                 problems.append(f"only {after:.1f} periods after lock")
             first = int(np.searchsorted(windows["last"], locks[0])) + 1
-            row["fit"] = window_fit(windows, registers, first, case["ssc_freq"])
+            try:
+                row["fit"] = window_fit(windows, registers, first, case["ssc_freq"])
+            except ValueError as error:
+                problems.append(f"no fit, {error}")
+            earlier = earlier_window(windows, registers)[first:]
+            row["bad_after_lock_earlier"] = int(np.sum(~earlier))
+            row["longest_bad_after_lock_earlier"] = longest_good({"good": ~earlier})
         if losses:
             problems.append(f"{len(losses)} losses")
     elif kind == "loss":
@@ -390,6 +460,24 @@ def cases(periods, loss_periods, seed):
                                "ssc_freq": ssc_freq, "shape": shape, "scale": scale,
                                "periods": periods, "seed": index})
                 index += 1
+    # patterns that change at almost every symbol, at the set rate and at half of it, and
+    # random data with few outer symbols
+    for pattern in PATTERNS:
+        for baud in BAUDS:
+            for scale in SCALES:
+                common = {"ssc_freq": 40e3, "shape": "triangle", "scale": scale,
+                          "periods": PATTERN_PERIODS, "pattern": pattern}
+                listed.append({"kind": "track", "baud": baud, "seed": index, **common})
+                listed.append({"kind": "wrong", "baud": baud / 2, "register_baud": baud,
+                               "seed": index + 1, **common})
+                index += 2
+    for share in OUTER_SHARES:
+        for baud in BAUDS:
+            for scale in SCALES:
+                listed.append({"kind": "track", "baud": baud, "ssc_freq": 40e3,
+                               "shape": "triangle", "scale": scale, "periods": PATTERN_PERIODS,
+                               "seed": index, "outer": share})
+                index += 1
     return listed
 
 
@@ -412,6 +500,10 @@ def describe(row):
         text += f" {row['input']}"
     if row.get("density"):
         text += f" d {row['density']:.2f}"
+    if row.get("pattern"):
+        text += f" {row['pattern']}"
+    if row.get("outer"):
+        text += f" outer {row['outer']:.2f}"
     return (f"{text}, {row['ssc_freq'] / 1e3:.0f} kHz {row['shape']}, gain {row['scale']:.1f}, "
             f"seed {row['seed']}")
 
@@ -444,7 +536,8 @@ def main():
 
     print("Tracking")
     print(f"{'case':52} {'lock us':>7} {'periods':>7} {'E/UI':>6} {'worst':>6} {'zE':>5} "
-          f"{'zEw':>5} {'zEp':>5} {'zC':>5} {'K max':>6} {'miss':>4} {'lag1':>5} {'lag1r':>5} "
+          f"{'zEw':>5} {'zEp':>5} {'zC':>5} {'zO':>5} {'zA':>5} {'K max':>6} {'miss':>4} "
+          f"{'lag1':>5} {'lag1r':>5} "
           f"{'log10/day':>9} {'indep.':>6} {'corr.':>6}")
     for row in rows:
         if row["kind"] != "track":
@@ -457,7 +550,8 @@ def main():
             print(f"{describe(row):52} {row['lock_us']:7.1f} {row['ssc_periods_locked']:7.1f} "
                   f"{fit['error_mean_ui']:6.4f} {fit['error_max_ui']:6.4f} "
                   f"{fit['z_error']:5.1f} {fit['z_error_worst']:5.1f} {fit['z_error_phase']:5.1f} "
-                  f"{fit['z_cross']:5.1f} {fit['kept_max']:6d} {fit['miss_total']:4d} "
+                  f"{fit['z_cross']:5.1f} {fit['z_outer']:5.1f} {fit['z_adjacent']:5.1f} "
+                  f"{fit['kept_max']:6d} {fit['miss_total']:4d} "
                   f"{fit['error_lag1']:5.2f} {fit['residual_lag1']:5.2f} {rate:9.0f} "
                   f"{fit['log10_losses_per_day_independent']:6.0f} "
                   f"{fit['log10_losses_per_day_correlated']:6.0f}  "
@@ -485,7 +579,9 @@ def main():
         shares = " ".join(f"{k} {v:.2f}" for k, v in row["failing"].items() if v)
         print(f"{describe(row):52} good {row['good_windows']:3d}/{row['all_windows']:3d}, "
               f"longest run {row['longest_good']} ({row['longest_good_without_kept']} without K, "
-              f"{row['longest_good_without_outer']} without O), "
+              f"{row['longest_good_without_outer']} without O, "
+              f"{row['longest_good_without_paired']} without A, "
+              f"{row['longest_good_earlier']} with 4 O >= C and no A), "
               f"P {row['p_last']:6.3f}, failing {shares}  "
               f"{'FAIL' if row['problems'] else 'pass'} {' '.join(row['problems'])}")
 
