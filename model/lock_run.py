@@ -471,6 +471,13 @@ def cases(periods, loss_periods, seed):
                 listed.append({"kind": "wrong", "baud": baud / 2, "register_baud": baud,
                                "seed": index + 1, **common})
                 index += 2
+    # 7.5% above the set rate, beyond the kept-boundary bound of about 17/16
+    for baud, register_baud in ((172e6, 160e6), (86e6, 80e6)):
+        for scale in SCALES:
+            listed.append({"kind": "wrong", "baud": baud, "register_baud": register_baud,
+                           "ssc_freq": 40e3, "shape": "triangle", "scale": scale,
+                           "periods": PATTERN_PERIODS, "seed": index})
+            index += 1
     for share in OUTER_SHARES:
         for baud in BAUDS:
             for scale in SCALES:
