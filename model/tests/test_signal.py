@@ -378,8 +378,8 @@ CASE_NAMES = ["power_up_train", "right_phase_sweep", "p4_ssc", "tx_fast_100ppm",
               "reset_record_readout", "levels_b3p4", "levels_bm0p6", "levels_p16",
               "register_sweep", "p_clamp", "train_fail", "record_clock_loss", "record_slips",
               "pdj_p4_ssc", "pdj_baud80_ssc", "ring_host_trigger", "ring_lock_loss", "lock_p4",
-              "lock_baud80", "lock_flat", "lock_clock_stop", "lock_clock_stop_table",
-              "pdj_clock_full", "interface_outcomes", "retrain_outcomes"]
+              "lock_baud80", "lock_flat", "lock_half_rate", "lock_clock_stop",
+              "lock_clock_stop_table", "pdj_clock_full", "interface_outcomes", "retrain_outcomes"]
 
 
 def test_case_files():
