@@ -82,7 +82,7 @@ commit or run that made it. Full records are in `runs/`, the review findings in
 | Target | State | Figure | Source |
 |---|---|---|---|
 | Release 1.3 candidate at full size (cc44b11, lock detector and ring built in) | does not stand: two copies of the loop's run input are undriven in its netlist; as routed, seeds 3 and 4 met and 1 and 2 missed | `make full` on a clean checkout of cc44b11: seed 3 (committed) clk_sample 97.21, clk_sdram 159.34 MHz, seed 4 92.54 and 155.98 MHz, every other clock, same-clock hold (worst 0.408 ns) and the pin-cell check met on both, `make crossings` on seed 3 passed (2,519 paths, tightest 6.36 of 7.5 ns); seed 1 missed clk_sample at 79.85 MHz (conditioning output into a lane's look-ahead register, 12.52 ns), seed 2 missed clk_sdram at 115.63 MHz (the SDRAM mover's read-ahead count into `data_accept`, placed apart); the release rule (committed seed and one other) is met, the aim of every seed at 84 and 140 MHz is not | `runs/full` (Release 1.3 candidate) |
-| Lock indication: lock within 50 us, no false loss, loss on a dead, held or stopped input, no lock at a wrong rate or outside the clamp | met in the model; RTL bit-exact in five top-level cases | `make lock-run` on a793c7e, 132 of 132 cases: lock 19.2 to 25.6 us after the loop start at 320, 160 and 80 MBd, nominal gain and 20% low, 0.5% down-spread at 25 and 40 kHz; no loss over 99 modulation periods after lock; worst locked window 0.029 UI against 0.0469; extrapolated false losses at most 1e-12 a day (1e-9 at 0.55 transitions per UI, 80 MBd); loss 20.4 to 28.4 us after the signal is removed or held; no lock in any wrong-rate or out-of-range case; `lock_p4`, `lock_baud80`, `lock_flat`, `lock_clock_stop`, `lock_clock_stop_table` pass on 1fe9762 and in `make test` of cc44b11 | `runs/lock`, `tb/README.md` |
+| Lock indication: lock within 50 us, no false loss, loss on a dead, held or stopped input, no lock at a wrong rate or outside the clamp | met in the model except for random PAM4 without a repeated symbol (Known issues); RTL bit-exact in seven top-level cases | `make lock-run` on ef459fc (run with `--jobs 3`), 190 of 196 cases: lock 19.2 to 25.6 us after the loop start at 320, 160 and 80 MBd for random PAM4, the 0.55 sequence, JP03A, JP03B, the staircase and random data with 14% and 20% outer symbols, no loss over 20 to 99 modulation periods after lock; extrapolated false losses at most 1e-8 a day with the outer-symbol and adjacent-crossing terms included; loss 20.4 to 28.4 us after the signal is removed or held; no lock in any wrong-rate case, the four dense patterns at half the rate and 7.5% above the set rate among them; random PAM4 without a repeated symbol fails at every rate (6 of 6, E at 0.042 to 0.065 UI against 0.047). `lock_p4`, `lock_baud80`, `lock_flat`, `lock_half_rate`, `lock_clock_stop`, `lock_clock_stop_table` and `ring_lock_loss` pass on 86125c3 | `runs/lock`, `tb/README.md` |
 | Event-ended ring record | met in the whole-size run, unit and top-level tests | `make ring-run` on 7fb9d22 (RTL of the ring as in cc44b11 but for the sample-clock closure changes): 28 of 28 checks, the ring wrapped once before the trigger in block 361,531, 349,525 blocks read in order from the oldest across the wrap, bus 48.2% busy; fails with the oldest address planted one block off; `ring_host_trigger` and `ring_lock_loss` bit-exact against the model; 25 ring unit scenarios and the whole-lap unit run | `runs/ring_run`, `tb/README.md` |
 | Line coverage of the candidate | met | `make coverage` on c66a87c: 98.1% of 4,396 lines over 38 cases, the lock detector 245 of 245 lines, the SDRAM unit 94.4% | `runs/coverage` |
 | Netlist smoke test of the candidate (both cases) | fails | `make netlist-smoke` on a clean checkout of c66a87c, 1,763 s: both cases pass on the RTL, and on the netlist both time out because the stimulus stream never starts; in the netlist `run[0]` and `run[1]` of LOOP_CONTROL.run have no driver, so the loop never runs (Known issues). On 190020c, before the closure changes, both cases passed on the netlist with every figure equal to the RTL run | `runs/netlist` |
@@ -139,13 +139,22 @@ Known issues of the release 1.3 candidate:
 - Release runs of the candidate not done: full-length, the ring run on the candidate
   commit, and the floorplan and placement table. The floorplan still shows release
   1.2.
-- The lock criterion gained two terms while it was tuned in the model (a bound on the
-  boundaries the NCO keeps per window and a count of outer symbols), which had no independent
-  review. Lock is specified for signals with at least 0.55 transitions per UI; at 80 MBd the
-  crossing margin at that density is 4.2 spreads, and the false-loss figure rests on Gaussian
-  tails and independent windows (`runs/lock`). An input at the ADC's idle code gives about
-  two crossings per set, as the lanes freeze on symbols 1 and 2, which the outer-symbol term
-  rejects.
+- Random PAM4 without a repeated symbol misses the lock target at every rate in the lock run
+  of ef459fc: its mean `|pd_error|` of 0.042 to 0.065 UI lies at or above LOCK_MAX_ERROR, so
+  lock is lost once at 160 and 80 MBd and the false-loss figure at 320 MBd is 1e10 a day.
+  The signal meets both conditions that Lock detector states for lock. The error comes from
+  the lanes' level trackers, which settle away from the levels on such a signal, and it is
+  not fixed. The thresholds were left as they are.
+- Lock is specified for signals with at least 0.55 transitions per UI and outer symbols at
+  an eighth of the crossings or more. At 80 MBd the crossing margin at 0.55 is 4.2 spreads and
+  the outer-symbol margin of random data with 14% outer symbols 4.3 spreads, and the
+  false-loss figure rests on Gaussian tails and independent windows (`runs/lock`). An input
+  at the ADC's idle code gives about two crossings per set, as the lanes freeze on symbols 1
+  and 2, which the outer-symbol term rejects.
+- The lock unit testbenches (`make unit-py-lock`) fail, 14 of 16 tests: they do not drive the
+  detector's slot inputs, so every window with a crossing fails the adjacent-crossing test,
+  and their reference test gives the model no slot inputs. They are not yet updated to the
+  adjacent-crossing test, and the top-level cases alone check the detector's RTL until then.
 - The ring's top-level cases never wrap; the wrap is shown by the whole-size run and the unit
   testbenches only, and the ring run uses the host trigger on a clean signal.
 

@@ -266,6 +266,14 @@ lock:LOCK_BSN_LOW at that time [131]"), and a gate without its clock and request
 `lock_clock_stop` on the STATUS read during the stop, FLAGS.lock_lost, LOCK_LOSS_COUNT and
 `led[1]`.
 
+`lock_half_rate` was added with the adjacent-crossing test. On commit 86125c3 it passed in
+22.6 s, with the other lock cases and `ring_lock_loss` passing beside it: the model declared
+nothing, every window had A = 0 against C = 128, and LOCK_STATUS read 0x100 (paired) at the
+lock read. The RTL before the test (commit 8257e2a, whose detector has no adjacent-crossing
+sum) failed it with "lock detector: cycle 18994 (237984.8 ns) lock_locked expected 0 got 1,
+set taken in cycle 18990", STATUS.locked reading 0x400, LOCK_STATUS 0x1 and `led[1]` rising,
+while the other six cases passed on it, because the new bits are 0 in every read they make.
+
 The cases of the interface outcomes and the closing bin window were added after release 1.2,
 in commit faa766d. In `make -k -j6 test` on commit c07e235, rebased on the plan
 of release 1.3, with the machine's load near 50 from other runs (1,236 s for all 31 cases),

@@ -3,10 +3,14 @@
 This run sets the lock detector's defaults for 320, 160 and 80 MBd and shows them against the
 targets: lock within 50 us of the loop start, no loss over at least 20 modulation periods, at
 most one false loss a day, a loss when the signal goes, and no lock on a signal at the wrong
-rate or outside the NCO's range. All of that holds in the bit-exact model with the defaults of
-Operation (Lock detector), on commit a793c7e. Two conditions were added to the window on the
-way, a bound on the boundaries the NCO keeps and a count of outer symbols, because the plan's
-window passed a harmonic lock and a signal-free input.
+rate or outside the NCO's range. The first run (commit a793c7e) added two conditions to the
+plan's window, a bound on the boundaries the NCO keeps and a count of outer symbols, because
+the plan's window passed a harmonic lock and a signal-free input. The second run (commit
+ef459fc) adds the adjacent-crossing test, eases the outer-symbol test from 4 O >= C to
+8 O >= C and adds dense patterns at the set rate and at half of it, random data with few
+outer symbols and two signals 7.5% above the set rate. Everything holds in the bit-exact model
+with the defaults of Operation (Lock detector) except random PAM4 without a repeated symbol,
+which fails at every rate (Second run, below).
 
 ## How it was run
 
@@ -15,8 +19,9 @@ make lock-run
 ```
 
 runs `model/lock_run.py`, which writes `build/lock/results.json` (copied here) and prints the
-tables below. It runs 132 cases, twelve at a time, and took 217 s on a machine shared with other
-runs (load average about 50). It exits non-zero when any case misses its target or when the
+tables below. It runs 196 cases, twelve at a time. The second run was started as
+`model/lock_run.py --jobs 3 --out build/lock/results.json` and took 219 s on a shared machine.
+The first run took 217 s for its 132 cases. It exits non-zero when any case misses its target or when the
 reset values in the register map differ from the 320 MBd defaults it computes.
 
 The signal is that of the TIE run: random PAM4 with a UI-spaced channel (0.85, 0.15), a 0.5 UI
@@ -26,7 +31,8 @@ Loop design for the rate (nominal and 20% low), P_INIT is the nominal UI and B_I
 tracking and wrong-rate case lasts 100 modulation periods. A loss case runs 10 periods of
 25 kHz and replaces the codes from one cycle on, 60 to 107 us into the run, by the same ADC
 with its input at mid-scale (removed) or at level 3 (held), noise and lane offsets kept.
-Seeds count up from 41 in the order of the tables.
+Seeds count up from 41 in the order of the tables. The cases of the second run last
+22 periods of a 40 kHz triangle and come after the first run's, whose seeds are unchanged.
 
 ## Tracking
 
@@ -63,13 +69,18 @@ sums. Per case, over the windows after lock:
   0.55 sequence 4.2 (80 MBd) to 8.2 spreads.
 - M had no miss in 12.3 million crossings. The 95% upper bound of the miss rate per
   transition (3 over the transitions of the case) gives a Poisson tail above LOCK_MAX_MISS.
+- The outer-symbol and adjacent-crossing tests are fitted as the margins 8 O - C and 8 A - C,
+  each with one Gaussian. For random PAM4 at 80 MBd they lie 17.7 and 15.9 spreads from 0.
 - K is fixed by P and stays below its limit by 6%. S and H were 0 in every locked window.
 
 A false loss needs LOCK_RELEASE = 4 bad windows in a row, out of 1.35 x 10^10 windows a day.
 E and M follow the modulation, and their windows are correlated (lag-one correlation of E down
 to -0.87 at 40 kHz triangle, -0.22 after the per-phase mean is removed), so we take every window
-made bad by them to bring three more. C is set by the data and is taken as independent from
-window to window. The figure in the table is `1.35e10 x (P(E bad) + P(M bad) + P(C bad)^4)`.
+made bad by them to bring three more. C, O and A are set by the data and are taken as
+independent from window to window. The figure in the table is
+`1.35e10 x (P(E bad) + P(M bad) + (P(C bad) + P(O bad) + P(A bad))^4)`. In the first run it
+left out O and A. With them the figures of the table above did not move, because for random
+data and the 0.55 sequence both tests lie further from their limits than C.
 
 The assumptions are plain: the Gaussian tails hold many spreads out, which no run of this length
 can show (no window lay further than 4.3 spreads of E or 3.9 spreads of C from its mean, as
@@ -124,7 +135,7 @@ After the signal is removed, each lane's level tracker pulls only the level of t
 decides first, and the lanes freeze on a 16-sample pattern of symbols 1 and 2. At 320 MBd that
 pattern kept lock in 5 of the 24 removals, for up to 50 windows, until the run ended. It never
 decides 0 or 3, so the fix counts the outer symbols and needs `4 O >= C`, a fixed ratio with no
-register.
+register (8 O >= C since the second run).
 
 | Input | Plan's window | With K and O |
 |---|---|---|
@@ -139,6 +150,93 @@ set, where the worst random case (320 MBd, 40 kHz triangle, gain 0.8) had 6.4 sp
 in a 22-period trial, and raised to 3/64 UI. The only input that the error limit catches alone,
 330 MBd, still fails it in every window.
 
+## Second run: dense patterns, few outer symbols
+
+### Cause and fix
+
+A signal at half the set rate that changes at almost every one of its own symbols gives about
+B / 2 crossings, above LOCK_MIN_CROSS, while K, M and E look like a lock, so the window of the
+first run passed JP03A, JP03B, the staircase 0,1,2,3,2,1 and random data without a repeated
+symbol at half the rate. At half the rate no crossing follows a crossing at the boundary
+before, so the window now counts those adjacent crossings and needs `8 A >= C`. The same run
+showed that `4 O >= C` left random data with 14% outer symbols without lock, so that test is
+now `8 O >= C`.
+
+```
+80 MBd on 160 staircase, 40 kHz triangle, gain 1.0, seed 202 good   0/ 85, longest run 0 (0 without K,
+  0 without O, 84 without A, 84 with 4 O >= C and no A), P  7.999, failing error 0.01 paired 1.00  pass
+80 MBd outer 0.14, 40 kHz triangle, gain 0.8, seed 226    19.2    21.2 0.0182 ... pass
+```
+
+"Without A" is the longest run of windows that would have been good without the
+adjacent-crossing test, and "with 4 O >= C and no A" that of the first run's window. A run of
+three declares lock.
+
+| Input, each at 320, 160 and 80 MBd registers, both gains | First run's window | Second run's window |
+|---|---|---|
+| JP03A at half the rate | up to 83 good windows in a row in 5 of 6 | never locked, 0 good windows |
+| JP03B at half the rate | up to 83 in 2 of 6 | never locked |
+| staircase at half the rate | up to 85 in 6 of 6 | never locked |
+| no repeated symbol at half the rate | up to 84 in 2 of 6 | never locked |
+| random, 14% outer symbols, set rate | 65 to 80 bad windows of about 82 after lock, bad runs of 11 to 63 | locked, no bad window |
+| random, 20% outer symbols, set rate | 0 to 2 bad windows | locked, no bad window |
+
+### Set rate
+
+Each pattern ran at 320, 160 and 80 MBd with both gains, 40 kHz triangle, 22 periods:
+
+| Signal | Lock | Worst E / limit | Worst 8 O / C | Worst 8 A / C | False losses per day, worst rate |
+|---|---|---|---|---|---|
+| JP03A | 19.2 us | 0.0330 / 0.0469 UI (80 MBd) | 7.09 | 8.00 | 10^-8 (80 MBd, E) |
+| JP03B | 19.2 us | 0.0201 / 0.0469 UI | 8.24 | 7.72 | 10^-8 (80 MBd, E) |
+| staircase | 19.2 to 25.6 us | 0.0282 / 0.0469 UI | 2.66 | 8.00 | 10^-8 (80 MBd, E) |
+| random, 14% outer | 19.2 to 25.6 us | 0.0267 / 0.0469 UI | 1.31 (80 MBd) | 4.70 | 10^-8 (80 MBd) |
+| random, 20% outer | 19.2 to 25.6 us | 0.0278 / 0.0469 UI | 1.86 | 5.00 | 10^-8 (80 MBd) |
+| no repeated symbol | 19.2 to 25.6 us | 0.0754 / 0.0469 UI | 1.73 | 6.97 | 10^10, FAIL |
+
+The patterns' C, O and A hardly vary, so their margins are hundreds of spreads and the figure
+is set by E. The 14% case is the one where the outer-symbol test sets the margin: at 80 MBd its
+mean lies 4.3 spreads from the limit and its worst window 1.6, P(O bad) = 10^-5.0 a window,
+which with three more windows in a row gives 10^-10 false losses a day. With every bad window
+counted as a loss it gives 10^5 a day, like the 0.55 sequence.
+
+Over all 30 set-rate cases that pass, the worst extrapolated figure is 10^-8 false losses a
+day, and the largest locked E is 70% of LOCK_MAX_ERROR (JP03A at 80 MBd).
+
+### Half the set rate and 7.5% above it
+
+All 24 half-rate pattern cases and the four cases 7.5% above the set rate (172 MBd on the
+160 MBd registers, 86 MBd on the 80 MBd registers) never read as locked, 0 good windows of 85
+in each. The adjacent-crossing test alone kept out 15 of the 24 half-rate cases, and E or the
+clamp the others. At 172 MBd with the gain 20% low
+the loop followed at P = 7.44 samples and only K kept it out, for 78 windows in a row. The
+86 MBd cases and 172 MBd at the nominal gain failed E, with the loop near the clamp.
+
+The random-data wrong-rate and loss cases of the first run kept their outcome. At 320 MBd the
+frozen inner pattern after a removal failed the outer-symbol test in 6 of 24 removals, which 3
+of them also failed on A, and 2 of them (50 and 49 good windows without it) only on O, so the
+eased test still rejects it. Every removal and hold was lost 20.4 to 28.4 us after the change
+and never locked again.
+
+### What failed
+
+Random PAM4 without a repeated symbol at the set rate fails at every rate, 6 of 6 cases:
+
+```
+160 MBd no_repeat, 40 kHz triangle, gain 1.0, seed 213    25.6    21.0 0.0490 0.0570  -0.3  -1.6 ...  FAIL 1 losses
+320 MBd no_repeat, 40 kHz triangle, gain 1.0, seed 209    19.2    21.2 0.0418 0.0473   1.1  -0.1 ...  FAIL
+```
+
+Lock is declared 19.2 to 25.6 us after the start, but the mean `|pd_error|` is 0.042 to 0.065 UI
+against 0.047, so at 160 and 80 MBd lock is lost once in each case and at 320 MBd the
+extrapolated figure is 10^10 false losses a day. The outer-symbol test no longer fails there
+(8 O / C at least 1.73, 1.4 spreads from the limit in the worst window), and with the first
+run's window the same cases had 58 to 79 bad windows after lock. The error comes from the
+lanes' level trackers on a signal that never repeats a symbol, which is outside the lock
+detector, and the thresholds were not changed for it. This signal meets both conditions that
+Lock detector states for lock, so the target of no false loss is missed for it (README, Known
+issues). Its TIE was not checked.
+
 ## Checks and what was not covered
 
 Each new check was seen to fail on a planted fault, in a scratch copy with `--jobs 5`:
@@ -150,14 +248,25 @@ Each new check was seen to fail on a planted fault, in a scratch copy with `--jo
 - The O condition removed from the model: 5 removals failed with `FAIL no loss`.
 - `--periods 21` failed 7 tracking cases with `only 20.0 periods after lock`.
 
+For the second run the adjacent-crossing test was removed and the outer-symbol test set back
+to `4 O >= C` in a scratch copy of `lawu/lock.py` (restored afterwards), and the lock run
+gave 165 passed, 27 failed: 15 half-rate pattern cases with `FAIL read as locked 1 times`, the
+six 14% cases with `FAIL no lock` (one with a lock after 454.4 us and a loss), and the six
+cases without a repeated symbol, which fail either way. A first try of that plant ended the
+whole run on a case with too few windows after its late lock (`a modulation phase bin has
+fewer than two windows`), so such a case is now reported as a miss instead.
+
 Not covered:
 
-- The model only, not the RTL. The top-level cases compare the RTL's detector with the model
-  once the detector is built.
+- The model only. The top-level cases compare the RTL's detector with the model on short
+  runs, `lock_half_rate` among them (the JP03A clock at half the rate, A = 0).
 - The clock stop, reprogramming with the table enabled and every register write during a window.
-- Only random PAM4 and one 0.55 sequence. The clock pattern, PRBS patterns and signals with
+- Random PAM4, one 0.55 sequence, JP03A, JP03B, the staircase, random data without a
+  repeated symbol and with 14% and 20% outer symbols. PRBS13Q, PRBS31Q, SSPRQ and signals with
   more ISI, noise or jitter than the model's were not run, and the false-loss figure does not
   hold for them. LOCK_PEAK_ERROR above 80% of the limit marks such a signal.
+- The patterns of the second run ran one seed per case, 22 periods of a 40 kHz triangle
+  only, and their TIE was not checked.
 - One seed per case. The removal outcome depends on the moment of removal, and twelve moments
   were tried per rate and gain.
 - Rates other than 320, 160 and 80 MBd, and windows other than 512 sets.

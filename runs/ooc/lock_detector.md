@@ -14,7 +14,7 @@ SEED=N flow/ooc.sh lock_detector build/ooc_lock_sN 120 rtl/common/sync2.sv rtl/l
 Run A is the first detector (commit 0cce0d0, before the rebase onto the reviewed plan), with
 the kept-boundary sum but without the outer-symbol sum, the clamp term and the BSN latches.
 Run B is the detector of the reviewed plan (commit df1aa4d). Run C is the detector of commit
-f2b0ac5, which adds the adjacent-crossing sum (a popcount of the slot bits and one carried
+86125c3, which adds the adjacent-crossing sum (a popcount of the slot bits and one carried
 bit at the input, an 18-bit sum and its compare), the eased outer-symbol compare and the
 paired and kept status bits. All three met the aim on both seeds at the first try, so nothing
 was changed for timing.
