@@ -1006,8 +1006,8 @@ model cases through them, at commit 200a883.
      - breaks a requirement
      - The adjacent-crossing test (8 A >= C). At half the rate no crossing follows a crossing
        at the boundary before, so A is 0 whatever the pattern.
-     - lock run (half-rate patterns), lock unit tests
-     - open
+     - lock run (half-rate patterns), top-level case lock_half_rate, lock unit tests
+     - fixed
    * - 85
      - The outer-symbol test put a condition on the signal that the section did not state, and
        the false-loss figure left it out: random PAM4 with 14% outer symbols never locked, and
@@ -1015,12 +1015,13 @@ model cases through them, at commit 200a883.
      - costs margin
      - 8 O >= C, the condition stated, and the false-loss figure taken over every term.
      - lock run (outer-symbol cases)
-     - open
+     - fixed
    * - 86
      - Random PAM4 without a repeated symbol at 320 MBd locked and then lost lock in 5 of 6
        runs, on the outer-symbol test (the lanes decide 21 to 26% outer symbols there).
      - costs margin
-     - 8 O >= C.
+     - 8 O >= C. The outer-symbol test now passes, but the same signal fails on E at every
+       rate (mean ``|pd_error|`` 0.042 to 0.065 UI), a level-tracker fault that is not fixed.
      - lock run
      - open
    * - 87
@@ -1029,14 +1030,14 @@ model cases through them, at commit 200a883.
      - minor
      - The rule is capped at 2^18 - 1.
      - none, a documented rule
-     - open
+     - fixed
    * - 88
      - Lock detector told the host to scale only LOCK_MIN_CROSS with the window, Operation four
        limits; with a 1,024-set window and LOCK_MAX_KEPT unscaled no rate locks.
      - minor
      - Every limit that scales with the window is named once.
      - none, a documented rule
-     - open
+     - fixed
    * - 89
      - The account of the kept-boundary bound did not match what it does: 320 MBd on the
        160 MBd registers ends at P near 4, and the bound also caps the rate at about 17/16 of
@@ -1044,31 +1045,31 @@ model cases through them, at commit 200a883.
      - minor
      - The bound is described as a limit on signal rate over set rate, with its range.
      - lock run (off-rate cases)
-     - open
+     - fixed
    * - 90
      - The limits of LOCK_MAX_KEPT were not described: it cannot act at 320 MBd, and 0 means
        lock is never declared.
      - minor
      - Described in Lock detector.
      - none, a documented rule
-     - open
+     - fixed
    * - 91
      - LOCK_STATUS had no bit for a failed kept-boundary bound.
      - minor
      - LOCK_STATUS.kept, with paired for the adjacent-crossing test.
-     - lock unit tests
-     - open
+     - top-level case lock_half_rate (paired), lock unit tests
+     - fixed
    * - 92
      - The register table of Lock detector stored a LOCK_WINDOW of 0 as 1, its text, the
        register map and the RTL store anything below 16 as 16.
      - minor
      - The table follows the text.
      - lock unit tests (window floor)
-     - open
+     - fixed
    * - 93
      - With LOCK_MIN_CROSS of 0 (stored as 1) a flat input at +64 codes with 4 codes of noise
        gave isolated good windows in 14 of 36 cases, so with LOCK_ACQUIRE of 1 it would lock.
      - minor
      - What the flat-input claim needs of the registers is stated.
      - none, a documented rule
-     - open
+     - fixed

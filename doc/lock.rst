@@ -10,8 +10,8 @@ run of LOCK_ACQUIRE good windows declares lock, and a run of LOCK_RELEASE bad wi
 a loss. The detector sits beside the profile estimator on the phase detector's output and is
 off the loop path, so the crossing-to-NCO latency does not change.
 
-An input held at one level gives no crossing, so the detector has no error to judge, no miss
-(a miss needs a symbol change) and no slip. The minimum crossing count of a good window keeps
+An input held at one level gives no crossing, or an occasional one from noise, so the
+detector has little or no error to judge, no miss (a miss needs a symbol change) and no slip. The minimum crossing count of a good window keeps
 such an input from reading as locked, both to acquire and to keep lock. A dead input is not
 always that quiet. Noise at mid-scale, and the ADC's idle code too, can give about two
 crossings per set once the lanes freeze on symbols 1 and 2 (below), and the outer-symbol test
@@ -52,11 +52,13 @@ X      1 when any ``k_n`` is 1                           1 bit
 
 The window is good when H = 0, S = 0, X = 0, C >= LOCK_MIN_CROSS, M <= LOCK_MAX_MISS, K <=
 LOCK_MAX_KEPT, 8 O >= C, 8 A >= C and E <= LOCK_MAX_ERROR, and bad otherwise. C, M, K, O and
-A never exceed 4 x 65,535, so they need no limit. The outer-symbol and adjacent-crossing tests
-are fixed ratios and have no register, so they need no change with the baud rate or the
-window. ``E`` is in the pd_error LSB (2^-12
-sample), so it grows with the window length and the UI length, and its defaults are set per
-baud rate.
+A never exceed 4 x 65,535, so they need no limit. Four limits grow with the window and must
+be scaled together whenever the host changes LOCK_WINDOW: LOCK_MIN_CROSS, LOCK_MAX_ERROR,
+LOCK_MAX_MISS and LOCK_MAX_KEPT. Operation (Lock detector) gives the rule for each from the
+boundaries ``B`` of a window. The outer-symbol and adjacent-crossing tests are fixed ratios
+and have no register, so they need no change with the baud rate or the window, although their
+statistical margin shrinks with the symbols that a window holds. ``E`` is in the pd_error LSB
+(2^-12 sample), so it also grows with the UI length, and its defaults are set per baud rate.
 
 The clamp term is needed because a signal just beyond P_MIN or P_MAX is still followed by the
 phase path, with a steady error that grows with the distance. At 0.01% beyond the clamp at
@@ -69,8 +71,7 @@ error is small, the boundaries between fall inside symbols and miss nothing, and
 1.5 crossings per set for random PAM4 against 3.0 at the right rate. Lock is therefore
 specified for signals with at least 0.55 transitions per UI (random PAM4 has 0.75), and
 LOCK_MIN_CROSS is 0.55 times the UIs of a window less the binomial spread, so random data at
-half the rate never passes. The defaults of Operation are derived that way, and
-LOCK_MIN_CROSS must be scaled with LOCK_WINDOW when the host changes the window. ``E`` and
+half the rate never passes. The defaults of Operation are derived that way. ``E`` and
 ``C`` are set together, because a window whose crossings come from few sets has a small
 ``E`` as well.
 
@@ -88,10 +89,27 @@ LOCK_STATUS.paired shows why.
 
 The boundary count is needed because the NCO can also settle on a fraction of the signal's
 UI, away from the clamp. With the 80 MBd registers and a 70 MBd signal the loop was seen to
-hold P at 9.15 samples, half the signal's UI, for up to 504 windows, and a 320 MBd signal
-with the 160 MBd registers can end at P = 4. Only the boundaries near a real transition see
-one, so ``C`` is that of a signal at the set rate and the residuals are as small as in a
-true lock, but ``K`` is two to four times what P_INIT allows.
+hold P at 9.15 samples, half the signal's UI, for up to 504 windows. Only the boundaries near
+a real transition see one, so ``C`` is that of a signal at the set rate and the residuals
+are as small as in a true lock, but ``K`` is about twice what P_INIT allows.
+
+Whenever the loop follows a signal, at its UI or at a fraction of it, ``K`` counts the NCO's
+UIs in the window, and ``B`` is that count at the set rate. So the bound of Operation,
+LOCK_MAX_KEPT = 17 B / 16, limits the ratio of the signal's rate to the set rate to about
+17/16. A signal up to 6% faster than the set rate can read as locked, one more than 6.25%
+faster never does, and a loop on half or a quarter of the UI keeps 2 B or 4 B. A slower
+signal does not meet the bound at all. Whether it reads as locked depends on how far the loop
+pulls in from P_INIT and on the clamp, whose P_MAX of 16.2 samples sets the floor at 79.0 MBd.
+For example a 320 MBd signal with the 160 MBd registers is followed at its own UI, where P
+ends at about 4 samples (lock run, runs/lock). Every boundary is then a real one, and the
+signal is rejected because it runs at twice the set rate, with ``K`` at 2 B.
+
+``K`` can't exceed 4 N, four slots in each of the window's ``N`` sets, so a LOCK_MAX_KEPT of
+4 N or more never fails a window. At 320 MBd ``B`` is 4 N already, and the bound can't act at
+that rate, where the clamp (P_MIN of 3.98 samples, 321.6 MBd) limits the rate instead. The
+reset value of 2,176 is above 4 N for the default window, so a host that programs a lower
+rate and leaves LOCK_MAX_KEPT at reset turns the term off. A LOCK_MAX_KEPT of 0 fails every
+window in which the NCO kept a boundary, so lock is never declared.
 
 An input at mid-scale with noise is not always flat to the lanes. When the signal goes, each
 lane's level tracker pulls only the level of the symbol it decides first toward zero, so its
@@ -134,9 +152,13 @@ A window ends at the set in which its count of sets reaches LOCK_WINDOW, or at t
 after a write that makes LOCK_WINDOW no larger than the count already reached. The other
 registers are read at the last set of the window. A write reaches the detector in the cycle
 of its register strobe and counts for the sets after it. LOCK_ACQUIRE and LOCK_RELEASE of 0
-are taken as 1. LOCK_WINDOW below 16 is stored as 16 and LOCK_MIN_CROSS of 0 as 1, so that a
-flat input can never pass and ``L`` never changes twice within 16 sets (200 ns), which the
-synchronizer into clk_reg would miss.
+are taken as 1. LOCK_WINDOW below 16 is stored as 16, so that ``L`` never changes twice within
+16 sets (200 ns), which the synchronizer into clk_reg would miss. LOCK_MIN_CROSS of 0 is
+stored as 1, so that a window without a single crossing never passes. That alone does not
+keep a flat input out. Noise on an input held near an outer level can give an occasional
+crossing while every decided symbol is an outer one, and with LOCK_MIN_CROSS that low such a
+window passes every test. With the defaults of Operation none of the removed or held inputs
+of the lock run read as locked again (runs/lock).
 
 When LOOP_CONTROL.run is cleared, ``L``, ``g``, ``b`` and the window return to 0 at once, and
 a detector that was locked declares a loss with cause RUN_CLEARED. The next run starts with
@@ -213,7 +235,7 @@ Address       Register           Domain  Content
 0x0002        STATUS.locked      reg     bit 10, ``locked`` as above
 0x0003        FLAGS.lock_lost    reg     bit 3, set at every fall of STATUS.locked, write 1 to clear
 0x000B        LOCK_LOSS_COUNT    reg     falls of STATUS.locked, stops at 2^32 - 1
-0x1240        LOCK_WINDOW        sample  sets per window ``N``, bits 15:0, 0 stored as 1
+0x1240        LOCK_WINDOW        sample  sets per window ``N``, bits 15:0, below 16 stored as 16
 0x1241        LOCK_MIN_CROSS     sample  least ``C`` of a good window, bits 17:0
 0x1242        LOCK_MAX_ERROR     sample  largest ``E`` of a good window
 0x1243        LOCK_MAX_MISS      sample  largest ``M`` of a good window, bits 17:0

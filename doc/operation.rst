@@ -180,35 +180,43 @@ LOCK_COUNTS     0x00000403     0x00000403     0x00000403
 
 In decimal LOCK_MIN_CROSS is 942, 471 and 235, LOCK_MAX_ERROR 393,216, 786,432 and
 1,572,864, LOCK_MAX_MISS 32, 16 and 8 and LOCK_MAX_KEPT 2,176, 1,088 and 544. They follow
-from the boundaries ``B`` that the NCO keeps in a window at the nominal UI, 512 x 16 x baud /
-1.28 GHz (2,048, 1,024 and 512):
+from the boundaries ``B`` that the NCO keeps in a window of ``N`` sets at the nominal UI,
+N x 16 x baud / 1.28 GHz (2,048, 1,024 and 512 for N = 512):
 
-- LOCK_MAX_KEPT is 17 B / 16. Down-spread only lowers the count, while a loop that has
-  settled on half or a quarter of the signal's UI keeps 2 B or more.
+- LOCK_MAX_KEPT is 17 B / 16, and 2^18 - 1 where that is larger (windows of more than 61,680
+  sets at 320 MBd), which is still above any ``K``. Down-spread only lowers the count, while a
+  loop that has settled on half or a quarter of the signal's UI keeps 2 B or more.
 - LOCK_MAX_MISS is B / 64. No locked window of the model missed a transition.
-- LOCK_MAX_ERROR is a mean ``|pd_error|`` of 3/64 UI per set, 512 x 2^12 x UI x 3/64 with the
-  UI in samples. Locked windows of the model reach 0.029 UI.
+- LOCK_MAX_ERROR is a mean ``|pd_error|`` of 3/64 UI per set, N x 2^12 x UI x 3/64 with the
+  UI in samples. Locked windows of the model reach 0.033 UI.
 - LOCK_MIN_CROSS lies between a signal with 0.55 transitions per UI at the bottom of a 0.5%
   down-spread (0.55 x 0.995 B crossings) and random PAM4 at half the set rate (0.375 B), the
   same number of binomial spreads from each: 7.9, 5.6 and 4.0 spreads at 320, 160 and 80 MBd.
 
-For another rate the host forms B and applies the same rules, and when it changes
-LOCK_WINDOW it scales the four limits with it.
+For another rate or window length the host forms ``B`` and applies the same rules.
 
 In the bit-exact model at 320, 160 and 80 MBd, with 0.5% down-spread at 25 and 40 kHz, ISI,
 noise and random jitter, lock is declared 19.2 to 25.6 us after the loop starts, with the
-nominal gain and with the gain 20% low. A loss is declared 20 to 29 us after the signal is
-removed or held at one level. When the ADC clock stops, STATUS.locked falls one clk_reg cycle
-after clock_present, 0.77 to 0.90 us after the last ``adc_dco`` edge (Interface, ADC inputs),
-which the model does not cover. A signal at half or twice the set rate, and signals at 70 and
-330 MBd outside the NCO's range, never read as locked.
+nominal gain and with the gain 20% low, for random PAM4, a sequence with 0.55 transitions per
+UI, JP03A, JP03B, the staircase 0,1,2,3,2,1 and random data with 14% and 20% outer symbols
+(lock run of commit ef459fc). A loss is declared 20 to 29 us after the signal is removed or
+held at one level. When the ADC clock stops, STATUS.locked falls one clk_reg cycle after
+clock_present, 0.77 to 0.90 us after the last ``adc_dco`` edge (Interface, ADC inputs), which
+the model does not cover. A signal at half or twice the set rate, the four dense patterns at
+half the rate among them, a signal 7.5% above the set rate, and signals at 70 and 330 MBd
+outside the NCO's range never read as locked.
 
-The defaults keep false losses below one a day with a wide margin for signals like the
-model's, and below one in 10^9 days for the least specified transition density of 0.55 at
-80 MBd. The argument rests on the window statistic's distance from its limits, which the
-host can watch as LOCK_PEAK_ERROR against LOCK_MAX_ERROR. The model's locked windows stay
-below 62% of the limit, so a peak above about 80% (0x0004CCCC at 320 MBd) means a signal
-worse than the model's, for which the false-loss figure does not hold.
+The defaults keep false losses at or below 10^-8 a day for every signal above, counting the error,
+crossing, miss, outer-symbol and adjacent-crossing terms. The argument rests on the window
+statistic's distance from its limits, which the host can watch as LOCK_PEAK_ERROR against
+LOCK_MAX_ERROR. The model's locked windows stay below 71% of the limit, so a peak above about
+80% (0x0004CCCC at 320 MBd) means a signal worse than the model's, for which the false-loss
+figure does not hold.
+
+Random PAM4 that never repeats a symbol is such a signal, although it meets the conditions
+of Lock detector. The lanes' level trackers settle away from the levels on it, the mean
+``|pd_error|`` is 0.042 to 0.065 UI, and in the model lock is lost within 20 modulation
+periods at 160 and 80 MBd.
 
 Lock and over-rate
 ------------------
