@@ -13,6 +13,8 @@ WINDOW_MIN = 16
 E_MAX = (1 << 32) - 1
 S_MAX = 255
 MISS_FIELD_MAX = 16383
+SLOTS = 4
+VALID_MASKS = {(1 << count) - 1: count for count in range(SLOTS + 1)}
 
 
 class LockReference:
@@ -21,15 +23,15 @@ class LockReference:
 
     def reset(self):
         self.config = {name: RESET_VALUES[name] for name in WRITE_MASK}
-        self.locked = False
-        self.good_run = 0
-        self.bad_run = 0
-        self.clear_window()
+        self.clear_state()
         self.good = self.hold = self.slip = self.clamp = self.inner = False
+        self.paired = self.over_kept = False
         self.cause = 0
         self.last_error = 0
         self.last_cross = 0
         self.last_miss = 0
+        self.last_outer = 0
+        self.last_adjacent = 0
         self.peak = 0
         self.lock_bsn = 0
         self.loss_bsn = 0
@@ -46,12 +48,15 @@ class LockReference:
         self.clamped = False
         self.kept_sum = 0
         self.outer_sum = 0
+        self.adjacent_sum = 0
 
     def clear_state(self):
         self.locked = False
         self.good_run = 0
         self.bad_run = 0
         self.clear_window()
+        # No boundary before slot 0 after a reset, a run start or a request
+        self.crossed_before = False
 
     def write(self, name, value):
         if name not in WRITE_MASK:
@@ -69,7 +74,7 @@ class LockReference:
         if name == "LOCK_STATUS":
             return (int(self.locked) | int(self.good) << 1 | int(self.hold) << 2
                     | int(self.slip) << 3 | self.cause << 4 | int(self.clamp) << 6
-                    | int(self.inner) << 7)
+                    | int(self.inner) << 7 | int(self.paired) << 8 | int(self.over_kept) << 9)
         if name == "LOCK_LAST_ERROR":
             return self.last_error
         if name == "LOCK_LAST_COUNTS":
@@ -115,8 +120,23 @@ class LockReference:
         self.clear_state()
         return events
 
-    def step(self, error, weight, hold, cross, miss, slip, clamp, kept, outer, bsn):
-        """One set of a running loop. Returns the declared events."""
+    def adjacent(self, slot_cross, slot_valid):
+        """Crossings of the set whose boundary before also timed one. The carry passes over
+        sets without a valid slot and across window ends."""
+        assert slot_valid in VALID_MASKS, f"valid slots {slot_valid:#x} are not the first ones"
+        assert slot_cross & ~slot_valid == 0, f"crossing {slot_cross:#x} on an invalid slot"
+        count = 0
+        for slot in range(VALID_MASKS[slot_valid]):
+            crossed = bool(slot_cross >> slot & 1)
+            count += crossed and self.crossed_before
+            self.crossed_before = crossed
+        return count
+
+    def step(self, error, weight, hold, cross, miss, slip, clamp, kept, outer, slot_cross,
+             slot_valid, bsn):
+        """One set of a running loop, with its crossing and valid slots as masks (bit j for
+        slot j). Returns the declared events."""
+        self.adjacent_sum += self.adjacent(slot_cross, slot_valid)
         if weight > 0 and not hold:
             self.error_sum = min(self.error_sum + abs(error), E_MAX)
         self.cross_sum += cross
@@ -134,13 +154,17 @@ class LockReference:
                 and self.cross_sum >= self.config["LOCK_MIN_CROSS"]
                 and self.miss_sum <= self.config["LOCK_MAX_MISS"]
                 and self.kept_sum <= self.config["LOCK_MAX_KEPT"]
-                and 4 * self.outer_sum >= self.cross_sum
+                and 8 * self.outer_sum >= self.cross_sum
+                and 8 * self.adjacent_sum >= self.cross_sum
                 and self.error_sum <= self.config["LOCK_MAX_ERROR"])
         self.good, self.hold, self.slip = good, self.held, self.slip_sum > 0
         self.clamp = self.clamped
-        self.inner = 4 * self.outer_sum < self.cross_sum
+        self.inner = 8 * self.outer_sum < self.cross_sum
+        self.paired = 8 * self.adjacent_sum < self.cross_sum
+        self.over_kept = self.kept_sum > self.config["LOCK_MAX_KEPT"]
         self.last_error, self.last_cross, self.last_miss = (self.error_sum, self.cross_sum,
                                                             self.miss_sum)
+        self.last_outer, self.last_adjacent = self.outer_sum, self.adjacent_sum
         self.peak = max(self.peak, self.error_sum)
         self.clear_window()
 

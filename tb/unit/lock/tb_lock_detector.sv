@@ -12,6 +12,7 @@ module tb_lock_detector;
   logic [17:0] set_error;
   logic [5:0] set_weight;
   logic [2:0] set_cross, set_miss, set_kept, set_outer;
+  logic [3:0] set_slot_cross, set_slot_valid;
   logic [63:0] set_bsn;
   logic unlock_request, unlock_ack, locked, lock_loss;
 
@@ -22,7 +23,8 @@ module tb_lock_detector;
     .set_strobe(set_strobe), .run(run), .set_error(set_error),
     .set_weight(set_weight), .set_hold(set_hold), .set_cross(set_cross),
     .set_miss(set_miss), .set_slip(set_slip), .set_kept(set_kept), .set_outer(set_outer),
-    .set_clamp(set_clamp), .set_bsn(set_bsn),
+    .set_clamp(set_clamp), .set_slot_cross(set_slot_cross), .set_slot_valid(set_slot_valid),
+    .set_bsn(set_bsn),
     .unlock_request(unlock_request), .unlock_ack(unlock_ack),
     .locked(locked), .lock_loss(lock_loss)
   );
@@ -37,6 +39,7 @@ module tb_lock_detector;
   logic [17:0] error_in;
   logic [5:0] weight_in;
   logic [2:0] cross_in, miss_in, kept_in, outer_in;
+  logic [3:0] slot_cross_in, slot_valid_in;
   logic [63:0] bsn_in;
 
   initial begin
@@ -48,17 +51,18 @@ module tb_lock_detector;
 
     {reg_strobe, reg_write, reg_address, reg_wdata} = '0;
     {set_strobe, run, set_error, set_weight, set_hold, set_cross, set_miss, set_slip} = '0;
-    {set_clamp, set_kept, set_outer} = '0;
+    {set_clamp, set_kept, set_outer, set_slot_cross, set_slot_valid} = '0;
     {set_bsn, unlock_request} = '0;
 
     // Inputs change at the falling edge, outputs are sampled 1 ns later
     forever begin
       @(negedge clk);
-      fields = $fscanf(stim, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", reset_in,
-                       strobe_in, write_in, address_in, wdata_in, set_strobe_in, run_in,
-                       error_in, weight_in, hold_in, cross_in, miss_in, slip_in, clamp_in,
-                       kept_in, outer_in, bsn_in, request_in);
-      if (fields != 18) break;
+      fields = $fscanf(stim, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+                       reset_in, strobe_in, write_in, address_in, wdata_in, set_strobe_in,
+                       run_in, error_in, weight_in, hold_in, cross_in, miss_in, slip_in,
+                       clamp_in, kept_in, outer_in, slot_cross_in, slot_valid_in, bsn_in,
+                       request_in);
+      if (fields != 20) break;
       rst_n          = !reset_in;
       reg_strobe     = strobe_in;
       reg_write      = write_in;
@@ -75,6 +79,8 @@ module tb_lock_detector;
       set_clamp      = clamp_in;
       set_kept       = kept_in;
       set_outer      = outer_in;
+      set_slot_cross = slot_cross_in;
+      set_slot_valid = slot_valid_in;
       set_bsn        = bsn_in;
       unlock_request = request_in;
       #1;

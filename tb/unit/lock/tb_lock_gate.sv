@@ -49,6 +49,8 @@ module tb_lock_gate;
   logic        set_clamp = 1'b0;
   logic [2:0]  set_kept = 3'd4;
   logic [2:0]  set_outer = 3'd4;
+  logic [3:0]  set_slot_cross = 4'hF;
+  logic [3:0]  set_slot_valid = 4'hF;
   logic [63:0] set_bsn = '0;
   logic        unlock_request, unlock_ack, sample_locked, lock_loss;
 
@@ -59,7 +61,8 @@ module tb_lock_gate;
     .set_strobe(set_strobe), .run(run), .set_error(set_error),
     .set_weight(set_weight), .set_hold(set_hold), .set_cross(set_cross),
     .set_miss(set_miss), .set_slip(set_slip), .set_kept(set_kept),
-    .set_outer(set_outer), .set_clamp(set_clamp), .set_bsn(set_bsn),
+    .set_outer(set_outer), .set_clamp(set_clamp), .set_slot_cross(set_slot_cross),
+    .set_slot_valid(set_slot_valid), .set_bsn(set_bsn),
     .unlock_request(unlock_request), .unlock_ack(unlock_ack),
     .locked(sample_locked), .lock_loss(lock_loss)
   );

@@ -1,6 +1,7 @@
 """lock_detector against the window reference, one clk_sample cycle a stimulus line."""
 
 import pathlib
+import random
 import sys
 
 import pytest
@@ -45,10 +46,12 @@ class Bench:
         self.last_set = -SETTLE
 
     def line(self, reset=0, strobe=0, write=0, address=0, wdata=0, set_strobe=0, error=0,
-             weight=0, hold=0, cross=0, miss=0, slip=0, clamp=0, kept=0, outer=0):
+             weight=0, hold=0, cross=0, miss=0, slip=0, clamp=0, kept=0, outer=0,
+             slot_cross=0, slot_valid=0):
         self.lines.append(" ".join(f"{value:x}" for value in (
             reset, strobe, write, address, wdata, set_strobe, self.run, error & 0x3FFFF,
-            weight, hold, cross, miss, slip, clamp, kept, outer, self.bsn, self.request)))
+            weight, hold, cross, miss, slip, clamp, kept, outer, slot_cross, slot_valid,
+            self.bsn, self.request)))
         self.expected_locked.append(int(self.ref.locked))
         return len(self.lines) - 1
 
@@ -63,15 +66,23 @@ class Bench:
         """The first set of a run comes with run set."""
         self.run = 1
 
-    def set(self, error=0, weight=1, hold=0, cross=4, miss=0, slip=0, clamp=0, kept=4,
-            outer=1):
+    def set(self, error=0, weight=1, hold=0, cross=None, miss=0, slip=0, clamp=0, kept=4,
+            outer=1, slot_cross=None, slot_valid=0xF):
+        """A set with ``cross`` crossings on its first slots, or on the slots of
+        ``slot_cross``, and ``set_cross`` the count of them."""
         assert self.run
+        if slot_cross is None:
+            slot_cross = (1 << (4 if cross is None else cross)) - 1
+        if cross is None:
+            cross = bin(slot_cross).count("1")
+        assert cross == bin(slot_cross).count("1")
         self.bsn = FIRST_BSN + self.sets // 64
         index = len(self.lines)
         events = self.ref.step(error, weight, hold, cross, miss, slip, clamp, kept, outer,
-                               self.bsn)
+                               slot_cross, slot_valid, self.bsn)
         self.line(set_strobe=1, error=error, weight=weight, hold=hold, cross=cross, miss=miss,
-                  slip=slip, clamp=clamp, kept=kept, outer=outer)
+                  slip=slip, clamp=clamp, kept=kept, outer=outer, slot_cross=slot_cross,
+                  slot_valid=slot_valid)
         self.events += [(index, kind, cause) for kind, cause in events]
         self.sets += 1
         self.last_set = index
@@ -89,7 +100,7 @@ class Bench:
         self.run = 0
         index = len(self.lines)
         events = self.ref.run_cleared(self.bsn)
-        self.line(set_strobe=1, error=0, weight=1, cross=4)
+        self.line(set_strobe=1, error=0, weight=1, cross=4, slot_cross=0xF, slot_valid=0xF)
         self.events += [(index, kind, cause) for kind, cause in events]
         self.clears.append(index)
         self.last_set = index
@@ -113,13 +124,21 @@ class Bench:
     def write(self, name, value):
         self.access(1, name, value)
 
-    def unlock(self, length=40):
-        """An unlock request held for ``length`` cycles with no set near it."""
+    def unlock(self, length=40, inside=0):
+        """An unlock request held for ``length`` cycles with no set near its edges, and
+        ``inside`` sets with every slot crossed well within it, which no window takes."""
         self.settle()
         rise = len(self.lines)
         was_locked = self.ref.locked
         events = self.ref.unlock(self.bsn)
         self.request = 1
+        if inside:
+            assert length >= inside + 2 * (REQUEST_MAX + 2)
+            self.idle(REQUEST_MAX + 2)
+            for _ in range(inside):
+                self.line(set_strobe=1, weight=1, cross=4, kept=4, outer=4, slot_cross=0xF,
+                          slot_valid=0xF)
+            length -= inside + REQUEST_MAX + 2
         self.idle(length)
         self.request = 0
         fall = len(self.lines)
@@ -346,10 +365,29 @@ def test_thresholds(binary):
     window("K at LOCK_MAX_KEPT", [dict(base, kept=4 if k < 2 else 3) for k in range(16)])
     window("K one past", [dict(base, kept=4 if k < 3 else 3) for k in range(16)])
     bench.write("LOCK_MAX_KEPT", 0x3FFFF)
-    window("4 O equal to C", [dict(base, cross=3 if k < 12 else 2, outer=1 if k < 11 else 0)
+    window("8 O equal to C", [dict(base, cross=3 if k < 8 else 2, outer=1 if k < 5 else 0)
                               for k in range(16)])
-    window("4 O one below C", [dict(base, cross=3 if k < 13 else 2, outer=1 if k < 11 else 0)
+    assert (bench.ref.last_outer, bench.ref.last_cross, bench.ref.good) == (5, 40, True)
+    window("8 O one below C", [dict(base, cross=3 if k < 9 else 2, outer=1 if k < 5 else 0)
                                for k in range(16)])
+    assert (bench.ref.last_outer, bench.ref.last_cross, bench.ref.inner) == (5, 41, True)
+
+    # Slots 0 and 1 give one adjacent crossing, slots 0 and 2 none
+    def slots(mask, **fields):
+        return dict(base, cross=None, slot_cross=mask, **fields)
+
+    bench.write("LOCK_MIN_CROSS", 24)
+    window("8 A equal to C", [slots(0b0011 if k < 3 else 0b0101 if k < 12 else 0)
+                              for k in range(16)])
+    assert (bench.ref.last_adjacent, bench.ref.last_cross, bench.ref.good) == (3, 24, True)
+    window("8 A one below C", [slots(0b0011 if k < 3 else 0b0101 if k < 12 else
+                                     0b0010 if k == 12 else 0) for k in range(16)])
+    assert (bench.ref.last_adjacent, bench.ref.last_cross, bench.ref.paired) == (3, 25, True)
+    bench.write("LOCK_MAX_KEPT", 40)
+    window("paired, inner and kept at once", [slots(0b0101, outer=0, kept=3) for _ in range(16)])
+    assert bench.ref.read("LOCK_STATUS") >> 7 == 0b111
+    bench.write("LOCK_MAX_KEPT", 0x3FFFF)
+    bench.write("LOCK_MIN_CROSS", 40)
     window("all clean", plain)
     window("negative full scale", [dict(base, error=-131072 if k == 1 else 0)
                                    for k in range(16)])
@@ -359,11 +397,140 @@ def test_thresholds(binary):
     bench.write("LOCK_MIN_CROSS", 0)
     window("no crossing with LOCK_MIN_CROSS 0 written",
            [dict(base, cross=0) for _ in range(16)])
+    window("every slot crossed", [dict(base, cross=4) for _ in range(16)])
+    # The one crossing follows slot 3 of the window before, so A is 1
     window("one crossing with LOCK_MIN_CROSS 0 written",
-           [dict(base, cross=1 if k == 5 else 0) for k in range(16)])
+           [dict(base, cross=1 if k == 0 else 0) for k in range(16)])
+    assert (bench.ref.last_adjacent, bench.ref.good) == (1, True)
     bench.write("LOCK_MIN_CROSS", 1)
     window("no crossing", [dict(base, cross=0) for _ in range(16)])
     assert_clean(run(binary, bench, "thresholds"), "thresholds")
+
+
+ADJACENT_WINDOW = 32
+
+
+def adjacent_window(bench, label, adjacent, extra, head=(), tail=()):
+    """A window whose ``head`` and ``tail`` sets, each (valid slots, crossing slots), give
+    ``adjacent`` crossings A, filled with lone crossings to C = 8 A + ``extra``. The filling
+    starts with a set of four uncrossed slots, so the head's crossings never reach it."""
+    crossings = sum(bin(cross).count("1") for _, cross in (*head, *tail))
+    fill = 8 * adjacent + extra - crossings
+    assert fill >= 0, label
+    empty = ADJACENT_WINDOW - len(head) - len(tail) - (fill + 1) // 2
+    assert empty >= 1, f"{label}: no room for {fill} crossings"
+    middle = [(0xF, 0)] * empty + [(0xF, 0b0101)] * (fill // 2) + [(0xF, 0b0001)] * (fill % 2)
+    for valid, cross in (*head, *middle, *tail):
+        count = bin(valid).count("1")
+        bench.set(slot_cross=cross, slot_valid=valid, outer=count, kept=count)
+    assert bench.ref.count == 0, f"{label}: the window did not close"
+    assert (bench.ref.last_adjacent, bench.ref.last_cross) == (adjacent, 8 * adjacent + extra), \
+        label
+    assert bench.ref.paired == bool(extra), label
+    for name in ("LOCK_STATUS", "LOCK_LAST_COUNTS"):
+        bench.read(name, label)
+
+
+def test_adjacent_count(binary):
+    """A counted within a set, across sets and window ends, and cleared at a run start, a
+    clock-loss request and a reset; each case at 8 A = C and at 8 A = C - 1."""
+    bench = Bench()
+    bench.reset(3)
+    bench.idle(4)
+    configure(bench, ADJACENT_WINDOW, min_cross=1, acquire=200, release=200)
+    bench.start_run()
+    full = 0xF
+    within = [
+        ("every slot of a set", 3, [(full, 0b1111)]),
+        ("runs inside sets", 4, [(full, 0b0111), (full, 0b0110), (full, 0b1011)]),
+        ("three valid slots", 2, [(0x7, 0b111)]),
+        ("slot 3 then slot 0 of the next set", 1, [(full, 0b1000), (full, 0b0001)]),
+        ("last valid slot 2", 1, [(0x7, 0b100), (full, 0b0001)]),
+        ("last valid slot 1", 1, [(0x3, 0b10), (0x3, 0b01)]),
+        ("one valid slot a set", 2, [(0x1, 1), (0x1, 1), (0x1, 1)]),
+        ("a crossing short of the last valid slot", 1, [(0x7, 0b011), (full, 0b0001)]),
+        ("across an empty set", 1, [(full, 0b1000), (0, 0), (full, 0b0001)]),
+        ("across five empty sets", 1, [(0x3, 0b10)] + [(0, 0)] * 5 + [(0x1, 1)]),
+        ("empty sets after an uncrossed slot", 1,
+         [(full, 0b0100), (0, 0), (0, 0), (full, 0b0011)]),
+    ]
+    for label, adjacent, head in within:
+        for extra in (0, 1):
+            adjacent_window(bench, f"{label}, C = 8 A + {extra}", adjacent, extra, head=head)
+
+    for extra in (0, 1):
+        adjacent_window(bench, "slot 3 in the last set", 1, 0, head=[(full, 0b0011)],
+                        tail=[(full, 0b1000)])
+        adjacent_window(bench, f"slot 0 after the window end, C = 8 A + {extra}", 1, extra,
+                        head=[(full, 0b0001)])
+        adjacent_window(bench, "slot 1 before two empty sets", 1, 0, head=[(full, 0b0011)],
+                        tail=[(0x3, 0b10), (0, 0), (0, 0)])
+        adjacent_window(bench, f"across empty sets and the window end, C = 8 A + {extra}",
+                        1, extra, head=[(0, 0), (0x1, 1)])
+
+    # Slot 0 of the first set after each clear follows no boundary, so A is 1, not 2
+    after = [(full, 0b0001), (full, 0), (full, 0b0011)]
+    for extra in (0, 1):
+        bench.sets_of(3, slot_cross=0b1000)
+        bench.clear_run()
+        bench.start_run()
+        adjacent_window(bench, f"after a run start, C = 8 A + {extra}", 1, extra, head=after)
+        bench.sets_of(3, slot_cross=0b1000)
+        bench.unlock()
+        adjacent_window(bench, f"after a request, C = 8 A + {extra}", 1, extra, head=after)
+        bench.sets_of(3, slot_cross=0b1000)
+        bench.unlock(60, inside=8)
+        adjacent_window(bench, f"after sets inside a request, C = 8 A + {extra}", 1, extra,
+                        head=after)
+        bench.sets_of(3, slot_cross=0b1000)
+        bench.reset(4)
+        configure(bench, ADJACENT_WINDOW, min_cross=1, acquire=200, release=200)
+        adjacent_window(bench, f"after a reset, C = 8 A + {extra}", 1, extra, head=after)
+    assert_clean(run(binary, bench, "adjacent"), "adjacent crossings")
+
+
+def half_rate_sets(rng, boundary, valid_counts, count, density, rate=2):
+    """``count`` sets whose crossings fall only on every ``rate``-th boundary of the run,
+    each with probability ``density``. Returns the sets and the next boundary."""
+    sets = []
+    for _ in range(count):
+        valid = rng.choice(valid_counts)
+        cross = 0
+        for slot in range(valid):
+            if boundary % rate == 0 and rng.random() < density:
+                cross |= 1 << slot
+            boundary += 1
+        sets.append(((1 << valid) - 1, cross))
+    return sets, boundary
+
+
+def test_half_rate(binary):
+    """Crossings on alternate boundaries never lock, whatever else the windows show, and the
+    same windows lock once the crossings follow each other."""
+    rng = random.Random(160)
+    bench = Bench()
+    bench.reset(3)
+    bench.idle(4)
+    configure(bench, 16, min_cross=1, acquire=1, release=1)
+    bench.start_run()
+    boundary = 1
+    for valid_counts in ((1,), (2,), (4,), (1, 2, 4), (0, 1, 2, 4)):
+        for density in (1.0, 0.75):
+            sets, boundary = half_rate_sets(rng, boundary, valid_counts, 160, density)
+            for valid, cross in sets:
+                count = bin(valid).count("1")
+                bench.set(slot_cross=cross, slot_valid=valid, outer=count, kept=count)
+                if bench.ref.count == 0:
+                    assert not bench.ref.good and bench.ref.paired
+            read_window(bench, f"half rate on {valid_counts} slots, density {density}")
+    assert not [event for event in bench.events if event[1] == "lock"]
+
+    sets, boundary = half_rate_sets(rng, boundary, (4,), 64, 0.75, rate=1)
+    for valid, cross in sets:
+        bench.set(slot_cross=cross, slot_valid=valid, outer=4)
+    read_window(bench, "full rate after the half rate")
+    assert [event for event in bench.events if event[1] == "lock"]
+    assert_clean(run(binary, bench, "half_rate"), "half rate")
 
 
 def test_saturation(binary):

@@ -353,7 +353,16 @@ directly.
 `tb/unit/lock` (`make unit-py-lock`) drives `lock_detector` from a stimulus file, one
 clk_sample cycle a line, and judges it against `lock_reference.py`, a window model of its
 own written from the specification. Every register read is compared with the reference, and
-`locked` and `lock_loss` must follow it at one fixed delay per cause. `tb_lock_gate.sv` runs
+`locked` and `lock_loss` must follow it at one fixed delay per cause. Every window term is
+tried at its limit and one past it. Because no register shows `A`, each case of the
+adjacent-crossing count is run twice, with the other crossings filled up to exactly 8 A and
+to 8 A + 1, so that LOCK_STATUS.paired tells a count one too high or one too low. The cases
+cover runs within a set, the last valid slot of sets of one to four slots, the carry over
+sets without a valid slot and over a window end, and its clearing at a run start, a
+clock-loss request (with sets inside it) and a reset. A half-rate stimulus, with crossings
+on alternate boundaries only at one, two and four valid slots a set, must never lock while
+every other term passes. `test_reference.py` checks the reference against hand-worked
+counts and against `lawu.lock` on random sets. `tb_lock_gate.sv` runs
 the detector and `lock_gate` on their own clocks through clock stops, returns with `L` still
 at 1, a window that closes on the last edge before a stop or the first edge after it, two
 stops in a row and each domain's reset. `tb_lock_registers.sv` covers STATUS.locked,
