@@ -68,8 +68,11 @@ def test_reference_matches_model(seed):
                      ("LOCK_COUNTS", 0x0201)))
     restarts = sorted(rng.sample(range(100, count), 3))
 
-    model = lock.detect({name: np.asarray(values) for name, values in sets.items()}, settings,
-                        writes=writes, restarts=restarts)
+    # The model takes each set's slots as a bit mask, slot 0 in bit 0
+    inputs = {name: np.asarray(values) for name, values in sets.items()}
+    for name in ("slot_cross", "slot_valid"):
+        inputs[name] = np.asarray([mask(bits) for bits in sets[name]])
+    model = lock.detect(inputs, settings, writes=writes, restarts=restarts)
 
     ref = LockReference()
     for name, value in settings.items():
