@@ -16,6 +16,44 @@ clock table of `spec/lawu.toml` and bounds every crossing by the smaller of its 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11.1 (router1). Placement pictures are drawn by
 `tools/placement_png.py` from the routed JSON.
 
+## Run copies as primitives, commit cb5b6d1
+
+`make full` on a clean checkout of cb5b6d1, the candidate with the three copies of
+LOOP_CONTROL.run as FD1P3DX instances (`runs/netlist`). Its netlist passed the netlist smoke
+test in both cases (1,504 s). Seeds 1 and 3 met every clock and the pin-cell check, seeds 2
+and 4 each missed one clock, each on a path that no earlier run had shown. Every seed was
+placed and routed within 45 minutes (20 to 43), the four side by side.
+
+| Seed | clk_sample | clk_sdram | clk_capture_right | clk_reg | clk_usb | Result |
+|---|---|---|---|---|---|---|
+| 1 | 87.61 | 150.67 | 121.89 | 88.82 | 116.05 | met, pin-cell check passed |
+| 2 | 90.90 | 124.42 | 132.26 | 93.67 | 132.56 | clk_sdram missed |
+| 3 (committed) | 88.25 | 157.31 | 114.98 | 96.90 | 124.33 | met, pin-cell check passed |
+| 4 | 77.82 | 158.60 | 129.97 | 79.05 | 122.68 | clk_sample missed |
+
+Seed 2 misses clk_sdram in the readout FIFO, where the read pointer is turned back from gray
+code into binary. Synthesis built the conversion as one chain of seven LUTs, and the placer
+spread it over five tiles:
+
+```
+clk-to-q  0.40  0.40 Source u_host.u_readout.u_fifo.u_rd_to_wr.q_LUT4_D_C_TRELLIS_FF_Q.Q
+routing   0.97  3.72 Net ..._LUT4_D_Z_LUT4_D_Z_LUT4_D_Z[1] (124,32) -> (120,35)
+...
+setup     0.00  8.04 Source u_host.u_readout.u_fifo.write_ok_..._TRELLIS_FF_Q.DI
+2.02 ns logic, 6.02 ns routing
+```
+
+Seed 4 misses clk_sample from the sample register block's address register through the range
+compares of its address groups (a carry chain) into the response of the sample handshake,
+12.85 ns of which 10.65 ns are routing, across the device and back.
+
+Commit f561880 fixes both in the RTL. The FIFO decodes in two register stages of one LUT level
+each (the prefix within each group of four bits, then the parities of the groups above),
+which the write side sees one cycle later, so it reads the FIFO as fuller for one cycle more.
+The register block registers its address group, which is settled from the SELECT state on,
+and answers and writes from the registered group, so the range compares end in a local
+register.
+
 ## Release 1.3 candidate, commit cc44b11
 
 These figures were first marked as not standing, on a reading of the netlist that turned out
