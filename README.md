@@ -24,7 +24,8 @@ checks the generated files, lints the whole top and each unit with Verilator, ch
 constraints' pins, standards and pulls against the pin plan (`make pin-plan`), runs the model's
 and the flow tools' unit tests, the unit testbenches and the four-state run of the whole top in
 Icarus, runs the top-level testbench on every case, synthesizes the whole design with
-`synth_ecp5`, packs it for LFE5U-85F CABGA381 with the LPF (failing on any unconstrained or
+`synth_ecp5`, checks the netlist for read bits without a driver and for the kept copies of
+LOOP_CONTROL.run (`tools/netlist_drivers.py`), packs it for LFE5U-85F CABGA381 with the LPF (failing on any unconstrained or
 unplaced port), and plants the faults of `faults/table.toml`, each of which some check must
 catch.
 
@@ -39,7 +40,7 @@ Outside CI:
 | `make full-length` | a whole record at full rate and its readout in Verilator (about two hours) |
 | `make ring-run` | a ring record that wraps the whole record space before a host trigger, read back from its oldest block in Verilator (about 1.6 hours; `RING_BLOCKS=1500` for a dry run of about a minute) |
 | `make coverage` | line coverage of the top-level testbench over every case (about 11 minutes at `-j 6`) |
-| `make netlist-smoke` | the smoke case on the synthesized netlist (about 25 minutes) |
+| `make netlist-smoke` | the two smoke cases on the synthesized netlist, every answer equal to the RTL run (about 25 minutes) |
 | `make pdj-run` | a known pattern-dependent jitter through the model's bins at 320 and 80 MBd (about 3 minutes, 4.3 GB per process) |
 | `make lock-run` | the lock detector's defaults against the model at 320, 160 and 80 MBd: lock time, false-loss margin, signal loss and wrong rates (about 4 minutes) |
 | `make model` | the Rumur models of the register handshake and of the bridge's write path |
