@@ -39,6 +39,7 @@ OWN_UNIT = {
     "rtl/record/": ["unit-record", "unit-py-record"],
     "rtl/sdram/": ["unit-record", "unit-py-record"],
     "rtl/readout/": ["unit-readout"],
+    "rtl/lock/": ["unit-py-lock"],
 }
 
 

@@ -115,49 +115,35 @@ commit or run that made it. Full records are in `runs/`, the review findings in
 | Field upgrade within a tenth | met, built in release 1.1 | whole-design synthesis of f200840 per unit: lanes and histograms grow by 2,122 LUT4, 4 EBR and no MULT18X18D (residual_hist 2,457 to 3,874 LUT4 and 48 to 52 EBR, lanes 31,516 to 32,221 LUT4 with the level step), which is 62%, 62% and 0% of the tenth of release 1.0 (3,397 LUT4, 6.5 EBR, 3.7 MULT) and 80%, 63% and 0% of the tenth of the customer's estimates (2,660 LUT, 6.4 RAM, 4.8 multipliers); same device, pins and clocks; 192 bins per bank, one 512x36 EBR per bank | `doc/specification.rst` (Field upgrade), `doc/design_review.rst` |
 | Known pattern-dependent jitter recovered by the bins | met, in the model | 192 of 192 bins at 320 MBd and at 80 MBd on two seeds each, with 0.5% down-spread at 33 kHz, ISI, noise and random jitter; worst bin at 0.24 of its tolerance (largest difference 0.00062 UI against 0.0020 to 0.0026 UI), run on commit 3876c37, whose model is that of b2ef15a and f200840 | `runs/pdj`, `make pdj-run`, specification (Recovery of a known jitter) |
 
-Known issues of the release 1.3 candidate:
+Known issues of release 1.3:
 
-- Full size: the candidate cc44b11 misses two of four seeds (clk_sample 79.85 MHz on seed 1,
-  clk_sdram 115.63 MHz on seed 2). The same closure changes without the lock detector and
-  the ring (45b5780) met all four seeds at 86.19 MHz or more, and the SDRAM engine alone
-  runs at 195 to 212 MHz on four seeds, so the misses come from placement: the mover's
-  read-ahead count on seed 2 was placed apart from `data_accept` (3.3 ns of routing in one
-  hop), and on seed 1 the conditioning output reached a lane's look-ahead register over a
-  long route. Neither is fixed.
-- The netlist smoke test fails on the candidate (c66a87c) in both cases: the stream never
-  starts in the netlist run, while the RTL run passes. The synthesized netlist shows why:
-  of the three copies of LOOP_CONTROL.run, only the third has a flip-flop, and `run[0]` and
-  `run[1]` (the loop's `run_count` and `run_state`) have no driver at all, so synthesis
-  dropped the two copies that the `(* keep *)` on their always block was meant to keep. The
-  loop therefore never runs in the netlist, and the full-size figures of cc44b11 and of the
-  closure runs on 45b5780 (which has the same copies) come from a netlist in which the loop's
-  run inputs are undriven, so they do not stand until the copies are kept and the runs are
-  made again. Commit 540ff03 puts the keep on each copy's own variable, and in its netlist
-  all three bits are driven, but by one flop: synthesis still merges the copies, so the
-  fan-out split that the copies were meant for is not there. Its full-size run, netlist
-  smoke test and the other release runs are not made yet. Neither CI nor the pin-cell check
-  looks for a net inside the design that has lost its driver.
-- Release runs of the candidate not done: full-length, the ring run on the candidate
-  commit, and the floorplan and placement table. The floorplan still shows release
-  1.2.
+- Full size: FULL_SIZE_ISSUE
 - Random PAM4 without a repeated symbol misses the lock target at every rate in the lock run
   of ef459fc: its mean `|pd_error|` of 0.042 to 0.065 UI lies at or above LOCK_MAX_ERROR, so
   lock is lost once at 160 and 80 MBd and the false-loss figure at 320 MBd is 1e10 a day.
   The signal meets both conditions that Lock detector states for lock. The error comes from
   the lanes' level trackers, which settle away from the levels on such a signal, and it is
-  not fixed. The thresholds were left as they are.
+  not fixed, and the TIE of such a signal was not run (design review row 86). The thresholds
+  were left as they are.
 - Lock is specified for signals with at least 0.55 transitions per UI and outer symbols at
   an eighth of the crossings or more. At 80 MBd the crossing margin at 0.55 is 4.2 spreads and
   the outer-symbol margin of random data with 14% outer symbols 4.3 spreads, and the
-  false-loss figure rests on Gaussian tails and independent windows (`runs/lock`). An input
-  at the ADC's idle code gives about two crossings per set, as the lanes freeze on symbols 1
-  and 2, which the outer-symbol term rejects.
-- The lock unit testbenches (`make unit-py-lock`) fail, 14 of 16 tests: they do not drive the
-  detector's slot inputs, so every window with a crossing fails the adjacent-crossing test,
-  and their reference test gives the model no slot inputs. They are not yet updated to the
-  adjacent-crossing test, and the top-level cases alone check the detector's RTL until then.
+  false-loss figure rests on Gaussian tails and independent windows (`runs/lock`). The new
+  lock-run cases (the dense patterns, the outer-symbol shares, 7.5% fast) ran on one seed with
+  a 40 kHz triangle only. An input at the ADC's idle code gives about two crossings per set,
+  as the lanes freeze on symbols 1 and 2, which the outer-symbol term rejects.
+- The adjacent-crossing count's carry between sets and its handling of sets with fewer valid
+  slots are told apart only by the lock unit tests and the model tests; random data in the
+  top-level cases gives A far above C/8 and `lock_half_rate` gives A = 0 either way. No
+  top-level case reads LOCK_STATUS.kept set, and no register reads A or O.
 - The ring's top-level cases never wrap; the wrap is shown by the whole-size run and the unit
   testbenches only, and the ring run uses the host trigger on a clean signal.
+- The netlist smoke test of the earlier candidate c66a87c failed on the testbench's probe,
+  not on the netlist (design review row 83), and was first read as synthesis dropping two
+  copies of LOOP_CONTROL.run. The netlists of cc44b11 and 45b5780 were never simulated to a
+  pass, so their full-size figures rest on their JSON netlists read by hand.
+- Size: 60,504 LUT4 in synthesis of release 1.3 (45,200 LUT4 and 7,652 CCU2C counted twice),
+  38,299 flip-flops, 103 DP16KD and 79 MULT18X18D, against the customer's 48,600 (24% over).
 
 Known issues of release 1.2:
 
@@ -205,9 +191,9 @@ Known issues of release 1.2:
   56 single-ended input and inout bits keep the device's default pull-down, where the
   interface gives them no pull.
 - Every one of the 204 outcomes that the interface gives now has a test (`runs/interface`).
-  The unmapped addresses of Host protocol, Addresses still take in 0x122A to 0x122E, the
-  jitter bin registers, which answer OK as the register map gives them (design review
-  finding 82). `interface_outcomes` passes now that the release 1.3 registers answer.
+  The unmapped addresses of Host protocol, Addresses took in 0x122A to 0x122E, the jitter
+  bin registers, which answer OK as the register map gives them (design review finding 82);
+  release 1.3 corrects the list, and a model test compares it with the register map.
   A clk_usb reset can still meet one readout
   grant in the cycle after the edge that raised it, which goes to an engine held in reset
   (Specification, Read port).
