@@ -783,8 +783,8 @@ protocol. They found the following.
        is not a flop with loads, when a read bit has no driver or when a bit outside the
        inout pins has two drivers.
      - ``make synth`` (in CI; fails on the netlists of cc44b11 and 1bec523), netlist smoke
-       test of the release 1.3 commit
-     - open
+       test of the release 1.3 commit (passed on abc639c)
+     - fixed
 
 Review of the release 1.3 plan
 ==============================

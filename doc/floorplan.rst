@@ -211,16 +211,16 @@ Placement of the committed seed
 
 .. floorplan figures begin
 
-.. Written by tools/floorplan.py from the routed result of commit 1ed98d2, seed 3.
+.. Written by tools/floorplan.py from the routed result of commit abc639c, seed 3.
    Do not edit by hand.
 
-.. figure:: ../runs/full/placement_1ed98d2_seed3.png
+.. figure:: ../runs/full/placement_abc639c_seed3.png
 
-   Placement of commit 1ed98d2, seed 3 (clk_sample 91.74 MHz). Each unit has the colour given in
+   Placement of commit abc639c, seed 3 (clk_sample 93.62 MHz). Each unit has the colour given in
    the table, and row 0 is at the top. Cells whose names carry no instance path are orange. Each
    tile is a square of four by four pixels.
 
-.. list-table:: Placement per unit, commit 1ed98d2, seed 3
+.. list-table:: Placement per unit, commit abc639c, seed 3
    :header-rows: 1
 
    * - Unit
@@ -240,64 +240,64 @@ Placement of the committed seed
      - Middle columns
    * - u_lanes: window, boundaries and look-ahead
      - red
-     - 8498
-     - 6352
+     - 8451
+     - 6347
      - 0
      - 0
      - 0
      - 0
-     - 2..108
+     - 2..107
      - 2..93
-     - 8..89
-     - 11..91
-     - 47, 59
-     - 87%
-     - 67%
+     - 7..85
+     - 7..89
+     - 44, 58
+     - 86%
+     - 64%
    * - u_lanes: interval units
      - red
-     - 11416
+     - 11392
      - 2574
      - 0
      - 0
      - 33
      - 0
-     - 2..98
+     - 2..80
      - 2..93
-     - 9..85
-     - 9..92
-     - 45, 60
-     - 79%
-     - 63%
+     - 7..68
+     - 6..92
+     - 39, 59
+     - 64%
+     - 50%
    * - u_lanes: lane levels and decisions
      - red
-     - 10031
-     - 3954
+     - 9958
+     - 4019
      - 0
      - 0
      - 0
      - 0
-     - 2..78
-     - 2..92
-     - 3..60
-     - 7..86
-     - 21, 47
-     - 63%
-     - 47%
+     - 2..88
+     - 2..88
+     - 3..50
+     - 6..84
+     - 20, 39
+     - 71%
+     - 39%
    * - u_lanes: slots
      - red
-     - 2821
-     - 2169
+     - 2398
+     - 2040
      - 0
      - 0
      - 4
      - 0
-     - 35..118
-     - 29..86
-     - 65..106
-     - 39..84
-     - 83, 71
-     - 68%
-     - 34%
+     - 35..116
+     - 20..88
+     - 46..96
+     - 62..85
+     - 73, 73
+     - 67%
+     - 41%
    * - u_lanes: crossing-level deltas
      - red
      - 0
@@ -306,283 +306,313 @@ Placement of the committed seed
      - 0
      - 0
      - 0
-     - 3..84
-     - 3..93
-     - 9..76
-     - 9..92
-     - 38, 60
-     - 67%
-     - 55%
+     - 2..64
+     - 2..93
+     - 9..58
+     - 5..92
+     - 35, 56
+     - 51%
+     - 41%
    * - u_lanes: reciprocal ROMs
      - red
-     - 2176
+     - 2196
      - 0
      - 0
      - 17
      - 0
      - 0
-     - 2..98
+     - 2..81
      - 2..93
-     - 6..91
-     - 5..92
-     - 47, 61
-     - 79%
-     - 70%
+     - 4..72
+     - 5..91
+     - 40, 60
+     - 65%
+     - 56%
    * - u_capture: sequencer, monitor and SPI
-     - blue
-     - 1227
-     - 1070
+     - green
+     - 1443
+     - 1174
      - 0
      - 0
      - 0
-     - 14
-     - 85..124
-     - 5..28
-     - 91..118
-     - 9..23
-     - 105, 15
-     - 33%
-     - 23%
+     - 15
+     - 71..124
+     - 2..32
+     - 94..116
+     - 4..26
+     - 106, 13
+     - 44%
+     - 19%
    * - u_capture: left side
-     - blue
-     - 1400
-     - 588
+     - green
+     - 1269
+     - 533
      - 32
      - 0
      - 0
      - 34
-     - 2..123
-     - 3..28
-     - 3..107
-     - 5..23
-     - 56, 14
-     - 99%
-     - 85%
+     - 3..122
+     - 2..27
+     - 6..92
+     - 3..21
+     - 44, 13
+     - 98%
+     - 71%
    * - u_capture: right side
-     - blue
-     - 984
-     - 472
-     - 16
-     - 0
-     - 0
-     - 32
-     - 2..124
-     - 7..29
-     - 113..124
-     - 9..23
-     - 118, 17
-     - 100%
-     - 10%
-   * - u_capture: far-side FIFO and merge
-     - blue
-     - 377
-     - 203
-     - 32
-     - 0
-     - 0
-     - 16
-     - 68..124
-     - 13..31
-     - 69..88
-     - 14..20
-     - 79, 17
-     - 46%
-     - 16%
-   * - u_hist
      - green
-     - 3930
-     - 2360
+     - 1009
+     - 466
+     - 16
+     - 0
+     - 0
+     - 32
+     - 74..124
+     - 6..27
+     - 90..123
+     - 8..21
+     - 109, 16
+     - 41%
+     - 28%
+   * - u_capture: far-side FIFO and merge
+     - green
+     - 600
+     - 328
+     - 32
+     - 0
+     - 0
+     - 16
+     - 45..124
+     - 11..27
+     - 59..87
+     - 13..24
+     - 78, 18
+     - 65%
+     - 24%
+   * - u_hist
+     - yellow
+     - 4136
+     - 2373
      - 0
      - 52
      - 0
      - 0
-     - 60..124
-     - 23..74
-     - 89..122
-     - 42..69
-     - 109, 56
-     - 53%
+     - 51..124
+     - 20..91
+     - 89..123
+     - 36..86
+     - 112, 66
+     - 60%
      - 28%
    * - u_conditioning
-     - yellow
-     - 3479
-     - 2719
+     - blue
+     - 3422
+     - 2739
      - 0
      - 8
      - 32
      - 0
-     - 35..102
-     - 2..39
-     - 42..78
-     - 3..31
-     - 60, 17
-     - 55%
-     - 30%
+     - 41..107
+     - 8..58
+     - 51..84
+     - 12..44
+     - 68, 27
+     - 54%
+     - 28%
    * - u_sample_regs
      - purple
-     - 3241
-     - 2191
+     - 2919
+     - 2082
      - 7
      - 0
      - 0
      - 0
-     - 13..111
-     - 2..66
-     - 20..100
-     - 4..49
-     - 58, 23
-     - 80%
-     - 66%
+     - 6..124
+     - 9..87
+     - 18..101
+     - 16..47
+     - 63, 33
+     - 97%
+     - 68%
    * - u_profile
      - cyan
-     - 2744
-     - 1972
+     - 2575
+     - 1950
      - 0
      - 8
      - 5
      - 0
-     - 70..124
-     - 19..93
-     - 100..123
-     - 58..92
-     - 113, 79
-     - 45%
-     - 20%
+     - 74..124
+     - 38..93
+     - 85..119
+     - 73..93
+     - 102, 86
+     - 41%
+     - 28%
    * - u_loop
      - magenta
-     - 3153
-     - 815
+     - 3457
+     - 915
      - 0
      - 0
      - 3
      - 0
-     - 59..103
-     - 26..93
-     - 72..98
-     - 30..62
-     - 87, 42
-     - 37%
+     - 77..107
+     - 42..76
+     - 79..105
+     - 44..69
+     - 93, 54
+     - 25%
      - 22%
    * - u_sdram
      - lime
-     - 1848
-     - 1278
+     - 2448
+     - 1551
      - 16
      - 0
      - 0
      - 64
-     - 49..124
-     - 2..32
-     - 76..122
-     - 2..11
-     - 101, 5
-     - 62%
+     - 55..124
+     - 2..47
+     - 72..122
+     - 2..15
+     - 93, 7
+     - 57%
+     - 41%
+   * - u_record
+     - teal
+     - 1697
+     - 1452
+     - 0
+     - 0
+     - 0
+     - 0
+     - 78..124
+     - 7..80
+     - 102..122
+     - 20..44
+     - 112, 30
      - 38%
-   * - u_host
+     - 17%
+   * - u_lock
      - pink
-     - 1429
-     - 943
+     - 1234
+     - 1419
+     - 0
+     - 0
+     - 0
+     - 0
+     - 61..124
+     - 20..87
+     - 112..124
+     - 39..66
+     - 119, 54
+     - 52%
+     - 11%
+   * - u_host
+     - brown
+     - 1265
+     - 809
      - 31
      - 1
      - 0
-     - 78
-     - 72..124
-     - 8..92
-     - 98..124
-     - 20..51
-     - 117, 36
-     - 43%
-     - 22%
+     - 77
+     - 68..124
+     - 2..92
+     - 92..124
+     - 17..49
+     - 114, 36
+     - 46%
+     - 27%
    * - u_phase_detector
-     - teal
-     - 1407
-     - 239
+     - lavender
+     - 1532
+     - 260
      - 0
      - 0
      - 2
      - 0
-     - 75..116
-     - 44..93
-     - 96..112
-     - 67..91
-     - 102, 78
-     - 34%
-     - 14%
-   * - u_bsn
-     - lavender
-     - 683
-     - 887
-     - 0
-     - 0
-     - 0
-     - 0
-     - 78..122
-     - 12..67
-     - 91..117
-     - 24..39
-     - 104, 31
-     - 37%
+     - 77..107
+     - 38..77
+     - 79..105
+     - 52..75
+     - 89, 66
+     - 25%
      - 22%
-   * - u_record
-     - brown
-     - 584
-     - 973
-     - 0
-     - 0
-     - 0
-     - 0
-     - 69..121
-     - 12..57
-     - 87..115
-     - 27..43
-     - 103, 35
-     - 43%
-     - 24%
-   * - u_snapshot
+   * - u_bsn
      - maroon
-     - 469
-     - 474
+     - 518
+     - 913
+     - 0
+     - 0
+     - 0
+     - 0
+     - 89..120
+     - 21..87
+     - 91..111
+     - 29..44
+     - 99, 37
+     - 26%
+     - 17%
+   * - u_snapshot
+     - olive
+     - 529
+     - 498
      - 0
      - 16
      - 0
      - 0
-     - 48..117
-     - 12..25
-     - 75..100
-     - 16..24
-     - 89, 21
-     - 57%
-     - 21%
+     - 49..124
+     - 6..33
+     - 76..120
+     - 16..30
+     - 90, 24
+     - 62%
+     - 37%
    * - u_record_fifo
-     - olive
-     - 162
-     - 150
+     - grey
+     - 155
+     - 146
      - 0
      - 1
      - 0
      - 0
-     - 95..124
-     - 6..33
-     - 97..122
-     - 8..27
-     - 104, 12
-     - 24%
-     - 21%
+     - 105..124
+     - 6..28
+     - 106..124
+     - 7..20
+     - 110, 11
+     - 16%
+     - 15%
+   * - u_lock_gate
+     - grey
+     - 94
+     - 15
+     - 0
+     - 0
+     - 0
+     - 0
+     - 99..118
+     - 7..31
+     - 99..117
+     - 15..31
+     - 111, 19
+     - 16%
+     - 15%
    * - u_clock_reset
      - grey
-     - 106
-     - 111
+     - 16
+     - 83
      - 0
      - 0
      - 0
      - 12
-     - 96..124
-     - 7..43
-     - 102..124
-     - 12..30
-     - 115, 22
+     - 88..124
+     - 6..40
+     - 95..123
+     - 11..38
+     - 109, 22
+     - 30%
      - 24%
-     - 19%
    * - u_flash
      - grey
      - 55
@@ -591,13 +621,13 @@ Placement of the committed seed
      - 0
      - 0
      - 1
-     - 108..119
-     - 23..40
-     - 108..118
-     - 23..40
-     - 115, 27
-     - 10%
+     - 95..105
+     - 27..40
+     - 96..102
+     - 27..38
+     - 99, 31
      - 9%
+     - 6%
    * - (global clock buffers)
      -
      - 0
@@ -614,7 +644,7 @@ Placement of the committed seed
      -
      -
 
-Cells without an instance path in their name (5359 here, mostly carry cells that nextpnr split
+Cells without an instance path in their name (5655 here, mostly carry cells that nextpnr split
 off a chain and registers named after a port) are counted with the unit that most of their
 loads, or else their drivers, belong to.
 

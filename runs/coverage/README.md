@@ -34,6 +34,26 @@ with `build/` empty, took 540 s beside four full-size place-and-route runs and p
 `capture` now has 637 lines (the side engine's result port has its own read) and misses the
 same 26.
 
+## Release 1.3, commit f1d03b5
+
+`make coverage PYTHON=/usr/bin/python3 JOBS=6` on a clean checkout of f1d03b5, whose RTL and
+cases are those of the release commit abc639c (which adds one line to the four-state signal
+list), passed in 499 s beside the release's full-size, netlist, full-length and ring runs:
+4,346 of 4,431 RTL lines over 39 cases, 98.1%.
+
+| Unit | Lines | Hit | Coverage |
+|---|---|---|---|
+| capture | 637 | 612 | 96.1% |
+| host | 626 | 611 | 97.6% |
+| sdram | 551 | 520 | 94.4% |
+| record | 373 | 368 | 98.7% |
+| lock | 264 | 264 | 100.0% |
+| every other unit | 1,980 | 1,971 | 99.5% |
+| total | 4,431 | 4,346 | 98.1% |
+
+The lock detector with the adjacent-crossing sum is covered in full. The SDRAM unit's missed
+lines are still the ring writer's own ends and the wrap, which no top-level case reaches.
+
 ## Release 1.3 candidate, commit c66a87c
 
 `make coverage` on a clean checkout of c66a87c (the RTL of cc44b11) passed in 368 s: 98.1%

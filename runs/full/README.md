@@ -16,6 +16,56 @@ clock table of `spec/lawu.toml` and bounds every crossing by the smaller of its 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11.1 (router1). Placement pictures are drawn by
 `tools/placement_png.py` from the routed JSON.
 
+## Release 1.3, commit abc639c
+
+`make full PYTHON=/usr/bin/python3`, then `make crossings` and `make io-check` on seed 3, on a
+clean checkout of abc639c with `build/` empty, the four seeds side by side beside the
+release's netlist, full-length and ring runs. Every seed meets every clock, same-clock hold
+and the pin-cell check, and each was placed and routed in 32 to 38 minutes (router 1,064 to
+1,517 s). The RTL is that of f561880 with the lock detector's adjacent-crossing test.
+
+| Seed | clk_sample | clk_sdram | clk_capture_right | clk_reg | clk_usb | Result |
+|---|---|---|---|---|---|---|
+| 1 | 91.14 | 142.73 | 140.02 | 84.52 | 120.41 | met, pin-cell check passed |
+| 2 | 86.36 | 136.78 | 139.06 | 85.46 | 133.55 | met, pin-cell check passed |
+| 3 (committed) | 93.62 | 143.14 | 134.73 | 89.83 | 128.44 | met, pin-cell check passed |
+| 4 | 90.83 | 161.16 | 148.19 | 79.09 | 133.01 | met, pin-cell check passed |
+
+No seed had a nextpnr hold violation. On seed 3 the worst same-clock hold slack is 0.408 ns
+in every clock but clk_capture_right (0.409 ns). `make crossings` on seed 3:
+
+```
+2521 paths between two clocks, 0 without a row, 110 to or from pins and clock controls, tolerance 0.01 ns.
+crossings: pass (0 failures)
+```
+
+The tightest rows are the capture commands (6.37 of 12.5 ns), the SDRAM register requests
+(5.73 of 7.5 ns) and the host responses (5.66 of 10 ns). `make io-check` passed, with the
+bridge data pins at 5.30 to 5.84 ns from clock to pin. The region line of the bridge reports
+3 to 24 of its 370 cells outside the box, for information only.
+
+The aim of clk_sample at 84 MHz or more is met on all four seeds (86.36 MHz at worst). The aim
+of clk_sdram at 140 MHz or more is met on seeds 1, 3 and 4 and missed on seed 2 at
+136.78 MHz, which still meets the 133.33 MHz clock. The same fixes on f561880, without the
+lock change, gave seed 1 91.03 and 155.42 MHz and seed 2 92.95 and 172.65 MHz before a full
+disk stopped seeds 3 and 4, so the clk_sdram figure of seed 2 moves by more than 35 MHz
+between two netlists that differ only in the lock detector. Seed 2 is limited by the SDRAM
+engine's read-ahead pop, from a `data_accept` flop placed at (51,3) to the pop register at
+(86,4), 7.31 ns of which 2.12 ns is the first hop:
+
+```
+clk-to-q  0.40 0.40 u_sdram.u_engine.data_accept_LUT4_Z_D_LUT4_Z_D_TRELLIS_FF_Q.Q
+routing   2.12 2.51 u_sdram.u_engine.data_accept_LUT4_Z_D_LUT4_Z_D[2] (51,3) -> (79,5)
+...
+setup     0.00 7.31 u_sdram.u_engine.pop_next_..._TRELLIS_FF_CE.DI
+```
+
+This is the path that seed 2 of cc44b11 missed on (115.63 MHz), so the engine's placement near
+its SDRAM pins is still left to the placer. It was not fixed.
+
+The placement of seed 3 is drawn in `placement_abc639c_seed3.png` (`make floorplan`, which
+also writes the floorplan's table).
+
 ## Run copies as primitives, commit cb5b6d1
 
 `make full` on a clean checkout of cb5b6d1, the candidate with the three copies of

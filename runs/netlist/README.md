@@ -9,6 +9,17 @@ the same in both netlists and in the RTL. The smoke test does not fit CI, becaus
 netlist in Verilator alone takes 14 to 22 minutes, so it stays a make target
 (`make netlist-smoke`, 23 minutes in all with synthesis).
 
+## Release 1.3, commit abc639c
+
+`make netlist-smoke PYTHON=/usr/bin/python3 JOBS=3` on a clean checkout of abc639c passed in
+1,481 s beside the release's other runs. Synthesis passed the driver check with the three run
+copies kept as flops, the cell model check found 0 mismatches in 50,000 cycles, the RTL build
+took 59 s with runs of 35 s (`smoke`) and 40 s (`gate_record`), and the netlist build 911 s
+with runs of 66 s and 100 s. Every answer, readout word and SDRAM and flash model count of
+both netlist runs equals the RTL run's, and the RTL run passed its model checks. The same
+target passed on cb5b6d1 (1,504 s), the first tree with the copies as primitives, and on
+f1d03b5 (1,516 s), whose RTL is that of abc639c.
+
 ## Release 1.3 candidate, commit c66a87c
 
 `make netlist-smoke PYTHON=/usr/bin/python3 JOBS=2` on a clean checkout of c66a87c (the RTL
