@@ -65,59 +65,58 @@ Outside CI:
 
 ## Status
 
-Release 1.3 is not made yet. The RTL candidate cc44b11 turned out to leave two copies of
-the loop's run input undriven after synthesis (Known issues), and commit 540ff03 fixes that
-without a full-size run yet. Its lock indication and event-ended ring record are planned,
-reviewed (design review rows 60 to 81), built and tested in the commits after release 1.2,
-with VERSION 0x0103, and the closure fixes of the sample clock and the SDRAM engine are in
-(`runs/full`, Closure margin, and `runs/ooc/sdram_engine.md`). The RTL of commit cc44b11 is
-the candidate, and the commits up to c66a87c change only testbenches and documents. Its
-release runs are not all done: `make full` of cc44b11 met every clock on seeds 3 and 4 and
-missed on seeds 1 and 2 (below), and CI, coverage and the netlist smoke test of c66a87c
-were started, while the full-length run, the ring run on the candidate, the four-state run
-outside CI and the floorplan are not. Release 1.2 is commit 1ed98d2, release 1.1 commit
-f200840 and release 1.0 commit 77ccd5a (`RELEASES.md`). Every figure below names the
-commit or run that made it. Full records are in `runs/`, the review findings in
+Release 1.3 is commit abc639c (VERSION 0x0103): the lock indication and the event-ended ring
+record (Specification, Lock detector and Event-ended record), planned, reviewed (design review
+rows 60 to 81 and, for the lock window's later terms, 84 to 93), built and tested, and the
+closure changes of the sample clock and the SDRAM engine. Its release runs were made on clean
+checkouts with `build/` empty: `.ci/run`, `make full` on seeds 1 to 4 with `make crossings`
+and `make io-check` on seed 3, the netlist smoke test, `make full-length` and `make ring-run`
+on abc639c itself, and `make coverage` on f1d03b5, whose RTL and cases are those of abc639c
+(abc639c adds one line to the four-state signal list). The commits after abc639c add planted
+faults 9 and 10 with the lock proof, and records and documents. Release 1.2 is commit 1ed98d2,
+release 1.1 commit f200840 and release 1.0 commit 77ccd5a (`RELEASES.md`). Every figure below
+names the commit or run that made it. Full records are in `runs/`, the review findings in
 `doc/design_review.rst`, and the testbench results in `tb/README.md`.
 
 | Target | State | Figure | Source |
 |---|---|---|---|
-| Release 1.3 candidate at full size (cc44b11, lock detector and ring built in) | does not stand: two copies of the loop's run input are undriven in its netlist; as routed, seeds 3 and 4 met and 1 and 2 missed | `make full` on a clean checkout of cc44b11: seed 3 (committed) clk_sample 97.21, clk_sdram 159.34 MHz, seed 4 92.54 and 155.98 MHz, every other clock, same-clock hold (worst 0.408 ns) and the pin-cell check met on both, `make crossings` on seed 3 passed (2,519 paths, tightest 6.36 of 7.5 ns); seed 1 missed clk_sample at 79.85 MHz (conditioning output into a lane's look-ahead register, 12.52 ns), seed 2 missed clk_sdram at 115.63 MHz (the SDRAM mover's read-ahead count into `data_accept`, placed apart); the release rule (committed seed and one other) is met, the aim of every seed at 84 and 140 MHz is not | `runs/full` (Release 1.3 candidate) |
+| Release 1.3 at full size, every clock met on the committed seed and one other, all four reported | met on all four seeds; the aim of clk_sdram at 140 MHz on every seed is missed on seed 2 | `make full` on a clean checkout of abc639c: clk_sample 91.14, 86.36, 93.62 and 90.83 MHz and clk_sdram 142.73, 136.78, 143.14 and 161.16 MHz on seeds 1 to 4 (seed 3 committed), clk_capture_right 134.7 to 148.2, clk_reg 79.1 to 89.8, clk_usb 120.4 to 133.6 MHz, no hold violation (worst 0.408 ns on seed 3), the pin-cell check passed on every seed, each seed routed in 32 to 38 minutes; seed 2 is limited by the SDRAM engine's read-ahead pop placed apart from `data_accept` | `runs/full` (Release 1.3) |
 | Lock indication: lock within 50 us, no false loss, loss on a dead, held or stopped input, no lock at a wrong rate or outside the clamp | met in the model except for random PAM4 without a repeated symbol (Known issues); RTL bit-exact in seven top-level cases | `make lock-run` on ef459fc (run with `--jobs 3`), 190 of 196 cases: lock 19.2 to 25.6 us after the loop start at 320, 160 and 80 MBd for random PAM4, the 0.55 sequence, JP03A, JP03B, the staircase and random data with 14% and 20% outer symbols, no loss over 20 to 99 modulation periods after lock; extrapolated false losses at most 1e-8 a day with the outer-symbol and adjacent-crossing terms included; loss 20.4 to 28.4 us after the signal is removed or held; no lock in any wrong-rate case, the four dense patterns at half the rate and 7.5% above the set rate among them; random PAM4 without a repeated symbol fails at every rate (6 of 6, E at 0.042 to 0.065 UI against 0.047). `lock_p4`, `lock_baud80`, `lock_flat`, `lock_half_rate`, `lock_clock_stop`, `lock_clock_stop_table` and `ring_lock_loss` pass on 86125c3 | `runs/lock`, `tb/README.md` |
-| Event-ended ring record | met in the whole-size run, unit and top-level tests | `make ring-run` on 7fb9d22 (RTL of the ring as in cc44b11 but for the sample-clock closure changes): 28 of 28 checks, the ring wrapped once before the trigger in block 361,531, 349,525 blocks read in order from the oldest across the wrap, bus 48.2% busy; fails with the oldest address planted one block off; `ring_host_trigger` and `ring_lock_loss` bit-exact against the model; 25 ring unit scenarios and the whole-lap unit run | `runs/ring_run`, `tb/README.md` |
-| Line coverage of the candidate | met | `make coverage` on c66a87c: 98.1% of 4,396 lines over 38 cases, the lock detector 245 of 245 lines, the SDRAM unit 94.4% | `runs/coverage` |
-| Netlist smoke test of the candidate (both cases) | fails | `make netlist-smoke` on a clean checkout of c66a87c, 1,763 s: both cases pass on the RTL, and on the netlist both time out because the stimulus stream never starts; in the netlist `run[0]` and `run[1]` of LOOP_CONTROL.run have no driver, so the loop never runs (Known issues). On 190020c, before the closure changes, both cases passed on the netlist with every figure equal to the RTL run | `runs/netlist` |
-| CI of the candidate | passes | `.ci/run` on a clean clone of 1bec523 (the run-copy fix) with an empty HOME: passed in 499 s, 38 of 38 cases, 7 of 7 faults caught; on c66a87c: passed in 593 s, 38 of 38 top-level cases, 6 of 6 RTL faults and 1 of 1 constraint fault caught, beside the coverage and netlist runs | this table |
-| Whole test set on the merged candidate | passes | `make -k -j8 test` on cc44b11: 38 of 38 top-level cases, every unit testbench, the four-state run, 6 of 6 RTL and 1 of 1 constraint faults caught, 922 s of wall time on a loaded machine | this table |
-| 80 MHz clk_sample at full size, every other clock met | met on all four seeds | after release 1.2 (45b5780, with the detector and loop box): clk_sample 92.79 MHz on seed 3, 97.60, 86.19 and 92.54 MHz on seeds 1, 2 and 4, every other clock and the pin-cell check met on all four (clk_capture_right 126.6, clk_reg 89.1, clk_sdram 149.6, clk_usb 117.4 MHz at their worst); release 1.2 (1ed98d2): clk_sample 91.74 MHz on seed 3 (the committed seed), 94.26, 91.04 and 88.09 MHz on seeds 1, 2 and 4, every other clock met on all four (clk_capture_right 138.6, clk_reg 84.1, clk_sdram 133.6, clk_usb 116.5 MHz at their worst); its first build a810951 met seeds 1 and 3 and missed clk_sdram on seeds 2 and 4 and clk_sample on seed 4 (77.12 MHz); release 1.1 (f200840) met seeds 1 to 3 and missed seed 4 (73.21 MHz) | `runs/full` |
-| Every crossing listed, synchronized and bounded in the routed delays | met | release 1.2 (1ed98d2) seed 3: all 2,515 paths between two clocks mapped to the 27 rows of the crossing table with an allowed capture, tightest 6.36 of 7.5 ns (SDRAM register requests) and 7.03 of 12.5 ns (capture results) | `runs/full/crossings.md`, `make crossings` |
+| Event-ended ring record | met in the whole-size run, unit and top-level tests | `make ring-run` on a clean checkout of abc639c: 28 of 28 checks, the ring wrapped once before the trigger in block 361,531, 349,525 blocks read in order from the oldest across the wrap, bus 48.2% busy (pass read from the run's report, its console line lost); fails with the oldest address planted one block off; `ring_host_trigger` and `ring_lock_loss` bit-exact against the model; 25 ring unit scenarios and the whole-lap unit run | `runs/ring_run`, `tb/README.md` |
+| Line coverage, at least 90% | met | `make coverage` on f1d03b5 (the RTL and cases of abc639c): 98.1% of 4,431 lines over 39 cases, the lock detector 264 of 264 lines, the SDRAM unit 94.4% | `runs/coverage` |
+| Smoke test of the synthesized netlist, both cases | passes, outside CI | `make netlist-smoke` on a clean checkout of abc639c, 1,481 s: the smoke case and `gate_record` (histogram gate and jitter bins, a linear record and its readout, a lock and a ring ended by a loss of lock), every answer, readout word and SDRAM and flash count equal to the RTL run; also passed on cb5b6d1 and f1d03b5 | `runs/netlist` |
+| CI | passes | `.ci/run` on a clean clone of abc639c with an empty HOME: passed in 698 s beside the release's other runs, 39 of 39 cases, 6 of 6 RTL and 1 of 1 constraint faults caught (fault 6 equivalent); f1d03b5 failed it only on the four-state signal list, which abc639c corrects | this table |
+| Every crossing listed, synchronized and bounded in the routed delays | met | release 1.3 (abc639c) seed 3: all 2,521 paths between two clocks mapped to a row of the crossing table with an allowed capture, tightest 6.37 of 12.5 ns (capture commands) and 5.73 of 7.5 ns (SDRAM register requests) | `runs/full/crossings.md`, `make crossings` |
 | Hold | met within each clock; crossings and pins by argument and budgets | release 1.2 (1ed98d2): no nextpnr hold violation on any of seeds 1 to 4, worst same-clock slack 0.408 ns; crossings need none (synchronizers and held words), pins are covered by the interface budgets; skew of the global networks is not modelled | `runs/full/hold.md`, Clocks and resets (Hold) |
 | Every external interface with a timing budget, assumed figures marked | met, the bridge with a margin that depends on placement | after release 1.2 (45b5780): the pin-cell check, which now holds the bridge outputs to 6.31 ns, passed on every seed of `make full`, bridge output path 9.11, 8.56, 9.80 and 9.33 of 10 ns on seeds 1 to 4; release 1.2 (1ed98d2) seed 3: every register that a budget assumes in an I/O cell is there (`make io-check`); ADC input eye 2,210 ps against the 8 taps training needs (a budget figure, not taken from routing); bridge output path 8.79 of 10 ns (9.04 on a810951, 8.72 on release 1.1) and flash input 8.36 ns of routing, both on assumed part figures | `runs/full/io_registers.md`, Interface timing, Host protocol (Timing budget), ADC capture (Input timing budget) |
 | Units a third faster than their clock out of context (8.3 ns), and at least 106.7 MHz | floor met; aim missed by the lane array, loop and conditioning | release 1.1 (f200840), whose lanes, histograms, loop and conditioning release 1.2 keeps: lane array 109.03, 110.18 and 108.25 MHz on seeds 1 to 3; residual_hist with the jitter bins 136.48, 128.53 and 122.96 MHz; phase detector 120.2 MHz (fcb3e33), loop 111.3 to 120.0 MHz over three seeds (9ee24e4), conditioning 115.5 MHz; the other units 121 to 320 MHz; the SDRAM engine of release 1.2 187.86 and 180.44 MHz against 133.33 MHz (176.09 and 172.47 on a810951); the record packer, changed by one term, was not timed alone again | `runs/ooc` |
 | SSC tracking TIE below 0.02 UI at 0.5%, 25 to 40 kHz, nominal gain and 20% low | met | worst 0.0145 UI (320 MBd, 40 kHz, gain 20% low) at LOOP_DELAY 12; rerun on a clean checkout of b2ef15a with the same figures in every column but the run speed; the model has not changed since, so it was not run again for f200840 or a810951 | `runs/tie`, commit 0e30de2 and b2ef15a |
 | Loop design and jitter transfer | done | at LOOP_DELAY 12: crossover 726 kHz, phase margin 37.2 deg, peaking 3.95 dB (4.63 dB with the gain 20% low); the bit-exact jitter transfer at 160 and 80 MBd within 0.13 dB of the linear model below 2 MHz | `doc/loop_design.rst`, `runs/tie` |
-| Crossing-to-NCO latency at most 16 cycles | met, no spare cycle | `make tb` on the RTL of 45b5780 and the release 1.2 CI run of 1ed98d2: 14 to 16 cycles in every one of the 28 cases; the jitter bins sit behind the slot outputs, off the loop path | testbench, every case |
-| RTL matches the model bit for bit on short frames | met | every set of every case of the release 1.2 CI run (1ed98d2), the 26 cases of release 1.0 unchanged (`make_cases.py --check` regenerates them byte for byte) and all 192 jitter bins of `pdj_p4_ssc` and `pdj_baud80_ssc` | `tb/README.md` |
-| Testbench cases | 28 of 28 pass | release 1.2 CI run of 1ed98d2, 387 s for the cases at `-j 6` beside the release's other runs | `tb/README.md` |
-| Line coverage of the RTL by the top-level testbench, at least 90% | met | 97.9% (3,790 of 3,872 lines) over 28 cases, release 1.2 (1ed98d2); every unit at 94.7% or more, the lanes 100% of 260 lines, the histograms with the jitter bins 99.1% of 316 lines; the SDRAM engine's dropped read of a withdrawn readout request is reached only in the readout unit testbench | `runs/coverage`, `make coverage` |
-| Smoke test of the synthesized netlist | passes, outside CI | release 1.2 (1ed98d2): power-up, training, loop run and register traffic on the Verilog netlist, every figure equal to the RTL run and to release 1.1; 1,641 s, so outside CI; the case opens no histogram gate and makes no record, so the jitter bins and the record path changes are not exercised | `runs/netlist`, `make netlist-smoke` |
-| No unknown control output after reset (Icarus) | met, in CI | release 1.2 CI run (1ed98d2): no X or Z on 151 pins and unit-boundary controls from the first edge after each reset, power-up to 301 sets after the loop start, the pin levels during every reset and the PLL lock, and a scenario with the ADC clock absent and a forced PLL loss; a planted register without reset is caught | `runs/fourstate`, `make fourstate` |
+| Crossing-to-NCO latency at most 16 cycles | met, no spare cycle | release 1.3 CI run of abc639c: 14 to 16 cycles in every one of the 39 cases; the lock detector and the jitter bins sit behind the slot outputs, off the loop path | testbench, every case |
+| RTL matches the model bit for bit on short frames | met | every set of every case of the release 1.3 CI run (abc639c), with the lock detector's events, block numbers and status and the ring records; `make_cases.py --check` regenerates all 39 cases byte for byte, and all 192 jitter bins of `pdj_p4_ssc` and `pdj_baud80_ssc` | `tb/README.md` |
+| Testbench cases | 39 of 39 pass | release 1.3 CI run of abc639c, 506 s for the cases at `-j 6` beside the release's other runs | `tb/README.md` |
+| No unknown control output after reset (Icarus) | met, in CI | release 1.3 CI run (abc639c): no X or Z on 160 pins and unit-boundary controls from the first edge after each reset, power-up to 301 sets after the loop start, the pin levels during every reset and the PLL lock, and a scenario with the ADC clock absent and a forced PLL loss; a planted run copy without its clear is caught | `runs/fourstate`, `make fourstate` |
 | Retrain within 1 ms after an ADC clock stop | met | 205.9 to 213.5 us over six stops in the capture unit testbench, 220.5 us in `clock_stop`, at most 233.6 us computed | capture unit testbench and `clock_stop`, commit f2d5715 |
 | Readout at 200 MB/s | met | 8,192 words in 8,192 clk_usb cycles with no stalls, 64 MiB in 33,554,432 cycles, nothing lost or repeated under 30% stalls | readout unit testbench, commit 357dbe2 |
-| Record at 240 MB/s within 70% of the SDRAM's peak | met | 48.2% of the bus busy over a whole record, refresh gaps at most 7.66 us (full-length runs of release 1.1, f200840, and release 1.2, 1ed98d2) | `runs/full_length` |
-| Full-length run at 1.28 GS/s with no missing block number | met | release 1.2 (1ed98d2): a whole record to FULL (349,525 blocks, 0.2797 s) read back through the bridge, 32 of 32 checks, no missing or repeated block number, BSN monitor and overflow at zero, every figure equal to release 1.1 (f200840) and its first build a810951, 4,971 s on one core | `runs/full_length` |
+| Record at 240 MB/s within 70% of the SDRAM's peak | met | 48.2% of the bus busy over a whole record and over a whole ring, refresh gaps at most 7.66 us (full-length and ring runs of release 1.3, abc639c) | `runs/full_length`, `runs/ring_run` |
+| Full-length run at 1.28 GS/s with no missing block number | met | release 1.3 (abc639c): a whole record to FULL (349,525 blocks) read back through the bridge, 32 of 32 checks, no missing or repeated block number, BSN monitor and overflow at zero, 4,873 s of simulation (pass read from the run's report, its console line lost); release 1.2 (1ed98d2) the same checks in 4,971 s | `runs/full_length` |
 | SSC profile depth and rate within their tolerances | met in 24 of 24 cases, shape in 23 of 24 | 320 and 80 MBd, 0.1 and 0.5%, 25 to 40 kHz, triangle and sine; the sine at 0.1% and 40 kHz misses the shape tolerance (3.29% against 3.24%) | `runs/profile` |
 | Every port with pin and I/O standard | met | 132 ports, 166 of 205 pins, checked in CI; from release 1.2 the pulls and terminations too (`make pin-plan`), and the packed configuration of 1ed98d2 gives PULLMODE NONE on every input but `reset_n` (UP) | `flow/pack.sh`, `doc/pin_plan.rst`, `runs/pin_plan` |
-| Size about 48,600 LUTs | exceeded | after release 1.2 (45b5780): 58,265 LUT4 and 36,247 flip-flops; release 1.2 (1ed98d2): 58,078 LUT4 in synthesis (CCU2C counted twice), 36,107 flip-flops, 103 DP16KD, 79 MULT18X18D, and 62,220 TRELLIS_COMB after packing; release 1.1 (f200840) 57,966 LUT4; release 1.0 (77ccd5a) 55,912 LUT4; lanes, conditioning and the register block are over their estimates | `doc/specification.rst` (Resources, Field upgrade) |
-| Planted faults caught | met | 7 of 7 active faults caught (6 RTL by the unit testbench of their own folder, 1 constraint by the port check), fault 6 shown equivalent with an induction proof and kept listed, baselines pass (release 1.2 CI run of 1ed98d2) | `faults/table.toml` |
-| CI time about 20 minutes | met | 516 s for `.ci/run` on the release 1.2 commit 1ed98d2 in a fresh clone with an empty HOME, on a 15-core machine beside the release's full-length, coverage and netlist runs; 656 s for its first build a810951, 1,058 s for release 1.1 (f200840) | |
+| Size about 48,600 LUTs | exceeded | release 1.3 (abc639c): 60,504 LUT4 in synthesis (CCU2C counted twice), 38,299 flip-flops, 103 DP16KD, 79 MULT18X18D; the lock detector 1,144 LUT4, the record packer with the ring 1,736 and the SDRAM engine with the ring writer 2,226 (`unit_resources.md` of `make full`); release 1.2 (1ed98d2) 58,078 LUT4, release 1.0 (77ccd5a) 55,912 LUT4 | `doc/specification.rst` (Resources, Field upgrade) |
+| Planted faults caught | met | `.ci/run` on a0352c2 (release 1.3 with faults 9 and 10): 8 of 8 active faults caught (7 RTL by the unit testbench of their own folder, fault 10 in the lock detector among them, 1 constraint by the port check), faults 6 and 9 shown equivalent by induction proofs and kept listed, baselines pass; the release 1.3 CI run of abc639c caught the 7 active faults it had | `faults/table.toml` |
+| CI time about 20 minutes | met | 698 s for `.ci/run` on the release 1.3 commit abc639c in a fresh clone with an empty HOME, beside four place-and-route runs and the netlist, full-length and ring runs; 651 s on a0352c2 | |
 | Interface complete enough to verify from | done, tests partly open | a test plan written from the interface, register map and host protocol alone; its 204 questions answered in those documents; from release 1.2, 8 of the answered outcomes without a test and 20 partly covered (55 and 54 on release 1.1 by the same count); since then every outcome has a test, and one shows a disagreement between the documents (below) | `doc/test_plan.rst`, `runs/interface` |
 | Field upgrade within a tenth | met, built in release 1.1 | whole-design synthesis of f200840 per unit: lanes and histograms grow by 2,122 LUT4, 4 EBR and no MULT18X18D (residual_hist 2,457 to 3,874 LUT4 and 48 to 52 EBR, lanes 31,516 to 32,221 LUT4 with the level step), which is 62%, 62% and 0% of the tenth of release 1.0 (3,397 LUT4, 6.5 EBR, 3.7 MULT) and 80%, 63% and 0% of the tenth of the customer's estimates (2,660 LUT, 6.4 RAM, 4.8 multipliers); same device, pins and clocks; 192 bins per bank, one 512x36 EBR per bank | `doc/specification.rst` (Field upgrade), `doc/design_review.rst` |
 | Known pattern-dependent jitter recovered by the bins | met, in the model | 192 of 192 bins at 320 MBd and at 80 MBd on two seeds each, with 0.5% down-spread at 33 kHz, ISI, noise and random jitter; worst bin at 0.24 of its tolerance (largest difference 0.00062 UI against 0.0020 to 0.0026 UI), run on commit 3876c37, whose model is that of b2ef15a and f200840 | `runs/pdj`, `make pdj-run`, specification (Recovery of a known jitter) |
 
 Known issues of release 1.3:
 
-- Full size: FULL_SIZE_ISSUE
+- Full size: the aim of 84 MHz on every seed is met for clk_sample (86.36 MHz at
+  worst) but not for clk_sdram, whose seed 2 closes at 136.78 MHz against the aim of 140 MHz
+  (the clock itself is 133.33 MHz). The SDRAM engine's read-ahead pop is still placed apart
+  from its `data_accept` flop on some seeds, as on seed 2 of cc44b11, and clk_sdram moved by
+  more than 35 MHz on seed 2 between two netlists that differ only in the lock detector
+  (`runs/full`, Release 1.3).
 - Random PAM4 without a repeated symbol misses the lock target at every rate in the lock run
   of ef459fc: its mean `|pd_error|` of 0.042 to 0.065 UI lies at or above LOCK_MAX_ERROR, so
   lock is lost once at 160 and 80 MBd and the false-loss figure at 320 MBd is 1e10 a day.

@@ -1,15 +1,47 @@
 # Releases
 
-## 1.3 (not yet released)
+## 1.3
 
-Release 1.3 adds the lock indication and the event-ended ring record (Specification, Lock
-detector and Event-ended record) with VERSION 0x0103, and the closure changes of the sample
-clock and the SDRAM engine. Its first RTL candidate was commit cc44b11, whose synthesized netlist leaves two copies of
-the loop's run input without a driver; commit 540ff03 fixes that and is not yet run at full
-size. No commit is release 1.3
-yet: the candidate meets every clock on the committed seed 3 and on seed 4 but misses on
-seeds 1 and 2, and its full-length run, the ring run on the candidate commit and the
-floorplan are not done. The figures so far are in the README status.
+Release 1.3 is commit abc639c. It adds the lock indication (Specification, Lock detector):
+STATUS.locked, led[1], FLAGS.lock_lost, LOCK_LOSS_COUNT and the LOCK_* registers, judged over
+windows of the phase detector's output with a crossing count, an adjacent-crossing test that
+keeps every half-rate signal out, an outer-symbol test and a bound on the kept boundaries, and
+gated by the clock monitor in clk_reg. It adds the event-ended ring record (Specification,
+Event-ended record): RECORD_MODE 1 records over both SDRAMs as a ring and ends a programmable
+number of blocks after a trigger (loss of lock, slip, clock loss or a host write), with the
+trigger and the oldest block in the descriptor and a readout from the oldest block. It keeps
+the data path, loop and model of release 1.2, with the closure changes of the sample clock
+(registered unit reads and address group in the sample register block, table output
+registers, three LOOP_CONTROL.run copies as FD1P3DX flops, a placement box for the detector,
+loop and NCO) and of the SDRAM engine and readout FIFO. VERSION reads 0x0103. It is written to
+flash as the primary image with release 1.0 as the golden one (operating section, Writing an
+upgrade to flash). Every figure below comes from runs on clean checkouts with `build/`
+empty, recorded in `runs/` (Release 1.3 sections).
+
+| Check | Command | Result |
+|---|---|---|
+| CI | `.ci/run` (`make -j6 test`) with an empty HOME | passed in 698 s beside the other release runs: 39 of 39 cases, 6 of 6 RTL and 1 of 1 constraint faults caught, fault 6 equivalent, the netlist driver check, pin plan and four-state run passed |
+| Full size | `make full` (seeds 1 to 4, `--placer static`) | every clock, same-clock hold and the pin-cell check met on all four seeds: clk_sample 91.14, 86.36, 93.62 (seed 3, committed) and 90.83 MHz, clk_sdram 142.73, 136.78, 143.14 and 161.16 MHz; 32 to 38 minutes per seed |
+| Crossings | `make crossings` on seed 3 | 2,521 paths between two clocks, every one mapped to a row with an allowed capture and below its bound |
+| Pin cells | `make io-check` on seed 3 | passed; bridge data pins 5.30 to 5.84 ns from clock to pin |
+| Netlist smoke test | `make netlist-smoke` | both cases passed, every answer equal to the RTL run (1,481 s) |
+| Full length | `make full-length` | a whole record to FULL (349,525 blocks) and its readout, 32 of 32 checks, 4,873 s of simulation (pass read from the report) |
+| Ring run | `make ring-run` | wrapped once before the host trigger in block 361,531, 349,525 periods read in order from the oldest block, bus 48.2% busy, 28 of 28 checks, 4,970 s (pass read from the report) |
+| Line coverage | `make coverage` on f1d03b5 (the RTL and cases of abc639c) | 98.1% of 4,431 RTL lines over 39 cases |
+| Four-state run | `make fourstate` (in CI) | no X or Z on 160 pins and control signals, pin levels during every reset, planted run copy without its clear caught |
+| Out of context | `flow/ooc.sh lock_detector` | 142.01 and 140.77 MHz on seeds 1 and 2 against the 106.7 MHz floor |
+
+The lock defaults per baud rate come from the lock run (`runs/lock`, on ef459fc, whose model
+is that of the release). The loop, lanes and model's data path are those of release 1.2, so
+the SSC tracking TIE, profile and known-jitter figures stand from earlier releases and were
+not run again. The commits after abc639c add planted faults 9 and 10 in the lock detector
+(9 shown equivalent by an induction proof, 10 caught by the lock unit tests) and records.
+
+Earlier candidates are not releases: cc44b11 (whose netlist smoke test failed on the
+testbench's probe), cb5b6d1 (seeds 2 and 4 missed, fixed in f561880) and f1d03b5 (CI failed
+on the four-state signal list). What release 1.3 does not meet is listed under Known issues
+in the README: the clk_sdram aim on seed 2, random PAM4 without a repeated symbol in the lock
+run, size, profile shape and the dual boot untried on a board among it.
 
 ## 1.2
 

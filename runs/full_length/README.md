@@ -32,6 +32,23 @@ run took 8,193 s (8,275 s with the build and the checker's own tests) beside the
 other runs. The run on 95f5e1d gave the same figures in 8,446 s. The reports are kept as
 `report_5b13ce9.json`, `report_95f5e1d.json` and `report_77ccd5a.json`.
 
+## Release 1.3
+
+Release 1.3 is commit abc639c. Its readout FIFO turns the read pointer back into binary in
+two register stages, its record packer and SDRAM engine carry the ring record, and its top
+holds the lock detector. `make full-length PYTHON=/usr/bin/python3` on a clean checkout of it,
+with `build/` empty and beside the release's other runs, ended the record FULL after 349,525
+blocks from 0x1_FFFF_0100 to 0x2_0004_5655 and passed all 32 checks: 22,369,599 set entries
+stepped as the slot-count rule says (worst 0.0004 UI), 69,904,997 decided symbols followed
+the table, the SDRAM model saw no violation in 85,992 refreshes (longest gap 7.66 us), the
+bus was 48.2% busy during the record, and the readout delivered all 16,777,216 words. The
+simulation took 4,873 s. The console line of the make target was lost when the shell that
+started it ended, after the checks had written the report, so the pass is read from
+`report_abc639c.json`. Against release 1.2 the figures differ only in the SDRAM, readout and
+polling edge counts, by a few thousand cycles out of 86 million (bus share 48.23% against
+48.24%); the cause of that difference was not traced. The run on cb5b6d1, before that stage, passed
+all 32 checks as well (4,576 s).
+
 ## Release 1.2
 
 Release 1.2 is commit 1ed98d2. Its record packer ends an armed record differently when a stop

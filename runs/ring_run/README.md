@@ -45,7 +45,14 @@ one merged since, gave the same figures in 7,142 s.
 |---|---|---|---|---|---|---|---|
 | 96c704a | 28 of 28 | 361,531 | 362,532 | 624,352 | 349,525 | 48.24% | 7,142 s |
 | 7fb9d22 | 28 of 28 | 361,531 | 362,532 | 624,352 | 349,525 | 48.24% | 5,040 s |
+| cb5b6d1 | 28 of 28 | 361,531 | 362,532 | 624,352 | 349,525 | 48.24% | 4,707 s |
+| abc639c (release 1.3) | 28 of 28 | 361,531 | 362,532 | 624,352 | 349,525 | 48.24% | 4,970 s |
 
-The reports are kept as `report_96c704a.json` and `report_7fb9d22.json`. The run uses only
+The release 1.3 run is `make ring-run PYTHON=/usr/bin/python3` on a clean checkout of
+abc639c with `build/` empty, beside the release's other runs. Its simulation and checks
+finished and wrote the report (28 of 28 checks, every figure of the table as on 7fb9d22),
+but the console line of the make target was lost when the shell that started it ended, so
+the pass is read from the report. The reports are kept as `report_96c704a.json`,
+`report_7fb9d22.json` and `report_abc639c.json`. The run uses only
 the host trigger and a clean signal, so the other trigger sources and a ring cut inside a
 block after the wrap are left to the ring unit testbench (`make unit-ring-wrap`).
