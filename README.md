@@ -141,6 +141,9 @@ Known issues of release 1.3:
   not on the netlist (design review row 83), and was first read as synthesis dropping two
   copies of LOOP_CONTROL.run. The netlists of cc44b11 and 45b5780 were never simulated to a
   pass, so their full-size figures rest on their JSON netlists read by hand.
+- The readout FIFO's two-stage pointer decode and the sample register block's registered
+  address group were not timed alone; they are shallower than the logic they replace, and
+  the full-size runs of f561880 and abc639c no longer show either path among the worst.
 - Size: 60,504 LUT4 in synthesis of release 1.3 (45,200 LUT4 and 7,652 CCU2C counted twice),
   38,299 flip-flops, 103 DP16KD and 79 MULT18X18D, against the customer's 48,600 (24% over).
 

@@ -376,6 +376,10 @@ the detector and `lock_gate` on their own clocks through clock stops, returns wi
 at 1, a window that closes on the last edge before a stop or the first edge after it, two
 stops in a row and each domain's reset. `tb_lock_registers.sv` covers STATUS.locked,
 FLAGS.lock_lost and LOCK_LOSS_COUNT in the register file, with the count preset near its end.
+`test_lock_proofs.py` proves by induction with Yosys' SAT solver that the bad-window count is
+0 whenever lock is not held, which is why planted fault 9 is equivalent, and sees a copy that
+also counts bad windows while unlocked fail the proof. From commit 15ae1ce, where the tests
+met the merged RTL and model, all 21 tests of `make unit-py-lock` pass (5 s).
 
 `tb/unit/record/tb_ring.sv` (`make unit-ring`) runs the packer, the record FIFO, the SDRAM
 controller, the readout engine and the SDRAM model on a ring record: every trigger source and
