@@ -379,7 +379,8 @@ FLAGS.lock_lost and LOCK_LOSS_COUNT in the register file, with the count preset 
 `test_lock_proofs.py` proves by induction with Yosys' SAT solver that the bad-window count is
 0 whenever lock is not held, which is why planted fault 9 is equivalent, and sees a copy that
 also counts bad windows while unlocked fail the proof. From commit 15ae1ce, where the tests
-met the merged RTL and model, all 21 tests of `make unit-py-lock` pass (5 s).
+met the merged RTL and model, they pass, and with the proof all 21 tests of
+`make unit-py-lock` pass on 4d1836d (5 s).
 
 `tb/unit/record/tb_ring.sv` (`make unit-ring`) runs the packer, the record FIFO, the SDRAM
 controller, the readout engine and the SDRAM model on a ring record: every trigger source and
