@@ -299,7 +299,7 @@ for it:
 
 ``readout_active`` ends an armed or running record and lets the SDRAM controller grant
 reads (Record and SDRAM controller, Read port). The engine reads bursts of 8 words from the
-start address rounded down to a multiple of 8, wrapping from the last word to word 0, and
+start address rounded down to a multiple of 8, wrapping from the last word to word 16, the first data word, and
 writes them to the readout FIFO, 512 words in one block RAM. It asks for a burst only while
 512 - 32 = 480 words or fewer are in the FIFO or granted and still on their way, so a host
 that holds ``usb_txe_n`` high for any time only stops the reads. ``readout_active`` falls
@@ -537,7 +537,8 @@ Where requests meet
    * - ``ADC_SPI`` write during a training run
      - Answered OK at once, and the frame waits until the run has ended, with busy set, so
        that the host can't change the ADC pattern under the training. A second write waits
-       on the register bus until that frame has ended.
+       on the register bus until that frame has ended. A run abandoned by a clock loss or a
+       capture-domain reset has ended, so the frame goes out before the run that follows.
    * - ``TABLE`` write while the table generator reads the same entry
      - The write wins. The capture cycle at the conditioning input in the cycle after the
        write is the first to read the new value.

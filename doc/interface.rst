@@ -155,8 +155,9 @@ edge.
 ADC_SPI bits 15:0 read all 16 bits received in the last host frame, the first in bit 15,
 whatever the frame was. A read during a transfer returns busy set and the bits of the frame
 before. busy reads one from the first command after the write until the frame has ended.
-Frames of a training run have priority and are not kept in ADC_SPI. A host frame written
-during a run waits until the run has ended, with busy set all that time.
+Frames of a training run have priority and are not kept in ADC_SPI. The training writes
+register 0x0D with bit 15 low. A host frame written during a run waits until the run has
+ended, with busy set all that time.
 
 SDRAM pins
 ----------
@@ -753,7 +754,7 @@ wait. A start is ignored while a readout runs and when the same write sets stop,
 the ADC clock is absent the start command itself is answered CLOCK_ABSENT. Record format
 (included below) gives the words in the SDRAM, the descriptor and the readout. A record
 never wraps. After 349,525 blocks (16,777,200 data words, 0.28 s) it ends with FULL, while a
-readout wraps from the last SDRAM word to word 0.
+readout wraps from the last SDRAM word to word 16, the first data word.
 
 The registers of the current or last record change as follows.
 

@@ -235,8 +235,8 @@ Address       Register           Domain  Content
 0x0002        STATUS.locked      reg     bit 10, ``locked`` as above
 0x0003        FLAGS.lock_lost    reg     bit 3, set at every fall of STATUS.locked, write 1 to clear
 0x000B        LOCK_LOSS_COUNT    reg     falls of STATUS.locked, stops at 2^32 - 1
-0x1240        LOCK_WINDOW        sample  sets per window ``N``, bits 15:0, below 16 stored as 16
-0x1241        LOCK_MIN_CROSS     sample  least ``C`` of a good window, bits 17:0
+0x1240        LOCK_WINDOW        sample  sets per window ``N``, bits 15:0 kept, a kept value below 16 stored as 16
+0x1241        LOCK_MIN_CROSS     sample  least ``C`` of a good window, bits 17:0 kept, a kept 0 stored as 1
 0x1242        LOCK_MAX_ERROR     sample  largest ``E`` of a good window
 0x1243        LOCK_MAX_MISS      sample  largest ``M`` of a good window, bits 17:0
 0x1244        LOCK_COUNTS        sample  LOCK_ACQUIRE in bits 7:0, LOCK_RELEASE in bits 15:8

@@ -24,7 +24,9 @@ Bits   Field       Content
 Four consecutive entries ``e0`` to ``e3`` (sets ``4j`` to ``4j + 3``) form the 96-bit value
 ``E = e3 << 72 | e2 << 48 | e1 << 24 | e0``, which is stored as three words, ``E[31:0]``
 first, then ``E[63:32]`` and ``E[95:64]``. So word 0 holds all of ``e0`` and the low byte of
-``e1``, and the phase of ``e3`` sits in the top 16 bits of word 2.
+``e1``, and the phase of ``e3`` sits in the top 16 bits of word 2. Each word is written once
+the later of its two entries has arrived, so a group cut by the end keeps word 0 when it has
+two entries and words 0 and 1 when it has three.
 
 Recorded phase
 --------------

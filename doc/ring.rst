@@ -121,8 +121,7 @@ The host reads the descriptor, then reads ``kept`` words from ``oldest_address``
 readout command of ``ceil(kept / 256)`` pages, and uses the first ``kept`` data words. A
 readout address past the last word wraps to word 16, the first data word, so the stream runs
 from the oldest block to the newest with no set missing or repeated across the wrap, and the
-descriptor is never read in the middle of the data. This is a change from release 1.2, where
-the address wrapped to 0. The readout keeps its 200 MB/s, because the wrap costs no cycle.
+descriptor is never read in the middle of the data. The readout keeps its 200 MB/s, because the wrap costs no cycle.
 
 Packer and writer
 -----------------
@@ -186,8 +185,9 @@ Address    Register                    Access  Content
 =========  ==========================  ======  ===================================================
 0x1210     RECORD_CONTROL.trigger      wo      bit 2, a host trigger
 0x1218     RECORD_MODE                 rw      ring in bit 0, mask in bits 7:4
-0x1219     RECORD_POST_BLOCKS          rw      blocks after the trigger's block, bits 18:0,
-                                               values above 349,524 stored as 349,524
+0x1219     RECORD_POST_BLOCKS          rw      blocks after the trigger's block, bits 18:0; a
+                                               written word above 349,524, whatever its bits
+                                               31:19, is stored as 349,524
 0x121A     RECORD_TRIGGER              ro      source of the first trigger in bits 3:0, ring mode
                                                of the record in bit 8, for the current or last
                                                record, cleared at its start
