@@ -139,6 +139,18 @@ module ODDRX1F (
 endmodule
 
 (* blackbox *)
+module LUT4 #(
+  parameter [15:0] INIT = 16'h0000
+) (
+  input  A,
+  input  B,
+  input  C,
+  input  D,
+  output Z
+);
+endmodule
+
+(* blackbox *)
 module FD1P3DX #(
   parameter GSR = "ENABLED"
 ) (

@@ -142,14 +142,26 @@ module usb_bridge
   end
 
   // Response words
-  // The pins are driven from the two words through a multiplexer on the registered txe_n,
-  // so wr_n and data_out leave the FPGA one LUT behind their registers.
+  // The pins are driven from the two words through a multiplexer on the registered txe_n.
+  // Each data bit is one LUT4 instance with txe_q on its fastest input, so the pin is one
+  // LUT behind its registers. Left to synthesis, refused is formed once and shared by the
+  // 16 bits, which puts a second LUT and route into the bridge output budget.
   assign writing  = (state == WRITE);
   assign refused  = offered && txe_q;
   assign taken    = offered && !txe_q;
   assign wr_n     = !(writing && (refused || next_valid));
-  assign data_out = refused ? offered_word : next_word;
   assign last     = refused ? offered_last : next_last;
+
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_data_out
+    // Z = (A && B) ? C : D
+    (* keep *) LUT4 #(.INIT(16'hF780)) data_mux (
+      .A(txe_q),
+      .B(offered),
+      .C(offered_word[bit_index]),
+      .D(next_word[bit_index]),
+      .Z(data_out[bit_index])
+    );
+  end
 
   assign next_load    = (state == TURN || writing) && (!next_valid || (writing && !refused));
   assign stream_take  = next_load && stream_valid;

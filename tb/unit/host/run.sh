@@ -14,7 +14,7 @@ rtl="rtl/pkg/lawu_pkg.sv rtl/host/host_pkg.sv rtl/common/sync2.sv rtl/common/res
      rtl/common/gray_fifo.sv rtl/common/req_ack.sv rtl/host/usb_bridge.sv rtl/host/response_stream.sv rtl/host/handshake_reg_port.sv
      rtl/readout/readout_fifo.sv rtl/readout/readout_engine.sv rtl/readout/readout.sv rtl/host/bus_master.sv
      rtl/host/reg_file.sv rtl/host/sample_regs.sv rtl/host/host_bridge.sv rtl/top/clock_reset.sv
-     sim/ecp5/fd1p3dx.sv"
+     sim/ecp5/fd1p3dx.sv sim/ecp5/lut4.sv"
 
 # Lint
 for top in host_bridge sample_regs; do
