@@ -107,7 +107,8 @@ Every cell of the netlist gets one model, as follows.
 
 | Cell | Model | Reason |
 |---|---|---|
-| LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4 | Yosys `ecp5/cells_sim.v` | the models Yosys installs for its own mapping |
+| CCU2C, TRELLIS_FF, TRELLIS_DPR16X4 | Yosys `ecp5/cells_sim.v` | the models Yosys installs for its own mapping |
+| LUT4 | `sim/ecp5/lut4.sv` | the bridge instantiates LUT4 in the RTL, so the RTL testbench needs a model, and it takes the place of the Yosys one (the same table look-up) |
 | `$_TBUF_` (the bridge's tristate bus) | Yosys `simcells.v` | a generic Yosys cell that the ECP5 mapping leaves in place |
 | DP16KD | `dp16kd.sv` here | Yosys installs only a blackbox |
 | MULT18X18D | `mult18x18d.sv` here | Yosys installs only a blackbox |
@@ -116,7 +117,7 @@ Every cell of the netlist gets one model, as follows.
 
 The Yosys files are passed to Verilator as libraries (`-v`) from where Yosys installed them
 (`yosys-config --datdir`), and Verilator takes a module from a project file ahead of the
-library one of the same name. That matters for OFS1P3DX, which both Yosys (`cells_ff.vh`) and
+library one of the same name. That matters for LUT4 and OFS1P3DX, which both Yosys and
 `sim/ecp5` define. The netlist at present has no OFS1P3DX left, because synthesis maps it to
 TRELLIS_FF.
 
