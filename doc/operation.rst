@@ -705,7 +705,7 @@ Then the golden slot is locked in the flash's block protection where the part of
 upper half, and every later upgrade writes only the primary slot (step 3). After the last
 read-back the host starts the new image with a power cycle, the board's PROGRAMN pulse or a
 JTAG refresh, brings the module up as at power-up and reads VERSION. The new image's value
-(0x0103 for release 1.3) means it runs, and 0x0100 means the device fell back to the golden
+(0x0104 for release 1.4) means it runs, and 0x0100 means the device fell back to the golden
 image, in which case the host writes the primary slot again.
 
 A power loss at any step leaves a loadable image behind address 0 or the jump, and the board
