@@ -38,7 +38,7 @@ words and the two halves of the device, and returns the ADC to normal data. It t
      - R
      - VERSION
      -
-     - the version of the image that runs (0x00000100 for release 1.0, 0x00000101 for 1.1, 0x00000102 for 1.2, 0x00000103 for 1.3)
+     - the version of the image that runs (0x00000100 for release 1.0, 0x00000101 for 1.1, 0x00000102 for 1.2, 0x00000103 for 1.3, 0x00000104 for 1.4)
    * - 3
      - R
      - STATUS
