@@ -504,8 +504,8 @@ corrupts a stored word through the memory's hierarchical name (``lane_memory[i].
 Request or event                Outcome
 ==============================  ===========================================================
 arm while armed or filling      ignored, the fill in progress runs to its end
-arm in the cycle done rises     either the arm is ignored and done rises, or a new snapshot
-                                starts and the old done is never seen, the order is free
+arm in the cycle done rises     ignored, because armed is still set in that cycle, and done
+                                rises. An arm in any later cycle starts a new snapshot.
 arm while BSN_CONTROL.enable    armed until a sync comes, which needs an enable, and only a
 is clear                        reset of clk_sample or clk_reg disarms it
 arm while the ADC clock is      held in clk_reg with armed set and passed on when the clock

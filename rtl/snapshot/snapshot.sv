@@ -134,7 +134,7 @@ module snapshot
   end
 
   // Register side
-  logic        pending, pair_up, launch, in_flight, in_flight_last;
+  logic        pending, pair_up, launch, in_flight, in_flight_last, armed;
   logic        done, invalid, parity_error;
   logic [63:0] snapshot_bsn;
   logic [WORD_W-1:0] parity_word;
@@ -151,6 +151,10 @@ module snapshot
   assign in_flight     = arm_seq != done_seq_at_reg;
   assign launch        = pending && pair_up && !in_flight;
   assign wait_request  = 1'b0;
+
+  // in_flight falls one cycle before done is set, so armed also takes in_flight_last, to
+  // avoid a read across the end of a fill that shows neither bit.
+  assign armed = pending || in_flight || in_flight_last;
 
   always_comb begin
     read_word_next = read_word;
@@ -174,7 +178,7 @@ module snapshot
     end else begin
       read_word <= read_word_next;
 
-      if (arm_write && !pending && !in_flight) begin
+      if (arm_write && !armed) begin
         pending      <= 1'b1;
         parity_error <= 1'b0;
         parity_word  <= '0;
@@ -210,7 +214,7 @@ module snapshot
         snapshot_bsn <= first_bsn;
       end
 
-      if (arm_write && !pending && !in_flight) begin
+      if (arm_write && !armed) begin
         done         <= 1'b0;
         invalid      <= 1'b0;
         snapshot_bsn <= '0;
@@ -223,7 +227,7 @@ module snapshot
     status_word[SNAPSHOT_STATUS_DONE_LSB]         = done;
     status_word[SNAPSHOT_STATUS_PARITY_ERROR_LSB] = parity_error;
     status_word[SNAPSHOT_STATUS_INVALID_LSB]      = invalid;
-    status_word[SNAPSHOT_STATUS_ARMED_LSB]        = pending || in_flight;
+    status_word[SNAPSHOT_STATUS_ARMED_LSB]        = armed;
   end
 
   // Reads

@@ -24,4 +24,4 @@ if ! grep -q "^PASS tb_snapshot" "$out/run.log"; then
   echo "FAIL: tb_snapshot"
   exit 1
 fi
-grep -E "^(arm|done seen|clock stopped|fill across|PASS)" "$out/run.log"
+grep -E "^(arm|done seen|clock stopped|fill across|status trains|PASS)" "$out/run.log"

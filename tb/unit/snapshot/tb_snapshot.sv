@@ -360,6 +360,36 @@ module tb_snapshot;
     wait_done(3 * CYCLES, seen, status);
     check_status(status, DONE | INVALID, "invalid last cycle of the fill");
     invalid_cycles = {};
+
+    // STATUS read in every clk_reg cycle across the end of a fill reads armed and then done,
+    // never neither (Interface of lawu-cdr, Snapshot)
+    for (int train = 0; train < 4; train++) begin
+      int reads, armed_reads, done_reads;
+      reads = 0;
+      armed_reads = 0;
+      done_reads = 0;
+      arm_after_sync(armed_at, sync_cycle);
+      wait (cycle > sync_cycle + CYCLES - 4 + train);
+      @(negedge clk_reg);
+      address = STATUS;
+      write   = 1'b0;
+      strobe  = 1'b1;
+      do begin
+        @(posedge clk_reg);
+        #1;
+        reads++;
+        if (rdata == ARMED) armed_reads++;
+        else if (rdata == DONE) done_reads++;
+        else check(0, $sformatf("status 0x%x in read %0d of a train across the end of a fill",
+                                rdata, reads));
+      end while (rdata != DONE && reads < 100);
+      @(negedge clk_reg);
+      strobe = 1'b0;
+      check(armed_reads > 0 && done_reads == 1,
+            $sformatf("train of %0d reads: %0d armed, %0d done", reads, armed_reads, done_reads));
+    end
+    $display("status trains across the end of a fill: every read armed or done");
+
     fill(1'b0, first);
 
     // Reset of clk_sample alone after a parity error: the clk_reg registers keep their values
