@@ -67,12 +67,14 @@ module reg_file
   assign do_write     = strobe && write;
   assign wait_request = write && (address == REG_ADC_SPI) && spi_busy;
 
+  // training_busy falls in the cycle of the failure event, a cycle before training_failed_last
+  // is set, so the event itself shows as training_failed in that cycle.
   always_comb begin
     status_word = '0;
     status_word[STATUS_CAPTURE_VALID_LSB]          = capture_valid;
     status_word[STATUS_CLOCK_PRESENT_LSB]          = clock_present;
     status_word[STATUS_TRAINING_BUSY_LSB]          = training_busy;
-    status_word[STATUS_TRAINING_FAILED_LSB]        = training_failed_last;
+    status_word[STATUS_TRAINING_FAILED_LSB]        = training_failed_last || training_failed_event;
     status_word[STATUS_SAMPLE_IN_RESET_LSB]        = sample_in_reset;
     status_word[STATUS_CAPTURE_RIGHT_IN_RESET_LSB] = capture_right_in_reset;
     status_word[STATUS_SDRAM_IN_RESET_LSB]         = sdram_in_reset;
