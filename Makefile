@@ -74,7 +74,7 @@ unit-py-%:
 unit-py-host:
 	UNIT_BUILD_DIR=$(BUILD)/unit $(PYTHON) -m pytest -q -p no:cacheprovider \
 	  tb/unit/host/test_sample_unit_port.py tb/unit/host/test_host_counters.py tb/unit/host/test_heartbeat.py \
-	  tb/unit/host/test_training_status.py
+	  tb/unit/host/test_training_status.py tb/unit/host/test_sample_levels.py
 
 # The record counters, and the SAT proofs of data_ready and the state flags of the SDRAM engine
 unit-py-record:

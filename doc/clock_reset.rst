@@ -206,13 +206,13 @@ A row's worst path is the one with the least margin to its bound.
    * - Over-rate
      - ``clk_sample``
      - ``clk_reg``
-     - sync2
+     - sync2, a level whose rises last at least three cycles
      - 1.28
      - 12.5
    * - Detector lock
      - ``clk_sample``
      - ``clk_reg``
-     - sync2, a level
+     - sync2, a level whose rises last at least three cycles
      - 1.72
      - 12.5
    * - Clock-loss unlock request
@@ -334,7 +334,16 @@ The worst routed delays are those of the committed seed of release 1.0 (commit 7
 seed 3), on which all 2,515 paths between two clocks map to a row. The over-rate row lost
 the loop-running bit, whose path gave its 2.67 ns, when ``led[1]`` moved to STATUS.locked.
 Its figure and those of the three lock detector rows come from a full-size run of commit
-df1aa4d on seed 3, before the ring record was merged, until the release 1.3 runs. A gray
+df1aa4d on seed 3, before the ring record was merged, until the release 1.3 runs.
+
+A run clear can leave NCO_STATUS.over_rate or the detector's lock set for a single
+``clk_sample`` cycle (12.5 ns), and a synchronizer that samples every 20 ns misses such a
+pulse whenever none of its edges falls within it, in three cases of eight. Both levels
+therefore cross from a ``rise_stretch`` copy (``over_rate_held`` and ``locked_held``) that
+holds every rise for three cycles. Within 37.5 ns at least one ``clk_reg`` edge falls
+8.75 ns or more from either end of the pulse, so the first stage samples it cleanly. The
+figures of these two rows were measured on the earlier launching flops, and the copies have
+not been through a full-size run yet. A gray
 FIFO's memory is written in the same edge as the pointer that exposes it, and that pointer
 needs two read-clock flops to arrive, so its read is a RAM after its flag. The request word
 of a handshake changes in the same ``clk_reg`` edge as ``req_seq`` and then stays put until

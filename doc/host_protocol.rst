@@ -493,7 +493,9 @@ Where requests meet
        (hold, slip, over-rate)
      - The write takes effect in the cycle of its answer, and the status change is neither
        lost nor delayed. NCO_STATUS.over_rate clears when run goes to 0 (Interface, Loop and
-       NCO).
+       NCO), so a clear answered in the edge that registers the slip leaves it set for one
+       ``clk_sample`` cycle. FLAGS.over_rate and ``flag_over_rate`` are set all the same,
+       because the level that crosses to ``clk_reg`` holds every rise for three cycles.
    * - Write of one to a ``FLAGS`` bit in the cycle in which the flag is set again
      - The flag stays set.
    * - ``FLAGS.over_rate`` cleared while NCO_STATUS.over_rate is set

@@ -152,8 +152,10 @@ A window ends at the set in which its count of sets reaches LOCK_WINDOW, or at t
 after a write that makes LOCK_WINDOW no larger than the count already reached. The other
 registers are read at the last set of the window. A write reaches the detector in the cycle
 of its register strobe and counts for the sets after it. LOCK_ACQUIRE and LOCK_RELEASE of 0
-are taken as 1. LOCK_WINDOW below 16 is stored as 16, so that ``L`` never changes twice within
-16 sets (200 ns), which the synchronizer into clk_reg would miss. LOCK_MIN_CROSS of 0 is
+are taken as 1. LOCK_WINDOW below 16 is stored as 16, so that ``L`` never falls and rises
+again within 16 sets (200 ns), which the synchronizer into clk_reg would miss. A lock can
+still end in the next cycle, when a clear follows the window that declared it, and the gate
+below sees such a lock through a held copy of ``L``. LOCK_MIN_CROSS of 0 is
 stored as 1, so that a window without a single crossing never passes. That alone does not
 keep a flat input out. Noise on an input held near an outer level can give an occasional
 crossing while every decided symbol is an outer one, and with LOCK_MIN_CROSS that low such a
@@ -187,8 +189,12 @@ by the gate:
 
   ``locked = L_sync & clock_present & not pending & not unlock_request``
 
-with ``L_sync`` the detector's ``L`` through a two-flop synchronizer. The gate asks the sample
-side to clear its state with a four-phase handshake, ``unlock_request`` out and
+with ``L_sync`` the detector's ``L`` through a two-flop synchronizer. The detector sends a
+copy of ``L`` in which every rise lasts at least three cycles (``locked_held``), because a
+run clear or a request in the set after the window that declared lock leaves ``L`` set for
+one clk_sample cycle (12.5 ns), which a synchronizer sampling every 20 ns can miss. Every
+declared lock therefore shows in STATUS.locked and is counted when it falls. The gate asks
+the sample side to clear its state with a four-phase handshake, ``unlock_request`` out and
 ``unlock_ack`` back, each through a two-flop synchronizer. In clk_reg, every cycle:
 
 =====================================================  =========================================
@@ -315,6 +321,7 @@ set_bsn            in     64     BSN of the set's block
 unlock_request     in     1      from clk_reg, not synchronized
 unlock_ack         out    1      to clk_reg
 locked             out    1      ``L``
+locked_held        out    1      ``L`` with every rise held for at least three cycles, to clk_reg
 lock_loss          out    1      one cycle at a declared loss with cause RELEASE or RUN_CLEARED
 reg_*              both          register port of the sample kind, as the record packer's
 =================  =====  =====  ==============================================================
@@ -322,7 +329,7 @@ reg_*              both          register port of the sample kind, as the record
 =================  =====  =====  ==============================================================
 Port (lock_gate)   Dir    Width  Function
 =================  =====  =====  ==============================================================
-sample_locked      in     1      ``L``, not synchronized
+sample_locked      in     1      ``locked_held`` of the detector, not synchronized
 unlock_ack         in     1      not synchronized
 clock_present      in     1      STATUS.clock_present of the monitor
 unlock_request     out    1      to clk_sample
@@ -366,8 +373,10 @@ detector's input does. A loss strobe four cycles after the closing set is regist
 packer one cycle later, with the fifth set after the closing one, which gives
 LOCK_TRIGGER_LAG = 5.
 
-In clk_reg, ``L`` reaches STATUS.locked through the two synchronizer stages and the gate's
-register, three or four cycles after it changes, and ``led[1]`` one cycle later.
+In clk_reg, ``L`` reaches STATUS.locked through its held copy, which follows a rise one
+clk_sample cycle later and a fall three cycles later, the two synchronizer stages and the
+gate's register, three or four clk_reg cycles after the copy changes, and ``led[1]`` one
+cycle later.
 
 Crossings
 ---------
@@ -375,7 +384,8 @@ Crossings
 =====================  ==============  ==============  ==================================
 Signal                 From            To              Structure
 =====================  ==============  ==============  ==================================
-``L``                  clk_sample      clk_reg         sync2, a level
+``locked_held``        clk_sample      clk_reg         sync2, a level whose rises last at
+                                                       least three cycles
 ``unlock_request``     clk_reg         clk_sample      sync2, a level held until answered
 ``unlock_ack``         clk_sample      clk_reg         sync2, a level
 =====================  ==============  ==============  ==================================

@@ -41,6 +41,7 @@ module lock_detector
   output logic        unlock_ack,
 
   output logic        locked,
+  output logic        locked_held,
   output logic        lock_loss
 );
 
@@ -384,6 +385,11 @@ module lock_detector
       if (declare_clear) loss_cause <= c_run ? CAUSE_CLOCK : CAUSE_RUN_CLEARED;
     end
   end
+
+  // Lock level for clk_reg
+  // A clear in the cycle after a declared lock leaves L set for a single cycle, shorter than
+  // a clk_reg period, so the copy that crosses holds every rise for three cycles.
+  rise_stretch u_locked_stretch (.clk(clk), .rst_n(rst_n), .d(locked), .q(locked_held));
 
   // Last window
   always_ff @(posedge clk or negedge rst_n) begin

@@ -33,6 +33,7 @@ module loop_nco
   output logic [31:0]                       slip_count,
   output logic [31:0]                       defer_count,
   output logic                              over_rate,
+  output logic                              over_rate_held,
   output logic                              holding
 );
 
@@ -406,6 +407,11 @@ module loop_nco
       over_rate   <= run_q && (over_rate || (slip_q && armed_q));
     end
   end
+
+  // Over-rate level for clk_reg
+  // A run clear in the edge after the slip leaves over_rate set for a single cycle, shorter
+  // than a clk_reg period, so the copy that crosses holds every rise for three cycles.
+  rise_stretch u_over_rate_stretch (.clk(clk), .rst_n(rst_n), .d(over_rate), .q(over_rate_held));
 
   // Broadcast and status registers
   logic [SLOTS-1:0][BND_POS_W-1:0] position;

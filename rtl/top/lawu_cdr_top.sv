@@ -210,7 +210,7 @@ module lawu_cdr_top
   // Loop and NCO
   logic [33:0] nco_b;
   logic [31:0] nco_p, nco_r, slip_count, defer_count;
-  logic        over_rate, holding;
+  logic        over_rate, over_rate_held, holding;
 
   loop_nco u_loop (
     .clk(clk_sample), .rst_n(rst_sample_n),
@@ -222,7 +222,7 @@ module lawu_cdr_top
     .bnd_half_p(bnd_half_p), .bnd_inv_p(bnd_inv_p),
     .nco_b(nco_b), .nco_p(nco_p), .nco_r(nco_r),
     .slip_count(slip_count), .defer_count(defer_count),
-    .over_rate(over_rate), .holding(holding)
+    .over_rate(over_rate), .over_rate_held(over_rate_held), .holding(holding)
   );
 
   // Block numbers
@@ -311,7 +311,7 @@ module lawu_cdr_top
   localparam int KEPT_DELAY = LANE_LATENCY + PD_LATENCY;
   localparam int SLIP_DELAY = KEPT_DELAY - 1;
 
-  logic                       lock_hit, lock_ready, sample_locked;
+  logic                       lock_hit, lock_ready, sample_locked, locked_held;
   logic                       unlock_request, unlock_ack;
   logic [31:0]                lock_rdata;
   logic [2:0]                 lock_cross, lock_miss, lock_outer;
@@ -369,7 +369,7 @@ module lawu_cdr_top
     .set_outer(lock_outer), .set_slot_cross(lock_slot_cross), .set_slot_valid(lock_slot_valid),
     .set_clamp(clamp_line[KEPT_DELAY-1]), .set_bsn(lock_bsn),
     .unlock_request(unlock_request), .unlock_ack(unlock_ack),
-    .locked(sample_locked), .lock_loss(lock_loss)
+    .locked(sample_locked), .locked_held(locked_held), .lock_loss(lock_loss)
   );
 
   // Every clk_sample unit drives zero outside its answer
@@ -455,7 +455,7 @@ module lawu_cdr_top
 
   lock_gate u_lock_gate (
     .clk(clk_reg), .rst_n(rst_reg_n),
-    .sample_locked(sample_locked), .unlock_ack(unlock_ack), .clock_present(clock_present),
+    .sample_locked(locked_held), .unlock_ack(unlock_ack), .clock_present(clock_present),
     .unlock_request(unlock_request), .locked(locked), .lock_fall(lock_fall)
   );
 
@@ -497,7 +497,7 @@ module lawu_cdr_top
     .reset_sdram_request(reset_sdram_request), .reset_sample_request(reset_sample_request),
     .reset_capture_right_request(reset_capture_right_request),
     .abort_request(abort_request),
-    .over_rate(over_rate), .locked(locked), .lock_fall(lock_fall),
+    .over_rate(over_rate_held), .locked(locked), .lock_fall(lock_fall),
     .led(led), .flag_clock_loss(flag_clock_loss), .flag_over_rate(flag_over_rate)
   );
 
@@ -514,6 +514,6 @@ module lawu_cdr_top
   assign usb_wakeup_n = 1'b1;
 
   logic unused;
-  assign unused = ^{usb_be, bsn_enabled, cond_block_start, slot_resid_s};
+  assign unused = ^{usb_be, bsn_enabled, cond_block_start, slot_resid_s, sample_locked};
 
 endmodule

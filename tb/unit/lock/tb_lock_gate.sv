@@ -52,7 +52,7 @@ module tb_lock_gate;
   logic [3:0]  set_slot_cross = 4'hF;
   logic [3:0]  set_slot_valid = 4'hF;
   logic [63:0] set_bsn = '0;
-  logic        unlock_request, unlock_ack, sample_locked, lock_loss;
+  logic        unlock_request, unlock_ack, sample_locked, locked_held, lock_loss;
 
   lock_detector u_detector (
     .clk(clk_sample), .rst_n(rst_sample_n),
@@ -64,7 +64,7 @@ module tb_lock_gate;
     .set_outer(set_outer), .set_clamp(set_clamp), .set_slot_cross(set_slot_cross),
     .set_slot_valid(set_slot_valid), .set_bsn(set_bsn),
     .unlock_request(unlock_request), .unlock_ack(unlock_ack),
-    .locked(sample_locked), .lock_loss(lock_loss)
+    .locked(sample_locked), .locked_held(locked_held), .lock_loss(lock_loss)
   );
 
   // Gate
@@ -73,7 +73,7 @@ module tb_lock_gate;
 
   lock_gate u_gate (
     .clk(clk_reg), .rst_n(rst_reg_n),
-    .sample_locked(sample_locked), .unlock_ack(unlock_ack), .clock_present(clock_present),
+    .sample_locked(locked_held), .unlock_ack(unlock_ack), .clock_present(clock_present),
     .unlock_request(unlock_request), .locked(locked), .lock_fall(lock_fall)
   );
 

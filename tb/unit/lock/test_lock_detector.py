@@ -21,7 +21,7 @@ FIRST_BSN = 0x12_FFFF_FFF0
 
 @pytest.fixture(scope="module")
 def binary():
-    sources = ["rtl/common/sync2.sv", "rtl/lock/lock_detector.sv"]
+    sources = ["rtl/common/sync2.sv", "rtl/common/rise_stretch.sv", "rtl/lock/lock_detector.sv"]
     for name in sources:
         assert (ROOT / name).is_file(), f"{name} missing"
     return verilate("tb_lock_detector", sources + ["tb/unit/lock/tb_lock_detector.sv"])

@@ -2,8 +2,8 @@
 
 import self_check
 
-SOURCES = ["rtl/common/sync2.sv", "rtl/common/reset_sync.sv", "rtl/lock/lock_detector.sv",
-           "rtl/lock/lock_gate.sv", "tb/unit/lock/tb_lock_gate.sv"]
+SOURCES = ["rtl/common/sync2.sv", "rtl/common/reset_sync.sv", "rtl/common/rise_stretch.sv",
+           "rtl/lock/lock_detector.sv", "rtl/lock/lock_gate.sv", "tb/unit/lock/tb_lock_gate.sv"]
 
 
 def test_lock_gate():

@@ -14,7 +14,8 @@ import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 DETECTOR = ROOT / "rtl" / "lock" / "lock_detector.sv"
-SOURCES = [ROOT / "rtl" / "pkg" / "lawu_pkg.sv", ROOT / "rtl" / "common" / "sync2.sv"]
+SOURCES = [ROOT / "rtl" / "pkg" / "lawu_pkg.sv", ROOT / "rtl" / "common" / "sync2.sv",
+           ROOT / "rtl" / "common" / "rise_stretch.sv"]
 COUNT_LINE = "        if (!c_good && locked) bad_run <= declare_release ? '0 : bad_run + 8'd1;\n"
 ASSERTION = """
   always_comb begin

@@ -23,7 +23,7 @@ module tb_loop_nco;
   logic [NCO_P_W-1:0] nco_p;
   logic [NCO_R_W-1:0] nco_r;
   logic [31:0] slip_count, defer_count;
-  logic over_rate, holding;
+  logic over_rate, over_rate_held, holding;
 
   loop_nco dut (.*, .run({3{run}}));
 

@@ -2,7 +2,7 @@
 
 import self_check
 
-SOURCES = ["rtl/loop/inv_p_divider.sv", "rtl/loop/loop_nco.sv",
+SOURCES = ["rtl/common/rise_stretch.sv", "rtl/loop/inv_p_divider.sv", "rtl/loop/loop_nco.sv",
            "tb/unit/loop/tb_loop_counters.sv"]
 
 

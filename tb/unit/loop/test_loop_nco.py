@@ -7,7 +7,8 @@ import pytest
 from file_harness import signed, simulate, unsigned, verilate
 from lawu import datapath, formats
 
-SOURCES = ["rtl/loop/inv_p_divider.sv", "rtl/loop/loop_nco.sv", "tb/unit/loop/tb_loop_nco.sv"]
+SOURCES = ["rtl/common/rise_stretch.sv", "rtl/loop/inv_p_divider.sv", "rtl/loop/loop_nco.sv",
+           "tb/unit/loop/tb_loop_nco.sv"]
 ONE = 1 << 27
 IDLE = 40
 DETECTOR_DELAY = formats.LANE_LATENCY + 1 + formats.PD_LATENCY

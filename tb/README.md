@@ -380,7 +380,17 @@ FLAGS.lock_lost and LOCK_LOSS_COUNT in the register file, with the count preset 
 0 whenever lock is not held, which is why planted fault 9 is equivalent, and sees a copy that
 also counts bad windows while unlocked fail the proof. From commit 15ae1ce, where the tests
 met the merged RTL and model, they pass, and with the proof all 21 tests of
-`make unit-py-lock` pass on 4d1836d (5 s).
+`make unit-py-lock` pass on 4d1836d (5 s). `tb_lock_gate.sv` feeds the gate from the
+detector's `locked_held`, as the top level does.
+
+`tb/unit/host/tb_sample_levels.sv` (`make unit-py-host`) runs `loop_nco`, the lock detector,
+the gate and the register file on clocks of 80 MHz and 49.97 MHz (a period of 20.014 ns), so
+that successive trials fall at every phase of `clk_reg`. In 40 trials each, the loop's run is
+cleared in the edge that registers the over-rate slip, and the detector's run in the set after
+the window that declares lock, which leaves NCO_STATUS.over_rate or `L` set for one cycle.
+FLAGS.over_rate and `flag_over_rate`, and STATUS.locked, FLAGS.lock_lost and LOCK_LOSS_COUNT,
+must follow every one of these pulses. Fed with the detector's `L` and the loop's `over_rate`
+directly, as before the held copies, the same bench saw 9 and 16 of the 40 pulses.
 
 `tb/unit/record/tb_ring.sv` (`make unit-ring`) runs the packer, the record FIFO, the SDRAM
 controller, the readout engine and the SDRAM model on a ring record: every trigger source and
