@@ -88,8 +88,8 @@ changing the ADC's output settings the host retrains with CONTROL = 0x00000003, 
 run and keeps auto_retrain set (a write of 0x00000001 would clear it).
 
 A training run that passes or fails clears training_busy in the same cycle in which it sets
-capture_valid or training_failed, so a read at the end of the run always shows one of the
-three. When step 4 or 5 fails, STATUS.training_failed and FLAGS.training_failed are set and no data is
+capture_valid or training_failed, so a read at the end of the run always shows one of the three.
+When step 4 or 5 fails, STATUS.training_failed and FLAGS.training_failed are set and no data is
 released. PAIR_LOCK shows which pairs locked, and the PAIR_TAP entry of each pair gives its tap,
 eye width, bit slip and word delay. A pair fails when its eye is narrower than 8 taps or its
 words can't be aligned. There is no automatic retry. CONTROL = 0x00000003 starts the next run.
