@@ -114,3 +114,20 @@ The worst path of the seed 1 run goes from the `pd_tag` compare through the step
 `step_u`, 6.97 ns of it routing, and does not touch the new counter, so we read the drop on
 seed 1 as placement. The old RTL on seed 1 reproduces the earlier 118.57 MHz exactly. Every
 seed is above the 106.7 MHz floor, and the 8.3 ns aim is missed on seed 1.
+
+## Over-rate copy for clk_reg (commit 80d1760)
+
+The level that crosses to the register file is now a `rise_stretch` copy of the over-rate
+flag, three flip-flops and one LUT off the recursion, and the unit has one more output. Timed
+alone with `flow/ooc.sh loop_nco OUT 80 rtl/common/rise_stretch.sv rtl/loop/inv_p_divider.sv
+rtl/loop/loop_nco.sv` (80 MHz target), against the loop of commit c27a052 run the same way:
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Logic cells, flip-flops |
+|---|---|---|---|---|
+| before (commit c27a052) | 112.83 MHz (8.86 ns) | 117.48 MHz | 119.35 MHz | 3,268, 1,263 |
+| with the copy | 117.74 MHz (8.49 ns) | 111.15 MHz (9.00 ns) | 115.82 MHz | 3,316, 1,267 |
+
+Every worst path starts at a registered detector input (`pd_tag`, `pd_error`), at `b` or at
+a position register and runs through the carry chains of the update, and none touches the
+copy, so the differences are placement. Both
+versions stay above the 106.7 MHz floor and miss the 8.3 ns aim (120.5 MHz) on every seed.
