@@ -723,6 +723,79 @@ OUTCOME_AFTER_STEPS = {"bsn_restart_record": bsn_restart_record, "address_sweep"
                        "reset_bounds": reset_bounds, "reg_reset_record": reg_reset_record}
 
 
+# Timed sweeps across a race
+# The host stalls are turned off during a sweep and every step is placed by a fixed delay
+# from the last, so that the steps keep their spacing in time and the sweep is the same in
+# every run.
+
+BLOCK_NS = 800
+SNAPSHOT_FIELDS = formats.REGISTERS["SNAPSHOT_STATUS"]["fields"]
+SNAPSHOT_ARMED = 1 << SNAPSHOT_FIELDS["armed"][0]
+SNAPSHOT_DONE = 1 << SNAPSHOT_FIELDS["done"][0]
+# A fill of 2,048 cycles ends 25.6 to 26.5 us after the arm with a sync in every block. The
+# reads start ahead of that and run on for a little more than a block.
+SNAPSHOT_TRAIN_BLOCKS = 36
+SNAPSHOT_READ_LEAD_NS = 25_400
+SNAPSHOT_READ_PAIRS = 10
+OVER_RATE_BIT = 1 << formats.REGISTERS["FLAGS"]["fields"]["over_rate"][0]
+OVER_RATE_SLIP_SET = 1215
+OVER_RATE_TRIAL_NS = 17_000
+OVER_RATE_CLEAR_NS = 15_200
+
+
+def snapshot_status_sweep(script, event):
+    """Trains of SNAPSHOT_STATUS and SNAPSHOT_BSN_LOW reads across the end of a fill, each
+    train's reads a step later against its arm than the last."""
+    script.add("stall 0 0")
+    script.add(f"delay {event['first_arm_ns']}")
+    for train in range(event["trains"]):
+        lead = SNAPSHOT_READ_LEAD_NS + train * event["step_ns"]
+        script.add(f"mark snapshot_train_{train}")
+        script.write("SNAPSHOT_CONTROL", 1, race={"train": train, "step": "arm"})
+        script.add(f"delay {lead}")
+        for _ in range(SNAPSHOT_READ_PAIRS):
+            script.read("SNAPSHOT_STATUS", values=[SNAPSHOT_ARMED, SNAPSHOT_DONE],
+                        race={"train": train, "step": "status"})
+            script.read("SNAPSHOT_BSN_LOW", race={"train": train, "step": "bsn_low"})
+        script.read("SNAPSHOT_BSN_HIGH", race={"train": train, "step": "bsn_high"})
+        script.add(f"delay {SNAPSHOT_TRAIN_BLOCKS * BLOCK_NS - lead}")
+    script.add("sync 100")
+    script.add("stall 30 80")
+
+
+def over_rate_run_clear(script, event):
+    """Loop runs cleared around their over-rate slip, with OVER_RATE_BSN, FLAGS and NCO_STATUS
+    read after each and FLAGS.over_rate cleared for the next."""
+    script.write("LOOP_CONTROL", 0)
+    script.add("sync 100")
+    script.add("stall 0 0")
+    for trial, (phase, clear) in enumerate(event["trials"]):
+        race = {"trial": trial, "phase": phase, "clear": clear}
+        script.add(f"delay {phase}")
+        script.add(f"mark over_rate_trial_{trial}")
+        script.write("LOOP_CONTROL", 1, race={**race, "step": "run"})
+        script.add(f"delay {OVER_RATE_CLEAR_NS + clear}")
+        script.write("LOOP_CONTROL", 0, race={**race, "step": "clear"})
+        script.add("delay 400")
+        script.read("OVER_RATE_BSN_LOW", race={**race, "step": "bsn_low"})
+        script.read("OVER_RATE_BSN_HIGH", race={**race, "step": "bsn_high"})
+        script.read("FLAGS", race={**race, "step": "flags"})
+        script.read("NCO_STATUS", value=0)
+        script.write("FLAGS", OVER_RATE_BIT)
+        script.read("FLAGS", mask=OVER_RATE_BIT, value=0)
+        script.add(f"delay {OVER_RATE_TRIAL_NS - OVER_RATE_CLEAR_NS - 400 - phase - clear}")
+    script.add("sync 100")
+    script.add("stall 30 80")
+    script.write("LOOP_CONTROL", 1)
+
+
+OUTCOME_STEPS.update({"snapshot_status_sweep": snapshot_status_sweep,
+                      "over_rate_run_clear": over_rate_run_clear})
+SWEEP_CASES = ("snapshot_status_sweep", "over_rate_run_clear")
+FLAT_CASES += SWEEP_CASES
+CASE_NAMES[CASE_NAMES.index("reset_each_domain"):CASE_NAMES.index("reset_each_domain")] = list(SWEEP_CASES)
+
+
 def make_script(name, case):
     """Script lines for one case from its case.json."""
     script = Script()
@@ -2239,6 +2312,182 @@ def reset_readout_problems(trace, report, recorded, events, by_label, figures):
     return problems
 
 
+# Outcomes of the timed sweeps
+
+def race_answers(commands, responses, expect):
+    """(rule, command, response) of every answered command that a sweep marked, in order."""
+    answers, pending = [], 0
+    for response in responses:
+        words = response["words"]
+        key = (words[0] >> 12, words[0] & 0xFF, words[1])
+        match = next((i for i in range(pending, min(pending + 8, len(commands)))
+                      if (commands[i]["opcode"], commands[i]["tag"], commands[i]["address"]) == key), None)
+        if match is None:
+            continue
+        pending = match + 1
+        rule = expect.get(commands[match]["step"], {})
+        if "race" in rule:
+            answers.append((rule["race"], commands[match], response))
+    return answers
+
+
+def answer_value(response):
+    return response["words"][2] | response["words"][3] << 16
+
+
+def snapshot_sweep_problems(trace, answers, figures):
+    """Every status read is armed or done, armed never after done, and SNAPSHOT_BSN_LOW is 0
+    before armed reads and the fill's block after done reads. The status reads of all trains,
+    placed against the last cycle of their fill, must leave no clk_reg cycle unread around the
+    end."""
+    trains = {}
+    for race, command, response in answers:
+        trains.setdefault(race["train"], []).append((race["step"], command, response))
+    problems = []
+    offsets = []
+    for train, steps in sorted(trains.items()):
+        arm = next(((c, r) for step, c, r in steps if step == "arm"), None)
+        statuses = [(c, r, answer_value(r)) for step, c, r in steps if step == "status"]
+        lows = [(c, r, answer_value(r)) for step, c, r in steps if step == "bsn_low"]
+        high = next((answer_value(r) for step, c, r in steps if step == "bsn_high"), None)
+        if arm is None or not statuses or high is None:
+            problems.append(f"snapshot sweep: train {train} lacks its arm or reads")
+            continue
+        earliest = first_sync_after(trace, "cond_sync", arm[0]["time"])
+        latest = first_sync_after(trace, "cond_sync", arm[1]["time"] + 80_000)
+        if earliest is None or latest is None:
+            problems.append(f"snapshot sweep: train {train} has no sync after its arm in the trace")
+            continue
+        syncs = [row for row in range(earliest, latest + 1) if trace["cond_sync"][row] == 1]
+        blocks = {int(trace["cond_bsn"][row]): row for row in syncs}
+        done_reads = [c["time"] for c, r, value in statuses if value == SNAPSHOT_DONE]
+        armed_reads = [c["time"] for c, r, value in statuses if value == SNAPSHOT_ARMED]
+        wrong = [(r, value) for c, r, value in statuses if value not in (SNAPSHOT_ARMED, SNAPSHOT_DONE)]
+        for r, value in wrong:
+            problems.append(f"snapshot sweep: train {train} SNAPSHOT_STATUS {value:#x} at "
+                            f"{r['time'] / 1e6:.3f} us, {(r['time'] - arm[0]['time']) / 1e6:.2f} us after "
+                            f"the arm, between armed and done")
+        if not done_reads or not armed_reads:
+            problems.append(f"snapshot sweep: train {train} reads {'no done' if not done_reads else 'no armed'}, "
+                            "so it does not span the end of the fill")
+            continue
+        if min(done_reads) < max(armed_reads):
+            problems.append(f"snapshot sweep: train {train} reads armed after done")
+        bsn = next((value for c, r, value in lows if value), 0) | high << 32
+        if bsn not in blocks:
+            problems.append(f"snapshot sweep: train {train} SNAPSHOT_BSN {bsn:#x} is not the first sync "
+                            f"after the arm {[hex(b) for b in blocks]}")
+            continue
+        for command, response, value in lows:
+            before = [t for t in done_reads if t < command["time"]]
+            after = [t for t in armed_reads if t > command["time"]]
+            if before and value != bsn & 0xFFFFFFFF:
+                problems.append(f"snapshot sweep: train {train} SNAPSHOT_BSN_LOW {value:#x} at "
+                                f"{response['time'] / 1e6:.3f} us after a read of done")
+            if after and value != 0:
+                problems.append(f"snapshot sweep: train {train} SNAPSHOT_BSN_LOW {value:#x} at "
+                                f"{response['time'] / 1e6:.3f} us before a read of armed")
+        last = blocks[bsn] + 2047
+        if last >= len(trace["time"]):
+            problems.append(f"snapshot sweep: the trace ends inside the fill of train {train}")
+            continue
+        end = int(trace["time"][last])
+        offsets += [(r["time"] - end, value) for c, r, value in statuses]
+    if not offsets:
+        return problems or ["snapshot sweep: no train was judged"]
+    armed = [t for t, value in offsets if value == SNAPSHOT_ARMED]
+    done = [t for t, value in offsets if value == SNAPSHOT_DONE]
+    edges = (max(armed), min(done))
+    low, high = min(edges) - 60_000, max(edges) + 60_000
+    inside = sorted(t for t, _ in offsets if low <= t <= high)
+    gap = max(np.diff([low] + inside + [high]))
+    figures["snapshot_sweep_ns"] = [round(low / 1000), round(high / 1000)]
+    figures["snapshot_sweep_largest_gap_ns"] = round(gap / 1000, 1)
+    figures["snapshot_sweep_reads"] = len(offsets)
+    # Reads land on clk_reg edges, so neighbouring cycles show up about 20 ns apart and a
+    # cycle that no read hit leaves a gap of about 40 ns.
+    if gap >= 30_000:
+        problems.append(f"snapshot sweep: the status reads leave a gap of {gap / 1000:.1f} ns between "
+                        f"{low / 1000:.0f} and {high / 1000:.0f} ns from the fills' last cycles, so a "
+                        "clk_reg cycle went unread")
+    return problems
+
+
+def over_rate_sweep_problems(trace, report, events, answers, figures):
+    """OVER_RATE_BSN moves to the slip's block exactly in the trials where FLAGS.over_rate and
+    flag_over_rate set, and the sweep reaches both sides of the slip."""
+    trials = {}
+    for race, command, response in answers:
+        trials.setdefault(race["trial"], {})[race["step"]] = (race, command, response)
+    runs = report.results
+    if len(runs) != len(trials) + 2:
+        return [f"over-rate sweep: {len(runs)} loop runs in the model, {len(trials) + 2} expected"]
+    rises = [t for t, f in events if f[:3] == ["pin", "flag_over_rate", "1"]]
+    problems = []
+    previous = 0
+    before = after = moved_count = edge = 0
+    for trial, steps in sorted(trials.items()):
+        if set(steps) != {"run", "clear", "bsn_low", "bsn_high", "flags"}:
+            problems.append(f"over-rate sweep: trial {trial} lacks an answer")
+            continue
+        race = steps["run"][0]
+        where = f"trial {trial} (run phase {race['phase']} ns, clear {race['clear']:+d} ns)"
+        t0, result = runs[trial + 1]
+        sets = len(result.P)
+        flagged = np.flatnonzero(result.over_rate)
+        if len(flagged) and int(flagged[0]) != OVER_RATE_SLIP_SET:
+            problems.append(f"over-rate sweep: {where} the model sets over-rate in set {int(flagged[0])}")
+        bsn = answer_value(steps["bsn_low"][2]) | answer_value(steps["bsn_high"][2]) << 32
+        flags = answer_value(steps["flags"][2])
+        moved = bsn != previous
+        previous = bsn
+        start, stop = steps["run"][1]["time"], steps["flags"][2]["time"]
+        rose = any(start <= t <= stop for t in rises)
+        if sets >= OVER_RATE_SLIP_SET + 3:
+            after += 1
+            if not moved:
+                problems.append(f"over-rate sweep: {where} ran {sets} sets, past the slip, and "
+                                "OVER_RATE_BSN did not move")
+        elif sets <= OVER_RATE_SLIP_SET - 3:
+            before += 1
+            if moved:
+                problems.append(f"over-rate sweep: {where} ran {sets} sets, short of the slip, and "
+                                f"OVER_RATE_BSN moved to {bsn:#x}")
+        else:
+            edge += 1
+        if moved:
+            moved_count += 1
+            row = t0 + OVER_RATE_SLIP_SET + formats.SLOT_LATENCY
+            block = int(trace["set_bsn"][row]) if row < len(trace["time"]) else None
+            if bsn != block:
+                problems.append(f"over-rate sweep: {where} OVER_RATE_BSN {bsn:#x} is not the block "
+                                f"of the slip of set {OVER_RATE_SLIP_SET} ({block:#x})" if block is not None
+                                else f"over-rate sweep: {where} the trace does not reach the slip")
+            if not flags & OVER_RATE_BIT or not rose:
+                problems.append(f"over-rate sweep: {where} OVER_RATE_BSN moved to the slip's block "
+                                f"{bsn:#x} after {sets} sets, but FLAGS reads {flags:#x} and "
+                                f"flag_over_rate {'rose' if rose else 'did not rise'}")
+        elif flags & OVER_RATE_BIT or rose:
+            problems.append(f"over-rate sweep: {where} FLAGS reads {flags:#x} and flag_over_rate "
+                            f"{'rose' if rose else 'did not rise'}, but OVER_RATE_BSN stayed at {bsn:#x}")
+    figures["over_rate_trials"] = len(trials)
+    figures["over_rate_trials_before_after_edge"] = [before, after, edge]
+    figures["over_rate_trials_moved"] = moved_count
+    if not before or not after:
+        problems.append(f"over-rate sweep: {before} trials cleared before the slip and {after} after it, "
+                        "so the sweep does not straddle the slip")
+    return problems
+
+
+def sweep_problems_of(name, trace, report, events, commands, responses, expect, figures):
+    answers = race_answers(commands, responses, expect)
+    if name == "snapshot_status_sweep":
+        return snapshot_sweep_problems(trace, answers, figures)
+    if name == "over_rate_run_clear":
+        return over_rate_sweep_problems(trace, report, events, answers, figures)
+    return []
+
+
 def run_case(name, timeout_s, folder=None):
     """Simulate one case and judge it; with ``folder`` given, judge the outputs already there."""
     started = time.time()
@@ -2305,6 +2554,9 @@ def run_case(name, timeout_s, folder=None):
         problems += set_order_problems(report, trace, model_reads)
     problems += case_problems(name, case, report, recorded, events, responses)
     unit_figures = {}
+    if name in SWEEP_CASES and report.ok:
+        problems += sweep_problems_of(name, trace, report, events, commands, responses, script.expect,
+                                      unit_figures)
     problems += model_problems(events, unit_figures)
     if report.results:
         try:
@@ -2351,6 +2603,7 @@ def _part_lock_settings(case):
         elif (event["action"] == "right_phase" and event["cycle"] > 0) or \
                 (event["action"] == "reset" and event["domain"] == "sample"):
             settings.append(base)
+        settings += [base] * event.get("loop_runs", 0)
     return settings
 
 
@@ -2370,6 +2623,7 @@ def _part_configs(case, case_dir):
             configs.append(datapath.Config.from_registers(registers))
         elif event["action"] == "reset" and event["domain"] == "sample":
             configs.append(datapath.Config.from_registers(base))
+        configs += [datapath.Config.from_registers(base)] * event.get("loop_runs", 0)
     return configs
 
 

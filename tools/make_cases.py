@@ -678,6 +678,76 @@ CASES += [
 ]
 
 
+# Races swept in time: the snapshot's end of fill and a run clear at the over-rate slip.
+# Both run on a constant input and a constant table, so the loop has no transition to follow.
+
+def flat_signal(seed, n_cycles):
+    return pam4(seed=seed, n_cycles=n_cycles, symbols=(1,), levels=(-96.0, 1.0, 32.0, 96.0),
+                noise_rms=0.0)
+
+
+def flat_table(seed):
+    return SignalConfig(n_cycles=64, seed=seed, symbols=(1,), levels=(-96.0, 1.0, 32.0, 96.0))
+
+
+SNAPSHOT_TRAINS = 24
+SNAPSHOT_STEP_NS = 11
+# Run start phases and clear times around the slip, in ns from their nominal times
+OVER_RATE_PHASES = (0, 20, 40, 60, 80)
+OVER_RATE_CLEARS = tuple(range(-45, 26, 5))
+
+CASES += [
+    Case(
+        "snapshot_status_sweep",
+        "SNAPSHOT_STATUS and SNAPSHOT_BSN_LOW read back to back across the end of 24 fills, the "
+        "reads 11 ns later against the arm in each.",
+        [Part(flat_signal(140, 1000))],
+        events=[{"cycle": 10, "action": "bsn_enable", "bsn_init": 0x7_0000_0100, "sync_period": 1},
+                {"cycle": 20, "action": "table", "enable": True},
+                {"cycle": 40, "action": "snapshot_status_sweep", "trains": SNAPSHOT_TRAINS,
+                 "step_ns": SNAPSHOT_STEP_NS, "first_arm_ns": 400}],
+        table=flat_table(141),
+        notes=["The table generator runs with a constant code and every block carries a sync. "
+               "Each train arms the snapshot 36 blocks after the last, about halfway between two "
+               "syncs, so every fill ends at the same distance from its arm. About 25.4 us after "
+               "the arm it reads SNAPSHOT_STATUS and SNAPSHOT_BSN_LOW in turn, 20 reads 120 ns "
+               "apart, which span the end of the fill. The reads start 11 ns later in every "
+               "train, so that over the 24 trains the status reads fall on every clk_reg cycle "
+               "around the end of the fill.",
+               "Every status read must be 0x8 (armed) or 0x1 (done, invalid clear), with no 0x8 "
+               "after a 0x1, and each train must hold both. SNAPSHOT_BSN_LOW must read 0 before "
+               "any status read of armed and the block of the fill's sync, the first sync after "
+               "the arm, after any status read of done. Placed against the last cycle of their "
+               "fill, the status reads of all trains must leave no clk_reg cycle unread from "
+               "60 ns before the last read of armed to 60 ns after the first read of done."],
+    ),
+    Case(
+        "over_rate_run_clear",
+        "LOOP_CONTROL.run cleared at 75 times around the over-rate slip of the constant-table "
+        "example, with FLAGS.over_rate and flag_over_rate judged after each.",
+        [Part(flat_signal(142, 1000), registers={"P_INIT": 0x1FFC0000, "B_INIT": 0x04000000})],
+        events=[{"cycle": 10, "action": "bsn_enable", "bsn_init": 0x7_0000_0200, "sync_period": 1},
+                {"cycle": 20, "action": "table", "enable": True},
+                {"cycle": 40, "action": "over_rate_run_clear",
+                 "trials": [[phase, clear] for phase in OVER_RATE_PHASES for clear in OVER_RATE_CLEARS],
+                 "loop_runs": len(OVER_RATE_PHASES) * len(OVER_RATE_CLEARS) + 1}],
+        table=flat_table(143),
+        notes=["With P_INIT 0x1FFC0000 and B_INIT 0x04000000 on a constant input, the slip of set "
+               "1,215 of every run sets NCO_STATUS.over_rate. Each trial sets run, clears it "
+               "15.2 us later, near that slip, and reads OVER_RATE_BSN, FLAGS and NCO_STATUS, then "
+               "clears FLAGS.over_rate. The trials are 17 us apart. The clear moves in 5 ns steps "
+               "from 45 ns before its nominal time to 25 ns after it, and the run start takes "
+               "five phases 20 ns apart, one for each clk_reg cycle in the 100 ns in which "
+               "clk_sample and clk_reg return to the same phase.",
+               "Whenever OVER_RATE_BSN moves, it must hold the block of the run's slip, "
+               "FLAGS.over_rate must read 1 and flag_over_rate must rise in that trial, and "
+               "neither may happen when it stays. A run of three sets or more past the slip must "
+               "move it, one that ends three sets or more before the slip must not, and the "
+               "sweep must hold both."],
+    ),
+]
+
+
 # Pair skews
 
 def skew_uniform(seed, low, high, count):

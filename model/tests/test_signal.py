@@ -380,6 +380,7 @@ CASE_NAMES = ["power_up_train", "right_phase_sweep", "p4_ssc", "tx_fast_100ppm",
               "pdj_p4_ssc", "pdj_baud80_ssc", "ring_host_trigger", "ring_lock_loss", "lock_p4",
               "lock_baud80", "lock_flat", "lock_half_rate", "lock_clock_stop",
               "lock_clock_stop_table", "pdj_clock_full", "interface_outcomes", "retrain_outcomes"]
+CASE_NAMES += ["snapshot_status_sweep", "over_rate_run_clear"]
 
 
 def test_case_files():

@@ -47,6 +47,8 @@ committed file differs from what the script writes now.
 | `pdj_clock_full` | 6,400 | bsn_enable, hist_gate | Clock-like 0, 3, 0, 3 at 320 MBd, so that the jitter-bin window closes on a full count inside a histogram gate. |
 | `interface_outcomes` | 3,600 | bsn_enable, hist_gate, record_start, record_stop, snapshot_arm, table, train_start, zero_writes | Register outcomes while run is clear, a snapshot, gate and record armed for the same sync, the table on during the fill, then reset bounds, a block-number restart in a record and every address. |
 | `retrain_outcomes` | 3,800 | bsn_enable, clock_stop, hist_gate, record_ended, record_start, snapshot_arm, train_start | A host training start under a snapshot fill, a gate and a record, then an ADC clock stop with host requests during it, then a clk_reg reset under a record. |
+| `snapshot_status_sweep` | 1,000 | bsn_enable, snapshot_status_sweep, table | SNAPSHOT_STATUS and SNAPSHOT_BSN_LOW read back to back across the end of 24 fills, the reads 11 ns later against the arm in each. |
+| `over_rate_run_clear` | 1,000 | bsn_enable, over_rate_run_clear, table | LOOP_CONTROL.run cleared at 75 times around the over-rate slip of the constant-table example, with FLAGS.over_rate and flag_over_rate judged after each. |
 
 ## stimulus.hex
 
