@@ -2360,8 +2360,9 @@ def snapshot_sweep_problems(trace, answers, figures):
             continue
         syncs = [row for row in range(earliest, latest + 1) if trace["cond_sync"][row] == 1]
         blocks = {int(trace["cond_bsn"][row]): row for row in syncs}
-        done_reads = [c["time"] for c, r, value in statuses if value == SNAPSHOT_DONE]
-        armed_reads = [c["time"] for c, r, value in statuses if value == SNAPSHOT_ARMED]
+        # A train's commands are all queued at once, so the answers give the order.
+        done_reads = [r["time"] for c, r, value in statuses if value == SNAPSHOT_DONE]
+        armed_reads = [r["time"] for c, r, value in statuses if value == SNAPSHOT_ARMED]
         wrong = [(r, value) for c, r, value in statuses if value not in (SNAPSHOT_ARMED, SNAPSHOT_DONE)]
         for r, value in wrong:
             problems.append(f"snapshot sweep: train {train} SNAPSHOT_STATUS {value:#x} at "
@@ -2379,8 +2380,8 @@ def snapshot_sweep_problems(trace, answers, figures):
                             f"after the arm {[hex(b) for b in blocks]}")
             continue
         for command, response, value in lows:
-            before = [t for t in done_reads if t < command["time"]]
-            after = [t for t in armed_reads if t > command["time"]]
+            before = [t for t in done_reads if t < response["time"]]
+            after = [t for t in armed_reads if t > response["time"]]
             if before and value != bsn & 0xFFFFFFFF:
                 problems.append(f"snapshot sweep: train {train} SNAPSHOT_BSN_LOW {value:#x} at "
                                 f"{response['time'] / 1e6:.3f} us after a read of done")
@@ -2464,8 +2465,8 @@ def over_rate_sweep_problems(trace, report, events, answers, figures):
                                 f"of the slip of set {OVER_RATE_SLIP_SET} ({block:#x})" if block is not None
                                 else f"over-rate sweep: {where} the trace does not reach the slip")
             if not flags & OVER_RATE_BIT or not rose:
-                problems.append(f"over-rate sweep: {where} OVER_RATE_BSN moved to the slip's block "
-                                f"{bsn:#x} after {sets} sets, but FLAGS reads {flags:#x} and "
+                problems.append(f"over-rate sweep: {where} OVER_RATE_BSN moved to {bsn:#x} after "
+                                f"{sets} sets, but FLAGS reads {flags:#x} and "
                                 f"flag_over_rate {'rose' if rose else 'did not rise'}")
         elif flags & OVER_RATE_BIT or rose:
             problems.append(f"over-rate sweep: {where} FLAGS reads {flags:#x} and flag_over_rate "
