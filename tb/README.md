@@ -143,6 +143,8 @@ model. NCO_B is compared as `B >>> 2`.
 | `interface_outcomes` | before the loop starts, values outside the legal ranges and the initial state read while run is clear; a snapshot, a gate and a record armed with the BSN source off, zero written to the four write-only controls, then the source enabled; the table on during the fill and through a host training run; after the stream a record cut by a BSN restart, every named address and each end of every unmapped range, and commands right behind and 0.5 us after a clk_sdram and a clk_sample reset | values stored as written and shown by NCO_P and NCO_B, no flag; the three units still armed after the zero writes and all starting at BSN_INIT; snapshot words of the table cycles equal to TABLE; the record's entries equal to the model at LOOP_DELAY and not at one set more or less; BSN_ERROR with BSN_MONITOR 0 or 65,535; NO_UNIT exactly where the register map names nothing; RESET right behind a reset write and OK 0.5 us after its response |
 | `retrain_outcomes` | CONTROL.train_start with the table off under a fill, a gate of 8 blocks and a record; a 10 us ADC clock stop with writes sent just ahead of it and FLAGS.clock_loss cleared, snapshot reads and a record start during it; after the stream, opcode 3 under a running record | the fill ends with invalid set, the gate equals the model, the record ends with INVALID; the writes applied exactly when answered OK; FLAGS.clock_loss stays clear; snapshot registers OK and the record start CLOCK_ABSENT; NCO_STATUS.hold clear within 0.3 us of capture_valid rising; the record cut by opcode 3 ends with CLOCK_LOSS and counts no clock loss |
 | `reset_record_readout` | clk_sdram reset during a record of 24 blocks; after the stream a readout of the cut record, a readout right behind a clk_sdram reset, a clk_sdram reset right behind a readout, a clk_usb reset right behind a readout and a record on the idle input | the cut record ends with RESET and its block in RECORD_END_BSN, its descriptor still says RUNNING with counts at the last row change and the data of the model; the readout behind the reset gets a RESET header alone or normal data; the readout ahead of the reset carries the first readout's words up to its trailer count, zeros after it and a RESET trailer; the clk_usb reset comes after the trailer; the later record ends with STOP |
+| `snapshot_status_sweep` | the table on with a constant code, a sync in every block, then 24 snapshot arms 36 blocks apart, each followed 25.4 us later by SNAPSHOT_STATUS and SNAPSHOT_BSN_LOW read in turn, 20 reads 120 ns apart, with the reads 11 ns later against the arm in every train | every status read 0x8 or 0x1, never 0x8 after 0x1, both in every train; SNAPSHOT_BSN_LOW 0 before an armed read and the first sync block after the arm after a done read; over all trains no clk_reg cycle without a status read from 60 ns before the last armed read to 60 ns after the first done read, placed against the fill's last cycle (a gap of 30 ns or more fails) |
+| `over_rate_run_clear` | P_INIT 0x1FFC0000 and B_INIT 0x04000000 on a constant input with the table on, 75 runs of about 1,216 sets 17 us apart, each cleared 15.2 us after its start, the clear stepped 5 ns over -45 to +25 ns and the start over five phases 20 ns apart; OVER_RATE_BSN, FLAGS and NCO_STATUS read after each clear, then FLAGS.over_rate cleared | a move of OVER_RATE_BSN to the block of the run's set 1,215 exactly when FLAGS.over_rate reads 1 and `flag_over_rate` rises in the trial; runs 3 or more sets past set 1,215 move it and runs 3 or more sets short of it do not, and the sweep holds both |
 
 Every case ends with reads of the closing status, SDRAM_STATUS, an unmapped SDRAM address
 (NO_UNIT) and an unknown opcode (BAD_OPCODE). A case that fails can be judged again from its
@@ -306,7 +308,50 @@ record_trigger_block reads 12, expected 13". On the longer host case that came b
 block that the first trigger write could reach, [9]", and one with a data word of the ring
 readout changed with "ring: 1 of 624 data words differ from the model, first word 288".
 
+### Race sweeps
+
+`snapshot_status_sweep` and `over_rate_run_clear` each aim at a race that lasts a single
+cycle, so one trial hits it only by chance. We therefore sweep the host's timing in steps
+smaller than that cycle and judge every step. During a sweep the host stalls are off and
+every command is placed by a fixed delay from the one before, so the trials keep their
+spacing to the picosecond and the run is the same every time. Both cases use the constant
+input of `lock_flat` and a constant table, so the loop has nothing to follow and the lock
+rule is not applied. The fixed delays suit the command latency of the present bridge and
+register bus. If that latency moved by about 400 ns, a train would no longer span the end of
+its fill and the case would fail on that, not pass silently.
+
+Both cases are listed misses (`tb/known_misses.toml`) on the RTL of commit c27a052, which
+commit 857f163 tests. In a run of seven cases at `-j 2` they failed for their listed reason
+in 53.0 s and 77.2 s, while `table_toggle`, `lock_flat`, `record_readout`,
+`interface_outcomes` and `tx_fast_100ppm` passed beside them. Alone at `-j 1` they took
+60.6 s and 81.5 s.
+
+| Case | Figure on c27a052 |
+|---|---|
+| `snapshot_status_sweep` | trains 18 and 19 read SNAPSHOT_STATUS 0x0 between 0x8 and 0x1, 26.42 and 26.43 us after the arm; each fill ended 26.21 us after its arm; 240 status reads, no gap over 22.0 ns from 134 to 299 ns after the fills' last cycles |
+| `over_rate_run_clear` | 40 of 75 trials moved OVER_RATE_BSN, 8 of them (run phases 20, 40 and 80 ns, clears -15 to +5 ns) with FLAGS 0x0 and no rise of `flag_over_rate`, every one after a run of 1,216 sets; 7 trials short of the slip, 17 past it and 51 within 2 sets of it |
+
+The first failure of the second case reads "over-rate sweep: trial 24 (run phase 20 ns,
+clear +0 ns) OVER_RATE_BSN moved to 0x700000412 after 1216 sets, but FLAGS reads 0x0 and
+flag_over_rate did not rise". Copies of the folders of a run in which both cases passed, on
+RTL that mends both races, fail the other verdicts under `--judge` with one answer changed: a SNAPSHOT_BSN_LOW of 0 after a read of done, the block
+before a read of armed, a read of done among the armed ones, a train without a read of
+armed, seven trains taken out (a gap of 34.4 ns), FLAGS lost or set without a move of
+OVER_RATE_BSN, a block one too high, no move after 1,219 sets and a move after 1,212. With
+the clears only at +5, +15 and +25 ns, no trial fell three sets or more on either side of
+the slip and the case failed on that.
+
 ## Known limits
+
+The race sweeps show that the window was reached only through their results. In
+`over_rate_run_clear` the race needs the clear in the edge of the slip and a pulse that falls
+between two clk_reg edges, and on c27a052 the second held in three of the five run phases
+only. The five phases give the run start each of the five clk_reg cycles of the 100 ns in
+which the two clocks return to the same phase, but the slow drift of the clocks is not
+controlled, so a change of the command path could move the hits to other trials or, in
+principle, out of the sweep. The coverage figure of `snapshot_status_sweep` places the reads
+by their answers, which follow the reads' clk_reg edges at a fixed latency, so it would not
+see a bus whose answer latency varies.
 
 The clock-to-output of the bridge model is fixed at 6 ns. The random stalls exercise flow
 control but not the bridge's worst-case timing. The `reset_each_domain` and
