@@ -7,6 +7,7 @@ module capture_merge
 #(
   parameter int MEASURE_CYCLES = 16,
   parameter int SETTLE_CYCLES = 16,
+  parameter int PATTERN_CYCLES = 64,
   parameter int VERIFY_CYCLES = 64,
   parameter logic [3:0] LEFT_DELAY = 4'd7
 ) (
@@ -139,10 +140,14 @@ module capture_merge
           command_last <= command_sync;
           result_ok    <= 1'b0;
           case (command_code)
+            // The ramp was written just before this command and may reach the pins
+            // PATTERN_CYCLES late. The cross-side step measures as soon as it
+            // arrives, so the start also waits for the ramp to pass the FIFO and the
+            // left delay line.
             COMMAND_START: begin
               fifo_restart <= 1'b1;
               state        <= START_WAIT;
-              count        <= 7'(SETTLE_CYCLES - 1);
+              count        <= 7'(PATTERN_CYCLES + SETTLE_CYCLES - 1);
             end
             COMMAND_CROSS: begin
               state      <= MEASURE;

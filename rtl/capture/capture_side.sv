@@ -109,9 +109,10 @@ module capture_side
               state <= LOAD;
               count <= 10'd3;
             end
+            // the marker pattern gets the same wait as tap 0
             COMMAND_ALIGN: begin
               state <= ALIGN_SETTLE;
-              count <= 10'(PATTERN_CYCLES - 1);
+              count <= 10'(PATTERN_CYCLES + SETTLE_CYCLES - 1);
             end
             COMMAND_CHECK: begin
               state <= CHECK_SETTLE;
@@ -121,9 +122,11 @@ module capture_side
           endcase
         end
 
+        // The deskew pattern was written just before the sweep and the ADC may apply
+        // it up to PATTERN_CYCLES late, so tap 0 settles for that much longer.
         LOAD: if (count == 0) begin
           state     <= SETTLE;
-          count     <= 10'(SETTLE_CYCLES - 1);
+          count     <= 10'(PATTERN_CYCLES + SETTLE_CYCLES - 1);
           tap_index <= '0;
         end
 
