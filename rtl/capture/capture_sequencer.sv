@@ -95,9 +95,11 @@ module capture_sequencer
 
   logic sides_done;
   logic merge_finished;
+  logic engines_idle;
 
   assign sides_done = left_done_sync == left_toggle && right_done_sync == right_toggle;
   assign merge_finished = merge_done_sync == merge_toggle;
+  assign engines_idle = sides_done && merge_finished;
 
   // start requests
   logic engines_ready;
@@ -189,8 +191,11 @@ module capture_sequencer
         retrain_pending <= 1'b1;
       end else begin
         case (state)
+          // An engine that was cut off by a clock loss or a reset of the other domain
+          // finishes its command first. Its late done toggle would otherwise answer a
+          // command of the new run.
           IDLE, RUN, FAIL: begin
-            if ((train_start || run_wanted) && clock_present && engines_ready) begin
+            if ((train_start || run_wanted) && clock_present && engines_ready && engines_idle) begin
               state           <= CLOCK_RESET;
               timer           <= '0;
               start_pending   <= 1'b0;
