@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../../.."
 out=build/capture/tb_capture
 mkdir -p "$out"
 
-scenarios="main failures restarts requests"
+scenarios="main failures restarts requests late_patterns abandoned_runs"
 if [ "${1:-}" = "--scenario" ]; then
   scenarios="$2"
   shift 2

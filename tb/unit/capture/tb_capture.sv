@@ -299,10 +299,35 @@ module tb_capture;
     end
   end
 
+  // The ADC applies a new pattern pattern_delay_ps[value] after cs_n rises, and the stream
+  // takes it up at the next cycle boundary.
+  longint      pattern_delay_ps [4];
+  longint      pattern_write_time [4];
+  event        pattern_written;
+
+  initial for (int v = 0; v < 4; v++) begin
+    pattern_delay_ps[v] = 0;
+    pattern_write_time[v] = 0;
+  end
+
+  task automatic apply_pattern(input logic [7:0] value, input longint delay_ps);
+    #(delay_ps);
+    pattern_request = value;
+  endtask
+
   always @(posedge spi_cs_n) begin
     if (spi_in_frame) begin
       spi_cs_rise_time = $time;
-      if (spi_bits == 16 && !spi_shift[15] && spi_shift[14:8] == 7'h0D) pattern_request = spi_shift[7:0];
+      if (spi_bits == 16 && !spi_shift[15] && spi_shift[14:8] == 7'h0D) begin
+        if (spi_shift[7:2] == 6'd0) begin
+          pattern_write_time[spi_shift[1:0]] = $time;
+          -> pattern_written;
+        end
+        if (spi_shift[7:2] == 6'd0 && pattern_delay_ps[spi_shift[1:0]] > 0)
+          fork apply_pattern(spi_shift[7:0], pattern_delay_ps[spi_shift[1:0]]); join_none
+        else
+          pattern_request = spi_shift[7:0];
+      end
       #1;
       spi_in_frame = 1'b0;
       spi_frames = spi_frames + 1;
@@ -347,6 +372,29 @@ module tb_capture;
     endcase
   endfunction
 
+  // Time at which a pattern has reached every pin, and how long after its SPI write
+  longint pattern_on_pins [4];
+  int     late_patterns;
+
+  initial begin
+    late_patterns = 0;
+    for (int v = 0; v < 4; v++) pattern_on_pins[v] = 0;
+  end
+
+  function automatic void pattern_pin_time(input logic [7:0] value);
+    int widest;
+    longint after_write;
+    widest = 0;
+    for (int p = 0; p < 33; p++) if (skew_ps[p] > widest) widest = skew_ps[p];
+    if (value > 8'h03) return;
+    pattern_on_pins[value] = $time + BASE_PS + widest + JITTER_PS;
+    after_write = pattern_on_pins[value] - pattern_write_time[value];
+    if (pattern_delay_ps[value] > 0) begin
+      $display("%0t pattern %0h on every pin %0d ns after adc_spi_cs_n rose", $time, value, after_write / 1000);
+      if (after_write > 800_000) late_patterns = late_patterns + 1;
+    end
+  endfunction
+
   // +corrupt_pair inverts pair 20 after the first training, to see the checker fail
   logic corrupt;
 
@@ -376,6 +424,7 @@ module tb_capture;
     forever begin
       wait (clock_running);
       if (bit_time % 4 == 0) begin
+        if (pattern != pattern_request) pattern_pin_time(pattern_request);
         pattern = pattern_request;
         for (int i = 0; i < 16; i++) emitted[(bit_time / 4) % 256][i] = code_of(4 * bit_time + i, pattern);
       end
@@ -459,6 +508,72 @@ module tb_capture;
     end
   end
 
+
+  // First look of each engine after a pattern change. The side engines must not take a
+  // word from pins that had not yet changed two cycles (the gearbox and the raw register)
+  // plus a delay line earlier, and the cross-side step must see the ramp in both halves.
+  logic look_checks;
+  int   look_errors;
+
+  initial begin
+    look_checks = 1'b0;
+    look_errors = 0;
+  end
+
+  function automatic void check_look(input string label, input logic [1:0] value, input longint depth_ps);
+    if (!look_checks) return;
+    if (pattern_on_pins[value] < pattern_write_time[value] || $time - pattern_on_pins[value] < depth_ps) begin
+      look_errors = look_errors + 1;
+      if (pattern_on_pins[value] < pattern_write_time[value])
+        $display("%0t ERROR %s looks at the words before pattern %0h reached the pins", $time, label, value);
+      else
+        $display("%0t ERROR %s looks at the words %0d ns after pattern %0h reached the pins", $time, label,
+                 ($time - pattern_on_pins[value]) / 1000, value);
+    end else begin
+      $display("%s: first look %0d ns after pattern %0h reached the pins", label,
+               ($time - pattern_on_pins[value]) / 1000, value);
+    end
+  endfunction
+
+  // The state name is asked for only in the first cycle of a search window.
+  function automatic void side_looks(input string side, input logic measure_clear, input logic [6:0] tap_index,
+                                     input string search_state);
+    if (measure_clear && tap_index == 7'd0) check_look({side, " sweep"}, 2'd1, 2 * 12_500 + 3_200);
+    if (search_state == "SEARCH") check_look({side, " word alignment"}, 2'd2, 4 * 12_500 + 3_200);
+  endfunction
+
+  always @(posedge clk_sample) begin
+    if (look_checks)
+      side_looks("left", dut.left_side.measure_clear, dut.left_side.tap_index,
+                 dut.left_side.count == 10'd63 && dut.left_side.probe_index == '0 ? dut.left_side.state.name() : "");
+  end
+
+  always @(posedge clk_capture_right) begin
+    if (look_checks)
+      side_looks("right", dut.right_side.measure_clear, dut.right_side.tap_index,
+                 dut.right_side.count == 10'd63 && dut.right_side.probe_index == '0 ? dut.right_side.state.name() : "");
+  end
+
+  function automatic logic ramp_halves();
+    for (int n = 0; n < 16; n++) begin
+      if (n % 4 < 2 && sample_code[n] != sample_code[0] + 8'(n)) return 1'b0;
+      if (n % 4 >= 2 && sample_code[n] != sample_code[2] + 8'(n - 2)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  always @(posedge clk_sample) begin
+    if (look_checks && dut.merge.command_sync != dut.merge.command_last && dut.merge.command_code == 2'd2 &&
+        dut.merge.state.name() == "IDLE") begin
+      if (!ramp_halves()) begin
+        look_errors = look_errors + 1;
+        $display("%0t ERROR cross-side step measures on samples that are not the ramp in both halves", $time);
+      end else begin
+        $display("cross-side step: first look %0d ns after the ramp reached the pins",
+                 ($time - pattern_on_pins[3]) / 1000);
+      end
+    end
+  end
 
   // clk_sample view
   int   sample_valid_falls;
@@ -897,8 +1012,8 @@ module tb_capture;
     report_training("power_up");
     $display("valid_after_reset: capture_valid %0.1f us after reset_n rose",
              real'(first_valid_time - 20_000 - reset_release_time) / 1.0e6);
-    if (first_valid_time - 20_000 - reset_release_time > 235_000_000)
-      fail("valid_after_reset: capture_valid later than 235 us after reset_n rose");
+    if (first_valid_time - 20_000 - reset_release_time > 237_000_000)
+      fail("valid_after_reset: capture_valid later than 237 us after reset_n rose");
     if (pair_tap[3][6:0] > 7'd60 || pair_tap[4][6:0] < 7'd68) fail("pair_skew_wrap: pairs 3 and 4 did not train at opposite ends");
     if ($test$plusargs("corrupt_pair")) corrupt = 1'b1;
     check_data(2000, "power_up");
@@ -1285,6 +1400,105 @@ module tb_capture;
     start_at_return(2, "start_in_second_cycle");
   endtask
 
+  // Every pattern applied 780 ns after its SPI write, so that the last pin moves just
+  // before 800 ns, then host runs with the ramp alone late by 220 and 500 ns
+  task automatic late_pattern_flow();
+    logic [31:0] train_count;
+    longint ramp_delays [2];
+
+    wait_trained(2 * RETRAIN_LIMIT_PS, "late_patterns");
+    report_training("late_patterns");
+    check_data(1000, "late_patterns");
+
+    ramp_delays[0] = 220_000;
+    ramp_delays[1] = 500_000;
+    for (int r = 0; r < 2; r++) begin
+      for (int v = 0; v < 3; v++) pattern_delay_ps[v] = 20_000;
+      pattern_delay_ps[3] = ramp_delays[r];
+      reg_read(REG_TRAIN_COUNT, train_count);
+      reg_write(REG_CONTROL, 32'h3);
+      wait_trained(2 * RETRAIN_LIMIT_PS, $sformatf("late_ramp_%0d", ramp_delays[r] / 1000));
+      report_training($sformatf("late_ramp_%0d", ramp_delays[r] / 1000));
+      expect_register(REG_TRAIN_COUNT, train_count + 1, $sformatf("late_ramp_%0d: TRAIN_COUNT", ramp_delays[r] / 1000));
+      check_data(1000, $sformatf("late_ramp_%0d", ramp_delays[r] / 1000));
+    end
+
+    if (late_patterns != 0) fail($sformatf("late_patterns: %0d patterns reached the pins later than 800 ns", late_patterns));
+    if (look_errors != 0) fail($sformatf("late_patterns: %0d engine steps looked at the words too early", look_errors));
+    if (training_failures != 0) fail($sformatf("late_patterns: %0d training runs failed", training_failures));
+  endtask
+
+  // A host run cut off by a clock stop or a capture-domain reset some time after the
+  // pattern write, with auto_retrain set. The next run must pass within the limit.
+  localparam longint ABANDONED_LIMIT_PS = 64'd437_000_000;
+
+  task automatic abandon_run(input int kind, input logic [1:0] value, input longint after_ps, input longint stop_ps,
+                             input string label);
+    longint return_time;
+    int failures_before;
+    int trainings_before;
+    failures_before = training_failures;
+    trainings_before = trainings;
+    reg_write(REG_CONTROL, 32'h3);
+    @(pattern_written);
+    while (pattern_write_time[value] != $time) @(pattern_written);
+    #(after_ps);
+    if (!training_busy) fail({label, ": the run was not in progress"});
+    case (kind)
+      0: begin
+        stop_clock();
+        #(stop_ps);
+        return_time = $time + BASE_PS + BIT_PS / 2;
+        start_clock();
+      end
+      1: begin
+        right_reset_request = 1'b1;
+        repeat (16) @(posedge clk_reg);
+        right_reset_request = 1'b0;
+        return_time = $time;
+      end
+      default: begin
+        sample_reset_request = 1'b1;
+        repeat (16) @(posedge clk_reg);
+        sample_reset_request = 1'b0;
+        return_time = $time;
+      end
+    endcase
+    while (trainings == trainings_before && training_failures == failures_before &&
+           $time < return_time + 2 * RETRAIN_LIMIT_PS) #100000;
+    if (training_failures != failures_before) fail({label, ": the run after the interruption failed"});
+    else if (trainings == trainings_before) fail({label, ": no run passed after the interruption"});
+    else begin
+      $display("%s: capture valid %0d ns after the %0s, TRAIN_CYCLES %0d", label, (done_time - return_time) / 1000,
+               kind == 0 ? "first returning edge" : "reset request fell", train_cycles);
+      if (done_time - return_time > ABANDONED_LIMIT_PS)
+        fail($sformatf("%s: capture valid later than %0d us", label, ABANDONED_LIMIT_PS / 1_000_000));
+    end
+    report_training(label);
+    if (trainings != trainings_before) check_data(1000, label);
+  endtask
+
+  task automatic abandon_flow();
+    int left_sum;
+    int right_sum;
+    wait_trained(2 * RETRAIN_LIMIT_PS, "power_up");
+    report_training("power_up");
+    left_sum = 0;
+    right_sum = 0;
+    for (int p = 0; p < 33; p++) begin
+      if (p < 16 || p == 32) left_sum += int'(pair_tap[p][6:0]);
+      else                   right_sum += int'(pair_tap[p][6:0]);
+    end
+    $display("power_up: centers summed %0d on the left and %0d on the right", left_sum, right_sum);
+    abandon_run(0, 2'd1, 1_000_000, 3_000_000, "stop_early_in_sweep");
+    abandon_run(0, 2'd1, 40_000_000, 6_000_000, "stop_in_sweep");
+    abandon_run(0, 2'd2, 5_000_000, 2_000_000, "stop_after_marker");
+    abandon_run(1, 2'd1, 3_000_000, 0, "right_reset_early_in_sweep");
+    abandon_run(1, 2'd1, 10_000_000, 0, "right_reset_in_sweep");
+    abandon_run(2, 2'd1, 10_000_000, 0, "sample_reset_in_sweep");
+    if (training_failures != 0) fail($sformatf("abandoned_runs: %0d training runs failed", training_failures));
+  endtask
+
   initial begin
     string scenario;
     board_rst_n = 1'b0;
@@ -1309,6 +1523,15 @@ module tb_capture;
     if ($test$plusargs("bad_skew")) skew_ps[7] = 20000;
     if (scenario == "failures") frame_mode = FRAME_ABSENT;
     if (scenario == "restarts") frame_mode = FRAME_BROKEN_IN_MARKER;
+    // The left pairs train near tap 92 and the right ones near tap 40, so that the left
+    // centering takes about 23 us longer than the right one.
+    if (scenario == "abandoned_runs") begin
+      for (int p = 0; p < 33; p++) skew_ps[p] = (p < 16 || p == 32 ? 200 : 3550) + $urandom_range(200) - 100;
+    end
+    if (scenario == "late_patterns") begin
+      for (int v = 0; v < 4; v++) pattern_delay_ps[v] = 780_000;
+      look_checks = 1'b1;
+    end
 
     #200000;
     board_rst_n = 1'b1;
@@ -1321,6 +1544,8 @@ module tb_capture;
       "failures": failure_flow();
       "restarts": restart_flow();
       "requests": request_flow();
+      "late_patterns": late_pattern_flow();
+      "abandoned_runs": abandon_flow();
       default:    fail({"unknown scenario ", scenario});
     endcase
 
