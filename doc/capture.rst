@@ -181,13 +181,13 @@ sample cycles (12.5 ns).
      - deskew (0x01)
      - every DELAYF from tap 0 to 127 in parallel, 64 words checked per tap, then each
        pair in turn stepped to its center ``c``
-     - 11,706 + 2 x (sum of ``c``) sample
+     - 11,770 + 2 x (sum of ``c``) sample
    * - 3
      - word alignment
      - marker (0x02)
      - bit slip and marker phase found one pair at a time, one-word delays chosen per
        side, both loaded into the pairs
-     - 1,222 sample
+     - 1,230 sample
    * - 4
      - all-pairs check
      - marker
@@ -197,7 +197,7 @@ sample cycles (12.5 ns).
      - FIFO start
      - ramp (0x03)
      - read count set behind the write pointer at the nominal offset
-     - 17 sample
+     - 81 sample
    * - 6
      - cross-side alignment
      - ramp
@@ -216,8 +216,19 @@ sample cycles (12.5 ns).
 
 Each SPI frame takes 131 clk_reg cycles, and each handshake adds about 8 clk_reg cycles.
 After each side step the sequencer reads the pair results in 17 more clk_reg cycles, one
-pair per cycle. The engines wait 64 sample cycles after a pattern change before they look
-at the words, so the ADC must apply a new pattern within 800 ns of ``adc_spi_cs_n`` rising.
+pair per cycle.
+
+The ADC must apply a new pattern within 800 ns (64 sample cycles) of ``adc_spi_cs_n``
+rising. The command that follows a pattern write reaches its engine 60 to 80 ns after that
+edge, and the engine waits 64 sample cycles and then the depth of its own data path before
+it looks at the words. A side engine lets tap 0 of the sweep and the word alignment settle
+for 72 cycles (64 and the 8 that every tap gets). The merge engine holds the FIFO start for
+80 cycles (64 and 16 for the FIFO and the left delay line), because the cross-side step
+measures as soon as its command arrives. The all-pairs check and the ramp verification
+follow a step on the same pattern and need no wait of their own. In the unit testbench
+(commit cf992de), with every pattern on the last pin 784 to 791 ns after ``adc_spi_cs_n``
+rose, the sweep and the word alignment took their first words about 220 ns later and the
+cross-side step about 400 ns later.
 
 A pair fails the training when it finds no eye of at least 8 taps, no consistent alignment,
 or fails the check. A side fails when its marker phases do not fit the one-word delay. The
@@ -443,17 +454,17 @@ Timing budget of a retrain
      - 524 clk_reg
      - 10.5
    * - sweep
-     - 11,651 sample
-     - 145.6
+     - 11,715 sample
+     - 146.4
    * - centering, ``c`` summed over the pairs of a side
      - 55 + 2 x (sum of ``c``) sample
      - 0.7 to 54.7, 27 in the testbench
    * - word alignment, check
-     - 1,295 sample
-     - 16.2
+     - 1,303 sample
+     - 16.3
    * - FIFO start, cross-side alignment, verification
-     - 119 sample
-     - 1.5
+     - 183 sample
+     - 2.3
    * - release wait
      - 65 clk_reg
      - 1.3
@@ -465,13 +476,19 @@ Timing budget of a retrain
      - 1.0
    * - total
      -
-     - 179.6 to 233.6, 205.9 in the testbench
+     - 181.3 to 235.3, 207.6 to 215.3 in the testbench
 
-The sweep dominates with 128 taps of 91 sample cycles on the left (8 to settle, 64
-checked, 18 for the tracker and one to step). The centering depends on where the eyes lie,
-and the worst case has every center at the top of the range. The unit testbench gave
-TRAIN_CYCLES of 10,281 to 10,669 (205.6 to 213.4 us) and capture valid 205.9 to 213.5 us
-after the first returning clock edge, against the specification's 1 ms.
+The sweep dominates with 128 taps of 91 sample cycles on the left (8 to settle, 64 checked,
+18 for the tracker and one to step), and tap 0 settles 64 cycles longer. The centering
+depends on where the eyes lie, and the worst case has every center at the top of the range.
+The unit testbench (commit cf992de) gave TRAIN_CYCLES of 10,372 to 10,756 (207.4 to 215.1
+us) and capture valid 207.6 to 215.3 us after the first returning clock edge, against the
+specification's 1 ms.
+
+A run that follows an abandoned one can take longer, because it starts only after every
+engine has finished its last command (Requests that meet). The longest command is the sweep
+with its centering, at most 16,089 sample cycles (201.1 us), so such a run ends at most
+436.5 us after the clock returns or the reset ends.
 
 Clock loss and restart
 ----------------------
@@ -491,8 +508,9 @@ first edge after the return. From then on the loop sees invalid samples and hold
 
 The first beat edge after a loss marks the clock's return, and TRAIN_CYCLES counts from
 there. The clock is present again after 4 beat edges on both clocks, and with
-``auto_retrain`` set a training run starts. Its first step restarts both sides' clocking in
-this order, with 9 clk_reg cycles between steps:
+``auto_retrain`` set a training run starts, after any command that the loss cut off has
+ended. Its first step restarts both sides' clocking in this order, with 9 clk_reg cycles
+between steps:
 
 1. assert RST of both CLKDIVF and of every IDDRX2F,
 2. assert STOP of both ECLKSYNCB,
@@ -577,17 +595,19 @@ Requests that meet
        pass ``capture_valid`` is high for that one cycle only. The TRAIN_CYCLES of both runs
        count from the start command.
    * - ``train_start`` while the clock is absent or a capture domain is in reset
-     - It is held and runs as soon as the clock is present and both domains are out of
-       reset.
+     - It is held and runs as soon as the clock is present, both domains are out of
+       reset and every engine has answered its last command.
    * - ``spi_host_start`` during a training run
      - The host frame waits until the run ends, so the host cannot change the ADC pattern
        under the training. ``spi_busy`` is high meanwhile.
    * - ``spi_host_start`` while ``spi_busy`` is high
      - Ignored.
    * - Clock loss or a capture-domain reset during a training run
-     - The run is abandoned and starts again after the clock returns or the reset ends.
-       An engine that was in the middle of a command finishes it first, so the next run
-       can take up to one sweep and centering longer (434 us instead of 234 us at most).
+     - The run is abandoned. The next run starts after the clock returns or the reset
+       ends, once every engine has answered its last command, so an engine that was cut
+       off in the middle of a command finishes it first. The next run can therefore take
+       up to one sweep and centering longer (436.5 us instead of 235.3 us at most).
+       ``training_busy`` is low while the sequencer waits.
    * - Training failure
      - No automatic retry. The next run starts on ``train_start`` or the next clock return.
    * - FIFO pointer drift of more than one entry while running
@@ -608,7 +628,7 @@ delay.
 
 The register file runs in the testbench beside the unit, so STATUS, FLAGS, CONTROL,
 TRAIN_COUNT and the other capture registers are read over the register bus as the host
-reads them. CI runs four scenarios side by side (``make unit-capture``), each from its own
+reads them. CI runs six scenarios side by side (``make unit-capture``), each from its own
 power-up. The clock stops and resets above follow the main scenario in the full run only.
 
 .. list-table::
@@ -618,7 +638,7 @@ power-up. The clock stops and resets above follow the main scenario in the full 
    * - Scenario
      - Checks
    * - main
-     - capture_valid within 235 us of reset, TRAIN_CYCLES at its end, gaps of 0.2 and 0.68 us
+     - capture_valid within 237 us of reset, TRAIN_CYCLES at its end, gaps of 0.2 and 0.68 us
        that go unseen and one of 0.82 us that is seen, the loss delay and the flag lag read
        cycle by cycle, a clock return with auto_retrain clear, and train_start held while
        the clock is absent
@@ -633,6 +653,16 @@ power-up. The clock stops and resets above follow the main scenario in the full 
    * - requests
      - an ADC_SPI write during the power-up run, train_start during a run with PAIR_TAP and
        PAIR_LOCK read while it goes on, and a start pulse in the second cycle of a run
+   * - late_patterns
+     - every pattern on the last pin 784 to 791 ns after ``adc_spi_cs_n`` rises, then the
+       ramp alone 220 and 500 ns late, with the first word of the sweep and the word
+       alignment taken after the pattern reached the pins and the ramp in both halves of
+       the first cycle that the cross-side step measures
+   * - abandoned_runs
+     - host runs cut off by clock stops 1 and 40 us after the deskew write and 5 us after
+       the marker write, and by a reset of clk_capture_right (3 and 10 us) or clk_sample
+       (10 us) during the sweep, on skews that make the left centering about 23 us longer
+       than the right one, each followed by a passing run within 437 us
 
 Every scenario also checks the timing of every SPI frame and that PAIR_LOCK is zero in the
 second cycle of every run. The SPI model drives each answer bit only from 35 to 45 ns after
@@ -655,26 +685,30 @@ protocol (Where requests meet) gives it.
      -
      -
    * - six clock stops
-     - 5 to 6
-     - 0 to 28
-     - 817 to 821
-     - 205.87 to 213.51
+     - 5 to 7
+     - 0 to 15
+     - 819 to 826
+     - 207.60 to 215.27
    * - reset of clk_capture_right
-     - 7
-     - 15
+     - 6
+     - 0
      -
      -
    * - reset of clk_sample
-     - 7
-     - 15
+     - 6
+     - 0
      -
      -
 
-Pairs 3 and 4 trained a word apart in 6 of the 9 runs, and every run gave exact data. Two
-changed copies of the design were run from power-up to see the checks fail. With the word
-delay forced off, the all-pairs check failed and no data was released. With the FIFO offset
-correction removed, the ramp verification failed and no data was released. With one pair
-inverted after training, the data checker reported the mismatch.
+These figures are from the full main scenario on commit cf992de. Pairs 3 and 4 trained a
+word apart in 4 of the 9 runs, and every run gave exact data. In abandoned_runs the run that
+followed the interruption gave valid data 230.7 to 405.5 us after the clock returned or the
+reset ended, the longest after the stop 1 us into the sweep, which the old sweep and its
+centering delayed by about 185 us. Two changed copies of the design were run from power-up
+to see the checks fail. With the word delay forced off, the all-pairs check failed and no
+data was released. With the FIFO offset correction removed, the ramp verification failed and
+no data was released. With one pair inverted after training, the data checker reported the
+mismatch.
 
 Limits
 ------

@@ -219,7 +219,7 @@ Wait                                             Longest extra time
 ===============================================  ==========================================
 ``ADC_SPI`` write while a frame runs             one frame, 131 ``clk_reg`` cycles (2.62 us)
 ``ADC_SPI`` write while an earlier host frame    the rest of the training run and one frame,
-waits for a training run                         up to 434 us
+waits for a training run                         up to 437 us
 ``FLASH_CONTROL`` write, ``FLASH_DATA`` write    the rest of the transfer, at most 64
 or read while a transfer runs                    ``clk_reg`` cycles (1.28 us)
 sample-domain command at the start of a          the pause of ``clk_sample``, about 0.5 us
@@ -515,8 +515,8 @@ Where requests meet
        one cycle only, and TRAIN_CYCLES of both runs counts from the start command.
    * - ``CONTROL.train_start`` while the ADC clock is absent or a capture domain is in
        reset
-     - Held, and the run starts as soon as the clock is present and both domains are out of
-       reset.
+     - Held, and the run starts as soon as the clock is present, both domains are out of
+       reset and every capture engine has finished the command that it was given last.
    * - ``CONTROL.train_start`` in the cycle in which a clock return starts an automatic
        retrain
      - One run serves both when the start arrives before the run's first cycle, at the

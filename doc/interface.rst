@@ -103,22 +103,23 @@ Value  Pattern   Code of sample ``n`` of the ADC stream     Used for
 0x00   normal    ADC data                                   operation, restored at the end
 =====  ========  =========================================  =====================================
 
-A run takes 179.6 to 233.6 us (205.9 to 213.5 us in the testbenches), up to 434 us when it
-follows a run that was abandoned in mid-step, and a step that never completes fails the run
-after 400 us. Each pair's delay line has 128 taps of about 25 ps, a little more than one bit,
-and the bit slip and an optional one-word delay cover the rest, so any static skew passes
-while the pairs of one side lie within one word (12.5 ns) of each other after their bit
-slips and every pair shows an eye of at least 8 taps (200 ps). A pair with no such eye, for
-example one held at a constant level, or a pair two words away from the rest of its side
-fails the run. The right side may lead or lag the left by whole cycles as long as the
-far-side FIFO read offset (FIFO_OFFSET, in cycles) ends within 1 to 11. It starts from 4 and
-moves by the measured shift, and it depends on the phase at which the dividers start as well
-as on the skew, so a test checks only that it lies in that range and that the data are exact.
-The testbenches pass with skews spread over 900 ps and 40 ps of edge jitter, with eye
-centres at both ends of the delay range, and with the right side delayed by 0 to 10.9 ns.
+A run takes 181.3 to 235.3 us (207.6 to 222.2 us in the testbenches), up to 436.5 us when it
+follows a run that was abandoned in mid-step, because it starts only once the command that was
+cut off has ended. A step that never completes fails the run after 400 us. Each pair's delay
+line has 128 taps of about 25 ps, a little more than one bit, and the bit slip and an optional
+one-word delay cover the rest, so any static skew passes while the pairs of one side lie within
+one word (12.5 ns) of each other after their bit slips and every pair shows an eye of at least
+8 taps (200 ps). A pair with no such eye, for example one held at a constant level, or a pair
+two words away from the rest of its side fails the run. The right side may lead or lag the left
+by whole cycles as long as the far-side FIFO read offset (FIFO_OFFSET, in cycles) ends within 1
+to 11. It starts from 4 and moves by the measured shift, and it depends on the phase at which
+the dividers start as well as on the skew, so a test checks only that it lies in that range and
+that the data are exact. The testbenches pass with skews spread over 900 ps and 40 ps of edge
+jitter, with eye centres at both ends of the delay range, and with the right side delayed by 0
+to 10.9 ns.
 
 CONTROL.auto_retrain is set at reset, so after a board reset a run starts by itself once the
-clock is present, and capture_valid rises within about 235 us of ``reset_n`` rising with the
+clock is present, and capture_valid rises within about 237 us of ``reset_n`` rising with the
 PLLs locked. A run also starts after every clock return and every reset of clk_sample,
 clk_capture_right or clk_reg. With auto_retrain clear capture_valid stays low after such an
 event until the host writes train_start or sets auto_retrain again, which starts the run
@@ -961,8 +962,9 @@ reset included, has the timing of ADC control SPI against ``adc_spi_cs_n``.
        holds no register. The capture output becomes invalid at once, PAIR_LOCK bits 31:16
        and FIFO_OFFSET read 0 during the reset, and with auto_retrain set a training run
        follows, which clears PAIR_LOCK at its start and sets it again when it passes,
-       within about 235 us. The loop holds and a running record ends with INVALID. A
-       locked detector declares a loss with cause RELEASE after LOCK_RELEASE windows of holds.
+       within about 237 us, or 437 us when the reset cut off a run. The loop holds and a
+       running record ends with INVALID. A locked detector declares a loss with cause
+       RELEASE after LOCK_RELEASE windows of holds.
        clock_present, LOSS_COUNT and FLAGS.clock_loss do not change.
    * - RESET_CONTROL.sdram
      - From the next clk_sdram edge the pins carry command inhibit with the masks high and

@@ -1603,16 +1603,19 @@ its margins on that delay.
 Retrain after a clock stop
 --------------------------
 
-The sweep dominates the retrain. On the left side a tap takes 91 sample cycles (8 to
-settle, 64 checked, 18 for the eye tracker and one to step), so the 128 taps take 11,651
-cycles or 145.6 us. Each delay line is then stepped alone to its centre ``c`` at two cycles
-per tap, which takes 55 + 2 x (sum of ``c``) cycles on a side, 54.7 us when all 17 centres
-lie at the top tap. The marker search visits one pair at a time and takes 16.2 us with the
-all-pairs check. The clock restart, four SPI frames of 131 clk_reg cycles, cross-side
-alignment, release, handshakes and result reads add 17.1 us. Valid data therefore return
-at most 233.6 us after the first returning edge, a margin of 4.3 against the 1 ms of the
-requirements. The capture unit testbench measured 205.87 to 213.51 us over six clock stops,
-and ADC capture (Timing budget of a retrain) itemizes the figure.
+The sweep dominates the retrain. On the left side a tap takes 91 sample cycles (8 to settle,
+64 checked, 18 for the eye tracker and one to step), and tap 0 settles 64 cycles longer
+because the ADC may apply the deskew pattern up to 800 ns after its SPI write, so the 128
+taps take 11,715 cycles or 146.4 us. Each delay line is then stepped alone to its centre
+``c`` at two cycles per tap, which takes 55 + 2 x (sum of ``c``) cycles on a side, 54.7 us
+when all 17 centres lie at the top tap. The marker search visits one pair at a time and
+takes 16.3 us with the all-pairs check. The clock restart, four SPI frames of 131 clk_reg
+cycles, cross-side alignment, release, handshakes and result reads add 17.9 us. Valid data
+therefore return at most 235.3 us after the first returning edge, a margin of 4.2 against
+the 1 ms of the requirements. A stop that cuts off a sweep delays the next run until that
+sweep and its centering have ended, up to 201.1 us, so the worst case is 436.5 us, a margin
+of 2.3. The capture unit testbench (commit cf992de) measured 207.60 to 215.27 us over six
+clock stops, and ADC capture (Timing budget of a retrain) itemizes the figure.
 
 Banks and pins
 --------------

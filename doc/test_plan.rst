@@ -77,7 +77,7 @@ Bring-up and training
    * - train.4
      - Power-up with a clean ADC and CONTROL at its reset value.
      - STATUS, TRAIN_COUNT, led[0].
-     - Training starts by itself. capture_valid and led[0] 1 within 235 us of reset_n
+     - Training starts by itself. capture_valid and led[0] 1 within 237 us of reset_n
        rising, TRAIN_COUNT 1, STATUS.training_failed 0.
    * - train.5
      - Write CONTROL.train_start with skews inside the range.
@@ -85,7 +85,7 @@ Bring-up and training
      - training_busy rises and falls, capture_valid 1, training_failed 0, PAIR_LOCK
        0xFFFFFFFF, TRAIN_COUNT up by exactly 1, CONTROL reads 0x00000002. PAIR_TAP tap at
        most 127, bit_slip 0 to 3, eye_width at least 8 on every data pair, TRAIN_CYCLES at
-       most 11,680 (233.6 us), with the pairs of each side within one word of each other.
+       most 11,766 (235.3 us), with the pairs of each side within one word of each other.
    * - train.6
      - One data pair held at a constant level, then train_start.
      - STATUS, FLAGS, PAIR_LOCK, TRAIN_COUNT.
@@ -626,7 +626,7 @@ access is made in the first cycle after it ends.
      - RESET_CONTROL.capture_right.
      - STATUS, PAIR_LOCK, capture_valid.
      - capture_valid and led[0] fall, a training run follows and PAIR_LOCK is 0 until it
-       passes, capture_valid back within 235 us. LOSS_COUNT, FLAGS.clock_loss and
+       passes, capture_valid back within 237 us. LOSS_COUNT, FLAGS.clock_loss and
        clock_present unchanged.
    * - reset.8
      - Unlock the bridge PLL for 10 us during a command stream.

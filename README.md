@@ -96,7 +96,7 @@ names the commit or run that made it. Full records are in `runs/`, the review fi
 | RTL matches the model bit for bit on short frames | met | every set of every case of the release 1.3 CI run (abc639c), with the lock detector's events, block numbers and status and the ring records; `make_cases.py --check` regenerates all 39 cases byte for byte, and all 192 jitter bins of `pdj_p4_ssc` and `pdj_baud80_ssc` | `tb/README.md` |
 | Testbench cases | 39 of 39 pass | release 1.3 CI run of abc639c, 506 s for the cases at `-j 6` beside the release's other runs | `tb/README.md` |
 | No unknown control output after reset (Icarus) | met, in CI | release 1.3 CI run (abc639c): no X or Z on 160 pins and unit-boundary controls from the first edge after each reset, power-up to 301 sets after the loop start, the pin levels during every reset and the PLL lock, and a scenario with the ADC clock absent and a forced PLL loss; a planted run copy without its clear is caught | `runs/fourstate`, `make fourstate` |
-| Retrain within 1 ms after an ADC clock stop | met | 205.9 to 213.5 us over six stops in the capture unit testbench, 220.5 us in `clock_stop`, at most 233.6 us computed | capture unit testbench and `clock_stop`, commit f2d5715 |
+| Retrain within 1 ms after an ADC clock stop | met | 207.6 to 215.3 us over six stops in the capture unit testbench, 222.2 us in `clock_stop`, at most 235.3 us computed, and 436.5 us when the stop cuts off a sweep (405.5 us in the unit testbench's `abandoned_runs`) | capture unit testbench and `clock_stop`, commit cf992de |
 | Readout at 200 MB/s | met | 8,192 words in 8,192 clk_usb cycles with no stalls, 64 MiB in 33,554,432 cycles, nothing lost or repeated under 30% stalls | readout unit testbench, commit 357dbe2 |
 | Record at 240 MB/s within 70% of the SDRAM's peak | met | 48.2% of the bus busy over a whole record and over a whole ring, refresh gaps at most 7.66 us (full-length and ring runs of release 1.3, abc639c) | `runs/full_length`, `runs/ring_run` |
 | Full-length run at 1.28 GS/s with no missing block number | met | release 1.3 (abc639c): a whole record to FULL (349,525 blocks) read back through the bridge, 32 of 32 checks, no missing or repeated block number, BSN monitor and overflow at zero, 4,873 s of simulation (pass read from the run's report, its console line lost); release 1.2 (1ed98d2) the same checks in 4,971 s | `runs/full_length` |
