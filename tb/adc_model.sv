@@ -219,7 +219,7 @@ module adc_model #(
       if (spi_bits == 16) begin
         spi_frames++;
         spi_last_frame = spi_shift;
-        if (!spi_shift[15]) registers[spi_shift[14:8]] = spi_shift[7:0];
+        if (!spi_shift[15] && !pattern_held(spi_shift[14:0])) registers[spi_shift[14:8]] = spi_shift[7:0];
       end
     end
   end
@@ -228,5 +228,70 @@ module adc_model #(
     if (spi_cs_n) spi_miso <= 1'b0;
     else if (spi_bits >= 8 && spi_bits < 16) spi_miso <= spi_read_data[15 - spi_bits];
   end
+
+  // Pattern timing
+  // A pattern write whose delay is set (in ps, negative for none) is held until that long after
+  // adc_spi_cs_n rises, which the interface allows up to 800 ns. Without a delay the pattern
+  // changes at the last rising SCLK edge, 80 ns before adc_spi_cs_n rises.
+  int          pattern_delay_ps [4];
+  bit          pattern_waiting;
+  logic [7:0]  pattern_next;
+
+  // Read by the testbench
+  /* verilator lint_off UNUSEDSIGNAL */
+  int          pattern_frames [4];
+  longint      pattern_frame_time [4];
+  int          pattern_frame_count;
+  logic [7:0]  pattern_frame_value;
+  int          delayed_patterns;
+  logic [7:0]  delayed_value;
+  longint      delayed_after_ps;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  initial begin
+    for (int value = 0; value < 4; value++) begin
+      pattern_delay_ps[value] = -1;
+      pattern_frames[value] = 0;
+      pattern_frame_time[value] = 0;
+    end
+    pattern_frame_count = 0;
+    pattern_frame_value = 8'h00;
+    delayed_patterns = 0;
+    delayed_value = 8'h00;
+    delayed_after_ps = 0;
+    pattern_waiting = 1'b0;
+  end
+
+  function automatic bit pattern_held(logic [14:0] frame);
+    if (frame[14:8] != 7'h0D || frame[7:2] != 6'd0 || pattern_delay_ps[frame[1:0]] < 0) return 1'b0;
+    pattern_waiting = 1'b1;
+    pattern_next = frame[7:0];
+    return 1'b1;
+  endfunction
+
+  always @(posedge spi_cs_n) begin
+    if (spi_bits == 16 && !spi_last_frame[15] && spi_last_frame[14:8] == 7'h0D && spi_last_frame[7:2] == 6'd0) begin
+      pattern_frame_time[spi_last_frame[1:0]] = $time;
+      pattern_frames[spi_last_frame[1:0]]++;
+      pattern_frame_value = spi_last_frame[7:0];
+      pattern_frame_count++;
+    end
+    if (pattern_waiting) begin
+      pattern_waiting = 1'b0;
+      apply_pattern_later(pattern_next, $time);
+    end
+  end
+
+  task automatic apply_pattern_later(input logic [7:0] value, input longint rise);
+    fork
+      begin
+        #(pattern_delay_ps[value[1:0]]);
+        registers[7'h0D] = value;
+        delayed_value = value;
+        delayed_after_ps = $time - rise;
+        delayed_patterns++;
+      end
+    join_none
+  endtask
 
 endmodule

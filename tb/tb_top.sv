@@ -181,6 +181,12 @@ module tb_top;
 
   always @(u_adc.spi_frames) if (log_file != 0) $fwrite(log_file, "%0t adc_spi %h\n", $time, u_adc.spi_last_frame);
 
+  // Pattern frames as adc_spi_cs_n rises, and each held pattern as the ADC applies it
+  always @(u_adc.pattern_frame_count)
+    if (log_file != 0) $fwrite(log_file, "%0t adc_frame %h\n", $time, u_adc.pattern_frame_value);
+  always @(u_adc.delayed_patterns)
+    if (log_file != 0) $fwrite(log_file, "%0t adc_pattern %h %0d\n", $time, u_adc.delayed_value, u_adc.delayed_after_ps);
+
   // The stream starts when the loop's run input rises, so that the case's B_INIT holds
   bit stream_armed = 1'b0;
   always @(posedge `TB_NCO.run[0]) begin
@@ -219,6 +225,8 @@ module tb_top;
     logic [31:0] mixed = where * 32'h9E37_79B1;
     return mixed[31:24];
   endfunction
+
+  int pattern_base [4] = '{0, 0, 0, 0};
 
   // Host access helpers
   logic [7:0] next_tag = 8'h00;
@@ -414,6 +422,33 @@ module tb_top;
         "mark": begin
           code = $fscanf(script_file, "%s", word);
           $fwrite(log_file, "%0t mark %s\n", $time, word);
+        end
+        "pattern_delay": begin
+          code = $fscanf(script_file, "%h %d", hex_a, a);
+          u_adc.pattern_delay_ps[hex_a[1:0]] = a < 0 ? -1 : a * 1000;
+        end
+        "pattern_base": begin
+          for (int value = 0; value < 4; value++) pattern_base[value] = u_adc.pattern_frames[value];
+        end
+        "after_pattern": begin
+          // Waits for the first frame of this pattern since pattern_base, then until delay_ns
+          // after its adc_spi_cs_n rise
+          longint due;
+          code = $fscanf(script_file, "%h %d %d", hex_a, a, b);
+          fork
+            wait (u_adc.pattern_frames[hex_a[1:0]] > pattern_base[hex_a[1:0]]);
+            #(longint'(b) * 1000000);
+          join_any
+          disable fork;
+          if (u_adc.pattern_frames[hex_a[1:0]] <= pattern_base[hex_a[1:0]]) begin
+            $fwrite(log_file, "%0t error after_pattern %02h no frame\n", $time, hex_a[7:0]);
+          end else begin
+            due = u_adc.pattern_frame_time[hex_a[1:0]] + longint'(a) * 1000;
+            if (due < $time) $fwrite(log_file, "%0t error after_pattern %02h late\n", $time, hex_a[7:0]);
+            else #(due - $time);
+            $fwrite(log_file, "%0t after_pattern %02h %0d\n", $time, hex_a[7:0],
+                    $time - u_adc.pattern_frame_time[hex_a[1:0]]);
+          end
         end
         "finish": begin
           finish_run("done");
