@@ -133,6 +133,32 @@ Bring-up and training
      - Pins and the second response's time.
      - Two frames in write order without overlap. The second response arrives after the
        first frame ends and at most 3 us after the second write was sent.
+   * - train.15
+     - Power-up and host-started runs with the ADC applying the ramp 420, 600 and 780 ns
+       after adc_spi_cs_n rises, and one run with the deskew, marker and normal patterns
+       780 ns late.
+     - STATUS, FLAGS, PAIR_LOCK, TRAIN_CYCLES, FIFO_OFFSET after each run.
+     - Every run passes. STATUS 0x00000303, FLAGS.training_failed 0, PAIR_LOCK 0xFFFFFFFF,
+       TRAIN_CYCLES at most 11,700 (234 us) and FIFO_OFFSET 1 to 11.
+   * - train.16
+     - With auto_retrain set, stop adc_dco for 1.5 to 6 us at 20, 80 and 140 us after the
+       deskew frame of a run.
+     - PAIR_LOCK and STATUS during the stop, the SPI frames of the next run, then STATUS,
+       FLAGS, LOSS_COUNT, PAIR_LOCK and TRAIN_CYCLES.
+     - PAIR_LOCK 0 and capture_valid 0 during the stop. The next run's marker frame comes at
+       least 145.6 us after its deskew frame, and the run passes with TRAIN_CYCLES at most
+       21,700 (434 us), PAIR_LOCK 0xFFFFFFFF, FLAGS.training_failed 0 and LOSS_COUNT up by
+       one per stop.
+   * - train.17
+     - As train.16 with the stops at 1, 5 and 9 us after the marker frame.
+     - As train.16.
+     - As train.16.
+   * - train.18
+     - With auto_retrain set, write RESET_CONTROL.capture_right 3, 10 and 17 us and
+       RESET_CONTROL.sample 12 us after the deskew frame of a run.
+     - As train.16, and the time from each write's response to sample_valid rising.
+     - As train.16, with sample_valid rising within 434 us of the response and LOSS_COUNT
+       unchanged.
 
 Loop and NCO
 ------------

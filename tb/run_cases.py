@@ -39,6 +39,10 @@ CASE_NAMES = ["reset_phase_sweep_0", "reset_phase_sweep_1", "reset_phase_sweep_2
 _position = CASE_NAMES.index("reset_each_domain")
 CASE_NAMES[_position:_position] = ["retrain_outcomes", "interface_outcomes"]
 CASE_NAMES.insert(CASE_NAMES.index("pdj_p4_ssc"), "pdj_clock_full")
+# The training-race cases run two to three minutes each
+_position = CASE_NAMES.index("right_phase_sweep")
+CASE_NAMES[_position:_position] = ["train_reset_sweep", "train_stop_sweep", "train_stop_marker",
+                                   "train_late_patterns"]
 QUICK = ["power_up_train"]
 
 REG = {name: entry["addr"] for name, entry in formats.REGISTERS.items()}
@@ -723,6 +727,140 @@ OUTCOME_AFTER_STEPS = {"bsn_restart_record": bsn_restart_record, "address_sweep"
                        "reset_bounds": reset_bounds, "reg_reset_record": reg_reset_record}
 
 
+# Training runs with late test patterns, and runs abandoned in mid-step
+
+PATTERN_CODES = {"normal": 0x00, "deskew": 0x01, "marker": 0x02, "ramp": 0x03}
+RUN_LIMIT_US = 234
+ABANDONED_RUN_LIMIT_US = 434
+CLK_REG_PER_US = 50
+# The sweep alone takes 11,651 sample cycles (145.64 us). The ADC clock of the testbench runs at
+# most 35 ppm fast, which leaves it above 145.6 us.
+SWEEP_MIN_US = 145.6
+
+
+def training_point(script, point, host_start):
+    """One training run with the point's pattern delays, started by the host or at power-up,
+    and, when the point asks for it, a clock stop or a capture-domain reset at a set time after
+    one of its pattern frames. The run that follows must pass within the limit of its kind."""
+    label = point["label"]
+    delays = point.get("pattern_delay_ns", {})
+    for pattern, code in PATTERN_CODES.items():
+        script.add(f"pattern_delay {code:x} {delays.get(pattern, -1)}")
+    script.add("pattern_base")
+    script.add(f"mark point_{label}")
+    if host_start:
+        script.write("FLAGS", 0x4)
+        script.write("CONTROL", 0x3)
+    disturb = point.get("disturb")
+    limit_us = ABANDONED_RUN_LIMIT_US if disturb else RUN_LIMIT_US
+    if disturb:
+        after_ns = round(disturb["after_us"] * 1000)
+        script.add(f"after_pattern {PATTERN_CODES[disturb['pattern']]:x} {after_ns} {TRAIN_TIMEOUT_US}")
+        script.add(f"mark disturb_{label}")
+        if disturb["kind"] == "clock_stop":
+            script.add("adc_stop")
+            script.read("PAIR_LOCK", value=0)
+            script.read("STATUS", mask=status_mask("capture_valid"), value=0)
+            script.add(f"delay {round(disturb['length_us'] * 1000)}")
+            script.add("adc_start 0")
+            script.add(f"mark return_{label}")
+        else:
+            bit = 1 << formats.REGISTERS["RESET_CONTROL"]["fields"][disturb["domain"]][0]
+            script.write("RESET_CONTROL", bit)
+            script.read("PAIR_LOCK", value=0)
+            script.read("STATUS", mask=status_mask("capture_valid"), value=0)
+    wait_trained(script, limit_us + 100)
+    script.add(f"mark trained_{label}")
+    settled = ("capture_valid", "clock_present", "training_busy", "training_failed", "sample_in_reset",
+               "capture_right_in_reset", "pll_locked", "usb_pll_locked")
+    script.read("STATUS", mask=status_mask(*settled),
+                value=status_mask("capture_valid", "clock_present", "pll_locked", "usb_pll_locked"))
+    script.read("FLAGS", mask=0x5, value=0x1 if point["loss_count"] else 0)
+    script.read("LOSS_COUNT", value=point["loss_count"])
+    script.read("PAIR_LOCK", value=0xFFFFFFFF)
+    script.read("TRAIN_CYCLES", maximum=limit_us * CLK_REG_PER_US, record=f"train_cycles_{label}")
+    script.read("FIFO_OFFSET", minimum=1, maximum=11, record=f"fifo_offset_{label}")
+    script.add("sync 50")
+
+
+def adc_normal_mode(script, step, settings):
+    """An ADC_SPI frame that selects the normal pattern, so that the stream reaches the loop
+    even when the last run failed and left the ADC on a test pattern."""
+    busy = 1 << formats.REGISTERS["ADC_SPI"]["fields"]["busy"][0]
+    for code in PATTERN_CODES.values():
+        script.add(f"pattern_delay {code:x} -1")
+    script.write("ADC_SPI", 0x0D00 | PATTERN_CODES["normal"])
+    script.read("ADC_SPI", mask=busy, value=busy)
+    script.add(f"poll {REG['ADC_SPI']:04x} {busy:x} 0 20")
+
+
+OUTCOME_BEFORE_STEPS["training_point"] = lambda script, step, settings: training_point(script, step, True)
+OUTCOME_BEFORE_STEPS["adc_normal_mode"] = adc_normal_mode
+
+
+def training_point_problems(case, report, events, responses):
+    """Pattern delays as the case set them, the disturbance where it was placed, a sweep of
+    full length in every run, and the time from a reset to the capture output."""
+    points = case.get("power_up", []) + [step for step in case.get("before_loop", [])
+                                         if step["action"] == "training_point"]
+    if not points:
+        return []
+    problems = []
+    marks = {f[1]: t for t, f in events if f[0] == "mark"}
+    frames = [(t, int(f[1], 16)) for t, f in events if f[0] == "adc_frame"]
+    applied = {(t, int(f[1], 16)) for t, f in events if f[0] == "adc_pattern"}
+    placed = [(t, int(f[1], 16), int(f[2])) for t, f in events if f[0] == "after_pattern"]
+    rises = [t for t, f in events if f[0] == "sample_valid" and f[1] == "1"]
+    figures = report.figures
+    for point in points:
+        label = point["label"]
+        start, end = marks.get(f"point_{label}"), marks.get(f"trained_{label}")
+        if start is None or end is None:
+            problems.append(f"training point {label}: the script did not reach its end")
+            continue
+        for pattern, delay_ns in point.get("pattern_delay_ns", {}).items():
+            code = PATTERN_CODES[pattern]
+            for time_ps in (t for t, value in frames if start <= t <= end and value == code):
+                if (time_ps + delay_ns * 1000, code) not in applied:
+                    problems.append(f"training point {label}: the {pattern} frame at {time_ps / 1e6:.3f} us was "
+                                    f"not applied {delay_ns} ns after adc_spi_cs_n rose")
+        disturb = point.get("disturb")
+        if not disturb:
+            continue
+        where = [after for t, value, after in placed if start <= t <= end]
+        if where[:1] != [round(disturb["after_us"] * 1e6)]:
+            problems.append(f"training point {label}: {disturb['kind']} placed {where[:1]} ps after the "
+                            f"{disturb['pattern']} frame, expected {disturb['after_us']} us")
+        if disturb["kind"] == "clock_stop":
+            back = marks.get(f"return_{label}", end)
+        else:
+            written = marks.get(f"disturb_{label}", end)
+            back = next((r["time"] for r in responses
+                         if r["time"] > written and r["words"][1] == REG["RESET_CONTROL"]), end)
+        rise = next((t for t in rises if back < t <= end), None)
+        if rise is None:
+            problems.append(f"training point {label}: the capture output never became valid again")
+            continue
+        figures[f"valid_after_{label}_us"] = round((rise - back) / 1e6, 1)
+        if disturb["kind"] == "reset" and rise - back > ABANDONED_RUN_LIMIT_US * 1_000_000:
+            problems.append(f"training point {label}: sample_valid rose {(rise - back) / 1e6:.1f} us after the "
+                            f"{disturb['domain']} reset was answered, beyond {ABANDONED_RUN_LIMIT_US} us")
+
+    # every marker frame follows a whole sweep on the deskew pattern
+    deskew, gaps = None, []
+    for time_ps, value in frames:
+        if value == PATTERN_CODES["deskew"]:
+            deskew = time_ps
+        elif value == PATTERN_CODES["marker"] and deskew is not None:
+            gaps.append(round((time_ps - deskew) / 1e6, 1))
+            if time_ps - deskew < SWEEP_MIN_US * 1e6:
+                problems.append(f"training: marker frame at {time_ps / 1e6:.3f} us only {gaps[-1]} us after the "
+                                f"deskew frame, shorter than the sweep ({SWEEP_MIN_US} us)")
+            deskew = None
+    figures["deskew_to_marker_us"] = gaps
+    return problems
+
+
 def make_script(name, case):
     """Script lines for one case from its case.json."""
     script = Script()
@@ -747,6 +885,8 @@ def make_script(name, case):
         events = events[1:]
     script.add("adc_start 0")
     script.add("reset_pin 1000")
+    for point in case.get("power_up", []):
+        training_point(script, point, host_start=False)
 
     # Power-up training, after a failed one when the case asks for it
     if train_fail:
@@ -1281,6 +1421,7 @@ def case_problems(name, case, report, recorded, events, responses):
         problems += clock_full_problems(case, recorded, report)
     if name == "retrain_outcomes":
         problems += retrain_problems(case, report, recorded, events, responses)
+    problems += training_point_problems(case, report, events, responses)
     if name in LEVEL_CASES:
         init = formats.REGISTERS["LEVEL_INIT"]["reset"]
         if report.results:

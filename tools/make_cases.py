@@ -56,6 +56,7 @@ class Case:
     after: list = field(default_factory=list)
     train_fail: dict | None = None
     before: list = field(default_factory=list)
+    power_up: list = field(default_factory=list)
 
 
 # Signals
@@ -678,6 +679,84 @@ CASES += [
 ]
 
 
+# Training races: late test patterns, and runs abandoned in mid-step
+
+def training_points(points):
+    """Labels and running clock-loss counts for a list of training points."""
+    losses = 0
+    for index, point in enumerate(points):
+        point.setdefault("label", f"p{index}")
+        if point.get("disturb", {}).get("kind") == "clock_stop":
+            losses += 1
+        point["loss_count"] = losses
+    return points
+
+
+def stop(pattern, after_us, length_us):
+    return {"disturb": {"kind": "clock_stop", "pattern": pattern, "after_us": after_us, "length_us": length_us}}
+
+
+def reset(domain, after_us):
+    return {"disturb": {"kind": "reset", "pattern": "deskew", "after_us": after_us, "domain": domain}}
+
+
+def delays(deskew, marker, ramp, normal):
+    return {"pattern_delay_ns": {"deskew": deskew, "marker": marker, "ramp": ramp, "normal": normal}}
+
+
+def training_race_case(name, summary, seed, points, notes):
+    points = training_points(points)
+    return Case(
+        name, summary,
+        [Part(pam4(seed=seed, n_cycles=600, start_phase_ui=0.3))],
+        power_up=points[:1],
+        before=[{"action": "training_point", **point} for point in points[1:]] + [{"action": "adc_normal_mode"}],
+        notes=notes,
+    )
+
+
+CASES += [
+    training_race_case(
+        "train_late_patterns",
+        "Power-up and host-started training with the ADC applying the ramp 420 to 780 ns after "
+        "adc_spi_cs_n rises, then the other patterns 780 ns late.",
+        140, [delays(20, 20, 420, 20), delays(20, 20, 600, 20), delays(780, 780, 780, 780),
+              delays(780, 780, 220, 780)],
+        ["The ADC model applies each test pattern a set time after adc_spi_cs_n rises and changes "
+         "the code at its next word, up to 12.5 ns later, so 780 ns keeps the pins inside the "
+         "800 ns that the interface allows. Every run must pass with PAIR_LOCK 0xFFFFFFFF and "
+         "FIFO_OFFSET 1 to 11 within 234 us, and FLAGS.training_failed must stay clear."]),
+    training_race_case(
+        "train_stop_sweep",
+        "ADC clock stops of 1.5 to 6 us at 20, 80 and 140 us into the tap sweep with auto_retrain "
+        "set, each followed by a run that must pass.",
+        141, [stop("deskew", 20, 1.5), stop("deskew", 80, 3.5), stop("deskew", 140, 6.0)],
+        ["The first stop comes in the power-up run and the others in runs started by "
+         "CONTROL.train_start. A side engine finishes the abandoned sweep after the return, and "
+         "the next run must still sweep in full (its marker frame at least 145.6 us after its "
+         "deskew frame) and pass within 434 us, read as TRAIN_CYCLES, with PAIR_LOCK 0xFFFFFFFF, "
+         "FLAGS.training_failed clear and LOSS_COUNT one up per stop."]),
+    training_race_case(
+        "train_stop_marker",
+        "ADC clock stops of 1.5 to 6 us at 1, 5 and 9 us after the marker pattern is written, "
+        "each followed by a run that must pass.",
+        142, [stop("marker", 1, 6.0), stop("marker", 5, 3.0), stop("marker", 9, 1.5)],
+        ["The stops fall into the word alignment, which the side engines finish after the "
+         "return. The next run must sweep in full and pass within 434 us with PAIR_LOCK "
+         "0xFFFFFFFF and FLAGS.training_failed clear."]),
+    training_race_case(
+        "train_reset_sweep",
+        "RESET_CONTROL.capture_right at 3, 10 and 17 us and RESET_CONTROL.sample at 12 us after "
+        "the deskew pattern is written, each followed by a run that must pass.",
+        143, [reset("capture_right", 3), reset("capture_right", 10), reset("capture_right", 17),
+              reset("sample", 12)],
+        ["The reset stops one side engine while the other goes on with the sweep. With "
+         "auto_retrain set the next run must sweep in full and pass, with sample_valid rising "
+         "within 434 us of the reset write's answer, PAIR_LOCK 0xFFFFFFFF and FIFO_OFFSET 1 to "
+         "11, and no clock loss counted."]),
+]
+
+
 # Pair skews
 
 def skew_uniform(seed, low, high, count):
@@ -799,6 +878,8 @@ def write_case(case, folder):
         "table": table,
         "notes": case.notes,
     }
+    if case.power_up:
+        description["power_up"] = case.power_up
     if case.before:
         description["before_loop"] = case.before
     if case.after:
@@ -846,6 +927,7 @@ line whenever it is back in normal mode.
 | `notes` | what the case expects beyond the bit-exact comparison |
 | `train_fail` | when present, the data jitter in ps under which the power-up training must fail |
 | `before_loop` | when present, host steps after the power-up training and before the loop starts |
+| `power_up` | when present, the training point run at power-up (below) |
 
 `P_INIT` is round(sample_rate / baud x 2^27) for the nominal baud rate unless a part sets it. `B_INIT` is the
 true position of the first boundary at or after sample -1 of line `first_cycle`, moved
@@ -883,6 +965,16 @@ opcode 3, a flash
 erase, program and read-back, a sweep over every register, unmapped addresses and unknown
 opcodes, a read of every named address and of each end of every unmapped range, and
 commands right behind and 0.5 us after a clk_sdram and a clk_sample reset.
+
+A training point (`power_up`, or `training_point` in `before_loop`, where the host starts the
+run with CONTROL.train_start) sets `pattern_delay_ns`, the time after `adc_spi_cs_n` rises at
+which the ADC applies each test pattern (at the last SCLK edge when not given). With
+`disturb`, the ADC clock stops (`clock_stop`, for `length_us`) or a capture domain is reset
+(`reset`, `domain`) `after_us` after the frame that writes `pattern`. The run must pass with
+PAIR_LOCK 0xFFFFFFFF, FIFO_OFFSET 1 to 11, no training_failed flag and LOSS_COUNT at
+`loss_count`, within 234 us, or 434 us when it follows an abandoned run. The step
+`adc_normal_mode` after the last point selects the normal pattern over ADC_SPI, so that the
+stream starts even after a failed run.
 
 Events after which the loop starts again (a clock stop, a right-phase restart and a reset of
 clk_sample, which also returns the sample-domain registers to their reset values) give

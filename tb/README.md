@@ -31,7 +31,7 @@ generated model formats.
 | File | Contents |
 |---|---|
 | `tb_top.sv` | board clocks, DUT, models, trace monitor and the script interpreter |
-| `adc_model.sv` | pin serializer, SPI slave with registers 0x08 and 0x0D, test patterns, clock stop and restart |
+| `adc_model.sv` | pin serializer, SPI slave with registers 0x08 and 0x0D, test patterns applied at a set delay after `adc_spi_cs_n` rises, clock stop and restart |
 | `host_model.sv` | bridge side of the FT600-style bus, with random stalls on `usb_rxf_n` and `usb_txe_n` |
 | `drift_clock.sv` | clock with a static ppm offset and a slow sinusoidal wander |
 | `sdram_model.sv` | two x16 SDRAMs as one 32-bit bus, with storage and command timing checks that count violations |
@@ -143,6 +143,10 @@ model. NCO_B is compared as `B >>> 2`.
 | `interface_outcomes` | before the loop starts, values outside the legal ranges and the initial state read while run is clear; a snapshot, a gate and a record armed with the BSN source off, zero written to the four write-only controls, then the source enabled; the table on during the fill and through a host training run; after the stream a record cut by a BSN restart, every named address and each end of every unmapped range, and commands right behind and 0.5 us after a clk_sdram and a clk_sample reset | values stored as written and shown by NCO_P and NCO_B, no flag; the three units still armed after the zero writes and all starting at BSN_INIT; snapshot words of the table cycles equal to TABLE; the record's entries equal to the model at LOOP_DELAY and not at one set more or less; BSN_ERROR with BSN_MONITOR 0 or 65,535; NO_UNIT exactly where the register map names nothing; RESET right behind a reset write and OK 0.5 us after its response |
 | `retrain_outcomes` | CONTROL.train_start with the table off under a fill, a gate of 8 blocks and a record; a 10 us ADC clock stop with writes sent just ahead of it and FLAGS.clock_loss cleared, snapshot reads and a record start during it; after the stream, opcode 3 under a running record | the fill ends with invalid set, the gate equals the model, the record ends with INVALID; the writes applied exactly when answered OK; FLAGS.clock_loss stays clear; snapshot registers OK and the record start CLOCK_ABSENT; NCO_STATUS.hold clear within 0.3 us of capture_valid rising; the record cut by opcode 3 ends with CLOCK_LOSS and counts no clock loss |
 | `reset_record_readout` | clk_sdram reset during a record of 24 blocks; after the stream a readout of the cut record, a readout right behind a clk_sdram reset, a clk_sdram reset right behind a readout, a clk_usb reset right behind a readout and a record on the idle input | the cut record ends with RESET and its block in RECORD_END_BSN, its descriptor still says RUNNING with counts at the last row change and the data of the model; the readout behind the reset gets a RESET header alone or normal data; the readout ahead of the reset carries the first readout's words up to its trailer count, zeros after it and a RESET trailer; the clk_usb reset comes after the trailer; the later record ends with STOP |
+| `train_late_patterns` | power-up training with the ramp applied 420 ns after `adc_spi_cs_n` rises, then host-started runs with the ramp at 600 ns, every pattern at 780 ns, and the deskew, marker and normal patterns at 780 ns with the ramp at 220 ns | every run passes within 234 us (TRAIN_CYCLES at most 11,700) with STATUS 0x303, FLAGS.training_failed clear, PAIR_LOCK all ones and FIFO_OFFSET 1 to 11; each pattern applied at its delay |
+| `train_stop_sweep` | ADC clock stops of 1.5, 3.5 and 6 us at 20, 80 and 140 us after the deskew frame, the first in the power-up run and the others in host-started runs, auto_retrain set | PAIR_LOCK 0 and capture_valid low during each stop; the run after each return passes within 434 us (TRAIN_CYCLES at most 21,700) with STATUS 0x303, PAIR_LOCK all ones, FLAGS.training_failed clear and LOSS_COUNT one up per stop; every marker frame at least 145.6 us after its deskew frame |
+| `train_stop_marker` | as `train_stop_sweep`, with stops of 6, 3 and 1.5 us at 1, 5 and 9 us after the marker frame, in the word alignment | as `train_stop_sweep` |
+| `train_reset_sweep` | RESET_CONTROL.capture_right written 3, 10 and 17 us after the deskew frame, the first in the power-up run, and RESET_CONTROL.sample 12 us after it | PAIR_LOCK 0 and capture_valid low right after each write; the next run passes with sample_valid rising within 434 us of the write's answer, STATUS 0x303, PAIR_LOCK all ones, FLAGS clear and no clock loss; every marker frame at least 145.6 us after its deskew frame |
 
 Every case ends with reads of the closing status, SDRAM_STATUS, an unmapped SDRAM address
 (NO_UNIT) and an unknown opcode (BAD_OPCODE). A case that fails can be judged again from its
@@ -319,6 +323,15 @@ come from a loss of the bridge clock, which the testbench cannot produce, so the
 is queued right behind a readout and must wait for its trailer. The SSC profile estimator is
 judged on its result registers after one freeze, and its buffer words are left to its unit
 testbench, because reading them takes 4,096 register reads.
+
+The training-race cases (`train_*`) place each clock stop and reset from the rise of
+`adc_spi_cs_n` after a pattern frame. A clock stop lands at that time exactly, while a
+RESET_CONTROL write first crosses the bridge and starts the reset about 0.25 us later. The
+ADC model changes its code at the next word after a pattern's delay, so the pins carry the
+pattern up to 12.5 ns after it, and the largest delay used is 780 ns. A late deskew pattern is
+judged only by the run's outcome. The first tap of the sweep may then see the old pattern,
+which would move a center by half a tap at most and shows only in PAIR_TAP, which these
+cases do not compare.
 
 Two checks are weaker than they look. The NCO status offset is found by search, so while
 `nco_p` stays constant several offsets fit and the check says little. The loop part of the

@@ -47,6 +47,10 @@ committed file differs from what the script writes now.
 | `pdj_clock_full` | 6,400 | bsn_enable, hist_gate | Clock-like 0, 3, 0, 3 at 320 MBd, so that the jitter-bin window closes on a full count inside a histogram gate. |
 | `interface_outcomes` | 3,600 | bsn_enable, hist_gate, record_start, record_stop, snapshot_arm, table, train_start, zero_writes | Register outcomes while run is clear, a snapshot, gate and record armed for the same sync, the table on during the fill, then reset bounds, a block-number restart in a record and every address. |
 | `retrain_outcomes` | 3,800 | bsn_enable, clock_stop, hist_gate, record_ended, record_start, snapshot_arm, train_start | A host training start under a snapshot fill, a gate and a record, then an ADC clock stop with host requests during it, then a clk_reg reset under a record. |
+| `train_late_patterns` | 600 | none | Power-up and host-started training with the ADC applying the ramp 420 to 780 ns after adc_spi_cs_n rises, then the other patterns 780 ns late. |
+| `train_stop_sweep` | 600 | none | ADC clock stops of 1.5 to 6 us at 20, 80 and 140 us into the tap sweep with auto_retrain set, each followed by a run that must pass. |
+| `train_stop_marker` | 600 | none | ADC clock stops of 1.5 to 6 us at 1, 5 and 9 us after the marker pattern is written, each followed by a run that must pass. |
+| `train_reset_sweep` | 600 | none | RESET_CONTROL.capture_right at 3, 10 and 17 us and RESET_CONTROL.sample at 12 us after the deskew pattern is written, each followed by a run that must pass. |
 
 ## stimulus.hex
 
@@ -69,6 +73,7 @@ line whenever it is back in normal mode.
 | `notes` | what the case expects beyond the bit-exact comparison |
 | `train_fail` | when present, the data jitter in ps under which the power-up training must fail |
 | `before_loop` | when present, host steps after the power-up training and before the loop starts |
+| `power_up` | when present, the training point run at power-up (below) |
 
 `P_INIT` is round(sample_rate / baud x 2^27) for the nominal baud rate unless a part sets it. `B_INIT` is the
 true position of the first boundary at or after sample -1 of line `first_cycle`, moved
@@ -106,6 +111,16 @@ opcode 3, a flash
 erase, program and read-back, a sweep over every register, unmapped addresses and unknown
 opcodes, a read of every named address and of each end of every unmapped range, and
 commands right behind and 0.5 us after a clk_sdram and a clk_sample reset.
+
+A training point (`power_up`, or `training_point` in `before_loop`, where the host starts the
+run with CONTROL.train_start) sets `pattern_delay_ns`, the time after `adc_spi_cs_n` rises at
+which the ADC applies each test pattern (at the last SCLK edge when not given). With
+`disturb`, the ADC clock stops (`clock_stop`, for `length_us`) or a capture domain is reset
+(`reset`, `domain`) `after_us` after the frame that writes `pattern`. The run must pass with
+PAIR_LOCK 0xFFFFFFFF, FIFO_OFFSET 1 to 11, no training_failed flag and LOSS_COUNT at
+`loss_count`, within 234 us, or 434 us when it follows an abandoned run. The step
+`adc_normal_mode` after the last point selects the normal pattern over ADC_SPI, so that the
+stream starts even after a failed run.
 
 Events after which the loop starts again (a clock stop, a right-phase restart and a reset of
 clk_sample, which also returns the sample-domain registers to their reset values) give
