@@ -183,9 +183,11 @@ module tb_top;
 
   // Pattern frames as adc_spi_cs_n rises, and each held pattern as the ADC applies it
   always @(u_adc.pattern_frame_count)
-    if (log_file != 0) $fwrite(log_file, "%0t adc_frame %h\n", $time, u_adc.pattern_frame_value);
+    if (log_file != 0 && u_adc.pattern_frame_count != 0)
+      $fwrite(log_file, "%0t adc_frame %h\n", $time, u_adc.pattern_frame_value);
   always @(u_adc.delayed_patterns)
-    if (log_file != 0) $fwrite(log_file, "%0t adc_pattern %h %0d\n", $time, u_adc.delayed_value, u_adc.delayed_after_ps);
+    if (log_file != 0 && u_adc.delayed_patterns != 0)
+      $fwrite(log_file, "%0t adc_pattern %h %0d\n", $time, u_adc.delayed_value, u_adc.delayed_after_ps);
 
   // The stream starts when the loop's run input rises, so that the case's B_INIT holds
   bit stream_armed = 1'b0;
