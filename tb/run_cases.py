@@ -39,7 +39,7 @@ CASE_NAMES = ["reset_phase_sweep_0", "reset_phase_sweep_1", "reset_phase_sweep_2
 _position = CASE_NAMES.index("reset_each_domain")
 CASE_NAMES[_position:_position] = ["retrain_outcomes", "interface_outcomes"]
 CASE_NAMES.insert(CASE_NAMES.index("pdj_p4_ssc"), "pdj_clock_full")
-# The training-race cases run two to three minutes each
+# The training-race cases run one to three minutes each
 _position = CASE_NAMES.index("right_phase_sweep")
 CASE_NAMES[_position:_position] = ["train_reset_sweep", "train_stop_sweep", "train_stop_marker",
                                    "train_late_patterns"]

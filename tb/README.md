@@ -310,6 +310,34 @@ record_trigger_block reads 12, expected 13". On the longer host case that came b
 block that the first trigger write could reach, [9]", and one with a data word of the ring
 readout changed with "ring: 1 of 624 data words differ from the model, first word 288".
 
+The training-race cases first ran on the RTL of commit c27a052, where all four fail on every
+point but one. After each clock stop, in the sweep or in the word alignment, the next run wrote
+its marker frame 3.1 us after its deskew frame and failed with STATUS 0x30A, FLAGS 0x5,
+PAIR_LOCK 0 and FIFO_OFFSET 0, and since a failed run is not retried, the capture stayed
+invalid until the next point's train_start. The runs after the three capture_right resets
+wrote their marker frames 167.4 us after the deskew frame, longer than a sweep, and still
+failed with STATUS 0x30A and PAIR_LOCK 0, while the run after the sample reset passed, with
+sample_valid 347.8 us after the write's answer. In `train_late_patterns` all four runs failed
+with STATUS 0x30A, PAIR_LOCK 0xFFFFFFFF and FIFO_OFFSET 4, the run with the ramp at 220 ns
+among them. A copy of that case's folder with the ramp of the first run logged
+20 ns late fails under `--judge` with "training point p0: the ramp frame at 215.795 us was not
+applied 420 ns after adc_spi_cs_n rose".
+
+With the capture mend of commit 25ccb6d merged, the four cases passed at `-j 1` in 75 s
+(`train_late_patterns`), 116 s (`train_stop_sweep`), 119 s (`train_stop_marker`) and 164 s
+(`train_reset_sweep`) on a machine shared with other runs. Every marker frame came 191.0 us
+after its deskew frame and every FIFO_OFFSET read 5.
+
+| Case | TRAIN_CYCLES of the runs that follow a point | Capture output valid after the stop or reset |
+|---|---|---|
+| `train_late_patterns` | 11,091 to 11,101 | |
+| `train_stop_sweep` | 19,490, 16,488, 13,490 | 390.0, 329.9, 270.0 us after the return |
+| `train_stop_marker` | 11,811, 11,610, 11,412 | 236.4, 232.4, 228.4 us after the return |
+| `train_reset_sweep` | 20,727 at power-up, then 11,091 each | 406.6, 399.6, 392.6 and 374.7 us after the write's answer |
+
+A run that follows a reset counts TRAIN_CYCLES from its own start, after the wait for the
+other engine, which is why the reset case judges the time at the pins as well.
+
 ## Known limits
 
 The clock-to-output of the bridge model is fixed at 6 ns. The random stalls exercise flow
