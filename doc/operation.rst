@@ -38,7 +38,7 @@ words and the two halves of the device, and returns the ADC to normal data. It t
      - R
      - VERSION
      -
-     - the version of the image that runs (0x00000100 for release 1.0, 0x00000101 for 1.1, 0x00000102 for 1.2, 0x00000103 for 1.3)
+     - the version of the image that runs (0x00000100 for release 1.0, 0x00000101 for 1.1, 0x00000102 for 1.2, 0x00000103 for 1.3, 0x00000104 for 1.4)
    * - 3
      - R
      - STATUS
@@ -87,6 +87,8 @@ is sent. Register 0x0D belongs to the training and must not be written by the ho
 changing the ADC's output settings the host retrains with CONTROL = 0x00000003, which starts a
 run and keeps auto_retrain set (a write of 0x00000001 would clear it).
 
+A training run that passes or fails clears training_busy in the same cycle in which it sets
+capture_valid or training_failed, so a read at the end of the run always shows one of the three.
 When step 4 or 5 fails, STATUS.training_failed and FLAGS.training_failed are set and no data is
 released. PAIR_LOCK shows which pairs locked, and the PAIR_TAP entry of each pair gives its tap,
 eye width, bit slip and word delay. A pair fails when its eye is narrower than 8 taps or its
@@ -705,7 +707,7 @@ Then the golden slot is locked in the flash's block protection where the part of
 upper half, and every later upgrade writes only the primary slot (step 3). After the last
 read-back the host starts the new image with a power cycle, the board's PROGRAMN pulse or a
 JTAG refresh, brings the module up as at power-up and reads VERSION. The new image's value
-(0x0103 for release 1.3) means it runs, and 0x0100 means the device fell back to the golden
+(0x0104 for release 1.4) means it runs, and 0x0100 means the device fell back to the golden
 image, in which case the host writes the primary slot again.
 
 A power loss at any step leaves a loadable image behind address 0 or the jump, and the board

@@ -147,6 +147,8 @@ model. NCO_B is compared as `B >>> 2`.
 | `train_stop_sweep` | ADC clock stops of 1.5, 3.5 and 6 us at 20, 80 and 140 us after the deskew frame, the first in the power-up run and the others in host-started runs, auto_retrain set | PAIR_LOCK 0 and capture_valid low during each stop; the run after each return passes within 434 us (TRAIN_CYCLES at most 21,700) with STATUS 0x303, PAIR_LOCK all ones, FLAGS.training_failed clear and LOSS_COUNT one up per stop; every marker frame at least 145.6 us after its deskew frame |
 | `train_stop_marker` | as `train_stop_sweep`, with stops of 6, 3 and 1.5 us at 1, 5 and 9 us after the marker frame, in the word alignment | as `train_stop_sweep` |
 | `train_reset_sweep` | RESET_CONTROL.capture_right written 3, 10 and 17 us after the deskew frame, the first in the power-up run, and RESET_CONTROL.sample 12 us after it | PAIR_LOCK 0 and capture_valid low right after each write; the next run passes with sample_valid rising within 434 us of the write's answer, STATUS 0x303, PAIR_LOCK all ones, FLAGS clear and no clock loss; every marker frame at least 145.6 us after its deskew frame |
+| `snapshot_status_sweep` | the table on with a constant code, a sync in every block, then 24 snapshot arms 36 blocks apart, each followed 25.4 us later by SNAPSHOT_STATUS and SNAPSHOT_BSN_LOW read in turn, 20 reads 120 ns apart, with the reads 11 ns later against the arm in every train | every status read 0x8 or 0x1, never 0x8 after 0x1, both in every train; SNAPSHOT_BSN_LOW 0 before an armed read and the first sync block after the arm after a done read; over all trains no clk_reg cycle without a status read from 60 ns before the last armed read to 60 ns after the first done read, placed against the fill's last cycle (a gap of 30 ns or more fails) |
+| `over_rate_run_clear` | P_INIT 0x1FFC0000 and B_INIT 0x04000000 on a constant input with the table on, 75 runs of about 1,216 sets 17 us apart, each cleared 15.2 us after its start, the clear stepped 5 ns over -45 to +25 ns and the start over five phases 20 ns apart; OVER_RATE_BSN, FLAGS and NCO_STATUS read after each clear, then FLAGS.over_rate cleared | a move of OVER_RATE_BSN to the block of the run's set 1,215 exactly when FLAGS.over_rate reads 1 and `flag_over_rate` rises in the trial; runs 3 or more sets past set 1,215 move it and runs 3 or more sets short of it do not, and the sweep holds both |
 
 Every case ends with reads of the closing status, SDRAM_STATUS, an unmapped SDRAM address
 (NO_UNIT) and an unknown opcode (BAD_OPCODE). A case that fails can be judged again from its
@@ -338,7 +340,50 @@ after its deskew frame and every FIFO_OFFSET read 5.
 A run that follows a reset counts TRAIN_CYCLES from its own start, after the wait for the
 other engine, which is why the reset case judges the time at the pins as well.
 
+### Race sweeps
+
+`snapshot_status_sweep` and `over_rate_run_clear` each aim at a race that lasts a single
+cycle, so one trial hits it only by chance. We therefore sweep the host's timing in steps
+smaller than that cycle and judge every step. During a sweep the host stalls are off and
+every command is placed by a fixed delay from the one before, so the trials keep their
+spacing to the picosecond and the run is the same every time. Both cases use the constant
+input of `lock_flat` and a constant table, so the loop has nothing to follow and the lock
+rule is not applied. The fixed delays suit the command latency of the present bridge and
+register bus. If that latency moved by about 400 ns, a train would no longer span the end of
+its fill and the case would fail on that, not pass silently.
+
+Both cases are listed misses (`tb/known_misses.toml`) on the RTL of commit c27a052, which
+commit 857f163 tests. In a run of seven cases at `-j 2` they failed for their listed reason
+in 53.0 s and 77.2 s, while `table_toggle`, `lock_flat`, `record_readout`,
+`interface_outcomes` and `tx_fast_100ppm` passed beside them. Alone at `-j 1` they took
+60.6 s and 81.5 s.
+
+| Case | Figure on c27a052 |
+|---|---|
+| `snapshot_status_sweep` | trains 18 and 19 read SNAPSHOT_STATUS 0x0 between 0x8 and 0x1, 26.42 and 26.43 us after the arm; each fill ended 26.21 us after its arm; 240 status reads, no gap over 22.0 ns from 134 to 299 ns after the fills' last cycles |
+| `over_rate_run_clear` | 40 of 75 trials moved OVER_RATE_BSN, 8 of them (run phases 20, 40 and 80 ns, clears -15 to +5 ns) with FLAGS 0x0 and no rise of `flag_over_rate`, every one after a run of 1,216 sets; 7 trials short of the slip, 17 past it and 51 within 2 sets of it |
+
+The first failure of the second case reads "over-rate sweep: trial 24 (run phase 20 ns,
+clear +0 ns) OVER_RATE_BSN moved to 0x700000412 after 1216 sets, but FLAGS reads 0x0 and
+flag_over_rate did not rise". Copies of the folders of a run in which both cases passed, on
+RTL that mends both races, fail the other verdicts under `--judge` with one answer changed: a SNAPSHOT_BSN_LOW of 0 after a read of done, the block
+before a read of armed, a read of done among the armed ones, a train without a read of
+armed, seven trains taken out (a gap of 34.4 ns), FLAGS lost or set without a move of
+OVER_RATE_BSN, a block one too high, no move after 1,219 sets and a move after 1,212. With
+the clears only at +5, +15 and +25 ns, no trial fell three sets or more on either side of
+the slip and the case failed on that.
+
 ## Known limits
+
+The race sweeps show that the window was reached only through their results. In
+`over_rate_run_clear` the race needs the clear in the edge of the slip and a pulse that falls
+between two clk_reg edges, and on c27a052 the second held in three of the five run phases
+only. The five phases give the run start each of the five clk_reg cycles of the 100 ns in
+which the two clocks return to the same phase, but the slow drift of the clocks is not
+controlled, so a change of the command path could move the hits to other trials or, in
+principle, out of the sweep. The coverage figure of `snapshot_status_sweep` places the reads
+by their answers, which follow the reads' clk_reg edges at a fixed latency, so it would not
+see a bus whose answer latency varies.
 
 The clock-to-output of the bridge model is fixed at 6 ns. The random stalls exercise flow
 control but not the bridge's worst-case timing. The `reset_each_domain` and
@@ -421,7 +466,17 @@ FLAGS.lock_lost and LOCK_LOSS_COUNT in the register file, with the count preset 
 0 whenever lock is not held, which is why planted fault 9 is equivalent, and sees a copy that
 also counts bad windows while unlocked fail the proof. From commit 15ae1ce, where the tests
 met the merged RTL and model, they pass, and with the proof all 21 tests of
-`make unit-py-lock` pass on 4d1836d (5 s).
+`make unit-py-lock` pass on 4d1836d (5 s). `tb_lock_gate.sv` feeds the gate from the
+detector's `locked_held`, as the top level does.
+
+`tb/unit/host/tb_sample_levels.sv` (`make unit-py-host`) runs `loop_nco`, the lock detector,
+the gate and the register file on clocks of 80 MHz and 49.97 MHz (a period of 20.014 ns), so
+that successive trials fall at every phase of `clk_reg`. In 40 trials each, the loop's run is
+cleared in the edge that registers the over-rate slip, and the detector's run in the set after
+the window that declares lock, which leaves NCO_STATUS.over_rate or `L` set for one cycle.
+FLAGS.over_rate and `flag_over_rate`, and STATUS.locked, FLAGS.lock_lost and LOCK_LOSS_COUNT,
+must follow every one of these pulses. Fed with the detector's `L` and the loop's `over_rate`
+directly, as before the held copies, the same bench saw 9 and 16 of the 40 pulses.
 
 `tb/unit/record/tb_ring.sv` (`make unit-ring`) runs the packer, the record FIFO, the SDRAM
 controller, the readout engine and the SDRAM model on a ring record: every trigger source and

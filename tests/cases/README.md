@@ -51,6 +51,8 @@ committed file differs from what the script writes now.
 | `train_stop_sweep` | 600 | none | ADC clock stops of 1.5 to 6 us at 20, 80 and 140 us into the tap sweep with auto_retrain set, each followed by a run that must pass. |
 | `train_stop_marker` | 600 | none | ADC clock stops of 1.5 to 6 us at 1, 5 and 9 us after the marker pattern is written, each followed by a run that must pass. |
 | `train_reset_sweep` | 600 | none | RESET_CONTROL.capture_right at 3, 10 and 17 us and RESET_CONTROL.sample at 12 us after the deskew pattern is written, each followed by a run that must pass. |
+| `snapshot_status_sweep` | 1,000 | bsn_enable, snapshot_status_sweep, table | SNAPSHOT_STATUS and SNAPSHOT_BSN_LOW read back to back across the end of 24 fills, the reads 11 ns later against the arm in each. |
+| `over_rate_run_clear` | 1,000 | bsn_enable, over_rate_run_clear, table | LOOP_CONTROL.run cleared at 75 times around the over-rate slip of the constant-table example, with FLAGS.over_rate and flag_over_rate judged after each. |
 
 ## stimulus.hex
 
