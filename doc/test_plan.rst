@@ -139,7 +139,7 @@ Bring-up and training
        780 ns late.
      - STATUS, FLAGS, PAIR_LOCK, TRAIN_CYCLES, FIFO_OFFSET after each run.
      - Every run passes. STATUS 0x00000303, FLAGS.training_failed 0, PAIR_LOCK 0xFFFFFFFF,
-       TRAIN_CYCLES at most 11,700 (234 us) and FIFO_OFFSET 1 to 11.
+       TRAIN_CYCLES at most 11,766 (235.3 us) and FIFO_OFFSET 1 to 11.
    * - train.16
      - With auto_retrain set, stop adc_dco for 1.5 to 6 us at 20, 80 and 140 us after the
        deskew frame of a run.
@@ -147,7 +147,7 @@ Bring-up and training
        FLAGS, LOSS_COUNT, PAIR_LOCK and TRAIN_CYCLES.
      - PAIR_LOCK 0 and capture_valid 0 during the stop. The next run's marker frame comes at
        least 145.6 us after its deskew frame, and the run passes with TRAIN_CYCLES at most
-       21,700 (434 us), PAIR_LOCK 0xFFFFFFFF, FLAGS.training_failed 0 and LOSS_COUNT up by
+       21,825 (436.5 us), PAIR_LOCK 0xFFFFFFFF, FLAGS.training_failed 0 and LOSS_COUNT up by
        one per stop.
    * - train.17
      - As train.16 with the stops at 1, 5 and 9 us after the marker frame.
@@ -157,7 +157,7 @@ Bring-up and training
      - With auto_retrain set, write RESET_CONTROL.capture_right 3, 10 and 17 us and
        RESET_CONTROL.sample 12 us after the deskew frame of a run.
      - As train.16, and the time from each write's response to sample_valid rising.
-     - As train.16, with sample_valid rising within 434 us of the response and LOSS_COUNT
+     - As train.16, with sample_valid rising within 436.5 us of the response and LOSS_COUNT
        unchanged.
 
 Loop and NCO

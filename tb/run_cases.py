@@ -730,9 +730,10 @@ OUTCOME_AFTER_STEPS = {"bsn_restart_record": bsn_restart_record, "address_sweep"
 # Training runs with late test patterns, and runs abandoned in mid-step
 
 PATTERN_CODES = {"normal": 0x00, "deskew": 0x01, "marker": 0x02, "ramp": 0x03}
-RUN_LIMIT_US = 234
-ABANDONED_RUN_LIMIT_US = 434
-CLK_REG_PER_US = 50
+# Capture (Training): a run takes at most 235.3 us, and one that follows an abandoned run 436.5 us
+RUN_LIMIT_US = 235.3
+ABANDONED_RUN_LIMIT_US = 436.5
+RUN_LIMIT_CYCLES = {RUN_LIMIT_US: 11_766, ABANDONED_RUN_LIMIT_US: 21_825}
 # The sweep alone takes 11,651 sample cycles (145.64 us). The ADC clock of the testbench runs at
 # most 35 ppm fast, which leaves it above 145.6 us.
 SWEEP_MIN_US = 145.6
@@ -769,7 +770,7 @@ def training_point(script, point, host_start):
             script.write("RESET_CONTROL", bit)
             script.read("PAIR_LOCK", value=0)
             script.read("STATUS", mask=status_mask("capture_valid"), value=0)
-    wait_trained(script, limit_us + 100)
+    wait_trained(script, round(limit_us) + 100)
     script.add(f"mark trained_{label}")
     settled = ("capture_valid", "clock_present", "training_busy", "training_failed", "sample_in_reset",
                "capture_right_in_reset", "pll_locked", "usb_pll_locked")
@@ -778,7 +779,7 @@ def training_point(script, point, host_start):
     script.read("FLAGS", mask=0x5, value=0x1 if point["loss_count"] else 0)
     script.read("LOSS_COUNT", value=point["loss_count"])
     script.read("PAIR_LOCK", value=0xFFFFFFFF)
-    script.read("TRAIN_CYCLES", maximum=limit_us * CLK_REG_PER_US, record=f"train_cycles_{label}")
+    script.read("TRAIN_CYCLES", maximum=RUN_LIMIT_CYCLES[limit_us], record=f"train_cycles_{label}")
     script.read("FIFO_OFFSET", minimum=1, maximum=11, record=f"fifo_offset_{label}")
     script.add("sync 50")
 
@@ -842,7 +843,7 @@ def training_point_problems(case, report, events, responses):
             problems.append(f"training point {label}: the capture output never became valid again")
             continue
         figures[f"valid_after_{label}_us"] = round((rise - back) / 1e6, 1)
-        if disturb["kind"] == "reset" and rise - back > ABANDONED_RUN_LIMIT_US * 1_000_000:
+        if disturb["kind"] == "reset" and rise - back > round(ABANDONED_RUN_LIMIT_US * 1_000_000):
             problems.append(f"training point {label}: sample_valid rose {(rise - back) / 1e6:.1f} us after the "
                             f"{disturb['domain']} reset was answered, beyond {ABANDONED_RUN_LIMIT_US} us")
 

@@ -143,10 +143,10 @@ model. NCO_B is compared as `B >>> 2`.
 | `interface_outcomes` | before the loop starts, values outside the legal ranges and the initial state read while run is clear; a snapshot, a gate and a record armed with the BSN source off, zero written to the four write-only controls, then the source enabled; the table on during the fill and through a host training run; after the stream a record cut by a BSN restart, every named address and each end of every unmapped range, and commands right behind and 0.5 us after a clk_sdram and a clk_sample reset | values stored as written and shown by NCO_P and NCO_B, no flag; the three units still armed after the zero writes and all starting at BSN_INIT; snapshot words of the table cycles equal to TABLE; the record's entries equal to the model at LOOP_DELAY and not at one set more or less; BSN_ERROR with BSN_MONITOR 0 or 65,535; NO_UNIT exactly where the register map names nothing; RESET right behind a reset write and OK 0.5 us after its response |
 | `retrain_outcomes` | CONTROL.train_start with the table off under a fill, a gate of 8 blocks and a record; a 10 us ADC clock stop with writes sent just ahead of it and FLAGS.clock_loss cleared, snapshot reads and a record start during it; after the stream, opcode 3 under a running record | the fill ends with invalid set, the gate equals the model, the record ends with INVALID; the writes applied exactly when answered OK; FLAGS.clock_loss stays clear; snapshot registers OK and the record start CLOCK_ABSENT; NCO_STATUS.hold clear within 0.3 us of capture_valid rising; the record cut by opcode 3 ends with CLOCK_LOSS and counts no clock loss |
 | `reset_record_readout` | clk_sdram reset during a record of 24 blocks; after the stream a readout of the cut record, a readout right behind a clk_sdram reset, a clk_sdram reset right behind a readout, a clk_usb reset right behind a readout and a record on the idle input | the cut record ends with RESET and its block in RECORD_END_BSN, its descriptor still says RUNNING with counts at the last row change and the data of the model; the readout behind the reset gets a RESET header alone or normal data; the readout ahead of the reset carries the first readout's words up to its trailer count, zeros after it and a RESET trailer; the clk_usb reset comes after the trailer; the later record ends with STOP |
-| `train_late_patterns` | power-up training with the ramp applied 420 ns after `adc_spi_cs_n` rises, then host-started runs with the ramp at 600 ns, every pattern at 780 ns, and the deskew, marker and normal patterns at 780 ns with the ramp at 220 ns | every run passes within 234 us (TRAIN_CYCLES at most 11,700) with STATUS 0x303, FLAGS.training_failed clear, PAIR_LOCK all ones and FIFO_OFFSET 1 to 11; each pattern applied at its delay |
-| `train_stop_sweep` | ADC clock stops of 1.5, 3.5 and 6 us at 20, 80 and 140 us after the deskew frame, the first in the power-up run and the others in host-started runs, auto_retrain set | PAIR_LOCK 0 and capture_valid low during each stop; the run after each return passes within 434 us (TRAIN_CYCLES at most 21,700) with STATUS 0x303, PAIR_LOCK all ones, FLAGS.training_failed clear and LOSS_COUNT one up per stop; every marker frame at least 145.6 us after its deskew frame |
+| `train_late_patterns` | power-up training with the ramp applied 420 ns after `adc_spi_cs_n` rises, then host-started runs with the ramp at 600 ns, every pattern at 780 ns, and the deskew, marker and normal patterns at 780 ns with the ramp at 220 ns | every run passes within 235.3 us (TRAIN_CYCLES at most 11,766) with STATUS 0x303, FLAGS.training_failed clear, PAIR_LOCK all ones and FIFO_OFFSET 1 to 11; each pattern applied at its delay |
+| `train_stop_sweep` | ADC clock stops of 1.5, 3.5 and 6 us at 20, 80 and 140 us after the deskew frame, the first in the power-up run and the others in host-started runs, auto_retrain set | PAIR_LOCK 0 and capture_valid low during each stop; the run after each return passes within 436.5 us (TRAIN_CYCLES at most 21,825) with STATUS 0x303, PAIR_LOCK all ones, FLAGS.training_failed clear and LOSS_COUNT one up per stop; every marker frame at least 145.6 us after its deskew frame |
 | `train_stop_marker` | as `train_stop_sweep`, with stops of 6, 3 and 1.5 us at 1, 5 and 9 us after the marker frame, in the word alignment | as `train_stop_sweep` |
-| `train_reset_sweep` | RESET_CONTROL.capture_right written 3, 10 and 17 us after the deskew frame, the first in the power-up run, and RESET_CONTROL.sample 12 us after it | PAIR_LOCK 0 and capture_valid low right after each write; the next run passes with sample_valid rising within 434 us of the write's answer, STATUS 0x303, PAIR_LOCK all ones, FLAGS clear and no clock loss; every marker frame at least 145.6 us after its deskew frame |
+| `train_reset_sweep` | RESET_CONTROL.capture_right written 3, 10 and 17 us after the deskew frame, the first in the power-up run, and RESET_CONTROL.sample 12 us after it | PAIR_LOCK 0 and capture_valid low right after each write; the next run passes with sample_valid rising within 436.5 us of the write's answer, STATUS 0x303, PAIR_LOCK all ones, FLAGS clear and no clock loss; every marker frame at least 145.6 us after its deskew frame |
 | `snapshot_status_sweep` | the table on with a constant code, a sync in every block, then 24 snapshot arms 36 blocks apart, each followed 25.4 us later by SNAPSHOT_STATUS and SNAPSHOT_BSN_LOW read in turn, 20 reads 120 ns apart, with the reads 11 ns later against the arm in every train | every status read 0x8 or 0x1, never 0x8 after 0x1, both in every train; SNAPSHOT_BSN_LOW 0 before an armed read and the first sync block after the arm after a done read; over all trains no clk_reg cycle without a status read from 60 ns before the last armed read to 60 ns after the first done read, placed against the fill's last cycle (a gap of 30 ns or more fails) |
 | `over_rate_run_clear` | P_INIT 0x1FFC0000 and B_INIT 0x04000000 on a constant input with the table on, 75 runs of about 1,216 sets 17 us apart, each cleared 15.2 us after its start, the clear stepped 5 ns over -45 to +25 ns and the start over five phases 20 ns apart; OVER_RATE_BSN, FLAGS and NCO_STATUS read after each clear, then FLAGS.over_rate cleared | a move of OVER_RATE_BSN to the block of the run's set 1,215 exactly when FLAGS.over_rate reads 1 and `flag_over_rate` rises in the trial; runs 3 or more sets past set 1,215 move it and runs 3 or more sets short of it do not, and the sweep holds both |
 
