@@ -462,7 +462,8 @@ module record_packer
 
   // BSN monitor counts
   // The step of a bad block start is counted a cycle after the set, off the compare path.
-  // A positive step beyond +1 counts its missing numbers, any other step one repetition.
+  // A positive step beyond +1 counts its missing numbers, any other step one repetition. A
+  // block start away from its place ends the record without a count, whatever its BSN.
   logic        step_pending;
   logic [63:0] step_value;
 
@@ -473,7 +474,7 @@ module record_packer
       missing_count  <= '0;
       repeated_count <= '0;
     end else begin
-      step_pending <= end_now && !overflow && !lost_peer && bsn_step_bad &&
+      step_pending <= end_now && !overflow && !lost_peer && bsn_step_bad && !block_misplaced &&
                       set_end_reason == END_BSN_ERROR;
       step_value   <= bsn_q - expected_bsn;
       if (start_now) begin

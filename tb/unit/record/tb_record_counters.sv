@@ -60,15 +60,20 @@ module tb_record_counters;
     read_data = reg_rdata;
   endtask
 
-  // One block of sets, each block carrying a sync so that an armed record starts on it
-  task automatic block(input logic [63:0] bsn);
-    for (int set = 0; set < CYCLES_PER_BLOCK; set++) begin
+  // The first sets of a block, each block carrying a sync so that an armed record starts on
+  // it. A block cut short stands for a restart of the source.
+  task automatic partial_block(input logic [63:0] bsn, input int sets);
+    for (int set = 0; set < sets; set++) begin
       set_strobe = 1'b1;
       set_block_start = set == 0;
       set_sync = set == 0;
       set_bsn = bsn;
       @(negedge clk);
     end
+  endtask
+
+  task automatic block(input logic [63:0] bsn);
+    partial_block(bsn, CYCLES_PER_BLOCK);
   endtask
 
   task automatic expect_value(string name, logic [31:0] got, logic [31:0] wanted);
@@ -96,6 +101,11 @@ module tb_record_counters;
 
   logic [31:0] value, low, high;
   int errors_before;
+
+  // Restarts with BSN_INIT at the first block, one and 1,000 blocks ahead of the number due,
+  // and 2^40 ahead, with what BSN_MONITOR reads when the restart falls on a block boundary
+  logic [63:0] restart_bsn [4] = '{64'd7000, 64'd7003, 64'd8002, 64'd7002 + (64'd1 << 40)};
+  logic [31:0] placed_monitor [4] = '{32'h0001_0000, 32'h0000_0001, 32'h0000_03E8, 32'h0000_FFFF};
 
   initial begin
     repeat (2) @(negedge clk);
@@ -142,6 +152,37 @@ module tb_record_counters;
     access(1'b0, REG_BSN_MONITOR, '0, value);
     expect_value("BSN_MONITOR after a repeated block", value, 32'h0001_0000);
     if (errors == errors_before) $display("PASS BSN_MONITOR repeated count");
+
+    // A restart that lands inside a block ends the record without a count, whether its BSN
+    // repeats the first, runs ahead of the number due or jumps by 2^40
+    errors_before = errors;
+    foreach (restart_bsn[index]) begin
+      for (int sets = 1; sets <= 10; sets += 9) begin
+        start_record();
+        block(64'd7000);
+        partial_block(64'd7001, sets);
+        block(restart_bsn[index]);
+        finish_record("misplaced", END_BSN_ERROR);
+        access(1'b0, REG_BSN_MONITOR, '0, value);
+        expect_value($sformatf("BSN_MONITOR after a restart to %0d, %0d sets into a block",
+                               restart_bsn[index], sets), value, 32'd0);
+      end
+    end
+    if (errors == errors_before) $display("PASS BSN_MONITOR misplaced block start not counted");
+
+    // The same restarts exactly 64 sets after the last block start are counted
+    errors_before = errors;
+    foreach (restart_bsn[index]) begin
+      start_record();
+      block(64'd7000);
+      block(64'd7001);
+      block(restart_bsn[index]);
+      finish_record("placed", END_BSN_ERROR);
+      access(1'b0, REG_BSN_MONITOR, '0, value);
+      expect_value($sformatf("BSN_MONITOR after a restart to %0d at its place", restart_bsn[index]),
+                   value, placed_monitor[index]);
+    end
+    if (errors == errors_before) $display("PASS BSN_MONITOR restart at a block boundary counted");
 
     // The BSN wrap is a step of +1 and must not end the record
     errors_before = errors;

@@ -11,5 +11,7 @@ def test_record_counts_at_their_ends():
                    ["BSN_MONITOR missing count stops at 65535",
                     "BSN_MONITOR missing count exact up to 65534",
                     "BSN_MONITOR repeated count",
+                    "BSN_MONITOR misplaced block start not counted",
+                    "BSN_MONITOR restart at a block boundary counted",
                     "record across the BSN wrap ends with STOP",
                     "RECORD_BLOCKS wraps to zero"])
