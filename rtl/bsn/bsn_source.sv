@@ -10,6 +10,7 @@ module bsn_source
   input  logic        rst_n,
 
   input  logic        reg_strobe,
+  input  logic        reg_cancel,
   input  logic        reg_write,
   input  logic [15:0] reg_address,
   input  logic [31:0] reg_wdata,
@@ -115,7 +116,8 @@ module bsn_source
 
   // Registers
   // A write takes effect in the edge that ends its answer cycle, the edge in which the
-  // sample register block answers the host, so a clock stop can't split the two.
+  // sample register block answers the host, so a clock stop can't split the two. While
+  // reg_cancel is high the request in progress is dropped.
   logic [31:0] bsn_high_latched;
   logic        write_pending;
   logic [15:0] write_address;
@@ -137,13 +139,13 @@ module bsn_source
       reg_rdata        <= '0;
     end else begin
       restart       <= 1'b0;
-      reg_ready     <= reg_strobe && reg_hit;
+      reg_ready     <= reg_strobe && reg_hit && !reg_cancel;
       reg_rdata     <= '0;
-      write_pending <= reg_strobe && reg_hit && reg_write;
+      write_pending <= reg_strobe && reg_hit && reg_write && !reg_cancel;
       write_address <= reg_address;
       write_data    <= reg_wdata;
 
-      if (write_pending) begin
+      if (write_pending && !reg_cancel) begin
         case (write_address)
           REG_BSN_CONTROL: begin
             bsn_enabled <= write_data[BSN_CONTROL_ENABLE_LSB];
@@ -156,7 +158,7 @@ module bsn_source
         endcase
       end
 
-      if (reg_strobe && reg_hit && !reg_write) begin
+      if (reg_strobe && reg_hit && !reg_write && !reg_cancel) begin
         case (reg_address)
           REG_BSN_CONTROL:        reg_rdata[BSN_CONTROL_ENABLE_LSB] <= bsn_enabled;
           REG_BSN_INIT_LOW:       reg_rdata <= bsn_init[31:0];

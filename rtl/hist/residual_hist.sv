@@ -11,6 +11,7 @@ module residual_hist
   input  logic                                  rst_n,
 
   input  logic                                  reg_strobe,
+  input  logic                                  reg_cancel,
   input  logic                                  reg_write,
   input  logic [15:0]                           reg_address,
   input  logic [31:0]                           reg_wdata,
@@ -261,7 +262,9 @@ module residual_hist
   assign reg_hit        = reg_address >= REG_HIST_CONTROL && reg_address <= REG_PDJ_COUNT;
   // A write takes effect in the edge that ends its answer cycle, the edge in which the
   // sample register block answers the host, so a clock stop can't split the two. The block
-  // answers a read a cycle after the unit, so an address step waits one cycle more.
+  // answers a read a cycle after the unit, so an address step waits one cycle more. While
+  // reg_cancel is high every stage of the request in progress is dropped.
+  logic        request;
   logic        write_pending, step_pending, pdj_step_pending;
   logic        step_answer, pdj_step_answer;
   logic [15:0] write_address;
@@ -277,21 +280,22 @@ module residual_hist
       write_address <= '0;
       write_data    <= '0;
     end else begin
-      write_pending <= reg_strobe && reg_hit && reg_write;
-      step_pending  <= reg_strobe && !reg_write && reg_address == REG_HIST_COUNT_HIGH;
-      pdj_step_pending <= reg_strobe && !reg_write && reg_address == REG_PDJ_COUNT;
-      step_answer   <= step_pending;
-      pdj_step_answer <= pdj_step_pending;
+      write_pending <= request && reg_hit && reg_write;
+      step_pending  <= request && !reg_write && reg_address == REG_HIST_COUNT_HIGH;
+      pdj_step_pending <= request && !reg_write && reg_address == REG_PDJ_COUNT;
+      step_answer   <= step_pending && !reg_cancel;
+      pdj_step_answer <= pdj_step_pending && !reg_cancel;
       write_address <= reg_address;
       write_data    <= reg_wdata;
     end
   end
 
-  assign hit_control    = write_pending && write_address == REG_HIST_CONTROL;
+  assign request        = reg_strobe && !reg_cancel;
+  assign hit_control    = write_pending && !reg_cancel && write_address == REG_HIST_CONTROL;
   assign arm_request    = hit_control && write_data[HIST_CONTROL_ARM_LSB];
   assign clear_request  = hit_control && write_data[HIST_CONTROL_CLEAR_LSB];
-  assign hit_count_low  = reg_strobe && !reg_write && reg_address == REG_HIST_COUNT_LOW;
-  assign hit_pdj_sum    = reg_strobe && !reg_write && reg_address == REG_PDJ_SUM;
+  assign hit_count_low  = request && !reg_write && reg_address == REG_HIST_COUNT_LOW;
+  assign hit_pdj_sum    = request && !reg_write && reg_address == REG_PDJ_SUM;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -308,7 +312,9 @@ module residual_hist
       reg_ready <= 1'b0;
       reg_rdata <= '0;
 
-      if (read_wait != '0) begin
+      if (reg_cancel) begin
+        read_wait <= '0;
+      end else if (read_wait != '0) begin
         read_wait <= read_wait - 3'd1;
         if (read_wait == 3'd1) begin
           reg_ready <= 1'b1;
@@ -322,7 +328,7 @@ module residual_hist
         end
       end
 
-      if (write_pending) begin
+      if (write_pending && !reg_cancel) begin
         case (write_address)
           REG_HIST_BLOCKS: gate_blocks  <= write_data;
           REG_HIST_ADDR:   read_address <= write_data[12:0];
@@ -330,12 +336,12 @@ module residual_hist
           default: ;
         endcase
       end
-      if (step_answer) read_address <= read_address + 13'd1;
-      if (pdj_step_answer) pdj_address <= pdj_address + 8'd1;
+      if (step_answer && !reg_cancel) read_address <= read_address + 13'd1;
+      if (pdj_step_answer && !reg_cancel) pdj_address <= pdj_address + 8'd1;
 
-      if (reg_strobe && reg_hit && reg_write) begin
+      if (request && reg_hit && reg_write) begin
         reg_ready <= 1'b1;
-      end else if (reg_strobe && reg_hit) begin
+      end else if (request && reg_hit) begin
         if ((hit_count_low || hit_pdj_sum) && !busy) begin
           read_wait <= 3'(READ_CYCLES - 1);
           read_pdj  <= hit_pdj_sum;

@@ -2,9 +2,10 @@
 //
 // Each request is latched, read through two register stages and answered a few clk_sample
 // cycles later. A write is applied in the same edge that answers it, so the ADC clock cannot
-// stop between the two, and a request still open when the handshake is reset is dropped
-// unapplied. The per-lane and per-class settings are read back from a RAM copy written
-// beside the output registers, which is refilled with the reset values after every reset.
+// stop between the two. While the sink end of the handshake is in reset, the request still
+// open is dropped unapplied, here and in the units through unit_cancel. The per-lane and
+// per-class settings are read back from a RAM copy written beside the output registers,
+// which is refilled with the reset values after every reset.
 // Requests in the unit range go out on the unit port. A unit's write is answered in its
 // ready cycle and a unit's read one cycle later, from a register.
 module sample_regs
@@ -26,6 +27,7 @@ module sample_regs
 
   // register slave ports of the clk_sample units
   output logic                      unit_strobe,
+  output logic                      unit_cancel,
   output logic                      unit_write,
   output logic [15:0]               unit_address,
   output logic [31:0]               unit_wdata,
@@ -171,6 +173,14 @@ module sample_regs
     else        group_q <= group;
   end
 
+  // The handshake reset comes while the ADC clock is stopped, and the first edges after the
+  // return still see it. Whatever state the request was left in, nothing of it may take
+  // effect in those edges, because the bus master has answered it CLOCK_ABSENT.
+  logic apply_write;
+
+  assign apply_write = state == ANSWER && write && request_enable;
+  assign unit_cancel = !request_enable;
+
   // Answer, together with any write. A unit's write is answered straight through in its
   // ready cycle, so that a unit applying it in that edge is answered in the same edge. A
   // unit's read data are registered before the answer, because the units sit across the
@@ -211,7 +221,7 @@ module sample_regs
   assign weight_data = filling ? reset_weight(fill_index) : wdata[3:0];
   assign offset_data = filling ? RST_LANE_OFFSET[7:0] : wdata[7:0];
   assign gain_data   = filling ? RST_LANE_GAIN[15:0] : wdata[15:0];
-  assign copy_write  = state == ANSWER && write;
+  assign copy_write  = apply_write;
 
   always_ff @(posedge clk) begin
     if (filling || (copy_write && group_q == GROUP_CLASS_WEIGHT)) weight_memory[copy_index] <= weight_data;
@@ -223,8 +233,8 @@ module sample_regs
   // early to read its block ahead
   logic table_control_answer;
 
-  assign table_enable_next = table_control_answer ? wdata[TABLE_CONTROL_ENABLE_LSB]
-                                                  : table_enable;
+  assign table_enable_next = table_control_answer && request_enable
+                             ? wdata[TABLE_CONTROL_ENABLE_LSB] : table_enable;
 
   // Requests and writes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -330,7 +340,7 @@ module sample_regs
 
         ANSWER: begin
           state <= IDLE;
-          if (write) begin
+          if (apply_write) begin
             case (group_q)
               GROUP_SINGLE: begin
                 case (address)
@@ -359,8 +369,10 @@ module sample_regs
         default: state <= IDLE;
       endcase
 
-      // A handshake reset drops the open request before ANSWER, so its write is never made
-      if (!request_enable) state <= IDLE;
+      if (!request_enable) begin
+        state       <= IDLE;
+        unit_strobe <= 1'b0;
+      end
     end
   end
 
@@ -371,7 +383,7 @@ module sample_regs
   logic run_write;
   logic run_d;
 
-  assign run_write = state == ANSWER && write && address == REG_LOOP_CONTROL;
+  assign run_write = apply_write && address == REG_LOOP_CONTROL;
   assign run_d     = wdata[LOOP_CONTROL_RUN_LSB];
 
   // The clear gives the reset value of LOOP_CONTROL.run, which is 0.

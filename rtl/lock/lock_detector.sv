@@ -13,6 +13,7 @@ module lock_detector
 
   // register port
   input  logic        reg_strobe,
+  input  logic        reg_cancel,
   input  logic        reg_write,
   input  logic [15:0] reg_address,
   input  logic [31:0] reg_wdata,
@@ -50,13 +51,27 @@ module lock_detector
   localparam int         WINDOW_MIN        = 16;
 
   // Settings
+  // A write is registered on its strobe and takes effect in the next edge, the one in which
+  // the sample register block answers the host. While reg_cancel is high it is dropped.
   logic [15:0] window_length;
   logic [17:0] min_cross, max_miss, max_kept;
   logic [31:0] max_error;
   logic [7:0]  acquire_count, release_count;
-  logic        setting_write;
+  logic        setting_pending, setting_write;
+  logic [15:0] setting_address;
+  logic [31:0] setting_data;
 
-  assign setting_write = reg_strobe && reg_write && reg_hit;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) setting_pending <= 1'b0;
+    else        setting_pending <= reg_strobe && reg_write && reg_hit && !reg_cancel;
+  end
+
+  always_ff @(posedge clk) begin
+    setting_address <= reg_address;
+    setting_data    <= reg_wdata;
+  end
+
+  assign setting_write = setting_pending && !reg_cancel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,16 +83,16 @@ module lock_detector
       acquire_count <= RST_LOCK_COUNTS[LOCK_COUNTS_ACQUIRE_LSB +: 8];
       release_count <= RST_LOCK_COUNTS[LOCK_COUNTS_RELEASE_LSB +: 8];
     end else if (setting_write) begin
-      case (reg_address)
-        REG_LOCK_WINDOW:    window_length <= reg_wdata[15:0] < 16'(WINDOW_MIN) ?
-                                             16'(WINDOW_MIN) : reg_wdata[15:0];
-        REG_LOCK_MIN_CROSS: min_cross     <= reg_wdata[17:0] == '0 ? 18'd1 : reg_wdata[17:0];
-        REG_LOCK_MAX_ERROR: max_error     <= reg_wdata;
-        REG_LOCK_MAX_MISS:  max_miss      <= reg_wdata[17:0];
-        REG_LOCK_MAX_KEPT:  max_kept      <= reg_wdata[17:0];
+      case (setting_address)
+        REG_LOCK_WINDOW:    window_length <= setting_data[15:0] < 16'(WINDOW_MIN) ?
+                                             16'(WINDOW_MIN) : setting_data[15:0];
+        REG_LOCK_MIN_CROSS: min_cross     <= setting_data[17:0] == '0 ? 18'd1 : setting_data[17:0];
+        REG_LOCK_MAX_ERROR: max_error     <= setting_data;
+        REG_LOCK_MAX_MISS:  max_miss      <= setting_data[17:0];
+        REG_LOCK_MAX_KEPT:  max_kept      <= setting_data[17:0];
         REG_LOCK_COUNTS: begin
-          acquire_count <= reg_wdata[LOCK_COUNTS_ACQUIRE_LSB +: 8];
-          release_count <= reg_wdata[LOCK_COUNTS_RELEASE_LSB +: 8];
+          acquire_count <= setting_data[LOCK_COUNTS_ACQUIRE_LSB +: 8];
+          release_count <= setting_data[LOCK_COUNTS_RELEASE_LSB +: 8];
         end
         default: ;
       endcase
@@ -420,7 +435,7 @@ module lock_detector
   logic [31:0] read_word, lock_bsn_high, loss_bsn_high;
   logic        read_strobe;
 
-  assign read_strobe = reg_strobe && !reg_write;
+  assign read_strobe = reg_strobe && !reg_write && !reg_cancel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -460,7 +475,7 @@ module lock_detector
       reg_ready <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ready <= reg_strobe && reg_hit;
+      reg_ready <= reg_strobe && reg_hit && !reg_cancel;
       reg_rdata <= (reg_strobe && reg_hit && !reg_write) ? read_word : '0;
     end
   end

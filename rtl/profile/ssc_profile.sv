@@ -10,6 +10,7 @@ module ssc_profile
   input  logic                  rst_n,
 
   input  logic                  reg_strobe,
+  input  logic                  reg_cancel,
   input  logic                  reg_write,
   input  logic [15:0]           reg_address,
   input  logic [31:0]           reg_wdata,
@@ -62,20 +63,21 @@ module ssc_profile
       address_q <= '0;
       wdata_q   <= '0;
     end else begin
-      request_q <= reg_strobe && reg_hit;
+      request_q <= reg_strobe && reg_hit && !reg_cancel;
       write_q   <= reg_write;
       address_q <= reg_address;
       wdata_q   <= reg_wdata;
     end
   end
 
-  assign request = request_q;
-  assign writing = request_q && write_q;
+  assign request = request_q && !reg_cancel;
+  assign writing = request && write_q;
 
   // A write takes effect in the edge that ends the answer cycle, the edge in which the
   // sample register block answers the host, so a clock stop can't split the two. The block
   // answers a read a cycle after the unit, so the address step of a PROFILE_DATA_HIGH read
-  // waits one cycle more.
+  // waits one cycle more. While reg_cancel is high every stage of the request in progress
+  // is dropped.
   logic        apply_write, step_pending, apply_step;
   logic [15:0] apply_address;
   logic [31:0] apply_data;
@@ -90,13 +92,13 @@ module ssc_profile
     end else begin
       apply_write   <= writing;
       step_pending  <= request && !write_q && address_q == REG_PROFILE_DATA_HIGH;
-      apply_step    <= step_pending;
+      apply_step    <= step_pending && !reg_cancel;
       apply_address <= address_q;
       apply_data    <= wdata_q;
     end
   end
 
-  assign release_request = apply_write && apply_address == REG_PROFILE_STATUS
+  assign release_request = apply_write && !reg_cancel && apply_address == REG_PROFILE_STATUS
                            && apply_data[PROFILE_STATUS_READY_LSB] && ready;
 
   // Input stage
@@ -720,9 +722,9 @@ module ssc_profile
       reg_ready   <= 1'b0;
       reg_rdata   <= '0;
       data_read_1 <= request && !write_q && address_q == REG_PROFILE_DATA_LOW;
-      data_read_2 <= data_read_1;
+      data_read_2 <= data_read_1 && !reg_cancel;
 
-      if (apply_write) begin
+      if (apply_write && !reg_cancel) begin
         case (apply_address)
           REG_PROFILE_CONTROL: control_enable <= apply_data[PROFILE_CONTROL_ENABLE_LSB];
           REG_PROFILE_PERIODS: periods_value  <= apply_data[7:0];
@@ -731,7 +733,7 @@ module ssc_profile
           default: ;
         endcase
       end
-      if (apply_step) read_pointer <= read_pointer + 11'd1;
+      if (apply_step && !reg_cancel) read_pointer <= read_pointer + 11'd1;
 
       if (writing) begin
         reg_ready <= 1'b1;

@@ -13,6 +13,7 @@ module record_packer
 
   // register port
   input  logic                     reg_strobe,
+  input  logic                     reg_cancel,
   input  logic                     reg_write,
   input  logic [15:0]              reg_address,
   input  logic [31:0]              reg_wdata,
@@ -194,38 +195,62 @@ module record_packer
     entry[23:8] = phase;
   end
 
-  // Register commands
-  logic command_start, command_stop, command_trigger;
-  logic control_write;
+  // Register writes
+  // Every write is registered on its strobe and acts in the next cycle, its answer cycle, so
+  // that it takes effect in the edge in which the sample register block answers the host.
+  // While reg_cancel is high the write in progress is dropped.
+  logic                          control_write, mode_write, post_write;
+  logic                          start_written, stop_written, trigger_written;
+  logic                          mode_written, post_written, ring_written;
+  logic [RECORD_MODE_MASK_W-1:0] mask_written;
+  logic [POST_W-1:0]             post_value;
 
   assign control_write = reg_strobe && reg_write && reg_address == REG_RECORD_CONTROL;
+  assign mode_write    = reg_strobe && reg_write && reg_address == REG_RECORD_MODE;
+  assign post_write    = reg_strobe && reg_write && reg_address == REG_RECORD_POST_BLOCKS;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      command_start   <= 1'b0;
-      command_stop    <= 1'b0;
-      command_trigger <= 1'b0;
+      start_written   <= 1'b0;
+      stop_written    <= 1'b0;
+      trigger_written <= 1'b0;
+      mode_written    <= 1'b0;
+      post_written    <= 1'b0;
+      ring_written    <= 1'b0;
+      mask_written    <= '0;
+      post_value      <= '0;
     end else begin
-      command_start   <= control_write && reg_wdata[RECORD_CONTROL_START_LSB];
-      command_stop    <= control_write && reg_wdata[RECORD_CONTROL_STOP_LSB];
-      command_trigger <= control_write && reg_wdata[RECORD_CONTROL_TRIGGER_LSB];
+      start_written   <= control_write && reg_wdata[RECORD_CONTROL_START_LSB] && !reg_cancel;
+      stop_written    <= control_write && reg_wdata[RECORD_CONTROL_STOP_LSB] && !reg_cancel;
+      trigger_written <= control_write && reg_wdata[RECORD_CONTROL_TRIGGER_LSB] && !reg_cancel;
+      mode_written    <= mode_write && !reg_cancel;
+      post_written    <= post_write && !reg_cancel;
+      ring_written    <= reg_wdata[RECORD_MODE_RING_LSB];
+      mask_written    <= reg_wdata[RECORD_MODE_MASK_LSB +: RECORD_MODE_MASK_W];
+      post_value      <= reg_wdata > 32'(RECORD_POST_MAX) ? POST_W'(RECORD_POST_MAX)
+                                                          : reg_wdata[POST_W-1:0];
     end
   end
+
+  logic command_start, command_stop, command_trigger;
+
+  assign command_start   = start_written && !reg_cancel;
+  assign command_stop    = stop_written && !reg_cancel;
+  assign command_trigger = trigger_written && !reg_cancel;
 
   // Ring settings
   // The mode is taken at the start and the post-block count at the trigger. A value written
   // in that very cycle counts, so both are bypassed from the write.
   logic              mode_ring, mode_ring_now;
   logic [3:0]        mode_mask, mode_mask_now;
-  logic [POST_W-1:0] post_blocks, post_written, post_now;
-  logic              mode_write, post_write;
+  logic [POST_W-1:0] post_blocks, post_now;
+  logic              mode_update, post_update;
 
-  assign mode_write    = reg_strobe && reg_write && reg_address == REG_RECORD_MODE;
-  assign post_write    = reg_strobe && reg_write && reg_address == REG_RECORD_POST_BLOCKS;
-  assign post_written  = reg_wdata > 32'(RECORD_POST_MAX) ? POST_W'(RECORD_POST_MAX) : reg_wdata[POST_W-1:0];
-  assign mode_ring_now = mode_write ? reg_wdata[RECORD_MODE_RING_LSB] : mode_ring;
-  assign mode_mask_now = mode_write ? reg_wdata[RECORD_MODE_MASK_LSB +: RECORD_MODE_MASK_W] : mode_mask;
-  assign post_now      = post_write ? post_written : post_blocks;
+  assign mode_update   = mode_written && !reg_cancel;
+  assign post_update   = post_written && !reg_cancel;
+  assign mode_ring_now = mode_update ? ring_written : mode_ring;
+  assign mode_mask_now = mode_update ? mask_written : mode_mask;
+  assign post_now      = post_update ? post_value : post_blocks;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -686,9 +711,9 @@ module record_packer
       reg_rdata        <= '0;
       trigger_bsn_high <= '0;
     end else begin
-      reg_ready <= reg_strobe && reg_hit;
+      reg_ready <= reg_strobe && reg_hit && !reg_cancel;
       reg_rdata <= (reg_strobe && reg_hit && !reg_write) ? read_word : '0;
-      if (reg_strobe && !reg_write && reg_address == REG_RECORD_TRIGGER_BSN_LOW)
+      if (reg_strobe && !reg_write && !reg_cancel && reg_address == REG_RECORD_TRIGGER_BSN_LOW)
         trigger_bsn_high <= trigger_shown ? trigger_bsn[63:32] : '0;
     end
   end

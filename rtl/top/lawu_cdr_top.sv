@@ -226,7 +226,7 @@ module lawu_cdr_top
   );
 
   // Block numbers
-  logic        unit_strobe, unit_write;
+  logic        unit_strobe, unit_cancel, unit_write;
   logic [15:0] unit_address;
   logic [31:0] unit_wdata;
   logic        bsn_hit, bsn_ready, hist_hit, hist_ready, record_hit, record_ready;
@@ -235,7 +235,7 @@ module lawu_cdr_top
   logic [63:0] cond_bsn, set_bsn;
 
   bsn_source u_bsn (
-    .clk(clk_sample), .rst_n(rst_sample_n),
+    .clk(clk_sample), .rst_n(rst_sample_n), .reg_cancel(unit_cancel),
     .reg_strobe(unit_strobe), .reg_write(unit_write), .reg_address(unit_address),
     .reg_wdata(unit_wdata), .reg_hit(bsn_hit), .reg_ready(bsn_ready), .reg_rdata(bsn_rdata),
     .over_rate(over_rate),
@@ -246,7 +246,7 @@ module lawu_cdr_top
 
   // Residual histograms
   residual_hist u_hist (
-    .clk(clk_sample), .rst_n(rst_sample_n),
+    .clk(clk_sample), .rst_n(rst_sample_n), .reg_cancel(unit_cancel),
     .reg_strobe(unit_strobe), .reg_write(unit_write), .reg_address(unit_address),
     .reg_wdata(unit_wdata), .reg_hit(hist_hit), .reg_ready(hist_ready), .reg_rdata(hist_rdata),
     .set_strobe(set_strobe), .set_ok(set_ok), .slot_valid(slot_valid), .slot_symbol(slot_symbol),
@@ -267,7 +267,7 @@ module lawu_cdr_top
   logic lock_loss;
 
   record_packer u_record (
-    .clk(clk_sample), .rst_n(rst_sample_n),
+    .clk(clk_sample), .rst_n(rst_sample_n), .reg_cancel(unit_cancel),
     .reg_strobe(unit_strobe), .reg_write(unit_write), .reg_address(unit_address),
     .reg_wdata(unit_wdata), .reg_hit(record_hit), .reg_ready(record_ready),
     .reg_rdata(record_rdata),
@@ -296,7 +296,7 @@ module lawu_cdr_top
   logic [31:0] profile_rdata;
 
   ssc_profile u_profile (
-    .clk(clk_sample), .rst_n(rst_sample_n),
+    .clk(clk_sample), .rst_n(rst_sample_n), .reg_cancel(unit_cancel),
     .reg_strobe(unit_strobe), .reg_write(unit_write), .reg_address(unit_address),
     .reg_wdata(unit_wdata), .reg_hit(profile_hit), .reg_ready(profile_ready),
     .reg_rdata(profile_rdata),
@@ -360,7 +360,7 @@ module lawu_cdr_top
   always_ff @(posedge clk_sample) lock_bsn <= set_bsn;
 
   lock_detector u_lock (
-    .clk(clk_sample), .rst_n(rst_sample_n),
+    .clk(clk_sample), .rst_n(rst_sample_n), .reg_cancel(unit_cancel),
     .reg_strobe(unit_strobe), .reg_write(unit_write), .reg_address(unit_address),
     .reg_wdata(unit_wdata), .reg_hit(lock_hit), .reg_ready(lock_ready), .reg_rdata(lock_rdata),
     .run(run[2]), .set_strobe(pd_strobe), .set_error(pd_error), .set_weight(pd_weight),
@@ -384,7 +384,7 @@ module lawu_cdr_top
     .clk(clk_sample), .rst_n(rst_sample_n),
     .request_enable(rst_handshake_sample_n),
     .request_valid(sample_request_valid), .request(sample_request),
-    .answer(sample_answer), .response(sample_response),
+    .answer(sample_answer), .response(sample_response), .unit_cancel(unit_cancel),
     .unit_strobe(unit_strobe), .unit_write(unit_write), .unit_address(unit_address),
     .unit_wdata(unit_wdata), .unit_hit(unit_hit), .unit_ready(unit_ready),
     .unit_rdata(unit_rdata),

@@ -21,7 +21,8 @@ module tb_bsn_counters;
 
   bsn_source dut (
     .clk(clk), .rst_n(rst_n),
-    .reg_strobe(reg_strobe), .reg_write(reg_write), .reg_address(reg_address),
+    .reg_strobe(reg_strobe), .reg_cancel(1'b0), .reg_write(reg_write),
+    .reg_address(reg_address),
     .reg_wdata(reg_wdata), .reg_hit(reg_hit), .reg_ready(reg_ready), .reg_rdata(reg_rdata),
     .over_rate(1'b0),
     .bsn_enabled(bsn_enabled), .cond_block_start(cond_block_start), .cond_sync(cond_sync),

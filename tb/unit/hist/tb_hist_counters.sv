@@ -15,6 +15,7 @@ module tb_hist_counters;
   always #5 clk = ~clk;
 
   logic        reg_strobe = 1'b0;
+  logic        reg_cancel = 1'b0;
   logic        reg_write = 1'b0;
   logic [15:0] reg_address = '0;
   logic [31:0] reg_wdata = '0;

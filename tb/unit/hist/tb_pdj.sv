@@ -20,6 +20,7 @@ module tb_pdj;
     .clk,
     .rst_n,
     .reg_strobe,
+    .reg_cancel(1'b0),
     .reg_write,
     .reg_address,
     .reg_wdata,

@@ -7,6 +7,7 @@ module tb_residual_hist;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic reg_strobe, reg_write, reg_hit, reg_ready;
+  logic reg_cancel = 1'b0;
   logic [15:0] reg_address;
   logic [31:0] reg_wdata, reg_rdata;
   logic set_strobe, set_ok, set_block_start, set_sync;

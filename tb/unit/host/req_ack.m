@@ -1,7 +1,10 @@
 -- Register requests from clk_reg to clk_sample, with ADC clock stops and domain resets
 
 -- One bus master, one sink and one register with two values is the smallest size at
--- which a late answer, a stop and a reset can meet one request.
+-- which a late answer, a stop and a reset can meet one request. The sink stands for the
+-- sample register block and the unit behind its unit port together. The handshake reset
+-- clears the two ends of the handshake at once, but the sink only at its next clk_sample
+-- edge, which the reset synchronizer lets come before the release.
 
 const
   VALUES: 2;
@@ -44,6 +47,10 @@ var
   answered: boolean;
   read_expect: value_t;
 
+  -- the register as it was when the master gave a request up, which it must keep
+  given_up: boolean;
+  given_up_value: value_t;
+
 procedure reset_both_ends();
 begin
   req_seq := false;
@@ -57,11 +64,13 @@ begin
   pending := false;
   ack_seq := false;
   undefine response;
-  if DROP_ON_RESET then
-    sink := S_IDLE;
-    undefine taken_write;
-    undefine taken_value;
-  endif;
+end;
+
+procedure sink_idle();
+begin
+  sink := S_IDLE;
+  undefine taken_write;
+  undefine taken_value;
 end;
 
 startstate "power up"
@@ -72,12 +81,12 @@ begin
   register := 0;
   clock_running := true;
   clock_present := true;
-  sink := S_IDLE;
-  undefine taken_write;
-  undefine taken_value;
+  sink_idle();
   applied := false;
   answered := false;
   undefine read_expect;
+  given_up := false;
+  undefine given_up_value;
   reset_both_ends();
 end;
 
@@ -98,6 +107,8 @@ ruleset write: boolean; value: value_t do
     applied := false;
     answered := false;
     undefine read_expect;
+    given_up := false;
+    undefine given_up_value;
     master := M_WAIT;
   end;
 endruleset;
@@ -127,6 +138,8 @@ begin
   master := M_IDLE;
   undefine req_write;
   undefine req_value;
+  given_up := true;
+  given_up_value := register;
   reset_both_ends();
 end;
 
@@ -211,9 +224,20 @@ begin
       read_expect := register;
     endif;
   endif;
-  sink := S_IDLE;
-  undefine taken_write;
-  undefine taken_value;
+  sink_idle();
+end;
+
+-- The first clk_sample edge in the handshake reset, with the sink still holding a request.
+-- DROP_ON_RESET false applies a write left in the answer state, as the register block did
+-- when a low request_enable only sent it back to idle.
+rule "sink edge while the handshake is in reset"
+  clock_running & dst_reset & sink = S_BUSY
+==>
+begin
+  if !DROP_ON_RESET & taken_write then
+    register := taken_value;
+  endif;
+  sink_idle();
 end;
 
 -- ADC clock
@@ -253,6 +277,9 @@ rule "clk_sample reset"
 ==>
 begin
   register := 0;
+  given_up := false;
+  undefine given_up_value;
+  sink_idle();
   reset_both_ends();
 end;
 
@@ -271,14 +298,17 @@ begin
 end;
 
 rule "sink end released, needing three edges of its clock"
-  dst_reset & clock_running
+  dst_reset & clock_running & sink = S_IDLE
 ==>
 begin
   dst_reset := false;
 end;
 
 invariant "a sink that holds a request has it pending or was reset under it"
-  sink = S_BUSY -> (pending | dst_reset | !DROP_ON_RESET);
+  sink = S_BUSY -> (pending | dst_reset);
+
+invariant "a request given up leaves the register as it was"
+  given_up -> register = given_up_value;
 
 liveness "every request can still be answered or given up"
   master = M_IDLE;

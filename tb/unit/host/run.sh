@@ -15,6 +15,8 @@ rtl="rtl/pkg/lawu_pkg.sv rtl/host/host_pkg.sv rtl/common/sync2.sv rtl/common/res
      rtl/readout/readout_fifo.sv rtl/readout/readout_engine.sv rtl/readout/readout.sv rtl/host/bus_master.sv
      rtl/host/reg_file.sv rtl/host/sample_regs.sv rtl/host/host_bridge.sv rtl/top/clock_reset.sv
      sim/ecp5/fd1p3dx.sv"
+units="rtl/bsn/bsn_source.sv $(ls rtl/hist/*.sv rtl/profile/*.sv) rtl/record/record_packer.sv
+       rtl/lock/lock_detector.sv"
 
 # Lint
 for top in host_bridge sample_regs; do
@@ -25,7 +27,7 @@ verilator --lint-only -Wall --quiet --timing --timescale 1ps/1ps $rtl sim/ecp5/e
 # Build
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -j 4 \
   --Mdir "$out/obj" --top-module tb_host -o tb_host \
-  $rtl rtl/capture/adc_spi.sv rtl/flash/flash_port.sv sim/ecp5/ehxplll.sv sim/ecp5/usrmclk.sv \
+  $rtl $units rtl/capture/adc_spi.sv rtl/flash/flash_port.sv sim/ecp5/ehxplll.sv sim/ecp5/usrmclk.sv \
   tb/unit/host/tb_host.sv > "$out/build.log" 2>&1 || {
     tail -n 20 "$out/build.log"
     echo "FAIL: build"

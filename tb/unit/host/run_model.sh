@@ -24,14 +24,14 @@ check() {
     echo "FAIL: $name did not finish"
     exit 1
   fi
-  grep -E "states, [0-9]+ rules fired|Assertion failed" "$out/$name.log" | head -n 2 | sed "s/^\s*/$name: /"
+  grep -E "states, [0-9]+ rules fired|Assertion failed|invariant .* failed" "$out/$name.log" | head -n 2 | sed "s/^\s*/$name: /"
   [ "$result" = "$expect" ] || { echo "FAIL: $name should $expect"; exit 1; }
 }
 
 check req_ack "$model" pass
 
-# Planted faults: a taken request survives the handshake reset, and the master gives up
-# without waiting for an answer already on its way
+# Planted faults: the first sink edge in the handshake reset still applies a taken write,
+# and the master gives up without waiting for an answer already on its way
 sed 's/DROP_ON_RESET: true;/DROP_ON_RESET: false;/' "$model" > "$out/no_drop.m"
 check no_drop "$out/no_drop.m" fail
 sed 's/& !clock_present & ack_at_src = ack_seq &/\& !clock_present \&/' "$model" > "$out/no_grace.m"

@@ -131,11 +131,79 @@ module tb_host;
 
   always @(posedge clk_sample) bnd_run <= run[0];
 
+  // The clk_sample units on the unit port, with their data inputs quiet. Only their registers
+  // are used, and the BSN source gives the histograms and the record their block numbers.
+  logic        unit_strobe, unit_cancel, unit_write, unit_hit, unit_ready;
+  logic [15:0] unit_address;
+  logic [31:0] unit_wdata, unit_rdata;
+  logic        bsn_hit, hist_hit, record_hit, profile_hit, lock_hit;
+  logic        bsn_ready, hist_ready, record_ready, profile_ready, lock_ready;
+  logic [31:0] bsn_rdata, hist_rdata, record_rdata, profile_rdata, lock_rdata;
+  logic        unit_block_start, unit_sync;
+  logic [63:0] unit_bsn;
+
+  assign unit_hit   = bsn_hit || hist_hit || record_hit || profile_hit || lock_hit;
+  assign unit_ready = bsn_ready || hist_ready || record_ready || profile_ready || lock_ready;
+  assign unit_rdata = bsn_rdata | hist_rdata | record_rdata | profile_rdata | lock_rdata;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  bsn_source u_bsn (
+    .clk(clk_sample), .rst_n(rst_sample_n), .reg_cancel(unit_cancel),
+    .reg_strobe(unit_strobe), .reg_write(unit_write), .reg_address(unit_address),
+    .reg_wdata(unit_wdata), .reg_hit(bsn_hit), .reg_ready(bsn_ready), .reg_rdata(bsn_rdata),
+    .over_rate(1'b0), .bsn_enabled(), .cond_block_start(), .cond_sync(), .cond_bsn(),
+    .set_block_start(unit_block_start), .set_sync(unit_sync), .set_bsn(unit_bsn)
+  );
+
+  residual_hist u_hist (
+    .clk(clk_sample), .rst_n(rst_sample_n), .reg_cancel(unit_cancel),
+    .reg_strobe(unit_strobe), .reg_write(unit_write), .reg_address(unit_address),
+    .reg_wdata(unit_wdata), .reg_hit(hist_hit), .reg_ready(hist_ready), .reg_rdata(hist_rdata),
+    .set_strobe(1'b0), .set_ok(1'b0), .slot_valid('0), .slot_symbol('0), .slot_cross('0),
+    .slot_class('0), .slot_resid_ui('0), .set_block_start(unit_block_start),
+    .set_sync(unit_sync), .set_bsn(unit_bsn), .slip_lsb(1'b0)
+  );
+
+  record_packer u_record (
+    .clk(clk_sample), .rst_n(rst_sample_n), .reg_cancel(unit_cancel),
+    .reg_strobe(unit_strobe), .reg_write(unit_write), .reg_address(unit_address),
+    .reg_wdata(unit_wdata), .reg_hit(record_hit), .reg_ready(record_ready),
+    .reg_rdata(record_rdata),
+    .set_strobe(1'b0), .set_tag('0), .set_ok(1'b0), .slot_valid('0), .slot_symbol('0),
+    .set_block_start(unit_block_start), .set_sync(unit_sync), .set_bsn(unit_bsn),
+    .bnd_tag('0), .nco_b('0), .nco_p('0), .slip_count('0), .defer_count('0),
+    .lock_loss(1'b0), .fifo_write(), .fifo_data(), .fifo_ready(1'b1), .fifo_full(1'b0),
+    .writer_halt(1'b0), .writer_reason('0), .readout_active(1'b0), .readout_clear()
+  );
+
+  ssc_profile u_profile (
+    .clk(clk_sample), .rst_n(rst_sample_n), .reg_cancel(unit_cancel),
+    .reg_strobe(unit_strobe), .reg_write(unit_write), .reg_address(unit_address),
+    .reg_wdata(unit_wdata), .reg_hit(profile_hit), .reg_ready(profile_ready),
+    .reg_rdata(profile_rdata),
+    .bnd_run(1'b0), .bnd_tag('0), .nco_p('0), .holding(1'b0),
+    .pd_strobe(1'b0), .pd_tag('0), .pd_hold(1'b0), .pd_weight('0), .pd_error('0)
+  );
+
+  lock_detector u_lock (
+    .clk(clk_sample), .rst_n(rst_sample_n), .reg_cancel(unit_cancel),
+    .reg_strobe(unit_strobe), .reg_write(unit_write), .reg_address(unit_address),
+    .reg_wdata(unit_wdata), .reg_hit(lock_hit), .reg_ready(lock_ready), .reg_rdata(lock_rdata),
+    .run(1'b0), .set_strobe(1'b0), .set_error('0), .set_weight('0), .set_hold(1'b0),
+    .set_cross('0), .set_miss('0), .set_slip(1'b0), .set_kept('0), .set_outer('0),
+    .set_slot_cross('0), .set_slot_valid('0), .set_clamp(1'b0), .set_bsn('0),
+    .unlock_request(1'b0), .unlock_ack(), .locked(), .lock_loss()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   sample_regs u_sample_regs (
     .clk(clk_sample), .rst_n(rst_sample_n),
     .request_enable(rst_handshake_sample_n),
     .request_valid(sample_request_valid), .request(sample_request),
     .answer(sample_answer), .response(sample_response),
+    .unit_strobe(unit_strobe), .unit_cancel(unit_cancel), .unit_write(unit_write),
+    .unit_address(unit_address), .unit_wdata(unit_wdata), .unit_hit(unit_hit),
+    .unit_ready(unit_ready), .unit_rdata(unit_rdata),
     .run(run), .p_init(p_init), .b_init(b_init),
     .phase_gain(phase_gain), .freq_gain(freq_gain), .ramp_gain(ramp_gain),
     .nco_b(34'h2_8765_4321), .nco_p(32'h2000_0001), .nco_r(32'hFFFF_FF00),
@@ -949,6 +1017,125 @@ module tb_host;
     wait_ns(1000);
     clock_present = 1'b1;
     read_check(next_tag(), REG_B_INIT, ST_OK, 32'h0000_4242, "answered write took effect");
+  endtask
+
+  // The ADC clock stops a given number of clk_sample edges after the sample side took a
+  // request, and is reported absent 1 us later. Whatever state the request was left in, it
+  // must have acted exactly when its answer is OK, in the register block and in every unit.
+  localparam int SWEEP_FLIP = 0;
+  localparam int SWEEP_STEP = 1;
+  localparam int SWEEP_ARM  = 2;
+
+  int stop_absent = 0;
+  int stop_ok = 0;
+
+  task automatic stop_after_taken(input int edges);
+    @(negedge clk_sample iff sample_request_valid);
+    repeat (edges + 1) @(posedge clk_sample);
+    #1000 sample_clock_on = 1'b0;
+  endtask
+
+  task automatic read_value(input logic [15:0] address, output logic [31:0] value);
+    logic [15:0] words [4];
+    send(OP_READ, next_tag(), address, 32'd0);
+    while (from_fpga.size() < 4) @(posedge usb_clk);
+    for (int index = 0; index < 4; index++) words[index] = from_fpga.pop_front();
+    if (words[0] !== {OP_READ, ST_OK, tag} || words[1] !== address)
+      fail($sformatf("read of %h answered %h %h", address, words[0], words[1]));
+    value = {words[3], words[2]};
+  endtask
+
+  // kind FLIP writes the observed value with the mask's bits inverted, STEP reads and
+  // expects the observed address to step by one within the mask, and ARM writes the mask
+  // and expects it in the observed status, after which a clk_sample reset disarms the unit
+  task automatic stop_one(input logic [3:0] opcode, input logic [15:0] address,
+                          input logic [15:0] observed, input logic [31:0] mask,
+                          input int kind, input int edges, input string what);
+    logic [31:0] old_value, new_value, wdata, expected;
+    logic [15:0] words [4];
+    logic [3:0]  status;
+    read_value(observed, old_value);
+    wdata = kind == SWEEP_FLIP ? old_value ^ mask : kind == SWEEP_ARM ? mask : 32'd0;
+    fork
+      stop_after_taken(edges);
+    join_none
+    send(opcode, next_tag(), address, wdata);
+    wait (sample_clock_on == 1'b0);
+    wait_ns(1000);
+    clock_present = 1'b0;
+    while (from_fpga.size() < 4) @(posedge usb_clk);
+    for (int index = 0; index < 4; index++) words[index] = from_fpga.pop_front();
+    status = words[0][11:8];
+    if (words[0] !== {opcode, status, tag} || (status != ST_OK && status != ST_CLOCK_ABSENT))
+      fail($sformatf("%s, stop %0d edges after: answered %h", what, edges, words[0]));
+    sample_clock_on = 1'b1;
+    wait_ns(1000);
+    clock_present = 1'b1;
+    read_value(observed, new_value);
+    if (status != ST_OK) begin
+      expected = old_value;
+      stop_absent++;
+    end else begin
+      stop_ok++;
+      case (kind)
+        SWEEP_FLIP: expected = old_value ^ mask;
+        SWEEP_STEP: expected = (old_value & ~mask) | ((old_value + 32'd1) & mask);
+        default:    expected = old_value | mask;
+      endcase
+    end
+    if (new_value !== expected)
+      fail($sformatf("%s answered %s after a stop %0d edges after it was taken: %h reads %h, expected %h",
+                     what, status == ST_OK ? "OK" : "CLOCK_ABSENT", edges, observed, new_value, expected));
+    if (kind == SWEEP_ARM && status == ST_OK) begin
+      write_check(next_tag(), REG_RESET_CONTROL, 32'(1 << RESET_CONTROL_SAMPLE_LSB), ST_OK,
+                  "sample reset after an arm");
+      wait_ns(8000);
+    end
+  endtask
+
+  typedef struct {
+    logic [3:0]  opcode;
+    logic [15:0] address;
+    logic [15:0] observed;
+    logic [31:0] mask;
+    int          kind;
+    string       what;
+  } stop_probe_t;
+
+  stop_probe_t stop_probes [17] = '{
+    '{OP_WRITE, REG_B_INIT, REG_B_INIT, 32'hFFFF_FFFF, SWEEP_FLIP, "B_INIT write"},
+    '{OP_WRITE, REG_PHASE_GAIN, REG_PHASE_GAIN, 32'h0000_FFFF, SWEEP_FLIP, "PHASE_GAIN write"},
+    '{OP_WRITE, REG_CLASS_WEIGHT + 16'd2, REG_CLASS_WEIGHT + 16'd2, 32'h0000_000F, SWEEP_FLIP,
+      "CLASS_WEIGHT[2] write"},
+    '{OP_WRITE, REG_TABLE + 16'd7, REG_TABLE + 16'd7, 32'h0000_00FF, SWEEP_FLIP, "TABLE[7] write"},
+    '{OP_WRITE, REG_TABLE_CONTROL, REG_TABLE_CONTROL, 32'd1, SWEEP_FLIP, "TABLE_CONTROL write"},
+    '{OP_WRITE, REG_LOOP_CONTROL, REG_LOOP_CONTROL, 32'd1, SWEEP_FLIP, "LOOP_CONTROL write"},
+    '{OP_WRITE, REG_BSN_INIT_LOW, REG_BSN_INIT_LOW, 32'hFFFF_FFFF, SWEEP_FLIP, "BSN_INIT_LOW write"},
+    '{OP_WRITE, REG_HIST_BLOCKS, REG_HIST_BLOCKS, 32'hFFFF_FFFF, SWEEP_FLIP, "HIST_BLOCKS write"},
+    '{OP_READ, REG_HIST_COUNT_HIGH, REG_HIST_ADDR, 32'h0000_1FFF, SWEEP_STEP, "HIST_COUNT_HIGH read"},
+    '{OP_READ, REG_PDJ_COUNT, REG_PDJ_ADDR, 32'h0000_00FF, SWEEP_STEP, "PDJ_COUNT read"},
+    '{OP_WRITE, REG_RECORD_MODE, REG_RECORD_MODE, 32'h0000_00F1, SWEEP_FLIP, "RECORD_MODE write"},
+    '{OP_WRITE, REG_RECORD_POST_BLOCKS, REG_RECORD_POST_BLOCKS, 32'h0000_00FF, SWEEP_FLIP,
+      "RECORD_POST_BLOCKS write"},
+    '{OP_WRITE, REG_PROFILE_ADDR, REG_PROFILE_ADDR, 32'h0000_07FF, SWEEP_FLIP, "PROFILE_ADDR write"},
+    '{OP_READ, REG_PROFILE_DATA_HIGH, REG_PROFILE_ADDR, 32'h0000_07FF, SWEEP_STEP,
+      "PROFILE_DATA_HIGH read"},
+    '{OP_WRITE, REG_LOCK_WINDOW, REG_LOCK_WINDOW, 32'h0000_FF00, SWEEP_FLIP, "LOCK_WINDOW write"},
+    '{OP_WRITE, REG_RECORD_CONTROL, REG_RECORD_STATUS, 32'(1 << RECORD_CONTROL_START_LSB), SWEEP_ARM,
+      "RECORD_CONTROL start"},
+    '{OP_WRITE, REG_HIST_CONTROL, REG_HIST_STATUS, 32'(1 << HIST_CONTROL_ARM_LSB), SWEEP_ARM,
+      "HIST_CONTROL arm"}
+  };
+
+  // Ten stop points cover every state from the take to the answer of the slowest probe
+  task automatic case_stop_sweep();
+    for (int edges = 0; edges < 10; edges++)
+      foreach (stop_probes[index])
+        stop_one(stop_probes[index].opcode, stop_probes[index].address,
+                 stop_probes[index].observed, stop_probes[index].mask, stop_probes[index].kind,
+                 edges, stop_probes[index].what);
+    $display("stop sweep: %0d answers OK, %0d CLOCK_ABSENT", stop_ok, stop_absent);
+    if (stop_ok == 0 || stop_absent == 0) fail("the stop sweep did not see both answers");
   endtask
 
   // Domain resets
@@ -1893,6 +2080,7 @@ module tb_host;
     `RUN_CASE(case_clock_stop)
     `RUN_CASE(case_stop_after_accept)
     `RUN_CASE(case_stop_after_answer)
+    `RUN_CASE(case_stop_sweep)
     `RUN_CASE(case_sample_reset)
     `RUN_CASE(case_reg_reset)
     `RUN_CASE(case_usb_reset)

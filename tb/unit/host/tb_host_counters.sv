@@ -35,7 +35,7 @@ module tb_host_counters;
     .clk(clk), .rst_n(rst_n),
     .request_enable(rst_n), .request_valid(request_valid), .request(request),
     .answer(answer), .response(response),
-    .unit_strobe(), .unit_write(), .unit_address(), .unit_wdata(), .unit_hit(1'b0),
+    .unit_strobe(), .unit_cancel(), .unit_write(), .unit_address(), .unit_wdata(), .unit_hit(1'b0),
     .unit_ready(1'b0), .unit_rdata('0),
     .run(), .p_init(), .b_init(), .phase_gain(), .freq_gain(), .ramp_gain(),
     .nco_b('0), .nco_p('0), .nco_r('0), .slip_count('0), .defer_count('0),

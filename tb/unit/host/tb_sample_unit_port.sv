@@ -61,7 +61,7 @@ module tb_sample_unit_port;
     .clk(clk), .rst_n(rst_n),
     .request_enable(rst_n), .request_valid(request_valid), .request(request),
     .answer(answer), .response(response),
-    .unit_strobe(unit_strobe), .unit_write(unit_write), .unit_address(unit_address),
+    .unit_strobe(unit_strobe), .unit_cancel(), .unit_write(unit_write), .unit_address(unit_address),
     .unit_wdata(unit_wdata), .unit_hit(unit_hit), .unit_ready(unit_ready),
     .unit_rdata(unit_rdata),
     .run(), .p_init(p_init), .b_init(b_init), .phase_gain(), .freq_gain(), .ramp_gain(),

@@ -56,7 +56,8 @@ module tb_lock_gate;
 
   lock_detector u_detector (
     .clk(clk_sample), .rst_n(rst_sample_n),
-    .reg_strobe(reg_strobe), .reg_write(reg_write), .reg_address(reg_address),
+    .reg_strobe(reg_strobe), .reg_cancel(1'b0), .reg_write(reg_write),
+    .reg_address(reg_address),
     .reg_wdata(reg_wdata), .reg_hit(reg_hit), .reg_ready(reg_ready), .reg_rdata(reg_rdata),
     .set_strobe(set_strobe), .run(run), .set_error(set_error),
     .set_weight(set_weight), .set_hold(set_hold), .set_cross(set_cross),

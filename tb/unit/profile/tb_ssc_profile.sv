@@ -7,6 +7,7 @@ module tb_ssc_profile;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic reg_strobe, reg_write, reg_hit, reg_ready;
+  logic reg_cancel = 1'b0;
   logic [15:0] reg_address;
   logic [31:0] reg_wdata, reg_rdata;
   logic bnd_run, holding, pd_strobe, pd_hold;

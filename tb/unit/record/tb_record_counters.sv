@@ -35,7 +35,8 @@ module tb_record_counters;
 
   record_packer dut (
     .clk(clk), .rst_n(rst_n),
-    .reg_strobe(reg_strobe), .reg_write(reg_write), .reg_address(reg_address),
+    .reg_strobe(reg_strobe), .reg_cancel(1'b0), .reg_write(reg_write),
+    .reg_address(reg_address),
     .reg_wdata(reg_wdata), .reg_hit(reg_hit), .reg_ready(reg_ready), .reg_rdata(reg_rdata),
     .set_strobe(set_strobe), .set_tag(set_tag), .set_ok(1'b1), .slot_valid('1),
     .slot_symbol('0),

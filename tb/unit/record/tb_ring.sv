@@ -106,7 +106,8 @@ module tb_ring;
 
   record_packer u_packer (
     .clk(clk_sample), .rst_n(rst_sample_n),
-    .reg_strobe(reg_strobe), .reg_write(reg_write), .reg_address(reg_address),
+    .reg_strobe(reg_strobe), .reg_cancel(1'b0), .reg_write(reg_write),
+    .reg_address(reg_address),
     .reg_wdata(reg_wdata), .reg_hit(reg_hit), .reg_ready(reg_ready), .reg_rdata(reg_rdata),
     .set_strobe(set_strobe), .set_tag(set_tag), .set_ok(set_ok), .slot_valid(slot_valid),
     .slot_symbol(slot_symbol), .set_block_start(set_block_start), .set_sync(set_sync),
