@@ -116,9 +116,12 @@ module bsn_source
 
   // Registers
   // A write takes effect in the edge that ends its answer cycle, the edge in which the
-  // sample register block answers the host, so a clock stop can't split the two. While
-  // reg_cancel is high the request in progress is dropped.
-  logic [31:0] bsn_high_latched;
+  // sample register block answers the host, so a clock stop can't split the two. The block
+  // answers a read a cycle after the unit, so the high half that a BSN_LOW read latches is
+  // kept aside until then, and a BSN_HIGH read strobed in that cycle already returns it.
+  // While reg_cancel is high the request in progress is dropped.
+  logic [31:0] bsn_high_latched, bsn_high_next;
+  logic [1:0]  high_latch;
   logic        write_pending;
   logic [15:0] write_address;
   logic [31:0] write_data;
@@ -132,6 +135,8 @@ module bsn_source
       sync_period      <= RST_BSN_SYNC_PERIOD;
       restart          <= 1'b0;
       bsn_high_latched <= '0;
+      bsn_high_next    <= '0;
+      high_latch       <= '0;
       write_pending    <= 1'b0;
       write_address    <= '0;
       write_data       <= '0;
@@ -144,6 +149,8 @@ module bsn_source
       write_pending <= reg_strobe && reg_hit && reg_write && !reg_cancel;
       write_address <= reg_address;
       write_data    <= reg_wdata;
+      high_latch    <= {high_latch[0] && !reg_cancel, 1'b0};
+      if (high_latch[1] && !reg_cancel) bsn_high_latched <= bsn_high_next;
 
       if (write_pending && !reg_cancel) begin
         case (write_address)
@@ -165,10 +172,11 @@ module bsn_source
           REG_BSN_INIT_HIGH:      reg_rdata <= bsn_init[63:32];
           REG_BSN_SYNC_PERIOD:    reg_rdata <= sync_period;
           REG_BSN_LOW: begin
-            reg_rdata        <= cond_bsn[31:0];
-            bsn_high_latched <= cond_bsn[63:32];
+            reg_rdata     <= cond_bsn[31:0];
+            bsn_high_next <= cond_bsn[63:32];
+            high_latch[0] <= 1'b1;
           end
-          REG_BSN_HIGH:           reg_rdata <= bsn_high_latched;
+          REG_BSN_HIGH:           reg_rdata <= high_latch[1] ? bsn_high_next : bsn_high_latched;
           REG_OVER_RATE_BSN_LOW:  reg_rdata <= over_rate_bsn[31:0];
           REG_OVER_RATE_BSN_HIGH: reg_rdata <= over_rate_bsn[63:32];
           default: ;

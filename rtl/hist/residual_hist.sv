@@ -256,14 +256,17 @@ module residual_hist
   logic       hit_count_low, hit_pdj_sum, hit_control;
   logic [2:0] read_wait;
   logic       read_pdj;
-  logic [5:0] count_high;
-  logic [PDJ_COUNT_W+1:0] pdj_count_latched;
+  logic [5:0] count_high, count_high_next;
+  logic [PDJ_COUNT_W+1:0] pdj_count_latched, pdj_count_next;
+  logic [1:0] count_latch, pdj_latch;
 
   assign reg_hit        = reg_address >= REG_HIST_CONTROL && reg_address <= REG_PDJ_COUNT;
   // A write takes effect in the edge that ends its answer cycle, the edge in which the
   // sample register block answers the host, so a clock stop can't split the two. The block
-  // answers a read a cycle after the unit, so an address step waits one cycle more. While
-  // reg_cancel is high every stage of the request in progress is dropped.
+  // answers a read a cycle after the unit, so an address step, and the latch of the high
+  // bits that a low read makes, wait one cycle more, and a high read strobed in that cycle
+  // already returns them. While reg_cancel is high every stage of the request in progress is
+  // dropped.
   logic        request;
   logic        write_pending, step_pending, pdj_step_pending;
   logic        step_answer, pdj_step_answer;
@@ -303,7 +306,11 @@ module residual_hist
       read_address <= RST_HIST_ADDR[12:0];
       pdj_address  <= RST_PDJ_ADDR[7:0];
       count_high   <= '0;
+      count_high_next <= '0;
+      count_latch  <= '0;
       pdj_count_latched <= '0;
+      pdj_count_next <= '0;
+      pdj_latch    <= '0;
       read_wait    <= '0;
       read_pdj     <= 1'b0;
       reg_ready    <= 1'b0;
@@ -312,6 +319,11 @@ module residual_hist
       reg_ready <= 1'b0;
       reg_rdata <= '0;
 
+      count_latch <= {count_latch[0] && !reg_cancel, 1'b0};
+      pdj_latch   <= {pdj_latch[0] && !reg_cancel, 1'b0};
+      if (count_latch[1] && !reg_cancel) count_high <= count_high_next;
+      if (pdj_latch[1] && !reg_cancel) pdj_count_latched <= pdj_count_next;
+
       if (reg_cancel) begin
         read_wait <= '0;
       end else if (read_wait != '0) begin
@@ -319,11 +331,13 @@ module residual_hist
         if (read_wait == 3'd1) begin
           reg_ready <= 1'b1;
           if (read_pdj) begin
-            reg_rdata         <= 32'(signed'(pdj_sum));
-            pdj_count_latched <= pdj_count;
+            reg_rdata      <= 32'(signed'(pdj_sum));
+            pdj_count_next <= pdj_count;
+            pdj_latch[0]   <= 1'b1;
           end else begin
-            reg_rdata  <= read_sum[31:0];
-            count_high <= read_sum[37:32];
+            reg_rdata       <= read_sum[31:0];
+            count_high_next <= read_sum[37:32];
+            count_latch[0]  <= 1'b1;
           end
         end
       end
@@ -358,15 +372,22 @@ module residual_hist
             REG_HIST_LAST_BSN_LOW:   reg_rdata <= last_bsn[31:0];
             REG_HIST_LAST_BSN_HIGH:  reg_rdata <= last_bsn[63:32];
             REG_HIST_ADDR:           reg_rdata <= 32'(read_address);
-            REG_HIST_COUNT_LOW:      count_high <= '0;
+            REG_HIST_COUNT_LOW: begin
+              count_high_next <= '0;
+              count_latch[0]  <= 1'b1;
+            end
             REG_HIST_COUNT_HIGH: begin
-              reg_rdata    <= busy ? '0 : 32'(count_high);
+              reg_rdata    <= busy ? '0 : 32'(count_latch[1] ? count_high_next : count_high);
             end
             REG_PDJ_STATUS:          reg_rdata[PDJ_STATUS_FULL_LSB] <= window_closed;
             REG_PDJ_SETS:            reg_rdata <= pdj_sets;
             REG_PDJ_ADDR:            reg_rdata <= 32'(pdj_address);
-            REG_PDJ_SUM:             pdj_count_latched <= '0;
-            REG_PDJ_COUNT:           reg_rdata <= busy ? '0 : 32'(pdj_count_latched);
+            REG_PDJ_SUM: begin
+              pdj_count_next <= '0;
+              pdj_latch[0]   <= 1'b1;
+            end
+            REG_PDJ_COUNT:           reg_rdata <= busy ? '0 : 32'(pdj_latch[1] ? pdj_count_next
+                                                                               : pdj_count_latched);
             default: ;
           endcase
         end

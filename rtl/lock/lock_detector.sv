@@ -431,9 +431,13 @@ module lock_detector
   end
 
   // Register reads
-  // A read of a low BSN half latches its high half, so both belong to one event.
-  logic [31:0] read_word, lock_bsn_high, loss_bsn_high;
+  // A read of a low BSN half latches its high half, so both belong to one event. The half
+  // is kept aside until the edge in which the sample register block answers the read, a
+  // cycle after the unit, and dropped while reg_cancel is high. A high read strobed in that
+  // cycle already returns it.
+  logic [31:0] read_word, lock_bsn_high, loss_bsn_high, bsn_high_next;
   logic        read_strobe;
+  logic [1:0]  lock_latch, loss_latch;
 
   assign read_strobe = reg_strobe && !reg_write && !reg_cancel;
 
@@ -441,9 +445,16 @@ module lock_detector
     if (!rst_n) begin
       lock_bsn_high <= '0;
       loss_bsn_high <= '0;
+      bsn_high_next <= '0;
+      lock_latch    <= '0;
+      loss_latch    <= '0;
     end else begin
-      if (read_strobe && reg_address == REG_LOCK_BSN_LOW) lock_bsn_high <= lock_bsn[63:32];
-      if (read_strobe && reg_address == REG_LOSS_BSN_LOW) loss_bsn_high <= loss_bsn[63:32];
+      lock_latch <= {lock_latch[0] && !reg_cancel, read_strobe && reg_address == REG_LOCK_BSN_LOW};
+      loss_latch <= {loss_latch[0] && !reg_cancel, read_strobe && reg_address == REG_LOSS_BSN_LOW};
+      if (read_strobe && reg_address == REG_LOCK_BSN_LOW) bsn_high_next <= lock_bsn[63:32];
+      if (read_strobe && reg_address == REG_LOSS_BSN_LOW) bsn_high_next <= loss_bsn[63:32];
+      if (lock_latch[1] && !reg_cancel) lock_bsn_high <= bsn_high_next;
+      if (loss_latch[1] && !reg_cancel) loss_bsn_high <= bsn_high_next;
     end
   end
 
@@ -463,9 +474,9 @@ module lock_detector
       REG_LOCK_PEAK_ERROR: read_word = peak_error;
       REG_LOCK_MAX_KEPT:   read_word = 32'(max_kept);
       REG_LOCK_BSN_LOW:    read_word = lock_bsn[31:0];
-      REG_LOCK_BSN_HIGH:   read_word = lock_bsn_high;
+      REG_LOCK_BSN_HIGH:   read_word = lock_latch[1] ? bsn_high_next : lock_bsn_high;
       REG_LOSS_BSN_LOW:    read_word = loss_bsn[31:0];
-      REG_LOSS_BSN_HIGH:   read_word = loss_bsn_high;
+      REG_LOSS_BSN_HIGH:   read_word = loss_latch[1] ? bsn_high_next : loss_bsn_high;
       default:             reg_hit = 1'b0;
     endcase
   end

@@ -39,7 +39,7 @@ module ssc_profile
   logic [7:0]  periods_value;
   logic [18:0] hyst_value;
   logic [10:0] read_pointer;
-  logic [3:0]  data_high;
+  logic [3:0]  data_high, data_high_next;
   logic [31:0] period_result, center_result, depth_result, power_result, peak_result;
   logic [9:0]  max_bin_result, min_bin_result;
 
@@ -620,7 +620,8 @@ module ssc_profile
   );
 
   // Host reads of a word
-  logic data_read_1, data_read_2;
+  logic       data_read_1, data_read_2;
+  logic [1:0] data_latch;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -696,7 +697,7 @@ module ssc_profile
       REG_PROFILE_RESIDUAL_POWER:  read_value = power_result;
       REG_PROFILE_RESIDUAL_PEAK:   read_value = peak_result;
       REG_PROFILE_ADDR:            read_value = {21'd0, read_pointer};
-      REG_PROFILE_DATA_HIGH:       read_value = {28'd0, data_high};
+      REG_PROFILE_DATA_HIGH:       read_value = {28'd0, data_latch[1] ? data_high_next : data_high};
       default:                     read_value = '0;
     endcase
   end
@@ -714,6 +715,8 @@ module ssc_profile
       hyst_value     <= RST_PROFILE_HYST[18:0];
       read_pointer   <= RST_PROFILE_ADDR[10:0];
       data_high      <= '0;
+      data_high_next <= '0;
+      data_latch     <= '0;
       data_read_1    <= 1'b0;
       data_read_2    <= 1'b0;
       reg_ready      <= 1'b0;
@@ -723,6 +726,12 @@ module ssc_profile
       reg_rdata   <= '0;
       data_read_1 <= request && !write_q && address_q == REG_PROFILE_DATA_LOW;
       data_read_2 <= data_read_1 && !reg_cancel;
+
+      // The bits 35:32 that a PROFILE_DATA_LOW read latches take effect in the edge in which
+      // the sample register block answers it, a cycle after the unit. A PROFILE_DATA_HIGH
+      // read strobed in that cycle already returns them.
+      data_latch <= {data_latch[0] && !reg_cancel, data_read_2 && !reg_cancel};
+      if (data_latch[1] && !reg_cancel) data_high <= data_high_next;
 
       if (apply_write && !reg_cancel) begin
         case (apply_address)
@@ -744,8 +753,8 @@ module ssc_profile
 
       if (data_read_2) begin
         reg_ready <= 1'b1;
-        reg_rdata <= ready ? host_value[31:0] : '0;
-        data_high <= ready ? host_value[35:32] : '0;
+        reg_rdata      <= ready ? host_value[31:0] : '0;
+        data_high_next <= ready ? host_value[35:32] : '0;
       end
     end
   end

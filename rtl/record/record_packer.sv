@@ -680,7 +680,12 @@ module record_packer
   assign readout_clear = clear_line[1];
 
   // Register reads
-  logic [31:0] read_word, trigger_bsn_high;
+  // A read of the low trigger BSN latches the high half, so the pair reads one value. The
+  // half is kept aside until the edge in which the sample register block answers the read,
+  // a cycle after the unit, and dropped while reg_cancel is high. A high read strobed in that
+  // cycle already returns it.
+  logic [31:0] read_word, trigger_bsn_high, trigger_high_next;
+  logic [1:0]  high_latch;
 
   assign reg_hit = reg_address[15:4] == REG_RECORD_CONTROL[15:4] &&
                    reg_address[3:0] <= REG_RECORD_TRIGGER_BSN_HIGH[3:0];
@@ -699,22 +704,27 @@ module record_packer
       4'hA:    read_word = {23'd0, ring, 4'd0, trigger_shown ? trigger_source : 4'd0};
       4'hB:    read_word = trigger_shown ? trigger_block : RST_RECORD_TRIGGER_BLOCK;
       4'hC:    read_word = trigger_shown ? trigger_bsn[31:0] : '0;
-      4'hD:    read_word = trigger_bsn_high;
+      4'hD:    read_word = high_latch[1] ? trigger_high_next : trigger_bsn_high;
       default: read_word = '0;
     endcase
   end
 
-  // A read of the low trigger BSN latches the high half, so the pair reads one value
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_ready        <= 1'b0;
-      reg_rdata        <= '0;
-      trigger_bsn_high <= '0;
+      reg_ready         <= 1'b0;
+      reg_rdata         <= '0;
+      trigger_bsn_high  <= '0;
+      trigger_high_next <= '0;
+      high_latch        <= '0;
     end else begin
-      reg_ready <= reg_strobe && reg_hit && !reg_cancel;
-      reg_rdata <= (reg_strobe && reg_hit && !reg_write) ? read_word : '0;
-      if (reg_strobe && !reg_write && !reg_cancel && reg_address == REG_RECORD_TRIGGER_BSN_LOW)
-        trigger_bsn_high <= trigger_shown ? trigger_bsn[63:32] : '0;
+      reg_ready  <= reg_strobe && reg_hit && !reg_cancel;
+      reg_rdata  <= (reg_strobe && reg_hit && !reg_write) ? read_word : '0;
+      high_latch <= {high_latch[0] && !reg_cancel,
+                     reg_strobe && !reg_write && !reg_cancel &&
+                     reg_address == REG_RECORD_TRIGGER_BSN_LOW};
+      if (reg_strobe && !reg_write && reg_address == REG_RECORD_TRIGGER_BSN_LOW)
+        trigger_high_next <= trigger_shown ? trigger_bsn[63:32] : '0;
+      if (high_latch[1] && !reg_cancel) trigger_bsn_high <= trigger_high_next;
     end
   end
 

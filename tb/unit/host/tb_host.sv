@@ -1025,6 +1025,7 @@ module tb_host;
   localparam int SWEEP_FLIP = 0;
   localparam int SWEEP_STEP = 1;
   localparam int SWEEP_ARM  = 2;
+  localparam int SWEEP_LATCH = 3;
 
   int stop_absent = 0;
   int stop_ok = 0;
@@ -1045,16 +1046,38 @@ module tb_host;
     value = {words[3], words[2]};
   endtask
 
+  // The quiet units latch zero for every high half, so the testbench presets the latched
+  // half with the mask first
+  task automatic preset_latch(input logic [15:0] low_address, input logic [31:0] value);
+    case (low_address)
+      REG_BSN_LOW:                u_bsn.bsn_high_latched = value;
+      REG_HIST_COUNT_LOW:         u_hist.count_high = value[5:0];
+      REG_PDJ_SUM:                u_hist.pdj_count_latched = (PDJ_COUNT_W + 2)'(value);
+      REG_RECORD_TRIGGER_BSN_LOW: u_record.trigger_bsn_high = value;
+      REG_PROFILE_DATA_LOW:       u_profile.data_high = value[3:0];
+      REG_LOCK_BSN_LOW:           u_lock.lock_bsn_high = value;
+      REG_LOSS_BSN_LOW:           u_lock.loss_bsn_high = value;
+      default: fail($sformatf("no latch behind %h", low_address));
+    endcase
+  endtask
+
   // kind FLIP writes the observed value with the mask's bits inverted, STEP reads and
-  // expects the observed address to step by one within the mask, and ARM writes the mask
-  // and expects it in the observed status, after which a clk_sample reset disarms the unit
+  // expects the observed address to step by one within the mask, ARM writes the mask and
+  // expects it in the observed status, after which a clk_sample reset disarms the unit, and
+  // LATCH reads a low half and expects the high half at the observed address to be latched
   task automatic stop_one(input logic [3:0] opcode, input logic [15:0] address,
                           input logic [15:0] observed, input logic [31:0] mask,
                           input int kind, input int edges, input string what);
     logic [31:0] old_value, new_value, wdata, expected;
     logic [15:0] words [4];
     logic [3:0]  status;
-    read_value(observed, old_value);
+    if (kind == SWEEP_LATCH) begin
+      @(negedge clk_sample);
+      preset_latch(address, mask);
+      old_value = mask;
+    end else begin
+      read_value(observed, old_value);
+    end
     wdata = kind == SWEEP_FLIP ? old_value ^ mask : kind == SWEEP_ARM ? mask : 32'd0;
     fork
       stop_after_taken(edges);
@@ -1078,7 +1101,7 @@ module tb_host;
     end else begin
       stop_ok++;
       case (kind)
-        SWEEP_FLIP: expected = old_value ^ mask;
+        SWEEP_FLIP, SWEEP_LATCH: expected = old_value ^ mask;
         SWEEP_STEP: expected = (old_value & ~mask) | ((old_value + 32'd1) & mask);
         default:    expected = old_value | mask;
       endcase
@@ -1102,7 +1125,7 @@ module tb_host;
     string       what;
   } stop_probe_t;
 
-  stop_probe_t stop_probes [17] = '{
+  stop_probe_t stop_probes [24] = '{
     '{OP_WRITE, REG_B_INIT, REG_B_INIT, 32'hFFFF_FFFF, SWEEP_FLIP, "B_INIT write"},
     '{OP_WRITE, REG_PHASE_GAIN, REG_PHASE_GAIN, 32'h0000_FFFF, SWEEP_FLIP, "PHASE_GAIN write"},
     '{OP_WRITE, REG_CLASS_WEIGHT + 16'd2, REG_CLASS_WEIGHT + 16'd2, 32'h0000_000F, SWEEP_FLIP,
@@ -1124,7 +1147,19 @@ module tb_host;
     '{OP_WRITE, REG_RECORD_CONTROL, REG_RECORD_STATUS, 32'(1 << RECORD_CONTROL_START_LSB), SWEEP_ARM,
       "RECORD_CONTROL start"},
     '{OP_WRITE, REG_HIST_CONTROL, REG_HIST_STATUS, 32'(1 << HIST_CONTROL_ARM_LSB), SWEEP_ARM,
-      "HIST_CONTROL arm"}
+      "HIST_CONTROL arm"},
+    '{OP_READ, REG_BSN_LOW, REG_BSN_HIGH, 32'hA5A5_5A5A, SWEEP_LATCH, "BSN_LOW read"},
+    '{OP_READ, REG_HIST_COUNT_LOW, REG_HIST_COUNT_HIGH, 32'h0000_002A, SWEEP_LATCH,
+      "HIST_COUNT_LOW read"},
+    '{OP_READ, REG_PDJ_SUM, REG_PDJ_COUNT, 32'h0000_0155, SWEEP_LATCH, "PDJ_SUM read"},
+    '{OP_READ, REG_RECORD_TRIGGER_BSN_LOW, REG_RECORD_TRIGGER_BSN_HIGH, 32'h5A5A_A5A5,
+      SWEEP_LATCH, "RECORD_TRIGGER_BSN_LOW read"},
+    '{OP_READ, REG_PROFILE_DATA_LOW, REG_PROFILE_DATA_HIGH, 32'h0000_000A, SWEEP_LATCH,
+      "PROFILE_DATA_LOW read"},
+    '{OP_READ, REG_LOCK_BSN_LOW, REG_LOCK_BSN_HIGH, 32'h1234_5678, SWEEP_LATCH,
+      "LOCK_BSN_LOW read"},
+    '{OP_READ, REG_LOSS_BSN_LOW, REG_LOSS_BSN_HIGH, 32'h8765_4321, SWEEP_LATCH,
+      "LOSS_BSN_LOW read"}
   };
 
   // Ten stop points cover every state from the take to the answer of the slowest probe
