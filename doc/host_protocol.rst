@@ -378,9 +378,18 @@ already raised, the master waits. If the sample side answers, the command comple
 If ``clock_present`` falls first, the master waits ABSENT_GRACE_CYCLES (8) more ``clk_reg``
 cycles for a late answer, then resets both ends of the handshake and answers CLOCK_ABSENT.
 This is safe because the sample side applies a write, and the address step of a read, in the
-same edge that sends its answer, and the answer needs only ``clk_reg`` to arrive, so a write that was applied has
-always been answered before the master gives up. A request that the sample side had taken
-but not yet answered is dropped unapplied when the handshake reset reaches it.
+same edge that sends its answer, and the answer needs only ``clk_reg`` to arrive, so a write
+that was applied has always been answered before the master gives up.
+
+A request that the sample side had taken but not yet answered is dropped unapplied, in the
+sample register block and in every unit behind it. The handshake reset arrives while the
+clock is stopped, and its synchronizer holds it for the first three ``clk_sample`` edges after
+the return. The block passes it to the units (``unit_cancel``), and in those edges nothing of
+the request takes effect, whatever state the stop left it in: no register write, no
+read-address step, no latch of a high half by a low read, no arm, start, stop, trigger or
+release. A host can therefore repeat a command that was answered CLOCK_ABSENT. For example,
+a read of HIST_COUNT_HIGH answered CLOCK_ABSENT leaves HIST_ADDR where it was, so the repeated
+read returns the same bin.
 
 This relies on the capture lowering ``clock_present`` only after the ADC clock has really
 stopped. If ``clock_present`` falls while ``clk_sample`` still runs, a write can be applied
@@ -548,7 +557,10 @@ Where requests meet
      - Cannot overlap, since the reset is itself a command. Commands after it get RESET, then
        OK.
    * - Sample-domain command meeting an ADC clock stop
-     - OK if answered before ``clock_present`` fell, otherwise CLOCK_ABSENT and nothing done.
+     - OK if the sample side answered it before the bus master gave it up, 8 ``clk_reg``
+       cycles after ``clock_present`` fell, and then it has taken effect. Otherwise
+       CLOCK_ABSENT, and nothing of it is done, in the sample register block or any unit,
+       also after the clock returns (Clock absence).
    * - Command queued behind opcode 3 or ``RESET_CONTROL.usb``
      - Waits in the bridge chip behind the read fence and is answered after the reset. A
        sample-domain command right behind opcode 3 may be answered CLOCK_ABSENT (Resets).
@@ -589,21 +601,26 @@ The sample-domain request protocol is model-checked with Rumur. The model is
 ``tb/unit/host/req_ack.m``, and ``make model`` runs it outside CI, together with two copies
 that each carry a planted fault and must fail. The model has one bus master, one sink and one
 register with two values, the smallest size at which a late answer, an ADC clock stop and
-a domain reset can meet one request. Every synchronizer is a copy that may happen at any
-time while its clock runs, and one sink step is one ``clk_sample`` edge. It checks that an
-answer taken by the master belongs to its own request, that a write answered OK was applied
-and one answered CLOCK_ABSENT or RESET never was, that a read returns the value of its own
-access, that the sink never holds a request nobody raised, and that every request can
-still end. It explores 620 states.
+a domain reset can meet one request. The sink stands for the sample register block and the
+unit behind it together. Every synchronizer is a copy that may happen at any time while its
+clock runs, and one sink step is one ``clk_sample`` edge. A handshake reset clears both ends
+of the handshake at once, but reaches the sink only at its next ``clk_sample`` edge, which
+comes before the sink end is released. The model checks that an answer taken by the master
+belongs to its own request, that a write answered OK was applied and one answered
+CLOCK_ABSENT or RESET never was, that the register keeps its value after a request was given
+up, that a read returns the value of its own access, that the sink never holds a request
+nobody raised, and that every request can still end. It explores 696 states.
 
 We took three rules of the design from it, and each counterexample is now a case in the
 host unit testbench:
 
 * The sample side applies a write in the same edge that sends its answer. Otherwise a clock
   stop between the two leaves a write done but unanswered.
-* A request that the sample side has taken but not answered is dropped when the handshake
-  is reset (``case_stop_after_accept``). Without this the write lands when the clock
-  returns, after the host was told CLOCK_ABSENT.
+* A request that the sample side has taken but not answered is dropped, with nothing of it
+  applied, in the first ``clk_sample`` edge in the handshake reset (``case_stop_after_accept``
+  and ``case_stop_sweep``, which stops the clock in every state of the block and its units).
+  Without this a write left in the answer state lands when the clock returns, after the host
+  was told CLOCK_ABSENT.
 * The bus master gives up only after the answer bit it sees has caught up with the last one
   sent, which the 8-cycle grace ensures (``case_stop_after_answer``). Without it an
   answer on its way is lost and an applied write is reported CLOCK_ABSENT.

@@ -336,14 +336,19 @@ Register ports of the units
 ===========================
 
 The sample register block passes every request in 0x1200 to 0x12FF to the clk_sample units
-over one register port (the BSN source, the record packer, the histograms and the profile
-estimator), and answers NO_UNIT when no unit claims the address. A unit answers within 15
-clk_sample cycles and applies a write in the edge of its answer, the same edge in which the
-block answers the host, so a clock stop never leaves a write applied but unanswered. The
-block registers a unit's read data and answers a read one cycle after the unit, so the
-address step that a read of HIST_COUNT_HIGH, PDJ_COUNT or PROFILE_DATA_HIGH makes is
+over one register port (the BSN source, the record packer, the histograms, the profile
+estimator and the lock detector), and answers NO_UNIT when no unit claims the address. A
+unit answers within 15 clk_sample cycles and applies a write in the edge of its answer, the
+same edge in which the block answers the host, so a clock stop never leaves a write applied
+but unanswered. The block registers a unit's read data and answers a read one cycle after
+the unit. The address step that a read of HIST_COUNT_HIGH, PDJ_COUNT or PROFILE_DATA_HIGH
+makes, and the latch of the high half that a read of BSN_LOW, HIST_COUNT_LOW, PDJ_SUM,
+PROFILE_DATA_LOW, RECORD_TRIGGER_BSN_LOW, LOCK_BSN_LOW or LOSS_BSN_LOW makes, are therefore
 applied one cycle after the unit's answer, again in the edge in which the block answers.
-The block never strobes a unit again within two cycles of such an answer. If the unit that claimed
+The block never strobes a unit again within two cycles of such an answer. While the
+``clk_sample`` end of the register handshake is in reset, the block holds ``unit_cancel``
+high, and every unit drops the request in progress with nothing of it applied (Host
+protocol, Clock absence). If the unit that claimed
 the address has not answered 64 cycles after the request, the block answers NO_UNIT, so that
 a faulty unit cannot hold the register bus. Whether a write answered that way took effect
 is unknown, but no built unit comes near the limit. The slowest answer is a read of

@@ -150,8 +150,9 @@ bad           1       ``b`` = ``b`` + 1; when it reaches LOCK_RELEASE, ``L`` = 0
 
 A window ends at the set in which its count of sets reaches LOCK_WINDOW, or at the next set
 after a write that makes LOCK_WINDOW no larger than the count already reached. The other
-registers are read at the last set of the window. A write reaches the detector in the cycle
-of its register strobe and counts for the sets after it. LOCK_ACQUIRE and LOCK_RELEASE of 0
+registers are read at the last set of the window. A write takes effect in the edge after
+its register strobe, the one in which the sample register block answers it, and counts for
+the sets after that edge. LOCK_ACQUIRE and LOCK_RELEASE of 0
 are taken as 1. LOCK_WINDOW below 16 is stored as 16, so that ``L`` never changes twice within
 16 sets (200 ns), which the synchronizer into clk_reg would miss. LOCK_MIN_CROSS of 0 is
 stored as 1, so that a window without a single crossing never passes. That alone does not

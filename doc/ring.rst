@@ -144,8 +144,9 @@ by the writer.
 A few details of the packer follow from the rules above. The start set is a recorded set, so
 a trigger in it is taken with ``T`` = 0. For INVALID and RUN_CLEARED, ``T`` and the BSN are
 those of the set that ends the record, so an end at a block start names the block after the
-last recorded one, which holds no data. A write of RECORD_POST_BLOCKS in the trigger's set
-counts for that trigger, as a write of RECORD_MODE in the start set counts for the record.
+last recorded one, which holds no data. A write of RECORD_POST_BLOCKS whose answer cycle,
+the cycle after its strobe, is the trigger's set counts for that trigger, as a write of
+RECORD_MODE whose answer cycle is the start set counts for the record.
 A pair that is still waiting when the record ends is sent after the data words in the delay
 have drained and ahead of the trailer, one entry every other cycle as the trailer entries
 go. RECORD_TRIGGER_BLOCK and RECORD_TRIGGER_BSN_LOW read 0xFFFFFFFF and 0 until the second

@@ -402,8 +402,9 @@ enable set           inactive before   state starts afresh, the accumulating buf
 A request is decoded one cycle after its strobe. A write and any read but one of
 PROFILE_DATA_LOW are answered two cycles after the strobe, a read of PROFILE_DATA_LOW four
 cycles after it. A write takes effect in the clock edge that ends the answer cycle, and the
-address step of a PROFILE_DATA_HIGH read one edge later, because the sample register block
-answers a read one cycle after the unit (Interface, Register ports of the units). PROFILE_PERIODS keeps bits 7:0, PROFILE_HYST bits 18:0 and PROFILE_ADDR
+address step of a PROFILE_DATA_HIGH read and the latch of bits 35:32 by a PROFILE_DATA_LOW
+read one edge later, because the sample register block answers a read one cycle after the
+unit (Interface, Register ports of the units). PROFILE_PERIODS keeps bits 7:0, PROFILE_HYST bits 18:0 and PROFILE_ADDR
 bits 10:0, and the other bits read as zero.
 PROFILE_STATUS.clearing is set while the buffer that is not accumulating is being cleared,
 after a release or a reset. A reset of clk_sample returns every register to its reset
@@ -425,6 +426,7 @@ Port             Dir    Width        Function
 clk              in     1            clk_sample
 rst_n            in     1            clk_sample reset, asserted asynchronously
 reg_strobe       in     1            register request of the sample register block
+reg_cancel       in     1            the request in progress is dropped unapplied
 reg_write        in     1            the request is a write
 reg_address      in     16           register address, 0x1230 to 0x123C hit
 reg_wdata        in     32           write data
@@ -529,6 +531,7 @@ Port             Dir    Width        Function
 clk              in     1            clk_sample
 rst_n            in     1            clk_sample reset, asserted asynchronously
 reg_strobe       in     1            register request of the sample register block
+reg_cancel       in     1            the request in progress is dropped unapplied
 reg_write        in     1            the request is a write
 reg_address      in     16           register address, 0x1220 to 0x1229 hit
 reg_wdata        in     32           write data
@@ -549,8 +552,9 @@ The slot inputs come from the lane array and the block inputs from the BSN sourc
 the same set in the same cycle. A write is answered one cycle after its strobe, a read of
 HIST_COUNT_LOW while not busy five cycles after it, and any other read one cycle after it. A
 write takes effect in the clock edge that ends the answer cycle, and the address step of a
-HIST_COUNT_HIGH or PDJ_COUNT read one edge later, because the sample register block answers
-a read one cycle after the unit (Interface, Register ports of the units).
+HIST_COUNT_HIGH or PDJ_COUNT read and the latch of the high bits by a HIST_COUNT_LOW or
+PDJ_SUM read one edge later, because the sample register block answers a read one cycle
+after the unit (Interface, Register ports of the units).
 
 Gates
 -----
@@ -1418,7 +1422,9 @@ LOSS_COUNT. The sample logic is frozen with its clock, so the loop holds by cons
 Requests to clk_sample are refused at once with CLOCK_ABSENT, and one that was outstanding
 is given up 8 clk_reg cycles after the loss by resetting both ends of the handshake. That
 answer is truthful, because the sample side can't have acted without acknowledging first,
-and the wait lets an acknowledge raised on the last edge arrive. A running record ends with
+and the wait lets an acknowledge raised on the last edge arrive. The handshake reset still
+holds in the first clk_sample edges after the return, and the sample register block and
+every unit drop the given-up request in them, so it does not act later either. A running record ends with
 CLOCK_LOSS.
 
 When the clock returns, the capture restarts ECLKSYNCB and CLKDIVF in their documented order

@@ -636,10 +636,12 @@ access is made in the first cycle after it ends.
        the relock are answered OK. STATUS.usb_pll_locked reads 1.
    * - reset.9
      - Stop the ADC clock under a sample write whose answer is on its way, and under one
-       not yet taken.
-     - Response status, the register after the clock returns.
-     - OK and applied if answered before clock_present fell. Otherwise CLOCK_ABSENT
-       and not applied. The testbench must keep adc_dco out of the window in which a
+       not yet taken. Also under unit writes, reads that step an address or latch a high
+       half, a record start and a histogram arm, at every clk_sample edge from the take to
+       the answer.
+     - Response status, the register, address, high half or state after the clock returns.
+     - OK and applied if the sample side answered before the bus master gave up.
+       Otherwise CLOCK_ABSENT and nothing of it done, also after the return. The testbench must keep adc_dco out of the window in which a
        write can be applied and still reported CLOCK_ABSENT by stopping adc_dco for 2 us
        or more and never running it below 10 MHz.
 
@@ -794,7 +796,8 @@ free, the testbench accepts either outcome.
      - The write applies in the cycle of its answer, the status change is neither lost
        nor delayed.
    * - Sample command against an ADC clock stop
-     - OK if answered before clock_present fell, otherwise CLOCK_ABSENT and nothing done.
+     - OK if the sample side answered before the bus master gave up, otherwise
+       CLOCK_ABSENT and nothing done, in the register block or any unit.
    * - Sample command against a clk_sample reset
      - Cannot overlap. Commands after the reset get RESET, then OK.
    * - Command behind opcode 3 or RESET_CONTROL.usb
