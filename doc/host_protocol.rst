@@ -609,7 +609,7 @@ comes before the sink end is released. The model checks that an answer taken by 
 belongs to its own request, that a write answered OK was applied and one answered
 CLOCK_ABSENT or RESET never was, that the register keeps its value after a request was given
 up, that a read returns the value of its own access, that the sink never holds a request
-nobody raised, and that every request can still end. It explores 696 states.
+nobody raised, and that every request can still end. It explores 696 states (commit 0ae6225).
 
 We took three rules of the design from it, and each counterexample is now a case in the
 host unit testbench:
