@@ -13,6 +13,7 @@ module lock_detector
 
   // register port
   input  logic        reg_strobe,
+  input  logic        reg_cancel,
   input  logic        reg_write,
   input  logic [15:0] reg_address,
   input  logic [31:0] reg_wdata,
@@ -51,13 +52,27 @@ module lock_detector
   localparam int         WINDOW_MIN        = 16;
 
   // Settings
+  // A write is registered on its strobe and takes effect in the next edge, the one in which
+  // the sample register block answers the host. While reg_cancel is high it is dropped.
   logic [15:0] window_length;
   logic [17:0] min_cross, max_miss, max_kept;
   logic [31:0] max_error;
   logic [7:0]  acquire_count, release_count;
-  logic        setting_write;
+  logic        setting_pending, setting_write;
+  logic [15:0] setting_address;
+  logic [31:0] setting_data;
 
-  assign setting_write = reg_strobe && reg_write && reg_hit;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) setting_pending <= 1'b0;
+    else        setting_pending <= reg_strobe && reg_write && reg_hit && !reg_cancel;
+  end
+
+  always_ff @(posedge clk) begin
+    setting_address <= reg_address;
+    setting_data    <= reg_wdata;
+  end
+
+  assign setting_write = setting_pending && !reg_cancel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,16 +84,16 @@ module lock_detector
       acquire_count <= RST_LOCK_COUNTS[LOCK_COUNTS_ACQUIRE_LSB +: 8];
       release_count <= RST_LOCK_COUNTS[LOCK_COUNTS_RELEASE_LSB +: 8];
     end else if (setting_write) begin
-      case (reg_address)
-        REG_LOCK_WINDOW:    window_length <= reg_wdata[15:0] < 16'(WINDOW_MIN) ?
-                                             16'(WINDOW_MIN) : reg_wdata[15:0];
-        REG_LOCK_MIN_CROSS: min_cross     <= reg_wdata[17:0] == '0 ? 18'd1 : reg_wdata[17:0];
-        REG_LOCK_MAX_ERROR: max_error     <= reg_wdata;
-        REG_LOCK_MAX_MISS:  max_miss      <= reg_wdata[17:0];
-        REG_LOCK_MAX_KEPT:  max_kept      <= reg_wdata[17:0];
+      case (setting_address)
+        REG_LOCK_WINDOW:    window_length <= setting_data[15:0] < 16'(WINDOW_MIN) ?
+                                             16'(WINDOW_MIN) : setting_data[15:0];
+        REG_LOCK_MIN_CROSS: min_cross     <= setting_data[17:0] == '0 ? 18'd1 : setting_data[17:0];
+        REG_LOCK_MAX_ERROR: max_error     <= setting_data;
+        REG_LOCK_MAX_MISS:  max_miss      <= setting_data[17:0];
+        REG_LOCK_MAX_KEPT:  max_kept      <= setting_data[17:0];
         REG_LOCK_COUNTS: begin
-          acquire_count <= reg_wdata[LOCK_COUNTS_ACQUIRE_LSB +: 8];
-          release_count <= reg_wdata[LOCK_COUNTS_RELEASE_LSB +: 8];
+          acquire_count <= setting_data[LOCK_COUNTS_ACQUIRE_LSB +: 8];
+          release_count <= setting_data[LOCK_COUNTS_RELEASE_LSB +: 8];
         end
         default: ;
       endcase
@@ -422,19 +437,30 @@ module lock_detector
   end
 
   // Register reads
-  // A read of a low BSN half latches its high half, so both belong to one event.
-  logic [31:0] read_word, lock_bsn_high, loss_bsn_high;
+  // A read of a low BSN half latches its high half, so both belong to one event. The half
+  // is kept aside until the edge in which the sample register block answers the read, a
+  // cycle after the unit, and dropped while reg_cancel is high. A high read strobed in that
+  // cycle already returns it.
+  logic [31:0] read_word, lock_bsn_high, loss_bsn_high, bsn_high_next;
   logic        read_strobe;
+  logic [1:0]  lock_latch, loss_latch;
 
-  assign read_strobe = reg_strobe && !reg_write;
+  assign read_strobe = reg_strobe && !reg_write && !reg_cancel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_bsn_high <= '0;
       loss_bsn_high <= '0;
+      bsn_high_next <= '0;
+      lock_latch    <= '0;
+      loss_latch    <= '0;
     end else begin
-      if (read_strobe && reg_address == REG_LOCK_BSN_LOW) lock_bsn_high <= lock_bsn[63:32];
-      if (read_strobe && reg_address == REG_LOSS_BSN_LOW) loss_bsn_high <= loss_bsn[63:32];
+      lock_latch <= {lock_latch[0] && !reg_cancel, read_strobe && reg_address == REG_LOCK_BSN_LOW};
+      loss_latch <= {loss_latch[0] && !reg_cancel, read_strobe && reg_address == REG_LOSS_BSN_LOW};
+      if (read_strobe && reg_address == REG_LOCK_BSN_LOW) bsn_high_next <= lock_bsn[63:32];
+      if (read_strobe && reg_address == REG_LOSS_BSN_LOW) bsn_high_next <= loss_bsn[63:32];
+      if (lock_latch[1] && !reg_cancel) lock_bsn_high <= bsn_high_next;
+      if (loss_latch[1] && !reg_cancel) loss_bsn_high <= bsn_high_next;
     end
   end
 
@@ -454,9 +480,9 @@ module lock_detector
       REG_LOCK_PEAK_ERROR: read_word = peak_error;
       REG_LOCK_MAX_KEPT:   read_word = 32'(max_kept);
       REG_LOCK_BSN_LOW:    read_word = lock_bsn[31:0];
-      REG_LOCK_BSN_HIGH:   read_word = lock_bsn_high;
+      REG_LOCK_BSN_HIGH:   read_word = lock_latch[1] ? bsn_high_next : lock_bsn_high;
       REG_LOSS_BSN_LOW:    read_word = loss_bsn[31:0];
-      REG_LOSS_BSN_HIGH:   read_word = loss_bsn_high;
+      REG_LOSS_BSN_HIGH:   read_word = loss_latch[1] ? bsn_high_next : loss_bsn_high;
       default:             reg_hit = 1'b0;
     endcase
   end
@@ -466,7 +492,7 @@ module lock_detector
       reg_ready <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ready <= reg_strobe && reg_hit;
+      reg_ready <= reg_strobe && reg_hit && !reg_cancel;
       reg_rdata <= (reg_strobe && reg_hit && !reg_write) ? read_word : '0;
     end
   end

@@ -10,6 +10,7 @@ module ssc_profile
   input  logic                  rst_n,
 
   input  logic                  reg_strobe,
+  input  logic                  reg_cancel,
   input  logic                  reg_write,
   input  logic [15:0]           reg_address,
   input  logic [31:0]           reg_wdata,
@@ -38,7 +39,7 @@ module ssc_profile
   logic [7:0]  periods_value;
   logic [18:0] hyst_value;
   logic [10:0] read_pointer;
-  logic [3:0]  data_high;
+  logic [3:0]  data_high, data_high_next;
   logic [31:0] period_result, center_result, depth_result, power_result, peak_result;
   logic [9:0]  max_bin_result, min_bin_result;
 
@@ -62,20 +63,21 @@ module ssc_profile
       address_q <= '0;
       wdata_q   <= '0;
     end else begin
-      request_q <= reg_strobe && reg_hit;
+      request_q <= reg_strobe && reg_hit && !reg_cancel;
       write_q   <= reg_write;
       address_q <= reg_address;
       wdata_q   <= reg_wdata;
     end
   end
 
-  assign request = request_q;
-  assign writing = request_q && write_q;
+  assign request = request_q && !reg_cancel;
+  assign writing = request && write_q;
 
   // A write takes effect in the edge that ends the answer cycle, the edge in which the
   // sample register block answers the host, so a clock stop can't split the two. The block
   // answers a read a cycle after the unit, so the address step of a PROFILE_DATA_HIGH read
-  // waits one cycle more.
+  // waits one cycle more. While reg_cancel is high every stage of the request in progress
+  // is dropped.
   logic        apply_write, step_pending, apply_step;
   logic [15:0] apply_address;
   logic [31:0] apply_data;
@@ -90,13 +92,13 @@ module ssc_profile
     end else begin
       apply_write   <= writing;
       step_pending  <= request && !write_q && address_q == REG_PROFILE_DATA_HIGH;
-      apply_step    <= step_pending;
+      apply_step    <= step_pending && !reg_cancel;
       apply_address <= address_q;
       apply_data    <= wdata_q;
     end
   end
 
-  assign release_request = apply_write && apply_address == REG_PROFILE_STATUS
+  assign release_request = apply_write && !reg_cancel && apply_address == REG_PROFILE_STATUS
                            && apply_data[PROFILE_STATUS_READY_LSB] && ready;
 
   // Input stage
@@ -618,7 +620,8 @@ module ssc_profile
   );
 
   // Host reads of a word
-  logic data_read_1, data_read_2;
+  logic       data_read_1, data_read_2;
+  logic [1:0] data_latch;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -694,7 +697,7 @@ module ssc_profile
       REG_PROFILE_RESIDUAL_POWER:  read_value = power_result;
       REG_PROFILE_RESIDUAL_PEAK:   read_value = peak_result;
       REG_PROFILE_ADDR:            read_value = {21'd0, read_pointer};
-      REG_PROFILE_DATA_HIGH:       read_value = {28'd0, data_high};
+      REG_PROFILE_DATA_HIGH:       read_value = {28'd0, data_latch[1] ? data_high_next : data_high};
       default:                     read_value = '0;
     endcase
   end
@@ -712,6 +715,8 @@ module ssc_profile
       hyst_value     <= RST_PROFILE_HYST[18:0];
       read_pointer   <= RST_PROFILE_ADDR[10:0];
       data_high      <= '0;
+      data_high_next <= '0;
+      data_latch     <= '0;
       data_read_1    <= 1'b0;
       data_read_2    <= 1'b0;
       reg_ready      <= 1'b0;
@@ -720,9 +725,15 @@ module ssc_profile
       reg_ready   <= 1'b0;
       reg_rdata   <= '0;
       data_read_1 <= request && !write_q && address_q == REG_PROFILE_DATA_LOW;
-      data_read_2 <= data_read_1;
+      data_read_2 <= data_read_1 && !reg_cancel;
 
-      if (apply_write) begin
+      // The bits 35:32 that a PROFILE_DATA_LOW read latches take effect in the edge in which
+      // the sample register block answers it, a cycle after the unit. A PROFILE_DATA_HIGH
+      // read strobed in that cycle already returns them.
+      data_latch <= {data_latch[0] && !reg_cancel, data_read_2 && !reg_cancel};
+      if (data_latch[1] && !reg_cancel) data_high <= data_high_next;
+
+      if (apply_write && !reg_cancel) begin
         case (apply_address)
           REG_PROFILE_CONTROL: control_enable <= apply_data[PROFILE_CONTROL_ENABLE_LSB];
           REG_PROFILE_PERIODS: periods_value  <= apply_data[7:0];
@@ -731,7 +742,7 @@ module ssc_profile
           default: ;
         endcase
       end
-      if (apply_step) read_pointer <= read_pointer + 11'd1;
+      if (apply_step && !reg_cancel) read_pointer <= read_pointer + 11'd1;
 
       if (writing) begin
         reg_ready <= 1'b1;
@@ -742,8 +753,8 @@ module ssc_profile
 
       if (data_read_2) begin
         reg_ready <= 1'b1;
-        reg_rdata <= ready ? host_value[31:0] : '0;
-        data_high <= ready ? host_value[35:32] : '0;
+        reg_rdata      <= ready ? host_value[31:0] : '0;
+        data_high_next <= ready ? host_value[35:32] : '0;
       end
     end
   end
