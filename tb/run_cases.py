@@ -39,6 +39,8 @@ CASE_NAMES = ["reset_phase_sweep_0", "reset_phase_sweep_1", "reset_phase_sweep_2
 _position = CASE_NAMES.index("reset_each_domain")
 CASE_NAMES[_position:_position] = ["retrain_outcomes", "interface_outcomes"]
 CASE_NAMES.insert(CASE_NAMES.index("pdj_p4_ssc"), "pdj_clock_full")
+# The clock-stop request sweep and the block-number restarts run about two minutes each
+CASE_NAMES[_position:_position] = ["clock_stop_requests", "bsn_restart_monitor"]
 QUICK = ["power_up_train"]
 
 REG = {name: entry["addr"] for name, entry in formats.REGISTERS.items()}
@@ -721,6 +723,238 @@ OUTCOME_BEFORE_STEPS = {"initial_state": initial_state}
 OUTCOME_STEPS = {"zero_writes": zero_writes, "train_start": train_start}
 OUTCOME_AFTER_STEPS = {"bsn_restart_record": bsn_restart_record, "address_sweep": address_sweep,
                        "reset_bounds": reset_bounds, "reg_reset_record": reg_reset_record}
+
+
+# Requests that meet an ADC clock stop, and restarts of the block numbers under a record
+
+# clock_present is back about 0.25 us after the return
+STOP_RETURN_NS = 700
+RESTART_SETTLE_NS = 1000
+# kinds of BSN_INIT in the restart trials, one block of trials each, and the least number of
+# different sets from 1 to 10 at which each kind must land
+RESTART_VARIANTS = 4
+RESTART_INSIDE_MIN = 5
+
+
+def stop_request(kind, index):
+    """Set-up, request and check read of one point of a clock-stop sweep, with the value that
+    the check read returns when the request acted and when it left no trace."""
+    if kind == "hist_count_high":
+        base = (0x40 + 37 * index) & 0x1FFF
+        setup = [("write", "HIST_ADDR", base), ("read", "HIST_COUNT_LOW", None)]
+        return setup, ("read", "HIST_COUNT_HIGH", None), ("HIST_ADDR", 0x1FFF), (base + 1) & 0x1FFF, base
+    if kind == "pdj_count":
+        base = (3 + 5 * index) & 0xFF
+        setup = [("write", "PDJ_ADDR", base), ("read", "PDJ_SUM", None)]
+        return setup, ("read", "PDJ_COUNT", None), ("PDJ_ADDR", 0xFF), (base + 1) & 0xFF, base
+    if kind == "profile_data_high":
+        base = (0x10 + 9 * index) & 0x7FF
+        setup = [("write", "PROFILE_ADDR", base), ("read", "PROFILE_DATA_LOW", None)]
+        return setup, ("read", "PROFILE_DATA_HIGH", None), ("PROFILE_ADDR", 0x7FF), (base + 1) & 0x7FF, base
+    if kind == "record_start":
+        setup = [("write", "RECORD_CONTROL", 2), ("read", "RECORD_STATUS", 0)]
+        return setup, ("write", "RECORD_CONTROL", 1), ("RECORD_STATUS", 0x3), 1, 0
+    if kind == "hist_arm":
+        setup = [("read", "HIST_STATUS", 0)]
+        return setup, ("write", "HIST_CONTROL", 1), ("HIST_STATUS", 0x1), 1, 0
+    if kind == "bsn_init_low":
+        before, after = 0x1C0000A5 ^ index << 8, 0x5A3326D7 ^ index << 12
+        return [("write", "BSN_INIT_LOW", before)], ("write", "BSN_INIT_LOW", after), \
+            ("BSN_INIT_LOW", 0xFFFFFFFF), after, before
+    if kind == "phase_gain":
+        before, after = 0x400 + index, 0xC00 + index
+        return [("write", "PHASE_GAIN", before)], ("write", "PHASE_GAIN", after), \
+            ("PHASE_GAIN", 0xFFFF), after, before
+    raise ValueError(f"unknown request {kind}")
+
+
+def stop_sweep(script, step):
+    """One kind of sample-domain request, each time met by a clock stop ``delay`` ns later."""
+    kind = step["request"]
+    script.write("CONTROL", 0)
+    script.write("TABLE_CONTROL", 1)
+    script.write("BSN_CONTROL", 0)
+    if kind == "hist_arm":
+        script.write("HIST_BLOCKS", 1)
+    for index, delay in enumerate(step["delays_ns"]):
+        setup, request, (check, mask), acted, untouched = stop_request(kind, index)
+        point = {"kind": kind, "index": index, "delay": delay, "mask": mask, "acted": acted,
+                 "untouched": untouched}
+        for access, name, value in setup:
+            if access == "write":
+                script.write(name, value)
+            else:
+                script.read(name, **({} if value is None else {"mask": mask, "value": value}))
+        script.add("sync 100")
+        access, name, value = request
+        if access == "write":
+            script.write(name, value, status=[OK, CLOCK_ABSENT], stop_request=point)
+        else:
+            script.read(name, status=[OK, CLOCK_ABSENT], stop_request=point)
+        script.add(f"delay {delay}")
+        script.add("adc_stop")
+        script.add(f"delay {step['stop_ns']}")
+        script.add("adc_start 0")
+        script.add(f"delay {STOP_RETURN_NS}")
+        script.read(check, mask=mask, stop_check=point)
+
+        # a gate armed by the request runs its one block and ends
+        if kind == "hist_arm":
+            script.write("BSN_CONTROL", 1)
+            script.add("sync 100")
+            script.add("delay 1500")
+            script.write("BSN_CONTROL", 0)
+        script.add("sync 100")
+    if kind == "record_start":
+        script.write("RECORD_CONTROL", 2)
+    script.add("sync 100")
+
+
+def answers_by_step(commands, responses):
+    """Status and data of each script step's response, paired as check_host pairs them."""
+    answers, pending = {}, 0
+    for response in responses:
+        words = response["words"]
+        key = (words[0] >> 12, words[0] & 0xFF, words[1])
+        match = next((i for i in range(pending, min(pending + 8, len(commands)))
+                      if (commands[i]["opcode"], commands[i]["tag"], commands[i]["address"]) == key), None)
+        if match is None:
+            continue
+        answers[commands[match]["step"]] = ((words[0] >> 8) & 0xF, words[2] | words[3] << 16)
+        pending = match + 1
+    return answers
+
+
+def stop_sweep_problems(case, commands, responses, expect, figures):
+    """A request answered CLOCK_ABSENT left no trace, and one answered OK acted."""
+    answers = answers_by_step(commands, responses)
+    points = {}
+    for step, rule in expect.items():
+        for role in ("stop_request", "stop_check"):
+            if role in rule:
+                point = rule[role]
+                points.setdefault((point["kind"], point["index"]), dict(point))[role] = answers.get(step)
+    problems, counts = [], {}
+    for (kind, index), point in sorted(points.items()):
+        count = counts.setdefault(kind, {"ok": 0, "absent": 0, "absent_acted": 0, "ok_idle": 0})
+        where = f"clock stop {point['delay']} ns after a {kind} request (point {index})"
+        request, check = point.get("stop_request"), point.get("stop_check")
+        if request is None or check is None:
+            problems.append(f"{where}: the request or its check read was not answered")
+            continue
+        if request[0] not in (OK, CLOCK_ABSENT) or check[0] != OK:
+            continue
+        value = check[1] & point["mask"]
+        if request[0] == OK:
+            count["ok"] += 1
+            if value != point["acted"]:
+                count["ok_idle"] += 1
+                problems.append(f"{where}: answered OK, then read {value:#x}, expected {point['acted']:#x}")
+        else:
+            count["absent"] += 1
+            if value != point["untouched"]:
+                count["absent_acted"] += 1
+                problems.append(f"{where}: answered CLOCK_ABSENT, then read {value:#x}, expected "
+                                f"{point['untouched']:#x} as before the request")
+    for kind in (step["request"] for step in case["after_stream"] if step["action"] == "stop_sweep"):
+        count = counts.get(kind)
+        if count is None:
+            problems.append(f"clock stop: no {kind} request was judged")
+        elif not count["ok"] or not count["absent"]:
+            problems.append(f"clock stop: every {kind} request got the same answer, so the sweep misses the "
+                            f"stretch in which the sample side holds it")
+    figures["stop_sweep"] = counts
+    return problems
+
+
+def bsn_restarts(script, event):
+    """Records from a fresh source start, each cut by a restart ``delay`` ns after that start."""
+    script.write("BSN_SYNC_PERIOD", 1)
+    for index, (first, restart, delay) in enumerate(event["trials"]):
+        script.write("BSN_CONTROL", 0)
+        script.write("BSN_INIT_LOW", first & 0xFFFFFFFF)
+        script.write("BSN_INIT_HIGH", first >> 32)
+        script.write("RECORD_CONTROL", 1)
+        script.read("RECORD_STATUS", mask=0x3, value=1)
+        script.add("sync 100")
+        script.write("BSN_CONTROL", 1)
+        script.write("BSN_INIT_LOW", restart & 0xFFFFFFFF)
+        script.write("BSN_INIT_HIGH", restart >> 32)
+        script.add(f"delay {delay}")
+        script.write("BSN_CONTROL", 1)
+        script.add("sync 100")
+        script.add(f"delay {RESTART_SETTLE_NS}")
+        script.read("RECORD_STATUS", mask=0xF03, value=RECORD_BSN_ERROR << 8 | 3)
+        script.read("BSN_MONITOR", record=f"restart:{index}:monitor")
+        script.read(REG["RECORD_DESCRIPTOR"] + 2, value=RECORD_BSN_ERROR)
+        script.read(REG["RECORD_DESCRIPTOR"] + 12, record=f"restart:{index}:descriptor")
+
+
+def monitor_count(step):
+    """BSN_MONITOR for a block start 64 sets after the last with a step of ``step`` numbers."""
+    if step <= 0:
+        return 1 << 16
+    return min(step - 1, BSN_MONITOR_MAX)
+
+
+def bsn_restart_problems(case, trace, recorded, figures):
+    """Where each restart landed in the trace, and BSN_MONITOR for it."""
+    event = next(e for e in case["events"] if e["action"] == "bsn_restarts")
+    starts = np.flatnonzero(trace["cond_block_start"] == 1)
+    bsn = trace["cond_bsn"]
+    problems, landed = [], []
+    if (trace["cond_sync"] != trace["cond_block_start"]).any():
+        problems.append("bsn: a sync without a block start or a block start without one, at period 1")
+    position = 0
+    for index, (first, restart, delay) in enumerate(event["trials"]):
+        # the fresh start, then regular blocks up to the restart's block start
+        while position < len(starts) and int(bsn[starts[position]]) != first:
+            position += 1
+        if position >= len(starts):
+            problems.append(f"bsn restart {index}: no block {first:#x} from the fresh start in the trace")
+            break
+        last = position
+        while (last + 1 < len(starts) and starts[last + 1] - starts[last] == formats.CYCLES_PER_BLOCK
+               and int(bsn[starts[last + 1]]) == int(bsn[starts[last]]) + 1):
+            last += 1
+        if last + 1 >= len(starts) or int(bsn[starts[last + 1]]) != restart:
+            problems.append(f"bsn restart {index}: the block after {int(bsn[starts[last]]):#x} is not the "
+                            f"restart's {restart:#x}")
+            position = last + 1
+            continue
+        offset = int(starts[last + 1] - starts[last])
+        previous = int(bsn[starts[last]])
+        expected = monitor_count(restart - previous) if offset == formats.CYCLES_PER_BLOCK else 0
+        landed.append(offset)
+        position = last + 1
+        for name in ("monitor", "descriptor"):
+            value = recorded.get(f"restart:{index}:{name}")
+            if value != expected:
+                shown = "not read" if value is None else f"{value:#010x}"
+                register = "BSN_MONITOR" if name == "monitor" else "descriptor word 12"
+                problems.append(f"bsn restart {index}: block start {offset} sets after block {previous:#x} with "
+                                f"BSN {restart:#x}, {register} {shown}, expected {expected:#010x}")
+    # each kind of BSN_INIT needs a restart exactly at the block's end and misplaced ones, and
+    # together they must land at every set from 1 to 10
+    figures["restart_sets_after_block_start"] = landed
+    if len(landed) < len(event["trials"]):
+        return problems
+    per_variant = len(landed) // RESTART_VARIANTS
+    for variant in range(RESTART_VARIANTS):
+        offsets = landed[variant * per_variant:(variant + 1) * per_variant]
+        inside = {offset for offset in offsets if 1 <= offset <= 10}
+        if formats.CYCLES_PER_BLOCK not in offsets or len(inside) < RESTART_INSIDE_MIN:
+            problems.append(f"bsn restart: trials {variant * per_variant} to {(variant + 1) * per_variant - 1} "
+                            f"landed at {sorted(set(offsets))} sets after a block start, which needs 64 and "
+                            f"{RESTART_INSIDE_MIN} of 1 to 10")
+    inside = sorted({offset for offset in landed if 1 <= offset <= 10})
+    if inside != list(range(1, 11)):
+        problems.append(f"bsn restart: restarts landed at {inside} sets into a block, not at every one of 1 to 10")
+    return problems
+
+
+OUTCOME_STEPS["bsn_restarts"] = bsn_restarts
+OUTCOME_AFTER_STEPS["stop_sweep"] = stop_sweep
 
 
 def make_script(name, case):
@@ -1918,8 +2152,11 @@ def sums_problems(case, trace, recorded, events, figures):
 def unit_problems(name, case, report, trace, recorded, events, commands, responses, readouts, expect,
                   figures):
     """Checks of the new units for the cases that reach them."""
-    problems = bsn_problems(case, trace, figures)
     actions = {event["action"] for event in case["events"]}
+    if "bsn_restarts" in actions:
+        problems = bsn_restart_problems(case, trace, recorded, figures)
+    else:
+        problems = bsn_problems(case, trace, figures)
     if "lane_sums" in actions:
         problems += sums_problems(case, trace, recorded, events, figures)
     if any(event["action"] == "profile_enable" and "periods" in event for event in case["events"]):
@@ -1935,6 +2172,8 @@ def unit_problems(name, case, report, trace, recorded, events, commands, respons
         problems += hist_problems(case, trace, report, recorded, commands, responses, figures)
     if any(step["action"] == "pdj_read" for step in case["after_stream"]):
         problems += pdj_problems(case, trace, report, recorded, figures)
+    if any(step["action"] == "stop_sweep" for step in case["after_stream"]):
+        problems += stop_sweep_problems(case, commands, responses, expect, figures)
     if name in ("record_readout", "record_slips", "interface_outcomes"):
         rule, first = by_label.get("record", (None, None))
         if first is None:

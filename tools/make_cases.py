@@ -678,6 +678,83 @@ CASES += [
 ]
 
 
+# Sample-domain requests that meet an ADC clock stop, and block-number restarts under a record
+
+STOP_REQUESTS = ("hist_count_high", "pdj_count", "profile_data_high", "record_start", "hist_arm",
+                 "bsn_init_low", "phase_gain")
+STOP_LENGTH_NS = 2200
+
+
+def stop_delays(fine_first, fine_last, fine_step):
+    """Delays from a request to the clock stop: every 150 ns from 0 to 1.2 us, and finely
+    across the stretch in which the sample side holds the request."""
+    coarse = range(0, 1201, 150)
+    fine = range(fine_first, fine_last + 1, fine_step)
+    return sorted(set(coarse) | set(fine))
+
+
+RESTART_VARIANTS = {"first": None, "one": 1, "thousand": 1000, "far": 1 << 40}
+RESTART_BLOCKS = 2
+RESTART_BASE = 0x7_0000_0000
+
+
+def restart_trials(landing_ns):
+    """One record per trial: a fresh source start at ``first`` and, ``delay_ns`` after that
+    write, a restart at ``restart``. The restart is aimed RESTART_BLOCKS blocks plus the landing
+    after the fresh start, where the number due is first + RESTART_BLOCKS + 1."""
+    trials = []
+    for variant, ahead in RESTART_VARIANTS.items():
+        for landing in landing_ns:
+            first = RESTART_BASE + 0x1000 * len(trials)
+            due = first + RESTART_BLOCKS + 1
+            restart = first if ahead is None else due + ahead
+            delay = round(RESTART_BLOCKS * formats.CYCLES_PER_BLOCK * CYCLE_PS / 1000 + landing)
+            trials.append([first, restart, delay])
+    return trials
+
+
+CASES += [
+    Case(
+        "clock_stop_requests",
+        "Seven kinds of sample-domain request, each met by a 2.2 us ADC clock stop at delays from "
+        "0 to 1.2 us after it, with the table generator on and no retraining.",
+        [Part(pam4(seed=137, n_cycles=600, start_phase_ui=0.3))],
+        after=[{"action": "stop_sweep", "request": request, "delays_ns": stop_delays(100, 400, 4),
+                "stop_ns": STOP_LENGTH_NS} for request in STOP_REQUESTS],
+        notes=["After the stream, CONTROL.auto_retrain is cleared and the table generator "
+               "enabled, so a clock return starts no training run. For every delay the request "
+               "is sent on an idle bus and adc_dco stops delay_ns later for stop_ns. The reads of "
+               "HIST_COUNT_HIGH, PDJ_COUNT and PROFILE_DATA_HIGH follow the LOW or SUM read of a "
+               "bin, and the writes are a RECORD_CONTROL start, a HIST_CONTROL arm, BSN_INIT_LOW "
+               "and PHASE_GAIN.",
+               "Every request must be answered OK or CLOCK_ABSENT. After the clock has returned, "
+               "a request answered OK must have acted (the read address stepped, the record or "
+               "gate armed, the value read back) and one answered CLOCK_ABSENT must have left no "
+               "trace. Each kind must see both answers, and the fine steps are shorter than a "
+               "clk_sample cycle, so some stops fall while the sample side holds the request."],
+    ),
+    Case(
+        "bsn_restart_monitor",
+        "Records cut by a restart of the block numbers 1 to 10 sets into a block or exactly at "
+        "its end, with BSN_INIT at the first number, one, 1,000 or 2^40 ahead of the number due.",
+        [Part(pam4(seed=138, n_cycles=1200, start_phase_ui=0.25))],
+        events=[{"cycle": 100, "action": "table", "enable": True},
+                {"cycle": 300, "action": "bsn_restarts", "blocks": RESTART_BLOCKS,
+                 "trials": restart_trials(range(-20, 137, 4))}],
+        table=SignalConfig(n_cycles=64, seed=139, rise_ui=0.5, start_phase_ui=0.25,
+                           symbols=table_symbols(139)),
+        notes=["Each trial disables the source, arms a record, starts the source afresh at first "
+               "with a sync every block and writes restart to BSN_INIT. BSN_CONTROL is written 1 "
+               "again delay_ns after the fresh start, which lands the restart's block start about "
+               "two blocks and 0 to 11 sets later. The table generator keeps every set valid.",
+               "The trace gives the set at which each restart landed. Every record must end with "
+               "BSN_ERROR. A restart that lands exactly 64 sets after the last block start must be "
+               "counted in BSN_MONITOR and descriptor word 12 (missing numbers in bits 15:0, one "
+               "repetition in bits 31:16), and any other must leave both at 0."],
+    ),
+]
+
+
 # Pair skews
 
 def skew_uniform(seed, low, high, count):
@@ -874,6 +951,7 @@ field, and the low 32 bits are written.
 | `lock_read` | `label`, `clear_flag` (optional) | STATUS, the lock detector's status, block number and window registers, FLAGS and LOCK_LOSS_COUNT are read, then FLAGS.lock_lost is cleared when `clear_flag` is set |
 | `zero_writes` | none | zero is written to SNAPSHOT_CONTROL, HIST_CONTROL, RECORD_CONTROL and RESET_CONTROL, and the armed units must stay armed |
 | `train_start` | `table` (optional) | CONTROL.train_start is set and the training run waited out; with `table` the table generator runs through it |
+| `bsn_restarts` | `blocks`, `trials` | for each trial `[first, restart, delay_ns]` the source is disabled, a record armed and the source started at `first` with a sync every block; BSN_INIT is then written `restart` and BSN_CONTROL written 1 again `delay_ns` after the start, about `blocks` blocks later, and the record's end and BSN_MONITOR are read |
 
 `after_stream` lists host steps that follow the end of the stream, once the trace has
 stopped: reads of snapshot words, histogram bins and pattern-dependent jitter bins, readouts
@@ -881,8 +959,10 @@ of SDRAM pages, readouts that meet a reset of clk_sdram or clk_usb in either ord
 of a few blocks on the idle input, a record cut by a restart of the block numbers or by host
 opcode 3, a flash
 erase, program and read-back, a sweep over every register, unmapped addresses and unknown
-opcodes, a read of every named address and of each end of every unmapped range, and
-commands right behind and 0.5 us after a clk_sdram and a clk_sample reset.
+opcodes, a read of every named address and of each end of every unmapped range,
+commands right behind and 0.5 us after a clk_sdram and a clk_sample reset, and sample-domain
+requests each met by an ADC clock stop `delays_ns` after it (`stop_sweep`, with the kind of
+request, the delays and the stop's length `stop_ns`).
 
 Events after which the loop starts again (a clock stop, a right-phase restart and a reset of
 clk_sample, which also returns the sample-domain registers to their reset values) give

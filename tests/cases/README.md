@@ -47,6 +47,8 @@ committed file differs from what the script writes now.
 | `pdj_clock_full` | 6,400 | bsn_enable, hist_gate | Clock-like 0, 3, 0, 3 at 320 MBd, so that the jitter-bin window closes on a full count inside a histogram gate. |
 | `interface_outcomes` | 3,600 | bsn_enable, hist_gate, record_start, record_stop, snapshot_arm, table, train_start, zero_writes | Register outcomes while run is clear, a snapshot, gate and record armed for the same sync, the table on during the fill, then reset bounds, a block-number restart in a record and every address. |
 | `retrain_outcomes` | 3,800 | bsn_enable, clock_stop, hist_gate, record_ended, record_start, snapshot_arm, train_start | A host training start under a snapshot fill, a gate and a record, then an ADC clock stop with host requests during it, then a clk_reg reset under a record. |
+| `clock_stop_requests` | 600 | none | Seven kinds of sample-domain request, each met by a 2.2 us ADC clock stop at delays from 0 to 1.2 us after it, with the table generator on and no retraining. |
+| `bsn_restart_monitor` | 1,200 | bsn_restarts, table | Records cut by a restart of the block numbers 1 to 10 sets into a block or exactly at its end, with BSN_INIT at the first number, one, 1,000 or 2^40 ahead of the number due. |
 
 ## stimulus.hex
 
@@ -97,6 +99,7 @@ field, and the low 32 bits are written.
 | `lock_read` | `label`, `clear_flag` (optional) | STATUS, the lock detector's status, block number and window registers, FLAGS and LOCK_LOSS_COUNT are read, then FLAGS.lock_lost is cleared when `clear_flag` is set |
 | `zero_writes` | none | zero is written to SNAPSHOT_CONTROL, HIST_CONTROL, RECORD_CONTROL and RESET_CONTROL, and the armed units must stay armed |
 | `train_start` | `table` (optional) | CONTROL.train_start is set and the training run waited out; with `table` the table generator runs through it |
+| `bsn_restarts` | `blocks`, `trials` | for each trial `[first, restart, delay_ns]` the source is disabled, a record armed and the source started at `first` with a sync every block; BSN_INIT is then written `restart` and BSN_CONTROL written 1 again `delay_ns` after the start, about `blocks` blocks later, and the record's end and BSN_MONITOR are read |
 
 `after_stream` lists host steps that follow the end of the stream, once the trace has
 stopped: reads of snapshot words, histogram bins and pattern-dependent jitter bins, readouts
@@ -104,8 +107,10 @@ of SDRAM pages, readouts that meet a reset of clk_sdram or clk_usb in either ord
 of a few blocks on the idle input, a record cut by a restart of the block numbers or by host
 opcode 3, a flash
 erase, program and read-back, a sweep over every register, unmapped addresses and unknown
-opcodes, a read of every named address and of each end of every unmapped range, and
-commands right behind and 0.5 us after a clk_sdram and a clk_sample reset.
+opcodes, a read of every named address and of each end of every unmapped range,
+commands right behind and 0.5 us after a clk_sdram and a clk_sample reset, and sample-domain
+requests each met by an ADC clock stop `delays_ns` after it (`stop_sweep`, with the kind of
+request, the delays and the stop's length `stop_ns`).
 
 Events after which the loop starts again (a clock stop, a right-phase restart and a reset of
 clk_sample, which also returns the sample-domain registers to their reset values) give
