@@ -142,6 +142,8 @@ model. NCO_B is compared as `B >>> 2`.
 | `pdj_clock_full` | the clock-like pattern (0, 3, 0, 3) at 320 MBd without spread, a histogram gate of 72 blocks armed at line 600, CROSS_COUNT and MISS_COUNT read before the arm and after done | the histogram and bin checks above, PDJ_STATUS.full set and PDJ_SETS 4,095 (one count per bank and set), 256 counts per block of the gate in the bins read, at most the growth of CROSS_COUNT, MISS_COUNT unchanged |
 | `interface_outcomes` | before the loop starts, values outside the legal ranges and the initial state read while run is clear; a snapshot, a gate and a record armed with the BSN source off, zero written to the four write-only controls, then the source enabled; the table on during the fill and through a host training run; after the stream a record cut by a BSN restart, every named address and each end of every unmapped range, and commands right behind and 0.5 us after a clk_sdram and a clk_sample reset | values stored as written and shown by NCO_P and NCO_B, no flag; the three units still armed after the zero writes and all starting at BSN_INIT; snapshot words of the table cycles equal to TABLE; the record's entries equal to the model at LOOP_DELAY and not at one set more or less; BSN_ERROR with BSN_MONITOR 0 or 65,535; NO_UNIT exactly where the register map names nothing; RESET right behind a reset write and OK 0.5 us after its response |
 | `retrain_outcomes` | CONTROL.train_start with the table off under a fill, a gate of 8 blocks and a record; a 10 us ADC clock stop with writes sent just ahead of it and FLAGS.clock_loss cleared, snapshot reads and a record start during it; after the stream, opcode 3 under a running record | the fill ends with invalid set, the gate equals the model, the record ends with INVALID; the writes applied exactly when answered OK; FLAGS.clock_loss stays clear; snapshot registers OK and the record start CLOCK_ABSENT; NCO_STATUS.hold clear within 0.3 us of capture_valid rising; the record cut by opcode 3 ends with CLOCK_LOSS and counts no clock loss |
+| `clock_stop_requests` | after the stream, with CONTROL.auto_retrain clear and the table on, a read of HIST_COUNT_HIGH, PDJ_COUNT or PROFILE_DATA_HIGH after the LOW or SUM read of a bin, or a write of RECORD_CONTROL.start, HIST_CONTROL.arm, BSN_INIT_LOW or PHASE_GAIN, each sent on an idle bus and met by a 2.2 us ADC clock stop 0 to 1,200 ns later (every 4 ns from 100 to 400 ns and every 150 ns beyond), 84 delays for each of the seven | every request answered OK or CLOCK_ABSENT; after the return, one answered OK has acted (address stepped, record or gate armed, value read back) and one answered CLOCK_ABSENT has left no trace; each kind gets both answers |
+| `bsn_restart_monitor` | the table on and the loop running; 160 records, each from a fresh source start with a sync every block and cut about two blocks later by BSN_CONTROL written 1 again, with BSN_INIT at the first number or 1, 1,000 or 2^40 ahead of the number due, 40 restart times 4 ns apart for each | every record ends with BSN_ERROR; BSN_MONITOR and descriptor word 12 read 0 for a restart that the trace shows landing anywhere but exactly 64 sets after the last block start, and the step's count for one that lands there; each kind of BSN_INIT lands exactly there at least once and at 5 or more of the sets 1 to 10 into a block, and together they cover every set from 1 to 10 |
 | `reset_record_readout` | clk_sdram reset during a record of 24 blocks; after the stream a readout of the cut record, a readout right behind a clk_sdram reset, a clk_sdram reset right behind a readout, a clk_usb reset right behind a readout and a record on the idle input | the cut record ends with RESET and its block in RECORD_END_BSN, its descriptor still says RUNNING with counts at the last row change and the data of the model; the readout behind the reset gets a RESET header alone or normal data; the readout ahead of the reset carries the first readout's words up to its trailer count, zeros after it and a RESET trailer; the clk_usb reset comes after the trailer; the later record ends with STOP |
 
 Every case ends with reads of the closing status, SDRAM_STATUS, an unmapped SDRAM address
@@ -306,6 +308,36 @@ record_trigger_block reads 12, expected 13". On the longer host case that came b
 block that the first trigger write could reach, [9]", and one with a data word of the ring
 readout changed with "ring: 1 of 624 data words differ from the model, first word 288".
 
+`clock_stop_requests` and `bsn_restart_monitor` were added in commit d0bb1c0 and first run
+on it, whose RTL is that of c27a052, at `-j 2` in 65 s and 63 s. Both fail there and are
+listed misses in `tb/known_misses.toml`. In `clock_stop_requests` all 588 requests were
+answered OK or CLOCK_ABSENT and every check read was answered OK, but 78 requests answered
+CLOCK_ABSENT had acted by the time the clock was back. They lie at delays of 196 to 280 ns,
+where the answer changes from CLOCK_ABSENT to OK. The first problem reads "clock stop 216 ns
+after a bsn_init_low request (point 31): answered CLOCK_ABSENT, then read 0x5a32d6d7,
+expected 0x1c001fa5 as before the request".
+
+| Request | OK | CLOCK_ABSENT | CLOCK_ABSENT and acted | Delays of those |
+|---|---|---|---|---|
+| HIST_COUNT_HIGH read | 39 | 45 | 14 | 212 to 276 ns |
+| PDJ_COUNT read | 42 | 42 | 11 | 212 to 276 ns |
+| PROFILE_DATA_HIGH read | 37 | 47 | 19 | 196 to 280 ns |
+| RECORD_CONTROL start | 46 | 38 | 10 | 196 to 260 ns |
+| HIST_CONTROL arm | 44 | 40 | 8 | 220 to 264 ns |
+| BSN_INIT_LOW write | 42 | 42 | 11 | 216 to 256 ns |
+| PHASE_GAIN write | 42 | 42 | 5 | 228 to 260 ns |
+
+No request answered OK failed to act. In `bsn_restart_monitor` every one of the 160 records
+ended with BSN_ERROR. The restarts landed 1 to 15 or 59 to 63 sets after the last block start,
+and 16 of them exactly 64 sets after it, each kind of BSN_INIT at least once. The 16 exact
+restarts were counted as the rule says, while all 144 misplaced ones were counted as well, with
+BSN_MONITOR and descriptor word 12 reading 0x00010000, 0x1, 0x2, 0x3E8, 0x3E9 or 0xFFFF. The
+first problem reads "bsn restart 0: block start 63 sets after block 0x700000001 with BSN
+0x700000000, BSN_MONITOR 0x00010000, expected 0x00000000". On the record packer of commit
+11d2d30 merged with d0bb1c0, `bsn_restart_monitor` passed in 59 s with the same 160 landings,
+and `clock_stop_requests` failed as before. `tools/tests/test_stop_and_restart_checks.py` keeps
+bad answers of both kinds as tests of the two checks.
+
 ## Known limits
 
 The clock-to-output of the bridge model is fixed at 6 ns. The random stalls exercise flow
@@ -342,6 +374,23 @@ ring writer's unit testbench and to `make ring-run` (`tb/full_length/README.md`)
 and clock-loss triggers, the INVALID and RUN_CLEARED fills and the precedence of two sources
 in one set are not reached by a case. The packer shows the trigger only to the block, so the
 lock case checks LOCK_TRIGGER_LAG only as far as it moves the trigger across a block start.
+
+`clock_stop_requests` can't tell at the pins whether a stop met the request while the sample
+side held it. It relies on the fine delays, 4 ns apart, a third of a clk_sample cycle, and
+fails unless every kind gets both answers, so that its delays run through the change from
+CLOCK_ABSENT to OK, where the sample side holds the request. The ADC model stops the clock at
+the end of the cycle in progress, so the stop itself moves in whole clk_sample cycles and the
+fine delays set its phase against the host's clocks. `bsn_restart_monitor` takes the set at
+which each restart landed from the trace (`cond_block_start` and `cond_bsn`), because no
+register shows where in a block a write took effect. A restart sent by the host lands within
+about five sets either way of its aim, so the case steps the restart's time by 4 ns and
+fails when a kind of BSN_INIT never lands exactly 64 sets after the last block start or lands
+at fewer than five of the sets 1 to 10 into a block. Which of those sets a kind reaches is
+left to that spread. Its block-number check follows the trials instead of one
+enable. The trace must hold a block start with each fresh start's BSN_INIT, regular blocks
+from there up to the restart's block start, which carries the restart's BSN_INIT, and a sync
+with every block start. The blocks after each restart and the `set_*` copies of the block
+signals are not compared in that case.
 
 ## Resets of each domain and where they are tested
 
