@@ -39,7 +39,7 @@ CASE_NAMES = ["reset_phase_sweep_0", "reset_phase_sweep_1", "reset_phase_sweep_2
 _position = CASE_NAMES.index("reset_each_domain")
 CASE_NAMES[_position:_position] = ["retrain_outcomes", "interface_outcomes"]
 CASE_NAMES.insert(CASE_NAMES.index("pdj_p4_ssc"), "pdj_clock_full")
-# The clock-stop request sweep and the block-number restarts run about two minutes each
+# The clock-stop request sweep and the block-number restarts run about a minute each
 CASE_NAMES[_position:_position] = ["clock_stop_requests", "bsn_restart_monitor"]
 QUICK = ["power_up_train"]
 
