@@ -335,8 +335,13 @@ BSN_MONITOR and descriptor word 12 reading 0x00010000, 0x1, 0x2, 0x3E8, 0x3E9 or
 first problem reads "bsn restart 0: block start 63 sets after block 0x700000001 with BSN
 0x700000000, BSN_MONITOR 0x00010000, expected 0x00000000". On the record packer of commit
 11d2d30 merged with d0bb1c0, `bsn_restart_monitor` passed in 59 s with the same 160 landings,
-and `clock_stop_requests` failed as before. `tools/tests/test_stop_and_restart_checks.py` keeps
-bad answers of both kinds as tests of the two checks.
+and `clock_stop_requests` failed as before. On the sample registers and units of commit
+0ae6225, which follows 11d2d30, merged with 26c5e27, both passed (58 s and 56 s at `-j 2`) with
+the same answers per kind and the same landings, no request answered CLOCK_ABSENT having
+acted, and `interface_outcomes` and `retrain_outcomes` passed beside them. Their entries in
+`tb/known_misses.toml` come off once that mend is merged.
+`tools/tests/test_stop_and_restart_checks.py` keeps bad answers of both kinds as tests of the
+two checks.
 
 ## Known limits
 
