@@ -53,6 +53,8 @@ committed file differs from what the script writes now.
 | `train_reset_sweep` | 600 | none | RESET_CONTROL.capture_right at 3, 10 and 17 us and RESET_CONTROL.sample at 12 us after the deskew pattern is written, each followed by a run that must pass. |
 | `snapshot_status_sweep` | 1,000 | bsn_enable, snapshot_status_sweep, table | SNAPSHOT_STATUS and SNAPSHOT_BSN_LOW read back to back across the end of 24 fills, the reads 11 ns later against the arm in each. |
 | `over_rate_run_clear` | 1,000 | bsn_enable, over_rate_run_clear, table | LOOP_CONTROL.run cleared at 75 times around the over-rate slip of the constant-table example, with FLAGS.over_rate and flag_over_rate judged after each. |
+| `clock_stop_requests` | 600 | none | Seven kinds of sample-domain request, each met by a 2.2 us ADC clock stop at delays from 0 to 1.2 us after it, with the table generator on and no retraining. |
+| `bsn_restart_monitor` | 1,200 | bsn_restarts, table | Records cut by a restart of the block numbers 1 to 10 sets into a block or exactly at its end, with BSN_INIT at the first number, one, 1,000 or 2^40 ahead of the number due. |
 
 ## stimulus.hex
 
@@ -104,6 +106,7 @@ field, and the low 32 bits are written.
 | `lock_read` | `label`, `clear_flag` (optional) | STATUS, the lock detector's status, block number and window registers, FLAGS and LOCK_LOSS_COUNT are read, then FLAGS.lock_lost is cleared when `clear_flag` is set |
 | `zero_writes` | none | zero is written to SNAPSHOT_CONTROL, HIST_CONTROL, RECORD_CONTROL and RESET_CONTROL, and the armed units must stay armed |
 | `train_start` | `table` (optional) | CONTROL.train_start is set and the training run waited out; with `table` the table generator runs through it |
+| `bsn_restarts` | `blocks`, `trials` | for each trial `[first, restart, delay_ns]` the source is disabled, a record armed and the source started at `first` with a sync every block; BSN_INIT is then written `restart` and BSN_CONTROL written 1 again `delay_ns` after the start, about `blocks` blocks later, and the record's end and BSN_MONITOR are read |
 
 `after_stream` lists host steps that follow the end of the stream, once the trace has
 stopped: reads of snapshot words, histogram bins and pattern-dependent jitter bins, readouts
@@ -111,8 +114,10 @@ of SDRAM pages, readouts that meet a reset of clk_sdram or clk_usb in either ord
 of a few blocks on the idle input, a record cut by a restart of the block numbers or by host
 opcode 3, a flash
 erase, program and read-back, a sweep over every register, unmapped addresses and unknown
-opcodes, a read of every named address and of each end of every unmapped range, and
-commands right behind and 0.5 us after a clk_sdram and a clk_sample reset.
+opcodes, a read of every named address and of each end of every unmapped range,
+commands right behind and 0.5 us after a clk_sdram and a clk_sample reset, and sample-domain
+requests each met by an ADC clock stop `delays_ns` after it (`stop_sweep`, with the kind of
+request, the delays and the stop's length `stop_ns`).
 
 A training point (`power_up`, or `training_point` in `before_loop`, where the host starts the
 run with CONTROL.train_start) sets `pattern_delay_ns`, the time after `adc_spi_cs_n` rises at
