@@ -16,7 +16,7 @@ rtl="rtl/pkg/lawu_pkg.sv rtl/host/host_pkg.sv rtl/common/sync2.sv rtl/common/res
      rtl/host/reg_file.sv rtl/host/sample_regs.sv rtl/host/host_bridge.sv rtl/top/clock_reset.sv
      sim/ecp5/fd1p3dx.sv sim/ecp5/lut4.sv"
 units="rtl/bsn/bsn_source.sv $(ls rtl/hist/*.sv rtl/profile/*.sv) rtl/record/record_packer.sv
-       rtl/lock/lock_detector.sv"
+       rtl/lock/lock_detector.sv rtl/common/rise_stretch.sv"
 
 # Lint
 for top in host_bridge sample_regs; do
