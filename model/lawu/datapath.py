@@ -315,19 +315,32 @@ def clamp_p(p):
     return min(max(p, formats.P_MIN), formats.P_MAX)
 
 
-def nco_update(b, p, r, m, entry, gains):
+def restart_p(p_init):
+    """UI length that a restart gives the NCO: ``P_INIT`` plus about 0.25%, wrapped to nco_p
+    like the RTL's sum."""
+    shift = formats.RESTART_P_SHIFT
+    total = p_init + (p_init >> shift) + (p_init >> (shift + 2))
+    return total & ((1 << _width("nco_p")) - 1)
+
+
+def nco_update(b, p, r, m, entry, gains, p_restart=None):
     """One NCO step from set ``n`` to ``n + 1``.
 
     ``entry`` is the phase detector output ``(error, weight, hold)`` of set
     ``n + 1 - LOOP_DELAY`` and ``gains`` the tuple (PHASE_GAIN, FREQ_GAIN, RAMP_GAIN).
-    Returns ``(b, p, r, deferred, slipped)``.
+    A hold entry keeps ``P`` and ``R``, or, with ``p_restart`` given, restarts them at
+    ``p_restart`` and 0 (``restart_update`` decides which). Returns
+    ``(b, p, r, deferred, slipped)``.
     """
     error, weight, hold = entry
     phase_gain, freq_gain, ramp_gain = gains
     step = 0
     if hold:
-        # a hold freezes P exactly, unclamped
-        p_next, r_next = p, r
+        # both unclamped, like P_INIT
+        if p_restart is None:
+            p_next, r_next = p, r
+        else:
+            p_next, r_next = p_restart, 0
     elif weight == 0:
         p_next = clamp_p(p + (r >> formats.RAMP_TO_P_SHIFT))
         r_next = r
@@ -343,6 +356,19 @@ def nco_update(b, p, r, m, entry, gains):
     if slipped:
         b_next += p
     return wrap(b_next, NCO_B_W), p_next, r_next, deferred, slipped
+
+
+def restart_update(held, hold):
+    """Restart test of one NCO step: ``(held, restart)``.
+
+    ``held`` counts the hold entries in a row up to RESTART_HOLDS, and is RESTART_HOLDS when
+    run is set, so the holds that open a run restart the loop as well. A hold entry restarts
+    it once ``held`` with that entry has reached RESTART_HOLDS.
+    """
+    if not hold:
+        return 0, False
+    held = min(held + 1, formats.RESTART_HOLDS)
+    return held, held == formats.RESTART_HOLDS
 
 
 def over_rate_update(calm, hold, slipped):
@@ -454,6 +480,8 @@ def run(cond, cond_valid, config, run_start=1, n_sets=None, level_every=0):
     b = wrap(regs["b_init"], NCO_B_W)
     p = regs["p_init"]
     r = 0
+    p_restart = restart_p(p)
+    held = formats.RESTART_HOLDS
     if p >> INV_SHIFT == 0:
         raise ValueError("P_INIT is too small to form inv_p")
     inv_next = inverse_p(p)
@@ -556,7 +584,9 @@ def run(cond, cond_valid, config, run_start=1, n_sets=None, level_every=0):
         # loop and NCO
         source = n + 1 - delay
         applied = entries[source] if source >= 0 else HOLD_ENTRY
-        b, p, r, deferred, slipped = nco_update(b, p, r, m, applied, gains)
+        held, restart = restart_update(held, applied[2])
+        b, p, r, deferred, slipped = nco_update(b, p, r, m, applied, gains,
+                                                p_restart if restart else None)
         calm, flagged = over_rate_update(calm, applied[2], slipped)
         defers += deferred
         slips += slipped

@@ -28,6 +28,10 @@ DESIGN_A = 0.25
 DESIGN_B = 0.055
 DESIGN_BAUD = 320e6
 
+# Largest down-spread that the loop must follow
+SPREAD_DEPTH = 0.005
+SPREAD_FREQ_MAX = 40e3
+
 
 def design_gains():
     """Effective per-set gains ``(K1, m K2, m K3)`` of the design."""
@@ -156,16 +160,17 @@ def ssc_tie(gains, ssc_freq, depth=0.005, baud=DESIGN_BAUD, harmonics=121):
     return math.sqrt(total)
 
 
-def simulate(gains, sets, phase_error, ui_error, boundaries_per_set=4):
+def simulate(gains, sets, phase_error, ui_error, boundaries_per_set=4, ui_slope=0.0):
     """Timing error per set of the linear loop with an ideal detector, in samples.
 
-    The transmitter starts ``phase_error`` samples later than the NCO's first boundary and
-    its UI is ``ui_error`` samples longer than P_INIT. The first LOOP_DELAY - 1 sets see no
-    error, as after the loop starts.
+    The transmitter starts ``phase_error`` samples later than the NCO's first boundary, its
+    UI is ``ui_error`` samples longer than the NCO's ``P`` and grows by ``ui_slope`` samples
+    per set, and ``R`` starts at 0. The first LOOP_DELAY - 1 sets see no error, as after
+    the loop starts or restarts.
     """
     k1, k2m, k3m = gains
     errors = np.zeros(sets)
-    delta, ui_lag, ramp = phase_error, ui_error, 0.0
+    delta, ui_lag, ramp = phase_error, ui_error, -ui_slope
     for n in range(sets):
         errors[n] = delta
         measured = errors[n - PURE_DELAY] if n >= PURE_DELAY else 0.0
@@ -175,6 +180,43 @@ def simulate(gains, sets, phase_error, ui_error, boundaries_per_set=4):
     return errors
 
 
+def restart_errors(baud, sample_rate=SAMPLE_RATE):
+    """Largest UI error (samples) and UI slope (samples per set) that a restart leaves.
+
+    The restart sets ``P`` to the restart_p of P_INIT and ``R`` to 0, while the transmitter
+    can lie anywhere in a SPREAD_DEPTH down-spread, moving fastest in the middle of a sine
+    profile at SPREAD_FREQ_MAX. Returns ``(ui_errors, ui_slope)`` with the two extreme UI
+    errors, one for each end of the spread.
+    """
+    ui = sample_rate / baud
+    restart = ui * (1 + 2.0 ** -formats.RESTART_P_SHIFT + 2.0 ** -(formats.RESTART_P_SHIFT + 2))
+    ui_errors = (ui - restart, ui / (1 - SPREAD_DEPTH) - restart)
+    ui_slope = ui * SPREAD_DEPTH * math.pi * SPREAD_FREQ_MAX * CYCLE
+    return ui_errors, ui_slope
+
+
+def phase_swing(gains, baud, ui_error, ui_slope=0.0, sets=3000, sample_rate=SAMPLE_RATE):
+    """Largest phase error in UI of the linear loop that starts in phase, with the UI error
+    (samples) and slope (samples per set) of ``simulate``, either sign."""
+    ui = sample_rate / baud
+    return max(float(np.abs(simulate(gains, sets, 0.0, sign * ui_error, 16 / ui,
+                                     sign * ui_slope)).max()) / ui for sign in (1, -1))
+
+
+def acquisition(gains, baud, limit=0.01, sets=3000, sample_rate=SAMPLE_RATE):
+    """Updates after the first one that is not a hold until the error of the linear loop
+    stays below ``limit`` UI, worst case over a restart's errors and half a UI of phase."""
+    ui = sample_rate / baud
+    ui_errors, ui_slope = restart_errors(baud, sample_rate)
+    worst = 0
+    for phase in (0.5, -0.5):
+        for ui_error in ui_errors:
+            for slope in (ui_slope, -ui_slope):
+                error = simulate(gains, sets, phase * ui, ui_error, 16 / ui, slope) / ui
+                worst = max(worst, int(np.nonzero(np.abs(error) >= limit)[0][-1]) + 1)
+    return worst - PURE_DELAY
+
+
 def table(baud=DESIGN_BAUD, scales=(1.0, 0.8), ssc_freqs=(25e3, 33e3, 40e3)):
     """Design figures at register values rounded for ``baud``: a list of dicts per scale."""
     rows = []
@@ -182,7 +224,13 @@ def table(baud=DESIGN_BAUD, scales=(1.0, 0.8), ssc_freqs=(25e3, 33e3, 40e3)):
         words = register_values(baud, scale=scale)
         gains = effective_gains(words["PHASE_GAIN"], words["FREQ_GAIN"], words["RAMP_GAIN"],
                                 baud)
-        row = {"scale": scale, "baud": baud, **words, **margins(gains)}
+        ui_errors, ui_slope = restart_errors(baud)
+        ui = SAMPLE_RATE / baud
+        row = {"scale": scale, "baud": baud, **words, **margins(gains),
+               "acquisition": acquisition(gains, baud),
+               "swing_spread": phase_swing(gains, baud, SPREAD_DEPTH * ui),
+               "swing_restart": max(phase_swing(gains, baud, e, s)
+                                    for e in ui_errors for s in (ui_slope, -ui_slope))}
         for ssc_freq in ssc_freqs:
             row[f"tie_{ssc_freq / 1e3:.0f}k"] = ssc_tie(gains, ssc_freq, baud=baud)
         rows.append(row)
@@ -207,7 +255,10 @@ def main():
                   f"phase margin {row['phase_margin']:.1f} deg, "
                   f"bandwidth {row['bandwidth'] / 1e3:.0f} kHz, "
                   f"peaking {row['peaking']:.2f} dB, pole radius {row['pole_radius']:.5f}, "
-                  f"TIE {row['tie_25k']:.4f} / {row['tie_33k']:.4f} / {row['tie_40k']:.4f} UI")
+                  f"TIE {row['tie_25k']:.4f} / {row['tie_33k']:.4f} / {row['tie_40k']:.4f} UI, "
+                  f"acquisition {row['acquisition']} updates, phase swing "
+                  f"{row['swing_spread']:.3f} UI from a spread's depth, "
+                  f"{row['swing_restart']:.3f} UI from a restart")
 
 
 if __name__ == "__main__":

@@ -90,9 +90,9 @@ class Trace:
 def loop_inputs(result):
     """``(p, e, hold)`` per set from a ``datapath.run`` result.
 
-    ``p`` is ``P_n``. ``hold`` is set where the update after set ``n`` freezes ``P``, that
-    is where the entry of set ``n + 1 - LOOP_DELAY`` is a hold entry or that set does not
-    exist. ``e`` is the error of that entry, 0 for a hold entry and when its ``W`` is 0.
+    ``p`` is ``P_n``. ``hold`` is set where the update after set ``n`` keeps or restarts
+    ``P``, that is where the entry of set ``n + 1 - LOOP_DELAY`` is a hold entry or that set
+    does not exist. ``e`` is the error of that entry, 0 for a hold entry and when its ``W`` is 0.
     """
     sets = len(result.P)
     source = np.arange(sets) + 1 - formats.LOOP_DELAY

@@ -114,27 +114,30 @@ def test_crossing_miss():
 
 def test_deferral_and_slip_on_flat_signal():
     b0 = round(0.01 * ONE_B)
-    p = round(3.99 * ONE_B)
-    config = datapath.Config(p_init=p, b_init=b0)
+    p_init = round(3.98 * ONE_B)
+    config = datapath.Config(p_init=p_init, b_init=b0)
     cond, valid = cycles(*([[0] * 16] * 34))
     result = datapath.run(cond, valid, config)
 
-    # B drops by 16 - 4 P every set, a fifth boundary is deferred each time, and
-    # the set that takes B' below -1 slips one UI. That slip lies in the over-rate
-    # grace after run is set, so it is counted but leaves the flag clear.
+    # The first update, a hold, moves P to 3.9897. From then on B drops by 16 - 4 P every
+    # set, a fifth boundary is deferred each time, and the set that takes B' below -1
+    # slips one UI. That slip lies in the over-rate grace after run is set, so it is
+    # counted but leaves the flag clear.
+    p = datapath.restart_p(p_init)
+    assert result.P[0] == p_init and np.all(result.P[1:] == p)
+    b1 = b0 + 4 * p_init - 16 * ONE_B
     drift = 16 * ONE_B - 4 * p
-    slip = next(n for n in range(40) if b0 - (n + 1) * drift < -ONE_B)
-    assert slip == 25
-    for n in range(slip + 1):
-        assert result.B[n] == b0 - n * drift
+    slip = next(n for n in range(1, 40) if b1 - n * drift < -ONE_B)
+    assert slip == 23
+    for n in range(1, slip + 1):
+        assert result.B[n] == b1 - (n - 1) * drift
         assert result.m[n] == 4
     assert result.defer_count[slip] == slip + 1
     assert result.slip_count[slip - 1] == 0
     assert result.slip_count[slip] == 1
     assert not result.over_rate.any()
-    assert result.B[slip + 1] == b0 - (slip + 1) * drift + p
+    assert result.B[slip + 1] == b1 - slip * drift + p
     assert result.defer_count[slip + 1] == slip + 1
-    assert np.all(result.P == p)
 
 
 def test_p_clamp_and_paths():
@@ -159,6 +162,25 @@ def test_weightless_set_and_hold():
     assert (b, p, r) == (ONE_B + 3 * P4 - 16 * ONE_B + P4, P4 - 2, -512)
     b, p, r, _, _ = datapath.nco_update(ONE_B, P4, -512, 4, (77, 8, True), gains)
     assert (b, p, r) == (ONE_B, P4, -512)
+    b, p, r, _, _ = datapath.nco_update(ONE_B, P4, -512, 4, (77, 8, True), gains, P4 + 9)
+    assert (b, p, r) == (ONE_B, P4 + 9, 0)
+
+
+def test_restart_p_and_count():
+    # P_INIT plus 1/512 and 1/2048 of it, each rounded down, wrapped to 32 bits
+    assert datapath.restart_p(P4) == P4 + P4 // 512 + P4 // 2048
+    assert datapath.restart_p(2047) == 2047 + 3
+    assert datapath.restart_p(0xFFFFFFFF) == (0xFFFFFFFF + 0x7FFFFF + 0x1FFFFF) & 0xFFFFFFFF
+
+    # the RESTART_HOLDS-th hold entry in a row restarts, and so does every one after it
+    held = 0
+    restarts = []
+    for n in range(formats.RESTART_HOLDS + 2):
+        held, restart = datapath.restart_update(held, True)
+        restarts.append(restart)
+    assert restarts == [False] * (formats.RESTART_HOLDS - 1) + [True] * 3
+    assert datapath.restart_update(held, False) == (0, False)
+    assert datapath.restart_update(formats.RESTART_HOLDS, True) == (formats.RESTART_HOLDS, True)
 
 
 def test_inv_p_schedule():
@@ -191,6 +213,30 @@ def test_hold_follows_invalid_cycle():
         expected = result.B[n - 1] + result.m[n - 1] * result.P[n - 1] - 16 * ONE_B
         assert result.B[n] == expected
     assert result.P[held + 3] != result.P[held + 2]
+
+
+def test_long_hold_restarts_p_and_r():
+    generated = signal.generate(signal.SignalConfig(n_cycles=1200, ppm=-3000,
+                                                    start_phase_ui=0.2))
+    config = datapath.Config()
+    cond, valid = datapath.condition(generated.codes, True, False, config)
+    start = 500
+    for length in (formats.RESTART_HOLDS - 1, formats.RESTART_HOLDS + 3):
+        valid = np.ones(len(cond), dtype=bool)
+        valid[start + 1:start + length - 1] = False
+        result = datapath.run(cond, valid, config)
+        hold_sets = np.nonzero(result.pd_hold[formats.LOOP_DELAY:])[0] + formats.LOOP_DELAY
+        assert len(hold_sets) == length
+        first = hold_sets[0] + formats.LOOP_DELAY
+        assert result.R[first - 1] != 0
+        if length < formats.RESTART_HOLDS:
+            assert np.all(result.P[first:first + length] == result.P[first - 1])
+            assert np.all(result.R[first:first + length] == result.R[first - 1])
+        else:
+            restarted = first + formats.RESTART_HOLDS - 1
+            assert np.all(result.P[first:restarted] == result.P[first - 1])
+            assert np.all(result.P[restarted:first + length] == datapath.restart_p(config.p_init))
+            assert np.all(result.R[restarted:first + length] == 0)
 
 
 # Levels

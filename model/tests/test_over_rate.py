@@ -26,34 +26,36 @@ def expected_flag(result):
 
 
 def test_grace_covers_acquisition():
-    # Half a UI of phase and the whole 0.5% spread in frequency, the worst that a long
-    # hold leaves, settle within 0.01 UI in less than the grace and in more than half of it
+    # Half a UI of phase, the UI error and slope that a restart leaves under a 0.5% spread,
+    # settle within 0.01 UI in less than the grace and in more than half of it
     for baud in (320e6, 80e6):
-        ui = loop_design.SAMPLE_RATE / baud
         for scale in (1.0, 0.8):
             words = loop_design.register_values(baud, scale=scale)
             gains = loop_design.effective_gains(
                 words["PHASE_GAIN"], words["FREQ_GAIN"], words["RAMP_GAIN"], baud)
-            settled = 0
-            for phase in (0.5, -0.5):
-                for frequency in (0.005, -0.005):
-                    error = loop_design.simulate(gains, 3 * GRACE, phase * ui, frequency * ui,
-                                                 boundaries_per_set=16 / ui) / ui
-                    settled = max(settled, np.nonzero(np.abs(error) >= 0.01)[0][-1] + 1)
-            assert settled - FIRST_UPDATE < GRACE, (baud, scale, settled)
+            settled = loop_design.acquisition(gains, baud)
+            assert settled < GRACE, (baud, scale, settled)
             if baud == 320e6 and scale == 0.8:
-                assert settled - FIRST_UPDATE > GRACE // 2
+                assert settled > GRACE // 2
     assert GRACE & (GRACE - 1) == 0
+
+
+def test_restart_errors():
+    ui_errors, ui_slope = loop_design.restart_errors(320e6)
+    assert abs(ui_errors[0] / 4 + 0.00244) < 1e-5
+    assert abs(ui_errors[1] / 4 - 0.00258) < 1e-5
+    assert abs(ui_slope - 3.14e-5) < 1e-7
 
 
 def test_fast_signal_flags_after_grace_only():
     # 400 ppm fast slips a UI every 625 sets. Slips during acquisition, during a hold of
     # 700 cycles and during the re-acquisition after it are counted but not flagged, and
-    # the first slip after the grace sets the flag.
+    # the first slip after the grace sets the flag. P_INIT lies 0.4% short, so that P is
+    # short of the signal's UI after the restarts as well.
     config = signal.SignalConfig(n_cycles=4200, ppm=400, start_phase_ui=0.1, noise_rms=1.0,
                                  rj_rms_ui=0.02, seed=7)
     generated = signal.generate(config)
-    model = datapath.Config(p_init=signal.p_word(config.sample_rate, 320e6))
+    model = datapath.Config(p_init=signal.p_word(config.sample_rate, 320e6 * 1.004))
     capture_valid = np.ones(config.n_cycles, dtype=bool)
     capture_valid[1000:1700] = False
     cond, valid = datapath.condition(generated.codes, capture_valid, False, model)
@@ -77,12 +79,13 @@ def test_fast_signal_flags_after_grace_only():
 
 
 def test_nominal_rate_acquisition_slip_is_not_flagged():
-    # P_INIT 0.4% short on a nominal signal walks B below -1 before the loop has pulled
-    # P in, so the NCO slips twice while it acquires and then locks without another slip
+    # P_INIT 0.7% short on a nominal signal, so P 0.46% short after the restart, walks B
+    # below -1 before the loop has pulled P in, so the NCO slips four times while it
+    # acquires and then locks without another slip
     config = signal.SignalConfig(n_cycles=3000, start_phase_ui=0.3, noise_rms=1.0,
                                  rj_rms_ui=0.01, seed=11)
     generated = signal.generate(config)
-    model = datapath.Config(p_init=signal.p_word(config.sample_rate, 320e6 * 1.004))
+    model = datapath.Config(p_init=signal.p_word(config.sample_rate, 320e6 * 1.007))
     cond, valid = datapath.condition(generated.codes, True, False, model)
     result = datapath.run(cond, valid, model)
 

@@ -118,7 +118,7 @@ module loop_nco
 
   assign phase_step = phase_product[NCO_B_W-1:0];
 
-  logic hold_q, use_ramp_q;
+  logic hold_q, use_ramp_q, restart;
   logic signed [NCO_B_W-1:0]    step_b_q;
   logic signed [WIDE-1:0]       step_u_q;
   logic signed [33-FREQ_SHIFT:0] freq_q;
@@ -169,6 +169,7 @@ module loop_nco
   logic        [NCO_P_W+2:0] p5;
   logic signed [NCO_P_W+1:0] p_low, p_high;
   logic signed [NCO_R_W-1:0] r;
+  logic        [NCO_P_W-1:0] restart_p;
 
   // Boundaries and their tests
   // b_below is B - 16, formed on the top bits only because its top bits are the last
@@ -260,16 +261,19 @@ module loop_nco
       r_next = r_sum[NCO_R_W-1:0];
   end
 
-  // Initial state, also the hold value while run is clear
-  logic        [NCO_P_W+1:0] init_p3;
-  logic        [NCO_P_W+2:0] init_p5;
-  logic signed [NCO_P_W+1:0] init_low, init_high;
+  // Start state: P_INIT while run is clear, also the value held then, and the restart
+  // value while run is set
+  logic        [NCO_P_W-1:0] start_p;
+  logic        [NCO_P_W+1:0] start_p3;
+  logic        [NCO_P_W+2:0] start_p5;
+  logic signed [NCO_P_W+1:0] start_low, start_high;
 
   always_comb begin
-    init_p3   = (NCO_P_W+2)'(p_init) + ((NCO_P_W+2)'(p_init) << 1);
-    init_p5   = (NCO_P_W+3)'(p_init) + ((NCO_P_W+3)'(p_init) << 2);
-    init_low  = (NCO_P_W+2)'(p_init) - (NCO_P_W+2)'(P_MIN);
-    init_high = (NCO_P_W+2)'(p_init) - (NCO_P_W+2)'(P_MAX) - (NCO_P_W+2)'(1);
+    start_p    = run_state ? restart_p : p_init;
+    start_p3   = (NCO_P_W+2)'(start_p) + ((NCO_P_W+2)'(start_p) << 1);
+    start_p5   = (NCO_P_W+3)'(start_p) + ((NCO_P_W+3)'(start_p) << 2);
+    start_low  = (NCO_P_W+2)'(start_p) - (NCO_P_W+2)'(P_MIN);
+    start_high = (NCO_P_W+2)'(start_p) - (NCO_P_W+2)'(P_MAX) - (NCO_P_W+2)'(1);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -284,17 +288,23 @@ module loop_nco
     end else if (!run_state) begin
       b          <= NCO_B_W'(signed'(b_init));
       p          <= p_init;
-      p3         <= init_p3;
-      p5         <= init_p5;
-      p_low      <= init_low;
-      p_high     <= init_high;
+      p3         <= start_p3;
+      p5         <= start_p5;
+      p_low      <= start_low;
+      p_high     <= start_high;
       r          <= '0;
     end else begin
       b          <= b_next;
-      r          <= r_next;
+      r          <= restart ? '0 : r_next;
 
-      // A hold keeps P as it is, even outside the clamp range.
-      if (hold_q) begin
+      // A hold keeps P as it is and a restart sets it, both even outside the clamp range.
+      if (restart) begin
+        p      <= start_p;
+        p3     <= start_p3;
+        p5     <= start_p5;
+        p_low  <= start_low;
+        p_high <= start_high;
+      end else if (hold_q) begin
         p      <= p;
       end else if (clamp_low) begin
         p      <= NCO_P_W'(P_MIN);
@@ -381,6 +391,34 @@ module loop_nco
     else if (!run_other) calm <= '0;
     else if (hold_q)     calm <= '0;
     else                 calm <= calm + CALM_W'(!calm[CALM_W-1]);
+  end
+
+  // Hold count
+  // held counts the hold entries in a row, the one in hold_q included, up to RESTART_HOLDS.
+  // It is full while run is clear, so the holds that open a run restart the loop as well.
+  localparam int HELD_W = $clog2(RESTART_HOLDS) + 1;
+
+  logic [HELD_W-1:0] held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)                      held <= HELD_W'(RESTART_HOLDS);
+    else if (!run_count)             held <= HELD_W'(RESTART_HOLDS);
+    else if (full_step || ramp_only) held <= '0;
+    else                             held <= held + HELD_W'(!held[HELD_W-1]);
+  end
+
+  assign restart = hold_q && held[HELD_W-1];
+
+  // Restart value
+  // A long hold restarts P from the middle of a 0.5% down-spread and R from 0, because the
+  // held values can then be a whole spread depth off. The restart value follows P_INIT only
+  // while run is clear, so a P_INIT written during a run waits for the next run, as P does.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      restart_p <= '0;
+    else if (!run_state)
+      restart_p <= NCO_P_W'(add3(WIDE'(p_init), WIDE'(p_init >> RESTART_P_SHIFT),
+                                 WIDE'(p_init >> (RESTART_P_SHIFT + 2))));
   end
 
   // Event counters

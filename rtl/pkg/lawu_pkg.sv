@@ -77,6 +77,8 @@ package lawu_pkg;
   localparam int RAMP_TO_P_SHIFT = 8;
   localparam int P_MIN = 534186557;
   localparam longint P_MAX = 64'sd2174327194;
+  localparam int RESTART_HOLDS = 256;
+  localparam int RESTART_P_SHIFT = 9;
   localparam int OVER_RATE_GRACE = 1024;
   localparam int LATENCY_LIMIT = 16;
   localparam int RECORD_BLOCK_WORDS = 48;

@@ -38,6 +38,8 @@ def expected_run(config, entries, use_model_clamp=True):
     p = config["p_init"]
     r = 0
     gains = (config["phase_gain"], config["freq_gain"], config["ramp_gain"])
+    p_restart = datapath.restart_p(p) if use_model_clamp else spec_restart_p(p)
+    held = formats.RESTART_HOLDS
     inv_next = datapath.inverse_p(p)
     inv_now = inv_next
     slips = defers = calm = 0
@@ -55,9 +57,14 @@ def expected_run(config, entries, use_model_clamp=True):
             else datapath.HOLD_ENTRY
         state = (b, p, r)
         if use_model_clamp:
-            b, p, r, deferred, slipped = datapath.nco_update(b, p, r, m, entry, gains)
+            held, restart = datapath.restart_update(held, entry[2])
+            b, p, r, deferred, slipped = datapath.nco_update(
+                b, p, r, m, entry, gains, p_restart if restart else None)
         else:
-            b, p, r, deferred, slipped = spec_update(b, p, r, m, entry, gains)
+            held = held + 1 if entry[2] else 0
+            restart = held >= formats.RESTART_HOLDS
+            b, p, r, deferred, slipped = spec_update(b, p, r, m, entry, gains,
+                                                     p_restart if restart else None)
         calm, flagged = datapath.over_rate_update(calm, entry[2], slipped)
         slips += slipped
         defers += deferred
@@ -71,11 +78,17 @@ def expected_run(config, entries, use_model_clamp=True):
     return records
 
 
-def spec_update(b, p, r, m, entry, gains):
-    """The update as the main-path rules state it, with no clamp of P in a hold."""
+def spec_restart_p(p_init):
+    """P of a restart as Loop and NCO states it: P_INIT + P_INIT/512 + P_INIT/2048."""
+    return (p_init + p_init // 512 + p_init // 2048) % (1 << 32)
+
+
+def spec_update(b, p, r, m, entry, gains, p_restart):
+    """The update as the main-path rules state it: a hold keeps P and R, and a restart sets
+    them to ``p_restart`` and 0, both without the clamp of P."""
     b_next, p_next, r_next, deferred, slipped = datapath.nco_update(b, p, r, m, entry, gains)
     if entry[2]:
-        p_next, r_next = p, r
+        p_next, r_next = (p, r) if p_restart is None else (p_restart, 0)
     return b_next, p_next, r_next, deferred, slipped
 
 
@@ -159,12 +172,21 @@ def scenario(name):
         return runs
     if name == "over_rate_grace":
         # P short of 4 with no gain slips every 100 sets, and one hold entry restarts
-        # the grace
-        config = dict(NOMINAL, p_init=int(3.99 * ONE), b_init=0, phase_gain=0,
+        # the grace (the holds that open the run take P from P_INIT to 3.9897)
+        config = dict(NOMINAL, p_init=int(3.98 * ONE), b_init=0, phase_gain=0,
                       freq_gain=0, ramp_gain=0)
         entries = [(0, 0, False)] * 2300
         entries[700] = (0, 0, True)
         return [(config, entries)]
+    if name == "wound_ramp":
+        # errors of one sign wind R up, a short hold keeps P and R, and a long one
+        # restarts them
+        entries = random_entries(rng, 900, 20000, hold_rate=0, zero_rate=0.05, low=8000)
+        entries[150:150 + formats.RESTART_HOLDS - 1] = \
+            [(0, 0, True)] * (formats.RESTART_HOLDS - 1)
+        entries[500:500 + formats.RESTART_HOLDS + 20] = \
+            [(0, 0, True)] * (formats.RESTART_HOLDS + 20)
+        return [(dict(NOMINAL), entries)]
     if name == "small_p_init":
         config = dict(NOMINAL, p_init=ONE, b_init=0)
         return [(config, random_entries(rng, 80, 2048))]
@@ -175,7 +197,7 @@ def scenario(name):
 
 
 MODEL_CASES = ["nominal", "slow_ui", "stress", "restart", "p_init_outside_clamp",
-               "over_rate_grace"]
+               "over_rate_grace", "wound_ramp"]
 
 
 @pytest.mark.parametrize("name", MODEL_CASES)
@@ -187,8 +209,8 @@ def test_against_model(binary, name):
     assert not mismatches, f"{len(mismatches)} mismatches, first {mismatches[:5]}"
 
 
-@pytest.mark.parametrize("name", ["p_init_outside_clamp", "small_p_init"])
-def test_hold_keeps_p_outside_clamp(binary, name):
+@pytest.mark.parametrize("name", ["p_init_outside_clamp", "small_p_init", "wound_ramp"])
+def test_hold_and_restart_without_clamp(binary, name):
     runs = scenario(name)
     lines, starts = stimulus(runs)
     rows = simulate(binary, name + "_spec", lines)
@@ -202,6 +224,21 @@ def test_stress_reaches_corners(binary):
     assert records[-1]["slip"] > 0 and records[-1]["defer"] > 0
     assert any(rec["p"] in (formats.P_MIN, formats.P_MAX) for rec in records)
     assert any(abs(rec["r"]) == (1 << 31) - 1 or rec["r"] == -(1 << 31) for rec in records)
+
+
+def test_wound_ramp_case_restarts(binary):
+    config, entries = scenario("wound_ramp")[0]
+    records = expected_run(config, entries, use_model_clamp=False)
+    kept = 150 + formats.LOOP_DELAY
+    assert records[kept - 1]["r"] > 1 << 24
+    for rec in records[kept:kept + formats.RESTART_HOLDS - 1]:
+        assert (rec["p"], rec["r"]) == (records[kept - 1]["p"], records[kept - 1]["r"])
+    first = 500 + formats.LOOP_DELAY
+    restarted = first + formats.RESTART_HOLDS - 1
+    assert records[first - 1]["r"] > 1 << 24
+    assert records[restarted - 1]["r"] == records[first - 1]["r"]
+    for rec in records[restarted:first + formats.RESTART_HOLDS + 20]:
+        assert (rec["p"], rec["r"]) == (spec_restart_p(config["p_init"]), 0)
 
 
 def test_grace_case_reaches_the_flag(binary):
