@@ -379,7 +379,9 @@ update is one. In a hold ``P`` and ``R`` keep their values and ``B`` moves on at
 deferrals and slips still happen and are counted, while CROSS_COUNT and MISS_COUNT stay put,
 because an invalid set decides no symbols. While the ADC clock is stopped, clk_sample stops
 and nothing moves. The cycles after its return stay invalid until the retrain has ended, so
-the loop holds through them and then goes on from the state it held.
+the loop holds through them. From the 256th hold entry in a row (RESTART_HOLDS) on, ``P``
+and ``R`` restart at P_INIT + 0.244% and 0 while ``B`` runs on (Specification, Loop and
+NCO), and the loop acquires from there when the data return.
 
 A transition from symbol ``a`` to symbol ``s`` has class ``3 a + s - 1`` when ``s > a`` and
 ``3 a + s`` otherwise, so classes 0 to 11 (the index of CLASS_WEIGHT and the class field of
@@ -402,19 +404,20 @@ rises again in a later run or clk_sample is reset. Clearing FLAGS.over_rate leav
 is.
 
 A constant TABLE with TABLE_CONTROL.enable set gives a deterministic case, because no set has
-a transition, so ``P`` stays at P_INIT and ``B`` moves by ``m P - 16`` alone. With P_INIT =
-0x1FFC0000 (3.998046875) and B_INIT = 0x04000000 (0.5) the model defers a boundary in every
-set from set 64 on, slips first in set 192 with DEFER_COUNT at 129, slips again in sets 703
-and 1,215, and the slip of set 1,215 sets over-rate, being the first after set 1,035. Set
-``n`` is broadcast ``n`` cycles after the run starts, so SLIP_COUNT reads exactly 1 from 2.4
-to 8.8 us after run is set, and over-rate sets at 15.2 us. A transmitter that is really too
+a transition, so ``P`` keeps the restart value that the first update gives it and ``B``
+moves by ``m P - 16`` alone. With P_INIT = 0x1FE80000 (3.98828125, so ``P`` = 0x1FFBF100 or
+3.99802 from set 1 on) and B_INIT = 0x04000000 (0.5) the model defers a boundary in every
+set from set 58 on, slips first in set 184 with DEFER_COUNT at 127, slips again in sets 688
+and 1,193, and the slip of set 1,193 sets over-rate, being the first after set 1,035. Set
+``n`` is broadcast ``n`` cycles after the run starts, so SLIP_COUNT reads exactly 1 from 2.3
+to 8.6 us after run is set, and over-rate sets at 14.9 us. A transmitter that is really too
 fast does the same, with a slip every 2,500 sets at 100 ppm.
 
 Lock, tracking and latency
 --------------------------
 
 No register reports lock. From the first update that is not a hold, the phase error stays
-below 0.01 UI after 490 updates at the design gains and after 632 with the gain 20% low, so a
+below 0.01 UI after 482 updates at the design gains and after 532 with the gain 20% low, so a
 test takes the loop as locked 13 us after run is set with valid data or after capture_valid
 returns. The testbench's lock rule is that no transition is missed (MISS_COUNT stays put) and
 the mean residual lies within 0.05 UI. The residual TIE of 0.02 UI is a property of the loop
@@ -1001,8 +1004,9 @@ sample registers       Answered CLOCK_ABSENT until clock_present rises, about 0.
                        capture_valid is low. Each training run stops clk_sample for about
                        0.5 us at its start, and a sample command that meets that pause
                        waits for it.
-loop                   Holds with clk_sample and goes on from the held state, never from
-                       P_INIT and B_INIT. Its sets are holds until the retrain has ended, and
+loop                   Holds with clk_sample. Its sets are holds until the retrain has ended,
+                       and from the 256th of them on ``P`` and ``R`` restart at P_INIT +
+                       0.244% and 0, while ``B`` runs on and never returns to B_INIT.
                        NCO_STATUS.hold clears within about 0.3 us after capture_valid
                        rises.
 record                 ends with CLOCK_LOSS (Record and readout)

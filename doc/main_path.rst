@@ -73,14 +73,21 @@ Update
   Let ``(e, w, hold)`` be the phase detector output of set ``n + 1 - LOOP_DELAY`` (a hold
   entry when that index is negative). Then
 
-  * if ``hold``: ``dB = 0``, ``P_{n+1} = P_n``, ``R_{n+1} = R_n``;
+  * if ``hold`` and ``h_{n+1}`` = RESTART_HOLDS (a restart): ``dB = 0``, ``R_{n+1} = 0``,
+    ``P_{n+1} = (P_INIT + (P_INIT >> RESTART_P_SHIFT) + (P_INIT >> (RESTART_P_SHIFT + 2)))
+    mod 2^32``;
+  * else if ``hold``: ``dB = 0``, ``P_{n+1} = P_n``, ``R_{n+1} = R_n``;
   * else if ``w = 0``: ``dB = 0``, ``R_{n+1} = R_n``,
     ``P_{n+1} = clamp(P_n + (R_n >>> RAMP_TO_P_SHIFT))``;
   * else: ``dB = (PHASE_GAIN * e) >>> PHASE_SHIFT``,
     ``P_{n+1} = clamp(P_n + (R_n >>> RAMP_TO_P_SHIFT) + ((FREQ_GAIN * e) >>> FREQ_SHIFT))``,
     ``R_{n+1} = sat32(R_n + ((RAMP_GAIN * e) >>> RAMP_SHIFT))``;
 
-  and ``B' = B_n + m_n P_n - 16 * 2^27 + dB``. clamp limits to P_MIN and P_MAX.
+  and ``B' = B_n + m_n P_n - 16 * 2^27 + dB``. clamp limits to P_MIN and P_MAX, and
+  neither a hold nor a restart clamps ``P``. ``h`` counts the hold entries in a row:
+  ``h_0`` = RESTART_HOLDS, ``h_{n+1} = min(h_n + 1, RESTART_HOLDS)`` when the entry is a
+  hold and 0 otherwise. So the holds that open a run are restarts, and after invalid data
+  the RESTART_HOLDS-th hold entry in a row and every one after it.
 
 Deferral
   When ``m_n = 4`` and ``B_n + 4 P_n < 16``, a fifth boundary fell inside the cycle. It is

@@ -723,9 +723,12 @@ Clock stops and resets
 When the ADC clock stops, for example while the lab reprograms the ADC, STATUS.clock_present
 clears, FLAGS.clock_loss and the flag_clock_loss pin are set and LOSS_COUNT counts the stop.
 Sample-domain commands are then answered with CLOCK_ABSENT and do nothing, while the loop
-holds its frequency. A running record ends with CLOCK_LOSS, and a histogram gate or a
-snapshot pauses with the clock. When the clock returns the capture retrains by itself, and
-the loop runs on from its held state with its registers kept.
+holds. A running record ends with CLOCK_LOSS, and a histogram gate or a snapshot pauses
+with the clock. When the clock returns the capture retrains by itself, and the loop runs on
+from its held phase. The retrain holds the loop for about 210 us, after which the held UI
+length can be a whole spread depth off, so the loop restarts its UI length at P_INIT +
+0.244% and its ramp integrator at 0 and acquires again within 13 us of the returning data
+(Specification, Loop and NCO). Its other registers are kept.
 
 .. list-table::
    :header-rows: 1

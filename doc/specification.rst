@@ -213,31 +213,57 @@ drops one UI, counts the slip in SLIP_COUNT and sets the sticky over-rate flag. 
 clamped to P_MIN and P_MAX (3.98 to 16.2 samples), which covers 80 MBd with 0.5% down-spread
 (16.08) and the loop's overshoot at the top of the triangle.
 
-While the capture output is invalid, each set is a hold entry. Hold freezes ``P`` and ``R``,
-so the NCO runs on at the held frequency. A loss of the ADC clock never resets the loop.
+While the capture output is invalid, each set is a hold entry. A hold keeps ``P`` and ``R``,
+so the NCO runs on at the held frequency. From the RESTART_HOLDS-th (256th) hold entry in a
+row on, each hold entry restarts the loop instead. ``P`` then takes P_INIT + (P_INIT >> 9) +
+(P_INIT >> 11), 0.244% above P_INIT and so the middle of a 0.5% down-spread, and ``R``
+takes 0, neither of them clamped, while ``B`` runs on. The first LOOP_DELAY - 1 updates of a
+run are holds and restart the loop as well, so set 0 runs at P_INIT and the acquisition
+starts from the same ``P`` as after a long hold. A clock stop never resets the loop to
+B_INIT. Its retrain keeps the capture output invalid for about 16,800 sets, so the returning
+data always meet a restarted ``P`` and ``R``.
 
-The NCO can also slip at the nominal rate while the loop holds or acquires. For example, a
-held NCO at ``P`` = 3.9997 moves ``B`` down by 0.0012 samples per set. Once ``B`` lies below
-0.0012 it defers a boundary in every set and walks on towards -1, and it slips in the hold
-or at the first correction on the returning data. Such slips drop the UI and are counted,
-but they do not set the over-rate flag. A slip sets the flag only when the entry of its own
-update and those of the OVER_RATE_GRACE updates before it were not holds (Main path,
-Over-rate slip). The first LOOP_DELAY - 1 updates of a run are holds, so the grace covers
+The NCO can also slip at the nominal rate while the loop holds or acquires. For example, an
+NCO held at ``P`` = 3.9997 moves ``B`` down by 0.0012 samples per set, and so does one that
+acquires from P_INIT = 3.9900, whose restart value is 3.9997. Once ``B`` lies below 0.0012
+it defers a boundary in every set and walks on towards -1, and it slips in the hold or at a
+correction while the loop acquires. Such slips drop the UI and are counted, but they do not
+set the over-rate flag. A slip sets the flag only when the entry of its own update and those
+of the OVER_RATE_GRACE updates before it were not holds (Main path, Over-rate slip). The first LOOP_DELAY - 1 updates of a run are holds, so the grace covers
 the acquisition after LOOP_CONTROL.run is set as well as the one after a hold. A transmitter
 that is really too fast keeps slipping after the grace, and its first slip after it sets the
 flag. At 100 ppm fast the slips come 2,500 sets apart, so the grace hides at most one of
 them after each hold. Hold entries come only from invalid capture data, so in ordinary
 operation the grace starts again only after a run start or a clock return.
 
+A retrain leaves at most half a UI of phase error. Had the hold kept ``P`` and ``R``, it
+would also leave up to the whole spread depth (0.5%) of frequency error, because ``P``
+stays where the profile stood at the stop while the transmitter moves on along it, and a
+ramp error of up to twice the steepest slope of the profile. That is more than the loop can
+pull in. In the linear loop of Loop design, 0.5% of frequency error alone swings the phase
+by 0.39 UI at nominal gain and 0.43 UI with the gain 20% low, so with the phase error the
+detector's range of half a UI is passed and the loop slips cycles. Slipping does not pull it
+in. At 320 MBd the phase error then beats with a period of about 50 sets, and the loop delay
+of 12 sets turns the detector's answer by nearly a quarter of that period, so the frequency
+path gets hardly any pull towards the transmitter, and at larger errors it is pushed away.
+Each slip also winds the ramp integrator further, and the loop runs off to P_MIN or P_MAX.
+A run started at P_INIT with the transmitter at the bottom of the spread does the same.
+
+The restart leaves a frequency error of at most 0.258% (the transmitter at the bottom of
+the spread) and a ramp error of at most the steepest slope, that of a sine at 40 kHz
+(3.1e-5 samples per set at 320 MBd). From these the linear loop swings the phase by at most
+0.21 UI, and 0.235 UI with the gain 20% low. A hold shorter than RESTART_HOLDS keeps ``P``
+and ``R``, because in 255 sets the transmitter's UI moves by at most 0.2%, so the held
+values are still the better start.
+
 OVER_RATE_GRACE is the loop's acquisition time rounded up to a power of two, so that the top
-bit of an 11-bit counter arms the flag. A long hold leaves at most half a UI of phase error,
-and at most the whole spread depth (0.5%) of frequency error, because ``P`` stays where it
-was while the transmitter moves along its profile. We stepped both into the linear loop of
-Loop design at the register values for 320 and 80 MBd, with all four sign combinations. The
-error stays below 0.01 UI from 490 updates after the first one that is not a hold at
-nominal gain, and from 632 updates with the gain 20% low. The next power of two is 1,024
-updates (12.8 us), which also leaves room for the loop's non-linear start when the first
-error is near half a UI.
+bit of an 11-bit counter arms the flag. We stepped half a UI of phase, both extreme frequency
+errors of a restart and both signs of the steepest slope into the linear loop at the
+register values for 320 and 80 MBd (``lawu.loop_design.acquisition``). The error stays below
+0.01 UI from 482 updates after the first one that is not a hold at nominal gain, and from
+532 updates with the gain 20% low, both at 320 MBd. The next power of two is 1,024 updates
+(12.8 us), which also leaves room for the loop's non-linear start when the first error is
+near half a UI.
 
 The gains, their derivation and the TIE and jitter-transfer predictions are in the loop
 design document, included below.
@@ -258,7 +284,8 @@ Set ``n`` stands at the estimator's input in the cycle in which loop_nco gives `
 high and ``bnd_tag = n mod 2^16``. In that cycle
 
 * ``P_n`` is ``nco_p``, the UI length of set ``n``,
-* ``hold_n`` is ``holding``, set when the update from set ``n`` to ``n + 1`` froze ``P``,
+* ``hold_n`` is ``holding``, set when the update from set ``n`` to ``n + 1`` kept ``P`` or
+  restarted it,
 * ``e_n`` is the error that this update applied. It is the ``pd_error`` of the phase
   detector entry of set ``n + 1 - LOOP_DELAY``, which the detector gave two cycles earlier
   (the cycle in which loop_nco read it). ``e_n`` is 0 when that entry is a hold entry, has
@@ -1423,10 +1450,11 @@ CLOCK_LOSS.
 
 When the clock returns, the capture restarts ECLKSYNCB and CLKDIVF in their documented order
 and, with auto_retrain set, retrains all pairs. The output becomes valid within 1 ms of the
-first returning edge (TRAIN_CYCLES below 50,000), and the loop resumes from its held state.
-Each training run starts with this restart, so clk_sample stops for about 0.5 us at the
-start of each run. That is shorter than the 760 ns the monitor waits, so it is never taken
-for a loss, and a sample register request simply waits for it.
+first returning edge (TRAIN_CYCLES below 50,000). The loop resumes from its held phase, with
+``P`` and ``R`` set afresh by the long hold (Loop and NCO). Each training run starts with
+the clock restart, so clk_sample stops for about 0.5 us at the start of each run. That is
+shorter than the 760 ns the monitor waits, so it is never taken for a loss, and a sample
+register request simply waits for it.
 
 Sizes and margins
 =================

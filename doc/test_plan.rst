@@ -175,9 +175,9 @@ Loop and NCO
      - NCO_STATUS, FLAGS, flag_over_rate, SLIP_COUNT, OVER_RATE_BSN, BSN_LOW before and
        after.
      - NCO_STATUS.over_rate 1, FLAGS.over_rate 1, SLIP_COUNT at least 1, OVER_RATE_BSN
-       between the two BSN reads. With a constant TABLE, P_INIT 0x1FFC0000 and B_INIT
-       0x04000000, SLIP_COUNT reads 1 from 2.4 to 8.8 us after run is set, and over-rate
-       sets at 15.2 us.
+       between the two BSN reads. With a constant TABLE, P_INIT 0x1FE80000 and B_INIT
+       0x04000000, SLIP_COUNT reads 1 from 2.3 to 8.6 us after run is set, and over-rate
+       sets at 14.9 us.
    * - loop.7
      - Write 1 to FLAGS.over_rate while run is set, then clear run and write it again.
      - FLAGS, NCO_STATUS.
