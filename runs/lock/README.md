@@ -237,6 +237,26 @@ detector, and the thresholds were not changed for it. This signal meets both con
 Lock detector states for lock, so the target of no false loss is missed for it (README, Known
 issues). Its TIE was not checked.
 
+## Third run: loop restart
+
+The loop now starts from P_INIT + 0.244% (the restart of Specification, Loop and NCO) instead
+of P_INIT, so every case acquires from up to a quarter of a percent of frequency error. The
+run was repeated unchanged on the model of commit d67ef72 with `--jobs 2` (347 s) and gave
+the same 190 passed and 6 failed, the failures being the six cases without a repeated
+symbol as before.
+
+| Figure | Second run | Third run |
+|---|---|---|
+| Lock after the loop start, 320 and 160 MBd, random and 0.55 | 19.2 to 25.6 us | 25.6 us |
+| Lock after the loop start, 80 MBd, random | 19.2 us | 19.2 to 25.6 us (25.6 us at 40 kHz sine, gain 0.8) |
+| Tracking cases locked at 25.6 us | 24 of 66 | 49 of 66 |
+| Locked windows per case | as listed | one fewer in 53 cases |
+| Worst E, C, O and A margins, false losses per day | as in the tables above | unchanged at the precision of the tables above; the fitted spreads of the pattern cases move by up to 2 |
+| Loss after a removal or hold | 20.4 to 28.4 us | unchanged, same sets in all 78 cases |
+| Wrong-rate and half-rate cases | never locked | never locked, 0 good windows; the longest run that only K kept out is 362 windows (was 366) |
+
+Lock stays within the 50 us target. `results.json` here is the third run's.
+
 ## Checks and what was not covered
 
 Each new check was seen to fail on a planted fault, in a scratch copy with `--jobs 5`:

@@ -38,7 +38,7 @@ means (mean removed) in UI with its noise floor and the linear loop's tracking e
  320 triangle   0.5%   40     -0.38%  2.09%    0.003% 0.153%  2.40%  3.01%  6.04%   65.4    1.2   0.0147 0.0065   0.0107  pass
  320     sine   0.1%   40      6.78%  9.08%   -0.009% 0.153%  3.29%  3.24%  4.36%   59.8    3.4   0.0114 0.0063   0.0013  FAIL
  320     sine   0.5%   40      0.24%  2.12%   -0.003% 0.153%  0.46%  0.50%  3.57%   60.8    0.6   0.0118 0.0064   0.0063  pass
-  80 triangle   0.1%   25     13.31% 31.15%   -0.020% 0.471%  5.06% 12.11%  7.84% 1628.5   58.3   0.0085 0.0080   0.0003  pass
+  80 triangle   0.1%   25     12.18% 31.15%   -0.020% 0.471%  5.07% 12.11%  7.86% 1629.0   58.3   0.0086 0.0080   0.0003  pass
   80 triangle   0.5%   40     -0.18%  6.37%   -0.028% 0.753%  2.56%  4.54%  6.27% 1518.6    6.1   0.0084 0.0079   0.0027  pass
 ```
 
@@ -47,6 +47,12 @@ tolerance at 320 MBd and 29% at 80 MBd, and the depth error at most 75% (320 MBd
 0.1%, 40 kHz). At 0.5% and 320 MBd the measured depth lies within 1% of the tracked depth
 in every case, and a triangle and a sine misfit each other's reference by 3.5% to 6.0%,
 against shape tolerances of 0.7% to 3.0%.
+
+The run was repeated on the model of commit d67ef72, whose loop starts from P_INIT + 0.244%
+(Specification, Loop and NCO), with `--jobs 2` (63 s). The same 23 cases pass and the same
+shape case fails. Figures moved only at 80 MBd and 0.1%: the 25 kHz triangle's depth error
+from 13.31% to 12.18% (the row above is the new one), its shape misfit from 5.06% to 5.07%,
+and three other rows in the last printed digit.
 
 ## Cause of the failing shape case
 

@@ -59,15 +59,15 @@ final value.
 
 | Baud | SSC | Gain | Folded RMS | Linear model | Unfolded RMS | Lock | Target |
 |---|---|---|---|---|---|---|---|
-| 320 MBd | 25 kHz | nominal | 0.0065 UI | 0.0053 UI | 0.0103 UI | 0.8 us | pass |
-| 320 MBd | 33 kHz | nominal | 0.0080 UI | 0.0080 UI | 0.0120 UI | 0.8 us | pass |
-| 320 MBd | 40 kHz | nominal | 0.0114 UI | 0.0107 UI | 0.0139 UI | 0.8 us | pass |
-| 320 MBd | 25 kHz | 20% low | 0.0078 UI | 0.0069 UI | 0.0104 UI | 1.0 us | pass |
-| 320 MBd | 33 kHz | 20% low | 0.0104 UI | 0.0105 UI | 0.0130 UI | 1.0 us | pass |
-| 320 MBd | 40 kHz | 20% low | 0.0145 UI | 0.0140 UI | 0.0160 UI | 1.1 us | pass |
-| 80 MBd | 25 kHz | nominal | 0.0017 UI | 0.0013 UI | 0.0122 UI | 0.9 us | pass |
+| 320 MBd | 25 kHz | nominal | 0.0065 UI | 0.0053 UI | 0.0103 UI | 2.4 us | pass |
+| 320 MBd | 33 kHz | nominal | 0.0080 UI | 0.0080 UI | 0.0120 UI | 0.9 us | pass |
+| 320 MBd | 40 kHz | nominal | 0.0114 UI | 0.0107 UI | 0.0139 UI | 2.1 us | pass |
+| 320 MBd | 25 kHz | 20% low | 0.0078 UI | 0.0069 UI | 0.0104 UI | 2.5 us | pass |
+| 320 MBd | 33 kHz | 20% low | 0.0104 UI | 0.0105 UI | 0.0130 UI | 3.0 us | pass |
+| 320 MBd | 40 kHz | 20% low | 0.0145 UI | 0.0140 UI | 0.0160 UI | 2.9 us | pass |
+| 80 MBd | 25 kHz | nominal | 0.0017 UI | 0.0013 UI | 0.0122 UI | 1.0 us | pass |
 | 80 MBd | 33 kHz | nominal | 0.0023 UI | 0.0020 UI | 0.0122 UI | 1.0 us | pass |
-| 80 MBd | 40 kHz | nominal | 0.0028 UI | 0.0027 UI | 0.0124 UI | 1.0 us | pass |
+| 80 MBd | 40 kHz | nominal | 0.0028 UI | 0.0027 UI | 0.0124 UI | 1.1 us | pass |
 | 80 MBd | 25 kHz | 20% low | 0.0019 UI | 0.0017 UI | 0.0104 UI | 1.2 us | pass |
 | 80 MBd | 33 kHz | 20% low | 0.0028 UI | 0.0026 UI | 0.0106 UI | 1.1 us | pass |
 | 80 MBd | 40 kHz | 20% low | 0.0037 UI | 0.0035 UI | 0.0108 UI | 1.3 us | pass |
@@ -83,6 +83,18 @@ corner leaves a transient that decays over a tenth of the period (0.0929 UI peak
 loop delay limits through the phase margin. That is what sets the figure. The measured
 values sit within 0.001 UI of the linear model. We take the rest to be the detector's
 quantization and noise, which the linear model leaves out.
+
+## Loop restart
+
+Since the loop restart (Specification, Loop and NCO) a run starts from P_INIT + 0.244%
+instead of P_INIT, here 0.244% away from the transmitter at the top of the triangle. The
+first command was run again on the model of commit d67ef72 with `--jobs 2` (53 s). Every
+folded, linear and unfolded figure and every mean is the same as before to the last digit
+printed, and so are the jitter-transfer points but one (400 kHz at nominal gain, 3.66 dB
+instead of 3.65 dB). Only the lock time grew, at 320 MBd to 0.9 to 3.0 us (0.8 to 1.1 us
+before) and at 80 MBd by at most 0.1 us, as the table above shows. The second seed set
+(`results_seed31.json`) and `model/transfer_run.py` (`jitter_transfer.*`) were not run
+again.
 
 ## Before and after
 
