@@ -375,13 +375,14 @@ NCO_STATUS.over_rate is clear, and the levels of every run start from LEVEL_INIT
 A set is a hold entry when one of its three conditioned cycles (the one before, its own and
 the next) is invalid, that is when capture_valid is low and the table generator is off. The
 first 11 updates of every run are holds as well, and NCO_STATUS.hold is set while the current
-update is one. In a hold ``P`` and ``R`` keep their values and ``B`` moves on at ``P``, so
-deferrals and slips still happen and are counted, while CROSS_COUNT and MISS_COUNT stay put,
-because an invalid set decides no symbols. While the ADC clock is stopped, clk_sample stops
-and nothing moves. The cycles after its return stay invalid until the retrain has ended, so
-the loop holds through them. From the 256th hold entry in a row (RESTART_HOLDS) on, ``P``
-and ``R`` restart at P_INIT + 0.244% and 0 while ``B`` runs on (Specification, Loop and
-NCO), and the loop acquires from there when the data return.
+update is one. A hold keeps ``P`` and ``R``, but from the 256th hold entry in a row
+(RESTART_HOLDS) on, each one restarts them at P_INIT + 0.244% and 0 (Specification, Loop and
+NCO). The holds that open a run are restarts too, so NCO_P reads P_INIT + 0.244% from set 1
+until the loop moves it. In every hold ``B`` moves on at ``P``, so deferrals and slips still
+happen and are counted, while CROSS_COUNT and MISS_COUNT stay put, because an invalid set
+decides no symbols. While the ADC clock is stopped, clk_sample stops and nothing moves. The
+cycles after its return stay invalid until the retrain has ended, so the loop holds through
+them, restarts ``P`` and ``R`` and acquires from there when the data return.
 
 A transition from symbol ``a`` to symbol ``s`` has class ``3 a + s - 1`` when ``s > a`` and
 ``3 a + s`` otherwise, so classes 0 to 11 (the index of CLASS_WEIGHT and the class field of

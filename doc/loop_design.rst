@@ -102,9 +102,10 @@ Results
 
 The figures come from the runs named here. ``python3 -m lawu.loop_design``, run in ``model/``,
 evaluates the linear model at the rounded register values, and it also gives the
-acquisition time and the phase swings after a restart that Loop and NCO quotes. ``python3 model/tie_run.py
---transfer --out runs/tie/results.json`` runs the bit-exact data path on generated PAM4
-(ISI, noise, random jitter and lane offsets) and measures the TIE and the jitter transfer.
+acquisition time and the phase swings after a restart that Loop and NCO quotes.
+``python3 model/tie_run.py --transfer --out runs/tie/results.json`` runs the bit-exact data
+path on generated PAM4 (ISI, noise, random jitter and lane offsets) and measures the TIE and
+the jitter transfer.
 The TIE columns are the folded RMS from the bit-exact run, with the linear prediction in
 brackets.
 
