@@ -2,6 +2,7 @@
 // frequency and ramp steps, and the next cycle applies them to B, P and R. Each of the
 // three closes in one cycle, because the candidates B + mP - 16 + dB for every m, with
 // and without the slip, come from registered multiples of P and cost one add and a select.
+// A run start or a long hold restarts P at the middle of the spread and R at 0.
 module loop_nco
   import lawu_pkg::*;
 (
