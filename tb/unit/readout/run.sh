@@ -13,7 +13,7 @@ rtl="rtl/pkg/lawu_pkg.sv rtl/host/host_pkg.sv rtl/common/sync2.sv rtl/common/res
      rtl/top/clock_reset.sv
      rtl/readout/*.sv rtl/record/record_packer.sv rtl/record/record_fifo.sv
      rtl/sdram/sdram_controller.sv rtl/sdram/sdram_engine.sv rtl/sdram/sdram_io.sv
-     sim/ecp5/ehxplll.sv sim/ecp5/oddrx1f.sv sim/ecp5/ofs1p3dx.sv"
+     sim/ecp5/ehxplll.sv sim/ecp5/oddrx1f.sv sim/ecp5/ofs1p3dx.sv sim/ecp5/lut4.sv"
 for file in $rtl tb/sdram_model.sv; do
   [ -f "$file" ] || { echo "FAIL: $file missing"; exit 1; }
 done
