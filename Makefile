@@ -178,6 +178,13 @@ pdj-run:
 lock-run:
 	$(PYTHON) model/lock_run.py --out $(BUILD)/lock/results.json
 
+# ADC clock stops over the modulation profile, each with its retrain, and the loop's return
+# against the same loop without the stop, outside CI (about 6 minutes with 4 processes)
+STOP_JOBS ?= 4
+.PHONY: stop-run
+stop-run:
+	$(PYTHON) model/stop_run.py --jobs $(STOP_JOBS) --out $(BUILD)/stop/results.json
+
 # Jump sector and whole dual-boot flash from two packed bitstreams, outside CI
 FLASH_MBIT ?= 32
 .PHONY: flash-image

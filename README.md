@@ -43,6 +43,7 @@ Outside CI:
 | `make netlist-smoke` | the two smoke cases on the synthesized netlist, every answer equal to the RTL run (about 25 minutes) |
 | `make pdj-run` | a known pattern-dependent jitter through the model's bins at 320 and 80 MBd (about 3 minutes, 4.3 GB per process) |
 | `make lock-run` | the lock detector's defaults against the model at 320, 160 and 80 MBd: lock time, false-loss margin, signal loss and wrong rates (about 4 minutes) |
+| `make stop-run` | 512 ADC clock stops in the model over the modulation profile at 320 and 80 MBd, each with its retrain, and whether the loop re-acquires: P in the spread, error below 0.01 UI and lock again (about 6 minutes with 4 processes) |
 | `make model` | the Rumur models of the register handshake and of the bridge's write path |
 | `make flash-image PRIMARY=… GOLDEN=…` | writes `build/flash/dual_boot.bin`, the whole 32 Mbit flash of the dual-boot layout, and `build/flash/jump_sector.bin`, its last sector with the jump to the golden image at 0x200000 (`tools/flash_image.py`) |
 
