@@ -44,10 +44,8 @@ REQUEST_SETS = 16
 # Outcome after the return, from the specification (Loop and NCO) and Operation (Starting
 # the loop, Lock and over-rate). The error is the recovered boundary against that of the same
 # loop on the same input without the stop, so the tracking error that the modulation leaves
-# on both cancels. The acquisition time is OVER_RATE_GRACE, and the linear loop's own figures
-# are shown beside it.
+# on both cancels. The acquisition time is OVER_RATE_GRACE.
 SETTLE_UPDATES = formats.OVER_RATE_GRACE
-LINEAR_SETTLE = {1.0: 490, 0.8: 632}
 ERROR_LIMIT_UI = 0.01
 # Where a boundary meets the cycle edge, one run can take it a set before the other, and the
 # two loops then part for a few sets by up to 0.01 UI at 80 MBd. The median removes that.
@@ -291,9 +289,9 @@ def main():
     print(f"\n{unjudged} stops could not be judged, because the loop had not locked from its "
           "start")
 
-    # settling of the stops that re-acquired, against the linear figures of Loop and NCO
-    print(f"{'MBd':>4} {'gain':>4} {'stops':>5} {'latest settling':>15} {'linear':>6} "
-          f"{'error after':>11} {'relock us':>11}")
+    # settling of the stops that re-acquired
+    print(f"{'MBd':>4} {'gain':>4} {'stops':>5} {'latest settling':>15} {'error after':>11} "
+          f"{'relock us':>11}")
     for baud in BAUDS:
         for scale in SCALES:
             group = [row for row in results
@@ -303,7 +301,6 @@ def main():
             relock = [row["relock_us"] for row in group]
             print(f"{baud / 1e6:4.0f} {scale:4.1f} {len(group):5d} "
                   f"{max(row['settle_updates'] for row in group):15d} "
-                  f"{LINEAR_SETTLE[scale]:6d} "
                   f"{max(row['error_max_after_ui'] for row in group):11.4f} "
                   f"{min(relock):5.1f}-{max(relock):5.1f}")
     args.out.parent.mkdir(parents=True, exist_ok=True)
