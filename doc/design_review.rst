@@ -1073,3 +1073,116 @@ model cases through them, at commit 200a883.
      - What the flat-input claim needs of the registers is stated.
      - none, a documented rule
      - fixed
+
+Faults found after release 1.3
+==============================
+
+These faults were found after release 1.3 by driving the pins and the model against the
+interface documents, and traced to their causes. Release 1.4 carries every fix. The rows from
+102 on were found while these were fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 28 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - 94
+     - An ADC that applies the ramp 220 ns or more after ``adc_spi_cs_n`` rises failed the
+       power-up run (STATUS 0x30A, FIFO_OFFSET 4), because the FIFO start waited 16 cycles and
+       the cross-side step measured marker data. The sweep read tap 0 12 cycles after its
+       command.
+     - breaks a requirement
+     - Every engine waits 64 sample cycles and the pin latency after a pattern change before it
+       looks at the words (sweep, word alignment, FIFO start).
+     - top-level case train_late_patterns, capture unit scenario late_patterns
+     - fixed
+   * - 95
+     - A sample-domain request answered CLOCK_ABSENT could still act when the clock returned
+       (a write applied, a bin address stepped, a record started or a gate armed), because the
+       register block and the units finished a request that the handshake reset had given up.
+     - breaks a requirement
+     - The register block applies nothing while the handshake is in reset and passes the reset
+       to the units as ``unit_cancel``, which clears their pending stages. Unit writes and the
+       latch of a high half take effect in the answer edge.
+     - top-level case clock_stop_requests, host unit case stop sweep, Rumur model of the
+       handshake
+     - fixed
+   * - 96
+     - SNAPSHOT_STATUS read 0 for one clk_reg cycle at the end of a fill, because armed fell a
+       cycle before done rose.
+     - breaks a requirement
+     - armed is held through that cycle.
+     - top-level case snapshot_status_sweep, snapshot unit test
+     - fixed
+   * - 97
+     - A training run that followed one abandoned in its sweep or word alignment (clock stop or
+       capture_right reset) took the late done of the cut-off command for its own and failed.
+     - breaks a requirement
+     - A run starts only once every engine has answered its last command.
+     - top-level cases train_stop_sweep, train_stop_marker and train_reset_sweep, capture unit
+       scenario abandoned_runs
+     - fixed
+   * - 98
+     - A run clear in the edge of the over-rate slip left NCO_STATUS.over_rate set for one
+       clk_sample cycle, which the level synchronizer into clk_reg missed about a third of the
+       time, so FLAGS.over_rate and ``flag_over_rate`` stayed clear.
+     - breaks a requirement
+     - The crossing takes a copy whose rises last at least three clk_sample cycles.
+     - top-level case over_rate_run_clear, host unit level test
+     - fixed
+   * - 99
+     - After an ADC clock stop under 0.5% down-spread the loop could run off to a clamp (6 of
+       the 512 stops of make stop-run on the loop of release 1.3), because the held P and R left a frequency error of up to the spread
+       depth and a wound-up ramp, beyond the loop's pull-in.
+     - breaks a requirement
+     - From the 256th hold entry in a row the loop restarts at P_INIT + 0.244% with R = 0
+       (Specification, Loop and NCO).
+     - make stop-run (512 stops), model test test_clock_stop, loop unit test
+     - fixed
+   * - 100
+     - BSN_MONITOR counted the step of a misplaced restart against the number due.
+     - minor
+     - A misplaced block start ends the record without a count.
+     - top-level case bsn_restart_monitor, record counter unit test
+     - fixed
+   * - 101
+     - The bridge output budget counted the board trace only once and allowed 6.31 ns from the
+       clk_usb edge to the buffer. With the usb_clk trace the limit is 5.81 ns, which release
+       1.3 missed on seed 3 (5.84 ns).
+     - breaks a requirement
+     - The limit is 5.81 ns, and every usb_data bit is one LUT4 behind its registers.
+     - make io-check and the pin-cell check of make full
+     - fixed
+   * - 102
+     - A run start from P_INIT with the transmitter at the bottom of a 0.5% down-spread could
+       run to P_MIN (3 of 16 start phases at nominal gain, 5 of 16 with the gain 20% low).
+     - breaks a requirement
+     - The holds that open a run restart the loop as in row 99.
+     - make stop-run
+     - fixed
+   * - 103
+     - STATUS read busy, training_failed and capture_valid all clear for one clk_reg cycle at
+       the end of a failed training run.
+     - minor
+     - STATUS.training_failed also takes the failure event.
+     - host unit training status test
+     - fixed
+   * - 104
+     - A run clear in the set after the window that declared lock left ``L`` set for one
+       clk_sample cycle, which STATUS.locked, FLAGS.lock_lost and ``led[1]`` could miss.
+     - minor
+     - The lock gate takes a copy whose rises last at least three cycles, as in row 98.
+     - host unit level test
+     - fixed
+   * - 105
+     - A low read answered CLOCK_ABSENT could still latch its high half, so the repeated read
+       returned a different high half.
+     - minor
+     - The latch waits for the answer edge, as in row 95.
+     - host unit case stop sweep
+     - fixed
