@@ -424,7 +424,8 @@ fast does the same, with a slip every 2,500 sets at 100 ppm.
 Lock, tracking and latency
 --------------------------
 
-No register reports lock. From the first update that is not a hold, the phase error stays
+STATUS.locked gives the lock detector's verdict (Lock detector). From the first update that
+is not a hold, the phase error stays
 below 0.01 UI after 482 updates at the design gains and after 532 with the gain 20% low, so a
 test takes the loop as locked 13 us after run is set with valid data or after capture_valid
 returns. The testbench's lock rule is that no transition is missed (MISS_COUNT stays put) and

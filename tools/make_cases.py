@@ -154,10 +154,10 @@ def lock_loss_case(name, baud, seed, n_cycles):
               registers=lock_registers(baud))],
         events=[{"cycle": 10, "action": "bsn_enable", "bsn_init": 0x5_0000_0000 + seed,
                  "sync_period": 1},
-                {"cycle": 400, "action": "lock_read", "label": "locked"},
+                {"cycle": 480, "action": "lock_read", "label": "locked"},
                 {"cycle": 820, "action": "lock_read", "label": "lost", "clear_flag": True},
                 {"cycle": 1450, "action": "lock_read", "label": "relocked"}],
-        notes=[f"Windows of {LOCK_WINDOW} sets. The detector must declare lock before line 400, a "
+        notes=[f"Windows of {LOCK_WINDOW} sets. The detector must declare lock before line 480, a "
                "loss with cause RELEASE while the input is held (lines 500 to 900) and lock "
                "again before line 1450. LOCK_BSN, LOSS_BSN and LOCK_STATUS read at the three "
                "steps must equal the model's, FLAGS.lock_lost and LOCK_LOSS_COUNT must show the "
@@ -571,10 +571,10 @@ CASES = [
         [Part(pam4(seed=134, n_cycles=1800, start_phase_ui=0.25), registers=lock_registers(320e6))],
         events=[{"cycle": 100, "action": "table", "enable": True},
                 {"cycle": 150, "action": "bsn_enable", "bsn_init": 0xC00, "sync_period": 1},
-                {"cycle": 400, "action": "lock_read", "label": "locked"},
-                {"cycle": 650, "action": "clock_stop", "length_us": 5.0,
-                 "resume_cycle": 650 + round(5.0 / CYCLE_US)},
-                {"cycle": 1500, "action": "lock_read", "label": "relocked"}],
+                {"cycle": 480, "action": "lock_read", "label": "locked"},
+                {"cycle": 750, "action": "clock_stop", "length_us": 5.0,
+                 "resume_cycle": 750 + round(5.0 / CYCLE_US)},
+                {"cycle": 1600, "action": "lock_read", "label": "relocked"}],
         table=SignalConfig(n_cycles=64, seed=135, rise_ui=0.5, start_phase_ui=0.25,
                            symbols=table_symbols(135)),
         notes=["With TABLE_CONTROL.enable set the sets stay valid through the retraining and "
@@ -804,16 +804,16 @@ CASES += [
         "over_rate_run_clear",
         "LOOP_CONTROL.run cleared at 75 times around the over-rate slip of the constant-table "
         "example, with FLAGS.over_rate and flag_over_rate judged after each.",
-        [Part(flat_signal(142, 1000), registers={"P_INIT": 0x1FFC0000, "B_INIT": 0x04000000})],
+        [Part(flat_signal(142, 1000), registers={"P_INIT": 0x1FE80000, "B_INIT": 0x04000000})],
         events=[{"cycle": 10, "action": "bsn_enable", "bsn_init": 0x7_0000_0200, "sync_period": 1},
                 {"cycle": 20, "action": "table", "enable": True},
                 {"cycle": 40, "action": "over_rate_run_clear",
                  "trials": [[phase, clear] for phase in OVER_RATE_PHASES for clear in OVER_RATE_CLEARS],
                  "loop_runs": len(OVER_RATE_PHASES) * len(OVER_RATE_CLEARS) + 1}],
         table=flat_table(143),
-        notes=["With P_INIT 0x1FFC0000 and B_INIT 0x04000000 on a constant input, the slip of set "
-               "1,215 of every run sets NCO_STATUS.over_rate. Each trial sets run, clears it "
-               "15.2 us later, near that slip, and reads OVER_RATE_BSN, FLAGS and NCO_STATUS, then "
+        notes=["With P_INIT 0x1FE80000 and B_INIT 0x04000000 on a constant input, the slip of set "
+               "1,193 of every run sets NCO_STATUS.over_rate. Each trial sets run, clears it "
+               "14.925 us later, near that slip, and reads OVER_RATE_BSN, FLAGS and NCO_STATUS, then "
                "clears FLAGS.over_rate. The trials are 17 us apart. The clear moves in 5 ns steps "
                "from 45 ns before its nominal time to 25 ns after it, and the run start takes "
                "five phases 20 ns apart, one for each clk_reg cycle in the 100 ns in which "

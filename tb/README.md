@@ -150,7 +150,7 @@ model. NCO_B is compared as `B >>> 2`.
 | `train_stop_marker` | as `train_stop_sweep`, with stops of 6, 3 and 1.5 us at 1, 5 and 9 us after the marker frame, in the word alignment | as `train_stop_sweep` |
 | `train_reset_sweep` | RESET_CONTROL.capture_right written 3, 10 and 17 us after the deskew frame, the first in the power-up run, and RESET_CONTROL.sample 12 us after it | PAIR_LOCK 0 and capture_valid low right after each write; the next run passes with sample_valid rising within 436.5 us of the write's answer, STATUS 0x303, PAIR_LOCK all ones, FLAGS clear and no clock loss; every marker frame at least 145.6 us after its deskew frame |
 | `snapshot_status_sweep` | the table on with a constant code, a sync in every block, then 24 snapshot arms 36 blocks apart, each followed 25.4 us later by SNAPSHOT_STATUS and SNAPSHOT_BSN_LOW read in turn, 20 reads 120 ns apart, with the reads 11 ns later against the arm in every train | every status read 0x8 or 0x1, never 0x8 after 0x1, both in every train; SNAPSHOT_BSN_LOW 0 before an armed read and the first sync block after the arm after a done read; over all trains no clk_reg cycle without a status read from 60 ns before the last armed read to 60 ns after the first done read, placed against the fill's last cycle (a gap of 30 ns or more fails) |
-| `over_rate_run_clear` | P_INIT 0x1FFC0000 and B_INIT 0x04000000 on a constant input with the table on, 75 runs of about 1,216 sets 17 us apart, each cleared 15.2 us after its start, the clear stepped 5 ns over -45 to +25 ns and the start over five phases 20 ns apart; OVER_RATE_BSN, FLAGS and NCO_STATUS read after each clear, then FLAGS.over_rate cleared | a move of OVER_RATE_BSN to the block of the run's set 1,215 exactly when FLAGS.over_rate reads 1 and `flag_over_rate` rises in the trial; runs 3 or more sets past set 1,215 move it and runs 3 or more sets short of it do not, and the sweep holds both |
+| `over_rate_run_clear` | P_INIT 0x1FE80000 and B_INIT 0x04000000 on a constant input with the table on, 75 runs of about 1,194 sets 17 us apart, each cleared 14.925 us after its start, the clear stepped 5 ns over -45 to +25 ns and the start over five phases 20 ns apart; OVER_RATE_BSN, FLAGS and NCO_STATUS read after each clear, then FLAGS.over_rate cleared | a move of OVER_RATE_BSN to the block of the run's set 1,193 exactly when FLAGS.over_rate reads 1 and `flag_over_rate` rises in the trial; runs 3 or more sets past set 1,193 move it and runs 3 or more sets short of it do not, and the sweep holds both |
 
 Every case ends with reads of the closing status, SDRAM_STATUS, an unmapped SDRAM address
 (NO_UNIT) and an unknown opcode (BAD_OPCODE). A case that fails can be judged again from its
@@ -354,8 +354,10 @@ rule is not applied. The fixed delays suit the command latency of the present br
 register bus. If that latency moved by about 400 ns, a train would no longer span the end of
 its fill and the case would fail on that, not pass silently.
 
-Both cases are listed misses (`tb/known_misses.toml`) on the RTL of commit c27a052, which
-commit 857f163 tests. In a run of seven cases at `-j 2` they failed for their listed reason
+Both cases failed on the RTL of commit c27a052, as commit 857f163 tests it. The over-rate
+case then used P_INIT 0x1FFC0000, whose slip of set 1,215 set over-rate while the loop started
+from P_INIT. Since the loop starts from its restart value, the case uses P_INIT 0x1FE80000
+and the slip of set 1,193, the constant-table example of Interface (Loop and NCO). In a run of seven cases at `-j 2` they failed for their listed reason
 in 53.0 s and 77.2 s, while `table_toggle`, `lock_flat`, `record_readout`,
 `interface_outcomes` and `tx_fast_100ppm` passed beside them. Alone at `-j 1` they took
 60.6 s and 81.5 s.
