@@ -165,6 +165,36 @@ module sample_regs
     endcase
   end
 
+  // Unit addresses
+  // The unit ranges are decoded here as the units decode them, from the register map, and
+  // registered. The units sit across the die, so their own hit signals would put two long
+  // routes and the state logic into one clk_sample cycle. The testbench checks that both
+  // decodes agree on every unit request.
+  function automatic logic unit_decodes(input logic [15:0] value);
+    return (value >= REG_BSN_CONTROL && value <= REG_OVER_RATE_BSN_HIGH) ||
+           (value >= REG_RECORD_CONTROL && value <= REG_RECORD_TRIGGER_BSN_HIGH) ||
+           (value >= REG_HIST_CONTROL && value <= REG_PDJ_COUNT) ||
+           (value >= REG_PROFILE_CONTROL && value <= REG_PROFILE_DATA_HIGH) ||
+           (value >= REG_LOCK_WINDOW && value <= REG_LOSS_BSN_HIGH);
+  endfunction
+
+  logic unit_decoded;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) unit_decoded <= 1'b0;
+    else        unit_decoded <= unit_decodes(address);
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (state == UNIT_ASK && unit_hit != unit_decoded)
+      $error("sample_regs: address %h decoded as a unit %0b, the units hit %0b",
+             address, unit_decoded, unit_hit);
+`else
+  logic unused_unit_hit;
+  assign unused_unit_hit = unit_hit;
+`endif
+
   // The group again a cycle later, for the answer and the write. The address stays from PICK
   // to the answer, so group_q is settled from SELECT on, and the range compares reach no
   // path to the handshake.
@@ -314,10 +344,9 @@ module sample_regs
           if (table_count == 3'(TABLE_READ_CYCLES - 1)) state <= ANSWER;
         end
 
-        // The units decode the address in the strobe cycle
         UNIT_ASK: begin
           unit_count <= '0;
-          if (unit_hit) begin
+          if (unit_decoded) begin
             state <= UNIT_WAIT;
           end else begin
             unit_missing <= 1'b1;

@@ -20,16 +20,17 @@ module tb_sample_levels;
     forever #10_007 clk_reg = !clk_reg;
   end
 
-  // Loop on a constant table: P_INIT 0x1FFC0000 and B_INIT 0x04000000 slip in sets 192, 703
-  // and 1,215, and the last one sets over-rate (Interface of lawu-cdr, Loop and NCO). Every
-  // entry is taken and has weight 0, so no update is a hold.
+  // Loop on a constant table: P_INIT 0x1FE80000 and B_INIT 0x04000000 slip in sets 184, 688
+  // and 1,193, and the last one sets over-rate (Interface of lawu-cdr, Loop and NCO). The
+  // holds that open the run restart P at 0x1FFBF100, and every later entry is taken with
+  // weight 0, so no later update is a hold.
   logic [2:0]  loop_run = '0;
   logic        cut_at_slip = 1'b0;
   logic        over_rate, over_rate_held;
 
   loop_nco u_loop (
     .clk(clk_sample), .rst_n(rst_sample_n), .run(loop_run),
-    .p_init(NCO_P_W'(32'h1FFC_0000)), .b_init(32'h0400_0000),
+    .p_init(NCO_P_W'(32'h1FE8_0000)), .b_init(32'h0400_0000),
     .phase_gain('0), .freq_gain('0), .ramp_gain('0),
     .pd_strobe(1'b1), .pd_tag(u_loop.expect_tag), .pd_hold(1'b0), .pd_weight('0),
     .pd_error('0),
@@ -220,7 +221,9 @@ module tb_sample_levels;
     short_pulses = 0;
     flags_set = 0;
     pins_set = 0;
+    // Each trial starts n clk_sample cycles later, so the slip meets clk_reg at many phases
     for (int n = 0; n < TRIALS; n++) begin
+      repeat (n) @(posedge clk_sample);
       over_rate_trial(1'b1, pulse, flag, pin);
       if (pulse == 1) short_pulses++;
       if (flag) flags_set++;

@@ -29,7 +29,7 @@ module tb_sample_unit_port;
     .dst_answer(answer), .dst_response(response)
   );
 
-  // Stand-in unit: claims the addresses whose bits 7:4 are 0 or F and answers after the
+  // Stand-in unit: claims the addresses of the register map's units and answers after the
   // latency given with the request, never when it is zero
   logic        unit_strobe, unit_write, unit_hit, unit_ready;
   logic [15:0] unit_address;
@@ -37,7 +37,11 @@ module tb_sample_unit_port;
   logic [6:0]  latency_in, countdown;
   logic [31:0] rdata_in;
 
-  assign unit_hit = unit_address[7:4] == 4'h0 || unit_address[7:4] == 4'hF;
+  assign unit_hit = (unit_address >= 16'h1200 && unit_address <= 16'h1207) ||
+                    (unit_address >= 16'h1210 && unit_address <= 16'h121D) ||
+                    (unit_address >= 16'h1220 && unit_address <= 16'h122E) ||
+                    (unit_address >= 16'h1230 && unit_address <= 16'h123C) ||
+                    (unit_address >= 16'h1240 && unit_address <= 16'h124D);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -29,9 +29,14 @@ def forwarded(address):
     return 0x1200 <= address <= 0x12FF
 
 
+# Address ranges of the units in the register map, which the stand-in claims
+UNIT_RANGES = ((0x1200, 0x1207), (0x1210, 0x121D), (0x1220, 0x122E), (0x1230, 0x123C),
+               (0x1240, 0x124D))
+
+
 def claimed(address):
-    """Addresses of the stand-in unit, some of them outside the forwarded range."""
-    return (address >> 4) & 0xF in (0x0, 0xF)
+    """Addresses of the stand-in unit."""
+    return any(first <= address <= last for first, last in UNIT_RANGES)
 
 
 @pytest.fixture(scope="module")
@@ -148,21 +153,21 @@ def build_stimulus():
 
     # Hits answered after 1 and after 15 cycles, at both ends of the range
     reads["read_1"] = stim.request(0, 0x1205, latency=1, rdata=0xCAFE_0001)
-    reads["read_15"] = stim.request(0, 0x12F3, latency=15, rdata=0x8765_4321)
+    reads["read_15"] = stim.request(0, 0x124D, latency=15, rdata=0x8765_4321)
     stim.request(1, 0x1200, 0xDEAD_BEEF, latency=1)
-    stim.request(1, 0x12FF, 0x0BAD_F00D, latency=15)
+    stim.request(1, 0x124D, 0x0BAD_F00D, latency=15)
     reads["read_7"] = stim.request(0, 0x1200, latency=7, rdata=0xFFFF_FFFF)
 
     # Misses inside the range
     reads["miss_read"] = stim.request(0, 0x1280, latency=1, rdata=0x1111_1111)
-    stim.request(1, 0x1210, 0x2222_2222, latency=1)
+    stim.request(1, 0x1208, 0x2222_2222, latency=1)
 
     # A unit that never answers
     reads["timeout_read"] = stim.request(0, 0x1201, latency=NEVER, rdata=0x3333_3333)
-    stim.request(1, 0x12F0, 0x4444_4444, latency=NEVER)
+    stim.request(1, 0x1230, 0x4444_4444, latency=NEVER)
     reads["after_timeout"] = stim.request(0, 0x1202, latency=3, rdata=0x5555_AAAA)
 
-    # Outside the range, also where the stand-in would answer
+    # Outside the range
     reads["below"] = stim.request(0, 0x11FF, latency=1, rdata=0x6666_6666)
     reads["above"] = stim.request(0, 0x1300, latency=1, rdata=0x7777_7777)
     stim.request(1, 0x1300, 0x7777_0000, latency=1)
