@@ -381,6 +381,8 @@ CASE_NAMES = ["power_up_train", "right_phase_sweep", "p4_ssc", "tx_fast_100ppm",
               "lock_baud80", "lock_flat", "lock_half_rate", "lock_clock_stop",
               "lock_clock_stop_table", "pdj_clock_full", "interface_outcomes", "retrain_outcomes"]
 CASE_NAMES += ["snapshot_status_sweep", "over_rate_run_clear"]
+CASE_NAMES += ["train_late_patterns", "train_stop_sweep", "train_stop_marker", "train_reset_sweep"]
+CASE_NAMES += ["clock_stop_requests", "bsn_restart_monitor"]
 
 
 def test_case_files():
