@@ -180,3 +180,21 @@ the one-bin test).
 - Lane offsets were left out. Their class-dependent bias would cancel in the difference.
 - The run compares the model with itself and with the transmitted signal, not with the RTL.
 - It runs outside CI, because one rate takes about two minutes.
+
+## Run on the loop restart, commit 7d93664
+
+The loop now starts from its restart value, P_INIT + 0.244% (Specification, Loop and NCO), so
+the first run was repeated on commit 7d93664 (`make pdj-run`, 81 s): 192 of 192 bins pass at
+each rate. Lock comes later, at sets 181 and 178 at 320 MBd (66 and 67 before), and at 84 at
+80 MBd as before. Every other figure of the first run is unchanged, with the worst bin at
+0.12 of its tolerance at 320 MBd and 0.18 at 80 MBd. The second run, on seeds 81 and 82, was
+not repeated.
+
+```
+320 MBd, seed 71: window 988,354 and 988,354 sets from set 4,848 (full True and True), lock at set 181 and 178, 32379 sets/s
+  tolerance 0.00201 to 0.00222 UI, largest |difference| 0.00025 UI, worst bin 67 at 0.12 of its tolerance
+  192 bins checked, 0 failed
+80 MBd, seed 72: window 1,013,162 and 1,012,713 sets from set 4,848 (full True and True), lock at set 84 and 84, 50002 sets/s
+  tolerance 0.00215 to 0.00259 UI, largest |difference| 0.00047 UI, worst bin 15 at 0.18 of its tolerance
+  192 bins checked, 0 failed
+```
