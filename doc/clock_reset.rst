@@ -153,85 +153,85 @@ A row's worst path is the one with the least margin to its bound.
      - ``clk_usb``
      - ``clk_reg``
      - gray FIFO of 8 x 64 bits
-     - 0.94
+     - 1.15
      - 10
    * - Host responses
      - ``clk_reg``
      - ``clk_usb``
      - gray FIFO of 8 x 64 bits
-     - 5.33
+     - 5.08
      - 10
    * - Host FIFO read pointers
      - either end
      - the other end
      - gray pointers through sync2
-     - 1.20
+     - 1.11
      - 10
    * - FIFO peer resets
      - either end
      - the other end
      - sync2
-     - 1.46
+     - 1.67
      - 7.5
    * - Sample register requests
      - ``clk_reg``
      - ``clk_sample``
      - handshake, ``req_seq`` through sync2, request word held
-     - 2.08
+     - 2.02
      - 12.5
    * - Sample register answers
      - ``clk_sample``
      - ``clk_reg``
      - handshake, ``ack_seq`` through sync2, response word held
-     - 3.16
+     - 4.19
      - 12.5
    * - SDRAM register requests
      - ``clk_reg``
      - ``clk_sdram``
      - handshake, as the sample one
-     - 6.55
+     - 5.94
      - 7.5
    * - Readout start
      - ``clk_usb``
      - ``clk_sdram``
      - handshake
-     - 3.00
+     - 3.04
      - 7.5
    * - Handshake peer resets
      - either end
      - the other end
      - sync2
-     - 0.97
+     - 1.17
      - 7.5
    * - Over-rate
      - ``clk_sample``
      - ``clk_reg``
      - sync2, a level whose rises last at least three cycles
-     - 1.28
+     - 1.36
      - 12.5
    * - Detector lock
      - ``clk_sample``
      - ``clk_reg``
      - sync2, a level whose rises last at least three cycles
-     - 1.72
+     - 1.11
      - 12.5
    * - Clock-loss unlock request
      - ``clk_reg``
      - ``clk_sample``
      - sync2, a level held until answered
-     - 0.93
+     - 1.14
      - 12.5
    * - Clock-loss unlock answer
      - ``clk_sample``
      - ``clk_reg``
      - sync2, a level
-     - 1.12
+     - 1.13
      - 12.5
    * - Domain reset state
      - ``clk_usb``, ``clk_sdram``, ``clk_sample``, ``clk_capture_right``
      - ``clk_reg``
      - sync2
-     - 1.33
+     - 1.01
      - 7.5
    * - Bridge PLL lock
      - asynchronous
@@ -243,43 +243,43 @@ A row's worst path is the one with the least margin to its bound.
      - ``clk_reg``
      - each domain
      - reset synchronizer
-     - 2.87
+     - 2.06
      - 7.5
    * - Pair and unit resets
      - any domain
      - the other ends
      - reset synchronizer
-     - 2.87
+     - 2.49
      - 7.5
    * - Capture commands
      - ``clk_reg``
      - ``clk_sample``, ``clk_capture_right``
      - toggle through sync2, command code and result index held
-     - 5.79
+     - 5.13
      - 12.5
    * - Capture results
      - ``clk_sample``, ``clk_capture_right``
      - ``clk_reg``
      - done toggle through sync2, results held, pair memories read after it
-     - 9.22
+     - 7.51
      - 12.5
    * - Capture clock beats and drift
      - ``clk_sample``, ``clk_capture_right``
      - ``clk_reg``
      - sync2
-     - 1.58
+     - 1.34
      - 12.5
    * - Capture valid release
      - ``clk_reg``
      - ``clk_sample``
      - reset synchronizer
-     - 2.68
+     - 2.08
      - 12.5
    * - Gearbox reset
      - ``clk_reg``
      - ``clk_sample``, ``clk_capture_right``
      - held by the restart order
-     - 6.60
+     - 5.84
      - 12.5
    * - Far-side samples
      - ``clk_capture_right``
@@ -291,37 +291,37 @@ A row's worst path is the one with the least margin to its bound.
      - ``clk_sample``
      - ``clk_sdram``
      - gray FIFO in a DP16KD
-     - 1.20
+     - 1.17
      - 7.5
    * - Writer halt and reason
      - ``clk_sdram``
      - ``clk_sample``
      - sync2, reason held while halted
-     - 2.66
+     - 5.63
      - 7.5
    * - Readout active, clear and clock lost
      - ``clk_sdram``, ``clk_sample``, ``clk_reg``
      - the other end
      - sync2
-     - 2.12
+     - 1.82
      - 7.5
    * - Readout words
      - ``clk_sdram``
      - ``clk_usb``
      - gray FIFO in a DP16KD
-     - 1.37
+     - 1.35
      - 7.5
    * - Snapshot arm and done
      - ``clk_reg``, ``clk_sample``
      - the other end
      - sync2
-     - 1.41
+     - 1.33
      - 12.5
    * - Snapshot BSN and invalid flag
      - ``clk_sample``
      - ``clk_reg``
      - held from the end of the fill to the next arm
-     - 2.19
+     - 1.83
      - 12.5
    * - Snapshot RAM
      - ``clk_sample``
@@ -330,20 +330,15 @@ A row's worst path is the one with the least margin to its bound.
      - 0.00
      - 12.5
 
-The worst routed delays are those of the committed seed of release 1.0 (commit 77ccd5a,
-seed 3), on which all 2,515 paths between two clocks map to a row. The over-rate row lost
-the loop-running bit, whose path gave its 2.67 ns, when ``led[1]`` moved to STATUS.locked.
-Its figure and those of the three lock detector rows come from a full-size run of commit
-df1aa4d on seed 3, before the ring record was merged, until the release 1.3 runs.
+The worst routed delays are those of the committed seed of release 1.4 (commit 7d93664,
+seed 3), on which all 3,005 paths between two clocks map to a row (``make crossings``).
 
 A run clear can leave NCO_STATUS.over_rate or the detector's lock set for a single
 ``clk_sample`` cycle (12.5 ns), and a synchronizer that samples every 20 ns misses such a
 pulse whenever none of its edges falls within it, in three cases of eight. Both levels
 therefore cross from a ``rise_stretch`` copy (``over_rate_held`` and ``locked_held``) that
 holds every rise for three cycles. Within 37.5 ns at least one ``clk_reg`` edge falls
-8.75 ns or more from either end of the pulse, so the first stage samples it cleanly. The
-figures of these two rows were measured on the earlier launching flops, and the copies have
-not been through a full-size run yet. A gray
+8.75 ns or more from either end of the pulse, so the first stage samples it cleanly. A gray
 FIFO's memory is written in the same edge as the pointer that exposes it, and that pointer
 needs two read-clock flops to arrive, so its read is a RAM after its flag. The request word
 of a handshake changes in the same ``clk_reg`` edge as ``req_seq`` and then stays put until
