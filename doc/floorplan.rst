@@ -40,7 +40,8 @@ Where the units sit
 -------------------
 
 The figures in this section are those of the committed seed of release 1.2 (commit 1ed98d2,
-seed 3) in the table and picture at the end of the document. A unit's box is the smallest
+seed 3). The table and picture at the end of the document are those of the committed seed of
+release 1.4 (commit 7d93664, seed 3). A unit's box is the smallest
 rectangle that holds all its logic, RAM and multiplier cells, and the middle box drops the
 outer 5% of its cells on each side, which is the better guide for a spread unit. The column
 share is the width of the box over the 123 logic columns.
@@ -81,8 +82,9 @@ The host path takes the right edge. The bus master, the register file and the re
 x 98 to 124, y 20 to 51, and the bridge's pin side is held in the region next to bank 3 (x
 110 to 125, y 46 to 95). Its input registers sit in the I/O cells, and 226 of the 231 cells
 that the region's patterns match landed in it, the 5 others within x 113 to 124, y 43 to 92.
-The worst output path (``usb_txe_n`` to ``usb_data[5]``, 5.10 ns) meets the bridge budget
-(Host protocol, Timing budget) by 1.21 ns. The flash port lies at x 108 to 118 while its pins
+The worst output path (``usb_txe_n`` to ``usb_data[5]``, 5.10 ns, and 4.65 ns on release
+1.4) is within the 5.81 ns that the bridge budget gives an output (Host protocol, Timing
+budget). The flash port lies at x 108 to 118 while its pins
 are at the bottom left, and its input path takes 8.36 ns, which the flash budget (Flash port)
 allows for at 25 MHz.
 
@@ -211,16 +213,16 @@ Placement of the committed seed
 
 .. floorplan figures begin
 
-.. Written by tools/floorplan.py from the routed result of commit abc639c, seed 3.
+.. Written by tools/floorplan.py from the routed result of commit 7d93664, seed 3.
    Do not edit by hand.
 
-.. figure:: ../runs/full/placement_abc639c_seed3.png
+.. figure:: ../runs/full/placement_7d93664_seed3.png
 
-   Placement of commit abc639c, seed 3 (clk_sample 93.62 MHz). Each unit has the colour given in
+   Placement of commit 7d93664, seed 3 (clk_sample 97.58 MHz). Each unit has the colour given in
    the table, and row 0 is at the top. Cells whose names carry no instance path are orange. Each
    tile is a square of four by four pixels.
 
-.. list-table:: Placement per unit, commit abc639c, seed 3
+.. list-table:: Placement per unit, commit 7d93664, seed 3
    :header-rows: 1
 
    * - Unit
@@ -240,64 +242,64 @@ Placement of the committed seed
      - Middle columns
    * - u_lanes: window, boundaries and look-ahead
      - red
-     - 8451
-     - 6347
+     - 8449
+     - 6349
      - 0
      - 0
      - 0
      - 0
-     - 2..107
-     - 2..93
-     - 7..85
-     - 7..89
-     - 44, 58
-     - 86%
-     - 64%
+     - 2..108
+     - 3..93
+     - 7..76
+     - 8..90
+     - 41, 57
+     - 87%
+     - 57%
    * - u_lanes: interval units
      - red
-     - 11392
+     - 11397
      - 2574
      - 0
      - 0
      - 33
      - 0
-     - 2..80
+     - 2..96
      - 2..93
-     - 7..68
+     - 5..79
      - 6..92
-     - 39, 59
-     - 64%
-     - 50%
+     - 40, 59
+     - 77%
+     - 61%
    * - u_lanes: lane levels and decisions
      - red
-     - 9958
-     - 4019
+     - 9951
+     - 4017
      - 0
      - 0
      - 0
      - 0
-     - 2..88
-     - 2..88
-     - 3..50
-     - 6..84
+     - 2..84
+     - 2..91
+     - 3..48
+     - 5..85
      - 20, 39
-     - 71%
-     - 39%
+     - 67%
+     - 37%
    * - u_lanes: slots
      - red
-     - 2398
-     - 2040
+     - 2412
+     - 2041
      - 0
      - 0
      - 4
      - 0
-     - 35..116
-     - 20..88
-     - 46..96
-     - 62..85
-     - 73, 73
-     - 67%
-     - 41%
+     - 45..121
+     - 26..84
+     - 53..99
+     - 60..79
+     - 72, 71
+     - 63%
+     - 38%
    * - u_lanes: crossing-level deltas
      - red
      - 0
@@ -306,328 +308,328 @@ Placement of the committed seed
      - 0
      - 0
      - 0
-     - 2..64
-     - 2..93
-     - 9..58
-     - 5..92
-     - 35, 56
-     - 51%
-     - 41%
+     - 2..78
+     - 3..93
+     - 6..73
+     - 6..92
+     - 33, 59
+     - 63%
+     - 55%
    * - u_lanes: reciprocal ROMs
      - red
-     - 2196
+     - 2195
      - 0
      - 0
      - 17
      - 0
      - 0
-     - 2..81
+     - 2..90
      - 2..93
-     - 4..72
-     - 5..91
-     - 40, 60
-     - 65%
-     - 56%
-   * - u_capture: sequencer, monitor and SPI
-     - green
-     - 1443
-     - 1174
-     - 0
-     - 0
-     - 0
-     - 15
-     - 71..124
-     - 2..32
-     - 94..116
-     - 4..26
-     - 106, 13
-     - 44%
-     - 19%
-   * - u_capture: left side
-     - green
-     - 1269
-     - 533
-     - 32
-     - 0
-     - 0
-     - 34
-     - 3..122
-     - 2..27
-     - 6..92
-     - 3..21
-     - 44, 13
-     - 98%
-     - 71%
-   * - u_capture: right side
-     - green
-     - 1009
-     - 466
-     - 16
-     - 0
-     - 0
-     - 32
-     - 74..124
-     - 6..27
-     - 90..123
-     - 8..21
-     - 109, 16
-     - 41%
-     - 28%
-   * - u_capture: far-side FIFO and merge
-     - green
-     - 600
-     - 328
-     - 32
-     - 0
-     - 0
-     - 16
-     - 45..124
-     - 11..27
-     - 59..87
-     - 13..24
-     - 78, 18
-     - 65%
-     - 24%
+     - 3..84
+     - 3..93
+     - 44, 61
+     - 72%
+     - 67%
    * - u_hist
-     - yellow
-     - 4136
-     - 2373
+     - green
+     - 4066
+     - 2399
      - 0
      - 52
      - 0
      - 0
-     - 51..124
-     - 20..91
-     - 89..123
-     - 36..86
-     - 112, 66
-     - 60%
-     - 28%
+     - 71..124
+     - 26..93
+     - 101..123
+     - 39..89
+     - 115, 68
+     - 44%
+     - 19%
    * - u_conditioning
-     - blue
-     - 3422
-     - 2739
+     - yellow
+     - 3560
+     - 2796
      - 0
      - 8
      - 32
      - 0
-     - 41..107
-     - 8..58
-     - 51..84
-     - 12..44
-     - 68, 27
-     - 54%
-     - 28%
+     - 41..111
+     - 7..54
+     - 52..83
+     - 11..43
+     - 67, 28
+     - 58%
+     - 26%
+   * - u_capture: left side
+     - blue
+     - 1245
+     - 526
+     - 32
+     - 0
+     - 0
+     - 34
+     - 2..123
+     - 2..23
+     - 3..92
+     - 3..20
+     - 44, 12
+     - 99%
+     - 73%
+   * - u_capture: right side
+     - blue
+     - 1013
+     - 469
+     - 16
+     - 0
+     - 0
+     - 32
+     - 75..124
+     - 6..24
+     - 114..124
+     - 7..23
+     - 119, 15
+     - 41%
+     - 9%
+   * - u_capture: sequencer, monitor and SPI
+     - blue
+     - 566
+     - 806
+     - 0
+     - 0
+     - 0
+     - 14
+     - 71..121
+     - 2..28
+     - 96..118
+     - 4..20
+     - 108, 11
+     - 41%
+     - 19%
+   * - u_capture: far-side FIFO and merge
+     - blue
+     - 537
+     - 309
+     - 32
+     - 0
+     - 0
+     - 16
+     - 72..122
+     - 12..31
+     - 74..90
+     - 15..27
+     - 83, 19
+     - 41%
+     - 14%
    * - u_sample_regs
      - purple
-     - 2919
-     - 2082
+     - 2891
+     - 2139
      - 7
      - 0
      - 0
      - 0
-     - 6..124
-     - 9..87
-     - 18..101
-     - 16..47
-     - 63, 33
-     - 97%
-     - 68%
+     - 11..121
+     - 8..85
+     - 20..102
+     - 15..47
+     - 62, 32
+     - 90%
+     - 67%
    * - u_profile
      - cyan
-     - 2575
-     - 1950
+     - 2723
+     - 1979
      - 0
      - 8
      - 5
      - 0
-     - 74..124
-     - 38..93
-     - 85..119
-     - 73..93
-     - 102, 86
-     - 41%
-     - 28%
+     - 71..119
+     - 28..93
+     - 87..114
+     - 59..92
+     - 101, 82
+     - 40%
+     - 23%
    * - u_loop
      - magenta
-     - 3457
-     - 915
+     - 3708
+     - 927
      - 0
      - 0
      - 3
      - 0
      - 77..107
-     - 42..76
-     - 79..105
-     - 44..69
-     - 93, 54
+     - 42..68
+     - 79..103
+     - 44..66
+     - 91, 54
      - 25%
-     - 22%
+     - 20%
    * - u_sdram
      - lime
-     - 2448
-     - 1551
+     - 2745
+     - 1694
      - 16
      - 0
      - 0
      - 64
-     - 55..124
-     - 2..47
-     - 72..122
-     - 2..15
-     - 93, 7
-     - 57%
-     - 41%
+     - 71..124
+     - 2..52
+     - 78..123
+     - 2..35
+     - 96, 10
+     - 44%
+     - 37%
    * - u_record
+     - pink
+     - 1390
+     - 1349
+     - 0
+     - 0
+     - 0
+     - 0
+     - 79..124
+     - 2..60
+     - 90..117
+     - 24..47
+     - 105, 32
+     - 37%
+     - 23%
+   * - u_lock
      - teal
-     - 1697
-     - 1452
+     - 1258
+     - 1439
      - 0
      - 0
      - 0
      - 0
      - 78..124
-     - 7..80
-     - 102..122
-     - 20..44
-     - 112, 30
+     - 27..88
+     - 104..124
+     - 41..60
+     - 115, 51
      - 38%
      - 17%
-   * - u_lock
-     - pink
-     - 1234
-     - 1419
-     - 0
-     - 0
-     - 0
-     - 0
-     - 61..124
-     - 20..87
-     - 112..124
-     - 39..66
-     - 119, 54
-     - 52%
-     - 11%
    * - u_host
-     - brown
-     - 1265
-     - 809
+     - lavender
+     - 1379
+     - 819
      - 31
      - 1
      - 0
      - 77
-     - 68..124
-     - 2..92
-     - 92..124
-     - 17..49
-     - 114, 36
-     - 46%
-     - 27%
+     - 70..124
+     - 2..93
+     - 82..124
+     - 19..50
+     - 114, 34
+     - 45%
+     - 35%
    * - u_phase_detector
-     - lavender
-     - 1532
-     - 260
+     - brown
+     - 1412
+     - 240
      - 0
      - 0
      - 2
      - 0
-     - 77..107
-     - 38..77
-     - 79..105
-     - 52..75
-     - 89, 66
-     - 25%
-     - 22%
+     - 78..107
+     - 37..75
+     - 81..106
+     - 61..75
+     - 94, 70
+     - 24%
+     - 21%
    * - u_bsn
      - maroon
-     - 518
-     - 913
+     - 510
+     - 941
      - 0
      - 0
      - 0
      - 0
-     - 89..120
-     - 21..87
-     - 91..111
-     - 29..44
-     - 99, 37
-     - 26%
+     - 80..114
+     - 24..86
+     - 86..104
+     - 30..44
+     - 93, 37
+     - 28%
+     - 15%
+   * - u_lock_gate
+     - olive
+     - 983
+     - 380
+     - 0
+     - 0
+     - 0
+     - 0
+     - 69..119
+     - 3..31
+     - 95..115
+     - 4..25
+     - 106, 15
+     - 41%
      - 17%
    * - u_snapshot
-     - olive
-     - 529
-     - 498
+     - grey
+     - 467
+     - 476
      - 0
      - 16
      - 0
      - 0
-     - 49..124
-     - 6..33
-     - 76..120
-     - 16..30
-     - 90, 24
-     - 62%
-     - 37%
+     - 50..120
+     - 15..32
+     - 81..101
+     - 18..29
+     - 90, 23
+     - 58%
+     - 17%
    * - u_record_fifo
      - grey
+     - 173
      - 155
-     - 146
      - 0
      - 1
      - 0
      - 0
-     - 105..124
-     - 6..28
-     - 106..124
-     - 7..20
-     - 110, 11
-     - 16%
-     - 15%
-   * - u_lock_gate
-     - grey
-     - 94
-     - 15
-     - 0
-     - 0
-     - 0
-     - 0
-     - 99..118
-     - 7..31
-     - 99..117
-     - 15..31
-     - 111, 19
-     - 16%
-     - 15%
+     - 98..124
+     - 6..37
+     - 99..123
+     - 6..25
+     - 104, 13
+     - 22%
+     - 20%
    * - u_clock_reset
      - grey
-     - 16
-     - 83
+     - 78
+     - 71
      - 0
      - 0
      - 0
      - 12
-     - 88..124
-     - 6..40
-     - 95..123
-     - 11..38
-     - 109, 22
+     - 87..123
+     - 6..33
+     - 104..121
+     - 11..26
+     - 113, 19
      - 30%
-     - 24%
+     - 15%
    * - u_flash
      - grey
-     - 55
-     - 7
+     - 65
+     - 41
      - 0
      - 0
      - 0
-     - 1
-     - 95..105
-     - 27..40
-     - 96..102
-     - 27..38
-     - 99, 31
-     - 9%
-     - 6%
+     - 2
+     - 90..117
+     - 17..39
+     - 92..103
+     - 24..39
+     - 96, 29
+     - 23%
+     - 10%
    * - (global clock buffers)
      -
      - 0
@@ -644,7 +646,7 @@ Placement of the committed seed
      -
      -
 
-Cells without an instance path in their name (5655 here, mostly carry cells that nextpnr split
+Cells without an instance path in their name (5246 here, mostly carry cells that nextpnr split
 off a chain and registers named after a port) are counted with the unit that most of their
 loads, or else their drivers, belong to.
 

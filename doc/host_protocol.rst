@@ -650,51 +650,58 @@ Timing budget
 The input registers of the pin side (``rxf_q``, ``txe_q`` and ``data_q``) carry
 ``syn_useioff`` and sit in the I/O cells of bank 3 (IREG), so an input pin sees only its pad
 buffer and the register setup inside the FPGA. ``usb_rd_n`` and ``usb_oe_n`` come from
-fabric flip-flops. ``usb_data`` and ``usb_wr_n`` leave through the multiplexer LUTs that
-pick the offered or the next word, and the choice comes from one LUT that forms
-``offered && txe_q`` from the registered ``usb_txe_n``. Their clock-to-pin figure therefore
-includes two LUTs and three routes. ``usb_be`` is the constant 11, and only its enable is
-switched. A placement region (``bridge``, x 110 to 125, y 46 to 95) keeps the bridge's pin
-side next to bank 3.
+fabric flip-flops. Each ``usb_data`` bit leaves through one LUT4, instantiated in the RTL,
+that picks the offered or the next word with ``txe_q`` on its fastest input, so its
+clock-to-pin figure holds one LUT and two routes. Left to synthesis, ``offered && txe_q``
+would be formed once and shared by the 16 bits, which puts a second LUT and route into the
+path. ``usb_wr_n`` still leaves through that shared LUT. ``usb_be`` is the constant 11, and
+only its enable is switched. A placement region (``bridge``, x 110 to 125, y 46 to 95) keeps
+the bridge's pin side next to bank 3.
 
 ``clk_usb`` comes from the bridge PLL with its feedback taken from the distributed clock, so
-we take its edges at the registers to sit on those of ``usb_clk`` at the pin. The bridge
-figures below are assumed, marked (a), and must be confirmed against the FT600 data sheet's
-245-mode timing table. The FPGA figures are the routed ones of release 1.0 (commit 77ccd5a,
-seed 3, ``make io-check``) and the speed-8 figures of the Trellis timing database.
+we take its edges at the registers to sit on those of ``usb_clk`` at the FPGA pin. That pin
+sees each edge one board trace after the bridge's own edge, from which the bridge's output
+delay and setup time count. The bridge figures below are assumed, marked (a), and must be
+confirmed against the FT600 data sheet's 245-mode timing table. The FPGA figures are the
+routed ones of release 1.4 (commit 7d93664, seed 3, ``make io-check``) and the speed-8
+figures of the Trellis timing database.
 
 ==================================================================  =====  ========
 Item                                                                ns     Source
 ==================================================================  =====  ========
 ``usb_clk`` period                                                  10.0   bridge
 bridge clock to output, data and flags                              7.0    (a)
-board trace, each way                                               0.5    (a)
+board trace, each way, clock and data                               0.5    (a)
 bridge setup before ``usb_clk``                                     1.0    (a)
 LVCMOS33 input buffer                                               0.97   database
 input register setup (IREG)                                         0.32   database
-clock to buffer through both LUTs, worst bit (``usb_data[6]``)      5.03   routed
+clock to buffer through the data LUT, worst bit (``usb_data[2]``)   4.65   routed
 LVCMOS33 output buffer                                              2.19   database
 ==================================================================  =====  ========
 
-Input path: 7.0 + 0.5 + 0.97 + 0.32 = 8.79 ns against 10 ns, which leaves 1.21 ns. The
-input buffer alone (at least 0.92 ns) covers the register's hold time of 0.26 ns, so a
-bridge output hold of zero is enough.
+Input path: the data reach the register 7.0 + 0.5 + 0.97 = 8.47 ns after the bridge's edge,
+and the next edge reaches the register 10 + 0.5 ns after it, so the path needs
+7.0 + 0.5 + 0.97 + 0.32 - 0.5 = 8.29 ns of the 10 ns and leaves 1.71 ns. For hold, a
+bridge output hold of zero still gives the data 0.5 ns of trace and at least 0.92 ns of
+input buffer, 0.92 ns after the clock edge at the register, which covers the register's
+hold time of 0.26 ns.
 
-Output path: 5.03 + 2.19 + 0.5 + 1.0 = 8.72 ns against 10 ns. The output side is met by
-1.28 ns, and only on the assumed bridge figures. For example, a bridge setup of 2.3 ns or a
-trace of 1.8 ns would already fail it.
+Output path: 0.5 + 4.65 + 2.19 + 0.5 + 1.0 = 8.84 ns against 10 ns, met by 1.16 ns on the
+assumed bridge figures. An output therefore has 10 - 0.5 - 2.19 - 0.5 - 1.0 = 5.81 ns from
+the ``clk_usb`` edge to its buffer. The pin-cell check holds ``usb_data``, ``usb_wr_n``,
+``usb_rd_n`` and ``usb_oe_n`` to that limit (``limit_ns`` of the port table), in
+``make io-check`` and on every seed of ``make full`` that meets timing.
 
-The routed figures are those of release 1.1 (commit f200840, seed 3, the committed seed).
-The worst bit's 5.03 ns are made up of 0.50 ns clock to output of ``txe_q`` in its I/O cell,
-0.93 ns of route to the ``offered && txe_q`` LUT, 0.18 ns through it, 1.38 ns of route to the
-data LUT of ``usb_data[6]``, 0.18 ns through that and 1.86 ns to the pad. Both LUTs lie in
-the bridge region on this seed. On the first build of release 1.1 (commit b2ef15a) the first
-LUT was placed one row outside the region and the worst bit took 6.02 ns (9.71 ns output
-path), so the margin depends on the placement. The figure holds for this seed only, and
-``make io-check`` must be run again on every routed result that is released.
+The worst bit's 4.65 ns are made up of 0.50 ns clock to output of ``txe_q`` in its I/O cell,
+1.51 ns of route to the data LUT of ``usb_data[2]``, 0.18 ns through it and 2.46 ns to the
+pad. The margin depends on where the placer puts each LUT inside the region. On the four
+seeds of release 1.4 the worst bit took 4.99, 5.74, 4.65 and 5.34 ns, so the limit is met by
+0.82, 0.07, 1.16 and 0.47 ns. On seed 2 the LUT of ``usb_data[9]`` sits 37 rows from its
+pad, which costs 3.46 ns of route. The figure holds for the seed measured only.
 
-The other outputs are shorter: ``usb_wr_n`` 2.82 ns, ``usb_rd_n`` 1.59 ns and ``usb_oe_n``
-1.59 ns to their buffers, which gives an output path of 6.51 ns for ``usb_wr_n``. The
-enables of ``usb_data`` and ``usb_be`` reach their buffers 4.17 and 2.39 ns after the edge,
-so the bus is driven or released at most 6.71 ns after it with the 2.54 ns tristate buffer
-(database), well inside the idle cycle between the two directions.
+The other outputs are shorter on seed 3: ``usb_wr_n`` 3.77 ns, ``usb_rd_n`` 1.55 ns and
+``usb_oe_n`` 1.42 ns to their buffers, which gives an output path of 7.96 ns for
+``usb_wr_n``. The enables of ``usb_data`` and ``usb_be`` reach their buffers 4.57 and
+2.08 ns after the ``clk_usb`` edge, so the bus is driven or released at most 7.11 ns after
+it with the 2.54 ns tristate buffer (database), well inside the idle cycle between the two
+directions.
