@@ -16,6 +16,91 @@ clock table of `spec/lawu.toml` and bounds every crossing by the smaller of its 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11.1 (router1). Placement pictures are drawn by
 `tools/placement_png.py` from the routed JSON.
 
+## Release 1.4, commit 7d93664
+
+`make full PYTHON=/usr/bin/python3`, then `make crossings` and `make io-check` on seed 3, on a
+clean checkout of 7d93664 with `build/` empty, the four seeds side by side beside the
+full-length and ring runs and the CI, coverage and netlist runs of the same commit.
+Synthesis ended at 08:10 and the seeds at 08:35 to 08:49 (router 863 to 1,656 s). Seeds 1 to 3
+meet every clock, same-clock hold and the pin-cell check. Seed 4 misses clk_sdram.
+
+| Seed | clk_sample | clk_sdram | clk_capture_right | clk_reg | clk_usb | Bridge data, clock to pin | Result |
+|---|---|---|---|---|---|---|---|
+| 1 | 81.45 | 135.12 | 125.87 | 90.56 | 123.89 | 4.99 | met, pin-cell check passed |
+| 2 | 88.38 | 137.61 | 121.58 | 86.02 | 127.34 | 5.74 | met, pin-cell check passed |
+| 3 (committed) | 97.58 | 158.18 | 121.20 | 81.48 | 131.23 | 4.65 | met, pin-cell check passed |
+| 4 | 96.02 | 121.34 | 124.47 | 79.77 | 128.88 | 5.34 | clk_sdram missed |
+
+The bridge data figure of seed 4 comes from `tools/io_registers.py` run by hand on its routed
+result, because `flow/pnr.sh` runs the pin-cell check only on a seed that meets timing. Every
+seed is within the 5.81 ns that the bridge budget now gives an output (Host protocol, Timing
+budget), seed 2 by 0.07 ns, where the data LUT of `usb_data[9]` sits 37 rows from its pad.
+No seed had a nextpnr hold violation, and the worst same-clock hold slack of seed 3 is
+0.408 ns in every clock.
+
+Seed 4 misses clk_sdram on the SDRAM engine's read-ahead pop, the path that limited seed 2 of
+release 1.3. The engine's 4,119 cells spread along the top edge from x 2 to 124 under the
+SDRAM pins, and the pop logic landed at x 23, away from both the FIFO flag and the engine's
+state:
+
+```
+clk-to-q  0.40 0.40 u_record_fifo.u_rd_peer.q  (111,7)
+routing   2.36 2.75 sdram_fifo_ready (111,7) -> (68,4)
+routing   2.14 5.64 u_sdram.u_engine.pop_next_... (68,4) -> (23,3)
+routing   2.12 7.94 u_sdram.u_engine.pop_next_... (23,3) -> (63,2)
+setup     0.00 8.24 (1.12 ns logic, 7.13 ns routing)
+```
+
+The same path limits seed 2 (137.61 MHz), and seed 1 (135.12 MHz) on a path through the same
+pop logic. It was
+not fixed. Seed 1 closes clk_sample at 81.45 MHz on a path from the sample register block's
+address to the profile estimator's register write (10.62 of 12.28 ns routing).
+
+`make crossings` on seed 3 first failed: 603 paths had no row, because the training mends
+moved three capture blocks whose flops the crossing map names by source line (sequencer
+line 124 to 126, side 553 to 556, merge 120 to 121). With the map corrected in 4521790, whose
+RTL is that of 7d93664:
+
+```
+3005 paths between two clocks, 0 without a row, 110 to or from pins and clock controls, tolerance 0.01 ns.
+crossings: pass (0 failures)
+```
+
+The tightest rows are the capture results (7.51 of 12.5 ns), the SDRAM register requests
+(5.94 of 7.5 ns) and the writer halt and reason (5.63 of 7.5 ns). `make io-check` passed on
+seed 3. The placement of seed 3 is drawn in `placement_7d93664_seed3.png`.
+
+### Candidate 480c35b
+
+The first layout of the mends, on a clean checkout of 480c35b, missed clk_sample at
+71.28 MHz on seed 3. The request path of the sample register block waited for the units'
+own address decodes, which Yosys had merged across the record packer (x 34) and the
+histograms (x 115) into one chain back to the block's state logic:
+
+```
+clk-to-q  0.40  0.40 u_sample_regs.table_addr (94,33)
+routing   2.90  3.96 (94,33) -> (34,33)    record packer
+routing   4.64  8.78 (34,33) -> (115,59)   histograms
+routing   2.24 12.51 (112,59) -> (96,37)   back to the block
+setup     0.00 14.03 sample_request_valid ... CE (1.84 ns logic, 12.19 ns routing)
+```
+
+Commit 8063227 has the block decode the unit ranges itself from the register map and
+register the result, and a simulation check stops on any request where the two decodes
+differ. Seed 1 of 480c35b had routed at 87.60 MHz when the run was stopped, before its
+reports were written, and seeds 2 and 4 were stopped while routing.
+
+### The bridge limit on release 1.3
+
+With the limit at 5.81 ns, seed 3 of release 1.3 (abc639c, placed and routed again on a clean
+checkout with the same tools, which gave the same 5.84 ns) fails the pin-cell check:
+
+```
+  async posedge $glbnet$clk_usb -> <async>: 5.84 ns (usb_txe_n$tr_io$IOL -> usb_data[1]$tr_io)
+FAIL usb_data[1]: bridge timing budget allows 5.81 ns clock to pin, routed 5.84 ns
+io check: 1 failures
+```
+
 ## Release 1.3, commit abc639c
 
 `make full PYTHON=/usr/bin/python3`, then `make crossings` and `make io-check` on seed 3, on a

@@ -8,6 +8,26 @@ or nothing), and compares that with `constraints/io_registers.toml`, which names
 and the placement each port relies on. For fabric pins it takes the routed arrival at the
 pad or at the first register from the detailed net report. The check ended with 4 failures.
 
+## Release 1.4, commit 7d93664, seed 3
+
+`make io-check` on the committed seed of a clean checkout of 7d93664 passed with the table as
+committed, whose bridge outputs are now held to 5.81 ns (the `usb_clk` board trace counted,
+Host protocol, Timing budget). Every `usb_data` bit leaves through one LUT4. The worst bit is
+`usb_data[2]` at 4.65 ns (output path 8.84 of 10 ns on the assumed bridge figures), and the
+other seeds give 4.99, 5.74 and 5.34 ns. The same check fails seed 3 of release 1.3 at 5.84 ns
+(`runs/full`, Release 1.4).
+
+```
+  usb_be           clock to enable    2.08 ns
+  usb_data         clock to enable    4.57 ns
+  usb_data         clock to pin       4.65 ns
+  usb_oe_n         clock to pin       1.42 ns
+  usb_rd_n         clock to pin       1.55 ns
+  usb_wr_n         clock to pin       3.77 ns
+  async posedge $glbnet$clk_usb -> <async>: 4.65 ns (usb_txe_n$tr_io$IOL -> usb_data[2]$tr_io)
+io check: pass
+```
+
 ## Release 1.2, commit 1ed98d2, seed 3
 
 `make io-check` on the committed seed of a clean checkout of the release commit passed with
