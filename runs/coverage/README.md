@@ -34,6 +34,28 @@ with `build/` empty, took 540 s beside four full-size place-and-route runs and p
 `capture` now has 637 lines (the side engine's result port has its own read) and misses the
 same 26.
 
+## Release 1.4, commit 7d93664
+
+`make coverage PYTHON=/usr/bin/python3 JOBS=4` on a clean checkout of 7d93664 passed in 703 s
+beside the release's full-size, full-length and ring runs: 4,431 of 4,518 RTL lines over 47
+cases, 98.1%.
+
+| Unit | Lines | Hit | Coverage |
+|---|---|---|---|
+| capture | 637 | 611 | 95.9% |
+| host | 634 | 619 | 97.6% |
+| sdram | 551 | 520 | 94.4% |
+| record | 388 | 386 | 99.5% |
+| hist | 337 | 330 | 97.9% |
+| lock | 277 | 277 | 100.0% |
+| every other unit | 1,694 | 1,688 | 99.6% |
+| total | 4,518 | 4,431 | 98.1% |
+
+Every line of the rise-stretch copies, of the loop restart and of the sample register
+block's own unit decode is hit. The missed lines include the high-half latch of HIST_COUNT_LOW
+and PDJ_SUM reads in the histograms (`residual_hist.sv` lines 375 to 377 and 385 to 387), and
+the SDRAM unit's missed lines are the same 31 as before (`missed.txt` of the run).
+
 ## Release 1.3, commit f1d03b5
 
 `make coverage PYTHON=/usr/bin/python3 JOBS=6` on a clean checkout of f1d03b5, whose RTL and

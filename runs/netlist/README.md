@@ -9,6 +9,16 @@ the same in both netlists and in the RTL. The smoke test does not fit CI, becaus
 netlist in Verilator alone takes 14 to 22 minutes, so it stays a make target
 (`make netlist-smoke`, 23 minutes in all with synthesis).
 
+## Release 1.4, commit 7d93664
+
+The netlist smoke test (the steps of `make netlist-smoke` on the netlist that the CI run of
+the same clean checkout of 7d93664 had synthesized, with `--jobs 3`) passed in 584 s beside
+the release's other runs. The cell model check found 0 mismatches in 50,000 cycles, the RTL
+build took 27 s with runs of 19 s (`smoke`) and 25 s (`gate_record`), and the netlist build
+458 s with runs of 45 s and 58 s. Every answer, readout word and SDRAM and flash model count
+of both netlist runs equals the RTL run's. The netlist now holds the 16 LUT4 instances of
+the bridge's data outputs, which take the project's LUT4 model.
+
 ## Release 1.3, commit abc639c
 
 `make netlist-smoke PYTHON=/usr/bin/python3 JOBS=3` on a clean checkout of abc639c passed in
