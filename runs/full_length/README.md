@@ -32,6 +32,18 @@ run took 8,193 s (8,275 s with the build and the checker's own tests) beside the
 other runs. The run on 95f5e1d gave the same figures in 8,446 s. The reports are kept as
 `report_5b13ce9.json`, `report_95f5e1d.json` and `report_77ccd5a.json`.
 
+## Release 1.4
+
+Release 1.4 (commit 7d93664) changes the record packer's BSN monitor, its register writes and
+the loop's start. `make full-length PYTHON=/usr/bin/python3` on a clean checkout of 7d93664,
+with `build/` empty and beside the release's other runs, passed all 32 checks in 4,498 s of
+simulation (`full-length check passed`). Against release 1.3 every figure of the report is
+the same but three: the descriptor's start P is 0x28F5C567 (0x28F5C39A), because the loop now
+starts from its restart value and has settled to a slightly different P by the record's
+start, the worst slot-count error is 0.0005 UI (0.0004 UI), and the run time. The record
+ended FULL after 349,525 blocks, the bus was 48.2% busy and the readout delivered all
+16,777,216 words. The report is kept as `report_7d93664.json`.
+
 ## Release 1.3
 
 Release 1.3 is commit abc639c. Its readout FIFO turns the read pointer back into binary in
