@@ -8,6 +8,70 @@ routed result: every cell with its type, placement, clock nets and source line, 
 with its driver, its users, their routed delays and the net's other names. `make crossings`
 then runs `tools/crossings.py` with the row map `flow/crossings.toml`.
 
+## Release 1.4, commit 7d93664, seed 3
+
+`make crossings` on the committed seed of a clean checkout of 7d93664 first failed with 603
+paths without a row: the training mends moved the always blocks of the capture sequencer,
+side engine and merge engine that the map names by source line, which the check reports as
+paths with no row, as it should. With the three line numbers corrected in 4521790, whose RTL
+is that of 7d93664, every path maps and passes. The over-rate and detector lock rows now
+launch from the rise-stretch copies.
+
+| Crossing | Paths | Worst routed ns | Bound ns | Worst path |
+|---|---|---|---|---|
+| Host commands | 64 | 1.15 | 10 | u_host.u_command_fifo.wr_gray[2] to u_host.u_command_fifo.u_wr_to_rd.meta[2].M |
+| Host responses | 289 | 5.08 | 10 | u_host.u_response_fifo.memory to u_host.u_usb_bridge.next_word[9].DI |
+| Host FIFO read pointers | 8 | 1.11 | 10 | u_host.u_command_fifo.rd_gray[0] to u_host.u_command_fifo.u_rd_to_wr.meta[0].M |
+| FIFO peer resets | 6 | 1.67 | 7.5 | u_host.rst_readout_sdram_n to u_host.u_readout.u_fifo.u_rd_peer.meta.M |
+| Sample register requests | 50 | 2.02 | 12.5 | sample_request[39] to table_addr[7].M |
+| Sample register answers | 67 | 4.19 | 12.5 | src:rtl/common/req_ack.sv:72 to u_host.response_word_reg[42].DI |
+| SDRAM register requests | 659 | 5.94 | 7.5 | src:rtl/common/req_ack.sv:52 to src:rtl/sdram/sdram_engine.sv:998.DI |
+| Readout start | 175 | 3.04 | 7.5 | src:rtl/common/req_ack.sv:52 to src:rtl/readout/readout_engine.sv:62.DI |
+| Handshake peer resets | 4 | 1.17 | 7.5 | u_host.rst_sdram_handshake_reg_n to u_host.u_sdram_handshake.u_dst_peer.meta.M |
+| Over-rate | 1 | 1.36 | 12.5 | over_rate_held to u_host.u_reg_file.u_loop_sync.meta.M |
+| Detector lock | 1 | 1.11 | 12.5 | locked_held to u_lock_gate.u_locked_sync.meta.M |
+| Clock-loss unlock request | 1 | 1.14 | 12.5 | unlock_request to u_lock.u_request_sync.meta.M |
+| Clock-loss unlock answer | 1 | 1.13 | 12.5 | unlock_ack to u_lock_gate.u_ack_sync.meta.M |
+| Domain reset state | 4 | 1.01 | 7.5 | rst_sdram_n to u_clock_reset.u_released.meta[2].M |
+| Bridge PLL lock | 0 | | | |
+| Reset enables | 24 | 2.06 | 7.5 | src:rtl/top/clock_reset.sv:196 to u_clock_reset.u_record_sdram.chain[1].LSR |
+| Pair and unit resets | 42 | 2.49 | 7.5 | src:rtl/common/reset_sync.sv:12 to u_host.u_sdram_handshake_sdram.chain[1].LSR |
+| Capture commands | 96 | 5.13 | 12.5 | src:rtl/capture/capture_sequencer.sv:126 to src:rtl/capture/capture_side.sv:87.DI |
+| Capture results | 782 | 7.51 | 12.5 | src:rtl/capture/capture_side.sv:556 to src:rtl/capture/capture_sequencer.sv:126.DI |
+| Capture clock beats and drift | 3 | 1.34 | 12.5 | u_capture.fifo_drift to u_capture.drift_synchronizer.meta.M |
+| Capture valid release | 3 | 2.08 | 12.5 | capture_valid to src:rtl/common/reset_sync.sv:12.LSR |
+| Gearbox reset | 33 | 5.84 | 12.5 | u_capture.ddr_reset to pin:adc_data[14].LSR |
+| Far-side samples | 68 | 1.12 | 12.5 | u_capture.far_fifo.write_gray[0] to u_capture.far_fifo.pointer_synchronizer.meta[0].M |
+| Record words | 21 | 1.17 | 7.5 | u_record_fifo.rd_gray[7] to u_record_fifo.u_rd_to_wr.meta[7].M |
+| Writer halt and reason | 496 | 5.63 | 7.5 | src:rtl/sdram/sdram_engine.sv:264 to src:rtl/record/record_packer.sv:449.CE |
+| Readout active, clear and clock lost | 3 | 1.82 | 7.5 | readout_active to u_record.u_sdram_sync.meta[0].M |
+| Readout words | 21 | 1.35 | 7.5 | u_host.u_readout.u_fifo.rd_gray[3] to u_host.u_readout.u_fifo.u_rd_to_wr.meta[3].M |
+| Snapshot arm and done | 2 | 1.33 | 12.5 | u_snapshot.arm_seq to u_snapshot.u_arm_sync.meta.M |
+| Snapshot BSN and invalid flag | 65 | 1.83 | 12.5 | src:rtl/snapshot/snapshot.sv:75 to src:rtl/snapshot/snapshot.sv:196.DI |
+| Snapshot RAM | 16 | 0.00 | 12.5 | u_snapshot.lane_memory[14].memory to u_snapshot.lane_memory[14].memory.CLKB |
+
+| Launch | Capture | Ours ns | nextpnr ns | Agree |
+|---|---|---|---|---|
+| <async> | clk_reg | 7.332 | 7.332 | yes |
+| clk_capture_right | clk_reg | 6.739 | 6.739 | yes |
+| clk_capture_right | clk_sample | 1.941 | 1.941 | yes |
+| clk_reg | <async> | 8.142 | 8.142 | yes |
+| clk_reg | clk_capture_right | 4.360 | 4.360 | yes |
+| clk_reg | clk_sample | 5.841 | 5.841 | yes |
+| clk_reg | clk_sdram | 5.937 | 5.937 | yes |
+| clk_reg | clk_usb | 1.997 | 1.997 | yes |
+| clk_sample | clk_capture_right | 2.265 | 2.265 | yes |
+| clk_sample | clk_reg | 7.509 | 7.509 | yes |
+| clk_sample | clk_sdram | 1.381 | 1.381 | yes |
+| clk_sdram | clk_reg | 3.222 | 3.222 | yes |
+| clk_sdram | clk_sample | 5.627 | 5.627 | yes |
+| clk_sdram | clk_usb | 2.025 | 2.025 | yes |
+| clk_usb | <async> | 4.646 | 4.646 | yes |
+| clk_usb | clk_reg | 1.149 | 1.149 | yes |
+| clk_usb | clk_sdram | 3.036 | 3.036 | yes |
+
+3005 paths between two clocks, 0 without a row, 110 to or from pins and clock controls, tolerance 0.01 ns.
+
 ## Release 1.2, commit 1ed98d2, seed 3
 
 On the committed seed of release 1.2, from a clean checkout of the release commit, every one
