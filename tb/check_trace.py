@@ -439,15 +439,21 @@ def check_loop(trace, cond, valid, configs, report, flat=False):
         check_status(trace, result, t0, sets, report)
 
         # crossing to NCO latency
+        # The 16-bit tag wraps every 65,536 sets, so a set's row is the first one with its
+        # tag at or after the set's own row.
         tag_rows = {}
         for r in range(t0, t_end):
-            tag_rows.setdefault(int(trace["bnd_tag"][r]), r)
+            tag_rows.setdefault(int(trace["bnd_tag"][r]), []).append(r)
         # A crossing in interval i is complete once the cycle holding window sample i + 1
         # has reached the capture register, COND_LATENCY before it reaches the lanes.
         for n in range(sets - formats.LOOP_DELAY):
-            target = tag_rows.get((n + formats.LOOP_DELAY) & 0xFFFF)
-            if target is None:
+            rows_of_tag = tag_rows.get((n + formats.LOOP_DELAY) & 0xFFFF)
+            if rows_of_tag is None:
                 continue
+            position = bisect.bisect_left(rows_of_tag, t0 + n)
+            if position == len(rows_of_tag):
+                continue
+            target = rows_of_tag[position]
             for k in np.flatnonzero(result.cross[n]):
                 cycle = n + (int(result.interval[n][k]) + 1) // SAMPLES
                 captured = t0 + cycle - 1 - latency
