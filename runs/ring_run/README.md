@@ -47,12 +47,17 @@ one merged since, gave the same figures in 7,142 s.
 | 7fb9d22 | 28 of 28 | 361,531 | 362,532 | 624,352 | 349,525 | 48.24% | 5,040 s |
 | cb5b6d1 | 28 of 28 | 361,531 | 362,532 | 624,352 | 349,525 | 48.24% | 4,707 s |
 | abc639c (release 1.3) | 28 of 28 | 361,531 | 362,532 | 624,352 | 349,525 | 48.24% | 4,970 s |
+| 7d93664 (release 1.4) | 28 of 28 | 361,531 | 362,532 | 624,352 | 349,525 | 48.24% | 4,608 s |
 
 The release 1.3 run is `make ring-run PYTHON=/usr/bin/python3` on a clean checkout of
 abc639c with `build/` empty, beside the release's other runs. Its simulation and checks
 finished and wrote the report (28 of 28 checks, every figure of the table as on 7fb9d22),
 but the console line of the make target was lost when the shell that started it ended, so
-the pass is read from the report. The reports are kept as `report_96c704a.json`,
-`report_7fb9d22.json` and `report_abc639c.json`. The run uses only
+the pass is read from the report. The release 1.4 run, on a clean checkout of 7d93664 in the same way,
+printed `ring run: 28 of 28 checks passed`, and its report differs from release 1.3 only in
+the descriptor's start P (0x28F5C26F against 0x28F5C138), because the loop now starts from
+its restart value, and the end phase by one LSB. The reports are kept as
+`report_96c704a.json`, `report_7fb9d22.json`, `report_abc639c.json` and
+`report_7d93664.json`. The run uses only
 the host trigger and a clean signal, so the other trigger sources and a ring cut inside a
 block after the wrap are left to the ring unit testbench (`make unit-ring-wrap`).
