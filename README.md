@@ -35,7 +35,7 @@ Outside CI:
 |---|---|
 | `make full` | places and routes the synthesized top on seeds 1 to 4 side by side (`flow/pnr.sh`, `--placer static`), packs the bitstreams, compares every clock with its target, hold included, and runs the pin-cell check on every seed that meets timing; a seed counts as met only when both pass |
 | `make crossings` | maps every routed path between two clocks of `build/full/seed3` to a row of the crossing table and checks its capture and bound |
-| `make io-check` | lists the cell at every pin of `build/full/seed3`, checks the registers that the interface budgets assume in I/O cells and the routed bridge outputs against their 6.31 ns |
+| `make io-check` | lists the cell at every pin of `build/full/seed3`, checks the registers that the interface budgets assume in I/O cells and the routed bridge outputs against their 5.81 ns |
 | `make floorplan` | writes the floorplan figures and picture of `build/full/seed3` |
 | `make full-length` | a whole record at full rate and its readout in Verilator (about two hours) |
 | `make ring-run` | a ring record that wraps the whole record space before a host trigger, read back from its oldest block in Verilator (about 1.6 hours; `RING_BLOCKS=1500` for a dry run of about a minute) |
@@ -66,49 +66,105 @@ Outside CI:
 
 ## Status
 
-Release 1.3 is commit abc639c (VERSION 0x0103): the lock indication and the event-ended ring
-record (Specification, Lock detector and Event-ended record), planned, reviewed (design review
-rows 60 to 81 and, for the lock window's later terms, 84 to 93), built and tested, and the
-closure changes of the sample clock and the SDRAM engine. Its release runs were made on clean
-checkouts with `build/` empty: `.ci/run`, `make full` on seeds 1 to 4 with `make crossings`
-and `make io-check` on seed 3, the netlist smoke test, `make full-length` and `make ring-run`
-on abc639c itself, and `make coverage` on f1d03b5, whose RTL and cases are those of abc639c
-(abc639c adds one line to the four-state signal list). The commits after abc639c add planted
-faults 9 and 10 with the lock proof, and records and documents. Release 1.2 is commit 1ed98d2,
-release 1.1 commit f200840 and release 1.0 commit 77ccd5a (`RELEASES.md`). Every figure below
-names the commit or run that made it. Full records are in `runs/`, the review findings in
+Release 1.4 is commit 7d93664 (VERSION 0x0104). It keeps the features of release 1.3 and
+fixes the faults of design review rows 94 to 105: training with late test patterns and after
+an abandoned run, requests answered CLOCK_ABSENT that still acted, SNAPSHOT_STATUS and
+STATUS gaps at the end of a fill or a failed run, one-cycle over-rate and lock levels into
+clk_reg, a BSN_MONITOR count on a misplaced restart, the loop's run-off after an ADC clock
+stop under down-spread (the loop now restarts at P_INIT + 0.244% after 256 hold entries in a
+row and at the start of a run), and the bridge output budget, which now counts the
+`usb_clk` trace and allows 5.81 ns to the buffer. Its release runs were made on clean
+checkouts of 7d93664 with `build/` empty: `.ci/run`, `make full` on seeds 1 to 4 with
+`make io-check` on seed 3, the netlist smoke test, `make coverage`, `make full-length`,
+`make ring-run`, `make stop-run` (on b162bbf, whose model is that of 7d93664) and
+`make pdj-run`. `make crossings` passes on the same routed result with the crossing map of
+4521790, which follows three capture blocks that the fixes moved. The commits after 7d93664
+change only that map, the trace checker's latency figure across a tag wrap, records and
+documents. Release 1.3 is commit abc639c, release 1.2 commit 1ed98d2, release 1.1 commit
+f200840 and release 1.0 commit 77ccd5a (`RELEASES.md`). Every figure below names the commit
+or run that made it. Full records are in `runs/`, the review findings in
 `doc/design_review.rst`, and the testbench results in `tb/README.md`.
 
 | Target | State | Figure | Source |
 |---|---|---|---|
-| Release 1.3 at full size, every clock met on the committed seed and one other, all four reported | met on all four seeds; the aim of clk_sdram at 140 MHz on every seed is missed on seed 2 | `make full` on a clean checkout of abc639c: clk_sample 91.14, 86.36, 93.62 and 90.83 MHz and clk_sdram 142.73, 136.78, 143.14 and 161.16 MHz on seeds 1 to 4 (seed 3 committed), clk_capture_right 134.7 to 148.2, clk_reg 79.1 to 89.8, clk_usb 120.4 to 133.6 MHz, no hold violation (worst 0.408 ns on seed 3), the pin-cell check passed on every seed, each seed routed in 32 to 38 minutes; seed 2 is limited by the SDRAM engine's read-ahead pop placed apart from `data_accept` | `runs/full` (Release 1.3) |
-| Lock indication: lock within 50 us, no false loss, loss on a dead, held or stopped input, no lock at a wrong rate or outside the clamp | met in the model except for random PAM4 without a repeated symbol (Known issues); RTL bit-exact in seven top-level cases | `make lock-run` on ef459fc (run with `--jobs 3`), 190 of 196 cases: lock 19.2 to 25.6 us after the loop start at 320, 160 and 80 MBd for random PAM4, the 0.55 sequence, JP03A, JP03B, the staircase and random data with 14% and 20% outer symbols, no loss over 20 to 99 modulation periods after lock; extrapolated false losses at most 1e-8 a day with the outer-symbol and adjacent-crossing terms included; loss 20.4 to 28.4 us after the signal is removed or held; no lock in any wrong-rate case, the four dense patterns at half the rate and 7.5% above the set rate among them; random PAM4 without a repeated symbol fails at every rate (6 of 6, E at 0.042 to 0.065 UI against 0.047). `lock_p4`, `lock_baud80`, `lock_flat`, `lock_half_rate`, `lock_clock_stop`, `lock_clock_stop_table` and `ring_lock_loss` pass on 86125c3 | `runs/lock`, `tb/README.md` |
-| Event-ended ring record | met in the whole-size run, unit and top-level tests | `make ring-run` on a clean checkout of abc639c: 28 of 28 checks, the ring wrapped once before the trigger in block 361,531, 349,525 blocks read in order from the oldest across the wrap, bus 48.2% busy (pass read from the run's report, its console line lost); fails with the oldest address planted one block off; `ring_host_trigger` and `ring_lock_loss` bit-exact against the model; 25 ring unit scenarios and the whole-lap unit run | `runs/ring_run`, `tb/README.md` |
-| Line coverage, at least 90% | met | `make coverage` on f1d03b5 (the RTL and cases of abc639c): 98.1% of 4,431 lines over 39 cases, the lock detector 264 of 264 lines, the SDRAM unit 94.4% | `runs/coverage` |
-| Smoke test of the synthesized netlist, both cases | passes, outside CI | `make netlist-smoke` on a clean checkout of abc639c, 1,481 s: the smoke case and `gate_record` (histogram gate and jitter bins, a linear record and its readout, a lock and a ring ended by a loss of lock), every answer, readout word and SDRAM and flash count equal to the RTL run; also passed on cb5b6d1 and f1d03b5 | `runs/netlist` |
-| CI | passes | `.ci/run` on a clean clone of abc639c with an empty HOME: passed in 698 s beside the release's other runs, 39 of 39 cases, 6 of 6 RTL and 1 of 1 constraint faults caught (fault 6 equivalent); f1d03b5 failed it only on the four-state signal list, which abc639c corrects | this table |
-| Every crossing listed, synchronized and bounded in the routed delays | met | release 1.3 (abc639c) seed 3: all 2,521 paths between two clocks mapped to a row of the crossing table with an allowed capture, tightest 6.37 of 12.5 ns (capture commands) and 5.73 of 7.5 ns (SDRAM register requests) | `runs/full/crossings.md`, `make crossings` |
-| Hold | met within each clock; crossings and pins by argument and budgets | release 1.2 (1ed98d2): no nextpnr hold violation on any of seeds 1 to 4, worst same-clock slack 0.408 ns; crossings need none (synchronizers and held words), pins are covered by the interface budgets; skew of the global networks is not modelled | `runs/full/hold.md`, Clocks and resets (Hold) |
-| Every external interface with a timing budget, assumed figures marked | met, the bridge with a margin that depends on placement | after release 1.2 (45b5780): the pin-cell check, which now holds the bridge outputs to 6.31 ns, passed on every seed of `make full`, bridge output path 9.11, 8.56, 9.80 and 9.33 of 10 ns on seeds 1 to 4; release 1.2 (1ed98d2) seed 3: every register that a budget assumes in an I/O cell is there (`make io-check`); ADC input eye 2,210 ps against the 8 taps training needs (a budget figure, not taken from routing); bridge output path 8.79 of 10 ns (9.04 on a810951, 8.72 on release 1.1) and flash input 8.36 ns of routing, both on assumed part figures | `runs/full/io_registers.md`, Interface timing, Host protocol (Timing budget), ADC capture (Input timing budget) |
-| Units a third faster than their clock out of context (8.3 ns), and at least 106.7 MHz | floor met; aim missed by the lane array, loop and conditioning | release 1.1 (f200840), whose lanes, histograms, loop and conditioning release 1.2 keeps: lane array 109.03, 110.18 and 108.25 MHz on seeds 1 to 3; residual_hist with the jitter bins 136.48, 128.53 and 122.96 MHz; phase detector 120.2 MHz (fcb3e33), loop 111.3 to 120.0 MHz over three seeds (9ee24e4), conditioning 115.5 MHz; the other units 121 to 320 MHz; the SDRAM engine of release 1.2 187.86 and 180.44 MHz against 133.33 MHz (176.09 and 172.47 on a810951); the record packer, changed by one term, was not timed alone again | `runs/ooc` |
-| SSC tracking TIE below 0.02 UI at 0.5%, 25 to 40 kHz, nominal gain and 20% low | met | worst 0.0145 UI (320 MBd, 40 kHz, gain 20% low) at LOOP_DELAY 12; rerun on a clean checkout of b2ef15a with the same figures in every column but the run speed; the model has not changed since, so it was not run again for f200840 or a810951 | `runs/tie`, commit 0e30de2 and b2ef15a |
+| Release 1.4 at full size, every clock met on the committed seed and one other, all four reported | met on seeds 1 to 3; seed 4 misses clk_sdram; the aims of clk_sample at 84 MHz and clk_sdram at 140 MHz on every seed are missed on seeds 1 and 2 | `make full` on a clean checkout of 7d93664: clk_sample 81.45, 88.38, 97.58 and 96.02 MHz and clk_sdram 135.12, 137.61, 158.18 and 121.34 MHz on seeds 1 to 4 (seed 3 committed), clk_capture_right 121.2 to 125.9, clk_reg 79.8 to 90.6, clk_usb 123.9 to 131.2 MHz, no hold violation (worst 0.408 ns on seed 3), the pin-cell check passed on seeds 1 to 3, each seed placed and routed in 25 to 39 minutes; seeds 4 and 2 are limited by the SDRAM engine's read-ahead pop, seed 1's clk_sample by the address of the sample register block into the profile estimator's write | `runs/full` (Release 1.4) |
+| Lock indication: lock within 50 us, no false loss, loss on a dead, held or stopped input, no lock at a wrong rate or outside the clamp | met in the model except for random PAM4 without a repeated symbol (Known issues); RTL bit-exact in seven top-level cases | `make lock-run` on d67ef72 (the loop restart, run with `--jobs 2`), 190 of 196 cases: lock 19.2 to 25.6 us after the loop start at 320, 160 and 80 MBd (25.6 us in 49 of 66 tracking cases, 24 before the restart) for random PAM4, the 0.55 sequence, JP03A, JP03B, the staircase and random data with 14% and 20% outer symbols, no loss over 20 to 99 modulation periods after lock, loss 20.4 to 28.4 us after the signal is removed or held, no lock in any wrong-rate case; random PAM4 without a repeated symbol fails at every rate (6 of 6). `lock_p4`, `lock_baud80`, `lock_flat`, `lock_half_rate`, `lock_clock_stop`, `lock_clock_stop_table` and `ring_lock_loss` pass in the CI run of 7d93664 | `runs/lock`, `tb/README.md` |
+| Event-ended ring record | met in the whole-size run, unit and top-level tests | `make ring-run` on a clean checkout of 7d93664: 28 of 28 checks, the ring wrapped once before the trigger in block 361,531, 349,525 blocks read in order from the oldest across the wrap, bus 48.2% busy, 4,608 s; `ring_host_trigger` and `ring_lock_loss` bit-exact against the model; the ring unit scenarios and the whole-lap unit run | `runs/ring_run`, `tb/README.md` |
+| Line coverage, at least 90% | met | `make coverage` on a clean checkout of 7d93664: 98.1% of 4,518 lines over 47 cases, the lock detector 277 of 277 lines, the SDRAM unit 94.4% | `runs/coverage` |
+| Smoke test of the synthesized netlist, both cases | passes, outside CI | the steps of `make netlist-smoke` on the netlist of the CI run of 7d93664, 584 s: the smoke case and `gate_record`, every answer, readout word and SDRAM and flash count equal to the RTL run, with the bridge's LUT4 instances in the netlist | `runs/netlist` |
+| CI | passes | `.ci/run` on a clean clone of 7d93664 with an empty HOME: passed in 682 s beside the release's other runs, 47 of 47 cases, 7 of 7 active RTL faults and 1 of 1 constraint fault caught (faults 6 and 9 equivalent) | this table |
+| Every crossing listed, synchronized and bounded in the routed delays | met | release 1.4 (7d93664) seed 3 with the crossing map of 4521790: all 3,005 paths between two clocks mapped to a row of the crossing table with an allowed capture, tightest 7.51 of 12.5 ns (capture results), 5.94 of 7.5 ns (SDRAM register requests) and 5.63 of 7.5 ns (writer halt and reason); the map of 7d93664 itself left 603 paths without a row | `runs/full/crossings.md`, `make crossings` |
+| Hold | met within each clock; crossings and pins by argument and budgets | release 1.4 (7d93664): no nextpnr hold violation on any of seeds 1 to 4, worst same-clock slack 0.408 ns on seed 3; crossings need none (synchronizers and held words), pins are covered by the interface budgets; skew of the global networks is not modelled | `runs/full/hold.md`, Clocks and resets (Hold) |
+| Every external interface with a timing budget, assumed figures marked | met, the bridge with a margin that depends on placement | release 1.4 (7d93664): the bridge budget counts the `usb_clk` trace, so an output has 5.81 ns to its buffer (6.31 ns before, which release 1.3's seed 3 misses at 5.84 ns); every `usb_data` bit is one LUT4 behind its registers; worst data bit 4.99, 5.74, 4.65 and 5.34 ns on seeds 1 to 4 (margins 0.82, 0.07, 1.16 and 0.47 ns), output path 8.84 of 10 ns and input path 8.29 ns on seed 3; every register that a budget assumes in an I/O cell is there (`make io-check`); ADC input eye 2,210 ps against the 8 taps training needs (a budget figure); flash input 8.36 ns of routing on release 1.2; all on assumed part figures | `runs/full/io_registers.md`, Interface timing, Host protocol (Timing budget), ADC capture (Input timing budget) |
+| Units a third faster than their clock out of context (8.3 ns), and at least 106.7 MHz | floor met; aim missed by the lane array, loop, conditioning and profile estimator | release 1.1 (f200840): lane array 109.03, 110.18 and 108.25 MHz on seeds 1 to 3; residual_hist with the jitter bins 136.48, 128.53 and 122.96 MHz; phase detector 120.2 MHz (fcb3e33), conditioning 115.5 MHz; on the RTL of release 1.4 (7d93664), seeds 1 and 2: loop with the restart 114.72 and 113.80 MHz, sample register block 157.83 and 152.53 MHz, capture sequencer 145.45 and 140.11 MHz against 75 MHz, merge 176.40 and 164.83 MHz; the units with the request cancel 120 MHz or more except the profile estimator (113.07 and 111.43 MHz, 116.05 and 120.29 before, on 73e3896); lock detector 142.01 and 140.77 MHz (release 1.3) | `runs/ooc` |
+| SSC tracking TIE below 0.02 UI at 0.5%, 25 to 40 kHz, nominal gain and 20% low | met | worst 0.0145 UI (320 MBd, 40 kHz, gain 20% low) at LOOP_DELAY 12, every figure unchanged on d67ef72 with the loop restart | `runs/tie` |
+| Loop back in lock after every ADC clock stop under down-spread | met, in the model | `make stop-run` on b162bbf (the model of 7d93664): 512 of 512 stops re-acquire (320 and 80 MBd, nominal gain and 20% low, triangle and sine at 25 to 40 kHz, 16 profile phases), latest settling 500 and 635 updates at 320 MBd, relock 19.2 to 27.3 us; the loop of release 1.3 ran off in 6 and failed its own start in 5 | `runs/stop` |
 | Loop design and jitter transfer | done | at LOOP_DELAY 12: crossover 726 kHz, phase margin 37.2 deg, peaking 3.95 dB (4.63 dB with the gain 20% low); the bit-exact jitter transfer at 160 and 80 MBd within 0.13 dB of the linear model below 2 MHz | `doc/loop_design.rst`, `runs/tie` |
-| Crossing-to-NCO latency at most 16 cycles | met, no spare cycle | release 1.3 CI run of abc639c: 14 to 16 cycles in every one of the 39 cases; the lock detector and the jitter bins sit behind the slot outputs, off the loop path | testbench, every case |
-| RTL matches the model bit for bit on short frames | met | every set of every case of the release 1.3 CI run (abc639c), with the lock detector's events, block numbers and status and the ring records; `make_cases.py --check` regenerates all 39 cases byte for byte, and all 192 jitter bins of `pdj_p4_ssc` and `pdj_baud80_ssc` | `tb/README.md` |
-| Testbench cases | 39 of 39 pass | release 1.3 CI run of abc639c, 506 s for the cases at `-j 6` beside the release's other runs | `tb/README.md` |
-| No unknown control output after reset (Icarus) | met, in CI | release 1.3 CI run (abc639c): no X or Z on 160 pins and unit-boundary controls from the first edge after each reset, power-up to 301 sets after the loop start, the pin levels during every reset and the PLL lock, and a scenario with the ADC clock absent and a forced PLL loss; a planted run copy without its clear is caught | `runs/fourstate`, `make fourstate` |
-| Retrain within 1 ms after an ADC clock stop | met | 207.6 to 215.3 us over six stops in the capture unit testbench, 222.2 us in `clock_stop`, at most 235.3 us computed, and 436.5 us when the stop cuts off a sweep (405.5 us in the unit testbench's `abandoned_runs`) | capture unit testbench and `clock_stop`, commit cf992de |
+| Crossing-to-NCO latency at most 16 cycles | met, no spare cycle | CI run of 7d93664: at most 16 cycles in every case; `bsn_restart_monitor`, which runs past a wrap of the 16-bit set tag, gave a minimum of -65,521 there, a fault of the checker fixed after 7d93664 (15 cycles) | testbench, every case |
+| RTL matches the model bit for bit on short frames | met | every set of every case of the CI run of 7d93664, with the lock detector's events, block numbers and status and the ring records; `make_cases.py --check` regenerates all 47 cases byte for byte | `tb/README.md` |
+| Testbench cases | 47 of 47 pass | CI run of 7d93664, 529 s for the cases at `-j 6` beside the release's other runs; eight cases are new in release 1.4, each of which was seen to fail on release 1.3's RTL | `tb/README.md` |
+| No unknown control output after reset (Icarus) | met, in CI | CI run of 7d93664: no X or Z on 163 pins and unit-boundary controls from the first edge after each reset, the pin levels during every reset and the PLL lock, and a scenario with the ADC clock absent and a forced PLL loss; a planted run copy without its clear is caught | `runs/fourstate`, `make fourstate` |
+| Retrain within 1 ms after an ADC clock stop | met | at most 235.3 us computed for a run and 436.5 us for a run that follows an abandoned one (Capture, Training); 222.2 us in `clock_stop` on cf992de; 270 to 406.6 us after each return or reset in `train_stop_sweep`, `train_stop_marker` and `train_reset_sweep` on the capture mends (25ccb6d with the cases), all within their limits in the CI run of 7d93664 | Capture (Training), `tb/README.md` |
 | Readout at 200 MB/s | met | 8,192 words in 8,192 clk_usb cycles with no stalls, 64 MiB in 33,554,432 cycles, nothing lost or repeated under 30% stalls | readout unit testbench, commit 357dbe2 |
-| Record at 240 MB/s within 70% of the SDRAM's peak | met | 48.2% of the bus busy over a whole record and over a whole ring, refresh gaps at most 7.66 us (full-length and ring runs of release 1.3, abc639c) | `runs/full_length`, `runs/ring_run` |
-| Full-length run at 1.28 GS/s with no missing block number | met | release 1.3 (abc639c): a whole record to FULL (349,525 blocks) read back through the bridge, 32 of 32 checks, no missing or repeated block number, BSN monitor and overflow at zero, 4,873 s of simulation (pass read from the run's report, its console line lost); release 1.2 (1ed98d2) the same checks in 4,971 s | `runs/full_length` |
-| SSC profile depth and rate within their tolerances | met in 24 of 24 cases, shape in 23 of 24 | 320 and 80 MBd, 0.1 and 0.5%, 25 to 40 kHz, triangle and sine; the sine at 0.1% and 40 kHz misses the shape tolerance (3.29% against 3.24%) | `runs/profile` |
+| Record at 240 MB/s within 70% of the SDRAM's peak | met | 48.2% of the bus busy over a whole record and over a whole ring, refresh gaps at most 7.66 us (full-length and ring runs of 7d93664) | `runs/full_length`, `runs/ring_run` |
+| Full-length run at 1.28 GS/s with no missing block number | met | release 1.4 (7d93664): a whole record to FULL (349,525 blocks) read back through the bridge, 32 of 32 checks, no missing or repeated block number, BSN monitor and overflow at zero, 4,498 s of simulation | `runs/full_length` |
+| SSC profile depth and rate within their tolerances | met in 24 of 24 cases, shape in 23 of 24 | 320 and 80 MBd, 0.1 and 0.5%, 25 to 40 kHz, triangle and sine, run again on d67ef72 with the loop restart; the sine at 0.1% and 40 kHz misses the shape tolerance (3.29% against 3.24%) | `runs/profile` |
 | Every port with pin and I/O standard | met | 132 ports, 166 of 205 pins, checked in CI; from release 1.2 the pulls and terminations too (`make pin-plan`), and the packed configuration of 1ed98d2 gives PULLMODE NONE on every input but `reset_n` (UP) | `flow/pack.sh`, `doc/pin_plan.rst`, `runs/pin_plan` |
-| Size about 48,600 LUTs | exceeded | release 1.3 (abc639c): 60,504 LUT4 in synthesis (CCU2C counted twice), 38,299 flip-flops, 103 DP16KD, 79 MULT18X18D; the lock detector 1,144 LUT4, the record packer with the ring 1,736 and the SDRAM engine with the ring writer 2,226 (`unit_resources.md` of `make full`); release 1.2 (1ed98d2) 58,078 LUT4, release 1.0 (77ccd5a) 55,912 LUT4 | `doc/specification.rst` (Resources, Field upgrade) |
-| Planted faults caught | met | `.ci/run` on a0352c2 (release 1.3 with faults 9 and 10): 8 of 8 active faults caught (7 RTL by the unit testbench of their own folder, fault 10 in the lock detector among them, 1 constraint by the port check), faults 6 and 9 shown equivalent by induction proofs and kept listed, baselines pass; the release 1.3 CI run of abc639c caught the 7 active faults it had | `faults/table.toml` |
-| CI time about 20 minutes | met | 698 s for `.ci/run` on the release 1.3 commit abc639c in a fresh clone with an empty HOME, beside four place-and-route runs and the netlist, full-length and ring runs; 651 s on a0352c2 | |
+| Size about 48,600 LUTs | exceeded | release 1.4 (7d93664): 60,899 LUT4 in synthesis (45,531 LUT4 and 7,684 CCU2C counted twice), 38,542 flip-flops, 103 DP16KD, 79 MULT18X18D; release 1.3 (abc639c) 60,504 LUT4, release 1.0 (77ccd5a) 55,912 LUT4 | `doc/specification.rst` (Resources, Field upgrade) |
+| Planted faults caught | met | CI run of 7d93664: 8 of 8 active faults caught (7 RTL by the unit testbench of their own folder, 1 constraint by the port check), faults 6 and 9 shown equivalent by induction proofs and kept listed, baselines pass | `faults/table.toml` |
+| CI time about 20 minutes | met | 682 s for `.ci/run` on 7d93664 in a fresh clone with an empty HOME, beside the full-size, full-length and ring runs | |
 | Interface complete enough to verify from | done, tests partly open | a test plan written from the interface, register map and host protocol alone; its 204 questions answered in those documents; from release 1.2, 8 of the answered outcomes without a test and 20 partly covered (55 and 54 on release 1.1 by the same count); since then every outcome has a test, and one shows a disagreement between the documents (below) | `doc/test_plan.rst`, `runs/interface` |
 | Field upgrade within a tenth | met, built in release 1.1 | whole-design synthesis of f200840 per unit: lanes and histograms grow by 2,122 LUT4, 4 EBR and no MULT18X18D (residual_hist 2,457 to 3,874 LUT4 and 48 to 52 EBR, lanes 31,516 to 32,221 LUT4 with the level step), which is 62%, 62% and 0% of the tenth of release 1.0 (3,397 LUT4, 6.5 EBR, 3.7 MULT) and 80%, 63% and 0% of the tenth of the customer's estimates (2,660 LUT, 6.4 RAM, 4.8 multipliers); same device, pins and clocks; 192 bins per bank, one 512x36 EBR per bank | `doc/specification.rst` (Field upgrade), `doc/design_review.rst` |
-| Known pattern-dependent jitter recovered by the bins | met, in the model | 192 of 192 bins at 320 MBd and at 80 MBd on two seeds each, with 0.5% down-spread at 33 kHz, ISI, noise and random jitter; worst bin at 0.24 of its tolerance (largest difference 0.00062 UI against 0.0020 to 0.0026 UI), run on commit 3876c37, whose model is that of b2ef15a and f200840 | `runs/pdj`, `make pdj-run`, specification (Recovery of a known jitter) |
+| Known pattern-dependent jitter recovered by the bins | met, in the model | 192 of 192 bins at 320 MBd and at 80 MBd, with 0.5% down-spread at 33 kHz, ISI, noise and random jitter; on 7d93664 (`make pdj-run`, seeds 71 and 72) the worst bin at 0.12 and 0.18 of its tolerance; the second pair of seeds (worst 0.24) ran on 3876c37 and not again | `runs/pdj`, `make pdj-run`, specification (Recovery of a known jitter) |
+
+Known issues of release 1.4:
+
+- Full size: seed 4 misses clk_sdram at 121.34 MHz against 133.33 MHz, so the clocks are met
+  on the committed seed 3 and on seeds 1 and 2 but not on all four. The SDRAM engine's 4,119
+  cells spread along the top edge under the SDRAM pins, and its read-ahead pop logic landed
+  at x 23, apart from the FIFO flag (x 111) and the engine's state (x 63 to 68), which puts
+  7.13 ns of route into a 7.5 ns path. The same path limits seeds 1 and 2 (135.12 and
+  137.61 MHz), so the aim of 140 MHz on every seed is missed too, and seed 1 misses the
+  clk_sample aim of 84 MHz (81.45 MHz) on the sample register block's address into the
+  profile estimator's writes. No placement box for the engine was tried (`runs/full`,
+  Release 1.4).
+- The bridge outputs meet the 5.81 ns of their budget on every seed, but seed 2 only by
+  0.07 ns: the placer may put a data LUT anywhere in the bridge region, and on seed 2 the LUT
+  of `usb_data[9]` sits 37 rows from its pad. Every bridge figure of the budget is assumed.
+- The loop now starts from P_INIT + 0.244% and restarts there after 256 hold entries in a
+  row, which assumes that P_INIT is the nominal rate, as the specification defines it. A host
+  that writes P_INIT at the middle of a down-spread gets up to about 0.49% of error at each
+  restart. Lock after a loop start comes later (25.6 us in 49 of 66 tracking cases of the
+  lock run against 24, within the 50 us), and the constant-table example of Interface (Loop
+  and NCO) changed with it.
+- The stop run covers the model only, at 320 and 80 MBd, without a transmitter offset in
+  ppm and only with whole retrains, not holds between 256 entries and a retrain. Its latest
+  settling (500 and 635 updates at 320 MBd) lies above the linear figures of Loop and NCO
+  (482 and 532), and the error after settling reaches 0.0075 UI at 80 MBd against 0.01 UI.
+  The retrain's timing in it is taken from the documents, not from the RTL (`runs/stop`).
+- Training runs take up to 235.3 us, and up to 436.5 us after an abandoned run (234 and
+  434 us before), because every engine now waits 64 sample cycles and the pin latency after a
+  pattern change. While the sequencer waits for an engine of an abandoned run (up to
+  201.1 us) STATUS.training_busy is low, so a host ADC_SPI frame written then goes out at once,
+  as Host protocol states for abandoned runs. A late deskew pattern is judged in the
+  top-level cases only by the run passing, since PAIR_TAP is not compared.
+- The race cases reach their windows by stepping time: `clock_stop_requests` in 4 ns steps
+  (the pins cannot show the sample side's state), `bsn_restart_monitor` by where each restart
+  lands (a spread of about five sets), `snapshot_status_sweep` and `over_rate_run_clear` by
+  fixed delays that suit today's command latency and fail with a clear message if it moves.
+  `interface_outcomes` still accepts BSN_MONITOR 0 or 65,535 after its restart, so only
+  `bsn_restart_monitor` checks that rule exactly.
+- A clk_sample reset within two cycles of a rise of over-rate or of the detector's lock
+  clears the stretched copy, so that rise can still be lost, as before release 1.4.
+- Out of context the loop (114.72 and 113.80 MHz) and the profile estimator (113.07 and
+  111.43 MHz) miss the 8.3 ns aim and meet the 106.7 MHz floor. The lock detector with its
+  held copy of `L` was not timed alone.
+- Random PAM4 without a repeated symbol still misses the lock target at every rate (release
+  1.3 list below, design review row 86).
+- Size: 60,899 LUT4 in synthesis (45,531 LUT4 and 7,684 CCU2C counted twice), 38,542
+  flip-flops, 103 DP16KD and 79 MULT18X18D, against the customer's 48,600 (25% over).
+- SSC profile shape is missed in 1 of 24 model cases, and the dual boot has not been tried on
+  a board (release 1.2 list below).
 
 Known issues of release 1.3:
 

@@ -1,5 +1,50 @@
 # Releases
 
+## 1.4
+
+Release 1.4 is commit 7d93664. It adds no feature to release 1.3 and fixes the faults of
+design review rows 94 to 105. The capture engines wait 64 sample cycles and the pin latency
+after every pattern change, and a training run starts only once every engine has answered
+its last command. A request answered CLOCK_ABSENT leaves no trace in the sample register
+block or any unit, and the units apply writes and latch high halves in the answer edge.
+SNAPSHOT_STATUS and STATUS show armed or done, busy or failed, through the end of a fill or a
+failed run. Over-rate and the detector's lock cross into clk_reg from copies whose rises last
+three cycles. A misplaced block start ends a record without a BSN_MONITOR count. The loop
+restarts at P_INIT + 0.244% with R = 0 after 256 hold entries in a row and at the start of a
+run, so it re-acquires after an ADC clock stop under down-spread. The bridge output budget
+counts the `usb_clk` trace and allows 5.81 ns to the buffer, and every `usb_data` bit leaves
+through one LUT4. The sample register block decodes the unit ranges itself. VERSION reads
+0x0104. It is written to flash as the primary image with release 1.0 as the golden one
+(operating section, Writing an upgrade to flash). Every figure below comes from runs on clean
+checkouts of 7d93664 with `build/` empty unless the row says otherwise, recorded in `runs/`.
+
+| Check | Command | Result |
+|---|---|---|
+| CI | `.ci/run` (`make -j6 test`) with an empty HOME | passed in 682 s beside the other release runs: 47 of 47 cases, 7 of 7 active RTL and 1 of 1 constraint faults caught, faults 6 and 9 equivalent |
+| Full size | `make full` (seeds 1 to 4, `--placer static`) | seeds 1 to 3 meet every clock, same-clock hold and the pin-cell check: clk_sample 81.45, 88.38 and 97.58 MHz (seed 3, committed), clk_sdram 135.12, 137.61 and 158.18 MHz; seed 4 misses clk_sdram at 121.34 MHz (clk_sample 96.02 MHz); 25 to 39 minutes per seed |
+| Crossings | `make crossings` on seed 3 | 3,005 paths between two clocks, every one mapped to a row with an allowed capture and below its bound, with the crossing map of 4521790; the map of 7d93664 leaves 603 paths of three moved capture blocks without a row |
+| Pin cells | `make io-check` on seed 3 | passed; bridge data pins at most 4.65 ns from clock to pin against 5.81 ns (4.99, 5.74 and 5.34 ns on seeds 1, 2 and 4) |
+| Netlist smoke test | the steps of `make netlist-smoke` | both cases passed, every answer equal to the RTL run (584 s) |
+| Full length | `make full-length` | a whole record to FULL (349,525 blocks) and its readout, 32 of 32 checks, 4,498 s of simulation |
+| Ring run | `make ring-run` | wrapped once before the host trigger in block 361,531, 349,525 periods read in order from the oldest block, bus 48.2% busy, 28 of 28 checks, 4,608 s |
+| Line coverage | `make coverage` | 98.1% of 4,518 RTL lines over 47 cases |
+| Four-state run | `make fourstate` (in CI) | no X or Z on 163 pins and control signals, pin levels during every reset, planted run copy without its clear caught |
+| Clock stops | `make stop-run` on b162bbf (the model of 7d93664) | 512 of 512 stops re-acquire; the loop of release 1.3 failed 11 |
+| Known jitter | `make pdj-run` | 192 of 192 bins at 320 and at 80 MBd |
+| Out of context | `flow/ooc.sh` on the changed units | loop 114.72 and 113.80 MHz, sample register block 157.83 and 152.53 MHz, capture sequencer 145.45 and 140.11 MHz, merge 176.40 and 164.83 MHz |
+
+The lock, TIE and profile runs were repeated on d67ef72, whose model is that of the
+release: the TIE and profile figures are unchanged, and lock after a loop start is 19.2 to
+25.6 us as before, 25.6 us in more cases. The commits after 7d93664 correct the crossing map
+for three capture blocks that the fixes moved, fix the trace checker's latency figure in a
+case that runs past a wrap of the 16-bit set tag, and add records and documents.
+
+The first layout of the fixes, 480c35b, missed clk_sample at 71.28 MHz on seed 3, on the
+request path through the units' address decodes, and is not a release. What release 1.4 does
+not meet is listed under Known issues in the README: clk_sdram on seed 4, the thin bridge
+margin on seed 2, random PAM4 without a repeated symbol in the lock run, size, profile shape
+and the dual boot untried on a board among it.
+
 ## 1.3
 
 Release 1.3 is commit abc639c. It adds the lock indication (Specification, Lock detector):
