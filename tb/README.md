@@ -378,8 +378,8 @@ the clears only at +5, +15 and +25 ns, no trial fell three sets or more on eithe
 the slip and the case failed on that.
 
 `clock_stop_requests` and `bsn_restart_monitor` were added in commit d0bb1c0 and first run
-on it, whose RTL is that of c27a052, at `-j 2` in 65 s and 63 s. Both fail there and are
-listed misses in `tb/known_misses.toml`. In `clock_stop_requests` all 588 requests were
+on it, whose RTL is that of c27a052, at `-j 2` in 65 s and 63 s. Both fail there. In
+`clock_stop_requests` all 588 requests were
 answered OK or CLOCK_ABSENT and every check read was answered OK, but 78 requests answered
 CLOCK_ABSENT had acted by the time the clock was back. They lie at delays of 196 to 280 ns,
 where the answer changes from CLOCK_ABSENT to OK. The first problem reads "clock stop 216 ns
@@ -407,8 +407,8 @@ first problem reads "bsn restart 0: block start 63 sets after block 0x700000001 
 and `clock_stop_requests` failed as before. On the sample registers and units of commit
 0ae6225, which follows 11d2d30, merged with 26c5e27, both passed (58 s and 56 s at `-j 2`) with
 the same answers per kind and the same landings, no request answered CLOCK_ABSENT having
-acted, and `interface_outcomes` and `retrain_outcomes` passed beside them. Their entries in
-`tb/known_misses.toml` come off once that mend is merged.
+acted, and `interface_outcomes` and `retrain_outcomes` passed beside them. All eight new
+cases pass in the CI run of release 1.4 (7d93664), and `tb/known_misses.toml` lists none.
 `tools/tests/test_stop_and_restart_checks.py` keeps bad answers of both kinds as tests of the
 two checks.
 
