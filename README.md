@@ -80,7 +80,8 @@ checkouts of 7d93664 with `build/` empty: `.ci/run`, `make full` on seeds 1 to 4
 `make pdj-run`. `make crossings` passes on the same routed result with the crossing map of
 4521790, which follows three capture blocks that the fixes moved. The commits after 7d93664
 change only that map, the trace checker's latency figure across a tag wrap, records and
-documents. Release 1.3 is commit abc639c, release 1.2 commit 1ed98d2, release 1.1 commit
+documents. No ECO was made: every change went into the new layout, so no ECO
+script or patch is kept. Release 1.3 is commit abc639c, release 1.2 commit 1ed98d2, release 1.1 commit
 f200840 and release 1.0 commit 77ccd5a (`RELEASES.md`). Every figure below names the commit
 or run that made it. Full records are in `runs/`, the review findings in
 `doc/design_review.rst`, and the testbench results in `tb/README.md`.
