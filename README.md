@@ -93,7 +93,7 @@ or run that made it. Full records are in `runs/`, the review findings in
 | Event-ended ring record | met in the whole-size run, unit and top-level tests | `make ring-run` on a clean checkout of 7d93664: 28 of 28 checks, the ring wrapped once before the trigger in block 361,531, 349,525 blocks read in order from the oldest across the wrap, bus 48.2% busy, 4,608 s; `ring_host_trigger` and `ring_lock_loss` bit-exact against the model; the ring unit scenarios and the whole-lap unit run | `runs/ring_run`, `tb/README.md` |
 | Line coverage, at least 90% | met | `make coverage` on a clean checkout of 7d93664: 98.1% of 4,518 lines over 47 cases, the lock detector 277 of 277 lines, the SDRAM unit 94.4% | `runs/coverage` |
 | Smoke test of the synthesized netlist, both cases | passes, outside CI | the steps of `make netlist-smoke` on the netlist of the CI run of 7d93664, 584 s: the smoke case and `gate_record`, every answer, readout word and SDRAM and flash count equal to the RTL run, with the bridge's LUT4 instances in the netlist | `runs/netlist` |
-| CI | passes | `.ci/run` on a clean clone of 7d93664 with an empty HOME: passed in 682 s beside the release's other runs, 47 of 47 cases, 7 of 7 active RTL faults and 1 of 1 constraint fault caught (faults 6 and 9 equivalent) | this table |
+| CI | passes | `.ci/run` on a clean clone of 7d93664 with an empty HOME: passed in 682 s beside the release's other runs (708 s on 0d75857, which adds the checker fix, the crossing map and the records), 47 of 47 cases, 7 of 7 active RTL faults and 1 of 1 constraint fault caught (faults 6 and 9 equivalent) | this table |
 | Every crossing listed, synchronized and bounded in the routed delays | met | release 1.4 (7d93664) seed 3 with the crossing map of 4521790: all 3,005 paths between two clocks mapped to a row of the crossing table with an allowed capture, tightest 7.51 of 12.5 ns (capture results), 5.94 of 7.5 ns (SDRAM register requests) and 5.63 of 7.5 ns (writer halt and reason); the map of 7d93664 itself left 603 paths without a row | `runs/full/crossings.md`, `make crossings` |
 | Hold | met within each clock; crossings and pins by argument and budgets | release 1.4 (7d93664): no nextpnr hold violation on any of seeds 1 to 4, worst same-clock slack 0.408 ns on seed 3; crossings need none (synchronizers and held words), pins are covered by the interface budgets; skew of the global networks is not modelled | `runs/full/hold.md`, Clocks and resets (Hold) |
 | Every external interface with a timing budget, assumed figures marked | met, the bridge with a margin that depends on placement | release 1.4 (7d93664): the bridge budget counts the `usb_clk` trace, so an output has 5.81 ns to its buffer (6.31 ns before, which release 1.3's seed 3 misses at 5.84 ns); every `usb_data` bit is one LUT4 behind its registers; worst data bit 4.99, 5.74, 4.65 and 5.34 ns on seeds 1 to 4 (margins 0.82, 0.07, 1.16 and 0.47 ns), output path 8.84 of 10 ns and input path 8.29 ns on seed 3; every register that a budget assumes in an I/O cell is there (`make io-check`); ADC input eye 2,210 ps against the 8 taps training needs (a budget figure); flash input 8.36 ns of routing on release 1.2; all on assumed part figures | `runs/full/io_registers.md`, Interface timing, Host protocol (Timing budget), ADC capture (Input timing budget) |
