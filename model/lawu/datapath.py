@@ -323,17 +323,20 @@ def restart_p(p_init):
     return total & ((1 << _width("nco_p")) - 1)
 
 
-def nco_update(b, p, r, m, entry, gains, p_restart=None):
+def nco_update(b, p, r, m, entry, gains, p_restart=None, ramp=True):
     """One NCO step from set ``n`` to ``n + 1``.
 
     ``entry`` is the phase detector output ``(error, weight, hold)`` of set
     ``n + 1 - LOOP_DELAY`` and ``gains`` the tuple (PHASE_GAIN, FREQ_GAIN, RAMP_GAIN).
     A hold entry keeps ``P`` and ``R``, or, with ``p_restart`` given, restarts them at
-    ``p_restart`` and 0 (``restart_update`` decides which). Returns
+    ``p_restart`` and 0 (``restart_update`` decides which). With ``ramp`` false the error
+    leaves ``R`` as it is (``acquire_update`` decides). Returns
     ``(b, p, r, deferred, slipped)``.
     """
     error, weight, hold = entry
     phase_gain, freq_gain, ramp_gain = gains
+    if not ramp:
+        ramp_gain = 0
     step = 0
     if hold:
         # both unclamped, like P_INIT
@@ -369,6 +372,21 @@ def restart_update(held, hold):
         return 0, False
     held = min(held + 1, formats.RESTART_HOLDS)
     return held, held == formats.RESTART_HOLDS
+
+
+def acquire_update(acquired, hold, restart):
+    """Ramp test of one NCO step: ``(acquired, ramp)``.
+
+    ``acquired`` counts the entries that were not holds since the last restart, up to
+    ACQUIRE_UPDATES, and is 0 when run is set. The ramp path acts in an update whose entry is
+    not a hold only once ``acquired`` had reached ACQUIRE_UPDATES before it, so the first
+    ACQUIRE_UPDATES updates after a restart leave ``R`` as it is. A restart sets it to 0.
+    """
+    if restart:
+        return 0, False
+    if hold:
+        return acquired, False
+    return min(acquired + 1, formats.ACQUIRE_UPDATES), acquired == formats.ACQUIRE_UPDATES
 
 
 def over_rate_update(calm, hold, slipped):
@@ -482,6 +500,7 @@ def run(cond, cond_valid, config, run_start=1, n_sets=None, level_every=0):
     r = 0
     p_restart = restart_p(p)
     held = formats.RESTART_HOLDS
+    acquired = 0
     if p >> INV_SHIFT == 0:
         raise ValueError("P_INIT is too small to form inv_p")
     inv_next = inverse_p(p)
@@ -585,8 +604,9 @@ def run(cond, cond_valid, config, run_start=1, n_sets=None, level_every=0):
         source = n + 1 - delay
         applied = entries[source] if source >= 0 else HOLD_ENTRY
         held, restart = restart_update(held, applied[2])
+        acquired, ramp = acquire_update(acquired, applied[2], restart)
         b, p, r, deferred, slipped = nco_update(b, p, r, m, applied, gains,
-                                                p_restart if restart else None)
+                                                p_restart if restart else None, ramp)
         calm, flagged = over_rate_update(calm, applied[2], slipped)
         defers += deferred
         slips += slipped

@@ -2,7 +2,8 @@
 // frequency and ramp steps, and the next cycle applies them to B, P and R. Each of the
 // three closes in one cycle, because the candidates B + mP - 16 + dB for every m, with
 // and without the slip, come from registered multiples of P and cost one add and a select.
-// A run start or a long hold restarts P at the middle of the spread and R at 0.
+// A run start or a long hold restarts P at the middle of the spread and R at 0, and the
+// ramp path then waits until the loop has pulled in as a second-order loop.
 module loop_nco
   import lawu_pkg::*;
 (
@@ -120,7 +121,7 @@ module loop_nco
 
   assign phase_step = phase_product[NCO_B_W-1:0];
 
-  logic hold_q, use_ramp_q, restart;
+  logic hold_q, use_ramp_q, restart, ramp_on;
   logic signed [NCO_B_W-1:0]    step_b_q;
   logic signed [WIDE-1:0]       step_u_q;
   logic signed [33-FREQ_SHIFT:0] freq_q;
@@ -160,7 +161,7 @@ module loop_nco
       freq_q     <= full_step ? freq_step  : '0;
       freq3_q    <= full_step ? freq_step3 : '0;
       freq5_q    <= full_step ? freq_step5 : '0;
-      ramp_q     <= full_step ? ramp_step  : '0;
+      ramp_q     <= full_step && ramp_on ? ramp_step : '0;
     end
   end
 
@@ -410,6 +411,24 @@ module loop_nco
   end
 
   assign restart = hold_q && held[HELD_W-1];
+
+  // Acquisition count
+  // acquired counts the entries without a hold since the last restart, up to
+  // ACQUIRE_UPDATES, and the ramp path stays off until it is full. A loop that slips cycles
+  // while it acquires winds R up with every slip and runs off, where the second-order loop
+  // pulls in. The restart in hold_q belongs to the entry before the one in the gain stage.
+  localparam int ACQUIRED_W = $clog2(ACQUIRE_UPDATES) + 1;
+
+  logic [ACQUIRED_W-1:0] acquired;
+
+  assign ramp_on = acquired[ACQUIRED_W-1] && !restart;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)          acquired <= '0;
+    else if (!run_count) acquired <= '0;
+    else if (restart)    acquired <= ACQUIRED_W'(full_step || ramp_only);
+    else                 acquired <= acquired + ACQUIRED_W'((full_step || ramp_only) && !acquired[ACQUIRED_W-1]);
+  end
 
   // Restart value
   // A long hold restarts P from the middle of a 0.5% down-spread and R from 0, because the

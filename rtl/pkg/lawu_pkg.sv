@@ -79,6 +79,7 @@ package lawu_pkg;
   localparam longint P_MAX = 64'sd2174327194;
   localparam int RESTART_HOLDS = 256;
   localparam int RESTART_P_SHIFT = 9;
+  localparam int ACQUIRE_UPDATES = 256;
   localparam int OVER_RATE_GRACE = 1024;
   localparam int LATENCY_LIMIT = 16;
   localparam int RECORD_BLOCK_WORDS = 48;
