@@ -576,9 +576,8 @@ keeps that mix until the next step when the run is abandoned in those cycles.
 
 PAIR_LOCK is cleared at the start of every run and set after the check. FIFO_OFFSET is the
 read offset set by the cross-side alignment, and 0 while the FIFO is in reset.
-TRAIN_CYCLES counts clk_reg cycles from the first returning clock edge (after a clock return),
-from ``train_start`` (for a host start) or from the start of the run (after a reset), up to
-``capture_valid``.
+TRAIN_CYCLES counts clk_reg cycles up to ``capture_valid``, from the origin that its register
+description gives.
 
 Requests that meet
 ------------------

@@ -160,124 +160,20 @@ Known issues of release 1.4:
 - Out of context the loop (114.72 and 113.80 MHz) and the profile estimator (113.07 and
   111.43 MHz) miss the 8.3 ns aim and meet the 106.7 MHz floor. The lock detector with its
   held copy of `L` was not timed alone.
-- Random PAM4 without a repeated symbol still misses the lock target at every rate (release
-  1.3 list below, design review row 86).
+- Random PAM4 without a repeated symbol still misses the lock target at every rate (RELEASES.md, 1.3,
+  design review row 86).
 - Size: 60,899 LUT4 in synthesis (45,531 LUT4 and 7,684 CCU2C counted twice), 38,542
   flip-flops, 103 DP16KD and 79 MULT18X18D, against the customer's 48,600 (25% over).
 - SSC profile shape is missed in 1 of 24 model cases, and the dual boot has not been tried on
-  a board (release 1.2 list below).
-
-Known issues of release 1.3:
-
-- Full size: the aim of 84 MHz on every seed is met for clk_sample (86.36 MHz at
-  worst) but not for clk_sdram, whose seed 2 closes at 136.78 MHz against the aim of 140 MHz
-  (the clock itself is 133.33 MHz). The SDRAM engine's read-ahead pop is still placed apart
-  from its `data_accept` flop on some seeds, as on seed 2 of cc44b11, and clk_sdram moved by
-  more than 35 MHz on seed 2 between two netlists that differ only in the lock detector
-  (`runs/full`, Release 1.3).
-- Random PAM4 without a repeated symbol misses the lock target at every rate in the lock run
-  of ef459fc: its mean `|pd_error|` of 0.042 to 0.065 UI lies at or above LOCK_MAX_ERROR, so
-  lock is lost once at 160 and 80 MBd and the false-loss figure at 320 MBd is 1e10 a day.
-  The signal meets both conditions that Lock detector states for lock. The error comes from
-  the lanes' level trackers, which settle away from the levels on such a signal, and it is
-  not fixed, and the TIE of such a signal was not run (design review row 86). The thresholds
-  were left as they are.
-- Lock is specified for signals with at least 0.55 transitions per UI and outer symbols at
-  an eighth of the crossings or more. At 80 MBd the crossing margin at 0.55 is 4.2 spreads and
-  the outer-symbol margin of random data with 14% outer symbols 4.3 spreads, and the
-  false-loss figure rests on Gaussian tails and independent windows (`runs/lock`). The new
-  lock-run cases (the dense patterns, the outer-symbol shares, 7.5% fast) ran on one seed with
-  a 40 kHz triangle only. An input at the ADC's idle code gives about two crossings per set,
-  as the lanes freeze on symbols 1 and 2, which the outer-symbol term rejects.
-- The adjacent-crossing count's carry between sets and its handling of sets with fewer valid
-  slots are told apart only by the lock unit tests and the model tests; random data in the
-  top-level cases gives A far above C/8 and `lock_half_rate` gives A = 0 either way. No
-  top-level case reads LOCK_STATUS.kept set, and no register reads A or O.
-- The ring's top-level cases never wrap; the wrap is shown by the whole-size run and the unit
-  testbenches only, and the ring run uses the host trigger on a clean signal.
-- The netlist smoke test of the earlier candidate c66a87c failed on the testbench's probe,
-  not on the netlist (design review row 83), and was first read as synthesis dropping two
-  copies of LOOP_CONTROL.run. The netlists of cc44b11 and 45b5780 were never simulated to a
-  pass, so their full-size figures rest on their JSON netlists read by hand.
-- The readout FIFO's two-stage pointer decode and the sample register block's registered
-  address group were not timed alone; they are shallower than the logic they replace, and
-  the full-size runs of f561880 and abc639c no longer show either path among the worst.
-- Size: 60,504 LUT4 in synthesis of release 1.3 (45,200 LUT4 and 7,652 CCU2C counted twice),
-  38,299 flip-flops, 103 DP16KD and 79 MULT18X18D, against the customer's 48,600 (24% over).
-
-Known issues of release 1.2:
-
-- Size: 58,078 LUT4 in synthesis of release 1.2 against the customer's 48,600 (19% over;
-  release 1.1 57,966, release 1.0 55,912, 15% over). The lane array is 49% over its estimate, the conditioning uses 32 multipliers against 16, and the sample
-  register block nearly matches the estimate of the whole bridge (Resources).
-- SSC profile shape: the sine at 0.1% and 40 kHz misses the shape tolerance in one of 24
-  model cases (3.29% against 3.24%).
-- Out of context the lane array meets the 106.7 MHz floor on seeds 1 to 3 of release 1.1
-  (108.25 to 110.18 MHz), but the 8.3 ns aim is missed by the lane array (by 0.74 to 0.90 ns),
-  the loop and the conditioning. The lane figures moved by 2 to 3 MHz between two netlists
-  of the same logic, so the floor is met with about 1.5 MHz to spare, not more. The slowest
-  lane paths are now the claim select into a lane's `current` register, the pair one-hot to
-  the interval units and the symbol-after lookup of the broadcast cycle
-  (`runs/ooc/lane_array.md`).
-- Full size: release 1.2 meets every clock on all four seeds, but with little margin in two
-  places. On seed 4 the phase detector and the loop were again placed apart (placement
-  estimate 66.40 MHz), and the routed result still closed clk_sample at 88.09 MHz and
-  clk_sdram at 133.58 MHz against 133.33 MHz. The first build of release 1.2 (a810951), whose
-  netlist differed only in the SDRAM engine, missed clk_sdram on seeds 2 and 4 (130.06 and
-  127.31 MHz) and clk_sample on seed 4 (77.12 MHz), and release 1.1 missed seed 4 at
-  73.21 MHz, so the seeds spread widely. After release 1.2, commit 45b5780 registers the
-  unit reads of the sample register block and the table blocks' outputs, copies
-  LOOP_CONTROL.run per group of loads and keeps the detector, loop and NCO in a box, and
-  closes clk_sample at 86.19 MHz or more on every seed, each placed and routed in 32 to 44
-  minutes on a shared machine. Its slowest seed (2) is limited by a power-sum multiplier
-  placed at the far right (`runs/full`, Closure margin).
-- Hold: nextpnr checks hold only within one clock and assumes no skew on the global networks;
-  no figure for that skew was found. Crossings rest on the synchronizer argument, the pins on
-  the interface budgets, and nothing on the 160 MHz edge clocks is timed.
-- Interface budgets: the bridge, flash, ADC, SDRAM and USRMCLK figures of the parts are
-  assumed (marked in the budgets), and the DELAYF tap step (25 ps) was found in no document.
-  The bridge output path meets its 10 ns by 1.21 ns on release 1.2 (1ed98d2), 0.96 ns on
-  a810951, 1.28 ns on release 1.1 (f200840) and 0.29 ns on b2ef15a, where one LUT of the
-  path was placed outside the bridge region, so the margin rests on the placement of a few
-  LUTs. On 45b5780 it is 0.20 ns on seed 3, the committed seed, and 0.67 to 1.44 ns on the
-  others. `make full` now checks it on every seed that meets timing and fails the seed above
-  6.31 ns to the buffer.
-- Release 1.1 (f200840) has three faults that the tests of the interface outcomes found
-  after it (design review findings 56, 57 and 59), all fixed in release 1.2. A stop in the very cycle of the sync at
-  which an armed record starts leaves the packer idle with the record's header at the SDRAM
-  writer, so the descriptor never completes and, without a clk_sdram reset, the next record's
-  descriptor is written one word out of place. A clk_usb reset while the SDRAM controller
-  opens a row for a readout burst still gets the burst granted to the withdrawn request. And
-  56 single-ended input and inout bits keep the device's default pull-down, where the
-  interface gives them no pull.
-- Every one of the 204 outcomes that the interface gives now has a test (`runs/interface`).
-  The unmapped addresses of Host protocol, Addresses took in 0x122A to 0x122E, the jitter
-  bin registers, which answer OK as the register map gives them (design review finding 82);
-  release 1.3 corrects the list, and a model test compares it with the register map.
-  A clk_usb reset can still meet one readout
-  grant in the cycle after the edge that raised it, which goes to an engine held in reset
-  (Specification, Read port).
-- The netlist smoke test runs outside CI (27 minutes on release 1.2 beside the other release runs)
-  and covers only power-up, training, a loop run and register traffic.
-- The four-state run checks pin levels during every reset (`runs/fourstate`), but the LED
-  heartbeat's 0.671 s period is out of its reach, and the pads' pulls are checked only
-  statically (`make pin-plan`).
-- The dual-boot jump sector is written by `tools/flash_image.py` and equals the jump page of
-  the installed ecpmulti (1.4-12), but its format rests on public generators and on the
-  Project Trellis documentation, because the jump section of the vendor's technical note
-  could not be read here (`runs/flash`). The dual boot has not been tried on a board, and our
-  images are packed without the multi-boot setting of control register 0 that ecpmulti
-  writes; whether the fallback needs it is not known.
-- The top-level case `pdj_clock_full` closes the jitter-bin window on a full count with the
-  next sets in flight, on the clock-like pattern at 320 MBd without spread. A window that
-  closes under down-spread, where a bank's count grows less than once per set, is compared
-  only in the unit testbench of the bins and in the model.
-- The tolerance of the known-jitter run is conservative: the differences between runs have an
-  RMS near a third of a single run's standard error, and a bin error below about 0.002 UI
-  would pass (`runs/pdj`).
-- PDJ_SETS stops at 2^32 - 1 (a gate of about 54 s at 80 MHz whose window never closes).
-  The unit test reaches the stop from a count deposited 64 short of it, not through a whole
-  gate.
+  a board (RELEASES.md, 1.2).
+- Still open from the lists at releases 1.2 and 1.3 (RELEASES.md): hold across clocks and
+  the skew of the global networks are not timed, the interface budgets rest on assumed part
+  figures, the netlist smoke test runs outside CI and covers two cases, the LED heartbeat is
+  out of the four-state run's reach, the dual-boot jump sector's format rests on public
+  generators, the jitter-bin window under down-spread and the PDJ_SETS stop are tested only in
+  the unit testbench, the known-jitter tolerance is conservative, lock is specified only for
+  signals with 0.55 transitions per UI and an eighth of outer symbols, the adjacent-crossing
+  carry is told apart only by unit and model tests, and the ring's top-level cases never wrap.
 
 Other limits:
 
