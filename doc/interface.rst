@@ -385,7 +385,8 @@ first 11 updates of every run are holds as well, and NCO_STATUS.hold is set whil
 update is one. A hold keeps ``P`` and ``R``, but from the 256th hold entry in a row
 (RESTART_HOLDS) on, each one restarts them at P_INIT + 0.244% and 0 (Specification, Loop and
 NCO). The holds that open a run are restarts too, so NCO_P reads P_INIT + 0.244% from set 1
-until the loop moves it. In every hold ``B`` moves on at ``P``, so deferrals and slips still
+until the loop moves it. After a restart NCO_R reads 0 until 256 updates (ACQUIRE_UPDATES)
+that are not holds have passed, because the ramp path waits while the loop acquires. In every hold ``B`` moves on at ``P``, so deferrals and slips still
 happen and are counted, while CROSS_COUNT and MISS_COUNT stay put, because an invalid set
 decides no symbols. While the ADC clock is stopped, clk_sample stops and nothing moves. The
 cycles after its return stay invalid until the retrain has ended, so the loop holds through
@@ -426,7 +427,7 @@ Lock, tracking and latency
 
 STATUS.locked gives the lock detector's verdict (Lock detector). From the first update that
 is not a hold, the phase error stays
-below 0.01 UI after 482 updates at the design gains and after 532 with the gain 20% low, so a
+below 0.01 UI after 374 updates at the design gains and after 504 with the gain 20% low, so a
 test takes the loop as locked 13 us after run is set with valid data or after capture_valid
 returns. The testbench's lock rule is that no transition is missed (MISS_COUNT stays put) and
 the mean residual lies within 0.05 UI. The residual TIE of 0.02 UI is a property of the loop

@@ -81,13 +81,18 @@ Update
     ``P_{n+1} = clamp(P_n + (R_n >>> RAMP_TO_P_SHIFT))``;
   * else: ``dB = (PHASE_GAIN * e) >>> PHASE_SHIFT``,
     ``P_{n+1} = clamp(P_n + (R_n >>> RAMP_TO_P_SHIFT) + ((FREQ_GAIN * e) >>> FREQ_SHIFT))``,
-    ``R_{n+1} = sat32(R_n + ((RAMP_GAIN * e) >>> RAMP_SHIFT))``;
+    ``R_{n+1} = sat32(R_n + ((RAMP_GAIN * e) >>> RAMP_SHIFT))`` when ``a_n`` =
+    ACQUIRE_UPDATES and ``R_{n+1} = R_n`` otherwise;
 
   and ``B' = B_n + m_n P_n - 16 * 2^27 + dB``. clamp limits to P_MIN and P_MAX, and
   neither a hold nor a restart clamps ``P``. ``h`` counts the hold entries in a row:
   ``h_0`` = RESTART_HOLDS, ``h_{n+1} = min(h_n + 1, RESTART_HOLDS)`` when the entry is a
   hold and 0 otherwise. So the holds that open a run are restarts, and after invalid data
-  the RESTART_HOLDS-th hold entry in a row and every one after it.
+  the RESTART_HOLDS-th hold entry in a row and every one after it. ``a`` counts the entries
+  that are not holds since the last restart: ``a_0 = 0``, ``a_{n+1} = 0`` after a restart,
+  ``a_{n+1} = a_n`` after any other hold and ``a_{n+1} = min(a_n + 1, ACQUIRE_UPDATES)``
+  otherwise. So the ramp path acts from the (ACQUIRE_UPDATES + 1)-th entry that is not a
+  hold after a restart.
 
 Deferral
   When ``m_n = 4`` and ``B_n + 4 P_n < 16``, a fifth boundary fell inside the cycle. It is

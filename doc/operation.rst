@@ -707,7 +707,7 @@ Then the golden slot is locked in the flash's block protection where the part of
 upper half, and every later upgrade writes only the primary slot (step 3). After the last
 read-back the host starts the new image with a power cycle, the board's PROGRAMN pulse or a
 JTAG refresh, brings the module up as at power-up and reads VERSION. The new image's value
-(0x0104 for release 1.4) means it runs, and 0x0100 means the device fell back to the golden
+(0x0105 for release 1.5) means it runs, and 0x0100 means the device fell back to the golden
 image, in which case the host writes the primary slot again.
 
 A power loss at any step leaves a loadable image behind address 0 or the jump, and the board
@@ -729,8 +729,8 @@ holds. A running record ends with CLOCK_LOSS, and a histogram gate or a snapshot
 with the clock. When the clock returns the capture retrains by itself, and the loop runs on
 from its held phase. The retrain holds the loop for about 210 us, after which the held UI
 length can be a whole spread depth off, so the loop restarts its UI length at P_INIT +
-0.244% and its ramp integrator at 0 and acquires again within 13 us of the returning data
-(Specification, Loop and NCO). Its other registers are kept.
+0.244% and its ramp integrator at 0, keeps the ramp path off for its first 256 updates and
+acquires again within 13 us of the returning data (Specification, Loop and NCO). Its other registers are kept.
 
 .. list-table::
    :header-rows: 1

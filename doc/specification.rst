@@ -223,6 +223,11 @@ starts from the same ``P`` as after a long hold. A clock stop never resets the l
 B_INIT. Its retrain keeps the capture output invalid for about 16,800 sets, so the returning
 data always meet a restarted ``P`` and ``R``.
 
+After a restart the ramp path waits. The first ACQUIRE_UPDATES (256) updates whose entry is
+not a hold leave ``R`` at 0, so the loop acquires as a second-order loop, and from the next
+one on it is the third-order loop of Loop design. Holds shorter than RESTART_HOLDS in between
+neither count nor start the count again.
+
 The NCO can also slip at the nominal rate while the loop holds or acquires. For example, an
 NCO held at ``P`` = 3.9997 moves ``B`` down by 0.0012 samples per set, and so does one that
 acquires from P_INIT = 3.9900, whose restart value is 3.9997. Once ``B`` lies below 0.0012
@@ -236,34 +241,52 @@ flag. At 100 ppm fast the slips come 2,500 sets apart, so the grace hides at mos
 them after each hold. Hold entries come only from invalid capture data, so in ordinary
 operation the grace starts again only after a run start or a clock return.
 
-A retrain leaves at most half a UI of phase error. Had the hold kept ``P`` and ``R``, it
-would also leave up to the whole spread depth (0.5%) of frequency error, because ``P``
-stays where the profile stood at the stop while the transmitter moves on along it, and a
-ramp error of up to twice the steepest slope of the profile. That is more than the loop can
-pull in. In the linear loop of Loop design, 0.5% of frequency error alone swings the phase
-by 0.39 UI at nominal gain and 0.43 UI with the gain 20% low, so with the phase error the
-detector's range of half a UI is passed and the loop slips cycles. Slipping does not pull it
-in. At 320 MBd the phase error then beats with a period of about 50 sets, and the loop delay
-of 12 sets turns the detector's answer by nearly a quarter of that period, so the frequency
-path gets hardly any pull towards the transmitter, and at larger errors it is pushed away.
-Each slip also winds the ramp integrator further, and the loop runs off to P_MIN or P_MAX.
-A run started at P_INIT with the transmitter at the bottom of the spread does the same.
+A restart leaves up to half a UI of phase error, a frequency error of at most 0.258% (the
+transmitter at the bottom of the spread) and a ramp error of at most the steepest slope of the
+profile, that of a sine at 40 kHz (3.1e-5 samples per set at 320 MBd). Had the hold kept
+``P`` and ``R``, it would leave up to the whole spread depth (0.5%) of frequency error,
+because ``P`` stays where the profile stood at the stop while the transmitter moves on along
+it, and twice the steepest slope. A hold shorter than RESTART_HOLDS keeps them, because in
+255 sets the transmitter's UI moves by at most 0.2%, so the held values are still the better
+start.
 
-The restart leaves a frequency error of at most 0.258% (the transmitter at the bottom of
-the spread) and a ramp error of at most the steepest slope, that of a sine at 40 kHz
-(3.1e-5 samples per set at 320 MBd). From these the linear loop swings the phase by at most
-0.21 UI, and 0.235 UI with the gain 20% low. A hold shorter than RESTART_HOLDS keeps ``P``
-and ``R``, because in 255 sets the transmitter's UI moves by at most 0.2%, so the held
-values are still the better start.
+The detector is linear only near the boundary. With the gains at 0 and the NCO held at a
+fixed offset from the transmitter, the mean error follows the offset within 0.02 UI, with a
+spread below 0.1 UI, up to 0.25 UI either side on random PAM4 with the ISI of the TIE run and
+0.31 UI on a repeated pattern with fast edges at 320 MBd, and up to 0.28 and 0.38 UI at
+80 MBd (``model/detector_run.py``). Further out the samples that decide the symbols either side
+of a boundary fall inside the transition, so the mean error falls back towards 0 while its
+spread grows to 0.4 UI, and at half a UI the detector wraps to the neighbouring boundary. In
+the linear loop the restart's frequency and ramp errors alone swing the phase by 0.21 UI
+(0.235 UI with the gain 20% low) at 320 MBd. So from a start phase beyond about 0.1 UI, with
+the frequency error carrying it the same way, the phase leaves the detector's linear range
+before the loop has pulled in, and it can pass the wrap. The third-order loop cannot recover
+from that. Its ramp integrator sums the biased error of those sets and of every slipped cycle,
+and while a bias lasts the ramp path's effect on the phase grows with the cube of the time.
+The pull back then overshoots, the phase leaves the range again, and ``P`` runs to P_MIN or
+P_MAX. A
+repeated 256-symbol pattern at exactly P_INIT's rate did so from 4 of 1,024 start phases,
+with ``P`` at 5.2 samples after 2,000 sets, and so did returns after some hold lengths of a
+retrain.
 
-OVER_RATE_GRACE is the loop's acquisition time rounded up to a power of two, so that the top
-bit of an 11-bit counter arms the flag. We stepped half a UI of phase, both extreme frequency
-errors of a restart and both signs of the steepest slope into the linear loop at the
-register values for 320 and 80 MBd (``lawu.loop_design.acquisition``). The error stays below
-0.01 UI from 482 updates after the first one that is not a hold at nominal gain, and from
-532 updates with the gain 20% low, both at 320 MBd. The next power of two is 1,024 updates
-(12.8 us), which also leaves room for the loop's non-linear start when the first error is
-near half a UI.
+The second-order loop that acquires has no such state. With ``R`` at 0 it has ``K1 = w`` and
+``m K2 = 0.25 w^2``, so its damping is 1.0, and a stretch of biased error moves ``P`` only by
+``K2`` times its sum, which the phase path pulls back without overshoot once the phase is in
+range again. It follows the steepest slope of the spread with a lag of 0.036 UI (0.045 UI with
+the gain 20% low) at 320 MBd, well inside the linear range, and the ramp path takes the lag up
+after ACQUIRE_UPDATES updates, starting from ``R`` = 0 with the phase locked. The bit-exact
+model acquires from every start phase that we scanned (``model/acquire_run.py``), at 320 and
+80 MBd, at nominal gain and 20% low, with and without down-spread, at the run start and
+after every hold length of a retrain.
+
+OVER_RATE_GRACE must cover the acquisition, and a power of two lets the top bit of an 11-bit
+counter arm the flag. We stepped start phases across the whole UI, both extreme frequency
+errors of a restart and both signs of the steepest slope into the linear loop with the
+detector's wrap at the register values for 320 and 80 MBd (``lawu.loop_design.acquisition``).
+The error stays below 0.01 UI of the nearest boundary from 374 updates after the first one
+that is not a hold at nominal gain, and from 504 updates with the gain 20% low, both at
+320 MBd (288 and 307 at 80 MBd). OVER_RATE_GRACE is 1,024 updates (12.8 us), twice the
+slower figure.
 
 The gains, their derivation and the TIE and jitter-transfer predictions are in the loop
 design document, included below.

@@ -76,7 +76,7 @@ PDJ_RESID_SHIFT = 4
 
 REGISTERS = {
     'ID': {'addr': 0x0000, 'count': 1, 'domain': 'reg', 'access': 'ro', 'reset': [1279480369], 'fields': {}},
-    'VERSION': {'addr': 0x0001, 'count': 1, 'domain': 'reg', 'access': 'ro', 'reset': [260], 'fields': {}},
+    'VERSION': {'addr': 0x0001, 'count': 1, 'domain': 'reg', 'access': 'ro', 'reset': [261], 'fields': {}},
     'STATUS': {'addr': 0x0002, 'count': 1, 'domain': 'reg', 'access': 'ro', 'reset': [0], 'fields': {'capture_valid': (0, 1), 'clock_present': (1, 1), 'training_busy': (2, 1), 'training_failed': (3, 1), 'sample_in_reset': (4, 1), 'capture_right_in_reset': (5, 1), 'sdram_in_reset': (6, 1), 'usb_in_reset': (7, 1), 'pll_locked': (8, 1), 'usb_pll_locked': (9, 1), 'locked': (10, 1)}},
     'FLAGS': {'addr': 0x0003, 'count': 1, 'domain': 'reg', 'access': 'w1c', 'reset': [0], 'fields': {'clock_loss': (0, 1), 'over_rate': (1, 1), 'training_failed': (2, 1), 'lock_lost': (3, 1)}},
     'CONTROL': {'addr': 0x0004, 'count': 1, 'domain': 'reg', 'access': 'rw', 'reset': [2], 'fields': {'train_start': (0, 1), 'auto_retrain': (1, 1)}},

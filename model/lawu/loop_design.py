@@ -160,23 +160,30 @@ def ssc_tie(gains, ssc_freq, depth=0.005, baud=DESIGN_BAUD, harmonics=121):
     return math.sqrt(total)
 
 
-def simulate(gains, sets, phase_error, ui_error, boundaries_per_set=4, ui_slope=0.0):
-    """Timing error per set of the linear loop with an ideal detector, in samples.
+def simulate(gains, sets, phase_error, ui_error, boundaries_per_set=4, ui_slope=0.0,
+             ramp_after=0, wrap=False):
+    """Timing error per set of the linear loop, in samples.
 
     The transmitter starts ``phase_error`` samples later than the NCO's first boundary, its
     UI is ``ui_error`` samples longer than the NCO's ``P`` and grows by ``ui_slope`` samples
     per set, and ``R`` starts at 0. The first LOOP_DELAY - 1 sets see no error, as after
-    the loop starts or restarts.
+    the loop starts or restarts, and the first ``ramp_after`` updates after them leave ``R``
+    alone, as ACQUIRE_UPDATES does. The detector is ideal, or with ``wrap`` it measures the
+    error wrapped to half a UI either side, as a boundary a whole UI away looks the same.
     """
     k1, k2m, k3m = gains
+    ui = 16 / boundaries_per_set
     errors = np.zeros(sets)
+    measured = np.zeros(sets)
     delta, ui_lag, ramp = phase_error, ui_error, -ui_slope
     for n in range(sets):
         errors[n] = delta
-        measured = errors[n - PURE_DELAY] if n >= PURE_DELAY else 0.0
-        delta += boundaries_per_set * ui_lag - k1 * measured
-        ui_lag -= ramp + k2m / boundaries_per_set * measured
-        ramp += k3m / boundaries_per_set * measured
+        measured[n] = (delta / ui + 0.5) % 1.0 * ui - ui / 2 if wrap else delta
+        error = measured[n - PURE_DELAY] if n >= PURE_DELAY else 0.0
+        delta += boundaries_per_set * ui_lag - k1 * error
+        ui_lag -= ramp + k2m / boundaries_per_set * error
+        if n - PURE_DELAY >= ramp_after:
+            ramp += k3m / boundaries_per_set * error
     return errors
 
 
@@ -195,24 +202,33 @@ def restart_errors(baud, sample_rate=SAMPLE_RATE):
     return ui_errors, ui_slope
 
 
-def phase_swing(gains, baud, ui_error, ui_slope=0.0, sets=3000, sample_rate=SAMPLE_RATE):
+def phase_swing(gains, baud, ui_error, ui_slope=0.0, sets=3000, sample_rate=SAMPLE_RATE,
+                ramp_after=0):
     """Largest phase error in UI of the linear loop that starts in phase, with the UI error
     (samples) and slope (samples per set) of ``simulate``, either sign."""
     ui = sample_rate / baud
     return max(float(np.abs(simulate(gains, sets, 0.0, sign * ui_error, 16 / ui,
-                                     sign * ui_slope)).max()) / ui for sign in (1, -1))
+                                     sign * ui_slope, ramp_after)).max()) / ui
+               for sign in (1, -1))
 
 
-def acquisition(gains, baud, limit=0.01, sets=3000, sample_rate=SAMPLE_RATE):
-    """Updates after the first one that is not a hold until the error of the linear loop
-    stays below ``limit`` UI, worst case over a restart's errors and half a UI of phase."""
+def acquisition(gains, baud, limit=0.01, sets=3000, sample_rate=SAMPLE_RATE,
+                ramp_after=formats.ACQUIRE_UPDATES, phases=81):
+    """Updates after the first one that is not a hold until the error stays below ``limit``
+    UI of the nearest boundary, worst case over start phases across the whole UI, a
+    restart's UI errors and both signs of its slope, with the detector's wrap. Returns None
+    when a case has not settled by the end."""
     ui = sample_rate / baud
     ui_errors, ui_slope = restart_errors(baud, sample_rate)
     worst = 0
-    for phase in (0.5, -0.5):
+    for phase in np.linspace(-0.5, 0.5, phases):
         for ui_error in ui_errors:
             for slope in (ui_slope, -ui_slope):
-                error = simulate(gains, sets, phase * ui, ui_error, 16 / ui, slope) / ui
+                error = simulate(gains, sets, phase * ui, ui_error, 16 / ui, slope, ramp_after,
+                                 wrap=True) / ui
+                error -= round(float(error[-1]))
+                if abs(error[-1]) >= limit:
+                    return None
                 worst = max(worst, int(np.nonzero(np.abs(error) >= limit)[0][-1]) + 1)
     return worst - PURE_DELAY
 
@@ -228,9 +244,12 @@ def table(baud=DESIGN_BAUD, scales=(1.0, 0.8), ssc_freqs=(25e3, 33e3, 40e3)):
         ui = SAMPLE_RATE / baud
         row = {"scale": scale, "baud": baud, **words, **margins(gains),
                "acquisition": acquisition(gains, baud),
+               "acquisition_third_order": acquisition(gains, baud, ramp_after=0),
                "swing_spread": phase_swing(gains, baud, SPREAD_DEPTH * ui),
-               "swing_restart": max(phase_swing(gains, baud, e, s)
-                                    for e in ui_errors for s in (ui_slope, -ui_slope))}
+               "swing_restart": max(phase_swing(gains, baud, e, s, ramp_after=formats.ACQUIRE_UPDATES)
+                                    for e in ui_errors for s in (ui_slope, -ui_slope)),
+               "swing_restart_third_order": max(phase_swing(gains, baud, e, s)
+                                                for e in ui_errors for s in (ui_slope, -ui_slope))}
         for ssc_freq in ssc_freqs:
             row[f"tie_{ssc_freq / 1e3:.0f}k"] = ssc_tie(gains, ssc_freq, baud=baud)
         rows.append(row)
@@ -256,9 +275,11 @@ def main():
                   f"bandwidth {row['bandwidth'] / 1e3:.0f} kHz, "
                   f"peaking {row['peaking']:.2f} dB, pole radius {row['pole_radius']:.5f}, "
                   f"TIE {row['tie_25k']:.4f} / {row['tie_33k']:.4f} / {row['tie_40k']:.4f} UI, "
-                  f"acquisition {row['acquisition']} updates, phase swing "
+                  f"acquisition {row['acquisition']} updates "
+                  f"({row['acquisition_third_order']} with the ramp path on), phase swing "
                   f"{row['swing_spread']:.3f} UI from a spread's depth, "
-                  f"{row['swing_restart']:.3f} UI from a restart")
+                  f"{row['swing_restart']:.3f} UI from a restart "
+                  f"({row['swing_restart_third_order']:.3f} with the ramp path on)")
 
 
 if __name__ == "__main__":

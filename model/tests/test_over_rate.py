@@ -26,17 +26,16 @@ def expected_flag(result):
 
 
 def test_grace_covers_acquisition():
-    # Half a UI of phase, the UI error and slope that a restart leaves under a 0.5% spread,
-    # settle within 0.01 UI in less than the grace and in more than half of it
+    # Any start phase, the UI error and slope that a restart leaves under a 0.5% spread and
+    # the detector's wrap settle within 0.01 UI in at most half the grace
     for baud in (320e6, 80e6):
         for scale in (1.0, 0.8):
             words = loop_design.register_values(baud, scale=scale)
             gains = loop_design.effective_gains(
                 words["PHASE_GAIN"], words["FREQ_GAIN"], words["RAMP_GAIN"], baud)
             settled = loop_design.acquisition(gains, baud)
-            assert settled < GRACE, (baud, scale, settled)
-            if baud == 320e6 and scale == 0.8:
-                assert settled > GRACE // 2
+            assert settled is not None and settled <= GRACE // 2, (baud, scale, settled)
+            assert settled > formats.ACQUIRE_UPDATES
     assert GRACE & (GRACE - 1) == 0
 
 

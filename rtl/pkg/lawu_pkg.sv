@@ -104,7 +104,7 @@ package lawu_pkg;
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [31:0] RST_ID = 32'h4C435231;
   localparam logic [15:0] REG_VERSION = 16'h0001;
-  localparam logic [31:0] RST_VERSION = 32'h00000104;
+  localparam logic [31:0] RST_VERSION = 32'h00000105;
   localparam logic [15:0] REG_STATUS = 16'h0002;
   localparam logic [31:0] RST_STATUS = 32'h00000000;
   localparam int STATUS_CAPTURE_VALID_LSB = 0;
