@@ -179,6 +179,11 @@ pdj-run:
 lock-run:
 	$(PYTHON) model/lock_run.py --out $(BUILD)/lock/results.json
 
+# Open-loop phase detector characteristic at 320 and 80 MBd, outside CI (about 10 s)
+.PHONY: detector-run
+detector-run:
+	$(PYTHON) model/detector_run.py --out $(BUILD)/detector/results.json
+
 # ADC clock stops over the modulation profile, each with its retrain, and the loop's return
 # against the same loop without the stop, outside CI (about 6 minutes with 4 processes)
 STOP_JOBS ?= 4

@@ -131,3 +131,20 @@ Every worst path starts at a registered detector input (`pd_tag`, `pd_error`), a
 a position register and runs through the carry chains of the update, and none touches the
 copy, so the differences are placement. Both
 versions stay above the 106.7 MHz floor and miss the 8.3 ns aim (120.5 MHz) on every seed.
+
+## Ramp wait after a restart (commit e834c17)
+
+A 9-bit count of the entries without a hold since the last restart now gates the ramp step
+register, so the ramp path waits ACQUIRE_UPDATES updates while the loop acquires. Timed alone
+with `flow/ooc.sh loop_nco OUT 80 rtl/common/rise_stretch.sv rtl/loop/inv_p_divider.sv
+rtl/loop/loop_nco.sv`, against the loop of release 1.4 (7d93664, section above):
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Logic cells, flip-flops |
+|---|---|---|---|---|
+| release 1.4 (7d93664) | 114.72 MHz (8.72 ns) | 113.80 MHz (8.79 ns) | not run | 3,475, 1,308 |
+| with the ramp wait | 121.32 MHz (8.24 ns) | 121.42 MHz (8.24 ns) | 115.78 MHz (8.64 ns) | 3,499, 1,317 |
+
+The worst paths of all three seeds run from `pd_error_q` or a position register through the
+carry chains of the `B` candidates, and none touches the new count, whose gate sits beside
+`full_step` on the select of a registered step. Seeds 1 and 2 meet the 8.3 ns aim, and seed 3
+misses it and meets the 106.7 MHz floor.
