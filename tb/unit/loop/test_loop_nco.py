@@ -34,13 +34,15 @@ def random_entries(rng, count, error_span, hold_rate=0.1, zero_rate=0.1, low=Non
 
 
 def expected_run(config, entries, use_model_clamp=True):
-    """Per-set records of one run: the model's own NCO section of ``datapath.run``."""
+    """Per-set records of one run: the NCO section of ``datapath.run``, with the ramp path
+    off while the loop acquires after a restart."""
     b = datapath.wrap(signed(config["b_init"], 32), formats.FORMATS["nco_b"]["width"])
     p = config["p_init"]
     r = 0
     gains = (config["phase_gain"], config["freq_gain"], config["ramp_gain"])
     p_restart = datapath.restart_p(p) if use_model_clamp else spec_restart_p(p)
     held = formats.RESTART_HOLDS
+    acquired = 0
     inv_next = datapath.inverse_p(p)
     inv_now = inv_next
     slips = defers = calm = 0
@@ -59,13 +61,16 @@ def expected_run(config, entries, use_model_clamp=True):
         state = (b, p, r)
         if use_model_clamp:
             held, restart = datapath.restart_update(held, entry[2])
-            b, p, r, deferred, slipped = datapath.nco_update(
+            acquired, ramp = acquire_step(acquired, entry[2], restart)
+            b, p, r_next, deferred, slipped = datapath.nco_update(
                 b, p, r, m, entry, gains, p_restart if restart else None)
+            r = r_next if ramp or entry[2] else r
         else:
             held = held + 1 if entry[2] else 0
             restart = held >= formats.RESTART_HOLDS
+            acquired, ramp = acquire_step(acquired, entry[2], restart)
             b, p, r, deferred, slipped = spec_update(b, p, r, m, entry, gains,
-                                                     p_restart if restart else None)
+                                                     p_restart if restart else None, ramp)
         calm, flagged = datapath.over_rate_update(calm, entry[2], slipped)
         slips += slipped
         defers += deferred
@@ -84,12 +89,26 @@ def spec_restart_p(p_init):
     return (p_init + p_init // 512 + p_init // 2048) % (1 << 32)
 
 
-def spec_update(b, p, r, m, entry, gains, p_restart):
+def acquire_step(acquired, hold, restart):
+    """Updates without a hold since the last restart, and whether the ramp path acts in this
+    one. It stays off for the first ACQUIRE_UPDATES of them, and shorter holds in between
+    neither count nor start the count again."""
+    if restart:
+        return 0, False
+    if hold:
+        return acquired, False
+    return acquired + 1, acquired >= formats.ACQUIRE_UPDATES
+
+
+def spec_update(b, p, r, m, entry, gains, p_restart, ramp=True):
     """The update as the main-path rules state it: a hold keeps P and R, and a restart sets
-    them to ``p_restart`` and 0, both without the clamp of P."""
+    them to ``p_restart`` and 0, both without the clamp of P. With the ramp path off, an
+    update without a hold leaves R as it is."""
     b_next, p_next, r_next, deferred, slipped = datapath.nco_update(b, p, r, m, entry, gains)
     if entry[2]:
         p_next, r_next = (p, r) if p_restart is None else (p_restart, 0)
+    elif not ramp:
+        r_next = r
     return b_next, p_next, r_next, deferred, slipped
 
 
@@ -146,6 +165,10 @@ def compare(rows, starts, runs, use_model_clamp=True):
     return mismatches
 
 
+# holds of the wound_ramp case, both after the acquisition
+WOUND_SHORT = 400
+WOUND_LONG = 850
+
 NOMINAL = {"p_init": 4 * ONE, "b_init": ONE // 3, "phase_gain": 1536, "freq_gain": 4096,
            "ramp_gain": 4096}
 
@@ -180,12 +203,12 @@ def scenario(name):
         entries[700] = (0, 0, True)
         return [(config, entries)]
     if name == "wound_ramp":
-        # errors of one sign wind R up, a short hold keeps P and R, and a long one
-        # restarts them
-        entries = random_entries(rng, 900, 20000, hold_rate=0, zero_rate=0.05, low=8000)
-        entries[150:150 + formats.RESTART_HOLDS - 1] = \
+        # errors of one sign wind R up once the acquisition is over, a short hold keeps P
+        # and R, and a long one restarts them
+        entries = random_entries(rng, 1250, 20000, hold_rate=0, zero_rate=0.05, low=8000)
+        entries[WOUND_SHORT:WOUND_SHORT + formats.RESTART_HOLDS - 1] = \
             [(0, 0, True)] * (formats.RESTART_HOLDS - 1)
-        entries[500:500 + formats.RESTART_HOLDS + 20] = \
+        entries[WOUND_LONG:WOUND_LONG + formats.RESTART_HOLDS + 20] = \
             [(0, 0, True)] * (formats.RESTART_HOLDS + 20)
         return [(dict(NOMINAL), entries)]
     if name == "small_p_init":
@@ -195,6 +218,45 @@ def scenario(name):
         config = dict(NOMINAL, p_init=int(17 * ONE), b_init=ONE)
         return [(config, random_entries(rng, 60, 2048))]
     raise KeyError(name)
+
+
+def acquire_entries(rng):
+    """Entries of the acquisition count check and its landmarks ``(restart, last, next)``:
+    the entry that restarts the loop, the ACQUIRE_UPDATES-th entry without a hold after it
+    and the one after that. A short hold lies inside every count, and the second count
+    follows a restart that cut a count short."""
+    entries = []
+    landmarks = []
+
+    def good(count):
+        entries.extend(random_entries(rng, count, 20000, hold_rate=0, zero_rate=0.05,
+                                      low=2000))
+
+    def hold(count):
+        entries.extend([(0, 0, True)] * count)
+
+    # from the run start
+    good(100)
+    hold(40)
+    good(formats.ACQUIRE_UPDATES - 100)
+    landmarks.append((None, len(entries) - 1, len(entries)))
+    good(30)
+
+    # a restart, a count cut short by another, and the longest hold that keeps P and R
+    hold(formats.RESTART_HOLDS + 44)
+    good(150)
+    hold(formats.RESTART_HOLDS)
+    restart = len(entries) - 1
+    good(200)
+    hold(formats.RESTART_HOLDS - 1)
+    good(formats.ACQUIRE_UPDATES - 200)
+    landmarks.append((restart, len(entries) - 1, len(entries)))
+    good(30)
+
+    # the first update after a count moves R
+    for _, _, first in landmarks:
+        entries[first] = (5000, 8, False)
+    return entries, landmarks
 
 
 MODEL_CASES = ["nominal", "slow_ui", "stress", "restart", "p_init_outside_clamp",
@@ -219,6 +281,33 @@ def test_hold_and_restart_without_clamp(binary, name):
     assert not mismatches, f"{len(mismatches)} mismatches, first {mismatches[:5]}"
 
 
+def test_ramp_waits_for_acquisition(binary):
+    # R stays 0 from each restart through exactly ACQUIRE_UPDATES updates without a hold and
+    # moves in the next one, in the RTL and in the reference
+    config = dict(NOMINAL)
+    entries, landmarks = acquire_entries(random.Random("acquire_count"))
+    runs = [(config, entries)]
+    lines, starts = stimulus(runs)
+    rows = simulate(binary, "acquire_count", lines)
+    ramp = [signed(rows[starts[0] + 1 + n][11], 32) for n in range(len(entries))]
+    reference = [record["r"] for record in expected_run(config, entries, use_model_clamp=False)]
+    late = formats.LOOP_DELAY - 1
+    faults = []
+    for restart, last, first in landmarks:
+        # entry k is applied in the update from set k + 11, so its R is that of set k + 12
+        begin = 0 if restart is None else restart + late + 1
+        for name, values in (("RTL", ramp), ("reference", reference)):
+            moved = [n for n in range(begin, last + late + 2) if values[n] != 0]
+            if moved:
+                faults.append(f"{name}: R {values[moved[0]]} in set {moved[0]}, before "
+                              f"update {formats.ACQUIRE_UPDATES + 1} after set {begin}")
+            if values[first + late + 1] == 0:
+                faults.append(f"{name}: R still 0 in set {first + late + 1}")
+    assert not faults, "\n".join(faults)
+    mismatches = compare(rows, starts, runs, use_model_clamp=False)
+    assert not mismatches, f"{len(mismatches)} mismatches, first {mismatches[:5]}"
+
+
 def test_stress_reaches_corners(binary):
     runs = scenario("stress")
     records = expected_run(*runs[0])
@@ -230,11 +319,11 @@ def test_stress_reaches_corners(binary):
 def test_wound_ramp_case_restarts(binary):
     config, entries = scenario("wound_ramp")[0]
     records = expected_run(config, entries, use_model_clamp=False)
-    kept = 150 + formats.LOOP_DELAY
+    kept = WOUND_SHORT + formats.LOOP_DELAY
     assert records[kept - 1]["r"] > 1 << 24
     for rec in records[kept:kept + formats.RESTART_HOLDS - 1]:
         assert (rec["p"], rec["r"]) == (records[kept - 1]["p"], records[kept - 1]["r"])
-    first = 500 + formats.LOOP_DELAY
+    first = WOUND_LONG + formats.LOOP_DELAY
     restarted = first + formats.RESTART_HOLDS - 1
     assert records[first - 1]["r"] > 1 << 24
     assert records[restarted - 1]["r"] == records[first - 1]["r"]
