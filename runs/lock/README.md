@@ -290,3 +290,12 @@ Not covered:
 - One seed per case. The removal outcome depends on the moment of removal, and twelve moments
   were tried per rate and gain.
 - Rates other than 320, 160 and 80 MBd, and windows other than 512 sets.
+
+## Ramp wait after a restart (commit f9da622)
+
+`python3 model/lock_run.py --jobs 3` on a clean checkout of f9da622 (269 s), whose loop keeps
+the ramp path off for the first 256 updates after a restart, replaced `results.json`. The
+same 190 of 196 cases pass, and the same six fail (random PAM4 without a repeated symbol at
+every rate and gain). Lock still comes 19.2 to 25.6 us after the loop start, now at 19.2 us in
+38 of 66 tracking cases and 42 of 78 removal cases (17 and 18 before), and at 25.6 us in 28
+and 36 (49 and 60 before). The loss times and the wrong-rate cases are unchanged in outcome.

@@ -198,3 +198,10 @@ not repeated.
   tolerance 0.00215 to 0.00259 UI, largest |difference| 0.00047 UI, worst bin 15 at 0.18 of its tolerance
   192 bins checked, 0 failed
 ```
+
+## Ramp wait after a restart (commit f9da622)
+
+`make pdj-run` on a clean checkout of f9da622 (149 s), whose loop keeps the ramp path off for
+the first 256 updates after a restart: 192 of 192 bins pass at 320 and at 80 MBd, worst bin
+at 0.12 and 0.18 of its tolerance, as on 7d93664. The lock sets of the four runs are 71, 77,
+77 and 77 (earlier figures above differ only there).

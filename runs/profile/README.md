@@ -160,3 +160,11 @@ about 270 LUT4.
 - 80 MBd at 0.1% meets the tolerances only because they are wide there (31% of depth). One
   buffer of 16 periods does not measure a 0.1% depth at 80 MBd usefully. More periods help
   as the square root of their number.
+
+## Ramp wait after a restart (commit f9da622)
+
+`python3 model/profile_run.py --baud 320e6 80e6 --jobs 3` on a clean checkout of f9da622 (83 s),
+whose loop keeps the ramp path off for the first 256 updates after a restart, replaced
+`results.json` and `summary.txt`. The same 23 of 24 cases pass. Depth and rate errors move by
+up to 0.3 percentage points, because the loop's first sets differ, and the sine at 0.1% and
+40 kHz misses the shape tolerance at 3.30% against 3.24% (3.29% before).

@@ -50,3 +50,27 @@ model only; the RTL equals the model set for set in the top-level cases `clock_s
 `model/tests/test_clock_stop.py` runs the stop of 38,492 Hz sine, seed 1011, with lane
 offsets, and the 35 kHz triangle stop at the gains 20% low in CI (about 8 s). Both failed on
 c553340 (P out of the spread in 10,963 sets, and P_MIN with 235 slips) and pass on b162bbf.
+
+## Ramp wait after a restart (commit f9da622)
+
+`python3 model/stop_run.py --jobs 3` on a clean checkout of f9da622 (396 s), whose loop keeps
+the ramp path off for the first 256 updates after a restart:
+
+```
+ MBd gain stops latest settling error after   relock us
+ 320  1.0   128             386      0.0037  19.2- 25.6
+ 320  0.8   128             502      0.0034  19.2- 26.0
+  80  1.0   128             354      0.0076  19.2- 26.1
+  80  0.8   128             357      0.0066  19.3- 25.8
+512 of 512 stops re-acquired, 0 failed, 396 s with 3 processes
+```
+
+| Loop | Stops re-acquired | Latest settling at 320 MBd | Relock |
+|---|---|---|---|
+| release 1.4 (b162bbf) | 512 of 512 | 500 and 635 updates | 19.2 to 27.3 us |
+| ramp wait (f9da622) | 512 of 512 | 386 and 502 updates | 19.2 to 26.1 us |
+
+The latest settling now lies within the linear figures of Specification (Loop and NCO) with
+the detector's wrap, 374 and 504 updates. The error after settling still reaches 0.0076 UI at
+80 MBd against 0.01 UI. The limits of the run listed above stand; the hold lengths between
+256 entries and a retrain and the start phases of a return are scanned by `make acquire-run`.

@@ -175,3 +175,15 @@ signal generator's new displacement option is off in this run.
 
 The release commit f200840 changes no file of `model/` against b2ef15a, and the data path
 of the RTL stays bit-exact to it, so this run was not repeated.
+
+## Ramp wait after a restart (commit f9da622)
+
+The loop now keeps its ramp path off for the first 256 updates after a restart
+(ACQUIRE_UPDATES). The three runs of the table above were repeated on a clean checkout of
+f9da622 with `--jobs 3` (55, 38 and 185 s), and their outputs replace the files here. Every
+TIE figure (folded, linear, unfolded, mean) of both seeds is unchanged, and so is every
+jitter-transfer point of `tie_run.py --transfer`. `transfer_run.py` moved two points by one
+digit in the last place (spread 0.06 to 0.07 dB at 800 kHz, phase -72.7 to -72.8 deg at
+600 kHz, 320 MBd), and its six peaks are unchanged. The `lock us` column, the first set from
+which the TIE settles, fell from 0.9 to 3.0 us to 0.9 to 1.2 us, because the loop no longer
+winds `R` while it pulls in.
