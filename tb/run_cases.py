@@ -2871,6 +2871,125 @@ def sweep_problems_of(name, trace, report, events, commands, responses, expect, 
     return []
 
 
+# Acquisition sweep: loop runs started a step later against the table each time, each read
+# once Interface (Lock, tracking and latency) takes the loop as locked
+
+ACQUIRE_LOCKED_US = 13.0
+# Set 0 of the sweep's runs must meet 7/8 of the table cycles and leave no two neighbours out,
+# so that every window of two or more start cycles is met
+ACQUIRE_COVERAGE = 7 / 8
+
+
+def acquire_sweep(script, event):
+    """Loop runs each started a step later after a restart of the table pointer, with STATUS,
+    LOCK_STATUS and NCO_P read ``read_ns`` after each run write.
+
+    Both writes cross from clk_usb through clk_reg into clk_sample, so where each lands moves by
+    a cycle or so from trial to trial. The restart is moved over three clk_reg cycles as well as
+    the run stepped, and the table cycle that set 0 met is taken from the trace."""
+    script.write("LOOP_CONTROL", 0)
+    script.add("sync 100")
+    script.add("stall 0 0")
+    for trial in range(event["trials"]):
+        race = {"acquire": trial}
+        switch = event["switch_ns"] * (trial % event["switches"])
+        start = event["run_ns"] + event["step_ns"] * (trial // event["switches"])
+        script.add(f"mark acquire_trial_{trial}")
+        script.add(f"delay {switch}")
+        script.write("TABLE_CONTROL", 0)
+        script.write("TABLE_CONTROL", 1)
+        script.add(f"delay {start - switch}")
+        script.write("LOOP_CONTROL", 1, race={**race, "step": "run"})
+        script.add(f"delay {event['read_ns']}")
+        script.read("STATUS", mask=status_mask("locked"), lock="status_locked",
+                    race={**race, "step": "status"})
+        script.read("LOCK_STATUS", lock="LOCK_STATUS", race={**race, "step": "lock_status"})
+        script.read("NCO_P", model="nco_p", race={**race, "step": "nco_p"})
+        script.write("LOOP_CONTROL", 0)
+        script.add(f"delay {event['trial_ns'] - start - event['read_ns']}")
+    script.add("sync 100")
+    script.add("stall 30 80")
+    script.write("LOOP_CONTROL", 1)
+
+
+OUTCOME_STEPS["acquire_sweep"] = acquire_sweep
+# The acquisition sweep runs about two minutes
+CASE_NAMES.insert(CASE_NAMES.index("clock_stop_requests"), "acquire_start_sweep")
+
+
+def table_cycles(trace):
+    """Table cycle at the conditioning input in every row, -1 while the table is off."""
+    enable = trace["table_enable"] == 1
+    cycles = np.full(len(enable), -1, dtype=np.int64)
+    count = formats.TABLE_DEPTH // formats.SAMPLES_PER_CYCLE
+    pointer = 0
+    for row in range(len(enable)):
+        pointer = pointer + 1 if row and enable[row - 1] else 0
+        if enable[row]:
+            cycles[row] = pointer % count
+    return cycles
+
+
+def acquire_sweep_problems(case, trace, commands, responses, expect, figures):
+    """In every run of the sweep STATUS.locked reads 1 and NCO_P lies at the UI, read at least
+    13 us after set 0, and set 0 of the runs meets enough of the table cycles."""
+    event = next((e for e in case.get("events", []) if e["action"] == "acquire_sweep"), None)
+    if event is None:
+        return []
+    trials = {}
+    for race, command, response in race_answers(commands, responses, expect):
+        if "acquire" in race:
+            trials.setdefault(race["acquire"], {})[race["step"]] = (command, response)
+    running = (trace["bnd_run"] == 1) & (trace["rst_n"] == 1)
+    starts = [int(start) for start, _ in check_trace.spans(running)]
+    if len(starts) != event["trials"] + 2:
+        return [f"acquire sweep: {len(starts)} loop runs in the trace, {event['trials'] + 2} expected"]
+
+    # Set 0 reads its own cycle one row before its broadcast at the lanes
+    cycles = table_cycles(trace)
+    lock_bit = STATUS_BITS["locked"][0]
+    problems, met, failed, read_us = [], set(), [], []
+    for trial in range(event["trials"]):
+        steps = trials.get(trial, {})
+        if set(steps) != {"run", "status", "lock_status", "nco_p"}:
+            problems.append(f"acquire sweep: trial {trial} lacks an answer")
+            continue
+        if any((response["words"][0] >> 8) & 0xF != OK for _, response in steps.values()):
+            problems.append(f"acquire sweep: trial {trial} has an answer other than OK")
+            continue
+        t0 = starts[trial + 1]
+        cycle = int(cycles[t0 - 1 - formats.COND_LATENCY])
+        if cycle < 0:
+            problems.append(f"acquire sweep: trial {trial} starts with the table off")
+            continue
+        met.add(cycle)
+        after_us = (steps["status"][0]["time"] - int(trace["time"][t0])) / 1e6
+        read_us.append(after_us)
+        locked = answer_value(steps["status"][1]) >> lock_bit & 1
+        p_word = answer_value(steps["nco_p"][1])
+        p_samples = p_word / 2 ** formats.FORMATS["nco_p"]["frac"]
+        where = f"acquire sweep: trial {trial} (set 0 on table cycle {cycle})"
+        if after_us < ACQUIRE_LOCKED_US:
+            problems.append(f"{where} read STATUS only {after_us:.2f} us after set 0")
+        if not locked or abs(p_word - event["p_expected"]) > event["p_tolerance"]:
+            failed.append([trial, cycle])
+            problems.append(f"{where}: STATUS.locked {locked}, NCO_P {p_word:#010x} "
+                            f"({p_samples:.4f} samples) {after_us:.2f} us after set 0")
+    count = formats.TABLE_DEPTH // formats.SAMPLES_PER_CYCLE
+    missing = sorted(set(range(count)) - met)
+    neighbours = [cycle for cycle in missing if (cycle + 1) % count in missing]
+    if len(met) < count * ACQUIRE_COVERAGE or neighbours:
+        problems.append(f"acquire sweep: set 0 met {len(met)} of the {count} table cycles, none of "
+                        f"{missing}, so a window of two start cycles can be missed")
+    figures["acquire_trials"] = len(trials)
+    figures["acquire_failed_trial_cycle"] = failed
+    figures["acquire_table_cycles_met"] = len(met)
+    figures["acquire_table_cycles_unmet"] = missing
+    if read_us:
+        figures["acquire_read_us"] = [round(min(read_us), 2), round(max(read_us), 2)]
+    return problems
+
+
 def run_case(name, timeout_s, folder=None):
     """Simulate one case and judge it; with ``folder`` given, judge the outputs already there."""
     started = time.time()
@@ -2940,6 +3059,7 @@ def run_case(name, timeout_s, folder=None):
     if name in SWEEP_CASES and report.ok:
         problems += sweep_problems_of(name, trace, report, events, commands, responses, script.expect,
                                       unit_figures)
+    problems += acquire_sweep_problems(case, trace, commands, responses, script.expect, unit_figures)
     problems += model_problems(events, unit_figures)
     if report.results:
         try:

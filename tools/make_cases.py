@@ -904,6 +904,77 @@ CASES += [
 ]
 
 
+# Acquisition from run start: loop runs started across the cycles of a PAM4 table whose lanes
+# carry offset and gain errors
+
+def lane_errors(seed):
+    """Offsets of up to 4 codes and gains from 0.875 to 1.125, one of each per ADC lane."""
+    raw = np.random.PCG64(np.random.SeedSequence([seed, 40])).random_raw(32)
+    offsets = tuple(float(value % np.uint64(9)) - 4.0 for value in raw[:16])
+    unit = (raw[16:] >> np.uint64(11)).astype(np.float64) * 2.0**-53
+    return offsets, tuple(float(0.875 + 0.25 * value) for value in unit)
+
+
+def acquire_table(seed):
+    """256 UI of PAM4 at exactly 4 samples per UI, with its noise and lane errors frozen in."""
+    offsets, gains = lane_errors(seed)
+    return SignalConfig(n_cycles=64, seed=seed, rise_ui=0.5, noise_rms=0.8, start_phase_ui=0.25,
+                        levels=(-90.0, -30.0, 30.0, 90.0), lane_offset=offsets, lane_gain=gains,
+                        symbols=table_symbols(seed))
+
+
+ACQUIRE_SEED = 160
+ACQUIRE_B_INIT = 10.5
+# Each run starts 800 to 1,592 ns after a restart of the table pointer, in steps of 18 ns, with
+# the restart moved by 0, 20 or 40 ns (one clk_reg cycle each). The reads of a run are issued at
+# least 1.5 us before the next restart, so that the restart never waits behind them.
+ACQUIRE_STEPS = 45
+ACQUIRE_SWITCHES = 3
+ACQUIRE_SWEEP = {"trials": ACQUIRE_STEPS * ACQUIRE_SWITCHES, "switches": ACQUIRE_SWITCHES,
+                 "switch_ns": 20, "run_ns": 800, "step_ns": 18, "read_ns": 13_600, "trial_ns": 16_700}
+P_ONE_SAMPLE = 1 << formats.FORMATS["nco_p"]["frac"]
+
+
+def acquire_registers(b_init, p_init):
+    return {"P_INIT": p_init, "B_INIT": signal.b_word(b_init), **lock_registers(320e6)}
+
+
+CASES += [
+    Case(
+        "acquire_start_sweep",
+        "Loop runs started across the 64 cycles of a 320 MBd PAM4 table with lane offset and gain "
+        f"errors, B_INIT {ACQUIRE_B_INIT}, each judged locked with NCO_P at the UI 13 us after run "
+        "is set.",
+        [Part(flat_signal(ACQUIRE_SEED, 400),
+              registers=acquire_registers(ACQUIRE_B_INIT, 4 * P_ONE_SAMPLE))],
+        events=[{"cycle": 10, "action": "table", "enable": True},
+                {"cycle": 40, "action": "acquire_sweep", **ACQUIRE_SWEEP,
+                 "p_expected": 4 * P_ONE_SAMPLE, "p_tolerance": round(0.004 * P_ONE_SAMPLE),
+                 "loop_runs": ACQUIRE_SWEEP["trials"] + 1}],
+        table=acquire_table(ACQUIRE_SEED),
+        notes=["The table holds 256 UI of PAM4 at exactly 4 samples per UI with its boundaries at "
+               "1 + 4k, and every lane has its own offset and gain frozen into the codes. Every run "
+               "starts from B_INIT 10.5, 0.375 UI after a boundary, and from P_INIT + 0.244% as "
+               "every run start does, so the frequency error carries the phase towards the "
+               "detector's wrap at half a UI while the loop pulls in.",
+               "The sweep clears run and then makes 135 runs. Before each, TABLE_CONTROL.enable is "
+               "cleared and set, so that the table pointer starts again at entry 0, and run is set "
+               "800 to 1,592 ns later in steps of 18 ns, with the table restart itself moved by 0, "
+               "20 or 40 ns. The writes cross from clk_usb through clk_reg into clk_sample, so the "
+               "table cycle that set 0 meets varies by a cycle or so around the step, and the "
+               "trace tells which one it was. Each run is read 13.6 us after its run write, no "
+               "earlier than 13 us after run is set (Interface, Lock, tracking and latency), and "
+               "then cleared.",
+               "In every run STATUS.locked must read 1 and NCO_P must lie within 0.004 samples "
+               "(0.1%) of 4.0 (0x20000000), which a loop still at its restart value misses. Every "
+               "STATUS read must be issued at least 13 us after the run's set 0, and set 0 of the "
+               "runs must meet at least 56 of the 64 table cycles with no two neighbours left out, "
+               "so that every window of two or more start cycles in which the loop could run off "
+               "is met."],
+    ),
+]
+
+
 # Pair skews
 
 def skew_uniform(seed, low, high, count):
@@ -1104,6 +1175,7 @@ field, and the low 32 bits are written.
 | `zero_writes` | none | zero is written to SNAPSHOT_CONTROL, HIST_CONTROL, RECORD_CONTROL and RESET_CONTROL, and the armed units must stay armed |
 | `train_start` | `table` (optional) | CONTROL.train_start is set and the training run waited out; with `table` the table generator runs through it |
 | `bsn_restarts` | `blocks`, `trials` | for each trial `[first, restart, delay_ns]` the source is disabled, a record armed and the source started at `first` with a sync every block; BSN_INIT is then written `restart` and BSN_CONTROL written 1 again `delay_ns` after the start, about `blocks` blocks later, and the record's end and BSN_MONITOR are read |
+| `acquire_sweep` | `trials`, `switches`, `switch_ns`, `run_ns`, `step_ns`, `read_ns`, `trial_ns`, `p_expected`, `p_tolerance`, `loop_runs` | run is cleared, then each trial clears and sets TABLE_CONTROL.enable `switch_ns` x (trial mod `switches`) after its start, sets run `run_ns` + `step_ns` x (trial div `switches`) after its start, reads STATUS, LOCK_STATUS and NCO_P `read_ns` later and clears run; trials start `trial_ns` apart, and run is set again after the last; STATUS.locked must read 1 and NCO_P lie within `p_tolerance` of `p_expected`; `loop_runs` counts the runs that the sweep adds |
 
 `after_stream` lists host steps that follow the end of the stream, once the trace has
 stopped: reads of snapshot words, histogram bins and pattern-dependent jitter bins, readouts

@@ -383,6 +383,7 @@ CASE_NAMES = ["power_up_train", "right_phase_sweep", "p4_ssc", "tx_fast_100ppm",
 CASE_NAMES += ["snapshot_status_sweep", "over_rate_run_clear"]
 CASE_NAMES += ["train_late_patterns", "train_stop_sweep", "train_stop_marker", "train_reset_sweep"]
 CASE_NAMES += ["clock_stop_requests", "bsn_restart_monitor"]
+CASE_NAMES += ["acquire_start_sweep"]
 
 
 def test_case_files():

@@ -55,6 +55,7 @@ committed file differs from what the script writes now.
 | `over_rate_run_clear` | 1,000 | bsn_enable, over_rate_run_clear, table | LOOP_CONTROL.run cleared at 75 times around the over-rate slip of the constant-table example, with FLAGS.over_rate and flag_over_rate judged after each. |
 | `clock_stop_requests` | 600 | none | Seven kinds of sample-domain request, each met by a 2.2 us ADC clock stop at delays from 0 to 1.2 us after it, with the table generator on and no retraining. |
 | `bsn_restart_monitor` | 1,200 | bsn_restarts, table | Records cut by a restart of the block numbers 1 to 10 sets into a block or exactly at its end, with BSN_INIT at the first number, one, 1,000 or 2^40 ahead of the number due. |
+| `acquire_start_sweep` | 400 | acquire_sweep, table | Loop runs started across the 64 cycles of a 320 MBd PAM4 table with lane offset and gain errors, B_INIT 10.5, each judged locked with NCO_P at the UI 13 us after run is set. |
 
 ## stimulus.hex
 
@@ -107,6 +108,7 @@ field, and the low 32 bits are written.
 | `zero_writes` | none | zero is written to SNAPSHOT_CONTROL, HIST_CONTROL, RECORD_CONTROL and RESET_CONTROL, and the armed units must stay armed |
 | `train_start` | `table` (optional) | CONTROL.train_start is set and the training run waited out; with `table` the table generator runs through it |
 | `bsn_restarts` | `blocks`, `trials` | for each trial `[first, restart, delay_ns]` the source is disabled, a record armed and the source started at `first` with a sync every block; BSN_INIT is then written `restart` and BSN_CONTROL written 1 again `delay_ns` after the start, about `blocks` blocks later, and the record's end and BSN_MONITOR are read |
+| `acquire_sweep` | `trials`, `switches`, `switch_ns`, `run_ns`, `step_ns`, `read_ns`, `trial_ns`, `p_expected`, `p_tolerance`, `loop_runs` | run is cleared, then each trial clears and sets TABLE_CONTROL.enable `switch_ns` x (trial mod `switches`) after its start, sets run `run_ns` + `step_ns` x (trial div `switches`) after its start, reads STATUS, LOCK_STATUS and NCO_P `read_ns` later and clears run; trials start `trial_ns` apart, and run is set again after the last; STATUS.locked must read 1 and NCO_P lie within `p_tolerance` of `p_expected`; `loop_runs` counts the runs that the sweep adds |
 
 `after_stream` lists host steps that follow the end of the stream, once the trace has
 stopped: reads of snapshot words, histogram bins and pattern-dependent jitter bins, readouts
