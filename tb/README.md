@@ -151,6 +151,7 @@ model. NCO_B is compared as `B >>> 2`.
 | `train_reset_sweep` | RESET_CONTROL.capture_right written 3, 10 and 17 us after the deskew frame, the first in the power-up run, and RESET_CONTROL.sample 12 us after it | PAIR_LOCK 0 and capture_valid low right after each write; the next run passes with sample_valid rising within 436.5 us of the write's answer, STATUS 0x303, PAIR_LOCK all ones, FLAGS clear and no clock loss; every marker frame at least 145.6 us after its deskew frame |
 | `snapshot_status_sweep` | the table on with a constant code, a sync in every block, then 24 snapshot arms 36 blocks apart, each followed 25.4 us later by SNAPSHOT_STATUS and SNAPSHOT_BSN_LOW read in turn, 20 reads 120 ns apart, with the reads 11 ns later against the arm in every train | every status read 0x8 or 0x1, never 0x8 after 0x1, both in every train; SNAPSHOT_BSN_LOW 0 before an armed read and the first sync block after the arm after a done read; over all trains no clk_reg cycle without a status read from 60 ns before the last armed read to 60 ns after the first done read, placed against the fill's last cycle (a gap of 30 ns or more fails) |
 | `over_rate_run_clear` | P_INIT 0x1FE80000 and B_INIT 0x04000000 on a constant input with the table on, 75 runs of about 1,194 sets 17 us apart, each cleared 14.925 us after its start, the clear stepped 5 ns over -45 to +25 ns and the start over five phases 20 ns apart; OVER_RATE_BSN, FLAGS and NCO_STATUS read after each clear, then FLAGS.over_rate cleared | a move of OVER_RATE_BSN to the block of the run's set 1,193 exactly when FLAGS.over_rate reads 1 and `flag_over_rate` rises in the trial; runs 3 or more sets past set 1,193 move it and runs 3 or more sets short of it do not, and the sweep holds both |
+| `acquire_start_sweep` | a 320 MBd PAM4 table with lane offset and gain errors frozen into its codes, and 135 loop runs from B_INIT 10.5, each started a step later after a restart of the table pointer and read 13.6 us after its run write | in every run STATUS.locked 1 and NCO_P within 0.004 samples of 4.0, read at least 13 us after set 0; set 0 on at least 56 of the 64 table cycles with no two neighbours left out |
 
 Every case ends with reads of the closing status, SDRAM_STATUS, an unmapped SDRAM address
 (NO_UNIT) and an unknown opcode (BAD_OPCODE). A case that fails can be judged again from its
@@ -412,7 +413,44 @@ cases pass in the CI run of release 1.4 (7d93664), and `tb/known_misses.toml` li
 `tools/tests/test_stop_and_restart_checks.py` keeps bad answers of both kinds as tests of the
 two checks.
 
+### Acquisition from run start
+
+A run start restarts `P` at P_INIT + 0.244%, and when the phase error at the first update
+lies near half a UI that frequency error can carry the phase over the detector's wrap before
+the loop pulls in. A loop that slips cycles there winds up its ramp integrator and runs off.
+The other checks do not see it, because the RTL runs off exactly as the model does, no
+transition is missed and the mean residual stays small. `acquire_start_sweep` therefore judges each run at
+the pins, STATUS.locked and NCO_P, once Interface (Lock, tracking and latency) takes the loop
+as locked. Whether a start runs off depends on the data that set 0 meets, so the case starts
+its runs on the cycles of a 64-cycle table. The host's writes land with a cycle or so of
+spread, so the table cycle of each start is read from the trace, and the case asks for at
+least 56 of the 64 with no two neighbours missing. A window of two or more start cycles is
+then always met, a single cycle not always.
+
+The case was first run on commit 6816587, whose RTL is that of release 1.4 (0aae141), at
+`-j 1` in 110 s. It fails there in the 11 runs whose set 0 met table cycles 40 to 42, 53, 54
+and 63, the cycles at which `lawu.datapath` of that release runs off from B_INIT 10.5, while
+the bit-exact, lock and lock detector checks pass. The first problem reads "acquire sweep:
+trial 12 (set 0 on table cycle 53): STATUS.locked 0, NCO_P 0x2236c289 (4.2767 samples) 13.33
+us after set 0". Merged with the loop of commit e834c17, whose ramp path waits while the loop
+acquires, the case passed at `-j 2` in 113 s, and merged with commit e600b1c in 119 s, beside
+`acquire_offset` and `p_clamp`. Set 0 met the same 59 table cycles each time (none of 2, 5,
+11, 32 and 55), and the STATUS reads were issued 13.32 to 13.35 us after set 0.
+
+| Table cycle at set 0 | Runs on 0aae141 | NCO_P read on 0aae141 |
+|---|---|---|
+| 40, 41, 42 | 4 | 4.2124 to 4.2227 samples |
+| 53, 54 | 4 | 4.2656 to 4.2767 samples |
+| 63 | 3 | 4.2430 samples |
+| the other 53 met | 124 | within 0.004 samples of 4.0, locked |
+
 ## Known limits
+
+`acquire_start_sweep` starts every run from one B_INIT at 320 MBd and the nominal gains, with the
+transmitter at the rate of P_INIT. The restart after RESTART_HOLDS hold entries is not swept,
+because a retrain takes some 210 us and the host cannot place the returning data against the
+NCO, and 80 MBd, the gain 20% low and a transmitter lower in the down-spread are not swept at
+the top level either.
 
 The race sweeps show that the window was reached only through their results. In
 `over_rate_run_clear` the race needs the clear in the edge of the slip and a pulse that falls
