@@ -1186,3 +1186,34 @@ interface documents, and traced to their causes. Release 1.4 carries every fix. 
      - The latch waits for the answer edge, as in row 95.
      - host unit case stop sweep
      - fixed
+
+Faults found after release 1.4
+==============================
+
+This fault was found after release 1.4 by driving the pins and the model from start phases
+near the detector's wrap, and traced to its cause. It reopens rows 99 and 102, whose restart
+stays, and release 1.5 carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 28 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 106
+     - The loop ran off after a restart, at a run start and after a hold of a retrain's
+       length, from start phases near half a UI: a repeated 256-symbol pattern at exactly
+       P_INIT's rate took ``P`` to 5.2 samples in 2,000 sets and never locked, from 8 of 1,024
+       start points at the pins' table input, and 5 of 256 retrain-length holds did the same.
+       The restart's 0.244% of frequency error carried the phase out of the detector's linear
+       range (about 0.3 UI), and the third-order loop wound ``R`` up on the biased error.
+     - breaks a requirement
+     - After every restart the ramp path waits for ACQUIRE_UPDATES (256) updates that are not
+       holds, so the loop acquires as a second-order loop (Specification, Loop and NCO).
+     - top-level case acquire_start_sweep, model test test_acquisition, loop unit test
+       test_ramp_waits_for_acquisition, make acquire-run, make detector-run
+     - fixed
