@@ -225,6 +225,12 @@ Loop and NCO
      - Response status, read back.
      - Every write answered OK and read back with only the bits that Interface
        (Registers) lists, nothing clamped.
+   * - loop.11
+     - A repeated table pattern at exactly P_INIT's rate, run started at every table cycle in
+       turn, with a B_INIT near half a UI from the pattern's boundaries.
+     - STATUS.locked and NCO_P 13 us after set 0 of each run, NCO_R while the loop acquires.
+     - Locked, NCO_P within 0.1% of P_INIT, in every run. NCO_R reads 0 until 256 updates
+       that are not holds have passed after the restart.
 
 NCO_P, NCO_B, NCO_R and LEVEL are read one at a time, and two reads never come from the same
 cycle, so the testbench never treats NCO_P and NCO_B as one set.
