@@ -186,6 +186,16 @@ STOP_JOBS ?= 4
 stop-run:
 	$(PYTHON) model/stop_run.py --jobs $(STOP_JOBS) --out $(BUILD)/stop/results.json
 
+# Loop acquisition over start phases, run starts and retrain-length holds with the table, a
+# repeating pattern and random PAM4, outside CI (about 25 minutes with 10 processes);
+# ACQUIRE_MODEL=<folder> runs the lawu package of another commit
+ACQUIRE_JOBS ?= 10
+ACQUIRE_MODEL ?= model
+.PHONY: acquire-run
+acquire-run:
+	$(PYTHON) model/acquire_run.py --jobs $(ACQUIRE_JOBS) --model-root $(ACQUIRE_MODEL) \
+	  --out $(BUILD)/acquire/results.json
+
 # Jump sector and whole dual-boot flash from two packed bitstreams, outside CI
 FLASH_MBIT ?= 32
 .PHONY: flash-image
