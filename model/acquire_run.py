@@ -48,10 +48,8 @@ TABLE_RUN_OUT_B = (0x7D200000, 0x1C000000, 0x3C000000, 0x5C000000, 0x7C000000)
 
 # Steady transmitters at the top and the bottom of the spread, then modulation phases at the
 # start (0 is the top of the triangle, 0.5 its bottom)
-STEADY = ((0.0, 0.0, 0.0), (0.0, -SSC_DEPTH * 1e6, 0.0))
-SPREAD_320 = STEADY + tuple((freq, 0.0, phase) for freq in (25e3, 40e3)
-                            for phase in (0.0, 0.25, 0.5, 0.75))
-SPREAD_80 = STEADY + ((25e3, 0.0, 0.0), (25e3, 0.0, 0.5), (40e3, 0.0, 0.25), (40e3, 0.0, 0.75))
+SPREADS = ((0.0, 0.0, 0.0), (0.0, -SSC_DEPTH * 1e6, 0.0)) + tuple(
+    (freq, 0.0, phase) for freq in (25e3, 40e3) for phase in (0.0, 0.25, 0.5, 0.75))
 SCALES = (1.0, 0.8)
 POINTS_PER_TASK = 64
 
@@ -324,7 +322,7 @@ def plan(every):
     # table, every start phase over one UI and run starts within its 64-cycle period
     for scale in SCALES:
         for p_name, p_init in table_p.items():
-            offsets = range(1, 64, 4 if (scale, p_name) == (1.0, 4.0) else 8)
+            offsets = range(64) if (scale, p_name) == (1.0, 4.0) else range(1, 64, 4)
             source = Source("table", 320e6, 0.0, 0.0, 0.0, 0, 0)
             points = [(b, WARM_CYCLES + offset) for offset in offsets
                       for b in b_steps(320e6, every)]
@@ -341,11 +339,11 @@ def plan(every):
     # generated pattern and random data
     seed = 501
     for kind in ("pattern", "random"):
-        for baud, spreads in ((320e6, SPREAD_320), (80e6, SPREAD_80)):
+        for baud in (320e6, 80e6):
             period = 64 if baud == 320e6 else 256
             offsets = (1, period // 2 + 1) if kind == "pattern" and baud == 320e6 else (1,)
             for scale in SCALES:
-                for index, (ssc_freq, ppm, phase) in enumerate(spreads):
+                for index, (ssc_freq, ppm, phase) in enumerate(SPREADS):
                     shift = 0 if len(offsets) > 1 or kind == "random" else 32 * index
                     anchor = WARM_CYCLES + offsets[0] + shift
                     source = Source(kind, baud, ssc_freq, ppm, phase, anchor, seed)
@@ -370,9 +368,11 @@ def plan(every):
             ("table", 320e6, 1.0, 4.0, (0.0, 0.0, 0.0)),
             ("table", 320e6, 0.8, 3.98, (0.0, 0.0, 0.0)),
             ("pattern", 320e6, 1.0, None, (0.0, 0.0, 0.0)),
+            ("pattern", 320e6, 0.8, None, (40e3, 0.0, 0.25)),
             ("pattern", 80e6, 0.8, None, (0.0, -SSC_DEPTH * 1e6, 0.0)),
             ("random", 320e6, 0.8, None, (25e3, 0.0, 0.0)),
-            ("random", 80e6, 1.0, None, (40e3, 0.0, 0.5))):
+            ("random", 80e6, 1.0, None, (40e3, 0.0, 0.5)),
+            ("random", 80e6, 0.8, None, (0.0, 0.0, 0.0))):
         ssc_freq, ppm, phase = spread
         source = Source(kind, baud, ssc_freq, ppm, phase, return_cycle, seed)
         seed += 1
