@@ -399,7 +399,7 @@ def describe(group_results):
     return rows
 
 
-def summarize(results):
+def summarize(results, every):
     groups = {}
     for result in results:
         groups.setdefault(result["group"], []).append(result)
@@ -409,7 +409,7 @@ def summarize(results):
         passed = [row for row in rows if not row["failures"]]
         failed = [row for row in rows if row["failures"]]
         settle = np.array([row["settle_updates"] for row in passed]) if passed else None
-        summary.append({
+        summary.append(({
             "group": name,
             "points": len(rows),
             "failed": len(failed),
@@ -419,18 +419,64 @@ def summarize(results):
             "error_after_worst_ui": max((row["error_after_ui"] for row in passed), default=None),
             "reference_swing_worst_ui": max(member["reference"]["tie_swing_ui"]
                                             for member in members),
-            "failures": failed,
+            "failures": failure_cases(failed, every),
             "seconds": sum(member["seconds"] for member in members),
-        })
+        }, failed))
     return summary
 
 
-def brief_row(row):
-    where = (f"hold {row['hold']}" if "hold" in row else
-             f"B_INIT {row.get('b_init_samples', 0):.4f} run start {row.get('run_start')}")
-    return (f"    {where}: settle {row.get('settle_updates', '-')}, P {row.get('p_first', 0):.4f}"
-            f" to {row.get('p_end', 0):.4f}, slips {row.get('slips', '-')}  "
-            + ", ".join(row["failures"]))
+def ranges(values, step):
+    """Sorted values as ``[first, last]`` runs of ``step``."""
+    runs = []
+    for value in sorted(values):
+        if runs and abs(value - runs[-1][1] - step) < step / 2:
+            runs[-1][1] = value
+        else:
+            runs.append([value, value])
+    return runs
+
+
+def failure_cases(failed, every):
+    """Failed points gathered by input and run start, with the start phases or hold lengths
+    as runs."""
+    cases = {}
+    for row in failed:
+        key = (row["kind"], row["ssc_freq"], row["ppm"], row["ssc_phase_at_anchor"],
+               row["p_init"], row.get("run_start"))
+        cases.setdefault(key, []).append(row)
+    listed = []
+    for (kind, ssc_freq, ppm, phase, p_init, run_start), rows in cases.items():
+        judged = [row for row in rows if "settle_updates" in row]
+        case = {"input": spread_name(ssc_freq, ppm, phase), "p_init": p_init / model.p_one,
+                "run_start": run_start, "points": len(rows),
+                "failures": sorted({kind for row in rows for kind in row["failures"]})}
+        if "hold" in rows[0]:
+            case["holds"] = ranges([row["hold"] for row in rows], every)
+        elif judged:
+            case["b_init_samples"] = ranges([row["b_init_samples"] for row in rows],
+                                            every / STEPS_PER_SAMPLE)
+        if judged:
+            for name in ("settle_updates", "p_end", "slips", "error_end_ui"):
+                values = [row[name] for row in judged]
+                case[name] = [min(values), max(values)]
+        listed.append(case)
+    return listed
+
+
+def span(first, last, form="g"):
+    return f"{first:{form}}" if first == last else f"{first:{form}}-{last:{form}}"
+
+
+def case_line(case):
+    where = "holds" if "holds" in case else "B_INIT"
+    spans = case.get("holds", case.get("b_init_samples", []))
+    text = ", ".join(span(*pair) for pair in spans[:6]) + (" ..." if len(spans) > 6 else "")
+    line = (f"    {case['input']}, P_INIT {case['p_init']:.4f}, run start {case['run_start']}: "
+            f"{case['points']} points, {where} {text}")
+    if "settle_updates" in case:
+        line += (f", settle {span(*case['settle_updates'])}, P at the end "
+                 f"{span(*case['p_end'], '.4f')}, slips {span(*case['slips'])}")
+    return line + "  " + ", ".join(case["failures"])
 
 
 def main():
@@ -441,8 +487,10 @@ def main():
                         help="take every n-th start phase and hold length, for a trial run")
     parser.add_argument("--jobs", type=int, default=10)
     parser.add_argument("--listed", type=int, default=20,
-                        help="failures printed per group (all are in the JSON)")
+                        help="failed cases printed per group (all are in the JSON)")
     parser.add_argument("--out", type=pathlib.Path, required=True, help="results JSON")
+    parser.add_argument("--failures", type=pathlib.Path,
+                        help="JSON of every failed point with its figures")
     args = parser.parse_args()
     if not 1 <= args.jobs <= 10:
         parser.error("--jobs must lie between 1 and 10")
@@ -457,7 +505,7 @@ def main():
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(one_task, tasks, chunksize=1)
     elapsed = time.time() - started
-    summary = summarize(results)
+    summary, failed_points = zip(*summarize(results, args.every))
 
     acquire_updates = getattr(model.formats, "ACQUIRE_UPDATES", None)
     print(f"model {args.model_root}, ACQUIRE_UPDATES {acquire_updates}")
@@ -470,8 +518,8 @@ def main():
             f"{group['error_after_worst_ui']:.4f}"
         print(f"{group['group']:<48} {group['points']:6d} {group['failed']:6d} "
               f"{group['not_judged']:8d} {worst:>6} {median:>7} {error:>11}")
-        for row in group["failures"][:args.listed]:
-            print(brief_row(row))
+        for case in group["failures"][:args.listed]:
+            print(case_line(case))
         if len(group["failures"]) > args.listed:
             print(f"    and {len(group['failures']) - args.listed} more")
 
@@ -483,7 +531,11 @@ def main():
         "over_rate_grace": model.formats.OVER_RATE_GRACE, "error_limit_ui": ERROR_LIMIT_UI,
         "p_margin": P_MARGIN, "start_sets": START_SETS, "every": args.every,
         "jobs": args.jobs, "seconds": elapsed, "points": points, "failed": failed,
-        "groups": summary}, indent=1) + "\n")
+        "groups": list(summary)}, indent=1) + "\n")
+    if args.failures:
+        args.failures.parent.mkdir(parents=True, exist_ok=True)
+        args.failures.write_text(json.dumps(
+            {group["group"]: rows for group, rows in zip(summary, failed_points)}) + "\n")
     print(f"{points - failed} of {points} points acquired, {failed} failed, "
           f"{elapsed:.0f} s with {args.jobs} processes")
     return 1 if failed else 0
