@@ -471,8 +471,9 @@ def case_line(case):
     where = "holds" if "holds" in case else "B_INIT"
     spans = case.get("holds", case.get("b_init_samples", []))
     text = ", ".join(span(*pair) for pair in spans[:6]) + (" ..." if len(spans) > 6 else "")
-    line = (f"    {case['input']}, P_INIT {case['p_init']:.4f}, run start {case['run_start']}: "
-            f"{case['points']} points, {where} {text}")
+    start = "" if case["run_start"] is None else f", run start {case['run_start']}"
+    line = (f"    {case['input']}, P_INIT {case['p_init']:.4f}{start}: {case['points']} points, "
+            f"{where} {text}")
     if "settle_updates" in case:
         line += (f", settle {span(*case['settle_updates'])}, P at the end "
                  f"{span(*case['p_end'], '.4f')}, slips {span(*case['slips'])}")
