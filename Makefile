@@ -187,7 +187,7 @@ stop-run:
 	$(PYTHON) model/stop_run.py --jobs $(STOP_JOBS) --out $(BUILD)/stop/results.json
 
 # Loop acquisition over start phases, run starts and retrain-length holds with the table, a
-# repeating pattern and random PAM4, outside CI (about 30 minutes with 10 processes);
+# repeating pattern and random PAM4, outside CI (about 20 minutes with 10 processes);
 # ACQUIRE_MODEL=<folder> runs the lawu package of another commit
 ACQUIRE_JOBS ?= 10
 ACQUIRE_MODEL ?= model
