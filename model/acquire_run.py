@@ -38,7 +38,7 @@ P_MARGIN = 0.001
 REFERENCE_LIMIT_UI = 0.1
 
 # Table and lane errors of the table input, and its B_INIT for the holds
-TABLE_FILE = HERE / "tests" / "data" / "acquire_table.txt"
+TABLE_FILE = HERE.parent / "tests" / "fixtures" / "acquire_table.txt"
 TABLE_LANE_OFFSET = (0, 2, -2, 2, 0, -4, 1, 0, 0, -3, 2, -4, 1, 1, 4, -1)
 TABLE_LANE_GAIN = (0x3B6C, 0x3B28, 0x479B, 0x4152, 0x4121, 0x3D16, 0x4359, 0x425B,
                    0x426C, 0x3ABA, 0x3A4E, 0x408F, 0x45FB, 0x4729, 0x40C7, 0x38D4)

@@ -6,7 +6,7 @@ in ten processes, each a loop start or a hold with its return:
 
 | Input | Rates | Start phases and run starts |
 |---|---|---|
-| TABLE codes of `model/tests/data/acquire_table.txt` with the lane offsets and gains of the script, exactly 4 samples per UI | 320 MBd | B_INIT 0 to 3.984 samples in steps of 1/64, all 64 run starts of the table period at the design gains and P_INIT 4.0, 16 run starts with the gains 20% low or P_INIT 3.98 |
+| TABLE codes of `tests/fixtures/acquire_table.txt` with the lane offsets and gains of the script, exactly 4 samples per UI | 320 MBd | B_INIT 0 to 3.984 samples in steps of 1/64, all 64 run starts of the table period at the design gains and P_INIT 4.0, 16 run starts with the gains 20% low or P_INIT 3.98 |
 | Repeating pattern of 256 symbols with lane offsets of up to 4 codes and lane gains of 0.875 to 1.125 | 320 and 80 MBd | B_INIT over one UI in steps of 1/64 sample, two run starts at 320 MBd and one per transmitter case at 80 MBd (ten over the 256-cycle period) |
 | Random PAM4 of the TIE run (channel 0.85, 0.15, 1.5 codes RMS of noise, 0.02 UI RMS of random jitter, lane offsets) | 320 and 80 MBd | B_INIT over one UI in steps of 1/64 sample |
 | Holds of 16,800 to 17,310 invalid cycles in steps of one after 4,000 valid ones, then valid data | 320 and 80 MBd | eight cases of input, gain and transmitter, listed below |
