@@ -426,10 +426,12 @@ Lock, tracking and latency
 --------------------------
 
 STATUS.locked gives the lock detector's verdict (Lock detector). From the first update that
-is not a hold, the phase error stays
-below 0.01 UI after 374 updates at the design gains and after 504 with the gain 20% low, so a
-test takes the loop as locked 13 us after run is set with valid data or after capture_valid
-returns. The testbench's lock rule is that no transition is missed (MISS_COUNT stays put) and
+is not a hold, the phase error of the linear loop stays below 0.01 UI after 374 updates at the
+design gains and after 504 with the gain 20% low. The bit-exact model on random PAM4 with ISI
+takes up to 706 updates at 320 MBd and 951 at 80 MBd, so a test takes the loop as locked
+13 us after run is set with valid data or after capture_valid returns. One exception is
+known: at 80 MBd the lanes' level trackers, which start from LEVEL_INIT at every run start, can
+hold the phase up to 0.014 UI from that of a settled loop until about 17 us after run is set. The testbench's lock rule is that no transition is missed (MISS_COUNT stays put) and
 the mean residual lies within 0.05 UI. The residual TIE of 0.02 UI is a property of the loop
 that the model shows (specification, Loop design), and at the pins a tracking test passes
 when the record, the NCO registers, the histograms and the profile equal the model for the

@@ -285,8 +285,9 @@ errors of a restart and both signs of the steepest slope into the linear loop wi
 detector's wrap at the register values for 320 and 80 MBd (``lawu.loop_design.acquisition``).
 The error stays below 0.01 UI of the nearest boundary from 374 updates after the first one
 that is not a hold at nominal gain, and from 504 updates with the gain 20% low, both at
-320 MBd (288 and 307 at 80 MBd). OVER_RATE_GRACE is 1,024 updates (12.8 us), twice the
-slower figure.
+320 MBd (288 and 307 at 80 MBd). The bit-exact model settles later on random PAM4 with ISI,
+in up to 706 updates at 320 MBd and 951 at 80 MBd, because the lanes' levels settle as well
+(``model/acquire_run.py``). OVER_RATE_GRACE is 1,024 updates (12.8 us), which covers both.
 
 The gains, their derivation and the TIE and jitter-transfer predictions are in the loop
 design document, included below.

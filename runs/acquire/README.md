@@ -117,9 +117,9 @@ With the mend every one of these acquires, and the loop also pulls in faster. Th
 falls from 440 to 460 updates to about 160 for the table, and the worst over the table,
 pattern and holds from 639 to 505. The worst times of random PAM4 hardly change (708 and 706
 updates at 320 MBd with the gains 20% low). We did not look into what sets them. They lie
-above the linear loop's 482 updates at the design gains and 532 with the gains 20% low
-(Specification, Loop and NCO) at both rates, up to 951 updates at 80 MBd, but within the
-13 us of Interface (Lock, tracking and latency) apart from the miss below.
+above the linear loop's figures with the detector's wrap (Specification, Loop and NCO), 374
+and 504 updates at 320 MBd and 288 and 307 at 80 MBd, up to 951 updates at 80 MBd, but within
+the 13 us of Interface (Lock, tracking and latency) apart from the miss below.
 
 ## Listed miss: random PAM4 at 80 MBd after a run start
 
