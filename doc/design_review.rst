@@ -1207,8 +1207,9 @@ stays, and release 1.5 carries the fix.
    * - 106
      - The loop ran off after a restart, at a run start and after a hold of a retrain's
        length, from start phases near half a UI: a repeated 256-symbol pattern at exactly
-       P_INIT's rate took ``P`` to 5.2 samples in 2,000 sets and never locked, from 8 of 1,024
-       start points at the pins' table input, and 5 of 256 retrain-length holds did the same.
+       P_INIT's rate took ``P`` to 5.2 samples in 2,000 sets and never locked. 52 of 16,384
+       table starts and 11 of 511 retrain-length holds of make acquire-run ran off, and 11 of
+       the 135 runs of acquire_start_sweep.
        The restart's 0.244% of frequency error carried the phase out of the detector's linear
        range (about 0.3 UI), and the third-order loop wound ``R`` up on the biased error.
      - breaks a requirement
