@@ -213,16 +213,16 @@ Placement of the committed seed
 
 .. floorplan figures begin
 
-.. Written by tools/floorplan.py from the routed result of commit 7d93664, seed 3.
+.. Written by tools/floorplan.py from the routed result of commit ec62933, seed 3.
    Do not edit by hand.
 
-.. figure:: ../runs/full/placement_7d93664_seed3.png
+.. figure:: ../runs/full/placement_ec62933_seed3.png
 
-   Placement of commit 7d93664, seed 3 (clk_sample 97.58 MHz). Each unit has the colour given in
+   Placement of commit ec62933, seed 3 (clk_sample 81.59 MHz). Each unit has the colour given in
    the table, and row 0 is at the top. Cells whose names carry no instance path are orange. Each
    tile is a square of four by four pixels.
 
-.. list-table:: Placement per unit, commit 7d93664, seed 3
+.. list-table:: Placement per unit, commit ec62933, seed 3
    :header-rows: 1
 
    * - Unit
@@ -242,64 +242,64 @@ Placement of the committed seed
      - Middle columns
    * - u_lanes: window, boundaries and look-ahead
      - red
-     - 8449
-     - 6349
+     - 8457
+     - 6347
      - 0
      - 0
      - 0
      - 0
-     - 2..108
-     - 3..93
-     - 7..76
-     - 8..90
-     - 41, 57
-     - 87%
-     - 57%
+     - 2..115
+     - 13..93
+     - 5..87
+     - 26..92
+     - 49, 63
+     - 93%
+     - 67%
+   * - u_lanes: lane levels and decisions
+     - red
+     - 10041
+     - 4019
+     - 0
+     - 0
+     - 0
+     - 0
+     - 2..76
+     - 12..92
+     - 3..68
+     - 20..87
+     - 30, 44
+     - 61%
+     - 54%
    * - u_lanes: interval units
      - red
-     - 11397
+     - 11391
      - 2574
      - 0
      - 0
      - 33
      - 0
-     - 2..96
-     - 2..93
-     - 5..79
-     - 6..92
-     - 40, 59
-     - 77%
-     - 61%
-   * - u_lanes: lane levels and decisions
-     - red
-     - 9951
-     - 4017
-     - 0
-     - 0
-     - 0
-     - 0
-     - 2..84
-     - 2..91
-     - 3..48
-     - 5..85
-     - 20, 39
+     - 2..113
+     - 16..93
+     - 7..89
+     - 32..92
+     - 47, 67
+     - 91%
      - 67%
-     - 37%
    * - u_lanes: slots
      - red
-     - 2412
-     - 2041
+     - 2390
+     - 2037
      - 0
      - 0
      - 4
      - 0
-     - 45..121
-     - 26..84
-     - 53..99
-     - 60..79
-     - 72, 71
-     - 63%
-     - 38%
+     - 26..120
+     - 35..89
+     - 60..109
+     - 62..86
+     - 83, 76
+     - 77%
+     - 41%
    * - u_lanes: crossing-level deltas
      - red
      - 0
@@ -308,328 +308,328 @@ Placement of the committed seed
      - 0
      - 0
      - 0
-     - 2..78
-     - 3..93
-     - 6..73
-     - 6..92
-     - 33, 59
-     - 63%
-     - 55%
+     - 2..90
+     - 24..93
+     - 5..77
+     - 29..93
+     - 41, 65
+     - 72%
+     - 59%
    * - u_lanes: reciprocal ROMs
      - red
-     - 2195
+     - 2203
      - 0
      - 0
      - 17
      - 0
      - 0
-     - 2..90
-     - 2..93
-     - 3..84
-     - 3..93
-     - 44, 61
-     - 72%
-     - 67%
+     - 2..110
+     - 16..93
+     - 9..100
+     - 37..91
+     - 48, 71
+     - 89%
+     - 75%
    * - u_hist
      - green
-     - 4066
-     - 2399
+     - 4393
+     - 2524
      - 0
      - 52
      - 0
      - 0
-     - 71..124
-     - 26..93
-     - 101..123
-     - 39..89
-     - 115, 68
-     - 44%
-     - 19%
-   * - u_conditioning
+     - 51..124
+     - 12..93
+     - 85..122
+     - 36..91
+     - 107, 72
+     - 60%
+     - 31%
+   * - u_capture: sequencer, monitor and SPI
      - yellow
-     - 3560
-     - 2796
+     - 1463
+     - 1097
      - 0
-     - 8
-     - 32
      - 0
-     - 41..111
-     - 7..54
-     - 52..83
-     - 11..43
-     - 67, 28
-     - 58%
-     - 26%
+     - 0
+     - 15
+     - 2..121
+     - 2..21
+     - 48..116
+     - 2..17
+     - 99, 8
+     - 98%
+     - 56%
    * - u_capture: left side
-     - blue
-     - 1245
-     - 526
+     - yellow
+     - 1122
+     - 499
      - 32
      - 0
      - 0
      - 34
-     - 2..123
-     - 2..23
-     - 3..92
-     - 3..20
-     - 44, 12
-     - 99%
-     - 73%
+     - 2..124
+     - 2..35
+     - 3..98
+     - 2..27
+     - 29, 13
+     - 100%
+     - 78%
    * - u_capture: right side
-     - blue
-     - 1013
-     - 469
+     - yellow
+     - 1048
+     - 490
      - 16
      - 0
      - 0
      - 32
-     - 75..124
-     - 6..24
-     - 114..124
-     - 7..23
-     - 119, 15
-     - 41%
-     - 9%
-   * - u_capture: sequencer, monitor and SPI
-     - blue
-     - 566
-     - 806
-     - 0
-     - 0
-     - 0
-     - 14
-     - 71..121
-     - 2..28
-     - 96..118
-     - 4..20
-     - 108, 11
-     - 41%
-     - 19%
+     - 97..124
+     - 2..24
+     - 113..124
+     - 3..17
+     - 119, 11
+     - 23%
+     - 10%
    * - u_capture: far-side FIFO and merge
-     - blue
-     - 537
-     - 309
+     - yellow
+     - 504
+     - 296
      - 32
      - 0
      - 0
      - 16
-     - 72..122
-     - 12..31
-     - 74..90
-     - 15..27
-     - 83, 19
-     - 41%
-     - 14%
+     - 49..124
+     - 2..18
+     - 50..68
+     - 6..15
+     - 60, 11
+     - 62%
+     - 15%
+   * - u_conditioning
+     - blue
+     - 3610
+     - 2807
+     - 0
+     - 8
+     - 32
+     - 0
+     - 2..100
+     - 2..49
+     - 4..69
+     - 3..25
+     - 32, 12
+     - 80%
+     - 54%
    * - u_sample_regs
      - purple
-     - 2891
-     - 2139
+     - 2890
+     - 2080
      - 7
      - 0
      - 0
      - 0
-     - 11..121
-     - 8..85
-     - 20..102
-     - 15..47
-     - 62, 32
-     - 90%
-     - 67%
+     - 2..120
+     - 2..55
+     - 4..90
+     - 4..44
+     - 33, 21
+     - 97%
+     - 71%
    * - u_profile
      - cyan
-     - 2723
-     - 1979
+     - 2615
+     - 1960
      - 0
      - 8
      - 5
      - 0
-     - 71..119
-     - 28..93
-     - 87..114
-     - 59..92
-     - 101, 82
-     - 40%
-     - 23%
-   * - u_loop
-     - magenta
-     - 3708
-     - 927
-     - 0
-     - 0
-     - 3
-     - 0
-     - 77..107
-     - 42..68
-     - 79..103
-     - 44..66
-     - 91, 54
-     - 25%
-     - 20%
+     - 59..124
+     - 21..81
+     - 108..124
+     - 37..74
+     - 118, 55
+     - 54%
+     - 14%
    * - u_sdram
-     - lime
-     - 2745
-     - 1694
+     - magenta
+     - 2729
+     - 1698
      - 16
      - 0
      - 0
      - 64
-     - 71..124
-     - 2..52
-     - 78..123
-     - 2..35
-     - 96, 10
-     - 44%
-     - 37%
+     - 48..124
+     - 2..47
+     - 56..105
+     - 2..31
+     - 81, 9
+     - 63%
+     - 41%
+   * - u_loop
+     - lime
+     - 3252
+     - 784
+     - 0
+     - 0
+     - 3
+     - 0
+     - 78..108
+     - 41..74
+     - 81..106
+     - 44..64
+     - 93, 53
+     - 25%
+     - 21%
    * - u_record
      - pink
-     - 1390
-     - 1349
+     - 1503
+     - 1358
      - 0
      - 0
      - 0
      - 0
-     - 79..124
-     - 2..60
-     - 90..117
-     - 24..47
-     - 105, 32
-     - 37%
-     - 23%
+     - 70..112
+     - 7..63
+     - 86..102
+     - 17..42
+     - 94, 27
+     - 35%
+     - 14%
    * - u_lock
      - teal
-     - 1258
-     - 1439
+     - 1321
+     - 1509
      - 0
      - 0
      - 0
      - 0
-     - 78..124
-     - 27..88
-     - 104..124
-     - 41..60
-     - 115, 51
-     - 38%
+     - 54..124
+     - 17..56
+     - 103..123
+     - 20..37
+     - 113, 27
+     - 58%
      - 17%
    * - u_host
      - lavender
-     - 1379
-     - 819
+     - 1375
+     - 818
      - 31
      - 1
      - 0
      - 77
-     - 70..124
-     - 2..93
-     - 82..124
-     - 19..50
-     - 114, 34
-     - 45%
-     - 35%
+     - 50..124
+     - 2..92
+     - 71..124
+     - 13..48
+     - 110, 31
+     - 61%
+     - 44%
    * - u_phase_detector
      - brown
-     - 1412
-     - 240
+     - 1579
+     - 288
      - 0
      - 0
      - 2
      - 0
-     - 78..107
-     - 37..75
-     - 81..106
-     - 61..75
-     - 94, 70
-     - 24%
-     - 21%
+     - 78..109
+     - 44..75
+     - 81..107
+     - 52..75
+     - 100, 66
+     - 26%
+     - 22%
    * - u_bsn
      - maroon
-     - 510
-     - 941
+     - 506
+     - 929
      - 0
      - 0
      - 0
      - 0
-     - 80..114
-     - 24..86
-     - 86..104
-     - 30..44
-     - 93, 37
-     - 28%
-     - 15%
-   * - u_lock_gate
-     - olive
-     - 983
-     - 380
-     - 0
-     - 0
-     - 0
-     - 0
-     - 69..119
-     - 3..31
-     - 95..115
-     - 4..25
-     - 106, 15
-     - 41%
-     - 17%
+     - 76..112
+     - 14..45
+     - 78..94
+     - 21..35
+     - 84, 28
+     - 30%
+     - 14%
    * - u_snapshot
-     - grey
-     - 467
-     - 476
+     - olive
+     - 459
+     - 473
      - 0
      - 16
      - 0
      - 0
-     - 50..120
-     - 15..32
-     - 81..101
-     - 18..29
-     - 90, 23
-     - 58%
-     - 17%
+     - 37..120
+     - 4..26
+     - 60..88
+     - 15..23
+     - 78, 19
+     - 68%
+     - 24%
    * - u_record_fifo
      - grey
-     - 173
      - 155
+     - 146
      - 0
      - 1
      - 0
      - 0
-     - 98..124
-     - 6..37
-     - 99..123
-     - 6..25
-     - 104, 13
-     - 22%
-     - 20%
+     - 83..105
+     - 3..30
+     - 84..95
+     - 12..17
+     - 88, 14
+     - 19%
+     - 10%
+   * - u_lock_gate
+     - grey
+     - 149
+     - 95
+     - 0
+     - 0
+     - 0
+     - 0
+     - 48..113
+     - 7..19
+     - 93..112
+     - 9..18
+     - 102, 13
+     - 54%
+     - 16%
    * - u_clock_reset
      - grey
-     - 78
-     - 71
+     - 109
+     - 77
      - 0
      - 0
      - 0
      - 12
-     - 87..123
-     - 6..33
-     - 104..121
-     - 11..26
-     - 113, 19
-     - 30%
-     - 15%
+     - 91..124
+     - 3..24
+     - 100..119
+     - 5..16
+     - 112, 10
+     - 28%
+     - 16%
    * - u_flash
      - grey
-     - 65
-     - 41
+     - 58
+     - 40
      - 0
      - 0
      - 0
-     - 2
-     - 90..117
-     - 17..39
-     - 92..103
-     - 24..39
-     - 96, 29
-     - 23%
-     - 10%
+     - 1
+     - 103..111
+     - 15..40
+     - 105..108
+     - 15..40
+     - 107, 21
+     - 7%
+     - 3%
    * - (global clock buffers)
      -
      - 0
@@ -646,7 +646,7 @@ Placement of the committed seed
      -
      -
 
-Cells without an instance path in their name (5246 here, mostly carry cells that nextpnr split
+Cells without an instance path in their name (5250 here, mostly carry cells that nextpnr split
 off a chain and registers named after a port) are counted with the unit that most of their
 loads, or else their drivers, belong to.
 

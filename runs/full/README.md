@@ -16,6 +16,42 @@ clock table of `spec/lawu.toml` and bounds every crossing by the smaller of its 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11.1 (router1). Placement pictures are drawn by
 `tools/placement_png.py` from the routed JSON.
 
+## Release 1.5, commit ec62933
+
+`make full PYTHON=/usr/bin/python3`, then `make crossings` and `make io-check` on seed 3, on a
+clean checkout of ec62933 with `build/` empty. The four seeds ran side by side with the
+full-length and ring runs, the CI, coverage and netlist runs and the model runs of the
+release on the same machine, so their router times (2,364 to 4,157 s) say little. Every seed
+meets every clock, same-clock hold and the pin-cell check.
+
+| Seed | clk_sample | clk_sdram | clk_capture_right | clk_reg | clk_usb | Bridge data, clock to pin | Result |
+|---|---|---|---|---|---|---|---|
+| 1 | 95.40 | 165.78 | 134.01 | 91.79 | 119.45 | 4.93 | met, pin-cell check passed |
+| 2 | 90.71 | 153.37 | 113.03 | 88.28 | 114.77 | 5.02 | met, pin-cell check passed |
+| 3 (committed) | 81.59 | 150.22 | 127.84 | 95.19 | 129.89 | 4.86 | met, pin-cell check passed |
+| 4 | 88.39 | 148.61 | 142.27 | 86.15 | 113.68 | 5.54 | met, pin-cell check passed |
+
+The RTL differs from release 1.4 only in the loop's ramp wait (a 9-bit count and one more term
+on the select of the ramp step register) and VERSION. Synthesis gives 45,656 LUT4, 7,692
+CCU2C, 38,551 flip-flops, 103 DP16KD and 79 MULT18X18D. The SDRAM engine's read-ahead pop,
+which cost seed 4 of release 1.4 its clk_sdram, closes at 148.61 MHz or more on every seed
+this time, with no change to the engine, so that seed spread remains a matter of placement.
+Seed 3 closes clk_sample at 81.59 MHz, below the 84 MHz aim, on a read path of the sample
+register block (1.94 ns logic, 10.31 ns routing):
+
+```
+clk-to-q  0.40  0.40 Source u_sample_regs.table_addr_TRELLIS_FF_Q_7.Q
+routing   3.20  3.60 Net table_addr[3] (99,27) -> (23,27)
+routing   2.71  6.49 Net u_sample_regs.lane_gain_..._C[0] (23,27) -> (84,28)
+...
+Info: Max frequency for clock        '$glbnet$clk_sample': 81.59 MHz (PASS at 80.00 MHz)
+```
+
+No seed had a nextpnr hold violation, and the worst same-clock hold slack is 0.408 ns in
+every clock of every seed. `make crossings` on seed 3 passed with the crossing map as
+committed (3,005 paths, `crossings.md`), and `make io-check` passed (`io_registers.md`). The
+placement of seed 3 is drawn in `placement_ec62933_seed3.png`.
+
 ## Release 1.4, commit 7d93664
 
 `make full PYTHON=/usr/bin/python3`, then `make crossings` and `make io-check` on seed 3, on a

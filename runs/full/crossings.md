@@ -8,6 +8,20 @@ routed result: every cell with its type, placement, clock nets and source line, 
 with its driver, its users, their routed delays and the net's other names. `make crossings`
 then runs `tools/crossings.py` with the row map `flow/crossings.toml`.
 
+## Release 1.5, commit ec62933, seed 3
+
+`make crossings` on the committed seed of a clean checkout of ec62933 passed with the map as
+committed, since the loop's change moved no block that the map names by line:
+
+```
+3005 paths between two clocks, 0 without a row, 110 to or from pins and clock controls, tolerance 0.01 ns.
+crossings: pass (0 failures)
+```
+
+The tightest rows are the capture results (7.80 of 12.5 ns), the SDRAM register requests
+(6.05 of 7.5 ns) and the capture commands (6.94 of 12.5 ns). The writer halt and reason take
+4.62 of 7.5 ns.
+
 ## Release 1.4, commit 7d93664, seed 3
 
 `make crossings` on the committed seed of a clean checkout of 7d93664 first failed with 603

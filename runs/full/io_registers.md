@@ -8,6 +8,23 @@ or nothing), and compares that with `constraints/io_registers.toml`, which names
 and the placement each port relies on. For fabric pins it takes the routed arrival at the
 pad or at the first register from the detailed net report. The check ended with 4 failures.
 
+## Release 1.5, commit ec62933, seed 3
+
+`make io-check` on the committed seed of a clean checkout of ec62933 passed. The worst bridge
+data bit is `usb_data[0]` at 4.86 ns against 5.81 ns, and seeds 1, 2 and 4 give 4.93, 5.02 and
+5.54 ns (margins 0.88, 0.79 and 0.27 ns), each checked by `flow/pnr.sh` on its own seed.
+
+```
+  usb_be           clock to enable    2.53 ns
+  usb_data         clock to enable    4.21 ns
+  usb_data         clock to pin       4.86 ns
+  usb_oe_n         clock to pin       1.65 ns
+  usb_rd_n         clock to pin       1.55 ns
+  usb_wr_n         clock to pin       3.57 ns
+  async posedge $glbnet$clk_usb -> <async>: 4.86 ns (usb_txe_n$tr_io$IOL -> usb_data[0]$tr_io)
+io check: pass
+```
+
 ## Release 1.4, commit 7d93664, seed 3
 
 `make io-check` on the committed seed of a clean checkout of 7d93664 passed with the table as
