@@ -34,6 +34,26 @@ with `build/` empty, took 540 s beside four full-size place-and-route runs and p
 `capture` now has 637 lines (the side engine's result port has its own read) and misses the
 same 26.
 
+## Release 1.5, commit 3fa8334
+
+`make coverage PYTHON=/usr/bin/python3 JOBS=4` on a clean checkout of 3fa8334, whose RTL is
+that of release 1.5 (ec62933), passed in 1,265 s beside the release's other runs: 4,436 of
+4,523 RTL lines over 48 cases, 98.1%. Every line of the loop's acquisition count is hit. The
+loop folder misses the saturation of `R` (`loop_nco.sv` line 262), which no case drives, and
+one line of the phase detector (`phase_detector.sv` line 204). The SDRAM unit misses the same
+31 lines as before (`missed.txt` of the run).
+
+| Unit | Lines | Hit | Coverage |
+|---|---|---|---|
+| capture | 637 | 611 | 95.9% |
+| host | 634 | 619 | 97.6% |
+| sdram | 551 | 520 | 94.4% |
+| record | 388 | 386 | 99.5% |
+| hist | 337 | 330 | 97.9% |
+| loop | 320 | 318 | 99.4% |
+| every other unit | 1,656 | 1,652 | 99.8% |
+| total | 4,523 | 4,436 | 98.1% |
+
 ## Release 1.4, commit 7d93664
 
 `make coverage PYTHON=/usr/bin/python3 JOBS=4` on a clean checkout of 7d93664 passed in 703 s

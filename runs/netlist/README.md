@@ -9,6 +9,15 @@ the same in both netlists and in the RTL. The smoke test does not fit CI, becaus
 netlist in Verilator alone takes 14 to 22 minutes, so it stays a make target
 (`make netlist-smoke`, 23 minutes in all with synthesis).
 
+## Release 1.5, commit 3fa8334
+
+The same steps on the netlist that the CI run of a clean checkout of 3fa8334 had synthesized
+(its RTL, constraints and flow are those of release 1.5, ec62933) passed in 1,126 s beside
+the release's full-size, full-length, ring and coverage runs. The cell model check found 0
+mismatches in 50,000 cycles, the RTL build took 69 s with runs of 40 s (`smoke`) and 59 s
+(`gate_record`), and the netlist build 882 s with runs of 62 s and 89 s. Every answer,
+readout word and SDRAM and flash model count of both netlist runs equals the RTL run's.
+
 ## Release 1.4, commit 7d93664
 
 The netlist smoke test (the steps of `make netlist-smoke` on the netlist that the CI run of
