@@ -160,7 +160,13 @@ folder without simulating, with `python3 tb/run_cases.py --judge FOLDER CASE`, a
 
 ## Results
 
-Last full run: the release run of commit 1ed98d2 (release 1.2), `.ci/run` in a fresh clone
+The release 1.5 run is `.ci/run` in a fresh clone of 3fa8334 (the RTL of ec62933) with an
+empty HOME, beside the release's full-size, full-length, ring and model runs: 48 of 48 cases
+passed, `acquire_start_sweep` in 138 s, and the crossing-to-NCO latency was at most 16
+cycles in every case (13 to 15 in the summary of `retrain_outcomes`, 14 to 15 when its kept
+trace is judged again, a difference that was not traced). The table below is from earlier.
+
+The last run with every case timed below: the release run of commit 1ed98d2 (release 1.2), `.ci/run` in a fresh clone
 with an empty HOME (`python3 tb/run_cases.py -j 6` inside it), beside the release's
 full-length, coverage and netlist runs on a 15-core machine, wall time 387 s for the 28
 cases. Every case passed, every SDRAM model saw its initialization
