@@ -1,5 +1,41 @@
 # Releases
 
+## 1.5
+
+Release 1.5 is commit ec62933. It adds no feature to release 1.4 and fixes design review row
+106. After every restart of the loop (the holds that open a run, and every hold entry from the
+256th in a row on) the ramp path waits for ACQUIRE_UPDATES (256) updates that are not holds,
+so the loop acquires as a second-order loop and turns third-order once it has settled. On
+release 1.4 a start phase near the detector's wrap let the third-order loop wind its ramp
+integrator up and run off, at a run start and after a hold of a retrain's length. VERSION
+reads 0x0105. It is written to flash as the primary image with release 1.0 as the golden one
+(operating section, Writing an upgrade to flash). The layout runs come from a clean checkout
+of ec62933 with `build/` empty. The CI, coverage and netlist runs come from a clean checkout of
+3fa8334, which adds the new case and model test and changes no file under `rtl/`,
+`constraints/` or `flow/`, and the model runs from f9da622, whose model is that of the
+release. All are recorded in `runs/`.
+
+| Check | Command | Result |
+|---|---|---|
+| CI | `.ci/run` (`make -j6 test`) with an empty HOME | passed in 1,547 s on 3fa8334 beside the other release runs: 48 of 48 cases, 7 of 7 active RTL and 1 of 1 constraint faults caught, faults 6 and 9 equivalent |
+| Full size | `make full` (seeds 1 to 4, `--placer static`) | every clock, same-clock hold and the pin-cell check met on all four seeds: clk_sample 95.40, 90.71, 81.59 (seed 3, committed) and 88.39 MHz, clk_sdram 165.78, 153.37, 150.22 and 148.61 MHz |
+| Crossings | `make crossings` on seed 3 | 3,005 paths between two clocks, every one mapped to a row with an allowed capture and below its bound |
+| Pin cells | `make io-check` on seed 3 | passed; bridge data pins 4.86 ns from clock to pin on seed 3 against 5.81 ns (4.93, 5.02 and 5.54 ns on seeds 1, 2 and 4) |
+| Netlist smoke test | the steps of `make netlist-smoke` on 3fa8334 | both cases passed, every answer equal to the RTL run (1,126 s) |
+| Full length | `make full-length` | a whole record to FULL (349,525 blocks) and its readout, 32 of 32 checks, 7,055 s of simulation |
+| Ring run | `make ring-run` | wrapped once before the host trigger in block 361,531, 349,525 periods read in order from the oldest block, bus 48.2% busy, 28 of 28 checks, 7,158 s |
+| Line coverage | `make coverage` on 3fa8334 | 98.1% of 4,523 RTL lines over 48 cases |
+| Four-state run | `make fourstate` (in CI) | no X or Z on the pins and control signals, pin levels during every reset, planted run copy without its clear caught |
+| Acquisition | `make acquire-run` on e834c17, and with `ACQUIRE_MODEL` on release 1.4's model | 88,454 of 89,401 starts and holds acquire and none runs off (release 1.4: 1,042 failed); random PAM4 at 80 MBd with 25 kHz spread settles at 16.8 us, past 13 us, on both |
+| Clock stops | `make stop-run` on f9da622 | 512 of 512 stops re-acquire, latest settling 386 and 502 updates at 320 MBd |
+| TIE, transfer, lock, profile, known jitter | `tie_run.py`, `transfer_run.py`, `make lock-run`, `profile_run.py`, `make pdj-run` on f9da622 | TIE and jitter transfer unchanged; lock 19.2 to 25.6 us, 190 of 196 as before; profile 23 of 24 as before; 192 of 192 bins at both rates |
+| Out of context | `flow/ooc.sh loop_nco` | 121.32, 121.42 and 115.78 MHz on seeds 1 to 3 |
+
+What release 1.5 does not meet is listed under Known issues in the README: the slow settling
+of random PAM4 at 80 MBd after a run start, the clk_sample aim on seed 3, random PAM4 without a
+repeated symbol in the lock run, size, profile shape and the dual boot untried on a board
+among it.
+
 ## 1.4
 
 Release 1.4 is commit 7d93664. It adds no feature to release 1.3 and fixes the faults of
@@ -41,9 +77,66 @@ case that runs past a wrap of the 16-bit set tag, and add records and documents.
 
 The first layout of the fixes, 480c35b, missed clk_sample at 71.28 MHz on seed 3, on the
 request path through the units' address decodes, and is not a release. What release 1.4 does
-not meet is listed under Known issues in the README: clk_sdram on seed 4, the thin bridge
-margin on seed 2, random PAM4 without a repeated symbol in the lock run, size, profile shape
-and the dual boot untried on a board among it.
+not meet is listed below: clk_sdram on seed 4, the thin bridge margin on seed 2, random PAM4
+without a repeated symbol in the lock run, size, profile shape and the dual boot untried on a
+board among it.
+
+Known issues at release 1.4:
+
+- Full size: seed 4 misses clk_sdram at 121.34 MHz against 133.33 MHz, so the clocks are met
+  on the committed seed 3 and on seeds 1 and 2 but not on all four. The SDRAM engine's 4,119
+  cells spread along the top edge under the SDRAM pins, and its read-ahead pop logic landed
+  at x 23, apart from the FIFO flag (x 111) and the engine's state (x 63 to 68), which puts
+  7.13 ns of route into a 7.5 ns path. The same path limits seeds 1 and 2 (135.12 and
+  137.61 MHz), so the aim of 140 MHz on every seed is missed too, and seed 1 misses the
+  clk_sample aim of 84 MHz (81.45 MHz) on the sample register block's address into the
+  profile estimator's writes. No placement box for the engine was tried (`runs/full`,
+  Release 1.4).
+- The bridge outputs meet the 5.81 ns of their budget on every seed, but seed 2 only by
+  0.07 ns: the placer may put a data LUT anywhere in the bridge region, and on seed 2 the LUT
+  of `usb_data[9]` sits 37 rows from its pad. Every bridge figure of the budget is assumed.
+- The loop now starts from P_INIT + 0.244% and restarts there after 256 hold entries in a
+  row, which assumes that P_INIT is the nominal rate, as the specification defines it. A host
+  that writes P_INIT at the middle of a down-spread gets up to about 0.49% of error at each
+  restart. Lock after a loop start comes later (25.6 us in 49 of 66 tracking cases of the
+  lock run against 24, within the 50 us), and the constant-table example of Interface (Loop
+  and NCO) changed with it.
+- The stop run covers the model only, at 320 and 80 MBd, without a transmitter offset in
+  ppm and only with whole retrains, not holds between 256 entries and a retrain. Its latest
+  settling (500 and 635 updates at 320 MBd) lies above the linear figures of Loop and NCO
+  (482 and 532), and the error after settling reaches 0.0075 UI at 80 MBd against 0.01 UI.
+  The retrain's timing in it is taken from the documents, not from the RTL (`runs/stop`).
+- Training runs take up to 235.3 us, and up to 436.5 us after an abandoned run (234 and
+  434 us before), because every engine now waits 64 sample cycles and the pin latency after a
+  pattern change. While the sequencer waits for an engine of an abandoned run (up to
+  201.1 us) STATUS.training_busy is low, so a host ADC_SPI frame written then goes out at once,
+  as Host protocol states for abandoned runs. A late deskew pattern is judged in the
+  top-level cases only by the run passing, since PAIR_TAP is not compared.
+- The race cases reach their windows by stepping time: `clock_stop_requests` in 4 ns steps
+  (the pins cannot show the sample side's state), `bsn_restart_monitor` by where each restart
+  lands (a spread of about five sets), `snapshot_status_sweep` and `over_rate_run_clear` by
+  fixed delays that suit today's command latency and fail with a clear message if it moves.
+  `interface_outcomes` still accepts BSN_MONITOR 0 or 65,535 after its restart, so only
+  `bsn_restart_monitor` checks that rule exactly.
+- A clk_sample reset within two cycles of a rise of over-rate or of the detector's lock
+  clears the stretched copy, so that rise can still be lost, as before release 1.4.
+- Out of context the loop (114.72 and 113.80 MHz) and the profile estimator (113.07 and
+  111.43 MHz) miss the 8.3 ns aim and meet the 106.7 MHz floor. The lock detector with its
+  held copy of `L` was not timed alone.
+- Random PAM4 without a repeated symbol still misses the lock target at every rate (1.3 below,
+  design review row 86).
+- Size: 60,899 LUT4 in synthesis (45,531 LUT4 and 7,684 CCU2C counted twice), 38,542
+  flip-flops, 103 DP16KD and 79 MULT18X18D, against the customer's 48,600 (25% over).
+- SSC profile shape is missed in 1 of 24 model cases, and the dual boot has not been tried on
+  a board (1.2 below).
+- Still open from the lists at releases 1.2 and 1.3 (below): hold across clocks and
+  the skew of the global networks are not timed, the interface budgets rest on assumed part
+  figures, the netlist smoke test runs outside CI and covers two cases, the LED heartbeat is
+  out of the four-state run's reach, the dual-boot jump sector's format rests on public
+  generators, the jitter-bin window under down-spread and the PDJ_SETS stop are tested only in
+  the unit testbench, the known-jitter tolerance is conservative, lock is specified only for
+  signals with 0.55 transitions per UI and an eighth of outer symbols, the adjacent-crossing
+  carry is told apart only by unit and model tests, and the ring's top-level cases never wrap.
 
 ## 1.3
 

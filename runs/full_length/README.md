@@ -32,6 +32,17 @@ run took 8,193 s (8,275 s with the build and the checker's own tests) beside the
 other runs. The run on 95f5e1d gave the same figures in 8,446 s. The reports are kept as
 `report_5b13ce9.json`, `report_95f5e1d.json` and `report_77ccd5a.json`.
 
+## Release 1.5
+
+Release 1.5 (commit ec62933) changes only the loop's acquisition. `make full-length
+PYTHON=/usr/bin/python3` on a clean checkout of ec62933, with `build/` empty and beside the
+release's other runs on a loaded machine, passed all 32 checks in 7,055 s of simulation
+(`full-length check passed`). Against release 1.4 every figure of the report is the same but
+the descriptor's start P, 0x28F5C571 (0x28F5C567), where the loop has settled to a slightly
+different P by the record's start, and the run time. The record ended FULL after 349,525
+blocks, the bus was 48.2% busy, the longest refresh gap was 7.66 us and the readout delivered
+all 16,777,216 words. The report is kept as `report_ec62933.json`.
+
 ## Release 1.4
 
 Release 1.4 (commit 7d93664) changes the record packer's BSN monitor, its register writes and

@@ -48,6 +48,12 @@ one merged since, gave the same figures in 7,142 s.
 | cb5b6d1 | 28 of 28 | 361,531 | 362,532 | 624,352 | 349,525 | 48.24% | 4,707 s |
 | abc639c (release 1.3) | 28 of 28 | 361,531 | 362,532 | 624,352 | 349,525 | 48.24% | 4,970 s |
 | 7d93664 (release 1.4) | 28 of 28 | 361,531 | 362,532 | 624,352 | 349,525 | 48.24% | 4,608 s |
+| ec62933 (release 1.5) | 28 of 28 | 361,531 | 362,532 | 624,352 | 349,525 | 48.24% | 7,158 s |
+
+Release 1.5 (ec62933) ran on a clean checkout beside the release's other runs on a loaded
+machine, hence the wall time. Its report, kept as `report_ec62933.json`, differs from release
+1.4's only in the descriptor's start P (0x28F5C27B against 0x28F5C26F), as the loop now
+acquires with its ramp path off, and in the times.
 
 The release 1.3 run is `make ring-run PYTHON=/usr/bin/python3` on a clean checkout of
 abc639c with `build/` empty, beside the release's other runs. Its simulation and checks
