@@ -265,9 +265,10 @@ from that. Its ramp integrator sums the biased error of those sets and of every 
 and while a bias lasts the ramp path's effect on the phase grows with the cube of the time.
 The pull back then overshoots, the phase leaves the range again, and ``P`` runs to P_MIN or
 P_MAX. A
-repeated 256-symbol pattern at exactly P_INIT's rate did so from 4 of 1,024 start phases,
-with ``P`` at 5.2 samples after 2,000 sets, and so did returns after some hold lengths of a
-retrain.
+repeated 256-symbol pattern at exactly P_INIT's rate did so from 52 of 16,384 start points
+(B_INIT over a UI in steps of 1/64 sample at each of the 64 run starts of the pattern), with
+``P`` beyond 4.6 samples after 2,560 sets, and so did the returns after 11 of 511 hold lengths
+of a retrain (``model/acquire_run.py``, run on the loop without the ramp wait).
 
 The second-order loop that acquires has no such state. With ``R`` at 0 it has ``K1 = w`` and
 ``m K2 = 0.25 w^2``, so its damping is 1.0, and a stretch of biased error moves ``P`` only by
