@@ -260,7 +260,7 @@ spread grows to 0.4 UI, and at half a UI the detector wraps to the neighbouring 
 the linear loop the restart's frequency and ramp errors alone swing the phase by 0.21 UI
 (0.235 UI with the gain 20% low) at 320 MBd. So from a start phase beyond about 0.1 UI, with
 the frequency error carrying it the same way, the phase leaves the detector's linear range
-before the loop has pulled in, and it can pass the wrap. The third-order loop cannot recover
+before the loop has pulled in, and it can pass the wrap. The third-order loop does not always recover
 from that. Its ramp integrator sums the biased error of those sets and of every slipped cycle,
 and while a bias lasts the ramp path's effect on the phase grows with the cube of the time.
 The pull back then overshoots, the phase leaves the range again, and ``P`` runs to P_MIN or
