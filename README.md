@@ -94,7 +94,7 @@ review findings in `doc/design_review.rst`, and the testbench results in `tb/REA
 | Event-ended ring record | met in the whole-size run, unit and top-level tests | `make ring-run` on a clean checkout of ec62933: 28 of 28 checks, the ring wrapped once before the trigger in block 361,531, 349,525 blocks read in order from the oldest across the wrap, bus 48.2% busy, 7,158 s beside the other release runs; `ring_host_trigger` and `ring_lock_loss` bit-exact against the model; the ring unit scenarios and the whole-lap unit run | `runs/ring_run`, `tb/README.md` |
 | Line coverage, at least 90% | met | `make coverage` on a clean checkout of 3fa8334 (the RTL of ec62933): 98.1% of 4,523 lines over 48 cases, the loop's acquisition count hit in every line, the SDRAM unit 94.4% | `runs/coverage` |
 | Smoke test of the synthesized netlist, both cases | passes, outside CI | the steps of `make netlist-smoke` on the netlist of the CI run of 3fa8334, 1,126 s: the smoke case and `gate_record`, every answer, readout word and SDRAM and flash count equal to the RTL run | `runs/netlist` |
-| CI | passes | `.ci/run` on a clean clone of 3fa8334 with an empty HOME: passed in 1,547 s beside the release's full-size, full-length, ring and model runs, 48 of 48 cases, 7 of 7 active RTL faults and 1 of 1 constraint fault caught (faults 6 and 9 equivalent) | this table |
+| CI | passes | `.ci/run` on a clean clone of 44d2af8 (the release's RTL with its tests and records) with an empty HOME: passed in 954 s on a quiet machine, 48 of 48 cases, 7 of 7 active RTL faults and 1 of 1 constraint fault caught (faults 6 and 9 equivalent); 1,547 s on 3fa8334 beside the release's other runs | this table |
 | Every crossing listed, synchronized and bounded in the routed delays | met | release 1.5 (ec62933) seed 3 with the crossing map as committed: all 3,005 paths between two clocks mapped to a row of the crossing table with an allowed capture, tightest 7.80 of 12.5 ns (capture results), 6.05 of 7.5 ns (SDRAM register requests) and 4.62 of 7.5 ns (writer halt and reason) | `runs/full/crossings.md`, `make crossings` |
 | Hold | met within each clock; crossings and pins by argument and budgets | release 1.5 (ec62933): no nextpnr hold violation on any of seeds 1 to 4, worst same-clock slack 0.408 ns; crossings need none (synchronizers and held words), pins are covered by the interface budgets; skew of the global networks is not modelled | `runs/full/hold.md`, Clocks and resets (Hold) |
 | Every external interface with a timing budget, assumed figures marked | met, the bridge with a margin that depends on placement | release 1.5 (ec62933): a bridge output has 5.81 ns to its buffer (the `usb_clk` trace counted), every `usb_data` bit is one LUT4 behind its registers, worst data bit 4.93, 5.02, 4.86 and 5.54 ns on seeds 1 to 4 (margins 0.88, 0.79, 0.95 and 0.27 ns); every register that a budget assumes in an I/O cell is there (`make io-check`); ADC input eye 2,210 ps against the 8 taps training needs (a budget figure); flash input 8.34 ns of routing on seed 3; all on assumed part figures | `runs/full/io_registers.md`, Interface timing, Host protocol (Timing budget), ADC capture (Input timing budget) |
@@ -114,7 +114,7 @@ review findings in `doc/design_review.rst`, and the testbench results in `tb/REA
 | Every port with pin and I/O standard | met | 132 ports, 166 of 205 pins, checked in CI; from release 1.2 the pulls and terminations too (`make pin-plan`), and the packed configuration of 1ed98d2 gives PULLMODE NONE on every input but `reset_n` (UP) | `flow/pack.sh`, `doc/pin_plan.rst`, `runs/pin_plan` |
 | Size about 48,600 LUTs | exceeded | release 1.5 (ec62933): 61,040 LUT4 in synthesis (45,656 LUT4 and 7,692 CCU2C counted twice), 38,551 flip-flops, 103 DP16KD, 79 MULT18X18D; release 1.4 (7d93664) 60,899 LUT4, release 1.0 (77ccd5a) 55,912 LUT4 | `doc/specification.rst` (Resources, Field upgrade) |
 | Planted faults caught | met | CI run of 3fa8334: 8 of 8 active faults caught (7 RTL by the unit testbench of their own folder, 1 constraint by the port check), faults 6 and 9 shown equivalent by induction proofs and kept listed, baselines pass | `faults/table.toml` |
-| CI time about 20 minutes | not met under load | 1,547 s for `.ci/run` on 3fa8334 in a fresh clone with an empty HOME, beside the full-size, full-length, ring, coverage and netlist runs of the release (682 s on 7d93664 beside fewer runs) | |
+| CI time about 20 minutes | met on a quiet machine | 954 s for `.ci/run` on 44d2af8 in a fresh clone with an empty HOME on a quiet machine; 1,547 s on 3fa8334 beside the full-size, full-length, ring, coverage and netlist runs of the release | |
 | Interface complete enough to verify from | done, tests partly open | a test plan written from the interface, register map and host protocol alone; its 204 questions answered in those documents; every outcome has a test (`runs/interface` lists where the documents and the design disagreed) | `doc/test_plan.rst`, `runs/interface` |
 | Field upgrade within a tenth | met, built in release 1.1 | whole-design synthesis of f200840 per unit: lanes and histograms grow by 2,122 LUT4, 4 EBR and no MULT18X18D, which is 62%, 62% and 0% of the tenth of release 1.0 (3,397 LUT4, 6.5 EBR, 3.7 MULT) and 80%, 63% and 0% of the tenth of the customer's estimates (2,660 LUT, 6.4 RAM, 4.8 multipliers); same device, pins and clocks | `doc/specification.rst` (Field upgrade), `doc/design_review.rst` |
 | Known pattern-dependent jitter recovered by the bins | met, in the model | 192 of 192 bins at 320 MBd and at 80 MBd, with 0.5% down-spread at 33 kHz, ISI, noise and random jitter; on f9da622 (`make pdj-run`, seeds 71 and 72) the worst bin at 0.12 and 0.18 of its tolerance | `runs/pdj`, `make pdj-run`, specification (Recovery of a known jitter) |
