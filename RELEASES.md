@@ -17,7 +17,7 @@ release. All are recorded in `runs/`.
 
 | Check | Command | Result |
 |---|---|---|
-| CI | `.ci/run` (`make -j6 test`) with an empty HOME | passed in 1,547 s on 3fa8334 beside the other release runs: 48 of 48 cases, 7 of 7 active RTL and 1 of 1 constraint faults caught, faults 6 and 9 equivalent |
+| CI | `.ci/run` (`make -j6 test`) with an empty HOME | passed in 1,547 s on 3fa8334 beside the other release runs and in 954 s on 44d2af8 on a quiet machine: 48 of 48 cases, 7 of 7 active RTL and 1 of 1 constraint faults caught, faults 6 and 9 equivalent |
 | Full size | `make full` (seeds 1 to 4, `--placer static`) | every clock, same-clock hold and the pin-cell check met on all four seeds: clk_sample 95.40, 90.71, 81.59 (seed 3, committed) and 88.39 MHz, clk_sdram 165.78, 153.37, 150.22 and 148.61 MHz |
 | Crossings | `make crossings` on seed 3 | 3,005 paths between two clocks, every one mapped to a row with an allowed capture and below its bound |
 | Pin cells | `make io-check` on seed 3 | passed; bridge data pins 4.86 ns from clock to pin on seed 3 against 5.81 ns (4.93, 5.02 and 5.54 ns on seeds 1, 2 and 4) |
