@@ -121,6 +121,34 @@ above the linear loop's figures with the detector's wrap (Specification, Loop an
 and 504 updates at 320 MBd and 288 and 307 at 80 MBd, up to 951 updates at 80 MBd, but within
 the 13 us of Interface (Lock, tracking and latency) apart from the miss below.
 
+## Against release 1.3
+
+Release 1.3 started every run from P_INIT and kept `P` and `R` through any hold. The same
+script on its model (`git archive abc639c model`, `make acquire-run
+ACQUIRE_MODEL=build/release_1_3_model/model BUILD=build/release_1_3`, on the script of
+9279aa4 with 10 processes, 951 s) gives 87,980 of 89,401 points acquired and 1,421 failed.
+A signal at P_INIT's own rate, which release 1.3 acquired from every start phase, acquires
+from every one with the mend as well, and sooner:
+
+| Group | Failed, abc639c | Failed, e834c17 | Worst time, abc639c / e834c17 | Median time |
+|---|---|---|---|---|
+| table, design gains, P_INIT 4.0 | 0 | 0 | 355 / 243 | 298 / 159 |
+| table, gains 20% low, P_INIT 4.0 | 0 | 0 | 506 / 226 | 318 / 160 |
+| table, design gains, P_INIT 3.98 | 0 | 0 | 646 / 234 | 481 / 158 |
+| table, gains 20% low, P_INIT 3.98 | 0 | 0 | 748 / 247 | 625 / 156 |
+| pattern, 320 MBd, design gains | 179 | 0 | 826 / 380 | 444 / 346 |
+| pattern, 320 MBd, gains 20% low | 158 | 0 | 937 / 505 | 468 / 356 |
+| random, 320 MBd, design gains | 112 | 0 | 1,018 / 521 | 468 / 363 |
+| random, 320 MBd, gains 20% low | 132 | 0 | 896 / 706 | 474 / 367 |
+| random, 80 MBd, design gains | 840 | 947 | 684 / 951 | 396 / 302 |
+
+The failures of release 1.3 at 320 MBd are the run-offs to P_MIN (3.98) with 25 to 54 slips
+that a start from P_INIT with the transmitter low in the spread gave (design review row 102).
+Its 840 failures in the last row are the same late settling at 16.8 us as on the later
+models, from fewer start phases. The eight hold groups all pass on release 1.3, whose holds
+keep `P` and `R`; the stop run's retrains under spread, where release 1.3 ran off, are not
+among them.
+
 ## Listed miss: random PAM4 at 80 MBd after a run start
 
 One case fails on both models: random PAM4 at 80 MBd, design gains, 25 kHz spread starting
