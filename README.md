@@ -89,7 +89,7 @@ review findings in `doc/design_review.rst`, and the testbench results in `tb/REA
 | Target | State | Figure | Source |
 |---|---|---|---|
 | Release 1.5 at full size, every clock met on the committed seed and one other, all four reported | met on all four seeds; the clk_sample aim of 84 MHz is missed on seed 3 | `make full` on a clean checkout of ec62933: clk_sample 95.40, 90.71, 81.59 and 88.39 MHz and clk_sdram 165.78, 153.37, 150.22 and 148.61 MHz on seeds 1 to 4 (seed 3 committed), clk_capture_right 113.0 to 142.3, clk_reg 86.2 to 95.2, clk_usb 113.7 to 129.9 MHz, no hold violation (worst same-clock slack 0.408 ns), the pin-cell check passed on every seed; seed 3's clk_sample is limited by a read path of the sample register block (10.31 of 12.25 ns routing) | `runs/full` (Release 1.5) |
-| Loop acquires from every start, at a run start and after a retrain | no start runs off in the model or in the top-level case; one group of random data settles after the 13 us that Interface gives (Known issues) | `make acquire-run` on e834c17 (the loop of the release): 88,454 of 89,401 starts and holds acquire, none runs off (release 1.4: 1,042 failed, among them 52 table starts and 11 hold lengths that ran off); the one failing group is random PAM4 at 80 MBd with 25 kHz spread, which settles only at 16.8 us after run is set (Known issues); `acquire_start_sweep`, 135 run starts over 59 of the table's 64 cycles, locked with NCO_P within 0.1% 13 us after each in the CI run of 3fa8334 (11 runs failed on release 1.4) | `runs/acquire`, `tb/README.md` |
+| Loop acquires from every start, at a run start and after a retrain | no start runs off in the model or in the top-level case; one group of random data settles after the 13 us that Interface gives (Known issues) | `make acquire-run` on e834c17 (the loop of the release): 88,454 of 89,401 starts and holds acquire, none runs off (release 1.4: 1,042 failed, among them 52 table starts and 11 hold lengths that ran off; release 1.3: 1,421, run-offs to P_MIN under spread); the one failing group is random PAM4 at 80 MBd with 25 kHz spread, which settles only at 16.8 us after run is set (Known issues); `acquire_start_sweep`, 135 run starts over 59 of the table's 64 cycles, locked with NCO_P within 0.1% 13 us after each in the CI run of 3fa8334 (11 runs failed on release 1.4) | `runs/acquire`, `tb/README.md` |
 | Lock indication: lock within 50 us, no false loss, loss on a dead, held or stopped input, no lock at a wrong rate or outside the clamp | met in the model except for random PAM4 without a repeated symbol (Known issues); RTL bit-exact in seven top-level cases | `make lock-run` on f9da622, 190 of 196 cases: lock 19.2 to 25.6 us after the loop start at 320, 160 and 80 MBd (19.2 us in 38 of 66 tracking cases, 17 on release 1.4) for random PAM4, the 0.55 sequence, JP03A, JP03B, the staircase and random data with 14% and 20% outer symbols, no loss over 20 to 99 modulation periods after lock, loss after the signal is removed or held, no lock in any wrong-rate case; random PAM4 without a repeated symbol fails at every rate (6 of 6). `lock_p4`, `lock_baud80`, `lock_flat`, `lock_half_rate`, `lock_clock_stop`, `lock_clock_stop_table` and `ring_lock_loss` pass in the CI run of 3fa8334 | `runs/lock`, `tb/README.md` |
 | Event-ended ring record | met in the whole-size run, unit and top-level tests | `make ring-run` on a clean checkout of ec62933: 28 of 28 checks, the ring wrapped once before the trigger in block 361,531, 349,525 blocks read in order from the oldest across the wrap, bus 48.2% busy, 7,158 s beside the other release runs; `ring_host_trigger` and `ring_lock_loss` bit-exact against the model; the ring unit scenarios and the whole-lap unit run | `runs/ring_run`, `tb/README.md` |
 | Line coverage, at least 90% | met | `make coverage` on a clean checkout of 3fa8334 (the RTL of ec62933): 98.1% of 4,523 lines over 48 cases, the loop's acquisition count hit in every line, the SDRAM unit 94.4% | `runs/coverage` |
